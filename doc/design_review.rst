@@ -1,0 +1,86 @@
+.. --------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their cover
+.. --------------------------------------------------------------------
+
+=====================
+Jerboa-FA plan review
+=====================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each fault below was shown by a failing case, the plan was
+fixed, and a test or run covers the fix. The runs named are recorded in
+``runs/``.
+
+1 Findings of the first review
+==============================
+
+.. table:: First review
+
+   ====  ========  ===============================================  ===============================================  ===========================================
+   ID    Severity  Failing case                                     Fix                                              Covering test or run
+   ====  ========  ===============================================  ===============================================  ===========================================
+   R1    high      A BIST start lands within a cycle of a lane's    BIST only from a stopped data path: handshake,   Bench ``test=bist`` (BIST in mid-traffic,
+                   SRAM write. Writes during the march are lost     links paused at packet end, memory enables low,  result and restart). Assertion in
+                   and corrupted lines are released afterwards.     ``BIST_EN`` from a core flop with an idle cycle  ``jfa_fifo_sram`` on the enables around
+                                                                    on each side, FIFOs cleared on exit.             each ``BIST_EN`` change.
+   R2    medium    ``B_DOUT`` is timed only from ``B_CLK``, so a    ``B_BIST_CLK`` joined to the ``B_CLK`` net.      ``bist`` mode timing at slow, paths from
+                   BIST read launched by ``B_BIST_CLK`` is never                                                     ``B_DOUT`` to the collars.
+                   timed.
+   R3    high      A time-out counted from an empty queue releases  The time-out starts when the first enabled chip  Bench ``test=skew``: skew below the
+                   every line with all chips missing.               shows a decided status for the next line.        time-out with no chip missing, one dead
+                                                                                                                     chip enabled and masked.
+   R4    high      A header bit error turns line 10 into line 138,  A head tag that failed its CRC or length check   Bench ``test=errors``: flipped header
+                   which stays at the head and holds the chip out   is dropped before the compare.                   bit, chip missing for that line only.
+                   for 128 lines.
+   R5    high      ``scan_en`` and the scan-mode reset reach four   Captured on ``clk_shift0`` and passed along      ``capture`` and ``shift`` timing at both
+                   groups whose clocks rise 10 ns apart.            flops on the later shift clocks. Each group      corners. Scan shift simulation on the
+                                                                    takes its own stage.                             final netlist.
+   R6    high      East outputs against the clock pin have 2.78 ns  ``clk_core`` enters on the east edge at the      ``func`` output slack on ``axis*`` at slow.
+                   for insertion, clock-to-output and wire. From    central band, and the east port registers sit    Insertion delay script.
+                   the south edge the trunk alone is too long.      on the first branch.
+   R7    medium    Six overhead words and one idle word cap the     Framing of three header words, one CRC word and  Bench ``test=workload``,
+                   throughput under 2,600, and a window of          one idle word. The figure is counted between     ``FIGURE pixels_per_kcycle``.
+                   arbitrary phase misreads the bursty output.      releases sixteen lines apart.
+   R8    medium    At ``TAG_DEPTH`` 3 a Gray pointer counts modulo  Johnson code of ``2 x TAG_DEPTH`` states.        ``make bench-depths`` (2, 3 and 4).
+                   6 and its wrap changes three bits.                                                                Assertion in ``jfa_tag_queue`` on every
+                                                                                                                     synchronized pointer step.
+   R9    medium    After a core reset alone the shadows return to   The register block sends every shadow again      Bench ``test=resets``: non-default
+                   defaults while the registers read the old        when a domain leaves reset. The domain stays     configuration, core and link resets in
+                   values.                                          closed until the reload is done.                 mid-traffic, configuration kept.
+   R10   medium    The spine cannot carry eight head tags per row   Head tags compared in each reader, two status    Global route with no overflow in the
+                   with pops, BIST and configuration.               bits per chip. Crossings sized from a counted    crossings, congestion map in ``runs/``.
+                                                                    list.
+   R11   medium    SRAM input hold of 1.0 to 1.2 ns at slow on      Port B write pins and masks tied. SRAM clock     Hold slack at slow and fast in every
+                   1,800 pins costs about 6.5% of cell area in      pins on an early branch. Hold budgeted at 6%.    mode. Hold buffer area script.
+                   delay cells.
+   ====  ========  ===============================================  ===============================================  ===========================================
+
+2 Findings of the second review
+===============================
+
+.. table:: Second review
+
+   ====  ========  ===============================================  ===============================================  ===========================================
+   ID    Severity  Failing case                                     Fix                                              Covering test or run
+   ====  ========  ===============================================  ===============================================  ===========================================
+   S1    high      The scan enable stages have no clock in the      The stages are cleared asynchronously while      Gate-level runs from random and all-one
+                   functional modes. One that powers up at 1 puts   ``scan_mode`` is 0.                              starts. Four-state simulation of the
+                   its whole group into shift.                                                                       control outputs after reset.
+   S2    high      When the next line is corrupted on every         A newer head counts as a decided missing chip,   Bench ``test=errors``: one line corrupted
+                   enabled lane, every chip is newer, none of the   and a release with no chip present skips the     on all sixteen lanes, the next line
+                   release rules applies and the links stay         line.                                            follows.
+                   paused for good.
+   S3    medium    A silent enabled chip costs a full time-out on   A chip that timed out is excused until its next  Bench ``test=skew``: silent chip, the
+                   every line, so the other fifteen links are       valid tag.                                       release rate of the others kept.
+                   paused about half the time.
+   S4    high      A reset shorter than the other domains' clock    Each in-reset flag is held until both other      Bench ``test=resets`` at the minimum
+                   periods goes unseen, the register block never    domains acknowledge it, after a settle count.    lengths, and the reset sweep over every
+                   reloads and the core waits for good.             Each reset has a stated minimum length.          cycle of a handshake.
+   S5    medium    A link reset while a line is on the stream       Only a core reset drops ``tvalid``. After a      Bench ``test=resets``: link reset with
+                   either withdraws ``tvalid`` before the transfer  link reset the released line completes with      ``tready`` low in mid-line.
+                   or sends a cut line as complete.                 zero pixels and ``tuser`` at ``tlast``.
+   S6    medium    The tester cannot know the phase of the divided  The divider starts through a synchronizer on     Bench ``test=shift_random`` checks
+                   shift clocks, since only ``clk_test`` is at the  ``clk_test``, and ``scan_phase`` marks the       ``scan_phase``. ``capture`` and ``shift``
+                   boundary and the divider start is not timed.     rise of ``clk_shift0``.                          timing of ``scan_phase``.
+   ====  ========  ===============================================  ===============================================  ===========================================

@@ -1,0 +1,550 @@
+.. --------------------------------------------------------------------
+.. spec.rst
+.. Jerboa-FA block specification
+.. --------------------------------------------------------------------
+
+==============================
+Jerboa-FA block specification
+==============================
+
+1 Design
+========
+
+Jerboa-FA assembles the frames of a photon-counting detector module of
+sixteen chips of 256 x 256 pixels, mounted in two rows of eight with the
+lower row mirrored. Every chip sends its lines on its own link lane. Each
+lane checks the line and writes it into that chip's FIFO, a two-port
+512 x 32 SRAM that holds four lines. A frame aligner releases a line of the
+module only when every enabled chip holds it for the same frame, or marks
+the late chips missing. Two merge lanes, one per row, read the released
+line in module order and two packers send it on two 64-bit AXI4-Stream
+ports. A request/acknowledge register port on its own clock holds the
+control and status registers and starts a memory BIST of the sixteen FIFOs.
+
+The block is one flat level, ``jerboa_fa``, in IHP SG13G2 at 115.2 MHz
+(8.680 ns) at the slow corner (1.08 V, 125 C). Ports and registers are
+specified in the interface datasheet (``interface.rst``). This document
+gives the function, clocking, resets, modes and physical plan.
+
+1.1 Units
+---------
+
+The block contains the units below. The cell counts are those of the first
+synthesis and are recorded with the run that produced them in ``runs/``.
+
+.. table:: Units
+
+   ==============  ========================  ======  ==========  ===================================================================
+   Unit            Module                    Copies  Clock       Function
+   ==============  ========================  ======  ==========  ===================================================================
+   Link lane       ``jfa_link_lane``         16      link        Header parse, CRC-16 check, pixel pairing, FIFO write, pause
+   Tag queue       ``jfa_tag_queue``         16      link, core  Line tags of one chip, ``TAG_DEPTH`` entries, Johnson pointers
+   FIFO reader     ``jfa_fifo_reader``       16      core        Pointer synchronizer, head compare, slot read and free, BIST collar
+   SRAM wrapper    ``jfa_fifo_sram``         16      link, core  ``RM_IHPSG13_2P_512x32_c2_bm_bist`` with its ties
+   Frame aligner   ``jfa_aligner``           1       core        Next module line, release, missing and time-out marks
+   Status          ``jfa_status``            1       core        Counters and register snapshots
+   Merge lane      ``jfa_merge_lane``        2       core        Module-order read, mirroring, gap pixels
+   Packer          ``jfa_packer``            2       core        Saturation, packing, headers, output skid buffer
+   Register block  ``jfa_regs``              1       register    Request/acknowledge port, registers, shadow handshakes
+   Shadow          ``jfa_shadow``            2       core, link  Configuration shadow and its handshake receiver
+   BIST sequencer  ``jfa_mbist``             1       core        Data path stop, March C- over all sixteen collars
+   Domain control  ``jfa_domain_control``    3       each        In-reset flag, acknowledgements, reload
+   Clock root      ``jfa_clock_root``        40      each        Clock multiplexer and reset synchronizer of one sub-tree
+   Test clocking   ``jfa_test_clocks``       1       test        Shift clock divider, per-group scan enable and reset
+   Cell wrappers   ``jfa_clock_gate`` etc.   many    any         Clock gate, clock multiplexer, clock buffer, synchronizers
+   ==============  ========================  ======  ==========  ===================================================================
+
+``TAG_DEPTH`` is a package parameter (2 to 4, set by the project macro
+``JFA_TAG_DEPTH``, default 4). It sets the number of line tags that one
+chip can queue, and the skew between chips that the block tolerates
+follows it (section 4.6).
+
+2 Link packets
+==============
+
+A link lane receives one 16-bit word per ``clk_link`` cycle while its
+``link_valid`` bit is high. A packet is one run of consecutive valid words
+and carries one line of one chip.
+
+.. table:: Link packet
+
+   ======  ======================================================================
+   Word    Content
+   ======  ======================================================================
+   0       Frame number, 16 bits
+   1       Bit 15 counter select, bits 14:8 reserved (ignored), bits 7:0 line number
+   2       Reserved (ignored, included in the CRC)
+   3-258   Pixels 0 to 255 of the line, 16-bit counts, in the chip's own order
+   259     CRC-16 of words 0 to 258
+   ======  ======================================================================
+
+A correct packet is therefore 260 words long. ``link_valid`` is low for at
+least one cycle between packets, so a line takes at least 261 link cycles.
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR), computed over the 16-bit words most significant
+bit first. The CRC of the ASCII string ``123456789`` is 0x29B1. A lane
+computes it one word per cycle.
+
+2.1 Pixel pairing and slots
+---------------------------
+
+The lane pairs pixels ``2k`` and ``2k+1`` into FIFO word ``k`` of the line,
+with pixel ``2k`` in bits 15:0 and pixel ``2k+1`` in bits 31:16. A line
+always fills one 128-word slot, and the 512-word FIFO holds four slots.
+The lane writes slots in order and its write pointer moves by one word for
+every word written, so a packet starts on a slot boundary.
+
+2.2 Length errors
+-----------------
+
+A packet of other than 260 words is flagged in its tag and is dropped by
+the reader (section 4.2).
+
+- A short packet is padded. After ``link_valid`` falls, the lane writes
+  zero words, one per link cycle, until the slot is full, and then pushes
+  the tag. A packet that starts while the padding is still running is
+  ignored whole and counted as an overflow.
+- A long packet is cut. Words after word 259 are not written, and the tag
+  is pushed when ``link_valid`` falls. The CRC is taken from word 259.
+
+2.3 Overflow
+------------
+
+A packet that starts while the FIFO has fewer than 128 free words, or
+while the tag queue is full, is ignored whole. The lane's overflow flag is
+set (register ``OVERFLOW``). The transmitter should never cause this,
+because pause rises first (section 2.4).
+
+2.4 Pause
+---------
+
+``link_pause[i]`` is decided in the link domain from lane ``i``'s write
+pointer and its synchronized copy of the read pointer, and is registered
+once. It is high when any of the following holds:
+
+- the FIFO fill (written and not yet freed words) is at least
+  ``PAUSE_THRESHOLD``;
+- the tag queue holds ``TAG_DEPTH - 1`` or more tags;
+- the link domain is in reset or waiting for its reload (section 5);
+- the core domain is in reset, as seen in the link domain;
+- BIST is requested or running (section 7).
+
+When ``link_pause`` is high the transmitter finishes the packet in
+progress and starts no new one. A packet starts at the first clock edge at
+which the lane samples ``link_valid`` high after a low cycle. A FIFO write
+at one ``clk_link`` edge reaches ``link_pause`` at the next ``clk_link``
+edge, which is within the required one link cycle plus five core cycles
+(95.5 ns). With ``PAUSE_THRESHOLD`` at most 385, a packet that starts just
+before pause rises still finds a free slot, so no line is lost. The reset
+value is 320.
+
+3 Tags and FIFO pointers
+========================
+
+When a packet ends the lane pushes one tag into its chip's tag queue.
+
+.. table:: Line tag (29 bits)
+
+   ==========  =====  ==============================================
+   Field       Bits   Meaning
+   ==========  =====  ==============================================
+   frame       16     Frame number of word 0
+   counter     1      Counter select, word 1 bit 15
+   line        8      Line number, word 1 bits 7:0
+   slot        2      FIFO slot that holds the line
+   crc_ok      1      Word 259 equals the computed CRC
+   length_ok   1      The packet had exactly 260 words
+   ==========  =====  ==============================================
+
+The FIFO pointers are ten bits wide (nine address bits and a wrap bit) and
+cross between the domains in Gray code. The tag-queue pointers count
+modulo ``2 x TAG_DEPTH`` in a Johnson code, so that every step changes one
+bit at every depth from 2 to 4. Both pass through two-flop synchronizers.
+The tag-queue entries are link-domain registers that the core domain reads
+only behind its synchronized copy of the write pointer.
+
+The read pointer frees words one at a time and in write order. When the
+slot at the read pointer is marked done (read to its end, or dropped), the
+reader advances the read pointer by one word per core cycle until it
+reaches the next slot boundary. A slot whose tag is dropped while an
+earlier slot is still being read waits until the earlier one is freed.
+This keeps the Gray pointer to one step per change and never frees a word
+that a mirrored read has not reached yet.
+
+4 Frame aligner
+===============
+
+4.1 Next line
+-------------
+
+The aligner holds the next module line N, a frame number and a line
+number, and broadcasts it to the sixteen readers. After line 255 of frame
+F the next line is line 0 of frame F + 1 (modulo 2^16). Tags are ordered by
+the 24-bit number ``frame x 256 + line`` in serial-number arithmetic: a tag
+is older than N when ``(tag - N) mod 2^24`` is 2^23 or more, equal when it
+is 0, and newer otherwise.
+
+4.2 Reader status
+-----------------
+
+Each reader looks at the head of its tag queue and registers a two-bit
+status that it returns to the aligner.
+
+- A head tag with ``crc_ok`` or ``length_ok`` at 0 is dropped and its slot
+  freed before any compare, because its header cannot be trusted.
+- An older head is stale. It is dropped and its slot freed.
+- A head equal to N gives ``MATCH``, or ``MATCH_FULL`` when the chip's tag
+  queue or FIFO is full (the FIFO is full when it has fewer than 128 free
+  words).
+- A newer head gives ``NEWER``. The chip is missing for N and keeps the tag.
+- No head gives ``NONE``.
+
+A reader that is resynchronizing (after a link reset or BIST, section 4.5)
+drops every head tag whose line is not 0. Each reader also drives its head
+tag's frame number and counter select onto a per-row OR bus when its status
+is ``MATCH``. The aligner takes the frame number at acquisition and the
+counter select of every line from that bus.
+
+4.3 Release
+-----------
+
+A chip is excused from the wait when it is disabled in ``CHIP_ENABLE``,
+when it is resynchronizing, or when it carries a time-out mark. The
+aligner releases N when any of these holds:
+
+- every enabled chip that is not excused shows ``MATCH``, ``MATCH_FULL``
+  or ``NEWER``;
+- the time-out expires;
+- some chip shows ``MATCH_FULL``.
+
+The time-out counter starts when the first enabled, unexcused chip shows
+``MATCH``, ``MATCH_FULL`` or ``NEWER`` for N, counts core cycles, and
+expires when it reaches ``TIMEOUT``. It restarts from 0 after every
+release. A time-out mark is set on each enabled chip whose status was
+``NONE`` at a release by time-out, and is cleared as soon as that chip
+shows ``MATCH``, ``MATCH_FULL`` or ``NEWER``. A silent chip therefore costs
+one time-out and then no more waiting, so the other fifteen keep their
+throughput.
+
+The release decision takes exactly one core cycle, from the readers'
+registered status bits to the release register. It is neither pipelined
+nor given a multicycle path, so that no read slot is lost. After a release
+the aligner ignores the status bits for three cycles, while the readers
+compare their new heads with the new N.
+
+At a release, the chips in ``MATCH`` or ``MATCH_FULL`` are present and pop
+their head tag into their release queue. Every other chip is missing. When
+at least one chip is present the line is sent on both streams with its
+missing mask. When no chip is present the line is skipped: nothing is sent
+and ``LINES_SKIPPED`` counts it. In both cases N then advances. A line
+whose tags were corrupted on every lane is therefore skipped, and the
+next line follows.
+
+The aligner does not release while either merge lane already holds two
+released lines (one being read and one waiting). This is the only stall.
+
+4.4 Acquisition
+---------------
+
+After a core reset, after BIST, and when ``CONTROL.RUN`` rises, the aligner
+has no N. It broadcasts ``acquire``, and the readers then treat every head
+tag whose line is not 0 as stale and show ``MATCH`` for a head tag of line 0
+of any frame. The release rules are unchanged. At the first release the
+aligner takes the frame number F from the OR bus and sets N to line 1 of
+frame F. If the matching chips disagree on the frame, the OR bus holds no
+frame of theirs. This needs a skew of at least 256 lines between chips,
+which four-line FIFOs cannot hold, and is not detected.
+
+While ``CONTROL.RUN`` is 0 the aligner releases nothing and the readers
+drop every head tag, so the FIFOs drain and no link stays paused.
+
+4.5 Resynchronization
+---------------------
+
+A chip resynchronizes after a reset of the link domain and after BIST.
+While it does so it is excused, and its reader drops every head tag whose
+line is not 0. The first line-0 tag ends the resynchronization, and the
+tag is then compared like any other.
+
+4.6 Skew tolerance
+------------------
+
+A chip can be ahead of the slowest enabled chip by as many lines as its
+FIFO and tag queue hold without pausing. At full link rate a line arrives
+every 1,566 core cycles and the merge lanes need 1,031 of them. With
+``TAG_DEPTH`` 4 and ``PAUSE_THRESHOLD`` 320 a chip can lead by two lines
+before it is paused, and a paused chip loses no line. ``TIMEOUT`` should be
+set above the skew to be tolerated. Its reset value, 3,136 cycles, is two
+line times.
+
+5 Resets
+========
+
+5.1 Domains
+-----------
+
+Each clock domain has its own reset port, asserted asynchronously and
+released through a reset synchronizer of two flip-flops in each clock
+sub-tree of that domain.
+
+.. table:: Resets
+
+   ==============  ============  ================  ===========================
+   Port            Domain        Minimum length    Settle count after release
+   ==============  ============  ================  ===========================
+   ``rst_core_n``  ``clk_core``  20 ns             32 core cycles
+   ``rst_link_n``  ``clk_link``  110 ns            8 link cycles
+   ``rst_reg_n``   ``clk_reg``   80 ns             8 register cycles
+   ==============  ============  ================  ===========================
+
+The minimum length is two cycles of the domain's own clock. A reset may be
+asserted at any time, in any cycle of any transfer, alone or together with
+the others, and the clocks keep running.
+
+5.2 In-reset flags
+------------------
+
+Each domain keeps an in-reset flag, set asynchronously by its reset. The
+other two domains see the flag through synchronizers. Each of them clears
+its side of every FIFO, tag queue and handshake that it shares with the
+domain in reset, holds that side clear for as long as it sees the flag, and
+returns an acknowledgement while it does so. The flag falls only when the
+domain's reset has been released for its settle count and both
+acknowledgements are high. The settle count is longer than the round trip
+of the synchronizers, so an acknowledgement left over from an earlier reset
+has fallen before it is read. A reset of any length that reaches the
+reset synchronizer is therefore seen by both other domains.
+
+5.3 What each reset does
+------------------------
+
+.. table:: Reset of one domain
+
+   ================  ==============================================================================
+   Reset             Outcome
+   ================  ==============================================================================
+   Core alone        The core logic returns to reset values. The link lanes discard the packet in
+                     progress, clear their write pointers and tag queues and hold pause high. Both
+                     ``tvalid`` outputs fall at once, even in mid-line. After the flag falls the
+                     register block sends the core configuration again, and the core then opens its
+                     ports and acquires (section 4.4).
+   Link alone        The link lanes return to reset values and pause is high. The readers clear
+                     their read pointers and tag queues. A line being sent completes to ``tlast``:
+                     the pixels of chips not yet read are sent as zero and the last word carries
+                     ``tuser`` as a line error mark. Every chip resynchronizes. After the flag falls
+                     the register block sends the link configuration again, and the lanes then drop
+                     pause.
+   Register alone    ``reg_ack`` is low. The registers return to their reset values, and the block
+                     sends them to the core and link shadows, which take them at the next line.
+                     Streams and links are not interrupted.
+   ================  ==============================================================================
+
+Resets together behave as the union of the rows above. No port accepts a
+transfer while the logic behind it is in reset or reloading: ``link_pause``
+is high while the link or core domain is, the ``tvalid`` outputs are low
+while the core domain is, and ``reg_ack`` is low while the register domain
+is.
+
+6 Merge lanes and packers
+=========================
+
+6.1 Module order
+----------------
+
+Merge lane ``r`` reads row ``r``: chips 0 to 7 for the upper row and 8 to 15
+for the lower row. It reads two pixels per cycle, 128 words per chip, with
+one cycle of two gap pixels (value 0) between neighbouring chips, which is
+1,031 cycles and 2,062 pixels per line and row.
+
+- Row 0 takes chips 0, 1, ... 7, reads each slot from word 0 to word 127
+  and sends pixel ``2k`` before pixel ``2k+1``.
+- Row 1 is mounted mirrored. It takes chips 15, 14, ... 8, reads each slot
+  from word 127 to word 0 and sends pixel ``2k+1`` before pixel ``2k``.
+
+A missing chip's 256 pixels are sent as zero. After the last word of a
+chip's slot is read, the reader marks the slot done.
+
+6.2 Packing
+-----------
+
+Each pixel is saturated to the width W of ``CONTROL.FORMAT`` (12, 8 or 4
+bits): a count above ``2^W - 1`` is sent as ``2^W - 1``. The pixels of a
+line form one bit stream, pixel ``p`` of the line in bits ``W x p`` to
+``W x p + W - 1``, which is cut into 64-bit words, least significant bit
+first. The last word is padded with zeros.
+
+.. table:: Pixel words per line and row
+
+   ======  ===========  ==========  ===========================
+   Format  Pixel bits   Words       ``tkeep`` of the last word
+   ======  ===========  ==========  ===========================
+   12-bit  24,744       387         0x1F
+   8-bit   16,496       258         0x3F
+   4-bit   8,248        129         0x7F
+   ======  ===========  ==========  ===========================
+
+The format is taken at the start of each line, so a change never splits a
+line.
+
+6.3 Stream packets
+------------------
+
+Each released line is one packet on each stream, ended by ``tlast``. It
+starts with a frame header word when the line is the first released line
+of a new frame number, then a line header word, then the pixel words.
+``tuser`` is high on the frame header word and on the last word of a line
+cut by a link reset (section 5.3). The header words are given in the
+interface datasheet.
+
+7 Memory BIST
+=============
+
+A write of 1 to ``BIST_CONTROL.START`` starts a BIST of all sixteen FIFOs.
+The datasheet of the SRAM forbids any access in the cycle before and after
+a change of ``BIST_EN``, so BIST is entered only from a stopped data path.
+
+1. The request reaches the core by handshake. The aligner stops releasing,
+   and the merge lanes finish the lines already released.
+2. The request reaches the link domain. Every lane finishes the packet in
+   progress, pauses its link, holds its memory enable low, clears its
+   write pointer and tag queue and acknowledges.
+3. ``jfa_mbist`` holds every memory enable low for one cycle, sets
+   ``BIST_EN`` from a core flip-flop, holds them low for one more cycle and
+   runs March C- on all sixteen SRAMs at once: up(w0), up(r0,w1), up(r1,w0),
+   down(r0,w1), down(r1,w0), up(r0), with the words all zero and all one.
+   Writes use port A's BIST pins and reads port B's, 5,120 core cycles.
+4. It keeps one idle cycle on each side of the fall of ``BIST_EN``, clears
+   every reader, and releases the request. Every chip resynchronizes and the
+   aligner acquires.
+
+``BIST_STATUS`` then holds the result: one fail bit per chip, set when any
+read of that chip's SRAM differed from the expected word. A BIST start
+while BIST runs is ignored.
+
+``A_BIST_CLK`` is ``clk_core`` through a clock gate and ``B_BIST_CLK`` is
+joined to the ``B_CLK`` net, because the Liberty of the SRAM times
+``B_DOUT`` from ``B_CLK`` alone.
+
+8 Clocks and modes
+==================
+
+.. table:: Clocks
+
+   ==================================  =======================  ==========  ==============================
+   SDC clock                           Source                   Period      Setup / hold uncertainty
+   ==================================  =======================  ==========  ==============================
+   ``clk_core``                        port                     8.680 ns    0.261 / 0.050 ns
+   ``clk_link``                        port                     52.083 ns   1.563 / 0.050 ns
+   ``clk_reg``                         port                     40.000 ns   1.200 / 0.050 ns
+   ``clk_test``                        port                     10.000 ns   0.300 / 0.050 ns
+   ``clk_shift0`` to ``clk_shift3``    divider of ``clk_test``  40.000 ns   1.200 / 0.050 ns
+   ==================================  =======================  ==========  ==============================
+
+The four input clocks are asynchronous to each other. The shift clocks
+rise at 0, 10, 20 and 30 ns of their period.
+
+.. table:: Modes
+
+   ===========  =============  ============  ==========================  ==================================
+   Mode         ``scan_mode``  ``scan_en``   BIST                        Clocks
+   ===========  =============  ============  ==========================  ==================================
+   ``func``     0              0             off                         ``clk_core``, ``clk_link``, ``clk_reg``
+   ``bist``     0              0             ``BIST_EN`` from a flop     ``clk_core``, ``clk_link``, ``clk_reg``
+   ``capture``  1              0             off                         ``clk_test``, shift clocks
+   ``shift``    1              1             off                         ``clk_test``, shift clocks
+   ===========  =============  ============  ==========================  ==================================
+
+9 Scan
+======
+
+Every flip-flop outside the shift clock divider is a scan flip-flop. There
+are sixteen chains in four groups. Chains ``4g`` to ``4g+3`` form group
+``g``, shift on ``clk_shift<g>`` and have equal lengths within one
+flip-flop. A chain never leaves its group and never ends on a
+synchronizer's first stage. A lockup latch is placed where a chain passes
+between clock sub-trees.
+
+The divider is a two-bit Johnson counter on ``clk_test``. It is held in
+reset until ``scan_mode``, passed through a two-flop synchronizer on
+``clk_test``, is 1, so it always starts one fixed number of ``clk_test``
+edges after ``scan_mode`` rises. The output ``scan_phase`` is high for the
+``clk_test`` period that starts with the rising edge of ``clk_shift0``, so
+the tester can find the phase of the shift clocks.
+
+``scan_en`` and the scan-mode reset (taken from ``rst_core_n`` while
+``scan_mode`` is 1) are captured by a flip-flop on ``clk_shift0`` and passed
+along flip-flops on ``clk_shift1``, ``clk_shift2`` and ``clk_shift3``,
+outside the chains. Group ``g`` takes its scan enable, clock-gate test
+enable and reset from stage ``g``. These stage flip-flops are cleared
+asynchronously while ``scan_mode`` is 0, so the scan enables are 0 in the
+functional modes from power-up on.
+
+Each clock sub-tree starts at a clock multiplexer that takes its functional
+clock while ``scan_mode`` is 0 and its group's shift clock while it is 1.
+A group is made of whole sub-trees, and holds a quarter of the scan
+flip-flops within 2%. All sub-trees are built to one insertion target.
+
+10 Floorplan and power
+======================
+
+The core outline is 1.5 times as wide as it is high, sized from the
+synthesized netlist so that cells and macros fill 52% of it. The SRAMs form
+four rows of four columns, facing each other in pairs across two
+horizontal logic channels, with the central band between the pairs.
+
+.. code-block:: text
+
+    north edge: supply taps
+    +--------------------------------------------------------------------+
+    | row A (R0, pins down)  c0     c2    |s|  c4     c6      |          |
+    | channel N: lanes, tag queues and readers 0-7     -> merge 0, packer 0 -> axis0
+    | row B (MX, pins up)    c1     c3    |p|  c5     c7      |   east   |
+    | central band: aligner, BIST sequencer   i                |   strip  |
+    | row C (R0, pins down)  c8     c10   |n|  c12    c14     |          |
+    | channel S: lanes, tag queues and readers 8-15    -> merge 1, packer 1 -> axis1
+    | row D (MX, pins up)    c9     c11   |e|  c13    c15     |          |
+    | south strip: register block, test clocks, reset synchronizers      |
+    +--------------------------------------------------------------------+
+    west edge: links 0-7 at channel N, 8-15 at channel S
+    east edge: clk_core at the central band
+
+Chip ``2k`` of the upper row sits in row A and chip ``2k+1`` in row B, both
+in column ``k``, and the lower row uses rows C and D the same way. The
+SRAMs block Metal1 to Metal4, so signals between the channels and the
+central band pass through the spine between columns 1 and 2, the 20 um gaps
+between SRAMs of a row and the east and west strips. The spine is at least
+60 um wide. Each chip slice (lane, tag queue, reader) is placed in its
+channel beside its SRAM's pins.
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
+straps over the whole core that cross every SRAM's Metal4 supply pins, and
+vertical TopMetal1 straps. TopMetal2 belongs to the chip, which feeds each
+rail through five taps on the north edge and five on the south edge. The
+static IR drop limit is 2% of the supply at 1.25 times the power of each
+workload, which is 1.6% at the workload's own power.
+
+11 Targets
+==========
+
+.. table:: Targets
+
+   ==================================================  ======================================
+   Target                                              Limit
+   ==================================================  ======================================
+   Setup and hold, every mode, slow corner             slack 0 or more
+   Hold, every mode, fast corner                       slack 0 or more
+   Core clock insertion delay                          3.0 ns or less
+   Skew within each shift group                        0.6 ns or less
+   Hold buffer area                                    under 10% of cell area
+   Static IR drop per rail, both workloads             1.6% or less at the workload's power
+   FIFO write to ``link_pause``                        95.5 ns or less
+   Throughput of the sustained workload                2,600 pixels per 1,000 core cycles
+   ==================================================  ======================================
+
+The throughput is counted by the testbench's sustained workload as
+``FIGURE pixels_per_kcycle``. It counts the chip pixels (gap pixels and
+headers excluded) of the lines released from one release to the release
+at least sixteen lines later, per 1,000 core cycles between those two
+releases. At full link rate the sixteen chips deliver 4,096 pixels every
+1,566 core cycles, which is 2,615.6.

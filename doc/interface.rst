@@ -174,10 +174,15 @@ Writes to read-only registers are ignored. Every transfer is acknowledged.
    0x38    ``TIMEOUT_MARKS``    RO      0           Bit ``i``: chip ``i`` carries a time-out mark
    ======  ===================  ======  ==========  ============================================================
 
-FORMAT 3 is kept as written and packs as 12-bit. The counters count from
+FORMAT 3 is kept as written, packs as 12-bit and is sent as 0 in the
+headers. ``CHIPS_MISSING`` adds the missing chips of every sent line,
+disabled chips included. ``TAGS_STALE`` includes the tags dropped during an
+acquisition. Tags dropped while a chip resynchronizes, while RUN is 0 or
+while BIST runs are not counted. The counters count from
 the core reset, wrap at 2^32 and are cleared by a core reset only.
-``OVERFLOW`` is cleared by a link reset only. ``STATUS`` reads
-CORE_OPEN = 1 when the core domain is out of reset and reloaded, and
+``OVERFLOW`` is cleared by a link reset only. ``STATUS`` bits 0 and 1 are
+kept in the register domain. CORE_OPEN is 1 once a reload of the core
+shadow has been acknowledged after the core's in-reset flag fell, and
 LINK_OPEN likewise for the link domain.
 
 The registers ``BIST_STATUS``, ``STATUS`` bit 2, the counters and

@@ -214,7 +214,7 @@ when it is resynchronizing, or when it carries a time-out mark. The
 aligner releases N when any of these holds:
 
 - every enabled chip that is not excused shows ``MATCH``, ``MATCH_FULL``
-  or ``NEWER``;
+  or ``NEWER``, and there is at least one such chip;
 - the time-out expires;
 - some chip shows ``MATCH_FULL``.
 
@@ -247,8 +247,8 @@ released lines (one being read and one waiting). This is the only stall.
 4.4 Acquisition
 ---------------
 
-After a core reset, after BIST, and when ``CONTROL.RUN`` rises, the aligner
-has no N. It broadcasts ``acquire``, and the readers then treat every head
+After a core reset, after a link reset, after BIST, and when
+``CONTROL.RUN`` rises, the aligner has no N. It broadcasts ``acquire``, and the readers then treat every head
 tag whose line is not 0 as stale and show ``MATCH`` for a head tag of line 0
 of any frame. The release rules are unchanged. At the first release the
 aligner takes the frame number F from the OR bus and sets N to line 1 of
@@ -263,9 +263,11 @@ drop every head tag, so the FIFOs drain and no link stays paused.
 ---------------------
 
 A chip resynchronizes after a reset of the link domain and after BIST.
-While it does so it is excused, and its reader drops every head tag whose
-line is not 0. The first line-0 tag ends the resynchronization, and the
-tag is then compared like any other.
+Its reader then drops every head tag whose line is not 0, and the first
+line-0 tag ends the resynchronization. Because both events also start an
+acquisition, every chip then waits for line 0 of a new frame. Outside an
+acquisition a resynchronizing chip is excused until it shows a status
+other than ``NONE``.
 
 4.6 Skew tolerance
 ------------------
@@ -311,7 +313,9 @@ its side of every FIFO, tag queue and handshake that it shares with the
 domain in reset, holds that side clear for as long as it sees the flag, and
 returns an acknowledgement while it does so. The flag falls only when the
 domain's reset has been released for its settle count and both
-acknowledgements are high. The settle count is longer than the round trip
+acknowledgements are high. The register domain shares no FIFO with the
+others and its handshakes tolerate a reset on either side, so its flag
+waits only for its settle count. The settle count is longer than the round trip
 of the synchronizers, so an acknowledgement left over from an earlier reset
 has fallen before it is read. A reset of any length that reaches the
 reset synchronizer is therefore seen by both other domains.
@@ -394,8 +398,10 @@ Each released line is one packet on each stream, ended by ``tlast``. It
 starts with a frame header word when the line is the first released line
 of a new frame number, then a line header word, then the pixel words.
 ``tuser`` is high on the frame header word and on the last word of a line
-cut by a link reset (section 5.3). The header words are given in the
-interface datasheet.
+cut by a link reset (section 5.3). The frame header goes ahead of the first
+sent line whose frame number differs from that of the last sent line, and
+ahead of the first line after an acquisition. Skipped lines do not count.
+The header words are given in the interface datasheet.
 
 7 Memory BIST
 =============
@@ -420,7 +426,13 @@ a change of ``BIST_EN``, so BIST is entered only from a stopped data path.
 
 ``BIST_STATUS`` then holds the result: one fail bit per chip, set when any
 read of that chip's SRAM differed from the expected word. A BIST start
-while BIST runs is ignored.
+while BIST runs, or while the core domain is in reset, is ignored. Tags
+dropped while BIST runs are not counted.
+
+The order of the steps matters. The readers are cleared only after every
+lane has stopped and cleared its write side, and the lanes restart only
+after the readers are cleared, because clearing one side of a FIFO while
+the other is active breaks the pointer arithmetic.
 
 ``A_BIST_CLK`` is ``clk_core`` through a clock gate and ``B_BIST_CLK`` is
 joined to the ``B_CLK`` net, because the Liberty of the SRAM times

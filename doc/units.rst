@@ -44,14 +44,18 @@ by these names, so they are fixed.
    ``u_test_clocks``            ``jfa_test_clocks``     shift clocks, scan enable stages
    ===========================  ======================  ==================================
 
-Inside the wrappers the kit cell is always the instance ``u_cell``, so a
+Inside the wrappers the kit cell is the instance ``u_cell``, so a
 constraint names for example ``g_chip[3].u_core_root.u_clock_mux.u_cell``.
+In ``jfa_clock_buffer`` it sits in a generate block, ``g_cell.u_cell``.
 ``jfa_clock_root`` holds ``u_clock_mux`` (``jfa_clock_mux``) and
 ``u_reset_sync`` (``jfa_reset_sync``). ``jfa_test_clocks`` holds the divider
 flip-flops ``divider_q[1:0]``, the shift clock drivers
 ``g_shift[g].u_driver`` (``jfa_clock_buffer``) whose outputs are the shift
 clocks, the scan-mode synchronizer ``u_mode_sync`` and the stage
-flip-flops ``stage_scan_enable[3:0]`` and ``stage_reset_n[3:0]``.
+flip-flops ``stage_scan_enable[3:0]`` and ``stage_reset_n[3:0]``, and the
+phase marker ``divider_phase_q``. The divider and the phase marker are the
+only flip-flops that are not scanned. ``u_stop_sync`` in the top carries the
+BIST stop request into the link domain.
 
 2 Clock and reset roots
 =======================
@@ -182,14 +186,20 @@ destination, or are held data qualified by a synchronized signal.
    ``read_request``          in   1      From the merge lane, read one word of the oldest released slot
    ``read_word``             in   7      Word within the slot
    ``read_last``             in   1      With the last read of the slot, marks it done
-   ``read_data``             out  32     Registered SRAM read data, two cycles after the request
+   ``read_data``             out  32     Registered SRAM read data, see below
    ``drop_bad``              out  1      Pulse, a CRC or length tag was dropped
    ``drop_stale``            out  1      Pulse, a stale tag was dropped
    ``sram_*``                out         Port B and BIST pins of the SRAM wrapper
    ``bist_*``                in          Broadcast BIST commands (section 4.8)
    ``bist_fail``             out  1      Sticky compare failure
-   ``scan_mode``             in   1      Holds memory enables low, read data takes the bypass
    ========================  ===  =====  =================================================================================
+
+The reader samples ``read_request`` at core edge E and registers the SRAM
+address at E, the SRAM takes it at E + 1, and ``read_data`` loads at E + 2
+and holds the word until the next read. A merge lane that registers its
+request at edge k therefore sees the word after edge k + 3
+(``READ_LATENCY`` = 3). The scan bypass and the memory enable hold are in
+the SRAM wrapper.
 
 4.4 SRAM wrapper
 ----------------

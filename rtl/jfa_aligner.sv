@@ -1,0 +1,392 @@
+// --------------------------------------------------------------------
+// jfa_aligner.sv
+// Frame aligner: next line, release decision, time-out
+// --------------------------------------------------------------------
+
+module jfa_aligner
+  import jfa_pkg::*;
+(
+  input  logic                  clock,
+  input  logic                  reset_n,
+  input  logic                  test_enable,
+
+  input  logic [CHIPS-1:0][1:0] status,
+  input  logic [ROWS-1:0][15:0] row_match_frame,
+  input  logic [ROWS-1:0]       row_match_counter,
+
+  input  logic                  run,
+  input  logic [CHIPS-1:0]      chip_enable,
+  input  logic [15:0]           timeout,
+
+  input  logic [ROWS-1:0]       line_done,
+  input  logic                  hold,
+  input  logic                  open,
+  input  logic                  restart,
+  input  logic                  link_in_reset,
+
+  output logic [15:0]           next_frame,
+  output logic [7:0]            next_line,
+  output logic                  acquire,
+  output logic                  resync,
+
+  output logic [CHIPS-1:0]      release_take,
+  output logic [CHIPS-1:0]      release_drop,
+  output logic                  release_valid,
+  output logic [15:0]           release_frame,
+  output logic [7:0]            release_line,
+  output logic                  release_counter,
+  output logic [CHIPS-1:0]      release_missing,
+  output logic [CHIPS-1:0]      release_enable,
+  output logic                  release_first,
+
+  output logic [CHIPS-1:0]      timeout_marks,
+  output logic                  idle,
+  output logic                  line_released,
+  output logic                  line_skipped,
+  output logic [4:0]            missing_count
+);
+
+  localparam logic [1:0] HOLDOFF_CYCLES = 2'd3;
+  localparam logic [1:0] ROW_LINES      = 2'd2;
+
+  logic [CHIPS-1:0] ready;
+  logic [CHIPS-1:0] matched;
+  logic [CHIPS-1:0] full;
+  logic [CHIPS-1:0] waiting;
+  logic [CHIPS-1:0] present;
+  logic [CHIPS-1:0] resync_mask;
+
+  logic all_ready;
+  logic any_ready;
+  logic any_full;
+  logic any_matched;
+  logic any_present;
+
+  logic [1:0] holdoff;
+  logic       listening;
+  logic       stall;
+  logic       allowed;
+  logic       decide;
+  logic       sent;
+  logic       advance;
+
+  logic run_delayed;
+  logic acquire_start;
+  logic link_in_reset_delayed;
+
+  logic [15:0] bus_frame;
+  logic        bus_counter;
+  logic [23:0] following_line;
+  logic        frame_is_new;
+  logic        last_valid;
+
+  logic        timer_running;
+  logic        timer_start;
+  logic        timer_clear;
+  logic        timer_enable;
+  logic [15:0] timer_count;
+  logic        expired;
+
+  logic [ROWS-1:0][1:0] held_lines;
+  logic [4:0]           missing_total;
+
+  logic line_clock;
+  logic descriptor_clock;
+  logic timer_clock;
+
+  // ------------------------------------------------------------------
+  // Chip status decode
+  // ------------------------------------------------------------------
+
+  // Resynchronizing chips are excused only outside acquisition, because
+  // acquisition already discards every tag up to line 0 on every chip.
+  always_comb begin
+    for (int i = 0; i < CHIPS; i++) begin
+      ready[i]   = status[i] != STATUS_NONE;
+      matched[i] = status[i] == STATUS_MATCH || status[i] == STATUS_MATCH_FULL;
+      full[i]    = status[i] == STATUS_MATCH_FULL;
+      waiting[i] = chip_enable[i] && !timeout_marks[i] && !(resync_mask[i] && !acquire);
+    end
+  end
+
+  assign present     = matched & chip_enable;
+  assign all_ready   = &(ready | ~waiting);
+  assign any_ready   = |(ready & waiting);
+  assign any_full    = |full;
+  assign any_matched = |matched;
+  assign any_present = |present;
+
+  // ------------------------------------------------------------------
+  // Release decision
+  // ------------------------------------------------------------------
+
+  // A line is released only once some waiting chip has a tag, so a wait
+  // set that is empty (all chips disabled or excused) never releases.
+  // Statuses are ignored while BIST holds the aligner, because the readers
+  // then see their lanes cleared before they are flushed themselves.
+  assign listening = holdoff == 2'd0 && !hold;
+
+  always_comb begin
+    stall = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (held_lines[r] == ROW_LINES && !line_done[r]) begin
+        stall = 1'b1;
+      end
+    end
+  end
+
+  assign allowed = listening && !stall && open && run && !link_in_reset;
+  assign decide  = allowed && ((all_ready && any_ready) || expired || any_full);
+  assign sent    = decide && any_present;
+  assign advance = decide && (any_matched || !acquire);
+
+  // ------------------------------------------------------------------
+  // Mode events
+  // ------------------------------------------------------------------
+
+  // Every chip resynchronizes after a link reset, so the aligner acquires
+  // again rather than skipping the rest of the frame line by line.
+  assign acquire_start = restart || (run && !run_delayed) || (link_in_reset_delayed && !link_in_reset);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      run_delayed           <= 1'b0;
+      link_in_reset_delayed <= 1'b0;
+      resync                <= 1'b0;
+    end else begin
+      run_delayed           <= run;
+      link_in_reset_delayed <= link_in_reset;
+      resync                <= restart || (link_in_reset_delayed && !link_in_reset);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      holdoff <= HOLDOFF_CYCLES;
+    end else if (decide || acquire_start || link_in_reset) begin
+      holdoff <= HOLDOFF_CYCLES;
+    end else if (holdoff != 2'd0) begin
+      holdoff <= holdoff - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      acquire <= 1'b1;
+    end else if (acquire_start) begin
+      acquire <= 1'b1;
+    end else if (decide && any_matched) begin
+      acquire <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Next line
+  // ------------------------------------------------------------------
+
+  assign bus_frame      = row_match_frame[0] | row_match_frame[1];
+  assign bus_counter    = |row_match_counter;
+  assign following_line = {next_frame, next_line} + 24'd1;
+
+  jfa_clock_gate u_line_gate (
+    .clock       (clock),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clock (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      next_frame <= '0;
+      next_line  <= '0;
+    end else if (acquire) begin
+      next_frame <= bus_frame;
+      next_line  <= 8'd1;
+    end else begin
+      next_frame <= following_line[23:8];
+      next_line  <= following_line[7:0];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Release descriptor
+  // ------------------------------------------------------------------
+
+  // The last sent frame stays in release_frame, so it serves as the
+  // reference for the frame header decision.
+  assign frame_is_new = !last_valid || next_frame != release_frame;
+
+  jfa_clock_gate u_descriptor_gate (
+    .clock       (clock),
+    .enable      (sent),
+    .test_enable (test_enable),
+    .gated_clock (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      release_frame   <= '0;
+      release_line    <= '0;
+      release_counter <= 1'b0;
+      release_missing <= '0;
+      release_enable  <= '0;
+      release_first   <= 1'b0;
+    end else begin
+      release_frame   <= acquire ? bus_frame : next_frame;
+      release_line    <= acquire ? 8'd0 : next_line;
+      release_counter <= bus_counter;
+      release_missing <= ~present;
+      release_enable  <= chip_enable;
+      release_first   <= acquire || frame_is_new;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      last_valid <= 1'b0;
+    end else if (acquire_start) begin
+      last_valid <= 1'b0;
+    end else if (sent) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      release_valid <= 1'b0;
+      release_take  <= '0;
+      release_drop  <= '0;
+    end else begin
+      release_valid <= sent;
+      release_take  <= decide ? present : '0;
+      release_drop  <= decide ? matched & ~chip_enable : '0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Time-out
+  // ------------------------------------------------------------------
+
+  assign timer_clear  = decide || !run || !open || link_in_reset || acquire_start;
+  assign timer_start  = !timer_running && listening && any_ready;
+  assign timer_enable = timer_running || timer_start;
+
+  jfa_clock_gate u_timer_gate (
+    .clock       (clock),
+    .enable      (timer_enable),
+    .test_enable (test_enable),
+    .gated_clock (timer_clock)
+  );
+
+  always_ff @(posedge timer_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      timer_count <= '0;
+    end else if (timer_running) begin
+      timer_count <= timer_count + 16'd1;
+    end else begin
+      timer_count <= '0;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      timer_running <= 1'b0;
+      expired       <= 1'b0;
+    end else if (timer_clear) begin
+      timer_running <= 1'b0;
+      expired       <= 1'b0;
+    end else begin
+      if (timer_start) begin
+        timer_running <= 1'b1;
+      end
+      if (timer_running && timer_count >= timeout) begin
+        expired <= 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Time-out marks and resynchronization mask
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      timeout_marks <= '0;
+    end else begin
+      for (int i = 0; i < CHIPS; i++) begin
+        if (decide && expired && chip_enable[i] && !ready[i]) begin
+          timeout_marks[i] <= 1'b1;
+        end else if (listening && ready[i]) begin
+          timeout_marks[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      resync_mask <= '0;
+    end else if (link_in_reset || restart) begin
+      resync_mask <= '1;
+    end else begin
+      for (int i = 0; i < CHIPS; i++) begin
+        if (listening && ready[i]) begin
+          resync_mask[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Lines held by the merge lanes
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_lines <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (sent && !line_done[r]) begin
+          held_lines[r] <= held_lines[r] + 2'd1;
+        end else if (!sent && line_done[r]) begin
+          held_lines[r] <= held_lines[r] - 2'd1;
+        end
+      end
+    end
+  end
+
+  assign idle = held_lines == '0;
+
+  // ------------------------------------------------------------------
+  // Counter events
+  // ------------------------------------------------------------------
+
+  always_comb begin
+    missing_total = '0;
+    for (int i = 0; i < CHIPS; i++) begin
+      missing_total = missing_total + 5'(release_missing[i]);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      line_released <= 1'b0;
+      line_skipped  <= 1'b0;
+      missing_count <= '0;
+    end else begin
+      line_released <= release_valid;
+      line_skipped  <= decide && !any_present;
+      missing_count <= release_valid ? missing_total : 5'd0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_held_check
+    assert property (@(posedge clock) disable iff (!reset_n) held_lines[r] <= ROW_LINES);
+    assert property (@(posedge clock) disable iff (!reset_n) !(line_done[r] && held_lines[r] == 2'd0));
+  end
+
+endmodule

@@ -1,0 +1,405 @@
+// --------------------------------------------------------------------
+// jfa_fifo_reader.sv
+// FIFO read side, head compare and BIST collar
+// --------------------------------------------------------------------
+
+module jfa_fifo_reader
+  import jfa_pkg::*;
+(
+  input  logic                    clock,
+  input  logic                    reset_n,
+  input  logic                    test_enable,
+  input  logic                    flush,
+  input  logic                    resync,
+
+  input  logic [POINTER_BITS-1:0] write_pointer_gray,
+  output logic [POINTER_BITS-1:0] read_pointer_gray,
+
+  input  logic                    head_valid,
+  input  jfa_tag_t                head,
+  input  logic                    tag_full,
+  output logic                    pop,
+
+  input  logic [15:0]             next_frame,
+  input  logic [7:0]              next_line,
+  input  logic                    acquire,
+  input  logic                    run,
+  output logic [1:0]              status,
+  output logic [15:0]             match_frame,
+  output logic                    match_counter,
+  input  logic                    release_take,
+  input  logic                    release_drop,
+  output logic                    drop_bad,
+  output logic                    drop_stale,
+
+  input  logic                    read_request,
+  input  logic [WORD_BITS-1:0]    read_word,
+  input  logic                    read_last,
+  output logic [DATA_BITS-1:0]    read_data,
+
+  output logic                    sram_read_enable,
+  output logic [ADDRESS_BITS-1:0] sram_read_address,
+  input  logic [DATA_BITS-1:0]    sram_read_data,
+  output logic                    sram_bist_select,
+  output logic                    sram_bist_write,
+  output logic                    sram_bist_read,
+  output logic [ADDRESS_BITS-1:0] sram_bist_address,
+  output logic [DATA_BITS-1:0]    sram_bist_data,
+
+  input  logic                    bist_select,
+  input  logic                    bist_write,
+  input  logic                    bist_read,
+  input  logic [ADDRESS_BITS-1:0] bist_address,
+  input  logic                    bist_value,
+  input  logic                    bist_compare,
+  input  logic                    bist_expect,
+  output logic                    bist_fail
+);
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+  typedef logic [23:0]             line_key_t;
+
+  localparam pointer_t FULL_FILL = pointer_t'(FIFO_WORDS - SLOT_WORDS);
+
+  function automatic pointer_t gray_to_binary(pointer_t gray);
+    pointer_t binary;
+    binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
+    for (int b = POINTER_BITS - 2; b >= 0; b--) begin
+      binary[b] = binary[b+1] ^ gray[b];
+    end
+    return binary;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Pointers and fill
+  // ------------------------------------------------------------------
+
+  pointer_t write_pointer_synchronized;
+  pointer_t write_pointer;
+  pointer_t read_pointer;
+  logic     fifo_full;
+
+  jfa_sync #(
+    .WIDTH (POINTER_BITS)
+  ) u_write_pointer_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (write_pointer_gray),
+    .data_out (write_pointer_synchronized)
+  );
+
+  assign write_pointer = gray_to_binary(write_pointer_synchronized);
+
+  // The full flag is registered on its own to keep the pointer subtraction
+  // out of the head compare path.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fifo_full <= 1'b0;
+    end else begin
+      fifo_full <= (write_pointer - read_pointer) > FULL_FILL;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Head classification
+  // ------------------------------------------------------------------
+
+  line_key_t head_key;
+  line_key_t next_key;
+  line_key_t key_difference;
+  logic      drop_pending;
+  logic      resyncing;
+  logic      take;
+  logic      drop_released;
+  logic      examine;
+  logic      bad;
+  logic      line_zero;
+  logic      waiting;
+  logic      compared;
+  logic      matched;
+  logic      stale;
+  logic      newer;
+  logic      quiet_drop;
+
+  assign head_key       = {head.frame, head.line};
+  assign next_key       = {next_frame, next_line};
+  assign key_difference = head_key - next_key;
+
+  assign take          = release_take && head_valid && !flush;
+  assign drop_released = release_drop && head_valid && !flush;
+  assign pop           = drop_pending || take || drop_released;
+
+  // A head is examined only when it did not leave the queue in this cycle.
+  assign examine    = head_valid && !pop && !flush;
+  assign bad        = !head.crc_ok || !head.length_ok;
+  assign line_zero  = head.line == '0;
+  assign waiting    = resyncing && !line_zero;
+  assign compared   = examine && !bad && run && !waiting;
+  assign matched    = compared && (acquire ? line_zero : (head_key == next_key));
+  assign stale      = compared && (acquire ? !line_zero : key_difference[23]);
+  assign newer      = compared && !acquire && !matched && !stale;
+  assign quiet_drop = examine && !bad && (!run || waiting);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      resyncing <= 1'b0;
+    end else if (resync) begin
+      resyncing <= 1'b1;
+    end else if (examine && !bad && line_zero) begin
+      resyncing <= 1'b0;
+    end
+  end
+
+  // Status and drops
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      status        <= STATUS_NONE;
+      match_frame   <= '0;
+      match_counter <= 1'b0;
+      drop_pending  <= 1'b0;
+      drop_bad      <= 1'b0;
+      drop_stale    <= 1'b0;
+    end else begin
+      if (matched) begin
+        status <= (tag_full || fifo_full) ? STATUS_MATCH_FULL : STATUS_MATCH;
+      end else if (newer) begin
+        status <= STATUS_NEWER;
+      end else begin
+        status <= STATUS_NONE;
+      end
+      match_frame   <= matched ? head.frame : '0;
+      match_counter <= matched && head.counter;
+      drop_pending  <= (examine && bad) || stale || quiet_drop;
+      drop_bad      <= examine && bad;
+      drop_stale    <= stale;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Release queue
+  // ------------------------------------------------------------------
+
+  logic [SLOT_BITS-1:0] queue_slot [2];
+  logic [1:0]           queue_count;
+  logic                 queue_ready;
+  logic                 read_done;
+
+  assign queue_ready = (queue_count != '0) && !flush;
+  assign read_done   = read_request && read_last && queue_ready;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      queue_slot[0] <= '0;
+      queue_slot[1] <= '0;
+      queue_count   <= '0;
+    end else if (flush) begin
+      queue_count <= '0;
+    end else begin
+      case ({take, read_done})
+        2'b10: begin
+          queue_slot[queue_count[0]] <= head.slot;
+          queue_count                <= queue_count + 1'b1;
+        end
+        2'b01: begin
+          queue_slot[0] <= queue_slot[1];
+          queue_count   <= queue_count - 1'b1;
+        end
+        2'b11: begin
+          if (queue_count[1]) begin
+            queue_slot[0] <= queue_slot[1];
+            queue_slot[1] <= head.slot;
+          end else begin
+            queue_slot[0] <= head.slot;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Slot freeing
+  // ------------------------------------------------------------------
+
+  logic [SLOTS-1:0]     slot_done;
+  logic [SLOTS-1:0]     slot_finish;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic                 freeing;
+  logic                 free_last;
+  logic                 pointer_clock;
+
+  assign read_slot = read_pointer[ADDRESS_BITS-1:WORD_BITS];
+  assign freeing   = slot_done[read_slot] && !flush;
+  assign free_last = read_pointer[WORD_BITS-1:0] == '1;
+
+  always_comb begin
+    slot_finish = '0;
+    if ((drop_pending || drop_released) && !take) begin
+      slot_finish[head.slot] = 1'b1;
+    end
+    if (read_done) begin
+      slot_finish[queue_slot[0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_done <= '0;
+    end else if (flush) begin
+      slot_done <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_finish[s]) begin
+          slot_done[s] <= 1'b1;
+        end else if (freeing && free_last && (read_slot == SLOT_BITS'(s))) begin
+          slot_done[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  jfa_clock_gate u_pointer_gate (
+    .clock       (clock),
+    .enable      (freeing || flush),
+    .test_enable (test_enable),
+    .gated_clock (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pointer      <= '0;
+      read_pointer_gray <= '0;
+    end else if (flush) begin
+      read_pointer      <= '0;
+      read_pointer_gray <= '0;
+    end else begin
+      read_pointer      <= read_pointer + 1'b1;
+      read_pointer_gray <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Read path
+  // ------------------------------------------------------------------
+
+  logic read_blank;
+  logic read_blank_late;
+  logic read_active_late;
+  logic address_clock;
+  logic data_clock;
+
+  jfa_clock_gate u_address_gate (
+    .clock       (clock),
+    .enable      (read_request),
+    .test_enable (test_enable),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sram_read_address <= '0;
+    end else begin
+      sram_read_address <= {queue_slot[0], read_word};
+    end
+  end
+
+  // A request with no released slot returns a zero word.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sram_read_enable <= 1'b0;
+      read_blank       <= 1'b0;
+      read_active_late <= 1'b0;
+      read_blank_late  <= 1'b0;
+    end else begin
+      sram_read_enable <= read_request && queue_ready;
+      read_blank       <= read_request && !queue_ready;
+      read_active_late <= sram_read_enable || sram_bist_read;
+      read_blank_late  <= read_blank;
+    end
+  end
+
+  jfa_clock_gate u_data_gate (
+    .clock       (clock),
+    .enable      (read_active_late || read_blank_late),
+    .test_enable (test_enable),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= read_blank_late ? '0 : sram_read_data;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // BIST collar
+  // ------------------------------------------------------------------
+
+  logic bist_value_held;
+  logic bist_compare_held;
+  logic bist_expect_held;
+  logic bist_address_clock;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sram_bist_select  <= 1'b0;
+      sram_bist_write   <= 1'b0;
+      sram_bist_read    <= 1'b0;
+      bist_value_held   <= 1'b0;
+      bist_compare_held <= 1'b0;
+      bist_expect_held  <= 1'b0;
+    end else begin
+      sram_bist_select  <= bist_select;
+      sram_bist_write   <= bist_write;
+      sram_bist_read    <= bist_read;
+      bist_value_held   <= bist_value;
+      bist_compare_held <= bist_compare;
+      bist_expect_held  <= bist_expect;
+    end
+  end
+
+  jfa_clock_gate u_bist_address_gate (
+    .clock       (clock),
+    .enable      (bist_write || bist_read),
+    .test_enable (test_enable),
+    .gated_clock (bist_address_clock)
+  );
+
+  always_ff @(posedge bist_address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sram_bist_address <= '0;
+    end else begin
+      sram_bist_address <= bist_address;
+    end
+  end
+
+  assign sram_bist_data = {DATA_BITS{bist_value_held}};
+
+  // Sticky compare failure
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_select && !sram_bist_select) begin
+      bist_fail <= 1'b0;
+    end else if (bist_compare_held && (read_data != {DATA_BITS{bist_expect_held}})) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+  // A link-side clear returns the write pointer to 0 at once, so that jump is allowed.
+  assert property (@(posedge clock) disable iff (!reset_n || flush)
+    $stable(write_pointer_synchronized)
+    || (gray_to_binary(write_pointer_synchronized) == gray_to_binary($past(write_pointer_synchronized)) + 1'b1)
+    || (write_pointer_synchronized == '0));
+
+  assert property (@(posedge clock) disable iff (!reset_n || flush)
+    !(take && (queue_count == 2'd2) && !read_done));
+
+endmodule

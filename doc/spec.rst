@@ -200,6 +200,11 @@ status that it returns to the aligner.
 - A newer head gives ``NEWER``. The chip is missing for N and keeps the tag.
 - No head gives ``NONE``.
 
+The reader of a chip that is disabled in ``CHIP_ENABLE`` drops every head
+tag, as it does for every chip while ``CONTROL.RUN`` is 0. A disabled chip
+that keeps sending therefore never matches, never fills its FIFO and never
+drives the OR bus.
+
 A reader that is resynchronizing (after a link reset or BIST, section 4.5)
 drops every head tag whose line is not 0. Each reader also drives its head
 tag's frame number and counter select onto a per-row OR bus when its status
@@ -223,9 +228,12 @@ The time-out counter starts when the first enabled, unexcused chip shows
 expires when it reaches ``TIMEOUT``. It restarts from 0 after every
 release. A time-out mark is set on each enabled chip whose status was
 ``NONE`` at a release by time-out, and is cleared as soon as that chip
-shows ``MATCH``, ``MATCH_FULL`` or ``NEWER``. A silent chip therefore costs
-one time-out and then no more waiting, so the other fifteen keep their
-throughput.
+shows ``MATCH``, ``MATCH_FULL`` or ``NEWER``, or drops a stale tag. A silent
+chip therefore costs one time-out and then no more waiting, so the other
+fifteen keep their throughput. A chip that is only a few cycles later than
+the others after one lost line drops its next tag as stale, which clears
+the mark, so it is waited for again from the following line. A chip that
+is later than ``TIMEOUT`` on every line costs one time-out per line.
 
 The release decision takes exactly one core cycle, from the readers'
 registered status bits to the release register. It is neither pipelined

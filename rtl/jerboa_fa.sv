@@ -275,6 +275,7 @@ module jerboa_fa
     .open              (core_open),
     .restart           (bist_restart),
     .link_in_reset     (core_peer_in_reset[0]),
+    .stale_drop        (drop_stale),
     .next_frame        (next_frame),
     .next_line         (next_line),
     .acquire           (acquire),
@@ -592,7 +593,9 @@ module jerboa_fa
       .next_frame         (next_frame),
       .next_line          (next_line),
       .acquire            (acquire),
-      .run                (core_config.run),
+      // A disabled chip's reader drops every head, so its tags never
+      // match, never fill its FIFO and never reach the row OR bus.
+      .run                (core_config.run && core_config.chip_enable[i]),
       .status             (reader_status[i]),
       .match_frame        (match_frame[i]),
       .match_counter      (match_counter[i]),

@@ -23,6 +23,7 @@ module jfa_aligner
   input  logic                  open,
   input  logic                  restart,
   input  logic                  link_in_reset,
+  input  logic [CHIPS-1:0]      stale_drop,
 
   output logic [15:0]           next_frame,
   output logic [7:0]            next_line,
@@ -309,6 +310,10 @@ module jfa_aligner
   // Time-out marks and resynchronization mask
   // ------------------------------------------------------------------
 
+  // A stale tag also clears the mark, because it shows that the chip is
+  // alive. A chip that lags the others by a few cycles after one lost
+  // line would otherwise stay marked, and missing, for good.
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       timeout_marks <= '0;
@@ -316,7 +321,7 @@ module jfa_aligner
       for (int i = 0; i < CHIPS; i++) begin
         if (decide && expired && chip_enable[i] && !ready[i]) begin
           timeout_marks[i] <= 1'b1;
-        end else if (listening && ready[i]) begin
+        end else if ((listening && ready[i]) || stale_drop[i]) begin
           timeout_marks[i] <= 1'b0;
         end
       end

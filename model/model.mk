@@ -1,0 +1,86 @@
+# --------------------------------------------------------------------
+# model.mk
+# Murphi models of the frame aligner, checked with rumur
+# --------------------------------------------------------------------
+
+MODEL_SOURCE  := model/murphi
+MODEL_BUILD   := build/model
+MODEL_THREADS := 2
+
+.PHONY: model model-tools
+
+model-tools:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+
+$(MODEL_BUILD):
+	mkdir -p $@
+
+# --------------------------------------------------------------------
+# One run: name, model, constant overrides, expected result
+# --------------------------------------------------------------------
+
+# A run passes when the verifier finds no error, or when it stops on the
+# expected property. The overrides restore a rule without its fix, so the
+# failing runs keep each counterexample alive. Each run waits for the one
+# before, because every verifier takes MODEL_THREADS threads.
+define model_run
+MODEL_RESULTS += $(MODEL_BUILD)/$(1).result
+
+$(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE)/$(2).m model/model.mk | $(MODEL_BUILD) model-tools $(MODEL_LAST)
+	cp $$< $(MODEL_BUILD)/$(1).m
+	for override in $(3); do \
+	  name=$$$${override%%=*}; value=$$$${override#*=}; \
+	  sed -i -E "s/^(  $$$$name +: )[a-z0-9]+;/\1$$$$value;/" $(MODEL_BUILD)/$(1).m; \
+	  grep -q -E "^  $$$$name +: $$$$value;" $(MODEL_BUILD)/$(1).m || exit 1; \
+	done
+	rumur --threads $(MODEL_THREADS) --deadlock-detection off \
+	  --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || true
+	if [ "$(4)" = pass ]; then \
+	  grep -q "No error found" $(MODEL_BUILD)/$(1).log; \
+	else \
+	  grep -q -F "$(4)" $(MODEL_BUILD)/$(1).log; \
+	fi
+	printf '%-24s %s | %s\n' $(1) \
+	  "$$$$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*//')" \
+	  "$(4)" > $$@
+
+MODEL_LAST := $(MODEL_BUILD)/$(1).result
+endef
+
+# --------------------------------------------------------------------
+# Message model
+# --------------------------------------------------------------------
+
+$(eval $(call model_run,msg,jfa_align_msg,,pass))
+$(eval $(call model_run,msg_excused,jfa_align_msg,FIX_EXCUSED=false,acquisition ends with no chip present))
+$(eval $(call model_run,msg_list_stall,jfa_align_msg,FIX_LIST_STALL=false,merge lane list of released lines overflows))
+$(eval $(call model_run,msg_link_reset,jfa_align_msg,FIX_LINK_RESET=false,merge lane reads a slot it does not own))
+$(eval $(call model_run,msg_reset_timer,jfa_align_msg,FIX_RESET_TIMER=false,acquisition ends with no chip present))
+$(eval $(call model_run,msg_bist_floor,jfa_align_msg,FIX_BIST_FLOOR=false,line released twice or out of order))
+$(eval $(call model_run,msg_disabled,jfa_align_msg,FIX_DISABLED=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_slow_core,jfa_align_msg,FAST_CORE=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_skew,jfa_align_msg,BOUNDED_SKEW=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_timeout,jfa_align_msg,BOUNDED_TIMEOUT=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_threshold,jfa_align_msg,THRESHOLD=3,packet ignored by overflow while pause was obeyed))
+
+# --------------------------------------------------------------------
+# Cycle model
+# --------------------------------------------------------------------
+
+$(eval $(call model_run,cycle,jfa_align_cycle,,pass))
+$(eval $(call model_run,cycle_hold_off_2,jfa_align_cycle,HOLD_OFF=2,pass))
+$(eval $(call model_run,cycle_hold_off_1,jfa_align_cycle,HOLD_OFF=1,aligner decides on a status of an older line))
+$(eval $(call model_run,cycle_list_stall,jfa_align_cycle,FIX_LIST_STALL=false,merge lane list of released lines overflows))
+$(eval $(call model_run,cycle_disabled,jfa_align_cycle,FIX_DISABLED=false,every link finishes and every queue drains))
+$(eval $(call model_run,cycle_lag,jfa_align_cycle,LAG_MODE=true,pass))
+$(eval $(call model_run,cycle_lag_1,jfa_align_cycle,LAG_MODE=true LAG=1,pass))
+$(eval $(call model_run,cycle_lag_3,jfa_align_cycle,LAG_MODE=true LAG=3,pass))
+$(eval $(call model_run,cycle_lag_mark,jfa_align_cycle,LAG_MODE=true FIX_MARK=false,late chip loses a second good line in a row))
+$(eval $(call model_run,cycle_lag_1_mark,jfa_align_cycle,LAG_MODE=true LAG=1 FIX_MARK=false,late chip loses a second good line in a row))
+$(eval $(call model_run,cycle_lag_3_mark,jfa_align_cycle,LAG_MODE=true LAG=3 FIX_MARK=false,late chip loses a second good line in a row))
+
+model: $(MODEL_RESULTS)
+	cat $(MODEL_RESULTS) > $(MODEL_BUILD)/summary.txt
+	cat $(MODEL_BUILD)/summary.txt

@@ -1,0 +1,547 @@
+-- --------------------------------------------------------------------
+-- jfa_align_cycle.m
+-- Aligner pipeline cycle by cycle, status to slot free
+-- --------------------------------------------------------------------
+
+-- --------------------------------------------------------------------
+-- Sizes and rule switches
+-- --------------------------------------------------------------------
+
+const
+  CHIPS          : 2;
+  TAG_DEPTH      : 2;
+  SLOTS          : 3;
+  LINES          : 4;
+  FRAMES         : 1;
+  LINE_COUNT     : FRAMES * LINES;
+  RELEASE_DEPTH  : 2;
+  LIST_DEPTH     : 2;
+  HOLD_OFF       : 3;
+  TIMEOUT        : 4;
+  FAULTS         : 2;
+
+  -- Fixes found with this model. False restores the rule without the fix.
+  FIX_LIST_STALL : true;
+  FIX_EXCUSED    : true;
+  FIX_MARK       : true;
+  FIX_DISABLED   : true;
+
+  -- Fixed skew. Chip 1 sends each line exactly LAG cycles after chip 0,
+  -- chip 0 sends at most one line every PERIOD cycles, only chip 1 has
+  -- faults, and the merge lanes never stall.
+  LAG_MODE       : false;
+  LAG            : 2;
+  PERIOD         : 8;
+
+-- --------------------------------------------------------------------
+-- Types
+-- --------------------------------------------------------------------
+
+type
+  Chip          : 0 .. CHIPS - 1;
+  LineId        : 0 .. LINE_COUNT - 1;
+  NextLine      : 0 .. LINE_COUNT;
+  Slot          : 0 .. SLOTS - 1;
+  TagIndex      : 0 .. TAG_DEPTH - 1;
+  ReleaseIndex  : 0 .. RELEASE_DEPTH - 1;
+  ListIndex     : 0 .. LIST_DEPTH - 1;
+
+  SlotState     : enum { FREE, HELD, RELEASED, DONE };
+  Status        : enum { NONE, NEWER, MATCH, MATCH_FULL };
+  Input         : enum { QUIET, GOOD, BAD, LOST };
+
+  Tag : record
+    line : LineId;
+    slot : Slot;
+    bad  : boolean;
+  end;
+
+  FifoSlot : record
+    state : SlotState;
+    line  : LineId;
+  end;
+
+  ChipState : record
+    -- link side, one tag per cycle at most
+    next          : NextLine;
+
+    -- FIFO and tag queue as the core sees them
+    fifo          : array [Slot] of FifoSlot;
+    writeSlot     : Slot;
+    freeSlot      : Slot;
+    fill          : 0 .. SLOTS;
+    tags          : array [TagIndex] of Tag;
+    tagCount      : 0 .. TAG_DEPTH;
+
+    -- reader registers
+    status        : Status;
+    goodDropped   : boolean;
+    released      : array [ReleaseIndex] of Slot;
+    releasedCount : 0 .. RELEASE_DEPTH;
+
+    -- aligner registers of this chip
+    enabled       : boolean;
+    mark          : boolean;
+
+    -- checks only
+    statusOld     : boolean;
+    lostRun       : 0 .. 2;
+  end;
+
+  Release : record
+    valid   : boolean;
+    line    : LineId;
+    present : array [Chip] of boolean;
+  end;
+
+  ListEntry : record
+    line    : LineId;
+    present : array [Chip] of boolean;
+  end;
+
+-- --------------------------------------------------------------------
+-- State
+-- --------------------------------------------------------------------
+
+var
+  chip          : array [Chip] of ChipState;
+  acquire       : boolean;
+  nextLine      : NextLine;
+  holdOff       : 0 .. HOLD_OFF;
+  counter       : 0 .. TIMEOUT;
+  release       : Release;
+  list          : array [ListIndex] of ListEntry;
+  listCount     : 0 .. LIST_DEPTH;
+  releasedBelow : NextLine;
+  faultsLeft    : 0 .. FAULTS;
+  sinceLead     : 0 .. LAG;
+  sincePeriod   : 0 .. PERIOD;
+
+-- --------------------------------------------------------------------
+-- Reader tables
+-- --------------------------------------------------------------------
+
+-- A bad tag or a disabled chip's tag is dropped first, then a line other
+-- than 0 at acquisition, then a stale line.
+function Dropped(c : ChipState) : boolean;
+begin
+  if c.tagCount = 0 then
+    return false;
+  endif;
+  if c.tags[0].bad | (FIX_DISABLED & !c.enabled) then
+    return true;
+  endif;
+  if acquire then
+    return c.tags[0].line % LINES != 0;
+  endif;
+  return c.tags[0].line < nextLine;
+end;
+
+function Compare(c : ChipState) : Status;
+begin
+  if c.tagCount = 0 then
+    return NONE;
+  endif;
+  if !acquire then
+    if c.tags[0].line != nextLine then
+      return NEWER;
+    endif;
+  endif;
+  if c.tagCount = TAG_DEPTH | c.fill = SLOTS then
+    return MATCH_FULL;
+  endif;
+  return MATCH;
+end;
+
+function Shows(st : Status) : boolean;
+begin
+  return st != NONE;
+end;
+
+function Matches(st : Status) : boolean;
+begin
+  return st = MATCH | st = MATCH_FULL;
+end;
+
+-- --------------------------------------------------------------------
+-- Start state
+-- --------------------------------------------------------------------
+
+ruleset disabled : 0 .. CHIPS do
+  startstate "power on"
+  begin
+    for c : Chip do
+      chip[c].next := 0;
+      for s : Slot do
+        chip[c].fifo[s].state := FREE;
+        undefine chip[c].fifo[s].line;
+      end;
+      chip[c].writeSlot := 0;
+      chip[c].freeSlot := 0;
+      chip[c].fill := 0;
+      undefine chip[c].tags;
+      chip[c].tagCount := 0;
+      chip[c].status := NONE;
+      chip[c].goodDropped := false;
+      undefine chip[c].released;
+      chip[c].releasedCount := 0;
+      chip[c].enabled := LAG_MODE | c != disabled;
+      chip[c].mark := false;
+      chip[c].statusOld := false;
+      chip[c].lostRun := 0;
+    end;
+    acquire := true;
+    undefine nextLine;
+    holdOff := 0;
+    counter := 0;
+    release.valid := false;
+    undefine release.line;
+    undefine release.present;
+    undefine list;
+    listCount := 0;
+    releasedBelow := 0;
+    faultsLeft := FAULTS;
+    sinceLead := LAG;
+    sincePeriod := PERIOD;
+  end;
+end;
+
+-- --------------------------------------------------------------------
+-- Link inputs
+-- --------------------------------------------------------------------
+
+function Room(c : ChipState) : boolean;
+begin
+  return c.tagCount < TAG_DEPTH & c.fill < SLOTS;
+end;
+
+-- One input per chip and cycle. Without room the lane sends nothing, so
+-- pause is taken as ideal here and overflow is left to the message model.
+function InputAllowed(c : Chip; in : Input) : boolean;
+begin
+  if in = QUIET then
+    if LAG_MODE & c = 1 then
+      return chip[0].next != chip[1].next + 1 | sinceLead < LAG
+             | chip[1].next = LINE_COUNT;
+    endif;
+    return true;
+  endif;
+  if chip[c].next = LINE_COUNT then
+    return false;
+  endif;
+  if (in = GOOD | in = BAD) & !Room(chip[c]) then
+    return false;
+  endif;
+  if LAG_MODE then
+    if c = 0 then
+      return in = GOOD & chip[0].next = chip[1].next & sincePeriod = PERIOD;
+    endif;
+    return chip[0].next = chip[1].next + 1 & sinceLead = LAG;
+  endif;
+  return true;
+end;
+
+function Faulty(in : Input) : 0 .. 1;
+begin
+  if in = BAD | in = LOST then
+    return 1;
+  endif;
+  return 0;
+end;
+
+-- --------------------------------------------------------------------
+-- Core cycle
+-- --------------------------------------------------------------------
+
+ruleset in0 : Input; in1 : Input; ready : boolean do
+  rule "core cycle"
+    InputAllowed(0, in0) & InputAllowed(1, in1)
+    & Faulty(in0) + Faulty(in1) <= faultsLeft & (ready | !LAG_MODE)
+  ==>
+  var
+    before  : array [Chip] of ChipState;
+    input   : array [Chip] of Input;
+    head    : Tag;
+    popped  : boolean;
+    decide  : boolean;
+    full    : boolean;
+    expired : boolean;
+    all     : boolean;
+    any     : boolean;
+    shown   : boolean;
+    stall   : boolean;
+    line    : LineId;
+    first   : boolean;
+    acqOld  : boolean;
+  begin
+    input[0] := in0;
+    input[1] := in1;
+    for c : Chip do
+      before[c] := chip[c];
+    end;
+    acqOld := acquire;
+
+    -- merge lane finish
+    if ready & listCount > 0 then
+      for c : Chip do
+        if list[0].present[c] then
+          assert chip[c].releasedCount > 0 "merge lane finds no released slot";
+          alias s : chip[c].fifo[chip[c].released[0]] do
+            assert s.state = RELEASED "merge lane reads a slot it does not own";
+            assert s.line = list[0].line "merge lane reads the wrong line";
+            s.state := DONE;
+          end;
+          for i : ReleaseIndex do
+            if i < chip[c].releasedCount - 1 then
+              chip[c].released[i] := chip[c].released[i + 1];
+            endif;
+          end;
+          chip[c].releasedCount := chip[c].releasedCount - 1;
+          undefine chip[c].released[chip[c].releasedCount];
+        endif;
+      end;
+      for i : ListIndex do
+        if i < listCount - 1 then
+          list[i] := list[i + 1];
+        endif;
+      end;
+      listCount := listCount - 1;
+      undefine list[listCount];
+    endif;
+
+    -- reader pop, drop or compare
+    for c : Chip do
+      chip[c].goodDropped := false;
+      popped := false;
+      if release.valid & release.present[c] then
+        assert before[c].tagCount > 0 "release pops an empty tag queue";
+        head := before[c].tags[0];
+        assert !head.bad & head.line = release.line "popped tag is not the released line";
+        alias s : chip[c].fifo[head.slot] do
+          assert s.state = HELD & s.line = release.line "released slot does not hold the line";
+          s.state := RELEASED;
+        end;
+        assert chip[c].releasedCount < RELEASE_DEPTH "release queue overrun";
+        chip[c].released[chip[c].releasedCount] := head.slot;
+        chip[c].releasedCount := chip[c].releasedCount + 1;
+        chip[c].status := NONE;
+        chip[c].statusOld := true;
+        chip[c].lostRun := 0;
+        popped := true;
+      elsif Dropped(before[c]) then
+        head := before[c].tags[0];
+        alias s : chip[c].fifo[head.slot] do
+          assert s.state = HELD "slot freed twice";
+          s.state := DONE;
+        end;
+        if head.bad then
+          chip[c].lostRun := 0;
+        else
+          chip[c].goodDropped := true;
+          if chip[c].lostRun < 2 then
+            chip[c].lostRun := chip[c].lostRun + 1;
+          endif;
+        endif;
+        chip[c].status := NONE;
+        chip[c].statusOld := false;
+        popped := true;
+      else
+        chip[c].status := Compare(before[c]);
+        chip[c].statusOld := false;
+      endif;
+      if popped then
+        for i : TagIndex do
+          if i < before[c].tagCount - 1 then
+            chip[c].tags[i] := before[c].tags[i + 1];
+          endif;
+        end;
+        chip[c].tagCount := before[c].tagCount - 1;
+        undefine chip[c].tags[chip[c].tagCount];
+      endif;
+    end;
+
+    -- merge lane list push
+    if release.valid then
+      assert listCount < LIST_DEPTH "merge lane list of released lines overflows";
+      list[listCount].line := release.line;
+      list[listCount].present := release.present;
+      listCount := listCount + 1;
+    endif;
+
+    -- slot free in write order
+    for c : Chip do
+      alias s : chip[c].fifo[chip[c].freeSlot] do
+        if before[c].fill > 0 & before[c].fifo[before[c].freeSlot].state = DONE then
+          s.state := FREE;
+          undefine s.line;
+          chip[c].freeSlot := (chip[c].freeSlot + 1) % SLOTS;
+          chip[c].fill := chip[c].fill - 1;
+        endif;
+      end;
+    end;
+
+    -- aligner decision
+    release.valid := false;
+    undefine release.line;
+    undefine release.present;
+
+    -- A dropped good tag shows that the chip is alive whatever N is, so
+    -- it clears the mark during the hold-off too.
+    for c : Chip do
+      if FIX_MARK & before[c].goodDropped then
+        chip[c].mark := false;
+      endif;
+    end;
+    if holdOff > 0 then
+      holdOff := holdOff - 1;
+    else
+      for c : Chip do
+        assert !before[c].statusOld "aligner decides on a status of an older line";
+      end;
+      full := exists c : Chip do before[c].status = MATCH_FULL end;
+      any := exists c : Chip do Matches(before[c].status) end;
+      expired := counter = TIMEOUT;
+      shown := exists c : Chip do
+                 chip[c].enabled & !before[c].mark & Shows(before[c].status)
+               end;
+      all := forall c : Chip do
+               !chip[c].enabled | before[c].mark | Shows(before[c].status)
+             end;
+      if FIX_EXCUSED then
+        all := all & shown;
+      endif;
+
+      -- The finish of a merge lane in this cycle is already counted.
+      stall := exists c : Chip do
+                 Matches(before[c].status) & chip[c].releasedCount = RELEASE_DEPTH
+               end;
+      if FIX_LIST_STALL & listCount = LIST_DEPTH then
+        stall := true;
+      endif;
+      decide := (all | expired | full) & !stall;
+
+      -- marks
+      for c : Chip do
+        if Shows(before[c].status) then
+          chip[c].mark := false;
+        endif;
+        if decide & expired & chip[c].enabled & before[c].status = NONE then
+          chip[c].mark := true;
+        endif;
+      end;
+
+      -- time-out counter
+      if decide then
+        counter := 0;
+      elsif counter > 0 then
+        if counter < TIMEOUT then
+          counter := counter + 1;
+        endif;
+      elsif shown then
+        counter := 1;
+      endif;
+
+      -- release
+      if decide then
+        holdOff := HOLD_OFF;
+        for c : Chip do
+          chip[c].statusOld := true;
+        end;
+        if any then
+          if acqOld then
+            first := true;
+            for c : Chip do
+              if Matches(before[c].status) then
+                if first then
+                  line := before[c].tags[0].line;
+                  first := false;
+                else
+                  assert before[c].tags[0].line = line "chips disagree on the frame at acquisition";
+                endif;
+              endif;
+            end;
+          else
+            line := nextLine;
+          endif;
+          assert line >= releasedBelow "line released twice or out of order";
+          release.valid := true;
+          release.line := line;
+          for c : Chip do
+            release.present[c] := Matches(before[c].status);
+          end;
+          nextLine := line + 1;
+          releasedBelow := line + 1;
+          acquire := false;
+        elsif acqOld then
+          assert false "acquisition ends with no chip present";
+        else
+          assert nextLine < LINE_COUNT "line skipped past the last line sent";
+          nextLine := nextLine + 1;
+          releasedBelow := nextLine;
+        endif;
+      endif;
+    endif;
+
+    -- link pushes
+    for c : Chip do
+      switch input[c]
+      case GOOD, BAD:
+        alias s : chip[c].fifo[chip[c].writeSlot] do
+          assert s.state = FREE "slot written while it holds a line";
+          s.state := HELD;
+          s.line := chip[c].next;
+        end;
+        alias t : chip[c].tags[chip[c].tagCount] do
+          t.slot := chip[c].writeSlot;
+          t.bad := input[c] = BAD;
+          if input[c] = BAD then
+            undefine t.line;
+          else
+            t.line := chip[c].next;
+          endif;
+        end;
+        chip[c].tagCount := chip[c].tagCount + 1;
+        chip[c].writeSlot := (chip[c].writeSlot + 1) % SLOTS;
+        chip[c].fill := chip[c].fill + 1;
+        chip[c].next := chip[c].next + 1;
+      case LOST:
+        chip[c].next := chip[c].next + 1;
+        chip[c].lostRun := 0;
+      endswitch;
+      if input[c] = BAD | input[c] = LOST then
+        faultsLeft := faultsLeft - 1;
+      endif;
+    end;
+
+    -- skew counters
+    if LAG_MODE then
+      if input[0] != QUIET then
+        sinceLead := 0;
+        sincePeriod := 0;
+      else
+        if sinceLead < LAG then
+          sinceLead := sinceLead + 1;
+        endif;
+        if sincePeriod < PERIOD then
+          sincePeriod := sincePeriod + 1;
+        endif;
+      endif;
+    endif;
+  endrule;
+end;
+
+-- --------------------------------------------------------------------
+-- Properties
+-- --------------------------------------------------------------------
+
+-- A chip that lags by less than the time-out loses at most the line
+-- after its own fault.
+invariant "late chip loses a second good line in a row"
+  !LAG_MODE | chip[1].lostRun < 2;
+
+liveness "every link finishes and every queue drains"
+  listCount = 0 & !release.valid
+  & forall c : Chip do
+      chip[c].next = LINE_COUNT & chip[c].tagCount = 0
+      & chip[c].releasedCount = 0 & chip[c].fill = 0
+    end;

@@ -1,0 +1,438 @@
+.. --------------------------------------------------------------------
+.. model_checking.rst
+.. Murphi checks of the frame aligner rules
+.. --------------------------------------------------------------------
+
+===================================
+Model checking of the frame aligner
+===================================
+
+The release, missing, stale, time-out and pause rules of the frame aligner
+were model-checked before the aligner RTL was written. Two Murphi models
+were checked with rumur.
+
+- ``model/murphi/jfa_align_msg.m`` is the message model. Link lanes send
+  whole lines with skew, CRC or length errors, lost lines, a chip that
+  stops and pause. Tags enter the per-chip tag queues, the readers compare
+  their heads with N, and the aligner releases. It also has the core reset,
+  the link reset and BIST.
+- ``model/murphi/jfa_align_cycle.m`` is the cycle model of the core
+  pipeline. It has the registered two-bit reader status, the release
+  decision in one cycle, the hold-off of three cycles, the release queues,
+  the merge lanes' list of released lines and slot freeing in write order.
+  Its only stalls are the release-queue stall and the list stall, and its
+  only bypass counts a merge lane's finish before the stall in the same
+  cycle, as the interface datasheet states in section 5.
+
+Both models check ownership, data, order and progress. A slot must never
+be written while it holds a line, never be freed twice, and be read by a
+merge lane only while it holds a released line. The slot of a present chip
+must hold exactly the released line. Lines must be released in increasing
+order and never twice. From every reachable state every link must be able
+to finish and every queue to drain, so no link stays paused for good. A
+message or step that a state does not expect is an assertion.
+
+Each fix found with the models is a constant in the model (``FIX_...``).
+At ``true`` the model has the fix. At ``false`` it has the rule without the
+fix, and that run must still hit its counterexample.
+
+1 Sizes
+=======
+
+Both models run at the smallest size at which requests collide. The sizes
+are listed below.
+
+.. table:: Model sizes
+
+   ======================  ==========================  ==========================
+   Quantity                Message model               Cycle model
+   ======================  ==========================  ==========================
+   Chips                   2 (symmetric)               2
+   ``TAG_DEPTH``           2                           2
+   FIFO slots              3                           3
+   Pause threshold         2 slots                     no pause (section 5)
+   Lines                   2 frames of 2 lines         1 frame of 4 lines
+   Release queue           2 per chip                  2 per chip
+   Merge lane list         2 lines                     2 lines
+   Faults per trace        2                           2
+   Resets per trace        1 (core, link or BIST)      none
+   ``TIMEOUT``             untimed, bounded            4 cycles
+   Hold-off                refreshed status            3 cycles
+   ======================  ==========================  ==========================
+
+The message model has no clock, so three timing constants stand for the
+real sizes. They are on in every run except the three that turn one off.
+
+- ``FAST_CORE`` lets readers and aligner act before the next link event,
+  because a line takes 1,566 core cycles and they need a few.
+- ``BOUNDED_SKEW`` lets no chip start a line before every other live chip
+  has finished the line before it, so the skew stays under one line.
+- ``BOUNDED_TIMEOUT`` lets each chip finish at most one line while the
+  time-out counter runs. With 2 lines a frame this stands for a
+  ``TIMEOUT`` shorter than a frame, which the 16-bit field (at most 41.8
+  line times) gives at full size.
+
+In the cycle model chip 1 can also be held to a fixed lag behind chip 0
+(``LAG_MODE``). Chip 1 then sends every line exactly ``LAG`` cycles after
+chip 0, chip 0 sends at most one line every 8 cycles, only chip 1 has
+faults and the merge lanes never stall.
+
+2 Runs
+======
+
+``make model`` (from ``model/model.mk``) generates each verifier with
+``rumur --threads 2 --deadlock-detection off``, compiles it with
+``cc -O2 -mcx16`` and runs it, one run after another. Rumur v2025.02.02-1
+and cc 12.4.0 were used. The runs and their results are listed below, as
+seen in the last full ``make model``, which took 6 min 13 s.
+
+.. table:: Runs of ``make model``
+
+   ====================  =======  =======================================  ============================================  =========  ====
+   Run                   Model    Change                                   Expected result                               States     Time
+   ====================  =======  =======================================  ============================================  =========  ====
+   ``msg``               message  none                                     no error                                      1,803,316  45 s
+   ``msg_excused``       message  ``FIX_EXCUSED`` false                    acquisition ends with no chip present         25         0 s
+   ``msg_list_stall``    message  ``FIX_LIST_STALL`` false                 merge lane list of released lines overflows   42,406     0 s
+   ``msg_link_reset``    message  ``FIX_LINK_RESET`` false                 merge lane reads a slot it does not own       27,427     0 s
+   ``msg_reset_timer``   message  ``FIX_RESET_TIMER`` false                acquisition ends with no chip present         1,553      0 s
+   ``msg_bist_floor``    message  ``FIX_BIST_FLOOR`` false                 line released twice or out of order           23,404     1 s
+   ``msg_disabled``      message  ``FIX_DISABLED`` false                   chips disagree on the frame at acquisition    19,076     0 s
+   ``msg_slow_core``     message  ``FAST_CORE`` false                      chips disagree on the frame at acquisition    57,172     0 s
+   ``msg_skew``          message  ``BOUNDED_SKEW`` false                   chips disagree on the frame at acquisition    13,677     0 s
+   ``msg_timeout``       message  ``BOUNDED_TIMEOUT`` false                chips disagree on the frame at acquisition    23,995     0 s
+   ``msg_threshold``     message  ``THRESHOLD`` 3                          packet ignored by overflow                    41,795     0 s
+   ``cycle``             cycle    none                                     no error                                      623,916    70 s
+   ``cycle_hold_off_2``  cycle    ``HOLD_OFF`` 2                           no error                                      483,677    50 s
+   ``cycle_hold_off_1``  cycle    ``HOLD_OFF`` 1                           aligner decides on a status of an older line  9,870      0 s
+   ``cycle_list_stall``  cycle    ``FIX_LIST_STALL`` false                 merge lane list of released lines overflows   181,724    3 s
+   ``cycle_disabled``    cycle    ``FIX_DISABLED`` false                   liveness fails                                798,182    92 s
+   ``cycle_lag``         cycle    ``LAG_MODE``, lag 2                      no error                                      378        0 s
+   ``cycle_lag_1``       cycle    ``LAG_MODE``, lag 1                      no error                                      399        0 s
+   ``cycle_lag_3``       cycle    ``LAG_MODE``, lag 3                      no error                                      368        0 s
+   ``cycle_lag_mark``    cycle    ``LAG_MODE``, lag 2, ``FIX_MARK`` false  late chip loses a second good line in a row   134        0 s
+   ``cycle_lag_1_mark``  cycle    ``LAG_MODE``, lag 1, ``FIX_MARK`` false  late chip loses a second good line in a row   133        0 s
+   ``cycle_lag_3_mark``  cycle    ``LAG_MODE``, lag 3, ``FIX_MARK`` false  late chip loses a second good line in a row   137        0 s
+   ====================  =======  =======================================  ============================================  =========  ====
+
+Every run stayed under five minutes, so nothing was cut down for time.
+The counts of the runs that explore the whole space repeat exactly. A run
+that stops on an assertion stops at the first error that one of the two
+threads finds, so its count and its trace change a little from one run to
+the next. The traces below were taken from such runs and shortened to the
+steps that matter.
+
+3 Findings
+==========
+
+3.1 Release with every chip excused
+-----------------------------------
+
+The release condition "every enabled chip that is not excused shows
+``MATCH``, ``MATCH_FULL`` or ``NEWER``" is true when every enabled chip is
+excused. A link reset resets every lane, so every chip resynchronizes and
+is excused. BIST does the same. The aligner then releases every four cycles
+with no chip present.
+
+::
+
+   power on, acquisition
+   link reset                 chips 0 and 1 resynchronizing (excused)
+   aligner releases           no chip present in acquisition
+
+In acquisition the frame is taken from an empty OR bus, which reads as
+frame 0. Outside acquisition N runs ahead. A copy of the model in which
+the acquisition assertion was replaced by that frame-0 fallback showed N
+skipping lines 1, 2 and 3 and then passing the last line, with no tag sent
+by any chip. At full size, by the rules and not from a model run, N would
+run about 100,000 lines ahead while the chips wait for line 0 (up to 400,896
+cycles at four cycles a line), and every chip's tags would then be stale
+for about 1.4 s.
+
+Fix (``FIX_EXCUSED``): the all-shown condition also needs at least one
+enabled, unexcused chip that shows ``MATCH``, ``MATCH_FULL`` or ``NEWER``,
+which is the condition that starts the time-out counter.
+
+Bench test: a link reset in mid-traffic and a BIST in mid-traffic, after
+which ``LINES_SKIPPED`` grows only by the lines lost during the reset and
+the first frame header carries a frame that the chips sent.
+
+3.2 Release-queue stall does not bound the merge lanes
+------------------------------------------------------
+
+The stall on a present chip's full release queue does not bound the lines
+waiting in the merge lanes when the present chips change from line to
+line, because every released line goes to both merge lanes.
+
+::
+
+   line 0 released at time-out  chip 1 present        list: 0
+   line 1 released at time-out  chip 0 present        list: 1 (line 0 read)
+   line 2 released              chip 1 present        list: 1, 2
+   line 3 released (MATCH_FULL) chip 0 present        list overflows
+                                each release queue holds one line, no stall
+
+With sixteen chips the list would need up to 32 lines. The block
+specification already stalls while either merge lane holds two released
+lines (section 4.3). With that stall (``FIX_LIST_STALL``) both models pass,
+and the release-queue stall can never fire.
+
+Bench test: two chips missing in turn (CRC errors on the odd lines of one
+chip and on the even lines of another) with ``tready`` held low for
+several lines, after which no line is lost and every missing mask matches.
+
+3.3 Link reset with a released line waiting
+-------------------------------------------
+
+At a link reset the line being sent completes with zero pixels and the
+readers clear their read pointers and tag queues. The specification does
+not say what happens to the released line that waits behind it. The clear
+frees its slots while its release queue entries remain.
+
+::
+
+   chip 0 disabled
+   line 0 released              chip 1 present, being sent
+   line 1 released              chip 1 present, waiting
+   link reset                   FIFOs cleared, line 0 completes with zeros
+   merge lane starts line 1     reads a free slot of chip 1
+
+In the RTL the lanes may then be writing that slot. Fix
+(``FIX_LINK_RESET``): every line released before a link reset is sent with
+all chips' pixels zero, and the release queues are cleared with the read
+pointers. The specification should state this for the waiting line and
+whether it carries ``tuser`` as well.
+
+Bench test: a link reset while one line is being sent and a second is
+waiting, after which the waiting line carries no pixel of a line written
+after the reset.
+
+3.4 Link reset during a running time-out
+----------------------------------------
+
+A link reset clears every tag but leaves the time-out counter running.
+When it expires the aligner releases with no chip present.
+
+::
+
+   acquisition
+   chip 1 sends line 0          chip 1 MATCH, counter starts
+   counter expires
+   link reset                   every tag cleared, every status NONE
+   aligner releases             no chip present in acquisition
+
+In acquisition this ends acquisition on an empty frame bus. Outside it,
+line N is skipped and every enabled chip gets a time-out mark. Fix
+(``FIX_RESET_TIMER``): the link in-reset flag also restarts the time-out
+counter.
+
+Bench test: a link reset less than ``TIMEOUT`` cycles after the first line
+0 of an acquisition, after which ``STATUS.ACQUIRE`` stays 1 until a line 0
+arrives.
+
+3.5 Line released twice after BIST
+----------------------------------
+
+Acquisition accepts line 0 of any frame. A chip that was later than the
+time-out on a line 0 still holds that line when BIST pauses its link, and
+sends it after BIST.
+
+::
+
+   chip 1 sends line 0, time-out   line 0 released, chip 0 missing and marked
+   BIST requested and run          every chip resynchronizes, acquisition
+   chip 0 sends its line 0         chip 0 MATCH
+   aligner releases line 0         second release of line 0
+
+The stream then gets the frame header and line 0 of that frame again. It
+needs a chip later than ``TIMEOUT`` just before a BIST, so it is of low
+weight. Fix (``FIX_BIST_FLOOR``): the aligner keeps N through BIST, and in
+the acquisition after BIST the readers treat a line-0 tag older than it as
+stale. After a core reset the streams restart with ``tvalid`` falling, so
+the model restarts its order check there.
+
+Bench test: one chip skewed later than ``TIMEOUT`` and a BIST started just
+after a line 0, after which no frame header or line is sent twice.
+
+3.6 Disabled chip that keeps sending
+------------------------------------
+
+The rules excuse a disabled chip from the wait but leave its reader
+comparing. Its ``MATCH`` makes it present, its ``MATCH_FULL`` forces
+releases, and it never starts the time-out counter. Two failures follow.
+
+::
+
+   chip 0 disabled, acquisition
+   chip 1 sends line 0, core reset   chip 1's line 0 cleared
+   chip 0 sends line 0               chip 0 MATCH, no counter starts
+   chips 0 and 1 lose line 1         (the acquisition keeps waiting)
+   chip 1 sends line 2 (frame 1)     chip 1 MATCH
+   aligner releases                  chips disagree on the frame
+
+::
+
+   chip 0 disabled, chip 1 has sent its last line
+   chip 0 sends line 3               chip 0 MATCH, no counter starts
+                                     no release can follow, chip 0's link
+                                     stays paused (liveness fails)
+
+Fix (``FIX_DISABLED``): the reader of a disabled chip drops every head tag,
+so the chip is always missing and its link drains.
+
+Bench test: ``CHIP_ENABLE`` with one chip disabled but sending, with the
+enabled chips first running and then silent, after which the disabled
+chip's bit is set in every missing mask and its ``link_pause`` falls.
+
+3.7 Frame disagreement at acquisition
+-------------------------------------
+
+The block specification says in section 4.4 that the chips can disagree on
+the frame at acquisition only with a skew of at least 256 lines. Besides
+the disabled chip of 3.6, the model finds three more ways, one for each
+timing constant turned off.
+
+- With skew of a frame (``msg_skew``): chip 0 loses lines 0 and 1 and
+  sends line 0 of frame 1 while chip 1's line 0 of frame 0 waits.
+- With a time-out longer than a frame (``msg_timeout``): chip 0's line 0
+  waits while chip 1 loses its lines and reaches line 0 of frame 1.
+- With slow readers (``msg_slow_core``): the same as the first, with the
+  statuses registered only after the link has moved on. This cannot happen
+  in the RTL.
+
+The second way is excluded at full size only by the width of ``TIMEOUT``
+(16 bits, 41.8 line times, against the 255 line times that it needs). The
+specification should give that reason as well and keep the field at 16
+bits.
+
+Test: an RTL assertion that every chip present at the acquisition release
+holds the same frame number.
+
+3.8 Pause threshold
+-------------------
+
+With the pause threshold at the FIFO size (``THRESHOLD`` 3 slots), a
+packet that starts on a pause sampled before it rose finds no free slot
+and is ignored. At 2 slots no overflow was found. This agrees with the
+limit of 385 words in section 2.4 of the block specification.
+
+Bench test: ``PAUSE_THRESHOLD`` at 385 and at 386 with a transmitter that
+starts a packet in the cycle in which pause rises, with ``OVERFLOW`` at 0
+for 385 and set for 386.
+
+3.9 Hold-off length
+-------------------
+
+A reader that pops its head registers ``NONE`` in the pop cycle, and its
+new head is compared one cycle later. With a hold-off of one cycle the
+aligner decides on that ``NONE``.
+
+::
+
+   cycle 1   chip 1 tag for line 0 arrives
+   cycle 2   chip 1 registers MATCH
+   cycle 3   release of line 0, hold-off 1
+   cycle 4   chip 1 pops and registers NONE for line 1
+   cycle 5   aligner decides on that NONE
+
+A hold-off of two cycles passes, so the three cycles of the specification
+leave one spare cycle.
+
+Test: an RTL assertion that the aligner never uses a status registered in
+a pop cycle.
+
+3.10 Time-out mark never cleared on a late chip
+-----------------------------------------------
+
+A time-out mark is cleared only when the chip shows ``MATCH``,
+``MATCH_FULL`` or ``NEWER``. While it is marked the chip is excused, so each
+line is released as soon as the unmarked chips match. A chip that lags them
+by even one cycle then finds its tag stale, never shows ``MATCH`` or
+``NEWER``, and stays missing after a single fault.
+
+::
+
+   chip 1 lags chip 0 by 2 cycles, TIMEOUT 4
+   line 0   chip 1 CRC error, time-out release, chip 1 marked
+   line 1   chip 0 released 2 cycles after its tag arrives
+            chip 1's tag arrives 2 cycles after chip 0's and is stale
+   line 2   the same, chip 1 loses a second good line
+
+The rule fails in the same way with a lag of 1 cycle and of 3 cycles. At
+full size a chip that is later than the others by any skew under
+``TIMEOUT`` would stay missing from its first bad line for as long as it
+stays later, which for a fixed skew lasts until the next core reset or
+BIST. Fix (``FIX_MARK``): a good tag dropped as stale also clears
+the mark, in the hold-off too. The chip then loses the line after its
+fault and is present again from the next one. The cycle model passes with
+lags of 1, 2 and 3 cycles.
+
+Bench test: one chip skewed 100 core cycles late with one CRC error on its
+line 10, after which it is missing on lines 10 and 11 only and its
+``TIMEOUT_MARKS`` bit is clear.
+
+4 Decisions where the rules are silent
+======================================
+
+The models had to decide the points below. Each should be stated in the
+block specification before the aligner RTL is written.
+
+.. table:: Decisions
+
+   ==  ==========================================================================================
+   No  Decision
+   ==  ==========================================================================================
+   1   A release at which the time-out counter has expired is a release by time-out, even when the
+       all-shown condition or a ``MATCH_FULL`` holds in the same cycle. Chips with ``NONE`` are then
+       marked.
+   2   A release in acquisition with no present chip is an error in the models. The specification's
+       rule takes frame 0 from the empty OR bus. Fixes 3.1 and 3.4 make it unreachable.
+   3   In the cycle of its pop, a reader gives the pop priority over its compare and registers
+       ``NONE``. Otherwise it would find the popped head stale against the new N and drop a
+       released line.
+   4   A reader that drops its head registers ``NONE`` in that cycle, and compares the next head in
+       the next cycle.
+   5   The release register carries the line and the present chips. The readers pop, and the line
+       enters the merge lanes' list, in the cycle after the decision.
+   6   The time-out counter reads 1 in the first cycle after the aligner sees a status that starts
+       it, and expires at ``TIMEOUT``. Marks and the counter ignore statuses in the hold-off.
+   7   A marked chip that shows ``MATCH`` is excused in that cycle and starts the counter one cycle
+       later.
+   8   The first good line-0 tag ends resynchronization and is then compared like any other tag.
+   9   The transmitter may start one packet on a pause sampled up to one packet earlier. The FIFO
+       fill counts the slot being written.
+   10  A link reset resets every lane at once and leaves the aligner in its state, except for fix
+       3.4. A core reset clears every FIFO and tag queue and discards packets in progress.
+   11  The merge lanes read one released line as one step (message model) or in one cycle when
+       ready (cycle model), and a slot is freed whole in the cycle after it is marked done.
+   12  ``CHIP_ENABLE`` is set at start and does not change during a run.
+   ==  ==========================================================================================
+
+5 What was not checked
+======================
+
+- The models run with two chips, two-entry tag queues and three-slot FIFOs.
+  Sixteen chips, ``TAG_DEPTH`` 3 and 4 and four-slot FIFOs were not run.
+- Frame numbers do not wrap, and the serial-number compare of section 4.1
+  of the block specification is not modeled. Line numbers are absolute.
+- The cycle model has no resets, no BIST, no resynchronization and no
+  pause. A lane there sends only when its FIFO and tag queue have room.
+- ``CONTROL.RUN``, register writes during traffic (``CHIP_ENABLE``,
+  ``TIMEOUT``, ``PAUSE_THRESHOLD``), the counter select, the two rows as
+  separate merge lanes, the packers, ``tready`` beyond a merge lane that may
+  stall, word-level pointers, the Gray and Johnson crossings and the
+  register reload after a reset were not modeled.
+- These assertions were never seen to fail: slot written while it holds a
+  line, slot freed twice, merge lane reads the wrong line, released slot
+  does not hold the line, popped tag is not the released line, release
+  queue overrun, tag queue overrun, release pops an empty tag queue and
+  merge lane finds no released slot.
+- With ``FAST_CORE`` or ``BOUNDED_SKEW`` off, a run with up to 500 errors
+  stopped before it had explored the whole space and showed only the frame
+  disagreement. Other counterexamples in those timings were not searched
+  for.
+- The run of N past the last line in 3.1 was seen only in a modified copy
+  of the message model, which ``make model`` does not run.
+- ``FIX_EXCUSED`` changes nothing in the cycle model, which has no resets,
+  and was not run there without the fix.
+- The models have not been compared with any RTL, since none exists yet.

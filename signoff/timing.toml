@@ -1,0 +1,135 @@
+# --------------------------------------------------------------------
+# timing.toml
+# Timing modes, test clock and port limits, crossings
+# --------------------------------------------------------------------
+
+# --------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/jerboa_fa.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/jerboa_fa.bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/jerboa_fa.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jerboa_fa.shift.sdc"]
+
+# --------------------------------------------------------------------
+# Test clocks and scan ports in the functional modes
+# --------------------------------------------------------------------
+
+# The functional modes define the test clocks too, stopped, so that the
+# divider and the scan enable stages stay clocked. They keep the
+# figures of the scan modes.
+[[timing.clock]]
+name           = "clk_test"
+modes          = ["func", "bist"]
+period_ns      = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name           = "clk_shift*"
+modes          = ["func", "bist"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "bist"]
+input_pct  = [0, 50]
+output_pct = [0, 40]
+
+# --------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# --------------------------------------------------------------------
+# Crossings between clk_core, clk_link and clk_reg
+# --------------------------------------------------------------------
+
+# Synthesis shares bit 9 of each Gray pointer with the binary pointer,
+# which therefore appears as a source too.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_chip[*].u_link_lane.write_pointer_gray", "g_chip[*].u_link_lane.write_pointer",
+          "g_chip[*].u_fifo_reader.read_pointer_gray", "g_chip[*].u_fifo_reader.read_pointer"]
+reason = "FIFO pointers in Gray code, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_chip[*].u_tag_queue.write_pointer", "g_chip[*].u_tag_queue.read_pointer"]
+reason = "tag-queue pointers in Johnson code, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_control.in_reset", "u_link_control.in_reset",
+          "u_core_control.ack", "u_link_control.ack", "u_reg_control.ack"]
+reason = "in-reset flags and their acknowledgements, levels held for the settle count"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_config_request", "u_regs.link_config_request", "u_regs.snapshot_request",
+          "u_regs.bist_request", "u_core_shadow.ack", "u_link_shadow.ack", "u_status.snapshot_ack",
+          "u_mbist.start_ack", "u_mbist.stop", "g_chip[*].u_link_lane.stopped"]
+reason = "four-phase requests and acknowledgements, and the BIST stop levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_chip[*].u_link_lane.overflow"]
+reason = "sticky overflow flags, read as levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_config", "u_regs.link_config"]
+reason = "configuration held by the register block, taken by each shadow behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot_select", "u_status.snapshot_data"]
+reason = "snapshot select and snapshot held through the handshake, taken behind the synchronized request or acknowledgement"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_chip[*].u_tag_queue.entry"]
+reason = "tag entries written before the write pointer step that the core reads behind its synchronizer"
+
+# --------------------------------------------------------------------
+# Reset ports
+# --------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_test_clocks.test_reset_n"]
+modes  = ["func", "bist"]
+reason = "the scan-mode reset stage is held cleared by scan_mode and its shift clock is stopped in the functional modes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_link_n", "rst_reg_n"]
+modes  = ["func", "bist"]
+reason = "asynchronous reset ports, released through the reset synchronizer of each sub-tree"
+
+# --------------------------------------------------------------------
+# Scan inserted by the flow
+# --------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, "sg13g2_sdf*/SCE" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added after synthesis, and their enables are 0 in functional operation"

@@ -237,9 +237,10 @@ is later than ``TIMEOUT`` on every line costs one time-out per line.
 
 The release decision takes exactly one core cycle, from the readers'
 registered status bits to the release register. It is neither pipelined
-nor given a multicycle path, so that no read slot is lost. After a release
-the aligner ignores the status bits for three cycles, while the readers
-compare their new heads with the new N.
+nor given a multicycle path, so that no read slot is lost. Each reader
+registers the broadcast N and its head tag before the compare, so a status
+reflects a release three cycles after it. The aligner ignores the status
+bits for four cycles after a release, which leaves one cycle spare.
 
 At a release, the chips in ``MATCH`` or ``MATCH_FULL`` are present and pop
 their head tag into their release queue. Every other chip is missing. When

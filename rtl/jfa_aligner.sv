@@ -47,7 +47,9 @@ module jfa_aligner
   output logic [4:0]            missing_count
 );
 
-  localparam logic [1:0] HOLDOFF_CYCLES = 2'd3;
+  // The readers register the next line and their head before the compare,
+  // so a status reflects a release three cycles later. One cycle is spare.
+  localparam logic [2:0] HOLDOFF_CYCLES = 3'd4;
   localparam logic [1:0] ROW_LINES      = 2'd2;
 
   logic [CHIPS-1:0] ready;
@@ -63,7 +65,7 @@ module jfa_aligner
   logic any_matched;
   logic any_present;
 
-  logic [1:0] holdoff;
+  logic [2:0] holdoff;
   logic       listening;
   logic       stall;
   logic       allowed;
@@ -125,7 +127,7 @@ module jfa_aligner
   // set that is empty (all chips disabled or excused) never releases.
   // Statuses are ignored while BIST holds the aligner, because the readers
   // then see their lanes cleared before they are flushed themselves.
-  assign listening = holdoff == 2'd0 && !hold;
+  assign listening = holdoff == 3'd0 && !hold;
 
   always_comb begin
     stall = 1'b0;
@@ -166,8 +168,8 @@ module jfa_aligner
       holdoff <= HOLDOFF_CYCLES;
     end else if (decide || acquire_start || link_in_reset) begin
       holdoff <= HOLDOFF_CYCLES;
-    end else if (holdoff != 2'd0) begin
-      holdoff <= holdoff - 2'd1;
+    end else if (holdoff != 3'd0) begin
+      holdoff <= holdoff - 3'd1;
     end
   end
 

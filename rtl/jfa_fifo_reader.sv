@@ -104,6 +104,13 @@ module jfa_fifo_reader
   // Head classification
   // ------------------------------------------------------------------
 
+  jfa_tag_t  head_copy;
+  logic      head_copy_valid;
+  logic      flush_copy;
+  logic      acquire_copy;
+  logic      run_copy;
+  logic [15:0] next_frame_copy;
+  logic [7:0]  next_line_copy;
   line_key_t head_key;
   line_key_t next_key;
   line_key_t key_difference;
@@ -121,8 +128,33 @@ module jfa_fifo_reader
   logic      newer;
   logic      quiet_drop;
 
-  assign head_key       = {head.frame, head.line};
-  assign next_key       = {next_frame, next_line};
+  // The broadcast next line and modes, and the head tag, are registered
+  // here before the compare. This keeps the wires from the central band
+  // and the read of the link-domain tag entries out of the compare path.
+  // The status therefore follows a pop by three cycles, inside the
+  // aligner's hold-off.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      flush_copy      <= 1'b1;
+      acquire_copy    <= 1'b0;
+      run_copy        <= 1'b0;
+      next_frame_copy <= '0;
+      next_line_copy  <= '0;
+      head_copy       <= '0;
+      head_copy_valid <= 1'b0;
+    end else begin
+      flush_copy      <= flush;
+      acquire_copy    <= acquire;
+      run_copy        <= run;
+      next_frame_copy <= next_frame;
+      next_line_copy  <= next_line;
+      head_copy       <= head;
+      head_copy_valid <= head_valid && !pop && !flush;
+    end
+  end
+
+  assign head_key       = {head_copy.frame, head_copy.line};
+  assign next_key       = {next_frame_copy, next_line_copy};
   assign key_difference = head_key - next_key;
 
   assign take          = release_take && head_valid && !flush;
@@ -130,15 +162,15 @@ module jfa_fifo_reader
   assign pop           = drop_pending || take || drop_released;
 
   // A head is examined only when it did not leave the queue in this cycle.
-  assign examine    = head_valid && !pop && !flush;
-  assign bad        = !head.crc_ok || !head.length_ok;
-  assign line_zero  = head.line == '0;
+  assign examine    = head_copy_valid && !pop && !flush_copy;
+  assign bad        = !head_copy.crc_ok || !head_copy.length_ok;
+  assign line_zero  = head_copy.line == '0;
   assign waiting    = resyncing && !line_zero;
-  assign compared   = examine && !bad && run && !waiting;
-  assign matched    = compared && (acquire ? line_zero : (head_key == next_key));
-  assign stale      = compared && (acquire ? !line_zero : key_difference[23]);
-  assign newer      = compared && !acquire && !matched && !stale;
-  assign quiet_drop = examine && !bad && (!run || waiting);
+  assign compared   = examine && !bad && run_copy && !waiting;
+  assign matched    = compared && (acquire_copy ? line_zero : (head_key == next_key));
+  assign stale      = compared && (acquire_copy ? !line_zero : key_difference[23]);
+  assign newer      = compared && !acquire_copy && !matched && !stale;
+  assign quiet_drop = examine && !bad && (!run_copy || waiting);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -167,8 +199,8 @@ module jfa_fifo_reader
       end else begin
         status <= STATUS_NONE;
       end
-      match_frame   <= matched ? head.frame : '0;
-      match_counter <= matched && head.counter;
+      match_frame   <= matched ? head_copy.frame : '0;
+      match_counter <= matched && head_copy.counter;
       drop_pending  <= (examine && bad) || stale || quiet_drop;
       drop_bad      <= examine && bad;
       drop_stale    <= stale;

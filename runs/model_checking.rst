@@ -336,7 +336,11 @@ aligner decides on that ``NONE``.
    cycle 5   aligner decides on that NONE
 
 A hold-off of two cycles passes, so the three cycles of the specification
-leave one spare cycle.
+leave one spare cycle. The RTL later registered the broadcast next line and
+the head tag in each reader, for timing, which adds one cycle to the status
+path. Its hold-off was raised to four cycles to keep the spare cycle. The
+cycle model was not changed to include the extra register and was not run
+again.
 
 Test: an RTL assertion that the aligner never uses a status registered in
 a pop cycle.

@@ -496,6 +496,7 @@ module jerboa_fa
     logic link_reset_n;
     logic core_clock;
     logic core_reset_n;
+    logic chip_flush;
 
     logic [POINTER_BITS-1:0]   write_pointer_gray;
     logic [POINTER_BITS-1:0]   read_pointer_gray;
@@ -539,6 +540,16 @@ module jerboa_fa
       .reset_n          (core_reset_n)
     );
 
+    // The reader flush is registered in each slice, because its source in
+    // the central band reaches all sixteen readers and their tag queues.
+    always_ff @(posedge core_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        chip_flush <= 1'b1;
+      end else begin
+        chip_flush <= reader_flush;
+      end
+    end
+
     jfa_link_lane u_link_lane (
       .clock              (link_clock),
       .reset_n            (link_reset_n),
@@ -571,7 +582,7 @@ module jerboa_fa
       .write_level   (tag_level),
       .read_clock    (core_clock),
       .read_reset_n  (core_reset_n),
-      .read_clear    (reader_flush),
+      .read_clear    (chip_flush),
       .pop           (pop),
       .head_valid    (head_valid),
       .head          (head),
@@ -582,7 +593,7 @@ module jerboa_fa
       .clock              (core_clock),
       .reset_n            (core_reset_n),
       .test_enable        (scan_enable[CORE_GROUP]),
-      .flush              (reader_flush),
+      .flush              (chip_flush),
       .resync             (resync),
       .write_pointer_gray (write_pointer_gray),
       .read_pointer_gray  (read_pointer_gray),

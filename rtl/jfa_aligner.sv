@@ -88,6 +88,7 @@ module jfa_aligner
   logic        timer_clear;
   logic        timer_enable;
   logic [15:0] timer_count;
+  logic        low_count_full;
   logic        expired;
 
   logic [ROWS-1:0][1:0] held_lines;
@@ -274,6 +275,10 @@ module jfa_aligner
   assign timer_start  = !timer_running && listening && any_ready;
   assign timer_enable = timer_running || timer_start;
 
+  // The count is split into two bytes, because a 16-bit ripple increment
+  // does not fit the core cycle at the slow corner.
+  assign low_count_full = timer_count[7:0] == 8'hFF;
+
   jfa_clock_gate u_timer_gate (
     .clock       (clock),
     .enable      (timer_enable),
@@ -285,7 +290,10 @@ module jfa_aligner
     if (!reset_n) begin
       timer_count <= '0;
     end else if (timer_running) begin
-      timer_count <= timer_count + 16'd1;
+      timer_count[7:0] <= timer_count[7:0] + 8'd1;
+      if (low_count_full) begin
+        timer_count[15:8] <= timer_count[15:8] + 8'd1;
+      end
     end else begin
       timer_count <= '0;
     end

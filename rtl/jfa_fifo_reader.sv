@@ -88,7 +88,15 @@ module jfa_fifo_reader
     .data_out (write_pointer_synchronized)
   );
 
-  assign write_pointer = gray_to_binary(write_pointer_synchronized);
+  // The decoded pointer is registered to keep the Gray decode out of the
+  // fill compare. The full flag then lags the lane by one more cycle.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= gray_to_binary(write_pointer_synchronized);
+    end
+  end
 
   // The full flag is registered on its own to keep the pointer subtraction
   // out of the head compare path.
@@ -106,7 +114,6 @@ module jfa_fifo_reader
 
   jfa_tag_t  head_copy;
   logic      head_copy_valid;
-  logic      flush_copy;
   logic      acquire_copy;
   logic      run_copy;
   logic [15:0] next_frame_copy;
@@ -135,7 +142,6 @@ module jfa_fifo_reader
   // aligner's hold-off.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      flush_copy      <= 1'b1;
       acquire_copy    <= 1'b0;
       run_copy        <= 1'b0;
       next_frame_copy <= '0;
@@ -143,7 +149,6 @@ module jfa_fifo_reader
       head_copy       <= '0;
       head_copy_valid <= 1'b0;
     end else begin
-      flush_copy      <= flush;
       acquire_copy    <= acquire;
       run_copy        <= run;
       next_frame_copy <= next_frame;
@@ -162,7 +167,7 @@ module jfa_fifo_reader
   assign pop           = drop_pending || take || drop_released;
 
   // A head is examined only when it did not leave the queue in this cycle.
-  assign examine    = head_copy_valid && !pop && !flush_copy;
+  assign examine    = head_copy_valid && !pop && !flush;
   assign bad        = !head_copy.crc_ok || !head_copy.length_ok;
   assign line_zero  = head_copy.line == '0;
   assign waiting    = resyncing && !line_zero;

@@ -1,0 +1,124 @@
+# --------------------------------------------------------------------
+# place.tcl
+# Electrical repair, legal placement and placed timing
+# --------------------------------------------------------------------
+
+source flow/common.tcl
+open_report 8_place
+
+read_db $build_dir/7_gpl.odb
+read_corners
+foreach line [read_constraints] {
+  report_line "sdc: $line"
+}
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# --------------------------------------------------------------------
+# Legal placement
+# --------------------------------------------------------------------
+
+# The legalizer had not finished after six minutes with the unit regions
+# as fences, against under one minute without, so they are taken off
+# here. Cells that legalization pushes out of their region are pulled
+# back and legalized again, up to three times.
+set regions [dict create]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set insts {}
+  foreach group [$region getGroups] {
+    set insts [concat $insts [$group getInsts]]
+    odb::dbGroup_destroy $group
+  }
+  dict set regions [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $insts]
+  odb::dbRegion_destroy $region
+}
+
+detailed_placement
+for {set round 0} {$round < 3} {incr round} {
+  lassign [pull_into_regions $regions] moved distance
+  report_line "legalization round [expr {$round + 1}]: $moved cells outside their unit region"
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+}
+set outside 0
+dict for {unit region} $regions {
+  lassign $region x0 y0 x1 y1 insts
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      incr outside
+    }
+  }
+}
+report_line "cells outside their unit region after legalization: $outside"
+
+# --------------------------------------------------------------------
+# Setup repair
+# --------------------------------------------------------------------
+
+# The broadcasts from the central band to the sixteen slices leave the
+# placer with long nets that only sizing and buffering can close.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 10
+detailed_placement
+optimize_mirroring
+global_connect
+
+set placement_errors [catch {check_placement -verbose -report_file_name $report_dir/8_place_check.rpt} result]
+report_line "check_placement: [expr {$placement_errors ? $result : "clean"}]"
+
+# --------------------------------------------------------------------
+# Placed timing
+# --------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set cell_area  0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[[$block getCoreArea] dx] * double([[$block getCoreArea] dy]) / ($dbu * $dbu)}]
+
+report_line [format "%-30s %10d" "instances" [llength [$block getInsts]]]
+report_line [format "%-30s %10.0f um2" "standard cell area" $cell_area]
+report_line [format "%-30s %10.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+foreach {corner delay} {slow max fast max slow min fast min} {
+  report_line [format "%-30s %10.3f ns" "worst $delay slack, $corner" \
+    [sta::worst_slack -$delay -corner $corner]]
+}
+report_line [format "%-30s %10.3f ns" "setup TNS, slow" [sta::total_negative_slack -max -corner slow]]
+
+write_db $build_dir/8_place.odb
+
+tee -file $report_dir/8_place_paths.rpt -quiet \
+  {report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded}
+tee -file $report_dir/8_place_paths.rpt -append -quiet \
+  {report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded}
+tee -file $report_dir/8_place_paths.rpt -append -quiet \
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+close $report

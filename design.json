@@ -69,12 +69,25 @@
       "model/jfa_model.sv",
       "tb/jfa_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": null,
+    "seconds": 25,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=shift_random",
+      "+test=basic",
+      "+test=skew",
+      "+test=errors",
+      "+test=pause",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=bist",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/jfa_model.sv",

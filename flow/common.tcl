@@ -1,0 +1,326 @@
+# --------------------------------------------------------------------
+# common.tcl
+# Kit views, corners and unit labels for every stage
+# --------------------------------------------------------------------
+
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_name     RM_IHPSG13_2P_512x32_c2_bm_bist
+set build_dir     build/flow
+set report_dir    build/flow/reports
+
+file mkdir $report_dir
+
+# --------------------------------------------------------------------
+# Stage report
+# --------------------------------------------------------------------
+
+proc open_report {stage} {
+  set ::report [open $::report_dir/$stage.rpt w]
+}
+
+proc report_line {text} {
+  puts $text
+  puts $::report $text
+}
+
+# --------------------------------------------------------------------
+# Timing corners
+# --------------------------------------------------------------------
+
+proc read_corners {} {
+  define_corners slow fast
+  read_liberty -corner slow $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $::sram_dir/lib/${::sram_name}_slow_1p08V_125C.lib
+  read_liberty -corner fast $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $::sram_dir/lib/${::sram_name}_fast_1p32V_m55C.lib
+}
+
+# --------------------------------------------------------------------
+# Functional constraints
+# --------------------------------------------------------------------
+
+# The flow leaves scan mode and scan enable free, so that repair sees the
+# functional and the shift paths together. The sign-off modes hold them
+# by case analysis, and so do the CI checks. The SDC's warnings are
+# returned.
+proc read_constraints {{free 1}} {
+  set sdc_file constraints/jerboa_fa.func.sdc
+  if {[info exists ::env(FLOW_SDC)]} {
+    set sdc_file $::env(FLOW_SDC)
+  }
+  tee -variable sdc_output [list read_sdc $sdc_file]
+  if {$free} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    unset_case_analysis [get_pins -quiet {u_test_clocks.*scan_enable*/Q}]
+
+    # With scan mode free, each sub-tree carries its functional clock and
+    # its group's shift clock. The two never run together.
+    set_clock_groups -logically_exclusive \
+      -group [get_clocks {clk_core clk_link clk_reg}] \
+      -group [get_clocks {clk_test clk_shift*}]
+  }
+  source $::platform_dir/setRC.tcl
+  set warnings {}
+  foreach line [split $sdc_output "\n"] {
+    if {[string match {*WARNING*} $line] || [string match {*ERROR*} $line]} {
+      lappend warnings $line
+    }
+  }
+  return $warnings
+}
+
+# --------------------------------------------------------------------
+# Scan twins
+# --------------------------------------------------------------------
+
+# The test clock logic (divider, scan-mode synchronizer, scan-enable and
+# reset stages) runs outside the chains, so its flip-flops stay plain.
+set plain_flop_pattern  {^u_test_clocks\.}
+
+proc scan_twin {master_name} {
+  if {[regexp {^sg13g2_(dfrbpq?_[12])$} $master_name match base]} {
+    return sg13g2_s$base
+  }
+  return ""
+}
+
+# --------------------------------------------------------------------
+# Floorplan units
+# --------------------------------------------------------------------
+
+# Instance name prefixes of each floorplan unit. A chip slice is labelled
+# with its chip index. The link and core common logic sits in the band,
+# between the two channels that it serves.
+set unit_patterns {
+  {^g_chip\[([0-9]+)\]\.}                                            slice
+  {^g_row\[[0-9]+\]\.}                                               east
+  {^u_(core_common_root|core_control|core_shadow|aligner|status)\.}   band
+  {^u_(mbist_root|mbist)\.}                                           band
+  {^u_(link_common_root|link_control|link_shadow|stop_sync)\.}        band
+  {^u_(reg_root|reg_control|regs|test_clocks)\.}                      south
+}
+
+# Database names keep the netlist's escapes (g_chip\[3\].u_lane).
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc name_label {name} {
+  set name [plain_name $name]
+  foreach {pattern unit} $::unit_patterns {
+    if {[regexp $pattern $name match chip]} {
+      if {$unit eq "slice"} {
+        return $chip
+      }
+      return $unit
+    }
+  }
+  return ""
+}
+
+# Synthesis keeps names on registers and instantiated cells only. An
+# unnamed gate takes a unit only when it has labelled neighbours on both
+# its input and its output nets, over nets of small fanout, and all of
+# them have that unit. This spreads until no label changes. A gate
+# between two units stays free, since a wrong label pulls it into a far
+# region.
+proc label_units {block} {
+  set labels [dict create]
+  set open {}
+  foreach inst [$block getInsts] {
+    set label [name_label [$inst getName]]
+    if {$label ne ""} {
+      dict set labels [$inst getName] $label
+    } elseif {![$inst isBlock]} {
+      lappend open $inst
+    }
+  }
+
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set found {}
+    set still_open {}
+    foreach inst $open {
+      set sides [dict create input {} output {}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 24} {
+          continue
+        }
+        set side [expr {[$iterm isOutputSignal] ? "output" : "input"}]
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {[dict exists $labels $other_name]} {
+            dict lappend sides $side [dict get $labels $other_name]
+          }
+        }
+      }
+      set units [lsort -unique [concat [dict get $sides input] [dict get $sides output]]]
+      if {[llength $units] == 1 && [llength [dict get $sides input]] > 0 &&
+          [llength [dict get $sides output]] > 0} {
+        lappend found [$inst getName] [lindex $units 0]
+      } else {
+        lappend still_open $inst
+      }
+    }
+    foreach {name label} $found {
+      dict set labels $name $label
+    }
+    set open $still_open
+    if {[llength $found] == 0} {
+      break
+    }
+  }
+  return $labels
+}
+
+# --------------------------------------------------------------------
+# Macro and supply checks
+# --------------------------------------------------------------------
+
+# Returns the number of SRAMs that are unplaced, off the manufacturing or
+# row grid, outside the core or overlapping another.
+proc check_macros {block} {
+  set dbu        [$block getDbUnitsPerMicron]
+  set core       [$block getCoreArea]
+  set grid       [[$block getTech] getManufacturingGrid]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set illegal 0
+  foreach inst $macros {
+    set name [plain_name [$inst getName]]
+    set box [$inst getBBox]
+    set faults {}
+    if {![$inst isFixed]} {
+      lappend faults "not fixed"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "off the manufacturing grid"
+    }
+    if {([$box yMin] - [$core yMin]) % $row_height} {
+      lappend faults "off the row grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "overlaps [plain_name [$other getName]]"
+      }
+    }
+    foreach fault $faults {
+      report_line "illegal macro: $name $fault"
+    }
+    if {[llength $faults] > 0} {
+      incr illegal
+    }
+  }
+  return $illegal
+}
+
+# Returns the number of SRAM supply pin shapes that are off their net or
+# lie under no via of it.
+proc check_sram_supply {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set via_boxes [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          dict lappend via_boxes [$net getName]:[expr {[$box xMin] / 100000}] $box
+        }
+      }
+    }
+  }
+
+  set unreached 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set pin "[plain_name [$inst getName]]/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        report_line "unconnected: $pin"
+        incr unreached
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        set rect [lindex $shape 1]
+        set found 0
+        for {set bucket [expr {[$rect xMin] / 100000 - 1}]} {$bucket <= [$rect xMax] / 100000} {incr bucket} {
+          if {![dict exists $via_boxes [$net getName]:$bucket]} {
+            continue
+          }
+          foreach box [dict get $via_boxes [$net getName]:$bucket] {
+            if {[$box xMin] < [$rect xMax] && [$rect xMin] < [$box xMax] &&
+                [$box yMin] < [$rect yMax] && [$rect yMin] < [$box yMax]} {
+              set found 1
+            }
+          }
+        }
+        if {!$found} {
+          report_line [format "no via: %s at %.2f %.2f" $pin \
+            [expr {[$rect xMin] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}]]
+          incr unreached
+        }
+      }
+    }
+  }
+  return $unreached
+}
+
+# --------------------------------------------------------------------
+# Unit regions
+# --------------------------------------------------------------------
+
+# Moves every member of a unit region that lies outside it back inside,
+# folded about the edge that it crossed at half its distance beyond it,
+# so that cells pulled in keep their spread and do not pile up on the
+# edge. Returns the count and the total distance moved. Regions are a dict
+# of unit to {x0 y0 x1 y1 insts}.
+proc fold_into {low high position size} {
+  if {$position < $low} {
+    set position [expr {$low + ($low - $position) / 2}]
+  } elseif {$position + $size > $high} {
+    set position [expr {$high - $size - ($position + $size - $high) / 2}]
+  }
+  return [expr {min(max($position, $low), $high - $size)}]
+}
+
+proc pull_into_regions {regions} {
+  set moved    0
+  set distance 0
+  dict for {unit region} $regions {
+    lassign $region x0 y0 x1 y1 insts
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        continue
+      }
+      set new_x [fold_into $x0 $x1 [$box xMin] [expr {[$box xMax] - [$box xMin]}]]
+      set new_y [fold_into $y0 $y1 [$box yMin] [expr {[$box yMax] - [$box yMin]}]]
+      incr distance [expr {abs($new_x - [$box xMin]) + abs($new_y - [$box yMin])}]
+      $inst setLocation $new_x $new_y
+      incr moved
+    }
+  }
+  return [list $moved $distance]
+}

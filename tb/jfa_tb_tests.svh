@@ -1,0 +1,1015 @@
+// --------------------------------------------------------------------
+// jfa_tb_tests.svh
+// Test sequences of the jerboa_fa testbench
+// --------------------------------------------------------------------
+
+  localparam logic [15:0] ALL_LANES   = 16'hFFFF;
+  localparam int          FULL_RATE   = PACKET_WORDS + 1;
+  localparam int          RELEASE_GAP = 300;
+
+  // ==================================================================
+  // Sustained workload (R7)
+  // ==================================================================
+
+  task automatic test_workload();
+    skew_t  skew;
+    longint base;
+    int     frame, first, last, value;
+    longint cycles, pixels;
+    frame = 16'h0100;
+    skew  = random_skew(0, 3);
+    base  = schedule_lines(ALL_LANES, frame, 0, 24, base_now(4), FULL_RATE, skew);
+    wait_line(frame, 23, 400.0, "workload");
+    wait_lanes_idle(20.0, "workload");
+
+    // A release is observed at the port as the first word of its line on
+    // axis0. The window runs from the release of line 4 to that of line 20.
+    first = entry_of(frame, 4);
+    last  = entry_of(frame, 20);
+    if (first < 0 || last < 0) begin
+      fail("workload: the lines of the throughput window were not sent");
+    end else begin
+      cycles = line_log[last].first_cycle[0] - line_log[first].first_cycle[0];
+      pixels = longint'(last - first) * CHIPS * LINE_PIXELS;
+      value  = int'(pixels * 1000 / cycles);
+      $display("FIGURE pixels_per_kcycle %0d", value);
+      $display("FIGURE workload_start_ns %0d", longint'(line_log[first].first_ns[0]));
+      $display("FIGURE workload_end_ns %0d", longint'(line_log[last].first_ns[0]));
+      note($sformatf("workload: %0d pixels in %0d core cycles", pixels, cycles));
+      if (value < 2600)
+        fail($sformatf("workload: %0d pixels per 1,000 core cycles, below 2,600", value));
+    end
+    for (int line = 0; line < 24; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "workload");
+    expect_counters("workload", released_count, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // ==================================================================
+  // Scan shift with random fill
+  // ==================================================================
+
+  // scan_phase must be high for one clk_test period in every four, from
+  // a fixed number of clk_test edges after scan_mode rises.
+  task automatic shift_window(input int shift_cycles, output int latency, output real start_ns, output real end_ns);
+    int mismatches;
+    @(posedge clk_test);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    latency   = -1;
+    for (int edge_count = 1; edge_count <= 64 && latency < 0; edge_count++) begin
+      @(test_sample);
+      if (scan_phase)
+        latency = edge_count;
+      @(posedge clk_test);
+      #(DRIVE_DELAY);
+      scan_in = 16'(random32());
+    end
+    if (latency < 0)
+      fail("shift: scan_phase did not rise within 64 clk_test edges of scan_mode");
+    start_ns   = $realtime;
+    mismatches = 0;
+    for (int i = 1; i < 4 * shift_cycles; i++) begin
+      @(test_sample);
+      if (scan_phase != (i % 4 == 0)) begin
+        if (mismatches == 0)
+          fail($sformatf("shift: scan_phase is %b in clk_test period %0d after its first high", scan_phase, i));
+        mismatches++;
+      end
+      @(posedge clk_test);
+      #(DRIVE_DELAY);
+      if (i % 4 == 0)
+        scan_in = 16'(random32());
+    end
+    end_ns  = $realtime;
+    scan_en = 1'b0;
+    #(TEST_PERIOD);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic test_shift_random();
+    int  latency_first, latency_second, frame;
+    real start_ns, end_ns, unused_start, unused_end;
+    skew_t skew;
+
+    // Functional clocks stop, the test clock runs
+    checks_on            = 1'b0;
+    stream_checks_on     = 1'b0;
+    functional_clocks_on = 1'b0;
+    #(200.0);
+    test_clock_on = 1'b1;
+    repeat (8) @(posedge clk_test);
+    shift_window(400, latency_first, start_ns, end_ns);
+    $display("FIGURE shift_start_ns %0d", longint'(start_ns));
+    $display("FIGURE shift_end_ns %0d", longint'(end_ns));
+    repeat (8) @(posedge clk_test);
+    shift_window(16, latency_second, unused_start, unused_end);
+    if (latency_first != latency_second)
+      fail($sformatf("shift: scan_phase first rose %0d and then %0d clk_test edges after scan_mode",
+                     latency_first, latency_second));
+    repeat (4) @(posedge clk_test);
+    test_clock_on = 1'b0;
+
+    // Back to functional mode through a reset of every domain
+    #(50.0);
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    core_reset_asserted();
+    link_reset_asserted();
+    record_default_config($realtime, $realtime + CONFIG_SETTLE_NS);
+    #(1.0);
+    functional_clocks_on = 1'b1;
+    checks_on            = 1'b1;
+    #(300.0);
+    rst_link_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    rst_core_n = 1'b1;
+    stream_checks_on = 1'b1;
+    wait_open(20.0, "after shift");
+
+    frame = 16'h0B00;
+    skew  = random_skew(0, 3);
+    void'(schedule_lines(ALL_LANES, frame, 0, 3, base_now(4), FULL_RATE, skew));
+    wait_line(frame, 2, 80.0, "after shift");
+    for (int line = 0; line < 3; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "after shift");
+    expect_counters("after shift", released_count, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // ==================================================================
+  // Normal operation, mirrored row, gap pixels, packing formats
+  // ==================================================================
+
+  task automatic test_basic();
+    skew_t  skew;
+    longint base;
+    int     frame;
+    frame = 16'hFFFF;
+    skew  = random_skew(0, 3);
+    reg_expect(STATUS, 32'h7, "basic: open and acquiring");
+    base = schedule_lines(ALL_LANES, frame, 0, 10, base_now(4), FULL_RATE, skew);
+
+    // One format change after every second line
+    wait_line(frame, 1, 60.0, "basic");
+    reg_write_value(CONTROL, 32'h1 | (1 << 1));
+    wait_line(frame, 3, 60.0, "basic");
+    reg_write_value(CONTROL, 32'h1 | (2 << 1));
+    wait_line(frame, 5, 60.0, "basic");
+    reg_write_value(CONTROL, 32'h1 | (3 << 1));
+    wait_line(frame, 7, 60.0, "basic");
+    reg_write_value(CONTROL, 32'h1);
+    wait_line(frame, 9, 60.0, "basic");
+    reg_expect(STATUS, 32'h3, "basic: open with a next line");
+
+    // Frame FFFF stops at line 9, and the frame number wraps to 0000.
+    // Lines 10 to 255 are released with no chip present and skipped.
+    base = schedule_lines(ALL_LANES, 0, 0, 3, base, FULL_RATE, skew);
+    wait_line(0, 2, 80.0, "basic: next frame");
+    wait_lanes_idle(10.0, "basic");
+
+    for (int line = 0; line < 10; line++) begin
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "basic");
+      expect_format(frame, line, (line / 2) % 4, "basic");
+    end
+    for (int line = 0; line < 3; line++) begin
+      expect_line(0, line, 16'h0000, 16'hFFFF, "basic: next frame");
+      expect_format(0, line, 0, "basic: next frame");
+    end
+    expect_counters("basic", released_count, 246, 0, 0, 0, 0, 0);
+    reg_expect(CONTROL, 32'h1, "basic");
+  endtask
+
+  // ==================================================================
+  // Skew, late, dead, masked and silent chips (R3)
+  // ==================================================================
+
+  task automatic test_skew();
+    skew_t       skew, late;
+    longint      base;
+    int          frame, unused_code;
+    real         interval, first_end;
+    logic [31:0] value;
+    frame = 16'h0200;
+    reg_write_value(TIMEOUT, 600);
+
+    // R3: skew below the time-out leaves no chip missing
+    skew     = random_skew(0, 60);
+    skew[0]  = 0;
+    skew[15] = 60;
+    base = schedule_lines(ALL_LANES, frame, 0, 4, base_now(4), FULL_RATE, skew);
+    wait_line(frame, 3, 100.0, "skew");
+    wait_lanes_idle(10.0, "skew");
+    for (int line = 0; line < 4; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "skew below the time-out");
+    reg_expect(TIMEOUT_MARKS, 32'h0, "skew below the time-out");
+
+    // Chip 6 ends lines 4 and 5 later than the time-out, then leads line
+    // 6. Its late tag of line 4 is dropped as stale, which clears the
+    // mark, so line 5 waits for a second time-out.
+    late = random_skew(10, 30);
+    base = base_now(4);
+    void'(schedule_lines(ALL_LANES, frame, 4, 4, base, 481, late));
+    set_item(6, frame, 4, base + late[6] + 170, SENT_GOOD, 1'b0);
+    set_item(6, frame, 5, base + 481 + late[6] + 170, SENT_GOOD, 1'b0);
+    set_item(6, frame, 6, base + 2 * 481, SENT_GOOD, 1'b0);
+    wait_line_header(frame, 4, 60.0, "late chip", unused_code);
+    reg_expect(TIMEOUT_MARKS, 32'h0040, "late chip");
+    wait_line(frame, 7, 120.0, "late chip");
+    wait_lanes_idle(10.0, "late chip");
+    expect_line(frame, 4, 16'h0040, 16'hFFFF, "late chip");
+    expect_line(frame, 5, 16'h0040, 16'hFFFF, "late chip");
+    for (int line = 4; line < 6; line++) begin
+      first_end = earliest_end_ns(frame, line, 1'b1);
+      if (first_word_ns(frame, line) < first_end + 600 * core_period)
+        fail($sformatf("late chip: line %0d was released before the time-out", line));
+    end
+    for (int line = 6; line < 8; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "late chip back in step");
+    reg_expect(TIMEOUT_MARKS, 32'h0, "late chip back in step");
+
+    // R3: dead chip 3, enabled. One time-out, then no more waiting.
+    skew = random_skew(0, 3);
+    base = schedule_lines(ALL_LANES & ~16'h0008, frame, 8, 6, base_now(4), FULL_RATE, skew);
+    wait_line(frame, 13, 120.0, "dead chip");
+    wait_lanes_idle(10.0, "dead chip");
+    for (int line = 8; line < 14; line++)
+      expect_line(frame, line, 16'h0008, 16'hFFFF, "dead chip");
+    first_end = earliest_end_ns(frame, 8, 1'b1);
+    if (first_word_ns(frame, 8) < first_end + 600 * core_period)
+      fail("dead chip: line 8 was released before the time-out");
+    for (int line = 9; line < 14; line++)
+      if (release_latency(frame, line) > RELEASE_GAP)
+        fail($sformatf("dead chip: line %0d waited %0.0f core cycles after the last chip", line, release_latency(frame, line)));
+    // Line 9 waits for the stream while line 8 is still sent, so the
+    // line times are taken from line 10 on.
+    for (int line = 11; line < 14; line++) begin
+      interval = first_word_ns(frame, line) - first_word_ns(frame, line - 1);
+      if (interval < FULL_RATE * LINK_PERIOD - 40 * core_period || interval > FULL_RATE * LINK_PERIOD + 40 * core_period)
+        fail($sformatf("dead chip: lines %0d and %0d are %0.3f us apart, not one line time", line - 1, line, interval / 1000.0));
+    end
+    reg_expect(TIMEOUT_MARKS, 32'h0008, "dead chip");
+
+    // R3: the dead chip masked in CHIP_ENABLE
+    reg_write_value(CHIP_ENABLE, ENABLE_RESET & ~32'h0008);
+    base = schedule_lines(ALL_LANES & ~16'h0008, frame, 14, 3, base_now(4), FULL_RATE, skew);
+    wait_line(frame, 16, 60.0, "masked chip");
+    wait_lanes_idle(10.0, "masked chip");
+    for (int line = 14; line < 17; line++) begin
+      expect_line(frame, line, 16'h0008, 16'hFFFF, "masked chip");
+      if (release_latency(frame, line) > RELEASE_GAP)
+        fail($sformatf("masked chip: line %0d waited %0.0f core cycles", line, release_latency(frame, line)));
+    end
+
+    // Chip 3 enabled again, ahead of the others, so it clears its mark
+    reg_write_value(CHIP_ENABLE, ENABLE_RESET);
+    late    = random_skew(6, 9);
+    late[3] = 0;
+    void'(schedule_lines(ALL_LANES, frame, 17, 2, base_now(4), FULL_RATE, late));
+    wait_line(frame, 18, 60.0, "chip returns");
+    wait_lanes_idle(10.0, "chip returns");
+    expect_line(frame, 17, 16'h0000, 16'hFFFF, "chip returns");
+    expect_line(frame, 18, 16'h0000, 16'hFFFF, "chip returns");
+
+    // R3: chip 12 silent from the start of an acquisition
+    reg_write_value(CONTROL, 32'h0);
+    #(2000.0);
+    reg_write_value(CONTROL, 32'h1);
+    frame = 16'h0201;
+    void'(schedule_lines(ALL_LANES & ~16'h1000, frame, 0, 4, base_now(4), FULL_RATE, skew));
+    wait_line(frame, 3, 100.0, "silent chip");
+    wait_lanes_idle(10.0, "silent chip");
+    for (int line = 0; line < 4; line++)
+      expect_line(frame, line, 16'h1000, 16'hFFFF, "silent chip");
+    first_end = earliest_end_ns(frame, 0, 1'b1);
+    if (first_word_ns(frame, 0) < first_end + 600 * core_period)
+      fail("silent chip: line 0 was released before the time-out");
+    for (int line = 1; line < 4; line++)
+      if (release_latency(frame, line) > RELEASE_GAP)
+        fail($sformatf("silent chip: line %0d waited %0.0f core cycles", line, release_latency(frame, line)));
+    expect_counters("skew", released_count, 0, missing_count, 0, 2, 0, 32'h1000);
+  endtask
+
+  // ==================================================================
+  // Link errors (R4)
+  // ==================================================================
+
+  task automatic test_errors();
+    skew_t  skew;
+    int     frame;
+    logic [15:0] expected[16];
+    frame = 16'h0400;
+    skew  = random_skew(0, 3);
+
+    // Lines 6 and 7 wait two line times for chip 14, longer than the reset
+    // time-out, so TIMEOUT is raised to keep time-out marks out of the run.
+    reg_write_value(TIMEOUT, 32'h4000);
+    void'(schedule_lines(ALL_LANES, frame, 0, 16, base_now(4), FULL_RATE + 20, skew));
+
+    set_fault(1, frame, 2, FAULT_CRC, 0);
+
+    // A short packet pads its slot. A packet that starts during the
+    // padding is ignored and counted as an overflow.
+    set_fault(9, frame, 4, FAULT_SHORT, 120);
+    set_gap(9, frame, 5, 150);
+    set_fault(14, frame, 6, FAULT_SHORT, 120);
+    set_item(14, frame, 7, 0, SENT_LOST, 1'b0);
+    set_fault(5, frame, 8, FAULT_LONG, 300);
+
+    // R4: header bit 7 of word 1 turns line 10 into line 138
+    set_fault(11, frame, 10, FAULT_FLIP, 16 + 7);
+
+    // The same line corrupted on every lane is skipped
+    for (int lane = 0; lane < CHIPS; lane++)
+      set_fault(lane, frame, 12, FAULT_CRC, 0);
+
+    // R4: frame number bit 3 flipped
+    set_fault(0, frame, 14, FAULT_FLIP, 3);
+
+    wait_line(frame, 15, 300.0, "errors");
+    wait_lanes_idle(10.0, "errors");
+    expected = '{default: 16'h0000};
+    expected[2]  = 16'h0002;
+    expected[4]  = 16'h0200;
+    expected[6]  = 16'h4000;
+    expected[7]  = 16'h4000;
+    expected[8]  = 16'h0020;
+    expected[10] = 16'h0800;
+    expected[14] = 16'h0001;
+    for (int line = 0; line < 16; line++)
+      if (line != 12)
+        expect_line(frame, line, expected[line], 16'hFFFF, "errors");
+    expect_no_line(frame, 12, "errors: line corrupted on every lane");
+    expect_no_line(frame, 138, "errors: flipped header bit");
+    expect_counters("errors", released_count, 1, 7, 22, 0, 32'h4000, 0);
+  endtask
+
+  // ==================================================================
+  // Pause, thresholds and overflow
+  // ==================================================================
+
+  function automatic bit all_started(int expected[CHIPS], int offset);
+    for (int lane = 0; lane < CHIPS; lane++)
+      if (tx_started[lane] < expected[lane] + offset)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic expect_started(input int expected[CHIPS], input int offset, input string what);
+    for (int lane = 0; lane < CHIPS; lane++)
+      if (tx_started[lane] != expected[lane] + offset)
+        fail($sformatf("%s: lane %0d started %0d packets, expected %0d", what, lane,
+                       tx_started[lane] - expected[lane], offset));
+  endtask
+
+  task automatic test_pause();
+    skew_t       skew;
+    int          frame, started[CHIPS], extra;
+    real         deadline;
+    logic [31:0] value;
+    frame = 16'h0500;
+    skew  = random_skew(0, 3);
+    for (int lane = 0; lane < CHIPS; lane++)
+      started[lane] = tx_started[lane];
+
+    // Streams held: two lines are released, the third fills every FIFO
+    // past the threshold of 320 words and the fourth waits.
+    tready_mode = '{TREADY_HELD, TREADY_HELD};
+    void'(schedule_lines(ALL_LANES, frame, 0, 8, base_now(4), FULL_RATE, skew));
+    deadline = $realtime + 80000.0;
+    while (!all_started(started, 3) && $realtime < deadline)
+      @(posedge clk_link);
+    wait_link_cycles(400);
+    expect_started(started, 3, "pause at 384 words");
+    if (pause_seen != 16'hFFFF)
+      fail($sformatf("pause at 384 words: link_pause is %h", pause_seen));
+    reg_expect(OVERFLOW, 32'h0, "pause at 384 words");
+
+    // Threshold at the fill, then one above it
+    extra = 3;
+    reg_write_value(PAUSE_THRESHOLD, 384);
+    for (int i = 0; i < 60; i++) begin
+      @(link_sample);
+      #(SAMPLE_LEAD / 2.0);
+      if (pause_seen != 16'hFFFF) begin
+        fail($sformatf("PAUSE_THRESHOLD 384: link_pause fell to %h with 384 words in every FIFO", pause_seen));
+        break;
+      end
+    end
+    reg_write_value(PAUSE_THRESHOLD, 385);
+    if (TAG_DEPTH >= 3) begin
+      wait_link_cycles(60);
+      if (!all_started(started, 4))
+        fail("PAUSE_THRESHOLD 385: not every lane started its fourth packet");
+      wait_link_cycles(400);
+      extra = 4;
+    end else begin
+      wait_link_cycles(200);
+    end
+    expect_started(started, extra, "PAUSE_THRESHOLD 385");
+    if (pause_seen != 16'hFFFF)
+      fail($sformatf("PAUSE_THRESHOLD 385: link_pause is %h with every FIFO full", pause_seen));
+
+    // Lane 5 ignores pause for two packets, and at least the second finds
+    // no free slot.
+    for (int k = 0; k < 2; k++)
+      set_item(5, frame, extra + k, 0, SENT_MAYBE, 1'b1);
+    deadline = $realtime + 40000.0;
+    while ((tx_started[5] < started[5] + extra + 2 || tx_active[5]) && $realtime < deadline)
+      @(posedge clk_link);
+    wait_link_cycles(10);
+    reg_expect(OVERFLOW, 32'h0020, "transmitter ignoring pause");
+    reg_write_value(PAUSE_THRESHOLD, THRESHOLD_RESET);
+
+    // Streams released: every line follows
+    tready_mode = '{TREADY_ALWAYS, TREADY_ALWAYS};
+    wait_line(frame, 7, 200.0, "pause released");
+    wait_lanes_idle(10.0, "pause released");
+    for (int line = 0; line < 8; line++)
+      expect_line(frame, line, 16'h0000, ~16'h0020, "pause released");
+    expect_counters("pause", released_count, 0, missing_count, 0, -1, 32'h0020, -1);
+
+    // RUN = 0 with held streams: released lines are still sent, the
+    // rest are dropped and the FIFOs drain.
+    frame = 16'h0501;
+    for (int lane = 0; lane < CHIPS; lane++)
+      started[lane] = tx_started[lane];
+    tready_mode = '{TREADY_HELD, TREADY_HELD};
+    void'(schedule_lines(ALL_LANES, frame, 0, 4, base_now(4), FULL_RATE, skew));
+    deadline = $realtime + 80000.0;
+    while (!all_started(started, 3) && $realtime < deadline)
+      @(posedge clk_link);
+    wait_link_cycles(300);
+    reg_write_value(CONTROL, 32'h0);
+    tready_mode = '{TREADY_ALWAYS, TREADY_ALWAYS};
+    wait_line(frame, 1, 40.0, "RUN = 0");
+    wait_lanes_idle(60.0, "RUN = 0");
+    wait_pause(16'h0000, 20.0, "RUN = 0 drains the FIFOs");
+    #(5000.0);
+    expect_no_line(frame, 2, "RUN = 0");
+    expect_no_line(frame, 3, "RUN = 0");
+    reg_write_value(CONTROL, 32'h1);
+    frame = 16'h0502;
+    void'(schedule_lines(ALL_LANES, frame, 0, 2, base_now(4), FULL_RATE, skew));
+    wait_line(frame, 1, 60.0, "RUN = 1");
+    expect_line(frame, 0, 16'h0000, 16'hFFFF, "RUN = 1");
+    expect_line(frame, 1, 16'h0000, 16'hFFFF, "RUN = 1");
+  endtask
+
+  // ==================================================================
+  // Backpressure and a link reset with tready low
+  // ==================================================================
+
+  task automatic test_backpressure();
+    skew_t       skew;
+    longint      base;
+    int          frame, cut_frame, cut_line, at;
+    logic [63:0] header;
+    frame = 16'h0600;
+    skew  = random_skew(0, 3);
+    tready_mode = '{TREADY_RANDOM, TREADY_RANDOM};
+    base = schedule_lines(ALL_LANES, frame, 0, 9, base_now(4), FULL_RATE, skew);
+    wait_line(frame, 5, 120.0, "backpressure");
+    for (int line = 0; line < 6; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "backpressure");
+
+    // Link reset while both streams are inside a line with tready low.
+    // tvalid stays high, and the line ends with zero pixels and tuser.
+    wait_inside_line(10, 100, 40.0, "link reset with tready low");
+    tready_mode = '{TREADY_HELD, TREADY_HELD};
+    repeat (5) @(posedge clk_core);
+    at     = (row_words[0][0].data[63:56] == FRAME_MARK) ? 1 : 0;
+    header = row_words[0][at].data;
+    cut_frame = int'(header[31:16]);
+    cut_line  = int'(header[39:32]);
+    pulse_link_reset(LINK_RESET_NS);
+    flush_queues();
+    #(2000.0);
+    if (!axis0_tvalid || !axis1_tvalid)
+      fail("link reset with tready low: tvalid fell before the words were transferred");
+    tready_mode = '{TREADY_ALWAYS, TREADY_ALWAYS};
+    wait_line(cut_frame, cut_line, 40.0, "link reset with tready low");
+    if (entry_of(cut_frame, cut_line) >= 0 &&
+        !(line_log[entry_of(cut_frame, cut_line)].cut[0] && line_log[entry_of(cut_frame, cut_line)].cut[1]))
+      fail($sformatf("link reset with tready low: line %h/%0d ended without tuser on both streams", cut_frame, cut_line));
+
+    // A packet in the first link cycle after the link reopens
+    wait_pause(16'h0000, 20.0, "link reopens");
+    frame = 16'h0601;
+    tready_mode = '{TREADY_RANDOM, TREADY_RANDOM};
+    void'(schedule_lines(ALL_LANES, frame, 0, 3, 0, FULL_RATE, no_skew));
+    wait_line(frame, 2, 80.0, "after the link reset");
+    wait_lanes_idle(10.0, "after the link reset");
+    expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the link reset");
+    expect_line(frame, 1, 16'h0000, 16'hFFFF, "after the link reset");
+    expect_line(frame, 2, 16'h0000, 16'hFFFF, "after the link reset");
+    tready_mode = '{TREADY_ALWAYS, TREADY_ALWAYS};
+    expect_counters("backpressure", released_count, -1, missing_count, 0, -1, 0, -1);
+  endtask
+
+  // ==================================================================
+  // Resets alone and together, in mid-traffic (R9)
+  // ==================================================================
+
+  task automatic expect_pause_after_core_reset(input string what);
+    for (int i = 0; i < 10 && !pause_all_seen; i++)
+      @(link_sample);
+    #(SAMPLE_LEAD / 2.0);
+    if (!pause_all_seen)
+      fail($sformatf("%s: link_pause did not rise on every lane after rst_core_n", what));
+  endtask
+
+  task automatic test_resets();
+    skew_t  skew;
+    longint base;
+    int     frame, mask, length_scale[3];
+    real    delay[3];
+    skew = random_skew(0, 3);
+
+    // R9: core reset alone in mid-line with a non-default configuration
+    frame = 16'h0700;
+    reg_write_value(CONTROL, 32'h1 | (1 << 1));
+    reg_write_value(CHIP_ENABLE, ENABLE_RESET & ~32'h0200);
+    reg_write_value(TIMEOUT, 32'h0800);
+    void'(schedule_lines(ALL_LANES, frame, 0, 6, base_now(4), FULL_RATE, skew));
+    set_fault(2, frame, 1, FAULT_SHORT, 100);
+    set_item(2, frame, 2, 0, SENT_LOST, 1'b0);
+    wait_line(frame, 2, 80.0, "core reset");
+    wait_inside_line(20, 200, 40.0, "core reset");
+    pulse_core_reset(CORE_RESET_NS);
+    expect_pause_after_core_reset("core reset");
+    flush_queues();
+    wait_open(20.0, "core reset");
+    reg_expect(OVERFLOW, 32'h0004, "core reset keeps OVERFLOW");
+    reg_expect(CONTROL, 32'h3, "core reset");
+    reg_expect(CHIP_ENABLE, ENABLE_RESET & ~32'h0200, "core reset");
+    frame = 16'h0701;
+    base  = schedule_lines(ALL_LANES, frame, 0, 3, base_now(2), FULL_RATE, skew);
+    wait_line(frame, 2, 80.0, "after the core reset");
+    for (int line = 0; line < 3; line++) begin
+      expect_line(frame, line, 16'h0200, 16'hFFFF, "configuration in force after the core reset");
+      expect_format(frame, line, 1, "configuration in force after the core reset");
+    end
+    expect_counters("core reset", released_count, 0, missing_count, 0, 0, 32'h0004, 0);
+
+    // R9: link reset alone in mid-line with PAUSE_THRESHOLD at 64 words,
+    // which pauses every lane inside its first packet after the reset.
+    reg_write_value(PAUSE_THRESHOLD, 64);
+    void'(schedule_lines(ALL_LANES, frame, 3, 4, base, FULL_RATE, skew));
+    wait_line(frame, 3, 80.0, "link reset");
+    wait_inside_line(20, 200, 40.0, "link reset");
+    pulse_link_reset(LINK_RESET_NS);
+    flush_queues();
+    wait_pause(16'h0000, 20.0, "link reset");
+    reg_expect(OVERFLOW, 32'h0, "link reset clears OVERFLOW");
+    reg_expect(PAUSE_THRESHOLD, 64, "link reset");
+    frame = 16'h0702;
+    void'(schedule_lines(ALL_LANES, frame, 0, 3, 0, FULL_RATE, no_skew));
+    wait_lanes_idle(150.0, "after the link reset");
+    for (int lane = 0; lane < CHIPS; lane++) begin
+      packet_record_t record;
+      if (!find_packet(lane, frame, 0, record) || !record.pause_during)
+        fail($sformatf("after the link reset: lane %0d was not paused inside its first packet", lane));
+    end
+    wait_line(frame, 2, 40.0, "after the link reset");
+    for (int line = 0; line < 3; line++) begin
+      expect_line(frame, line, 16'h0200, 16'hFFFF, "after the link reset");
+      expect_format(frame, line, 1, "after the link reset");
+    end
+    reg_write_value(PAUSE_THRESHOLD, THRESHOLD_RESET);
+
+    // Register reset alone: streams go on, configuration returns to reset
+    // values from a later line. The first transfer starts in the first
+    // clk_reg cycle after rst_reg_n rises.
+    base = schedule_lines(ALL_LANES, frame, 3, 6, base_now(4), FULL_RATE, skew);
+    wait_line(frame, 4, 40.0, "register reset");
+    pulse_reg_reset(REG_RESET_NS);
+    reg_expect(ID, ID_VALUE, "first transfer after rst_reg_n");
+    reg_expect(CONTROL, CONTROL_RESET, "register reset");
+    reg_expect(CHIP_ENABLE, ENABLE_RESET, "register reset");
+    reg_expect(TIMEOUT, TIMEOUT_RESET, "register reset");
+    reg_expect(PAUSE_THRESHOLD, THRESHOLD_RESET, "register reset");
+    wait_line(frame, 8, 80.0, "register reset");
+    for (int line = 3; line < 9; line++)
+      if (entry_of(frame, line) < 0 || line_log[entry_of(frame, line)].cut[0] || line_log[entry_of(frame, line)].cut[1])
+        fail($sformatf("register reset: line %0d was lost or cut", line));
+    for (int line = 7; line < 9; line++) begin
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "register reset");
+      expect_format(frame, line, 0, "register reset");
+    end
+
+    // All three resets together, each at its minimum length
+    void'(schedule_lines(ALL_LANES, frame, 9, 4, base, FULL_RATE, skew));
+    wait_line(frame, 10, 40.0, "resets together");
+    wait_inside_line(20, 200, 40.0, "resets together");
+    pulse_resets(1'b1, 1'b1, 1'b1, CORE_RESET_NS, LINK_RESET_NS, REG_RESET_NS);
+    reg_expect(ID, ID_VALUE, "resets together");
+    flush_queues();
+    wait_open(20.0, "resets together");
+    frame = 16'h0703;
+    void'(schedule_lines(ALL_LANES, frame, 0, 3, 0, FULL_RATE, skew));
+    wait_line(frame, 2, 80.0, "after the resets together");
+    expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the resets together");
+    expect_line(frame, 1, 16'h0000, 16'hFFFF, "after the resets together");
+    expect_line(frame, 2, 16'h0000, 16'hFFFF, "after the resets together");
+
+    // Resets from random start times and lengths. Frame numbers follow
+    // each other, since a register reset alone leaves the next line in
+    // place and the lines up to the new frame are skipped one by one.
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      frame = 16'h0704 + 2 * iteration;
+      void'(schedule_lines(ALL_LANES, frame, 0, 4, base_now(4), FULL_RATE, skew));
+      #(FULL_RATE * LINK_PERIOD * (1.0 + random_below(1000) / 700.0));
+      mask = 1 + random_below(7);
+      for (int domain = 0; domain < 3; domain++) begin
+        delay[domain]        = random_below(200);
+        length_scale[domain] = 1 + random_below(3);
+      end
+      note($sformatf("random resets: core %0d link %0d register %0d", mask & 1, (mask >> 1) & 1, (mask >> 2) & 1));
+      fork
+        if (mask & 1) begin
+          #(delay[0]);
+          pulse_core_reset(CORE_RESET_NS * length_scale[0]);
+        end
+        if (mask & 2) begin
+          #(delay[1]);
+          pulse_link_reset(LINK_RESET_NS * length_scale[1]);
+        end
+        if (mask & 4) begin
+          #(delay[2]);
+          pulse_reg_reset(REG_RESET_NS * length_scale[2]);
+        end
+      join
+      flush_queues();
+      wait_lanes_idle(20.0, "random resets");
+      wait_open(20.0, "random resets");
+      frame = 16'h0705 + 2 * iteration;
+      void'(schedule_lines(ALL_LANES, frame, 0, 2, base_now(2), FULL_RATE, skew));
+      wait_line(frame, 1, 80.0, "after random resets");
+      expect_line(frame, 0, 16'h0000, 16'hFFFF, "after random resets");
+      expect_line(frame, 1, 16'h0000, 16'hFFFF, "after random resets");
+    end
+    expect_counters("resets", released_count, -1, missing_count, 0, -1, -1, -1);
+  endtask
+
+  // ==================================================================
+  // Resets swept over transfers between clocks (R9)
+  // ==================================================================
+
+  task automatic test_reset_sweep();
+    skew_t       skew;
+    int          frame;
+    logic [31:0] written, value, unused;
+    skew = random_skew(0, 3);
+
+    // Register reset in each cycle of a CONTROL write and of the
+    // handshake that carries it to the core shadow
+    frame = 16'h0800;
+    void'(schedule_lines(ALL_LANES, frame, 0, 11, base_now(4), FULL_RATE, skew));
+    for (int offset = 0; offset < 10; offset++) begin
+      wait_line(frame, offset, 40.0, "register reset sweep");
+      written = 32'h1 | ((offset % 2 == 0) ? (1 << 1) : (2 << 1));
+      record_config(CONTROL, written, $realtime, $realtime + 6000.0);
+      fork
+        reg_access(1'b1, CONTROL, written, unused);
+        begin
+          @(reg_request_raised);
+          #(offset * REG_PERIOD + 5.0);
+          pulse_reg_reset(REG_RESET_NS);
+        end
+      join
+      if (reg_ack_ns > last_reg_release_ns)
+        record_config(CONTROL, written, last_reg_release_ns, reg_ack_ns + CONFIG_SETTLE_NS);
+      reg_expect(CONTROL, (reg_ack_ns > last_reg_release_ns) ? written : CONTROL_RESET,
+                 $sformatf("register reset %0d register cycles into a write", offset));
+    end
+    wait_line(frame, 10, 40.0, "register reset sweep");
+    wait_lanes_idle(10.0, "register reset sweep");
+
+    // Core reset in each core cycle of a CONTROL write and of the
+    // handshake that carries it to the core shadow. The next line's
+    // header shows the format in force, and the core reset of the next
+    // step then cuts that line.
+    for (int offset = 0; offset < 32; offset++) begin
+      int code;
+      written = 32'h1 | ((offset % 2 == 0) ? (2 << 1) : (1 << 1));
+      fork
+        reg_write_value(CONTROL, written);
+        begin
+          @(reg_request_raised);
+          #(offset * core_period + 3.0);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      wait_open(20.0, "core reset sweep");
+      frame = 16'h0810 + offset;
+      void'(schedule_lines(ALL_LANES, frame, 0, 1, base_now(2), FULL_RATE, skew));
+      wait_line_header(frame, 0, 40.0, "core reset sweep", code);
+      if (code >= 0 && format_width(code) != format_width(format_of(written)))
+        fail($sformatf("core reset %0d core cycles into a CONTROL write: format %0d in force, %0d written",
+                       offset, code, format_of(written)));
+      wait_lanes_idle(10.0, "core reset sweep");
+    end
+    wait_line(frame, 0, 20.0, "core reset sweep");
+
+    // A second core reset during the reload that follows the first
+    for (int offset = 0; offset < 4; offset++) begin
+      pulse_core_reset(CORE_RESET_NS);
+      #(250.0 + 60.0 * offset);
+      pulse_core_reset(CORE_RESET_NS);
+      wait_open(20.0, "core reset during reload");
+      frame = 16'h0830 + offset;
+      void'(schedule_lines(ALL_LANES, frame, 0, 1, base_now(2), FULL_RATE, skew));
+      wait_line(frame, 0, 40.0, "core reset during reload");
+      expect_line(frame, 0, 16'h0000, 16'hFFFF, "core reset during reload");
+      expect_format(frame, 0, format_of(written), "core reset during reload");
+    end
+
+    // Link reset in each half link cycle of a PAUSE_THRESHOLD write and
+    // of its handshake
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        reg_write_value(PAUSE_THRESHOLD, 64);
+        begin
+          @(reg_request_raised);
+          #(offset * LINK_PERIOD / 2.0 + 7.0);
+          pulse_link_reset(LINK_RESET_NS);
+        end
+      join
+      wait_pause(16'h0000, 20.0, "link reset sweep");
+      frame = 16'h0834 + offset;
+      void'(schedule_lines(ALL_LANES, frame, 0, 1, 0, FULL_RATE, no_skew));
+      wait_lanes_idle(40.0, "link reset sweep");
+      for (int lane = 0; lane < CHIPS; lane++) begin
+        packet_record_t record;
+        if (!find_packet(lane, frame, 0, record) || !record.pause_during)
+          fail($sformatf("link reset %0d half link cycles into a PAUSE_THRESHOLD write: lane %0d not paused at 64 words",
+                         offset, lane));
+      end
+      reg_write_value(PAUSE_THRESHOLD, THRESHOLD_RESET);
+    end
+    reg_write_value(CONTROL, written & ~32'h1);
+    #(2000.0);
+    reg_write_value(CONTROL, written);
+    frame = 16'h0850;
+    void'(schedule_lines(ALL_LANES, frame, 0, 2, base_now(2), FULL_RATE, skew));
+    wait_line(frame, 1, 60.0, "after the link reset sweep");
+    expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the link reset sweep");
+    expect_line(frame, 1, 16'h0000, 16'hFFFF, "after the link reset sweep");
+
+    // Register and core resets during a status snapshot read
+    wait_lanes_idle(10.0, "snapshot");
+    #(2000.0);
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        reg_read_value(LINES_RELEASED, value);
+        begin
+          @(reg_request_raised);
+          #(offset * REG_PERIOD + 5.0);
+          pulse_reg_reset(REG_RESET_NS);
+        end
+      join
+      if (value != released_count)
+        fail($sformatf("register reset %0d cycles into a counter read: %0d, the bench counted %0d", offset, value, released_count));
+    end
+    for (int offset = 0; offset < 6; offset++) begin
+      int earlier_count;
+      earlier_count = released_count;
+      fork
+        reg_read_value(LINES_RELEASED, value);
+        begin
+          @(reg_request_raised);
+          #(offset * REG_PERIOD / 2.0 + 5.0);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      if (value != 0 && value != earlier_count)
+        fail($sformatf("core reset %0d half cycles into a counter read: %0d, not 0 or %0d", offset, value, earlier_count));
+      wait_open(20.0, "core reset during a counter read");
+    end
+  endtask
+
+  // ==================================================================
+  // Memory BIST (R1)
+  // ==================================================================
+
+  task automatic wait_bist_done(input real limit_us, input string what, output real done_ns, output bit busy_seen,
+                                input bit write_format);
+    logic [31:0] value;
+    real         deadline;
+    int          polls;
+    deadline  = $realtime + limit_us * 1000.0;
+    busy_seen = 1'b0;
+    polls     = 0;
+    done_ns   = 0.0;
+    forever begin
+      reg_read_value(BIST_STATUS, value);
+      polls++;
+      if (value[0])
+        busy_seen = 1'b1;
+      if (value[1] && !value[0]) begin
+        done_ns = $realtime;
+        if (value != 32'h2)
+          fail($sformatf("%s: BIST_STATUS reads %h after BIST, expected 00000002", what, value));
+        return;
+      end
+      if (write_format && polls == 3)
+        reg_write_value(CONTROL, 32'h1 | (1 << 1));
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: BIST_STATUS reads %h, BIST not done within %0.0f us", what, value, limit_us));
+        return;
+      end
+      #(1000.0);
+    end
+  endtask
+
+  bit bist_pause_check = 1'b0;
+
+  initial begin : bist_pause_monitor
+    forever begin
+      @(link_sample);
+      #(SAMPLE_LEAD / 2.0);
+      if (bist_pause_check && pause_seen != 16'hFFFF) begin
+        fail($sformatf("BIST: link_pause is %h during BIST", pause_seen));
+        bist_pause_check = 1'b0;
+      end
+    end
+  end
+
+  task automatic test_bist();
+    skew_t       skew;
+    int          frame;
+    real         start_ns, done_ns, march_ns;
+    bit          busy_seen;
+    logic [31:0] value;
+    frame    = 16'h0900;
+    skew     = random_skew(0, 3);
+    march_ns = 5120 * core_period;
+
+    // R1: BIST requested in mid-traffic
+    void'(schedule_lines(ALL_LANES, frame, 0, 8, base_now(4), FULL_RATE, skew));
+    wait_line(frame, 1, 60.0, "BIST");
+    wait_inside_line(5, 300, 40.0, "BIST");
+    reg_write_value(BIST_CONTROL, 32'h1);
+    start_ns = reg_ack_ns;
+    for (int lane = 0; lane < CHIPS; lane++)
+      if (tx_active[lane])
+        tx_current[lane].status = SENT_MAYBE;
+    clear_lanes(1'b0);
+    flush_queues();
+    // The links pause once the merge lanes have sent the released lines,
+    // and stay paused at least for the length of the march.
+    wait_pause(16'hFFFF, 40.0, "BIST request");
+    note("BIST: every link paused");
+    bist_pause_check = 1'b1;
+    fork
+      begin
+        #(march_ns);
+        bist_pause_check = 1'b0;
+      end
+    join_none
+    wait_bist_done(200.0, "BIST in mid-traffic", done_ns, busy_seen, 1'b1);
+    if (done_ns - start_ns < march_ns)
+      fail($sformatf("BIST in mid-traffic: done %0.1f us after the start, shorter than March C-", (done_ns - start_ns) / 1000.0));
+    if (!busy_seen)
+      fail("BIST in mid-traffic: BIST_STATUS never showed BUSY");
+    wait_pause(16'h0000, 10.0, "after BIST");
+    wait_lanes_idle(20.0, "after BIST");
+
+    // Clean restart: lines resume with a new frame
+    frame = 16'h0901;
+    void'(schedule_lines(ALL_LANES, frame, 0, 4, 0, FULL_RATE, skew));
+    wait_line(frame, 3, 100.0, "after BIST");
+    for (int line = 0; line < 4; line++) begin
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "after BIST");
+      expect_format(frame, line, 1, "after BIST");
+    end
+    expect_counters("BIST", released_count, -1, missing_count, 0, -1, 0, -1);
+
+    // BIST with RUN = 0, and a second start while it runs is ignored
+    wait_lanes_idle(10.0, "BIST with RUN = 0");
+    reg_write_value(CONTROL, 32'h0 | (1 << 1));
+    reg_write_value(BIST_CONTROL, 32'h1);
+    start_ns = reg_ack_ns;
+    #(15000.0);
+    reg_read_value(BIST_STATUS, value);
+    if (!value[0])
+      fail($sformatf("BIST with RUN = 0: BIST_STATUS reads %h 15 us after the start", value));
+    reg_write_value(BIST_CONTROL, 32'h1);
+    wait_bist_done(200.0, "BIST with RUN = 0", done_ns, busy_seen, 1'b0);
+    if (done_ns - start_ns < march_ns)
+      fail($sformatf("BIST with RUN = 0: done %0.1f us after the start, shorter than March C-", (done_ns - start_ns) / 1000.0));
+    if (done_ns - start_ns > march_ns + 12000.0)
+      fail($sformatf("BIST with RUN = 0: done %0.1f us after the start; the second start was not ignored",
+                     (done_ns - start_ns) / 1000.0));
+    reg_expect(CONTROL, 32'h2, "BIST keeps RUN at 0");
+    reg_write_value(CONTROL, 32'h1 | (1 << 1));
+    wait_pause(16'h0000, 10.0, "after the second BIST");
+    frame = 16'h0902;
+    void'(schedule_lines(ALL_LANES, frame, 0, 2, base_now(2), FULL_RATE, skew));
+    wait_line(frame, 1, 60.0, "after the second BIST");
+    expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the second BIST");
+    expect_line(frame, 1, 16'h0000, 16'hFFFF, "after the second BIST");
+  endtask
+
+  // ==================================================================
+  // Register port
+  // ==================================================================
+
+  task automatic test_registers();
+    logic [7:0]  address[15];
+    logic [31:0] reset_value[15];
+    logic [7:0]  writable[4];
+    logic [31:0] writable_mask[4];
+    logic [7:0]  unmapped[7];
+    logic [31:0] value, unused;
+    skew_t       skew;
+    int          frame, current_line, earlier_count, at;
+    address     = '{ID, CONTROL, CHIP_ENABLE, TIMEOUT, PAUSE_THRESHOLD, BIST_CONTROL, BIST_STATUS, STATUS,
+                    LINES_RELEASED, LINES_SKIPPED, CHIPS_MISSING, TAGS_BAD, TAGS_STALE, OVERFLOW, TIMEOUT_MARKS};
+    reset_value = '{ID_VALUE, CONTROL_RESET, ENABLE_RESET, TIMEOUT_RESET, THRESHOLD_RESET, 32'h0, 32'h0, 32'h7,
+                    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    writable      = '{CONTROL, CHIP_ENABLE, TIMEOUT, PAUSE_THRESHOLD};
+    writable_mask = '{32'h7, 32'hFFFF, 32'hFFFF, 32'h3FF};
+    unmapped      = '{8'h3C, 8'h40, 8'h7C, 8'h80, 8'hBC, 8'hC0, 8'hFC};
+
+    // Reset values
+    for (int i = 0; i < 15; i++)
+      reg_expect(address[i], reset_value[i], "reset value");
+
+    // The two low address bits are ignored
+    for (int low = 1; low < 4; low++)
+      reg_expect(ID | low, ID_VALUE, "byte address");
+    reg_expect(TIMEOUT | 2, TIMEOUT_RESET, "byte address");
+
+    // Unmapped addresses read 0 and ignore writes
+    for (int i = 0; i < 7; i++) begin
+      reg_access(1'b1, unmapped[i], 32'hFFFFFFFF, unused);
+      reg_expect(unmapped[i], 32'h0, "unmapped address");
+    end
+    for (int i = 0; i < 15; i++)
+      reg_expect(address[i], reset_value[i], "after writes to unmapped addresses");
+
+    // Read/write registers keep their defined bits
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] patterns[4];
+      patterns = '{32'hFFFFFFFF, 32'h00000000, 32'h5A5A5A5A, 32'hA5A5A5A5};
+      for (int p = 0; p < 4; p++) begin
+        reg_write_value(writable[i], patterns[p]);
+        reg_expect(writable[i], patterns[p] & writable_mask[i], "read/write register");
+      end
+      if (writable[i] == PAUSE_THRESHOLD) begin
+        reg_write_value(PAUSE_THRESHOLD, 0);
+        wait_pause(16'hFFFF, 3.0, "PAUSE_THRESHOLD 0 pauses every lane");
+      end
+      reg_write_value(writable[i], reset_value[i + 1]);
+    end
+    wait_pause(16'h0000, 3.0, "PAUSE_THRESHOLD back at its reset value");
+    reg_write_value(CHIP_ENABLE | 3, 32'h00001234);
+    reg_expect(CHIP_ENABLE, 32'h00001234, "byte address write");
+    reg_write_value(CHIP_ENABLE, ENABLE_RESET);
+
+    // Read-only and write-only registers
+    for (int i = 0; i < 15; i++)
+      if (address[i] != CONTROL && address[i] != CHIP_ENABLE && address[i] != TIMEOUT && address[i] != PAUSE_THRESHOLD &&
+          address[i] != BIST_CONTROL) begin
+        reg_access(1'b1, address[i], 32'hFFFFFFFF, unused);
+        reg_expect(address[i], reset_value[i], "write to a read-only register");
+      end
+    reg_access(1'b1, BIST_CONTROL, 32'h0, unused);
+    reg_expect(BIST_CONTROL, 32'h0, "BIST_CONTROL reads 0");
+    reg_expect(BIST_STATUS, 32'h0, "BIST_CONTROL written with START at 0");
+
+    // Writes while a line is being sent apply from a later line
+    frame = 16'h0A00;
+    skew  = random_skew(0, 3);
+    void'(schedule_lines(ALL_LANES, frame, 0, 10, base_now(4), FULL_RATE, skew));
+    wait_line(frame, 1, 60.0, "write while running");
+    wait_inside_line(2, 60, 40.0, "write while running");
+    at           = (row_words[0][0].data[63:56] == FRAME_MARK) ? 1 : 0;
+    current_line = int'(row_words[0][at].data[39:32]);
+    reg_write_value(CHIP_ENABLE, ENABLE_RESET & ~32'h0010);
+    reg_write_value(CONTROL, 32'h1 | (2 << 1));
+    wait_line(frame, current_line + 3, 80.0, "write while running");
+    expect_line(frame, current_line, 16'h0000, 16'hFFFF, "line sent during the writes");
+    expect_format(frame, current_line, 0, "line sent during the writes");
+    for (int line = current_line + 2; line <= current_line + 3; line++) begin
+      expect_line(frame, line, 16'h0010, 16'hFFFF, "lines after the writes");
+      expect_format(frame, line, 2, "lines after the writes");
+    end
+    reg_write_value(CHIP_ENABLE, ENABLE_RESET);
+    reg_write_value(CONTROL, CONTROL_RESET);
+
+    // Counter snapshots during traffic lie between the bench's counts
+    for (int k = 0; k < 3; k++) begin
+      earlier_count = released_count;
+      reg_read_value(LINES_RELEASED, value);
+      if (value < earlier_count || value > released_count + 3)
+        fail($sformatf("LINES_RELEASED reads %0d during traffic, the bench counted %0d to %0d", value, earlier_count, released_count));
+      #(4000.0);
+    end
+    wait_line(frame, 9, 100.0, "registers");
+    wait_lanes_idle(10.0, "registers");
+    expect_counters("registers", released_count, 0, missing_count, 0, 0, 0, 0);
+    reg_expect(STATUS, 32'h3, "registers");
+  endtask

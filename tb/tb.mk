@@ -1,0 +1,101 @@
+# --------------------------------------------------------------------
+# tb.mk
+# Testbench builds and runs with Verilator
+# --------------------------------------------------------------------
+
+TB_BUILD    ?= build/tb
+TB_THREADS  ?= 4
+TB_PERIOD   ?= 8.68
+TB_DEPTHS   ?= 2 3 4
+TB_RUNS     ?= workload shift_random basic skew errors pause backpressure resets reset_sweep bist registers
+TB_TOP      ?= jfa_tb
+TB_FILES    ?= model/jfa_model.sv tb/jfa_tb.sv
+TB_DESIGN   ?= design.json
+
+# --------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------
+
+# The RTL list comes from design.json once it exists.
+TB_RTL      ?= $(shell if [ -f $(TB_DESIGN) ]; then jq -r '.files[]' $(TB_DESIGN); else echo rtl/jfa_pkg.sv $$(ls rtl/*.sv | grep -v jfa_pkg.sv); fi)
+TB_DEFINES  ?= $(shell if [ -f $(TB_DESIGN) ]; then jq -r '(.defines // []) | if type == "object" then to_entries | map("\(.key)=\(.value)") else . end | .[]' $(TB_DESIGN); fi)
+
+# The sign-off run makes its cell models from the kit's Liberty. This
+# build takes the SRAM model from the kit and the cell functions from
+# tb/jfa_tb_cells.sv, since the kit's Verilog cells need timing checks.
+TB_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TB_MODELS   ?= $(TB_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(TB_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               tb/jfa_tb_cells.sv
+
+TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps \
+               -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+               -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+               --top-module $(TB_TOP) -Itb -Irtl --build-jobs $(TB_THREADS) \
+               -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -o bench
+
+# --------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------
+
+# Runs each test from the project's root as the sign-off bench check
+# does, with +period_ns last, and passes when the last line is BENCH PASS.
+define tb_run_all
+	@mkdir -p $(1)/logs
+	@failed=0; total=0; \
+	for run in $(TB_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(1)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(TB_PERIOD) > $(1)/logs/$$run.log 2>&1; \
+	  finish=$$(date +%s.%N); \
+	  seconds=$$(echo "$$finish - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(1)/logs/$$run.log | grep -v '^\s*$$' | tail -n 1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)/logs/$$run.log; then \
+	    printf "%-14s %6.1f s  PASS\n" $$run $$seconds; \
+	  else \
+	    printf "%-14s %6.1f s  FAIL  %s\n" $$run $$seconds "$$(grep -m 1 'BENCH FAIL' $(1)/logs/$$run.log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep -h '^FIGURE ' $(1)/logs/$$run.log | sed 's/^/               /'; \
+	done; \
+	printf "%-14s %6.1f s  %d failed\n" total $$total $$failed; \
+	[ $$failed -eq 0 ]
+endef
+
+define tb_build
+	@mkdir -p $(1)
+	$(TB_VERILATOR) --Mdir $(1)/obj $(2) $(addprefix -D,$(TB_DEFINES)) $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(1)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(1)/build.log; exit 1; }
+endef
+
+TB_SOURCES = $(TB_RTL) $(TB_FILES) tb/jfa_tb_tests.svh tb/jfa_tb_cells.sv $(wildcard $(TB_DESIGN))
+
+.PHONY: bench bench-depths bench-fault
+
+$(TB_BUILD)/rtl/obj/bench: $(TB_SOURCES)
+	$(call tb_build,$(TB_BUILD)/rtl,$(TB_EXTRA))
+
+bench: $(TB_BUILD)/rtl/obj/bench
+	$(call tb_run_all,$(TB_BUILD)/rtl)
+
+# R8: the tag-queue pointers at every accepted depth
+bench-depths:
+	@for depth in $(TB_DEPTHS); do \
+	  echo "TAG_DEPTH $$depth"; \
+	  $(MAKE) --no-print-directory -f tb/tb.mk bench TB_BUILD=$(TB_BUILD)/depth$$depth \
+	    TB_EXTRA="+define+JFA_TAG_DEPTH=$$depth" || status=1; \
+	done; \
+	exit $${status:-0}
+
+# The bench with a fault from tests/cases/ between the design and the
+# stream monitor. The run must fail.
+$(TB_BUILD)/fault/obj/bench: $(TB_SOURCES) tests/cases/jfa_tb_fault.svh
+	$(call tb_build,$(TB_BUILD)/fault,+define+JFA_TB_FAULT -Itests/cases)
+
+bench-fault: $(TB_BUILD)/fault/obj/bench
+	@$(TB_BUILD)/fault/obj/bench +verilator+seed+1 +test=basic +period_ns=$(TB_PERIOD) > $(TB_BUILD)/fault/basic.log 2>&1; \
+	if grep -q "BENCH FAIL" $(TB_BUILD)/fault/basic.log; then \
+	  grep -m 1 "BENCH FAIL" $(TB_BUILD)/fault/basic.log; echo "fault case caught"; \
+	else \
+	  echo "fault case not caught"; exit 1; \
+	fi

@@ -15,6 +15,7 @@ all: test
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
+include tests/tests.mk
 
 # --------------------------------------------------------------------
 # Continuous integration

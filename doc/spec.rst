@@ -499,7 +499,12 @@ along flip-flops on ``clk_shift1``, ``clk_shift2`` and ``clk_shift3``,
 outside the chains. Group ``g`` takes its scan enable, clock-gate test
 enable and reset from stage ``g``. These stage flip-flops are cleared
 asynchronously while ``scan_mode`` is 0, so the scan enables are 0 in the
-functional modes from power-up on.
+functional modes from power-up on. With ``scan_mode`` at 1 and
+``rst_core_n`` held low for four or more shift clock periods, every
+scanned flip-flop of every group is in reset, so the ports show their
+reset values (``link_pause`` high, ``tvalid`` and ``reg_ack`` low). When
+``rst_core_n`` rises, group ``g`` leaves reset at a rising edge of
+``clk_shift<g>``.
 
 Each clock sub-tree starts at a clock multiplexer that takes its functional
 clock while ``scan_mode`` is 0 and its group's shift clock while it is 1.

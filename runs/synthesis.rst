@@ -1,0 +1,77 @@
+.. --------------------------------------------------------------------
+.. synthesis.rst
+.. Cell counts by tag-queue depth and the outline they give
+.. --------------------------------------------------------------------
+
+==========================
+Synthesis and tag depth
+==========================
+
+1 Tag-queue depth
+=================
+
+The whole top was synthesized flat with Yosys (``synth -flatten``,
+``dfflibmap`` and ``abc`` with the slow Liberty of the kit) at each depth
+that the specification accepts, from the RTL of commit 9af73f8. The counts
+below include clock gates and wrapper cells and exclude the SRAMs.
+
+.. table:: Cells by depth
+
+   ===========  ======  ==========  ===========
+   TAG_DEPTH    Cells   Flip-flops  Clock gates
+   ===========  ======  ==========  ===========
+   2            26,225  8,448       272
+   3            27,850  9,008       288
+   4            28,894  9,568       304
+   ===========  ======  ==========  ===========
+
+Depth 4 lies nearest 30,000 and is kept. The cells of each unit at depth 4,
+from a hierarchical run of the same script, are given below.
+
+.. table:: Cells by unit at depth 4
+
+   ================  ======  ==========  ======
+   Unit              Copies  Cells each  Total
+   ================  ======  ==========  ======
+   Link lane         16      524         8,412
+   FIFO reader       16      494         7,847
+   Tag queue         16      314         5,024
+   Packer            2       1,335       2,670
+   Merge lane        2       565         1,130
+   Status            1       931         931
+   Aligner           1       801         801
+   SRAM wrapper      16      38          608
+   Register block    1       434         434
+   BIST sequencer    1       223         223
+   Clock roots       38      5           190
+   Domain control    3       33 to 40    106
+   Shadows           2       20 and 81   101
+   Test clocks       1       19          19
+   Top               1       122         122
+   Total                                 28,620
+   ================  ======  ==========  ======
+
+2 Flow synthesis and outline
+============================
+
+The flow's ORFS synthesis of commit 1d405c7 (``make synth``) gives the
+figures below, read from ``build/flow/reports/2_floorplan.rpt``. The cell
+count is ORFS's own. It includes the 16 SRAMs and 7,905 buffers that the floorplan stage
+removes before placement.
+
+.. table:: Flow synthesis
+
+   ======================================  ===================
+   Figure                                  Value
+   ======================================  ===================
+   Cells, ORFS synthesis                   42,846
+   Buffers removed at the floorplan        7,905
+   Standard-cell area, as synthesized      765,252 um2
+   Standard-cell area, scan twins counted  918,939 um2
+   SRAM area (16 macros)                   2,410,402 um2
+   Core at 52% and 1.5 : 1                 3101.28 x 2067.66 um
+   Utilization with scan twins             51.92%
+   ======================================  ===================
+
+The outline follows from the cells with scan twins and the SRAMs at 52%
+and an aspect ratio of 1.5, rounded to the row and site grid.

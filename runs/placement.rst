@@ -86,12 +86,29 @@ Hold is not repaired at placement.
 3 Open after P4
 ===============
 
-- The route trial overflows over SRAM rows B and C. The signals between
-  the channels and the central band (reader statuses, the row OR buses of
-  the match frame, drop events, BIST and configuration) outnumber the
-  vertical Metal2 and Metal4 tracks of the spine and gaps. The fix is
-  either fewer crossing signals (the OR of the match frames and the drop
-  events inside each channel) or wider gaps, and is left to the next pass.
+- The route trial on P4 overflows by 70,005, again over SRAM rows B and C:
+
+  .. code-block:: text
+
+     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+     Metal2          330627        139908           42.32%             1 /  6 / 11893
+     Metal3          638637        335186           52.48%             7 /  1 / 551
+     Metal4          817340        296828           36.32%             1 / 11 / 56446
+     Metal5         1139046        406885           35.72%            11 /  1 / 1115
+     Total          2925650       1178807           40.29%            20 / 19 / 70005
+
+  Of the congested gcells in ``9_route_congestion.rpt``, 9,000 of 10,700
+  lie at the heights of rows B and C, spread over the whole width. The
+  signals between the channels and the central band (reader statuses,
+  the row OR buses of the match frame, drop events, the broadcast next
+  line, BIST and configuration, an estimated 270 per row from the unit
+  ports) need vertical Metal2
+  and Metal4, which only the spine, the 20 um gaps and the strips offer.
+  Fewer crossing signals (the OR of the match frames and the drop events
+  taken inside each channel) or wider gaps would reduce it. Moving the
+  aligner, status and BIST sequencer from the central band to the east
+  strip, which both channels reach without crossing a macro, would remove
+  most crossings, but changes the plan and needs its review first.
 - The global placer diverged with the unit regions beside the SRAMs, so
   regions are applied after global placement and cells are pulled back;
   910 cells end up outside their region.

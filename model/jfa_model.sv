@@ -14,7 +14,6 @@ package jfa_model;
   localparam int LINE_PIXELS    = 256;
   localparam int HEADER_WORDS   = 3;
   localparam int PACKET_WORDS   = 260;
-  localparam int SLOT_WORDS     = 128;
   localparam int GAP_PIXELS     = 2;
   localparam int ROW_PIXELS     = ROW_CHIPS * LINE_PIXELS + (ROW_CHIPS - 1) * GAP_PIXELS;
   localparam int MAX_LINE_WORDS = 2 + 387;

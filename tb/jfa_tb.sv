@@ -281,7 +281,6 @@ module jfa_tb;
   real last_reg_reset_ns  = -1.0e9;
   real last_reg_release_ns = -1.0e9;
   bit  pause_all_seen    = 1'b0;
-  bit  pause_none_seen   = 1'b0;
 
   // ==================================================================
   // Transmitters
@@ -421,8 +420,6 @@ module jfa_tb;
       pause_seen = link_pause;
       if (pause_seen == 16'hFFFF)
         pause_all_seen = 1'b1;
-      if (pause_seen == 16'h0000)
-        pause_none_seen = 1'b1;
       if (checks_on) begin
         if ((!rst_link_n || link_closed > 0) && pause_seen != 16'hFFFF)
           fail($sformatf("link_pause is %h while the link domain is in reset", pause_seen));

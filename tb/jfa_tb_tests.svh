@@ -13,12 +13,11 @@
 
   task automatic test_workload();
     skew_t  skew;
-    longint base;
     int     frame, first, last, value;
     longint cycles, pixels;
     frame = 16'h0100;
     skew  = random_skew(0, 3);
-    base  = schedule_lines(ALL_LANES, frame, 0, 24, base_now(4), FULL_RATE, skew);
+    void'(schedule_lines(ALL_LANES, frame, 0, 24, base_now(4), FULL_RATE, skew));
     wait_line(frame, 23, 400.0, "workload");
     wait_lanes_idle(20.0, "workload");
 
@@ -189,7 +188,6 @@
     longint      base;
     int          frame, unused_code;
     real         interval, first_end;
-    logic [31:0] value;
     frame = 16'h0200;
     reg_write_value(TIMEOUT, 600);
 
@@ -366,7 +364,6 @@
     skew_t       skew;
     int          frame, started[CHIPS], extra;
     real         deadline;
-    logic [31:0] value;
     frame = 16'h0500;
     skew  = random_skew(0, 3);
     for (int lane = 0; lane < CHIPS; lane++)
@@ -462,13 +459,12 @@
 
   task automatic test_backpressure();
     skew_t       skew;
-    longint      base;
     int          frame, cut_frame, cut_line, at;
     logic [63:0] header;
     frame = 16'h0600;
     skew  = random_skew(0, 3);
     tready_mode = '{TREADY_RANDOM, TREADY_RANDOM};
-    base = schedule_lines(ALL_LANES, frame, 0, 9, base_now(4), FULL_RATE, skew);
+    void'(schedule_lines(ALL_LANES, frame, 0, 9, base_now(4), FULL_RATE, skew));
     wait_line(frame, 5, 120.0, "backpressure");
     for (int line = 0; line < 6; line++)
       expect_line(frame, line, 16'h0000, 16'hFFFF, "backpressure");

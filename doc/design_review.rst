@@ -84,3 +84,13 @@ fixed, and a test or run covers the fix. The runs named are recorded in
                    shift clocks, since only ``clk_test`` is at the  ``clk_test``, and ``scan_phase`` marks the       ``scan_phase``. ``capture`` and ``shift``
                    boundary and the divider start is not timed.     rise of ``clk_shift0``.                          timing of ``scan_phase``.
    ====  ========  ===============================================  ===============================================  ===========================================
+
+3 State of the covering runs
+============================
+
+The bench runs named above pass on the RTL at ``TAG_DEPTH`` 4, and the
+SRAM, tag queue and pause assertions are shown to fire on bad inputs by
+``make assert-cases``. The covering runs of R2, R5, R6 and R11 need the
+clock tree and routed timing, and S1 needs the gate-level runs, none of
+which has been made. The route trial for R10 overflows by 70,005 over SRAM
+rows B and C (``runs/placement.rst``), so R10 is not yet covered.

@@ -67,6 +67,7 @@ sign-off command: only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | The CI run: bench and mutants in `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make bench` | Every testbench run on the RTL |
 | `make bench-depths` | The bench at `TAG_DEPTH` 2, 3 and 4 |
+| `make assert-cases` | The RTL assertions, each shown to fire on its bad input from `tests/cases/` |
 | `make model` | The Murphi models of the aligner protocol (outside CI) |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each redone only when the content of its inputs changed |
 

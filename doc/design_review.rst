@@ -77,8 +77,8 @@ fixed, and a test or run covers the fix. The runs named are recorded in
    S4    high      A reset shorter than the other domains' clock    Each in-reset flag is held until both other      Bench ``test=resets`` at the minimum
                    periods goes unseen, the register block never    domains acknowledge it, after a settle count.    lengths, and the reset sweep over every
                    reloads and the core waits for good.             Each reset has a stated minimum length.          cycle of a handshake.
-   S5    medium    A link reset while a line is on the stream       Only a core reset drops ``tvalid``. After a      Bench ``test=resets``: link reset with
-                   either withdraws ``tvalid`` before the transfer  link reset the released line completes with      ``tready`` low in mid-line.
+   S5    medium    A link reset while a line is on the stream       Only a core reset drops ``tvalid``. After a      Bench ``test=backpressure``: link reset
+                   either withdraws ``tvalid`` before the transfer  link reset the released line completes with      with ``tready`` low in mid-line.
                    or sends a cut line as complete.                 zero pixels and ``tuser`` at ``tlast``.
    S6    medium    The tester cannot know the phase of the divided  The divider starts through a synchronizer on     Bench ``test=shift_random`` checks
                    shift clocks, since only ``clk_test`` is at the  ``clk_test``, and ``scan_phase`` marks the       ``scan_phase``. ``capture`` and ``shift``

@@ -487,6 +487,7 @@ module jfa_tb;
   int            lines_complete  = 0;
   int            released_count  = 0;
   int            missing_count   = 0;
+  int            stale_count     = 0;
 
   function automatic int earliest_end(int frame, int line, bit good_only);
     real best;
@@ -596,6 +597,10 @@ module jfa_tb;
             record.end_ns <= first_ns + timeout_min * core_period - MARGIN_NS)
           fail($sformatf("%s: chip %0d is missing, though its packet ended at %0.3f us, %0.3f us after the first, header at %0.3f us, TIMEOUT %0d",
                          where, chip, record.end_ns / 1000.0, (record.end_ns - first_ns) / 1000.0, header_ns / 1000.0, timeout_min));
+        // Its tag for the line arrives or waits behind N, and is dropped
+        // as stale.
+        if (enabled_all[chip] && known && record.status == SENT_GOOD)
+          stale_count++;
         if (enabled_any[chip]) begin
           bit excused;
           excused = 1'b0;
@@ -786,6 +791,7 @@ module jfa_tb;
     row_index[1]   = line_log.size();
     released_count = 0;
     missing_count  = 0;
+    stale_count    = 0;
   endfunction
 
   function automatic void stream_transfer(int row, stream_word_t word);

@@ -22,7 +22,8 @@ TB_DEFINES  ?= $(shell if [ -f $(TB_DESIGN) ]; then jq -r '(.defines // []) | if
 
 # The sign-off run makes its cell models from the kit's Liberty. This
 # build takes the SRAM model from the kit and the cell functions from
-# tb/jfa_tb_cells.sv, since the kit's Verilog cells need timing checks.
+# tb/jfa_tb_cells.sv, because the kit's Verilog flip-flops clock through
+# timing-check nets that Verilator leaves undriven.
 TB_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_MODELS   ?= $(TB_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(TB_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

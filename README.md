@@ -28,7 +28,8 @@ figures come from commit 1d405c7 and the runs named, which are recorded in
 | Static IR drop, both workloads | 1.6% at the workload's power | not run | |
 | FIFO write to `link_pause` | 95.5 ns | one link cycle (52.083 ns) by design, RTL assertion | bench, all runs |
 | Utilization at the floorplan | 52% | 51.92% with scan twins | P4 |
-| Global route overflow in the crossings | none | 67,443 | P1 route trial |
+| Global route overflow in the crossings | none | 70,005 | P4 route trial |
+| Mutants caught (signoff) | 26 of 30 over all modules, 14 of 20 in control | 22 of 30, 15 of 20 | CI run, `runs/bench.rst` |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 28,894 (Yosys, flat) | `runs/synthesis.rst` |
 
 Open items are listed in `signoff/pending`. The level is flat, so flat

@@ -8,7 +8,7 @@ CONFIG   := signoff/jerboa_fa.toml
 BUILD    := build
 THREADS  ?= 8
 
-.PHONY: all test lint early signoff-function clean
+.PHONY: all test lint early signoff-function signoff clean
 
 all: test
 
@@ -16,6 +16,7 @@ include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
 include tests/tests.mk
+include scripts/scripts.mk
 
 # --------------------------------------------------------------------
 # Continuous integration
@@ -24,10 +25,28 @@ include tests/tests.mk
 test: signoff-function ci-place early check-floorplan
 
 signoff-function:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 early: ci-place
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/flow/ci/placed.odb --out $(BUILD)/signoff/early
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+
+# The flow from synthesis to GDS, the chain description, the sign-off run
+# on the functional workload with its figures recorded, the power and IR
+# checks again on the shift workload, and the project's own scripts. Each
+# step after the flow runs even when one before it failed.
+signoff: flow
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-description || failed="$$failed scan-description"; \
+	signoff run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/workload \
+	  || failed="$$failed signoff-workload"; \
+	signoff run $(CONFIG) -j $(THREADS) -D workload=shift_random -D power_mode=shift \
+	  --only power,ir --out $(BUILD)/signoff/shift_random || failed="$$failed signoff-shift-random"; \
+	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*

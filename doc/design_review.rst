@@ -36,8 +36,8 @@ fixed, and a test or run covers the fix. The runs named are recorded in
    R5    high      ``scan_en`` and the scan-mode reset reach four   Captured on ``clk_shift0`` and passed along      ``capture`` and ``shift`` timing at both
                    groups whose clocks rise 10 ns apart.            flops on the later shift clocks. Each group      corners. Scan shift simulation on the
                                                                     takes its own stage.                             final netlist.
-   R6    high      East outputs against the clock pin have 2.78 ns  ``clk_core`` enters on the east edge at the      ``func`` output slack on ``axis*`` at slow.
-                   for insertion, clock-to-output and wire. From    central band, and the east port registers sit    Insertion delay script.
+   R6    high      East outputs against the clock pin have 2.78 ns  ``clk_core`` enters on the east edge between    ``func`` output slack on ``axis*`` at slow.
+                   for insertion, clock-to-output and wire. From    rows B and C, and the east port registers sit    Insertion delay script.
                    the south edge the trunk alone is too long.      on the first branch.
    R7    medium    Six overhead words and one idle word cap the     Framing of three header words, one CRC word and  Bench ``test=workload``,
                    throughput under 2,600, and a window of          one idle word. The figure is counted between     ``FIGURE pixels_per_kcycle``.
@@ -85,7 +85,38 @@ fixed, and a test or run covers the fix. The runs named are recorded in
                    boundary and the divider start is not timed.     rise of ``clk_shift0``.                          timing of ``scan_phase``.
    ====  ========  ===============================================  ===============================================  ===========================================
 
-3 State of the covering runs
+3 Findings of the floorplan change review
+=========================================
+
+The global route trial of the first floorplan overflowed, and the common
+logic was moved from the central band to the east strip. The change was
+reviewed in the same way as the plan. Row F1 is the case that caused it,
+and row F4 was found when the chains were first stitched.
+
+.. table:: Floorplan change review
+
+   ====  ========  ===============================================  ===============================================  ===========================================
+   ID    Severity  Failing case                                     Fix                                              Covering test or run
+   ====  ========  ===============================================  ===============================================  ===========================================
+   F1    high      The route trial of placement P4 overflows by     The aligner, status counters, BIST sequencer,    Global route trial with no overflow over
+                   70,005. Slice logic without a unit is placed in  domain control and shadows sit in the east       rows B, C and D, congestion figures in
+                   the central band near the aligner, so the tag    strip. Rows B and C stand back to back and the   ``runs/``.
+                   entries and head tag of a slice cross its own    space between them is closed to cells.
+                   SRAM row.
+   F2    medium    Closing the band does not tie unassigned logic   Cells without a unit are moved to the mean       Global route trial over rows B, C and D.
+                   to its slice. Behind row D the south strip       position of the cells they share small nets
+                   offers 236 vertical tracks per layer west of     with, after the units are folded into their
+                   the east strip, against about 290 nets of two    regions.
+                   slices' head multiplexers.
+   F3    low       Two RTL comments and row R6 still named the      Text corrected.                                  Search of ``rtl/`` and ``doc/`` for the
+                   central band.                                                                                     band.
+   F4    low       Sixteen chains within one flip-flop of each      Chains are equal within their group, and groups  ``make check-floorplan`` (chain lengths
+                   other need groups within four flip-flops, and    hold a quarter within 2%. Two sub-trees changed  per group, group shares).
+                   no grouping of whole sub-trees (307, 213, 732,   group to bring the worst group from 3.4% to
+                   477, 198, 97 and 32 flip-flops) gives that.      1.8%.
+   ====  ========  ===============================================  ===============================================  ===========================================
+
+4 State of the covering runs
 ============================
 
 The bench runs named above pass on the RTL at ``TAG_DEPTH`` 4, and the

@@ -482,9 +482,10 @@ rise at 0, 10, 20 and 30 ns of their period.
 Every flip-flop outside the shift clock divider is a scan flip-flop. There
 are sixteen chains in four groups. Chains ``4g`` to ``4g+3`` form group
 ``g``, shift on ``clk_shift<g>`` and have equal lengths within one
-flip-flop. A chain never leaves its group and never ends on a
-synchronizer's first stage. A lockup latch is placed where a chain passes
-between clock sub-trees.
+flip-flop. Groups are made of whole clock sub-trees and differ by up to 2%,
+so the chains of different groups differ by as much. A chain never leaves
+its group and never ends on a synchronizer's first stage. A lockup latch
+is placed where a chain passes between clock sub-trees.
 
 The divider is a two-bit Johnson counter on ``clk_test``. It is held in
 reset until ``scan_mode``, passed through a two-flop synchronizer on
@@ -516,32 +517,38 @@ flip-flops within 2%. All sub-trees are built to one insertion target.
 
 The core outline is 1.5 times as wide as it is high, sized from the
 synthesized netlist so that cells and macros fill 52% of it. The SRAMs form
-four rows of four columns, facing each other in pairs across two
-horizontal logic channels, with the central band between the pairs.
+four rows of four columns. Rows A and B face each other across the north
+channel, rows C and D across the south channel, and rows B and C stand back
+to back, separated only by their halos.
 
 .. code-block:: text
 
     north edge: supply taps
     +--------------------------------------------------------------------+
     | row A (R0, pins down)  c0     c2    |s|  c4     c6      |          |
-    | channel N: lanes, tag queues and readers 0-7     -> merge 0, packer 0 -> axis0
-    | row B (MX, pins up)    c1     c3    |p|  c5     c7      |   east   |
-    | central band: aligner, BIST sequencer   i                |   strip  |
-    | row C (R0, pins down)  c8     c10   |n|  c12    c14     |          |
-    | channel S: lanes, tag queues and readers 8-15    -> merge 1, packer 1 -> axis1
-    | row D (MX, pins up)    c9     c11   |e|  c13    c15     |          |
-    | south strip: register block, test clocks, reset synchronizers      |
+    | channel N: lanes, tag queues and readers 0-7           |  east    |
+    | row B (MX, pins up)    c1     c3    |p|  c5     c7      |  strip   |
+    | row C (R0, pins down)  c8     c10   |i|  c12    c14     |  aligner |
+    | channel S: lanes, tag queues and readers 8-15          |  merge   |
+    | row D (MX, pins up)    c9     c11   |n|  c13    c15     |  packers |
+    | south strip: register block, test clocks                           |
     +--------------------------------------------------------------------+
     west edge: links 0-7 at channel N, 8-15 at channel S
-    east edge: clk_core at the central band
+    east edge: axis0 at channel N, axis1 at channel S, clk_core between rows B and C
 
 Chip ``2k`` of the upper row sits in row A and chip ``2k+1`` in row B, both
-in column ``k``, and the lower row uses rows C and D the same way. The
-SRAMs block Metal1 to Metal4, so signals between the channels and the
-central band pass through the spine between columns 1 and 2, the 20 um gaps
-between SRAMs of a row and the east and west strips. The spine is at least
-60 um wide. Each chip slice (lane, tag queue, reader) is placed in its
-channel beside its SRAM's pins.
+in column ``k``, and the lower row uses rows C and D the same way. Each chip
+slice (lane, tag queue, reader) is placed in its channel beside its SRAM's
+pins. The east strip holds the frame aligner, the status counters, the BIST
+sequencer, the domain control and configuration shadows, the merge lanes and
+the packers. It reaches both channels without crossing an SRAM, so the
+readers' match bits, the release and the next-line broadcast run along the
+channels on Metal3 and Metal5. Only the register block, the test clocks and
+the resets cross the SRAM rows, through the spine between columns 1 and 2,
+the 20 um gaps between SRAMs of a row and the west and east strips. The
+spine is sized from the counted crossing signals and is at least 60 um
+wide. The space between rows B and C is closed to cells, so that no slice
+logic is placed behind its SRAM.
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
 straps over the whole core that cross every SRAM's Metal4 supply pins, and

@@ -7,7 +7,10 @@ set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_name     RM_IHPSG13_2P_512x32_c2_bm_bist
 set build_dir     build/flow
-set report_dir    build/flow/reports
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir   $::env(FLOW_BUILD_DIR)
+}
+set report_dir    $build_dir/reports
 
 file mkdir $report_dir
 
@@ -59,6 +62,14 @@ proc read_constraints {{free 1}} {
     set_clock_groups -logically_exclusive \
       -group [get_clocks {clk_core clk_link clk_reg}] \
       -group [get_clocks {clk_test clk_shift*}]
+
+    # Scan data moves only while scan_en is 1, under the shift clocks. The
+    # functional modes hold every scan enable at 0 by case analysis, so
+    # the scan data pins are cut from the functional clocks here too.
+    set scan_data [get_pins -quiet */SCD]
+    if {[llength $scan_data] > 0} {
+      set_false_path -from [get_clocks {clk_core clk_link clk_reg}] -to $scan_data
+    }
   }
   source $::platform_dir/setRC.tcl
   set warnings {}
@@ -90,14 +101,14 @@ proc scan_twin {master_name} {
 # --------------------------------------------------------------------
 
 # Instance name prefixes of each floorplan unit. A chip slice is labelled
-# with its chip index. The link and core common logic sits in the band,
-# between the two channels that it serves.
+# with its chip index. The link and core common logic sits in the east
+# strip, which reaches both channels without crossing the SRAM field.
 set unit_patterns {
   {^g_chip\[([0-9]+)\]\.}                                            slice
   {^g_row\[[0-9]+\]\.}                                               east
-  {^u_(core_common_root|core_control|core_shadow|aligner|status)\.}   band
-  {^u_(mbist_root|mbist)\.}                                           band
-  {^u_(link_common_root|link_control|link_shadow|stop_sync)\.}        band
+  {^u_(core_common_root|core_control|core_shadow|aligner|status)\.}   east
+  {^u_(mbist_root|mbist)\.}                                           east
+  {^u_(link_common_root|link_control|link_shadow|stop_sync)\.}        east
   {^u_(reg_root|reg_control|regs|test_clocks)\.}                      south
 }
 
@@ -323,4 +334,37 @@ proc pull_into_regions {regions} {
     }
   }
   return [list $moved $distance]
+}
+
+# --------------------------------------------------------------------
+# Buffer chains from timing repair
+# --------------------------------------------------------------------
+
+# repair_timing can string dozens of single buffers along one net and
+# then fail on that path. Buffers that it inserted and that drive only
+# another such buffer are removed, with the first of each chain.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && [string match rebuffer* [$load getName]] &&
+          [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend names [$inst getName] [$load getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
 }

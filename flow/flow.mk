@@ -13,7 +13,7 @@ RTL_FILES         = design.json $(shell jq -r '.files[], (.inc // [])[]' design.
 FLOW_COMMON       = flow/common.tcl
 FLOW_CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place ci-place check-floorplan route-trial flow-image
+.PHONY: synth floorplan place cts grt route final gds flow views ci-place check-floorplan route-trial flow-image
 
 # --------------------------------------------------------------------
 # Stage runner
@@ -74,24 +74,86 @@ $(FLOW_DIR)/7_gpl.odb: floorplan
 	$(call stage,7_gpl.odb,$(FLOW_DIR)/6_pdn.odb flow/gpl.tcl $(FLOW_COMMON),\
 	  $(OPENROAD) flow/gpl.tcl)
 
-place: $(FLOW_DIR)/7_gpl.odb
-	$(call stage,8_place.odb,$(FLOW_DIR)/7_gpl.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+$(FLOW_DIR)/7_chains.odb: $(FLOW_DIR)/7_gpl.odb
+	$(call stage,7_chains.odb,$(FLOW_DIR)/7_gpl.odb flow/chains.tcl $(FLOW_COMMON),\
+	  $(OPENROAD) flow/chains.tcl)
+
+place: $(FLOW_DIR)/7_chains.odb
+	$(call stage,8_place.odb,$(FLOW_DIR)/7_chains.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
 	  $(OPENROAD) flow/place.tcl)
+
+# --------------------------------------------------------------------
+# Clock trees, routing and final database
+# --------------------------------------------------------------------
+
+cts: place
+	$(call stage,9_cts.odb,$(FLOW_DIR)/8_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+	  $(OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call stage,10_grt.odb,$(FLOW_DIR)/9_cts.odb flow/grt.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+	  $(OPENROAD) flow/grt.tcl)
+
+route: grt
+	$(call stage,11_route.odb,$(FLOW_DIR)/10_grt.odb flow/route.tcl $(FLOW_COMMON),\
+	  $(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call stage,final.odb,$(FLOW_DIR)/11_route.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+	  $(OPENROAD) flow/final.tcl)
+
+# --------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------
+
+# KLayout finds the LEF views from the DEF's folder, so the technology
+# file is made there.
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTER   = RM_IHPSG13_2P_512x32_c2_bm_bist
+GDS_INPUTS    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM_MASTER).gds
+
+gds: final
+	$(call stage,final.gds,$(FLOW_DIR)/final.def flow/flow.mk,\
+	  cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_DIR)/klayout_tech.lef && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/sg13g2.lyt --output $(FLOW_DIR)/klayout.lyt \
+	    --lef-files $(FLOW_DIR)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	      $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef \
+	    --reference-dir $(FLOW_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	  klayout -zz -rd design_name=jerboa_fa -rd in_def=$(FLOW_DIR)/final.def \
+	    -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/final.gds \
+	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+flow: gds
+
+# --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+views: gds
+	@mkdir -p build/views
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_slow.log 2>&1
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_fast.log 2>&1
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef build/views/
+	cp constraints/jerboa_fa.*.sdc build/views/
+	cp handoff/jerboa_fa.scan.json build/views/
 
 # --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
 
-# The CI path ends at global placement. It fails on an unconstrained
+# The CI path ends at global placement with the chains stitched. It fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply.
-ci-place: $(FLOW_DIR)/7_gpl.odb
+ci-place: $(FLOW_DIR)/7_chains.odb
 	@mkdir -p $(FLOW_DIR)/ci
-	cp $(FLOW_DIR)/7_gpl.odb $(FLOW_DIR)/ci/placed.odb
+	cp $(FLOW_DIR)/7_chains.odb $(FLOW_DIR)/ci/placed.odb
 	$(OPENROAD) flow/ci_checks.tcl
 
-check-floorplan: $(FLOW_DIR)/7_gpl.odb
-	FLOORPLAN_DB=$(FLOW_DIR)/7_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(FLOW_DIR)/7_chains.odb
+	FLOORPLAN_DB=$(FLOW_DIR)/7_chains.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # --------------------------------------------------------------------
 # Global route trial

@@ -58,23 +58,21 @@ dict for {chip box} $srams {
   dict set region_boxes $chip [list [$box xMin] $y0 [$box xMax] $y1]
 }
 
-set field_right [$core xMin]
-foreach block_box $row_blocks {
-  set field_right [expr {max($field_right, [$block_box xMax])}]
-}
-set band_bottom [block_edge $row_blocks [dict get $srams 8] yMax]
-set band_top    [block_edge $row_blocks [dict get $srams 1] yMin]
+# The register block and test clocks stay in the south strip below the
+# last SRAM column, where their signals to the east strip cross no SRAM.
+# The common logic of the east strip takes no region. Folding it into the
+# strip crowded the strip and overflowed the route trial there, while the
+# placer alone keeps it at the east end of the channels.
 set south_top   [block_edge $row_blocks [dict get $srams 9] yMin]
+set south_left  [[dict get $srams 15] xMin]
 
-dict set region_boxes band  [list [$core xMin] $band_bottom $field_right $band_top]
-dict set region_boxes east  [list $field_right $south_top [$core xMax] [$core yMax]]
-dict set region_boxes south [list [$core xMin] [$core yMin] [$core xMax] $south_top]
+dict set region_boxes south [list $south_left [$core yMin] [$core xMax] $south_top]
 
 set labels [label_units $block]
 set members [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![$inst isFixed] && [dict exists $labels $name]} {
+  if {![$inst isFixed] && [dict exists $labels $name] && [dict exists $region_boxes [dict get $labels $name]]} {
     dict lappend members [dict get $labels $name] $inst
   }
 }
@@ -92,9 +90,10 @@ foreach unit [lsort -dictionary [dict keys $region_boxes]] {
 # --------------------------------------------------------------------
 
 # Timing-driven placement is left off, as is usual on this kit with scan
-# flip-flops.
+# flip-flops. The cells fill about 27% of the free core, so a low target
+# density spreads them and leaves routing room over the whole channel.
 set_routing_layers -signal Metal2-Metal5
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+global_placement -density 0.45 -routability_driven -pad_left 1 -pad_right 1
 
 # --------------------------------------------------------------------
 # Regions

@@ -85,7 +85,7 @@ proc unit_level {label} {
   if {[string is integer -strict $label]} {
     return [expr {$label < 8 ? 4 : 2}]
   }
-  return [dict get {band 3 south 1 east 0 free 0} $label]
+  return [dict get {south 1 east 0 free 0} $label]
 }
 
 proc is_register {inst} {
@@ -158,10 +158,10 @@ dict for {pair count} $sources {
   dict set signals $pair [expr {min($count, [dict size [dict get $sinks $pair]])}]
 }
 
-# Rows B, C and D lie below levels 4, 3 and 2.
+# Rows B and C lie between levels 4 and 2, row D between 2 and 1.
 set crossing [dict create B 0 C 0 D 0]
-set along    [dict create N 0 S 0 band 0]
-report_line "signals between levels (4 north channel, 3 band, 2 south channel, 1 south strip, 0 east)"
+set along    [dict create N 0 S 0]
+report_line "signals between levels (4 north channel, 2 south channel, 1 south strip, 0 east)"
 foreach pair [lsort [dict keys $signals]] {
   lassign [split $pair >] from to
   set count [dict get $signals $pair]
@@ -170,13 +170,10 @@ foreach pair [lsort [dict keys $signals]] {
   set high [expr {max($from, $to)}]
   set low  [expr {min($from, $to)}]
   if {$low > 0} {
-    foreach {row level} {B 4 C 3 D 2} {
+    foreach {row level} {B 4 C 4 D 2} {
       if {$high >= $level && $low < $level} {
         dict incr crossing $row $count
       }
-    }
-    if {$high >= 3 && $low <= 3} {
-      dict incr along band $count
     }
   } elseif {$high == 4} {
     dict incr along N $count
@@ -195,10 +192,10 @@ foreach row {B C D} {
   report_line [format "  row %s        %6d  (%.1f um at half the Metal2 and Metal4 tracks)" \
     $row [dict get $crossing $row] [expr {[dict get $crossing $row] / $upright_per_um}]]
 }
-report_line "signals running east along each band"
-foreach band {N band S} {
+report_line "signals running east along each channel"
+foreach channel {N S} {
   report_line [format "  %-12s %6d  (%.1f um at half the Metal3 and Metal5 tracks)" \
-    $band [dict get $along $band] [expr {[dict get $along $band] / $horizontal_per_um}]]
+    $channel [dict get $along $channel] [expr {[dict get $along $channel] / $horizontal_per_um}]]
 }
 
 # --------------------------------------------------------------------
@@ -252,10 +249,11 @@ report_line [format "%-28s %8.2f um  (%.1f um for cells)" "east strip" $east $ea
 # --------------------------------------------------------------------
 
 # A channel holds the slices of two facing rows, one half for each, and
-# must also carry its eastward signals. The band carries the crossings
-# between the channels and the clock trunk. Height left over goes in
-# equal parts to the two channels, the band and the south strip, and four
-# rows are kept for rounding to the row grid.
+# must also carry its eastward signals. Rows B and C stand back to back
+# with their halos only, since the common logic sits in the east strip
+# and a band between them would draw slice logic away from its SRAM.
+# Height left over goes two fifths to each channel and one fifth to the
+# south strip, and four rows are kept for rounding to the row grid.
 set slice_max_north 0.0
 set slice_max_south 0.0
 for {set chip 0} {$chip < 16} {incr chip} {
@@ -265,13 +263,10 @@ for {set chip 0} {$chip < 16} {incr chip} {
     set slice_max_south [expr {max($slice_max_south, [unit_area $chip])}]
   }
 }
-set field_length [expr {$field_right - [lindex $column_x 0]}]
-
 set need [dict create]
 dict set need north_channel [expr {max(2 * $slice_max_north / ($cell_density * $sram_w), \
   [dict get $along N] / $horizontal_per_um) + 2 * $pin_halo}]
-dict set need band [expr {max([unit_area band] / ($cell_density * $field_length), \
-  [dict get $along band] / $horizontal_per_um) + 2 * $halo}]
+dict set need band [expr {2 * $halo}]
 dict set need south_channel [expr {max(2 * $slice_max_south / ($cell_density * $sram_w), \
   [dict get $along S] / $horizontal_per_um) + 2 * $pin_halo}]
 dict set need south_strip [expr {[unit_area south] / ($cell_density * $core_w) + $halo}]
@@ -286,8 +281,8 @@ if {$spare_y < 0} {
 }
 
 set height $need
-foreach part {north_channel band south_channel south_strip} {
-  dict set height $part [expr {[dict get $need $part] + $spare_y / 4}]
+foreach {part share} {north_channel 0.4 south_channel 0.4 south_strip 0.2} {
+  dict set height $part [expr {[dict get $need $part] + $share * $spare_y}]
 }
 foreach part {north_channel band south_channel south_strip} {
   report_line [format "%-28s %8.2f um  (%.1f um needed)" [string map {_ " "} $part] \
@@ -353,6 +348,12 @@ foreach row {A B C D} {
   create_blockage -soft -region [list [expr {[lindex $column_x 1] + $sram_w + $halo}] $y0 \
     [expr {[lindex $column_x 2] - $halo}] $y1]
 }
+
+# The row grid leaves up to one row between the halos of rows B and C.
+# It is closed, so that no cell is placed behind the SRAMs.
+create_blockage -region [list [expr {[lindex $column_x 0] - $halo}] \
+  [expr {[dict get $row_y C] + $sram_h + $halo}] [expr {$field_right + $halo}] \
+  [expr {[dict get $row_y B] - $halo}]]
 
 # --------------------------------------------------------------------
 # Checks

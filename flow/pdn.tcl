@@ -33,9 +33,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The grid is built in two passes. Metal1 and Metal5 both run
 # horizontally, and pdngen drops the stacked vias from the rails to
 # TopMetal1 when Metal5 straps belong to the same grid.
+#
+# Each net has a TopMetal1 strap every 37.8 um, so every run of rails
+# between the SRAM halos that is 43 um or longer meets both nets. The
+# narrowest, beside the SRAMs in the west strip and in the spine, are
+# about 55 and 50 um long.
 define_pdn_grid -name rails -voltage_domains CORE
 add_pdn_stripe -grid rails -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid rails -layer TopMetal1 -width 5.0  -spacing 32.8 -pitch 75.6 -offset 20.0 \
+add_pdn_stripe -grid rails -layer TopMetal1 -width 5.0  -spacing 13.9 -pitch 37.8 -offset 20.0 \
   -extend_to_boundary
 add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
 pdngen -dont_add_pins

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
     continue
   }
   regexp {^g_chip\[([0-9]+)\]\.} [plain_name [$inst getName]] match chip
+  dict set sram_insts $chip $inst
   set row [lindex {A B C D} [expr {2 * ($chip >= 8) + $chip % 2}]]
   dict set row_bottom $row [expr {[[$inst getBBox] yMin] / double($dbu)}]
   dict set row_top    $row [expr {[[$inst getBBox] yMax] / double($dbu)}]
@@ -99,7 +100,11 @@ set_io_pin_constraint -pin_names [dict get $edge_ports east_band]  -region right
 # South edge: register port and test
 # --------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [dict get $edge_ports south] -region bottom:*
+# The south ports sit below the last SRAM column, beside the register
+# block and test clocks.
+set south_left [expr {[[[dict get $sram_insts 15] getBBox] xMin] / double($dbu)}]
+set_io_pin_constraint -pin_names [dict get $edge_ports south] \
+  -region bottom:[format "%.2f-%.2f" $south_left [expr {$die_right - 20}]]
 
 foreach edge {west east_north east_band east_south south} {
   report_line [format "%-11s %4d pins" $edge [llength [dict get $edge_ports $edge]]]

@@ -6,7 +6,7 @@
 source flow/common.tcl
 open_report 8_place
 
-read_db $build_dir/7_gpl.odb
+read_db $build_dir/7_chains.odb
 read_corners
 foreach line [read_constraints] {
   report_line "sdc: $line"
@@ -71,10 +71,13 @@ report_line "cells outside their unit region after legalization: $outside"
 # Setup repair
 # --------------------------------------------------------------------
 
-# The broadcasts from the central band to the sixteen slices leave the
+# The broadcasts from the east strip to the sixteen slices leave the
 # placer with long nets that only sizing and buffering can close.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_passes 10
+report_line "buffers of repair chains removed: [remove_buffer_chains]"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_buffering
 detailed_placement
 optimize_mirroring
 global_connect

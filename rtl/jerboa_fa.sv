@@ -61,12 +61,13 @@ module jerboa_fa
   localparam int ROOTS            = 2 * CHIPS + 6;
 
   // Chip slices 4g to 4g+3 shift in group g, except that the core
-  // sub-trees of chips 3 and 12 move to group 2, which holds no row. The
-  // shared sub-trees are spread so that each group holds a quarter of the
-  // scan flip-flops within 2%.
+  // sub-trees of chips 3, 12 and 13 move to group 2, which holds no row,
+  // and the link sub-tree of chip 11 moves to group 3. The shared
+  // sub-trees are spread so that each group holds a quarter of the scan
+  // flip-flops within 2% (2,599, 2,654, 2,642 and 2,693 of 10,588).
   localparam int SUBTREE_GROUP [ROOTS] = '{
-    0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3,   // link, chips 0 to 15
-    0, 0, 0, 2, 1, 1, 1, 1, 2, 2, 2, 2, 2, 3, 3, 3,   // core, chips 0 to 15
+    0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 3,   // link, chips 0 to 15
+    0, 0, 0, 2, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 3,   // core, chips 0 to 15
     1,                                                // core common
     0, 3,                                             // rows 0 and 1
     1,                                                // BIST sequencer
@@ -541,7 +542,7 @@ module jerboa_fa
     );
 
     // The reader flush is registered in each slice, because its source in
-    // the central band reaches all sixteen readers and their tag queues.
+    // the east strip reaches all sixteen readers and their tag queues.
     always_ff @(posedge core_clock or negedge core_reset_n) begin
       if (!core_reset_n) begin
         chip_flush <= 1'b1;

@@ -136,7 +136,7 @@ module jfa_fifo_reader
   logic      quiet_drop;
 
   // The broadcast next line and modes, and the head tag, are registered
-  // here before the compare. This keeps the wires from the central band
+  // here before the compare. This keeps the wires from the east strip
   // and the read of the link-domain tag entries out of the compare path.
   // The status therefore follows a pop by three cycles, inside the
   // aligner's hold-off.

@@ -21,9 +21,14 @@ was not reached.
    P2    bc880ad  placement    -8.83     -3,878       -0.67       \-        \-     950,938     ``placement.rst``
    P3    (work)   placement    -1.21     -2.28        -0.66       \-        \-     953,151     ``placement.rst``
    P4    1d405c7  placement    -0.06     -0.06        -0.67       70,005    \-     964,007     ``placement.rst``
+   P5    (work)   placement    -4.74     -70.2        -0.62       37,160    \-     1,001,467   ``floorplan.rst``
+   P6    (work)   placement    -6.24     -218.6       -0.58       58,353    \-     992,223     ``floorplan.rst``
+   P7    (work)   placement    +0.05     0.00         -0.61       4,206     \-     976,817     ``floorplan.rst``
+   P8    (work)   placement    +0.06     0.00         -0.62       4,919     \-     977,018     ``floorplan.rst``
+   P9    (next)   placement    +0.01     0.00         -0.61       14        \-     977,357     ``floorplan.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
-The overflow of P1 and P4 is the global route trial of ``make route-trial``, in
+The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
 gcell edges over capacity. Cell area is in um2 and excludes the SRAMs
 (2,410,402 um2). Run P3 was made from uncommitted RTL between the two
 commits around it.

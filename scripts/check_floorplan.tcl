@@ -419,8 +419,20 @@ if {$stitched == 0} {
   if {$on_chain != [llength $scan_flops]} {
     fail "$on_chain of [llength $scan_flops] scan flip-flops are on chains"
   }
-  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fail "chain lengths differ by more than one flip-flop"
+
+  # The four chains of a group are equal within one flip-flop, and each
+  # group holds a quarter of the scan flip-flops within 2%.
+  for {set group 0} {$group < 4} {incr group} {
+    set group_lengths [lrange $lengths [expr {4 * $group}] [expr {4 * $group + 3}]]
+    if {[tcl::mathfunc::max {*}$group_lengths] - [tcl::mathfunc::min {*}$group_lengths] > 1} {
+      fail "chain lengths of group $group differ by more than one flip-flop"
+    }
+    set group_flops [tcl::mathop::+ {*}$group_lengths]
+    set share [expr {4.0 * $group_flops / $on_chain - 1.0}]
+    puts [format "group %d                %5d flip-flops, %+.2f %% of a quarter" $group $group_flops [expr {100 * $share}]]
+    if {abs($share) > 0.02} {
+      fail [format "group %d holds %.2f %% more or less than a quarter" $group [expr {100 * abs($share)}]]
+    }
   }
 }
 

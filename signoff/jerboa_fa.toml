@@ -4,8 +4,15 @@
 # --------------------------------------------------------------------
 
 include = ["signoff/jerboa_fa.limits.toml", "signoff/timing.toml"]
+name    = "jerboa_fa-$workload"
 design  = "design.json"
 patience = 4
+
+# The two power workloads are two variants of this configuration, for
+# example -D workload=shift_random -D power_mode=shift.
+[vars]
+workload   = "workload"
+power_mode = "func"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -24,4 +31,5 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # --------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=$workload"
+mode     = "$power_mode"

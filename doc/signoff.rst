@@ -1,0 +1,151 @@
+.. --------------------------------------------------------------------
+.. signoff.rst
+.. Sign-off run and the project's own scripts
+.. --------------------------------------------------------------------
+
+=====================
+Jerboa-FA sign-off
+=====================
+
+The block is signed off by the installed ``signoff`` command with
+``signoff/jerboa_fa.toml``, and by the project's own scripts for the
+targets that the command does not measure. ``make signoff`` builds the
+design from synthesis to GDS, runs the command on the functional workload,
+runs its power and IR checks again on the shift workload, and then runs
+``make signoff-scripts``. The block has one level, so no flat timing across
+a hierarchy is needed.
+
+1 Sign-off scripts
+==================
+
+Every script prints one ``FAIL`` line for each miss and ends with a
+``PASSED`` or ``FAILED`` line. A script that cannot read an input or stops
+without a verdict fails. The timing scripts read the routed database with
+the Liberty and SPEF of one corner and the SDC of one mode in each
+session, with propagated clocks. Arrivals are late arrivals with the
+derate of the SDC, measured from the source edge of the clock.
+
+The scripts and their limits are listed below.
+
+.. table:: Sign-off scripts
+
+   ========================  ============================================  ===========================
+   Make target               Limit                                         Runs
+   ========================  ============================================  ===========================
+   ``check-clock-tree``      core insertion 3.0 ns, group skew 0.6 ns      both corners, every mode
+   ``check-hold-buffers``    hold buffers under 10% of cell area           final database
+   ``check-utilization``     aspect 1.5 within one site, 52% within 1      final database, synthesis
+   ``check-pause-latency``   95.483 ns                                     both corners, ``func``
+   ``check-no-topmetal2``    no TopMetal2, TM2.bR                          GDS
+   ``check-clock-slew``      SDC clock path limit, where one is set        both corners, every mode
+   ``check-four-state-sim``  no unknown control output after reset         final netlist
+   ``check-scan-shift-sim``  every chain shifts its described length       final netlist, chains
+   ========================  ============================================  ===========================
+
+1.1 Clock tree
+--------------
+
+The core insertion delay is the latest ``clk_core`` arrival at any
+flip-flop or SRAM clock pin in the ``func`` and ``bist`` modes. The skew
+of group g is the spread of ``clk_shift<g>`` arrivals at the scan
+flip-flops of the group in the ``capture`` and ``shift`` modes. The scan
+enable and reset stages of the test clock logic lie outside every
+sub-tree and are printed but not judged. The mean insertion of the east
+port registers and the lead of each SRAM clock pin over the registers that
+drive its inputs are printed against the plan (2.0 ns at most and within
+0.5 ns of the core mean, and about 0.7 ns).
+
+1.2 Hold buffers
+----------------
+
+Hold buffers are the cells named ``hold<N>`` by hold repair and every
+delay cell. Their area is compared with that of the logic cells, without
+fill, decap and antenna cells. The share that drives SRAM inputs is
+printed.
+
+1.3 Utilization
+---------------
+
+The core must be 1.5 times as wide as high within one site. The cells and
+macros of the synthesized netlist must fill 52% of it within one point,
+counted as the floorplan counts them. Synthesis buffers are left out,
+flip-flops count at the area of their scan twins and a tie cell counts
+once for each of its loads. The utilization of the final database is
+printed.
+
+1.4 Pause latency
+-----------------
+
+For each lane the register stages from the write pointer of the lane to
+``link_pause`` are found in the netlist through data inputs. The latency
+is the sum of the clock periods of those stages and the latest arrival at
+the port, clock insertion included. The write pointer steps on the edge
+that loads the SRAM write enable, so a step marks a write. The script
+bounds the time in which a write can reach the port. That the fill compare
+raises pause for the write is covered by the assertion of the link lane
+and by the testbench.
+
+1.5 TopMetal2
+-------------
+
+TopMetal2 belongs to the chip, so the GDS must hold no shape on it (layer
+134, read from the layer properties of the kit). Where shapes exist, rule
+TM2.bR (5 um between lines where one is wider than 5 um and they run side
+by side for more than 50 um) is measured with KLayout and every violation
+is reported.
+
+1.6 Clock path slew
+-------------------
+
+Where an SDC limits the slew of clock paths, the slew at every pin of the
+clock tree (buffers, gates, multiplexers and clock pins) is read at each
+corner and mode and compared with the limit. No SDC of the project sets
+such a limit, so the script reports that nothing is judged.
+
+1.7 Four-state simulation
+-------------------------
+
+Icarus simulates the final netlist with the cell and SRAM models of the
+kit. All three resets are applied at their minimum lengths with every
+clock running, and then each reset alone, each followed by its settle
+time. From the end of the first resets the control outputs
+(``link_pause``, ``axis*_tvalid``, ``axis*_tlast``, ``axis*_tuser``,
+``reg_ack`` and ``scan_phase``) are sampled on both edges of the core
+clock and must never be X or Z. The cell models have no delay, so a copy
+made at build time gives every flip-flop and latch output 100 ps, which
+keeps data from overtaking a clock behind its buffer tree.
+
+1.8 Scan shift simulation
+-------------------------
+
+The chain description ``handoff/jerboa_fa.scan.json`` gives the length and
+the inverting elements of each chain. In scan mode, after the scan-mode
+reset, a random pattern is shifted into all sixteen chains, each group on
+its own clock phase, which is found from ``scan_phase``. A chain passes
+when its scan output repeats its scan input after exactly the described
+number of shifts and after no other number.
+
+1.9 Bad inputs
+--------------
+
+``make script-cases`` runs each script on a bad input from ``tests/cases``
+and passes only when every one of them fails with its expected ``FAIL``
+line. The cases are listed below.
+
+.. table:: Bad inputs
+
+   ======================================  ===================  =================================================
+   Case                                    Script               Fault
+   ======================================  ===================  =================================================
+   ``clock_tree_late_core.sdc``            clock tree           3.5 ns of source latency on ``clk_core``
+   ``clock_tree_slow_subtree.sdc``         clock tree           5 ns on one root multiplexer of group 0
+   ``hold_buffers_added.tcl``              hold buffers         delay cells of 12% of the cell area added
+   ``utilization_short_core.tcl``          utilization          a tenth of the core height removed
+   ``pause_latency_slow_link.sdc``         pause latency        link clock of 100 ns
+   ``topmetal2_close_lines.py``            TopMetal2            two 6 um lines 3 um apart over 60 um
+   ``clock_slew_tight.sdc``                clock path slew      50 ps clock path limit on ``clk_core``
+   ``four_state_floating_link_reset.sed``  four-state           ``rst_link_n`` left floating in the netlist
+   ``scan_chain_long.jq``                  scan shift           one flip-flop too many described in chain 5
+   ======================================  ===================  =================================================
+
+The GDS of the TopMetal2 case is written at test time by its generator.

@@ -1,0 +1,200 @@
+# --------------------------------------------------------------------
+# cts.tcl
+# Clock trees, early SRAM clocks and timing repair
+# --------------------------------------------------------------------
+
+source flow/common.tcl
+open_report 9_cts
+
+read_db $build_dir/8_place.odb
+read_corners
+foreach line [read_constraints] {
+  report_line "sdc: $line"
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# --------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold
+# eight sinks at most. Every sub-tree starts at its clock multiplexer and
+# is built with the same buffers and cluster rules.
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -repair_clock_nets
+
+# --------------------------------------------------------------------
+# Early SRAM clocks
+# --------------------------------------------------------------------
+
+# The SRAM inputs need about 1.1 ns of hold at the slow corner. Each SRAM
+# clock pin is moved from its leaf net up the tree, so it is clocked
+# ahead of the flip-flops that drive it. The BIST write clock follows its
+# clock gate, whose clock pin is moved instead.
+set sram_levels 3
+
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+          [string match clkbuf_* [$inst getName]]} {
+        return $inst
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+set moved_pins 0
+set moved_levels 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK B_BIST_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set gate [$other getInst]
+      if {[$other isOutputSignal] && [string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        set iterm [$gate findITerm CLK]
+      }
+    }
+    for {set level 0} {$level < $sram_levels} {incr level} {
+      set driver [tree_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      incr moved_levels
+    }
+    incr moved_pins
+  }
+}
+report_line "SRAM clock pins moved up the tree: $moved_pins, $moved_levels levels in all"
+
+# Tree buffers left without a load are removed.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+}
+report_line "tree buffers without a load removed: $removed"
+
+# --------------------------------------------------------------------
+# Port budgets after the tree
+# --------------------------------------------------------------------
+
+# The port delays count from the mean register arrival, which exists only
+# once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+foreach line [read_constraints] {
+  report_line "sdc after the tree: $line"
+}
+estimate_parasitics -placement
+
+foreach {corner delay} {slow max fast min slow min} {
+  report_line [format "%-34s %10.3f ns" "before repair, worst $delay slack, $corner" \
+    [sta::worst_slack -$delay -corner $corner]]
+}
+
+# --------------------------------------------------------------------
+# Setup and hold repair
+# --------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 10
+report_line "buffers of repair chains removed: [remove_buffer_chains]"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_buffering
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+global_connect
+
+set placement_errors [catch {check_placement -verbose -report_file_name $report_dir/9_cts_check.rpt} result]
+report_line "check_placement: [expr {$placement_errors ? $result : "clean"}]"
+
+# --------------------------------------------------------------------
+# Result
+# --------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+set tree_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr tree_count
+  }
+}
+report_line [format "%-34s %10d" "clock tree buffers" $tree_count]
+report_line [format "%-34s %10d  %.0f um2 (%.2f %% of cell area)" "hold buffers" $hold_count \
+  $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+report_line [format "%-34s %10.0f um2" "standard cell area" $cell_area]
+
+foreach {corner delay} {slow max fast max slow min fast min} {
+  report_line [format "%-34s %10.3f ns" "worst $delay slack, $corner" \
+    [sta::worst_slack -$delay -corner $corner]]
+}
+report_line [format "%-34s %10.3f ns" "setup TNS, slow" [sta::total_negative_slack -max -corner slow]]
+
+write_db $build_dir/9_cts.odb
+
+tee -file $report_dir/9_cts_paths.rpt -quiet \
+  {report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded}
+tee -file $report_dir/9_cts_paths.rpt -append -quiet \
+  {report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded}
+tee -file $report_dir/9_cts_paths.rpt -append -quiet \
+  {report_checks -path_delay min -scenes slow -to [get_pins -hierarchical *u_ram/A_DIN*] -format full_clock_expanded}
+tee -file $report_dir/9_cts_paths.rpt -append -quiet \
+  {report_clock_skew -setup}
+tee -file $report_dir/9_cts_paths.rpt -append -quiet \
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+close $report

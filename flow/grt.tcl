@@ -1,0 +1,93 @@
+# --------------------------------------------------------------------
+# grt.tcl
+# Global route, repair on routed parasitics, antennas and fill
+# --------------------------------------------------------------------
+
+source flow/common.tcl
+open_report 10_grt
+
+read_db $build_dir/9_cts.odb
+read_corners
+set ::clock_tree_built 1
+foreach line [read_constraints] {
+  report_line "sdc: $line"
+}
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# --------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------
+
+# Metal2 carries most pin access and the SRAM pin escapes, so it keeps
+# the largest reserve.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+pin_access
+tee -variable route_output {
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $report_dir/10_grt_congestion.rpt
+}
+foreach line [split $route_output "\n"] {
+  if {[regexp {overflow|Total|Metal[1-5] } $line]} {
+    puts $::report $line
+  }
+}
+
+estimate_parasitics -global_routing
+foreach {corner delay} {slow max fast min slow min} {
+  report_line [format "%-34s %10.3f ns" "global route, worst $delay slack, $corner" \
+    [sta::worst_slack -$delay -corner $corner]]
+}
+
+# --------------------------------------------------------------------
+# Repair on routed parasitics
+# --------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.02 -max_passes 5
+repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion_repair.rpt
+
+# --------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 30
+set antenna_errors [check_antennas -report_file $report_dir/10_grt_antennas.rpt]
+report_line "antenna violations after repair: $antenna_errors"
+
+# --------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------
+
+# Fill cells only, since the kit's decap cells break rule M1.b once the
+# cells are routed.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+set placement_errors [catch {check_placement -verbose -report_file_name $report_dir/10_grt_check.rpt} result]
+report_line "check_placement: [expr {$placement_errors ? $result : "clean"}]"
+
+estimate_parasitics -global_routing
+foreach {corner delay} {slow max fast max slow min fast min} {
+  report_line [format "%-34s %10.3f ns" "worst $delay slack, $corner" \
+    [sta::worst_slack -$delay -corner $corner]]
+}
+report_line [format "%-34s %10.3f ns" "setup TNS, slow" [sta::total_negative_slack -max -corner slow]]
+
+write_db $build_dir/10_grt.odb
+write_guides $build_dir/10_grt.guide
+
+tee -file $report_dir/10_grt_paths.rpt -quiet \
+  {report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded}
+tee -file $report_dir/10_grt_paths.rpt -append -quiet \
+  {report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded}
+
+close $report

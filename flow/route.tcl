@@ -1,0 +1,58 @@
+# --------------------------------------------------------------------
+# route.tcl
+# Detailed route and antenna repair
+# --------------------------------------------------------------------
+
+source flow/common.tcl
+open_report 11_route
+
+read_db $build_dir/10_grt.odb
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# --------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------
+
+# The seed and the thread count are fixed, so a run repeats exactly.
+set route_arguments [list \
+  -output_drc $report_dir/11_route_drc.rpt \
+  -bottom_routing_layer Metal2 \
+  -top_routing_layer Metal5 \
+  -droute_end_iter 64 \
+  -or_seed 42 \
+  -drc_report_iter_step 10 \
+  -verbose 1]
+
+detailed_route {*}$route_arguments
+
+# Each antenna round reroutes the repaired nets.
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas -report_file $report_dir/11_route_antennas.rpt]
+  report_line "antenna violations, round [expr {$round + 1}]: $violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -iterations 3 -ratio_margin 20
+  detailed_route {*}$route_arguments
+}
+
+# --------------------------------------------------------------------
+# Result
+# --------------------------------------------------------------------
+
+set drc_count 0
+if {[file exists $report_dir/11_route_drc.rpt]} {
+  set drc_file [open $report_dir/11_route_drc.rpt]
+  foreach line [split [read $drc_file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr drc_count
+    }
+  }
+  close $drc_file
+}
+report_line "routing DRC violations: $drc_count"
+report_line "antenna violations: [check_antennas]"
+
+write_db $build_dir/11_route.odb
+close $report

@@ -85,6 +85,7 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=bist",
+      "+test=bist_late",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

@@ -178,7 +178,8 @@ FORMAT 3 is kept as written, packs as 12-bit and is sent as 0 in the
 headers. ``CHIPS_MISSING`` adds the missing chips of every sent line,
 disabled chips included. ``TAGS_STALE`` includes the tags dropped during an
 acquisition. Tags dropped while a chip resynchronizes, while RUN is 0 or
-while BIST runs are not counted. The counters count from
+while BIST runs are not counted, and a tag that a resynchronizing chip
+drops during an acquisition is not counted either. The counters count from
 the core reset, wrap at 2^32 and are cleared by a core reset only.
 ``OVERFLOW`` is cleared by a link reset only. ``STATUS`` bits 0 and 1 are
 kept in the register domain. CORE_OPEN is 1 once a reload of the core

@@ -259,7 +259,12 @@ released lines (one being read and one waiting). This is the only stall.
 After a core reset, after a link reset, after BIST, and when
 ``CONTROL.RUN`` rises, the aligner has no N. It broadcasts ``acquire``, and the readers then treat every head
 tag whose line is not 0 as stale and show ``MATCH`` for a head tag of line 0
-of any frame. The release rules are unchanged. At the first release the
+of any frame. The release rules are unchanged.
+
+BIST keeps N. A chip that was later than the time-out on a line just
+before BIST still holds that line and sends it after BIST, so in an
+acquisition after BIST that follows a release the readers also treat a
+line-0 tag older than N as stale, and no line is released twice. At the first release the
 aligner takes the frame number F from the OR bus and sets N to line 1 of
 frame F. If the matching chips disagree on the frame, the OR bus holds no
 frame of theirs. This needs a skew of at least 256 lines between chips,
@@ -511,6 +516,18 @@ Each clock sub-tree starts at a clock multiplexer that takes its functional
 clock while ``scan_mode`` is 0 and its group's shift clock while it is 1.
 A group is made of whole sub-trees, and holds a quarter of the scan
 flip-flops within 2%. All sub-trees are built to one insertion target.
+
+The tree builder buffers each clock from its port or shift clock driver to
+the multiplexers, and each sub-tree from its multiplexer, with at most
+eight loads on any tree net. Three kinds of clock pin are then moved up
+their tree, never onto a net with more than eight loads:
+
+- SRAM clock pins go toward the root of their sub-tree, so that each SRAM
+  is clocked about 0.7 ns ahead of the flip-flops that drive its inputs.
+- Clock gates go up by the depth of their own tree and one level for the
+  gate, so that gated registers are clocked with their neighbours.
+- The multiplexers of the two row sub-trees, which hold the east port
+  registers, take ``clk_core`` from the first net of its trunk.
 
 10 Floorplan and power
 ======================

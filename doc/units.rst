@@ -177,6 +177,7 @@ destination, or are held data qualified by a synchronized signal.
    ``next_frame``            in   16     Broadcast next line N
    ``next_line``             in   8
    ``acquire``               in   1
+   ``acquire_floor``         in   1      In acquisition, a line-0 tag older than N is stale
    ``run``                   in   1      0: drop every head tag
    ``status``                out  2      Registered status (``STATUS_NONE`` 0, ``MATCH`` 1, ``NEWER`` 2, ``MATCH_FULL`` 3)
    ``match_frame``           out  16     Head frame when ``MATCH``/``MATCH_FULL``, else 0
@@ -222,7 +223,8 @@ Inputs are the sixteen registered statuses, the two row OR buses
 core shadow (``run``, ``chip_enable``, ``timeout``), ``line_done`` of each
 merge lane, ``hold`` from the BIST sequencer, ``open`` of the core domain,
 and ``restart`` (pulse: acquire and resynchronize every chip). Outputs are
-the broadcast N and ``acquire``, ``release_take[15:0]`` and
+the broadcast N, ``acquire`` and ``acquire_floor`` (an acquisition after
+BIST that follows a release), ``release_take[15:0]`` and
 ``release_drop[15:0]``, the release descriptor to both merge lanes
 (``release_valid``, frame, line, counter select, missing mask, first line of
 the frame), ``timeout_marks[15:0]``, ``idle`` (no released line

@@ -47,7 +47,7 @@ proc read_corners {} {
 # functional and the shift paths together. The sign-off modes hold them
 # by case analysis, and so do the CI checks. The SDC's warnings are
 # returned.
-proc read_constraints {{free 1}} {
+proc read_constraints {{free 1} {cut_scan 1}} {
   set sdc_file constraints/jerboa_fa.func.sdc
   if {[info exists ::env(FLOW_SDC)]} {
     set sdc_file $::env(FLOW_SDC)
@@ -65,9 +65,12 @@ proc read_constraints {{free 1}} {
 
     # Scan data moves only while scan_en is 1, under the shift clocks. The
     # functional modes hold every scan enable at 0 by case analysis, so
-    # the scan data pins are cut from the functional clocks here too.
+    # the scan data pins are cut from the functional clocks here too. The
+    # cut names every scan flip-flop, and the SDC's mean clock arrival
+    # reads path tags that print it, so a session that reads the SDC again
+    # leaves the cut out until its last reading.
     set scan_data [get_pins -quiet */SCD]
-    if {[llength $scan_data] > 0} {
+    if {$cut_scan && [llength $scan_data] > 0} {
       set_false_path -from [get_clocks {clk_core clk_link clk_reg}] -to $scan_data
     }
   }

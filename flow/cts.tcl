@@ -8,7 +8,7 @@ open_report 9_cts
 
 read_db $build_dir/8_place.odb
 read_corners
-foreach line [read_constraints] {
+foreach line [read_constraints 1 0] {
   report_line "sdc: $line"
 }
 
@@ -17,38 +17,43 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+set clock_nets [get_nets {clk_core clk_link clk_reg clk_test}]
+foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
+  lappend clock_nets [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+}
+unset_dont_touch $clock_nets
+
 # --------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold
 # eight sinks at most. Every sub-tree starts at its clock multiplexer and
-# is built with the same buffers and cluster rules.
+# is built with the same buffers and cluster rules. Levels are not
+# balanced below the clock gates, which added three levels to the row
+# trees, and buffers stand 500 um apart on the trunks. The tree builder
+# finds no physical cell for its dummy loads on this kit (CTS-0118), so
+# they are left out.
 clock_tree_synthesis \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -no_insertion_delay \
   -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 500 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
   -repair_clock_nets
 
 # --------------------------------------------------------------------
-# Early SRAM clocks
+# Pins moved up the tree
 # --------------------------------------------------------------------
-
-# The SRAM inputs need about 1.1 ns of hold at the slow corner. Each SRAM
-# clock pin is moved from its leaf net up the tree, so it is clocked
-# ahead of the flip-flops that drive it. The BIST write clock follows its
-# clock gate, whose clock pin is moved instead.
-set sram_levels 3
 
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] &&
-          [string match clkbuf_* [$inst getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         return $inst
       }
       return ""
@@ -57,6 +62,55 @@ proc tree_driver {net} {
   return ""
 }
 
+# Moves a clock pin up to LEVELS tree buffers toward its sub-tree's
+# root, never past a multiplexer, a port net or a net that already
+# drives eight loads, the kit's fanout limit, and onto the root net only
+# with TO_ROOT. Returns the levels moved.
+proc lift_pin {iterm levels {to_root 1}} {
+  set moved 0
+  while {$moved < $levels} {
+    set driver [tree_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getBTerms]] > 0 || [llength [$parent getITerms]] > 8} {
+      break
+    }
+    if {!$to_root && [tree_driver $parent] eq ""} {
+      break
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    incr moved
+  }
+  return $moved
+}
+
+# Depth of the tree buffers below a net.
+proc tree_depth {net} {
+  set depth 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" &&
+        [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set depth [expr {max($depth, 1 + [tree_depth [[$inst findITerm X] getNet]])}]
+    }
+  }
+  return $depth
+}
+
+# --------------------------------------------------------------------
+# Early SRAM clocks
+# --------------------------------------------------------------------
+
+# The SRAM inputs need about 1.1 ns of hold at the slow corner. The tree
+# builder hangs the SRAM clock pins on a tree of their own beside the
+# register tree of their sub-tree, and no delay is added to balance the
+# two. Each SRAM clock pin is then moved up that tree toward the root net
+# of its sub-tree, so it is clocked ahead of the flip-flops that drive it
+# by the depth of the register tree, about 0.7 ns. The BIST write clock
+# follows its clock gate, whose clock pin is moved instead.
 set moved_pins 0
 set moved_levels 0
 foreach inst [$block getInsts] {
@@ -75,20 +129,50 @@ foreach inst [$block getInsts] {
         set iterm [$gate findITerm CLK]
       }
     }
-    for {set level 0} {$level < $sram_levels} {incr level} {
-      set driver [tree_driver [$iterm getNet]]
-      if {$driver eq ""} {
-        break
-      }
-      set parent [[$driver findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $parent
-      incr moved_levels
-    }
+    incr moved_levels [lift_pin $iterm 8]
     incr moved_pins
   }
 }
 report_line "SRAM clock pins moved up the tree: $moved_pins, $moved_levels levels in all"
+
+# --------------------------------------------------------------------
+# Early clock gates
+# --------------------------------------------------------------------
+
+# The tree builder treats each clock gate as a sink and builds the tree
+# below it afresh, so gated registers are clocked later than their
+# neighbours by the gate and its own tree, up to 1.1 ns in one sub-tree.
+# Each gate's clock pin is moved up by as many levels as its own tree
+# has, and one more for the gate, but not onto the multiplexer's net,
+# which the moved pins slowed by up to 0.4 ns.
+set moved_gates 0
+set gate_levels 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  incr gate_levels [lift_pin [$inst findITerm CLK] [expr {[tree_depth $output] + 1}] 0]
+  incr moved_gates
+}
+report_line "clock gates moved up the tree: $moved_gates, $gate_levels levels in all"
+
+# --------------------------------------------------------------------
+# East port registers on the first branch
+# --------------------------------------------------------------------
+
+# The stream ports are timed against the clk_core pin, which leaves about
+# 2.8 ns for insertion, clock-to-output and wire. The two row sub-trees,
+# which hold the east port registers, take clk_core from the net after
+# the trunk's first buffer, ahead of the balanced trunk to the slices.
+set moved_rows 0
+foreach root [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
+  incr moved_rows [lift_pin [[sta::sta_to_db_inst $root] findITerm A0] 20]
+}
+report_line "row multiplexer inputs moved up the trunk: $moved_rows levels in all"
 
 # Tree buffers left without a load are removed.
 set removed 0
@@ -96,7 +180,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
       continue
     }
     set output [$inst findITerm X]
@@ -140,7 +224,7 @@ repair_timing -setup -setup_margin 0.05 -max_passes 10
 report_line "buffers of repair chains removed: [remove_buffer_chains]"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 optimize_mirroring
 global_connect
@@ -190,8 +274,6 @@ tee -file $report_dir/9_cts_paths.rpt -quiet \
   {report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded}
 tee -file $report_dir/9_cts_paths.rpt -append -quiet \
   {report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded}
-tee -file $report_dir/9_cts_paths.rpt -append -quiet \
-  {report_checks -path_delay min -scenes slow -to [get_pins -hierarchical *u_ram/A_DIN*] -format full_clock_expanded}
 tee -file $report_dir/9_cts_paths.rpt -append -quiet \
   {report_clock_skew -setup}
 tee -file $report_dir/9_cts_paths.rpt -append -quiet \

@@ -20,6 +20,15 @@ set block [ord::get_db_block]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# The clock inputs and the shift clocks reach the sub-tree multiplexers
+# on data pins, so repair would buffer them as data. The tree builder
+# buffers them instead.
+set clock_nets [get_nets {clk_core clk_link clk_reg clk_test}]
+foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
+  lappend clock_nets [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+}
+set_dont_touch $clock_nets
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

@@ -17,8 +17,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # The seed and the thread count are fixed, so a run repeats exactly.
 set route_arguments [list \
   -output_drc $report_dir/11_route_drc.rpt \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer Metal5 \
   -droute_end_iter 64 \
   -or_seed 42 \
   -drc_report_iter_step 10 \

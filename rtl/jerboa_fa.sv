@@ -144,6 +144,7 @@ module jerboa_fa
   logic [15:0]            next_frame;
   logic [7:0]             next_line;
   logic                   acquire;
+  logic                   acquire_floor;
   logic                   resync;
   logic [CHIPS-1:0]       release_take;
   logic [CHIPS-1:0]       release_drop;
@@ -280,6 +281,7 @@ module jerboa_fa
     .next_frame        (next_frame),
     .next_line         (next_line),
     .acquire           (acquire),
+    .acquire_floor     (acquire_floor),
     .resync            (resync),
     .release_take      (release_take),
     .release_drop      (release_drop),
@@ -605,6 +607,7 @@ module jerboa_fa
       .next_frame         (next_frame),
       .next_line          (next_line),
       .acquire            (acquire),
+      .acquire_floor      (acquire_floor),
       // A disabled chip's reader drops every head, so its tags never
       // match, never fill its FIFO and never reach the row OR bus.
       .run                (core_config.run && core_config.chip_enable[i]),

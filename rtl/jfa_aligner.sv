@@ -28,6 +28,7 @@ module jfa_aligner
   output logic [15:0]           next_frame,
   output logic [7:0]            next_line,
   output logic                  acquire,
+  output logic                  acquire_floor,
   output logic                  resync,
 
   output logic [CHIPS-1:0]      release_take,
@@ -75,6 +76,7 @@ module jfa_aligner
 
   logic run_delayed;
   logic acquire_start;
+  logic next_valid;
   logic link_in_reset_delayed;
 
   logic [15:0] bus_frame;
@@ -183,6 +185,21 @@ module jfa_aligner
       acquire <= 1'b0;
     end
   end
+
+  // N is kept through BIST. A chip that was later than the time-out just
+  // before BIST still holds that line and sends it after BIST, so in the
+  // acquisition that follows a line-0 tag older than N is stale.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      next_valid <= 1'b0;
+    end else if ((run && !run_delayed) || link_in_reset) begin
+      next_valid <= 1'b0;
+    end else if (advance) begin
+      next_valid <= 1'b1;
+    end
+  end
+
+  assign acquire_floor = acquire && next_valid;
 
   // ------------------------------------------------------------------
   // Next line

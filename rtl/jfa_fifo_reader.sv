@@ -23,6 +23,7 @@ module jfa_fifo_reader
   input  logic [15:0]             next_frame,
   input  logic [7:0]              next_line,
   input  logic                    acquire,
+  input  logic                    acquire_floor,
   input  logic                    run,
   output logic [1:0]              status,
   output logic [15:0]             match_frame,
@@ -115,6 +116,7 @@ module jfa_fifo_reader
   jfa_tag_t  head_copy;
   logic      head_copy_valid;
   logic      acquire_copy;
+  logic      floor_copy;
   logic      run_copy;
   logic [15:0] next_frame_copy;
   logic [7:0]  next_line_copy;
@@ -134,6 +136,7 @@ module jfa_fifo_reader
   logic      stale;
   logic      newer;
   logic      quiet_drop;
+  logic      acquired;
 
   // The broadcast next line and modes, and the head tag, are registered
   // here before the compare. This keeps the wires from the east strip
@@ -143,6 +146,7 @@ module jfa_fifo_reader
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       acquire_copy    <= 1'b0;
+      floor_copy      <= 1'b0;
       run_copy        <= 1'b0;
       next_frame_copy <= '0;
       next_line_copy  <= '0;
@@ -150,6 +154,7 @@ module jfa_fifo_reader
       head_copy_valid <= 1'b0;
     end else begin
       acquire_copy    <= acquire;
+      floor_copy      <= acquire_floor;
       run_copy        <= run;
       next_frame_copy <= next_frame;
       next_line_copy  <= next_line;
@@ -172,8 +177,11 @@ module jfa_fifo_reader
   assign line_zero  = head_copy.line == '0;
   assign waiting    = resyncing && !line_zero;
   assign compared   = examine && !bad && run_copy && !waiting;
-  assign matched    = compared && (acquire_copy ? line_zero : (head_key == next_key));
-  assign stale      = compared && (acquire_copy ? !line_zero : key_difference[23]);
+  // In an acquisition after BIST, N still holds the line after the last
+  // release, and a line-0 tag older than it is stale.
+  assign acquired   = line_zero && !(floor_copy && key_difference[23]);
+  assign matched    = compared && (acquire_copy ? acquired : (head_key == next_key));
+  assign stale      = compared && (acquire_copy ? !acquired : key_difference[23]);
   assign newer      = compared && !acquire_copy && !matched && !stale;
   assign quiet_drop = examine && !bad && (!run_copy || waiting);
 

@@ -1,11 +1,11 @@
 .. --------------------------------------------------------------------
 .. bench.rst
-.. Testbench, mutant and tag-depth runs on the RTL
+.. Testbench, mutant, coverage and tag-depth runs on the RTL
 .. --------------------------------------------------------------------
 
-=====================
-Bench and mutant runs
-=====================
+===============================
+Bench, mutant and coverage runs
+===============================
 
 1 Bench in signoff
 ==================
@@ -19,24 +19,220 @@ run, flow through global placement included, took 15 min 24 s. The same
 run on commit e6eaa53, after the bench was brought to the revised
 specification, gave the same verdicts and the same mutant figures.
 
-2 Mutants
-=========
+2 Tests for the survivors and the model counterexamples
+========================================================
+
+The mutant run of commit e6eaa53 left eight survivors over all modules
+and five in control logic (numbered below as in that run), and three
+counterexamples of the aligner
+models (``runs/model_checking.rst``, sections 3.3 to 3.6) had no bench
+test. The bench was extended as listed below. Every check is taken from
+the block specification, the interface datasheet or the model record,
+and none from the RTL.
+
+.. table:: Tests added
+
+   ==================  ========================================================================  ==================
+   Run                 Test                                                                      Answers
+   ==================  ========================================================================  ==================
+   ``shift_random``    After the shift windows, a running state (registers off their reset       survivors 16, 18
+                       values, an overflow on every lane, a line held on both streams, a
+                       read held at ``reg_ack``) is taken into scan mode. The ports must show
+                       their reset values as ``scan_mode`` rises and after ``rst_core_n`` has
+                       been low for four shift periods. In capture every port of group ``g``
+                       may change only in the ``clk_test`` period of ``clk_shift<g>``, found
+                       from ``scan_phase``. After scan mode every register and ``OVERFLOW``
+                       must read its reset value.
+   ``resets``          Chip 6 falls silent before a link reset, so it enters the acquisition     survivor 29
+                       with a time-out mark, and then sends a line 1 while it
+                       resynchronizes. It must be missing on lines 0 to 2 and present from 3.
+   ``errors``          A short packet on every lane (1 to 259 words), a packet started in        survivors 94, 104
+                       the padding on the fourteen lanes that pad for more than two cycles,
+                       and a long packet on every lane.
+   ``backpressure``    The link reset with ``tready`` low now also has the next line             model 3.3
+                       released and waiting, and three new lines are written into the
+                       cleared FIFOs before ``tready`` rises. A line released before the
+                       reset may lose pixels to zero, and must carry no other pixel.
+   ``skew``            A link reset while the time-out runs in an acquisition started by one     model 3.4
+                       chip's line 0. ``STATUS.ACQUIRE`` must stay 1 and no line may be
+                       skipped.
+   ``skew``            Chip 9 disabled, sending a line 0 of another frame ahead of the           model 3.6
+                       enabled chips in an acquisition and then six lines alone. It must be
+                       missing from every line, the frame must be the enabled chips', and
+                       its link must keep draining.
+   ``bist_late``       New run. Line 0 is released at the time-out without chip 6, BIST          model 3.5
+                       pauses chip 6 before it sends that line, and it sends it first after
+                       BIST. Line 0 must not be sent a second time.
+   ==================  ========================================================================  ==================
+
+The transmitter model of the bench sent a packet of one word forever.
+That was found by the new short packets and corrected. At ``TAG_DEPTH`` 2
+two of the new scenarios did not happen as meant, because a lane pauses
+there after one queued tag. The packets meant to start inside the padding
+waited for pause and were accepted, and fewer than three new lines could
+be written behind the held streams. The packets in the padding now ignore
+pause, as a faulty transmitter would, and the held streams wait for one
+new line on every lane and two line times more.
+
+``make bench-fault`` builds the bench with ``tests/cases/jfa_tb_fault.svh``
+and must see each monitor fail. Besides the stream fault it now makes the
+scan port monitor take ``scan_phase`` one ``clk_test`` period late, which
+stands for the inverted group 0 shift clock of survivor 18. Both cases
+were caught. The target ran on a fault build made before the two
+corrections above, which touch neither of its runs.
 
 .. code-block:: text
 
-   OPEN  mutants      1 of 2 items passed, 690 s
-           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   basic: fault caught: BENCH FAIL at 52.202 us: row 1 frame 0000ffff line 2: pixel 792 (chip 12) is 00fe, expected 00ff
+   scan_phase: fault caught: BENCH FAIL at 115.333 us: scan mode: a port of group 2 (18) changed 3 clk_test periods after the rise of clk_shift0
 
-Control logic passed with 15 of 20 (bar 14). The survivors over all
-modules and their causes are listed in ``signoff/pending``. Three of them
-can be caught from the ports with tests that the bench does not have yet:
-the scan-mode reset of one stage, the phase of one shift clock, and the
-count of tags dropped during resynchronization. The control survivors
-(short-packet padding and overflow on one lane, the BIST read phase, the
-packer's port load while ``tvalid`` is low, the CRC word position on one
-lane) call for the error and overflow cases on every lane.
+3 Runs
+======
 
-3 Tag-queue depths
+The runs below were made with the changes above on the RTL of commit
+0661e45, which differs from that of 673704a only in the scan groups of
+``SUBTREE_GROUP`` (the link sub-tree of chip 11 moved to group 3) and in
+comments. The bench was built from ``tb/tb.mk`` into ``build/tb2``. Two
+runs used a copy of the configuration in the build folder whose
+``design.json`` leaves ``bist_late`` out, because signoff judges mutants
+and coverage only when every run passes with no mutant.
+
+.. table:: Runs made
+
+   ============================================================================  ===========================================
+   Command                                                                       Result
+   ============================================================================  ===========================================
+   ``make -f tb/tb.mk bench TB_BUILD=build/tb2/d4``                              11 of 12 pass, ``bist_late`` fails, 28.5 s
+   The same at ``TAG_DEPTH`` 2, ``TB_EXTRA=+define+JFA_TAG_DEPTH=2``             10 of 12 pass, ``errors`` and
+                                                                                 ``bist_late`` fail, 30.4 s
+   ``signoff run signoff/jerboa_fa.toml -j 2 --only lock,design,bench,mutants``  lock and design pass, bench fails on
+                                                                                 ``bist_late`` (17 of 18 items), mutants
+                                                                                 ERROR (a run fails with no mutant)
+   ``signoff run signoff/jerboa_fa.toml -j 2 --only coverage``                   ERROR, for the same reason
+   The copy without ``bist_late``, ``-j 4 --only design,bench,mutants``          bench passes (17 of 17), mutants OPEN,
+                                                                                 25 of 30 and 17 of 20
+   The copy without ``bist_late``, ``-j 2 --only coverage``                      PASS, 99.07% of lines, 98.14% of branches
+   ============================================================================  ===========================================
+
+The signoff runs were made before the two corrections for ``TAG_DEPTH`` 2
+in section 2, and the ``make`` runs after them. The workload run still
+prints ``FIGURE pixels_per_kcycle 2615``. The
+scan-mode test saw 34 port changes in capture, none outside its group's
+period. The signoff bench check took 1,559 s and the mutant check 1,842 s
+at ``-j 4``, and coverage 957 s at ``-j 2``, almost all of it in the
+Verilator builds, on a machine busy with other jobs.
+
+4 Mutants
+=========
+
+The mutant figures need every run to pass with no mutant, so they were
+measured with ``bist_late`` left out of a copy of ``design.json`` in the
+build folder. The draw changed with the RTL edit of ``SUBTREE_GROUP``:
+mutant 17 is now the stuck stage reset of group 1, and the inverted
+divider output at the group 0 shift clock driver left the draw. The
+figures before and after the new tests are listed below.
+
+.. table:: Mutant figures
+
+   ===========  ===========  ===========  =====
+   Draw         e6eaa53      This run     Bar
+   ===========  ===========  ===========  =====
+   all          22 of 30     25 of 30     26
+   control      15 of 20     17 of 20     14
+   ===========  ===========  ===========  =====
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1842 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Mutants 16 and 17 (the group 3 shift clock stuck and the group 1 stage
+reset stuck) and 104 were caught by ``shift_random``, 29 by ``resets``
+and 94 by ``errors``. The survivors left are listed below with the reason
+why no test at the ports can catch them.
+
+.. table:: Survivors
+
+   ======  ===============================================  ======================================================================
+   No      Change                                           Why it stays
+   ======  ===============================================  ======================================================================
+   2, 21   First stage of one bit of a lane's read pointer  That bit is sampled half a link cycle after the others, so for one
+           synchronizer clocked on the falling edge         link cycle the lane may see the read pointer a few words ahead. This
+                                                            moves only the fall of ``link_pause`` and the free-slot check at its
+                                                            exact limit. The specification bounds the rise of pause (95.5 ns)
+                                                            but not its fall, and the synchronizer's own latency already varies
+                                                            by a link cycle. Clock-domain and gate-level checks cover the wiring.
+   12      ``u_link_control.peer_seen`` without reset       Its only reader is ``ack``, which takes it ANDed with the
+                                                            synchronized peer flag. That flag is held at 0 by the same reset and
+                                                            is still 0 in the first cycle after it, when ``peer_seen`` is
+                                                            reloaded, so no output can differ.
+   15      ``u_link_shadow.ack`` without reset              A stale 1 can last only while the link domain is in reset and for
+                                                            one link cycle after it. The register block ignores the link
+                                                            acknowledgement while it sees the link in-reset flag, and that flag
+                                                            stays set for at least eight link cycles after the reset.
+   20      Chip 15's ``bist_fail`` stuck at 0               Only a faulty SRAM sets it. The SRAM model never fails, and the bench
+                                                            may not reach inside the design to inject a fault.
+   105     March C- reads never issued                      The reads only feed the compare, which never fails on a fault-free
+                                                            SRAM. The sequence length and the idle cycles are unchanged.
+   106     Packer port register loaded while no word is     Only ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` change, and only
+           valid                                            while ``tvalid`` is low. The interface datasheet gives them no value
+                                                            then, so the bench does not check them.
+   107     Lane 5 takes ``crc_ok`` from every word          For a packet of exactly 260 words the last word is still word 259.
+                                                            Any other length is dropped for its length, so the tag is dropped
+                                                            either way.
+   ======  ===============================================  ======================================================================
+
+The bar over all modules (26 of 30) is therefore out of reach with this
+draw, because five of its survivors cannot change a port of a fault-free
+design.
+Mutant 106 could be caught if the interface datasheet stated that the
+stream outputs hold their value while ``tvalid`` is low.
+
+5 Coverage
+==========
+
+Coverage was 99.07% of lines (1,068 of 1,078) and 98.14% of branches (474
+of 483) both before and after the new tests, against 90%, so no exclusion
+was needed. The places not reached are the release queue taking and
+finishing in one cycle with two lines held, the zero word of a read with
+no released slot, the BIST compare failure, the lane's default state, one
+``else`` each in the BIST sequencer and the packer, and a snapshot read
+that finds the previous acknowledgement still high.
+``make signoff-function`` now runs coverage together with lock, design,
+bench and mutants.
+
+6 BIST with a chip later than the time-out
+==========================================
+
+Run ``bist_late`` fails on the RTL, as the message model found in section
+3.5 of its record.
+
+.. code-block:: text
+
+   BENCH FAIL at 102.910 us: row 0 frame 00000c00 line 0 follows line 00000c00/0: not newer
+   BENCH FAIL at 147.500 us: BIST with a late chip: line 00000c00/0 was sent 2 times
+
+Line 0 of frame 0C00 is released at the time-out without chip 6. BIST
+starts and pauses every link before chip 6 sends its line 0. After BIST
+every chip resynchronizes and the aligner acquires, and in acquisition a
+line-0 tag of any frame matches (block specification, section 4.4). Chip
+6's old line 0 therefore matches, the time-out expires before the other
+chips send line 0 of frame 0C01, and line 0 of frame 0C00 is released a
+second time with chip 6 alone present. Had the others sent their line 0
+within the time-out, both frames would have matched and the OR bus would
+have held a mixed frame number.
+
+The model was checked with the fix of that section (``FIX_BIST_FLOOR``):
+the aligner keeps N through BIST, and in the acquisition after BIST a
+line-0 tag older than N is stale. Neither the block specification nor the
+RTL had it.
+
+The fix was then made in both (section 4.4 of the block specification,
+the aligner's ``acquire_floor`` and the reader's compare). With it,
+``make -f tb/tb.mk bench TB_BUILD=build/lead_tb`` at ``TAG_DEPTH`` 4
+passed all twelve runs in 35.7 s, ``bist_late`` included.
+
+7 Tag-queue depths
 ==================
 
 ``make bench-depths`` was run from clean clones. Review finding R8 asks for
@@ -57,3 +253,17 @@ within the time-out can be dropped by a release that a full queue forces.
 The bench of b81ef56 expected no such release. Commit e6eaa53 counts the
 missing chips that the scenario allows, and the run passes. The RTL was
 not changed.
+
+With the tests of section 2, depth 2 and depth 4 were run again and depth
+3 was not. At depth 2 ``bist_late`` fails as at depth 4, and ``errors``
+fails on one count.
+
+.. code-block:: text
+
+   BENCH FAIL at 338.280 us: errors: register 30 reads 3 (00000003), the bench counted 4
+
+Every missing mask of the run matched, so one chip that the bench took as
+missing with a good packet left no stale drop in ``TAGS_STALE``. It comes
+from the new short, padded and long packets at depth 2, where a full
+queue can force a release. Whether the bench's count or the RTL is wrong
+has not been found yet, and the run stays failing until it is.

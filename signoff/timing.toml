@@ -133,3 +133,9 @@ hold   = { scan_en = 0, "sg13g2_sdf*/SCE" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added after synthesis, and their enables are 0 in functional operation"
+
+# Lockup latches of the chains, with their reset tied high
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes between clock sub-trees"

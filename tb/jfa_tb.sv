@@ -406,6 +406,11 @@ module jfa_tb;
       tx_position[lane] = 1;
       tx_active[lane]   = 1'b1;
       tx_gap[lane]      = 0;
+      // A packet of one word ends where it starts
+      if (tx_words[lane].size() == 1) begin
+        tx_active[lane] = 1'b0;
+        tx_finish(lane, link_edge_ns + LINK_PERIOD);
+      end
     end else if (tx_gap[lane] < 1000000) begin
       tx_gap[lane]++;
     end
@@ -630,6 +635,21 @@ module jfa_tb;
     return last_link_reset_ns >= row_tlast_ns[row][1] && last_link_reset_ns <= $realtime;
   endfunction
 
+  // A line released before a link reset and sent after it, the one being
+  // sent or the one waiting behind it, may lose its pixels to zero. It must
+  // never carry a pixel of a line written after the reset.
+  function automatic bit released_before_reset(int row, int frame, int line, logic [7:0] missing);
+    if (!cut_allowed(row))
+      return 1'b0;
+    for (int k = 0; k < ROW_CHIPS; k++) begin
+      packet_record_t record;
+      if (!missing[k] && find_packet(ROW_CHIPS * row + k, frame, line, record))
+        if (record.end_ns >= last_link_reset_ns)
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void complete_entry(int index);
     line_log[index].complete = 1'b1;
     lines_complete++;
@@ -640,7 +660,7 @@ module jfa_tb;
   function automatic void row_packet(int row);
     stream_words_t words;
     int            at, frame, line, code, count, index, width, first_bad;
-    bit            counter, with_frame, cut;
+    bit            counter, with_frame, cut, zeroed;
     logic [7:0]    missing, enabled;
     logic [63:0]   header;
     chip_pixels_t  pixels;
@@ -743,6 +763,14 @@ module jfa_tb;
     end
     cut = words[words.size() - 1].user;
     line_log[index].cut[row] = cut;
+    zeroed = released_before_reset(row, frame, line, missing);
+    if (zeroed)
+      for (int i = 0; i < ROW_PIXELS; i++)
+        if (actual[i] != expected[i] && actual[i] != 16'h0000) begin
+          fail($sformatf("%s: line released before a link reset has pixel %0d = %h, neither %h nor zero", where, i,
+                         actual[i], expected[i]));
+          break;
+        end
     if (cut) begin
       if (!cut_allowed(row))
         fail($sformatf("%s: tuser at tlast, but no link reset cut the line", where));
@@ -752,7 +780,7 @@ module jfa_tb;
             fail($sformatf("%s: cut line has pixel %0d = %h after its first zeroed pixel %0d", where, i, actual[i], first_bad));
             break;
           end
-    end else if (first_bad >= 0) begin
+    end else if (first_bad >= 0 && !zeroed) begin
       fail($sformatf("%s: pixel %0d (chip %0d) is %h, expected %h", where, first_bad,
                      sequence_chip(row, first_bad), actual[first_bad], expected[first_bad]));
     end
@@ -1164,6 +1192,25 @@ module jfa_tb;
       tx_queue[lane][i].gap = gap;
   endfunction
 
+  // Take a queued line off one lane, so that the transmitter never sends it.
+  function automatic void remove_item(int lane, int frame, int line);
+    int i;
+    i = item_of(lane, frame, line);
+    if (i >= 0)
+      tx_queue[lane].delete(i);
+  endfunction
+
+  // Send another line in the place of a queued one.
+  function automatic void replace_item(int lane, int frame, int line, int new_frame, int new_line, int status);
+    int i;
+    i = item_of(lane, frame, line);
+    if (i >= 0) begin
+      tx_queue[lane][i].frame  = new_frame;
+      tx_queue[lane][i].line   = new_line;
+      tx_queue[lane][i].status = status;
+    end
+  endfunction
+
   function automatic void flush_queues();
     for (int lane = 0; lane < CHIPS; lane++)
       tx_queue[lane].delete();
@@ -1453,6 +1500,7 @@ module jfa_tb;
       "resets":       test_resets();
       "reset_sweep":  test_reset_sweep();
       "bist":         test_bist();
+      "bist_late":    test_bist_late();
       "registers":    test_registers();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

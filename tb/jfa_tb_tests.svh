@@ -134,6 +134,190 @@
     for (int line = 0; line < 3; line++)
       expect_line(frame, line, 16'h0000, 16'hFFFF, "after shift");
     expect_counters("after shift", released_count, 0, 0, 0, 0, 0, 0);
+    test_scan_reset();
+  endtask
+
+  // ==================================================================
+  // Scan-mode reset from a running state
+  // ==================================================================
+
+  // In the scan modes a port of group g changes only in the clk_test
+  // period that starts with the rise of clk_shift<g>, and scan_phase is
+  // high in the period of clk_shift0. Ports 0 to 15 are the link lanes,
+  // then axis0, axis1 and the register port, in the groups of the scan
+  // mode port table of the constraints.
+  localparam int SCAN_PORTS = CHIPS + 3;
+  localparam int SCAN_PORT_GROUP [SCAN_PORTS] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 3, 0, 3, 2};
+  localparam int AXIS0_PORT = CHIPS;
+  localparam int AXIS1_PORT = CHIPS + 1;
+  localparam int REG_PORT   = CHIPS + 2;
+
+  bit scan_port_check = 1'b0;
+  int scan_port_changes[SCAN_PORTS];
+  int scan_port_misplaced[SCAN_PORTS];
+
+  function automatic logic [79:0] scan_port_value(int port);
+    case (port)
+      AXIS0_PORT: return {axis0_tvalid, axis0_tlast, axis0_tuser, axis0_tkeep, axis0_tdata};
+      AXIS1_PORT: return {axis1_tvalid, axis1_tlast, axis1_tuser, axis1_tkeep, axis1_tdata};
+      REG_PORT:   return 80'({reg_ack, reg_rdata});
+      default:    return 80'(link_pause[port]);
+    endcase
+  endfunction
+
+  initial begin : scan_port_monitor
+    int          phase;
+    logic [79:0] previous[SCAN_PORTS];
+    phase = -1;
+    forever begin
+      @(test_sample);
+      if (!scan_port_check)
+        phase = -1;
+      else if (scan_phase)
+        phase = 0;
+      else if (phase >= 0)
+        phase = (phase + 1) % 4;
+`ifdef JFA_TB_FAULT
+`define JFA_TB_FAULT_SCAN
+`include "jfa_tb_fault.svh"
+`undef JFA_TB_FAULT_SCAN
+`endif
+      for (int port = 0; port < SCAN_PORTS; port++) begin
+        if (phase >= 0 && scan_port_value(port) != previous[port]) begin
+          scan_port_changes[port]++;
+          if (phase != SCAN_PORT_GROUP[port]) begin
+            if (scan_port_misplaced[port] == 0)
+              fail($sformatf("scan mode: a port of group %0d (%0d) changed %0d clk_test periods after the rise of clk_shift0",
+                             SCAN_PORT_GROUP[port], port, phase));
+            scan_port_misplaced[port]++;
+          end
+        end
+        previous[port] = scan_port_value(port);
+      end
+    end
+  end
+
+  task automatic expect_reset_ports(input string what);
+    if (link_pause != 16'hFFFF || axis0_tvalid || axis1_tvalid || reg_ack || reg_rdata != 32'h0)
+      fail($sformatf("%s: link_pause %h, tvalid %b%b, reg_ack %b, reg_rdata %h, not their reset values", what,
+                     link_pause, axis1_tvalid, axis0_tvalid, reg_ack, reg_rdata));
+  endtask
+
+  // Every flip-flop is reset by rst_core_n in scan mode, so the state
+  // left by traffic (OVERFLOW, registers, held handshakes) must be gone.
+  task automatic test_scan_reset();
+    int  frame, cycles;
+    real deadline;
+
+    // Running state: registers away from their reset values, an overflow
+    // on every lane, a line held on both streams and a read held at
+    // reg_ack. Line 3 is short and line 4 starts in its padding.
+    reg_write_value(CONTROL, 32'h1 | (1 << 1));
+    reg_write_value(TIMEOUT, 32'h0123);
+    reg_write_value(PAUSE_THRESHOLD, 300);
+    frame = 16'h0B00;
+    void'(schedule_lines(ALL_LANES, frame, 3, 3, base_now(4), FULL_RATE, no_skew));
+    for (int lane = 0; lane < CHIPS; lane++) begin
+      set_fault(lane, frame, 3, FAULT_SHORT, 40);
+      set_item(lane, frame, 4, 0, SENT_LOST, 1'b0);
+    end
+    tready_mode = '{TREADY_HELD, TREADY_HELD};
+    wait_lanes_idle(60.0, "scan reset");
+    deadline = $realtime + 40000.0;
+    while (!(axis0_tvalid && axis1_tvalid) && $realtime < deadline)
+      @(posedge clk_core);
+    if (!(axis0_tvalid && axis1_tvalid))
+      fail("scan reset: line 5 was not presented on both streams");
+    reg_expect(OVERFLOW, 32'h0000FFFF, "scan reset: overflow on every lane");
+    @(posedge clk_reg);
+    #(DRIVE_DELAY);
+    reg_write = 1'b0;
+    reg_addr  = ID;
+    reg_req   = 1'b1;
+    cycles    = 0;
+    while (!reg_ack && cycles < REG_ACK_BOUND) begin
+      @(reg_sample);
+      cycles++;
+    end
+    #(SAMPLE_LEAD);
+    if (!reg_ack)
+      fail("scan reset: the held read of ID was not acknowledged");
+
+    // Scan mode. Every stage is clear while scan_mode is 0, so every
+    // group is in reset as soon as scan_mode rises.
+    checks_on            = 1'b0;
+    stream_checks_on     = 1'b0;
+    functional_clocks_on = 1'b0;
+    #(200.0);
+    test_clock_on = 1'b1;
+    repeat (4) @(posedge clk_test);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b1;
+    scan_en   = 1'b0;
+    #(TEST_PERIOD / 2.0);
+    expect_reset_ports("scan reset: scan_mode rising");
+    scan_port_changes   = '{default: 0};
+    scan_port_misplaced = '{default: 0};
+    scan_port_check     = 1'b1;
+
+    // The groups leave reset on their own clocks, the link domain opens
+    // and the held read is acknowledged.
+    deadline = $realtime + 20000.0;
+    while (!(link_pause == 16'h0000 && reg_ack) && $realtime < deadline)
+      @(test_sample);
+    if (!(link_pause == 16'h0000 && reg_ack))
+      fail($sformatf("scan reset: in capture the link did not open (link_pause %h) or the read not end (reg_ack %b)",
+                     link_pause, reg_ack));
+    if (reg_rdata != ID_VALUE)
+      fail($sformatf("scan reset: the read of ID in capture returned %h", reg_rdata));
+
+    // rst_core_n low for four shift periods and more, from a random phase
+    @(posedge clk_test);
+    #(DRIVE_DELAY + random_below(8));
+    rst_core_n = 1'b0;
+    repeat (16 + random_below(8))
+      @(posedge clk_test);
+    #(DRIVE_DELAY);
+    expect_reset_ports("scan reset: rst_core_n low for four shift periods");
+    note($sformatf("scan reset: %0d port changes in capture, %0d of them outside their group's period",
+                   scan_port_changes.sum(), scan_port_misplaced.sum()));
+    for (int port = 0; port < SCAN_PORTS; port++)
+      if (port != AXIS0_PORT && port != AXIS1_PORT && scan_port_changes[port] < 2)
+        fail($sformatf("scan reset: a port of group %0d (%0d) changed %0d times, so its phase was not seen",
+                       SCAN_PORT_GROUP[port], port, scan_port_changes[port]));
+    scan_port_check = 1'b0;
+    reg_req = 1'b0;
+
+    // Out of scan mode with rst_core_n still low, the reset state of
+    // every flip-flop is kept, so every domain starts as from power-up.
+    @(posedge clk_test);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge clk_test);
+    test_clock_on = 1'b0;
+    core_reset_asserted();
+    link_reset_asserted();
+    last_reg_reset_ns = $realtime;
+    record_default_config($realtime, $realtime + CONFIG_SETTLE_NS);
+    tready_mode          = '{TREADY_ALWAYS, TREADY_ALWAYS};
+    functional_clocks_on = 1'b1;
+    checks_on            = 1'b1;
+    #(300.0);
+    rst_core_n       = 1'b1;
+    stream_checks_on = 1'b1;
+    wait_open(20.0, "after the scan-mode reset");
+    reg_expect(CONTROL, CONTROL_RESET, "after the scan-mode reset");
+    reg_expect(TIMEOUT, TIMEOUT_RESET, "after the scan-mode reset");
+    reg_expect(PAUSE_THRESHOLD, THRESHOLD_RESET, "after the scan-mode reset");
+    reg_expect(STATUS, 32'h7, "after the scan-mode reset");
+    expect_counters("after the scan-mode reset", 0, 0, 0, 0, 0, 0, 0);
+    released_count = 0;
+    missing_count  = 0;
+    frame = 16'h0B02;
+    void'(schedule_lines(ALL_LANES, frame, 0, 2, base_now(4), FULL_RATE, no_skew));
+    wait_line(frame, 1, 60.0, "after the scan-mode reset");
+    expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the scan-mode reset");
+    expect_line(frame, 1, 16'h0000, 16'hFFFF, "after the scan-mode reset");
   endtask
 
   // ==================================================================
@@ -288,6 +472,51 @@
     if (stale_count < 2)
       fail($sformatf("skew: the bench counted %0d stale tags, at least chip 6 on lines 4 and 5", stale_count));
     expect_counters("skew", released_count, 0, missing_count, 0, stale_count, 0, 32'h1000);
+
+    // Link reset while the time-out runs in an acquisition. Chip 2 alone
+    // sends a line 0, and the link reset comes well inside TIMEOUT. No
+    // line may follow with no chip present, and the block stays in
+    // acquisition until the next line 0.
+    reg_write_value(CONTROL, 32'h0);
+    #(2000.0);
+    reg_write_value(CONTROL, 32'h1);
+    frame = 16'h0203;
+    void'(schedule_lines(16'h0004, frame, 0, 1, base_now(4), FULL_RATE, no_skew));
+    wait_lanes_idle(30.0, "link reset in a time-out");
+    #(200 * core_period);
+    pulse_link_reset(LINK_RESET_NS);
+    wait_pause(16'h0000, 20.0, "link reset in a time-out");
+    #(3 * 600 * core_period);
+    reg_expect(STATUS, 32'h7, "link reset in a time-out: STATUS.ACQUIRE");
+    reg_expect(LINES_SKIPPED, 32'h0, "link reset in a time-out");
+    expect_no_line(frame, 0, "link reset in a time-out");
+    frame = 16'h0204;
+    void'(schedule_lines(ALL_LANES, frame, 0, 2, base_now(4), FULL_RATE, skew));
+    wait_line(frame, 1, 60.0, "after the link reset in a time-out");
+    expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the link reset in a time-out");
+    expect_line(frame, 1, 16'h0000, 16'hFFFF, "after the link reset in a time-out");
+
+    // A disabled chip that keeps sending. Chip 9 is disabled and sends a
+    // line 0 of another frame ahead of the others in an acquisition. The
+    // line takes the frame of the enabled chips and chip 9 is missing from
+    // every line. When the others fall silent its link keeps draining.
+    reg_write_value(CHIP_ENABLE, ENABLE_RESET & ~32'h0200);
+    reg_write_value(CONTROL, 32'h0);
+    #(2000.0);
+    reg_write_value(CONTROL, 32'h1);
+    frame = 16'h0205;
+    base  = base_now(4);
+    void'(schedule_lines(16'h0200, 16'h0310, 0, 6, base, FULL_RATE, no_skew));
+    void'(schedule_lines(ALL_LANES & ~16'h0200, frame, 0, 3, base + 150, FULL_RATE, skew));
+    wait_line(frame, 2, 80.0, "disabled chip");
+    wait_lanes_idle(60.0, "disabled chip");
+    wait_pause(16'h0000, 10.0, "disabled chip drains");
+    for (int line = 0; line < 3; line++)
+      expect_line(frame, line, 16'h0200, 16'hFFFF, "disabled chip");
+    for (int line = 0; line < 6; line++)
+      expect_no_line(16'h0310, line, "disabled chip");
+    reg_expect(LINES_SKIPPED, 32'h0, "disabled chip");
+    reg_write_value(CHIP_ENABLE, ENABLE_RESET);
   endtask
 
   // ==================================================================
@@ -295,16 +524,22 @@
   // ==================================================================
 
   task automatic test_errors();
-    skew_t  skew;
-    int     frame;
-    logic [15:0] expected[16];
+    skew_t       skew;
+    int          frame;
+    int          short_length[CHIPS];
+    logic [15:0] expected[20];
+    logic [15:0] overflow_lanes;
     frame = 16'h0400;
     skew  = random_skew(0, 3);
+    short_length = '{1, 2, 3, 4, 5, 6, 7, 8, 50, 99, 100, 131, 200, 259, 258, 60};
+    overflow_lanes = 16'h0000;
+    for (int lane = 0; lane < CHIPS; lane++)
+      overflow_lanes[lane] = short_length[lane] <= 200;
 
     // Lines 6 and 7 wait two line times for chip 14, longer than the reset
     // time-out, so TIMEOUT is raised to keep time-out marks out of the run.
     reg_write_value(TIMEOUT, 32'h4000);
-    void'(schedule_lines(ALL_LANES, frame, 0, 16, base_now(4), FULL_RATE + 20, skew));
+    void'(schedule_lines(ALL_LANES, frame, 0, 20, base_now(4), FULL_RATE + 20, skew));
 
     set_fault(1, frame, 2, FAULT_CRC, 0);
 
@@ -326,7 +561,19 @@
     // R4: frame number bit 3 flipped
     set_fault(0, frame, 14, FAULT_FLIP, 3);
 
-    wait_line(frame, 15, 300.0, "errors");
+    // Short packets of every length class on every lane, from the frame
+    // word alone to a packet that lacks only its CRC word. On the lanes
+    // that pad for more than two cycles the next packet starts inside the
+    // padding, whatever the pause, and is ignored. Then a long packet on
+    // every lane.
+    for (int lane = 0; lane < CHIPS; lane++) begin
+      set_fault(lane, frame, 16, FAULT_SHORT, short_length[lane]);
+      if (short_length[lane] <= 200)
+        set_item(lane, frame, 17, 0, SENT_LOST, 1'b1);
+      set_fault(lane, frame, 18, FAULT_LONG, PACKET_WORDS + 1 + lane);
+    end
+
+    wait_line(frame, 19, 400.0, "errors");
     wait_lanes_idle(10.0, "errors");
     expected = '{default: 16'h0000};
     expected[2]  = 16'h0002;
@@ -336,12 +583,17 @@
     expected[8]  = 16'h0020;
     expected[10] = 16'h0800;
     expected[14] = 16'h0001;
-    for (int line = 0; line < 16; line++)
-      if (line != 12)
+    for (int lane = 0; lane < CHIPS; lane++)
+      if (short_length[lane] <= 200)
+        expected[17][lane] = 1'b1;
+    for (int line = 0; line < 20; line++)
+      if (line != 12 && line != 16 && line != 18)
         expect_line(frame, line, expected[line], 16'hFFFF, "errors");
     expect_no_line(frame, 12, "errors: line corrupted on every lane");
+    expect_no_line(frame, 16, "errors: short packet on every lane");
+    expect_no_line(frame, 18, "errors: long packet on every lane");
     expect_no_line(frame, 138, "errors: flipped header bit");
-    expect_counters("errors", released_count, 1, missing_count, 22, stale_count, 32'h4000, 0);
+    expect_counters("errors", released_count, 3, missing_count, 54, stale_count, 32'h4000 | overflow_lanes, 0);
   endtask
 
   // ==================================================================
@@ -461,7 +713,8 @@
 
   task automatic test_backpressure();
     skew_t       skew;
-    int          frame, cut_frame, cut_line, at;
+    int          frame, cut_frame, cut_line, at, started[CHIPS];
+    real         deadline;
     logic [63:0] header;
     frame = 16'h0600;
     skew  = random_skew(0, 3);
@@ -471,8 +724,11 @@
     for (int line = 0; line < 6; line++)
       expect_line(frame, line, 16'h0000, 16'hFFFF, "backpressure");
 
-    // Link reset while both streams are inside a line with tready low.
-    // tvalid stays high, and the line ends with zero pixels and tuser.
+    // Link reset while both streams are inside a line with tready low and
+    // the next line is released and waits behind it. tvalid stays high,
+    // and the line ends with zero pixels and tuser. New lines are written
+    // into the cleared FIFOs before tready rises, and the waiting line
+    // must carry none of their pixels (checked in row_packet).
     wait_inside_line(10, 100, 40.0, "link reset with tready low");
     tready_mode = '{TREADY_HELD, TREADY_HELD};
     repeat (5) @(posedge clk_core);
@@ -480,22 +736,33 @@
     header = row_words[0][at].data;
     cut_frame = int'(header[31:16]);
     cut_line  = int'(header[39:32]);
+    #(1.5 * FULL_RATE * LINK_PERIOD);
     pulse_link_reset(LINK_RESET_NS);
     flush_queues();
     #(2000.0);
     if (!axis0_tvalid || !axis1_tvalid)
       fail("link reset with tready low: tvalid fell before the words were transferred");
-    tready_mode = '{TREADY_ALWAYS, TREADY_ALWAYS};
+
+    // A packet in the first link cycle after the link reopens
+    wait_pause(16'h0000, 20.0, "link reopens");
+    // Every lane writes its first new line and as many more as its pause
+    // allows while the streams are held.
+    frame = 16'h0601;
+    for (int lane = 0; lane < CHIPS; lane++)
+      started[lane] = tx_started[lane];
+    void'(schedule_lines(ALL_LANES, frame, 0, 3, 0, FULL_RATE, no_skew));
+    deadline = $realtime + 20000.0;
+    while (!all_started(started, 1) && $realtime < deadline)
+      @(posedge clk_link);
+    if (!all_started(started, 1))
+      fail("link reset with tready low: not every lane started a packet after the link reopened");
+    wait_link_cycles(2 * FULL_RATE + 10);
+    tready_mode = '{TREADY_RANDOM, TREADY_RANDOM};
     wait_line(cut_frame, cut_line, 40.0, "link reset with tready low");
     if (entry_of(cut_frame, cut_line) >= 0 &&
         !(line_log[entry_of(cut_frame, cut_line)].cut[0] && line_log[entry_of(cut_frame, cut_line)].cut[1]))
       fail($sformatf("link reset with tready low: line %h/%0d ended without tuser on both streams", cut_frame, cut_line));
-
-    // A packet in the first link cycle after the link reopens
-    wait_pause(16'h0000, 20.0, "link reopens");
-    frame = 16'h0601;
-    tready_mode = '{TREADY_RANDOM, TREADY_RANDOM};
-    void'(schedule_lines(ALL_LANES, frame, 0, 3, 0, FULL_RATE, no_skew));
+    wait_line(cut_frame, cut_line + 1, 40.0, "line waiting at the link reset");
     wait_line(frame, 2, 80.0, "after the link reset");
     wait_lanes_idle(10.0, "after the link reset");
     expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the link reset");
@@ -552,8 +819,13 @@
 
     // R9: link reset alone in mid-line with PAUSE_THRESHOLD at 64 words,
     // which pauses every lane inside its first packet after the reset.
+    // Chip 6 falls silent, so line 3 is released at the time-out and chip
+    // 6 enters the link reset with a time-out mark. It is then excused in
+    // the acquisition that follows, which ends without it.
     reg_write_value(PAUSE_THRESHOLD, 64);
     void'(schedule_lines(ALL_LANES, frame, 3, 4, base, FULL_RATE, skew));
+    for (int line = 3; line < 7; line++)
+      remove_item(6, frame, line);
     wait_line(frame, 3, 80.0, "link reset");
     wait_inside_line(20, 200, 40.0, "link reset");
     pulse_link_reset(LINK_RESET_NS);
@@ -561,17 +833,24 @@
     wait_pause(16'h0000, 20.0, "link reset");
     reg_expect(OVERFLOW, 32'h0, "link reset clears OVERFLOW");
     reg_expect(PAUSE_THRESHOLD, 64, "link reset");
+    // Chip 6 sends line 1 while it resynchronizes, outside the
+    // acquisition, and must drop it unseen. A line 0 of an older frame
+    // then ends its resynchronization as a stale tag. It is missing up to
+    // line 2 and present again from line 3.
     frame = 16'h0702;
     void'(schedule_lines(ALL_LANES, frame, 0, 3, 0, FULL_RATE, no_skew));
+    remove_item(6, frame, 0);
+    set_item(6, frame, 1, base_now(130), SENT_BAD, 1'b0);
+    replace_item(6, frame, 2, 16'h06FF, 0, SENT_BAD);
     wait_lanes_idle(150.0, "after the link reset");
     for (int lane = 0; lane < CHIPS; lane++) begin
       packet_record_t record;
-      if (!find_packet(lane, frame, 0, record) || !record.pause_during)
+      if (!find_packet(lane, frame, (lane == 6) ? 1 : 0, record) || !record.pause_during)
         fail($sformatf("after the link reset: lane %0d was not paused inside its first packet", lane));
     end
     wait_line(frame, 2, 40.0, "after the link reset");
     for (int line = 0; line < 3; line++) begin
-      expect_line(frame, line, 16'h0200, 16'hFFFF, "after the link reset");
+      expect_line(frame, line, 16'h0240, 16'hFFFF, "after the link reset, chip 6 resynchronizing");
       expect_format(frame, line, 1, "after the link reset");
     end
     reg_write_value(PAUSE_THRESHOLD, THRESHOLD_RESET);
@@ -908,6 +1187,49 @@
     wait_line(frame, 1, 60.0, "after the second BIST");
     expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the second BIST");
     expect_line(frame, 1, 16'h0000, 16'hFFFF, "after the second BIST");
+  endtask
+
+  // ==================================================================
+  // BIST after a line 0 that one chip sends later than the time-out
+  // ==================================================================
+
+  // Line 0 is released at the time-out without chip 6, and the BIST
+  // pauses chip 6 before it sends that line. It sends it first after
+  // BIST, well ahead of line 0 of the next frame on every chip. Line 0 of
+  // the first frame must not be released a second time.
+  task automatic test_bist_late();
+    int     frame, code, started, sent_count;
+    longint base;
+    real    deadline;
+    frame = 16'h0C00;
+    reg_write_value(TIMEOUT, 600);
+    void'(schedule_lines(ALL_LANES & ~16'h0040, frame, 0, 1, base_now(4), FULL_RATE, no_skew));
+    wait_line_header(frame, 0, 60.0, "late chip before BIST", code);
+    reg_write_value(BIST_CONTROL, 32'h1);
+    clear_lanes(1'b0);
+    wait_pause(16'hFFFF, 40.0, "BIST request");
+
+    // Chip 6 waits for its pause to fall
+    started = tx_started[6];
+    void'(schedule_lines(16'h0040, frame, 0, 1, 0, FULL_RATE, no_skew));
+    deadline = $realtime + 200000.0;
+    while (tx_started[6] == started && $realtime < deadline)
+      @(posedge clk_link);
+    if (tx_started[6] == started)
+      fail("BIST with a late chip: the links did not reopen within 200 us");
+    base = link_cycle + 400;
+    void'(schedule_lines(ALL_LANES, frame + 1, 0, 3, base, FULL_RATE, no_skew));
+    reg_expect(BIST_STATUS, 32'h2, "BIST with a late chip");
+    wait_line(frame + 1, 2, 100.0, "after BIST with a late chip");
+    wait_lanes_idle(10.0, "after BIST with a late chip");
+    sent_count = 0;
+    foreach (line_log[i])
+      if (line_log[i].frame == frame && line_log[i].line == 0 && (line_log[i].done[0] || line_log[i].done[1]))
+        sent_count++;
+    if (sent_count != 1)
+      fail($sformatf("BIST with a late chip: line %h/0 was sent %0d times", frame, sent_count));
+    for (int line = 0; line < 3; line++)
+      expect_line(frame + 1, line, 16'h0000, 16'hFFFF, "after BIST with a late chip");
   endtask
 
   // ==================================================================

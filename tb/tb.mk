@@ -7,7 +7,7 @@ TB_BUILD    ?= build/tb
 TB_THREADS  ?= 4
 TB_PERIOD   ?= 8.68
 TB_DEPTHS   ?= 2 3 4
-TB_RUNS     ?= workload shift_random basic skew errors pause backpressure resets reset_sweep bist registers
+TB_RUNS     ?= workload shift_random basic skew errors pause backpressure resets reset_sweep bist bist_late registers
 TB_TOP      ?= jfa_tb
 TB_FILES    ?= model/jfa_model.sv tb/jfa_tb.sv
 TB_DESIGN   ?= design.json
@@ -88,15 +88,24 @@ bench-depths:
 	done; \
 	exit $${status:-0}
 
-# The bench with a fault from tests/cases/ between the design and the
-# stream monitor. The run must fail.
+# The bench with the faults of tests/cases/jfa_tb_fault.svh between the
+# design and its monitors. Each run must fail with its checker's message.
 $(TB_BUILD)/fault/obj/bench: $(TB_SOURCES) tests/cases/jfa_tb_fault.svh
 	$(call tb_build,$(TB_BUILD)/fault,+define+JFA_TB_FAULT -Itests/cases)
 
+#                 log           plusargs                      expected message
+TB_FAULT_CASES = basic         "+test=basic"                 "pixel" \
+                 scan_phase    "+test=shift_random +fault_scan"  "scan mode: a port of group"
+
 bench-fault: $(TB_BUILD)/fault/obj/bench
-	@$(TB_BUILD)/fault/obj/bench +verilator+seed+1 +test=basic +period_ns=$(TB_PERIOD) > $(TB_BUILD)/fault/basic.log 2>&1; \
-	if grep -q "BENCH FAIL" $(TB_BUILD)/fault/basic.log; then \
-	  grep -m 1 "BENCH FAIL" $(TB_BUILD)/fault/basic.log; echo "fault case caught"; \
-	else \
-	  echo "fault case not caught"; exit 1; \
-	fi
+	@set -- $(TB_FAULT_CASES); status=0; \
+	while [ $$# -ge 3 ]; do \
+	  $(TB_BUILD)/fault/obj/bench +verilator+seed+1 $$2 +period_ns=$(TB_PERIOD) > $(TB_BUILD)/fault/$$1.log 2>&1; \
+	  if grep "BENCH FAIL" $(TB_BUILD)/fault/$$1.log | grep -q "$$3"; then \
+	    echo "$$1: fault caught: $$(grep "BENCH FAIL" $(TB_BUILD)/fault/$$1.log | grep -m 1 "$$3")"; \
+	  else \
+	    echo "$$1: fault not caught"; status=1; \
+	  fi; \
+	  shift 3; \
+	done; \
+	exit $$status

@@ -13,7 +13,7 @@ RTL_FILES         = design.json $(shell jq -r '.files[], (.inc // [])[]' design.
 FLOW_COMMON       = flow/common.tcl
 FLOW_CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts grt route final gds flow views ci-place check-floorplan route-trial flow-image
+.PHONY: synth floorplan place cts grt route eco final gds flow views ci-place check-floorplan route-trial flow-image gds-image
 
 # --------------------------------------------------------------------
 # Stage runner
@@ -98,8 +98,12 @@ route: grt
 	$(call stage,11_route.odb,$(FLOW_DIR)/10_grt.odb flow/route.tcl $(FLOW_COMMON),\
 	  $(OPENROAD) flow/route.tcl)
 
-final: route
-	$(call stage,final.odb,$(FLOW_DIR)/11_route.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+eco: route
+	$(call stage,11_eco.odb,$(FLOW_DIR)/11_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+	  $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final.odb,$(FLOW_DIR)/11_eco.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
 	  $(OPENROAD) flow/final.tcl)
 
 # --------------------------------------------------------------------
@@ -165,6 +169,10 @@ route-trial: place
 # --------------------------------------------------------------------
 # Layout picture
 # --------------------------------------------------------------------
+
+gds-image: gds
+	klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
+	  -rd png=$(FLOW_DIR)/reports/routed.png -r flow/gds_image.py
 
 flow-image: place
 	$(OPENROAD) flow/image.tcl

@@ -28,6 +28,17 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The tree builder gives the clock nets a non-default rule, on which the
+# incremental global route stops with a heap underflow (GRT-0183).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+report_line "non-default rules taken off: $cleared nets"
+
 pin_access
 tee -variable route_output {
   global_route -congestion_iterations 30 -verbose \

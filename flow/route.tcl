@@ -23,15 +23,23 @@ set route_arguments [list \
   -verbose 1]
 
 detailed_route {*}$route_arguments
+write_db $build_dir/11_route_first.odb
 
-# Each antenna round reroutes the repaired nets.
+# Each antenna round reroutes the repaired nets. On a routed database
+# the repair takes one iteration a round; with three, its own global
+# route stopped on congestion (GRT-0232).
 for {set round 0} {$round < 3} {incr round} {
   set violations [check_antennas -report_file $report_dir/11_route_antennas.rpt]
   report_line "antenna violations, round [expr {$round + 1}]: $violations"
   if {$violations == 0} {
     break
   }
-  repair_antennas -iterations 3 -ratio_margin 20
+  # The fill cells take every free site, so they leave room for the
+  # diodes while the antennas are repaired.
+  remove_fillers
+  repair_antennas -ratio_margin 20
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
   detailed_route {*}$route_arguments
 }
 

@@ -75,3 +75,32 @@ removes before placement.
 
 The outline follows from the cells with scan twins and the SRAMs at 52%
 and an aspect ratio of 1.5, rounded to the row and site grid.
+
+3 Synthesis of the final RTL
+============================
+
+The RTL of commit 7ccb6c0, with the acquisition floor after BIST and the
+scan groups of the final stitching, was synthesized by the same flow into
+``build/flow2`` (``make gds FLOW_DIR=build/flow2``). These are the figures
+to hold at RTL freeze, from its ``2_floorplan.rpt`` and ORFS's
+``synth_stat.txt``.
+
+.. table:: Final synthesis
+
+   ======================================  ===================
+   Figure                                  Value
+   ======================================  ===================
+   Cells, ORFS synthesis                   42,621
+   Buffers removed at the floorplan        7,884
+   Standard-cell area, as synthesized      764,002 um2
+   Standard-cell area, scan twins counted  917,936 um2
+   SRAM area (16 macros)                   2,410,402 um2
+   Core at 52% and 1.5 : 1                 3096.00 x 2063.88 um
+   Die, with the margins of the grid       3116.16 x 2086.56 um
+   Utilization with scan twins             52.09%
+   ======================================  ===================
+
+The core area that 52% gives is (917,936 + 2,410,402) / 0.52, which is
+6,400,650 um2, or 3,098.5 x 2,065.7 um at 1.5 : 1 before rounding to the
+row and site grid.
+

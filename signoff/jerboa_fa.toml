@@ -9,15 +9,17 @@ design  = "design.json"
 patience = 4
 
 # The two power workloads are two variants of this configuration, for
-# example -D workload=shift_random -D power_mode=shift.
+# example -D workload=shift_random -D power_mode=shift. The flow folder
+# is a variable too, for a layout built outside build/flow.
 [vars]
 workload   = "workload"
 power_mode = "func"
+flow       = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # --------------------------------------------------------------------
 # Memories

@@ -142,6 +142,27 @@ proc subtree_centre {insts} {
   return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
 }
 
+# A synchronizer's second stage follows its first in the chain, so the
+# first stage feeds no other flip-flop.
+proc stages_together {order} {
+  set present [dict create]
+  foreach inst $order {
+    dict set present [plain_name [$inst getName]] $inst
+  }
+  set result {}
+  foreach inst $order {
+    set name [plain_name [$inst getName]]
+    if {[regexp {^(.*)\.u_stage2$} $name match prefix] && [dict exists $present $prefix.u_stage1]} {
+      continue
+    }
+    lappend result $inst
+    if {[regexp {^(.*)\.u_stage1$} $name match prefix] && [dict exists $present $prefix.u_stage2]} {
+      lappend result [dict get $present $prefix.u_stage2]
+    }
+  }
+  return $result
+}
+
 # --------------------------------------------------------------------
 # Chains of each group
 # --------------------------------------------------------------------
@@ -179,33 +200,40 @@ for {set group 0} {$group < $groups} {incr group} {
         set best_distance $distance
       }
     }
-    set part [serpentine [dict get $members $best] $stripe $py]
+    set part [stages_together [serpentine [dict get $members $best] $stripe $py]]
     set order [concat $order $part]
     lassign [centre [lindex $part end]] px py
     set left [lsearch -all -inline -not -exact $left $best]
   }
 
+  # A chain must not end on a synchronizer's first stage, whose output
+  # would then feed more than its second stage. Where a cut falls between
+  # the two stages, the chain takes one flip-flop more or less, within
+  # the one flip-flop that the chains of a group may differ by.
   set count [llength $order]
+  set short [expr {$count / $chains_per_group}]
   set start 0
   for {set index 0} {$index < $chains_per_group} {incr index} {
     set chain [expr {$chains_per_group * $group + $index}]
-    set length [expr {$count / $chains_per_group + ($index < $count % $chains_per_group)}]
-    set part [lrange $order $start [expr {$start + $length - 1}]]
+    set left [expr {$chains_per_group - $index}]
+    set length [expr {($count - $start + $left - 1) / $left}]
+    if {$index < $chains_per_group - 1} {
+      set end [expr {$start + $length - 1}]
+      if {[string match *.u_stage1 [plain_name [[lindex $order $end] getName]]]} {
+        set rest [expr {$count - $start}]
+        if {$length > $short} {
+          incr length -1
+        } elseif {$rest - $length - 1 >= ($left - 1) * $short} {
+          incr length
+        } else {
+          incr length -1
+        }
+      }
+    } else {
+      set length [expr {$count - $start}]
+    }
+    dict set chain_order $chain [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
-
-    # A chain must not end on a synchronizer's first stage, since its
-    # output would then leave the block unsynchronized in the crossing
-    # check. The last such stage trades places with the flip-flop before.
-    set last [expr {[llength $part] - 1}]
-    while {$last > 0 && [string match *.u_stage1 [plain_name [[lindex $part $last] getName]]]} {
-      incr last -1
-    }
-    if {$last != [llength $part] - 1} {
-      set moved [lindex $part $last]
-      set part [lreplace $part $last $last]
-      lappend part $moved
-    }
-    dict set chain_order $chain $part
   }
   report_line [format "group %d  %d sub-trees  %d flip-flops" $group \
     [llength [dict get $subtrees $group]] $count]

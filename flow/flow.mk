@@ -98,13 +98,16 @@ route: grt
 	$(call stage,11_route.odb,$(FLOW_DIR)/10_grt.odb flow/route.tcl $(FLOW_COMMON),\
 	  $(OPENROAD) flow/route.tcl)
 
+final: route
+	$(call stage,final.odb,$(FLOW_DIR)/11_route.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+	  $(OPENROAD) flow/final.tcl)
+
+# The timing repair on the routed database is not yet in the chain to the
+# final database: it stops in repair_timing (RSZ-0074) on global routes
+# that the antenna repair has changed.
 eco: route
 	$(call stage,11_eco.odb,$(FLOW_DIR)/11_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
 	  $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
-
-final: eco
-	$(call stage,final.odb,$(FLOW_DIR)/11_eco.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
-	  $(OPENROAD) flow/final.tcl)
 
 # --------------------------------------------------------------------
 # GDS
@@ -117,6 +120,10 @@ SRAM_VIEWS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTER   = RM_IHPSG13_2P_512x32_c2_bm_bist
 GDS_INPUTS    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM_MASTER).gds
 
+# The SRAM's LEF also describes the cells of its bit array, which its GDS
+# holds under other names and the design never places.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 gds: final
 	$(call stage,final.gds,$(FLOW_DIR)/final.def flow/flow.mk,\
 	  cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_DIR)/klayout_tech.lef && \
@@ -125,7 +132,7 @@ gds: final
 	    --lef-files $(FLOW_DIR)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	      $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef \
 	    --reference-dir $(FLOW_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map && \
-	  klayout -zz -rd design_name=jerboa_fa -rd in_def=$(FLOW_DIR)/final.def \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=jerboa_fa -rd in_def=$(FLOW_DIR)/final.def \
 	    -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/final.gds \
 	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py)

@@ -13,15 +13,15 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 
-# The signal metals and the SRAM outlines, without the fill, the grid's
-# TopMetal1 and the cells' inner layers, which would hide the routing.
-shown = {"Metal2", "Metal3", "Metal4", "Metal5", "prBoundary"}
+# The signal metals as drawn (datatype 0) and the cell outlines, without
+# the metal fill (datatype 22), the grid's TopMetal1 and the cells' inner
+# layers, which would hide the routing. IHP numbers Metal2 to Metal5 as
+# 10, 30, 50 and 67, and the outline as 189.
+shown = {(10, 0), (30, 0), (50, 0), (67, 0), (189, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    name = properties.name.split(".")[0] if properties.name else ""
-    properties.visible = name in shown and "filler" not in properties.name.lower() \
-        and "fill" not in properties.name.lower()
+    properties.visible = (properties.source_layer, properties.source_datatype) in shown
     layer.next()
 
 view.zoom_fit()

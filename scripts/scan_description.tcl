@@ -25,9 +25,10 @@ proc plain_name {name} {
 # Chain walk
 # --------------------------------------------------------------------
 
-# From one net the next scan element is found through buffers and
-# inverters that repair may have put on the way. Returns the element's
-# input terminal and the inversion on the way, or the scan output.
+# From one net the next scan element is found through buffers,
+# inverters and hold delay cells that repair may have put on the way.
+# Returns the element's input terminal and the inversion on the way, or
+# the scan output.
 proc next_element {net chain} {
   set frontier [list [list $net 0]]
   set seen [dict create]
@@ -53,7 +54,7 @@ proc next_element {net chain} {
           lappend found [list flop $inst $inverted]
         } elseif {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
           lappend found [list lockup $inst $inverted]
-        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master match kind]} {
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} $master match kind]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [list [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]]

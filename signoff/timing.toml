@@ -58,6 +58,19 @@ driver  = "sg13g2_buf_4"
 load_ff = 20
 
 # --------------------------------------------------------------------
+# Scan outputs
+# --------------------------------------------------------------------
+
+# Each scan output carries the last flip-flop of its chain, from any
+# functional domain. The tester reads it only in the scan modes.
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "bist"]
+reason = "scan_out shows the last flip-flop of its chain and is read by the tester only while scan_mode is 1"
+
+# --------------------------------------------------------------------
 # Crossings between clk_core, clk_link and clk_reg
 # --------------------------------------------------------------------
 
@@ -139,3 +152,13 @@ reason = "scan flip-flops and chains are added after synthesis, and their enable
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes between clock sub-trees"
+
+# Register port bits that no register takes
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]",
+          "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are 32-bit words at byte addresses whose two low bits are ignored, and no writable register is wider than 16 bits (interface datasheet, section 4)"

@@ -137,6 +137,17 @@ set test [at_mean_arrival clk_test]
 set_output_delay {*}$test -max 4.000 [get_ports scan_phase]
 set_output_delay {*}$test -min 0.000 [get_ports scan_phase]
 
+# The chains join the scan ports to flip-flops of every functional
+# domain, and the kit's scan flip-flops check their scan data pins with
+# no scan enable condition. These paths carry data only while scan_mode
+# is 1, so here they cross between the stopped shift clocks and the
+# functional clocks. Each keeps the bound of one shift period and no hold
+# check.
+set_max_delay 40.000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 40.000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
 # --------------------------------------------------------------------
 # Reset ports
 # --------------------------------------------------------------------

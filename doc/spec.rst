@@ -101,10 +101,12 @@ every word written, so a packet starts on a slot boundary.
 A packet of other than 260 words is flagged in its tag and is dropped by
 the reader (section 4.2).
 
-- A short packet is padded. After ``link_valid`` falls, the lane writes
-  zero words, one per link cycle, until the slot is full, and then pushes
-  the tag. A packet that starts while the padding is still running is
-  ignored whole and counted as an overflow.
+- A short packet is padded. From the link cycle after ``link_valid``
+  falls, the lane writes zero words, one per link cycle, until the slot is
+  full, and then pushes the tag. A packet that starts while the padding is
+  still running is ignored whole and counted as an overflow, so a packet
+  sent after the shortest gap behind a short packet of up to 258 words is
+  ignored.
 - A long packet is cut. Words after word 259 are not written, and the tag
   is pushed when ``link_valid`` falls. The CRC is taken from word 259.
 

@@ -57,6 +57,11 @@ proc read_constraints {{free 1} {cut_scan 1}} {
     unset_case_analysis [get_ports {scan_mode scan_en}]
     unset_case_analysis [get_pins -quiet {u_test_clocks.*scan_enable*/Q}]
 
+    # The BIST select is held at 0 too, and repair leaves a constant net
+    # alone, so its broadcast to the sixteen collars would keep its slew.
+    unset_case_analysis [get_pins -quiet {u_mbist.bist_select*/Q}]
+    unset_case_analysis [get_pins -quiet {g_chip[*].u_fifo_reader.sram_bist_select*/Q}]
+
     # With scan mode free, each sub-tree carries its functional clock and
     # its group's shift clock. The two never run together.
     set_clock_groups -logically_exclusive \
@@ -65,13 +70,15 @@ proc read_constraints {{free 1} {cut_scan 1}} {
 
     # Scan data moves only while scan_en is 1, under the shift clocks. The
     # functional modes hold every scan enable at 0 by case analysis, so
-    # the scan data pins are cut from the functional clocks here too. The
-    # cut names every scan flip-flop, and the SDC's mean clock arrival
-    # reads path tags that print it, so a session that reads the SDC again
-    # leaves the cut out until its last reading.
+    # setup to the scan data pins is cut from the functional clocks here
+    # too. Hold is kept, because the kit's scan flip-flops check it with
+    # no scan enable condition. The cut names every scan flip-flop, and
+    # the SDC's mean clock arrival reads path tags that print it, so a
+    # session that reads the SDC again leaves the cut out until its last
+    # reading.
     set scan_data [get_pins -quiet */SCD]
     if {$cut_scan && [llength $scan_data] > 0} {
-      set_false_path -from [get_clocks {clk_core clk_link clk_reg}] -to $scan_data
+      set_false_path -setup -from [get_clocks {clk_core clk_link clk_reg}] -to $scan_data
     }
   }
   source $::platform_dir/setRC.tcl

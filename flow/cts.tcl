@@ -174,6 +174,56 @@ foreach root [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
 }
 report_line "row multiplexer inputs moved up the trunk: $moved_rows levels in all"
 
+# --------------------------------------------------------------------
+# Fanout of the tree nets
+# --------------------------------------------------------------------
+
+# The root buffers of the sub-trees drove up to 32 loads, against the
+# kit's limit of 8. Each tree net with more loads is split: its loads,
+# taken west to east, go to new buffers of eight loads each.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set name "clksplit_${split_buffers}"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr split_buffers
+  }
+  incr split_nets
+}
+report_line "tree nets split for fanout: $split_nets, $split_buffers buffers added"
+
 # Tree buffers left without a load are removed.
 set removed 0
 set found 1

@@ -16,7 +16,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Metal fill
 # --------------------------------------------------------------------
 
-density_fill -rules $platform_dir/fill.json
+# The rules are the kit's without TopMetal2, written by the make stage.
+density_fill -rules $build_dir/fill.json
 
 # --------------------------------------------------------------------
 # Netlist and parasitics

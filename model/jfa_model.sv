@@ -14,6 +14,7 @@ package jfa_model;
   localparam int LINE_PIXELS    = 256;
   localparam int HEADER_WORDS   = 3;
   localparam int PACKET_WORDS   = 260;
+  localparam int SLOT_WORDS     = LINE_PIXELS / 2;
   localparam int GAP_PIXELS     = 2;
   localparam int ROW_PIXELS     = ROW_CHIPS * LINE_PIXELS + (ROW_CHIPS - 1) * GAP_PIXELS;
   localparam int MAX_LINE_WORDS = 2 + 387;
@@ -154,6 +155,21 @@ package jfa_model;
       words.push_back(pixels[p]);
     words.push_back(crc16_words(words, HEADER_WORDS + LINE_PIXELS));
     return words;
+  endfunction
+
+  // Zero words that pad the slot of a packet of this many words. They are
+  // written one per link cycle from the cycle after link_valid falls, so a
+  // packet that starts within that many cycles of the fall is ignored.
+  function automatic int padding_words(int words);
+    int pixels;
+    if (words >= PACKET_WORDS)
+      return 0;
+    pixels = words - HEADER_WORDS;
+    if (pixels < 0)
+      pixels = 0;
+    if (pixels > LINE_PIXELS)
+      pixels = LINE_PIXELS;
+    return SLOT_WORDS - pixels / 2;
   endfunction
 
   // ------------------------------------------------------------------

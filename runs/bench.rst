@@ -235,18 +235,20 @@ passed all twelve runs in 35.7 s, ``bist_late`` included.
 7 Tag-queue depths
 ==================
 
-``make bench-depths`` was run from clean clones. Review finding R8 asks for
-the bench at each accepted depth.
+``make bench-depths`` was run from clean clones of b81ef56 and e6eaa53.
+Review finding R8 asks for the bench at each accepted depth. The results
+are listed below. The last column is the corrected bench of section 7.1
+on the RTL of 7ccb6c0, run with ``make bench`` one depth at a time.
 
 .. table:: Bench by depth
 
-   =========  ========  =========  ==========================================================
-   TAG_DEPTH  b81ef56   e6eaa53    Failing run at b81ef56
-   =========  ========  =========  ==========================================================
-   2          1 fail    pass       ``errors``: ``CHIPS_MISSING`` reads 8, the bench counted 7
-   3          pass      pass
-   4          pass      pass
-   =========  ========  =========  ==========================================================
+   =========  ========  =========  ===========  ==========================================================
+   TAG_DEPTH  b81ef56   e6eaa53    Section 7.1  Failing run at b81ef56
+   =========  ========  =========  ===========  ==========================================================
+   2          1 fail    pass       pass         ``errors``: ``CHIPS_MISSING`` reads 8, the bench counted 7
+   3          pass      pass       not run
+   4          pass      pass       pass
+   =========  ========  =========  ===========  ==========================================================
 
 At depth 2 a lane pauses after one queued line, so a chip that is late
 within the time-out can be dropped by a release that a full queue forces.
@@ -254,16 +256,64 @@ The bench of b81ef56 expected no such release. Commit e6eaa53 counts the
 missing chips that the scenario allows, and the run passes. The RTL was
 not changed.
 
-With the tests of section 2, depth 2 and depth 4 were run again and depth
-3 was not. At depth 2 ``bist_late`` fails as at depth 4, and ``errors``
-fails on one count.
+7.1 Stale count of a packet started in the padding
+--------------------------------------------------
+
+With the tests of section 2 on the RTL of commit 7ccb6c0, ``errors``
+failed at depth 2 on one count.
 
 .. code-block:: text
 
    BENCH FAIL at 338.280 us: errors: register 30 reads 3 (00000003), the bench counted 4
 
-Every missing mask of the run matched, so one chip that the bench took as
-missing with a good packet left no stale drop in ``TAGS_STALE``. It comes
-from the new short, padded and long packets at depth 2, where a full
-queue can force a release. Whether the bench's count or the RTL is wrong
-has not been found yet, and the run stays failing until it is.
+A copy of the bench in the build folder, with monitors on the readers'
+drops and the lanes' tag pushes, traced the run. It is not committed. The
+design dropped three stale tags, chip 1 on line 8 and chips 9 and 14 on
+line 15 of frame 0400, and the bench counted the same three. The bench's
+fourth was chip 14 on line 17, which was missing there.
+
+.. code-block:: text
+
+   DBG 257.916 us push: chip 14 tag 0400/16 crc 0 len 0 level 0
+   DBG 285.832 us push: chip 14 tag 0400/18 crc 1 len 0 level 0
+   DBG 299.504 us decide: next 0400/17 acq 0 all 1 exp 0 full 0000 present 2000 status a6aaaaaa
+   DBG 308.540 us bench stale: row 1 frame 00000400 line 17 chip 14 packet 257.811..271.301 us full 4000
+
+Chip 14 sends line 16 as a short packet of 258 words. Its 255 pixels fill
+127 words of the slot, so the lane writes one zero word after
+``link_valid`` falls (block specification, section 2.2). At depth 2 pause
+delayed line 16, line 17 was already due, and the transmitter started it
+after the single low cycle, at 257.811 us. The padding word is written in
+that cycle, because it can follow the fall of ``link_valid`` at the
+earliest one cycle later. Section 2.2 says that a packet that starts while
+the padding is still running is ignored whole. The lane ignored it and
+pushed no tag for line 17, so chip 14 had no tag of that line to drop as
+stale. Its ``OVERFLOW`` bit was already set by line 7, so the register
+could not show the second overflow.
+
+The design follows the specification here, and the bench was wrong. It
+marked a packet after a short one as lost only on the lanes that pad for
+more than two cycles, and took line 17 of lane 14 as good. The reference
+model now gives the padding of a short packet (``padding_words``, 128
+words less half the pixels received), and the transmitter marks as lost
+every packet that starts within that many cycles after the low cycle. The
+``errors`` test expects every lost line 17 to be missing. At depth 4 the
+run passes under the same rule. The RTL was not changed.
+
+The runs made with the corrected bench are listed below. The bench was
+built into ``build/tb3``.
+
+.. table:: Runs after the correction
+
+   =================================================================================  =================  =====================
+   Command                                                                            Before             After
+   =================================================================================  =================  =====================
+   ``make -f tb/tb.mk bench TB_BUILD=build/tb3/d2 TB_EXTRA=+define+JFA_TAG_DEPTH=2``  ``errors`` fails,  12 of 12 pass, 25.1 s
+                                                                                      the only run made
+   ``make -f tb/tb.mk bench TB_BUILD=build/tb3/d4``                                   not run            12 of 12 pass, 28.7 s
+   =================================================================================  =================  =====================
+
+``bist_late`` passes at both depths with the RTL fix of section 6, and the
+workload still prints ``FIGURE pixels_per_kcycle 2615``. Depth 3, the
+signoff bench check and the mutant and coverage checks were not run with
+the corrected bench.

@@ -315,6 +315,7 @@ module jfa_tb;
   int             tx_gap[CHIPS];
   int             tx_started[CHIPS];
   real            tx_start_ns[CHIPS];
+  longint         tx_padding_end[CHIPS];
   packet_record_t sent[CHIPS][int];
   real            clear_ns[CHIPS];
   bit             uncertain[CHIPS];
@@ -373,6 +374,11 @@ module jfa_tb;
     record.counter      = counter_of(tx_current[lane].frame);
     record.pause_during = tx_pause_during[lane];
     sent[lane][serial(tx_current[lane].frame, tx_current[lane].line)] = record;
+
+    // The last word is sampled at the next edge and link_valid is low at
+    // the one after. The padding writes follow that low edge.
+    if (record.status != SENT_LOST)
+      tx_padding_end[lane] = link_cycle + 2 + padding_words(tx_words[lane].size());
   endfunction
 
   // Decide the word that the lane presents at the next edge.
@@ -401,6 +407,10 @@ module jfa_tb;
       tx_lost[lane]         = 1'b0;
       tx_pause_during[lane] = 1'b0;
       tx_started[lane]++;
+      // A start inside the padding of a short packet is ignored by the
+      // lane, whatever the test expected of the packet.
+      if (link_cycle + 1 <= tx_padding_end[lane])
+        tx_lost[lane] = 1'b1;
       word  = tx_words[lane][0];
       valid = 1'b1;
       tx_position[lane] = 1;
@@ -1032,6 +1042,8 @@ module jfa_tb;
     for (int lane = 0; lane < CHIPS; lane++) begin
       if (tx_active[lane] && lose_current)
         tx_lost[lane] = 1'b1;
+      if (lose_current)
+        tx_padding_end[lane] = 0;
       clear_ns[lane] = $realtime + 6 * LINK_PERIOD;
     end
     start_acquisition();
@@ -1458,6 +1470,7 @@ module jfa_tb;
       tx_gap[lane]          = 1;
       tx_started[lane]      = 0;
       tx_start_ns[lane]     = 0.0;
+      tx_padding_end[lane]  = 0;
       clear_ns[lane]        = 0.0;
       uncertain[lane]       = 1'b0;
     end

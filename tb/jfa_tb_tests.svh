@@ -565,7 +565,9 @@
     // word alone to a packet that lacks only its CRC word. On the lanes
     // that pad for more than two cycles the next packet starts inside the
     // padding, whatever the pause, and is ignored. Then a long packet on
-    // every lane.
+    // every lane. Lane 14 pads one word, so its line 17 is ignored too
+    // when pause has delayed line 16 and line 17 follows at the minimum
+    // gap, as at TAG_DEPTH 2. The transmitter marks such a start as lost.
     for (int lane = 0; lane < CHIPS; lane++) begin
       set_fault(lane, frame, 16, FAULT_SHORT, short_length[lane]);
       if (short_length[lane] <= 200)
@@ -583,9 +585,13 @@
     expected[8]  = 16'h0020;
     expected[10] = 16'h0800;
     expected[14] = 16'h0001;
-    for (int lane = 0; lane < CHIPS; lane++)
+    for (int lane = 0; lane < CHIPS; lane++) begin
+      packet_record_t record;
       if (short_length[lane] <= 200)
         expected[17][lane] = 1'b1;
+      if (find_packet(lane, frame, 17, record) && record.status == SENT_LOST)
+        expected[17][lane] = 1'b1;
+    end
     for (int line = 0; line < 20; line++)
       if (line != 12 && line != 16 && line != 18)
         expect_line(frame, line, expected[line], 16'hFFFF, "errors");

@@ -1,0 +1,100 @@
+.. --------------------------------------------------------------------
+.. route.rst
+.. Routing runs R1 and R2 and the final database
+.. --------------------------------------------------------------------
+
+==========================
+Routing runs R1 and R2
+==========================
+
+1 Setup
+=======
+
+``grt.tcl`` routes globally on Metal2 to Metal5 with the layer reserves of
+0.65, 0.5, 0.15 and 0.15, repairs design rules, setup and hold on the
+global-route parasitics, repairs antennas and places the fill cells.
+``route.tcl`` routes in detail with a fixed seed and eight threads and
+repairs antennas in rounds. ``final.tcl`` adds the metal fill, writes the
+database, DEF and netlist, and extracts the parasitics with the kit's
+rules. Slack below is the stage's own reading, with both corners loaded
+and scan mode free.
+
+2 Runs
+======
+
+R1 took the clock trees of C5 (``runs/cts.rst``) on the RTL of commit
+0661e45. Global routing left no overflow. Detailed routing first stopped
+on a deprecated option (DRT-0509), and the second attempt reached no
+violation after about 25 minutes, but its antenna repair could not place
+its diodes, since the fill cells held every free site:
+
+.. code-block:: text
+
+   [ERROR DPL-0036] Detailed placement failed.
+
+The fill is now taken out around each antenna round. The third attempt
+stopped in the third iteration of one antenna repair, whose own global
+route found no room:
+
+.. code-block:: text
+
+   [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The repair now takes one iteration a round, and the database is saved
+after the first detailed route. R1 was not routed again.
+
+R2 is the final RTL of commit 7ccb6c0 with the trees of C6, built into
+``build/flow2``. Its incremental global route first stopped on a clock
+net:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net clknet_0_g_chip\[13\].u_tag_queue.g_entry\[1\].entry_clock: heap underflow during 3D maze routing.
+
+The tree builder's non-default rule is taken off the 668 clock nets before
+global routing, and the run passed. Detailed routing went from 20,164
+violations to none in seven iterations, and three antenna rounds took the
+antenna violations from 37 to 8 to none, in 30 minutes in all.
+
+.. table:: Runs
+
+   ====  ==============  ========  ========  ===========  ==========  =======  ========
+   Run   Stage           Overflow  WNS (ns)  Hold (ns)    Wire (mm)   DRC      Antenna
+   ====  ==============  ========  ========  ===========  ==========  =======  ========
+   R1    global route    0         -1.87     -0.37        7,449       \-       0
+   R1    detailed route  \-        \-        \-           \-          0        40
+   R2    global route    0         -1.67     -0.53        7,302       \-       0
+   R2    detailed route  \-        \-        \-           \-          0        0
+   ====  ==============  ========  ========  ===========  ==========  =======  ========
+
+WNS and hold are the worst at either corner after the repair at global
+route, from ``10_grt.rpt``. The worst setup paths are capture-mode paths
+from group 0 readers to the aligner in group 1, which have a quarter shift
+period (-1.67 ns), and the stream outputs (-0.60 ns). The worst hold is
+at fast from the readers to the aligner, whose sub-tree is clocked about
+0.8 ns after theirs.
+
+3 Timing repair on the routed database
+======================================
+
+``eco.tcl`` reads the routed database with parasitics from a session of
+its own and repairs setup and hold. On R2 it stopped in ``repair_timing``:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout3989/X' and net 'net3973' at grid (2156400, 1400400): found route to 1 pins, expected 4
+
+The antenna rounds changed wires that the global routes still describe.
+The stage is left out of the chain to the final database until it routes
+its own nets again first, and no ECO has been applied.
+
+4 Final database
+================
+
+The final database of R2 was written into ``build/flow2a``. Its GDS held
+61,404 TopMetal2 shapes from the kit's metal fill rules, found by the
+project's TopMetal2 script. The fill stage now takes the kit's rules
+without TopMetal2, and the final database was written again into
+``build/flow2b``, on which the sign-off runs of ``runs/signoff.rst`` were
+made.

@@ -330,10 +330,11 @@ constrained and exceptions checks on the synthesized netlist and on the
 placed database, and the crossings check passed on the synthesized
 netlist with the entries of ``signoff/timing.toml``.
 
-Timing with a built clock tree and extracted parasitics has not been run,
-nor any check with stitched scan chains. Once the chains exist, the scan
-data pins of the kit's scan flip-flops are checked for setup and hold in
-the functional modes as well, because their Liberty gives those checks no
-scan enable condition. Chain hops between functional domains and the
-``scan_in`` and ``scan_out`` ports will then need bounds in ``func`` and
-``bist``.
+The scan data pins of the kit's scan flip-flops are checked for setup and
+hold in the functional modes as well, because their Liberty gives those
+checks no scan enable condition. In ``func`` and ``bist`` the paths from
+``scan_in`` and to ``scan_out`` therefore cross between the stopped shift
+clocks and the functional clocks. Each is bounded by a ``set_max_delay`` of
+one shift period (40 ns) and has no hold check. The chain hops inside one
+functional domain keep their setup and hold checks, and the hops between
+domains pass through a lockup latch and are timed as they stand.

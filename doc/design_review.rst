@@ -36,7 +36,7 @@ fixed, and a test or run covers the fix. The runs named are recorded in
    R5    high      ``scan_en`` and the scan-mode reset reach four   Captured on ``clk_shift0`` and passed along      ``capture`` and ``shift`` timing at both
                    groups whose clocks rise 10 ns apart.            flops on the later shift clocks. Each group      corners. Scan shift simulation on the
                                                                     takes its own stage.                             final netlist.
-   R6    high      East outputs against the clock pin have 2.78 ns  ``clk_core`` enters on the east edge between    ``func`` output slack on ``axis*`` at slow.
+   R6    high      East outputs against the clock pin have 2.78 ns  ``clk_core`` enters on the east edge between     ``func`` output slack on ``axis*`` at slow.
                    for insertion, clock-to-output and wire. From    rows B and C, and the east port registers sit    Insertion delay script.
                    the south edge the trunk alone is too long.      on the first branch.
    R7    medium    Six overhead words and one idle word cap the     Framing of three header words, one CRC word and  Bench ``test=workload``,
@@ -119,9 +119,18 @@ and row F4 was found when the chains were first stitched.
 4 State of the covering runs
 ============================
 
-The bench runs named above pass on the RTL at ``TAG_DEPTH`` 4, and the
-SRAM, tag queue and pause assertions are shown to fire on bad inputs by
-``make assert-cases``. The covering runs of R2, R5, R6 and R11 need the
-clock tree and routed timing, and S1 needs the gate-level runs, none of
-which has been made. The route trial for R10 overflows by 70,005 over SRAM
-rows B and C (``runs/placement.rst``), so R10 is not yet covered.
+The bench runs named above pass on the RTL of commit 7ccb6c0 at
+``TAG_DEPTH`` 2 and 4, and the SRAM, tag queue and pause assertions are
+shown to fire on bad inputs by ``make assert-cases``. The global route of
+layout R2 has no overflow, which covers R10, F1 and F2. The floorplan
+check covers F4. The gate-level runs from random and all-one starts pass
+on the synthesized and the final netlist, and the four-state simulation
+finds no unknown control output, which covers S1. The scan shift
+simulation passes on every chain of R2.
+
+The timing runs of R2 (``runs/signoff.rst``) do not yet cover R2, R5, R6
+and R11. The ``bist`` and scan modes still miss setup on the BIST select
+broadcast, the stream outputs miss their budget by 0.95 ns at slow with
+the east port registers at 2.59 ns of insertion against 2.0 ns, and the
+SRAM clock pins lead their drivers by 0.45 to 0.55 ns against about 0.7
+ns. Hold buffers take 2.92% of the cell area, inside the 6% budget of R11.

@@ -25,10 +25,20 @@ was not reached.
    P6    (work)   placement    -6.24     -218.6       -0.58       58,353    \-     992,223     ``floorplan.rst``
    P7    (work)   placement    +0.05     0.00         -0.61       4,206     \-     976,817     ``floorplan.rst``
    P8    (work)   placement    +0.06     0.00         -0.62       4,919     \-     977,018     ``floorplan.rst``
-   P9    (next)   placement    +0.01     0.00         -0.61       14        \-     977,357     ``floorplan.rst``
+   P9    0661e45  placement    +0.01     0.00         -0.61       14        \-     977,357     ``floorplan.rst``
+   C4    (work)   clock tree   -1.54     \-           +0.04       \-        \-     1,140,835   ``cts.rst``
+   C5    (work)   clock tree   -0.64     -66.5        +0.03       \-        \-     1,149,758   ``cts.rst``
+   C6    (work)   clock tree   -0.31     -21.4        -0.03       \-        \-     1,140,808   ``cts.rst``
+   R1    0661e45  route        -1.87     -117.6       -0.37       0         0      \-          ``route.rst``
+   R2    7ccb6c0  route        -1.67     -70.4        -0.53       0         0      1,153,371   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
-gcell edges over capacity. Cell area is in um2 and excludes the SRAMs
+gcell edges over capacity, and that of R1 and R2 the stage's own global
+route. Slack of the C and R rows is the stage's own reading after its
+repair, worst at either corner, and DRC is the detailed router's count.
+The sign-off checks of R2 are in ``signoff.rst``. R1 was taken off after
+its detailed route, which reached no violation, when its antenna repair
+stopped (``route.rst``). Cell area is in um2 and excludes the SRAMs
 (2,410,402 um2). Run P3 was made from uncommitted RTL between the two
 commits around it.

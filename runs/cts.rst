@@ -61,8 +61,8 @@ root nets. It was made for comparison and not routed.
    Run   Tree                                           WNS (ns)  Hold      Latest      Mean        Hold cells
                                                                   (ns)      (ns)        (ns)
    ====  =============================================  ========  ========  ==========  ==========  ===========
-   C3    levels balanced, buffers 100 um apart          -2.09     -0.02     \\-          \\-          886
-   C4    no balancing, 200 um, rows early              -1.54     +0.04     3.92        2.89        980
+   C3    levels balanced, buffers 100 um apart          -2.09     -0.02     \-          \-          886
+   C4    no balancing, 200 um, rows early               -1.54     +0.04     3.92        2.89        980
    C5    C4 and clock gates early                       -0.64     +0.03     3.79        2.75        1,568
    C6    C5, 500 um, gates below the root               -0.31     -0.03     3.79        2.70        1,651
    ====  =============================================  ========  ========  ==========  ==========  ===========

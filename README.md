@@ -8,28 +8,33 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout, Metal2 to Metal5](runs/layout_routed.png)
 
 ## Status
 
-The design is not signed off. It has been taken through placement; clock
-trees, routing, GDS and the full `signoff` run have not been made yet. The
-figures come from commit 1d405c7 and the runs named, which are recorded in
-`runs/`.
+The design is not signed off. A first pass from the RTL to a routed GDS with
+no routing or antenna violation was made, and the sign-off checks were run on
+it group by group (`runs/signoff.rst`). The whole `make signoff` from a clean
+checkout has not yet been run. The figures come from the runs named, on the
+RTL of commit 7ccb6c0 and the layout `R2` (`runs/route.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload` |
-| Setup at slow, `func`, placed, ideal clocks | within 5% of the period (-0.43 ns) at placement, 0 at sign-off | -0.06 ns | P4 |
-| Setup and hold in every mode at slow and fast, routed | 0 or more | not run | |
-| Core insertion delay | 3.0 ns or less | not run (no clock tree) | |
-| Skew within each shift group | 0.6 ns or less | not run (no clock tree) | |
-| Hold buffers | under 10% of cell area | not run | |
-| Static IR drop, both workloads | 1.6% at the workload's power | not run | |
-| FIFO write to `link_pause` | 95.5 ns | one link cycle (52.083 ns) by design, RTL assertion | bench, all runs |
-| Utilization at the floorplan | 52% | 51.92% with scan twins | P4 |
-| Global route overflow in the crossings | none | 70,005 | P4 route trial |
-| Mutants caught (signoff) | 26 of 30 over all modules, 14 of 20 in control | 22 of 30, 15 of 20 | CI run, `runs/bench.rst` |
+| Setup and hold, every mode, slow and fast | 0 or more | missed, see `runs/signoff.rst` | signoff timing, R2 |
+| Core insertion delay, slow | 3.0 ns or less | 3.93 ns (mean 2.70 ns) | `make check-clock-tree`, R2 |
+| Skew within each shift group, slow | 0.6 ns or less | 0.95 to 1.49 ns | `make check-clock-tree`, R2 |
+| Hold buffers | under 10% of cell area | 2.92% | `make check-hold-buffers`, R2 |
+| Static IR drop, both workloads | 1.6% at the workload's power | see `runs/signoff.rst` | signoff ir, R2 |
+| FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R2 |
+| Outline and starting utilization | 1.5 : 1, 52% | 1.5001 : 1, 52.09% (final 55.77%) | `make check-utilization`, R2 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R2 |
+| Global route overflow | none | 0 | R2 |
+| Routing and antenna violations | none | 0 and 0 | R2, signoff antenna |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R2 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R2 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 17 of 20 | `runs/bench.rst` |
+| Coverage | 90% of lines and branches | 99.07% and 98.14% | `runs/bench.rst` |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 28,894 (Yosys, flat) | `runs/synthesis.rst` |
 
 Open items are listed in `signoff/pending`. The level is flat, so flat
@@ -39,11 +44,13 @@ timing across a hierarchy does not apply.
 
 | Document | Content |
 |---|---|
-| `doc/spec.rst` | Block specification: function, clocks, resets, modes, floorplan |
+| `doc/spec.rst` | Block specification: function, clocks, resets, modes, scan, floorplan |
 | `doc/interface.rst` | Ports, registers and stream format |
 | `doc/units.rst` | Hierarchy, instance names and unit interfaces |
 | `doc/constraints.rst` | Clocks, port budgets and timing exceptions by mode |
-| `doc/design_review.rst` | Faults found in the plan, their fixes and covering runs |
+| `doc/signoff.rst` | The sign-off run and the project's own scripts |
+| `doc/design_review.rst` | Faults found in the plan and its changes, their fixes and covering runs |
+| `handoff/jerboa_fa.scan.json` | Scan groups and chains of the routed layout (generated) |
 | `runs/` | Run records and the run table |
 
 ## Tools
@@ -55,22 +62,27 @@ sign-off command: only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | `signoff` | Sign-off checks, run from `signoff/jerboa_fa.toml` |
 | OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang` | Synthesis |
-| OpenROAD | Floorplan, placement and the later stages |
+| OpenROAD | Floorplan to GDS inputs, and the timing scripts |
+| KLayout (`klayout`, and the `klayout` module of `$PYTHON_EXE`) | GDS, layout picture, TopMetal2 script |
 | Verilator | Testbench |
+| Icarus Verilog (`iverilog`, `vvp`) | Four-state and scan shift simulations of the final netlist |
 | rumur (Debian package, installed by `make model`) | Protocol models |
-| jq, GNU make, bash | Build scripts |
+| jq, GNU make, bash, python3 | Build scripts |
 | IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) | Cells, SRAM views |
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: bench and mutants in `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make test` | The CI run: bench, coverage and mutants in `signoff`, the flow through global placement with the chains stitched, `signoff --early` on the placed database, and the floorplan check |
 | `make bench` | Every testbench run on the RTL |
 | `make bench-depths` | The bench at `TAG_DEPTH` 2, 3 and 4 |
 | `make assert-cases` | The RTL assertions, each shown to fire on its bad input from `tests/cases/` |
 | `make model` | The Murphi models of the aligner protocol (outside CI) |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each redone only when the content of its inputs changed |
+| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | Flow stages, each redone only when the content of its inputs changed |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty of both corners, netlist, SPEF, SDC and the chain description |
+| `make signoff` | The flow to GDS, the chain description, `signoff` on both workloads and the project's own scripts |
+| `make signoff-scripts`, `make script-cases` | The project's own scripts, and each of them on its bad input |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the
 committed files.

@@ -36,8 +36,8 @@ given.
    ``--only crossings,structure``          structure passes; crossings 16 of 17                 121 s
    ``--only timing``                       corners, parasitics, sdc, constrained and            889 s
                                            exceptions pass; slack, clocks and electrical fail
-   ``--only layout``                       placement, antenna, grid, power, routing and         1,164 s
-                                           macros pass; ir see below
+   ``--only layout``                       placement, antenna, grid, power (56.1 mW), routing,  1,434 s
+                                           macros and ir (0.33% of the supply) pass
    ``--only drc,lvs``                      see below
    ======================================  ==================================================  ==========
 

@@ -20,25 +20,25 @@ kit's full fill rules, and gate-level simulation on its netlist, which is
 the same. Function, coverage and mutants ran on the RTL of commit 7ccb6c0
 (``runs/bench.rst``). The whole run, the shift workload's power variant
 and ``--record`` have not been run. Each command below is ``signoff run
-signoff/jerboa_fa.toml`` with ``-D flow=`` the folder and the options
-given.
+signoff/jerboa_fa.toml`` with ``-D flow=`` the folder and ``--only``
+the checks or groups given.
 
 .. table:: Checks
 
    ======================================  ==================================================  ==========
    Options                                 Result                                              Time
    ======================================  ==================================================  ==========
-   ``--only`` lock, design, bench,         lock, design, bench (18 of 18), coverage pass;       2,893 s
-   mutants, coverage                       mutants OPEN, 25 of 30 and 17 of 20
-   ``--only gatesim``                      PASS, 24 of 24, ``bist`` included                    2,029 s
-   ``--only logic``                        size, equiv and rtl pass; structure and crossings    236 s
+   lock, design, bench, mutants, coverage  lock, design, bench (18 of 18), coverage pass;       2,893 s
+                                           mutants OPEN, 25 of 30 and 17 of 20
+   gatesim                                 PASS, 24 of 24, ``bist`` included                    2,029 s
+   logic                                   size, equiv and rtl pass; structure and crossings    236 s
                                            failed on the first layout
-   ``--only crossings,structure``          structure passes; crossings 16 of 17                 121 s
-   ``--only timing``                       corners, parasitics, sdc, constrained and            889 s
-                                           exceptions pass; slack, clocks and electrical fail
-   ``--only layout``                       placement, antenna, grid, power (56.1 mW), routing,  1,434 s
+   crossings, structure                    structure passes; crossings 16 of 17                 121 s
+   timing                                  corners, parasitics, sdc, constrained and            889 s
+                                           exceptions pass; slack, clocks, electrical fail
+   layout                                  placement, antenna, grid, power (56.1 mW), routing,  1,434 s
                                            macros and ir (0.33% of the supply) pass
-   ``--only drc,lvs``                      see below
+   drc, lvs                                lvs passes (10 of 10); drc see section 4             2,192 s
    ======================================  ==================================================  ==========
 
 2 Failures and causes
@@ -118,3 +118,12 @@ on ``build/flow2b`` gave the results below.
 
 The SRAM clock pins lead the registers that drive them by 0.45 ns
 (``B_CLK``) and 0.55 ns (``A_CLK``) on average, against the plan's 0.7 ns.
+
+4 Runs not finished
+===================
+
+The kit's DRC deck on the GDS of ``build/flow2b`` and the power and IR
+checks of the shift workload (``-D workload=shift_random -D
+power_mode=shift --only power,ir``) were still running when this record
+was written. Their results are not recorded here.
+

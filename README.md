@@ -31,6 +31,7 @@ RTL of commit 7ccb6c0 and the layout `R2` (`runs/route.rst`).
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R2 |
 | Global route overflow | none | 0 | R2 |
 | Routing and antenna violations | none | 0 and 0 | R2, signoff antenna |
+| LVS, DRC | clean | LVS passes; DRC not finished | signoff lvs, drc, R2 |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R2 |
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R2 |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 17 of 20 | `runs/bench.rst` |

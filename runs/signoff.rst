@@ -36,8 +36,8 @@ the checks or groups given.
    crossings, structure                    structure passes; crossings 16 of 17                 121 s
    timing                                  corners, parasitics, sdc, constrained and            889 s
                                            exceptions pass; slack, clocks, electrical fail
-   layout                                  placement, antenna, grid, power (56.1 mW), routing,  1,434 s
-                                           macros and ir (0.33% of the supply) pass
+   layout                                  placement, antenna, grid, power (56.1 mW),           1,434 s
+                                           routing, macros and ir (0.33%) pass
    drc, lvs                                lvs passes (10 of 10); drc see section 4             2,192 s
    ======================================  ==================================================  ==========
 

@@ -328,5 +328,9 @@ dict for {chain part} $chain_order {
 }
 report_line "lockup latches: $latches"
 
+# The new latches and tie cells take their supplies from the rules that
+# the power grid stage left in the database.
+global_connect
+
 write_db $build_dir/7_chains.odb
 close $report

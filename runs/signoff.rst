@@ -39,6 +39,7 @@ the checks or groups given.
    layout                                  placement, antenna, grid, power (56.1 mW),           1,434 s
                                            routing, macros and ir (0.33%) pass
    drc, lvs                                lvs passes (10 of 10); drc see section 4             2,192 s
+   power, ir, shift workload               power (45.8 mW) and ir (0.27%) pass                  1,320 s
    ======================================  ==================================================  ==========
 
 2 Failures and causes
@@ -122,8 +123,8 @@ The SRAM clock pins lead the registers that drive them by 0.45 ns
 4 Runs not finished
 ===================
 
-The kit's DRC deck on the GDS of ``build/flow2b`` and the power and IR
-checks of the shift workload (``-D workload=shift_random -D
-power_mode=shift --only power,ir``) were still running when this record
-was written. Their results are not recorded here.
+The shift workload's power and IR were run with ``-D
+workload=shift_random -D power_mode=shift``. The kit's DRC deck on the GDS
+of ``build/flow2b`` was still running when this record was written, and
+its result is not recorded here.
 

@@ -25,7 +25,7 @@ RTL of commit 7ccb6c0 and the layout `R2` (`runs/route.rst`).
 | Core insertion delay, slow | 3.0 ns or less | 3.93 ns (mean 2.70 ns) | `make check-clock-tree`, R2 |
 | Skew within each shift group, slow | 0.6 ns or less | 0.95 to 1.49 ns | `make check-clock-tree`, R2 |
 | Hold buffers | under 10% of cell area | 2.92% | `make check-hold-buffers`, R2 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.33% on `test=workload` (56.1 mW); `test=shift_random` see `runs/signoff.rst` | signoff ir, R2 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.33% on `test=workload` (56.1 mW), 0.27% on `test=shift_random` (45.8 mW) | signoff ir, R2 |
 | FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R2 |
 | Outline and starting utilization | 1.5 : 1, 52% | 1.5001 : 1, 52.09% (final 55.77%) | `make check-utilization`, R2 |
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R2 |

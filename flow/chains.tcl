@@ -265,13 +265,15 @@ proc output_net {inst pin} {
 }
 
 # A lockup latch opens while the launching sub-tree's clock is low, so
-# the next flip-flop sees the new bit half a shift period later.
-proc lockup_latch {chain number source} {
+# the next flip-flop sees the new bit half a shift period later. It is
+# placed at that flip-flop, so that the long hop between sub-trees falls
+# on the full period ahead of the latch and not on the half period after.
+proc lockup_latch {chain number source destination} {
   global block latch_master tie_master
   set name "scan_lockup_${chain}_$number"
   set latch [odb::dbInst_create $block $latch_master $name]
   set tie   [odb::dbInst_create $block $tie_master "${name}_tie"]
-  lassign [centre $source] x y
+  lassign [centre $destination] x y
   foreach inst [list $latch $tie] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -297,7 +299,7 @@ dict for {chain part} $chain_order {
       set bterm [$block findBTerm "scan_in\[$chain\]"]
       set net [$bterm getNet]
     } elseif {[dict get $root_of [$previous getName]] ne [dict get $root_of [$inst getName]]} {
-      set latch [lockup_latch $chain $chain_latches $previous]
+      set latch [lockup_latch $chain $chain_latches $previous $inst]
       incr chain_latches
       set net [output_net $latch Q]
     } else {

@@ -24,6 +24,35 @@ foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
 unset_dont_touch $clock_nets
 
 # --------------------------------------------------------------------
+# Sub-tree multiplexers
+# --------------------------------------------------------------------
+
+# The placer leaves some sub-tree multiplexers up to 800 um from the
+# registers that they clock, between those and the clock ports. Each is
+# moved to the centre of its loads, so that its tree starts there.
+set clock_muxes [get_cells *.u_clock_mux.u_cell]
+foreach mux $clock_muxes {
+  set inst [sta::sta_to_db_inst $mux]
+  set net [[$inst findITerm X] getNet]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  }
+}
+detailed_placement
+report_line "sub-tree multiplexers moved to their loads: [llength $clock_muxes]"
+
+# --------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------
 
@@ -46,6 +75,87 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # --------------------------------------------------------------------
+# Shift clock drivers
+# --------------------------------------------------------------------
+
+# The tree builder clones a shift clock driver that has many loads, and
+# the clone's output carries no generated clock, so the sub-trees behind
+# it would lose their shift clock. Each clone is turned into a larger
+# buffer behind its driver and named as a part of it.
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set merged_clones 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(u_test_clocks\.g_shift.*)\.u_cell$} [$inst getName] -> driver_name]} {
+    continue
+  }
+  set original [$block findInst "${driver_name}.u_cell"]
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect [[$original findITerm X] getNet]
+  $inst swapMaster $branch_master
+  $inst rename "${driver_name}.u_branch_$merged_clones"
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  incr merged_clones
+}
+report_line "shift clock driver clones made branch buffers: $merged_clones"
+
+# The divider outputs that feed the shift clock drivers also feed the
+# divider's own logic, and repair leaves them alone as clock nets. Their
+# other loads move to a buffer of their own beside the divider.
+set data_master [[ord::get_db] findMaster sg13g2_buf_4]
+set divider_buffers 0
+set divider_nets [dict create]
+foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
+  set net [[[sta::sta_to_db_inst $driver] findITerm A] getNet]
+  dict set divider_nets [$net getName] $net
+}
+dict for {net_name net} $divider_nets {
+  set others {}
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    } elseif {![string match "u_test_clocks.g_shift*.u_driver.g_cell.u_*" [[$iterm getInst] getName]]} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] == 0 || $source eq ""} {
+    continue
+  }
+  set name "divider_data_$divider_buffers"
+  set buffer [odb::dbInst_create $block $data_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [$source getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  incr divider_buffers
+}
+report_line "divider outputs given a data buffer: $divider_buffers"
+
+# A shift clock driver drives the long wire to its group's sub-trees,
+# which the tree builder leaves unbuffered where it does not take the
+# multiplexer inputs as sinks, so each driver and branch is made the
+# largest cell of its function.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match "u_test_clocks.g_shift*.u_driver.g_cell.u_*" [$inst getName]]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {[regsub {_[0-9]+$} $master_name _16 large_name] && $large_name ne $master_name} {
+    $inst swapMaster [[ord::get_db] findMaster $large_name]
+    incr upsized
+  }
+}
+report_line "shift clock drivers and branches upsized: $upsized"
+
+# --------------------------------------------------------------------
 # Pins moved up the tree
 # --------------------------------------------------------------------
 
@@ -63,9 +173,9 @@ proc tree_driver {net} {
 }
 
 # Moves a clock pin up to LEVELS tree buffers toward its sub-tree's
-# root, never past a multiplexer, a port net or a net that already
-# drives eight loads, the kit's fanout limit, and onto the root net only
-# with TO_ROOT. Returns the levels moved.
+# root, never past a multiplexer or a port net, and onto the root net
+# only with TO_ROOT. Returns the levels moved. A net that then drives
+# more than eight loads is split further down.
 proc lift_pin {iterm levels {to_root 1}} {
   set moved 0
   while {$moved < $levels} {
@@ -74,7 +184,7 @@ proc lift_pin {iterm levels {to_root 1}} {
       break
     }
     set parent [[$driver findITerm A] getNet]
-    if {[llength [$parent getBTerms]] > 0 || [llength [$parent getITerms]] > 8} {
+    if {[llength [$parent getBTerms]] > 0} {
       break
     }
     if {!$to_root && [tree_driver $parent] eq ""} {
@@ -175,6 +285,48 @@ foreach root [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
 report_line "row multiplexer inputs moved up the trunk: $moved_rows levels in all"
 
 # --------------------------------------------------------------------
+# Buffers at the multiplexers and the clock ports
+# --------------------------------------------------------------------
+
+# A multiplexer drove its root net with the moved SRAM and gate pins,
+# up to 0.17 pF, in 0.89 ns at slow, and the clk_core input pin drove
+# the wire to the trunk's first buffer in 0.40 ns. A large buffer now
+# stands beside each multiplexer and each clock input and takes over
+# its loads.
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc insert_root_buffer {net name x y} {
+  global block root_master
+  set buffer [odb::dbInst_create $block $root_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+}
+
+set root_buffers 0
+foreach mux $clock_muxes {
+  set inst [sta::sta_to_db_inst $mux]
+  lassign [$inst getLocation] x y
+  insert_root_buffer [[$inst findITerm X] getNet] "clkroot_$root_buffers" $x $y
+  incr root_buffers
+}
+foreach port {clk_core clk_link clk_reg clk_test} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  insert_root_buffer [$bterm getNet] "clkroot_$root_buffers" [$box xMin] [$box yMin]
+  incr root_buffers
+}
+report_line "buffers at the multiplexers and clock inputs: $root_buffers"
+
+# --------------------------------------------------------------------
 # Fanout of the tree nets
 # --------------------------------------------------------------------
 
@@ -270,10 +422,10 @@ foreach {corner delay} {slow max fast min slow min} {
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -max_passes 10
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_gate_cloning
 report_line "buffers of repair chains removed: [remove_buffer_chains]"
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_buffering
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 optimize_mirroring

@@ -45,7 +45,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The antenna rounds changed wires after the global route that the
+# database holds, and the resizer then finds routes that reach too few
+# pins (RSZ-0074). Every net is routed globally again first, and only
+# the nets that the repair touches lose their detailed wires.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.02
 detailed_placement

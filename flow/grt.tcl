@@ -62,7 +62,7 @@ foreach {corner delay} {slow max fast min slow min} {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.02 -max_passes 5
+repair_timing -setup -setup_margin 0.02 -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion_repair.rpt

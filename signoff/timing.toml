@@ -49,6 +49,22 @@ input_pct  = [0, 50]
 output_pct = [0, 40]
 
 # --------------------------------------------------------------------
+# Registers clocked apart
+# --------------------------------------------------------------------
+
+# The rows hold the stream port registers and take clk_core from the
+# first trunk net, ahead of the slices, for the stream port budgets. The
+# scan enable and stage reset flip-flops sit at the shift clock drivers,
+# ahead of the sub-trees that they feed.
+[[timing.offset]]
+name   = ["g_row[*].*"]
+reason = "the row sub-trees take clk_core from the first trunk net so that the stream ports meet their budget against the mean register arrival"
+
+[[timing.offset]]
+name   = ["u_test_clocks.*"]
+reason = "the scan enable and stage reset flip-flops are clocked at the shift clock drivers, ahead of the sub-trees of their group, so that the retimed enable reaches all of them within a quarter period"
+
+# --------------------------------------------------------------------
 # Drivers and loads
 # --------------------------------------------------------------------
 

@@ -79,7 +79,9 @@ Both streams follow AXI4-Stream. A word is transferred at a rising edge of
 high it stays high, with the word unchanged, until the word is
 transferred. The only exception is a core reset, which drops ``tvalid`` at
 once. ``tready`` is registered in a skid buffer at the port, so it may fall
-in any cycle.
+in any cycle. While ``tvalid`` is low, ``tdata``, ``tkeep``, ``tlast`` and
+``tuser`` hold their values, so they change only at a rising edge of
+``clk_core`` after which ``tvalid`` is high, or at a core reset.
 
 3.1 Packets
 -----------

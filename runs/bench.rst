@@ -125,21 +125,14 @@ Verilator builds, on a machine busy with other jobs.
 4 Mutants
 =========
 
+4.1 Runs on commit 0661e45
+--------------------------
+
 The mutant figures need every run to pass with no mutant, so they were
 measured with ``bist_late`` left out of a copy of ``design.json`` in the
 build folder. The draw changed with the RTL edit of ``SUBTREE_GROUP``:
 mutant 17 is now the stuck stage reset of group 1, and the inverted
-divider output at the group 0 shift clock driver left the draw. The
-figures before and after the new tests are listed below.
-
-.. table:: Mutant figures
-
-   ===========  ===========  ===========  =====
-   Draw         e6eaa53      This run     Bar
-   ===========  ===========  ===========  =====
-   all          22 of 30     25 of 30     26
-   control      15 of 20     17 of 20     14
-   ===========  ===========  ===========  =====
+divider output at the group 0 shift clock driver left the draw.
 
 .. code-block:: text
 
@@ -148,8 +141,95 @@ figures before and after the new tests are listed below.
 
 Mutants 16 and 17 (the group 3 shift clock stuck and the group 1 stage
 reset stuck) and 104 were caught by ``shift_random``, 29 by ``resets``
-and 94 by ``errors``. The survivors left are listed below with the reason
-why no test at the ports can catch them.
+and 94 by ``errors``.
+
+4.2 Stream outputs while tvalid is low
+--------------------------------------
+
+Survivor 106 of that run loaded the row 0 packer's port register in
+cycles without a valid word, so ``tdata``, ``tkeep``, ``tlast`` and
+``tuser`` changed while ``tvalid`` was low and no transferred word was
+touched. The stream monitor now also fails when any of these four
+outputs changes in a cycle in which ``tvalid`` is low, from the release of
+``rst_core_n`` on, on both streams and in every run. It already failed
+when ``tvalid`` fell, or the word changed, while ``tready`` was low. All
+twelve runs passed with the new check, so the design holds the last
+transferred word, or the value left by the core reset, on both ports
+while no word is offered. The interface datasheet does not state this
+yet.
+
+``make -f tb/tb.mk bench-fault`` has a third case, ``hold``, in which the
+stream monitor sees bit 0 of ``axis0_tdata`` inverted while ``tvalid`` is
+low after the first line (define ``JFA_TB_FAULT_HOLD`` and plusarg
+``+fault_hold`` in ``tests/cases/jfa_tb_fault.svh``). All three cases were
+caught.
+
+.. code-block:: text
+
+   basic: fault caught: BENCH FAIL at 52.202 us: row 1 frame 0000ffff line 2: pixel 792 (chip 12) is 00fe, expected 00ff
+   scan_phase: fault caught: BENCH FAIL at 115.333 us: scan mode: a port of group 2 (18) changed 3 clk_test periods after the rise of clk_shift0
+   hold: fault caught: BENCH FAIL at 25.034 us: axis0 word changed from 0000003c3f09fff5 1f 1 0 to 0000003c3f09fff4 1f 1 0 while tvalid was low
+
+4.3 Runs with the new check
+---------------------------
+
+The runs below were made on the RTL of commit 7ccb6c0, which has the BIST
+fix of section 6, with the bench of this section. The bench was built
+into ``build/tb3``. ``bist_late`` now passes, so the configuration was
+used as committed, with all twelve runs.
+
+.. table:: Runs with the new check
+
+   ====================================================================================  ==========================================
+   Command                                                                               Result
+   ====================================================================================  ==========================================
+   ``make -f tb/tb.mk bench TB_BUILD=build/tb3/hold``                                    12 of 12 pass, 28.7 s
+   ``make -f tb/tb.mk bench-fault TB_BUILD=build/tb3/hold``                              3 of 3 faults caught
+   ``signoff run signoff/jerboa_fa.toml -j 4 --only bench --out build/tb3/bench``        PASS, 18 of 18 items, 33.1 s of simulation
+   ``signoff run signoff/jerboa_fa.toml -j 4 --only mutants --out build/tb3/mutants``    OPEN, 25 of 30 and 18 of 20
+   ``signoff run signoff/jerboa_fa.toml -j 4 --only coverage --out build/tb3/coverage``  PASS, 99.08% of lines, 98.15% of branches
+   ====================================================================================  ==========================================
+
+The workload still prints ``FIGURE pixels_per_kcycle 2615``. The signoff
+bench check took 787 s, the mutant check 1,012 s and coverage 778 s.
+
+The RTL fix of section 6 moved the control draw. Mutant 90 is new (the
+inverted floor compare in chip 10's reader), the stuck write space of
+chip 9's tag-queue clock gate left the draw, and the control mutants
+between them moved up by one. The packer survivor is now 107, March C-
+is 106 and lane 5's ``crc_ok`` is 108. The draw over all modules kept its
+numbers. The figures before and after the new check are listed below.
+
+.. table:: Mutant figures
+
+   ===========  ===========  ===========  ===========  =====
+   Draw         e6eaa53      0661e45      7ccb6c0      Bar
+   ===========  ===========  ===========  ===========  =====
+   all          22 of 30     25 of 30     25 of 30     26
+   control      15 of 20     17 of 20     18 of 20     14
+   ===========  ===========  ===========  ===========  =====
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1012 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Mutant 107, the packer's port register loaded while no word is valid, was
+caught by ``shift_random`` with the new check.
+
+.. code-block:: text
+
+   BENCH FAIL at 34.573 us: axis0 word changed from e10000000b000183 ff 0 0 to 0000000000ffffff ff 0 0 while tvalid was low
+
+Mutant 90 was caught by ``shift_random`` too. The packer survivor was in
+the control draw, so the new check raised the control figure and left the
+figure over all modules at 25 of 30.
+
+4.4 Survivors
+-------------
+
+The survivors left are listed below, numbered as in the run of section
+4.3, with the reason why no test at the ports can catch them.
 
 .. table:: Survivors
 
@@ -172,21 +252,20 @@ why no test at the ports can catch them.
                                                             stays set for at least eight link cycles after the reset.
    20      Chip 15's ``bist_fail`` stuck at 0               Only a faulty SRAM sets it. The SRAM model never fails, and the bench
                                                             may not reach inside the design to inject a fault.
-   105     March C- reads never issued                      The reads only feed the compare, which never fails on a fault-free
-                                                            SRAM. The sequence length and the idle cycles are unchanged.
-   106     Packer port register loaded while no word is     Only ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` change, and only
-           valid                                            while ``tvalid`` is low. The interface datasheet gives them no value
-                                                            then, so the bench does not check them.
-   107     Lane 5 takes ``crc_ok`` from every word          For a packet of exactly 260 words the last word is still word 259.
-                                                            Any other length is dropped for its length, so the tag is dropped
-                                                            either way.
+   106     March C- reads never issued                      The reads only feed the compare, whose only outputs are the fail
+                                                            bits of ``BIST_STATUS``. A fault-free SRAM never fails the
+                                                            compare, and the sequence length and idle cycles are unchanged.
+   108     Lane 5 takes ``crc_ok`` from every word          ``crc_ok`` matters only when ``length_ok`` is 1, for a packet of
+                                                            exactly 260 words, whose last word is word 259. A packet of any
+                                                            other length is dropped and counted once in ``TAGS_BAD`` whatever
+                                                            its ``crc_ok``.
    ======  ===============================================  ======================================================================
 
 The bar over all modules (26 of 30) is therefore out of reach with this
-draw, because five of its survivors cannot change a port of a fault-free
-design.
-Mutant 106 could be caught if the interface datasheet stated that the
-stream outputs hold their value while ``tvalid`` is low.
+draw, because its five survivors cannot change a port of a fault-free
+design. Survivors 20 and 106 could be caught only by an SRAM model with a
+fault that a run switches on, which the sign-off configuration does not
+have.
 
 5 Coverage
 ==========

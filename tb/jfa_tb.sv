@@ -857,9 +857,18 @@ module jfa_tb;
                   : '{data: axis0_tdata, keep: axis0_tkeep, last: axis0_tlast, user: axis0_tuser};
 `ifdef JFA_TB_FAULT
 `include "jfa_tb_fault.svh"
+`define JFA_TB_FAULT_HOLD
+`include "jfa_tb_fault.svh"
+`undef JFA_TB_FAULT_HOLD
 `endif
       if (checks_on && (!rst_core_n || core_closed > 0) && valid)
         fail($sformatf("axis%0d_tvalid is high while the core domain is in reset", row));
+
+      // Word held while tvalid is low, after reset
+      if (stream_checks_on && rst_core_n && !core_reset_event[row] && !valid && word != stream_prev_word[row])
+        fail($sformatf("axis%0d word changed from %h %h %b %b to %h %h %b %b while tvalid was low", row,
+                       stream_prev_word[row].data, stream_prev_word[row].keep, stream_prev_word[row].last,
+                       stream_prev_word[row].user, word.data, word.keep, word.last, word.user));
       if (stream_checks_on && rst_core_n && core_closed == 0) begin
         if (stream_prev_valid[row] && !stream_prev_ready[row] && !core_reset_event[row]) begin
           if (!valid)

@@ -93,9 +93,10 @@ bench-depths:
 $(TB_BUILD)/fault/obj/bench: $(TB_SOURCES) tests/cases/jfa_tb_fault.svh
 	$(call tb_build,$(TB_BUILD)/fault,+define+JFA_TB_FAULT -Itests/cases)
 
-#                 log           plusargs                      expected message
-TB_FAULT_CASES = basic         "+test=basic"                 "pixel" \
-                 scan_phase    "+test=shift_random +fault_scan"  "scan mode: a port of group"
+#                 log           plusargs                          expected message
+TB_FAULT_CASES = basic         "+test=basic"                     "pixel" \
+                 scan_phase    "+test=shift_random +fault_scan"  "scan mode: a port of group" \
+                 hold          "+test=basic +fault_hold"         "while tvalid was low"
 
 bench-fault: $(TB_BUILD)/fault/obj/bench
 	@set -- $(TB_FAULT_CASES); status=0; \

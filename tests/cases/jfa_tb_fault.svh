@@ -9,11 +9,19 @@
 if ($test$plusargs("fault_scan") && phase >= 0)
   phase = (phase + 3) % 4;
 
+`elsif JFA_TB_FAULT_HOLD
+
+// The stream monitor sees bit 0 of axis0_tdata inverted while tvalid is
+// low after the first line
+if ($test$plusargs("fault_hold") && row == 0 && !valid && line_log.size() == 1)
+  word.data[0] = ~word.data[0];
+
 `else
 
 // The stream monitor sees bit 0 of pixel word 99 of the third line on
 // axis1 inverted
-if (!$test$plusargs("fault_scan") && row == 1 && valid && ready && line_log.size() == 2 && row_words[1].size() == 100)
+if (!$test$plusargs("fault_scan") && !$test$plusargs("fault_hold") && row == 1 && valid && ready &&
+    line_log.size() == 2 && row_words[1].size() == 100)
   word.data[0] = ~word.data[0];
 
 `endif

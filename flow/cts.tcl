@@ -12,6 +12,10 @@ foreach line [read_constraints 1 0] {
   report_line "sdc: $line"
 }
 
+# Clock nets are routed on Metal4 and Metal5, whose resistance is a
+# quarter of the lower layers' that the platform's clock estimate takes.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -29,28 +33,52 @@ unset_dont_touch $clock_nets
 
 # The placer leaves some sub-tree multiplexers up to 800 um from the
 # registers that they clock, between those and the clock ports. Each is
-# moved to the centre of its loads, so that its tree starts there.
+# moved beside the register nearest to the centre of its loads. The
+# centre itself often falls on the SRAM, from where legalization took a
+# multiplexer 450 um away.
 set clock_muxes [get_cells *.u_clock_mux.u_cell]
 foreach mux $clock_muxes {
   set inst [sta::sta_to_db_inst $mux]
   set net [[$inst findITerm X] getNet]
-  set sum_x 0
-  set sum_y 0
-  set loads 0
+  set centres {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr loads
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$load getMaster] isBlock]} {
+      set box [$load getBBox]
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $load]
     }
   }
-  if {$loads > 0} {
-    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  if {[llength $centres] == 0} {
+    continue
   }
+  set sum_x 0
+  set sum_y 0
+  foreach centre $centres {
+    incr sum_x [lindex $centre 0]
+    incr sum_y [lindex $centre 1]
+  }
+  set mean_x [expr {$sum_x / [llength $centres]}]
+  set mean_y [expr {$sum_y / [llength $centres]}]
+  set nearest ""
+  set best 0
+  foreach centre $centres {
+    lassign $centre x y load
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $load
+      set best $distance
+    }
+  }
+  $inst setLocation {*}[$nearest getLocation]
 }
 detailed_placement
 report_line "sub-tree multiplexers moved to their loads: [llength $clock_muxes]"
+
+# The tree builder moves a multiplexer toward the trunk, up to 450 um,
+# unless it is held.
+foreach mux $clock_muxes {
+  [sta::sta_to_db_inst $mux] setPlacementStatus FIRM
+}
 
 # --------------------------------------------------------------------
 # Clock trees
@@ -73,6 +101,10 @@ clock_tree_synthesis \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -repair_clock_nets
+
+foreach mux $clock_muxes {
+  [sta::sta_to_db_inst $mux] setPlacementStatus PLACED
+}
 
 # --------------------------------------------------------------------
 # Shift clock drivers
@@ -154,6 +186,49 @@ foreach inst [$block getInsts] {
   }
 }
 report_line "shift clock drivers and branches upsized: $upsized"
+
+# --------------------------------------------------------------------
+# Buffers at the multiplexers and the clock ports
+# --------------------------------------------------------------------
+
+# A multiplexer drove its root net with the moved SRAM and gate pins,
+# up to 0.17 pF, in 0.89 ns at slow, and the clk_core input pin drove
+# the wire to the trunk's first buffer in 0.40 ns. A large buffer now
+# stands beside each multiplexer and each clock input and takes over
+# its loads, and the pins below are moved up to that buffer's net at
+# most.
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc insert_root_buffer {net name x y} {
+  global block root_master
+  set buffer [odb::dbInst_create $block $root_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+}
+
+set root_buffers 0
+foreach mux $clock_muxes {
+  set inst [sta::sta_to_db_inst $mux]
+  lassign [$inst getLocation] x y
+  insert_root_buffer [[$inst findITerm X] getNet] "clkroot_$root_buffers" $x $y
+  incr root_buffers
+}
+foreach port {clk_core clk_link clk_reg clk_test} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  insert_root_buffer [$bterm getNet] "clkroot_$root_buffers" [$box xMin] [$box yMin]
+  incr root_buffers
+}
+report_line "buffers at the multiplexers and clock inputs: $root_buffers"
 
 # --------------------------------------------------------------------
 # Pins moved up the tree
@@ -239,7 +314,7 @@ foreach inst [$block getInsts] {
         set iterm [$gate findITerm CLK]
       }
     }
-    incr moved_levels [lift_pin $iterm 8]
+    incr moved_levels [lift_pin $iterm 8 0]
     incr moved_pins
   }
 }
@@ -283,48 +358,6 @@ foreach root [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
   incr moved_rows [lift_pin [[sta::sta_to_db_inst $root] findITerm A0] 20]
 }
 report_line "row multiplexer inputs moved up the trunk: $moved_rows levels in all"
-
-# --------------------------------------------------------------------
-# Buffers at the multiplexers and the clock ports
-# --------------------------------------------------------------------
-
-# A multiplexer drove its root net with the moved SRAM and gate pins,
-# up to 0.17 pF, in 0.89 ns at slow, and the clk_core input pin drove
-# the wire to the trunk's first buffer in 0.40 ns. A large buffer now
-# stands beside each multiplexer and each clock input and takes over
-# its loads.
-set root_master [[ord::get_db] findMaster sg13g2_buf_16]
-proc insert_root_buffer {net name x y} {
-  global block root_master
-  set buffer [odb::dbInst_create $block $root_master $name]
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
-    }
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-}
-
-set root_buffers 0
-foreach mux $clock_muxes {
-  set inst [sta::sta_to_db_inst $mux]
-  lassign [$inst getLocation] x y
-  insert_root_buffer [[$inst findITerm X] getNet] "clkroot_$root_buffers" $x $y
-  incr root_buffers
-}
-foreach port {clk_core clk_link clk_reg clk_test} {
-  set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  insert_root_buffer [$bterm getNet] "clkroot_$root_buffers" [$box xMin] [$box yMin]
-  incr root_buffers
-}
-report_line "buffers at the multiplexers and clock inputs: $root_buffers"
 
 # --------------------------------------------------------------------
 # Fanout of the tree nets
@@ -409,12 +442,153 @@ set ::clock_tree_built 1
 foreach line [read_constraints] {
   report_line "sdc after the tree: $line"
 }
+set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 
 foreach {corner delay} {slow max fast min slow min} {
   report_line [format "%-34s %10.3f ns" "before repair, worst $delay slack, $corner" \
     [sta::worst_slack -$delay -corner $corner]]
 }
+
+# --------------------------------------------------------------------
+# Shift clock balance
+# --------------------------------------------------------------------
+
+# The sub-trees of one shift group took its shift clock up to 0.9 ns
+# apart, from their sizes and their distance to the driver. Delay cells
+# ahead of an early multiplexer's shift input bring the mean arrival at
+# its scan flip-flops, sampled at about 24, to the latest of its group,
+# in rounds that measure again on the propagated clocks. The functional clocks do not pass
+# them.
+proc latest_arrival {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+      set time [expr {[$path arrival] * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc shift_group {mux} {
+  set pin [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^u_test_clocks\.g_shift\[([0-3])\]\.} [get_full_name $cell] -> group]} {
+      return $group
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set scan_pins [dict create]
+set group_of [dict create]
+set mux_of [dict create]
+foreach mux $clock_muxes {
+  set group [shift_group $mux]
+  if {$group eq ""} {
+    continue
+  }
+  set pins {}
+  foreach pin [get_fanout -from [get_pins -of_objects $mux -filter "lib_pin_name == X"] -endpoints_only -flat] {
+    if {[get_property $pin is_register_clock] &&
+        [string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] > 0} {
+    set step [expr {max(1, [llength $pins] / 24)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      lappend sample [lindex $pins $index]
+    }
+    dict set scan_pins [get_full_name $mux] $sample
+    dict set group_of [get_full_name $mux] $group
+    dict set mux_of [get_full_name $mux] [sta::sta_to_db_inst $mux]
+  }
+}
+
+set delay_cells {
+  0.60 sg13g2_dlygate4sd3_1
+  0.32 sg13g2_dlygate4sd2_1
+  0.22 sg13g2_dlygate4sd1_1
+  0.08 sg13g2_buf_1
+}
+set balance_cells 0
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set mean_of [dict create]
+  set target [dict create]
+  dict for {name pins} $scan_pins {
+    set group [dict get $group_of $name]
+    set times {}
+    foreach pin $pins {
+      set time [latest_arrival $pin clk_shift$group]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+    dict set mean_of $name $mean
+    if {![dict exists $target $group] || $mean > [dict get $target $group]} {
+      dict set target $group $mean
+    }
+  }
+  set added 0
+  dict for {name mean} $mean_of {
+    set remaining [expr {[dict get $target [dict get $group_of $name]] - $mean}]
+    set master_name ""
+    foreach {delay cell} $delay_cells {
+      if {$remaining >= $delay} {
+        set master_name $cell
+        break
+      }
+    }
+    if {$master_name eq ""} {
+      continue
+    }
+    set mux [dict get $mux_of $name]
+    set input [$mux findITerm A1]
+    set net [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clkbalance_$balance_cells"]
+    set output [odb::dbNet_create $block "clkbalance_${balance_cells}_net"]
+    $output setSigType CLOCK
+    $input disconnect
+    $input connect $output
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    $cell setLocation {*}[$mux getLocation]
+    $cell setPlacementStatus PLACED
+    incr balance_cells
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+dict for {group time} $target {
+  report_line [format "shift group %s, latest sub-tree mean %.3f ns" $group $time]
+}
+report_line "sub-trees balanced on their shift clock: [dict size $scan_pins]"
+report_line "delay cells ahead of the shift inputs: $balance_cells in [expr {$round + 1}] rounds"
 
 # --------------------------------------------------------------------
 # Setup and hold repair

@@ -11,7 +11,7 @@ read_corners
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 set block [ord::get_db_block]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # --------------------------------------------------------------------
 # Parasitics and constraints
@@ -58,7 +58,22 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.02
+
+# Only new and resized cells move in legalization, so that few routed
+# nets are touched.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set touched {}
 foreach inst [$block getInsts] {

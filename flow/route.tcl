@@ -8,7 +8,7 @@ open_report 11_route
 
 read_db $build_dir/10_grt.odb
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # --------------------------------------------------------------------
 # Detailed route

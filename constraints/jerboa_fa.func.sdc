@@ -148,6 +148,24 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 40.000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
+# A chain that passes from one functional domain to another does so
+# through a lockup latch, which then feeds a scan data pin under another
+# functional clock. These hops take the same bound and no hold check.
+# Hops inside one domain keep both checks.
+foreach clock {clk_core clk_link clk_reg} {
+  set lockups {}
+  foreach latch [all_registers -level_sensitive -clock [get_clocks $clock]] {
+    if {[string match scan_lockup_* [get_full_name $latch]]} {
+      lappend lockups $latch
+    }
+  }
+  if {[llength $lockups] > 0} {
+    set others [get_clocks [lsearch -all -inline -not -exact {clk_core clk_link clk_reg} $clock]]
+    set_max_delay 40.000 -ignore_clock_latency -from $lockups -to $others
+    set_false_path -hold -from $lockups -to $others
+  }
+}
+
 # --------------------------------------------------------------------
 # Reset ports
 # --------------------------------------------------------------------

@@ -519,17 +519,26 @@ clock while ``scan_mode`` is 0 and its group's shift clock while it is 1.
 A group is made of whole sub-trees, and holds a quarter of the scan
 flip-flops within 2%. All sub-trees are built to one insertion target.
 
-The tree builder buffers each clock from its port or shift clock driver to
-the multiplexers, and each sub-tree from its multiplexer, with at most
-eight loads on any tree net. Three kinds of clock pin are then moved up
-their tree, never onto a net with more than eight loads:
+Each multiplexer is placed beside the register nearest to the centre of
+its sub-tree and held there while the tree builder buffers each clock from
+its port or shift clock driver to the multiplexers, and each sub-tree from
+its multiplexer. A large buffer then follows each multiplexer and each
+clock input. Three kinds of clock pin are moved up their tree, to that
+buffer's net at most:
 
 - SRAM clock pins go toward the root of their sub-tree, so that each SRAM
-  is clocked about 0.7 ns ahead of the flip-flops that drive its inputs.
+  is clocked ahead of the flip-flops that drive its inputs (about 0.7 ns
+  is planned).
 - Clock gates go up by the depth of their own tree and one level for the
   gate, so that gated registers are clocked with their neighbours.
 - The multiplexers of the two row sub-trees, which hold the east port
   registers, take ``clk_core`` from the first net of its trunk.
+
+A tree net left with more than eight loads is then split under buffers of
+eight loads each. Delay cells ahead of a multiplexer's shift clock input
+bring the mean shift clock arrival of each sub-tree to the latest of its
+group. They are not on the path of any functional clock. Clock nets are
+routed on Metal4 and Metal5.
 
 10 Floorplan and power
 ======================

@@ -96,7 +96,25 @@ dict for {name net} $touched {
 report_line "nets routed again: [dict size $touched]"
 global_route -end_incremental
 
-detailed_route -output_drc $report_dir/11_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+set route_arguments [list \
+  -output_drc $report_dir/11_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -or_seed 42 \
+  -verbose 1]
+detailed_route {*}$route_arguments
+
+# The rerouted long nets break antenna rules again (114 nets on R2), so
+# the antenna rounds of the route stage follow.
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas -report_file $report_dir/11_eco_antennas.rpt]
+  report_line "antenna violations, round [expr {$round + 1}]: $violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -ratio_margin 20
+  global_connect
+  detailed_route {*}$route_arguments
+}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 

@@ -31,6 +31,9 @@ was not reached.
    C6    (work)   clock tree   -0.31     -21.4        -0.03       \-        \-     1,140,808   ``cts.rst``
    R1    0661e45  route        -1.87     -117.6       -0.37       0         0      \-          ``route.rst``
    R2    7ccb6c0  route        -1.67     -70.4        -0.53       0         0      1,153,371   ``route.rst``
+   C7    67b36e4  clock tree   -0.63     -63.4        +0.02       \-        \-     1,140,920   ``cts.rst``
+   C13   07a2ea6  clock tree   -0.88     -63.6        +0.00       \-        \-     1,130,505   ``cts.rst``
+   C16   99b686c  clock tree   -0.004    -0.004       +0.03       \-        \-     1,126,187   ``cts.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in

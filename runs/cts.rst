@@ -1,11 +1,11 @@
 .. --------------------------------------------------------------------
 .. cts.rst
-.. Clock tree runs C1 to C6 on placement P9
+.. Clock tree runs C1 to C16
 .. --------------------------------------------------------------------
 
-=========================
-Clock tree runs C1 to C6
-=========================
+==========================
+Clock tree runs C1 to C16
+==========================
 
 1 Setup
 =======
@@ -100,8 +100,8 @@ C (0.38 ns more). The multiplexers add 0.25 to 0.69 ns, the most where
 the moved SRAM and gate pins load them. The common sub-tree's multiplexer
 was legalized in the spine, 1.5 mm from the east units that it clocks.
 
-4 Open
-======
+4 Open after C6
+===============
 
 The core insertion (3.79 ns against 3.0) and the skew within each shift
 group (0.92 to 1.33 ns on C4, against 0.6) are missed, and the stream
@@ -110,3 +110,78 @@ on its own and not the sub-trees against each other, so the fix needs a
 trunk of the project's own, the common multiplexer held beside its
 registers and the sub-trees padded to one target. These are listed in
 ``signoff/pending``.
+
+5 Runs C7 to C16
+================
+
+C7 to C16 are ``flow/cts.tcl`` on the placed database of the flow at
+commit 67b36e4 with the lockup latches at their next flip-flop, from the
+working tree between commits 97b05a0 and 99b686c. Insertion and skew are
+from ``scripts/clock_tree.tcl`` at slow with placement parasitics, which
+take the platform's clock wire estimate in every run.
+
+C7 was the committed stage. Its shift mode constraints stopped:
+
+.. code-block:: text
+
+   Error: jerboa_fa.shift.sdc, 16 no shift clock driver found behind g_chip[0].u_link_root
+
+The group 0 shift clock driver had been cloned during the tree stage
+(``clone_1_u_test_clocks.g_shift[0].u_driver.g_cell.u_cell``). The clone's
+output carries no generated clock, so eight sub-trees had no shift clock
+at all. No SRAM clock pin had moved up the tree either, since every net
+above already drove eight loads.
+
+C8 moved each multiplexer to the centre of its loads and kept repair from
+cloning gates. C9 let the tree builder count the insertion delay below
+clock gates and SRAMs, which raised the mean insertion to 3.42 ns. C10
+moved pins past full nets and left the fanout to the split. A multiplexer
+drove 0.17 pF in 0.89 ns, so C11 put a buf_16 after each multiplexer and
+each clock input (0.36 ns), and put the clone's loads back on the driver,
+where one buf_8 then drove eight multiplexers across the core in 2.21 ns.
+C12 made the clone a buffer behind the driver, and C13, the flow of commit
+07a2ea6, also gave the divider's data loads their own buffer and upsized
+the drivers.
+
+The spread inside a slice's sub-tree was then 2.49 to 3.02 ns, with every
+gated register two levels below its neighbours. C14 inserts the root
+buffers before the pins are moved, so each clock gate reaches the root
+buffer's net, and the spread fell to about 0.1 ns. C15 holds the
+multiplexers during the tree builder, which had moved chip 13's 450 um
+toward the trunk. This also ended the cloning. C16 adds delay cells ahead
+of the early multiplexers' shift inputs (37 in three rounds), which bring
+the sub-trees of each group to one mean shift arrival, and estimates the
+clock nets on Metal4 and Metal5, where they are now routed. C16 is the
+stage of commit 99b686c.
+
+.. table:: Runs C7 to C16
+
+   ====  ===================================  ========  ========  ==========  ==========  ===========  ===========
+   Run   Change                               WNS (ns)  Hold      Latest      Mean        Shift skew   Hold cells
+                                                        (ns)      (ns)        (ns)        (ns)
+   ====  ===================================  ========  ========  ==========  ==========  ===========  ===========
+   C7    stage of commit 67b36e4              -0.63     +0.02     4.02        2.75        \-           1,624
+   C8    multiplexers to their loads          -0.63     +0.02     4.03        2.75        \-           1,541
+   C9    C8, insertion delay counted          -0.71     +0.02     4.12        3.42        \-           1,218
+   C10   C8, pins past full nets              -0.44     +0.03     4.14        2.83        \-           875
+   C11   C10, root buffers, clone merged      -1.83     -0.02     3.85        2.76        0.99 - 1.13  805
+   C12   C10, clone as a branch buffer        -1.55     +0.03     \-          \-          \-           804
+   C13   C12, divider buffer, large drivers   -0.88     +0.00     3.85        2.76        0.99 - 1.09  803
+   C14   C13, root buffers first              -0.39     +0.03     3.75        2.84        0.59 - 0.94  1,209
+   C15   C14, multiplexers held               -0.26     +0.02     3.26        2.74        0.55 - 0.80  1,094
+   C16   C15, shift balance, Metal4 and 5     -0.004    +0.03     3.26        2.74        0.39 - 0.64  794
+   ====  ===================================  ========  ========  ==========  ==========  ===========  ===========
+
+WNS and hold are the stage's own worst at either corner after repair.
+Shift skew is the least and the most over the four groups. Latest and mean
+are the ``clk_core`` insertion. The shift skew of C7 to C10 could not be
+read, because the shift constraints stopped or eight sub-trees had no
+shift clock. C12 was not measured by the script.
+
+6 Open after C16
+================
+
+Core insertion is 3.26 ns against 3.0 on the estimate, at the common
+sub-tree and the north slices, whose trunk branch is about 0.35 ns later
+than the south one. The group 1 skew is 0.64 ns against 0.6. The routed
+figures of the layout built with C16 are in ``signoff.rst``.

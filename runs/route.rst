@@ -86,8 +86,23 @@ its own and repairs setup and hold. On R2 it stopped in ``repair_timing``:
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout3989/X' and net 'net3973' at grid (2156400, 1400400): found route to 1 pins, expected 4
 
 The antenna rounds changed wires that the global routes still describe.
-The stage is left out of the chain to the final database until it routes
-its own nets again first, and no ECO has been applied.
+The stage now routes every net globally again before the repair. On R2
+the repair then ran, from -2.36 to -0.79 ns of setup in its own session
+and with 247 hold buffers, but the incremental global route that follows
+had not ended after 25 minutes and was stopped. Unchanged cells are now
+locked while the new ones are legalized (``signoff help closing``), which
+cut the nets to route again from 2,750 to 1,338. The second attempt ended
+in 23 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 114 net violations.
+
+The rerouted long nets broke antenna rules again, so the stage now has
+the antenna rounds of the route stage as well. That version has not been
+run on R2. No ECO has entered a final database, and the stage is still
+left out of the chain to it.
 
 4 Final database
 ================

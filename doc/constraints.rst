@@ -336,5 +336,7 @@ checks no scan enable condition. In ``func`` and ``bist`` the paths from
 ``scan_in`` and to ``scan_out`` therefore cross between the stopped shift
 clocks and the functional clocks. Each is bounded by a ``set_max_delay`` of
 one shift period (40 ns) and has no hold check. The chain hops inside one
-functional domain keep their setup and hold checks, and the hops between
-domains pass through a lockup latch and are timed as they stand.
+functional domain keep their setup and hold checks. A hop between domains
+passes through a lockup latch on the launching domain's clock, and the
+path from that latch to the next scan data pin, which is under another
+functional clock, takes the same bound of 40 ns and no hold check.

@@ -121,16 +121,21 @@ and row F4 was found when the chains were first stitched.
 
 The bench runs named above pass on the RTL of commit 7ccb6c0 at
 ``TAG_DEPTH`` 2 and 4, and the SRAM, tag queue and pause assertions are
-shown to fire on bad inputs by ``make assert-cases``. The global route of
-layout R2 has no overflow, which covers R10, F1 and F2. The floorplan
-check covers F4. The gate-level runs from random and all-one starts pass
-on the synthesized and the final netlist, and the four-state simulation
-finds no unknown control output, which covers S1. The scan shift
-simulation passes on every chain of R2.
+shown to fire on bad inputs by ``make assert-cases``. The global routes of
+layouts R2 and R3 have no overflow, which covers R10, F1 and F2. The
+floorplan check covers F4. The gate-level runs from random and all-one
+starts pass on the synthesized and the final netlist, and the four-state
+simulation finds no unknown control output, which covers S1. The scan
+shift simulation passes on every chain of R2.
 
-The timing runs of R2 (``runs/signoff.rst``) do not yet cover R2, R5, R6
-and R11. The ``bist`` and scan modes still miss setup on the BIST select
-broadcast, the stream outputs miss their budget by 0.95 ns at slow with
-the east port registers at 2.59 ns of insertion against 2.0 ns, and the
-SRAM clock pins lead their drivers by 0.45 to 0.55 ns against about 0.7
-ns. Hold buffers take 2.92% of the cell area, inside the 6% budget of R11.
+On layout R3, built by ``make signoff`` from commit 99b686c
+(``runs/signoff.rst``), the ``bist`` timing has no miss on the BIST read
+paths from ``B_DOUT``, which covers R2. The stream outputs miss their
+budget by 0.09 ns at slow on 7 of 216 ports, with the east port registers
+at a mean insertion of 1.87 ns against the plan's 2.0 ns, so R6 is nearly
+but not yet covered. The ``capture`` and ``shift`` modes still miss setup
+by 3.44 ns at slow on paths from the group 0 readers to the aligner in
+group 1, so R5 is not covered. The SRAM clock pins lead their drivers by
+0.52 ns (``B_CLK``) and 0.62 ns (``A_CLK``) against about 0.7 ns, and hold
+buffers take 1.32% of the cell area, inside the 6% budget of R11,
+but hold is missed by up to 0.40 ns at fast in ``func``.

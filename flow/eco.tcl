@@ -54,6 +54,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -allow_congestion
+
+# The repair takes its parasitics from these global routes. With the
+# extracted ones alone, every net that it built fell back to a wire load
+# model without wire, and repair_design broke up the BIST read broadcast
+# with buf_1 cells of 3.3 ns on R3.
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_gate_cloning
@@ -94,7 +100,7 @@ dict for {name net} $touched {
   }
 }
 report_line "nets routed again: [dict size $touched]"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 set route_arguments [list \
   -output_drc $report_dir/11_eco_drc.rpt \

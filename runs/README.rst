@@ -34,13 +34,16 @@ was not reached.
    C7    67b36e4  clock tree   -0.63     -63.4        +0.02       \-        \-     1,140,920   ``cts.rst``
    C13   07a2ea6  clock tree   -0.88     -63.6        +0.00       \-        \-     1,130,505   ``cts.rst``
    C16   99b686c  clock tree   -0.004    -0.004       +0.03       \-        \-     1,126,187   ``cts.rst``
+   R3    99b686c  route        -2.21     -87.6        -0.47       0         0      1,136,547   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
 gcell edges over capacity, and that of R1 and R2 the stage's own global
 route. Slack of the C and R rows is the stage's own reading after its
 repair, worst at either corner, and DRC is the detailed router's count.
-The sign-off checks of R2 are in ``signoff.rst``. R1 was taken off after
+The sign-off checks of R2 and R3 are in ``signoff.rst``. R3 was built by
+``make signoff`` from a clean clone, and its slack is the final stage's
+own reading after extraction. R1 was taken off after
 its detailed route, which reached no violation, when its antenna repair
 stopped (``route.rst``). Cell area is in um2 and excludes the SRAMs
 (2,410,402 um2). Run P3 was made from uncommitted RTL between the two

@@ -1,10 +1,10 @@
 .. --------------------------------------------------------------------
 .. route.rst
-.. Routing runs R1 and R2 and the final database
+.. Routing runs R1 to R3 and the final database
 .. --------------------------------------------------------------------
 
 ==========================
-Routing runs R1 and R2
+Routing runs R1 to R3
 ==========================
 
 1 Setup
@@ -113,3 +113,65 @@ project's TopMetal2 script. The fill stage now takes the kit's rules
 without TopMetal2, and the final database was written again into
 ``build/flow2b``, on which the sign-off runs of ``runs/signoff.rst`` were
 made.
+
+5 Run R3
+========
+
+R3 is the layout that ``make signoff`` built from a clean clone of commit
+99b686c, with the clock trees of C16 (``runs/cts.rst``) and the clock nets
+on Metal4 and Metal5. The global route stage took 871 s (the same stage
+took 2,572 s on the trees of C13 in a run that was stopped), left no
+overflow, and ended at -1.05 ns of setup and -0.72 ns of hold. Detailed
+routing reached no violation after its first pass, and the antenna rounds
+left 33, 4 and then no violation.
+
+.. table:: Routing runs
+
+   ====  ==============  ========  ========  ===========  =======  ========
+   Run   Stage           Overflow  WNS (ns)  Hold (ns)    DRC      Antenna
+   ====  ==============  ========  ========  ===========  =======  ========
+   R2    global route    0         -1.67     -0.53        \-       0
+   R3    global route    0         -1.05     -0.72        \-       0
+   R3    detailed route  \-        -2.21     -0.47        0        0
+   ====  ==============  ========  ========  ===========  =======  ========
+
+The slack of R3's detailed route is the final stage's own reading in
+``func`` with the nominal extraction at both corners.
+
+6 ECO on R3
+===========
+
+``eco.tcl`` was run three times on the routed database of R3, each into a
+folder of its own, with ``final.tcl`` after it. The first run took its
+parasitics from the extraction only. Its repair fixed hold (219 buffers)
+and most setup paths, but every net that repair_design built fell back to
+a wire load model without wire, and it split the BIST read broadcast with
+buf_1 cells:
+
+.. code-block:: text
+
+   3.28    7.35 ^ fanout11296/X (sg13g2_buf_1)
+  -3.63   slack (VIOLATED)
+
+.. table:: First ECO on R3, final stage's reading in func
+
+   =======================  ==========  ==========
+   Figure                   R3          After ECO
+   =======================  ==========  ==========
+   setup, slow (ns)         -2.21       -3.63
+   setup TNS, slow (ns)     -87.6       -40.4
+   hold, slow (ns)          -0.17       +0.05
+   hold, fast (ns)          -0.47       -0.08
+   cell area (um2)          1,136,547   1,144,494
+   =======================  ==========  ==========
+
+The stage now estimates the parasitics from its fresh global route. The
+second run then stopped in the incremental global route:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The incremental route now accepts congestion and leaves it to the
+detailed router. The third run was still routing when this record was
+written.

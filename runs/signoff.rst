@@ -1,14 +1,176 @@
 .. --------------------------------------------------------------------
 .. signoff.rst
-.. Sign-off checks on the routed layout R2
+.. Sign-off runs on the routed layouts R2 and R3
 .. --------------------------------------------------------------------
 
-=================================
-Sign-off checks on layout R2
+==================================
+Sign-off runs on layouts R2 and R3
+==================================
+
+1 The whole run on layout R3
+============================
+
+``make signoff THREADS=8`` was run in a fresh clone of commit 99b686c with
+an empty build folder. It rebuilt the flow from synthesis to GDS in 61
+minutes, wrote the chain description, and started ``signoff run
+signoff/jerboa_fa.toml -j 8 --record`` at about 20:46 on the layout that
+this record calls R3. The stage times are listed below.
+
+.. table:: Flow stages of R3
+
+   ==============  ==========  ================================================
+   Stage           Time (s)    Result
+   ==============  ==========  ================================================
+   synthesis       64
+   floorplan       96          SRAMs, pins, scan twins and grid
+   placement       133         110 cells outside their unit region
+   clock tree      277         stage C16 of ``cts.rst``, setup -0.004 ns
+   global route    871         no overflow, setup -1.05 ns, hold -0.72 ns
+   detailed route  2,081       no violation, antennas 33, 4 and 0 in three rounds
+   final           124         metal fill, extraction, 55.51% utilization
+   GDS             18
+   ==============  ==========  ================================================
+
+2 Checks on R3
+==============
+
+The checks reported by the run before this record was written are listed
+below, in the order in which they ended, with the run's own times. The
+``drc`` check was still running after 100 minutes, and ``clocks`` and
+``exceptions`` had not reported, so the verdict, ``runs/signoff.csv``, the
+shift workload's power and IR, and the own scripts of ``make signoff`` are
+not part of this record. The own scripts were run apart on the same
+layout (section 5).
+
+.. table:: Checks on R3
+
+   ============  ======================================================  ==========
+   Check         Result                                                  Time (s)
+   ============  ======================================================  ==========
+   lock          PASS, 2 of 2                                            0
+   design        PASS, 14 of 14                                          1
+   size          PASS, 2 of 2                                            12
+   structure     PASS, 7 of 7                                            37
+   placement     PASS, 3 of 3                                            2,009
+   equiv         PASS, 6 of 6                                            3,293
+   antenna       PASS, 1 of 1                                            3,381
+   bench         PASS, 18 of 18                                          3,470
+   crossings     FAIL, 17 of 18: the pending row has nothing to hold     3,905
+   lvs           PASS, 10 of 10                                          3,957
+   power         PASS, 5 of 5                                            4,005
+   coverage      PASS, 3 of 3                                            4,237
+   gatesim       PASS, 24 of 24, ``bist`` included                       4,256
+   rtl           PASS, 6 of 6                                            4,310
+   grid          PASS, 7 of 7                                            4,346
+   parasitics    PASS, 3 of 3                                            4,390
+   electrical    OPEN, 13 of 37                                          4,392
+   slack         OPEN, 60 of 84                                          4,402
+   corners       PASS, 18 of 18                                          4,405
+   macros        PASS, 7 of 7                                            4,493
+   ir            PASS, 2 of 2                                            4,567
+   routing       PASS, 6 of 6                                            4,844
+   constrained   PASS, 33 of 33                                          5,056
+   sdc           PASS, 41 of 41                                          5,058
+   mutants       OPEN, 1 of 2: all modules 25 of 30                      5,096
+   ============  ======================================================  ==========
+
+
+3 Failures and causes on R3
+===========================
+
+The crossing check found nothing left to fail under its pending row:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row jerboa_fa:crossings: remove the row
+
+The reset synchronizers' first stages no longer feed a lockup latch, since
+the chains keep each synchronizer's two stages together. The row has been
+taken out of ``signoff/pending`` since the run, but for this run it turns
+the verdict from OPEN into FAIL.
+
+The worst slack of each mode is listed below, in ns, from the run's
+``timing/MODE/CORNER/sta.tsv``. ``bist`` gives the figures of ``func``
+and ``shift`` those of ``capture``.
+
+.. table:: Worst slack on R3
+
+   ========  ======  ======  ======  ===============================================================
+   Mode      Corner  Setup   Hold    Worst path
+   ========  ======  ======  ======  ===============================================================
+   func      slow    -2.71   -0.25   chip 3 reader ``status[0]`` to the aligner, 186 endpoints
+   func      typ     -1.83   -0.36   ``scan_lockup_8_0`` (``clk_reg``) to ``u_link_shadow`` scan data
+   func      fast    -1.61   -0.40   hold from the merge lanes to the chip 5 reader, 179 endpoints
+   capture   slow    -3.44   -0.57   chip 1 reader ``status[0]`` (group 0) to the aligner (group 1)
+   capture   fast    +4.29   -0.59   hold from ``scan_in[8]`` to a register block scan data pin
+   ========  ======  ======  ======  ===============================================================
+
+The stream outputs miss by 0.09 ns at slow on 7 of 216 ports, against
+0.95 ns on R2, and the BIST select broadcast no longer fails. The reader
+to aligner paths cross the core and carry two delay cells of hold repair
+(0.82 and 0.70 ns at slow), which the global route stage inserts with
+setup misses allowed. The lockup hop crosses from ``clk_reg`` to
+``clk_link`` and was timed as a synchronous path. The functional
+constraints now bound it like the scan ports (commit e4549bd), which gave
+38.66 ns of slack on R3 in a session of its own. Hold misses at fast come
+from the merge lanes, whose row sub-trees take ``clk_core`` early, to the
+readers, and from the ports in ``capture``.
+
+The electrical check found slew over the Liberty limit on 570 pins at
+slow (worst 5.79 ns at ``u_regs.reg_rdata[1]``, against 2.51 ns),
+capacitance over the limit on 248 pins (1,253 fF at a repair buffer
+against 600 fF), and fanout over 8 on repair buffers of data nets (33 at
+``wire4206``). The flow's repair left these nets, and why it did has not
+been traced yet.
+
+
+4 ECO on R3
+===========
+
+The ECO stage was run on R3 apart from ``make signoff``, as described in
+``runs/route.rst``, section 6. No ECO has entered the final database that
+the run checked.
+
+5 The project's own scripts on R3
 =================================
 
-1 Runs
-======
+``make signoff-scripts`` was run in the working tree on the final
+database, netlist, SPEF and GDS of R3, with the chain description that the
+run wrote. Its results are below.
+
+.. table:: Own scripts on R3
+
+   ========================  ===============================================  ========
+   Script                    Figure                                           Verdict
+   ========================  ===============================================  ========
+   ``check-clock-tree``      core insertion 3.33 ns at slow (mean 2.45 ns),    FAIL
+                             1.87 ns at fast; group skew at slow 0.45,
+                             1.15, 1.05 and 0.44 ns, at fast 0.28, 0.79,
+                             0.91 and 0.25 ns
+   ``check-hold-buffers``    1.32% of cell area (919 cells), 1.01% at SRAM     PASS
+                             inputs
+   ``check-utilization``     1.5001 : 1, 52.09% at the start, 55.51% final     PASS
+   ``check-pause-latency``   58.2 ns at slow against 95.5 ns                   PASS
+   ``check-no-topmetal2``    no TopMetal2 shape, TM2.bR has nothing to judge   PASS
+   ``check-clock-slew``      no SDC sets a clock path limit                    PASS
+   ``check-four-state-sim``  983 samples of 24 control outputs, none unknown   PASS
+   ``check-scan-shift-sim``  all sixteen chains shift their length             PASS
+   ========================  ===============================================  ========
+
+The east port registers have a mean insertion of 1.87 ns at slow, 0.58 ns
+ahead of the core mean, against the plan's 2.0 ns. The SRAM clock pins
+lead the registers that drive them by 0.52 ns (``B_CLK``) and 0.62 ns
+(``A_CLK``) on average. The shift balance of the clock tree stage was
+made on placement estimates, and groups 1 and 2 came out 1.15 and 1.05 ns
+wide at slow after routing, with the aligner's sub-tree earliest in group
+1 and the register block's latest in group 2.
+
+
+6 Layout R2
+===========
+
+6.1 Runs
+--------
 
 The checks were run group by group with ``--only``, each with its own
 output folder, on the final database of R2 (``runs/route.rst``), because
@@ -42,8 +204,8 @@ the checks or groups given.
    power, ir, shift workload               power (45.8 mW) and ir (0.27%) pass                  1,320 s
    ======================================  ==================================================  ==========
 
-2 Failures and causes
-=====================
+6.2 Failures and causes
+-----------------------
 
 The structure check first found 18 register port bits that no register
 takes. They are listed under ``[[allow]]`` with their reason. The crossing
@@ -94,8 +256,8 @@ nets and 112 buffers on the tree of R2).
 The fixes of this section were made after R2 and are in the flow, but no
 layout with them has been timed yet.
 
-3 The project's own scripts
-===========================
+6.3 The project's own scripts
+-----------------------------
 
 ``make signoff-scripts`` on ``build/flow2a`` and ``make check-no-topmetal2``
 on ``build/flow2b`` gave the results below.
@@ -120,8 +282,8 @@ on ``build/flow2b`` gave the results below.
 The SRAM clock pins lead the registers that drive them by 0.45 ns
 (``B_CLK``) and 0.55 ns (``A_CLK``) on average, against the plan's 0.7 ns.
 
-4 Runs not finished
-===================
+6.4 Runs not finished
+---------------------
 
 The shift workload's power and IR were run with ``-D
 workload=shift_random -D power_mode=shift``. The kit's DRC deck on the GDS

@@ -12,34 +12,39 @@ at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
 ## Status
 
-The design is not signed off. A first pass from the RTL to a routed GDS with
-no routing or antenna violation was made, and the sign-off checks were run on
-it group by group (`runs/signoff.rst`). The whole `make signoff` from a clean
-checkout has not yet been run. The figures come from the runs named, on the
-RTL of commit 7ccb6c0 and the layout `R2` (`runs/route.rst`).
+The design is not signed off. `make signoff` was run from a clean clone of
+commit 99b686c with an empty build folder: it rebuilt the flow to a routed
+GDS with no routing or antenna violation (layout `R3`, `runs/route.rst`) in
+61 minutes, and ran the sign-off checks on it (`runs/signoff.rst`). The
+checks named below had reported when the record was written; `drc`,
+`clocks` and `exceptions` had not, so the run's verdict and
+`runs/signoff.csv` are not recorded yet. The figures come from the runs
+named, on the RTL of commit 7ccb6c0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload` |
-| Setup and hold, every mode, slow and fast | 0 or more | missed, see `runs/signoff.rst` | signoff timing, R2 |
-| Core insertion delay, slow | 3.0 ns or less | 3.93 ns (mean 2.70 ns) | `make check-clock-tree`, R2 |
-| Skew within each shift group, slow | 0.6 ns or less | 0.95 to 1.49 ns | `make check-clock-tree`, R2 |
-| Hold buffers | under 10% of cell area | 2.92% | `make check-hold-buffers`, R2 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.33% on `test=workload` (56.1 mW), 0.27% on `test=shift_random` (45.8 mW) | signoff ir, R2 |
-| FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R2 |
-| Outline and starting utilization | 1.5 : 1, 52% | 1.5001 : 1, 52.09% (final 55.77%) | `make check-utilization`, R2 |
-| No TopMetal2 | none | none | `make check-no-topmetal2`, R2 |
-| Global route overflow | none | 0 | R2 |
-| Routing and antenna violations | none | 0 and 0 | R2, signoff antenna |
-| LVS, DRC | clean | LVS passes; DRC not finished | signoff lvs, drc, R2 |
-| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R2 |
-| Control outputs known after reset | no X | none | `make check-four-state-sim`, R2 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 17 of 20 | `runs/bench.rst` |
-| Coverage | 90% of lines and branches | 99.07% and 98.14% | `runs/bench.rst` |
+| Setup and hold, every mode, slow and fast | 0 or more | missed: func setup -2.71 ns, capture setup -3.44 ns, hold -0.59 ns | signoff slack, R3 |
+| Core insertion delay, slow | 3.0 ns or less | 3.33 ns (mean 2.45 ns) | `make check-clock-tree`, R3 |
+| Skew within each shift group, slow | 0.6 ns or less | 0.45, 1.15, 1.05 and 0.44 ns | `make check-clock-tree`, R3 |
+| Hold buffers | under 10% of cell area | 1.32% | `make check-hold-buffers`, R3 |
+| Static IR drop, both workloads | 1.6% at the workload's power | passes on `test=workload`; `test=shift_random` 0.27% (45.8 mW) on R2 | signoff ir, R3 and R2 |
+| FIFO write to `link_pause` | 95.5 ns | 58.2 ns at slow | `make check-pause-latency`, R3 |
+| Outline and starting utilization | 1.5 : 1, 52% | 1.5001 : 1, 52.09% (final 55.51%) | `make check-utilization`, R3 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R3 |
+| Global route overflow | none | 0 | R3 |
+| Routing and antenna violations | none | 0 and 0 | R3, signoff antenna |
+| LVS, DRC | clean | LVS passes; DRC not finished | signoff lvs, drc, R3 |
+| BIST in gate-level simulation | passes | passes, 24 of 24 runs | signoff gatesim, R3 |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R3 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R3 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 18 of 20 | signoff mutants, R3 run |
+| Coverage | 90% of lines and branches | 99.08% and 98.15% | `runs/bench.rst` |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 28,894 (Yosys, flat) | `runs/synthesis.rst` |
 
 Open items are listed in `signoff/pending`. The level is flat, so flat
-timing across a hierarchy does not apply.
+timing across a hierarchy does not apply. The ECO stage (`make eco`) is
+not in the chain to the final database (`runs/route.rst`).
 
 ## Documents
 

@@ -173,5 +173,18 @@ second run then stopped in the incremental global route:
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The incremental route now accepts congestion and leaves it to the
-detailed router. The third run was still routing when this record was
-written.
+detailed router. In the third run the repair reached +0.002 ns of setup on
+its global-route estimates, with hold left at -0.27 ns (RSZ-0064), and the
+detailed route ended with no violation. The first antenna round then
+stopped:
+
+.. code-block:: text
+
+   antenna violations, round 1: 100
+   [ERROR DRT-0352] Input route guides are congested.
+
+The antenna repair's own global route had kept the congestion that the
+incremental route was allowed to end with. Where that congestion lies,
+and why the first run's repair left none, has not been read. No ECO
+database of R3 with clean antennas and sound timing exists, and the stage
+stays out of the chain.

@@ -126,7 +126,7 @@ layouts R2 and R3 have no overflow, which covers R10, F1 and F2. The
 floorplan check covers F4. The gate-level runs from random and all-one
 starts pass on the synthesized and the final netlist, and the four-state
 simulation finds no unknown control output, which covers S1. The scan
-shift simulation passes on every chain of R2.
+shift simulation passes on every chain of R2 and R3.
 
 On layout R3, built by ``make signoff`` from commit 99b686c
 (``runs/signoff.rst``), the ``bist`` timing has no miss on the BIST read

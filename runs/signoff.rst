@@ -36,11 +36,14 @@ this record calls R3. The stage times are listed below.
 
 The checks reported by the run before this record was written are listed
 below, in the order in which they ended, with the run's own times. The
-``drc`` check was still running after 100 minutes, and ``clocks`` and
-``exceptions`` had not reported, so the verdict, ``runs/signoff.csv``, the
-shift workload's power and IR, and the own scripts of ``make signoff`` are
-not part of this record. The own scripts were run apart on the same
-layout (section 5).
+``drc`` check had not ended, and ``clocks`` and ``exceptions`` had not
+reported, so the verdict, ``runs/signoff.csv``, the shift workload's power
+and IR, and the own scripts of ``make signoff`` are not part of this
+record. Of the kit deck's nine parts that the ``drc`` check runs, seven had
+finished with no violation (``front``, ``back``, ``wells``, ``extra1``,
+``extra2``, ``extra3`` and ``extra5``), and ``extra0`` and ``extra4`` were
+still running after 104 and 90 minutes. The own scripts were run apart on
+the same layout (section 5).
 
 .. table:: Checks on R3
 

@@ -34,7 +34,7 @@ named, on the RTL of commit 7ccb6c0.
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R3 |
 | Global route overflow | none | 0 | R3 |
 | Routing and antenna violations | none | 0 and 0 | R3, signoff antenna |
-| LVS, DRC | clean | LVS passes; DRC not finished | signoff lvs, drc, R3 |
+| LVS, DRC | clean | LVS passes; seven of the nine DRC deck parts clean, two not finished | signoff lvs, drc, R3 |
 | BIST in gate-level simulation | passes | passes, 24 of 24 runs | signoff gatesim, R3 |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R3 |
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R3 |

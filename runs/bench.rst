@@ -393,6 +393,7 @@ built into ``build/tb3``.
    =================================================================================  =================  =====================
 
 ``bist_late`` passes at both depths with the RTL fix of section 6, and the
-workload still prints ``FIGURE pixels_per_kcycle 2615``. Depth 3, the
-signoff bench check and the mutant and coverage checks were not run with
-the corrected bench.
+workload still prints ``FIGURE pixels_per_kcycle 2615``. Depth 3 was not
+run with the corrected bench. The sign-off bench, mutant and coverage
+checks were run with it later, in section 4.3 and in the ``make signoff``
+run on layout R3 (``runs/signoff.rst``).

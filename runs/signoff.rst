@@ -36,10 +36,9 @@ this record calls R3. The stage times are listed below.
 
 The checks reported by the run before this record was written are listed
 below, in the order in which they ended, with the run's own times. The
-``drc`` check had not ended, and ``clocks`` and ``exceptions`` had not
-reported, so the verdict, ``runs/signoff.csv``, the shift workload's power
-and IR, and the own scripts of ``make signoff`` are not part of this
-record. Of the kit deck's nine parts that the ``drc`` check runs, seven had
+``drc`` check had not ended, so the verdict, ``runs/signoff.csv``, the
+shift workload's power and IR, and the own scripts of ``make signoff`` are
+not part of this record. Of the kit deck's nine parts that the ``drc`` check runs, seven had
 finished with no violation (``front``, ``back``, ``wells``, ``extra1``,
 ``extra2``, ``extra3`` and ``extra5``), and ``extra0`` and ``extra4`` were
 still running after 104 and 90 minutes. The own scripts were run apart on
@@ -72,6 +71,8 @@ the same layout (section 5).
    macros        PASS, 7 of 7                                            4,493
    ir            PASS, 2 of 2                                            4,567
    routing       PASS, 6 of 6                                            4,844
+   clocks        OPEN, 40 of 44: clock pin slew at typical                5,056
+   exceptions    PASS, 3 of 3                                            5,056
    constrained   PASS, 33 of 33                                          5,056
    sdc           PASS, 41 of 41                                          5,058
    mutants       OPEN, 1 of 2: all modules 25 of 30                      5,096
@@ -118,6 +119,13 @@ constraints now bound it like the scan ports (commit e4549bd), which gave
 38.66 ns of slack on R3 in a session of its own. Hold misses at fast come
 from the merge lanes, whose row sub-trees take ``clk_core`` early, to the
 readers, and from the ports in ``capture``.
+
+The clocks check found clock pin slew over 150 ps at typical on 80 of
+10,652 pins, worst 931 ps at the group 1 scan enable stage
+(``u_test_clocks.scan_enable[1]``). The cause has not been traced. The
+port path items pass, and the check notes that the 1,477 registers of the
+rows and the test clock logic, listed under ``[[timing.offset]]``, are not
+held to the mean arrival.
 
 The electrical check found slew over the Liberty limit on 570 pins at
 slow (worst 5.79 ns at ``u_regs.reg_rdata[1]``, against 2.51 ns),

@@ -16,9 +16,9 @@ The design is not signed off. `make signoff` was run from a clean clone of
 commit 99b686c with an empty build folder: it rebuilt the flow to a routed
 GDS with no routing or antenna violation (layout `R3`, `runs/route.rst`) in
 61 minutes, and ran the sign-off checks on it (`runs/signoff.rst`). The
-checks named below had reported when the record was written; `drc`,
-`clocks` and `exceptions` had not, so the run's verdict and
-`runs/signoff.csv` are not recorded yet. The figures come from the runs
+checks had reported when the record was written except `drc`, which was
+still running, so the run's verdict and `runs/signoff.csv` are not
+recorded yet. The figures come from the runs
 named, on the RTL of commit 7ccb6c0.
 
 | Target | Limit | Measured | Run |

@@ -8,7 +8,7 @@ CONFIG   := signoff/jerboa_fa.toml
 BUILD    := build
 THREADS  ?= 8
 
-.PHONY: all test lint early signoff-function signoff clean
+.PHONY: all test lint early signoff-function signoff signoff-drc-extra clean
 
 all: test
 
@@ -47,6 +47,11 @@ signoff: flow
 	  --only power,ir --out $(BUILD)/signoff/shift_random || failed="$$failed signoff-shift-random"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# The kit's extra DRC rules, which make signoff leaves out, on the same
+# layout. Two of their parts run for hours.
+signoff-drc-extra:
+	signoff run signoff/jerboa_fa_drc_extra.toml -j 4 --only drc --out $(BUILD)/signoff/drc_extra
 
 clean:
 	rm -rf $(BUILD)/*

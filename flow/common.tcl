@@ -81,7 +81,15 @@ proc read_constraints {{free 1} {cut_scan 1}} {
       set_false_path -setup -from [get_clocks {clk_core clk_link clk_reg}] -to $scan_data
     }
   }
+  # The kit's layer RC puts Metal5 at half the capacitance that the
+  # extraction finds on this design's long wires, so the flow's own fit
+  # replaces its signal layers.
   source $::platform_dir/setRC.tcl
+  source flow/layer_rc.tcl
+
+  # The kit's fanout limit of 8, which the Liberty files give as their
+  # default and repair does not read from them.
+  set_max_fanout 8 [current_design]
   set warnings {}
   foreach line [split $sdc_output "\n"] {
     if {[string match {*WARNING*} $line] || [string match {*ERROR*} $line]} {

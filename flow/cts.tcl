@@ -433,6 +433,114 @@ while {$found} {
 report_line "tree buffers without a load removed: $removed"
 
 # --------------------------------------------------------------------
+# Tree buffers across the SRAM rows
+# --------------------------------------------------------------------
+
+# The tree builder places a buffer between its loads, and where that
+# falls on an SRAM row legalization takes it to the channel on the far
+# side. Its wire then runs round the SRAM row, up to 2.8 mm on R3, and
+# the registers behind it saw clock slews of 0.9 ns at slow. Each tree
+# buffer whose loads lie within 200 um of each other is moved beside the
+# load nearest their centre, once it stands over 150 um from that centre.
+# Loads of a spread net that lie over 300 um from its driver, other than
+# tree buffers, take a buffer of their own beside them, shared by loads
+# within 100 um, up to eight a buffer.
+proc load_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  return $points
+}
+
+set local_master [[ord::get_db] findMaster sg13g2_buf_8]
+set moved_buffers 0
+set local_buffers 0
+set near_limit  [expr {200 * $dbu}]
+set move_limit  [expr {150 * $dbu}]
+set far_limit   [expr {300 * $dbu}]
+set share_limit [expr {100 * $dbu}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(clkbuf_|clksplit_)} $name] || [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set points [load_points $net]
+  if {[llength $points] == 0} {
+    continue
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set spread [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$spread <= $near_limit} {
+    set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {abs($driver_x - $mean_x) + abs($driver_y - $mean_y) <= $move_limit} {
+      continue
+    }
+    set nearest ""
+    set best 0
+    foreach point $points {
+      lassign $point x y iterm
+      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [$iterm getInst]
+        set best $distance
+      }
+    }
+    $inst setLocation {*}[$nearest getLocation]
+    incr moved_buffers
+    continue
+  }
+  set locals {}
+  foreach point $points {
+    lassign $point x y iterm
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit ||
+        [regexp {^clk} [[$iterm getInst] getName]]} {
+      continue
+    }
+    set chosen ""
+    foreach entry $locals {
+      lassign $entry local_x local_y local_net count
+      if {$count < 8 && abs($x - $local_x) + abs($y - $local_y) <= $share_limit} {
+        set chosen $entry
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set local_name "clklocal_$local_buffers"
+      set buffer [odb::dbInst_create $block $local_master $local_name]
+      set output [odb::dbNet_create $block "${local_name}_net"]
+      $output setSigType CLOCK
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      incr local_buffers
+      set chosen [list $x $y $output 0]
+      lappend locals $chosen
+    }
+    set index [lsearch -exact $locals $chosen]
+    lassign $chosen local_x local_y local_net count
+    $iterm disconnect
+    $iterm connect $local_net
+    lset locals $index [list $local_x $local_y $local_net [expr {$count + 1}]]
+  }
+}
+report_line "tree buffers moved beside their loads: $moved_buffers"
+report_line "buffers beside far loads of spread tree nets: $local_buffers"
+
+# --------------------------------------------------------------------
 # Port budgets after the tree
 # --------------------------------------------------------------------
 
@@ -529,6 +637,7 @@ set delay_cells {
   0.08 sg13g2_buf_1
 }
 set balance_cells 0
+set group_edge [dict create]
 for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack -max
@@ -552,9 +661,27 @@ for {set round 0} {$round < 5} {incr round} {
       dict set target $group $mean
     }
   }
-  set added 0
+  # Capture paths between groups have a quarter of the shift period, from
+  # which any difference between the groups' insertion delays is lost, so
+  # every sub-tree is brought to the latest insertion of all four groups.
+  # Group g's shift clock rises g quarters of its period after group 0's
+  # (constraints/jerboa_fa.func.sdc), and insertion counts from that edge.
+  set insertion_target ""
+  set insertion_of [dict create]
   dict for {name mean} $mean_of {
-    set remaining [expr {[dict get $target [dict get $group_of $name]] - $mean}]
+    set group [dict get $group_of $name]
+    if {![dict exists $group_edge $group]} {
+      dict set group_edge $group [expr {$group * [get_property [get_clocks clk_shift$group] period] / 4.0}]
+    }
+    set insertion [expr {$mean - [dict get $group_edge $group]}]
+    dict set insertion_of $name $insertion
+    if {$insertion_target eq "" || $insertion > $insertion_target} {
+      set insertion_target $insertion
+    }
+  }
+  set added 0
+  dict for {name insertion} $insertion_of {
+    set remaining [expr {$insertion_target - $insertion}]
     set master_name ""
     foreach {delay cell} $delay_cells {
       if {$remaining >= $delay} {
@@ -585,8 +712,10 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 dict for {group time} $target {
-  report_line [format "shift group %s, latest sub-tree mean %.3f ns" $group $time]
+  report_line [format "shift group %s, latest sub-tree mean %.3f ns, %.3f ns after its edge" $group $time \
+    [expr {$time - [dict get $group_edge $group]}]]
 }
+report_line [format "insertion target of the shift sub-trees: %.3f ns after their edge" $insertion_target]
 report_line "sub-trees balanced on their shift clock: [dict size $scan_pins]"
 report_line "delay cells ahead of the shift inputs: $balance_cells in [expr {$round + 1}] rounds"
 

@@ -13,7 +13,7 @@ RTL_FILES         = design.json $(shell jq -r '.files[], (.inc // [])[]' design.
 FLOW_COMMON       = flow/common.tcl
 FLOW_CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts grt route eco final gds flow views ci-place check-floorplan route-trial flow-image gds-image
+.PHONY: synth floorplan place cts grt route eco final gds flow views ci-place check-floorplan route-trial flow-image gds-image layer-rc
 
 # --------------------------------------------------------------------
 # Stage runner
@@ -111,6 +111,21 @@ final: route
 eco: route
 	$(call stage,11_eco.odb,$(FLOW_DIR)/11_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
 	  $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+
+# --------------------------------------------------------------------
+# Layer RC
+# --------------------------------------------------------------------
+
+# Fits the layer RC of flow/layer_rc.tcl, which every stage reads, to the
+# extraction of the routed layout in build/flow. The file is committed;
+# a new fit changes every stage's inputs, so it is made by hand, with the
+# layout's name given as LAYOUT.
+LAYOUT ?= unnamed
+layer-rc:
+	@mkdir -p $(FLOW_DIR)/reports
+	RC_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/layer_lengths.tcl > $(FLOW_DIR)/reports/layer_lengths.txt
+	$(PYTHON_EXE) scripts/layer_rc.py $(FLOW_DIR)/reports/layer_lengths.txt $(FLOW_DIR)/final.spef \
+	  flow/layer_rc.tcl "$(LAYOUT)"
 
 # --------------------------------------------------------------------
 # GDS

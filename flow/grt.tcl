@@ -60,12 +60,55 @@ foreach {corner delay} {slow max fast min slow min} {
 # Repair on routed parasitics
 # --------------------------------------------------------------------
 
+# The fitted layer RC leaves a median error of about 13% against the
+# extraction, so repair keeps that much margin on slew and capacitance.
+# The tree's cells stay where they are while the new cells are
+# legalized, so that no clock net is routed again.
+proc hold_clock_cells {status} {
+  if {$status eq "PLACED"} {
+    foreach inst $::held_clock_cells {
+      $inst setPlacementStatus PLACED
+    }
+    return
+  }
+  set ::held_clock_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL" &&
+        [[$output getNet] getSigType] eq "CLOCK" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend ::held_clock_cells $inst
+    }
+  }
+}
+
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+hold_clock_cells FIRM
 detailed_placement
+hold_clock_cells PLACED
 global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion_repair.rpt
+
+# The incremental route takes new paths for the nets that the repair
+# changed, so timing is repaired once more on those routes.
+estimate_parasitics -global_routing
+foreach {corner delay} {slow max fast min slow min} {
+  report_line [format "%-34s %10.3f ns" "after first repair, worst $delay slack, $corner" \
+    [sta::worst_slack -$delay -corner $corner]]
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.02 -max_passes 5 -skip_gate_cloning
+repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+hold_clock_cells FIRM
+detailed_placement
+hold_clock_cells PLACED
+global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion_repair2.rpt
 
 # --------------------------------------------------------------------
 # Antennas

@@ -31,7 +31,7 @@ set_dont_touch $clock_nets
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # --------------------------------------------------------------------
 # Legal placement

@@ -19,6 +19,10 @@ database, DEF and netlist, and extracts the parasitics with the kit's
 rules. Slack below is the stage's own reading, with both corners loaded
 and scan mode free.
 
+Every stage estimates wires with the layer RC of ``flow/layer_rc.tcl``,
+which ``make layer-rc`` fits to the extraction of a routed layout (section
+7), in place of the platform's values for Metal2 to Metal5.
+
 2 Runs
 ======
 

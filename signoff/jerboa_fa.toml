@@ -22,6 +22,17 @@ odb   = "$flow/final.odb"
 gds   = "$flow/final.gds"
 
 # --------------------------------------------------------------------
+# Rule decks
+# --------------------------------------------------------------------
+
+# The kit's extra DRC rules are left out here, as at a release of over
+# 10,000 cells; two of their parts ran for over two and a half hours each
+# on the layout R3. make signoff-drc-extra runs them apart, with
+# signoff/jerboa_fa_drc_extra.toml.
+[decks]
+extra_rules = false
+
+# --------------------------------------------------------------------
 # Memories
 # --------------------------------------------------------------------
 

@@ -35,12 +35,18 @@ was not reached.
    C13   07a2ea6  clock tree   -0.88     -63.6        +0.00       \-        \-     1,130,505   ``cts.rst``
    C16   99b686c  clock tree   -0.004    -0.004       +0.03       \-        \-     1,126,187   ``cts.rst``
    R3    99b686c  route        -2.21     -87.6        -0.47       0         0      1,136,547   ``route.rst``
+   G1    (work)   glob. route  -1.03     -29.2        -0.81       0         \-     \-          ``route.rst``
+   C17   (work)   clock tree   +0.052    0.00         +0.03       \-        \-     1,137,781   ``cts.rst``
+   G2    (work)   glob. route  -0.22     -0.44        -0.90       0         \-     \-          ``route.rst``
+   C18   74c4756  clock tree   +0.075    0.00         +0.03       \-        \-     1,138,656   ``cts.rst``
+   G3    74c4756  glob. route  -0.28     -0.28        -0.19       0         \-     \-          ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
 gcell edges over capacity, and that of R1 and R2 the stage's own global
-route. Slack of the C and R rows is the stage's own reading after its
+route. Slack of the C, G and R rows is the stage's own reading after its
 repair, worst at either corner, and DRC is the detailed router's count.
+G1 to G3 are global route trials that were not routed in detail.
 The sign-off checks of R2 and R3 are in ``signoff.rst``. R3 was built by
 ``make signoff`` from a clean clone, and its slack is the final stage's
 own reading after extraction. R1 was taken off after

@@ -1,10 +1,10 @@
 .. --------------------------------------------------------------------
 .. cts.rst
-.. Clock tree runs C1 to C16
+.. Clock tree runs C1 to C18
 .. --------------------------------------------------------------------
 
 ==========================
-Clock tree runs C1 to C16
+Clock tree runs C1 to C18
 ==========================
 
 1 Setup
@@ -185,3 +185,33 @@ Core insertion is 3.26 ns against 3.0 on the estimate, at the common
 sub-tree and the north slices, whose trunk branch is about 0.35 ns later
 than the south one. The group 1 skew is 0.64 ns against 0.6. The routed
 figures of the layout built with C16 are in ``signoff.rst``.
+
+7 Runs C17 and C18
+==================
+
+C17 and C18 are the clock tree stages of the global route trials G2 and
+G3 (``route.rst``, section 7). They start from the placement of G1: R3's
+stitched placement placed again with the fitted layer RC, the fanout limit
+of 8 and 20% repair margin. C17 moves tree buffers beside their loads
+where legalization had put them across an SRAM row (53) and gives far
+loads of spread tree nets a buffer of their own (80). C18 brings the shift
+sub-trees of all four groups to one insertion from their edges, with 116
+delay cells in six rounds. Figures are read as for the runs above; the
+fast-corner figures of C18 are in ``build/scripts_c18`` of the run.
+
+.. table:: Runs C17 and C18
+
+   ====  ===================================  ========  ========  ==========  ==========  ===========  ===========
+   Run   Change                               WNS (ns)  Hold      Latest      Mean        Shift skew   Hold cells
+                                                        (ns)      (ns)        (ns)        (ns)
+   ====  ===================================  ========  ========  ==========  ==========  ===========  ===========
+   C17   C16, fitted RC, buffers by loads     +0.052    +0.03     3.53        2.86        0.55 - 0.98  932
+   C18   C17, groups to one insertion         +0.075    +0.03     3.53        2.86        0.55 - 0.88  939
+   ====  ===================================  ========  ========  ==========  ==========  ===========  ===========
+
+With the fitted RC the latest ``clk_core`` insertion reads 3.53 ns at the
+aligner's ``release_missing`` registers against 3.0, and the east port
+registers 2.25 ns on the mean against the plan's 2.0. C18's shift groups
+end 5.41 to 5.46 ns after their edges on the mean at slow, where C17's
+ran from 3.96 to 5.46 ns, but the skew inside groups 1 to 3 is still over
+0.6 ns. C18 is the stage of commit 74c4756.

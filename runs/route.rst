@@ -192,3 +192,77 @@ incremental route was allowed to end with. Where that congestion lies,
 and why the first run's repair left none, has not been read. No ECO
 database of R3 with clean antennas and sound timing exists, and the stage
 stays out of the chain.
+
+7 Layer RC and global route trials G1 to G3
+===========================================
+
+On R3 the final stage's extracted timing was far worse than the global
+route stage had estimated: setup -2.21 ns and TNS -87.6 ns against -1.05
+and -5.3 ns. The worst path ran from a chip 3 reader's status bit to the
+aligner through an ``a221oi_1`` that drove 190 fF in 2.99 ns, and a
+``buf_2`` that drove 521 fF. Their nets cross the SRAM rows, which close
+Metal2 to Metal4, so the router takes them round through a gap or the
+east strip: net10025 is 2,814 um long between pins 720 um apart, and its
+global route was 3,283 um, so the routes had been foreseen. The estimate
+was not: the platform's layer RC gives Metal5, which carries most of
+these wires, 0.086 fF/um.
+
+``scripts/layer_lengths.tcl`` reads the routed length of each layer for
+1,000 nets of R3 whose pins span over 50 um, and ``scripts/layer_rc.py``
+fits each net's capacitance and resistance in the SPEF to those lengths
+(693 nets matched, median capacitance error 13%). The generator fails on
+an empty length file (``FAIL only 0 sampled nets found``).
+
+.. table:: Layer RC, platform and fit to R3
+
+   ======  ===================  ===================  =================  =================
+   Layer   Platform (fF/um)     Fit (fF/um)          Platform (ohm/um)  Fit (ohm/um)
+   ======  ===================  ===================  =================  =================
+   Metal2  0.169                0.160                2.54               3.58
+   Metal3  0.183                0.144                1.54               0.98
+   Metal4  0.166                0.162                0.63               0.66
+   Metal5  0.086                0.184                0.68               0.58
+   ======  ===================  ===================  =================  =================
+
+Three trials then ran from R3's stitched placement, each into a folder of
+its own at eight threads, through placement, clock trees and global
+route:
+
+- G1: the fitted layer RC; repair with 20% slew and capacitance margin
+  and the fanout limit of 8 (R3 had fanouts up to 33 on repair buffers).
+- G2: G1, and tree buffers that legalization had put across an SRAM row
+  from their loads moved beside them (53), with a buffer of its own for
+  far loads of spread tree nets (80). On R3 the leaf buffer of four
+  aligner registers stood 500 um south of them, below the SRAM rows, and
+  their clock pins saw 0.93 ns of slew at slow; the group 1 scan enable
+  and reset stages in the south strip hung on chip 4's shift tree in the
+  north channel (0.99 ns).
+- G3: G2, and the shift sub-trees of all four groups brought to one
+  insertion from their group's edge (116 delay cells in six rounds; the
+  groups had ended 5.26, 4.34, 4.37 and 3.82 ns after their edges, and a
+  capture path from group 0 to group 1 has 10 ns). The clock cells are
+  held while repair's cells are legalized, and the repair at global route
+  runs a second time on the rerouted nets.
+
+.. table:: Global route trials, stage's own reading, worst at either corner
+
+   =====  ===============  ==========  ==========  ==========  ===========
+   Run    Before repair    Setup       Setup TNS   Hold        Hold cells
+          setup (ns)       (ns)        (ns)        (ns)        at CTS
+   =====  ===============  ==========  ==========  ==========  ===========
+   R3     -5.81            -1.05       -5.3        -0.72       794
+   G1     -8.36            -1.03       -29.2       -0.81       768
+   G2     -8.04            -0.22       -0.44       -0.90       932
+   G3     -9.09            -0.28       -0.28       -0.19       939
+   =====  ===============  ==========  ==========  ==========  ===========
+
+The fitted RC shows the long wires at their cost before repair, which then
+buffers them. In G1 and G2 the repair reached +0.03 ns of hold, and the
+stage ended at -0.81 and -0.90 ns: the worst hold path of G1 took 1.17 ns
+at fast into chip 6's core multiplexer from a trunk buffer. The cause was
+taken to be the legalization of the new cells moving tree cells, whose
+nets the incremental route then routes again; this was not traced net by
+net. G3, with the tree held, reads -0.05 ns of hold after its first
+repair and -0.19 ns at the end, on aligner to chip 4 reader paths; its one setup miss is a shift
+path from the link shadow to chip 13's pause register (-0.28 ns). G3 is
+the flow of commit 74c4756.

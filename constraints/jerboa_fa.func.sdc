@@ -141,12 +141,16 @@ set_output_delay {*}$test -min 0.000 [get_ports scan_phase]
 # domain, and the kit's scan flip-flops check their scan data pins with
 # no scan enable condition. These paths carry data only while scan_mode
 # is 1, so here they cross between the stopped shift clocks and the
-# functional clocks. Each keeps the bound of one shift period and no hold
-# check.
+# functional clocks. Each keeps the bound of one shift period, and no
+# hold check toward or from a functional clock. With scan_mode held at 0
+# no register takes a shift clock, so that covers every scan port path;
+# the flow, which leaves scan_mode free, keeps their hold on the shift
+# clocks as the capture and shift modes time it.
+set functional [get_clocks {clk_core clk_link clk_reg}]
 set_max_delay 40.000 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*] -to $functional
 set_max_delay 40.000 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+set_false_path -hold -from $functional -to [get_ports scan_out*]
 
 # A chain that passes from one functional domain to another does so
 # through a lockup latch, which then feeds a scan data pin under another

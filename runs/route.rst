@@ -266,3 +266,26 @@ net. G3, with the tree held, reads -0.05 ns of hold after its first
 repair and -0.19 ns at the end, on aligner to chip 4 reader paths; its one setup miss is a shift
 path from the link shadow to chip 13's pause register (-0.28 ns). G3 is
 the flow of commit 74c4756.
+
+G2 was also routed in detail, at four threads (71 minutes), and its final
+stage run, to see whether the global route's estimate now holds after
+extraction. Detailed routing left no violation, and the antenna rounds
+left 24, 3, 1 and then no violation.
+
+.. table:: G2 after extraction, final stage's reading in func
+
+   =======================  ==========  ==========
+   Figure                   R3          G2
+   =======================  ==========  ==========
+   setup, slow (ns)         -2.21       -0.54
+   setup TNS, slow (ns)     -87.6       -4.9
+   hold, slow (ns)          -0.17       -0.37
+   hold, fast (ns)          -0.47       -0.65
+   cell area (um2)          1,136,547   1,152,728
+   =======================  ==========  ==========
+
+Extraction now costs G2 0.32 ns of setup against its global route, where
+it cost R3 1.16 ns. The worst setup paths are inside the row 1 merge lane
+(``data_stage`` to ``beat_data`` through ``buf_1`` fanout buffers), and the
+worst hold paths are ``link_data`` inputs of chip 4 and aligner to reader
+paths, which G3's second repair addresses.

@@ -193,6 +193,20 @@ and why the first run's repair left none, has not been read. No ECO
 database of R3 with clean antennas and sound timing exists, and the stage
 stays out of the chain.
 
+The same stage was run once more on the routed trial G2 (section 7), at
+four threads. Its repair on the fresh global route took setup from -1.26
+to -0.30 ns (one endpoint, chip 14's pause register) and hold from -1.50
+ns (``u_regs.reg_rdata[23]/SCD``) to +0.03 ns, but its global route again
+ended with congestion (GRT-0115), and the detailed route stopped on it:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+The first global route of the stage, made over the whole routed design,
+is where the congestion arises; how to route only the changed nets from
+the routed state has not been found.
+
 7 Layer RC and global route trials G1 to G3
 ===========================================
 

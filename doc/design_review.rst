@@ -122,20 +122,25 @@ and row F4 was found when the chains were first stitched.
 The bench runs named above pass on the RTL of commit 7ccb6c0 at
 ``TAG_DEPTH`` 2 and 4, and the SRAM, tag queue and pause assertions are
 shown to fire on bad inputs by ``make assert-cases``. The global routes of
-layouts R2 and R3 have no overflow, which covers R10, F1 and F2. The
+layouts R2, R3 and R4 have no overflow, which covers R10, F1 and F2. The
 floorplan check covers F4. The gate-level runs from random and all-one
 starts pass on the synthesized and the final netlist, and the four-state
 simulation finds no unknown control output, which covers S1. The scan
-shift simulation passes on every chain of R2 and R3.
+shift simulation passes on every chain of R2, R3 and R4.
 
-On layout R3, built by ``make signoff`` from commit 99b686c
-(``runs/signoff.rst``), the ``bist`` timing has no miss on the BIST read
-paths from ``B_DOUT``, which covers R2. The stream outputs miss their
-budget by 0.09 ns at slow on 7 of 216 ports, with the east port registers
-at a mean insertion of 1.87 ns against the plan's 2.0 ns, so R6 is nearly
-but not yet covered. The ``capture`` and ``shift`` modes still miss setup
-by 3.44 ns at slow on paths from the group 0 readers to the aligner in
-group 1, so R5 is not covered. The SRAM clock pins lead their drivers by
-0.52 ns (``B_CLK``) and 0.62 ns (``A_CLK``) against about 0.7 ns, and hold
-buffers take 1.32% of the cell area, inside the 6% budget of R11,
-but hold is missed by up to 0.40 ns at fast in ``func``.
+On layout R4, built by ``make signoff`` from commit 4333502
+(``runs/signoff.rst``, sections 1 to 5), the ``bist`` timing misses only
+on the ``func`` paths of the row 1 merge lane, and no path from
+``B_DOUT`` is among its misses; an own timing session on R4 with the
+nominal extraction reads +0.29 ns on the worst of them at slow. This
+covers R2. The ``capture`` and ``shift`` modes now meet setup (+0.14 ns
+at slow; R3 missed by 3.44 ns from the group 0 readers to the aligner in
+group 1), and hold from ``scan_in`` no longer fails, but they miss hold by
+0.25 ns at slow from ``reg_wdata[12]`` and by 0.29 ns at fast into the
+aligner, so R5 is not yet covered. The stream outputs miss their budget
+by 0.16 ns at slow on 33 of 216 ports, with the east port registers at a
+mean insertion of 1.96 ns against the plan's 2.0 ns, so R6 is not
+covered. The SRAM clock pins lead their drivers by 0.52 ns (``B_CLK``) and
+0.63 ns (``A_CLK``) against about 0.7 ns, and hold buffers take 2.09% of
+the cell area, inside the 6% budget of R11, but hold is missed by up to
+0.29 ns at fast in ``func``.

@@ -15,6 +15,14 @@ runs its power and IR checks again on the shift workload, and then runs
 ``make signoff-scripts``. The block has one level, so no flat timing across
 a hierarchy is needed.
 
+The ``drc`` check of ``make signoff`` runs the kit's main rules. The
+configuration leaves the kit's extra rules out (``decks.extra_rules =
+false``), as a release of a design of over 10,000 cells does, because two
+of their parts ran for over four hours on this layout; the command notes
+it in every run. ``make signoff-drc-extra`` runs the extra rules with
+``signoff/jerboa_fa_drc_extra.toml`` on the same layout, apart from the
+sign-off run.
+
 1 Sign-off scripts
 ==================
 

@@ -40,6 +40,7 @@ was not reached.
    G2    (work)   glob. route  -0.22     -0.44        -0.90       0         \-     \-          ``route.rst``
    C18   74c4756  clock tree   +0.075    0.00         +0.03       \-        \-     1,138,656   ``cts.rst``
    G3    74c4756  glob. route  -0.28     -0.28        -0.19       0         \-     \-          ``route.rst``
+   R4    4333502  route        -0.51     -6.6         -0.33       0         0      1,158,246   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -47,9 +48,9 @@ gcell edges over capacity, and that of R1 and R2 the stage's own global
 route. Slack of the C, G and R rows is the stage's own reading after its
 repair, worst at either corner, and DRC is the detailed router's count.
 G1 to G3 are global route trials that were not routed in detail.
-The sign-off checks of R2 and R3 are in ``signoff.rst``. R3 was built by
-``make signoff`` from a clean clone, and its slack is the final stage's
-own reading after extraction. R1 was taken off after
+The sign-off checks of R2 to R4 are in ``signoff.rst``. R3 and R4 were
+built by ``make signoff`` from a clean clone, and their slack is the
+final stage's own reading after extraction. R1 was taken off after
 its detailed route, which reached no violation, when its antenna repair
 stopped (``route.rst``). Cell area is in um2 and excludes the SRAMs
 (2,410,402 um2). Run P3 was made from uncommitted RTL between the two

@@ -303,3 +303,39 @@ it cost R3 1.16 ns. The worst setup paths are inside the row 1 merge lane
 (``data_stage`` to ``beat_data`` through ``buf_1`` fanout buffers), and the
 worst hold paths are ``link_data`` inputs of chip 4 and aligner to reader
 paths, which G3's second repair addresses.
+
+8 Run R4
+========
+
+R4 is the layout that ``make signoff`` built from a clean clone of commit
+4333502 with an empty build folder: the flow of G3 with the functional
+constraints' narrower cut of hold at the scan ports (the flow then repairs
+hold from ``scan_in`` on the shift clocks). Placement and clock trees are
+the same as G3's (C18). The global route stage took 1,498 s and left no
+overflow; detailed routing reached no violation in its first pass, and
+the antenna rounds left 32, 6, 2 and then no violation.
+
+.. table:: Routing runs R3 and R4
+
+   ====  ==============  ========  ========  ===========  =======  ========
+   Run   Stage           Overflow  WNS (ns)  Hold (ns)    DRC      Antenna
+   ====  ==============  ========  ========  ===========  =======  ========
+   R3    global route    0         -1.05     -0.72        \-       0
+   R3    detailed route  \-        -2.21     -0.47        0        0
+   R4    global route    0         -0.61     -0.23        \-       0
+   R4    detailed route  \-        -0.51     -0.33        0        0
+   ====  ==============  ========  ========  ===========  =======  ========
+
+The detailed route row is the final stage's reading in ``func`` after
+extraction (setup TNS -6.6 ns against R3's -87.6 ns; cell area 1,158,246
+um2, utilization 55.85%). Its worst setup paths are in the row 1 merge
+lane (``data_stage[5]`` to ``beat_data``, -0.51 ns) and in chip 15's
+reader (``head_copy`` to ``match_frame``, -0.43 ns). Its worst hold paths
+end in the aligner's ``release_enable`` registers (-0.33 ns at fast).
+
+The aligner's ``release_enable`` registers are also the latest on the
+clock: 4.30 ns at slow on R4, against 3.33 ns at the aligner on R3. The
+clock stage moved their leaf buffers beside them, which fixed their clock
+pin slew, but the leaf buffers then lie far apart, and the buffer above
+them, ``clksplit_0`` (``buf_8``), drives 0.80 pF to them in 1.42 ns. The
+tree stage balances on placement estimates and does not see this.

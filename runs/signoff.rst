@@ -1,13 +1,181 @@
 .. --------------------------------------------------------------------
 .. signoff.rst
-.. Sign-off runs on the routed layouts R2 and R3
+.. Sign-off runs on the routed layouts R2 to R4
 .. --------------------------------------------------------------------
 
 ==================================
-Sign-off runs on layouts R2 and R3
+Sign-off runs on layouts R2 to R4
 ==================================
 
-1 The whole run on layout R3
+1 The whole run on layout R4
+============================
+
+``make signoff THREADS=8`` was run in a fresh clone of commit 4333502 with
+an empty build folder (``runs/route.rst``, section 8). It rebuilt the flow
+from synthesis to GDS in 86 minutes, wrote the chain description, and
+started ``signoff run signoff/jerboa_fa.toml -j 8 --record`` at about
+03:14, which ended after 3,850 s with the verdict below. The figures it
+recorded are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN jerboa_fa-workload (not signed off): 25 passed; open: mutants, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Flow stages of R4
+
+   ==============  ==========  ================================================
+   Stage           Time (s)    Result
+   ==============  ==========  ================================================
+   synthesis       81
+   floorplan       112         SRAMs, pins, scan twins and grid
+   placement       197         109 cells outside their unit region
+   clock tree      460         stage C18 of ``cts.rst``, setup +0.075 ns
+   global route    1,498       no overflow, setup -0.61 ns, hold -0.23 ns
+   detailed route  2,723       no violation, antennas 32, 6, 2 and 0
+   final           99          metal fill, extraction, 55.85% utilization
+   GDS             14
+   ==============  ==========  ================================================
+
+2 Checks on R4
+==============
+
+The checks are listed in the order in which they ended, with the run's
+own times. ``drc`` ran the kit's main rules (590 KLayout rules) and not
+its extra rules, which the configuration leaves out as a release of over
+10,000 cells does (``decks.extra_rules = false``; the run notes it), and
+not the density rules. The extra rules on R3 are in section 4.
+
+.. table:: Checks on R4
+
+   ============  ======================================================  ==========
+   Check         Result                                                  Time (s)
+   ============  ======================================================  ==========
+   lock          PASS, 2 of 2                                            0
+   design        PASS, 14 of 14                                          1
+   size          PASS, 2 of 2                                            9
+   structure     PASS, 7 of 7                                            32
+   lvs           PASS, 10 of 10                                          1,497
+   equiv         PASS, 6 of 6                                            1,704
+   antenna       PASS, 1 of 1                                            1,743
+   bench         PASS, 18 of 18                                          2,657
+   placement     PASS, 3 of 3                                            2,699
+   drc           PASS, 3 of 3, main rules                                2,902
+   crossings     PASS, 17 of 17                                          2,937
+   coverage      PASS, 3 of 3                                            3,086
+   rtl           PASS, 7 of 7                                            3,202
+   gatesim       PASS, 24 of 24, ``bist`` included                       3,333
+   grid          PASS, 7 of 7                                            3,338
+   macros        PASS, 7 of 7                                            3,344
+   parasitics    PASS, 3 of 3                                            3,385
+   electrical    OPEN, 21 of 37                                          3,386
+   slack         OPEN, 66 of 84                                          3,396
+   corners       PASS, 18 of 18                                          3,397
+   power         PASS, 5 of 5, 57.89 mW on ``test=workload``             3,409
+   mutants       OPEN, 1 of 2: all modules 25 of 30                      3,611
+   ir            PASS, 2 of 2, 0.40% on VDD                              3,689
+   routing       PASS, 6 of 6                                            3,834
+   clocks        OPEN, 38 of 44                                          3,848
+   exceptions    PASS, 3 of 3                                            3,848
+   constrained   PASS, 33 of 33                                          3,849
+   sdc           PASS, 41 of 41                                          3,850
+   goals         PASS, 2,615 pixels per 1,000 cycles                     0
+   ============  ======================================================  ==========
+
+3 Failures and causes on R4
+===========================
+
+Every failure is on ``signoff/pending``. The worst slack of each mode is
+below, in ns, from the run's ``timing/MODE/CORNER/sta.tsv``; ``bist``
+gives the figures of ``func`` and ``shift`` those of ``capture``.
+
+.. table:: Worst slack on R4
+
+   ========  ======  ======  ======  ===============================================================
+   Mode      Corner  Setup   Hold    Worst path
+   ========  ======  ======  ======  ===============================================================
+   func      slow    -1.30   -0.06   row 1 merge lane ``data_stage[5]`` to ``beat_data[15]``, 75 endpoints
+   func      typ     +0.89   -0.22   hold into the aligner's ``release_enable[7]``
+   func      fast    +1.51   -0.29   hold from ``u_core_shadow`` into ``release_enable[1]``, 105 endpoints
+   capture   slow    +0.14   -0.25   hold from ``reg_wdata[12]`` to ``u_regs.timeout[12]``
+   capture   fast    +5.20   -0.29   as ``func`` at fast
+   ========  ======  ======  ======  ===============================================================
+
+The stream outputs miss by 0.16 ns at slow on 33 of 216 ports, and
+``link_pause[11]`` misses output hold by 0.02 ns at fast. The final stage
+of the flow read -0.51 ns of setup on the same layout, with the nominal
+extraction; the run's slow corner takes the extraction's capacitance
+times 1.12, as it notes. The worst path runs through ``buf_1`` fanout
+buffers and ends on a ``nor2_1`` that drives 213 fF in 2.06 ns. The
+capture and shift setup of R3 (-3.44 ns from group 0 readers to the
+aligner in group 1) is gone, and so is their hold from ``scan_in``.
+
+The hold misses at fast end in the aligner's ``release_enable``
+registers, whose clock arrives 4.30 ns after the edge at slow (section 5):
+the clock stage moved their leaf buffers beside them, and the buffer
+above, ``clksplit_0`` (``buf_8``), drives 0.80 pF to those leaf buffers.
+
+The clocks check found clock pin slew over 150 ps at typical on 3 of
+10,652 pins (80 on R3), worst 448 ps at ``u_test_clocks.test_reset_n[0]``,
+which hangs on a long-wire buffer of the group 0 shift clock that the
+clock stage's load rule does not cover. In ``capture`` and ``shift`` 3 of
+150 port registers of ``clk_shift2`` lie up to 1.33 ns from the mean
+(``u_regs.reg_rdata[9]``) against 1.2 ns.
+
+The electrical check found slew over the limit on 27 pins at slow (570 on
+R3; worst 3.08 ns against 2.51 ns), capacitance over the limit on 21 pins
+at slow (248 on R3; worst 478.5 fF on a reader flip-flop output against
+300 fF), and no fanout over 8 (up to 33 on R3).
+
+4 The extra DRC rules on R3
+===========================
+
+``signoff run signoff/jerboa_fa.toml -j 4 --only drc`` was started on R3
+(in the clean clone of 99b686c) at about 00:03 to learn how long the
+kit's extra rules take. Parts ``extra1``, ``extra2``, ``extra3`` and
+``extra5`` ended in 20 to 40 minutes and the parts of the main rules by
+about 01:00, each with no item in its marker file. ``extra0`` ended after
+4 hours 19 minutes, also with no item, and ``extra4`` was still running
+after four and a half hours when this record was written, so that run
+has no verdict.
+``make signoff-drc-extra`` runs the extra rules on the current layout with
+``signoff/jerboa_fa_drc_extra.toml``; it has not been run on R4.
+
+5 The project's own scripts on R4
+=================================
+
+``make signoff-scripts`` was run in the working tree on the final
+database, netlist, SPEF and GDS of R4, with the chain description that the
+run wrote, while the run's sign-off was going on; ``make signoff`` runs
+the same scripts again at its end.
+
+.. table:: Own scripts on R4
+
+   ========================  ===============================================  ========
+   Script                    Figure                                           Verdict
+   ========================  ===============================================  ========
+   ``check-clock-tree``      core insertion 4.30 ns at slow (mean 2.65 ns),    FAIL
+                             2.51 ns at fast; group skew at slow 0.74,
+                             1.74, 1.62 and 0.88 ns, at fast 0.49, 1.22,
+                             1.13 and 0.48 ns
+   ``check-hold-buffers``    2.09% of cell area (1,486 cells), 0.97% at SRAM   PASS
+                             inputs
+   ``check-utilization``     52.09% at the start, 55.85% final                 PASS
+   ``check-pause-latency``   57.5 ns at slow against 95.5 ns                   PASS
+   ``check-no-topmetal2``    no TopMetal2 shape, TM2.bR has nothing to judge   PASS
+   ``check-clock-slew``      no SDC sets a clock path limit                    PASS
+   ``check-four-state-sim``  983 samples of 24 control outputs, none unknown   PASS
+   ``check-scan-shift-sim``  all sixteen chains shift their length             PASS
+   ========================  ===============================================  ========
+
+The east port registers have a mean insertion of 1.96 ns at slow, 0.70 ns
+ahead of the core mean, against the plan's 2.0 ns. The SRAM clock pins
+lead the registers that drive them by 0.52 ns (``B_CLK``) and 0.63 ns
+(``A_CLK``) on average. The shift groups' means at slow are 4.41, 5.07,
+4.43 and 4.91 ns after their edges, where the clock stage had brought
+them to 5.26 ns on placement estimates.
+
+
+6 The whole run on layout R3
 ============================
 
 ``make signoff THREADS=8`` was run in a fresh clone of commit 99b686c with
@@ -31,7 +199,7 @@ this record calls R3. The stage times are listed below.
    GDS             18
    ==============  ==========  ================================================
 
-2 Checks on R3
+7 Checks on R3
 ==============
 
 The checks reported by the run before this record was written are listed
@@ -42,7 +210,7 @@ not part of this record. Of the kit deck's nine parts that the ``drc`` check run
 finished with no violation (``front``, ``back``, ``wells``, ``extra1``,
 ``extra2``, ``extra3`` and ``extra5``), and ``extra0`` and ``extra4`` were
 still running after 104 and 90 minutes. The own scripts were run apart on
-the same layout (section 5).
+the same layout (section 10).
 
 .. table:: Checks on R3
 
@@ -79,7 +247,7 @@ the same layout (section 5).
    ============  ======================================================  ==========
 
 
-3 Failures and causes on R3
+8 Failures and causes on R3
 ===========================
 
 The crossing check found nothing left to fail under its pending row:
@@ -122,7 +290,9 @@ readers, and from the ports in ``capture``.
 
 The clocks check found clock pin slew over 150 ps at typical on 80 of
 10,652 pins, worst 931 ps at the group 1 scan enable stage
-(``u_test_clocks.scan_enable[1]``). The cause has not been traced. The
+(``u_test_clocks.scan_enable[1]``). The cause was traced after the run
+to tree buffers across the SRAM rows from their loads (``runs/route.rst``,
+section 7). The
 port path items pass, and the check notes that the 1,477 registers of the
 rows and the test clock logic, listed under ``[[timing.offset]]``, are not
 held to the mean arrival.
@@ -131,19 +301,21 @@ The electrical check found slew over the Liberty limit on 570 pins at
 slow (worst 5.79 ns at ``u_regs.reg_rdata[1]``, against 2.51 ns),
 capacitance over the limit on 248 pins (1,253 fF at a repair buffer
 against 600 fF), and fanout over 8 on repair buffers of data nets (33 at
-``wire4206``). The flow's repair left these nets, and why it did has not
-been traced yet.
+``wire4206``). The flow's repair left these nets. After the run this was
+traced to the platform's layer RC, which puts Metal5 at half the
+extraction's capacitance, and to repair not reading the Liberty fanout
+limit (``runs/route.rst``, section 7).
 
 
-4 ECO on R3
+9 ECO on R3
 ===========
 
 The ECO stage was run on R3 apart from ``make signoff``, as described in
 ``runs/route.rst``, section 6. No ECO has entered the final database that
 the run checked.
 
-5 The project's own scripts on R3
-=================================
+10 The project's own scripts on R3
+==================================
 
 ``make signoff-scripts`` was run in the working tree on the final
 database, netlist, SPEF and GDS of R3, with the chain description that the
@@ -177,11 +349,11 @@ wide at slow after routing, with the aligner's sub-tree earliest in group
 1 and the register block's latest in group 2.
 
 
-6 Layout R2
-===========
+11 Layout R2
+============
 
-6.1 Runs
---------
+11.1 Runs
+---------
 
 The checks were run group by group with ``--only``, each with its own
 output folder, on the final database of R2 (``runs/route.rst``), because
@@ -211,12 +383,12 @@ the checks or groups given.
                                            exceptions pass; slack, clocks, electrical fail
    layout                                  placement, antenna, grid, power (56.1 mW),           1,434 s
                                            routing, macros and ir (0.33%) pass
-   drc, lvs                                lvs passes (10 of 10); drc see section 4             2,192 s
+   drc, lvs                                lvs passes (10 of 10); drc see 11.4                  2,192 s
    power, ir, shift workload               power (45.8 mW) and ir (0.27%) pass                  1,320 s
    ======================================  ==================================================  ==========
 
-6.2 Failures and causes
------------------------
+11.2 Failures and causes
+------------------------
 
 The structure check first found 18 register port bits that no register
 takes. They are listed under ``[[allow]]`` with their reason. The crossing
@@ -267,8 +439,8 @@ nets and 112 buffers on the tree of R2).
 The fixes of this section were made after R2 and are in the flow, but no
 layout with them has been timed yet.
 
-6.3 The project's own scripts
------------------------------
+11.3 The project's own scripts
+------------------------------
 
 ``make signoff-scripts`` on ``build/flow2a`` and ``make check-no-topmetal2``
 on ``build/flow2b`` gave the results below.
@@ -293,8 +465,8 @@ on ``build/flow2b`` gave the results below.
 The SRAM clock pins lead the registers that drive them by 0.45 ns
 (``B_CLK``) and 0.55 ns (``A_CLK``) on average, against the plan's 0.7 ns.
 
-6.4 Runs not finished
----------------------
+11.4 Runs not finished
+----------------------
 
 The shift workload's power and IR were run with ``-D
 workload=shift_random -D power_mode=shift``. The kit's DRC deck on the GDS

@@ -13,32 +13,37 @@ at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 ## Status
 
 The design is not signed off. `make signoff` was run from a clean clone of
-commit 99b686c with an empty build folder: it rebuilt the flow to a routed
-GDS with no routing or antenna violation (layout `R3`, `runs/route.rst`) in
-61 minutes, and ran the sign-off checks on it (`runs/signoff.rst`). The
-checks had reported when the record was written except `drc`, which was
-still running, so the run's verdict and `runs/signoff.csv` are not
-recorded yet. The figures come from the runs
-named, on the RTL of commit 7ccb6c0.
+commit 4333502 with an empty build folder: it rebuilt the flow to a routed
+GDS with no routing or antenna violation (layout `R4`, `runs/route.rst`) in
+86 minutes, and its sign-off run ended with
+
+    SIGNOFF OPEN jerboa_fa-workload (not signed off): 25 passed; open: mutants, slack, clocks, electrical
+
+Every failed item is on `signoff/pending`; the recorded figures are in
+`runs/signoff.csv` and the checks in `runs/signoff.rst`. Its `drc` check
+ran the kit's main rules; the kit's extra rules are left out of
+`make signoff` and run by `make signoff-drc-extra`, which has not been run
+on R4 (`doc/signoff.rst`). The figures come from the runs named, on the RTL
+of commit 7ccb6c0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload` |
-| Setup and hold, every mode, slow and fast | 0 or more | missed: func setup -2.71 ns, capture setup -3.44 ns, hold -0.59 ns | signoff slack, R3 |
-| Core insertion delay, slow | 3.0 ns or less | 3.33 ns (mean 2.45 ns) | `make check-clock-tree`, R3 |
-| Skew within each shift group, slow | 0.6 ns or less | 0.45, 1.15, 1.05 and 0.44 ns | `make check-clock-tree`, R3 |
-| Hold buffers | under 10% of cell area | 1.32% | `make check-hold-buffers`, R3 |
-| Static IR drop, both workloads | 1.6% at the workload's power | passes on `test=workload`; `test=shift_random` 0.27% (45.8 mW) on R2 | signoff ir, R3 and R2 |
-| FIFO write to `link_pause` | 95.5 ns | 58.2 ns at slow | `make check-pause-latency`, R3 |
-| Outline and starting utilization | 1.5 : 1, 52% | 1.5001 : 1, 52.09% (final 55.51%) | `make check-utilization`, R3 |
-| No TopMetal2 | none | none | `make check-no-topmetal2`, R3 |
-| Global route overflow | none | 0 | R3 |
-| Routing and antenna violations | none | 0 and 0 | R3, signoff antenna |
-| LVS, DRC | clean | LVS passes; seven of the nine DRC deck parts clean, two not finished | signoff lvs, drc, R3 |
-| BIST in gate-level simulation | passes | passes, 24 of 24 runs | signoff gatesim, R3 |
-| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R3 |
-| Control outputs known after reset | no X | none | `make check-four-state-sim`, R3 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 18 of 20 | signoff mutants, R3 run |
+| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R4 run |
+| Setup and hold, every mode, slow and fast | 0 or more | missed: func setup -1.30 ns, stream outputs -0.16 ns, hold -0.29 ns; capture and shift setup +0.14 ns | signoff slack, R4 |
+| Core insertion delay, slow | 3.0 ns or less | 4.30 ns (mean 2.65 ns) | `make check-clock-tree`, R4 |
+| Skew within each shift group, slow | 0.6 ns or less | 0.74, 1.74, 1.62 and 0.88 ns | `make check-clock-tree`, R4 |
+| Hold buffers | under 10% of cell area | 2.09% | `make check-hold-buffers`, R4 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.40% at 57.89 mW on `test=workload`; `test=shift_random` 0.27% (45.8 mW) on R2 | signoff ir, R4 and R2 |
+| FIFO write to `link_pause` | 95.5 ns | 57.5 ns at slow | `make check-pause-latency`, R4 |
+| Outline and starting utilization | 1.5 : 1, 52% | 1.5001 : 1, 52.09% (final 55.85%) | `make check-utilization`, R4 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R4 |
+| Global route overflow | none | 0 | R4 |
+| Routing and antenna violations | none | 0 and 0 | R4, signoff routing and antenna |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules not run on R4 | signoff lvs, drc, R4 |
+| BIST in gate-level simulation | passes | passes, 24 of 24 runs | signoff gatesim, R4 |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R4 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R4 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 18 of 20 | signoff mutants, R4 run |
 | Coverage | 90% of lines and branches | 99.08% and 98.15% | `runs/bench.rst` |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 28,894 (Yosys, flat) | `runs/synthesis.rst` |
 
@@ -88,6 +93,8 @@ sign-off command: only its verdict SIGNOFF PASS counts as signed off.
 | `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | Flow stages, each redone only when the content of its inputs changed |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty of both corners, netlist, SPEF, SDC and the chain description |
 | `make signoff` | The flow to GDS, the chain description, `signoff` on both workloads and the project's own scripts |
+| `make signoff-drc-extra` | The kit's extra DRC rules on the layout, apart from `make signoff` |
+| `make layer-rc` | Fits `flow/layer_rc.tcl` to the extraction of the routed layout in `build/flow` |
 | `make signoff-scripts`, `make script-cases` | The project's own scripts, and each of them on its bad input |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the

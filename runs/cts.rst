@@ -215,3 +215,24 @@ registers 2.25 ns on the mean against the plan's 2.0. C18's shift groups
 end 5.41 to 5.46 ns after their edges on the mean at slow, where C17's
 ran from 3.96 to 5.46 ns, but the skew inside groups 1 to 3 is still over
 0.6 ns. C18 is the stage of commit 74c4756.
+
+8 Open after C18
+================
+
+On the routed R4 the latest ``clk_core`` insertion is 4.30 ns, at the
+aligner's ``release_enable`` registers: their leaf buffers were moved
+beside them, and the buffer above them, ``clksplit_0`` (``buf_8``), then
+drove 0.80 pF to those leaves in 1.42 ns (``signoff.rst``, section 3).
+The same rule left out ``max_length`` buffers, the tree builder's
+long-wire buffers, one of which clocks the group 0 scan enable and reset
+stages (448 ps of slew at typical).
+
+One trial, C19, was made on R4's placement from uncommitted work: the
+load rule also covers ``max_length`` buffers, and tree buffer loads over
+300 um from their driver take a ``buf_16`` of their own beside the driver
+(104 buffers). With placement parasitics it read 3.55 ns latest and 2.88
+ns mean insertion at slow (at the BIST sequencer's reset synchronizer),
+and shift skew from 0.59 to 0.80 ns, against 3.53, 2.86 and 0.55 to 0.88
+ns for C18. The estimate does not show the routed cost that the change
+is meant to remove, and C19 was not routed, so the change is not in the
+flow.

@@ -15,7 +15,12 @@ an empty build folder (``runs/route.rst``, section 8). It rebuilt the flow
 from synthesis to GDS in 86 minutes, wrote the chain description, and
 started ``signoff run signoff/jerboa_fa.toml -j 8 --record`` at about
 03:14, which ended after 3,850 s with the verdict below. The figures it
-recorded are in ``runs/signoff.csv``.
+recorded are in ``runs/signoff.csv``. The power and IR checks on the shift
+workload (``-D workload=shift_random -D power_mode=shift``) then passed:
+47.54 mW at typical in ``shift``, and 0.32% drop on VDD and 0.29% on VSS,
+against 1.6%. The own scripts came last (section 5). ``make signoff``
+ended after 10,660 s with ``make signoff failed: signoff-scripts``, the
+clock tree script being the one that failed.
 
 .. code-block:: text
 
@@ -145,8 +150,8 @@ has no verdict.
 
 ``make signoff-scripts`` was run in the working tree on the final
 database, netlist, SPEF and GDS of R4, with the chain description that the
-run wrote, while the run's sign-off was going on; ``make signoff`` runs
-the same scripts again at its end.
+run wrote, while the run's sign-off was going on. ``make signoff`` ran the
+same scripts at its end, with the same figures and verdicts.
 
 .. table:: Own scripts on R4
 

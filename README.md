@@ -33,7 +33,7 @@ of commit 7ccb6c0.
 | Core insertion delay, slow | 3.0 ns or less | 4.30 ns (mean 2.65 ns) | `make check-clock-tree`, R4 |
 | Skew within each shift group, slow | 0.6 ns or less | 0.74, 1.74, 1.62 and 0.88 ns | `make check-clock-tree`, R4 |
 | Hold buffers | under 10% of cell area | 2.09% | `make check-hold-buffers`, R4 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.40% at 57.89 mW on `test=workload`; `test=shift_random` 0.27% (45.8 mW) on R2 | signoff ir, R4 and R2 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.40% at 57.89 mW on `test=workload`, 0.32% at 47.54 mW on `test=shift_random` | signoff ir, R4 |
 | FIFO write to `link_pause` | 95.5 ns | 57.5 ns at slow | `make check-pause-latency`, R4 |
 | Outline and starting utilization | 1.5 : 1, 52% | 1.5001 : 1, 52.09% (final 55.85%) | `make check-utilization`, R4 |
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R4 |

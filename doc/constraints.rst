@@ -335,7 +335,12 @@ hold in the functional modes as well, because their Liberty gives those
 checks no scan enable condition. In ``func`` and ``bist`` the paths from
 ``scan_in`` and to ``scan_out`` therefore cross between the stopped shift
 clocks and the functional clocks. Each is bounded by a ``set_max_delay`` of
-one shift period (40 ns) and has no hold check. The chain hops inside one
+one shift period (40 ns) and has no hold check toward or from a
+functional clock. With ``scan_mode`` held at 0 no register takes a shift
+clock, so that covers every scan port path in these modes; the flow,
+which leaves ``scan_mode`` free, still sees the hold of those paths on the
+shift clocks and repairs it as ``capture`` and ``shift`` time it. The
+chain hops inside one
 functional domain keep their setup and hold checks. A hop between domains
 passes through a lockup latch on the launching domain's clock, and the
 path from that latch to the next scan data pin, which is under another

@@ -105,6 +105,27 @@ gives the figures of ``func`` and ``shift`` those of ``capture``.
    capture   fast    +5.20   -0.29   as ``func`` at fast
    ========  ======  ======  ======  ===============================================================
 
+The worst setup path at slow, from the run's
+``timing/func/slow_1p08V_125C/setup.rpt`` (fanout, cap in fF, slew,
+delay and time in ns; clock paths left out):
+
+.. code-block:: text
+
+     3  100.3503    0.6369    0.7883    2.8405 ^ g_row[1].u_merge_lane.data_stage[5]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     4  154.6786    0.9722    0.9724    3.8130 ^ fanout7697/X (sg13g2_buf_1)
+     3  111.1249    0.7280    1.0423    4.8552 v _43687_/Y (sg13g2_inv_1)
+     8   69.7989    0.3667    0.5628    5.4180 v fanout7224/X (sg13g2_buf_1)
+     5   26.3341    0.1476    0.3341    5.7522 v fanout7223/X (sg13g2_buf_1)
+     8   39.4369    0.2105    0.3025    6.0546 v fanout7222/X (sg13g2_buf_1)
+     1  140.1776    1.7952    1.4656    7.5202 ^ _44100_/Y (sg13g2_a21oi_1)
+     1   29.0160    0.6208    0.8337    8.3539 v _44101_/Y (sg13g2_o21ai_1)
+     1    3.6612    0.1727    0.1883    8.5421 ^ _44107_/Y (sg13g2_nand3_1)
+     1    3.6135    0.0874    0.1202    8.6623 v _44108_/Y (sg13g2_nand2_1)
+     1  212.7018    2.6852    2.0567   10.7190 ^ _44109_/Y (sg13g2_nor2_1)
+                    2.6883    0.0800   10.7990 ^ g_row[1].u_merge_lane.beat_data[15]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                             -0.7538    9.5012   library setup time
+                                       -1.2978   slack (VIOLATED)
+
 The stream outputs miss by 0.16 ns at slow on 33 of 216 ports, and
 ``link_pause[11]`` misses output hold by 0.02 ns at fast. The final stage
 of the flow read -0.51 ns of setup on the same layout, with the nominal

@@ -339,3 +339,27 @@ clock stage moved their leaf buffers beside them, which fixed their clock
 pin slew, but the leaf buffers then lie far apart, and the buffer above
 them, ``clksplit_0`` (``buf_8``), drives 0.80 pF to them in 1.42 ns. The
 tree stage balances on placement estimates and does not see this.
+
+9 Trial G4: the sign-off's RC corners
+=====================================
+
+The sign-off times the slow corner with the extraction's capacitance
+times 1.12 and the fast corner with 0.88, while the flow estimates and
+extracts nominal RC: the final stage read -0.51 ns of setup on R4 where
+the sign-off read -1.30 ns. Trial G4 ran the global route stage on R4's
+clock tree database with the fitted layer capacitance scaled by 1.12 at
+slow and by 0.88 at fast, from uncommitted work, at eight threads.
+
+.. table:: Global route stage, R4 and G4, stage's own reading
+
+   ======  ===============  ==========  ==========  ==========  ==========
+   Run     Before repair    Setup       Setup TNS   Hold slow   Hold fast
+           setup (ns)       (ns)        (ns)        (ns)        (ns)
+   ======  ===============  ==========  ==========  ==========  ==========
+   R4      -9.46            -0.61       -5.4        +0.04       -0.23
+   G4      -13.12           -0.64       -4.7        -0.03       -0.42
+   ======  ===============  ==========  ==========  ==========  ==========
+
+G4 reaches about the same setup as R4 on the scaled capacitance, from
+which a sign-off reading nearer the flow's may be expected; G4 was not
+routed, so that is not shown, and the scaling is not in the flow.

@@ -42,8 +42,6 @@ repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # Flip-flops are counted at their scan twins' area, because scan
 # replacement follows before placement.
-set utilization  0.52
-set aspect       1.5
 set cell_area    0.0
 set scan_area    0.0
 set macro_area   0.0
@@ -73,10 +71,10 @@ foreach library [[ord::get_db] getLibs] {
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 
-set core_area   [expr {($scan_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze from 52% of the scan netlist at
+# 1.5 : 1. The utilization below is that of the current netlist.
+set core_width  3096.00
+set core_height 2063.88
 
 report_line [format "%-34s %12.0f um2" "standard cells, as synthesized" $cell_area]
 report_line [format "%-34s %12.0f um2" "standard cells, with scan twins" $scan_area]

@@ -109,3 +109,14 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min    = 2600
+
+# --------------------------------------------------------------------
+# Outline at RTL freeze
+# --------------------------------------------------------------------
+
+# Die of 3116.16 x 2086.56 um: the cells with their scan twins and the
+# sixteen SRAMs at 52% of the core, 1.5 : 1, with the grid margins
+[[goal]]
+figure = "die_area_um2"
+min    = 6495000
+max    = 6510000

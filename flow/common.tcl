@@ -31,12 +31,40 @@ proc report_line {text} {
 # Timing corners
 # --------------------------------------------------------------------
 
+# Capacitance scale of each corner against the nominal extraction
+set rc_corner_scale {slow 1.12 fast 0.88}
+
 proc read_corners {} {
   define_corners slow fast
   read_liberty -corner slow $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty -corner slow $::sram_dir/lib/${::sram_name}_slow_1p08V_125C.lib
   read_liberty -corner fast $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty -corner fast $::sram_dir/lib/${::sram_name}_fast_1p32V_m55C.lib
+}
+
+# Reads an extraction at each corner with the sign-off's capacitance
+# scale, written into a copy's C_UNIT, since read_spef takes no scale.
+proc read_corner_spef {path} {
+  foreach {corner scale} $::rc_corner_scale {
+    set scaled [file rootname $path]_$corner.spef
+    set in  [open $path]
+    set out [open $scaled w]
+    set found 0
+    while {!$found && [gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line match value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set found 1
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$found} {
+      error "no C_UNIT line in $path"
+    }
+    read_spef -corner $corner $scaled
+  }
 }
 
 # --------------------------------------------------------------------
@@ -83,9 +111,19 @@ proc read_constraints {{free 1} {cut_scan 1}} {
   }
   # The kit's layer RC puts Metal5 at half the capacitance that the
   # extraction finds on this design's long wires, so the flow's own fit
-  # replaces its signal layers.
+  # replaces its signal layers. The sign-off times the slow corner with
+  # 1.12 times the extracted capacitance and the fast one with 0.88, and
+  # so do the estimates here.
   source $::platform_dir/setRC.tcl
   source flow/layer_rc.tcl
+  foreach {corner scale} $::rc_corner_scale {
+    foreach {layer resistance capacitance} $layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+    set_wire_rc -corner $corner -clock  -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  }
 
   # The kit's fanout limit of 8, which the Liberty files give as their
   # default and repair does not read from them.

@@ -37,8 +37,7 @@ write_spef $build_dir/final.spef
 # Timing with extracted parasitics
 # --------------------------------------------------------------------
 
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+read_corner_spef $build_dir/final.spef
 set ::clock_tree_built 1
 foreach line [read_constraints 0] {
   report_line "sdc: $line"

@@ -10,7 +10,7 @@ ORFS_RESULTS     := $(SYNTH_DIR)/results/ihp-sg13g2/jerboa_fa/base
 OPENROAD         := openroad -no_init -threads $(FLOW_THREADS) -exit
 
 RTL_FILES         = design.json $(shell jq -r '.files[], (.inc // [])[]' design.json)
-FLOW_COMMON       = flow/common.tcl
+FLOW_COMMON       = flow/common.tcl flow/layer_rc.tcl
 FLOW_CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: synth floorplan place cts grt route eco final gds flow views ci-place check-floorplan route-trial flow-image gds-image layer-rc

@@ -129,7 +129,8 @@ global_connect
 set placement_errors [catch {check_placement -verbose -report_file_name $report_dir/10_grt_check.rpt} result]
 report_line "check_placement: [expr {$placement_errors ? $result : "clean"}]"
 
-estimate_parasitics -global_routing
+# The estimate is written out for the clock tree scripts on this stage.
+estimate_parasitics -global_routing -spef_file $build_dir/10_grt.spef
 foreach {corner delay} {slow max fast max slow min fast min} {
   report_line [format "%-34s %10.3f ns" "worst $delay slack, $corner" \
     [sta::worst_slack -$delay -corner $corner]]

@@ -9,10 +9,10 @@ SCRIPTS_GDS       ?= build/flow/final.gds
 SCRIPTS_NETLIST   ?= build/flow/final.v
 SCRIPTS_SYNTH     ?= build/flow/1_synth.v
 SCRIPTS_SCAN      ?= handoff/jerboa_fa.scan.json
-# The kit's extraction rules hold one corner, so both corners read the
-# same parasitics.
-SCRIPTS_SPEF_slow ?= build/flow/final.spef
-SCRIPTS_SPEF_fast ?= build/flow/final.spef
+# The kit's extraction rules hold one corner. The final stage writes a
+# copy for each corner with the sign-off's capacitance scale.
+SCRIPTS_SPEF_slow ?= build/flow/final_slow.spef
+SCRIPTS_SPEF_fast ?= build/flow/final_fast.spef
 SCRIPTS_CORNERS   ?= slow fast
 SCRIPTS_MODES     ?= func bist capture shift
 SCRIPTS_OPENROAD   = openroad -no_init -threads 4 -exit

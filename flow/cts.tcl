@@ -14,7 +14,10 @@ foreach line [read_constraints 1 0] {
 
 # Clock nets are routed on Metal4 and Metal5, whose resistance is a
 # quarter of the lower layers' that the platform's clock estimate takes.
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Without a corner, -layers takes the LEF's capacitance, not the fit's.
+foreach corner {slow fast} {
+  set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,6 +29,113 @@ foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
   lappend clock_nets [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
 }
 unset_dont_touch $clock_nets
+
+# --------------------------------------------------------------------
+# Clock gates by load cluster
+# --------------------------------------------------------------------
+
+# The aligner's descriptor gate clocked registers beside both merge
+# lanes, 680 um apart, and its tree reached 4.30 ns of insertion at slow
+# on R4. A gate whose loads spread over 400 um is cloned, one copy for
+# each cluster of loads within 300 um, split at the widest gap, and each
+# copy stands among its loads. The stream port gates are cloned for every
+# eight loads, so that the port registers hang on no tree of their own
+# (see the early clock gates).
+proc load_clusters {points limit {most 0}} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] < 2 || (max($width, $height) <= $limit && ($most == 0 || [llength $points] <= $most))} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set gap [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [load_clusters [lrange $points 0 [expr {$cut - 1}]] $limit $most] \
+    [load_clusters [lrange $points $cut end] $limit $most]]
+}
+
+set spread_limit  [expr {400 * $dbu}]
+set cluster_limit [expr {300 * $dbu}]
+set cloned_gates 0
+set gate_clones  0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  if {[llength $points] < 2} {
+    continue
+  }
+  set most 0
+  if {[string match *u_port_gate* [$inst getName]]} {
+    set most 8
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  if {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $spread_limit &&
+      ($most == 0 || [llength $points] <= $most)} {
+    continue
+  }
+  set clusters [lsort -integer -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
+    [load_clusters $points $cluster_limit $most]]
+  set copy 0
+  foreach cluster $clusters {
+    set mean_x [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 0}]] / [llength $cluster]}]
+    set mean_y [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
+    set nearest ""
+    set best 0
+    foreach point $cluster {
+      lassign $point x y iterm
+      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [$iterm getInst]
+        set best $distance
+      }
+    }
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$copy"]
+      set net [odb::dbNet_create $block "[$output getName]_copy$copy"]
+      $net setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach point $cluster {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_clones
+    }
+    $gate setLocation {*}[$nearest getLocation]
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+  incr cloned_gates
+}
+report_line "clock gates cloned by load cluster: $cloned_gates, $gate_clones copies"
 
 # --------------------------------------------------------------------
 # Sub-tree multiplexers
@@ -330,6 +440,7 @@ report_line "SRAM clock pins moved up the tree: $moved_pins, $moved_levels level
 # Each gate's clock pin is moved up by as many levels as its own tree
 # has, and one more for the gate, but not onto the multiplexer's net,
 # which the moved pins slowed by up to 0.4 ns.
+# The stream port gates are left to the east port branch below.
 set moved_gates 0
 set gate_levels 0
 foreach inst [$block getInsts] {
@@ -338,6 +449,9 @@ foreach inst [$block getInsts] {
   }
   set output [[$inst findITerm GCLK] getNet]
   if {$output eq "NULL"} {
+    continue
+  }
+  if {[string match *u_port_gate* [$inst getName]]} {
     continue
   }
   incr gate_levels [lift_pin [$inst findITerm CLK] [expr {[tree_depth $output] + 1}] 0]
@@ -358,6 +472,100 @@ foreach root [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
   incr moved_rows [lift_pin [[sta::sta_to_db_inst $root] findITerm A0] 20]
 }
 report_line "row multiplexer inputs moved up the trunk: $moved_rows levels in all"
+
+# --------------------------------------------------------------------
+# East port branch
+# --------------------------------------------------------------------
+
+# On R4 the east port registers saw 2.10 ns of insertion at slow, under
+# the row tree and the port gate's own tree, and 33 stream outputs missed
+# their budget by up to 0.16 ns. The port gate copies of each row and the
+# port registers outside the gate now hang on buffers of their own, eight
+# loads each, on the row multiplexer's net.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*df* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set port_buffers 0
+foreach mux [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
+  regexp {^g_row\[([01])\]} [plain_name [get_full_name $mux]] match row
+  set mux_net [[[sta::sta_to_db_inst $mux] findITerm X] getNet]
+  set sinks [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match "g_row?${row}?.u_packer.u_port_gate.*" [plain_name [$inst getName]]] &&
+        [string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      dict set sinks [$inst getName] [$inst findITerm CLK]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match "axis${row}_*" [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set register [port_register $bterm]
+    if {$register eq ""} {
+      continue
+    }
+    set clock_pin [$register findITerm CLK]
+    set gated 0
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {!$gated} {
+      dict set sinks [$register getName] $clock_pin
+    }
+  }
+  set points {}
+  dict for {name iterm} $sinks {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set points [lsort -integer -index 1 $points]
+  for {set first 0} {$first < [llength $points]} {incr first 8} {
+    set group [lrange $points $first [expr {$first + 7}]]
+    set name "clkport_${port_buffers}"
+    set buffer [odb::dbInst_create $block $root_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      lassign $point x y iterm
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $mux_net
+    [$buffer findITerm X] connect $output
+    incr port_buffers
+  }
+  report_line "east port branch of row $row: [dict size $sinks] clock pins"
+}
+report_line "east port branch buffers: $port_buffers"
 
 # --------------------------------------------------------------------
 # Fanout of the tree nets
@@ -445,6 +653,9 @@ report_line "tree buffers without a load removed: $removed"
 # Loads of a spread net that lie over 300 um from its driver, other than
 # tree buffers, take a buffer of their own beside them, shared by loads
 # within 100 um, up to eight a buffer.
+# The tree builder's long-wire buffers (max_length) follow the same rule,
+# since one of them left 448 ps of clock slew at typical at
+# u_test_clocks.test_reset_n[0] on R4.
 proc load_points {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -465,7 +676,7 @@ set far_limit   [expr {300 * $dbu}]
 set share_limit [expr {100 * $dbu}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(clkbuf_|clksplit_)} $name] || [$inst getPlacementStatus] eq "FIRM"} {
+  if {![regexp {^(clkbuf_|clksplit_|max_length)} $name] || [$inst getPlacementStatus] eq "FIRM"} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -550,7 +761,9 @@ set ::clock_tree_built 1
 foreach line [read_constraints] {
   report_line "sdc after the tree: $line"
 }
-set_wire_rc -clock -layers {Metal4 Metal5}
+foreach corner {slow fast} {
+  set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+}
 estimate_parasitics -placement
 
 foreach {corner delay} {slow max fast min slow min} {

@@ -48,10 +48,15 @@ module jfa_aligner
   output logic [4:0]            missing_count
 );
 
-  // The readers register the next line and their head before the compare,
-  // so a status reflects a release three cycles later. One cycle is spare.
-  localparam logic [2:0] HOLDOFF_CYCLES = 3'd4;
+  // The readers register the next line, their head and the key compare
+  // before the status, and the status is registered again here, so the
+  // statuses reflect a release five cycles later. One cycle is spare.
+  localparam logic [2:0] HOLDOFF_CYCLES = 3'd6;
   localparam logic [1:0] ROW_LINES      = 2'd2;
+
+  logic [CHIPS-1:0][1:0] status_held;
+  logic [ROWS-1:0][15:0] row_frame_held;
+  logic [ROWS-1:0]       row_counter_held;
 
   logic [CHIPS-1:0] ready;
   logic [CHIPS-1:0] matched;
@@ -101,6 +106,25 @@ module jfa_aligner
   logic timer_clock;
 
   // ------------------------------------------------------------------
+  // Reader inputs
+  // ------------------------------------------------------------------
+
+  // The statuses and row buses come from readers up to 2.3 mm away, so
+  // they are registered here and the release decision starts from local
+  // flip-flops.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      status_held      <= '0;
+      row_frame_held   <= '0;
+      row_counter_held <= '0;
+    end else begin
+      status_held      <= status;
+      row_frame_held   <= row_match_frame;
+      row_counter_held <= row_match_counter;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Chip status decode
   // ------------------------------------------------------------------
 
@@ -108,9 +132,9 @@ module jfa_aligner
   // acquisition already discards every tag up to line 0 on every chip.
   always_comb begin
     for (int i = 0; i < CHIPS; i++) begin
-      ready[i]   = status[i] != STATUS_NONE;
-      matched[i] = status[i] == STATUS_MATCH || status[i] == STATUS_MATCH_FULL;
-      full[i]    = status[i] == STATUS_MATCH_FULL;
+      ready[i]   = status_held[i] != STATUS_NONE;
+      matched[i] = status_held[i] == STATUS_MATCH || status_held[i] == STATUS_MATCH_FULL;
+      full[i]    = status_held[i] == STATUS_MATCH_FULL;
       waiting[i] = chip_enable[i] && !timeout_marks[i] && !(resync_mask[i] && !acquire);
     end
   end
@@ -205,8 +229,8 @@ module jfa_aligner
   // Next line
   // ------------------------------------------------------------------
 
-  assign bus_frame      = row_match_frame[0] | row_match_frame[1];
-  assign bus_counter    = |row_match_counter;
+  assign bus_frame      = row_frame_held[0] | row_frame_held[1];
+  assign bus_counter    = |row_counter_held;
   assign following_line = {next_frame, next_line} + 24'd1;
 
   jfa_clock_gate u_line_gate (

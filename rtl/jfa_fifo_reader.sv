@@ -113,17 +113,27 @@ module jfa_fifo_reader
   // Head classification
   // ------------------------------------------------------------------
 
-  jfa_tag_t  head_copy;
-  logic      head_copy_valid;
-  logic      acquire_copy;
-  logic      floor_copy;
-  logic      run_copy;
+  jfa_tag_t    head_copy;
+  logic        head_copy_valid;
+  logic        acquire_copy;
+  logic        floor_copy;
+  logic        run_copy;
   logic [15:0] next_frame_copy;
   logic [7:0]  next_line_copy;
-  line_key_t head_key;
-  line_key_t next_key;
-  line_key_t key_difference;
-  logic      drop_pending;
+  line_key_t   head_key;
+  line_key_t   next_key;
+  line_key_t   key_difference;
+  logic        key_valid;
+  logic        key_equal;
+  logic        key_older;
+  logic        key_acquire;
+  logic        key_floor;
+  logic        key_bad;
+  logic        key_line_zero;
+  logic [15:0] key_frame;
+  logic        key_counter;
+  logic        drop_pending;
+  logic        drop_popped;
   logic      resyncing;
   logic      take;
   logic      drop_released;
@@ -139,9 +149,10 @@ module jfa_fifo_reader
   logic      acquired;
 
   // The broadcast next line and modes, and the head tag, are registered
-  // here before the compare. This keeps the wires from the east strip
-  // and the read of the link-domain tag entries out of the compare path.
-  // The status therefore follows a pop by three cycles, inside the
+  // here before the compare, and the compare is registered before the
+  // status. This keeps the wires from the east strip, the read of the
+  // link-domain tag entries and the key subtraction in separate cycles.
+  // The status therefore follows a pop by four cycles, inside the
   // aligner's hold-off.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -167,22 +178,51 @@ module jfa_fifo_reader
   assign next_key       = {next_frame_copy, next_line_copy};
   assign key_difference = head_key - next_key;
 
-  assign take          = release_take && head_valid && !flush;
-  assign drop_released = release_drop && head_valid && !flush;
+  // Key compare
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      key_valid     <= 1'b0;
+      key_equal     <= 1'b0;
+      key_older     <= 1'b0;
+      key_acquire   <= 1'b0;
+      key_floor     <= 1'b0;
+      key_bad       <= 1'b0;
+      key_line_zero <= 1'b0;
+      key_frame     <= '0;
+      key_counter   <= 1'b0;
+    end else begin
+      key_valid     <= head_copy_valid && !pop && !flush;
+      key_equal     <= head_key == next_key;
+      key_older     <= key_difference[23];
+      key_acquire   <= acquire_copy;
+      key_floor     <= floor_copy;
+      key_bad       <= !head_copy.crc_ok || !head_copy.length_ok;
+      key_line_zero <= head_copy.line == '0;
+      key_frame     <= head_copy.frame;
+      key_counter   <= head_copy.counter;
+    end
+  end
+
+  // The aligner sees a status two cycles after it is formed, so a release
+  // pulse can still name a head that this reader dropped on its own one
+  // cycle before (a chip disabled while matched). Such a pulse is ignored,
+  // because no later head can have been reported by then.
+  assign take          = release_take && head_valid && !flush && !drop_popped;
+  assign drop_released = release_drop && head_valid && !flush && !drop_popped;
   assign pop           = drop_pending || take || drop_released;
 
   // A head is examined only when it did not leave the queue in this cycle.
-  assign examine    = head_copy_valid && !pop && !flush;
-  assign bad        = !head_copy.crc_ok || !head_copy.length_ok;
-  assign line_zero  = head_copy.line == '0;
+  assign examine    = key_valid && !pop && !flush;
+  assign bad        = key_bad;
+  assign line_zero  = key_line_zero;
   assign waiting    = resyncing && !line_zero;
   assign compared   = examine && !bad && run_copy && !waiting;
   // In an acquisition after BIST, N still holds the line after the last
   // release, and a line-0 tag older than it is stale.
-  assign acquired   = line_zero && !(floor_copy && key_difference[23]);
-  assign matched    = compared && (acquire_copy ? acquired : (head_key == next_key));
-  assign stale      = compared && (acquire_copy ? !acquired : key_difference[23]);
-  assign newer      = compared && !acquire_copy && !matched && !stale;
+  assign acquired   = line_zero && !(key_floor && key_older);
+  assign matched    = compared && (key_acquire ? acquired : key_equal);
+  assign stale      = compared && (key_acquire ? !acquired : key_older);
+  assign newer      = compared && !key_acquire && !matched && !stale;
   assign quiet_drop = examine && !bad && (!run_copy || waiting);
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -202,6 +242,7 @@ module jfa_fifo_reader
       match_frame   <= '0;
       match_counter <= 1'b0;
       drop_pending  <= 1'b0;
+      drop_popped   <= 1'b0;
       drop_bad      <= 1'b0;
       drop_stale    <= 1'b0;
     end else begin
@@ -212,9 +253,10 @@ module jfa_fifo_reader
       end else begin
         status <= STATUS_NONE;
       end
-      match_frame   <= matched ? head_copy.frame : '0;
-      match_counter <= matched && head_copy.counter;
+      match_frame   <= matched ? key_frame : '0;
+      match_counter <= matched && key_counter;
       drop_pending  <= (examine && bad) || stale || quiet_drop;
+      drop_popped   <= drop_pending;
       drop_bad      <= examine && bad;
       drop_stale    <= stale;
     end
@@ -328,9 +370,8 @@ module jfa_fifo_reader
   // Read path
   // ------------------------------------------------------------------
 
-  logic read_blank;
-  logic read_blank_late;
   logic read_active_late;
+  logic read_held;
   logic address_clock;
   logic data_clock;
 
@@ -349,24 +390,25 @@ module jfa_fifo_reader
     end
   end
 
-  // A request with no released slot returns a zero word.
+  // A request with no released slot reads nothing and so returns zero.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sram_read_enable <= 1'b0;
-      read_blank       <= 1'b0;
       read_active_late <= 1'b0;
-      read_blank_late  <= 1'b0;
+      read_held        <= 1'b0;
     end else begin
       sram_read_enable <= read_request && queue_ready;
-      read_blank       <= read_request && !queue_ready;
       read_active_late <= sram_read_enable || sram_bist_read;
-      read_blank_late  <= read_blank;
+      read_held        <= read_active_late;
     end
   end
 
+  // The word is held for one cycle and then cleared, so the merge lane ORs
+  // the eight readers of its row instead of selecting one. This keeps the
+  // chip select of the lane off the wires that cross the channel.
   jfa_clock_gate u_data_gate (
     .clock       (clock),
-    .enable      (read_active_late || read_blank_late),
+    .enable      (read_active_late || read_held),
     .test_enable (test_enable),
     .gated_clock (data_clock)
   );
@@ -374,8 +416,10 @@ module jfa_fifo_reader
   always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_data <= '0;
+    end else if (read_active_late) begin
+      read_data <= sram_read_data;
     end else begin
-      read_data <= read_blank_late ? '0 : sram_read_data;
+      read_data <= '0;
     end
   end
 

@@ -59,8 +59,6 @@ module jfa_merge_lane
 
   typedef struct packed {
     logic                  valid;
-    logic [ORDER_BITS-1:0] chip;
-    logic                  zero;
     logic                  last;
     logic                  lost;
   } beat_stage_t;
@@ -281,8 +279,6 @@ module jfa_merge_lane
       end
     end else begin
       stage[0].valid <= issue;
-      stage[0].chip  <= chip;
-      stage[0].zero  <= in_gap || !chip_present || line_lost;
       stage[0].last  <= last_beat;
       stage[0].lost  <= line_lost;
       for (int s = 1; s <= READ_LATENCY; s++) begin
@@ -291,8 +287,17 @@ module jfa_merge_lane
     end
   end
 
+  // Only the reader that was read drives a word in this cycle, and the
+  // others drive zero, so the row is gathered with an OR. A gap, a missing
+  // chip or a lost line sends no request, and so gathers a zero word.
+  always_comb begin
+    selected = '0;
+    for (int k = 0; k < ROW_CHIPS; k++) begin
+      selected = selected | read_data[k];
+    end
+  end
+
   assign data_stage = stage[READ_LATENCY];
-  assign selected   = read_data[data_stage.chip];
 
   jfa_clock_gate u_beat_gate (
     .clock       (clock),
@@ -305,7 +310,7 @@ module jfa_merge_lane
   always_ff @(posedge beat_clock or negedge reset_n) begin
     if (!reset_n) begin
       beat_data <= '0;
-    end else if (data_stage.zero || link_in_reset) begin
+    end else if (link_in_reset) begin
       beat_data <= '0;
     end else if (ROW == 0) begin
       beat_data <= selected;

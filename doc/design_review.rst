@@ -116,7 +116,36 @@ and row F4 was found when the chains were first stitched.
                    477, 198, 97 and 32 flip-flops) gives that.      1.8%.
    ====  ========  ===============================================  ===============================================  ===========================================
 
-4 State of the covering runs
+4 Findings of the read path change
+==================================
+
+Layout R4 missed setup on the paths between the readers and the east
+strip (``runs/paths_r4.rst``). The read select, the reader compare and
+the aligner inputs were restructured in commit c85ed44. The rows below
+keep the cases in the same form. The change has not yet been reviewed by
+a reader outside it, and no layout has been built from it.
+
+.. table:: Read path change
+
+   ====  ========  ===============================================  ===============================================  ===========================================
+   ID    Severity  Failing case                                     Fix                                              Covering test or run
+   ====  ========  ===============================================  ===============================================  ===========================================
+   D1    high      On R4 the row 1 merge lane's chip select         Each reader drives 0 when it was not read, and   ``make bench`` and the sign-off bench check
+                   reaches its eight-way multiplexer through        the lane ORs the eight readers into              on commit c85ed44 (12 runs, 2615 pixels per
+                   ``sg13g2_buf_1`` buffers whose last gates drive  ``beat_data``. Read latency and the eight        kcycle as before). The ``bist`` run covers
+                   0.5 to 1.1 mm. Setup misses by 1.30 ns at slow.  credits are unchanged.                           the reader compare. Layout timing: not run.
+   D2    high      On R4 the compare of chip 15 misses by 1.14 ns   The key compare is registered in the reader,     ``make bench`` on commit c85ed44, runs
+                   and the status of chip 4 to the release by       and the statuses and row buses at the            ``skew``, ``errors`` and ``resets``.
+                   0.83 ns, with wires of up to 1.3 mm in the same  aligner's inputs. The hold-off grows from four   Layout timing: not run.
+                   cycle as the logic.                              to six cycles.
+   D3    medium    With the status two cycles older at the          The reader ignores a release pulse in the        None. The ``registers`` run disables a
+                   aligner, a chip disabled while its head is       cycle after a drop of its own.                   chip in mid-traffic but is not made to hit
+                   matched drops the head itself, and a                                                              the one-cycle window.
+                   ``release_drop`` from the old status one cycle
+                   later pops the next head.
+   ====  ========  ===============================================  ===============================================  ===========================================
+
+5 State of the covering runs
 ============================
 
 The bench runs named above pass on the RTL of commit 7ccb6c0 at

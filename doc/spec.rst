@@ -237,12 +237,14 @@ the others after one lost line drops its next tag as stale, which clears
 the mark, so it is waited for again from the following line. A chip that
 is later than ``TIMEOUT`` on every line costs one time-out per line.
 
-The release decision takes exactly one core cycle, from the readers'
-registered status bits to the release register. It is neither pipelined
-nor given a multicycle path, so that no read slot is lost. Each reader
-registers the broadcast N and its head tag before the compare, so a status
-reflects a release three cycles after it. The aligner ignores the status
-bits for four cycles after a release, which leaves one cycle spare.
+The release decision takes exactly one core cycle, from the aligner's
+registered copy of the status bits to the release register. It is neither
+pipelined nor given a multicycle path, so that no read slot is lost. Each
+reader registers the broadcast N and its head tag, then the key compare,
+then its status, and the aligner registers the status again, so the
+aligner sees a release reflected five cycles after it. The aligner ignores
+the status bits for six cycles after a release, which leaves one cycle
+spare.
 
 At a release, the chips in ``MATCH`` or ``MATCH_FULL`` are present and pop
 their head tag into their release queue. Every other chip is missing. When
@@ -571,7 +573,10 @@ pins. The east strip holds the frame aligner, the status counters, the BIST
 sequencer, the domain control and configuration shadows, the merge lanes and
 the packers. It reaches both channels without crossing an SRAM, so the
 readers' match bits, the release and the next-line broadcast run along the
-channels on Metal3 and Metal5. Only the register block, the test clocks and
+channels on Metal3 and Metal5. The statuses and row buses are registered
+on arrival in the east strip. The merge lanes gather a row's read data
+with an OR of the readers, each of which drives 0 when it was not read,
+so no chip select runs back along the channel. Only the register block, the test clocks and
 the resets cross the SRAM rows, through the spine between columns 1 and 2,
 the 20 um gaps between SRAMs of a row and the west and east strips. The
 spine is sized from the counted crossing signals and is at least 60 um

@@ -187,7 +187,7 @@ destination, or are held data qualified by a synchronized signal.
    ``read_request``          in   1      From the merge lane, read one word of the oldest released slot
    ``read_word``             in   7      Word within the slot
    ``read_last``             in   1      With the last read of the slot, marks it done
-   ``read_data``             out  32     Registered SRAM read data, see below
+   ``read_data``             out  32     Registered SRAM read data for one cycle, else 0
    ``drop_bad``              out  1      Pulse, a CRC or length tag was dropped
    ``drop_stale``            out  1      Pulse, a stale tag was dropped
    ``sram_*``                out         Port B and BIST pins of the SRAM wrapper
@@ -196,11 +196,25 @@ destination, or are held data qualified by a synchronized signal.
    ========================  ===  =====  =================================================================================
 
 The reader samples ``read_request`` at core edge E and registers the SRAM
-address at E, the SRAM takes it at E + 1, and ``read_data`` loads at E + 2
-and holds the word until the next read. A merge lane that registers its
-request at edge k therefore sees the word after edge k + 3
-(``READ_LATENCY`` = 3). The scan bypass and the memory enable hold are in
-the SRAM wrapper.
+address at E, the SRAM takes it at E + 1, and ``read_data`` loads at E + 2.
+It holds the word for one cycle and is cleared at E + 3 unless another
+read follows, so a reader that was not read drives 0. A request with no
+released slot reads nothing and returns 0 in the same way. A merge lane
+that registers its request at edge k therefore sees the word after edge
+k + 3 (``READ_LATENCY`` = 3). A BIST read loads ``read_data`` at the same
+edge, and the collar compares it in the one cycle that it is held. The
+scan bypass and the memory enable hold are in the SRAM wrapper.
+
+The head compare takes three register stages. The head tag and the
+broadcast N are copied into the reader, the key compare (equal, older) is
+registered, and the status, row bus bits and drops are registered from
+it. Each stage is cleared when the head is popped, so no stage acts on a
+head that has left the queue. A status therefore reflects a pop four
+cycles after it. A ``release_take`` or ``release_drop`` that arrives in the
+cycle after a drop of the reader's own (``drop_pending``) is ignored. It
+can only name the dropped head, because the aligner registers the
+statuses once more and no later head can have been reported by then. This
+happens when a chip is disabled while its head is matched.
 
 4.4 SRAM wrapper
 ----------------
@@ -218,8 +232,9 @@ its BIST port low. It holds every memory enable low while ``scan_mode`` is 1.
 4.5 Frame aligner
 -----------------
 
-Inputs are the sixteen registered statuses, the two row OR buses
-(``match_frame``, ``match_counter`` of the chips of each row, ORed), the
+Inputs are the sixteen registered statuses and the two row OR buses
+(``match_frame``, ``match_counter`` of the chips of each row, ORed), which
+the aligner registers again on arrival, the
 core shadow (``run``, ``chip_enable``, ``timeout``), ``line_done`` of each
 merge lane, ``hold`` from the BIST sequencer, ``open`` of the core domain,
 and ``restart`` (pulse: acquire and resynchronize every chip). Outputs are
@@ -236,9 +251,10 @@ outstanding) and the event pulses ``line_released``, ``line_skipped`` and
 
 The merge lane of row ``r`` (parameter ``ROW``) keeps a two-entry queue of
 release descriptors, drives ``read_request[7:0]``, the shared ``read_word``
-and ``read_last[7:0]`` to the readers of its row, takes their ``read_data``
-through its eight-way select, and pulses ``line_done`` when the row's line
-is read. It sends beats of two pixels in module order to the packer, with
+and ``read_last[7:0]`` to the readers of its row, gathers their
+``read_data`` with an OR, and pulses ``line_done`` when the row's line is
+read. Only the reader that was read three cycles before drives a word, so
+a gap, a missing chip or a lost line gathers 0 without a select. It sends beats of two pixels in module order to the packer, with
 the line descriptor on the first beat and a ``lost`` flag when a link reset
 was seen during the line. Flow control is by credits: the packer's input
 buffer holds eight beats, and the merge lane issues a read only when a

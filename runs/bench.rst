@@ -397,3 +397,34 @@ workload still prints ``FIGURE pixels_per_kcycle 2615``. Depth 3 was not
 run with the corrected bench. The sign-off bench, mutant and coverage
 checks were run with it later, in section 4.3 and in the ``make signoff``
 run on layout R3 (``runs/signoff.rst``).
+
+8 Read path change
+==================
+
+The RTL of commit c85ed44 gathers each row's read data with an OR, since
+a reader now clears its ``read_data`` one cycle after a read, and adds a
+register stage to the reader compare and to the aligner inputs
+(``runs/paths_r4.rst``). The bench was not changed. The runs below were
+made on that RTL.
+
+.. table:: Runs on the read path change
+
+   ===================================================================  =============================================
+   Command                                                              Result
+   ===================================================================  =============================================
+   ``make bench TB_THREADS=3``                                          12 of 12 pass, 30.7 s of simulation
+   ``signoff run signoff/jerboa_fa.toml --only lock,design,bench``      PARTIAL, design and bench pass (18 of 18
+   ``-j 3 --out build/signoff_bench``                                   bench items), lock not applicable
+   ``make assert-cases``                                                16 of 16 cases fire their assertion
+   ===================================================================  =============================================
+
+The workload still prints ``FIGURE pixels_per_kcycle 2615``, so the
+longer status path costs no throughput.
+The hold-off after a release is two cycles longer, but a release comes
+at most once per 1,031-cycle line. The mutant and coverage checks, the
+gate-level runs and the other tag-queue depths were not run on this RTL.
+No run is made to hit the case of row D3 in ``doc/design_review.rst``, a
+chip disabled in the cycle window where its reader drops a matched head
+on its own, so the reader's rule for it is not exercised, and a mutant
+there would be expected to survive.
+

@@ -104,3 +104,35 @@ The core area that 52% gives is (917,936 + 2,410,402) / 0.52, which is
 6,400,650 um2, or 3,098.5 x 2,065.7 um at 1.5 : 1 before rounding to the
 row and site grid.
 
+
+4 Synthesis after the read path change
+======================================
+
+The RTL of commit c85ed44 (OR gather of the read data, registered key
+compare in the readers, registered aligner inputs) was synthesized with
+``make synth`` into ``build/synth``, and its parent b3c1207 the same way
+from an exported copy. Both were also run through a plain flat Yosys
+script like that of section 1 (``synth -flatten``, ``dfflibmap`` and
+``abc`` with the slow Liberty), which counts without the SRAMs. The
+figures below are read from ORFS's ``synth_stat.txt`` and the Yosys
+``stat`` output.
+
+.. table:: Synthesis before and after the read path change
+
+   ======================================  ==========  ==========  =========
+   Figure                                  b3c1207     c85ed44     Change
+   ======================================  ==========  ==========  =========
+   Cells, ORFS synthesis, with SRAMs       42,621      42,187      -434
+   Flip-flops, ORFS synthesis              10,618      11,036      +418
+   Cell area, ORFS synthesis, no SRAMs     814,999     827,391     +12,392
+   Cells, flat Yosys, no SRAMs             30,205      29,980      -225
+   ======================================  ==========  ==========  =========
+
+The flat count of b3c1207 is 1,311 cells above the 28,894 of section 1,
+which was taken from the older RTL of commit 9af73f8. The change removes
+the two eight-way selects and their select buffers and adds about 26
+flip-flops to each reader and 66 to the aligner. With the scan twins
+(14.5 um2 more for each flip-flop) the cell area grows by about
+18,500 um2, which would move the utilization of the frozen outline from
+52.09% to about 52.38%. That figure is an estimate from synthesis, since
+the floorplan stage was not run on this netlist.

@@ -70,8 +70,8 @@ $(eval $(call model_run,msg_threshold,jfa_align_msg,THRESHOLD=3,packet ignored b
 # --------------------------------------------------------------------
 
 $(eval $(call model_run,cycle,jfa_align_cycle,,pass))
-$(eval $(call model_run,cycle_hold_off_2,jfa_align_cycle,HOLD_OFF=2,pass))
-$(eval $(call model_run,cycle_hold_off_1,jfa_align_cycle,HOLD_OFF=1,aligner decides on a status of an older line))
+$(eval $(call model_run,cycle_hold_off_3,jfa_align_cycle,HOLD_OFF=3,pass))
+$(eval $(call model_run,cycle_hold_off_2,jfa_align_cycle,HOLD_OFF=2,aligner decides on a status of an older line))
 $(eval $(call model_run,cycle_list_stall,jfa_align_cycle,FIX_LIST_STALL=false,merge lane list of released lines overflows))
 $(eval $(call model_run,cycle_disabled,jfa_align_cycle,FIX_DISABLED=false,every link finishes and every queue drains))
 $(eval $(call model_run,cycle_lag,jfa_align_cycle,LAG_MODE=true,pass))

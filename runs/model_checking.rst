@@ -17,8 +17,9 @@ were checked with rumur.
   their heads with N, and the aligner releases. It also has the core reset,
   the link reset and BIST.
 - ``model/murphi/jfa_align_cycle.m`` is the cycle model of the core
-  pipeline. It has the registered two-bit reader status, the release
-  decision in one cycle, the hold-off of three cycles, the release queues,
+  pipeline. It has the registered two-bit reader status, the aligner's
+  register of it, the release decision in one cycle, the hold-off of four
+  cycles, the release queues,
   the merge lanes' list of released lines and slot freeing in write order.
   Its only stalls are the release-queue stall and the list stall, and its
   only bypass counts a merge lane's finish before the stall in the same
@@ -57,7 +58,7 @@ are listed below.
    Faults per trace        2                           2
    Resets per trace        1 (core, link or BIST)      none
    ``TIMEOUT``             untimed, bounded            4 cycles
-   Hold-off                refreshed status            3 cycles
+   Hold-off                refreshed status            4 cycles
    ======================  ==========================  ==========================
 
 The message model has no clock, so three timing constants stand for the
@@ -84,36 +85,37 @@ faults and the merge lanes never stall.
 ``rumur --threads 2 --deadlock-detection off``, compiles it with
 ``cc -O2 -mcx16`` and runs it, one run after another. Rumur v2025.02.02-1
 and cc 12.4.0 were used. The runs and their results are listed below, as
-seen in the last full ``make model``, which took 6 min 13 s.
+seen in the last full ``make model``, run with ``MODEL_THREADS=3`` on the
+cycle model with the aligner's status register, which took 12 min 21 s.
 
 .. table:: Runs of ``make model``
 
-   ====================  =======  =======================================  ============================================  =========  ====
+   ====================  =======  =======================================  ============================================  =========  =====
    Run                   Model    Change                                   Expected result                               States     Time
-   ====================  =======  =======================================  ============================================  =========  ====
-   ``msg``               message  none                                     no error                                      1,803,316  45 s
+   ====================  =======  =======================================  ============================================  =========  =====
+   ``msg``               message  none                                     no error                                      1,803,316  48 s
    ``msg_excused``       message  ``FIX_EXCUSED`` false                    acquisition ends with no chip present         25         0 s
-   ``msg_list_stall``    message  ``FIX_LIST_STALL`` false                 merge lane list of released lines overflows   42,406     0 s
-   ``msg_link_reset``    message  ``FIX_LINK_RESET`` false                 merge lane reads a slot it does not own       27,427     0 s
-   ``msg_reset_timer``   message  ``FIX_RESET_TIMER`` false                acquisition ends with no chip present         1,553      0 s
-   ``msg_bist_floor``    message  ``FIX_BIST_FLOOR`` false                 line released twice or out of order           23,404     1 s
-   ``msg_disabled``      message  ``FIX_DISABLED`` false                   chips disagree on the frame at acquisition    19,076     0 s
-   ``msg_slow_core``     message  ``FAST_CORE`` false                      chips disagree on the frame at acquisition    57,172     0 s
-   ``msg_skew``          message  ``BOUNDED_SKEW`` false                   chips disagree on the frame at acquisition    13,677     0 s
-   ``msg_timeout``       message  ``BOUNDED_TIMEOUT`` false                chips disagree on the frame at acquisition    23,995     0 s
-   ``msg_threshold``     message  ``THRESHOLD`` 3                          packet ignored by overflow                    41,795     0 s
-   ``cycle``             cycle    none                                     no error                                      623,916    70 s
-   ``cycle_hold_off_2``  cycle    ``HOLD_OFF`` 2                           no error                                      483,677    50 s
-   ``cycle_hold_off_1``  cycle    ``HOLD_OFF`` 1                           aligner decides on a status of an older line  9,870      0 s
-   ``cycle_list_stall``  cycle    ``FIX_LIST_STALL`` false                 merge lane list of released lines overflows   181,724    3 s
-   ``cycle_disabled``    cycle    ``FIX_DISABLED`` false                   liveness fails                                798,182    92 s
-   ``cycle_lag``         cycle    ``LAG_MODE``, lag 2                      no error                                      378        0 s
-   ``cycle_lag_1``       cycle    ``LAG_MODE``, lag 1                      no error                                      399        0 s
-   ``cycle_lag_3``       cycle    ``LAG_MODE``, lag 3                      no error                                      368        0 s
-   ``cycle_lag_mark``    cycle    ``LAG_MODE``, lag 2, ``FIX_MARK`` false  late chip loses a second good line in a row   134        0 s
-   ``cycle_lag_1_mark``  cycle    ``LAG_MODE``, lag 1, ``FIX_MARK`` false  late chip loses a second good line in a row   133        0 s
-   ``cycle_lag_3_mark``  cycle    ``LAG_MODE``, lag 3, ``FIX_MARK`` false  late chip loses a second good line in a row   137        0 s
-   ====================  =======  =======================================  ============================================  =========  ====
+   ``msg_list_stall``    message  ``FIX_LIST_STALL`` false                 merge lane list of released lines overflows   33,644     0 s
+   ``msg_link_reset``    message  ``FIX_LINK_RESET`` false                 merge lane reads a slot it does not own       18,240     0 s
+   ``msg_reset_timer``   message  ``FIX_RESET_TIMER`` false                acquisition ends with no chip present         2,171      0 s
+   ``msg_bist_floor``    message  ``FIX_BIST_FLOOR`` false                 line released twice or out of order           34,133     0 s
+   ``msg_disabled``      message  ``FIX_DISABLED`` false                   chips disagree on the frame at acquisition    37,069     0 s
+   ``msg_slow_core``     message  ``FAST_CORE`` false                      chips disagree on the frame at acquisition    23,016     0 s
+   ``msg_skew``          message  ``BOUNDED_SKEW`` false                   chips disagree on the frame at acquisition    18,560     0 s
+   ``msg_timeout``       message  ``BOUNDED_TIMEOUT`` false                chips disagree on the frame at acquisition    10,696     1 s
+   ``msg_threshold``     message  ``THRESHOLD`` 3                          packet ignored by overflow                    64,216     1 s
+   ``cycle``             cycle    none                                     no error                                      1,282,316  172 s
+   ``cycle_hold_off_3``  cycle    ``HOLD_OFF`` 3                           no error                                      1,004,724  135 s
+   ``cycle_hold_off_2``  cycle    ``HOLD_OFF`` 2                           aligner decides on a status of an older line  31,836     0 s
+   ``cycle_list_stall``  cycle    ``FIX_LIST_STALL`` false                 merge lane list of released lines overflows   526,708    10 s
+   ``cycle_disabled``    cycle    ``FIX_DISABLED`` false                   liveness fails                                1,748,824  243 s
+   ``cycle_lag``         cycle    ``LAG_MODE``, lag 2                      no error                                      462        0 s
+   ``cycle_lag_1``       cycle    ``LAG_MODE``, lag 1                      no error                                      467        0 s
+   ``cycle_lag_3``       cycle    ``LAG_MODE``, lag 3                      no error                                      462        0 s
+   ``cycle_lag_mark``    cycle    ``LAG_MODE``, lag 2, ``FIX_MARK`` false  late chip loses a second good line in a row   160        0 s
+   ``cycle_lag_1_mark``  cycle    ``LAG_MODE``, lag 1, ``FIX_MARK`` false  late chip loses a second good line in a row   175        0 s
+   ``cycle_lag_3_mark``  cycle    ``LAG_MODE``, lag 3, ``FIX_MARK`` false  late chip loses a second good line in a row   167        0 s
+   ====================  =======  =======================================  ============================================  =========  =====
 
 Every run stayed under five minutes, so nothing was cut down for time.
 The counts of the runs that explore the whole space repeat exactly. A run
@@ -341,6 +343,19 @@ the head tag in each reader, for timing, which adds one cycle to the status
 path. Its hold-off was raised to four cycles to keep the spare cycle. The
 cycle model was not changed to include the extra register and was not run
 again.
+
+For the long paths of layout R4 the RTL of commit c85ed44 registers the
+key compare in each reader and the statuses again at the aligner's
+inputs, and its hold-off is six cycles. The cycle model now has the
+aligner's register (``held``), which the decision, the marks and the
+time-out counter read, and a hold-off of four cycles. With it a hold-off
+of three cycles passes and one of two fails on the trace above, one cycle
+later, so four leave one spare cycle. The two copy stages inside the
+reader (head tag and next line, then the key compare) are still left out
+of the model, and they account for the two further cycles of the RTL's
+hold-off. The reader's rule that ignores a release pulse after a drop of
+its own (row D3 of the design review) is not in the model either, because
+the model's chips are enabled or disabled from the start.
 
 Test: an RTL assertion that the aligner never uses a status registered in
 a pop cycle.

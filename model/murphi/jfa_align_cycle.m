@@ -16,7 +16,7 @@ const
   LINE_COUNT     : FRAMES * LINES;
   RELEASE_DEPTH  : 2;
   LIST_DEPTH     : 2;
-  HOLD_OFF       : 3;
+  HOLD_OFF       : 4;
   TIMEOUT        : 4;
   FAULTS         : 2;
 
@@ -80,11 +80,13 @@ type
     releasedCount : 0 .. RELEASE_DEPTH;
 
     -- aligner registers of this chip
+    held          : Status;
     enabled       : boolean;
     mark          : boolean;
 
     -- checks only
     statusOld     : boolean;
+    heldOld       : boolean;
     lostRun       : 0 .. 2;
   end;
 
@@ -182,12 +184,14 @@ ruleset disabled : 0 .. CHIPS do
       undefine chip[c].tags;
       chip[c].tagCount := 0;
       chip[c].status := NONE;
+      chip[c].held := NONE;
       chip[c].goodDropped := false;
       undefine chip[c].released;
       chip[c].releasedCount := 0;
       chip[c].enabled := LAG_MODE | c != disabled;
       chip[c].mark := false;
       chip[c].statusOld := false;
+      chip[c].heldOld := false;
       chip[c].lostRun := 0;
     end;
     acquire := true;
@@ -380,6 +384,13 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
       end;
     end;
 
+    -- aligner input registers, loaded with the statuses of this cycle's
+    -- start, so the decision below reads the ones of the cycle before
+    for c : Chip do
+      chip[c].held := before[c].status;
+      chip[c].heldOld := before[c].statusOld;
+    end;
+
     -- aligner decision
     release.valid := false;
     undefine release.line;
@@ -396,16 +407,16 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
       holdOff := holdOff - 1;
     else
       for c : Chip do
-        assert !before[c].statusOld "aligner decides on a status of an older line";
+        assert !before[c].heldOld "aligner decides on a status of an older line";
       end;
-      full := exists c : Chip do before[c].status = MATCH_FULL end;
-      any := exists c : Chip do Matches(before[c].status) end;
+      full := exists c : Chip do before[c].held = MATCH_FULL end;
+      any := exists c : Chip do Matches(before[c].held) end;
       expired := counter = TIMEOUT;
       shown := exists c : Chip do
-                 chip[c].enabled & !before[c].mark & Shows(before[c].status)
+                 chip[c].enabled & !before[c].mark & Shows(before[c].held)
                end;
       all := forall c : Chip do
-               !chip[c].enabled | before[c].mark | Shows(before[c].status)
+               !chip[c].enabled | before[c].mark | Shows(before[c].held)
              end;
       if FIX_EXCUSED then
         all := all & shown;
@@ -413,7 +424,7 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
 
       -- The finish of a merge lane in this cycle is already counted.
       stall := exists c : Chip do
-                 Matches(before[c].status) & chip[c].releasedCount = RELEASE_DEPTH
+                 Matches(before[c].held) & chip[c].releasedCount = RELEASE_DEPTH
                end;
       if FIX_LIST_STALL & listCount = LIST_DEPTH then
         stall := true;
@@ -422,10 +433,10 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
 
       -- marks
       for c : Chip do
-        if Shows(before[c].status) then
+        if Shows(before[c].held) then
           chip[c].mark := false;
         endif;
-        if decide & expired & chip[c].enabled & before[c].status = NONE then
+        if decide & expired & chip[c].enabled & before[c].held = NONE then
           chip[c].mark := true;
         endif;
       end;
@@ -446,12 +457,13 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
         holdOff := HOLD_OFF;
         for c : Chip do
           chip[c].statusOld := true;
+          chip[c].heldOld := true;
         end;
         if any then
           if acqOld then
             first := true;
             for c : Chip do
-              if Matches(before[c].status) then
+              if Matches(before[c].held) then
                 if first then
                   line := before[c].tags[0].line;
                   first := false;
@@ -467,7 +479,7 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
           release.valid := true;
           release.line := line;
           for c : Chip do
-            release.present[c] := Matches(before[c].status);
+            release.present[c] := Matches(before[c].held);
           end;
           nextLine := line + 1;
           releasedBelow := line + 1;

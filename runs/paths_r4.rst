@@ -20,10 +20,13 @@ driver and its farthest sink. Loads are the sign-off's own figures.
 
 A path is listed when its source and sink lie on opposite sides of an SRAM
 row or more than a channel length apart, or when it is one of the slow
-paths that the SRAM field stretches. The channels run about 2.8 mm from
-the west edge to the east strip. No path of R4 crosses an SRAM row, since
-every reader sits in the channel beside its SRAM's pins and the common
-logic sits in the east strip.
+paths that the SRAM field stretches. The SRAM columns end at x = 2,909 um,
+and the channels run about 2.8 mm from the west edge to the east strip
+(channel N from y = 1,335 to 1,841 um, channel S from 379 to 885 um).
+Every reader sits in its channel, but much of the logic that the plan puts
+in the east strip was placed at the east ends of the channels. The merge
+lane of row 0 lies in channel N, that of row 1 in channel S, and some
+aligner registers in channel N (``release_take[5]`` at x = 2,070 um).
 
 2 Paths
 =======
@@ -79,7 +82,11 @@ by the SRAM field and are not listed.
 
 The named nets below drive more than about 300 fF at the slow corner.
 Five further nets over the limit are driven by unnamed gates and buffers,
-and were not traced to the RTL.
+and were not traced to the RTL. Three of the named nets cross an SRAM row.
+The ``match_frame[13]`` bits of chips 2 and 4 run from channel N over rows
+B and C to OR gates that were placed in channel S (x = 1,836 and 1,314 um),
+and the register block's ``snapshot_ack`` synchronizer in the south strip
+reaches over row D into channel S.
 
 .. table:: Nets over 300 fF in R4, slow corner
 
@@ -87,9 +94,9 @@ and were not traced to the RTL.
    Driver                                          Load      Farthest      Net
                                                    (fF)      sink (um)
    ==============================================  ========  ============  ==========================================
-   Chip 2 ``match_frame[13]``                      650.4     1,285         Row OR bus to the aligner
-   Chip 4 ``match_frame[13]``                      478.5     1,010         Row OR bus to the aligner
-   Register block ``snapshot_ack`` synchronizer    449.6     517           Register block, south strip
+   Chip 2 ``match_frame[13]``                      650.4     1,285         Row OR bus, over rows B and C
+   Chip 4 ``match_frame[13]``                      478.5     1,010         Row OR bus, over rows B and C
+   Register block ``snapshot_ack`` synchronizer    449.6     517           Register block, over row D
    Chip 8 ``read_data[24]``                        360.4     1,179         Read data to the row 1 multiplexer
    Chip 9 ``drop_stale``                           356.0     1,252         Stale pulse to the status counters
    Chip 8 ``read_data[31]`` and ``[25]``           325.3     not read      Read data to the row 1 multiplexer
@@ -122,4 +129,6 @@ Each path or net above is treated in the RTL as the table below gives.
 
 The drop pulses, the release descriptor and the register block's
 synchronizer are left as they are. Their paths have slack, and their
-loads are left to the flow's repair.
+loads are left to the flow's repair. The RTL cannot keep the row OR gates
+in their own channel. The register at the aligner gives the crossing a
+whole cycle, but the placement of those gates stays with the flow.

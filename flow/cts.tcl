@@ -481,7 +481,10 @@ report_line "row multiplexer inputs moved up the trunk: $moved_rows levels in al
 # the row tree and the port gate's own tree, and 33 stream outputs missed
 # their budget by up to 0.16 ns. The port gate copies of each row and the
 # port registers outside the gate now hang on buffers of their own, eight
-# loads each, on the row multiplexer's net.
+# loads each, behind a copy of the row multiplexer. The copy takes the
+# same inputs and select, so the shift clock balance below can bring its
+# registers to their group's insertion while the functional clock
+# reaches them early.
 proc port_register {bterm} {
   set net [$bterm getNet]
   for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
@@ -507,9 +510,20 @@ proc port_register {bterm} {
 }
 
 set port_buffers 0
+set port_muxes {}
 foreach mux [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
   regexp {^g_row\[([01])\]} [plain_name [get_full_name $mux]] match row
-  set mux_net [[[sta::sta_to_db_inst $mux] findITerm X] getNet]
+  set row_mux [sta::sta_to_db_inst $mux]
+  set port_mux [odb::dbInst_create $block [$row_mux getMaster] "[$row_mux getName]_port"]
+  foreach pin {A0 A1 S} {
+    [$port_mux findITerm $pin] connect [[$row_mux findITerm $pin] getNet]
+  }
+  set mux_net [odb::dbNet_create $block "[$row_mux getName]_port_clock"]
+  $mux_net setSigType CLOCK
+  [$port_mux findITerm X] connect $mux_net
+  $port_mux setLocation {*}[$row_mux getLocation]
+  $port_mux setPlacementStatus PLACED
+  lappend port_muxes [$port_mux getName]
   set sinks [dict create]
   foreach inst [$block getInsts] {
     if {[string match "g_row?${row}?.u_packer.u_port_gate.*" [plain_name [$inst getName]]] &&
@@ -566,6 +580,9 @@ foreach mux [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
   report_line "east port branch of row $row: [dict size $sinks] clock pins"
 }
 report_line "east port branch buffers: $port_buffers"
+foreach name $port_muxes {
+  lappend clock_muxes [get_cells [string map {"\\\[" ? "\\\]" ?} $name]]
+}
 
 # --------------------------------------------------------------------
 # Fanout of the tree nets

@@ -393,6 +393,23 @@ proc pull_into_regions {regions} {
 }
 
 # --------------------------------------------------------------------
+# Endpoint slack
+# --------------------------------------------------------------------
+
+# Writes the setup slack at slow of every register data pin and output
+# port under 2 ns, for comparing one stage's reading with another's.
+proc write_endpoint_slack {path} {
+  set out [open $path w]
+  foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < 2.0} {
+      puts $out [format "%s\t%.4f" [get_full_name $pin] $slack]
+    }
+  }
+  close $out
+}
+
+# --------------------------------------------------------------------
 # Buffer chains from timing repair
 # --------------------------------------------------------------------
 

@@ -48,6 +48,7 @@ foreach {corner delay} {slow max fast max slow min fast min} {
     [sta::worst_slack -$delay -corner $corner]]
 }
 report_line [format "%-34s %10.3f ns" "func, setup TNS, slow" [sta::total_negative_slack -max -corner slow]]
+write_endpoint_slack $report_dir/12_final_endpoints.tsv
 
 set cell_area  0.0
 set macro_area 0.0

@@ -136,6 +136,7 @@ foreach {corner delay} {slow max fast max slow min fast min} {
     [sta::worst_slack -$delay -corner $corner]]
 }
 report_line [format "%-34s %10.3f ns" "setup TNS, slow" [sta::total_negative_slack -max -corner slow]]
+write_endpoint_slack $report_dir/10_grt_endpoints.tsv
 
 write_db $build_dir/10_grt.odb
 write_guides $build_dir/10_grt.guide

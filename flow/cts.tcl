@@ -31,6 +31,50 @@ foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
 unset_dont_touch $clock_nets
 
 # --------------------------------------------------------------------
+# Clock gate and multiplexer of each register
+# --------------------------------------------------------------------
+
+# The first cell above a clock pin other than a buffer or delay cell: a
+# clock gate, a multiplexer or a port. Copies made here carry their
+# original's name with a suffix, which is dropped, so that the map taken
+# before the tree can be compared with the one after it.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return [regsub {(_copy[0-9]+|_port)$} [$driver getName] ""]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "none"
+}
+
+proc register_sources {block} {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      dict set sources [$inst getName] [clock_source [$inst findITerm CLK]]
+    }
+  }
+  return $sources
+}
+
+set sources_before [register_sources $block]
+
+# --------------------------------------------------------------------
 # Clock gates by load cluster
 # --------------------------------------------------------------------
 
@@ -540,13 +584,9 @@ foreach mux [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
       continue
     }
     set clock_pin [$register findITerm CLK]
-    set gated 0
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
-        set gated 1
-      }
-    }
-    if {!$gated} {
+    # A register behind a port gate stays there, with the tree buffers
+    # between them, and the gate copy moves instead.
+    if {[string match *u_clock_mux* [clock_source $clock_pin]]} {
       dict set sinks [$register getName] $clock_pin
     }
   }
@@ -1002,6 +1042,27 @@ foreach {corner delay} {slow max fast max slow min fast min} {
     [sta::worst_slack -$delay -corner $corner]]
 }
 report_line [format "%-34s %10.3f ns" "setup TNS, slow" [sta::total_negative_slack -max -corner slow]]
+
+# Every register must keep the clock gate or multiplexer that clocked it
+# before the tree, copies counted as their original.
+set changed_sources 0
+dict for {name source} [register_sources $block] {
+  set before "none"
+  if {[dict exists $sources_before $name]} {
+    set before [dict get $sources_before $name]
+  }
+  if {$before ne $source} {
+    if {$changed_sources < 10} {
+      report_line "clock source changed: [plain_name $name] from [plain_name $before] to [plain_name $source]"
+    }
+    incr changed_sources
+  }
+}
+report_line "registers with a changed clock source: $changed_sources"
+if {$changed_sources > 0} {
+  close $report
+  error "$changed_sources registers changed their clock gate or multiplexer"
+}
 
 write_db $build_dir/9_cts.odb
 

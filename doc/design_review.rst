@@ -122,8 +122,8 @@ and row F4 was found when the chains were first stitched.
 Layout R4 missed setup on the paths between the readers and the east
 strip (``runs/paths_r4.rst``). The read select, the reader compare and
 the aligner inputs were restructured in commit c85ed44. The rows below
-keep the cases in the same form. The change has not yet been reviewed by
-a reader outside it, and no layout has been built from it.
+keep the cases in the same form. Section 5 holds the review of the
+change, and no layout has been built from it.
 
 .. table:: Read path change
 
@@ -146,7 +146,118 @@ a reader outside it, and no layout has been built from it.
                    later pops the next head.
    ====  ========  ===============================================  ===============================================  ===========================================
 
-5 State of the covering runs
+5 Findings of the closure review
+================================
+
+The read path change of section 4 (commits e6d5adf to 034e8b0) and the
+two clock stage changes that followed it were reviewed in the same way
+as the plan. The clock stage changes clone a clock gate whose
+loads spread over 400 um (commit e65425e), and hang the stream port
+gates and the ungated east port registers on ``sg13g2_buf_16`` branches
+behind a copy of each row multiplexer (commit a8df40c). The RTL cases
+were worked cycle by cycle, and those of the reader were also run in a
+directed simulation of two readers against models of their SRAMs and tag
+queues, which is not kept in the repository. The clock cases were worked
+from the constraints of each mode and read from the database of clock
+stage trial C23. That trial is the stage of commit a8df40c on the
+placement of layout R4, timed here with placement parasitics.
+
+The cases below were found sound and have no row.
+
+- Each reader drives a word for exactly one cycle. Two readers read in
+  consecutive cycles (chip 7 and then chip 0 of the next line, with no
+  gap between them), a gap, a missing or lost chip and a request without
+  a released slot all gather the right word or 0.
+- A BIST read loads ``read_data`` in the cycle that the collar compares,
+  for reads in every other cycle and back to back, and a stuck 1 in an
+  r0 read sets ``bist_fail``.
+- After a link reset in mid-line, the beats requested before the reset
+  carry their words and the later ones are 0, as before the change.
+- The aligner can act on the matched status of a chip disabled while
+  matched in the first, second or third cycle after the reader's ``run``
+  falls, and the hold-off allows one release in that window. A
+  ``release_drop`` in each of these cycles pops the head exactly once.
+  Without the rule of row D3, the pulse in the third cycle also pops the
+  next head, which is the case of D3.
+- ``make -f tb/tb.mk bench-depths`` at ``TAG_DEPTH`` 2 and 3 passes 12 of
+  12 runs at each depth, with 2615 pixels per kcycle.
+- The copy of a row multiplexer shares its select net, so the case
+  analysis of every mode selects the same clock at both. On C23 the
+  balance brought the copy to its shift group (group 0 skew 0.446 ns,
+  the earliest pin a stream register at 5.414 ns).
+- The gating checks of the cloned gates are timed in every mode. On C23
+  the worst ``GATE`` setup of a copy is +0.107 ns in ``func`` at slow
+  (row 1 port gate), and the worst hold of a copy's ``GATE`` or ``SCE``
+  in ``capture`` is +1.086 ns at slow.
+- The stream registers are listed under ``[[timing.offset]]``, so the
+  sign-off's spread check of port registers does not judge them, and
+  their ``func`` budget is held against the clock pin.
+- The cloned cells are written into the database, so LVS compares the
+  layout with a netlist that holds them.
+
+Equivalence with the synthesized netlist and the gate-level runs were
+not run on C23, and no layout has been built from either change. The
+findings are listed below. Row C1 breaks the stream ports and must be
+fixed before the next layout is built. The other rows do not block it.
+
+.. table:: Closure review
+
+   ====  ========  ===============================================  ===============================================  ===========================================
+   ID    Severity  Failing case                                     Fix proposed                                     Covering test or run
+   ====  ========  ===============================================  ===============================================  ===========================================
+   C1    high      The east port branch takes a stream register as  Collect the port gates and the ungated port      Clock path trace of the C23 database: 144
+                   gated only when a clock gate drives its clock    registers from the placed netlist before the     of the 150 stream port registers reach the
+                   net itself. After the tree builder a buffer      tree builder runs, or follow each register's     multiplexer copy through buffers alone,
+                   stands between each port gate copy of two or     clock path through tree buffers to the row       where only the two ``tvalid`` registers
+                   more loads and its registers, so on trial C23,   multiplexer. The stage then checks that every    should. To be run on the next layout: the
+                   142 of the 148 ``port_word`` registers of the    register has the same clock gate on its clock    stage's gate check, ``equiv``, and
+                   two rows lose their gate and hang straight on    path as in ``8_place.odb`` and stops if one      ``test=backpressure`` on the final netlist.
+                   the port branch buffers, and 30 of the 36 port   differs. Port gate copies take eight registers
+                   gates drive nothing. These registers then load   each (the widest gap split left copies of one
+                   in every cycle, so while ``tvalid`` is high and  to eight on C23).
+                   ``tready`` low the word on ``axis*_tdata``
+                   changes before it is taken.
+   C2    medium    The chains are stitched before the clock stage,  Stitch the port registers of each row as a       ``shift`` and ``capture`` hold at fast on
+                   when the stream port registers still belong to   sub-tree of their own, one run per row with a    the next layout, and the scan shift
+                   the row sub-tree, so the 98 chain hops between   lockup latch at each end, so that the chains     simulation through every chain.
+                   them and the other row registers have no lockup  follow the clock structure that the clock stage
+                   latch. The port branch then clocks them from a   builds. Otherwise section 9 of the
+                   multiplexer copy whose shift insertion is        specification must name the exception and the
+                   matched to the group on its mean only. On C23    hold margin that covers it.
+                   these hops hold in ``shift`` by 0.030 ns at
+                   fast, on placement parasitics, where a latch
+                   would give half a shift period.
+   C3    low       The cycle model has the aligner's input          Add the two reader stages to the cycle model     ``make model`` with the reader stages.
+                   register and a hold-off of four, but not the     and run it with hold-offs of six, five and four
+                   reader's head copy and key stages, so its        (pass, pass, fail), so that the spare cycle
+                   result (three passes, two fails) does not bear   rests on a run and not on a count.
+                   on the RTL's six. Counted on the RTL, a reader
+                   that pops at a release shows its next head in
+                   the aligner's register six cycles after the
+                   decision, so five is the least safe hold-off.
+                   At four, a chip that did not pop and shows
+                   ``MATCH_FULL`` in the fifth cycle releases the
+                   next line with every popped chip missing. No
+                   bench run reaches that cycle.
+   C4    low       Section 9 of the specification still gives one   Describe the port branch, the copy and the       ``make check-clock-tree`` on the next
+                   multiplexer per sub-tree, the east port          cloning in section 9 of the specification, and   layout.
+                   registers on the row multiplexers, and gates     give one figure for the lead of the east port
+                   lifted to their neighbours' insertion. The       registers in the specification,
+                   multiplexer copy, the port branch and the gate   ``doc/signoff.rst`` and
+                   cloning stand only in ``flow/cts.tcl``. On C23   ``scripts/clock_tree.tcl``.
+                   the east port registers sit 0.940 ns ahead of
+                   the core mean (1.738 against 2.678 ns at slow),
+                   against the 0.5 ns that ``doc/signoff.rst`` and
+                   ``make check-clock-tree`` print as the plan.
+   C5    low       Section 4 of this review, ``runs/bench.rst``,    Name e6d5adf in those records.                   ``git show`` of every commit that the
+                   ``runs/synthesis.rst`` and                                                                        records name.
+                   ``runs/model_checking.rst`` name commit c85ed44
+                   for the read path change. That commit is not in
+                   the project's history, where the change is
+                   e6d5adf.
+   ====  ========  ===============================================  ===============================================  ===========================================
+
+6 State of the covering runs
 ============================
 
 The bench runs named above pass on the RTL of commit 7ccb6c0 at

@@ -213,10 +213,10 @@ fixed before the next layout is built. The other rows do not block it.
                    142 of the 148 ``port_word`` registers of the    register has the same clock gate on its clock    stage's gate check, ``equiv``, and
                    two rows lose their gate and hang straight on    path as in ``8_place.odb`` and stops if one      ``test=backpressure`` on the final netlist.
                    the port branch buffers, and 30 of the 36 port   differs. Port gate copies take eight registers
-                   gates drive nothing. These registers then load   each (the widest gap split left copies of one
-                   in every cycle, so while ``tvalid`` is high and  to eight on C23).
-                   ``tready`` low the word on ``axis*_tdata``
-                   changes before it is taken.
+                   gates clock no register. These registers then    each (the widest gap split left copies of one
+                   load in every cycle, so while ``tvalid`` is      to eight on C23).
+                   high and ``tready`` low the word on
+                   ``axis*_tdata`` changes before it is taken.
    C2    medium    The chains are stitched before the clock stage,  Stitch the port registers of each row as a       ``shift`` and ``capture`` hold at fast on
                    when the stream port registers still belong to   sub-tree of their own, one run per row with a    the next layout, and the scan shift
                    the row sub-tree, so the 98 chain hops between   lockup latch at each end, so that the chains     simulation through every chain.

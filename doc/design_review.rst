@@ -205,15 +205,15 @@ fixed before the next layout is built. The other rows do not block it.
    ====  ========  ===============================================  ===============================================  ===========================================
    ID    Severity  Failing case                                     Fix proposed                                     Covering test or run
    ====  ========  ===============================================  ===============================================  ===========================================
-   C1    high      The east port branch takes a stream register as  Collect the port gates and the ungated port      Clock path trace of the C23 database: 144
-                   gated only when a clock gate drives its clock    registers from the placed netlist before the     of the 150 stream port registers reach the
-                   net itself. After the tree builder a buffer      tree builder runs, or follow each register's     multiplexer copy through buffers alone,
-                   stands between each port gate copy of two or     clock path through tree buffers to the row       where only the two ``tvalid`` registers
-                   more loads and its registers, so on trial C23,   multiplexer. The stage then checks that every    should. To be run on the next layout: the
-                   142 of the 148 ``port_word`` registers of the    register has the same clock gate on its clock    stage's gate check, ``equiv``, and
-                   two rows lose their gate and hang straight on    path as in ``8_place.odb`` and stops if one      ``test=backpressure`` on the final netlist.
-                   the port branch buffers, and 30 of the 36 port   differs. Port gate copies take eight registers
-                   gates clock no register. These registers then    each (the widest gap split left copies of one
+   C1    high      The east port branch takes a stream register as  Collect the port gates and the ungated port      Clock path trace of the C23 database
+                   gated only when a clock gate drives its clock    registers from the placed netlist before the     against its placed database: of the 10,618
+                   net itself. After the tree builder a buffer      tree builder runs, or follow each register's     flip-flops, the 142 behind ``u_port_gate``
+                   stands between each port gate copy of two or     clock path through tree buffers to the row       have lost their gate, and every other keeps
+                   more loads and its registers, so on trial C23,   multiplexer. The stage then checks that every    its gate and multiplexer. To be run on the
+                   142 of the 148 ``port_word`` registers of the    register has the same clock gate on its clock    next layout: the stage's gate check,
+                   two rows lose their gate and hang straight on    path as in ``8_place.odb`` and stops if one      ``equiv``, and ``test=backpressure`` on the
+                   the port branch buffers, and 30 of the 36 port   differs. Port gate copies take eight registers   final netlist, whose bench fails on a word
+                   gates clock no register. These registers then    each (the widest gap split left copies of one    that changes while ``tready`` is low.
                    load in every cycle, so while ``tvalid`` is      to eight on C23).
                    high and ``tready`` low the word on
                    ``axis*_tdata`` changes before it is taken.

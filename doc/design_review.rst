@@ -175,7 +175,8 @@ The cases below were found sound and have no row.
   carry their words and the later ones are 0, as before the change.
 - The aligner can act on the matched status of a chip disabled while
   matched in the first, second or third cycle after the reader's ``run``
-  falls, and the hold-off allows one release in that window. A
+  falls, and the hold-off allows one release in that window. No release
+  can fall inside a hold-off, because a decision needs it at zero. A
   ``release_drop`` in each of these cycles pops the head exactly once.
   Without the rule of row D3, the pulse in the third cycle also pops the
   next head, which is the case of D3.
@@ -183,8 +184,9 @@ The cases below were found sound and have no row.
   12 runs at each depth, with 2615 pixels per kcycle.
 - The copy of a row multiplexer shares its select net, so the case
   analysis of every mode selects the same clock at both. On C23 the
-  balance brought the copy to its shift group (group 0 skew 0.446 ns,
-  the earliest pin a stream register at 5.414 ns).
+  balance brought each copy to its shift group (skew 0.446 ns in group 0
+  and 0.541 ns in group 3, which hold rows 0 and 1), and the clock pin
+  slew of the stream registers is at most 52 ps at slow.
 - The gating checks of the cloned gates are timed in every mode. On C23
   the worst ``GATE`` setup of a copy is +0.107 ns in ``func`` at slow
   (row 1 port gate), and the worst hold of a copy's ``GATE`` or ``SCE``

@@ -151,7 +151,7 @@ change, and no layout has been built from it.
 
 The read path change of section 4 (commits e6d5adf to 034e8b0) and the
 two clock stage changes that followed it were reviewed in the same way
-as the plan. The clock stage changes clone a clock gate whose
+as the plan. The clock stage changes clone every clock gate whose
 loads spread over 400 um (commit e65425e), and hang the stream port
 gates and the ungated east port registers on ``sg13g2_buf_16`` branches
 behind a copy of each row multiplexer (commit a8df40c). The RTL cases
@@ -187,8 +187,8 @@ The cases below were found sound and have no row.
   balance brought each copy to its shift group (skew 0.446 ns in group 0
   and 0.541 ns in group 3, which hold rows 0 and 1), and the clock pin
   slew of the stream registers is at most 52 ps at slow.
-- The gating checks of the cloned gates are timed in every mode. On C23
-  the worst ``GATE`` setup of a copy is +0.107 ns in ``func`` at slow
+- The gating checks of the cloned gates are timed, and were read in
+  ``func`` and ``capture``. On C23 the worst ``GATE`` setup of a copy is +0.107 ns in ``func`` at slow
   (row 1 port gate), and the worst hold of a copy's ``GATE`` or ``SCE``
   in ``capture`` is +1.086 ns at slow.
 - The stream registers are listed under ``[[timing.offset]]``, so the

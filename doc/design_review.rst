@@ -121,7 +121,7 @@ and row F4 was found when the chains were first stitched.
 
 Layout R4 missed setup on the paths between the readers and the east
 strip (``runs/paths_r4.rst``). The read select, the reader compare and
-the aligner inputs were restructured in commit c85ed44. The rows below
+the aligner inputs were restructured in commit e6d5adf. The rows below
 keep the cases in the same form. Section 5 holds the review of the
 change, and no layout has been built from it.
 
@@ -131,10 +131,10 @@ change, and no layout has been built from it.
    ID    Severity  Failing case                                     Fix                                              Covering test or run
    ====  ========  ===============================================  ===============================================  ===========================================
    D1    high      On R4 the row 1 merge lane's chip select         Each reader drives 0 when it was not read, and   ``make bench`` and the sign-off bench check
-                   reaches its eight-way multiplexer through        the lane ORs the eight readers into              on commit c85ed44 (12 runs, 2615 pixels per
+                   reaches its eight-way multiplexer through        the lane ORs the eight readers into              on commit e6d5adf (12 runs, 2615 pixels per
                    ``sg13g2_buf_1`` buffers whose last gates drive  ``beat_data``. Read latency and the eight        kcycle as before). The ``bist`` run covers
                    0.5 to 1.1 mm. Setup misses by 1.30 ns at slow.  credits are unchanged.                           the reader compare. Layout timing: not run.
-   D2    high      On R4 the compare of chip 15 misses by 1.14 ns   The key compare is registered in the reader,     ``make bench`` on commit c85ed44, runs
+   D2    high      On R4 the compare of chip 15 misses by 1.14 ns   The key compare is registered in the reader,     ``make bench`` on commit e6d5adf, runs
                    and the status of chip 4 to the release by       and the statuses and row buses at the            ``skew``, ``errors`` and ``resets``.
                    0.83 ns, with wires of up to 1.3 mm in the same  aligner's inputs. The hold-off grows from four   ``make model``, cycle model with the
                    cycle as the logic.                              to six cycles.                                   aligner's register (hold-off 3 passes, 2

@@ -401,7 +401,7 @@ run on layout R3 (``runs/signoff.rst``).
 8 Read path change
 ==================
 
-The RTL of commit c85ed44 gathers each row's read data with an OR, since
+The RTL of commit e6d5adf gathers each row's read data with an OR, since
 a reader now clears its ``read_data`` one cycle after a read, and adds a
 register stage to the reader compare and to the aligner inputs
 (``runs/paths_r4.rst``). The bench was not changed. The runs below were

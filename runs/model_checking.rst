@@ -344,7 +344,7 @@ path. Its hold-off was raised to four cycles to keep the spare cycle. The
 cycle model was not changed to include the extra register and was not run
 again.
 
-For the long paths of layout R4 the RTL of commit c85ed44 registers the
+For the long paths of layout R4 the RTL of commit e6d5adf registers the
 key compare in each reader and the statuses again at the aligner's
 inputs, and its hold-off is six cycles. The cycle model now has the
 aligner's register (``held``), which the decision, the marks and the

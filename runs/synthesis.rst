@@ -108,7 +108,7 @@ row and site grid.
 4 Synthesis after the read path change
 ======================================
 
-The RTL of commit c85ed44 (OR gather of the read data, registered key
+The RTL of commit e6d5adf (OR gather of the read data, registered key
 compare in the readers, registered aligner inputs) was synthesized with
 ``make synth`` into ``build/synth``, and its parent b3c1207 the same way
 from an exported copy. Both were also run through a plain flat Yosys
@@ -120,7 +120,7 @@ figures below are read from ORFS's ``synth_stat.txt`` and the Yosys
 .. table:: Synthesis before and after the read path change
 
    ======================================  ==========  ==========  =========
-   Figure                                  b3c1207     c85ed44     Change
+   Figure                                  b3c1207     e6d5adf     Change
    ======================================  ==========  ==========  =========
    Cells, ORFS synthesis, with SRAMs       42,621      42,187      -434
    Flip-flops, ORFS synthesis              10,618      11,036      +418

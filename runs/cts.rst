@@ -236,3 +236,61 @@ and shift skew from 0.59 to 0.80 ns, against 3.53, 2.86 and 0.55 to 0.88
 ns for C18. The estimate does not show the routed cost that the change
 is meant to remove, and C19 was not routed, so the change is not in the
 flow.
+
+9 Trials C20 to C23 on R4's placement
+=====================================
+
+The four trials ran the clock tree stage on R4's netlist, with the
+placement stage run again at the sign-off's RC corners (1.12 times the
+fitted capacitance at slow, 0.88 at fast), at four or eight threads from
+uncommitted work that then became commits 3203de4, e65425e and a8df40c.
+The insertion and skew figures are those of ``scripts/clock_tree.tcl`` on
+the stage's database with placement parasitics at slow, so they are
+estimates.
+
+- C20 clones a clock gate whose loads spread over 400 um, one copy for
+  each cluster of loads within 300 um (22 gates, 66 copies), and lets the
+  load rule move the tree builder's ``max_length`` buffers.
+- C21 adds eight-load copies of the stream port gates, moved up to the
+  row multiplexer's net.
+- C22 hangs the port gate copies and the ungated port registers on
+  ``buf_16`` branches of eight loads from the row multiplexer's net.
+- C23 puts that branch behind a copy of the row multiplexer, whose shift
+  input the shift clock balance delays like any sub-tree root.
+
+The aligner's descriptor registers no longer set the latest arrival. In
+C21 the port gates on the multiplexer's net made the net split, and the
+ungated ``axis1_tvalid`` register went behind the split buffer:
+
+.. code-block:: text
+
+   0.78    1.00 ^ g_row[1].u_row_root.u_clock_mux.u_cell/X (sg13g2_mux2_2)
+   0.47    1.47 ^ clksplit_3/X (sg13g2_buf_8)
+  -0.49   slack (VIOLATED)
+
+In C22 the port registers also took the shift clock early, which spread
+shift groups 0 and 3 to 1.35 and 1.31 ns. C23 keeps the early functional
+branch and brings the shift side back to its group.
+
+.. table:: Trials C20 to C23, clock tree stage
+
+   ====  ========  ========  ==========  ==========  ===========  ===============================  ===========
+   Run   WNS (ns)  Hold      Latest      Mean        East port    Shift skew, groups 0 to 3 (ns)   Hold cells
+                   (ns)      (ns)        (ns)        mean (ns)
+   ====  ========  ========  ==========  ==========  ===========  ===============================  ===========
+   C20   +0.047    +0.031    3.46        2.85        2.29         0.46, 0.60, 0.57, 0.38           989
+   C21   -0.493    +0.036    3.22        2.86        2.04         not run                          1,040
+   C22   -0.020    +0.036    3.22        2.86        1.76         1.35, 0.65, 0.48, 1.31           1,064
+   C23   +0.056    +0.036    3.24        2.68        1.74         0.45, 0.66, 0.60, 0.54           1,016
+   ====  ========  ========  ==========  ==========  ===========  ===============================  ===========
+
+The latest ``clk_core`` pin in C21 to C23 is the BIST sequencer's reset
+synchronizer (``u_mbist_root.u_reset_sync.u_stage2``), which hangs on a
+buffer of its own beside it (``clklocal_17``) at the end of the longest
+trunk branch. The review of these changes (``doc/design_review.rst``,
+row C1) found that C22 and C23 took a register behind a port gate copy
+as ungated when a tree buffer stood between the two, so that 142 stream
+registers lost their gate. Commit 1952dcd follows the clock path through
+buffers and makes the stage stop when any register's gate or multiplexer
+differs from the one before the tree. The clock stage of layout R5 is
+C23 with that fix.

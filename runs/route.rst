@@ -363,3 +363,111 @@ slow and by 0.88 at fast, from uncommitted work, at eight threads.
 G4 reaches about the same setup as R4 on the scaled capacitance, from
 which a sign-off reading nearer the flow's may be expected; G4 was not
 routed, so that is not shown, and the scaling is not in the flow.
+
+10 Global route trials G5 and G6
+================================
+
+Trials G5 and G6 ran the global route stage on the clock tree databases
+of C20 and C22 (``cts.rst``, section 9), with the sign-off's RC corners in
+every estimate, at eight and four threads. Neither was routed in detail.
+
+.. table:: Global route stage, stage's own reading
+
+   ======  ===============  ==========  ==========  ==========  ==========  =========
+   Run     Before repair    Setup       Setup TNS   Hold slow   Hold fast   Overflow
+           setup (ns)       (ns)        (ns)        (ns)        (ns)
+   ======  ===============  ==========  ==========  ==========  ==========  =========
+   R4      -9.46            -0.61       -5.4        +0.04       -0.23       0
+   G5      -10.16           -0.20       -0.47       -0.08       -0.38       0
+   G6      -10.90           -0.51       -1.97       -0.51       -0.52       0
+   ======  ===============  ==========  ==========  ==========  ==========  =========
+
+G5 reads 0.4 ns better setup than R4 on the larger capacitance. Its hold
+misses at fast run from the aligner to the readers (``next_frame`` and
+``release_drop`` into chip 6 and chip 4, -0.37 ns). The second repair
+round found only four hold endpoints, and the incremental route that
+followed it moved the misses back, so the stage's last reading is worse
+than its repair saw. G6's worst paths are the BIST read broadcast into
+the readers' address gates (gating setup, -0.51 ns) and hold from the
+merge lanes' read requests into the readers (-0.52 ns), which depend on
+where the tree builder put the leaf buffers, not on the port branch.
+
+11 ECO trial E1 on R4
+=====================
+
+Trial E1 ran a new ``eco.tcl`` on R4's routed database, at four threads,
+from uncommitted work. It reads the extraction with the corner scales,
+loads the global route stage's guides (``read_guides``) instead of routing
+every net afresh, routes the nets of the route stage's 569 antenna diodes
+again, repairs design rules, setup and hold, legalizes only new and
+resized cells, and routes the 824 touched nets. Its own reading of the
+routed database equalled the sign-off's (setup -1.298 ns, hold -0.292 ns
+at fast). The detailed route ended with no violation and the third
+antenna round with none left, so reading the guides cures the congestion
+of section 6. The timing did not hold up after extraction:
+
+.. table:: ECO trial E1, func
+
+   =======================  ==========  ==============  ===============
+   Figure                   R4          E1, estimated   E1, extracted
+   =======================  ==========  ==============  ===============
+   setup, slow (ns)         -1.298      -0.259          -1.677
+   setup TNS, slow (ns)     \-          \-              -53.2
+   hold, fast (ns)          -0.292      +0.021          -0.317
+   cells changed            \-          381             \-
+   =======================  ==========  ==============  ===============
+
+The repair ran with no parasitic estimate for the nets that it changed:
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The hold repair put delay cells at the output of a configuration shadow
+register that fans out across the east strip, and with the wire that the
+estimate left out they cost 0.9 and 1.67 ns on a setup path:
+
+.. code-block:: text
+
+   0.90    4.10 ^ hold12402/X (sg13g2_dlygate4sd3_1)
+   1.67    6.07 ^ hold12383/X (sg13g2_dlygate4sd3_1)
+  -1.68   slack (VIOLATED)
+
+The stage took 70 minutes, three antenna rounds with a detailed route each
+among them. It stays out of the chain to the final database.
+
+12 ECO trial E2 on R4
+=====================
+
+Trial E2 ran the ECO stage again on R4's routed database, at four
+threads, with the repair changed after E1. Setup is repaired by sizing
+and pin swaps only (``-skip_buffering``), so that no net's wire rests on
+an estimate, and hold by a delay cell inserted at each failing register
+input (``insert_buffer -load_pins``), chosen so that its delay at slow
+leaves the input's setup slack positive, in up to four rounds. The nets
+of the route stage's diodes are routed globally again as in E1.
+
+.. table:: ECO trials on R4, func, after extraction
+
+   =======================  ==========  ==========  ==========
+   Figure                   R4          E1          E2
+   =======================  ==========  ==========  ==========
+   setup, slow (ns)         -1.298      -1.677      -0.615
+   setup TNS, slow (ns)     -48.8       -53.2       -1.75
+   hold, slow (ns)          -0.064      +0.049      +0.064
+   hold, fast (ns)          -0.292      -0.317      -0.096
+   cells changed            \-          381         423
+   routing violations       0           0           0
+   antenna violations       0           0           0
+   =======================  ==========  ==========  ==========
+
+E2 sized 97 cells and swapped pins on 15, and inserted 333 delay cells in
+four rounds (158, 100, 57 and 18). Its antenna rounds found 27, 1 and 0
+violations. The setup left is on paths that sizing alone cannot mend:
+the status of chip 4 to the aligner's release (-0.62 ns) and chip 8's
+read data into the row 1 merge lane (-0.40 ns), both of which the read
+path change of commit e6d5adf registers. The hold left is at the readers'
+address gates (``GATE`` pins, -0.10 ns), which the delay cell rule did not
+cover; it now takes clock gate inputs too. ``link_pause[11]`` misses its
+output hold by 0.02 ns at fast. E2 is not in the chain to the final
+database yet; it is run on layout R5 next.

@@ -453,7 +453,7 @@ of the route stage's diodes are routed globally again as in E1.
    Figure                   R4          E1          E2
    =======================  ==========  ==========  ==========
    setup, slow (ns)         -1.298      -1.677      -0.615
-   setup TNS, slow (ns)     -48.8       -53.2       -1.75
+   setup TNS, slow (ns)     \-          -53.2       -1.75
    hold, slow (ns)          -0.064      +0.049      +0.064
    hold, fast (ns)          -0.292      -0.317      -0.096
    cells changed            \-          381         423

@@ -37,8 +37,10 @@ fixed, and a test or run covers the fix. The runs named are recorded in
                    groups whose clocks rise 10 ns apart.            flops on the later shift clocks. Each group      corners. Scan shift simulation on the
                                                                     takes its own stage.                             final netlist.
    R6    high      East outputs against the clock pin have 2.78 ns  ``clk_core`` enters on the east edge between     ``func`` output slack on ``axis*`` at slow.
-                   for insertion, clock-to-output and wire. From    rows B and C, and the east port registers sit    Insertion delay script.
-                   the south edge the trunk alone is too long.      on the first branch.
+                   for insertion, clock-to-output and wire. From    rows B and C. The east port registers sit on a   Insertion delay script.
+                   the south edge the trunk alone is too long.      branch of their own behind a copy of the row
+                                                                    multiplexer, about 1.5 ns after the pin at
+                                                                    slow.
    R7    medium    Six overhead words and one idle word cap the     Framing of three header words, one CRC word and  Bench ``test=workload``,
                    throughput under 2,600, and a window of          one idle word. The figure is counted between     ``FIGURE pixels_per_kcycle``.
                    arbitrary phase misreads the bursty output.      releases sixteen lines apart.

@@ -60,8 +60,8 @@ flip-flops of the group in the ``capture`` and ``shift`` modes. The scan
 enable and reset stages of the test clock logic lie outside every
 sub-tree and are printed but not judged. The mean insertion of the east
 port registers and the lead of each SRAM clock pin over the registers that
-drive its inputs are printed against the plan (2.0 ns at most and within
-0.5 ns of the core mean, and about 0.7 ns).
+drive its inputs are printed against the plan (about 1.5 ns at slow, and
+about 0.7 ns).
 
 1.2 Hold buffers
 ----------------

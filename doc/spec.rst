@@ -533,13 +533,24 @@ buffer's net at most:
   is planned).
 - Clock gates go up by the depth of their own tree and one level for the
   gate, so that gated registers are clocked with their neighbours.
-- The multiplexers of the two row sub-trees, which hold the east port
-  registers, take ``clk_core`` from the first net of its trunk.
+- The multiplexers of the two row sub-trees take ``clk_core`` from the
+  first net of its trunk.
+
+A clock gate whose registers lie more than 400 um apart is copied, one
+copy beside each cluster of its registers within 300 um, and every copy
+takes the gate's clock, enable and test enable. The east port registers
+of each row (those that drive the stream outputs) are clocked from a
+copy of the row multiplexer with the same inputs and select. Its
+registers and the copies of the stream port gate, one for every eight
+gated registers, hang on buffers of their own behind it, so that the
+port registers see ``clk_core`` about 1.5 ns after the pin at slow, ahead
+of the rest of the core.
 
 A tree net left with more than eight loads is then split under buffers of
 eight loads each. Delay cells ahead of a multiplexer's shift clock input
 bring the mean shift clock arrival of each sub-tree to the latest of its
-group. They are not on the path of any functional clock. Clock nets are
+group, and the copy of a row multiplexer is balanced in the same way. They
+are not on the path of any functional clock. Clock nets are
 routed on Metal4 and Metal5.
 
 10 Floorplan and power

@@ -7,8 +7,7 @@ source scripts/timing_session.tcl
 
 set insertion_limit   3.0
 set skew_limit        0.6
-set east_plan         2.0
-set east_offset_plan  0.5
+set east_plan         1.5
 
 open_session
 sta::worst_slack_cmd max
@@ -119,8 +118,8 @@ proc core_insertion {} {
   }
   if {[dict size $east] > 0} {
     set east_mean [mean [dict values $east]]
-    puts [format "  east port registers, mean     %6.3f ns  (%d registers, %+.3f ns from the core mean; plan %.1f ns at most, within %.1f ns)" \
-      $east_mean [dict size $east] [expr {$east_mean - $mean}] $::east_plan $::east_offset_plan]
+    puts [format "  east port registers, mean     %6.3f ns  (%d registers, %+.3f ns from the core mean; plan about %.1f ns)" \
+      $east_mean [dict size $east] [expr {$east_mean - $mean}] $::east_plan]
   } else {
     puts "  east port registers           none found"
   }

@@ -1,28 +1,122 @@
 # --------------------------------------------------------------------
 # views.tcl
-# Hand-off LEF and timing model of one corner
+# Hand-off LEF abstract and netlists
 # --------------------------------------------------------------------
 
 source flow/common.tcl
 
-set corner    $::env(VIEW_CORNER)
-set views_dir build/views
-file mkdir $views_dir
-
+set views_dir $::env(VIEWS_DIR)
 read_db $build_dir/final.odb
 
-# Each corner is written in a session of its own. With both loaded, the
-# fast model takes the slow clock-to-output and hides hold at the top.
-if {$corner eq "slow"} {
-  read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $sram_dir/lib/${sram_name}_slow_1p08V_125C.lib
-  write_abstract_lef -bloat_occupied_layers $views_dir/jerboa_fa.lef
-} else {
-  read_liberty $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  read_liberty $sram_dir/lib/${sram_name}_fast_1p32V_m55C.lib
-}
-read_spef $build_dir/final.spef
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
 
-set ::clock_tree_built 1
-read_sdc constraints/jerboa_fa.func.sdc
-write_timing_model -library_name jerboa_fa_$corner $views_dir/jerboa_fa_$corner.lib
+# --------------------------------------------------------------------
+# Netlists
+# --------------------------------------------------------------------
+
+# Fill, decap and antenna cells are physical only. The kit has no tap
+# cells.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+puts "physical-only cells: $physical"
+write_verilog -remove_cells $physical $views_dir/jerboa_fa.v
+write_verilog -include_pwr_gnd $views_dir/jerboa_fa.physical.v
+
+# --------------------------------------------------------------------
+# Supply pins on the tap straps
+# --------------------------------------------------------------------
+
+# The grid stage gives each rail ten short pins, at the north and south
+# ends of five TopMetal1 straps. The abstract offers the whole strap
+# under each pair, so that the chip can drop its TopVia2 anywhere along
+# it.
+set top_metal [[$block getTech] findLayer TopMetal1]
+set tap_straps {}
+foreach net_name {VDD VSS} {
+  set net   [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  set columns {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach column [lsort -unique $columns] {
+    lassign $column x0 x1
+    set strap ""
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $top_metal && [$box xMin] == $x0 && [$box xMax] == $x1} {
+          set strap $box
+        }
+      }
+    }
+    if {$strap eq ""} {
+      error "$net_name: no TopMetal1 strap under the tap at x [expr {$x0 / double($dbu)}]"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_metal $x0 [$strap yMin] $x1 [$strap yMax]
+    $bpin setPlacementStatus FIRM
+    lappend tap_straps [list $x0 $x1]
+    puts [format "%-4s tap strap x %8.2f to %8.2f um, y %8.2f to %8.2f um" $net_name \
+      [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+      [expr {[$strap yMin] / double($dbu)}] [expr {[$strap yMax] / double($dbu)}]]
+  }
+}
+
+# --------------------------------------------------------------------
+# Abstract
+# --------------------------------------------------------------------
+
+# Every layer from Metal1 to TopMetal1 is obstructed over the whole
+# block, except the tap straps on TopMetal1. TopMetal2 carries nothing
+# of the block and stays free.
+write_abstract_lef -bloat_occupied_layers $views_dir/jerboa_fa.raw.lef
+
+proc microns {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+set gaps {}
+set x [$die xMin]
+foreach column [lsort -integer -index 0 $tap_straps] {
+  lassign $column x0 x1
+  lappend gaps [list $x $x0]
+  set x $x1
+}
+lappend gaps [list $x [$die xMax]]
+
+set input  [open $views_dir/jerboa_fa.raw.lef]
+set output [open $views_dir/jerboa_fa.lef w]
+set layer   ""
+set section ""
+while {[gets $input line] >= 0} {
+  if {[regexp {^\s+LAYER (\S+) ;} $line match layer]} {
+    if {$layer eq "TopMetal2"} {
+      error "the block has shapes on TopMetal2"
+    }
+  }
+  if {$layer eq "TopMetal1" && [regexp {^\s+RECT } $line] && [string match "*OBS*" $section]} {
+    foreach gap $gaps {
+      lassign $gap x0 x1
+      puts $output "     RECT  [microns $x0] [microns [$die yMin]] [microns $x1] [microns [$die yMax]] ;"
+    }
+    continue
+  }
+  if {[regexp {^\s+(OBS|PIN \S+)} $line match section]} {
+    set layer ""
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $views_dir/jerboa_fa.raw.lef

@@ -17,6 +17,7 @@ include model/model.mk
 include flow/flow.mk
 include tests/tests.mk
 include scripts/scripts.mk
+include flow/views.mk
 
 # --------------------------------------------------------------------
 # Continuous integration

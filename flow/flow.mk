@@ -13,7 +13,7 @@ RTL_FILES         = design.json $(shell jq -r '.files[], (.inc // [])[]' design.
 FLOW_COMMON       = flow/common.tcl flow/layer_rc.tcl
 FLOW_CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts grt route eco final gds flow views ci-place check-floorplan route-trial flow-image gds-image layer-rc
+.PHONY: synth floorplan place cts grt route eco final gds flow ci-place check-floorplan route-trial flow-image gds-image layer-rc
 
 # --------------------------------------------------------------------
 # Stage runner
@@ -156,18 +156,6 @@ gds: final
 	    -r $(FLOW_HOME)/util/def2stream.py)
 
 flow: gds
-
-# --------------------------------------------------------------------
-# Hand-off views
-# --------------------------------------------------------------------
-
-views: gds
-	@mkdir -p build/views
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_slow.log 2>&1
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_fast.log 2>&1
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef build/views/
-	cp constraints/jerboa_fa.*.sdc build/views/
-	cp handoff/jerboa_fa.scan.json build/views/
 
 # --------------------------------------------------------------------
 # Continuous integration

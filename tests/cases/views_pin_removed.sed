@@ -1,0 +1,1 @@
+/^  PIN link_pause\[3\]$/,/^  END link_pause\[3\]$/d

@@ -61,6 +61,7 @@ not in the chain to the final database (`runs/route.rst`).
 | `doc/constraints.rst` | Clocks, port budgets and timing exceptions by mode |
 | `doc/signoff.rst` | The sign-off run and the project's own scripts |
 | `doc/design_review.rst` | Faults found in the plan and its changes, their fixes and covering runs |
+| `doc/integration.rst` | Integration notes for the chip: views, power, clocks, port timing, resets, scan and BIST |
 | `handoff/jerboa_fa.scan.json` | Scan groups and chains of the routed layout (generated) |
 | `runs/` | Run records and the run table |
 
@@ -91,7 +92,8 @@ sign-off command: only its verdict SIGNOFF PASS counts as signed off.
 | `make assert-cases` | The RTL assertions, each shown to fire on its bad input from `tests/cases/` |
 | `make model` | The Murphi models of the aligner protocol (outside CI) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | Flow stages, each redone only when the content of its inputs changed |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty of both corners, netlist, SPEF, SDC and the chain description |
+| `make views` | Hand-off views in `build/views` from the final database: GDS, LEF, Liberty and SDC of every mode at both corners, netlists, SPEF of three corners and the chain description |
+| `make views-check`, `make views-cases` | The views read back against the netlist and the block's own port slack, and the read-back on a LEF with a pin removed |
 | `make signoff` | The flow to GDS, the chain description, `signoff` on both workloads and the project's own scripts |
 | `make signoff-drc-extra` | The kit's extra DRC rules on the layout, apart from `make signoff` |
 | `make layer-rc` | Fits `flow/layer_rc.tcl` to the extraction of the routed layout in `build/flow` |

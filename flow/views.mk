@@ -51,20 +51,28 @@ views: gds
 
 # The block's own port slack, from the routed database with the hand-off
 # SDC, against the same ports timed through the LEF and Liberty views in
-# a top that instantiates the block.
+# a top that instantiates the block, and against the block's port slack
+# with the project SDC.
+# $(call views_ports,MODE,CORNER,SDC,TABLE,PIN) writes the block's port
+# slack with SDC, or with the project SDC of MODE when SDC is empty, and
+# only the worst slack at each port when PIN is not empty.
 views_ports = CHECK_DB=$(FLOW_DIR)/final.odb CHECK_CORNER=$(2) CHECK_MODE=$(1) \
-  CHECK_SPEF=$(VIEWS_DIR)/jerboa_fa.$(2).spef CHECK_SDC=$(VIEWS_DIR)/jerboa_fa.$(1).$(2).sdc \
-  PORTS_TABLE=$(VIEWS_CHECK)/$(1).$(2).ports $(SCRIPTS_OPENROAD) scripts/views_ports.tcl
+  CHECK_SPEF=$(VIEWS_DIR)/jerboa_fa.$(2).spef CHECK_SDC=$(3) \
+  PORTS_TABLE=$(4) PORTS_PIN_SLACK=$(5) $(SCRIPTS_OPENROAD) scripts/views_ports.tcl
 
 views_read = VIEWS_LEF=$(3) VIEWS_LIB=$(VIEWS_DIR)/jerboa_fa.$(1).$(2).lib VIEWS_NETLIST=$(VIEWS_DIR)/jerboa_fa.v \
-  VIEWS_SDC=$(VIEWS_DIR)/jerboa_fa.$(1).$(2).sdc PORTS_TABLE=$(VIEWS_CHECK)/$(1).$(2).ports VIEW_CORNER=$(2) \
+  VIEWS_SDC=$(VIEWS_DIR)/jerboa_fa.$(1).$(2).sdc PORTS_TABLE=$(VIEWS_CHECK)/$(1).$(2).ports \
+  PROJECT_TABLE=$(VIEWS_CHECK)/$(1).$(2).project.ports VIEW_CORNER=$(2) \
   CHECK_DIR=$(4) $(SCRIPTS_OPENROAD) scripts/views_check.tcl
 
 views-check:
 	@failed=0; \
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
 	  echo "==== views $(mode) $(corner)"; \
-	  { $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).ports.log,$(call views_ports,$(mode),$(corner))) && \
+	  { $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).ports.log,\
+	      $(call views_ports,$(mode),$(corner),$(VIEWS_DIR)/jerboa_fa.$(mode).$(corner).sdc,$(VIEWS_CHECK)/$(mode).$(corner).ports)) && \
+	    $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).project.ports.log,\
+	      $(call views_ports,$(mode),$(corner),,$(VIEWS_CHECK)/$(mode).$(corner).project.ports,1)) && \
 	    $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).log,\
 	      $(call views_read,$(mode),$(corner),$(VIEWS_DIR)/jerboa_fa.lef,$(VIEWS_CHECK)/$(mode).$(corner))); } \
 	  || failed=$$((failed + 1));)) \

@@ -25,7 +25,7 @@ set block [ord::get_db_block]
 # Late or early arrival of a clock's rising edge at a pin, in ns
 proc clock_arrival {pin_name clock side} {
   sta::worst_slack -$side
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set edge   [[sta::find_clock $clock] time rise]
   set found  ""
   set paths  [$vertex path_iterator rise $side]
@@ -54,22 +54,34 @@ proc clock_arrival {pin_name clock side} {
 # shift clocks are generated inside, at the divider's driver cells. In
 # the scan modes each shift tree is moved in this session onto the
 # clk_test port net and its clock is created there with its own phase.
-# A source latency then restores the arrival that the hand-off SDC
-# states at a register of the group, which includes the divider, so the
-# model gives the scan ports' arcs against the clk_test pin.
+# A source latency then restores the nominal delay of the divider that
+# the hand-off SDC states for a register of the group, derated as the
+# SDC derates the divider's cells, so the model gives the scan ports'
+# arcs against the clk_test pin.
 set shift_clocks {}
 set moved        {}
 if {$mode in {capture shift}} {
   set input [open $sdc_file]
   while {[gets $input line] >= 0} {
-    if {[regexp {^# (clk_shift[0-3]) +(\S+) +(\S+) +(\S+)$} $line match clock late early pin]} {
-      dict set shift_clocks $clock [list $pin $late $early]
+    if {[regexp {^# divider (clk_shift[0-3]) +(\S+) (\S+)$} $line match clock delay pin]} {
+      dict set shift_clocks $clock [list $pin $delay]
     }
   }
   close $input
+  if {[dict size $shift_clocks] != 4} {
+    error "$sdc_file states the divider delay of [dict size $shift_clocks] shift clocks, not 4"
+  }
+
+  # The moved trees load the clk_test net in this session only, so the
+  # model takes the pin capacitance of the net as it is.
+  tee -variable net_report -quiet {report_net -digits 4 clk_test}
+  if {![regexp {Total capacitance: ([0-9.]+)} $net_report match test_capacitance]} {
+    error "no capacitance of clk_test in: $net_report"
+  }
 
   set test_net   [$block findNet clk_test]
   set test_loads [get_pins -of_objects [get_nets clk_test] -filter "direction == input"]
+  set test_load  [lindex [lsort [lmap pin $test_loads {get_full_name $pin}]] 0]
   set moved      [dict create]
   foreach group {0 1 2 3} {
     set driver [sta::sta_to_db_inst [get_cells "u_test_clocks.g_shift\[$group\].u_driver.g_cell.u_cell"]]
@@ -144,13 +156,39 @@ dict for {clock pins} $moved {
   set_sense -type clock -stop_propagation -clocks [get_clocks clk_test] $pins
 }
 
-dict for {clock reference} $shift_clocks {
-  lassign $reference pin late early
-  set_clock_latency -source -late  [expr {$late  - [clock_arrival $pin $clock max]}] [get_clocks $clock]
-  set_clock_latency -source -early [expr {$early - [clock_arrival $pin $clock min]}] [get_clocks $clock]
-  puts [format "%-12s late %.4f early %.4f at %s, hand-off SDC %.4f %.4f" $clock \
-    [clock_arrival $pin $clock max] [clock_arrival $pin $clock min] $pin $late $early]
+set early_derate 1.0
+set late_derate  1.0
+set input [open $sdc_file]
+while {[gets $input line] >= 0} {
+  regexp {^set_timing_derate -early (\S+)$} $line match early_derate
+  regexp {^set_timing_derate -late (\S+)$} $line match late_derate
 }
+close $input
+
+proc set_derates {early late} {
+  set_timing_derate -early $early
+  set_timing_derate -late  $late
+  dict for {clock delay} $::divider_delays {
+    set_clock_latency -source -early [expr {$early * $delay}] [get_clocks $clock]
+    set_clock_latency -source -late  [expr {$late * $delay}] [get_clocks $clock]
+  }
+}
+
+set divider_delays {}
+set_derates 1.0 1.0
+dict for {clock reference} $shift_clocks {
+  lassign $reference pin delay
+  set tree_delay [expr {[clock_arrival $pin $clock max] - [clock_arrival $test_load clk_test max]}]
+  dict set divider_delays $clock [expr {$delay - $tree_delay}]
+}
+set_derates 1.0 1.0
+dict for {clock reference} $shift_clocks {
+  lassign $reference pin delay
+  puts [format "%-12s divider %.4f, nominal %.4f at %s from %s, hand-off SDC %.4f" $clock \
+    [dict get $divider_delays $clock] \
+    [expr {[clock_arrival $pin $clock max] - [clock_arrival $test_load clk_test max]}] $pin $test_load $delay]
+}
+set_derates $early_derate $late_derate
 
 # --------------------------------------------------------------------
 # Variation in the checks
@@ -175,10 +213,7 @@ proc port_slacks {} {
 }
 
 set derated [port_slacks]
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late  1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late  1.0 -net_delay
+set_derates 1.0 1.0
 set corrections [dict create]
 dict for {name slacks} [port_slacks] {
   if {[dict exists $derated $name]} {
@@ -188,6 +223,22 @@ dict for {name slacks} [port_slacks] {
   }
 }
 puts "checks raised on [dict size $corrections] inputs"
+
+# write_timing_model leaves the source latency out too, so in the scan
+# modes each port's arcs take the nominal divider delay of the shift
+# clock that its SDC delays name: earlier setup, later hold and later
+# outputs.
+set port_dividers [dict create]
+if {[dict size $divider_delays] > 0} {
+  set input [open $sdc_file]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^set_(?:input|output)_delay \S+ -clock \[get_clocks \{(clk_shift[0-3])\}\] .*\[get_ports \{(\S+)\}\]$} \
+          $line match clock port]} {
+      dict set port_dividers $port [dict get $divider_delays $clock]
+    }
+  }
+  close $input
+}
 
 write_timing_model -library_name jerboa_fa_${mode}_$corner $views_dir/jerboa_fa.$mode.$corner.raw.lib
 
@@ -202,6 +253,7 @@ set input  [open $views_dir/jerboa_fa.$mode.$corner.raw.lib]
 set output [open $views_dir/jerboa_fa.$mode.$corner.lib w]
 set pin    ""
 set check  ""
+set table  ""
 while {[gets $input line] >= 0} {
   if {[regexp {^  nom_voltage} $line]} {
     puts $output $line
@@ -221,19 +273,34 @@ while {[gets $input line] >= 0} {
   if {[regexp {^\s*pin\("(.+)"\) \{} $line match pin]} {
     set check ""
   }
-  regexp {timing_type : (setup|hold)_} $line match check
-  if {$check ne "" && [dict exists $corrections $pin] &&
-      [regexp {^(\s*values\(")([^"]*)("\);)$} $line match head values tail]} {
-    lassign [dict get $corrections $pin] setup_correction hold_correction
-    set correction [expr {$check eq "setup" ? $setup_correction : $hold_correction}]
-    set shifted {}
-    foreach value [split $values ,] {
-      lappend shifted [format %.5f [expr {[string trim $value] + $correction}]]
-    }
-    set line "$head[join $shifted {,}]$tail"
+  if {$pin eq "clk_test" && [info exists test_capacitance] && [regexp {^(\s*capacitance : )} $line match head]} {
+    set line "$head[format %.4f $test_capacitance];"
   }
   if {[regexp {^\s*timing\(\) \{} $line]} {
     set check ""
+  }
+  regexp {timing_type : (setup|hold|rising_edge|falling_edge)} $line match check
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line match table
+  if {$check ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line match head values tail]} {
+    set divider    [expr {[dict exists $port_dividers $pin] ? [dict get $port_dividers $pin] : 0.0}]
+    set correction 0.0
+    if {[dict exists $corrections $pin]} {
+      lassign [dict get $corrections $pin] setup_correction hold_correction
+    } else {
+      lassign {0.0 0.0} setup_correction hold_correction
+    }
+    switch -glob -- $check,$table {
+      setup,*_constraint  { set correction [expr {$setup_correction - $divider}] }
+      hold,*_constraint   { set correction [expr {$hold_correction + $divider}] }
+      *_edge,cell_*       { set correction $divider }
+    }
+    if {$correction != 0.0} {
+      set shifted {}
+      foreach value [split $values ,] {
+        lappend shifted [format %.5f [expr {[string trim $value] + $correction}]]
+      }
+      set line "$head[join $shifted {,}]$tail"
+    }
   }
   puts $output $line
 }

@@ -28,12 +28,15 @@ write_sdc -no_timestamp -digits 4 $views_dir/jerboa_fa.$mode.$corner.raw.sdc
 # --------------------------------------------------------------------
 
 # The project SDC counts its port delays from the clock arrival at a
-# register near the mean of each tree (-reference_pin). The hand-off SDC
-# states that arrival as a number added to the delay, late for -max and
-# early for -min, as the timer reads the reference pin.
+# register near the mean of each tree (-reference_pin), late for -max and
+# early for -min. The hand-off SDC states that arrival as a number, added
+# to an input delay and taken off an output delay, since the chip's
+# capture edge comes that much later. The number holds the clock's whole
+# latency, so the timer must not add a shift clock's source latency from
+# clk_test once more.
 proc clock_arrival {pin_name clock side} {
   sta::worst_slack -$side
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set edge   [[sta::find_clock $clock] time rise]
   set found  ""
   set paths  [$vertex path_iterator rise $side]
@@ -64,8 +67,10 @@ while {[gets $input line] >= 0} {
     if {![dict exists $arrivals $key $side]} {
       dict set arrivals $key $side [clock_arrival $reference $clock $side]
     }
-    set delay [expr {$delay + [dict get $arrivals $key $side]}]
-    set line [format "%s %.4f -clock \[get_clocks {%s}\] -%s %s%s" $command $delay $clock $side $options $ports]
+    set arrival [dict get $arrivals $key $side]
+    set delay [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+    set line [format "%s %.4f -clock \[get_clocks {%s}\] -%s -source_latency_included %s%s" \
+      $command $delay $clock $side $options $ports]
   } elseif {[string match {*-reference_pin*} $line]} {
     error "unexpected reference pin: $line"
   }
@@ -82,6 +87,33 @@ foreach port [all_inputs] {
     [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
 }
 
+# In the scan modes the model relates the ports to the clk_test pin and
+# needs each shift clock's nominal delay to its register above. It is
+# counted from the first load of the clk_test port, so that it leaves
+# out the driving cell in front of the port.
+set test_loads {}
+foreach pin [get_pins -of_objects [get_nets clk_test] -filter "direction == input"] {
+  lappend test_loads [get_full_name $pin]
+}
+set test_load [lindex [lsort $test_loads] 0]
+set set_derates {}
+set shift_delays {}
+dict for {key sides} $arrivals {
+  lassign $key clock pin
+  if {[string match clk_shift* $clock] && $mode in {capture shift}} {
+    if {[llength $set_derates] == 0} {
+      set_timing_derate -early 1.0
+      set_timing_derate -late  1.0
+      set set_derates 1
+    }
+    set port_arrival [clock_arrival $test_load clk_test max]
+    puts [format "%-12s nominal %.4f at %s, %.4f at %s" $clock \
+      [clock_arrival $pin $clock max] $pin $port_arrival $test_load]
+    lappend shift_delays [format "# divider %-12s %.4f %s" $clock \
+      [expr {[clock_arrival $pin $clock max] - $port_arrival}] $pin]
+  }
+}
+
 # --------------------------------------------------------------------
 # Hand-off SDC
 # --------------------------------------------------------------------
@@ -89,7 +121,7 @@ foreach port [all_inputs] {
 set output [open $views_dir/jerboa_fa.$mode.$corner.sdc w]
 puts $output "# jerboa_fa, $mode mode, $corner corner"
 puts $output "# Written by flow/views_sdc.tcl from constraints/jerboa_fa.$mode.sdc on the routed layout."
-puts $output "# Port delays include the clock arrival at the port registers below (ns)."
+puts $output "# Input delays add, and output delays take off, the clock arrival at the port registers below (ns)."
 puts $output "#"
 puts $output [format "# %-12s %-8s %-8s %s" clock late early "register clock pin"]
 dict for {key sides} $arrivals {
@@ -98,6 +130,13 @@ dict for {key sides} $arrivals {
   set early [expr {[dict exists $sides min] ? [format %.4f [dict get $sides min]] : "-"}]
   puts $output [format "# %-12s %-8s %-8s %s" $clock $late $early $pin]
   puts [format "%-12s late %-8s early %-8s at %s" $clock $late $early $pin]
+}
+if {[llength $shift_delays] > 0} {
+  puts $output "#"
+  puts $output "# Nominal delay of each shift clock from the clk_test port to the register (ns)."
+  foreach line $shift_delays {
+    puts $output $line
+  }
 }
 puts $output "#"
 puts $output "# Slew at the inputs from their driving cells (ns)."

@@ -50,6 +50,7 @@ if {[dict size $ports] == 0} {
 # --------------------------------------------------------------------
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $lef_file
 set master [[ord::get_db] findMaster jerboa_fa]
 if {$master eq "NULL"} {
@@ -231,4 +232,38 @@ close $input
 
 puts "ports      $compared port and side pairs compared, $bounded bounded by exceptions and left out"
 puts [format "difference largest %+.3f ns, tolerance %.3f ns" $worst $tolerance]
+
+# --------------------------------------------------------------------
+# Hand-off SDC against the project SDC
+# --------------------------------------------------------------------
+
+# Printed for the record and not judged. On the shift clocks the two
+# differ, because the timer reads a reference pin on a generated clock
+# otherwise than a number (integration notes, section 9).
+proc read_table {path} {
+  set table [dict create]
+  set input [open $path]
+  while {[gets $input line] >= 0} {
+    lassign $line name direction side kind clock slack
+    dict set table "$name $side" $slack
+  }
+  close $input
+  return $table
+}
+set project  [read_table [require_file [require PROJECT_TABLE]]]
+set handoff  [read_table $table_file]
+set lowest   0.0
+set highest  0.0
+set matched  0
+dict for {key project_slack} $project {
+  if {[dict exists $handoff $key]} {
+    set difference [expr {[dict get $handoff $key] - $project_slack}]
+    set lowest  [expr {min($lowest, $difference)}]
+    set highest [expr {max($highest, $difference)}]
+    incr matched
+  }
+}
+puts [format "hand-off   %d of %d port and side pairs of the project SDC, slack %+.3f to %+.3f ns against it" \
+  $matched [dict size $project] $lowest $highest]
+
 finish "VIEWS CHECK"

@@ -5,8 +5,35 @@
 
 source scripts/timing_session.tcl
 
+# The project SDC reads the clock arrival of the routed trees
+set ::clock_tree_built 1
 set table_file [require PORTS_TABLE]
 open_session
+
+# With PORTS_PIN_SLACK set, only the worst slack at each port is
+# written, from one timing update. The project SDC's reference pins make
+# a path search from each port too slow for the read-back.
+if {[info exists ::env(PORTS_PIN_SLACK)] && $::env(PORTS_PIN_SLACK) ne ""} {
+  set table [open $table_file w]
+  foreach port [get_ports *] {
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        puts $table [format "%-18s %-6s %-3s %-7s %-12s %9.4f" [get_full_name $port] \
+          [sta::port_direction $port] $side pin - $slack]
+      }
+    }
+  }
+  close $table
+  puts "port slack written to $table_file"
+  exit 0
+}
+
+# The timer credits the common clock path between a shift clock's source
+# and its registers to port paths, although the hand-off SDC's port delays
+# already hold the whole latency. The model has no such path, so the
+# credit is left out here.
+sta::set_crpr_enabled 0
 
 # Worst slack of each port and side, as one line each:
 #   port direction side kind clock slack

@@ -70,10 +70,10 @@ views-check:
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
 	  echo "==== views $(mode) $(corner)"; \
 	  { $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).ports.log,\
-	      $(call views_ports,$(mode),$(corner),$(VIEWS_DIR)/jerboa_fa.$(mode).$(corner).sdc,$(VIEWS_CHECK)/$(mode).$(corner).ports)) && \
-	    $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).project.ports.log,\
-	      $(call views_ports,$(mode),$(corner),,$(VIEWS_CHECK)/$(mode).$(corner).project.ports,1)) && \
-	    $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).log,\
+	      $(call views_ports,$(mode),$(corner),$(VIEWS_DIR)/jerboa_fa.$(mode).$(corner).sdc,$(VIEWS_CHECK)/$(mode).$(corner).ports)); } && \
+	  { $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).project.ports.log,\
+	      $(call views_ports,$(mode),$(corner),,$(VIEWS_CHECK)/$(mode).$(corner).project.ports,1)); } && \
+	  { $(call script_run,$(VIEWS_CHECK)/$(mode).$(corner).log,\
 	      $(call views_read,$(mode),$(corner),$(VIEWS_DIR)/jerboa_fa.lef,$(VIEWS_CHECK)/$(mode).$(corner))); } \
 	  || failed=$$((failed + 1));)) \
 	[ $$failed -eq 0 ]

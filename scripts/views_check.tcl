@@ -237,15 +237,17 @@ puts [format "difference largest %+.3f ns, tolerance %.3f ns" $worst $tolerance]
 # Hand-off SDC against the project SDC
 # --------------------------------------------------------------------
 
-# Printed for the record and not judged. On the shift clocks the two
-# differ, because the timer reads a reference pin on a generated clock
-# otherwise than a number (integration notes, section 9).
+# Printed for the record and not judged, for the ports without an
+# exception. On the shift clocks the two differ, because the timer reads
+# a reference pin on a generated clock otherwise than a number.
 proc read_table {path} {
   set table [dict create]
   set input [open $path]
   while {[gets $input line] >= 0} {
     lassign $line name direction side kind clock slack
-    dict set table "$name $side" $slack
+    if {$kind ne "bound"} {
+      dict set table "$name $side" $slack
+    }
   }
   close $input
   return $table

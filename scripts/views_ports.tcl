@@ -5,10 +5,28 @@
 
 source scripts/timing_session.tcl
 
-# The project SDC reads the clock arrival of the routed trees
+# The parasitics are read ahead of the SDC, because the project SDC picks
+# the register that its budgets count from by the clock arrival of the
+# routed trees.
 set ::clock_tree_built 1
 set table_file [require PORTS_TABLE]
-open_session
+set corner     [require CHECK_CORNER]
+set sdc_file   constraints/jerboa_fa.[require CHECK_MODE].sdc
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+  set sdc_file $::env(CHECK_SDC)
+}
+read_db [require_file [require CHECK_DB]]
+if {$corner eq "slow"} {
+  read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $sram_dir/lib/${sram_name}_slow_1p08V_125C.lib
+} else {
+  read_liberty $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $sram_dir/lib/${sram_name}_fast_1p32V_m55C.lib
+}
+read_spef [require_file [require CHECK_SPEF]]
+read_sdc [require_file $sdc_file]
+puts "corner      $corner"
+puts "constraints $sdc_file"
 
 # With PORTS_PIN_SLACK set, only the worst slack at each port is
 # written, from one timing update. The project SDC's reference pins make

@@ -1,0 +1,457 @@
+.. --------------------------------------------------------------------
+.. integration.rst
+.. Integration notes for the chip
+.. --------------------------------------------------------------------
+
+==============================
+Jerboa-FA integration notes
+==============================
+
+1 Design
+========
+
+Jerboa-FA is delivered as one hard block, ``jerboa_fa``, in IHP SG13G2. It
+is flat, carries its own power grid on Metal1, Metal5 and TopMetal1, and
+leaves TopMetal2 to the chip. It runs on four input clocks that are
+asynchronous to each other and has its own scan clocking and memory BIST.
+The block is not signed off. Every figure below names the routed layout
+that it comes from, which is R4 (``runs/signoff.rst``, section 1), and
+the open items are listed in section 9.
+
+``make views`` writes the hand-off views into ``build/views`` from the
+final database of the layout in the build folder. ``make views-check``
+reads them back (section 5.4). The views are listed below.
+
+.. table:: Hand-off views
+
+   ==============================  ==============================================================
+   File                            Content
+   ==============================  ==============================================================
+   ``jerboa_fa.gds``               Layout with its metal fill, as the sign-off checked it
+   ``jerboa_fa.lef``               Abstract: outline, signal and supply pins, obstructions
+   ``jerboa_fa.MODE.CORNER.lib``   Port timing model, for each mode and for the slow and fast
+                                   corners
+   ``jerboa_fa.MODE.CORNER.sdc``   Constraints of each mode and corner, with the clock arrival
+                                   at the port registers as numbers
+   ``jerboa_fa.v``                 Netlist without physical-only cells
+   ``jerboa_fa.physical.v``        Netlist with fill, decap and antenna cells and supply pins
+   ``jerboa_fa.CORNER.spef``       Parasitics at the slow, typical and fast extraction corners
+   ``jerboa_fa.scan.json``         Scan groups, chains and their elements
+   ==============================  ==============================================================
+
+MODE is one of ``func``, ``bist``, ``capture`` and ``shift``. The slow corner
+is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The kit has no tap
+cells, so the physical netlist differs from the other by fill, decap and
+antenna cells only.
+
+2 Abstract
+==========
+
+2.1 Outline and pins
+--------------------
+
+The block is 3116.16 um wide and 2086.56 um high, with its origin at the
+lower left corner. Every signal pin is a 0.20 x 0.72 um rectangle on the
+edge, on the layer that the pin placer chose. The pin groups of R4 are
+listed below, with the span of their centres along the edge.
+
+.. table:: Signal pins of R4
+
+   ======================================  =====  =====  ==========  ====================
+   Pins                                    Bits   Edge   Layer       Span (um)
+   ======================================  =====  =====  ==========  ====================
+   ``link_*`` of lanes 0 to 7              144    west   Metal3      y 1337.28 to 1816.08
+   ``link_*`` of lanes 8 to 15             144    west   Metal3      y 402.78 to 881.58
+   ``clk_link``, ``rst_link_n``            2      west   Metal3      y 1106.28 to 1108.38
+   ``axis0_*``                             76     east   Metal3      y 1335.18 to 1492.68
+   ``axis1_*``                             76     east   Metal3, 5   y 799.68 to 883.68
+   ``clk_core``, ``rst_core_n``            2      east   Metal3      y 1106.28 to 1108.38
+   ``reg_*``, ``clk_reg``, ``rst_reg_n``   77     south  Metal2      x 2226.24 to 2454.24
+   ``scan_*``, ``clk_test``                36     south  Metal2      x 2223.84 to 2492.64
+   ======================================  =====  =====  ==========  ====================
+
+Lane ``i`` keeps its 18 pins together, beside its own FIFO. The lanes of
+each channel alternate between the upper and lower SRAM rows (block
+specification, section 10), so the order along the west edge is not the
+lane order. ``axis1`` has 35 of its pins on Metal5.
+
+2.2 Obstructions and keep-outs
+------------------------------
+
+Metal1 to TopMetal1 are obstructed over the whole outline, except the
+ten TopMetal1 straps that carry the supply pins (section 3). No chip
+wiring may enter the block on these layers. TopMetal2 carries nothing of
+the block, and the chip may route over it, with the spacing of section
+3.2. The block's own fill covers Metal1 to TopMetal1 inside the outline.
+The chip's fill on those layers must keep out of it, and its TopMetal2
+fill may cover it.
+
+3 Power
+=======
+
+3.1 Supply pins
+---------------
+
+The block has one supply, VDD with VSS. Its grid has Metal1 rails,
+horizontal Metal5 straps 3.0 um wide and vertical TopMetal1 straps 5.0 um
+wide, one of each net every 37.8 um, which run from the south edge to
+the north edge. The chip feeds each net through five taps on the north
+edge and five on the south edge, at the straps nearest to 10, 30, 50, 70
+and 90% of the width. The LEF gives each of these ten straps whole as a
+pin, so the chip can land its TopVia2 on the strap anywhere along its
+length. The straps of R4 are listed below.
+
+.. table:: Supply pin straps of R4 (TopMetal1, 5.0 um wide, full height)
+
+   ===  =====================  =====================
+   Tap  VDD, left edge (um)    VSS, left edge (um)
+   ===  =====================  =====================
+   0    311.08                 292.18
+   1    915.88                 934.78
+   2    1558.48                1539.58
+   3    2163.28                2182.18
+   4    2805.88                2786.98
+   ===  =====================  =====================
+
+The static IR drop of R4 was computed by the sign-off with the block fed
+only at the ends of these straps, 10 um at each edge. It is 0.40% of the
+supply at 57.89 mW for the functional workload and 0.32% at 47.54 mW for
+the shift workload, against 1.6% at the workload's power. The chip's own
+drop adds to it, so the chip's share is the rest of its budget.
+
+3.2 TopMetal2 over the block
+----------------------------
+
+TopMetal2 belongs to the chip. Its lines over the block must keep the
+kit's rule TM2.bR: two lines that run side by side for more than 50 um,
+where one of them is wider than 5 um, must be at least 5 um apart. The
+rule holds for power straps and rings too. The block holds no TopMetal2
+shape (``make check-no-topmetal2`` on R4), so the rule depends on the
+chip's wiring alone.
+
+4 Clocks
+========
+
+The block takes four clocks, one for each domain, and derives the four
+shift clocks of the scan modes from ``clk_test``. The input clocks are
+asynchronous to each other, and every crossing between them is
+synchronized inside the block. The clocks are listed below.
+
+.. table:: Clocks
+
+   ==============  =========  ==========  =================================  ====================
+   Clock           Period     Port edge   Relation                           Modes
+   ==============  =========  ==========  =================================  ====================
+   ``clk_core``    8.680 ns   east        asynchronous                       ``func``, ``bist``
+   ``clk_link``    52.083 ns  west        asynchronous                       ``func``, ``bist``
+   ``clk_reg``     40.000 ns  south       asynchronous                       ``func``, ``bist``
+   ``clk_test``    10.000 ns  south       asynchronous                       every mode
+   ``clk_shift0``  40.000 ns  internal    ``clk_test`` edges 1, 5, 9         ``capture``, ``shift``
+   ``clk_shift1``  40.000 ns  internal    ``clk_test`` edges 3, 7, 11        ``capture``, ``shift``
+   ``clk_shift2``  40.000 ns  internal    ``clk_test`` edges 5, 9, 13        ``capture``, ``shift``
+   ``clk_shift3``  40.000 ns  internal    ``clk_test`` edges 7, 11, 15       ``capture``, ``shift``
+   ==============  =========  ==========  =================================  ====================
+
+The setup uncertainty is 3% of each period and the hold uncertainty is
+50 ps. The insertion delay of each tree, from the port to the earliest and
+the latest clock pin, is given below as the model of R4 states it, without
+derates.
+
+.. table:: Clock insertion delay of R4 (ns, model arcs)
+
+   ==============  ==============  ==============
+   Clock           Slow, min-max   Fast, min-max
+   ==============  ==============  ==============
+   ``clk_core``    1.62 to 4.28    0.73 to 2.20
+   ``clk_link``    1.81 to 3.82    0.81 to 1.98
+   ``clk_reg``     1.07 to 2.11    0.46 to 1.08
+   ``clk_test``    0.35 to 0.36    0.16 to 0.16
+   ==============  ==============  ==============
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, except on the east edge, where it counts from the ``clk_core``
+port, because the chip does not compensate the block's insertion delay.
+Every minimum delay is 0. The budgets of the functional modes are listed
+below.
+
+.. table:: Functional port budgets
+
+   =======================================================  ==============  ============  ============
+   Ports                                                    Clock           Input max     Output max
+   =======================================================  ==============  ============  ============
+   ``link_data``, ``link_valid``                            ``clk_link``    23.437 ns
+   ``link_pause``                                           ``clk_link``                  20.833 ns
+   ``axis*_tready``                                         ``clk_core``    5.642 ns
+   other ``axis*_*``                                        ``clk_core``                  5.642 ns
+   ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  ``clk_reg``     20.000 ns
+   ``reg_ack``, ``reg_rdata``                               ``clk_reg``                   16.000 ns
+   ``scan_phase``                                           ``clk_test``                  4.000 ns
+   =======================================================  ==============  ============  ============
+
+In ``capture`` and ``shift`` every port is timed at 20.000 ns input and
+16.000 ns output delay against the shift clock of the registers behind
+it, and ``scan_phase`` at 4.000 ns against ``clk_test``. The groups of the
+ports are given in the constraints document (Jerboa-FA timing
+constraints, section 4.2). Each port is driven by ``sg13g2_buf_4`` and
+loaded with 20 fF.
+
+5.2 Clock arrival at the port registers
+---------------------------------------
+
+The hand-off SDC states the clock arrival that each budget counts from.
+It is the arrival at one register of the tree near the mean, late for
+the maximum delays and early for the minimum delays. It is added to each
+input delay and taken off each output delay on that clock, since the
+chip's capture edge comes that much later, and the delays carry
+``-source_latency_included``, so the timer adds no latency of its own.
+The arrivals of R4 are listed below. The east ports count from the port
+and have none.
+
+.. table:: Clock arrival at the port registers of R4 (ns, late / early, with 5% derates)
+
+   ==============  ===================  ===================  =================================
+   Clock           Slow                 Fast                 Modes
+   ==============  ===================  ===================  =================================
+   ``clk_link``    3.074 / 2.772        1.472 / 1.329        ``func``, ``bist``
+   ``clk_reg``     1.288 / 1.159        0.574 / 0.518        ``func``, ``bist``
+   ``clk_test``    0.450 / 0.407        0.194 / 0.176        every mode
+   ``clk_shift0``  4.593 / 4.145        2.030 / 1.832        ``capture``, ``shift``
+   ``clk_shift1``  5.269 / 4.752        2.472 / 2.235        ``capture``, ``shift``
+   ``clk_shift2``  4.576 / 4.128        1.969 / 1.779        ``capture``, ``shift``
+   ``clk_shift3``  5.047 / 4.548        2.201 / 1.989        ``capture``, ``shift``
+   ==============  ===================  ===================  =================================
+
+In the functional modes the shift clocks stand still, and the SDC bounds
+the scan ports by ``set_max_delay`` instead.
+
+5.3 Timing model
+----------------
+
+The Liberty model holds setup and hold arcs from each input to its clock
+pin, clock-to-output arcs indexed by load, and, in the functional modes,
+the insertion delay of each clock. It is written from the routed layout
+with the extracted parasitics of its corner, one corner in each session,
+and from the hand-off SDC without its driving cells and port loads,
+because the writer counts the driving cell of a clock port into every
+arc. The chip uses it as follows.
+
+- The delay arcs are nominal. The chip applies its on-chip variation to
+  the block as to a cell, 5% early and late as in the block's own
+  constraints.
+- The setup and hold arcs already include the block's 5% derates,
+  because a derate on a cell does not reach a check arc.
+- Each check arc holds for the slew that ``sg13g2_buf_4`` gives at that
+  port with 20 fF, which the hand-off SDC lists in its header. A much
+  slower driver moves the first stage behind the port.
+- In ``capture`` and ``shift`` every port is related to the ``clk_test``
+  pin, and its arcs include the divider and the tree of its group's
+  shift clock. The chip creates the four shift clocks as generated clocks
+  of its test clock with the edges of section 4, on the net that feeds
+  the block's ``clk_test`` pin, and adds them there (``-add``) so that
+  ``clk_test`` keeps reaching the pin. A clock created on the block's pin
+  itself stops ``clk_test`` there.
+- In those modes the model cannot tell which clock at the ``clk_test``
+  pin launches or captures a port. The chip times each port only against
+  the clock that the hand-off SDC names for it, and cuts the other clocks
+  of the pin from that port.
+- The ports that the SDC bounds by an exception have no arc: the three
+  resets in ``func`` and ``bist`` (a ``set_max_delay`` of one period of
+  their own domain, without hold) and the scan ports there (a
+  ``set_max_delay`` of 40 ns toward and from the functional clocks). The
+  chip applies these bounds itself.
+- ``scan_mode`` is static in every mode and ``scan_en`` in ``func``,
+  ``bist`` and ``shift``, so they have no arc there.
+
+5.4 Read-back
+-------------
+
+``make views-check`` reads the LEF and each Liberty file in OpenROAD with
+the netlist's port list, checks that every port has a pin of the same
+direction in both and that no other signal pin exists, and checks the
+supply pins and obstructions of the LEF. It then times a top that holds
+one instance of the block, with the hand-off SDC's clocks, port delays,
+drivers, loads and derates, and compares the worst setup and hold slack
+of every port with the block's own. The block's slack comes from the
+routed database with the same SDC, corner and SPEF, without the common
+clock path credit, which the model cannot give. A port whose block path
+is clocked and that has no arc in the model fails, and so does a
+difference of more than 50 ps. The results of R4 are listed below.
+
+.. table:: Read-back of the R4 views (make views-check)
+
+   ===========  ======  ==========  ==========  ========
+   Mode         Corner  Pairs       Largest     Result
+                        compared    difference
+   ===========  ======  ==========  ==========  ========
+   ``func``     slow    996         +0.018 ns   passed
+   ``func``     fast    996         +0.005 ns   passed
+   ``bist``     slow    996         +0.018 ns   passed
+   ``bist``     fast    996         +0.005 ns   passed
+   ``capture``  slow    1064        +0.014 ns   passed
+   ``capture``  fast    1064        +0.007 ns   passed
+   ``shift``    slow    1062        +0.013 ns   passed
+   ``shift``    fast    1062        +0.007 ns   passed
+   ===========  ======  ==========  ==========  ========
+
+``make views-cases`` shows the check failing on a LEF with the pin
+``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``).
+
+The check also prints, unjudged, each port's slack with the hand-off SDC
+against its slack with the project SDC on the same routed database, for
+the ports without an exception. The hand-off side is taken without the
+common clock path credit, as above. In ``func`` and ``bist`` the two agree
+to within 0.001 ns. On the shift clocks the hand-off SDC reads up to 0.183 ns
+lower at slow and 0.075 ns lower at fast, and never higher, because the
+project SDC's reference registers earn the credit.
+
+The port slack of R4 itself is not met everywhere. The stream outputs
+miss setup at slow by up to 0.16 ns, and the block's hold misses are
+listed with the open items.
+
+6 Resets
+========
+
+Each domain has its own reset port, active low, asserted asynchronously
+and released through a two-flop synchronizer in each clock sub-tree of
+its domain. The release is bounded to one period of the domain at every
+synchronizer. The minimum lengths below cover the synchronizers, and
+the settle count follows the release before the domain's ports open.
+
+.. table:: Resets
+
+   ==============  ============  ================  =========================  =================
+   Port            Domain        Minimum length    Settle count               Edge
+   ==============  ============  ================  =========================  =================
+   ``rst_core_n``  ``clk_core``  20 ns             32 core cycles             east
+   ``rst_link_n``  ``clk_link``  110 ns            8 link cycles              west
+   ``rst_reg_n``   ``clk_reg``   80 ns             8 register cycles          south
+   ==============  ============  ================  =========================  =================
+
+The clocks keep running through a reset, and the resets may come in any
+order. No port accepts a transfer while the logic behind it is in reset:
+``link_pause`` is high while the link or core domain is in reset, the
+``tvalid`` outputs are low while the core domain is, and ``reg_ack`` is low
+while the register domain is. What each reset alone does is given in the
+block specification (section 5.3).
+
+In the scan modes ``rst_core_n`` is the scan reset (section 7).
+
+7 Scan test
+===========
+
+7.1 Groups and chains
+---------------------
+
+Every flip-flop outside the shift clock divider is a scan flip-flop, on
+sixteen chains in four groups. Group ``g`` holds chains ``4g`` to ``4g+3``
+and shifts on ``clk_shift<g>``, a quarter period after group ``g-1``, so
+that not every flip-flop switches on one edge. A lockup latch sits where
+a chain passes from one clock sub-tree to another. The chains of R4 are
+listed below, from ``jerboa_fa.scan.json``, which names every element in
+shift order.
+
+.. table:: Scan groups of R4
+
+   =====  ==============  ========  ==============  ==================  ===========
+   Group  Clock           Chains    Flip-flops      Chain lengths       Lockups
+   =====  ==============  ========  ==============  ==================  ===========
+   0      ``clk_shift0``  0 to 3    2,602           651, 651, 650, 650  7
+   1      ``clk_shift1``  4 to 7    2,659           665, 665, 665, 664  9
+   2      ``clk_shift2``  8 to 11   2,649           662, 663, 662, 662  11
+   3      ``clk_shift3``  12 to 15  2,695           674, 674, 674, 673  7
+   =====  ==============  ========  ==============  ==================  ===========
+
+No chain inverts. A lockup latch does not add a shift, so a chain's
+length is its number of flip-flops.
+
+7.2 Shift protocol
+------------------
+
+The tester runs ``clk_test`` at 100 MHz. The divider in the block is held
+in reset until ``scan_mode``, passed through a two-flop synchronizer on
+``clk_test``, is 1. The shift clocks then rise every 40 ns, group ``g`` at
+10 g ns after group 0. ``scan_phase`` is high for the ``clk_test`` period
+that starts with the rise of ``clk_shift0``, so the tester finds the phase
+from it. The sequence is as follows.
+
+1. Set ``scan_mode`` to 1 and hold ``rst_core_n`` low for at least four
+   shift periods (160 ns). Every scanned flip-flop is then in reset, and
+   the ports show their reset values.
+2. Release ``rst_core_n`` and set ``scan_en`` to 1. Both are taken by a
+   flip-flop on ``clk_shift0`` and passed on to the groups in turn, so
+   group ``g`` sees them ``g`` quarter periods later.
+3. Find the rise of ``clk_shift0`` from ``scan_phase``.
+4. Shift. Drive the ``scan_in`` bits of group ``g`` half a shift period
+   after the rise of ``clk_shift<g>`` and sample its ``scan_out`` bits
+   three quarters of a period after it. A chain of length ``n`` returns a
+   bit ``n`` shifts after it was driven.
+5. For a capture, set ``scan_en`` to 0 for the capture cycles, and set it
+   to 1 again to unload.
+
+``scan_en`` and ``scan_in`` are timed at 50% and ``scan_out`` at 40% of the
+shift period against the group's own clock. ``make check-scan-shift-sim``
+shifts a random pattern through all sixteen chains of the final netlist
+of R4 in this way and finds each chain's described length.
+
+8 Memory BIST
+=============
+
+The memory BIST tests the sixteen FIFO SRAMs at once with March C- and
+is run through the register port. The registers that it uses are listed
+below.
+
+.. table:: BIST registers
+
+   ======  ==================  ======  ==========================================================
+   Offset  Name                Access  Fields
+   ======  ==================  ======  ==========================================================
+   0x14    ``BIST_CONTROL``    WO      Bit 0 START
+   0x18    ``BIST_STATUS``     RO      Bit 0 BUSY, bit 1 DONE, bit 2 FAIL, bits 31:16 fail per chip
+   ======  ==================  ======  ==========================================================
+
+The procedure is as follows.
+
+1. Write 1 to ``BIST_CONTROL.START``. The aligner stops releasing lines,
+   the merge lanes finish the lines already released, and every link lane
+   finishes its packet and holds ``link_pause`` high.
+2. Read ``BIST_STATUS`` until DONE is 1. The march itself takes 5,120
+   core cycles (44.4 us), and the stop and restart add a few cycles of
+   each clock. The read goes through a snapshot, so it takes several
+   register cycles.
+3. FAIL is 1 when any read differed from the expected word, and bit
+   ``16 + i`` names the SRAM of chip ``i``.
+
+After BIST every chip resynchronizes and the aligner acquires, so the
+streams start again with line 0 of a new frame. A start while BIST runs,
+or while the core domain is in reset, is ignored. DONE is cleared by the
+next start and by a core reset. The BIST runs of the testbench pass on
+the final netlist of R4 (sign-off ``gatesim``, 24 of 24 runs).
+
+9 Open items
+============
+
+The following items are open for the chip.
+
+- R4 is not signed off. Functional setup misses by 1.30 ns at slow inside
+  the row 1 merge lane, the stream outputs by up to 0.16 ns, and hold by
+  up to 0.29 ns at fast. The core insertion delay is 4.30 ns at slow
+  against 3.0 ns, and the skew within the shift groups is up to 1.74 ns
+  against 0.6 ns. Every miss is listed in ``signoff/pending``.
+- The SPEF views scale the extracted capacitance by 1.12 at slow and 0.88
+  at fast, as the sign-off's timing does, because the kit's extraction
+  rules hold one corner. Resistance is not scaled.
+- The hand-off SDC and the read-back were checked in OpenROAD only. No
+  other timer has read them.
+- The model's check arcs are scalar, for the slews of section 5.3. The
+  correction for the derates is taken for each port as a whole, and in
+  the scan modes each port takes the divider delay of the clock that its
+  SDC delays name, not of each register behind it.
+- The metal fill of the GDS is drawn on the metal layers' drawing data
+  type, as the flow writes it, and not on the kit's fill data type.
+- The LEF carries no antenna data for the pins.

@@ -96,21 +96,18 @@ foreach pin [get_pins -of_objects [get_nets clk_test] -filter "direction == inpu
   lappend test_loads [get_full_name $pin]
 }
 set test_load [lindex [lsort $test_loads] 0]
-set set_derates {}
 set shift_delays {}
-dict for {key sides} $arrivals {
-  lassign $key clock pin
-  if {[string match clk_shift* $clock] && $mode in {capture shift}} {
-    if {[llength $set_derates] == 0} {
-      set_timing_derate -early 1.0
-      set_timing_derate -late  1.0
-      set set_derates 1
+if {$mode in {capture shift}} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late  1.0
+  set load_arrival [clock_arrival $test_load clk_test max]
+  dict for {key sides} $arrivals {
+    lassign $key clock pin
+    if {[string match clk_shift* $clock]} {
+      set arrival [clock_arrival $pin $clock max]
+      puts [format "%-12s nominal %.4f at %s, %.4f at %s" $clock $arrival $pin $load_arrival $test_load]
+      lappend shift_delays [format "# divider %-12s %.4f %s" $clock [expr {$arrival - $load_arrival}] $pin]
     }
-    set port_arrival [clock_arrival $test_load clk_test max]
-    puts [format "%-12s nominal %.4f at %s, %.4f at %s" $clock \
-      [clock_arrival $pin $clock max] $pin $port_arrival $test_load]
-    lappend shift_delays [format "# divider %-12s %.4f %s" $clock \
-      [expr {[clock_arrival $pin $clock max] - $port_arrival}] $pin]
   }
 }
 
@@ -133,7 +130,7 @@ dict for {key sides} $arrivals {
 }
 if {[llength $shift_delays] > 0} {
   puts $output "#"
-  puts $output "# Nominal delay of each shift clock from the clk_test port to the register (ns)."
+  puts $output "# Nominal delay of each shift clock from the first load of clk_test to the register (ns)."
   foreach line $shift_delays {
     puts $output $line
   }

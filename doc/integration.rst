@@ -82,9 +82,10 @@ Metal1 to TopMetal1 are obstructed over the whole outline, except the
 ten TopMetal1 straps that carry the supply pins (section 3). No chip
 wiring may enter the block on these layers. TopMetal2 carries nothing of
 the block, and the chip may route over it, with the spacing of section
-3.2. The block's own fill covers Metal1 to TopMetal1 inside the outline.
-The chip's fill on those layers must keep out of it, and its TopMetal2
-fill may cover it.
+3.2. The block's own fill covers Metal1 to TopMetal1 inside the outline,
+on the kit's fill data type (22) in the cell ``jerboa_fa_DEF_FILL``. The
+chip's fill on those layers must keep out of it, and its TopMetal2 fill
+may cover it.
 
 3 Power
 =======
@@ -452,6 +453,4 @@ The following items are open for the chip.
   correction for the derates is taken for each port as a whole, and in
   the scan modes each port takes the divider delay of the clock that its
   SDC delays name, not of each register behind it.
-- The metal fill of the GDS is drawn on the metal layers' drawing data
-  type, as the flow writes it, and not on the kit's fill data type.
 - The LEF carries no antenna data for the pins.

@@ -553,7 +553,25 @@ proc port_register {bterm} {
   return ""
 }
 
+# Register clock pins below a net, through buffers
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set pins [concat $pins [register_pins [[$inst findITerm X] getNet]]]
+    } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 set port_buffers 0
+set port_flattened 0
 set port_muxes {}
 foreach mux [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
   regexp {^g_row\[([01])\]} [plain_name [get_full_name $mux]] match row
@@ -618,8 +636,27 @@ foreach mux [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
     incr port_buffers
   }
   report_line "east port branch of row $row: [dict size $sinks] clock pins"
+
+  # A port gate copy clocks eight registers at most, and the tree buffers
+  # that the tree builder put below it spread its registers from the
+  # ungated ones of the branch, so the registers take the gate's output.
+  dict for {name iterm} $sinks {
+    set gate [$iterm getInst]
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    foreach pin [register_pins $output] {
+      if {[$pin getNet] ne $output} {
+        $pin disconnect
+        $pin connect $output
+        incr port_flattened
+      }
+    }
+  }
 }
 report_line "east port branch buffers: $port_buffers"
+report_line "port gate registers taken off tree buffers: $port_flattened"
 foreach name $port_muxes {
   lappend clock_muxes [get_cells [string map {"\\\[" ? "\\\]" ?} $name]]
 }
@@ -724,6 +761,21 @@ proc load_points {net} {
   return $points
 }
 
+# A buffer beside far loads adds a level and a long wire, so it takes the
+# net above the tree buffer whose loads it serves, where that net has room,
+# and its loads arrive with their neighbours. On R5's clock stage these
+# loads were the latest of their sub-trees, 0.5 ns behind the rest.
+proc local_source {driver net} {
+  if {![regexp {^(clkbuf_|clksplit_)} [$driver getName]]} {
+    return $net
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0 || [$parent getITermCount] >= 9} {
+    return $net
+  }
+  return $parent
+}
+
 set local_master [[ord::get_db] findMaster sg13g2_buf_8]
 set moved_buffers 0
 set local_buffers 0
@@ -792,7 +844,7 @@ foreach inst [$block getInsts] {
       $output setSigType CLOCK
       $buffer setLocation {*}[[$iterm getInst] getLocation]
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect [local_source $inst $net]
       [$buffer findITerm X] connect $output
       incr local_buffers
       set chosen [list $x $y $output 0]

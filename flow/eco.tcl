@@ -12,16 +12,18 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # --------------------------------------------------------------------
 # Parasitics and constraints
 # --------------------------------------------------------------------
 
 # Extraction drops the router's patches, so the parasitics come from a
-# session of their own (flow/extract.tcl). The kit's extraction rules
-# hold one corner.
-read_spef -corner slow $build_dir/11_route.spef
-read_spef -corner fast $build_dir/11_route.spef
+# session of their own (flow/extract.tcl).
+read_corner_spef $build_dir/11_route.spef
 
 set ::clock_tree_built 1
 foreach line [read_constraints] {
@@ -34,36 +36,100 @@ foreach {corner delay} {slow max fast max slow min fast min} {
 }
 
 # --------------------------------------------------------------------
+# Global routes of the route stage
+# --------------------------------------------------------------------
+
+# A global route made afresh over the routed design ended congested on
+# R3 and on trial G2, and the detailed route then stopped on its guides
+# (DRT-0352). The repair starts from the global route stage's own routes
+# instead. The antenna rounds of the route stage added diodes after
+# those routes, and the resizer stops on a route that misses a pin
+# (RSZ-0074), so the nets of every diode are routed globally again first.
+read_guides $build_dir/10_grt.guide
+global_route -start_incremental
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+    continue
+  }
+  set iterm [$inst findITerm A]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    $iterm disconnect
+    $iterm connect $net
+    incr diodes
+  }
+}
+global_route -end_incremental
+report_line "diode nets routed globally again: $diodes"
+
+# --------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------
 
 # Fill is taken out so that new and resized cells find room, and put back
-# after legalization. Only the nets whose pins changed are routed again.
+# after legalization.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The antenna rounds changed wires after the global route that the
-# database holds, and the resizer then finds routes that reach too few
-# pins (RSZ-0074). Every net is routed globally again first, and only
-# the nets that the repair touches lose their detailed wires.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -allow_congestion
-
-# The repair takes its parasitics from these global routes. With the
-# extracted ones alone, every net that it built fell back to a wire load
-# model without wire, and repair_design broke up the BIST read broadcast
-# with buf_1 cells of 3.3 ns on R3.
-estimate_parasitics -global_routing
+# The global routes read from the guides give no trustworthy estimate
+# for the nets that repair builds: on R4 they read +0.05 ns of setup where
+# the extraction read -1.30 ns, and trial E1, whose repair buffered nets
+# on such estimates, ended 0.38 ns worse after extraction. Setup is
+# therefore repaired by sizing and pin swaps alone, which keep every
+# net's wire, and hold by a delay cell at each failing endpoint, whose
+# new net is a few microns long.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_gate_cloning
-repair_timing -hold -hold_margin 0.02
+repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp
+
+# Delay at fast and at slow of each cell, driving one flip-flop input
+set delay_cells {
+  sg13g2_dlygate4sd3_1  0.30  0.90
+  sg13g2_dlygate4sd2_1  0.17  0.50
+  sg13g2_dlygate4sd1_1  0.10  0.30
+  sg13g2_buf_1          0.04  0.12
+}
+set hold_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set inserted 0
+  foreach pin [concat [all_registers -data_pins] \
+                 [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] -filter "lib_pin_name == GATE"]] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= 0.02} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set need [expr {0.02 - $hold}]
+    set master ""
+    foreach {cell fast slow} $delay_cells {
+      if {$fast <= $need + 0.05 && $setup - $slow > 0.05} {
+        set master $cell
+        break
+      }
+    }
+    if {$master eq ""} {
+      continue
+    }
+    set name "eco_hold_$hold_cells"
+    insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name $name -net_name "${name}_net" \
+      -location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {expr {$value / 1000.0}}]
+    incr hold_cells
+    incr inserted
+  }
+  report_line "hold round [expr {$round + 1}]: $inserted delay cells"
+  if {$inserted == 0} {
+    break
+  }
+}
+
+foreach {corner delay} {slow max fast max slow min fast min} {
+  report_line [format "%-34s %10.3f ns" "repaired, worst $delay slack, $corner" \
+    [sta::worst_slack -$delay -corner $corner]]
+}
 
 # Only new and resized cells move in legalization, so that few routed
 # nets are touched.
@@ -82,10 +148,12 @@ foreach inst $locked {
 }
 
 set touched {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] ||
       [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -99,8 +167,21 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+report_line "cells new, resized or moved: $changed"
 report_line "nets routed again: [dict size $touched]"
-global_route -end_incremental -allow_congestion
+
+tee -variable route_output {
+  global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion.rpt
+}
+foreach line [split $route_output "\n"] {
+  if {[regexp {overflow|Total} $line]} {
+    puts $::report $line
+  }
+}
+
+# --------------------------------------------------------------------
+# Detailed route of the changed nets
+# --------------------------------------------------------------------
 
 set route_arguments [list \
   -output_drc $report_dir/11_eco_drc.rpt \
@@ -109,8 +190,6 @@ set route_arguments [list \
   -verbose 1]
 detailed_route {*}$route_arguments
 
-# The rerouted long nets break antenna rules again (114 nets on R2), so
-# the antenna rounds of the route stage follow.
 for {set round 0} {$round < 3} {incr round} {
   set violations [check_antennas -report_file $report_dir/11_eco_antennas.rpt]
   report_line "antenna violations, round [expr {$round + 1}]: $violations"
@@ -124,8 +203,22 @@ for {set round 0} {$round < 3} {incr round} {
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 
-set antenna_errors [check_antennas]
-report_line "antenna violations: $antenna_errors"
+# --------------------------------------------------------------------
+# Result
+# --------------------------------------------------------------------
+
+set drc_count 0
+if {[file exists $report_dir/11_eco_drc.rpt]} {
+  set drc_file [open $report_dir/11_eco_drc.rpt]
+  foreach line [split [read $drc_file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr drc_count
+    }
+  }
+  close $drc_file
+}
+report_line "routing DRC violations: $drc_count"
+report_line "antenna violations: [check_antennas]"
 set placement_errors [catch {check_placement -verbose -report_file_name $report_dir/11_eco_check.rpt} result]
 report_line "check_placement: [expr {$placement_errors ? $result : "clean"}]"
 

@@ -6,7 +6,7 @@
 source flow/common.tcl
 open_report 12_final
 
-read_db $build_dir/11_route.odb
+read_db $build_dir/11_eco.odb
 read_corners
 
 set block [ord::get_db_block]

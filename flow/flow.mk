@@ -98,19 +98,19 @@ route: grt
 	$(call stage,11_route.odb,$(FLOW_DIR)/10_grt.odb flow/route.tcl $(FLOW_COMMON),\
 	  $(OPENROAD) flow/route.tcl)
 
+# The timing repair on the routed database starts from the extraction of
+# the routed database and the global route stage's guides.
+eco: route
+	$(call stage,11_eco.odb,$(FLOW_DIR)/11_route.odb $(FLOW_DIR)/10_grt.guide flow/extract.tcl flow/eco.tcl \
+	  $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+	  $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+
 # The kit's fill rules cover TopMetal2 too, which belongs to the chip,
 # so the fill stage takes a copy without it.
-final: route
-	$(call stage,final.odb,$(FLOW_DIR)/11_route.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+final: eco
+	$(call stage,final.odb,$(FLOW_DIR)/11_eco.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
 	  jq 'del(.layers.TopMetal2)' $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json > $(FLOW_DIR)/fill.json && \
 	  $(OPENROAD) flow/final.tcl)
-
-# The timing repair on the routed database is not yet in the chain to the
-# final database: it stops in repair_timing (RSZ-0074) on global routes
-# that the antenna repair has changed.
-eco: route
-	$(call stage,11_eco.odb,$(FLOW_DIR)/11_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
-	  $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
 
 # --------------------------------------------------------------------
 # Layer RC

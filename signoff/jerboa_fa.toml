@@ -36,8 +36,12 @@ extra_rules = false
 # Memories
 # --------------------------------------------------------------------
 
+# The model is the kit's behavioral core behind the bench's wrapper,
+# which can hold a stuck cell while a BIST test asks for one.
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/jfa_tb_sram.sv"]
 
 # --------------------------------------------------------------------
 # Power workload

@@ -1077,7 +1077,7 @@
   // ==================================================================
 
   task automatic wait_bist_done(input real limit_us, input string what, output real done_ns, output bit busy_seen,
-                                input bit write_format);
+                                input bit write_format, input logic [31:0] expected = 32'h2);
     logic [31:0] value;
     real         deadline;
     int          polls;
@@ -1092,8 +1092,8 @@
         busy_seen = 1'b1;
       if (value[1] && !value[0]) begin
         done_ns = $realtime;
-        if (value != 32'h2)
-          fail($sformatf("%s: BIST_STATUS reads %h after BIST, expected 00000002", what, value));
+        if (value != expected)
+          fail($sformatf("%s: BIST_STATUS reads %h after BIST, expected %h", what, value, expected));
         return;
       end
       if (write_format && polls == 3)
@@ -1193,6 +1193,35 @@
     wait_line(frame, 1, 60.0, "after the second BIST");
     expect_line(frame, 0, 16'h0000, 16'hFFFF, "after the second BIST");
     expect_line(frame, 1, 16'h0000, 16'hFFFF, "after the second BIST");
+
+    // One stuck cell in the SRAMs of a random half of the chips, then of
+    // the other half. BIST_STATUS must name exactly those chips.
+    begin
+      logic [31:0] pattern;
+      logic [15:0] faulty;
+      pattern = random32();
+      wait_lanes_idle(10.0, "BIST with stuck cells");
+      for (int pass = 0; pass < 2; pass++) begin
+        string what;
+        faulty = pass ? ~pattern[15:0] : pattern[15:0];
+        jfa_tb_sram_fault::chips     = faulty;
+        jfa_tb_sram_fault::address   = random_below(512);
+        jfa_tb_sram_fault::bit_index = random_below(32);
+        jfa_tb_sram_fault::value     = random32() & 1;
+`ifdef JFA_TB_FAULT
+`define JFA_TB_FAULT_STUCK
+`include "jfa_tb_fault.svh"
+`undef JFA_TB_FAULT_STUCK
+`endif
+        what = $sformatf("BIST with bit %0d of word %0d stuck at %0d in chips %h", jfa_tb_sram_fault::bit_index,
+                         jfa_tb_sram_fault::address, jfa_tb_sram_fault::value, faulty);
+        note(what);
+        reg_write_value(BIST_CONTROL, 32'h1);
+        #(march_ns / 2.0);
+        wait_bist_done(200.0, what, done_ns, busy_seen, 1'b0, (faulty == 16'h0000) ? 32'h2 : {faulty, 16'h0006});
+        jfa_tb_sram_fault::chips = '0;
+      end
+    end
   endtask
 
   // ==================================================================

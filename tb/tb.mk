@@ -21,12 +21,14 @@ TB_RTL      ?= $(shell if [ -f $(TB_DESIGN) ]; then jq -r '.files[]' $(TB_DESIGN
 TB_DEFINES  ?= $(shell if [ -f $(TB_DESIGN) ]; then jq -r '(.defines // []) | if type == "object" then to_entries | map("\(.key)=\(.value)") else . end | .[]' $(TB_DESIGN); fi)
 
 # The sign-off run makes its cell models from the kit's Liberty. This
-# build takes the SRAM model from the kit and the cell functions from
-# tb/jfa_tb_cells.sv, because the kit's Verilog flip-flops clock through
-# timing-check nets that Verilator leaves undriven.
+# build takes the cell functions from tb/jfa_tb_cells.sv, because the
+# kit's Verilog flip-flops clock through timing-check nets that Verilator
+# leaves undriven. The SRAM is the kit's behavioral core behind
+# tb/jfa_tb_sram.sv, which can hold a stuck cell for the BIST test, as
+# the [[macro]] model of the sign-off configuration.
 TB_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-TB_MODELS   ?= $(TB_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-               $(TB_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+TB_MODELS   ?= $(TB_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               tb/jfa_tb_sram.sv \
                tb/jfa_tb_cells.sv
 
 TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps \
@@ -69,7 +71,7 @@ define tb_build
 	  || { grep -m 5 '%Error' $(1)/build.log; exit 1; }
 endef
 
-TB_SOURCES = $(TB_RTL) $(TB_FILES) tb/jfa_tb_tests.svh tb/jfa_tb_cells.sv $(wildcard $(TB_DESIGN))
+TB_SOURCES = $(TB_RTL) $(TB_FILES) tb/jfa_tb_tests.svh tb/jfa_tb_cells.sv tb/jfa_tb_sram.sv $(wildcard $(TB_DESIGN))
 
 .PHONY: bench bench-depths bench-fault
 

@@ -141,6 +141,18 @@ edge, which is within the required one link cycle plus five core cycles
 before pause rises still finds a free slot, so no line is lost. The reset
 value is 320.
 
+Pause falls as the reader frees words. A word freed at a ``clk_core``
+edge is taken by the first synchronizer stage at the next ``clk_link``
+edge and by the second stage at the edge after, and the lane compares the
+fill from that copy with ``PAUSE_THRESHOLD``. When the freed word brings
+the fill below the threshold and no other condition holds, ``link_pause``
+falls at the third ``clk_link`` edge after that ``clk_core`` edge. This
+holds exactly with ideal clocks, as in simulation. In silicon a
+``clk_core`` edge inside the setup and hold window of the first stage may
+be taken one link edge later. While nothing is written the fill only
+falls, so pause falls once and stays low until the next packet raises the
+fill.
+
 3 Tags and FIFO pointers
 ========================
 
@@ -169,8 +181,10 @@ only behind its synchronized copy of the write pointer.
 The read pointer frees words one at a time and in write order. When the
 slot at the read pointer is marked done (read to its end, or dropped), the
 reader advances the read pointer by one word per core cycle until it
-reaches the next slot boundary. A slot whose tag is dropped while an
-earlier slot is still being read waits until the earlier one is freed.
+reaches the next slot boundary. The first word is freed a fixed number of
+core cycles after the slot is marked done, the same for every chip. A
+slot whose tag is dropped while an earlier slot is still being read waits
+until the earlier one is freed.
 This keeps the Gray pointer to one step per change and never frees a word
 that a mirrored read has not reached yet.
 

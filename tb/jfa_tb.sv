@@ -498,6 +498,7 @@ module jfa_tb;
   stream_word_t  stream_prev_word[2];
   int            tready_mode[2] = '{TREADY_ALWAYS, TREADY_ALWAYS};
   int            tready_hold[2] = '{0, 0};
+  bit            hold_after_tlast[2] = '{1'b0, 1'b0};
   longint        core_cycle      = 0;
   int            lines_complete  = 0;
   int            released_count  = 0;
@@ -879,6 +880,10 @@ module jfa_tb;
         end
         if (valid && ready)
           stream_transfer(row, word);
+        if (valid && ready && word.last && hold_after_tlast[row]) begin
+          tready_mode[row]      = TREADY_HELD;
+          hold_after_tlast[row] = 1'b0;
+        end
       end
       core_reset_event[row]  = 1'b0;
       stream_prev_valid[row] = valid;

@@ -711,6 +711,195 @@
     wait_line(frame, 1, 60.0, "RUN = 1");
     expect_line(frame, 0, 16'h0000, 16'hFFFF, "RUN = 1");
     expect_line(frame, 1, 16'h0000, 16'hFFFF, "RUN = 1");
+
+    test_pause_release();
+  endtask
+
+  // ==================================================================
+  // Fall of pause as the readers free a slot
+  // ==================================================================
+
+  bit  release_watch = 1'b0;
+  real release_fall_ns[CHIPS];
+  real release_low_ns[CHIPS];
+  real release_high_ns[CHIPS];
+  int  release_after[CHIPS];
+  int  release_started[CHIPS];
+  real link_edge_history[4] = '{0.0, 0.0, 0.0, 0.0};
+
+  always @(posedge clk_link) begin
+    for (int k = 3; k > 0; k--)
+      link_edge_history[k] = link_edge_history[k - 1];
+    link_edge_history[0] = $realtime;
+  end
+
+  // A fall at edge n places the freeing core edge between edges n-3 and
+  // n-2. Until its transmitter has started the next packet, a lane's pause
+  // may not rise again, because nothing fills its FIFO.
+  initial begin : pause_release_monitor
+    logic [15:0] pause, previous;
+    previous = '1;
+    forever begin
+      @(link_sample);
+      pause = link_pause;
+`ifdef JFA_TB_FAULT
+`define JFA_TB_FAULT_RELEASE
+`include "jfa_tb_fault.svh"
+`undef JFA_TB_FAULT_RELEASE
+`endif
+      previous = link_pause;
+      if (release_watch)
+        for (int lane = 0; lane < CHIPS; lane++) begin
+          if (release_fall_ns[lane] < 0.0) begin
+            if (!pause[lane]) begin
+              release_fall_ns[lane] = link_edge_history[0];
+              release_low_ns[lane]  = link_edge_history[3];
+              release_high_ns[lane] = link_edge_history[2];
+              release_after[lane]   = 0;
+            end
+          end else if (release_after[lane] >= 0) begin
+            release_after[lane]++;
+            if (pause[lane]) begin
+              if (tx_started[lane] == release_started[lane] || release_after[lane] <= 3)
+                fail($sformatf("link_pause[%0d] rose %0d link cycles after it fell, with no packet written", lane,
+                               release_after[lane]));
+              release_after[lane] = -1;
+            end else if (tx_started[lane] != release_started[lane] && release_after[lane] > 3) begin
+              release_after[lane] = -1;
+            end
+          end
+        end
+    end
+  end
+
+  // A row frees the slots of its chips 129 core cycles apart, so the
+  // freeing edges that its eight falls allow must meet in one time.
+  function automatic void check_release_row(int row, string what);
+    real lowest, highest;
+    lowest  = -1.0e18;
+    highest = 1.0e18;
+    for (int position = 0; position < ROW_CHIPS; position++) begin
+      int  chip;
+      real shift;
+      chip  = row_chip(row, position);
+      shift = 129.0 * position * core_period;
+      if (release_low_ns[chip] - shift > lowest)
+        lowest = release_low_ns[chip] - shift;
+      if (release_high_ns[chip] - shift < highest)
+        highest = release_high_ns[chip] - shift;
+    end
+    if (highest <= lowest) begin
+      fail($sformatf("%s: the falls of link_pause on row %0d do not follow the read order to the link cycle", what, row));
+      for (int position = 0; position < ROW_CHIPS; position++)
+        note($sformatf("  chip %0d fell at %0.3f us, freed between %0.3f and %0.3f us less %0d core cycles",
+                       row_chip(row, position), release_fall_ns[row_chip(row, position)] / 1000.0,
+                       release_low_ns[row_chip(row, position)] / 1000.0,
+                       release_high_ns[row_chip(row, position)] / 1000.0, 129 * position));
+    end
+  endfunction
+
+  // Every FIFO holds three lines with pause high, the streams are held at
+  // the start of the oldest line, and its next line is queued behind
+  // pause. tready rises at the given core edge after a link edge, and is
+  // held again after the oldest line.
+  task automatic release_episode(input int threshold, input int phase, input int frame, input int line,
+                                 input string what);
+    real         deadline;
+    logic [15:0] fallen;
+    reg_write_value(PAUSE_THRESHOLD, threshold);
+    wait_link_cycles(20);
+    if (pause_seen != 16'hFFFF)
+      fail($sformatf("%s: link_pause is %h with three lines in every FIFO", what, pause_seen));
+    void'(schedule_lines(ALL_LANES, frame, line, 1, 0, FULL_RATE, no_skew));
+    for (int lane = 0; lane < CHIPS; lane++) begin
+      release_fall_ns[lane] = -1.0;
+      release_after[lane]   = -1;
+      release_started[lane] = tx_started[lane];
+    end
+    release_watch = 1'b1;
+
+    @(posedge clk_link);
+    repeat (phase) @(posedge clk_core);
+    hold_after_tlast = '{1'b1, 1'b1};
+    tready_mode      = '{TREADY_ALWAYS, TREADY_ALWAYS};
+
+    deadline = $realtime + 30000.0;
+    forever begin
+      @(posedge clk_link);
+      fallen = '0;
+      for (int lane = 0; lane < CHIPS; lane++)
+        fallen[lane] = release_fall_ns[lane] >= 0.0;
+      if (fallen == 16'hFFFF || $realtime > deadline)
+        break;
+    end
+    if (fallen != 16'hFFFF)
+      fail($sformatf("%s: link_pause fell only on lanes %h", what, fallen));
+    else if (TAG_DEPTH >= 3) begin
+      check_release_row(0, what);
+      check_release_row(1, what);
+    end
+
+    wait_lanes_idle(40.0, what);
+    release_watch = 1'b0;
+    deadline = $realtime + 20000.0;
+    while (hold_after_tlast[0] || hold_after_tlast[1]) begin
+      @(posedge clk_link);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: the oldest line did not end", what));
+        break;
+      end
+    end
+    wait_link_cycles(4);
+  endtask
+
+  // The thresholds put the crossing of the fill on the change of one read
+  // pointer bit: offset 2^b into the slot for Gray bits 3 to 6, and the
+  // slot's last word for bits 7 (slots 0 and 2), 8 (slot 1) and 9 (slot 3).
+  // Bits 0 to 2 change within every few words and need no threshold of
+  // their own. Each threshold comes twice, half a link cycle apart,
+  // because the link edge before the crossing samples one of six pointer
+  // values. The first episode stalls behind a frame header and only sets
+  // up the others. A link reset first brings the pointers to slot 0. With
+  // TAG_DEPTH 2 a lane stays paused by its queued tag, so the test is left
+  // out there.
+  task automatic test_pause_release();
+    int frame, first_phase, lines;
+    int thresholds[$];
+    int phases[$];
+    int bit_phase[10];
+    frame = 16'h0503;
+    if (TAG_DEPTH < 3) begin
+      note("pause release: left out at TAG_DEPTH 2");
+      return;
+    end
+    for (int b = 0; b < 10; b++)
+      bit_phase[b] = 1 + random_below(3);
+    thresholds = '{321, 257, 257, 257, 257, 257, 377, 257, 377, 369, 369, 353, 353, 321, 321};
+    phases     = '{2, bit_phase[8], bit_phase[7], bit_phase[9], bit_phase[7] + 3, bit_phase[8] + 3, bit_phase[3],
+                   bit_phase[9] + 3, bit_phase[3] + 3, bit_phase[4], bit_phase[4] + 3, bit_phase[5],
+                   bit_phase[5] + 3, bit_phase[6], bit_phase[6] + 3};
+
+    wait_lanes_idle(20.0, "pause release");
+    tready_mode = '{TREADY_ALWAYS, TREADY_ALWAYS};
+    pulse_link_reset(LINK_RESET_NS);
+    flush_queues();
+    wait_pause(16'h0000, 20.0, "pause release: link reset");
+    tready_mode = '{TREADY_HELD, TREADY_HELD};
+    void'(schedule_lines(ALL_LANES, frame, 0, 3, base_now(2), FULL_RATE, no_skew));
+    wait_lanes_idle(60.0, "pause release: three lines");
+
+    lines = 3;
+    foreach (thresholds[e]) begin
+      release_episode(thresholds[e], phases[e], frame, lines,
+                      $sformatf("pause release, slot %0d, PAUSE_THRESHOLD %0d", e % 4, thresholds[e]));
+      lines++;
+    end
+
+    tready_mode = '{TREADY_ALWAYS, TREADY_ALWAYS};
+    reg_write_value(PAUSE_THRESHOLD, THRESHOLD_RESET);
+    wait_line(frame, lines - 1, 60.0, "pause release");
+    for (int line = 0; line < lines; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "pause release");
   endtask
 
   // ==================================================================

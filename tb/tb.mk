@@ -98,7 +98,9 @@ $(TB_BUILD)/fault/obj/bench: $(TB_SOURCES) tests/cases/jfa_tb_fault.svh
 #                 log           plusargs                          expected message
 TB_FAULT_CASES = basic         "+test=basic"                     "pixel" \
                  scan_phase    "+test=shift_random +fault_scan"  "scan mode: a port of group" \
-                 hold          "+test=basic +fault_hold"         "while tvalid was low"
+                 hold          "+test=basic +fault_hold"         "while tvalid was low" \
+                 release       "+test=pause +fault_release"      "do not follow the read order" \
+                 stuck         "+test=bist +fault_stuck"         "BIST_STATUS reads"
 
 bench-fault: $(TB_BUILD)/fault/obj/bench
 	@set -- $(TB_FAULT_CASES); status=0; \

@@ -1500,11 +1500,44 @@ module jfa_tb;
     note($sformatf("test %s, seed %0d, clk_core %0.3f ns, TAG_DEPTH %0d", test_name, seed, core_period, TAG_DEPTH));
     self_test();
 
-    // Power-up reset of every domain
-    #(1.0);
+    // Power-up reset of every domain, asserted twice. A simulator resets a
+    // flip-flop only on the falling edge of its reset or at its clock, so
+    // from a random start a gated register behind a reset synchronizer that
+    // started at 0 would keep its random state. The first reset falls ahead
+    // of the first clock edge, so that no assertion judges that state. Each
+    // is then released for two edges of its clock, which brings every
+    // synchronizer output to 1, and asserted again before the third.
+    #(0.25);
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     rst_reg_n  = 1'b0;
+    #(LINK_RESET_NS);
+    fork
+      begin
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        rst_core_n = 1'b1;
+        repeat (2) @(posedge clk_core);
+        #(0.1);
+        rst_core_n = 1'b0;
+      end
+      begin
+        @(posedge clk_link);
+        #(DRIVE_DELAY);
+        rst_link_n = 1'b1;
+        repeat (2) @(posedge clk_link);
+        #(0.1);
+        rst_link_n = 1'b0;
+      end
+      begin
+        @(posedge clk_reg);
+        #(DRIVE_DELAY);
+        rst_reg_n = 1'b1;
+        repeat (2) @(posedge clk_reg);
+        #(0.1);
+        rst_reg_n = 1'b0;
+      end
+    join
     #(1.0);
     checks_on = 1'b1;
     #(300.0 + random_below(100));

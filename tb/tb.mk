@@ -7,7 +7,8 @@ TB_BUILD    ?= build/tb
 TB_THREADS  ?= 4
 TB_PERIOD   ?= 8.68
 TB_DEPTHS   ?= 2 3 4
-TB_RUNS     ?= workload shift_random basic skew errors pause backpressure resets reset_sweep bist bist_late registers
+TB_RUNS     ?= workload shift_random basic skew errors pause backpressure resets reset_sweep bist bist_late registers \
+               resets:11 reset_sweep:12 registers:13
 TB_TOP      ?= jfa_tb
 TB_FILES    ?= model/jfa_model.sv tb/jfa_tb.sv
 TB_DESIGN   ?= design.json
@@ -43,12 +44,16 @@ TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps \
 
 # Runs each test from the project's root as the sign-off bench check
 # does, with +period_ns last, and passes when the last line is BENCH PASS.
+# A run written TEST:SEED starts from random register and memory contents
+# drawn with that seed, as the design.json entry of the run does.
 define tb_run_all
 	@mkdir -p $(1)/logs
 	@failed=0; total=0; \
 	for run in $(TB_RUNS); do \
+	  start_args="+verilator+seed+1"; \
+	  case $$run in *:*) start_args="+verilator+rand+reset+2 +verilator+seed+$${run#*:}";; esac; \
 	  start=$$(date +%s.%N); \
-	  $(1)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(TB_PERIOD) > $(1)/logs/$$run.log 2>&1; \
+	  $(1)/obj/bench $$start_args +test=$${run%%:*} +period_ns=$(TB_PERIOD) > $(1)/logs/$$run.log 2>&1; \
 	  finish=$$(date +%s.%N); \
 	  seconds=$$(echo "$$finish - $$start" | bc); \
 	  total=$$(echo "$$total + $$seconds" | bc); \

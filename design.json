@@ -82,11 +82,11 @@
       "+test=errors",
       "+test=pause",
       "+test=backpressure",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+12",
       "+test=bist",
       "+test=bist_late",
-      "+test=registers"
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+13"
     ],
     "timescale": "1ns/1ps"
   },

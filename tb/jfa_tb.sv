@@ -1538,6 +1538,26 @@ module jfa_tb;
         rst_reg_n = 1'b0;
       end
     join
+
+    // The scan enable stages are cleared by scan_mode falling, and no
+    // clock reaches them in the functional modes, so from a random start
+    // they would keep clock gates open. scan_mode is raised while every
+    // functional clock is high and lowered while every one is low, so
+    // that the switch of the clock multiplexers makes no rising edge.
+    forever begin
+      @(posedge clk_core);
+      #(0.1);
+      if (clk_link && clk_reg)
+        break;
+    end
+    scan_mode = 1'b1;
+    forever begin
+      @(negedge clk_core);
+      #(0.1);
+      if (!clk_link && !clk_reg)
+        break;
+    end
+    scan_mode = 1'b0;
     #(1.0);
     checks_on = 1'b1;
     #(300.0 + random_below(100));

@@ -7,8 +7,7 @@ TB_BUILD    ?= build/tb
 TB_THREADS  ?= 4
 TB_PERIOD   ?= 8.68
 TB_DEPTHS   ?= 2 3 4
-TB_RUNS     ?= workload shift_random basic skew errors pause backpressure resets reset_sweep bist bist_late registers \
-               resets:11 reset_sweep:12 registers:13
+TB_RUNS     ?= workload shift_random basic skew errors pause backpressure resets:11 reset_sweep:12 bist bist_late registers:13
 TB_TOP      ?= jfa_tb
 TB_FILES    ?= model/jfa_model.sv tb/jfa_tb.sv
 TB_DESIGN   ?= design.json

@@ -720,6 +720,7 @@
   // ==================================================================
 
   bit  release_watch = 1'b0;
+  real release_core_edge_ns = 0.0;
   real release_fall_ns[CHIPS];
   real release_low_ns[CHIPS];
   real release_high_ns[CHIPS];
@@ -773,9 +774,12 @@
   end
 
   // A row frees the slots of its chips 129 core cycles apart, so the
-  // freeing edges that its eight falls allow must meet in one time.
+  // freeing edges that its eight falls allow must meet in one clk_core
+  // edge. The edge matters: the link and core periods differ by 0.13 ns
+  // over 258 core cycles, which leaves a sliver of overlap when one lane
+  // falls a link cycle early.
   function automatic void check_release_row(int row, string what);
-    real lowest, highest;
+    real lowest, highest, edge_ns;
     lowest  = -1.0e18;
     highest = 1.0e18;
     for (int position = 0; position < ROW_CHIPS; position++) begin
@@ -788,7 +792,8 @@
       if (release_high_ns[chip] - shift < highest)
         highest = release_high_ns[chip] - shift;
     end
-    if (highest <= lowest) begin
+    edge_ns = release_core_edge_ns + $ceil((lowest - 0.001 - release_core_edge_ns) / core_period) * core_period;
+    if (edge_ns > highest + 0.001) begin
       fail($sformatf("%s: the falls of link_pause on row %0d do not follow the read order to the link cycle", what, row));
       for (int position = 0; position < ROW_CHIPS; position++)
         note($sformatf("  chip %0d fell at %0.3f us, freed between %0.3f and %0.3f us less %0d core cycles",
@@ -820,6 +825,7 @@
 
     @(posedge clk_link);
     repeat (phase) @(posedge clk_core);
+    release_core_edge_ns = $realtime;
     hold_after_tlast = '{1'b1, 1'b1};
     tready_mode      = '{TREADY_ALWAYS, TREADY_ALWAYS};
 

@@ -21,9 +21,10 @@ fixed, and a test or run covers the fix. The runs named are recorded in
    ID    Severity  Failing case                                     Fix                                              Covering test or run
    ====  ========  ===============================================  ===============================================  ===========================================
    R1    high      A BIST start lands within a cycle of a lane's    BIST only from a stopped data path: handshake,   Bench ``test=bist`` (BIST in mid-traffic,
-                   SRAM write. Writes during the march are lost     links paused at packet end, memory enables low,  result and restart). Assertion in
-                   and corrupted lines are released afterwards.     ``BIST_EN`` from a core flop with an idle cycle  ``jfa_fifo_sram`` on the enables around
-                                                                    on each side, FIFOs cleared on exit.             each ``BIST_EN`` change.
+                   SRAM write. Writes during the march are lost     links paused at packet end, memory enables low,  result and restart, stuck cells reported
+                   and corrupted lines are released afterwards.     ``BIST_EN`` from a core flop with an idle cycle  per chip). Assertion in ``jfa_fifo_sram``
+                                                                    on each side, FIFOs cleared on exit.             on the enables around each ``BIST_EN``
+                                                                                                                     change.
    R2    medium    ``B_DOUT`` is timed only from ``B_CLK``, so a    ``B_BIST_CLK`` joined to the ``B_CLK`` net.      ``bist`` mode timing at slow, paths from
                    BIST read launched by ``B_BIST_CLK`` is never                                                     ``B_DOUT`` to the collars.
                    timed.
@@ -78,7 +79,8 @@ fixed, and a test or run covers the fix. The runs named are recorded in
                    paused about half the time.
    S4    high      A reset shorter than the other domains' clock    Each in-reset flag is held until both other      Bench ``test=resets`` at the minimum
                    periods goes unseen, the register block never    domains acknowledge it, after a settle count.    lengths, and the reset sweep over every
-                   reloads and the core waits for good.             Each reset has a stated minimum length.          cycle of a handshake.
+                   reloads and the core waits for good.             Each reset has a stated minimum length.          cycle of a handshake, both from random
+                                                                                                                     start states.
    S5    medium    A link reset while a line is on the stream       Only a core reset drops ``tvalid``. After a      Bench ``test=backpressure``: link reset
                    either withdraws ``tvalid`` before the transfer  link reset the released line completes with      with ``tready`` low in mid-line.
                    or sends a cut line as complete.                 zero pixels and ``tuser`` at ``tlast``.

@@ -265,7 +265,8 @@ The bar over all modules (26 of 30) is therefore out of reach with this
 draw, because its five survivors cannot change a port of a fault-free
 design. Survivors 20 and 106 could be caught only by an SRAM model with a
 fault that a run switches on, which the sign-off configuration does not
-have.
+have. Section 8 later answered survivors 2, 20, 21 and 106 with such a
+model and with a specified fall of pause.
 
 5 Coverage
 ==========
@@ -428,3 +429,238 @@ chip disabled in the cycle window where its reader drops a matched head
 on its own, so the reader's rule for it is not exercised, and a mutant
 there would be expected to survive.
 
+
+9 Tests for the survivors of section 4.4
+========================================
+
+The survivors of section 4.4 were answered with tests. Each check is
+taken from the block specification or the interface datasheet, and the
+RTL was read only for the instance names of the SRAMs and, in section
+9.3, to find why a run from a random start failed. The draw over all
+modules and in control logic is that of section 4.3, because the RTL is
+still that of commit 7ccb6c0.
+
+9.1 BIST with stuck cells
+-------------------------
+
+Survivor 20 held chip 15's BIST fail bit at 0 and survivor 106 left out
+the reads of March C-. A fault-free SRAM model never fails the compare,
+so neither changed a port. ``tb/jfa_tb_sram.sv`` now stands in for the
+kit's functional wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``. It
+instantiates the kit's behavioral core and makes one word of the SRAMs of
+chosen chips read one bit stuck on port B, the port of the readers and
+of the BIST compare. The bench sets the chips, word, bit and value in
+the package ``jfa_tb_sram_fault``, and the model finds its chip from its
+instance name. The sign-off configuration lists the kit's core and this
+file as the macro's model, and ``tb/tb.mk`` builds with the same two
+files, so every run and every gate-level run uses it. With no chip
+chosen it behaves as the kit's model.
+
+Run ``bist`` ends with two more marches. The first has a stuck cell in
+a random half of the chips and the second in the other half, each at a
+random word, bit and value. ``BIST_STATUS`` must then read DONE and FAIL
+with exactly the chosen chips in bits 31:16.
+
+.. code-block:: text
+
+   [249.478 us] BIST with bit 17 of word 164 stuck at 1 in chips 8bdf
+   [295.200 us] BIST with bit 30 of word 369 stuck at 1 in chips 7420
+
+9.2 Fall of pause to the link cycle
+-----------------------------------
+
+Survivors 2 and 21 clock the first synchronizer stage of one read
+pointer bit (bit 3 of lane 5, bit 9 of lane 6) on the falling edge of
+``clk_link``. The lane then sees that bit three core cycles early, and
+a Gray pointer with one bit taken early decodes up to five words ahead
+when the pointer is within three words of a change of that bit. Pause
+can then fall one link cycle early. The specification bounded the rise
+of pause and not its fall, so no test held the fall to a cycle.
+
+Section 2.4 of the block specification now states the fall: it comes at
+the third ``clk_link`` edge after the ``clk_core`` edge that frees the
+word bringing the fill below ``PAUSE_THRESHOLD``, exactly with ideal
+clocks. Section 3 adds that the first word of a slot is freed a fixed
+number of core cycles after the slot is marked done, the same for every
+chip. Both follow from the existing rules (two-flop synchronizers, pause
+registered once, one word freed per core cycle).
+
+The freeing edge is not visible at the ports, but the read order of
+section 6.1 is: a merge lane finishes the slots of its row 129 core
+cycles apart. Run ``pause`` ends with fifteen episodes. In each, every
+FIFO holds three lines with pause high, the streams are held at the
+start of the oldest line, ``tready`` rises at a chosen core edge after a
+link edge, and the streams are held again after that line. For each
+lane the bench takes the fall of pause at edge n, which puts its freeing
+edge between edges n-3 and n-2. Shifted back by 129 core cycles per
+position in the row, the eight windows of a row must share one
+``clk_core`` edge. A lane may also not pause again before its next
+packet starts.
+
+The thresholds put the crossing of the fill on the change of one pointer
+bit, and each comes twice, three core cycles apart, because the link
+edge before the crossing samples one of six pointer values.
+
+.. table:: Episodes of the pause release test
+
+   ===============  ===============  =================================
+   Threshold        Slot freed       Pointer bit that changes there
+   ===============  ===============  =================================
+   321              0                set-up, behind the frame header
+   257              1                8
+   257              0 and 2          7
+   257              3                9
+   377              any              3
+   369              any              4
+   353              any              5
+   321              any              6
+   ===============  ===============  =================================
+
+Bits 0 to 2 change every few words and are crossed in every episode.
+The test is left out at ``TAG_DEPTH`` 2, where a lane stays paused by
+its one queued tag. The absolute count of three edges is not checked,
+because the freeing edge of a slot is known only up to one offset per
+row and episode.
+
+The first form of the check only asked the eight windows to overlap.
+It caught survivor 2 but not 21 (section 9.5): the link and core periods
+differ by 0.13 ns over 258 core cycles, so for the last lane of a row a
+fall one link cycle early still left a sliver of overlap with the lanes
+of the same parity. The check now needs a ``clk_core`` edge of the
+restart's lattice inside the overlap.
+
+9.3 Random start states
+-----------------------
+
+Survivors 12 and 15 drop the reset of ``u_link_control.peer_seen`` and
+``u_link_shadow.ack``. Runs ``resets``, ``reset_sweep`` and
+``registers`` now start from Verilator's random contents
+(``+verilator+rand+reset+2`` with seeds 11, 12 and 13), in
+``design.json`` and in ``TB_RUNS`` (written ``resets:11`` and so on).
+The power-up reset is asserted before the first clock edge, released for
+two edges of each clock and asserted again, so that every reset
+synchronizer output falls once. With that alone, ``reset_sweep`` and
+``registers`` stopped on an assertion in 13 of 14 seeds and from the
+all-ones start.
+
+.. code-block:: text
+
+   [1459000] %Error: jfa_link_lane.sv:415: Assertion failed in jfa_tb.dut.g_chip[0].u_link_lane: 'assert' failed.
+
+The scan enable stages are cleared asynchronously while ``scan_mode``
+is low (block specification, section 9), and no clock reaches them in
+the functional modes. A simulator applies that clear only when ``scan_mode``
+falls, so a stage that started at 1 kept its group's clock gates open,
+and the write pointers counted without writes. In silicon the clear is a
+level and the stages are 0. The bench now raises ``scan_mode`` while
+every functional clock is high and lowers it while every one is low, with
+the resets asserted, so that the clock multiplexers make no rising edge.
+Seeds 1 to 5, 12 and 13 of ``registers``, its all-ones start, seed 11 of
+``resets`` and seed 12 of ``reset_sweep`` then passed. The RTL was not
+changed.
+
+9.4 Runs
+--------
+
+The runs below were made on the RTL of commit 7ccb6c0 with the bench of
+commit e7d8057. The first mutant run, on the bench of commit d2b1283,
+still had the interval check of section 9.2 and no random starts in the
+sign-off list. A mutant run on the bench before these changes was
+started with ``--out build/signoff_mutants_before`` and stopped during
+its bench build, to stay within the thread budget. Its figures are
+taken from section 4.3, which ran on the same RTL with the same draw.
+
+The two sign-off runs were ``signoff run signoff/jerboa_fa.toml -j 2
+--only lock,design,bench,mutants`` with the ``--out`` folders named in
+the table below.
+
+.. table:: Runs made
+
+   ==================================  =======  =================================================
+   Run                                 Bench    Result
+   ==================================  =======  =================================================
+   ``build/signoff_mutants_after``     d2b1283  bench PASS (18 of 18), mutants 27 of 30, 19 of 20
+   ``build/signoff_mutants_final``     e7d8057  bench PASS (18 of 18), mutants 28 of 30, 19 of 20
+   ``make -f tb/tb.mk bench``          e7d8057  12 of 12 pass, 28.2 s of runs
+   ``make -f tb/tb.mk bench-fault``    e7d8057  5 of 5 faults caught
+   ==================================  =======  =================================================
+
+Both mutant runs ended in ``SIGNOFF FAIL`` only on the item
+``pending/all``, which asks for the row ``jerboa_fa:mutants:all`` to be
+removed from ``signoff/pending``. The row is now removed. The sign-off
+bench check noted that the twelve runs took 42 s together on the loaded
+machine, over the 40 s that it asks for. ``make bench`` took 28.2 s a
+little later with less load. Run ``pause`` grew from 297 us to 737 us of
+simulated time and ``bist`` from 249 us to 341 us.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 1513 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   FAIL  mutants      2 of 3 items passed, 1884 s
+           fail pending/all: nothing fails under the pending row jerboa_fa:mutants:all: remove the row
+
+``make bench-fault`` has two new cases, ``release`` (the pause monitor
+sees ``link_pause[5]`` one link cycle late) and ``stuck`` (chip 15's
+SRAM leaves out the stuck cell that the bench expects), in
+``tests/cases/jfa_tb_fault.svh``.
+
+.. code-block:: text
+
+   release: fault caught: BENCH FAIL at 350.259 us: pause release, slot 0, PAUSE_THRESHOLD 321: the falls of link_pause on row 0 do not follow the read order to the link cycle
+   stuck: fault caught: BENCH FAIL at 341.000 us: BIST with bit 2 of word 107 stuck at 1 in chips b640: BIST_STATUS reads 36400006 after BIST, expected b6400006
+
+9.5 Mutant figures
+------------------
+
+The figures before and after the new tests are listed below. The
+columns ``after`` and ``final`` are the two runs of section 9.4.
+
+.. table:: Mutant figures with the new tests
+
+   ===========  ===========  =========  =========  =====
+   Draw         Section 4.3  ``after``  ``final``  Bar
+   ===========  ===========  =========  =========  =====
+   all          25 of 30     27 of 30   28 of 30   26
+   control      18 of 20     19 of 20   19 of 20   14
+   ===========  ===========  =========  =========  =====
+
+.. table:: Survivors of section 4.4 in the two runs
+
+   ======  ================================  ============================  ============================
+   No      Change                            ``after``                     ``final``
+   ======  ================================  ============================  ============================
+   2       Lane 5 pointer bit 3 stage 1      caught by ``pause``           caught by ``pause``
+   12      ``peer_seen`` without reset       survived                      survived
+   15      ``u_link_shadow.ack`` without     survived                      survived
+           reset
+   20      Chip 15 ``bist_fail`` stuck at 0  caught by ``bist``            caught by ``bist``
+   21      Lane 6 pointer bit 9 stage 1      survived                      caught by ``pause``
+   106     March C- reads never issued       caught by ``bist``            caught by ``bist``
+   108     Lane 5 ``crc_ok`` on every word   survived                      survived
+   ======  ================================  ============================  ============================
+
+.. code-block:: text
+
+   BENCH FAIL at 500.258 us: pause release, slot 2, PAUSE_THRESHOLD 377: the falls of link_pause on row 0 do not follow the read order to the link cycle
+   BENCH FAIL at 425.779 us: pause release, slot 3, PAUSE_THRESHOLD 257: the falls of link_pause on row 0 do not follow the read order to the link cycle
+   BENCH FAIL at 340.840 us: BIST with bit 2 of word 107 stuck at 1 in chips b640: BIST_STATUS reads 36400006 after BIST, expected b6400006
+
+The lines above are mutants 2 and 21 in the final run and mutant 20 in
+the first. Both bars are met.
+
+9.6 Survivors left and what was not run
+---------------------------------------
+
+Survivors 12 and 15 stay, also with the random starts. The mutant check
+runs every run from an all-ones start, and the three runs of section 9.3
+replace that by their own random start. The reasons of section 4.4
+still stand. Survivor 108 of the control draw also stays, for the reason
+given there.
+
+Not run with the new bench: coverage, the gate-level runs, ``make
+bench-depths`` (``TAG_DEPTH`` 2 and 3) and the shift workload. The
+gate-level runs will use the new SRAM model. In the three runs with a
+random start, their own ``+verilator+rand+reset+2`` follows the
+gate-level check's start option, so those runs do not also start from
+all ones. At ``TAG_DEPTH`` 2 the pause release test is left out.

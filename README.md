@@ -43,7 +43,7 @@ of commit 7ccb6c0.
 | BIST in gate-level simulation | passes | passes, 24 of 24 runs | signoff gatesim, R4 |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R4 |
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R4 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 18 of 20 | signoff mutants, R4 run |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, `runs/bench.rst` section 8 |
 | Coverage | 90% of lines and branches | 99.08% and 98.15% | `runs/bench.rst` |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 28,894 (Yosys, flat) | `runs/synthesis.rst` |
 

@@ -576,14 +576,15 @@ the table below.
 
 .. table:: Runs made
 
-   ==================================  =======  =================================================
-   Run                                 Bench    Result
-   ==================================  =======  =================================================
-   ``build/signoff_mutants_after``     d2b1283  bench PASS (18 of 18), mutants 27 of 30, 19 of 20
-   ``build/signoff_mutants_final``     e7d8057  bench PASS (18 of 18), mutants 28 of 30, 19 of 20
-   ``make -f tb/tb.mk bench``          e7d8057  12 of 12 pass, 28.2 s of runs
-   ``make -f tb/tb.mk bench-fault``    e7d8057  5 of 5 faults caught
-   ==================================  =======  =================================================
+   ===================================  =======  =================================================
+   Run                                  Bench    Result
+   ===================================  =======  =================================================
+   ``build/signoff_mutants_after``      d2b1283  bench PASS (18 of 18), mutants 27 of 30, 19 of 20
+   ``build/signoff_mutants_final``      e7d8057  bench PASS (18 of 18), mutants 28 of 30, 19 of 20
+   ``make -f tb/tb.mk bench``           e7d8057  12 of 12 pass, 28.2 s of runs
+   ``make -f tb/tb.mk bench-fault``     e7d8057  5 of 5 faults caught
+   ``make -f tb/tb.mk bench``, depth 3  e7d8057  12 of 12 pass, 28.9 s of runs
+   ===================================  =======  =================================================
 
 Both mutant runs ended in ``SIGNOFF FAIL`` only on the item
 ``pending/all``, which asks for the row ``jerboa_fa:mutants:all`` to be
@@ -658,8 +659,9 @@ replace that by their own random start. The reasons of section 4.4
 still stand. Survivor 108 of the control draw also stays, for the reason
 given there.
 
-Not run with the new bench: coverage, the gate-level runs, ``make
-bench-depths`` (``TAG_DEPTH`` 2 and 3) and the shift workload. The
+Not run with the new bench: coverage, the gate-level runs, the bench at
+``TAG_DEPTH`` 2 and the shift workload. At ``TAG_DEPTH`` 3 ``make bench``
+passed all twelve runs (``TB_EXTRA=+define+JFA_TAG_DEPTH=3``). The
 gate-level runs will use the new SRAM model. In the three runs with a
 random start, their own ``+verilator+rand+reset+2`` follows the
 gate-level check's start option, so those runs do not also start from

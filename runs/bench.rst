@@ -563,7 +563,7 @@ changed.
 --------
 
 The runs below were made on the RTL of commit 7ccb6c0 with the bench of
-commit e7d8057. The first mutant run, on the bench of commit d2b1283,
+commit 729d0fa. The first mutant run, on the bench of commit 21a8aee,
 still had the interval check of section 9.2 and no random starts in the
 sign-off list. A mutant run on the bench before these changes was
 started with ``--out build/signoff_mutants_before`` and stopped during
@@ -579,11 +579,11 @@ the table below.
    ===================================  =======  =================================================
    Run                                  Bench    Result
    ===================================  =======  =================================================
-   ``build/signoff_mutants_after``      d2b1283  bench PASS (18 of 18), mutants 27 of 30, 19 of 20
-   ``build/signoff_mutants_final``      e7d8057  bench PASS (18 of 18), mutants 28 of 30, 19 of 20
-   ``make -f tb/tb.mk bench``           e7d8057  12 of 12 pass, 28.2 s of runs
-   ``make -f tb/tb.mk bench-fault``     e7d8057  5 of 5 faults caught
-   ``make -f tb/tb.mk bench``, depth 3  e7d8057  12 of 12 pass, 28.9 s of runs
+   ``build/signoff_mutants_after``      21a8aee  bench PASS (18 of 18), mutants 27 of 30, 19 of 20
+   ``build/signoff_mutants_final``      729d0fa  bench PASS (18 of 18), mutants 28 of 30, 19 of 20
+   ``make -f tb/tb.mk bench``           729d0fa  12 of 12 pass, 28.2 s of runs
+   ``make -f tb/tb.mk bench-fault``     729d0fa  5 of 5 faults caught
+   ``make -f tb/tb.mk bench``, depth 3  729d0fa  12 of 12 pass, 28.9 s of runs
    ===================================  =======  =================================================
 
 Both mutant runs ended in ``SIGNOFF FAIL`` only on the item

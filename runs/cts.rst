@@ -294,3 +294,45 @@ registers lost their gate. Commit 1952dcd follows the clock path through
 buffers and makes the stage stop when any register's gate or multiplexer
 differs from the one before the tree. The clock stage of layout R5 is
 C23 with that fix.
+
+10 Trials C24 and C25 on R5's placement
+=======================================
+
+Two more trials ran the clock tree stage on the placement of layout R5
+(the RTL of commit e6d5adf), at four threads, from uncommitted work that
+became commit f57eb69. R5's own clock stage is that of commit 1952dcd.
+
+- C24 connects the registers below each stream port gate copy to the
+  copy's output and takes them off the tree buffers that the tree builder
+  had put there (142 pins), since they trailed the ungated port registers
+  of the same branch by those buffers.
+- C25 adds to C24 that a buffer beside the far loads of a spread tree net
+  takes the net above the tree buffer, where that net has fewer than eight
+  loads. On R5's stage such loads were the latest of their sub-trees, as
+  in group 0, where the merge lane's read requests sit beside the readers:
+
+.. code-block:: text
+
+   0.40    6.00 ^ clkbuf_5_11__f_g_row[0].row_clock/X (sg13g2_buf_16)
+   0.51    6.51 ^ clklocal_19/X (sg13g2_buf_8)
+   0.00    6.51 ^ g_row[0].u_merge_lane.read_request[2]$_DFF_PN0_/CLK
+
+.. table:: Clock tree stage on R5's placement (placement estimates, slow)
+
+   ====  ========  ========  ==========  ==========  ===========  ===============================  ===========
+   Run   WNS (ns)  Hold      Latest      Mean        East port    Shift skew, groups 0 to 3 (ns)   Hold cells
+                   (ns)      (ns)        (ns)        mean (ns)
+   ====  ========  ========  ==========  ==========  ===========  ===============================  ===========
+   R5    -0.074    +0.039    3.51        2.71        1.98         1.43, 0.69, 0.50, 0.97           925
+   C24   -0.074    +0.043    3.51        2.71        1.78         1.20, 0.69, 0.50, 0.74           920
+   C25   +0.068    +0.037    3.63        2.72        1.78         1.20, 0.58, 0.65, 0.59           899
+   ====  ========  ========  ==========  ==========  ===========  ===============================  ===========
+
+The latest ``clk_core`` pin is now in the aligner (``release_drop[0]``):
+the trunk reaches the aligner's multiplexer at 2.1 to 2.3 ns, balanced
+with the slices 3 mm west, and the sub-tree below it has five levels, one
+of them the split of the root net, which the lifted SRAM and gate pins
+push over eight loads. Group 0 keeps its skew from the row 0 sub-tree,
+whose registers run from the ungated port registers (earliest) to the
+read request registers beside the readers. C25 is the clock stage of
+layout R6.

@@ -41,13 +41,26 @@ was not reached.
    C18   74c4756  clock tree   +0.075    0.00         +0.03       \-        \-     1,138,656   ``cts.rst``
    G3    74c4756  glob. route  -0.28     -0.28        -0.19       0         \-     \-          ``route.rst``
    R4    4333502  route        -0.51     -6.6         -0.33       0         0      1,158,246   ``route.rst``
+   C20   (work)   clock tree   +0.047    0.00         +0.031      \-        \-     1,145,942   ``cts.rst``
+   C21   (work)   clock tree   -0.493    -0.97        +0.036      \-        \-     1,151,451   ``cts.rst``
+   G5    (work)   glob. route  -0.20     -0.47        -0.38       0         \-     \-          ``route.rst``
+   C22   (work)   clock tree   -0.020    -0.05        +0.036      \-        \-     1,148,483   ``cts.rst``
+   G6    (work)   glob. route  -0.51     -1.97        -0.52       0         \-     \-          ``route.rst``
+   E1    (work)   ECO          -1.68     -53.2        -0.32       \-        0      1,162,274   ``route.rst``
+   C23   (work)   clock tree   +0.056    0.00         +0.036      \-        \-     1,147,051   ``cts.rst``
+   E2    (work)   ECO          -0.62     -1.75        -0.10       \-        0      1,162,577   ``route.rst``
+   C24   (work)   clock tree   -0.074    -0.11        +0.043      \-        \-     1,167,728   ``cts.rst``
+   C25   (work)   clock tree   +0.068    0.00         +0.037      \-        \-     1,167,416   ``cts.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
 gcell edges over capacity, and that of R1 and R2 the stage's own global
 route. Slack of the C, G and R rows is the stage's own reading after its
 repair, worst at either corner, and DRC is the detailed router's count.
-G1 to G3 are global route trials that were not routed in detail.
+G1 to G6 are global route trials that were not routed in detail. E1
+and E2 are ECO trials on R4's routed database, read by the final stage
+after extraction. Rows from C20 on time every estimate at the sign-off's
+RC corners (1.12 and 0.88 times the capacitance).
 The sign-off checks of R2 to R4 are in ``signoff.rst``. R3 and R4 were
 built by ``make signoff`` from a clean clone, and their slack is the
 final stage's own reading after extraction. R1 was taken off after

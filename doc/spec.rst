@@ -570,8 +570,10 @@ routed on Metal4 and Metal5.
 10 Floorplan and power
 ======================
 
-The core outline is 1.5 times as wide as it is high, sized from the
-synthesized netlist so that cells and macros fill 52% of it. The SRAMs form
+The core outline is 1.5 times as wide as it is high, 3096.00 x 2063.88 um
+inside a die of 3116.16 x 2086.56 um. It was sized from the synthesized
+netlist of the RTL freeze so that cells and macros fill 52% of it, and
+is held at those numbers since. The SRAMs form
 four rows of four columns. Rows A and B face each other across the north
 channel, rows C and D across the south channel, and rows B and C stand back
 to back, separated only by their halos.
@@ -607,6 +609,13 @@ the 20 um gaps between SRAMs of a row and the west and east strips. The
 spine is sized from the counted crossing signals and is at least 60 um
 wide. The space between rows B and C is closed to cells, so that no slice
 logic is placed behind its SRAM.
+
+Each chip slice is held in the half of its channel beside its SRAM, and
+the register block and test clocks in the south strip west of the east
+strip. The regions are applied after a free global placement, and
+legalization may leave a cell a few rows over a region's edge. No cell
+may lie more than 20 um outside its region, and the placement stage
+stops on one that does.
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
 straps over the whole core that cross every SRAM's Metal4 supply pins, and

@@ -62,19 +62,35 @@ for {set round 0} {$round < 3} {incr round} {
   }
   detailed_placement
 }
+# A region keeps a unit beside its SRAM and its channel half, and a cell
+# that legalization leaves a few rows over the edge still serves that.
+# The stage fails only on a cell more than 20 um outside its region.
 set outside 0
+set far_outside 0
+set farthest 0
+set dbu [$block getDbUnitsPerMicron]
 dict for {unit region} $regions {
   lassign $region x0 y0 x1 y1 insts
   foreach inst $insts {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+    set distance [expr {max($x0 - $x, $x - $x1, $y0 - $y, $y - $y1, 0) / double($dbu)}]
+    if {$distance > 0} {
       incr outside
     }
+    if {$distance > 20} {
+      incr far_outside
+    }
+    set farthest [expr {max($farthest, $distance)}]
   }
 }
 report_line "cells outside their unit region after legalization: $outside"
+report_line [format "cells over 20 um outside their unit region: %d (farthest %.1f um)" $far_outside $farthest]
+if {$far_outside > 0} {
+  close $report
+  error "$far_outside cells lie over 20 um outside their unit region"
+}
 
 # --------------------------------------------------------------------
 # Setup repair
@@ -102,7 +118,6 @@ estimate_parasitics -placement
 
 set cell_area  0.0
 set macro_area 0.0
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

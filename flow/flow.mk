@@ -13,7 +13,7 @@ RTL_FILES         = design.json $(shell jq -r '.files[], (.inc // [])[]' design.
 FLOW_COMMON       = flow/common.tcl flow/layer_rc.tcl
 FLOW_CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts grt route eco final gds flow ci-place check-floorplan route-trial flow-image gds-image layer-rc
+.PHONY: synth floorplan place cts grt route eco final gds flow ci-place check-floorplan route-trial flow-image gds-image layer-rc estimate-error
 
 # --------------------------------------------------------------------
 # Stage runner
@@ -126,6 +126,16 @@ layer-rc:
 	RC_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/layer_lengths.tcl > $(FLOW_DIR)/reports/layer_lengths.txt
 	$(PYTHON_EXE) scripts/layer_rc.py $(FLOW_DIR)/reports/layer_lengths.txt $(FLOW_DIR)/final.spef \
 	  flow/layer_rc.tcl "$(LAYOUT)"
+
+# --------------------------------------------------------------------
+# Estimate error
+# --------------------------------------------------------------------
+
+# The global route stage's setup slack at each endpoint against the final
+# stage's after extraction, for the repair margin at global route.
+estimate-error: final
+	$(PYTHON_EXE) flow/estimate_error.py $(FLOW_DIR)/reports/10_grt_endpoints.tsv \
+	  $(FLOW_DIR)/reports/12_final_endpoints.tsv | tee $(FLOW_DIR)/reports/estimate_error.txt
 
 # --------------------------------------------------------------------
 # GDS

@@ -202,5 +202,8 @@ script-cases: $(SCRIPTS_BUILD)/models/sg13g2_stdcell.v
 	    $(SCRIPTS_OPENROAD) tests/cases/scan_chain_broken.tcl && \
 	  SCAN_DB=$(SCRIPTS_CASES)/scan_chain_broken.odb SCAN_JSON=$(SCRIPTS_CASES)/scan_chain_broken.json \
 	    $(SCRIPTS_OPENROAD) scripts/scan_description.tcl) \
+	$(call script_case,estimate_error_bad_line,^FAIL  .*:2: slack .n/a. is not a number,\
+	  $(PYTHON_EXE) flow/estimate_error.py tests/cases/estimate_error_bad_line.tsv \
+	    tests/cases/estimate_error_bad_line.tsv) \
 	echo "$$missed cases missed"; \
 	[ $$missed -eq 0 ]

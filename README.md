@@ -91,7 +91,8 @@ sign-off command: only its verdict SIGNOFF PASS counts as signed off.
 | `make bench-depths` | The bench at `TAG_DEPTH` 2, 3 and 4 |
 | `make assert-cases` | The RTL assertions, each shown to fire on its bad input from `tests/cases/` |
 | `make model` | The Murphi models of the aligner protocol (outside CI) |
-| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | Flow stages, each redone only when the content of its inputs changed |
+| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Flow stages, each redone only when the content of its inputs changed; `make eco` repairs timing on the routed database by sizing and delay cells |
+| `make estimate-error` | The global route stage's setup slack at each endpoint against the final stage's after extraction |
 | `make views` | Hand-off views in `build/views` from the final database: GDS, LEF, Liberty and SDC of every mode at both corners, netlists, SPEF of three corners and the chain description |
 | `make views-check`, `make views-cases` | The views read back against the netlist and the block's own port slack, and the read-back on a LEF with a pin removed |
 | `make signoff` | The flow to GDS, the chain description, `signoff` on both workloads and the project's own scripts |

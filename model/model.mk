@@ -69,11 +69,14 @@ $(eval $(call model_run,msg_threshold,jfa_align_msg,THRESHOLD=3,packet ignored b
 # Cycle model
 # --------------------------------------------------------------------
 
-$(eval $(call model_run,cycle,jfa_align_cycle,,pass))
-$(eval $(call model_run,cycle_hold_off_3,jfa_align_cycle,HOLD_OFF=3,pass))
-$(eval $(call model_run,cycle_hold_off_2,jfa_align_cycle,HOLD_OFF=2,aligner decides on a status of an older line))
+# The progress check runs at 3 lines a frame, because at 4 its fixed
+# point does not end within the time of make model.
+$(eval $(call model_run,cycle,jfa_align_cycle,PROGRESS=false,pass))
+$(eval $(call model_run,cycle_hold_off_5,jfa_align_cycle,PROGRESS=false HOLD_OFF=5,pass))
+$(eval $(call model_run,cycle_hold_off_4,jfa_align_cycle,PROGRESS=false HOLD_OFF=4,aligner decides on a status of an older line))
+$(eval $(call model_run,cycle_progress,jfa_align_cycle,LINES=3,pass))
 $(eval $(call model_run,cycle_list_stall,jfa_align_cycle,FIX_LIST_STALL=false,merge lane list of released lines overflows))
-$(eval $(call model_run,cycle_disabled,jfa_align_cycle,FIX_DISABLED=false,every link finishes and every queue drains))
+$(eval $(call model_run,cycle_disabled,jfa_align_cycle,LINES=3 FIX_DISABLED=false,every link finishes and every queue drains))
 $(eval $(call model_run,cycle_lag,jfa_align_cycle,LAG_MODE=true,pass))
 $(eval $(call model_run,cycle_lag_1,jfa_align_cycle,LAG_MODE=true LAG=1,pass))
 $(eval $(call model_run,cycle_lag_3,jfa_align_cycle,LAG_MODE=true LAG=3,pass))

@@ -1,6 +1,6 @@
 -- --------------------------------------------------------------------
 -- jfa_align_cycle.m
--- Aligner pipeline cycle by cycle, status to slot free
+-- Aligner pipeline cycle by cycle, head copy to slot free
 -- --------------------------------------------------------------------
 
 -- --------------------------------------------------------------------
@@ -16,9 +16,13 @@ const
   LINE_COUNT     : FRAMES * LINES;
   RELEASE_DEPTH  : 2;
   LIST_DEPTH     : 2;
-  HOLD_OFF       : 4;
+  HOLD_OFF       : 6;
   TIMEOUT        : 4;
   FAULTS         : 2;
+
+  -- Progress check. Its fixed point takes far longer than the search,
+  -- so it is turned off at full size and run at 3 lines a frame.
+  PROGRESS       : true;
 
   -- Fixes found with this model. False restores the rule without the fix.
   FIX_LIST_STALL : true;
@@ -49,6 +53,7 @@ type
   SlotState     : enum { FREE, HELD, RELEASED, DONE };
   Status        : enum { NONE, NEWER, MATCH, MATCH_FULL };
   Input         : enum { QUIET, GOOD, BAD, LOST };
+  Key           : enum { NO_HEAD, BAD_HEAD, EQUAL, OLDER, NEWER_LINE };
 
   Tag : record
     line : LineId;
@@ -73,18 +78,29 @@ type
     tags          : array [TagIndex] of Tag;
     tagCount      : 0 .. TAG_DEPTH;
 
-    -- reader registers
+    -- reader head copy and key compare
+    copyKey       : Key;
+    copyLine      : LineId;
+    key           : Key;
+    keyLine       : LineId;
+
+    -- reader status and drop
     status        : Status;
+    statusLine    : LineId;
+    dropPending   : boolean;
     goodDropped   : boolean;
     released      : array [ReleaseIndex] of Slot;
     releasedCount : 0 .. RELEASE_DEPTH;
 
     -- aligner registers of this chip
     held          : Status;
+    heldLine      : LineId;
     enabled       : boolean;
     mark          : boolean;
 
     -- checks only
+    copyOld       : boolean;
+    keyOld        : boolean;
     statusOld     : boolean;
     heldOld       : boolean;
     lostRun       : 0 .. 2;
@@ -123,36 +139,30 @@ var
 -- Reader tables
 -- --------------------------------------------------------------------
 
--- A bad tag or a disabled chip's tag is dropped first, then a line other
--- than 0 at acquisition, then a stale line.
-function Dropped(c : ChipState) : boolean;
+-- The head copy and N copy decide the key compare alone, so the model
+-- keeps the compare from the copy stage on. At acquisition line 0 is
+-- equal and any other line older.
+function HeadKey(c : ChipState) : Key;
 begin
   if c.tagCount = 0 then
-    return false;
+    return NO_HEAD;
   endif;
-  if c.tags[0].bad | (FIX_DISABLED & !c.enabled) then
-    return true;
+  if c.tags[0].bad then
+    return BAD_HEAD;
   endif;
   if acquire then
-    return c.tags[0].line % LINES != 0;
-  endif;
-  return c.tags[0].line < nextLine;
-end;
-
-function Compare(c : ChipState) : Status;
-begin
-  if c.tagCount = 0 then
-    return NONE;
-  endif;
-  if !acquire then
-    if c.tags[0].line != nextLine then
-      return NEWER;
+    if c.tags[0].line % LINES = 0 then
+      return EQUAL;
     endif;
+    return OLDER;
   endif;
-  if c.tagCount = TAG_DEPTH | c.fill = SLOTS then
-    return MATCH_FULL;
+  if c.tags[0].line = nextLine then
+    return EQUAL;
   endif;
-  return MATCH;
+  if c.tags[0].line < nextLine then
+    return OLDER;
+  endif;
+  return NEWER_LINE;
 end;
 
 function Shows(st : Status) : boolean;
@@ -183,13 +193,22 @@ ruleset disabled : 0 .. CHIPS do
       chip[c].fill := 0;
       undefine chip[c].tags;
       chip[c].tagCount := 0;
+      chip[c].copyKey := NO_HEAD;
+      undefine chip[c].copyLine;
+      chip[c].key := NO_HEAD;
+      undefine chip[c].keyLine;
       chip[c].status := NONE;
+      undefine chip[c].statusLine;
+      chip[c].dropPending := false;
       chip[c].held := NONE;
+      undefine chip[c].heldLine;
       chip[c].goodDropped := false;
       undefine chip[c].released;
       chip[c].releasedCount := 0;
       chip[c].enabled := LAG_MODE | c != disabled;
       chip[c].mark := false;
+      chip[c].copyOld := false;
+      chip[c].keyOld := false;
       chip[c].statusOld := false;
       chip[c].heldOld := false;
       chip[c].lostRun := 0;
@@ -266,7 +285,8 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
     before  : array [Chip] of ChipState;
     input   : array [Chip] of Input;
     head    : Tag;
-    popped  : boolean;
+    take    : boolean;
+    pop     : boolean;
     decide  : boolean;
     full    : boolean;
     expired : boolean;
@@ -313,11 +333,11 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
       undefine list[listCount];
     endif;
 
-    -- reader pop, drop or compare
+    -- reader pop
     for c : Chip do
-      chip[c].goodDropped := false;
-      popped := false;
-      if release.valid & release.present[c] then
+      take := release.valid & release.present[c];
+      pop := take | before[c].dropPending;
+      if take then
         assert before[c].tagCount > 0 "release pops an empty tag queue";
         head := before[c].tags[0];
         assert !head.bad & head.line = release.line "popped tag is not the released line";
@@ -328,32 +348,16 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
         assert chip[c].releasedCount < RELEASE_DEPTH "release queue overrun";
         chip[c].released[chip[c].releasedCount] := head.slot;
         chip[c].releasedCount := chip[c].releasedCount + 1;
-        chip[c].status := NONE;
-        chip[c].statusOld := true;
         chip[c].lostRun := 0;
-        popped := true;
-      elsif Dropped(before[c]) then
+      elsif before[c].dropPending then
+        assert before[c].tagCount > 0 "reader drops from an empty tag queue";
         head := before[c].tags[0];
         alias s : chip[c].fifo[head.slot] do
           assert s.state = HELD "slot freed twice";
           s.state := DONE;
         end;
-        if head.bad then
-          chip[c].lostRun := 0;
-        else
-          chip[c].goodDropped := true;
-          if chip[c].lostRun < 2 then
-            chip[c].lostRun := chip[c].lostRun + 1;
-          endif;
-        endif;
-        chip[c].status := NONE;
-        chip[c].statusOld := false;
-        popped := true;
-      else
-        chip[c].status := Compare(before[c]);
-        chip[c].statusOld := false;
       endif;
-      if popped then
+      if pop then
         for i : TagIndex do
           if i < before[c].tagCount - 1 then
             chip[c].tags[i] := before[c].tags[i + 1];
@@ -362,6 +366,63 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
         chip[c].tagCount := before[c].tagCount - 1;
         undefine chip[c].tags[chip[c].tagCount];
       endif;
+
+      -- status from the key stage, which a pop in this cycle voids
+      chip[c].status := NONE;
+      undefine chip[c].statusLine;
+      chip[c].dropPending := false;
+      chip[c].goodDropped := false;
+      if !pop then
+        switch before[c].key
+        case BAD_HEAD:
+          chip[c].dropPending := true;
+          chip[c].lostRun := 0;
+        case EQUAL, OLDER, NEWER_LINE:
+          if FIX_DISABLED & !chip[c].enabled then
+            chip[c].dropPending := true;
+          elsif before[c].key = EQUAL then
+            if before[c].tagCount = TAG_DEPTH | before[c].fill = SLOTS then
+              chip[c].status := MATCH_FULL;
+            else
+              chip[c].status := MATCH;
+            endif;
+            if !isundefined(before[c].keyLine) then
+              chip[c].statusLine := before[c].keyLine;
+            endif;
+          elsif before[c].key = OLDER then
+            chip[c].dropPending := true;
+            chip[c].goodDropped := true;
+            if LAG_MODE & chip[c].lostRun < 2 then
+              chip[c].lostRun := chip[c].lostRun + 1;
+            endif;
+          else
+            chip[c].status := NEWER;
+          endif;
+        endswitch;
+      endif;
+      chip[c].statusOld := before[c].keyOld | take;
+
+      -- key stage
+      chip[c].key := NO_HEAD;
+      undefine chip[c].keyLine;
+      if !pop then
+        chip[c].key := before[c].copyKey;
+        if !isundefined(before[c].copyLine) then
+          chip[c].keyLine := before[c].copyLine;
+        endif;
+      endif;
+      chip[c].keyOld := before[c].copyOld | take;
+
+      -- head copy, with N and the mode as they stand at the cycle start
+      chip[c].copyKey := NO_HEAD;
+      undefine chip[c].copyLine;
+      if !pop then
+        chip[c].copyKey := HeadKey(before[c]);
+        if acquire & chip[c].copyKey = EQUAL then
+          chip[c].copyLine := before[c].tags[0].line;
+        endif;
+      endif;
+      chip[c].copyOld := take;
     end;
 
     -- merge lane list push
@@ -389,6 +450,11 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
     for c : Chip do
       chip[c].held := before[c].status;
       chip[c].heldOld := before[c].statusOld;
+      if isundefined(before[c].statusLine) then
+        undefine chip[c].heldLine;
+      else
+        chip[c].heldLine := before[c].statusLine;
+      endif;
     end;
 
     -- aligner decision
@@ -456,6 +522,8 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
       if decide then
         holdOff := HOLD_OFF;
         for c : Chip do
+          chip[c].copyOld := true;
+          chip[c].keyOld := true;
           chip[c].statusOld := true;
           chip[c].heldOld := true;
         end;
@@ -465,10 +533,10 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
             for c : Chip do
               if Matches(before[c].held) then
                 if first then
-                  line := before[c].tags[0].line;
+                  line := before[c].heldLine;
                   first := false;
                 else
-                  assert before[c].tags[0].line = line "chips disagree on the frame at acquisition";
+                  assert before[c].heldLine = line "chips disagree on the frame at acquisition";
                 endif;
               endif;
             end;
@@ -552,8 +620,9 @@ invariant "late chip loses a second good line in a row"
   !LAG_MODE | chip[1].lostRun < 2;
 
 liveness "every link finishes and every queue drains"
-  listCount = 0 & !release.valid
-  & forall c : Chip do
-      chip[c].next = LINE_COUNT & chip[c].tagCount = 0
-      & chip[c].releasedCount = 0 & chip[c].fill = 0
-    end;
+  !PROGRESS
+  | (listCount = 0 & !release.valid
+     & forall c : Chip do
+         chip[c].next = LINE_COUNT & chip[c].tagCount = 0
+         & chip[c].releasedCount = 0 & chip[c].fill = 0
+       end);

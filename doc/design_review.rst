@@ -233,14 +233,14 @@ fixed before the next layout is built. The other rows do not block it.
                    these hops hold in ``shift`` by 0.030 ns at
                    fast, on placement parasitics, where a latch
                    would give half a shift period.
-   C3    low       The cycle model has the aligner's input          Add the two reader stages to the cycle model     ``make model`` with the reader stages.
-                   register and a hold-off of four, but not the     and run it with hold-offs of six, five and four
-                   reader's head copy and key stages, so its        (pass, pass, fail), so that the spare cycle
-                   result (three passes, two fails) does not bear   rests on a run and not on a count.
-                   on the RTL's six. Counted on the RTL, a reader
-                   that pops at a release shows its next head in
-                   the aligner's register six cycles after the
-                   decision, so five is the least safe hold-off.
+   C3    low       The cycle model has the aligner's input          Add the two reader stages to the cycle model     ``make model`` on commit 3e3258c, with the
+                   register and a hold-off of four, but not the     and run it with hold-offs of six, five and four  reader stages: hold-offs of six and five
+                   reader's head copy and key stages, so its        (pass, pass, fail), so that the spare cycle      pass (``cycle``, ``cycle_hold_off_5``), and
+                   result (three passes, two fails) does not bear   rests on a run and not on a count.               four stops on "aligner decides on a status
+                   on the RTL's six. Counted on the RTL, a reader                                                    of an older line" (``cycle_hold_off_4``).
+                   that pops at a release shows its next head in                                                     Progress is checked at 3 lines a frame
+                   the aligner's register six cycles after the                                                       only (``runs/model_checking.rst``,
+                   decision, so five is the least safe hold-off.                                                     section 3.9).
                    At four, a chip that did not pop and shows
                    ``MATCH_FULL`` in the fifth cycle releases the
                    next line with every popped chip missing. No

@@ -17,10 +17,11 @@ were checked with rumur.
   their heads with N, and the aligner releases. It also has the core reset,
   the link reset and BIST.
 - ``model/murphi/jfa_align_cycle.m`` is the cycle model of the core
-  pipeline. It has the registered two-bit reader status, the aligner's
-  register of it, the release decision in one cycle, the hold-off of four
-  cycles, the release queues,
-  the merge lanes' list of released lines and slot freeing in write order.
+  pipeline. It has the reader's copy of the head tag and N, its registered
+  key compare, the registered two-bit status with the drop one cycle
+  after it, the aligner's register of the status, the release decision in
+  one cycle, the hold-off of six cycles, the release queues, the merge
+  lanes' list of released lines and slot freeing in write order.
   Its only stalls are the release-queue stall and the list stall, and its
   only bypass counts a merge lane's finish before the stall in the same
   cycle, as the interface datasheet states in section 5.
@@ -52,13 +53,14 @@ are listed below.
    ``TAG_DEPTH``           2                           2
    FIFO slots              3                           3
    Pause threshold         2 slots                     no pause (section 5)
-   Lines                   2 frames of 2 lines         1 frame of 4 lines
+   Lines                   2 frames of 2 lines         1 frame of 4 lines, or 3
+                                                       for the progress check
    Release queue           2 per chip                  2 per chip
    Merge lane list         2 lines                     2 lines
    Faults per trace        2                           2
    Resets per trace        1 (core, link or BIST)      none
    ``TIMEOUT``             untimed, bounded            4 cycles
-   Hold-off                refreshed status            4 cycles
+   Hold-off                refreshed status            6 cycles
    ======================  ==========================  ==========================
 
 The message model has no clock, so three timing constants stand for the
@@ -85,39 +87,42 @@ faults and the merge lanes never stall.
 ``rumur --threads 2 --deadlock-detection off``, compiles it with
 ``cc -O2 -mcx16`` and runs it, one run after another. Rumur v2025.02.02-1
 and cc 12.4.0 were used. The runs and their results are listed below, as
-seen in the last full ``make model``, run with ``MODEL_THREADS=3`` on the
-cycle model with the aligner's status register, which took 12 min 21 s.
+seen in the last full ``make model``, run with ``MODEL_THREADS=2`` on
+commit 3e3258c, which took 9 min 46 s.
 
 .. table:: Runs of ``make model``
 
-   ====================  =======  =======================================  ============================================  =========  =====
-   Run                   Model    Change                                   Expected result                               States     Time
-   ====================  =======  =======================================  ============================================  =========  =====
-   ``msg``               message  none                                     no error                                      1,803,316  48 s
-   ``msg_excused``       message  ``FIX_EXCUSED`` false                    acquisition ends with no chip present         25         0 s
-   ``msg_list_stall``    message  ``FIX_LIST_STALL`` false                 merge lane list of released lines overflows   33,644     0 s
-   ``msg_link_reset``    message  ``FIX_LINK_RESET`` false                 merge lane reads a slot it does not own       18,240     0 s
-   ``msg_reset_timer``   message  ``FIX_RESET_TIMER`` false                acquisition ends with no chip present         2,171      0 s
-   ``msg_bist_floor``    message  ``FIX_BIST_FLOOR`` false                 line released twice or out of order           34,133     0 s
-   ``msg_disabled``      message  ``FIX_DISABLED`` false                   chips disagree on the frame at acquisition    37,069     0 s
-   ``msg_slow_core``     message  ``FAST_CORE`` false                      chips disagree on the frame at acquisition    23,016     0 s
-   ``msg_skew``          message  ``BOUNDED_SKEW`` false                   chips disagree on the frame at acquisition    18,560     0 s
-   ``msg_timeout``       message  ``BOUNDED_TIMEOUT`` false                chips disagree on the frame at acquisition    10,696     1 s
-   ``msg_threshold``     message  ``THRESHOLD`` 3                          packet ignored by overflow                    64,216     1 s
-   ``cycle``             cycle    none                                     no error                                      1,282,316  172 s
-   ``cycle_hold_off_3``  cycle    ``HOLD_OFF`` 3                           no error                                      1,004,724  135 s
-   ``cycle_hold_off_2``  cycle    ``HOLD_OFF`` 2                           aligner decides on a status of an older line  31,836     0 s
-   ``cycle_list_stall``  cycle    ``FIX_LIST_STALL`` false                 merge lane list of released lines overflows   526,708    10 s
-   ``cycle_disabled``    cycle    ``FIX_DISABLED`` false                   liveness fails                                1,748,824  243 s
-   ``cycle_lag``         cycle    ``LAG_MODE``, lag 2                      no error                                      462        0 s
-   ``cycle_lag_1``       cycle    ``LAG_MODE``, lag 1                      no error                                      467        0 s
-   ``cycle_lag_3``       cycle    ``LAG_MODE``, lag 3                      no error                                      462        0 s
-   ``cycle_lag_mark``    cycle    ``LAG_MODE``, lag 2, ``FIX_MARK`` false  late chip loses a second good line in a row   160        0 s
-   ``cycle_lag_1_mark``  cycle    ``LAG_MODE``, lag 1, ``FIX_MARK`` false  late chip loses a second good line in a row   175        0 s
-   ``cycle_lag_3_mark``  cycle    ``LAG_MODE``, lag 3, ``FIX_MARK`` false  late chip loses a second good line in a row   167        0 s
-   ====================  =======  =======================================  ============================================  =========  =====
+   ====================  =======  =========================================  ============================================  =========  =====
+   Run                   Model    Change                                     Expected result                               States     Time
+   ====================  =======  =========================================  ============================================  =========  =====
+   ``msg``               message  none                                       no error                                      1,803,316  44 s
+   ``msg_excused``       message  ``FIX_EXCUSED`` false                      acquisition ends with no chip present         25         0 s
+   ``msg_list_stall``    message  ``FIX_LIST_STALL`` false                   merge lane list of released lines overflows   42,538     0 s
+   ``msg_link_reset``    message  ``FIX_LINK_RESET`` false                   merge lane reads a slot it does not own       27,150     0 s
+   ``msg_reset_timer``   message  ``FIX_RESET_TIMER`` false                  acquisition ends with no chip present         1,554      0 s
+   ``msg_bist_floor``    message  ``FIX_BIST_FLOOR`` false                   line released twice or out of order           23,355     0 s
+   ``msg_disabled``      message  ``FIX_DISABLED`` false                     chips disagree on the frame at acquisition    19,248     1 s
+   ``msg_slow_core``     message  ``FAST_CORE`` false                        chips disagree on the frame at acquisition    57,764     1 s
+   ``msg_skew``          message  ``BOUNDED_SKEW`` false                     chips disagree on the frame at acquisition    12,958     0 s
+   ``msg_timeout``       message  ``BOUNDED_TIMEOUT`` false                  chips disagree on the frame at acquisition    24,399     0 s
+   ``msg_threshold``     message  ``THRESHOLD`` 3                            packet ignored by overflow                    43,150     1 s
+   ``cycle``             cycle    no progress check                          no error                                      3,386,158  81 s
+   ``cycle_hold_off_5``  cycle    no progress check, ``HOLD_OFF`` 5          no error                                      2,722,134  64 s
+   ``cycle_hold_off_4``  cycle    no progress check, ``HOLD_OFF`` 4          aligner decides on a status of an older line  114,373    3 s
+   ``cycle_progress``    cycle    3 lines                                    no error                                      806,245    118 s
+   ``cycle_list_stall``  cycle    ``FIX_LIST_STALL`` false                   merge lane list of released lines overflows   1,193,067  27 s
+   ``cycle_disabled``    cycle    3 lines, ``FIX_DISABLED`` false            liveness fails                                955,045    139 s
+   ``cycle_lag``         cycle    ``LAG_MODE``, lag 2                        no error                                      1,306      0 s
+   ``cycle_lag_1``       cycle    ``LAG_MODE``, lag 1                        no error                                      1,240      0 s
+   ``cycle_lag_3``       cycle    ``LAG_MODE``, lag 3                        no error                                      1,459      0 s
+   ``cycle_lag_mark``    cycle    ``LAG_MODE``, lag 2, ``FIX_MARK`` false    late chip loses a second good line in a row   217        0 s
+   ``cycle_lag_1_mark``  cycle    ``LAG_MODE``, lag 1, ``FIX_MARK`` false    late chip loses a second good line in a row   275        0 s
+   ``cycle_lag_3_mark``  cycle    ``LAG_MODE``, lag 3, ``FIX_MARK`` false    late chip loses a second good line in a row   196        0 s
+   ====================  =======  =========================================  ============================================  =========  =====
 
-Every run stayed under five minutes, so nothing was cut down for time.
+Every run stayed under five minutes. The progress check of the cycle
+model was cut down to 3 lines a frame for time (section 5). The hold-off
+runs of the RTL's read path are described in section 3.9.
 The counts of the runs that explore the whole space repeat exactly. A run
 that stops on an assertion stops at the first error that one of the two
 threads finds, so its count and its trace change a little from one run to
@@ -346,16 +351,52 @@ again.
 
 For the long paths of layout R4 the RTL of commit e6d5adf registers the
 key compare in each reader and the statuses again at the aligner's
-inputs, and its hold-off is six cycles. The cycle model now has the
-aligner's register (``held``), which the decision, the marks and the
-time-out counter read, and a hold-off of four cycles. With it a hold-off
-of three cycles passes and one of two fails on the trace above, one cycle
-later, so four leave one spare cycle. The two copy stages inside the
-reader (head tag and next line, then the key compare) are still left out
-of the model, and they account for the two further cycles of the RTL's
-hold-off. The reader's rule that ignores a release pulse after a drop of
-its own (row D3 of the design review) is not in the model either, because
-the model's chips are enabled or disabled from the start.
+inputs, and its hold-off is six cycles. The aligner's register (``held``,
+read by the decision, the marks and the time-out counter) entered the
+model first, with a hold-off of four cycles, of which three passed and two
+failed. Commit 3e3258c adds the reader's two stages as the RTL has them.
+The head tag is copied with N and the acquisition mode, the key compare
+is registered in the next cycle, and the status follows one cycle later.
+A pop voids the copy and the key stage in its cycle, and a stale or bad
+head is popped in the cycle after its status (``drop_pending``). The
+model keeps the result of the compare from the copy stage on, because
+the copied head and N decide it alone.
+
+A reader that pops at a release now shows its next head in the aligner's
+register six cycles after the decision, and a reader that did not pop
+shows the new N after five. Hold-offs of six and five cycles pass
+(``cycle`` and ``cycle_hold_off_5``), and one of four stops on "aligner
+decides on a status of an older line" (``cycle_hold_off_4``), so six
+leave one spare cycle. The trace of that run is shown below.
+
+::
+
+   cycle 1    chip 0 tag for line 0 arrives
+   cycle 5    chip 0 MATCH in the aligner's register
+   cycle 6    release of line 0, hold-off 4
+   cycle 7    chip 0 pops, which empties its copy stage
+   cycle 11   aligner reads chip 0's NONE from that empty copy
+
+A copy of the model that checks for old statuses only at a release, and
+only on chips left missing, stopped at a hold-off of four on the case of
+row C3 of the design review. That copy is not run by ``make model``.
+
+::
+
+   chip 1 sends lines 0 and 1, chip 0 loses line 0
+   cycle 6    release of line 0 on chip 1's MATCH_FULL, chip 1 present
+   cycle 6    chip 0 tag for line 1 arrives
+   cycle 11   chip 0 MATCH_FULL for line 1, chip 1 still NONE
+              release of line 1 with chip 1 missing
+
+Chip 1's ``MATCH`` for line 1 reaches the aligner one cycle after that
+release.
+
+The reader's rule that ignores a release pulse after a drop of its own
+(row D3 of the design review) is still not in the model, because the
+model's chips are enabled or disabled from the start. A release pulse
+that followed such a drop would pop the next tag or find none, and stop
+the model on one of its assertions, which no run does.
 
 Test: an RTL assertion that the aligner never uses a status registered in
 a pop cycle.
@@ -409,8 +450,8 @@ block specification before the aligner RTL is written.
    3   In the cycle of its pop, a reader gives the pop priority over its compare and registers
        ``NONE``. Otherwise it would find the popped head stale against the new N and drop a
        released line.
-   4   A reader that drops its head registers ``NONE`` in that cycle, and compares the next head in
-       the next cycle.
+   4   A reader that finds its head stale or bad registers ``NONE``, pops the head in the next cycle
+       and copies the next head in the cycle after the pop.
    5   The release register carries the line and the present chips. The readers pop, and the line
        enters the merge lanes' list, in the cycle after the decision.
    6   The time-out counter reads 1 in the first cycle after the aligner sees a status that starts
@@ -444,8 +485,9 @@ block specification before the aligner RTL is written.
 - These assertions were never seen to fail: slot written while it holds a
   line, slot freed twice, merge lane reads the wrong line, released slot
   does not hold the line, popped tag is not the released line, release
-  queue overrun, tag queue overrun, release pops an empty tag queue and
-  merge lane finds no released slot.
+  queue overrun, tag queue overrun, release pops an empty tag queue,
+  merge lane finds no released slot and reader drops from an empty tag
+  queue.
 - With ``FAST_CORE`` or ``BOUNDED_SKEW`` off, a run with up to 500 errors
   stopped before it had explored the whole space and showed only the frame
   disagreement. Other counterexamples in those timings were not searched
@@ -454,4 +496,11 @@ block specification before the aligner RTL is written.
   of the message model, which ``make model`` does not run.
 - ``FIX_EXCUSED`` changes nothing in the cycle model, which has no resets,
   and was not run there without the fix.
-- The models have not been compared with any RTL, since none exists yet.
+- The cycle model follows the reader and aligner RTL of commit e6d5adf as
+  read from the source. No run compares the two.
+- The progress check of the cycle model runs only at 3 lines a frame
+  (``cycle_progress`` and ``cycle_disabled``). A trial at 4 lines, with
+  4.4 million states before a check-only counter was limited to the lag
+  runs, proved fewer than 1,000 states a second in its fixed point and was
+  stopped. The other cycle runs at 4 lines check every assertion and
+  invariant, and the lag runs check progress as well.

@@ -233,7 +233,7 @@ fixed before the next layout is built. The other rows do not block it.
                    these hops hold in ``shift`` by 0.030 ns at
                    fast, on placement parasitics, where a latch
                    would give half a shift period.
-   C3    low       The cycle model has the aligner's input          Add the two reader stages to the cycle model     ``make model`` on commit 3e3258c, with the
+   C3    low       The cycle model has the aligner's input          Add the two reader stages to the cycle model     ``make model`` on commit 6eecdf8, with the
                    register and a hold-off of four, but not the     and run it with hold-offs of six, five and four  reader stages: hold-offs of six and five
                    reader's head copy and key stages, so its        (pass, pass, fail), so that the spare cycle      pass (``cycle``, ``cycle_hold_off_5``), and
                    result (three passes, two fails) does not bear   rests on a run and not on a count.               four stops on "aligner decides on a status

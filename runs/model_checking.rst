@@ -88,7 +88,7 @@ faults and the merge lanes never stall.
 ``cc -O2 -mcx16`` and runs it, one run after another. Rumur v2025.02.02-1
 and cc 12.4.0 were used. The runs and their results are listed below, as
 seen in the last full ``make model``, run with ``MODEL_THREADS=2`` on
-commit 3e3258c, which took 9 min 46 s.
+commit 6eecdf8, which took 9 min 46 s.
 
 .. table:: Runs of ``make model``
 
@@ -354,7 +354,7 @@ key compare in each reader and the statuses again at the aligner's
 inputs, and its hold-off is six cycles. The aligner's register (``held``,
 read by the decision, the marks and the time-out counter) entered the
 model first, with a hold-off of four cycles, of which three passed and two
-failed. Commit 3e3258c adds the reader's two stages as the RTL has them.
+failed. Commit 6eecdf8 adds the reader's two stages as the RTL has them.
 The head tag is copied with N and the acquisition mode, the key compare
 is registered in the next cycle, and the status follows one cycle later.
 A pop voids the copy and the key stage in its cycle, and a stale or bad

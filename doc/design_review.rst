@@ -140,9 +140,9 @@ change, and no layout has been built from it.
                    0.5 to 1.1 mm. Setup misses by 1.30 ns at slow.  credits are unchanged.                           the reader compare. Layout timing: not run.
    D2    high      On R4 the compare of chip 15 misses by 1.14 ns   The key compare is registered in the reader,     ``make bench`` on commit e6d5adf, runs
                    and the status of chip 4 to the release by       and the statuses and row buses at the            ``skew``, ``errors`` and ``resets``.
-                   0.83 ns, with wires of up to 1.3 mm in the same  aligner's inputs. The hold-off grows from four   ``make model``, cycle model with the
-                   cycle as the logic.                              to six cycles.                                   aligner's register (hold-off 3 passes, 2
-                                                                                                                     fails). Layout timing: not run.
+                   0.83 ns, with wires of up to 1.3 mm in the same  aligner's inputs. The hold-off grows from four   ``make model``, cycle model with the reader
+                   cycle as the logic.                              to six cycles.                                   stages (hold-off 6 and 5 pass, 4 fails).
+                                                                                                                     Layout timing: R5 (``runs/signoff.rst``).
    D3    medium    With the status two cycles older at the          The reader ignores a release pulse in the        None. The ``registers`` run disables a
                    aligner, a chip disabled while its head is       cycle after a drop of its own.                   chip in mid-traffic but is not made to hit
                    matched drops the head itself, and a                                                              the one-cycle window.

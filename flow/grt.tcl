@@ -85,9 +85,15 @@ proc hold_clock_cells {status} {
   }
 }
 
+# On R5 this stage's setup estimate was within 0.084 ns of the extraction
+# at 90% of the near-critical endpoints and within 0.32 ns at 99%
+# (make estimate-error), too hopeful on the long wires of the aligner's
+# timer and the merge lanes. Setup is repaired to the 90% figure.
+set setup_margin 0.10
+
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.02 -max_passes 5 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 hold_clock_cells FIRM
 detailed_placement
@@ -103,7 +109,7 @@ foreach {corner delay} {slow max fast min slow min} {
 }
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.02 -max_passes 5 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 hold_clock_cells FIRM
 detailed_placement

@@ -170,9 +170,8 @@ dict for {name net} $touched {
 report_line "cells new, resized or moved: $changed"
 report_line "nets routed again: [dict size $touched]"
 
-tee -variable route_output {
-  global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion.rpt
-}
+tee -variable route_output [list global_route -end_incremental \
+  -congestion_report_file $report_dir/11_eco_congestion.rpt]
 foreach line [split $route_output "\n"] {
   if {[regexp {overflow|Total} $line]} {
     puts $::report $line

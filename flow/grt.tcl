@@ -40,10 +40,11 @@ foreach net [$block getNets] {
 report_line "non-default rules taken off: $cleared nets"
 
 pin_access
-tee -variable route_output {
-  global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $report_dir/10_grt_congestion.rpt
-}
+# The command goes to tee as a list, so that the report path is
+# substituted here; in braces the router kept the literal text and failed
+# to write its markers later (ODB-0269).
+tee -variable route_output [list global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $report_dir/10_grt_congestion.rpt]
 foreach line [split $route_output "\n"] {
   if {[regexp {overflow|Total|Metal[1-5] } $line]} {
     puts $::report $line

@@ -64,14 +64,14 @@ module jerboa_fa
   // sub-trees of chips 3, 12 and 13 move to group 2, which holds no row,
   // and the link sub-tree of chip 11 moves to group 3. The shared
   // sub-trees are spread so that each group holds a quarter of the scan
-  // flip-flops within 2% (2,599, 2,654, 2,642 and 2,693 of 10,588).
+  // flip-flops within 2% (2,755, 2,724, 2,785 and 2,759 of 11,023).
   localparam int SUBTREE_GROUP [ROOTS] = '{
     0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 3,   // link, chips 0 to 15
     0, 0, 0, 2, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 3,   // core, chips 0 to 15
     1,                                                // core common
     0, 3,                                             // rows 0 and 1
-    1,                                                // BIST sequencer
-    2,                                                // link common
+    0,                                                // BIST sequencer
+    3,                                                // link common
     2                                                 // register block
   };
 

@@ -336,3 +336,39 @@ push over eight loads. Group 0 keeps its skew from the row 0 sub-tree,
 whose registers run from the ungated port registers (earliest) to the
 read request registers beside the readers. C25 is the clock stage of
 layout R6.
+
+11 Open after R5
+================
+
+On the routed R5 (``signoff.rst``, section 1) the latest ``clk_core`` pin
+is the aligner's ``release_missing[3]`` at 4.27 ns. A copy of the
+aligner's descriptor gate, placed at the merge lane that its registers
+feed, had its clock pin moved up to a split buffer under the root of the
+core common sub-tree, 0.67 pF of wire away. The far-load rule then put a
+buffer beside the copy, and that buffer took 0.99 ns:
+
+.. code-block:: text
+
+   0.29    2.72 ^ clksplit_160/X (sg13g2_buf_8)
+   0.99    3.71 ^ clklocal_70/X (sg13g2_buf_8)
+   0.24    3.95 ^ u_aligner.u_descriptor_gate.u_cell_copy1/GCLK (sg13g2_slgcp_1)
+
+Trial C26 ran the clock stage on R5's placement, at four threads, with a
+gate moved up only to nets whose driver stands within 300 um of it. The
+gates left lower took their registers late instead, and every group
+spread wider, so the change was dropped:
+
+.. table:: Trial C26 against R5's clock stage (placement estimates, slow)
+
+   ====  ========  ==========  ==========  ===========  ===============================
+   Run   WNS (ns)  Latest      Mean        East port    Shift skew, groups 0 to 3 (ns)
+                   (ns)        (ns)        mean (ns)
+   ====  ========  ==========  ==========  ===========  ===============================
+   R5    -0.074    3.51        2.71        1.98         1.43, 0.69, 0.50, 0.97
+   C26   -0.084    3.79        2.77        1.78         1.21, 1.11, 1.25, 1.28
+   ====  ========  ==========  ==========  ===========  ===============================
+
+The estimate of the clock stage also read 3.51 ns where the routed
+layout reads 4.27 ns, so the latest pin is not found before routing. A
+balanced tree from each gate copy, built by the tree builder with the
+copy as a sink of the sub-tree root, has not been tried.

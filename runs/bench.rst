@@ -666,3 +666,30 @@ gate-level runs will use the new SRAM model. In the three runs with a
 random start, their own ``+verilator+rand+reset+2`` follows the
 gate-level check's start option, so those runs do not also start from
 all ones. At ``TAG_DEPTH`` 2 the pause release test is left out.
+
+10 Function checks on the read path RTL
+=======================================
+
+The sign-off's function checks were run on commit 8a2780c, which holds
+the read path change of commit e6d5adf and the tests of section 9, with
+``signoff run --only lock,design,bench,mutants,coverage`` at two cores
+(``build/signoff/function_main``). The mutant draw follows the RTL, so it
+differs from that of section 9.
+
+.. table:: Function checks on commit 8a2780c
+
+   ==============================  ==================================
+   Check                           Result
+   ==============================  ==================================
+   bench                           PASS, 18 of 18, 2615 pixels per kcycle
+   coverage, lines                 99.29% (1,113 of 1,121)
+   coverage, branches              98.57% (483 of 490)
+   mutants, all modules            28 of 30 (93.3%, bar 85%)
+   mutants, control                18 of 20 (90%, bar 70%)
+   ==============================  ==================================
+
+The survivors over all modules are the dropped resets of
+``u_link_control.peer_seen`` and ``u_link_shadow.ack`` (as before, from
+random starts too), and in control a stuck CRC word compare in chip 5's
+lane and a stuck ``drop_popped`` in chip 14's reader. The latter two are
+listed here and have no test yet.

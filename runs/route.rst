@@ -471,3 +471,51 @@ address gates (``GATE`` pins, -0.10 ns), which the delay cell rule did not
 cover; it now takes clock gate inputs too. ``link_pause[11]`` misses its
 output hold by 0.02 ns at fast. E2 is not in the chain to the final
 database yet; it is run on layout R5 next.
+
+13 Layout R5
+============
+
+Layout R5 was built by ``make signoff`` in a clone of commit 1952dcd, at
+eight threads: the read path RTL of commit e6d5adf, every stage timed at
+the sign-off's RC corners, the clock stage of trial C23 with the port gate
+fix (``cts.rst``, section 9), and no ECO in the chain. Synthesis to
+placement ran at an earlier commit of the same inputs and was reused by
+the stages' content hashes.
+
+.. table:: Flow stages of R5
+
+   ==============  ==========  =====================================================
+   Stage           Time (s)    Result
+   ==============  ==========  =====================================================
+   placement       106         97 cells outside their unit region, none over 20 um
+   clock tree      371         setup -0.074 ns, hold +0.039 ns, 925 hold buffers
+   global route    1,954       no overflow, setup -0.434 ns, hold -0.082 ns at fast
+   detailed route  2,250       no violation, antennas 30, 4, 1 and 0
+   final           76          extraction, 56.44% utilization
+   GDS             12
+   ==============  ==========  =====================================================
+
+The final stage now reads its extraction with the sign-off's corner
+scales. In ``func`` it reads setup -0.297 ns (TNS -0.717 ns) and hold
+-0.132 ns at fast, against -0.51 ns of setup on R4's nominal reading and
+-1.30 ns in R4's sign-off. The worst setup paths are inside chip 12's
+slice (``u_tag_queue.read_pointer`` to ``u_fifo_reader.match_frame``,
+-0.30 ns) and in the aligner's timer (-0.20 ns); the row merge lanes and
+the reader-to-aligner paths of R4 no longer appear. The worst hold is at
+the link data inputs of chip 13 (-0.13 ns at fast).
+
+``make estimate-error`` compared the global route stage's setup slack at
+1,382 endpoints with the final stage's after extraction:
+
+.. code-block:: text
+
+   error, median                     -0.094 ns
+   error, 90th percentile             0.084 ns
+   error, 99th percentile             0.323 ns
+   error, largest                     0.502 ns
+   endpoints failing after extraction      6, 3 of them estimated better
+
+The estimate is slightly pessimistic on most endpoints and too hopeful on
+the long wires of the aligner's timer and the merge lanes. The global
+route stage now repairs setup to 0.10 ns, the 90th percentile (commit
+7f139bf); it was 0.02 ns.

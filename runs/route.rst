@@ -519,3 +519,40 @@ The estimate is slightly pessimistic on most endpoints and too hopeful on
 the long wires of the aligner's timer and the merge lanes. The global
 route stage now repairs setup to 0.10 ns, the 90th percentile (commit
 7f139bf); it was 0.02 ns.
+
+14 ECO trial E3 on R5
+=====================
+
+Trial E3 ran the extraction, the ECO stage and the final stage of commit
+034d61f on R5's routed database, at six threads (``eco.tcl`` took 1,365
+s). It sized cells and swapped pins for setup, inserted 225 delay cells
+at failing register and clock gate inputs in four rounds (141, 55, 25
+and 4), and routed the 375 nets of the 228 new, resized or moved cells
+again. The antenna rounds found 14, 2 and 0 violations, and the detailed
+route ended with none.
+
+.. table:: ECO trial E3, func, final stage after extraction
+
+   =======================  ==========  ==========
+   Figure                   R5          E3
+   =======================  ==========  ==========
+   setup, slow (ns)         -0.297      -0.229
+   setup TNS, slow (ns)     -0.717      -0.507
+   hold, slow (ns)          +0.006      +0.081
+   hold, fast (ns)          -0.132      -0.041
+   cell area (um2)          1,195,730   1,198,041
+   =======================  ==========  ==========
+
+The setup left is the decode of chip 13's tag queue read pointer into
+its reader's ``match_frame``, twenty levels of x1 cells in one cycle,
+which sizing alone does not mend:
+
+.. code-block:: text
+
+   0.70    3.42 ^ g_chip[13].u_tag_queue.read_pointer[3]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   0.68    4.10 ^ _44725_/X (sg13g2_xor2_1)
+   ...
+   0.31   10.94 ^ _46345_/Y (sg13g2_nor2b_1)
+  -0.23   slack (VIOLATED)
+
+The hold left is at the link data inputs of chip 10 (-0.04 ns at fast).

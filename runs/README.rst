@@ -51,6 +51,9 @@ was not reached.
    E2    (work)   ECO          -0.62     -1.75        -0.10       \-        0      1,162,577   ``route.rst``
    C24   (work)   clock tree   -0.074    -0.11        +0.043      \-        \-     1,167,728   ``cts.rst``
    C25   (work)   clock tree   +0.068    0.00         +0.037      \-        \-     1,167,416   ``cts.rst``
+   R5    1952dcd  route        -0.297    -0.72        -0.13       0         0      1,195,730   ``route.rst``
+   C26   (work)   clock tree   -0.084    -0.13        +0.039      \-        \-     \-          ``cts.rst``
+   E3    034d61f  ECO          -0.229    -0.51        -0.04       \-        0      1,198,041   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -58,11 +61,12 @@ gcell edges over capacity, and that of R1 and R2 the stage's own global
 route. Slack of the C, G and R rows is the stage's own reading after its
 repair, worst at either corner, and DRC is the detailed router's count.
 G1 to G6 are global route trials that were not routed in detail. E1
-and E2 are ECO trials on R4's routed database, read by the final stage
-after extraction. Rows from C20 on time every estimate at the sign-off's
+and E2 are ECO trials on R4's routed database and E3 on R5's, read by
+the final stage after extraction. Rows from C20 on time every estimate at the sign-off's
 RC corners (1.12 and 0.88 times the capacitance).
-The sign-off checks of R2 to R4 are in ``signoff.rst``. R3 and R4 were
-built by ``make signoff`` from a clean clone, and their slack is the
+The sign-off checks of R2 to R5 are in ``signoff.rst``. R3 and R4 were
+built by ``make signoff`` from a clean clone, and R5 by ``make signoff`` in
+a clone whose earlier stages were reused, and their slack is the
 final stage's own reading after extraction. R1 was taken off after
 its detailed route, which reached no violation, when its antenna repair
 stopped (``route.rst``). Cell area is in um2 and excludes the SRAMs

@@ -291,3 +291,17 @@ covered. The SRAM clock pins lead their drivers by 0.52 ns (``B_CLK``) and
 0.63 ns (``A_CLK``) against about 0.7 ns, and hold buffers take 2.09% of
 the cell area, inside the 6% budget of R11, but hold is missed by up to
 0.29 ns at fast in ``func``.
+
+On layout R5, built by ``make signoff`` in a clone of commit 1952dcd
+(``runs/signoff.rst``, sections 12 to 15), the stream outputs meet their
+budget in every mode, with the east port registers at 1.88 ns on the
+mean at slow behind the copied row multiplexer, which covers R6 and C4.
+The clock stage found no register whose clock gate or multiplexer had
+changed, ``equiv`` passes, and the gate-level ``test=backpressure`` run
+passes on the final netlist, which covers C1. No setup path between the
+readers and the east strip misses on R5 (the worst setup path lies inside
+chip 12's slice), which covers D1 and D2. The ``capture`` and ``shift``
+modes now miss hold by 0.39 ns at typical between the link and core
+sub-trees of a chip, on the synchronizers of the write pointers, so R5
+is still not covered, and C2 has not been judged on a layout. C3 is
+covered by the cycle model with the reader stages.

@@ -3,18 +3,18 @@ jerboa_fa-workload,bench_cycles,39082
 jerboa_fa-workload,bench_pixels_per_kcycle,2615
 jerboa_fa-workload,bench_shift_end_ns,17984
 jerboa_fa-workload,bench_shift_start_ns,1994
-jerboa_fa-workload,bench_workload_end_ns,287621
-jerboa_fa-workload,bench_workload_start_ns,70126
-jerboa_fa-workload,cell_area_um2,1.15825e+06
+jerboa_fa-workload,bench_workload_end_ns,287638
+jerboa_fa-workload,bench_workload_start_ns,70144
+jerboa_fa-workload,cell_area_um2,1.19573e+06
 jerboa_fa-workload,core_area_um2,6.38977e+06
 jerboa_fa-workload,die_area_um2,6.50205e+06
-jerboa_fa-workload,excepted_endpoints,5214
+jerboa_fa-workload,excepted_endpoints,5190
 jerboa_fa-workload,exceptions,34
-jerboa_fa-workload,hold_slack_ns,-0.291958
+jerboa_fa-workload,hold_slack_ns,-0.394522
 jerboa_fa-workload,max_delays_ns,100.763
 jerboa_fa-workload,period_ns,8.68
-jerboa_fa-workload,power_mw,57.8901
-jerboa_fa-workload,setup_slack_ns,-1.29784
-jerboa_fa-workload,synth_cells,42605
-jerboa_fa-workload,timed_endpoints,142890
-jerboa_fa-workload,wire_length_um,6.22966e+06
+jerboa_fa-workload,power_mw,61.4818
+jerboa_fa-workload,setup_slack_ns,-0.29674
+jerboa_fa-workload,synth_cells,42171
+jerboa_fa-workload,timed_endpoints,148693
+jerboa_fa-workload,wire_length_um,6.11297e+06

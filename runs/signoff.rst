@@ -1,10 +1,10 @@
 .. --------------------------------------------------------------------
 .. signoff.rst
-.. Sign-off runs on the routed layouts R2 to R4
+.. Sign-off runs on the routed layouts R2 to R5
 .. --------------------------------------------------------------------
 
 ==================================
-Sign-off runs on layouts R2 to R4
+Sign-off runs on layouts R2 to R5
 ==================================
 
 1 The whole run on layout R4
@@ -499,3 +499,125 @@ workload=shift_random -D power_mode=shift``. The kit's DRC deck on the GDS
 of ``build/flow2b`` was still running when this record was written, and
 its result is not recorded here.
 
+
+12 The whole run on layout R5
+=============================
+
+``make signoff`` was run in a clone of commit 1952dcd at eight threads
+(``runs/route.rst``, section 13). Synthesis to placement had been built
+there from an earlier commit with the same inputs and were reused by the
+stages' content hashes, so this is not a run from an empty build folder.
+Its sign-off run, ``signoff run signoff/jerboa_fa.toml -j 8 --record``,
+ended after 3,392 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jerboa_fa-workload (not signed off): 25 passed; failed: clocks; open: mutants, slack, electrical
+
+``clocks`` failed only on its pending row, under which nothing failed:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row jerboa_fa:clocks: remove the row
+
+The row is removed. Every check of R4's list passed again, among them
+``lvs`` (1,625 s), ``drc`` with the main rules (2,024 s), ``equiv``,
+``crossings``, ``gatesim`` (24 of 24, ``test=backpressure`` on the final
+netlist among them), ``routing`` and ``antenna``. The power check read
+61.48 mW on ``test=workload`` and ``ir`` 0.42% on VDD and 0.40% on VSS,
+against 1.6%. ``mutants`` ran the bench of that commit, which catches 25
+of 30; the bench of commit 8a2780c catches 28 of 30 on the same RTL
+(``runs/bench.rst``, section 10). The figures are in ``runs/signoff.csv``.
+
+13 Failures and causes on R5
+============================
+
+The final stage's own reading, now with the sign-off's corner scales,
+agreed with the sign-off: setup -0.297 ns against -0.29674 ns and hold at
+fast -0.132 ns against -0.145 ns in ``func``.
+
+.. table:: Open items of R5 against R4
+
+   ==================================  ================================  ================================
+   Item                                R4                                R5
+   ==================================  ================================  ================================
+   func setup, slow                    -1.30 ns, 75 endpoints            -0.297 ns, 6 endpoints
+   stream outputs, slow                -0.16 ns, 33 ports                met
+   func hold, fast                     -0.29 ns, 105 endpoints           -0.145 ns, 66 endpoints
+   capture and shift hold              -0.29 ns at fast                  -0.394 ns at typical
+   clock pin slew, port spread         3 pins, clk_shift2 1.33 ns        met
+   slew pins over, slow                27                                3
+   capacitance pins over, slow         21                                1
+   ==================================  ================================  ================================
+
+The setup misses are no longer on the paths across the SRAM field. The
+worst is the decode of chip 12's tag queue read pointer into its
+reader's ``match_frame``, twenty levels of x1 cells in one cycle:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -0.29674 ns, g_chip[12].u_tag_queue.read_pointer[3]$_DFFE_PN0P_/Q
+   to g_chip[12].u_fifo_reader.match_frame[10]$_DFF_PN0_/D; 6 of 23372 endpoints miss
+
+The ``func`` hold misses are at the link data inputs (``link_data[212]``
+into chip 13's lane). The capture and shift hold misses run from each
+link lane's Gray write pointer into the reader's synchronizer, between
+the shift clocks of the link and core sub-trees of one chip. In ``func``
+those are asynchronous crossings, so the flow, which repairs in the
+``func`` constraints with the scan enables free, never times them:
+
+.. code-block:: text
+
+   hold/capture/typ_1p20V_25C: -0.39452 ns, g_chip[2].u_link_lane.write_pointer_gray[6]$_DFF_PN0_/Q
+   to g_chip[2].u_fifo_reader.u_write_pointer_sync.g_bit[6].u_stage1/D; 56 of 33833 endpoints miss
+
+The capacitance miss is ``g_chip[15].u_fifo_reader.match_frame[6]`` (545
+fF at slow against 300 fF), and the slew misses are at ``_52501_/A``
+(3.59 ns) and at chip 15's ``key_frame[6]/SCD`` (3.43 ns), against 2.51 ns.
+
+14 The project's own scripts on R5
+==================================
+
+``make signoff-scripts`` ran on R5 beside the sign-off run.
+
+.. table:: Own scripts on R5
+
+   ======================  ==========================================================
+   Script                  Result
+   ======================  ==========================================================
+   clock tree              FAIL: insertion 4.27 ns at ``u_aligner.release_missing[3]``,
+                           mean 2.59 ns; shift skew 1.24, 1.50, 0.81 and 1.19 ns at
+                           slow and 0.76, 0.96, 0.44 and 0.42 ns at fast; east port
+                           registers 1.88 ns on the mean
+   hold buffers            PASS, 2.16% of cell area (1,586 cells)
+   utilization             PASS, 52.41% at the start, 56.44% final
+   pause latency           PASS, 57.3 ns at slow
+   no TopMetal2            PASS
+   clock slew              no clock slew limit in the constraints, nothing to judge
+   four-state              PASS
+   scan shift              PASS, 16 of 16 chains
+   ======================  ==========================================================
+
+The cause of the late aligner pin is in ``runs/cts.rst``, section 11.
+
+15 Timing of the ECO trial E3
+=============================
+
+The ECO stage's trial E3 on R5's routed database (``runs/route.rst``,
+section 14) was checked with ``signoff run --only slack,clocks,electrical
+-D flow=...`` (``build/signoff/e3_timing``), so that layout had no LVS,
+DRC or gate-level run. ``clocks`` passed every item but the stale pending
+row, and ``electrical`` kept R5's four pins.
+
+.. table:: Sign-off slack, R5 and E3
+
+   ==================================  ================  ================
+   Item                                R5                E3
+   ==================================  ================  ================
+   func setup, slow                    -0.297 ns, 6      -0.229 ns, 8
+   func hold, fast                     -0.145 ns, 66     -0.055 ns, 1
+   capture and shift hold, typical     -0.394 ns, 56     -0.451 ns, 57
+   ==================================  ================  ================
+
+The sign-off's reading of E3 agreed with the final stage's (-0.229 ns of
+setup in both, hold at fast -0.055 against -0.041 ns).

@@ -294,8 +294,10 @@ the cell area, inside the 6% budget of R11, but hold is missed by up to
 
 On layout R5, built by ``make signoff`` in a clone of commit 1952dcd
 (``runs/signoff.rst``, sections 12 to 15), the stream outputs meet their
-budget in every mode, with the east port registers at 1.88 ns on the
-mean at slow behind the copied row multiplexer, which covers R6 and C4.
+setup budget in every mode, with the east port registers at 1.88 ns on
+the mean at slow behind the copied row multiplexer, which covers R6 and
+C4; ``axis0_tvalid`` misses its output hold by 0.005 ns at fast in
+``capture`` and ``shift``.
 The clock stage found no register whose clock gate or multiplexer had
 changed, ``equiv`` passes, and the gate-level ``test=backpressure`` run
 passes on the final netlist, which covers C1. No setup path between the

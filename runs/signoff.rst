@@ -542,7 +542,7 @@ fast -0.132 ns against -0.145 ns in ``func``.
    Item                                R4                                R5
    ==================================  ================================  ================================
    func setup, slow                    -1.30 ns, 75 endpoints            -0.297 ns, 6 endpoints
-   stream outputs, slow                -0.16 ns, 33 ports                met
+   stream output setup, slow           -0.16 ns, 33 ports                met
    func hold, fast                     -0.29 ns, 105 endpoints           -0.145 ns, 66 endpoints
    capture and shift hold              -0.29 ns at fast                  -0.394 ns at typical
    clock pin slew, port spread         3 pins, clk_shift2 1.33 ns        met

@@ -37,7 +37,7 @@ it (commit d4fc830), and the bench and mutant figures are of commit
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R5 run |
-| Setup and hold, every mode, slow and fast | 0 or more | missed: func setup -0.297 ns (6 endpoints), func hold -0.145 ns at fast, capture and shift hold -0.394 ns; stream outputs met | signoff slack, R5 |
+| Setup and hold, every mode, slow and fast | 0 or more | missed: func setup -0.297 ns (6 endpoints), func hold -0.145 ns at fast, capture and shift hold -0.394 ns, `axis0_tvalid` output hold -0.005 ns in capture and shift; stream output setup met | signoff slack, R5 |
 | Same, after the ECO stage | 0 or more | missed: func setup -0.229 ns (8 endpoints), func hold -0.055 ns at fast, capture and shift hold -0.45 ns | signoff slack, trial E3 |
 | Core insertion delay, slow | 3.0 ns or less | 4.27 ns (mean 2.59 ns) | `make check-clock-tree`, R5 |
 | Skew within each shift group, slow | 0.6 ns or less | 1.24, 1.50, 0.81 and 1.19 ns | `make check-clock-tree`, R5 |

@@ -8,7 +8,7 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Routed layout, Metal2 to Metal5](runs/layout_routed.png)
+![Routed layout R5, Metal2 to Metal5](runs/layout_routed.png)
 
 ## Status
 

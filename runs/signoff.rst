@@ -525,7 +525,8 @@ The row is removed. Every check of R4's list passed again, among them
 ``crossings``, ``gatesim`` (24 of 24, ``test=backpressure`` on the final
 netlist among them), ``routing`` and ``antenna``. The power check read
 61.48 mW on ``test=workload`` and ``ir`` 0.42% on VDD and 0.40% on VSS,
-against 1.6%. ``mutants`` ran the bench of that commit, which catches 25
+against 1.6%. The power and IR checks on the shift workload then passed:
+50.58 mW at typical in ``shift``, and 0.34% drop on VDD and 0.32% on VSS. ``mutants`` ran the bench of that commit, which catches 25
 of 30; the bench of commit 8a2780c catches 28 of 30 on the same RTL
 (``runs/bench.rst``, section 10). The figures are in ``runs/signoff.csv``.
 

@@ -44,7 +44,7 @@ it (commit d4fc830), and the bench and mutant figures are of commit
 | Clock pin slew, port register spread | 150 ps, 1.2 ns | met | signoff clocks, R5 |
 | Slew, capacitance and fanout | Liberty and SDC limits | 3 slew pins (3.59 ns) and 1 capacitance pin (545 fF) over | signoff electrical, R5 |
 | Hold buffers | under 10% of cell area | 2.16% | `make check-hold-buffers`, R5 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.42% at 61.48 mW on `test=workload` | signoff ir, R5 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.42% at 61.48 mW on `test=workload`, 0.34% at 50.58 mW on `test=shift_random` | signoff ir, R5 |
 | FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R5 |
 | Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.44%) | `make check-utilization`, R5 |
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R5 |

@@ -1562,4 +1562,148 @@
     wait_lanes_idle(10.0, "registers");
     expect_counters("registers", released_count, 0, missing_count, 0, 0, 0, 0);
     reg_expect(STATUS, 32'h3, "registers");
+
+    disable_matched_sweep(frame, 10);
+  endtask
+
+  // ==================================================================
+  // Chip disabled while its head is matched (D3)
+  // ==================================================================
+
+  // The sweep runs from write edges that disable the chip well before the
+  // release decision, so that it drops its head on its own, to edges late
+  // enough for it to take the head. The check at its end fails if the
+  // design's latencies move the decision out of this range. A step of
+  // 4 ns and the drift of up to 1.7 ns of the link edges against clk_core
+  // between trials stay under one core cycle, so no cycle is skipped.
+  localparam int  SWEEP_CHIP     = 5;
+  localparam int  SWEEP_TRIALS   = 13;
+  localparam real SWEEP_FIRST_NS = 66.0;
+  localparam real SWEEP_STEP_NS  = 4.0;
+
+  // The trigger of a trial is the link edge that takes the last word of
+  // the other chips' line. Of the 40 triggers from the earliest on, the
+  // one whose nearest clk_reg edge lies closest to offset_ns after it is
+  // taken, with that edge.
+  function automatic longint sweep_trigger(longint earliest, real offset_ns, real reg_edge_ns, output real edge_ns);
+    longint trigger;
+    real    best_error;
+    trigger    = earliest;
+    best_error = 1.0e9;
+    edge_ns    = 0.0;
+    for (longint candidate = earliest; candidate < earliest + 40; candidate++) begin
+      real wanted_ns, nearest_ns, error_ns;
+      wanted_ns  = link_edge_ns + (candidate - link_cycle) * LINK_PERIOD + offset_ns;
+      nearest_ns = reg_edge_ns + $floor((wanted_ns - reg_edge_ns) / REG_PERIOD + 0.5) * REG_PERIOD;
+      error_ns   = (nearest_ns > wanted_ns) ? nearest_ns - wanted_ns : wanted_ns - nearest_ns;
+      if (error_ns < best_error) begin
+        best_error = error_ns;
+        trigger    = candidate;
+        edge_ns    = nearest_ns;
+      end
+    end
+    return trigger;
+  endfunction
+
+  // Chip 5 sends lines L and L + 1 one line ahead of the others, L + 1
+  // with a CRC error, so that it holds both when the others end L.
+  function automatic void sweep_schedule(int frame, int line, longint trigger);
+    logic [15:0] chip_mask;
+    chip_mask = 16'h0001 << SWEEP_CHIP;
+    void'(schedule_lines(chip_mask, frame, line, 2, trigger - (PACKET_WORDS - 1) - FULL_RATE, FULL_RATE, no_skew));
+    void'(schedule_lines(ALL_LANES & ~chip_mask, frame, line, 2, trigger - (PACKET_WORDS - 1), FULL_RATE, no_skew));
+    set_fault(SWEEP_CHIP, frame, line + 1, FAULT_CRC, 0);
+  endfunction
+
+  // In each trial chip 5 is disabled by a CHIP_ENABLE write whose clk_reg
+  // edge moves in small steps against the trigger, across the release
+  // decision of L, and is enabled again after it. The chip may be present
+  // or missing in L and is missing in L + 1. Its bad tag of L + 1 must be
+  // dropped and counted in TAGS_BAD exactly once. A second pop of the
+  // disabled chip's queue would take that tag uncounted. A good tag taken
+  // that way would not show at the ports, because the disabled reader
+  // drops it anyway.
+  task automatic disable_matched_sweep(input int frame, input int first_line);
+    longint      trigger[SWEEP_TRIALS];
+    real         edge_ns[SWEEP_TRIALS];
+    real         reg_edge_ns, offset_ns, first_present_ns, first_missing_ns;
+    logic [15:0] chip_mask;
+    logic [31:0] bad_count;
+    int          line, index, present_trials, missing_trials;
+    bit          present;
+    chip_mask        = 16'h0001 << SWEEP_CHIP;
+    present_trials   = 0;
+    missing_trials   = 0;
+    first_present_ns = 1.0e9;
+    first_missing_ns = 1.0e9;
+
+    // First trial
+    @(posedge clk_reg);
+    reg_edge_ns = $realtime;
+    #(DRIVE_DELAY);
+    trigger[0] = sweep_trigger(link_cycle + 2 * FULL_RATE + 8, SWEEP_FIRST_NS, reg_edge_ns, edge_ns[0]);
+    sweep_schedule(frame, first_line, trigger[0]);
+
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      packet_record_t record;
+      line = first_line + 2 * trial;
+
+      // The next trial is queued before this one ends. Its trigger leaves
+      // chip 5 a few link cycles for its pause to fall.
+      if (trial + 1 < SWEEP_TRIALS) begin
+        trigger[trial + 1] = sweep_trigger(trigger[trial] + 2 * FULL_RATE + 8, SWEEP_FIRST_NS + (trial + 1) * SWEEP_STEP_NS,
+                                           reg_edge_ns, edge_ns[trial + 1]);
+        sweep_schedule(frame, line + 2, trigger[trial + 1]);
+      end
+
+      // Disable at the chosen edge, enable again
+      if (edge_ns[trial] > $realtime + REG_PERIOD)
+        #(edge_ns[trial] - $realtime - REG_PERIOD / 2.0);
+      reg_write_value(CHIP_ENABLE, ENABLE_RESET & ~chip_mask);
+      offset_ns = reg_req_ns - DRIVE_DELAY - (link_edge_ns + (trigger[trial] - link_cycle) * LINK_PERIOD);
+      #(1000.0);
+      reg_write_value(CHIP_ENABLE, ENABLE_RESET);
+
+      // The bad tag is counted once
+      while (!find_packet(SWEEP_CHIP, frame, line + 1, record))
+        @(posedge clk_link);
+      #(1000.0);
+      reg_read_value(TAGS_BAD, bad_count);
+      wait_line(frame, line, 40.0, "chip disabled while matched");
+      index   = entry_of(frame, line);
+      present = index >= 0 && !line_log[index].missing[SWEEP_CHIP];
+      if (present) begin
+        present_trials++;
+        if (offset_ns < first_present_ns)
+          first_present_ns = offset_ns;
+      end else begin
+        missing_trials++;
+        if (offset_ns < first_missing_ns)
+          first_missing_ns = offset_ns;
+      end
+      note($sformatf("disable sweep: clk_reg edge %0.2f ns after the last word of line %0d, chip %0d %s, TAGS_BAD %0d",
+                     offset_ns, line, SWEEP_CHIP, present ? "present" : "missing", bad_count));
+      if (bad_count != trial + 1)
+        fail($sformatf("chip disabled while matched, clk_reg edge %0.2f ns after the last word of line %0d: TAGS_BAD reads %0d, expected %0d",
+                       offset_ns, line, bad_count, trial + 1));
+    end
+
+    // Every line of the sweep, and chip 5 back in the lines after it
+    line = first_line + 2 * SWEEP_TRIALS;
+    void'(schedule_lines(ALL_LANES, frame, line, 2, trigger[SWEEP_TRIALS - 1] + 2 * FULL_RATE + 8, FULL_RATE, no_skew));
+    wait_line(frame, line + 1, 60.0, "chip enabled after the sweep");
+    wait_lanes_idle(10.0, "chip enabled after the sweep");
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      expect_line(frame, first_line + 2 * trial, 16'h0000, ALL_LANES & ~chip_mask, "chip disabled while matched");
+      expect_line(frame, first_line + 2 * trial + 1, chip_mask, ALL_LANES, "chip disabled while matched");
+    end
+    expect_line(frame, line, 16'h0000, ALL_LANES, "chip enabled after the sweep");
+    expect_line(frame, line + 1, 16'h0000, ALL_LANES, "chip enabled after the sweep");
+
+    // The sweep must start four core cycles before the first edge that
+    // lets the chip take its head, and reach that edge
+    if (present_trials == 0 || first_missing_ns > first_present_ns - 4 * core_period)
+      fail($sformatf("chip disabled while matched: present in %0d trials from %0.2f ns, missing in %0d from %0.2f ns, the sweep does not span the release",
+                     present_trials, first_present_ns, missing_trials, first_missing_ns));
+    expect_counters("chip disabled while matched", released_count, 0, missing_count, SWEEP_TRIALS, 0, 0, 0);
   endtask

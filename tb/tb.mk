@@ -69,9 +69,10 @@ define tb_run_all
 	[ $$failed -eq 0 ]
 endef
 
+# Build folder, extra options, RTL list (default TB_RTL)
 define tb_build
 	@mkdir -p $(1)
-	$(TB_VERILATOR) --Mdir $(1)/obj $(2) $(addprefix -D,$(TB_DEFINES)) $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(1)/build.log 2>&1 \
+	$(TB_VERILATOR) --Mdir $(1)/obj $(2) $(addprefix -D,$(TB_DEFINES)) $(if $(3),$(3),$(TB_RTL)) $(TB_MODELS) $(TB_FILES) > $(1)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(1)/build.log; exit 1; }
 endef
 
@@ -99,22 +100,34 @@ bench-depths:
 $(TB_BUILD)/fault/obj/bench: $(TB_SOURCES) tests/cases/jfa_tb_fault.svh
 	$(call tb_build,$(TB_BUILD)/fault,+define+JFA_TB_FAULT -Itests/cases)
 
-#                 log           plusargs                          expected message
-TB_FAULT_CASES = basic         "+test=basic"                     "pixel" \
-                 scan_phase    "+test=shift_random +fault_scan"  "scan mode: a port of group" \
-                 hold          "+test=basic +fault_hold"         "while tvalid was low" \
-                 release       "+test=pause +fault_release"      "do not follow the read order" \
-                 stuck         "+test=bist +fault_stuck"         "BIST_STATUS reads"
+# D3: the bench on a copy of the RTL whose reader takes a release pulse
+# in the cycle after its own drop. The registers run must fail on it.
+$(TB_BUILD)/fault_reader/jfa_fifo_reader.sv: rtl/jfa_fifo_reader.sv tests/cases/bench_release_after_drop.sed
+	@mkdir -p $(TB_BUILD)/fault_reader
+	sed -f tests/cases/bench_release_after_drop.sed rtl/jfa_fifo_reader.sv > $@
+	@! cmp -s rtl/jfa_fifo_reader.sv $@ || { echo "$@: patch did not apply"; rm -f $@; exit 1; }
 
-bench-fault: $(TB_BUILD)/fault/obj/bench
+$(TB_BUILD)/fault_reader/obj/bench: $(TB_SOURCES) $(TB_BUILD)/fault_reader/jfa_fifo_reader.sv
+	$(call tb_build,$(TB_BUILD)/fault_reader,,$(subst rtl/jfa_fifo_reader.sv,$(TB_BUILD)/fault_reader/jfa_fifo_reader.sv,$(TB_RTL)))
+
+#                 log                 build         plusargs                                                      expected message
+TB_FAULT_CASES = basic               fault         "+test=basic"                                                 "pixel" \
+                 scan_phase          fault         "+test=shift_random +fault_scan"                              "scan mode: a port of group" \
+                 hold                fault         "+test=basic +fault_hold"                                     "while tvalid was low" \
+                 release             fault         "+test=pause +fault_release"                                  "do not follow the read order" \
+                 stuck               fault         "+test=bist +fault_stuck"                                     "BIST_STATUS reads" \
+                 release_after_drop  fault_reader  "+test=registers +verilator+rand+reset+2 +verilator+seed+13"  "TAGS_BAD reads"
+
+bench-fault: $(TB_BUILD)/fault/obj/bench $(TB_BUILD)/fault_reader/obj/bench
 	@set -- $(TB_FAULT_CASES); status=0; \
-	while [ $$# -ge 3 ]; do \
-	  $(TB_BUILD)/fault/obj/bench +verilator+seed+1 $$2 +period_ns=$(TB_PERIOD) > $(TB_BUILD)/fault/$$1.log 2>&1; \
-	  if grep "BENCH FAIL" $(TB_BUILD)/fault/$$1.log | grep -q "$$3"; then \
-	    echo "$$1: fault caught: $$(grep "BENCH FAIL" $(TB_BUILD)/fault/$$1.log | grep -m 1 "$$3")"; \
+	while [ $$# -ge 4 ]; do \
+	  log=$(TB_BUILD)/$$2/$$1.log; \
+	  $(TB_BUILD)/$$2/obj/bench +verilator+seed+1 $$3 +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  if grep "BENCH FAIL" $$log | grep -q "$$4"; then \
+	    echo "$$1: fault caught: $$(grep "BENCH FAIL" $$log | grep -m 1 "$$4")"; \
 	  else \
 	    echo "$$1: fault not caught"; status=1; \
 	  fi; \
-	  shift 3; \
+	  shift 4; \
 	done; \
 	exit $$status

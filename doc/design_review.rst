@@ -143,11 +143,11 @@ change, and no layout has been built from it.
                    0.83 ns, with wires of up to 1.3 mm in the same  aligner's inputs. The hold-off grows from four   ``make model``, cycle model with the reader
                    cycle as the logic.                              to six cycles.                                   stages (hold-off 6 and 5 pass, 4 fails).
                                                                                                                      Layout timing: R5 (``runs/signoff.rst``).
-   D3    medium    With the status two cycles older at the          The reader ignores a release pulse in the        None. The ``registers`` run disables a
-                   aligner, a chip disabled while its head is       cycle after a drop of its own.                   chip in mid-traffic but is not made to hit
-                   matched drops the head itself, and a                                                              the one-cycle window.
-                   ``release_drop`` from the old status one cycle
-                   later pops the next head.
+   D3    medium    With the status two cycles older at the          The reader ignores a release pulse in the        Bench ``test=registers``: chip 5 disabled
+                   aligner, a chip disabled while its head is       cycle after a drop of its own.                   by writes swept across the release in
+                   matched drops the head itself, and a                                                              steps of 4 ns, its bad next tag counted
+                   ``release_drop`` from the old status one cycle                                                    once in ``TAGS_BAD``. ``make bench-fault``:
+                   later pops the next head.                                                                         the run fails on a reader without the rule.
    ====  ========  ===============================================  ===============================================  ===========================================
 
 5 Findings of the closure review
@@ -268,12 +268,15 @@ fixed before the next layout is built. The other rows do not block it.
 
 The bench runs named above pass on the RTL of commit 7ccb6c0 at
 ``TAG_DEPTH`` 2 and 4, and the SRAM, tag queue and pause assertions are
-shown to fire on bad inputs by ``make assert-cases``. The global routes of
-layouts R2, R3 and R4 have no overflow, which covers R10, F1 and F2. The
-floorplan check covers F4. The gate-level runs from random and all-one
-starts pass on the synthesized and the final netlist, and the four-state
-simulation finds no unknown control output, which covers S1. The scan
-shift simulation passes on every chain of R2, R3 and R4.
+shown to fire on bad inputs by ``make assert-cases``. The ``registers``
+run that covers D3 passes on the RTL of commit e6d5adf at ``TAG_DEPTH`` 4
+and fails on a copy of its reader without the rule (``runs/bench.rst``,
+section 11). The global routes of layouts R2, R3 and R4 have no
+overflow, which covers R10, F1 and F2. The floorplan check covers F4.
+The gate-level runs from random and all-one starts pass on the
+synthesized and the final netlist, and the four-state simulation finds
+no unknown control output, which covers S1. The scan shift simulation
+passes on every chain of R2, R3 and R4.
 
 On layout R4, built by ``make signoff`` from commit 4333502
 (``runs/signoff.rst``, sections 1 to 5), the ``bist`` timing misses only

@@ -693,3 +693,124 @@ The survivors over all modules are the dropped resets of
 random starts too), and in control a stuck CRC word compare in chip 5's
 lane and a stuck ``drop_popped`` in chip 14's reader. The latter two are
 listed here and have no test yet.
+
+11 Chip disabled while its head is matched
+==========================================
+
+Review row D3 (``doc/design_review.rst``, section 4) had no covering run.
+A reader whose chip is disabled drops its matched head on its own two
+cycles after its ``run`` falls. The aligner sees the status two cycles
+late, so it can still release the chip with a ``release_drop`` in the
+first, second or third cycle after that fall. Since commit e6d5adf the
+reader ignores a release pulse in the cycle after its own drop. Without
+that rule the pulse in the third cycle pops the next head as well.
+
+11.1 Test
+---------
+
+Run ``registers`` now ends with a sweep of thirteen trials. Chip 5 sends
+each pair of lines one line ahead of the other chips, and its second line
+of the pair has a CRC error, so it holds both tags when the others end
+the first line. A ``CHIP_ENABLE`` write disables chip 5 at a ``clk_reg``
+edge 66 to 114 ns after the link edge that takes the others' last word,
+in steps of 4 ns, and a second write enables it again 1 us later. The
+bench chooses the start of each trial so that a ``clk_reg`` edge falls
+within about 0.6 ns of the wanted offset.
+
+Chip 5 may be present or missing in the first line of each pair, must be
+missing in the second, and ``TAGS_BAD`` must rise by one in each trial.
+A second pop of a disabled reader takes a tag that the reader would drop
+anyway, so a good tag lost that way does not show at the ports. A tag
+with a CRC error is counted in ``TAGS_BAD`` when it is dropped
+(interface datasheet, section 4.1), which makes the second pop visible.
+After the sweep two lines on every lane must have chip 5 present, and
+every counter must read the bench's count.
+
+The range was placed with a wider sweep (-200 to 150 ns in steps of
+10 ns) of a copy of the bench in the build folder, which also printed
+the ``run``, pops and release pulses of chip 5's reader. That copy is not
+committed. The run fails if the sweep no longer starts four core cycles
+before the first edge that lets chip 5 take its head, so a change of the
+design's latencies shows. A step of 4 ns and the drift of the link edges
+against ``clk_core`` (up to 1.7 ns between trials) stay under one core
+cycle, so no cycle of the window is skipped.
+
+11.2 Cycles reached
+-------------------
+
+The same copy, run with the committed sweep and the seed of the sign-off
+list (``+verilator+rand+reset+2 +verilator+seed+13``), gave the offsets
+and outcomes of the committed run. The trials are listed below, where
+``r`` is the first core cycle with ``run`` low at chip 5's reader.
+
+.. table:: Trials of the sweep
+
+   ===============================  =========  ======================================================
+   Offset of the write edge (ns)    Chip 5     Reader of chip 5
+   ===============================  =========  ======================================================
+   66.28, 69.79, 74.56, 81.59       missing    Own drop at r + 2, no release pulse
+   78.07, 86.36                     missing    Own drop at r + 2, ``release_drop`` at r + 3 ignored
+   89.87, 93.38, 101.67             missing    Own drop and ``release_drop`` at r + 2, one pop
+   98.15, 106.44                    missing    ``release_drop`` at r + 1, before the own drop
+   109.95, 113.46                   present    ``release_take`` at r
+   ===============================  =========  ======================================================
+
+Each of the three cycles of the window is reached at least twice. The
+cycle does not follow the offset in order, because the link edges drift
+against ``clk_core`` from trial to trial. The bad tag of the second line
+was dropped and counted four cycles after the first pop in every trial.
+
+11.3 Fault case
+---------------
+
+``tests/cases/bench_release_after_drop.sed`` removes the rule from a copy
+of the reader in the build folder, and ``make bench-fault`` builds the
+bench on that copy and runs ``registers`` with the seed of the sign-off
+list. The case passes when the run fails on ``TAGS_BAD``. The first two
+failures are the trials whose ``release_drop`` falls in the third cycle
+(78.07 and 86.36 ns in the table above), where the second pop took the
+bad tag uncounted. The count is checked against the number of trials, so
+every later trial fails too.
+
+.. code-block:: text
+
+   [294.113 us] disable sweep: clk_reg edge 78.07 ns after the last word of line 16, chip 5 missing, TAGS_BAD 3
+   BENCH FAIL at 294.113 us: chip disabled while matched, clk_reg edge 78.07 ns after the last word of line 16: TAGS_BAD reads 3, expected 4
+   [322.030 us] disable sweep: clk_reg edge 81.59 ns after the last word of line 18, chip 5 missing, TAGS_BAD 4
+   BENCH FAIL at 322.030 us: chip disabled while matched, clk_reg edge 81.59 ns after the last word of line 18: TAGS_BAD reads 4, expected 5
+   [351.665 us] disable sweep: clk_reg edge 86.36 ns after the last word of line 20, chip 5 missing, TAGS_BAD 4
+   BENCH FAIL at 351.665 us: chip disabled while matched, clk_reg edge 86.36 ns after the last word of line 20: TAGS_BAD reads 4, expected 6
+
+The lines, the missing flags and the other chips' lines were right in
+every trial of the faulty copy, as expected from the argument in
+section 11.1.
+
+11.4 Runs
+---------
+
+The runs below were made on the RTL of commit e6d5adf with the bench of
+commit e882266 and the fault case of commit c3b2674, built with
+``TB_THREADS=3`` into ``build/tb/sweep``. The bench before the change was
+built into ``build/tb/base`` from commit 1829b70.
+
+.. table:: Runs with the sweep
+
+   ==========================================================  ==========================================================
+   Command                                                     Result
+   ==========================================================  ==========================================================
+   ``make -f tb/tb.mk bench``, bench before the change         12 of 12 pass, 30.6 s, ``registers`` 1.1 s (19,645 cycles)
+   ``make -f tb/tb.mk bench``                                  12 of 12 pass, 40.5 s, ``registers`` 4.7 s (70,405 cycles)
+   ``make -f tb/tb.mk bench-fault``                            6 of 6 faults caught
+   ==========================================================  ==========================================================
+
+The two ``make bench`` runs were made at different loads of the machine,
+and every run took longer in the second. The sweep adds 50,760 core
+cycles (441 us) to ``registers``, about 3 s at the load of the first run,
+which brings the twelve runs near the 40 s that the sign-off bench check
+asks for. The workload still prints ``FIGURE pixels_per_kcycle 2615``.
+
+Not run: the sign-off bench, mutant and coverage checks, the gate-level
+runs and the bench at ``TAG_DEPTH`` 2 and 3. At ``TAG_DEPTH`` 2 a lane
+pauses after one queued tag, so chip 5 cannot start its bad line before
+its first line is released, and the sweep cannot reach the case of D3
+there.

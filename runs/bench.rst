@@ -721,8 +721,11 @@ Chip 5 may be present or missing in the first line of each pair, must be
 missing in the second, and ``TAGS_BAD`` must rise by one in each trial.
 A second pop of a disabled reader takes a tag that the reader would drop
 anyway, so a good tag lost that way does not show at the ports. A tag
-with a CRC error is counted in ``TAGS_BAD`` when it is dropped
-(interface datasheet, section 4.1), which makes the second pop visible.
+with a CRC error is counted in ``TAGS_BAD`` when it is dropped, also
+while its chip is disabled, because the interface datasheet (section
+4.1) leaves out of the count only the tags dropped during
+resynchronization, with RUN at 0 or during BIST. This makes the second
+pop visible.
 After the sweep two lines on every lane must have chip 5 present, and
 every counter must read the bench's count.
 

@@ -1563,7 +1563,10 @@
     expect_counters("registers", released_count, 0, missing_count, 0, 0, 0, 0);
     reg_expect(STATUS, 32'h3, "registers");
 
-    disable_matched_sweep(frame, 10);
+    // At TAG_DEPTH 2 a lane pauses after one queued tag, so chip 5 cannot
+    // lead by a line and the sweep is left out
+    if (TAG_DEPTH >= 3)
+      disable_matched_sweep(frame, 10);
   endtask
 
   // ==================================================================

@@ -792,7 +792,7 @@ section 11.1.
 ---------
 
 The runs below were made on the RTL of commit e6d5adf with the bench of
-commit e882266 and the fault case of commit c3b2674, built with
+commit 67f45e0 and the fault case of commit c3e91f9, built with
 ``TB_THREADS=3`` into ``build/tb/sweep``. The bench before the change was
 built into ``build/tb/base`` from commit 1829b70.
 

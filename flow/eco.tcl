@@ -126,6 +126,53 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# Slew and capacitance misses are mended by sizing their driver up, in
+# place of repair_design, which buffers on the same missing estimates.
+proc next_size {master_name} {
+  if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master_name match stem size]} {
+    return ""
+  }
+  for {set next [expr {$size * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+    if {[[ord::get_db] findMaster $stem$next] ne "NULL"} {
+      return $stem$next
+    }
+  }
+  return ""
+}
+
+set sized_drivers 0
+for {set round 0} {$round < 3} {incr round} {
+  tee -variable violators -quiet [list report_check_types -max_slew -max_capacitance -violators]
+  set drivers {}
+  foreach line [split $violators "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set resized 0
+  foreach name [lsort -unique $drivers] {
+    set cell [get_cells $name]
+    set larger [next_size [get_property $cell ref_name]]
+    if {$larger ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      incr resized
+    }
+  }
+  report_line "electrical round [expr {$round + 1}]: [llength [lsort -unique $drivers]] drivers, $resized sized up"
+  incr sized_drivers $resized
+  if {$resized == 0} {
+    break
+  }
+}
+
 foreach {corner delay} {slow max fast max slow min fast min} {
   report_line [format "%-34s %10.3f ns" "repaired, worst $delay slack, $corner" \
     [sta::worst_slack -$delay -corner $corner]]

@@ -54,6 +54,7 @@ was not reached.
    R5    1952dcd  route        -0.297    -0.72        -0.13       0         0      1,195,730   ``route.rst``
    C26   (work)   clock tree   -0.084    -0.13        +0.039      \-        \-     \-          ``cts.rst``
    E3    034d61f  ECO          -0.229    -0.51        -0.04       \-        0      1,198,041   ``route.rst``
+   E4    a420c83  ECO          -0.191    -0.29        -0.04       \-        0      1,198,043   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -61,7 +62,7 @@ gcell edges over capacity, and that of R1 and R2 the stage's own global
 route. Slack of the C, G and R rows is the stage's own reading after its
 repair, worst at either corner, and DRC is the detailed router's count.
 G1 to G6 are global route trials that were not routed in detail. E1
-and E2 are ECO trials on R4's routed database and E3 on R5's, read by
+and E2 are ECO trials on R4's routed database and E3 and E4 on R5's, read by
 the final stage after extraction. Rows from C20 on time every estimate at the sign-off's
 RC corners (1.12 and 0.88 times the capacitance).
 The sign-off checks of R2 to R5 are in ``signoff.rst``. R3 and R4 were

@@ -556,3 +556,25 @@ which sizing alone does not mend:
   -0.23   slack (VIOLATED)
 
 The hold left is at the link data inputs of chip 10 (-0.04 ns at fast).
+
+15 ECO trial E4 on R5
+=====================
+
+Trial E4 ran the ECO and final stages of commit a420c83 on R5's routed
+database, at eight threads (``eco.tcl`` took 947 s). It differs from E3
+only in that the drivers of the slew and capacitance misses that
+``report_check_types`` lists are sized up after the hold rounds. One
+driver was sized in the first round and none was left for the second.
+The detailed route ended with no violation and the antenna rounds with
+none left.
+
+.. table:: ECO trials on R5, func, final stage after extraction
+
+   =======================  ==========  ==========  ==========
+   Figure                   R5          E3          E4
+   =======================  ==========  ==========  ==========
+   setup, slow (ns)         -0.297      -0.229      -0.191
+   setup TNS, slow (ns)     -0.717      -0.507      -0.286
+   hold, slow (ns)          +0.006      +0.081      +0.081
+   hold, fast (ns)          -0.132      -0.041      -0.042
+   =======================  ==========  ==========  ==========

@@ -601,8 +601,8 @@ fF at slow against 300 fF), and the slew misses are at ``_52501_/A``
 
 The cause of the late aligner pin is in ``runs/cts.rst``, section 11.
 
-15 Timing of the ECO trial E3
-=============================
+15 Timing of the ECO trials E3 and E4
+=====================================
 
 The ECO stage's trial E3 on R5's routed database (``runs/route.rst``,
 section 14) was checked with ``signoff run --only slack,clocks,electrical
@@ -610,15 +610,22 @@ section 14) was checked with ``signoff run --only slack,clocks,electrical
 DRC or gate-level run. ``clocks`` passed every item but the stale pending
 row, and ``electrical`` kept R5's four pins.
 
-.. table:: Sign-off slack, R5 and E3
+.. table:: Sign-off slack and electrical checks, R5, E3 and E4
 
-   ==================================  ================  ================
-   Item                                R5                E3
-   ==================================  ================  ================
-   func setup, slow                    -0.297 ns, 6      -0.229 ns, 8
-   func hold, fast                     -0.145 ns, 66     -0.055 ns, 1
-   capture and shift hold, typical     -0.394 ns, 56     -0.451 ns, 57
-   ==================================  ================  ================
+   ==================================  ================  ================  ================
+   Item                                R5                E3                E4
+   ==================================  ================  ================  ================
+   func setup, slow                    -0.297 ns, 6      -0.229 ns, 8      -0.191 ns, 4
+   func hold, fast                     -0.145 ns, 66     -0.055 ns, 1      -0.057 ns, 1
+   capture and shift hold, typical     -0.394 ns, 56     -0.451 ns, 57     -0.459 ns, 59
+   slew pins over, slow                3                 3                 0
+   capacitance pins over               1                 1                 0
+   ==================================  ================  ================  ================
 
 The sign-off's reading of E3 agreed with the final stage's (-0.229 ns of
-setup in both, hold at fast -0.055 against -0.041 ns).
+setup in both, hold at fast -0.055 against -0.041 ns), as did that of
+trial E4 (``build/signoff/e4_timing``), which sizes the drivers of the
+electrical misses in the ECO: -0.191 ns of setup in both. E4's
+``electrical`` check passed every item but its pending row, so the row is
+removed. The capture and shift hold misses are untouched by the ECO,
+which repairs in the ``func`` constraints.

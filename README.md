@@ -27,9 +27,11 @@ DRC rules are left out of `make signoff` and run by `make signoff-drc-extra`,
 which has not been run on R5 (`doc/signoff.rst`).
 
 Since R5 the ECO stage is in the chain to the final database (commit
-034d61f). Run on R5's routed database as trial E3, it brought setup to
--0.229 ns and `func` hold at fast to -0.055 ns in the sign-off's own
-reading; that layout was not put through the rest of `make signoff`. The
+034d61f, with driver sizing for slew and capacitance since a420c83). Run
+on R5's routed database as trial E4, it brought setup to -0.191 ns and
+`func` hold at fast to -0.057 ns, and mended every slew and capacitance
+miss, in the sign-off's own reading; that layout was not put through the
+rest of `make signoff`. The
 RTL of R5 is that of commit e6d5adf; the scan groups were rebalanced after
 it (commit d4fc830), and the bench and mutant figures are of commit
 8a2780c.
@@ -38,11 +40,11 @@ it (commit d4fc830), and the bench and mutant figures are of commit
 |---|---|---|---|
 | Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R5 run |
 | Setup and hold, every mode, slow and fast | 0 or more | missed: func setup -0.297 ns (6 endpoints), func hold -0.145 ns at fast, capture and shift hold -0.394 ns, `axis0_tvalid` output hold -0.005 ns in capture and shift; stream output setup met | signoff slack, R5 |
-| Same, after the ECO stage | 0 or more | missed: func setup -0.229 ns (8 endpoints), func hold -0.055 ns at fast, capture and shift hold -0.45 ns | signoff slack, trial E3 |
+| Same, after the ECO stage | 0 or more | missed: func setup -0.191 ns (4 endpoints), func hold -0.057 ns at fast, capture and shift hold -0.46 ns | signoff slack, trial E4 |
 | Core insertion delay, slow | 3.0 ns or less | 4.27 ns (mean 2.59 ns) | `make check-clock-tree`, R5 |
 | Skew within each shift group, slow | 0.6 ns or less | 1.24, 1.50, 0.81 and 1.19 ns | `make check-clock-tree`, R5 |
 | Clock pin slew, port register spread | 150 ps, 1.2 ns | met | signoff clocks, R5 |
-| Slew, capacitance and fanout | Liberty and SDC limits | 3 slew pins (3.59 ns) and 1 capacitance pin (545 fF) over | signoff electrical, R5 |
+| Slew, capacitance and fanout | Liberty and SDC limits | 3 slew pins (3.59 ns) and 1 capacitance pin (545 fF) over; met after the ECO stage | signoff electrical, R5 and trial E4 |
 | Hold buffers | under 10% of cell area | 2.16% | `make check-hold-buffers`, R5 |
 | Static IR drop, both workloads | 1.6% at the workload's power | 0.42% at 61.48 mW on `test=workload`, 0.34% at 50.58 mW on `test=shift_random` | signoff ir, R5 |
 | FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R5 |

@@ -55,6 +55,7 @@ was not reached.
    C26   (work)   clock tree   -0.084    -0.13        +0.039      \-        \-     \-          ``cts.rst``
    E3    034d61f  ECO          -0.229    -0.51        -0.04       \-        0      1,198,041   ``route.rst``
    E4    a420c83  ECO          -0.191    -0.29        -0.04       \-        0      1,198,043   ``route.rst``
+   R6    8a2780c  glob. route  stopped   \-           \-          \-        \-     \-          ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in

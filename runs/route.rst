@@ -578,3 +578,21 @@ none left.
    hold, slow (ns)          +0.006      +0.081      +0.081
    hold, fast (ns)          -0.132      -0.041      -0.042
    =======================  ==========  ==========  ==========
+
+16 Layout R6, stopped
+=====================
+
+Layout R6 was started from commit 8a2780c in a clone, at eight threads,
+with the clock stage of trial C25 and the ECO stage in the chain. Its
+clock stage read setup +0.068 ns, as C25 did. The global route stage then
+stopped in its first repair round:
+
+.. code-block:: text
+
+   [ERROR ODB-0269] Unable to open $report_dir/10_grt_congestion.rpt to write markers
+
+The stage passed the global route command to ``tee`` in braces, so the
+router kept the report path unsubstituted and could not write its
+congestion markers when the incremental route met congestion. Commit
+c8615a3 passes the command as a list. R6 was not started again in this
+session; E4 on R5's database stands in for its ECO stage.

@@ -82,9 +82,115 @@ foreach inst [$block getInsts] {
 # therefore repaired by sizing and pin swaps alone, which keep every
 # net's wire, and hold by a delay cell at each failing endpoint, whose
 # new net is a few microns long.
+#
+# The resizer reads a resized cell's nets from its own estimate, and on
+# trial E4 it read +0.012 ns where the extraction then read -0.191 ns on
+# the same resized path. Setup is therefore repaired to a margin of
+# 0.3 ns, which sizing alone can spend without touching a wire.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin 0.3 -max_passes 10 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp
+
+# Hold is repaired to a margin over every mode and corner. The margin
+# covers the reading of the new delay cells' nets, which have no
+# extraction here: on trial E4 this session read +0.021 ns of hold at
+# fast where the sign-off read -0.057 ns after extraction.
+set hold_margin 0.10
+set mode_spef [dict create slow [file rootname $build_dir/11_route.spef]_slow.spef \
+                           typical $build_dir/11_route.spef \
+                           fast [file rootname $build_dir/11_route.spef]_fast.spef]
+
+# Each mode and corner is timed in a session of its own
+# (flow/eco_mode.tcl), as the sign-off times it, on a copy of this
+# session's database. Their hold endpoints under the margin come back as
+# a dict of endpoint to {hold need, setup slack}, the worst of all.
+proc time_modes {pass} {
+  set database $::build_dir/11_eco_pass$pass.odb
+  write_db $database
+  set sessions {}
+  foreach mode {func bist capture shift} {
+    foreach corner {slow typical fast} {
+      set table $::report_dir/11_eco_hold${pass}_${mode}_$corner.tsv
+      file delete -force $table
+      set ::env(ECO_DB)          $database
+      set ::env(ECO_MODE)        $mode
+      set ::env(ECO_CORNER)      $corner
+      set ::env(ECO_SPEF)        [dict get $::mode_spef $corner]
+      set ::env(ECO_OUTPUT)      $table
+      set ::env(ECO_HOLD_MARGIN) $::hold_margin
+      set log $::build_dir/logs/11_eco_hold${pass}_${mode}_$corner.log
+      file mkdir [file dirname $log]
+
+      # The session writes to its log through a shell, so that its output
+      # never waits on this session, and the pipe ends with its exit.
+      set channel [open [list | sh -c {exec openroad -no_init -threads 1 -exit flow/eco_mode.tcl > "$0" 2>&1} $log] r]
+      lappend sessions $mode $corner $table $log $channel
+    }
+  }
+
+  set found [dict create]
+  foreach {mode corner table log channel} $sessions {
+    read $channel
+    if {[catch {close $channel} message]} {
+      error "eco_mode session $mode $corner failed (see $log): $message"
+    }
+    if {![file readable $table]} {
+      error "eco_mode session $mode $corner wrote no $table"
+    }
+    set input [open $table]
+    set entries 0
+    while {[gets $input line] >= 0} {
+      if {[string match "#*" $line]} {
+        continue
+      }
+      if {[llength [split $line "\t"]] != 3} {
+        error "unparsed line in $table: $line"
+      }
+      lassign [split $line "\t"] endpoint hold setup
+      set need [expr {$::hold_margin - $hold}]
+      if {[dict exists $found $endpoint]} {
+        lassign [dict get $found $endpoint] other_need other_setup
+        set need  [expr {max($need, $other_need)}]
+        set setup [expr {min($setup, $other_setup)}]
+      }
+      dict set found $endpoint [list $need $setup]
+      incr entries
+    }
+    close $input
+    report_line [format "pass %d, hold endpoints under %.2f ns, %-7s %-7s %5d" \
+      $pass $::hold_margin $mode $corner $entries]
+  }
+  file delete $database
+  return $found
+}
+
+# A port endpoint is repaired ahead of the buffer that drives the port.
+proc hold_load_pin {endpoint} {
+  if {[llength [get_pins -quiet $endpoint]] == 1} {
+    return $endpoint
+  }
+  set bterm [[ord::get_db_block] findBTerm $endpoint]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return ""
+  }
+  set drivers [lmap iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  set cell [[lindex $drivers 0] getInst]
+  if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      return "[$cell getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
 
 # Delay at fast and at slow of each cell, driving one flip-flop input
 set delay_cells {
@@ -94,37 +200,82 @@ set delay_cells {
   sg13g2_buf_1          0.04  0.12
 }
 set hold_cells 0
-for {set round 0} {$round < 4} {incr round} {
-  set inserted 0
-  foreach pin [concat [all_registers -data_pins] \
-                 [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] -filter "lib_pin_name == GATE"]] {
-    set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold >= 0.02} {
+
+# Delay cells go at the failing pin, in rounds. A pin's need is the
+# larger of this session's reading and the mode sessions' reading less
+# the fast delay already put ahead of it in this pass, and its setup
+# slack the smaller, less the slow delay. Each cell stands at the pin
+# itself, since an SRAM's origin can lie 600 um from its data pins.
+proc repair_hold {pass modes} {
+  set mode_need  [dict create]
+  set mode_slack [dict create]
+  dict for {endpoint reading} $modes {
+    set pin [hold_load_pin $endpoint]
+    if {$pin eq ""} {
+      report_line "pass $pass, hold endpoint $endpoint: no pin to repair at"
       continue
     }
-    set setup [get_property $pin slack_max]
-    set need [expr {0.02 - $hold}]
-    set master ""
-    foreach {cell fast slow} $delay_cells {
-      if {$fast <= $need + 0.05 && $setup - $slow > 0.05} {
-        set master $cell
-        break
-      }
-    }
-    if {$master eq ""} {
-      continue
-    }
-    set name "eco_hold_$hold_cells"
-    insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name $name -net_name "${name}_net" \
-      -location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {expr {$value / 1000.0}}]
-    incr hold_cells
-    incr inserted
+    dict set mode_need  $pin [lindex $reading 0]
+    dict set mode_slack $pin [lindex $reading 1]
   }
-  report_line "hold round [expr {$round + 1}]: $inserted delay cells"
-  if {$inserted == 0} {
-    break
+
+  set added_fast [dict create]
+  set added_slow [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set inserted 0
+    set pins [lmap pin [concat [all_registers -data_pins] \
+                          [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] -filter "lib_pin_name == GATE"]] {
+                get_full_name $pin
+              }]
+    foreach pin [lsort -unique [concat $pins [dict keys $mode_need]]] {
+      set hold [get_property [get_pins $pin] slack_min]
+      set need [expr {$hold eq "" ? 0.0 : $::hold_margin - $hold}]
+      set setup [get_property [get_pins $pin] slack_max]
+      if {$setup eq ""} {
+        set setup 1e30
+      }
+      if {[dict exists $mode_need $pin]} {
+        set added [expr {[dict exists $added_fast $pin] ? [dict get $added_fast $pin] : 0.0}]
+        set need [expr {max($need, [dict get $mode_need $pin] - $added)}]
+        set added [expr {[dict exists $added_slow $pin] ? [dict get $added_slow $pin] : 0.0}]
+        set setup [expr {min($setup, [dict get $mode_slack $pin] - $added)}]
+      }
+      if {$need <= 0} {
+        continue
+      }
+      set master ""
+      foreach {cell fast slow} $::delay_cells {
+        if {$fast <= $need + 0.05 && $setup - $slow > 0.05} {
+          set master $cell
+          break
+        }
+      }
+      if {$master eq ""} {
+        continue
+      }
+      set location [lrange [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 1 2]
+      set name "eco_hold_$::hold_cells"
+      insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name $name -net_name "${name}_net" \
+        -location [lmap value $location {expr {$value / 1000.0}}]
+      foreach {table value} [list added_fast $fast added_slow $slow] {
+        set before_value [expr {[dict exists [set $table] $pin] ? [dict get [set $table] $pin] : 0.0}]
+        dict set $table $pin [expr {$before_value + $value}]
+      }
+      incr ::hold_cells
+      incr inserted
+    }
+    report_line "pass $pass, hold round [expr {$round + 1}]: $inserted delay cells"
+    if {$inserted == 0} {
+      break
+    }
   }
 }
+
+# The first pass reads the modes after the setup repair, whose sizing
+# speeds up paths that the functional mode cuts, and the second reads
+# them again with the first pass's cells in place.
+repair_hold 1 [time_modes 1]
+repair_hold 2 [time_modes 2]
 
 # Slew and capacitance misses are mended by sizing their driver up, in
 # place of repair_design, which buffers on the same missing estimates.

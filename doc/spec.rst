@@ -23,14 +23,13 @@ control and status registers and starts a memory BIST of the sixteen FIFOs.
 
 The block is one flat level, ``jerboa_fa``, in IHP SG13G2 at 115.2 MHz
 (8.680 ns) at the slow corner (1.08 V, 125 C). Ports and registers are
-specified in the interface datasheet (``interface.rst``). This document
-gives the function, clocking, resets, modes and physical plan.
+specified in the interface datasheet (``doc/interface.rst``).
 
 1.1 Units
 ---------
 
-The block contains the units below. The cell counts are those of the first
-synthesis and are recorded with the run that produced them in ``runs/``.
+The block contains the units below. Their cell counts are recorded with
+the synthesis runs in ``runs/synthesis.rst``.
 
 .. table:: Units
 
@@ -49,7 +48,7 @@ synthesis and are recorded with the run that produced them in ``runs/``.
    Shadow          ``jfa_shadow``            2       core, link  Configuration shadow and its handshake receiver
    BIST sequencer  ``jfa_mbist``             1       core        Data path stop, March C- over all sixteen collars
    Domain control  ``jfa_domain_control``    3       each        In-reset flag, acknowledgements, reload
-   Clock root      ``jfa_clock_root``        40      each        Clock multiplexer and reset synchronizer of one sub-tree
+   Clock root      ``jfa_clock_root``        38      each        Clock multiplexer and reset synchronizer of one sub-tree
    Test clocking   ``jfa_test_clocks``       1       test        Shift clock divider, per-group scan enable and reset
    Cell wrappers   ``jfa_clock_gate`` etc.   many    any         Clock gate, clock multiplexer, clock buffer, synchronizers
    ==============  ========================  ======  ==========  ===================================================================
@@ -57,14 +56,14 @@ synthesis and are recorded with the run that produced them in ``runs/``.
 ``TAG_DEPTH`` is a package parameter (2 to 4, set by the project macro
 ``JFA_TAG_DEPTH``, default 4). It sets the number of line tags that one
 chip can queue, and the skew between chips that the block tolerates
-follows it (section 4.6).
+follows it (sections 4.6 and 12.2).
 
 2 Link packets
 ==============
 
 A link lane receives one 16-bit word per ``clk_link`` cycle while its
 ``link_valid`` bit is high. A packet is one run of consecutive valid words
-and carries one line of one chip.
+and carries one line of one chip. Its words are given below.
 
 .. table:: Link packet
 
@@ -136,10 +135,10 @@ When ``link_pause`` is high the transmitter finishes the packet in
 progress and starts no new one. A packet starts at the first clock edge at
 which the lane samples ``link_valid`` high after a low cycle. A FIFO write
 at one ``clk_link`` edge reaches ``link_pause`` at the next ``clk_link``
-edge, which is within the required one link cycle plus five core cycles
-(95.5 ns). With ``PAUSE_THRESHOLD`` at most 385, a packet that starts just
-before pause rises still finds a free slot, so no line is lost. The reset
-value is 320.
+edge, inside the specification's limit of one link cycle plus five core
+cycles. ``PAUSE_THRESHOLD`` must be at most 385, so that a packet that
+starts just before pause rises still finds a free slot and no line is lost
+(section 12.3). The reset value is 320.
 
 Pause falls as the reader frees words. A word freed at a ``clk_core``
 edge is taken by the first synchronizer stage at the next ``clk_link``
@@ -157,6 +156,7 @@ fill.
 ========================
 
 When a packet ends the lane pushes one tag into its chip's tag queue.
+The fields of the tag are given below.
 
 .. table:: Line tag (29 bits)
 
@@ -255,10 +255,9 @@ The release decision takes exactly one core cycle, from the aligner's
 registered copy of the status bits to the release register. It is neither
 pipelined nor given a multicycle path, so that no read slot is lost. Each
 reader registers the broadcast N and its head tag, then the key compare,
-then its status, and the aligner registers the status again, so the
-aligner sees a release reflected five cycles after it. The aligner ignores
-the status bits for six cycles after a release, which leaves one cycle
-spare.
+then its status, and the aligner registers the status again. The aligner
+therefore ignores the status bits for six cycles after a release
+(section 12.4).
 
 At a release, the chips in ``MATCH`` or ``MATCH_FULL`` are present and pop
 their head tag into their release queue. Every other chip is missing. When
@@ -275,18 +274,20 @@ released lines (one being read and one waiting). This is the only stall.
 ---------------
 
 After a core reset, after a link reset, after BIST, and when
-``CONTROL.RUN`` rises, the aligner has no N. It broadcasts ``acquire``, and the readers then treat every head
-tag whose line is not 0 as stale and show ``MATCH`` for a head tag of line 0
-of any frame. The release rules are unchanged.
+``CONTROL.RUN`` rises, the aligner has no N. It broadcasts ``acquire``,
+and the readers then treat every head tag whose line is not 0 as stale and
+show ``MATCH`` for a head tag of line 0 of any frame. The release rules
+are unchanged.
 
 BIST keeps N. A chip that was later than the time-out on a line just
 before BIST still holds that line and sends it after BIST, so in an
 acquisition after BIST that follows a release the readers also treat a
-line-0 tag older than N as stale, and no line is released twice. At the first release the
-aligner takes the frame number F from the OR bus and sets N to line 1 of
-frame F. If the matching chips disagree on the frame, the OR bus holds no
-frame of theirs. This needs a skew of at least 256 lines between chips,
-which four-line FIFOs cannot hold, and is not detected.
+line-0 tag older than N as stale, and no line is released twice. At the
+first release the aligner takes the frame number F from the OR bus and
+sets N to line 1 of frame F. If the matching chips disagree on the frame,
+the OR bus holds no frame of theirs. This needs a skew of at least 256
+lines between chips, which four-line FIFOs cannot hold, and is not
+detected.
 
 While ``CONTROL.RUN`` is 0 the aligner releases nothing and the readers
 drop every head tag, so the FIFOs drain and no link stays paused.
@@ -306,11 +307,11 @@ other than ``NONE``.
 
 A chip can be ahead of the slowest enabled chip by as many lines as its
 FIFO and tag queue hold without pausing. At full link rate a line arrives
-every 1,566 core cycles and the merge lanes need 1,031 of them. With
-``TAG_DEPTH`` 4 and ``PAUSE_THRESHOLD`` 320 a chip can lead by two lines
-before it is paused, and a paused chip loses no line. ``TIMEOUT`` should be
-set above the skew to be tolerated. Its reset value, 3,136 cycles, is two
-line times.
+every 1,566 core cycles, and the merge lanes read faster than that
+(section 12.1). With ``TAG_DEPTH`` 4 and ``PAUSE_THRESHOLD`` 320 a chip
+can lead by two lines before it is paused, and a paused chip loses no
+line. ``TIMEOUT`` should be set above the skew to be tolerated. Its reset
+value, 3,136 cycles, covers two line times (section 12.2).
 
 5 Resets
 ========
@@ -320,7 +321,7 @@ line times.
 
 Each clock domain has its own reset port, asserted asynchronously and
 released through a reset synchronizer of two flip-flops in each clock
-sub-tree of that domain.
+sub-tree of that domain. The resets and their lengths are given below.
 
 .. table:: Resets
 
@@ -347,13 +348,15 @@ returns an acknowledgement while it does so. The flag falls only when the
 domain's reset has been released for its settle count and both
 acknowledgements are high. The register domain shares no FIFO with the
 others and its handshakes tolerate a reset on either side, so its flag
-waits only for its settle count. The settle count is longer than the round trip
-of the synchronizers, so an acknowledgement left over from an earlier reset
-has fallen before it is read. A reset of any length that reaches the
+waits only for its settle count. The settle count is longer than the round
+trip of the synchronizers, so an acknowledgement left over from an earlier
+reset has fallen before it is read. A reset of any length that reaches the
 reset synchronizer is therefore seen by both other domains.
 
 5.3 What each reset does
 ------------------------
+
+The outcome of a reset of one domain alone is given below.
 
 .. table:: Reset of one domain
 
@@ -408,7 +411,8 @@ Each pixel is saturated to the width W of ``CONTROL.FORMAT`` (12, 8 or 4
 bits): a count above ``2^W - 1`` is sent as ``2^W - 1``. The pixels of a
 line form one bit stream, pixel ``p`` of the line in bits ``W x p`` to
 ``W x p + W - 1``, which is cut into 64-bit words, least significant bit
-first. The last word is padded with zeros.
+first. The last word is padded with zeros. The words of a line in each
+format are given below.
 
 .. table:: Pixel words per line and row
 
@@ -473,6 +477,8 @@ joined to the ``B_CLK`` net, because the Liberty of the SRAM times
 8 Clocks and modes
 ==================
 
+The block has the clocks below.
+
 .. table:: Clocks
 
    ==================================  =======================  ==========  ==============================
@@ -488,6 +494,8 @@ joined to the ``B_CLK`` net, because the Liberty of the SRAM times
 The four input clocks are asynchronous to each other. The shift clocks
 rise at 0, 10, 20 and 30 ns of their period.
 
+Timing is signed off in the four modes below.
+
 .. table:: Modes
 
    ===========  =============  ============  ==========================  ==================================
@@ -499,16 +507,33 @@ rise at 0, 10, 20 and 30 ns of their period.
    ``shift``    1              1             off                         ``clk_test``, shift clocks
    ===========  =============  ============  ==========================  ==================================
 
-9 Scan
-======
+9 Scan and clock trees
+======================
 
-Every flip-flop outside the shift clock divider is a scan flip-flop. There
-are sixteen chains in four groups. Chains ``4g`` to ``4g+3`` form group
-``g``, shift on ``clk_shift<g>`` and have equal lengths within one
-flip-flop. Groups are made of whole clock sub-trees and differ by up to 2%,
-so the chains of different groups differ by as much. A chain never leaves
+9.1 Groups and chains
+---------------------
+
+Every flip-flop is a scan flip-flop except the thirteen of the test
+clock unit (``u_test_clocks``), which hold the divider, its scan-mode
+synchronizer, ``scan_phase`` and the stage flip-flops of section 9.2.
+There are sixteen chains in four groups. Chains ``4g`` to ``4g+3`` form
+group ``g``, shift on ``clk_shift<g>`` and have equal lengths within one
+flip-flop. Each clock sub-tree belongs to one group as a whole, and a
+group holds a quarter of the scan flip-flops within 2%, so the chains of
+different groups differ by as much (section 12.7). A chain never leaves
 its group and never ends on a synchronizer's first stage. A lockup latch
 is placed where a chain passes between clock sub-trees.
+
+The chains are stitched before the clock trees are built, while the east
+port registers still belong to their row sub-tree. The clock stage then
+moves them to a branch of their own (section 9.3), so the chain hops
+between them and the other registers of the row have no lockup latch.
+Their hold in ``shift`` rests on the balance of that branch to its group.
+On clock stage trial C23 they held by 0.030 ns at fast with placement
+parasitics, and they have not been judged apart on a routed layout.
+
+9.2 Test clocking
+-----------------
 
 The divider is a two-bit Johnson counter on ``clk_test``. It is held in
 reset until ``scan_mode``, passed through a two-flop synchronizer on
@@ -530,102 +555,145 @@ reset values (``link_pause`` high, ``tvalid`` and ``reg_ack`` low). When
 ``rst_core_n`` rises, group ``g`` leaves reset at a rising edge of
 ``clk_shift<g>``.
 
-Each clock sub-tree starts at a clock multiplexer that takes its functional
-clock while ``scan_mode`` is 0 and its group's shift clock while it is 1.
-A group is made of whole sub-trees, and holds a quarter of the scan
-flip-flops within 2%. All sub-trees are built to one insertion target.
+9.3 Clock trees
+---------------
 
-Each multiplexer is placed beside the register nearest to the centre of
-its sub-tree and held there while the tree builder buffers each clock from
-its port or shift clock driver to the multiplexers, and each sub-tree from
-its multiplexer. A large buffer then follows each multiplexer and each
-clock input. Three kinds of clock pin are moved up their tree, to that
-buffer's net at most:
+The block has 38 clock sub-trees: the link and core sub-trees of each
+chip slice, one for each row, and one each for the core common logic, the
+BIST sequencer, the link common logic and the register block. Each starts
+at a clock multiplexer that takes its functional clock while
+``scan_mode`` is 0 and its group's shift clock while it is 1. Each
+multiplexer is placed beside the register nearest to the centre of its
+loads and held there while the trees are built, and an ``sg13g2_buf_16``
+follows each multiplexer and each clock input. Leaf clusters hold eight
+sinks at most, as the kit's fanout limit requires, and any tree net left
+with more than eight loads is split under buffers of eight loads each.
+Clock nets are routed on Metal4 and Metal5.
+
+Three kinds of clock pin are moved up their tree after it is built, to
+the net of the buffer behind the multiplexer at most:
 
 - SRAM clock pins go toward the root of their sub-tree, so that each SRAM
-  is clocked ahead of the flip-flops that drive its inputs (about 0.7 ns
-  is planned).
+  is clocked ahead of the flip-flops that drive its inputs, because its
+  inputs need about 1.1 ns of hold at slow. The lead is planned at about
+  0.7 ns. The BIST write clock follows its clock gate, whose clock pin is
+  moved instead.
 - Clock gates go up by the depth of their own tree and one level for the
   gate, so that gated registers are clocked with their neighbours.
 - The multiplexers of the two row sub-trees take ``clk_core`` from the
-  first net of its trunk.
+  net behind its input buffer, ahead of the trunk to the slices.
 
 A clock gate whose registers lie more than 400 um apart is copied, one
 copy beside each cluster of its registers within 300 um, and every copy
 takes the gate's clock, enable and test enable. The east port registers
-of each row (those that drive the stream outputs) are clocked from a
-copy of the row multiplexer with the same inputs and select. Its
+of each row (those that drive the stream outputs) are clocked from a copy
+of the row multiplexer with the same inputs and select. The ungated port
 registers and the copies of the stream port gate, one for every eight
-gated registers, hang on buffers of their own behind it, so that the
-port registers see ``clk_core`` about 1.5 ns after the pin at slow, ahead
-of the rest of the core.
+gated registers, hang on ``sg13g2_buf_16`` buffers of eight loads behind
+that copy, and the gated registers take the output of their gate copy
+directly. The port registers are planned to see ``clk_core`` about 1.5 ns
+after the pin at slow, ahead of the rest of the core (section 12.5).
+The clock stage stops when any register's clock gate or multiplexer
+differs from the one that it had before the trees were built.
 
-A tree net left with more than eight loads is then split under buffers of
-eight loads each. Delay cells ahead of a multiplexer's shift clock input
-bring the mean shift clock arrival of each sub-tree to the latest of its
-group, and the copy of a row multiplexer is balanced in the same way. They
-are not on the path of any functional clock. Clock nets are
-routed on Metal4 and Metal5.
+Tree buffers that legalization pushed across an SRAM row are moved back
+beside their loads, and loads more than 300 um from their tree buffer
+take a buffer of their own beside them. Capture paths between groups
+have a quarter of the shift period, so delay cells ahead of each
+multiplexer's shift clock input bring the mean shift clock insertion of
+every sub-tree, counted from its own group's edge, to the latest of all
+four groups. The copies of the row multiplexers are balanced in the same
+way. No functional clock passes these delay cells.
 
 10 Floorplan and power
 ======================
 
+10.1 Outline and SRAM field
+---------------------------
+
 The core outline is 1.5 times as wide as it is high, 3096.00 x 2063.88 um
-inside a die of 3116.16 x 2086.56 um. It was sized from the synthesized
-netlist of the RTL freeze so that cells and macros fill 52% of it, and
-is held at those numbers since. The SRAMs form
-four rows of four columns. Rows A and B face each other across the north
-channel, rows C and D across the south channel, and rows B and C stand back
-to back, separated only by their halos.
+inside a die of 3116.16 x 2086.56 um (section 12.6). It was sized at RTL
+freeze and is held at those numbers since. The SRAMs form four rows of
+four columns. Rows A and B face each other across the north channel,
+rows C and D across the south channel, and rows B and C stand back to
+back, separated only by their halos.
 
 .. code-block:: text
 
     north edge: supply taps
     +--------------------------------------------------------------------+
-    | row A (R0, pins down)  c0     c2    |s|  c4     c6      |          |
-    | channel N: lanes, tag queues and readers 0-7           |  east    |
-    | row B (MX, pins up)    c1     c3    |p|  c5     c7      |  strip   |
-    | row C (R0, pins down)  c8     c10   |i|  c12    c14     |  aligner |
-    | channel S: lanes, tag queues and readers 8-15          |  merge   |
-    | row D (MX, pins up)    c9     c11   |n|  c13    c15     |  packers |
-    | south strip: register block, test clocks                           |
+    | w | row A (R0, pins down)  c0    c2   |s|  c4    c6     |  east    |
+    | e | channel N: lanes, tag queues and readers 0 to 7    |  strip   |
+    | s | row B (MX, pins up)    c1    c3   |p|  c5    c7     |          |
+    | t | row C (R0, pins down)  c8    c10  |i|  c12   c14    |          |
+    |   | channel S: lanes, tag queues and readers 8 to 15   |          |
+    |   | row D (MX, pins up)    c9    c11  |n|  c13   c15    |          |
+    |   | south strip                         |  register block, test  |
     +--------------------------------------------------------------------+
-    west edge: links 0-7 at channel N, 8-15 at channel S
-    east edge: axis0 at channel N, axis1 at channel S, clk_core between rows B and C
+    west edge: links 0 to 7 at channel N, 8 to 15 at channel S,
+               clk_link and rst_link_n between rows B and C
+    east edge: axis0 at channel N, axis1 at channel S,
+               clk_core and rst_core_n between rows B and C
+    south edge: register, scan and test ports, below column 3 and the east strip
 
 Chip ``2k`` of the upper row sits in row A and chip ``2k+1`` in row B, both
-in column ``k``, and the lower row uses rows C and D the same way. Each chip
-slice (lane, tag queue, reader) is placed in its channel beside its SRAM's
-pins. The east strip holds the frame aligner, the status counters, the BIST
-sequencer, the domain control and configuration shadows, the merge lanes and
-the packers. It reaches both channels without crossing an SRAM, so the
-readers' match bits, the release and the next-line broadcast run along the
-channels on Metal3 and Metal5. The statuses and row buses are registered
-on arrival in the east strip. The merge lanes gather a row's read data
-with an OR of the readers, each of which drives 0 when it was not read,
-so no chip select runs back along the channel. Only the register block, the test clocks and
-the resets cross the SRAM rows, through the spine between columns 1 and 2,
-the 20 um gaps between SRAMs of a row and the west and east strips. The
-spine is sized from the counted crossing signals and is at least 60 um
-wide. The space between rows B and C is closed to cells, so that no slice
-logic is placed behind its SRAM.
+in column ``k``, and the lower row uses rows C and D the same way. The
+four columns are 20 um apart within each half of the field, and the two
+halves are separated by the spine between columns 1 and 2. The field
+leaves a west strip and a wider east strip beside it (section 12.6).
+Each SRAM has a halo of 5 um, widened to 10 um on its pin edge, and the
+gaps within a row take no cells. The spine takes only buffers, so
+that long crossings can be repeated. The space between rows B and C is
+closed to cells, so that no slice logic is placed behind its SRAM.
 
-Each chip slice is held in the half of its channel beside its SRAM, and
-the register block and test clocks in the south strip west of the east
-strip. The regions are applied after a free global placement, and
-legalization may leave a cell a few rows over a region's edge. No cell
-may lie more than 20 um outside its region, and the placement stage
-stops on one that does.
+10.2 Placement of the units
+---------------------------
+
+Each chip slice (lane, tag queue, reader) is held in the half of its
+channel beside its SRAM's pins. The register block and the test clocks
+are held in the south strip below column 3 and the east strip, beside
+the south ports, so that their signals to the east strip cross no SRAM.
+The east units (frame aligner, status counters, BIST sequencer, domain
+control and configuration shadows of the core and link domains, merge
+lanes and packers) take no region. The placer keeps them at the east end
+of the channels, where they reach both channels without crossing an
+SRAM, because folding them into a region crowded the strip and
+congested its routes.
+
+The readers' statuses, the release and the next-line broadcast run along
+the channels on Metal3 and Metal5. The statuses and row buses are
+registered on arrival in the aligner. The merge lanes gather a row's read
+data with an OR of the readers, each of which drives 0 when it was not
+read, so no chip select runs back along the channel. Only the register
+block, the test clocks and the resets cross the SRAM rows, through the
+spine, the 20 um gaps between SRAMs of a row and the west and east
+strips. The spine is sized from the counted crossing signals (section
+12.6).
+
+The regions are applied after a free global placement, because the
+placer diverges when a region lies beside fixed macros. Legalization may
+then leave a cell a few rows over a region's edge. No cell may lie more
+than 20 um outside its region, and the placement stage stops on one that
+does.
+
+10.3 Power grid
+---------------
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
 straps over the whole core that cross every SRAM's Metal4 supply pins, and
-vertical TopMetal1 straps. TopMetal2 belongs to the chip, which feeds each
-rail through five taps on the north edge and five on the south edge. The
-static IR drop limit is 2% of the supply at 1.25 times the power of each
-workload, which is 1.6% at the workload's own power.
+vertical TopMetal1 straps. Each net has a 3 um Metal5 strap and a 5 um
+TopMetal1 strap every 37.8 um, so every SRAM meets at least one Metal5
+strap of each net, and every run of rails between the SRAM halos meets a
+TopMetal1 strap of each net. The SRAM array supply joins ``VDD``.
+TopMetal2 belongs to the chip, which feeds each net through five
+TopMetal1 taps on the north edge and five on the south edge, at the
+straps nearest to 10, 30, 50, 70 and 90% of the die width.
 
 11 Targets
 ==========
+
+The block must meet the targets below at the corners and in the modes
+named. The static IR drop limit is derived in section 12.8.
 
 .. table:: Targets
 
@@ -648,3 +716,164 @@ headers excluded) of the lines released from one release to the release
 at least sixteen lines later, per 1,000 core cycles between those two
 releases. At full link rate the sixteen chips deliver 4,096 pixels every
 1,566 core cycles, which is 2,615.6.
+
+12 Sizes and margins
+====================
+
+The main sizes of the design and the margins of the flow follow from the
+requirements as shown below. Figures that a run measured name the run.
+Layout R5 is recorded in ``runs/route.rst`` (section 13) and
+``runs/signoff.rst`` (sections 12 to 14).
+
+12.1 Line rate
+--------------
+
+A correct packet is 260 link words followed by at least one idle word, so
+a chip delivers a line every 261 link cycles, which is 261 x 6 = 1,566
+core cycles. A merge lane reads a row's line in 8 x 128 + 7 = 1,031 core
+cycles, so it has 535 cycles to spare on every line, and the FIFOs drain
+faster than the links fill them.
+
+12.2 FIFO and tag queue depth
+-----------------------------
+
+A FIFO slot holds one line (256 pixels in 128 words), so the 512-word
+FIFO holds four lines. At ``TAG_DEPTH`` 4 the tag queue holds one tag for
+each slot. Pause rises at ``TAG_DEPTH - 1`` tags, and a packet is accepted
+while fewer than ``TAG_DEPTH`` tags are queued, so the last entry, like
+the last free slot, always takes the packet that the transmitter started
+before it saw pause. The four slots therefore cover:
+
+- the line at the head, waiting for release or being read
+- a lead of ``TAG_DEPTH - 2`` = 2 lines over the slowest enabled chip
+- the packet that starts just before pause rises
+
+At full link rate a lead of two lines is 2 x 1,566 = 3,132 core cycles
+(27.2 us). The reset value of ``TIMEOUT``, 3,136 cycles (0x0C40), lies
+just above it. At ``TAG_DEPTH`` 2, the smallest that the
+specification accepts, pause rises at one tag and a chip cannot lead.
+
+12.3 Pause threshold and latency
+--------------------------------
+
+A packet is accepted while the fill is at most 512 - 128 = 384 words.
+Once a packet and its padding are written, the fill can only fall until
+the next packet starts. Pause is low only while the fill is below
+``PAUSE_THRESHOLD``, so a threshold of at most 385 lets every packet that
+was started on a low pause find a free slot. The testbench's ``pause``
+run sets 385 with 384 words in every FIFO and checks that every lane
+takes its next packet. The reset value, 320 words, is two and a half
+slots, so the FIFO pauses a chip while its third line is written, as the
+tag queue does when that line's tag is pushed.
+
+The specification allows one link cycle plus five core cycles from a
+FIFO write to ``link_pause``, which is 52.083 + 5 x 8.680 = 95.483 ns. The
+lane registers pause once, so the logic takes one link cycle and leaves
+43.4 ns for the clock insertion and the output path. Layout R5 measured
+57.3 ns at slow (``make check-pause-latency``).
+
+12.4 Aligner hold-off
+---------------------
+
+A release reaches the aligner's status register through the release
+register, the reader's copy of N and its head tag, the key compare, the
+reader's status register and the aligner's input register. A reader that
+did not pop shows the new N there five cycles after the decision, and a
+reader that popped shows its next head after six. The aligner ignores
+the statuses for six cycles after a release, so it next decides in the
+seventh, one cycle after the last of them. The cycle model of the
+aligner and readers passes at hold-offs of six and five and fails at
+four (``runs/model_checking.rst``, section 3.9).
+
+12.5 Stream output budget
+-------------------------
+
+The stream outputs and ``axis*_tready`` are constrained at 65% of the
+core period (5.642 ns) from the ``clk_core`` pin, because the chip does
+not compensate the block's insertion delay. An output path therefore
+has 35% of 8.680 ns, which is 3.038 ns, less the setup uncertainty of
+0.261 ns, or 2.777 ns, for the clock insertion of its register, its
+clock-to-output delay and the wire to the east edge. The port branch
+(section 9.3) is planned at about 1.5 ns of insertion, which leaves about
+1.3 ns for the register and the wire. On layout R5 the east port
+registers had a mean insertion of 1.88 ns at slow, 0.71 ns ahead of the
+core mean (``make check-clock-tree``), and the stream outputs met their
+setup budget in every mode. The same run found ``axis0_tvalid`` 0.005 ns
+short of its output hold at fast in ``capture`` and ``shift``.
+
+12.6 Outline and spine
+----------------------
+
+At RTL freeze the standard cells, with every flip-flop counted at its scan
+twin's area, took 917,936 um2 and the sixteen SRAMs 2,410,402 um2
+(``runs/synthesis.rst``, section 3). At 52% utilization the core is
+(917,936 + 2,410,402) / 0.52 = 6,400,650 um2, which at 1.5 : 1 is 3,098.5
+x 2,065.7 um. The height is rounded to 546 rows of 3.78 um, and the width
+to 1.5 times that in sites of 0.48 um (6,450 sites), which gives the core
+of section 10.1 at 52.09%. The die adds 21 Metal2 pitches (10.08 um) on
+the west and east and three rows (11.34 um) on the north and south, so
+that the routing tracks from the die origin fit the cells' pin grid.
+Layout R5 started at 52.41% with the netlist of the read path change and
+ended at 56.44% (``make check-utilization``).
+
+The spine must carry the signals that cross an SRAM row, at half of the
+Metal2 and Metal4 tracks, less what the two 20 um gaps of the row carry.
+On layout R5 row D, the most crossed, had 26 signals, which take 12.5 um,
+so the gaps carry them and the spine is held at its minimum of 60 um.
+Less its halos, that leaves 50 um of rails, more than the 43 um that a
+run of rails needs to meet a TopMetal1 strap of each net (a pitch of
+37.8 um plus a 5 um strap). The east strip is sized for its cells at 50%
+density, 149,060 um2 over the core height, which is 144.4 um on R5. The
+width that the field and the east cells leave is split equally between
+the west and east strips, which gives 55.20 um and 198.19 um.
+
+12.7 Scan chains
+----------------
+
+The block has 11,023 scan flip-flops, which is 2,756 for a quarter and
+689 for a chain. The groups of the current RTL hold 2,755, 2,724, 2,785
+and 2,759 scan flip-flops (at most 1.2% from a quarter, in the stitching
+that ``make check-floorplan`` checked at commit d4fc830), so their chains
+are 688 or 689, 681, 696 or 697, and 689 or 690 flip-flops long. The
+longest chain shifts in 697 shift clock periods, 27.9 us at 25 MHz. No
+layout has been built with these groups yet. Layout R5, which had the
+groups of the earlier RTL (2,658, 2,821, 2,817 and 2,727, up to 3.6%
+from a quarter), stitched chains of 663 to 706 flip-flops with 34 lockup
+latches (its chain stage report).
+
+12.8 IR drop limit
+------------------
+
+The specification limits the static IR drop to 2% per rail at 1.25 times
+the power of each workload. The drop scales with the power, so the limit
+is 2% / 1.25 = 1.6% at the workload's own power. Layout R5 read 0.42% on
+``VDD`` at 61.48 mW on the sustained workload and 0.34% at 50.58 mW on
+the shift workload.
+
+12.9 Timing margins of the flow
+-------------------------------
+
+The global route stage repairs setup to a margin of 0.10 ns. On layout R5
+its setup estimate was within 0.084 ns of the extraction at 90% of 1,382
+near-critical endpoints and within 0.323 ns at 99%, and too hopeful
+on the long wires of the aligner's timer and the merge lanes
+(``make estimate-error``). The margin covers the 90th percentile.
+
+The ECO stage on the routed database repairs setup by sizing and pin
+swaps alone, which keep every wire, to a margin of 0.3 ns. The resizer
+reads a resized cell's nets from its own estimate, and on trial E4 on R5
+it read +0.012 ns on a path where the extraction then read -0.191 ns, an
+error of 0.20 ns. Hold is repaired by a delay cell at each failing
+endpoint to a margin of 0.10 ns, because the nets of the new delay cells
+are not extracted in the stage. On E4 the stage read +0.021 ns of hold at
+fast where the sign-off read -0.057 ns, an error of 0.08 ns.
+
+Hold is repaired in every mode at the slow, typical and fast corners,
+each timed in a session of its own as the sign-off times it. The stage's
+own session holds only the ``func`` constraints, in which the paths
+between the link and core sub-trees of a chip are asynchronous and not
+timed. In ``capture`` and ``shift`` they run between shift clocks, and on
+R5 they missed hold by up to 0.394 ns at typical. A delay cell is added
+only where the setup slack of every mode exceeds its delay at slow by
+0.05 ns. No layout has yet been repaired in this way, and trial E4 still
+missed that hold by 0.459 ns.

@@ -4,9 +4,17 @@
 # --------------------------------------------------------------------
 
 source flow/common.tcl
-open_report 11_eco
 
-read_db $build_dir/11_route.odb
+# The stage runs twice. The first round starts from the routed database
+# and the global route stage's guides, the second from the first round's
+# result, its extraction and its guides, and mends what the first
+# round's routing changed (runs/route.rst, section 17).
+set input  $::env(ECO_INPUT)
+set result $::env(ECO_RESULT)
+set guides $::env(ECO_GUIDES)
+open_report $result
+
+read_db $build_dir/$input.odb
 read_corners
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
@@ -23,7 +31,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # Extraction drops the router's patches, so the parasitics come from a
 # session of their own (flow/extract.tcl).
-read_corner_spef $build_dir/11_route.spef
+read_corner_spef $build_dir/$input.spef
 
 set ::clock_tree_built 1
 foreach line [read_constraints] {
@@ -45,7 +53,7 @@ foreach {corner delay} {slow max fast max slow min fast min} {
 # instead. The antenna rounds of the route stage added diodes after
 # those routes, and the resizer stops on a route that misses a pin
 # (RSZ-0074), so the nets of every diode are routed globally again first.
-read_guides $build_dir/10_grt.guide
+read_guides $build_dir/$guides
 global_route -start_incremental
 set diodes 0
 foreach inst [$block getInsts] {
@@ -91,26 +99,75 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.3 -max_passes 10 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp
 
+# Slew and capacitance misses are mended by sizing their driver up, in
+# place of repair_design, which buffers on the same missing estimates.
+# This comes ahead of the hold repair, since a driver sized up speeds
+# its paths, and the mode sessions must read them as they end.
+proc next_size {master_name} {
+  if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master_name match stem size]} {
+    return ""
+  }
+  for {set next [expr {$size * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+    if {[[ord::get_db] findMaster $stem$next] ne "NULL"} {
+      return $stem$next
+    }
+  }
+  return ""
+}
+
+set sized_drivers 0
+for {set round 0} {$round < 3} {incr round} {
+  tee -variable violators -quiet [list report_check_types -max_slew -max_capacitance -violators]
+  set drivers {}
+  foreach line [split $violators "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set resized 0
+  foreach name [lsort -unique $drivers] {
+    set cell [get_cells $name]
+    set larger [next_size [get_property $cell ref_name]]
+    if {$larger ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      incr resized
+    }
+  }
+  report_line "electrical round [expr {$round + 1}]: [llength [lsort -unique $drivers]] drivers, $resized sized up"
+  incr sized_drivers $resized
+  if {$resized == 0} {
+    break
+  }
+}
+
 # Hold is repaired to a margin over every mode and corner. The margin
 # covers the reading of the new delay cells' nets, which have no
 # extraction here: on trial E4 this session read +0.021 ns of hold at
 # fast where the sign-off read -0.057 ns after extraction.
 set hold_margin 0.10
-set mode_spef [dict create slow [file rootname $build_dir/11_route.spef]_slow.spef \
-                           typical $build_dir/11_route.spef \
-                           fast [file rootname $build_dir/11_route.spef]_fast.spef]
+set mode_spef [dict create slow $build_dir/${input}_slow.spef \
+                           typical $build_dir/$input.spef \
+                           fast $build_dir/${input}_fast.spef]
 
 # Each mode and corner is timed in a session of its own
 # (flow/eco_mode.tcl), as the sign-off times it, on a copy of this
 # session's database. Their hold endpoints under the margin come back as
 # a dict of endpoint to {hold need, setup slack}, the worst of all.
 proc time_modes {pass} {
-  set database $::build_dir/11_eco_pass$pass.odb
+  set database $::build_dir/$::result.pass$pass.odb
   write_db $database
   set sessions {}
   foreach mode {func bist capture shift} {
     foreach corner {slow typical fast} {
-      set table $::report_dir/11_eco_hold${pass}_${mode}_$corner.tsv
+      set table $::report_dir/${::result}_hold${pass}_${mode}_$corner.tsv
       file delete -force $table
       set ::env(ECO_DB)          $database
       set ::env(ECO_MODE)        $mode
@@ -118,7 +175,7 @@ proc time_modes {pass} {
       set ::env(ECO_SPEF)        [dict get $::mode_spef $corner]
       set ::env(ECO_OUTPUT)      $table
       set ::env(ECO_HOLD_MARGIN) $::hold_margin
-      set log $::build_dir/logs/11_eco_hold${pass}_${mode}_$corner.log
+      set log $::build_dir/logs/${::result}_hold${pass}_${mode}_$corner.log
       file mkdir [file dirname $log]
 
       # The session writes to its log through a shell, so that its output
@@ -254,7 +311,7 @@ proc repair_hold {pass modes} {
         continue
       }
       set location [lrange [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 1 2]
-      set name "eco_hold_$::hold_cells"
+      set name "${::result}_hold_$::hold_cells"
       insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name $name -net_name "${name}_net" \
         -location [lmap value $location {expr {$value / 1000.0}}]
       foreach {table value} [list added_fast $fast added_slow $slow] {
@@ -276,53 +333,6 @@ proc repair_hold {pass modes} {
 # them again with the first pass's cells in place.
 repair_hold 1 [time_modes 1]
 repair_hold 2 [time_modes 2]
-
-# Slew and capacitance misses are mended by sizing their driver up, in
-# place of repair_design, which buffers on the same missing estimates.
-proc next_size {master_name} {
-  if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master_name match stem size]} {
-    return ""
-  }
-  for {set next [expr {$size * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
-    if {[[ord::get_db] findMaster $stem$next] ne "NULL"} {
-      return $stem$next
-    }
-  }
-  return ""
-}
-
-set sized_drivers 0
-for {set round 0} {$round < 3} {incr round} {
-  tee -variable violators -quiet [list report_check_types -max_slew -max_capacitance -violators]
-  set drivers {}
-  foreach line [split $violators "\n"] {
-    if {![string match "*(VIOLATED)*" $line]} {
-      continue
-    }
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {[llength $pin] != 1} {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
-    }
-  }
-  set resized 0
-  foreach name [lsort -unique $drivers] {
-    set cell [get_cells $name]
-    set larger [next_size [get_property $cell ref_name]]
-    if {$larger ne ""} {
-      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
-      incr resized
-    }
-  }
-  report_line "electrical round [expr {$round + 1}]: [llength [lsort -unique $drivers]] drivers, $resized sized up"
-  incr sized_drivers $resized
-  if {$resized == 0} {
-    break
-  }
-}
 
 foreach {corner delay} {slow max fast max slow min fast min} {
   report_line [format "%-34s %10.3f ns" "repaired, worst $delay slack, $corner" \
@@ -369,7 +379,8 @@ report_line "cells new, resized or moved: $changed"
 report_line "nets routed again: [dict size $touched]"
 
 tee -variable route_output [list global_route -end_incremental \
-  -congestion_report_file $report_dir/11_eco_congestion.rpt]
+  -congestion_report_file $report_dir/${result}_congestion.rpt]
+write_guides $build_dir/$result.guide
 foreach line [split $route_output "\n"] {
   if {[regexp {overflow|Total} $line]} {
     puts $::report $line
@@ -381,14 +392,14 @@ foreach line [split $route_output "\n"] {
 # --------------------------------------------------------------------
 
 set route_arguments [list \
-  -output_drc $report_dir/11_eco_drc.rpt \
+  -output_drc $report_dir/${result}_drc.rpt \
   -droute_end_iter 64 \
   -or_seed 42 \
   -verbose 1]
 detailed_route {*}$route_arguments
 
 for {set round 0} {$round < 3} {incr round} {
-  set violations [check_antennas -report_file $report_dir/11_eco_antennas.rpt]
+  set violations [check_antennas -report_file $report_dir/${result}_antennas.rpt]
   report_line "antenna violations, round [expr {$round + 1}]: $violations"
   if {$violations == 0} {
     break
@@ -405,8 +416,8 @@ global_connect
 # --------------------------------------------------------------------
 
 set drc_count 0
-if {[file exists $report_dir/11_eco_drc.rpt]} {
-  set drc_file [open $report_dir/11_eco_drc.rpt]
+if {[file exists $report_dir/${result}_drc.rpt]} {
+  set drc_file [open $report_dir/${result}_drc.rpt]
   foreach line [split [read $drc_file] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr drc_count
@@ -416,8 +427,8 @@ if {[file exists $report_dir/11_eco_drc.rpt]} {
 }
 report_line "routing DRC violations: $drc_count"
 report_line "antenna violations: [check_antennas]"
-set placement_errors [catch {check_placement -verbose -report_file_name $report_dir/11_eco_check.rpt} result]
-report_line "check_placement: [expr {$placement_errors ? $result : "clean"}]"
+set placement_errors [catch {check_placement -verbose -report_file_name $report_dir/${result}_check.rpt} placement_message]
+report_line "check_placement: [expr {$placement_errors ? $placement_message : "clean"}]"
 
-write_db $build_dir/11_eco.odb
+write_db $build_dir/$result.odb
 close $report

@@ -99,11 +99,15 @@ route: grt
 	  $(OPENROAD) flow/route.tcl)
 
 # The timing repair on the routed database starts from the extraction of
-# the routed database and the global route stage's guides.
+# the routed database and the global route stage's guides. A second
+# round starts from the first round's extraction and guides.
 eco: route
 	$(call stage,11_eco.odb,$(FLOW_DIR)/11_route.odb $(FLOW_DIR)/10_grt.guide flow/extract.tcl flow/eco.tcl \
-	  $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
-	  $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+	  flow/eco_mode.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),\
+	  $(OPENROAD) flow/extract.tcl && \
+	  ECO_INPUT=11_route ECO_RESULT=11_eco1 ECO_GUIDES=10_grt.guide $(OPENROAD) flow/eco.tcl && \
+	  EXTRACT_STAGE=11_eco1 $(OPENROAD) flow/extract.tcl && \
+	  ECO_INPUT=11_eco1 ECO_RESULT=11_eco ECO_GUIDES=11_eco1.guide $(OPENROAD) flow/eco.tcl)
 
 # The kit's fill rules cover TopMetal2 too, which belongs to the chip,
 # so the fill stage takes a copy without it.

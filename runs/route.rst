@@ -596,3 +596,78 @@ router kept the report path unsubstituted and could not write its
 congestion markers when the incremental route met congestion. Commit
 c8615a3 passes the command as a list. R6 was not started again in this
 session; E4 on R5's database stands in for its ECO stage.
+
+17 ECO trials E5 to E7 on R5
+============================
+
+Trials E5, E6 and E7 ran the ECO and final stages on R5's routed
+database (the same database, extraction and guides as E4), at eight
+threads, from uncommitted work that became commits b44a76d (E5 and E6)
+and the two-round stage (E7). Each was read by ``signoff run --only
+slack,clocks,electrical`` with its own ``--out``.
+
+E4 left the scan modes' hold untouched, because the stage timed only the
+functional constraints, in which the paths between a chip's link and
+core sub-trees are asynchronous. In ``capture`` and ``shift`` they run
+between shift clocks of one group, and the group's skew (section 11 of
+``cts.rst``) made them miss:
+
+.. code-block:: text
+
+   1.9408 ^ g_chip[2].u_link_lane.write_pointer_gray[6]$_DFF_PN0_/CLK
+   2.5868 ^ g_chip[2].u_fifo_reader.u_write_pointer_sync.g_bit[6].u_stage1/CLK
+  -0.3844   slack (VIOLATED)
+
+- E5 times every mode at the slow, typical and fast corners, each in an
+  OpenROAD session of its own (``flow/eco_mode.tcl``, twelve side by
+  side), and puts a delay cell at each endpoint under a hold margin of
+  0.10 ns, where the setup slack of every mode allows it. Setup sizing
+  works to a margin of 0.3 ns, since E4's session read +0.012 ns on a
+  path that the extraction then read at -0.191 ns.
+- E6 reads the modes after the setup sizing and again after a first
+  hold pass, reads the parasitics before the SDC (whose port delays take
+  the register nearest the mean clock arrival as reference), and places
+  each delay cell at its pin. E5 had placed the cells at their
+  instance's origin, which for an SRAM lies up to 600 um from its data
+  pins, and 105 SRAM input pins broke the slew limit.
+- E7 runs the stage twice: the second round starts from the first
+  round's extraction and guides, so that it reads what the first round's
+  routing changed. The slew and capacitance sizing now comes ahead of
+  the hold passes.
+
+On E6 the first round's detailed route took a detour with nets that it
+did not have to touch. The net from a stream port register to its output
+buffer, 26 um apart, went out 150 um west on Metal5:
+
+.. code-block:: text
+
+   net3715 total capacitance  E5 0.016 pF   E6 0.096 pF
+   0.736  2.656 ^ g_row[1].u_packer.axis_tdata[3]$_DFF_PN0_/Q
+  -0.277  slack (VIOLATED)   axis1_tdata[3], func, slow
+
+The same rerouting went the other way on the aligner's ``next_frame[8]``
+broadcast. A delay cell at chip 7's load touched the net, the detailed
+route rebuilt it at 0.170 pF in place of 0.407 pF, and chip 6's branch
+went from 0.342 to 0.059 ns. Its ``capture`` hold, +0.109 ns on R5 and
+over the margin in both of E6's mode readings, came out at -0.266 ns at
+fast. A session of the same order on E6's final database read the
+sign-off's -0.0973 and -0.2660 ns exactly, so the mode sessions read as
+the sign-off does, and what they cannot see is the stage's own routing.
+
+.. table:: ECO trials on R5, sign-off reading (slack, clocks, electrical)
+
+   ==============================  ==========  ==========  ==========
+   Figure                          E4          E5          E6
+   ==============================  ==========  ==========  ==========
+   setup, func, slow (ns)          -0.191      -0.075      -0.060
+   output setup, func, slow (ns)   met         met         -0.277
+   hold, func, fast (ns)           -0.057      met         met
+   hold, capture/shift (ns)        -0.459      -0.248      -0.266
+   slew and capacitance            met         105 pins    met
+   delay cells                     225         1,416       1,555
+   clocks                          pass        pass        see below
+   ==============================  ==========  ==========  ==========
+
+The remaining setup miss of E5 and E6 is the aligner's 16-bit timer
+increment (``timer_count[2]`` to ``timer_count[15]``, twenty levels of
+x1 cells), which the resizer left at ``RSZ-0062``.

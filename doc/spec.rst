@@ -875,5 +875,7 @@ between the link and core sub-trees of a chip are asynchronous and not
 timed. In ``capture`` and ``shift`` they run between shift clocks, and on
 R5 they missed hold by up to 0.394 ns at typical. A delay cell is added
 only where the setup slack of every mode exceeds its delay at slow by
-0.05 ns. No layout has yet been repaired in this way, and trial E4 still
-missed that hold by 0.459 ns.
+0.05 ns. The stage runs twice, the second round from the extraction of
+the first, because the first round's detailed route rebuilds the nets
+that its new cells touch and changes their delays (trial E6,
+``runs/route.rst`` section 17).

@@ -602,9 +602,13 @@ session; E4 on R5's database stands in for its ECO stage.
 
 Trials E5, E6 and E7 ran the ECO and final stages on R5's routed
 database (the same database, extraction and guides as E4), at eight
-threads, from uncommitted work that became commits b44a76d (E5 and E6)
-and the two-round stage (E7). Each was read by ``signoff run --only
-slack,clocks,electrical`` with its own ``--out``.
+threads. E6 ran the stage of commit b44a76d, E5 a first version of it,
+and E7 that of commit 213409c. E7's first round wrote its database under
+an empty name, because the catch around ``check_placement`` overwrote
+the variable that held it (fixed in 213409c), and its second round was
+started by hand from that database. Each was read by ``signoff run --only
+slack,electrical`` with its own ``--out`` (E5 and E6 with ``clocks`` too,
+which passed on both).
 
 E4 left the scan modes' hold untouched, because the stage timed only the
 functional constraints, in which the paths between a chip's link and
@@ -654,20 +658,39 @@ fast. A session of the same order on E6's final database read the
 sign-off's -0.0973 and -0.2660 ns exactly, so the mode sessions read as
 the sign-off does, and what they cannot see is the stage's own routing.
 
-.. table:: ECO trials on R5, sign-off reading (slack, clocks, electrical)
+.. table:: ECO trials on R5, sign-off reading (slack and electrical)
 
-   ==============================  ==========  ==========  ==========
-   Figure                          E4          E5          E6
-   ==============================  ==========  ==========  ==========
-   setup, func, slow (ns)          -0.191      -0.075      -0.060
-   output setup, func, slow (ns)   met         met         -0.277
-   hold, func, fast (ns)           -0.057      met         met
-   hold, capture/shift (ns)        -0.459      -0.248      -0.266
-   slew and capacitance            met         105 pins    met
-   delay cells                     225         1,416       1,555
-   clocks                          pass        pass        see below
-   ==============================  ==========  ==========  ==========
+   ==============================  ==========  ==========  ==========  ==========
+   Figure                          E4          E5          E6          E7
+   ==============================  ==========  ==========  ==========  ==========
+   setup, func, slow (ns)          -0.191      -0.075      -0.060      met
+   output setup, func, slow (ns)   met         met         -0.277      -0.048
+   hold, func, fast (ns)           -0.057      met         met         met
+   hold, capture/shift (ns)        -0.459      -0.248      -0.266      met
+   slew and capacitance            met         105 pins    met         met
+   delay cells                     225         1,416       1,555       1,675
+   standard cell area (um2)        1,198,043   1,212,199   1,212,874   1,214,244
+   ==============================  ==========  ==========  ==========  ==========
 
 The remaining setup miss of E5 and E6 is the aligner's 16-bit timer
 increment (``timer_count[2]`` to ``timer_count[15]``, twenty levels of
-x1 cells), which the resizer left at ``RSZ-0062``.
+x1 cells), which the resizer left at ``RSZ-0062``. E7's second round
+started from the sign-off's reading of the first (setup -0.277 ns, hold
+-0.266 ns at fast), resized 41 cells, added 120 delay cells, changed 158
+cells and routed 327 nets again (20 minutes, against 17 for the first
+round). Its least hold slack over every mode and corner is +0.097 ns.
+Six stream outputs of row 1 and row 0 miss setup by up to 0.048 ns, on
+paths like this one:
+
+.. code-block:: text
+
+   0.7751   1.0171 ^ g_row[1].u_row_root.u_clock_mux.u_cell_port/X (sg13g2_mux2_2)  190 fF
+   0.6371   2.5318 ^ g_row[1].u_packer.axis_tdata[30]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)  120 fF
+   2.8246   data arrival time, 2.7770 required
+  -0.0476   slack (VIOLATED)
+
+The copy of the row multiplexer drives 190 fF of branch wire itself, and
+the port register drives 120 fF to its output buffer and the next scan
+flip-flop. Neither is changed by the ECO stage, whose repair sizes data
+path cells only. E7 had no clock, LVS, DRC or gate-level run; the stage
+of E7 is that of commit 213409c.

@@ -56,6 +56,9 @@ was not reached.
    E3    034d61f  ECO          -0.229    -0.51        -0.04       \-        0      1,198,041   ``route.rst``
    E4    a420c83  ECO          -0.191    -0.29        -0.04       \-        0      1,198,043   ``route.rst``
    R6    8a2780c  glob. route  stopped   \-           \-          \-        \-     \-          ``route.rst``
+   E5    (work)   ECO          -0.075    -0.08        +0.063      \-        0      1,212,199   ``route.rst``
+   E6    b44a76d  ECO          -0.277    -0.51        +0.066      \-        0      1,212,874   ``route.rst``
+   E7    213409c  ECO          -0.048    -0.17        +0.098      \-        0      1,214,244   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -63,7 +66,7 @@ gcell edges over capacity, and that of R1 and R2 the stage's own global
 route. Slack of the C, G and R rows is the stage's own reading after its
 repair, worst at either corner, and DRC is the detailed router's count.
 G1 to G6 are global route trials that were not routed in detail. E1
-and E2 are ECO trials on R4's routed database and E3 and E4 on R5's, read by
+and E2 are ECO trials on R4's routed database and E3 to E7 on R5's, read by
 the final stage after extraction. Rows from C20 on time every estimate at the sign-off's
 RC corners (1.12 and 0.88 times the capacitance).
 The sign-off checks of R2 to R5 are in ``signoff.rst``. R3 and R4 were

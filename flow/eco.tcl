@@ -311,7 +311,7 @@ proc repair_hold {pass modes} {
         continue
       }
       set location [lrange [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 1 2]
-      set name "${::result}_hold_$::hold_cells"
+      set name "[regsub {^[0-9]+_} $::result ""]_hold_$::hold_cells"
       insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name $name -net_name "${name}_net" \
         -location [lmap value $location {expr {$value / 1000.0}}]
       foreach {table value} [list added_fast $fast added_slow $slow] {

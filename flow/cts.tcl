@@ -582,9 +582,20 @@ foreach mux [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
   }
   set mux_net [odb::dbNet_create $block "[$row_mux getName]_port_clock"]
   $mux_net setSigType CLOCK
-  [$port_mux findITerm X] connect $mux_net
   $port_mux setLocation {*}[$row_mux getLocation]
   $port_mux setPlacementStatus PLACED
+
+  # The copy is a two-times multiplexer, and the branch runs from the
+  # row's multiplexer to the east edge. On trial E7 the copy drove 190 fF
+  # of it in 0.78 ns at slow, so a root buffer beside it drives the branch.
+  set mux_output [odb::dbNet_create $block "[$row_mux getName]_port_mux"]
+  $mux_output setSigType CLOCK
+  [$port_mux findITerm X] connect $mux_output
+  set branch_driver [odb::dbInst_create $block $root_master "clkport_drive_$row"]
+  [$branch_driver findITerm A] connect $mux_output
+  [$branch_driver findITerm X] connect $mux_net
+  $branch_driver setLocation {*}[$row_mux getLocation]
+  $branch_driver setPlacementStatus PLACED
   lappend port_muxes [$port_mux getName]
   set sinks [dict create]
   foreach inst [$block getInsts] {

@@ -372,3 +372,36 @@ The estimate of the clock stage also read 3.51 ns where the routed
 layout reads 4.27 ns, so the latest pin is not found before routing. A
 balanced tree from each gate copy, built by the tree builder with the
 copy as a sink of the sub-tree root, has not been tried.
+
+12 Trial C27 on R7's placement
+==============================
+
+On trial E7 (``route.rst``, section 17) six stream outputs missed setup
+by up to 0.048 ns. The copy of the row multiplexer that starts the east
+port branch is a ``mux2_2`` beside the row's own multiplexer, and it
+drove the whole branch to the east edge:
+
+.. code-block:: text
+
+   0.7751   1.0171 ^ g_row[1].u_row_root.u_clock_mux.u_cell_port/X (sg13g2_mux2_2)  190 fF
+
+Trial C27 puts a ``buf_16`` beside the copy to drive the branch. It ran
+the clock tree stage on the placement of layout R7 (commit 213409c), at
+four threads, from uncommitted work that became the commit recording
+it. The figures below are those of ``scripts/clock_tree.tcl`` with
+placement parasitics at slow, against R7's own clock stage read the same
+way.
+
+.. table:: Trial C27 against R7's clock stage (placement estimates, slow)
+
+   ====  ==========  ==========  ===========  ===============================
+   Run   WNS (ns)    Latest      East port    Shift skew, groups 0 to 3 (ns)
+                     (ns)        mean (ns)
+   ====  ==========  ==========  ===========  ===============================
+   R7    -0.422      3.535       1.720        0.871, 0.578, 0.448, 0.892
+   C27   -0.457      3.537       1.551        0.793, 0.578, 0.448, 0.887
+   ====  ==========  ==========  ===========  ===============================
+
+The east port registers come 0.17 ns earlier, within 0.05 ns of the
+plan's 1.5 ns, and the rest of the tree is unchanged. C27 was not
+routed; it is in the clock stage from its commit on, after layout R7.

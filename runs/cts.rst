@@ -403,5 +403,9 @@ way.
    ====  ==========  ==========  ===========  ===============================
 
 The east port registers come 0.17 ns earlier, within 0.05 ns of the
-plan's 1.5 ns, and the rest of the tree is unchanged. C27 was not
-routed; it is in the clock stage from its commit on, after layout R7.
+plan's 1.5 ns, and the rest of the tree is unchanged. The global route
+stage was then run on C27's clock tree at four threads (1,975 s). Its
+least stream output slack at slow was +0.225 ns, against +0.107 ns in
+R7's own global route stage, and its worst setup -0.874 ns against -1.352
+ns, both at the ``link_pause`` register of chip 1. C27 was not routed in
+detail; it is in the clock stage from its commit on, after layout R7.

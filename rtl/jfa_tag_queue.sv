@@ -144,8 +144,12 @@ module jfa_tag_queue
 
   assign read_select = johnson_select(read_pointer);
   assign read_held   = distance(johnson_count(write_pointer_synchronized), johnson_count(read_pointer));
-  assign head_valid  = (read_held != '0) && !read_clear;
   assign read_full   = read_held == count_t'(TAG_DEPTH);
+
+  // The queue is empty exactly when the two codes are equal, because both
+  // pointers only ever hold valid Johnson codes. The compare keeps the
+  // count decode off the path through the reader's pop to its status.
+  assign head_valid  = (write_pointer_synchronized != read_pointer) && !read_clear;
 
   always_comb begin
     head = '0;
@@ -178,5 +182,10 @@ module jfa_tag_queue
 
   assert property (@(posedge write_clock) disable iff (!write_reset_n || write_clear)
     johnson_valid(read_pointer_synchronized) && (write_held <= count_t'(TAG_DEPTH)));
+
+  // An invalid code that enters during a clear and then stays passes the
+  // step check, and would break the equality compare for head_valid.
+  assert property (@(posedge read_clock) disable iff (!read_reset_n || read_clear)
+    johnson_valid(write_pointer_synchronized));
 
 endmodule

@@ -101,6 +101,17 @@ module assert_tag_queue;
       force u_queue.read_pointer = 4'b0101;
     end
 
+    // Synchronized write pointer upset during a read-side clear
+    if ($test$plusargs("tag_queue_clear_bad_code")) begin
+      push_tags(2);
+      repeat (3) @(negedge write_clock);
+      @(negedge read_clock);
+      read_clear = 1'b1;
+      force u_queue.write_pointer_synchronized = 4'b0101;
+      @(negedge read_clock);
+      read_clear = 1'b0;
+    end
+
     repeat (8) @(negedge write_clock);
     repeat (8) @(negedge read_clock);
     $display("no assertion fired");

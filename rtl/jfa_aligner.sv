@@ -316,10 +316,6 @@ module jfa_aligner
   assign timer_start  = !timer_running && listening && any_ready;
   assign timer_enable = timer_running || timer_start;
 
-  // The count is split into two bytes, because a 16-bit ripple increment
-  // does not fit the core cycle at the slow corner.
-  assign low_count_full = timer_count[7:0] == 8'hFF;
-
   jfa_clock_gate u_timer_gate (
     .clock       (clock),
     .enable      (timer_enable),
@@ -327,16 +323,22 @@ module jfa_aligner
     .gated_clock (timer_clock)
   );
 
+  // The count is split into two bytes and the carry between them is
+  // registered one count ahead, because a 16-bit ripple increment does
+  // not fit the core cycle at the slow corner.
   always_ff @(posedge timer_clock or negedge reset_n) begin
     if (!reset_n) begin
-      timer_count <= '0;
+      timer_count    <= '0;
+      low_count_full <= 1'b0;
     end else if (timer_running) begin
       timer_count[7:0] <= timer_count[7:0] + 8'd1;
+      low_count_full   <= timer_count[7:0] == 8'hFE;
       if (low_count_full) begin
         timer_count[15:8] <= timer_count[15:8] + 8'd1;
       end
     end else begin
-      timer_count <= '0;
+      timer_count    <= '0;
+      low_count_full <= 1'b0;
     end
   end
 
@@ -444,5 +446,9 @@ module jfa_aligner
     assert property (@(posedge clock) disable iff (!reset_n) held_lines[r] <= ROW_LINES);
     assert property (@(posedge clock) disable iff (!reset_n) !(line_done[r] && held_lines[r] == 2'd0));
   end
+
+  // Registered carry against the low byte
+  assert property (@(posedge timer_clock) disable iff (!reset_n)
+    low_count_full == (timer_count[7:0] == 8'hFF));
 
 endmodule

@@ -31,6 +31,7 @@ ASSERT_CASES    =  fifo_sram_read_before     fifo_sram              jfa_fifo_sra
                    link_lane_fill_ahead      link_lane              jfa_link_lane.sv   2 \
                    aligner_no_stall          aligner_no_stall       jfa_aligner.sv     1 \
                    aligner_empty_done        aligner                jfa_aligner.sv     2 \
+                   aligner_late_carry        aligner_late_carry     jfa_aligner.sv     3 \
                    merge_lane_third_release  merge_lane             jfa_merge_lane.sv  1 \
                    merge_lane_extra_credit   merge_lane             jfa_merge_lane.sv  2 \
                    packer_full_buffer        packer                 jfa_packer.sv      1 \
@@ -38,7 +39,8 @@ ASSERT_CASES    =  fifo_sram_read_before     fifo_sram              jfa_fifo_sra
                    packer_ignores_tready     packer_ignores_tready  jfa_packer.sv      3
 
 ASSERT_BENCHES  =  fifo_sram tag_queue fifo_reader link_lane link_lane_late_pause \
-                   aligner aligner_no_stall merge_lane packer packer_ignores_tready
+                   aligner aligner_no_stall aligner_late_carry merge_lane packer \
+                   packer_ignores_tready
 
 # --------------------------------------------------------------------
 # Bench sources
@@ -77,10 +79,12 @@ $(eval $(call assert_bench,packer,tests/cases/assert_packer.sv,rtl/jfa_packer.sv
 # Broken copies
 $(eval $(call assert_patch,link_lane_late_pause,link_lane))
 $(eval $(call assert_patch,aligner_no_stall,aligner))
+$(eval $(call assert_patch,aligner_late_carry,aligner))
 $(eval $(call assert_patch,packer_ignores_tready,packer))
 
 $(eval $(call assert_bench,link_lane_late_pause,tests/cases/assert_link_lane.sv,$(ASSERT_BUILD)/link_lane_late_pause/jfa_link_lane.sv rtl/jfa_sync.sv))
 $(eval $(call assert_bench,aligner_no_stall,tests/cases/assert_aligner.sv,$(ASSERT_BUILD)/aligner_no_stall/jfa_aligner.sv))
+$(eval $(call assert_bench,aligner_late_carry,tests/cases/assert_aligner.sv,$(ASSERT_BUILD)/aligner_late_carry/jfa_aligner.sv))
 $(eval $(call assert_bench,packer_ignores_tready,tests/cases/assert_packer.sv,$(ASSERT_BUILD)/packer_ignores_tready/jfa_packer.sv))
 
 # --------------------------------------------------------------------

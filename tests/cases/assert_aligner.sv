@@ -1,6 +1,6 @@
 // --------------------------------------------------------------------
 // assert_aligner.sv
-// Aligner given a stray line_done or an unread row
+// Aligner given a stray line_done, an unread row or a long wait
 // --------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -16,6 +16,9 @@ module assert_aligner;
 
   logic [CHIPS-1:0][1:0] status    = '0;
   logic [ROWS-1:0]       line_done = '0;
+
+  // The carry case needs the count past one wrap of its low byte.
+  logic [15:0] timeout = $test$plusargs("aligner_late_carry") ? 16'd1000 : 16'd100;
 
   logic [15:0]      next_frame;
   logic [7:0]       next_line;
@@ -45,7 +48,7 @@ module assert_aligner;
     .row_match_counter ('0),
     .run               (1'b1),
     .chip_enable       ('1),
-    .timeout           (16'd100),
+    .timeout           (timeout),
     .line_done         (line_done),
     .hold              (1'b0),
     .open              (1'b1),
@@ -88,6 +91,13 @@ module assert_aligner;
     if ($test$plusargs("aligner_no_stall")) begin
       status = {CHIPS{STATUS_MATCH}};
       repeat (40) @(negedge clock);
+      status = '0;
+    end
+
+    // Chip 0 alone ready for 300 cycles
+    if ($test$plusargs("aligner_late_carry")) begin
+      status[0] = STATUS_NEWER;
+      repeat (300) @(negedge clock);
       status = '0;
     end
 

@@ -267,7 +267,7 @@ fixed before the next layout is built. The other rows do not block it.
 ===================================
 
 Layouts R5 and R7 repeat two setup paths of about twenty levels at slow,
-and commits e965089 and fb0bec1 shorten them without changing a cycle
+and commits c5300f1 and 6ce05f6 shorten them without changing a cycle
 (``runs/bench.rst``, section 12). Neither change alters the
 architecture, and the rows below give each case with its cover.
 
@@ -277,13 +277,13 @@ architecture, and the rows below give each case with its cover.
    ID    Severity  Failing case                                     Fix                                              Covering test or run
    ====  ========  ===============================================  ===============================================  ===========================================
    P1    medium    R5 misses setup by 0.297 ns at slow from a tag   ``head_valid`` is the inequality of the two      Sign-off bench, coverage and mutants on
-                   queue's ``read_pointer`` through the Johnson     codes, which matches the distance for every      commit fb0bec1 (``build/signoff/function``),
+                   queue's ``read_pointer`` through the Johnson     codes, which matches the distance for every      commit 6ce05f6 (``build/signoff/function``),
                    distance, ``head_valid`` and the reader's pop    pair of valid codes. Both pointers hold only     ``make bench-depths`` (2, 3 and 4).
                    into ``match_frame``.                            valid codes, and an assertion checks the         ``make assert-cases``:
                                                                     synchronized one outside read clears.            ``tag_queue_clear_bad_code``. Layout
                                                                                                                      timing: not run.
    P2    low       The ECO trials on R5 miss setup by 0.075 ns      The carry is a flip-flop loaded one count        Sign-off bench, coverage and mutants on
-                   from ``timer_count[2]`` to ``timer_count[15]``,  ahead and cleared with the count, and an         commit fb0bec1. ``make assert-cases``:
+                   from ``timer_count[2]`` to ``timer_count[15]``,  ahead and cleared with the count, and an         commit 6ce05f6. ``make assert-cases``:
                    where the low byte's all-ones compare enables    assertion holds it to the all-ones compare.      ``aligner_late_carry``. Layout timing: not
                    the high byte in the same cycle.                                                                  run.
    ====  ========  ===============================================  ===============================================  ===========================================

@@ -439,11 +439,15 @@ the final netlist of R4 (sign-off ``gatesim``, 24 of 24 runs).
 
 The following items are open for the chip.
 
-- R4 is not signed off. Functional setup misses by 1.30 ns at slow inside
-  the row 1 merge lane, the stream outputs by up to 0.16 ns, and hold by
-  up to 0.29 ns at fast. The core insertion delay is 4.30 ns at slow
-  against 3.0 ns, and the skew within the shift groups is up to 1.74 ns
-  against 0.6 ns. Every miss is listed in ``signoff/pending``.
+- R7, the layout of release 1.0, is not signed off. Functional setup
+  misses by 0.052 ns at slow at one register inside chip 7, and five
+  stream outputs of row 0 miss their setup budget by up to 0.262 ns.
+  Seven pins on the BIST select broadcast exceed the slew limit by up to
+  0.066 ns at slow. Hold is met in every mode and corner. The core
+  insertion delay is 4.08 ns at slow against 3.0 ns, and the skew within
+  the shift groups is up to 1.38 ns against 0.6 ns. Every miss is listed
+  in ``signoff/pending``.
+- The kit's extra DRC rules have not been run on R7.
 - The SPEF views scale the extracted capacitance by 1.12 at slow and 0.88
   at fast, as the sign-off's timing does, because the kit's extraction
   rules hold one corner. Resistance is not scaled.

@@ -21,7 +21,11 @@ false``), as a release of a design of over 10,000 cells does, because two
 of their parts ran for over four hours on this layout; the command notes
 it in every run. ``make signoff-drc-extra`` runs the extra rules with
 ``signoff/jerboa_fa_drc_extra.toml`` on the same layout, apart from the
-sign-off run.
+sign-off run. It has not run to its end on any layout. On R5 it was
+started at four jobs and stopped after about 35 minutes, to free the
+cores for layout R7: parts 1 and 2 of six had finished with no
+violation (1,119 s and 1,139 s), and parts 0, 3, 4 and 5 had not. It was
+not run on R7.
 
 1 Sign-off scripts
 ==================

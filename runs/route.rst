@@ -694,3 +694,63 @@ the port register drives 120 fF to its output buffer and the next scan
 flip-flop. Neither is changed by the ECO stage, whose repair sizes data
 path cells only. E7 had no clock, LVS, DRC or gate-level run; the stage
 of E7 is that of commit 213409c.
+
+18 Layout R7
+============
+
+Layout R7 was built by ``make signoff`` in a clone, from an empty build
+folder, at eight threads. The stages up to the global route ran at
+commit b44a76d. The detailed route was then stopped and started again at
+commit 213409c, whose two-round ECO stage needed a new make run, and the
+ECO stage once more at commit a714d36, after the sign-off's netlist
+reading had stopped on the first ECO's cell names (``11_eco1_hold_0``,
+an identifier that starts with a digit). The content of every stage's
+inputs up to the route is the same at the three commits, so those stages
+were not run again, and R7 is the layout of commit a714d36. Its RTL is
+that of commit 8a2780c, with the scan groups of d4fc830.
+
+.. table:: Stage times of R7 (s, eight threads)
+
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+   Synthesis  Floorplan    PDN   GPL   Plac  CTS    GRT    Route  ECO    Final
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+   71         49           41    80    95    427    1,701  1,736  2,557  117
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+
+The global route stage ended at -1.352 ns, against -0.434 ns on R5. Its
+worst path runs in the flow's session, which leaves scan free, from the
+link clock root's ``u_link_control.open`` in group 3 to the lanes'
+``link_pause`` registers in group 0, ten nanoseconds after it at the
+staggered shift clock edges. The regrouping of commit d4fc830 put the
+link clock root in group 3, and its sub-tree takes five delay cells of
+the shift clock balance (3.2 ns), since it is small:
+
+.. code-block:: text
+
+   0.60   33.16 ^ clkbalance_33/X (sg13g2_dlygate4sd3_1)   (five such, 3.14 ns)
+   0.24   35.94 ^ u_link_common_root.u_clock_mux.u_cell/X (sg13g2_mux2_2)
+   2.17   42.05 v _33016_/Y (sg13g2_nand3_1)
+  -1.352  slack, g_chip[1].u_link_lane.link_pause$_DFF_PN1_/D (clk_shift3 to clk_shift0)
+
+The ECO stage's two rounds read as follows (slow setup, fast hold, in
+the stage's ``func`` session).
+
+.. table:: ECO stage of R7
+
+   ======================  ===========  ===========
+   Figure                  Round 1      Round 2
+   ======================  ===========  ===========
+   routed setup (ns)       -0.849       -0.754
+   routed hold (ns)        -0.348       +0.016
+   cells sized (setup)     29           259
+   cells sized (slew)      5            0
+   delay cells             1,788        155
+   cells changed           1,821        359
+   nets routed again       2,862        611
+   repaired setup (ns)     -0.491       -0.441
+   routing violations      0            0
+   ======================  ===========  ===========
+
+The final stage read -0.262 ns at the ``axis0_tdata[37]`` output and
+-0.052 ns inside chip 7's reader, with hold +0.098 ns at fast. The
+sign-off's reading is in ``signoff.rst``, section 16.

@@ -629,3 +629,80 @@ electrical misses in the ECO: -0.191 ns of setup in both. E4's
 ``electrical`` check passed every item but its pending row, so the row is
 removed. The capture and shift hold misses are untouched by the ECO,
 which repairs in the ``func`` constraints.
+
+16 The whole run on layout R7
+=============================
+
+``make signoff`` was run in a clone of commit a714d36 from an empty build
+folder, at eight threads (``runs/route.rst``, section 18). Its sign-off
+run, ``signoff run signoff/jerboa_fa.toml -j 8 --record``, ran beside
+``signoff run --release`` at four jobs and ended after 4,614 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jerboa_fa-workload (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The power and IR run on the shift workload (``-j 2``) and ``make
+signoff-scripts`` were started by hand during the sign-off run, with the
+commands that ``make signoff`` gives them. ``make signoff``'s own shift
+workload step then stopped at once with ``SIGNOFF ERROR: another run is
+using .../signoff/shift_random``, and its script step was stopped by hand
+as a repeat. The checks below failed or are open.
+
+.. table:: Failed and open checks of R7
+
+   ==============  ================================================================
+   Check           Items
+   ==============  ================================================================
+   ``slack``       func and bist setup -0.052 ns at slow on 1 endpoint, chip 7's
+                   ``u_ram/B_DOUT[26]`` to ``read_data[26]``; stream output setup
+                   -0.262 ns on 5 ports of row 0 (``axis0_tdata[37]``)
+   ``electrical``  7 slew pins over at slow, worst 2.573 ns against 2.507 ns at
+                   chip 4's ``sram_bist_select`` register and ``_58451_/A1``
+   ==============  ================================================================
+
+Hold is met in every mode at every corner, where R5 missed by 0.145 ns in
+``func`` and 0.394 ns in ``capture`` and ``shift``. Every other check
+passed, ``lvs``, ``drc`` with the main rules, ``equiv``, ``crossings``,
+``gatesim`` (24 of 24, the stuck-cell BIST runs of ``test=bist`` on the
+final netlist among them), ``routing`` and ``antenna`` among them. The
+``rtl`` check notes that 3 of 38,293 compare points rest on 20,000
+random cycles rather than a proof. The IR drop was 0.41% on VDD and
+0.39% on VSS at 61.26 mW on ``test=workload``, and 0.33% on VDD and 0.31% on VSS at 50.49 mW on
+``test=shift_random``, against 1.6%. The figures are in
+``runs/signoff.csv``.
+
+.. table:: Own scripts on R7
+
+   ======================  ==========================================================
+   Script                  Result
+   ======================  ==========================================================
+   clock tree              FAIL: insertion 4.078 ns at ``u_aligner.status_held[3]``,
+                           mean 2.735 ns; shift skew 1.058, 1.315, 0.714 and 1.377 ns
+                           at slow and 0.774, 0.883, 0.388 and 0.545 ns at fast; east
+                           port registers 1.571 ns on the mean
+   hold buffers            PASS, 3.40% of cell area (2,585 cells, 778 of them at
+                           SRAM inputs)
+   utilization             PASS, 52.41% at the start, 56.78% final
+   pause latency           PASS, 57.1 ns at slow, 54.4 ns at fast
+   no TopMetal2            PASS
+   clock slew              no clock slew limit in the constraints, nothing to judge
+   four-state              PASS
+   scan shift              PASS, 16 of 16 chains
+   ======================  ==========================================================
+
+The stream output misses follow the east port branch's driver (trial E7,
+``runs/route.rst`` section 17, and trial C27, ``runs/cts.rst`` section
+12). The slew misses are on a broadcast whose driver the ECO stage sizes
+only where its own reading finds a miss, and these pins were under the
+limit there.
+
+17 The release run on R7
+========================
+
+``signoff run signoff/jerboa_fa.toml --release -j 4`` ran on the same
+layout beside the sign-off run and ended after @@RSECONDS@@ s:
+
+.. code-block:: text
+
+   @@RELEASE@@

@@ -8,56 +8,77 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Routed layout R5, Metal2 to Metal5](runs/layout_routed.png)
+![Routed layout R7, Metal2 to Metal5](runs/layout_routed.png)
 
 ## Status
 
-The design is not signed off. The latest `make signoff` ran in a clone of
-commit 1952dcd, reusing the earlier stages of a run of the same inputs: it
-built layout `R5` to a routed GDS with no routing or antenna violation
-(`runs/route.rst`, section 13), and its sign-off run ended with
+**Release 1.0 is commit a714d36, layout R7. The block is not signed off.**
 
-    SIGNOFF FAIL jerboa_fa-workload (not signed off): 25 passed; failed: clocks; open: mutants, slack, electrical
+`make signoff` was run in a clone of the release commit from an empty
+build folder, at eight threads (`runs/route.rst`, section 18). The stages
+up to the global route ran at commit b44a76d and the detailed route at
+213409c; their inputs are the same in content at a714d36, so the stage
+hashes carried them over. The sign-off run on the sustained workload
+ended with
 
-`clocks` fails only because nothing is left under its pending row, which
-has since been removed: every clock check passes on R5. The open items
-are on `signoff/pending`; the recorded figures are in `runs/signoff.csv`
-and the checks in `runs/signoff.rst` (sections 12 to 15). The kit's extra
-DRC rules are left out of `make signoff` and run by `make signoff-drc-extra`,
-which has not been run on R5 (`doc/signoff.rst`).
+    SIGNOFF FAIL jerboa_fa-workload (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-Since R5 the ECO stage is in the chain to the final database (commit
-034d61f, with driver sizing for slew and capacitance since a420c83). Run
-on R5's routed database as trial E4, it brought setup to -0.191 ns and
-`func` hold at fast to -0.057 ns, and mended every slew and capacitance
-miss, in the sign-off's own reading; that layout was not put through the
-rest of `make signoff`. The
-RTL of R5 is that of commit e6d5adf; the scan groups were rebalanced after
-it (commit d4fc830), and the bench and mutant figures are of commit
-8a2780c.
+The power and IR run on the shift workload and the project's scripts
+were started by hand beside it, with the commands that `make signoff`
+gives them, so as to finish within the session. `make signoff`'s own
+shift workload step then stopped on that run's folder (`SIGNOFF ERROR`),
+and its script step was stopped as a repeat. `signoff run --release` on the same
+layout ended with
 
-| Target | Limit | Measured | Run |
+    @@RELEASE@@
+
+Every check passes except those below, which are listed in
+`signoff/pending` with their attempts, and `mutants` as stated in the
+table. The records are `runs/signoff.rst` (sections 16 and 17) and
+`runs/signoff.csv`.
+
+- Setup: one path inside chip 7 (-0.052 ns) and five stream outputs of
+  row 0 (-0.262 ns). The east port branch of R7 is driven by a `mux2_2`.
+  Commit 5b08101, after the release, drives it from a `buf_16`; at global
+  route that read +0.225 ns on the stream outputs against +0.107 ns for
+  R7, and it has not been routed.
+- Slew: seven pins over the limit at slow by up to 0.066 ns, on the BIST
+  select broadcast into chip 4's reader.
+- Core clock insertion 4.08 ns against 3.0 ns, and skew within the shift
+  groups up to 1.38 ns against 0.6 ns (`make check-clock-tree`).
+- The kit's extra DRC rules (`make signoff-drc-extra`) were not run on
+  R7. A run on R5 was stopped after two of its six parts had finished
+  with no violation (`doc/signoff.rst`).
+
+Hold is met in every mode and corner on R7, after the two-round ECO
+stage. After the release, commits c5300f1 and 6ce05f6 shorten the tag
+queue's `head_valid` and the aligner's timer carry in the RTL; they pass
+the bench, coverage and mutants (27 of 30, `runs/bench.rst`, section 12)
+and are in no layout yet.
+
+| Target | Limit | Measured on R7 | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R5 run |
-| Setup and hold, every mode, slow and fast | 0 or more | missed: func setup -0.297 ns (6 endpoints), func hold -0.145 ns at fast, capture and shift hold -0.394 ns, `axis0_tvalid` output hold -0.005 ns in capture and shift; stream output setup met | signoff slack, R5 |
-| Same, after the ECO stage | 0 or more | missed: func setup -0.191 ns (4 endpoints), func hold -0.057 ns at fast, capture and shift hold -0.46 ns | signoff slack, trial E4 |
-| Core insertion delay, slow | 3.0 ns or less | 4.27 ns (mean 2.59 ns) | `make check-clock-tree`, R5 |
-| Skew within each shift group, slow | 0.6 ns or less | 1.24, 1.50, 0.81 and 1.19 ns | `make check-clock-tree`, R5 |
-| Clock pin slew, port register spread | 150 ps, 1.2 ns | met | signoff clocks, R5 |
-| Slew, capacitance and fanout | Liberty and SDC limits | 3 slew pins (3.59 ns) and 1 capacitance pin (545 fF) over; met after the ECO stage | signoff electrical, R5 and trial E4 |
-| Hold buffers | under 10% of cell area | 2.16% | `make check-hold-buffers`, R5 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.42% at 61.48 mW on `test=workload`, 0.34% at 50.58 mW on `test=shift_random` | signoff ir, R5 |
-| FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R5 |
-| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.44%) | `make check-utilization`, R5 |
-| No TopMetal2 | none | none | `make check-no-topmetal2`, R5 |
-| Global route overflow | none | 0 | R5 |
-| Routing and antenna violations | none | 0 and 0 | R5, signoff routing and antenna |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules not run on R5 | signoff lvs, drc, R5 |
-| BIST in gate-level simulation | passes | passes, 24 of 24 runs | signoff gatesim, R5 |
-| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R5 |
-| Control outputs known after reset | no X | none | `make check-four-state-sim`, R5 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 18 of 20 (R5's own run, with the older bench: 25 of 30) | signoff mutants, `runs/bench.rst` section 10 |
-| Coverage | 90% of lines and branches | 99.29% and 98.57% | `runs/bench.rst` section 10 |
+| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R7 run |
+| Setup, every mode, slow | 0 or more | missed: func and bist -0.052 ns (1 endpoint), stream outputs -0.262 ns (5 ports); capture and shift met | signoff slack, R7 |
+| Hold, every mode, slow, typical and fast | 0 or more | met | signoff slack, R7 |
+| Core insertion delay, slow | 3.0 ns or less | 4.08 ns (mean 2.74 ns) | `make check-clock-tree`, R7 |
+| Skew within each shift group | 0.6 ns or less | 1.06, 1.32, 0.71 and 1.38 ns at slow; 0.77, 0.88, 0.39 and 0.55 ns at fast | `make check-clock-tree`, R7 |
+| East port registers, insertion at slow | about 1.5 ns (plan) | 1.57 ns mean | `make check-clock-tree`, R7 |
+| Clock pin slew, port register spread | 150 ps, 1.2 ns | met | signoff clocks, R7 |
+| Slew, capacitance and fanout | Liberty and SDC limits | 7 slew pins over by up to 0.066 ns at slow; capacitance and fanout met | signoff electrical, R7 |
+| Hold buffers | under 10% of cell area | 3.40% (2,585 cells) | `make check-hold-buffers`, R7 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.41% at 61.26 mW on `test=workload`, 0.33% at 50.49 mW on `test=shift_random` | signoff ir, R7 |
+| FIFO write to `link_pause` | 95.5 ns | 57.1 ns at slow | `make check-pause-latency`, R7 |
+| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.78%) | `make check-utilization`, R7 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R7 |
+| Global route overflow | none | 0 | R7 |
+| Routing and antenna violations | none | 0 and 0 | R7, signoff routing and antenna |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules not run on R7 | signoff lvs and drc, R7 |
+| BIST in gate-level simulation | passes | passes, 24 of 24 runs, the stuck-cell BIST runs among them | signoff gatesim, R7 |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R7 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R7 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 18 of 20 (survivors 12 and 15, dropped resets; 106 and 108 in control) | signoff mutants, R7 |
+| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R7 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
 Open items are listed in `signoff/pending`. The level is flat, so flat

@@ -15,8 +15,10 @@ is flat, carries its own power grid on Metal1, Metal5 and TopMetal1, and
 leaves TopMetal2 to the chip. It runs on four input clocks that are
 asynchronous to each other and has its own scan clocking and memory BIST.
 The block is not signed off. Every figure below names the routed layout
-that it comes from, which is R4 (``runs/signoff.rst``, section 1), and
-the open items are listed in section 9.
+that it comes from. The views and their figures are those of layout R7
+(commit a714d36, ``runs/views.rst``), and a figure that is still R4's
+(``runs/signoff.rst``, section 1) says so. The open items are listed in
+section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``
@@ -52,19 +54,20 @@ antenna cells only.
 
 The block is 3116.16 um wide and 2086.56 um high, with its origin at the
 lower left corner. Every signal pin is a 0.20 x 0.72 um rectangle on the
-edge, on the layer that the pin placer chose. The pin groups of R4 are
-listed below, with the span of their centres along the edge.
+edge, on the layer that the pin placer chose. The pin groups of R7 are
+listed below, with the span of their centres along the edge, as the LEF
+gives them.
 
-.. table:: Signal pins of R4
+.. table:: Signal pins of R7
 
    ======================================  =====  =====  ==========  ====================
    Pins                                    Bits   Edge   Layer       Span (um)
    ======================================  =====  =====  ==========  ====================
    ``link_*`` of lanes 0 to 7              144    west   Metal3      y 1337.28 to 1816.08
-   ``link_*`` of lanes 8 to 15             144    west   Metal3      y 402.78 to 881.58
+   ``link_*`` of lanes 8 to 15             144    west   Metal3      y 400.68 to 881.58
    ``clk_link``, ``rst_link_n``            2      west   Metal3      y 1106.28 to 1108.38
    ``axis0_*``                             76     east   Metal3      y 1335.18 to 1492.68
-   ``axis1_*``                             76     east   Metal3, 5   y 799.68 to 883.68
+   ``axis1_*``                             76     east   Metal3, 5   y 795.48 to 883.68
    ``clk_core``, ``rst_core_n``            2      east   Metal3      y 1106.28 to 1108.38
    ``reg_*``, ``clk_reg``, ``rst_reg_n``   77     south  Metal2      x 2226.24 to 2454.24
    ``scan_*``, ``clk_test``                36     south  Metal2      x 2223.84 to 2492.64
@@ -73,7 +76,7 @@ listed below, with the span of their centres along the edge.
 Lane ``i`` keeps its 18 pins together, beside its own FIFO. The lanes of
 each channel alternate between the upper and lower SRAM rows (block
 specification, section 10), so the order along the west edge is not the
-lane order. ``axis1`` has 35 of its pins on Metal5.
+lane order. ``axis1`` has 33 of its pins on Metal5.
 
 2.2 Obstructions and keep-outs
 ------------------------------
@@ -82,9 +85,10 @@ Metal1 to TopMetal1 are obstructed over the whole outline, except the
 ten TopMetal1 straps that carry the supply pins (section 3). No chip
 wiring may enter the block on these layers. TopMetal2 carries nothing of
 the block, and the chip may route over it, with the spacing of section
-3.2. The block's own fill covers Metal1 to TopMetal1 inside the outline,
-on the kit's fill data type (22) in the cell ``jerboa_fa_DEF_FILL``. The
-chip's fill on those layers must keep out of it, and its TopMetal2 fill
+3.2. The block's own fill lies inside the outline on the kit's fill
+data type (22), in the cell ``jerboa_fa_DEF_FILL``. In the GDS of R7 it
+covers Metal2 to TopMetal1, and Metal1 has none. The chip's fill on
+Metal1 to TopMetal1 must keep out of the block, and its TopMetal2 fill
 may cover it.
 
 3 Power
@@ -100,9 +104,10 @@ the north edge. The chip feeds each net through five taps on the north
 edge and five on the south edge, at the straps nearest to 10, 30, 50, 70
 and 90% of the width. The LEF gives each of these ten straps whole as a
 pin, so the chip can land its TopVia2 on the strap anywhere along its
-length. The straps of R4 are listed below.
+length. The straps of R7 are listed below, as ``make views`` found
+them.
 
-.. table:: Supply pin straps of R4 (TopMetal1, 5.0 um wide, full height)
+.. table:: Supply pin straps of R7 (TopMetal1, 5.0 um wide, full height)
 
    ===  =====================  =====================
    Tap  VDD, left edge (um)    VSS, left edge (um)
@@ -155,18 +160,18 @@ synchronized inside the block. The clocks are listed below.
 
 The setup uncertainty is 3% of each period and the hold uncertainty is
 50 ps. The insertion delay of each tree, from the port to the earliest and
-the latest clock pin, is given below as the model of R4 states it, without
-derates.
+the latest clock pin, is given below as the model of R7 states it for
+the rising edge in ``func`` and ``bist``, without derates.
 
-.. table:: Clock insertion delay of R4 (ns, model arcs)
+.. table:: Clock insertion delay of R7 (ns, model arcs)
 
    ==============  ==============  ==============
    Clock           Slow, min-max   Fast, min-max
    ==============  ==============  ==============
-   ``clk_core``    1.62 to 4.28    0.73 to 2.20
-   ``clk_link``    1.81 to 3.82    0.81 to 1.98
-   ``clk_reg``     1.07 to 2.11    0.46 to 1.08
-   ``clk_test``    0.35 to 0.36    0.16 to 0.16
+   ``clk_core``    1.14 to 3.84    0.49 to 2.03
+   ``clk_link``    1.80 to 3.27    0.81 to 1.57
+   ``clk_reg``     0.94 to 1.17    0.39 to 0.53
+   ``clk_test``    0.36 to 0.36    0.15 to 0.16
    ==============  ==============  ==============
 
 5 Port timing
@@ -211,25 +216,31 @@ the maximum delays and early for the minimum delays. It is added to each
 input delay and taken off each output delay on that clock, since the
 chip's capture edge comes that much later, and the delays carry
 ``-source_latency_included``, so the timer adds no latency of its own.
-The arrivals of R4 are listed below. The east ports count from the port
-and have none.
+The arrivals of R7 are listed below, from the headers of its hand-off
+SDC files. The east ports count from the port and have none.
 
-.. table:: Clock arrival at the port registers of R4 (ns, late / early, with 5% derates)
+.. table:: Clock arrival at the port registers of R7 (ns, late / early, with 5% derates)
 
    ==============  ===================  ===================  =================================
    Clock           Slow                 Fast                 Modes
    ==============  ===================  ===================  =================================
-   ``clk_link``    3.074 / 2.772        1.472 / 1.329        ``func``, ``bist``
-   ``clk_reg``     1.288 / 1.159        0.574 / 0.518        ``func``, ``bist``
-   ``clk_test``    0.450 / 0.407        0.194 / 0.176        every mode
-   ``clk_shift0``  4.593 / 4.145        2.030 / 1.832        ``capture``, ``shift``
-   ``clk_shift1``  5.269 / 4.752        2.472 / 2.235        ``capture``, ``shift``
-   ``clk_shift2``  4.576 / 4.128        1.969 / 1.779        ``capture``, ``shift``
-   ``clk_shift3``  5.047 / 4.548        2.201 / 1.989        ``capture``, ``shift``
+   ``clk_link``    2.886 / 2.603        1.351 / 1.220        ``func``, ``bist``
+   ``clk_reg``     1.221 / 1.102        0.515 / 0.465        ``func``, ``bist``
+   ``clk_test``    0.447 / 0.405        0.191 / 0.173        every mode
+   ``clk_shift0``  5.118 / 4.625        2.331 / 2.106        ``capture``, ``shift``
+   ``clk_shift1``  7.579 / 6.850        3.520 / 3.183        ``capture``, ``shift``
+   ``clk_shift2``  6.100 / 5.514        2.606 / 2.356        ``capture``, ``shift``
+   ``clk_shift3``  6.590 / 5.960        2.820 / 2.550        ``capture``, ``shift``
+   ``clk_shift0``  3.411 / 3.086        1.558 / 1.410        ``func``, ``bist``
+   ``clk_shift1``  2.954 / 2.673        1.445 / 1.307        ``func``, ``bist``
+   ``clk_shift2``  2.642 / 2.390        1.114 / 1.008        ``func``, ``bist``
+   ``clk_shift3``  2.634 / 2.383        1.227 / 1.110        ``func``, ``bist``
    ==============  ===================  ===================  =================================
 
-In the functional modes the shift clocks stand still, and the SDC bounds
-the scan ports by ``set_max_delay`` instead.
+In the functional modes the shift clocks stand still. No scan flip-flop
+takes a shift clock there, so their arrival is taken at the scan enable
+stage of each group (``u_test_clocks.scan_enable``), and the SDC bounds
+the scan ports by ``set_max_delay`` as well (section 5.3).
 
 5.3 Timing model
 ----------------
@@ -353,19 +364,19 @@ Every flip-flop outside the shift clock divider is a scan flip-flop, on
 sixteen chains in four groups. Group ``g`` holds chains ``4g`` to ``4g+3``
 and shifts on ``clk_shift<g>``, a quarter period after group ``g-1``, so
 that not every flip-flop switches on one edge. A lockup latch sits where
-a chain passes from one clock sub-tree to another. The chains of R4 are
+a chain passes from one clock sub-tree to another. The chains of R7 are
 listed below, from ``jerboa_fa.scan.json``, which names every element in
 shift order.
 
-.. table:: Scan groups of R4
+.. table:: Scan groups of R7
 
    =====  ==============  ========  ==============  ==================  ===========
    Group  Clock           Chains    Flip-flops      Chain lengths       Lockups
    =====  ==============  ========  ==============  ==================  ===========
-   0      ``clk_shift0``  0 to 3    2,602           651, 651, 650, 650  7
-   1      ``clk_shift1``  4 to 7    2,659           665, 665, 665, 664  9
-   2      ``clk_shift2``  8 to 11   2,649           662, 663, 662, 662  11
-   3      ``clk_shift3``  12 to 15  2,695           674, 674, 674, 673  7
+   0      ``clk_shift0``  0 to 3    2,755           689, 689, 689, 688  8
+   1      ``clk_shift1``  4 to 7    2,724           681, 681, 681, 681  8
+   2      ``clk_shift2``  8 to 11   2,785           697, 696, 696, 696  10
+   3      ``clk_shift3``  12 to 15  2,759           690, 690, 690, 689  8
    =====  ==============  ========  ==============  ==================  ===========
 
 No chain inverts. A lockup latch does not add a shift, so a chain's

@@ -1,38 +1,79 @@
 .. --------------------------------------------------------------------
 .. views.rst
-.. Hand-off views of layout R4 and their read-back
+.. Hand-off views of layout R7 and their read-back
 .. --------------------------------------------------------------------
 
 ==================================
-Hand-off views of layout R4
+Hand-off views of layout R7
 ==================================
 
 1 The run
 =========
 
-``make views`` and ``make views-check`` were run on a copy of R4's final
-database, GDS, netlist and SPEF (``FLOW_DIR`` pointing at the copy, the
-flow stages before ``views`` not rerun), at two threads. ``make views``
-took 15 minutes for the four modes at both corners. ``make views-check``
-compares every port's worst setup and hold slack through the Liberty and
-LEF views in a one-instance top with the block's own on the routed
-database, both with the hand-off SDC, and allows 50 ps. The chain
-description that ``scripts/scan_description.tcl`` writes from R4's
-database is the committed ``handoff/jerboa_fa.scan.json``, byte for byte.
+Layout R7 was built by ``make signoff`` from commit a714d36. Its final
+database, GDS, netlist, SPEF files and fill rules were copied into a
+build folder of their own, and ``make views``, ``make views-check`` and
+``make views-cases`` were run there with ``FLOW_DIR`` pointing at the
+copy, ``-o gds`` so that no flow stage ran, and two threads
+(``FLOW_THREADS=2``, and ``SCRIPTS_OPENROAD`` at ``-threads 2``). The
+view scripts were those of commit 5b08101, which differs from a714d36 in
+the clock tree stage only. The chain description in the views is R7's
+own, written by ``make scan-description`` on R7's database, and it is
+the committed ``handoff/jerboa_fa.scan.json`` byte for byte.
 
-The read-back passed in every mode at both corners, with the largest
-difference below.
+The run times are listed below.
 
-.. table:: Read-back of the R4 views
+.. table:: Run times on R7, two threads
 
-   ===========  =========================  =========================
-   Mode         Slow                       Fast
-   ===========  =========================  =========================
-   ``func``     996 pairs, +0.018 ns       996 pairs, +0.005 ns
-   ``bist``     996 pairs, +0.018 ns       996 pairs, +0.005 ns
-   ``capture``  1,064 pairs, +0.014 ns     1,064 pairs, +0.007 ns
-   ``shift``    1,062 pairs, +0.013 ns     1,062 pairs, +0.007 ns
-   ===========  =========================  =========================
+   =====================  ============  ===========================================
+   Target                 Time          Result
+   =====================  ============  ===========================================
+   ``make views``         11 min 26 s   every view written, four modes, two corners
+   ``make views-check``   20 min 11 s   failed in ``capture`` and ``shift``
+   ``make views-cases``   3 s           case failed as expected
+   =====================  ============  ===========================================
+
+``make views-check`` compares every port's worst setup and hold slack
+through the Liberty and LEF views in a one-instance top with the block's
+own on the routed database, both with the hand-off SDC, and allows 50 ps.
+It passed in ``func`` and ``bist`` and failed in ``capture`` and ``shift``
+at both corners, as listed below. R4's largest difference is given for
+comparison.
+
+.. table:: Read-back of the R7 views, against R4
+
+   ===========  ======  ==========  ==========  ========  ==========  ========
+   Mode         Corner  Pairs       Largest     Failures  Result      R4
+                        compared    difference                        largest
+   ===========  ======  ==========  ==========  ========  ==========  ========
+   ``func``     slow    996         +0.012 ns   0         passed      +0.018
+   ``func``     fast    996         +0.003 ns   0         passed      +0.005
+   ``bist``     slow    996         +0.012 ns   0         passed      +0.018
+   ``bist``     fast    996         +0.003 ns   0         passed      +0.005
+   ``capture``  slow    1,064       -0.435 ns   158       failed      +0.014
+   ``capture``  fast    1,064       -0.296 ns   158       failed      +0.007
+   ``shift``    slow    1,062       -0.435 ns   158       failed      +0.013
+   ``shift``    fast    1,062       -0.296 ns   158       failed      +0.007
+   ===========  ======  ==========  ==========  ========  ==========  ========
+
+In every failed mode and corner the same 79 ports fail on both sides:
+the 76 ``axis0`` ports, ``scan_in[3]``, ``scan_out[2]`` and ``scan_out[3]``.
+Each is timed on ``clk_shift0``. The other ports of group 0 and every
+port of groups 1 to 3 are within 50 ps. From ``capture`` at slow::
+
+   FAIL  axis0_tlast: setup slack 21.199 ns from the model, 21.617 ns in the block (-0.418)
+   FAIL  axis0_tlast: hold slack 1.392 ns from the model, 1.013 ns in the block (+0.378)
+   FAIL  scan_in[3]: hold slack 1.389 ns from the model, 1.824 ns in the block (-0.435)
+   ports      1064 port and side pairs compared, 0 bounded by exceptions and left out
+   difference largest -0.435 ns, tolerance 0.050 ns
+   VIEWS CHECK FAILED: 158
+
+The slack with the hand-off SDC against the slack with the project SDC,
+which the check prints without judging it, agrees to 0.000 ns in
+``func`` and ``bist``. On the shift clocks the hand-off SDC reads up to
+0.211 ns lower at slow and 0.085 ns lower at fast, and never higher (R4:
+0.183 and 0.075 ns), because the block's side is taken without the common
+clock path credit.
 
 ``make views-cases`` failed as expected on the LEF without
 ``link_pause[3]``::
@@ -42,78 +83,51 @@ difference below.
    FAIL  link_pause[3]: no hold arc to clk_link in the model
    VIEWS CHECK FAILED: 3
 
-2 Causes and fixes
-==================
+2 Cause of the scan-mode misses
+===============================
 
-The model writer (``write_timing_model``) showed four habits, each found
-as a difference in the read-back of ``func`` at slow and fixed in the
-view scripts.
+In R7 the output net of the ``clk_shift0`` driver has three loads. Two
+are delay cells next to the driver that start the row 0 branches, one of
+them through the row multiplexer's copy to the east port registers. The
+third is the branch buffer of the chip sub-trees, 1.2 mm west and 0.6 mm
+south of the driver, at the end of 0.417 pF of wire. A ``report_checks -format full_clock_expanded`` on
+R7 at slow in ``capture`` shows the difference at the driver net::
 
-- It leaves the SDC's derates out of every arc. A model written with
-  and without the two ``set_timing_derate`` lines gave the same values
-  (``link_data[0]`` setup -1.62046 ns, ``axis0_tlast`` clock-to-output
-  2.36315 ns at 1 fF). The top now derates the model as a cell, and each
-  input's check arcs are raised by the slack that the derates take from
-  that port in the model's own session.
-- After any timing update in the session it adds the SDC's port load to
-  the output tables, which are indexed by load already: 2.45484 ns
-  against 2.36315 ns at 1 fF for ``axis0_tlast``. The model is now
-  written without port loads.
-- Without driving cells the inputs see an ideal slew, and the first
-  stage behind the register port and the clock roots read up to 69 ps
-  optimistic. The model session now sets each input's slew to that of
-  ``sg13g2_buf_4`` from the hand-off SDC's header.
-- It relates a port only to a clock that enters at a port, so the scan
-  modes at first had one arc (``scan_phase``) and none for the 315 ports
-  on the shift clocks. The model session moves each shift tree onto the
-  ``clk_test`` port net, creates the shift clocks there and stops each at
-  the other trees. The writer also leaves out a clock's source latency,
-  so each scan-mode port's arcs now take the nominal divider delay of its
-  group (1.29 to 1.73 ns at slow).
+   0.0945    0.2724    2.2107 ^ u_test_clocks.g_shift[0].u_driver.g_cell.u_cell/X (sg13g2_buf_16)
+   0.1455    0.0451    2.2558 ^ clkbalance_36/A (sg13g2_dlygate4sd3_1)
+   0.6181    0.3209    2.5316 ^ u_test_clocks.g_shift[0].u_driver.g_cell.u_branch_0/A (sg13g2_buf_16)
+   0.1304    0.0366    2.2473 ^ clkbalance_30/A (sg13g2_dlygate4sd3_1)
 
-The driving cells were checked on ``func`` at slow. A model written with
-them, and otherwise as above, gives every ``clk_core`` arc 5 ps more
-(insertion 4.28990 against 4.28471 ns, ``axis0_tlast`` 2.41503 against
-2.40982 ns at 1 fF), which is the driver's delay into the port and which
-the chip's own driver would add once more. The views are written without
-them.
+The model session moves every load of the driver net onto the
+``clk_test`` port net, which has none of that wire, and restores one
+divider delay for each shift clock at the register that the hand-off SDC
+names. For ``clk_shift0`` that register lies behind ``u_branch_0``::
 
-The hand-off SDC first added each reference register's arrival to output
-delays as well as to input delays. ``scan_phase`` showed it: 0.86 ns
-against the project SDC, twice its 0.43 ns arrival. The arrival is now
-taken off output delays. The timer also added a shift clock's source
-latency (1.74 ns for ``clk_shift0``) to delays that already held it, and
-the delays now carry ``-source_latency_included``.
+   clk_shift0   divider 2.4939, nominal 4.7981 at g_chip[3].u_link_lane.link_word[8]$_DFF_PN0_/CLK from clkroot_41/A, hand-off SDC 4.7981
 
-.. table:: Largest read-back difference, R4 at slow
+The divider delay therefore holds the 0.32 ns wire delay and the slow
+edge (0.62 ns) at ``u_branch_0``, and the model gives it to the row 0
+branches as well, which see under 0.05 ns of wire and an edge of 0.13 to 0.15 ns. Their
+registers come 0.38 to 0.44 ns late in the model at slow and 0.26 to
+0.30 ns at fast. These are the ``axis0`` port registers and the row 0
+merge lane registers at the ends of chains 2 and 3. The driver nets of
+R4 were not examined.
 
-   ====================================================  ==========  ==========
-   Step                                                  ``func``    ``capture``
-   ====================================================  ==========  ==========
-   Model as written, top not derated                     +0.400 ns   no arcs
-   Top derated, checks raised by the derates' slack      -0.101 ns
-   Model without port loads                              +0.064 ns
-   Input slews of the driving cells                      +0.018 ns
-   Shift trees on ``clk_test``, source latency set                   -0.165 ns
-   Divider delay in the arcs, real ``clk_test`` load                 +0.014 ns
-   ====================================================  ==========  ==========
-
-The block's own slack with the project SDC first differed from the
-hand-off SDC by 0.15 ns on the link ports at slow. That session read the
-SPEF after the SDC, so the project SDC picked its reference registers by
-unrouted arrivals. The ports bounded by exceptions are left out of this
-comparison, because the two tables take their slack in different ways. With the SPEF
-read first, as the sign-off and the view scripts read it, the two agree
-to within 0.001 ns in ``func`` and ``bist``, and the hand-off SDC reads at most
-0.183 ns lower on the shift clocks, since the block's side is taken
-without the common clock path credit.
+No fix was made in this run. A divider delay taken at each load of the
+driver net, rather than once for each shift clock, is the likely fix. It
+has not been tried.
 
 3 What is open
 ==============
 
-The block's side of the read-back leaves out the common clock path
-credit (0.18 ns on ``axis0_tdata[0]`` in ``capture`` at slow), which the
-model cannot give. The model's check arcs are scalar at the slews of
-``sg13g2_buf_4``, and each scan-mode port takes the divider delay of the
-clock that its SDC names. The LEF, the Liberty and the hand-off SDC were
-read in OpenROAD only.
+The scan-mode views of R7 fail their read-back on 79 ports, so the
+``capture`` and ``shift`` models must not be used for the ``axis0``
+ports and chains 2 and 3 until the model session is fixed. The read-back
+still leaves out the common clock path credit (0.211 ns at slow in the
+scan modes), which the model cannot give. The LEF, the Liberty and the
+hand-off SDC were read in OpenROAD only.
+
+The project SDC's table of each port's worst slack shows -21.2 ns at
+slow for 18 inputs of the register port that have no load
+(``reg_addr[1:0]`` and ``reg_wdata[31:16]``). No path is timed from these
+ports, and the figure is not a miss.

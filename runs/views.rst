@@ -107,11 +107,11 @@ names. For ``clk_shift0`` that register lies behind ``u_branch_0``::
 
 The divider delay therefore holds the 0.32 ns wire delay and the slow
 edge (0.62 ns) at ``u_branch_0``, and the model gives it to the row 0
-branches as well, which see under 0.05 ns of wire and an edge of 0.13 to 0.15 ns. Their
-registers come 0.38 to 0.44 ns late in the model at slow and 0.26 to
-0.30 ns at fast. These are the ``axis0`` port registers and the row 0
-merge lane registers at the ends of chains 2 and 3. The driver nets of
-R4 were not examined.
+branches as well, which see under 0.05 ns of wire and an edge of 0.13
+to 0.15 ns. Their registers come 0.38 to 0.44 ns late in the model at
+slow and 0.26 to 0.30 ns at fast. These are the ``axis0`` port registers
+and the row 0 merge lane registers at the ends of chains 2 and 3. The
+driver nets of R4 were not examined.
 
 No fix was made in this run. A divider delay taken at each load of the
 driver net, rather than once for each shift clock, is the likely fix. It

@@ -293,23 +293,34 @@ of every port with the block's own. The block's slack comes from the
 routed database with the same SDC, corner and SPEF, without the common
 clock path credit, which the model cannot give. A port whose block path
 is clocked and that has no arc in the model fails, and so does a
-difference of more than 50 ps. The results of R4 are listed below.
+difference of more than 50 ps. The results of R7 are listed below
+(``runs/views.rst``).
 
-.. table:: Read-back of the R4 views (make views-check)
+.. table:: Read-back of the R7 views (make views-check)
 
-   ===========  ======  ==========  ==========  ========
-   Mode         Corner  Pairs       Largest     Result
+   ===========  ======  ==========  ==========  ========  ========
+   Mode         Corner  Pairs       Largest     Failures  Result
                         compared    difference
-   ===========  ======  ==========  ==========  ========
-   ``func``     slow    996         +0.018 ns   passed
-   ``func``     fast    996         +0.005 ns   passed
-   ``bist``     slow    996         +0.018 ns   passed
-   ``bist``     fast    996         +0.005 ns   passed
-   ``capture``  slow    1064        +0.014 ns   passed
-   ``capture``  fast    1064        +0.007 ns   passed
-   ``shift``    slow    1062        +0.013 ns   passed
-   ``shift``    fast    1062        +0.007 ns   passed
-   ===========  ======  ==========  ==========  ========
+   ===========  ======  ==========  ==========  ========  ========
+   ``func``     slow    996         +0.012 ns   0         passed
+   ``func``     fast    996         +0.003 ns   0         passed
+   ``bist``     slow    996         +0.012 ns   0         passed
+   ``bist``     fast    996         +0.003 ns   0         passed
+   ``capture``  slow    1064        -0.435 ns   158       failed
+   ``capture``  fast    1064        -0.296 ns   158       failed
+   ``shift``    slow    1062        -0.435 ns   158       failed
+   ``shift``    fast    1062        -0.296 ns   158       failed
+   ===========  ======  ==========  ==========  ========  ========
+
+The scan-mode models of R7 are wrong on 79 ports, on both sides. These
+are the 76 ``axis0`` ports, ``scan_in[3]``, ``scan_out[2]`` and
+``scan_out[3]``, whose registers lie on the row 0 branches of
+``clk_shift0``. The model clocks them 0.38 to 0.44 ns late at slow and
+0.26 to 0.30 ns at fast, because it gives every register of the group
+the divider delay of a register on another branch. In ``capture`` and
+``shift`` the chip must time these ports on the netlist and SPEF views
+with the hand-off SDC, not on the model. Every other port of the scan
+modes is within 50 ps.
 
 ``make views-cases`` shows the check failing on a LEF with the pin
 ``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``).
@@ -318,13 +329,15 @@ The check also prints, unjudged, each port's slack with the hand-off SDC
 against its slack with the project SDC on the same routed database, for
 the ports without an exception. The hand-off side is taken without the
 common clock path credit, as above. In ``func`` and ``bist`` the two agree
-to within 0.001 ns. On the shift clocks the hand-off SDC reads up to 0.183 ns
-lower at slow and 0.075 ns lower at fast, and never higher, because the
-project SDC's reference registers earn the credit.
+to within 0.001 ns on R7. On the shift clocks the hand-off SDC reads up
+to 0.211 ns lower at slow and 0.085 ns lower at fast, and never higher,
+because the project SDC's reference registers earn the credit.
 
-The port slack of R4 itself is not met everywhere. The stream outputs
-miss setup at slow by up to 0.16 ns, and the block's hold misses are
-listed with the open items.
+The port slack of R7 itself is not met everywhere. With the project SDC
+five ``axis0`` outputs miss setup at slow in ``func`` and ``bist``, by up
+to 0.262 ns (``axis0_tdata[37]``). No port misses hold, and no port misses
+at fast or in the scan modes. Paths inside the block are not covered by
+these figures.
 
 6 Resets
 ========

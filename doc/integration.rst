@@ -455,8 +455,12 @@ The procedure is as follows.
 After BIST every chip resynchronizes and the aligner acquires, so the
 streams start again with line 0 of a new frame. A start while BIST runs,
 or while the core domain is in reset, is ignored. DONE is cleared by the
-next start and by a core reset. The BIST runs of the testbench pass on
-the final netlist of R4 (sign-off ``gatesim``, 24 of 24 runs).
+next start and by a core reset. On the final netlist of R7 the sign-off's
+``gatesim`` check ran the testbench's ``bist`` and ``bist_late`` tests
+with four seeds each, and all eight runs ended with ``BENCH PASS``, as did
+the other 40 runs of the check. These are the run logs of the sign-off
+run ``workload`` on R7, read at 16:20 UTC before that run had written
+its verdict.
 
 9 Open items
 ============

@@ -459,8 +459,8 @@ next start and by a core reset. On the final netlist of R7 the sign-off's
 ``gatesim`` check ran the testbench's ``bist`` and ``bist_late`` tests
 with four seeds each, and all eight runs ended with ``BENCH PASS``, as did
 the other 40 runs of the check. These are the run logs of the sign-off
-run ``workload`` on R7, read at 16:20 UTC before that run had written
-its verdict.
+run ``workload`` on R7, read while that run was still going and before
+it had written its verdict.
 
 9 Open items
 ============

@@ -119,11 +119,13 @@ them.
    4    2805.88                2786.98
    ===  =====================  =====================
 
-The static IR drop of R4 was computed by the sign-off with the block fed
-only at the ends of these straps, 10 um at each edge. It is 0.40% of the
-supply at 57.89 mW for the functional workload and 0.32% at 47.54 mW for
-the shift workload, against 1.6% at the workload's power. The chip's own
-drop adds to it, so the chip's share is the rest of its budget.
+The static IR drop is computed by the sign-off with the block fed only
+at the ends of these straps, 10 um at each edge. On R7 (sign-off run
+``workload``) it is 0.41% of the supply on VDD (4.94 mV) and 0.39% on VSS
+(4.69 mV) at 61.26 mW for the functional workload, against 1.6% at the
+workload's power. The shift workload was not run on R7, and on R4 it gave
+0.32% at 47.54 mW. The chip's own drop adds to the block's, so the
+chip's share is the rest of its budget.
 
 3.2 TopMetal2 over the block
 ----------------------------
@@ -456,11 +458,9 @@ After BIST every chip resynchronizes and the aligner acquires, so the
 streams start again with line 0 of a new frame. A start while BIST runs,
 or while the core domain is in reset, is ignored. DONE is cleared by the
 next start and by a core reset. On the final netlist of R7 the sign-off's
-``gatesim`` check ran the testbench's ``bist`` and ``bist_late`` tests
-with four seeds each, and all eight runs ended with ``BENCH PASS``, as did
-the other 40 runs of the check. These are the run logs of the sign-off
-run ``workload`` on R7, read while that run was still going and before
-it had written its verdict.
+``gatesim`` check passed the testbench's ``bist`` and ``bist_late`` tests
+with four seeds each, and the other ten tests too (sign-off run
+``workload`` on R7, 48 of 48 runs on the final netlist).
 
 9 Open items
 ============

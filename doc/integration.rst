@@ -123,7 +123,7 @@ The static IR drop is computed by the sign-off with the block fed only
 at the ends of these straps, 10 um at each edge. On R7 (sign-off run
 ``workload``) it is 0.41% of the supply on VDD (4.94 mV) and 0.39% on VSS
 (4.69 mV) at 61.26 mW for the functional workload, against 1.6% at the
-workload's power. The shift workload was not run on R7, and on R4 it gave
+workload's power. The shift workload on R7 is not given here. On R4 it gave
 0.32% at 47.54 mW. The chip's own drop adds to the block's, so the
 chip's share is the rest of its budget.
 

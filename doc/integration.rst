@@ -123,8 +123,8 @@ The static IR drop is computed by the sign-off with the block fed only
 at the ends of these straps, 10 um at each edge. On R7 (sign-off run
 ``workload``) it is 0.41% of the supply on VDD (4.94 mV) and 0.39% on VSS
 (4.69 mV) at 61.26 mW for the functional workload, against 1.6% at the
-workload's power. The shift workload on R7 is not given here. On R4 it gave
-0.32% at 47.54 mW. The chip's own drop adds to the block's, so the
+workload's power. On the shift workload (sign-off run ``shift_random``) it
+is 0.33% on VDD and 0.31% on VSS at 50.49 mW. The chip's own drop adds to the block's, so the
 chip's share is the rest of its budget.
 
 3.2 TopMetal2 over the block
@@ -134,7 +134,7 @@ TopMetal2 belongs to the chip. Its lines over the block must keep the
 kit's rule TM2.bR: two lines that run side by side for more than 50 um,
 where one of them is wider than 5 um, must be at least 5 um apart. The
 rule holds for power straps and rings too. The block holds no TopMetal2
-shape (``make check-no-topmetal2`` on R4), so the rule depends on the
+shape (``make check-no-topmetal2`` on R7), so the rule depends on the
 chip's wiring alone.
 
 4 Clocks
@@ -424,7 +424,7 @@ from it. The sequence is as follows.
 ``scan_en`` and ``scan_in`` are timed at 50% and ``scan_out`` at 40% of the
 shift period against the group's own clock. ``make check-scan-shift-sim``
 shifts a random pattern through all sixteen chains of the final netlist
-of R4 in this way and finds each chain's described length.
+of R7 in this way and finds each chain's described length (16 of 16).
 
 8 Memory BIST
 =============
@@ -476,6 +476,12 @@ The following items are open for the chip.
   the shift groups is up to 1.38 ns against 0.6 ns. Every miss is listed
   in ``signoff/pending``.
 - The kit's extra DRC rules have not been run on R7.
+- ``make views-check`` fails in ``capture`` and ``shift`` on R7: the
+  scan-mode model clocks the 76 ``axis0`` ports and three scan ports of
+  group 0 up to 0.435 ns late at slow, because it applies one divider
+  delay to every load of the ``clk_shift0`` driver net, and only one of
+  its three loads sits at the end of the long wire (``runs/views.rst``).
+  The ``func`` and ``bist`` models read back within 12 ps.
 - The SPEF views scale the extracted capacitance by 1.12 at slow and 0.88
   at fast, as the sign-off's timing does, because the kit's extraction
   rules hold one corner. Resistance is not scaled.

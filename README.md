@@ -49,6 +49,10 @@ table. The records are `runs/signoff.rst` (sections 16 and 17) and
 - The kit's extra DRC rules (`make signoff-drc-extra`) were not run on
   R7. A run on R5 was stopped after two of its six parts had finished
   with no violation (`doc/signoff.rst`).
+- The hand-off views of R7 read back within 12 ps in `func` and `bist`,
+  but `make views-check` fails in `capture` and `shift` on 79 ports of
+  group 0, which the scan-mode model clocks up to 0.435 ns late
+  (`runs/views.rst`).
 
 Hold is met in every mode and corner on R7, after the two-round ECO
 stage. After the release, commits c5300f1 and 6ce05f6 shorten the tag
@@ -79,6 +83,7 @@ and are in no layout yet.
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R7 |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 18 of 20 (survivors 12 and 15, dropped resets; 106 and 108 in control) | signoff mutants, R7 |
 | Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R7 |
+| Views read back against the block's port slack | within 50 ps | `func`, `bist`: 12 ps; `capture`, `shift`: fail on 79 ports, up to 0.435 ns | `make views-check`, R7 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
 Open items are listed in `signoff/pending`. The level is flat, so flat

@@ -701,8 +701,10 @@ limit there.
 ========================
 
 ``signoff run signoff/jerboa_fa.toml --release -j 4`` ran on the same
-layout beside the sign-off run and ended after @@RSECONDS@@ s:
-
-.. code-block:: text
-
-   @@RELEASE@@
+layout beside the sign-off run. It had not ended after 7,300 s, when the
+session's results were landed, and it was stopped there with no verdict.
+By then it had passed ``lock``, ``design``, ``size``, ``structure``,
+``lvs``, ``drc``, ``equiv``, ``antenna``, ``placement``, ``coverage``,
+``bench``, ``crossings``, ``power``, ``grid``, ``rtl`` and ``macros``, as the
+sign-off run had. Its verdict could not have been a pass, since ``slack``
+and ``electrical`` miss on R7, but it is not recorded.

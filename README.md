@@ -27,14 +27,16 @@ The power and IR run on the shift workload and the project's scripts
 were started by hand beside it, with the commands that `make signoff`
 gives them, so as to finish within the session. `make signoff`'s own
 shift workload step then stopped on that run's folder (`SIGNOFF ERROR`),
-and its script step was stopped as a repeat. `signoff run --release` on the same
-layout ended with
+and its script step was stopped as a repeat. `signoff run --release` on
+the same layout, run beside the sign-off run at four jobs, had not ended
+when these results were landed and was stopped with no verdict. It had
+passed lock, design, size, structure, lvs, drc, equiv, antenna,
+placement, coverage, bench, crossings, power, grid, rtl and macros, and
+had not reported slack, electrical, mutants, gatesim or clocks
+(`runs/signoff.rst`, section 17).
 
-    @@RELEASE@@
-
-Every check passes except those below, which are listed in
-`signoff/pending` with their attempts, and `mutants` as stated in the
-table. The records are `runs/signoff.rst` (sections 16 and 17) and
+Every check of the sign-off run passes except those below, which are
+listed in `signoff/pending` with their attempts. The records are `runs/signoff.rst` (sections 16 and 17) and
 `runs/signoff.csv`.
 
 - Setup: one path inside chip 7 (-0.052 ns) and five stream outputs of
@@ -53,6 +55,12 @@ table. The records are `runs/signoff.rst` (sections 16 and 17) and
   but `make views-check` fails in `capture` and `shift` on 79 ports of
   group 0, which the scan-mode model clocks up to 0.435 ns late
   (`runs/views.rst`).
+
+The CI run (`.ci/run` with an empty HOME) of the commit after these
+records fails its floorplan check: with the RTL commits below, the
+chains of group 2 come out 695 to 697 flip-flops long at the CI
+placement, against the rule of one flip-flop. It passed last at commit
+f7a6cd2, before the release; the release commit's own CI was not run.
 
 Hold is met in every mode and corner on R7, after the two-round ECO
 stage. After the release, commits c5300f1 and 6ce05f6 shorten the tag

@@ -185,6 +185,44 @@ proc port_point {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Lengths of the chains of one group: each is the short length or one
+# more, the long ones as many as the remainder, and no chain but the last
+# ends on a synchronizer's first stage. Returns an empty list where no
+# arrangement does.
+proc chain_lengths {order chains} {
+  set count [llength $order]
+  set short [expr {$count / $chains}]
+  set long [expr {$count % $chains}]
+  for {set mask 0} {$mask < (1 << $chains)} {incr mask} {
+    set lengths {}
+    set longs 0
+    for {set index 0} {$index < $chains} {incr index} {
+      if {($mask >> $index) & 1} {
+        lappend lengths [expr {$short + 1}]
+        incr longs
+      } else {
+        lappend lengths $short
+      }
+    }
+    if {$longs != $long} {
+      continue
+    }
+    set end -1
+    set good 1
+    foreach length [lrange $lengths 0 end-1] {
+      incr end $length
+      if {[string match *.u_stage1 [plain_name [[lindex $order $end] getName]]]} {
+        set good 0
+        break
+      }
+    }
+    if {$good} {
+      return $lengths
+    }
+  }
+  return {}
+}
+
 set chain_order [dict create]
 for {set group 0} {$group < $groups} {incr group} {
   lassign [port_point "scan_in\[[expr {$chains_per_group * $group}]\]"] px py
@@ -207,31 +245,19 @@ for {set group 0} {$group < $groups} {incr group} {
   }
 
   # A chain must not end on a synchronizer's first stage, whose output
-  # would then feed more than its second stage. Where a cut falls between
-  # the two stages, the chain takes one flip-flop more or less, within
-  # the one flip-flop that the chains of a group may differ by.
+  # would then feed more than its second stage. The chains of a group
+  # differ by one flip-flop at most: each takes the short length or one
+  # more, and the long ones are placed so that no cut falls after a first
+  # stage (the first such arrangement in order of the long chains).
   set count [llength $order]
-  set short [expr {$count / $chains_per_group}]
+  set lengths [chain_lengths $order $chains_per_group]
+  if {$lengths eq ""} {
+    error "group $group: no cut of $count flip-flops into $chains_per_group chains avoids a synchronizer's first stage"
+  }
   set start 0
   for {set index 0} {$index < $chains_per_group} {incr index} {
     set chain [expr {$chains_per_group * $group + $index}]
-    set left [expr {$chains_per_group - $index}]
-    set length [expr {($count - $start + $left - 1) / $left}]
-    if {$index < $chains_per_group - 1} {
-      set end [expr {$start + $length - 1}]
-      if {[string match *.u_stage1 [plain_name [[lindex $order $end] getName]]]} {
-        set rest [expr {$count - $start}]
-        if {$length > $short} {
-          incr length -1
-        } elseif {$rest - $length - 1 >= ($left - 1) * $short} {
-          incr length
-        } else {
-          incr length -1
-        }
-      }
-    } else {
-      set length [expr {$count - $start}]
-    }
+    set length [lindex $lengths $index]
     dict set chain_order $chain [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
   }

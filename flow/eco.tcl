@@ -115,6 +115,11 @@ proc next_size {master_name} {
   return ""
 }
 
+# The sizing works to a slew limit 5% under the Liberty's 2.5074 ns at
+# slow: R7's ECO put 7 pins of the BIST select broadcast under the limit
+# in its own reading, and the sign-off read them up to 0.066 ns (2.6%)
+# over it after the second round's routing (runs/signoff.rst, section 16).
+set_max_transition [expr {0.95 * 2.5074}] [current_design]
 set sized_drivers 0
 for {set round 0} {$round < 3} {incr round} {
   tee -variable violators -quiet [list report_check_types -max_slew -max_capacitance -violators]

@@ -35,18 +35,27 @@ early: ci-place
 # Sign-off
 # --------------------------------------------------------------------
 
-# The flow from synthesis to GDS, the chain description, the sign-off run
-# on the functional workload with its figures recorded, the power and IR
-# checks again on the shift workload, and the project's own scripts. Each
-# step after the flow runs even when one before it failed.
+# The flow from synthesis to GDS, the chain description, then side by
+# side: the sign-off run on the functional workload with its figures
+# recorded, the power and IR checks again on the shift workload, and the
+# project's own scripts. The last two write their output to logs in the
+# sign-off folder, printed when they end. Each step after the flow runs
+# even when one before it failed.
 signoff: flow
 	@failed=""; \
+	mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory scan-description || failed="$$failed scan-description"; \
+	signoff run $(CONFIG) -j 4 -D workload=shift_random -D power_mode=shift \
+	  --only power,ir --out $(BUILD)/signoff/shift_random > $(BUILD)/signoff/shift_random.log 2>&1 & \
+	shift_job=$$!; \
+	$(MAKE) --no-print-directory signoff-scripts > $(BUILD)/signoff/scripts.log 2>&1 & \
+	scripts_job=$$!; \
 	signoff run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/workload \
 	  || failed="$$failed signoff-workload"; \
-	signoff run $(CONFIG) -j $(THREADS) -D workload=shift_random -D power_mode=shift \
-	  --only power,ir --out $(BUILD)/signoff/shift_random || failed="$$failed signoff-shift-random"; \
-	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
+	wait $$shift_job || failed="$$failed signoff-shift-random"; \
+	cat $(BUILD)/signoff/shift_random.log; \
+	wait $$scripts_job || failed="$$failed signoff-scripts"; \
+	cat $(BUILD)/signoff/scripts.log; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # The kit's extra DRC rules, which make signoff leaves out, on the same

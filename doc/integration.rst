@@ -324,6 +324,13 @@ the divider delay of a register on another branch. In ``capture`` and
 with the hand-off SDC, not on the model. Every other port of the scan
 modes is within 50 ps.
 
+The model session was fixed after the release: it now moves the shift
+clock driver's input onto the ``clk_test`` port net and keeps the tree
+below the driver with its parasitics. The four scan-mode models of R7
+written by the fixed session read back within 14 ps at slow and 7 ps at
+fast on every port (``runs/views.rst``, section 3). ``make views`` at the
+commit of that fix gives these models.
+
 ``make views-cases`` shows the check failing on a LEF with the pin
 ``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``).
 
@@ -476,12 +483,13 @@ The following items are open for the chip.
   the shift groups is up to 1.38 ns against 0.6 ns. Every miss is listed
   in ``signoff/pending``.
 - The kit's extra DRC rules have not been run on R7.
-- ``make views-check`` fails in ``capture`` and ``shift`` on R7: the
-  scan-mode model clocks the 76 ``axis0`` ports and three scan ports of
-  group 0 up to 0.435 ns late at slow, because it applies one divider
-  delay to every load of the ``clk_shift0`` driver net, and only one of
-  its three loads sits at the end of the long wire (``runs/views.rst``).
-  The ``func`` and ``bist`` models read back within 12 ps.
+- The scan-mode models of release 1.0 fail ``make views-check`` in
+  ``capture`` and ``shift`` on R7: they clock the 76 ``axis0`` ports and
+  three scan ports of group 0 up to 0.435 ns late at slow, because the
+  model session applied one divider delay to every load of the
+  ``clk_shift0`` driver net. The session fixed after the release passes
+  on R7 within 14 ps (``runs/views.rst``, section 3). The ``func`` and
+  ``bist`` models read back within 12 ps.
 - The SPEF views scale the extracted capacitance by 1.12 at slow and 0.88
   at fast, as the sign-off's timing does, because the kit's extraction
   rules hold one corner. Resistance is not scaled.

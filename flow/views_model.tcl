@@ -52,8 +52,15 @@ proc clock_arrival {pin_name clock side} {
 
 # The model relates a port only to clocks that enter at a port, and the
 # shift clocks are generated inside, at the divider's driver cells. In
-# the scan modes each shift tree is moved in this session onto the
-# clk_test port net and its clock is created there with its own phase.
+# the scan modes the input of each buffer driver is moved in this session
+# onto the clk_test port net and its clock is created there with its own
+# phase. The driver, its net and the tree below keep their cells and
+# parasitics, so every register of a group keeps its place in the tree
+# (R7's views, which moved the loads of the driver's net instead, lost
+# that net's wire and slew, up to 0.296 ns at group 0's port registers).
+# An inverting driver would turn the clock created at the port, so the
+# loads of an inverter's net are moved instead, as before, and keep the
+# error of that net's wire.
 # A source latency then restores the nominal delay of the divider that
 # the hand-off SDC states for a register of the group, derated as the
 # SDC derates the divider's cells, so the model gives the scan ports'
@@ -72,7 +79,7 @@ if {$mode in {capture shift}} {
     error "$sdc_file states the divider delay of [dict size $shift_clocks] shift clocks, not 4"
   }
 
-  # The moved trees load the clk_test net in this session only, so the
+  # The moved driver inputs load the clk_test net in this session only, so the
   # model takes the pin capacitance of the net as it is.
   tee -variable net_report -quiet {report_net -digits 4 clk_test}
   if {![regexp {Total capacitance: ([0-9.]+)} $net_report match test_capacitance]} {
@@ -85,18 +92,24 @@ if {$mode in {capture shift}} {
   set moved      [dict create]
   foreach group {0 1 2 3} {
     set driver [sta::sta_to_db_inst [get_cells "u_test_clocks.g_shift\[$group\].u_driver.g_cell.u_cell"]]
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tree_net [$iterm getNet]
-      }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set iterms [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set tree_net [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+      set iterms [lmap iterm [$tree_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    } else {
+      error "shift clock driver of group $group is a $master, neither buffer nor inverter"
     }
-    foreach iterm [$tree_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        $iterm disconnect
-        $iterm connect $test_net
-        dict lappend moved clk_shift$group [get_pins $name]
-      }
+    if {[llength $iterms] == 0} {
+      error "shift clock driver of group $group: no pin to move"
+    }
+    puts "clk_shift$group: $master driver, [llength $iterms] pins moved onto clk_test"
+    foreach iterm $iterms {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      $iterm disconnect
+      $iterm connect $test_net
+      dict lappend moved clk_shift$group [get_pins $name]
     }
   }
 }

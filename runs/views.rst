@@ -113,19 +113,50 @@ slow and 0.26 to 0.30 ns at fast. These are the ``axis0`` port registers
 and the row 0 merge lane registers at the ends of chains 2 and 3. The
 driver nets of R4 were not examined.
 
-No fix was made in this run. A divider delay taken at each load of the
-driver net, rather than once for each shift clock, is the likely fix. It
-has not been tried.
+No fix was made in that run.
 
-3 What is open
+3 Fix of the scan-mode model
+============================
+
+``flow/views_model.tcl`` now moves the input of each shift clock's
+buffer driver onto the ``clk_test`` port net, in place of the loads of
+the driver's output net. The driver, its net and the tree below keep
+their cells and SPEF parasitics, so each register keeps its own wire
+and edge behind the driver, and the one divider delay of each shift
+clock covers only the path from ``clk_test`` to the driver's input. The
+drivers of ``clk_shift2`` and ``clk_shift3`` are inverters
+(``sg13g2_inv_16``), which would turn a clock created at the port; for
+them the session moves the loads of the output net, as before. In R7
+that net has one load for each, so nothing of its wire is lost.
+
+The four scan-mode models of R7 were written again with the fixed
+session (one OpenROAD session for each mode and corner, one thread),
+and ``make views-check VIEWS_MODES="capture shift"`` was run on them
+with the LEF, netlist and hand-off SDC of R7's views unchanged
+(8 minutes at two threads):
+
+.. table:: Read-back of the R7 scan-mode views with the fixed model session
+
+   ============ ======= =========== ========== ========
+   Mode         Corner  Pairs       Largest    Verdict
+   ============ ======= =========== ========== ========
+   ``capture``  slow    1062        +0.014 ns  passed
+   ``capture``  fast    1062        +0.007 ns  passed
+   ``shift``    slow    1062        +0.014 ns  passed
+   ``shift``    fast    1062        +0.007 ns  passed
+   ============ ======= =========== ========== ========
+
+The ``func`` and ``bist`` models were not written again; the change
+touches only the scan modes' branch of the session.
+
+4 What is open
 ==============
 
-The scan-mode views of R7 fail their read-back on 79 ports, so the
-``capture`` and ``shift`` models must not be used for the ``axis0``
-ports and chains 2 and 3 until the model session is fixed. The read-back
-still leaves out the common clock path credit (0.211 ns at slow in the
-scan modes), which the model cannot give. The LEF, the Liberty and the
-hand-off SDC were read in OpenROAD only.
+The scan-mode views of R7 as first written (section 2) fail their
+read-back on 79 ports; those written with the fixed session (section 3)
+pass. The read-back still leaves out the common clock path credit
+(0.211 ns at slow in the scan modes), which the model cannot give. The
+LEF, the Liberty and the hand-off SDC were read in OpenROAD only.
 
 The project SDC's table of each port's worst slack shows -21.2 ns at
 slow for 18 inputs of the register port that have no load

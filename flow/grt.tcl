@@ -92,7 +92,11 @@ proc hold_clock_cells {status} {
 # timer and the merge lanes. Setup is repaired to the 90% figure.
 set setup_margin 0.10
 
-global_route -start_incremental
+# The repair's own incremental routes may pass through overflow: on R8's
+# first attempt the hold repair's route stopped on it (GRT-0232) after its
+# first pass. The route that ends each repair allows none, and stops the
+# stage with a congestion report where some is left.
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
@@ -108,7 +112,7 @@ foreach {corner delay} {slow max fast min slow min} {
   report_line [format "%-34s %10.3f ns" "after first repair, worst $delay slack, $corner" \
     [sta::worst_slack -$delay -corner $corner]]
 }
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations

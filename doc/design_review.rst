@@ -127,7 +127,7 @@ Layout R4 missed setup on the paths between the readers and the east
 strip (``runs/paths_r4.rst``). The read select, the reader compare and
 the aligner inputs were restructured in commit e6d5adf. The rows below
 keep the cases in the same form. Section 5 holds the review of the
-change, and no layout has been built from it.
+change. Layouts R5 and later are built from it.
 
 .. table:: Read path change
 
@@ -137,7 +137,8 @@ change, and no layout has been built from it.
    D1    high      On R4 the row 1 merge lane's chip select         Each reader drives 0 when it was not read, and   ``make bench`` and the sign-off bench check
                    reaches its eight-way multiplexer through        the lane ORs the eight readers into              on commit e6d5adf (12 runs, 2615 pixels per
                    ``sg13g2_buf_1`` buffers whose last gates drive  ``beat_data``. Read latency and the eight        kcycle as before). The ``bist`` run covers
-                   0.5 to 1.1 mm. Setup misses by 1.30 ns at slow.  credits are unchanged.                           the reader compare. Layout timing: not run.
+                   0.5 to 1.1 mm. Setup misses by 1.30 ns at slow.  credits are unchanged.                           the reader compare. Layout timing: R5 and
+                                                                                                                     R7 (``runs/signoff.rst``).
    D2    high      On R4 the compare of chip 15 misses by 1.14 ns   The key compare is registered in the reader,     ``make bench`` on commit e6d5adf, runs
                    and the status of chip 4 to the release by       and the statuses and row buses at the            ``skew``, ``errors`` and ``resets``.
                    0.83 ns, with wires of up to 1.3 mm in the same  aligner's inputs. The hold-off grows from four   ``make model``, cycle model with the reader

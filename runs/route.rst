@@ -754,3 +754,45 @@ the stage's ``func`` session).
 The final stage read -0.262 ns at the ``axis0_tdata[37]`` output and
 -0.052 ns inside chip 7's reader, with hold +0.098 ns at fast. The
 sign-off's reading is in ``signoff.rst``, section 16.
+
+19 Layout R8
+============
+
+Layout R8 was built by ``make signoff`` in a clone, from an empty build
+folder, at eight threads. It carries the RTL of commit 6ce05f6 (the tag
+queue's ``head_valid`` and the aligner's timer carry, ``runs/bench.rst``,
+section 12), the east port branch driver of trial C27 (commit 5b08101),
+the chain cut of commit 608bfd4 and the ECO's slew margin of commit
+64d4a67.
+
+The first attempt, at commit cae90d2, stopped in the global route
+stage. Setup repair had reached +0.055 ns at slow, and the hold repair
+(627 endpoints, worst -1.053 ns at fast at ``u_mbist.bist_address[3]``'s
+scan input) stopped in its first pass on ``GRT-0232``, the overflow of
+the resizer's own incremental route. R7's hold repair at this point had
+put in 677 buffers with no overflow. Commit 049465a lets the repairs'
+incremental routes pass through overflow (``global_route
+-start_incremental -allow_congestion``), while the route that ends each
+repair still allows none. The stages up to the clock tree were carried
+over by their hashes, and the global route stage ran again:
+
+.. table:: Global route stage of R8 against R7
+
+   ====================================  ===========  ===========
+   Figure                                R7           R8
+   ====================================  ===========  ===========
+   global route, setup at slow (ns)      -8.288       -8.483
+   after first repair, setup (ns)        -2.087       -1.758
+   hold buffers, first repair            677          417
+   end of stage, setup at slow (ns)      -1.352       +0.107
+   end of stage, hold at fast (ns)       -0.049       -0.518
+   overflow after each repair            0            0
+   ====================================  ===========  ===========
+
+The end of stage's hold misses at fast (-0.52 ns) lie on the scan
+order through the BIST stop synchronizer (``u_mbist.u_stopped_sync``,
+from one bit's stage to the next), in the ``clk_core`` and
+``clk_shift0`` groups. The second repair had read +0.031 ns just
+before, so they arose in the steps after it (antenna repair, fill and
+the stage's last estimate); which step was not traced. The ECO stage repairs hold in each mode's own
+constraints.

@@ -796,3 +796,41 @@ from one bit's stage to the next), in the ``clk_core`` and
 before, so they arose in the steps after it (antenna repair, fill and
 the stage's last estimate); which step was not traced. The ECO stage repairs hold in each mode's own
 constraints.
+
+The detailed route ended with no routing or antenna violation (three
+antenna rounds: 25, 3 and 0). The stage times of the second attempt
+follow; the stages up to the clock tree are those of the first.
+
+.. table:: Stage times of R8 (s, eight threads)
+
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+   Synthesis  Floorplan    PDN   GPL   Plac  CTS    GRT    Route  ECO    Final
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+   71         41           47    91    113   448    1,215  1,759  1,853  92
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+
+The ECO stage's two rounds read as follows (slow setup, fast hold, in
+the stage's ``func`` session; delay cells over both hold passes of all
+twelve mode and corner sessions).
+
+.. table:: ECO stage of R8
+
+   ======================  ===========  ===========
+   Figure                  Round 1      Round 2
+   ======================  ===========  ===========
+   routed setup (ns)       +0.236       +0.318
+   routed hold (ns)        -0.452       +0.080
+   drivers sized (slew)    4            0
+   delay cells             1,519        81
+   cells changed           1,524        81
+   nets routed again       2,325        142
+   repaired setup (ns)     +0.318       +0.318
+   repaired hold (ns)      +0.100       +0.100
+   routing violations      0            0
+   ======================  ===========  ===========
+
+In round 1 one driver whose slew lay within 5% of the limit had no
+larger size; round 2 found none. The final stage read +0.298 ns of
+setup at slow and +0.098 ns of hold at fast in ``func``, with no
+negative slack, against R7's -0.262 ns at the stream outputs. The
+sign-off's reading is in ``signoff.rst``, section 18.

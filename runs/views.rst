@@ -1,14 +1,14 @@
 .. --------------------------------------------------------------------
 .. views.rst
-.. Hand-off views of layout R7 and their read-back
+.. Hand-off views of R7 and R8 and their read-back
 .. --------------------------------------------------------------------
 
-==================================
-Hand-off views of layout R7
-==================================
+===================================
+Hand-off views of layouts R7 and R8
+===================================
 
-1 The run
-=========
+1 The run on R7
+===============
 
 Layout R7 was built by ``make signoff`` from commit a714d36. Its final
 database, GDS, netlist, SPEF files and fill rules were copied into a
@@ -149,8 +149,8 @@ with the LEF, netlist and hand-off SDC of R7's views unchanged
 The ``func`` and ``bist`` models were not written again; the change
 touches only the scan modes' branch of the session.
 
-4 What is open
-==============
+4 What was left open on R7
+==========================
 
 The scan-mode views of R7 as first written (section 2) fail their
 read-back on 79 ports; those written with the fixed session (section 3)
@@ -162,3 +162,130 @@ The project SDC's table of each port's worst slack shows -21.2 ns at
 slow for 18 inputs of the register port that have no load
 (``reg_addr[1:0]`` and ``reg_wdata[31:16]``). No path is timed from these
 ports, and the figure is not a miss.
+
+5 Views of layout R8
+====================
+
+5.1 The run
+-----------
+
+Layout R8 was built by ``make signoff`` from commit 7f0cba5, in a clone
+with an empty build folder. Its views were written in that build folder
+by ``make views -o gds FLOW_THREADS=4``, so that no flow stage ran, and
+read back there by ``make views-check FLOW_THREADS=4``, whose port
+sessions run at four threads as well. The view scripts are those of
+7f0cba5, which hold the fixed model session of section 3, so all eight
+models of R8 come from it. The GDS view is the flow's final GDS byte for
+byte.
+
+The netlist view shows that the fix keeps every register's wire on R8
+too. The ``clk_shift0`` driver net has three loads (the root buffer of
+chip 0's sub-tree and the branch buffers ``u_branch_0`` and
+``u_branch_1``), and all of them stay behind the driver in the model.
+The inverter drivers of ``clk_shift2`` and ``clk_shift3``, whose loads
+the session moves, have one load each.
+
+The chain description in the views was written by ``make
+scan-description`` on R8's database. It is not the committed
+``handoff/jerboa_fa.scan.json``, which is still R7's. R8 has one
+flip-flop more (``u_aligner.low_count_full``, in chain 4, which is 682
+long against 681), and chains 8 and 10 are 696 and 697 long against 697
+and 696.
+
+The run times are listed below.
+
+.. table:: Run times on R8
+
+   =====================  ============  ===========================================
+   Target                 Time          Result
+   =====================  ============  ===========================================
+   ``make views``         11 min 9 s    every view written, four modes, two corners
+   ``make views-check``   13 min 25 s   passed in every mode and corner
+   ``make views-cases``   under 1 s     case failed as expected
+   =====================  ============  ===========================================
+
+The time of ``make views-check`` is read from the file times of its
+output folder and log.
+
+5.2 Read-back
+-------------
+
+Every mode and corner of R8 passed, as listed below. The last column
+gives R7's largest difference, with the scan-mode models of the fixed
+session (section 3).
+
+.. table:: Read-back of the R8 views, against R7
+
+   ===========  ======  ==========  ==========  ========  ==========  ========
+   Mode         Corner  Pairs       Largest     Failures  Result      R7
+                        compared    difference                        largest
+   ===========  ======  ==========  ==========  ========  ==========  ========
+   ``func``     slow    996         +0.015 ns   0         passed      +0.012
+   ``func``     fast    996         +0.003 ns   0         passed      +0.003
+   ``bist``     slow    996         +0.015 ns   0         passed      +0.012
+   ``bist``     fast    996         +0.003 ns   0         passed      +0.003
+   ``capture``  slow    1,064       +0.028 ns   0         passed      +0.014
+   ``capture``  fast    1,064       +0.010 ns   0         passed      +0.007
+   ``shift``    slow    1,062       +0.028 ns   0         passed      +0.014
+   ``shift``    fast    1,062       +0.010 ns   0         passed      +0.007
+   ===========  ======  ==========  ==========  ========  ==========  ========
+
+In ``func`` and ``bist`` 35 pairs are bounded by exceptions and left out.
+From ``capture`` at slow::
+
+   ports      1064 port and side pairs compared, 0 bounded by exceptions and left out
+   difference largest +0.028 ns, tolerance 0.050 ns
+   hand-off   1064 of 1068 port and side pairs of the project SDC, slack -0.165 to +0.000 ns against it
+   VIEWS CHECK PASSED
+
+The 79 ports of group 0 that R7's first scan-mode models clocked late
+are within the tolerance. The check prints only the largest difference,
+so the capture read at slow was repeated in a copy of the check script
+with a tolerance of 20 ps, on copies of the views and port tables. It
+names four pairs, on the two inputs that are taken by a flip-flop on
+``clk_shift0`` ahead of the groups::
+
+   FAIL  rst_core_n: setup slack 13.130 ns from the model, 13.156 ns in the block (-0.025)
+   FAIL  rst_core_n: hold slack 4.483 ns from the model, 4.454 ns in the block (+0.028)
+   FAIL  scan_en: setup slack 14.486 ns from the model, 14.511 ns in the block (-0.025)
+   FAIL  scan_en: hold slack 3.359 ns from the model, 3.330 ns in the block (+0.028)
+
+Every other pair of that mode and corner is within 20 ps. Why these two
+inputs read twice R7's largest difference was not traced.
+
+The slack with the hand-off SDC agrees with the slack with the project
+SDC to 0.000 ns in ``func`` and ``bist``. On the shift clocks the
+hand-off SDC reads up to 0.165 ns lower at slow and 0.069 ns lower at
+fast, and never higher (R7: 0.211 and 0.085 ns).
+
+The port tables of the check also give R8's own port slack with the
+project SDC. No signal port misses setup or hold in any mode or corner,
+apart from the 18 unloaded inputs of section 4. The least setup slack
+of a signal port is 0.318 ns at slow (``axis0_tready``, in ``func`` and
+``bist``), and the least hold slack is 0.100 ns at fast
+(``axis1_tdata[13]``, in ``capture`` and ``shift``). R7 missed setup by
+up to 0.262 ns at five ``axis0`` outputs.
+
+5.3 Failure case
+----------------
+
+``make views-cases`` was run in the worktree's own build folder, on
+copies of R8's LEF, netlist, ``func`` slow Liberty and SDC and the
+``func`` slow port tables, with ``VIEWS_DIR`` and ``VIEWS_CHECK`` pointing
+at the copies and ``SCRIPTS_OPENROAD`` at two threads. The case failed
+as expected on the LEF without ``link_pause[3]``::
+
+   FAIL  link_pause[3]: no LEF pin
+   FAIL  link_pause[3]: no setup arc to clk_link in the model
+   FAIL  link_pause[3]: no hold arc to clk_link in the model
+   VIEWS CHECK FAILED: 3
+
+5.4 What is open
+----------------
+
+The read-back still leaves out the common clock path credit (0.165 ns
+at slow in the scan modes). The LEF, the Liberty and the hand-off SDC
+were read in OpenROAD only. The SPEF and physical netlist views were not
+read back. The committed chain description is R7's, and ``make views``
+copies the committed file, so views written from a checkout without
+``make scan-description`` on R8's database carry R7's chains.

@@ -15,10 +15,9 @@ is flat, carries its own power grid on Metal1, Metal5 and TopMetal1, and
 leaves TopMetal2 to the chip. It runs on four input clocks that are
 asynchronous to each other and has its own scan clocking and memory BIST.
 The block is not signed off. Every figure below names the routed layout
-that it comes from. The views and their figures are those of layout R7
-(commit a714d36, ``runs/views.rst``), and a figure that is still R4's
-(``runs/signoff.rst``, section 1) says so. The open items are listed in
-section 9.
+that it comes from. The views and their figures are those of layout R8
+(commit 7f0cba5, ``runs/views.rst``, section 5), and a figure that is
+still R7's says so. The open items are listed in section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``
@@ -54,21 +53,21 @@ antenna cells only.
 
 The block is 3116.16 um wide and 2086.56 um high, with its origin at the
 lower left corner. Every signal pin is a 0.20 x 0.72 um rectangle on the
-edge, on the layer that the pin placer chose. The pin groups of R7 are
+edge, on the layer that the pin placer chose. The pin groups of R8 are
 listed below, with the span of their centres along the edge, as the LEF
 gives them.
 
-.. table:: Signal pins of R7
+.. table:: Signal pins of R8
 
    ======================================  =====  =====  ==========  ====================
    Pins                                    Bits   Edge   Layer       Span (um)
    ======================================  =====  =====  ==========  ====================
-   ``link_*`` of lanes 0 to 7              144    west   Metal3      y 1337.28 to 1816.08
-   ``link_*`` of lanes 8 to 15             144    west   Metal3      y 400.68 to 881.58
-   ``clk_link``, ``rst_link_n``            2      west   Metal3      y 1106.28 to 1108.38
-   ``axis0_*``                             76     east   Metal3      y 1335.18 to 1492.68
-   ``axis1_*``                             76     east   Metal3, 5   y 795.48 to 883.68
-   ``clk_core``, ``rst_core_n``            2      east   Metal3      y 1106.28 to 1108.38
+   ``link_*`` of lanes 0 to 7              144    west   Metal3      y 1335.18 to 1816.08
+   ``link_*`` of lanes 8 to 15             144    west   Metal3      y 398.58 to 877.38
+   ``clk_link``, ``rst_link_n``            2      west   Metal3      y 1102.08 to 1104.18
+   ``axis0_*``                             76     east   Metal3      y 1333.08 to 1490.58
+   ``axis1_*``                             76     east   Metal3, 5   y 795.48 to 879.48
+   ``clk_core``, ``rst_core_n``            2      east   Metal3      y 1102.08 to 1104.18
    ``reg_*``, ``clk_reg``, ``rst_reg_n``   77     south  Metal2      x 2226.24 to 2454.24
    ``scan_*``, ``clk_test``                36     south  Metal2      x 2223.84 to 2492.64
    ======================================  =====  =====  ==========  ====================
@@ -76,7 +75,7 @@ gives them.
 Lane ``i`` keeps its 18 pins together, beside its own FIFO. The lanes of
 each channel alternate between the upper and lower SRAM rows (block
 specification, section 10), so the order along the west edge is not the
-lane order. ``axis1`` has 33 of its pins on Metal5.
+lane order. ``axis1`` has 35 of its pins on Metal5.
 
 2.2 Obstructions and keep-outs
 ------------------------------
@@ -86,7 +85,7 @@ ten TopMetal1 straps that carry the supply pins (section 3). No chip
 wiring may enter the block on these layers. TopMetal2 carries nothing of
 the block, and the chip may route over it, with the spacing of section
 3.2. The block's own fill lies inside the outline on the kit's fill
-data type (22), in the cell ``jerboa_fa_DEF_FILL``. In the GDS of R7 it
+data type (22), in the cell ``jerboa_fa_DEF_FILL``. In the GDS of R8 it
 covers Metal2 to TopMetal1, and Metal1 has none. The chip's fill on
 Metal1 to TopMetal1 must keep out of the block, and its TopMetal2 fill
 may cover it.
@@ -104,10 +103,10 @@ the north edge. The chip feeds each net through five taps on the north
 edge and five on the south edge, at the straps nearest to 10, 30, 50, 70
 and 90% of the width. The LEF gives each of these ten straps whole as a
 pin, so the chip can land its TopVia2 on the strap anywhere along its
-length. The straps of R7 are listed below, as ``make views`` found
+length. The straps of R8 are listed below, as ``make views`` found
 them.
 
-.. table:: Supply pin straps of R7 (TopMetal1, 5.0 um wide, full height)
+.. table:: Supply pin straps of R8 (TopMetal1, 5.0 um wide, full height)
 
    ===  =====================  =====================
    Tap  VDD, left edge (um)    VSS, left edge (um)
@@ -134,7 +133,7 @@ TopMetal2 belongs to the chip. Its lines over the block must keep the
 kit's rule TM2.bR: two lines that run side by side for more than 50 um,
 where one of them is wider than 5 um, must be at least 5 um apart. The
 rule holds for power straps and rings too. The block holds no TopMetal2
-shape (``make check-no-topmetal2`` on R7), so the rule depends on the
+shape (``make check-no-topmetal2`` on R8), so the rule depends on the
 chip's wiring alone.
 
 4 Clocks
@@ -162,18 +161,18 @@ synchronized inside the block. The clocks are listed below.
 
 The setup uncertainty is 3% of each period and the hold uncertainty is
 50 ps. The insertion delay of each tree, from the port to the earliest and
-the latest clock pin, is given below as the model of R7 states it for
+the latest clock pin, is given below as the model of R8 states it for
 the rising edge in ``func`` and ``bist``, without derates.
 
-.. table:: Clock insertion delay of R7 (ns, model arcs)
+.. table:: Clock insertion delay of R8 (ns, model arcs)
 
    ==============  ==============  ==============
    Clock           Slow, min-max   Fast, min-max
    ==============  ==============  ==============
-   ``clk_core``    1.14 to 3.84    0.49 to 2.03
-   ``clk_link``    1.80 to 3.27    0.81 to 1.57
-   ``clk_reg``     0.94 to 1.17    0.39 to 0.53
-   ``clk_test``    0.36 to 0.36    0.15 to 0.16
+   ``clk_core``    0.91 to 3.84    0.42 to 1.89
+   ``clk_link``    1.74 to 4.42    0.76 to 2.25
+   ``clk_reg``     1.01 to 1.36    0.42 to 0.62
+   ``clk_test``    0.35 to 0.36    0.15 to 0.16
    ==============  ==============  ==============
 
 5 Port timing
@@ -218,25 +217,25 @@ the maximum delays and early for the minimum delays. It is added to each
 input delay and taken off each output delay on that clock, since the
 chip's capture edge comes that much later, and the delays carry
 ``-source_latency_included``, so the timer adds no latency of its own.
-The arrivals of R7 are listed below, from the headers of its hand-off
+The arrivals of R8 are listed below, from the headers of its hand-off
 SDC files. The east ports count from the port and have none.
 
-.. table:: Clock arrival at the port registers of R7 (ns, late / early, with 5% derates)
+.. table:: Clock arrival at the port registers of R8 (ns, late / early, with 5% derates)
 
    ==============  ===================  ===================  =================================
    Clock           Slow                 Fast                 Modes
    ==============  ===================  ===================  =================================
-   ``clk_link``    2.886 / 2.603        1.351 / 1.220        ``func``, ``bist``
-   ``clk_reg``     1.221 / 1.102        0.515 / 0.465        ``func``, ``bist``
-   ``clk_test``    0.447 / 0.405        0.191 / 0.173        every mode
-   ``clk_shift0``  5.118 / 4.625        2.331 / 2.106        ``capture``, ``shift``
-   ``clk_shift1``  7.579 / 6.850        3.520 / 3.183        ``capture``, ``shift``
-   ``clk_shift2``  6.100 / 5.514        2.606 / 2.356        ``capture``, ``shift``
-   ``clk_shift3``  6.590 / 5.960        2.820 / 2.550        ``capture``, ``shift``
-   ``clk_shift0``  3.411 / 3.086        1.558 / 1.410        ``func``, ``bist``
-   ``clk_shift1``  2.954 / 2.673        1.445 / 1.307        ``func``, ``bist``
-   ``clk_shift2``  2.642 / 2.390        1.114 / 1.008        ``func``, ``bist``
-   ``clk_shift3``  2.634 / 2.383        1.227 / 1.110        ``func``, ``bist``
+   ``clk_link``    3.041 / 2.744        1.439 / 1.299        ``func``, ``bist``
+   ``clk_reg``     1.197 / 1.079        0.509 / 0.459        ``func``, ``bist``
+   ``clk_test``    0.446 / 0.404        0.190 / 0.172        every mode
+   ``clk_shift0``  5.771 / 5.221        2.740 / 2.479        ``capture``, ``shift``
+   ``clk_shift1``  5.409 / 4.885        2.494 / 2.252        ``capture``, ``shift``
+   ``clk_shift2``  5.011 / 4.525        2.202 / 1.991        ``capture``, ``shift``
+   ``clk_shift3``  5.422 / 4.898        2.316 / 2.093        ``capture``, ``shift``
+   ``clk_shift0``  2.018 / 1.826        0.724 / 0.655        ``func``, ``bist``
+   ``clk_shift1``  2.823 / 2.554        1.387 / 1.255        ``func``, ``bist``
+   ``clk_shift2``  2.549 / 2.307        1.151 / 1.041        ``func``, ``bist``
+   ``clk_shift3``  2.606 / 2.358        1.207 / 1.092        ``func``, ``bist``
    ==============  ===================  ===================  =================================
 
 In the functional modes the shift clocks stand still. No scan flip-flop
@@ -295,41 +294,32 @@ of every port with the block's own. The block's slack comes from the
 routed database with the same SDC, corner and SPEF, without the common
 clock path credit, which the model cannot give. A port whose block path
 is clocked and that has no arc in the model fails, and so does a
-difference of more than 50 ps. The results of R7 are listed below
-(``runs/views.rst``).
+difference of more than 50 ps. The results of R8 are listed below
+(``runs/views.rst``, section 5).
 
-.. table:: Read-back of the R7 views (make views-check)
+.. table:: Read-back of the R8 views (make views-check)
 
    ===========  ======  ==========  ==========  ========  ========
    Mode         Corner  Pairs       Largest     Failures  Result
                         compared    difference
    ===========  ======  ==========  ==========  ========  ========
-   ``func``     slow    996         +0.012 ns   0         passed
+   ``func``     slow    996         +0.015 ns   0         passed
    ``func``     fast    996         +0.003 ns   0         passed
-   ``bist``     slow    996         +0.012 ns   0         passed
+   ``bist``     slow    996         +0.015 ns   0         passed
    ``bist``     fast    996         +0.003 ns   0         passed
-   ``capture``  slow    1064        -0.435 ns   158       failed
-   ``capture``  fast    1064        -0.296 ns   158       failed
-   ``shift``    slow    1062        -0.435 ns   158       failed
-   ``shift``    fast    1062        -0.296 ns   158       failed
+   ``capture``  slow    1064        +0.028 ns   0         passed
+   ``capture``  fast    1064        +0.010 ns   0         passed
+   ``shift``    slow    1062        +0.028 ns   0         passed
+   ``shift``    fast    1062        +0.010 ns   0         passed
    ===========  ======  ==========  ==========  ========  ========
 
-The scan-mode models of R7 are wrong on 79 ports, on both sides. These
-are the 76 ``axis0`` ports, ``scan_in[3]``, ``scan_out[2]`` and
-``scan_out[3]``, whose registers lie on the row 0 branches of
-``clk_shift0``. The model clocks them 0.38 to 0.44 ns late at slow and
-0.26 to 0.30 ns at fast, because it gives every register of the group
-the divider delay of a register on another branch. In ``capture`` and
-``shift`` the chip must time these ports on the netlist and SPEF views
-with the hand-off SDC, not on the model. Every other port of the scan
-modes is within 50 ps.
-
-The model session was fixed after the release: it now moves the shift
-clock driver's input onto the ``clk_test`` port net and keeps the tree
-below the driver with its parasitics. The four scan-mode models of R7
-written by the fixed session read back within 14 ps at slow and 7 ps at
-fast on every port (``runs/views.rst``, section 3). ``make views`` at the
-commit of that fix gives these models.
+The models of R8 were written by the model session that moves each
+shift clock driver's input onto the ``clk_test`` port net and keeps the
+tree below the driver with its parasitics. The largest differences in
+``capture`` and ``shift`` are at ``rst_core_n`` and ``scan_en`` (up to
+28 ps at slow), and every other port of ``capture`` is within 20 ps at
+slow. The 79 ports of group 0 that the scan-mode models of release 1.0
+clocked late on R7 (section 9) read back within these figures on R8.
 
 ``make views-cases`` shows the check failing on a LEF with the pin
 ``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``).
@@ -338,15 +328,19 @@ The check also prints, unjudged, each port's slack with the hand-off SDC
 against its slack with the project SDC on the same routed database, for
 the ports without an exception. The hand-off side is taken without the
 common clock path credit, as above. In ``func`` and ``bist`` the two agree
-to within 0.001 ns on R7. On the shift clocks the hand-off SDC reads up
-to 0.211 ns lower at slow and 0.085 ns lower at fast, and never higher,
+to within 0.001 ns on R8. On the shift clocks the hand-off SDC reads up
+to 0.165 ns lower at slow and 0.069 ns lower at fast, and never higher,
 because the project SDC's reference registers earn the credit.
 
-The port slack of R7 itself is not met everywhere. With the project SDC
-five ``axis0`` outputs miss setup at slow in ``func`` and ``bist``, by up
-to 0.262 ns (``axis0_tdata[37]``). No port misses hold, and no port misses
-at fast or in the scan modes. Paths inside the block are not covered by
-these figures.
+The port slack of R8 itself, with the project SDC, is met at every
+signal port in every mode and corner (``make views-check`` on R8). The
+least setup slack is 0.318 ns at slow (``axis0_tready``, in ``func`` and
+``bist``) and the least hold slack 0.100 ns at fast (``axis1_tdata[13]``,
+in ``capture`` and ``shift``). The 18 inputs of the register port that
+have no load (``reg_addr[1:0]`` and ``reg_wdata[31:16]``) show -21.2 ns
+at slow in ``func`` and ``bist``, because no path is timed from them, and
+are not a miss. Paths inside
+the block are not covered by these figures.
 
 6 Resets
 ========
@@ -386,18 +380,18 @@ Every flip-flop outside the shift clock divider is a scan flip-flop, on
 sixteen chains in four groups. Group ``g`` holds chains ``4g`` to ``4g+3``
 and shifts on ``clk_shift<g>``, a quarter period after group ``g-1``, so
 that not every flip-flop switches on one edge. A lockup latch sits where
-a chain passes from one clock sub-tree to another. The chains of R7 are
+a chain passes from one clock sub-tree to another. The chains of R8 are
 listed below, from ``jerboa_fa.scan.json``, which names every element in
 shift order.
 
-.. table:: Scan groups of R7
+.. table:: Scan groups of R8
 
    =====  ==============  ========  ==============  ==================  ===========
    Group  Clock           Chains    Flip-flops      Chain lengths       Lockups
    =====  ==============  ========  ==============  ==================  ===========
    0      ``clk_shift0``  0 to 3    2,755           689, 689, 689, 688  8
-   1      ``clk_shift1``  4 to 7    2,724           681, 681, 681, 681  8
-   2      ``clk_shift2``  8 to 11   2,785           697, 696, 696, 696  10
+   1      ``clk_shift1``  4 to 7    2,725           682, 681, 681, 681  8
+   2      ``clk_shift2``  8 to 11   2,785           696, 696, 697, 696  10
    3      ``clk_shift3``  12 to 15  2,759           690, 690, 690, 689  8
    =====  ==============  ========  ==============  ==================  ===========
 
@@ -431,7 +425,7 @@ from it. The sequence is as follows.
 ``scan_en`` and ``scan_in`` are timed at 50% and ``scan_out`` at 40% of the
 shift period against the group's own clock. ``make check-scan-shift-sim``
 shifts a random pattern through all sixteen chains of the final netlist
-of R7 in this way and finds each chain's described length (16 of 16).
+of R8 in this way and finds each chain's described length (16 of 16).
 
 8 Memory BIST
 =============

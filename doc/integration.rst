@@ -122,9 +122,10 @@ The static IR drop is computed by the sign-off with the block fed only
 at the ends of these straps, 10 um at each edge. On R7 (sign-off run
 ``workload``) it is 0.41% of the supply on VDD (4.94 mV) and 0.39% on VSS
 (4.69 mV) at 61.26 mW for the functional workload, against 1.6% at the
-workload's power. On the shift workload (sign-off run ``shift_random``) it
-is 0.33% on VDD and 0.31% on VSS at 50.49 mW. The chip's own drop adds to the block's, so the
-chip's share is the rest of its budget.
+workload's power. On the shift workload (sign-off run ``shift_random`` on
+R8) it is 0.33% on VDD (3.94 mV) and 0.31% on VSS (3.70 mV) at
+50.57 mW. The chip's own drop adds to the block's, so the chip's share
+is the rest of its budget.
 
 3.2 TopMetal2 over the block
 ----------------------------

@@ -14,10 +14,13 @@ Jerboa-FA is delivered as one hard block, ``jerboa_fa``, in IHP SG13G2. It
 is flat, carries its own power grid on Metal1, Metal5 and TopMetal1, and
 leaves TopMetal2 to the chip. It runs on four input clocks that are
 asynchronous to each other and has its own scan clocking and memory BIST.
-The block is not signed off. Every figure below names the routed layout
-that it comes from. The views and their figures are those of layout R8
-(commit 7f0cba5, ``runs/views.rst``, section 5), and a figure that is
-still R7's says so. The open items are listed in section 9.
+The block is not signed off. On R8 the sign-off run ``workload`` gives
+the verdict PASS, and the project's clock tree check fails (core
+insertion 3.773 ns at slow against 3.0 ns, and shift group skew up to
+1.595 ns at slow and 0.967 ns at fast against 0.6 ns). Every figure below names the routed layout that it
+comes from. The views and their figures are those of layout R8
+(commit 7f0cba5, ``runs/views.rst``, section 5). The open items of
+section 9 are those of release 1.0, on layout R7.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``
@@ -119,9 +122,9 @@ them.
    ===  =====================  =====================
 
 The static IR drop is computed by the sign-off with the block fed only
-at the ends of these straps, 10 um at each edge. On R7 (sign-off run
-``workload``) it is 0.41% of the supply on VDD (4.94 mV) and 0.39% on VSS
-(4.69 mV) at 61.26 mW for the functional workload, against 1.6% at the
+at the ends of these straps, 10 um at each edge. On R8 (sign-off run
+``workload``) it is 0.41% of the supply on VDD (4.91 mV) and 0.39% on VSS
+(4.65 mV) at 61.29 mW for the functional workload, against 1.6% at the
 workload's power. On the shift workload (sign-off run ``shift_random`` on
 R8) it is 0.33% on VDD (3.94 mV) and 0.31% on VSS (3.70 mV) at
 50.57 mW. The chip's own drop adds to the block's, so the chip's share
@@ -459,10 +462,10 @@ The procedure is as follows.
 After BIST every chip resynchronizes and the aligner acquires, so the
 streams start again with line 0 of a new frame. A start while BIST runs,
 or while the core domain is in reset, is ignored. DONE is cleared by the
-next start and by a core reset. On the final netlist of R7 the sign-off's
+next start and by a core reset. On the final netlist of R8 the sign-off's
 ``gatesim`` check passed the testbench's ``bist`` and ``bist_late`` tests
-with four seeds each, and the other ten tests too (sign-off run
-``workload`` on R7, 48 of 48 runs on the final netlist).
+in four runs each, and the other ten tests too (sign-off run
+``workload`` on R8, 48 of 48 runs on the final netlist).
 
 9 Open items
 ============

@@ -317,12 +317,12 @@ difference of more than 50 ps. The results of R8 are listed below
    ``shift``    fast    1062        +0.010 ns   0         passed
    ===========  ======  ==========  ==========  ========  ========
 
-The models of R8 were written by the model session that moves each
-shift clock driver's input onto the ``clk_test`` port net and keeps the
-tree below the driver with its parasitics. The largest differences in
-``capture`` and ``shift`` are at ``rst_core_n`` and ``scan_en`` (up to
-28 ps at slow), and every other port of ``capture`` is within 20 ps at
-slow. The 79 ports of group 0 that the scan-mode models of release 1.0
+The scan-mode models of R8 keep the tree below each shift clock driver
+with its parasitics and take one divider delay only for the path from
+``clk_test`` to the driver (``runs/views.rst``, section 3). The largest
+differences in ``capture`` and ``shift`` are at ``rst_core_n`` and
+``scan_en``, up to 28 ps at slow. Every other port of ``capture`` is
+within 20 ps at slow. The 79 ports of group 0 that the scan-mode models of release 1.0
 clocked late on R7 (section 9) read back within these figures on R8.
 
 ``make views-cases`` shows the check failing on a LEF with the pin
@@ -343,8 +343,7 @@ least setup slack is 0.318 ns at slow (``axis0_tready``, in ``func`` and
 in ``capture`` and ``shift``). The 18 inputs of the register port that
 have no load (``reg_addr[1:0]`` and ``reg_wdata[31:16]``) show -21.2 ns
 at slow in ``func`` and ``bist``, because no path is timed from them, and
-are not a miss. Paths inside
-the block are not covered by these figures.
+are not a miss. Paths inside the block are not covered by these figures.
 
 6 Resets
 ========

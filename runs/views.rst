@@ -176,7 +176,8 @@ read back there by ``make views-check FLOW_THREADS=4``, whose port
 sessions run at four threads as well. The view scripts are those of
 7f0cba5, which hold the fixed model session of section 3, so all eight
 models of R8 come from it. The GDS view is the flow's final GDS byte for
-byte.
+byte, and its SHA-256 is the one that the report of sign-off run
+``workload`` gives for the GDS whose DRC and LVS passed.
 
 The netlist view shows that the fix keeps every register's wire on R8
 too. The ``clk_shift0`` driver net has three loads (the root buffer of

@@ -270,7 +270,7 @@ up to 0.262 ns at five ``axis0`` outputs.
 5.3 Failure case
 ----------------
 
-``make views-cases`` was run in the worktree's own build folder, on
+``make views-cases`` was run in a build folder of its own, on
 copies of R8's LEF, netlist, ``func`` slow Liberty and SDC and the
 ``func`` slow port tables, with ``VIEWS_DIR`` and ``VIEWS_CHECK`` pointing
 at the copies and ``SCRIPTS_OPENROAD`` at two threads. The case failed

@@ -282,11 +282,12 @@ architecture, and the rows below give each case with its cover.
                    distance, ``head_valid`` and the reader's pop    pair of valid codes. Both pointers hold only     ``make bench-depths`` (2, 3 and 4).
                    into ``match_frame``.                            valid codes, and an assertion checks the         ``make assert-cases``:
                                                                     synchronized one outside read clears.            ``tag_queue_clear_bad_code``. Layout
-                                                                                                                     timing: not run.
+                                                                                                                     timing: R8, setup met (+0.298 ns,
+                                                                                                                     ``runs/signoff.rst``, section 18).
    P2    low       The ECO trials on R5 miss setup by 0.075 ns      The carry is a flip-flop loaded one count        Sign-off bench, coverage and mutants on
                    from ``timer_count[2]`` to ``timer_count[15]``,  ahead and cleared with the count, and an         commit 6ce05f6. ``make assert-cases``:
-                   where the low byte's all-ones compare enables    assertion holds it to the all-ones compare.      ``aligner_late_carry``. Layout timing: not
-                   the high byte in the same cycle.                                                                  run.
+                   where the low byte's all-ones compare enables    assertion holds it to the all-ones compare.      ``aligner_late_carry``. Layout timing:
+                   the high byte in the same cycle.                                                                  R8, setup met.
    ====  ========  ===============================================  ===============================================  ===========================================
 
 7 State of the covering runs

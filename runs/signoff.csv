@@ -5,16 +5,16 @@ jerboa_fa-workload,bench_shift_end_ns,18034
 jerboa_fa-workload,bench_shift_start_ns,2044
 jerboa_fa-workload,bench_workload_end_ns,287690
 jerboa_fa-workload,bench_workload_start_ns,70196
-jerboa_fa-workload,cell_area_um2,1.21772e+06
+jerboa_fa-workload,cell_area_um2,1.20821e+06
 jerboa_fa-workload,core_area_um2,6.38977e+06
 jerboa_fa-workload,die_area_um2,6.50205e+06
-jerboa_fa-workload,excepted_endpoints,5216
+jerboa_fa-workload,excepted_endpoints,5200
 jerboa_fa-workload,exceptions,34
-jerboa_fa-workload,hold_slack_ns,0.094225
+jerboa_fa-workload,hold_slack_ns,0.098183
 jerboa_fa-workload,max_delays_ns,100.763
 jerboa_fa-workload,period_ns,8.68
-jerboa_fa-workload,power_mw,61.2619
-jerboa_fa-workload,setup_slack_ns,-0.261774
-jerboa_fa-workload,synth_cells,42170
-jerboa_fa-workload,timed_endpoints,148716
-jerboa_fa-workload,wire_length_um,6.0709e+06
+jerboa_fa-workload,power_mw,61.2936
+jerboa_fa-workload,setup_slack_ns,0.297632
+jerboa_fa-workload,synth_cells,42112
+jerboa_fa-workload,timed_endpoints,148738
+jerboa_fa-workload,wire_length_um,6.04183e+06

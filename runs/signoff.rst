@@ -708,3 +708,95 @@ By then it had passed ``lock``, ``design``, ``size``, ``structure``,
 ``bench``, ``crossings``, ``power``, ``grid``, ``rtl`` and ``macros``, as the
 sign-off run had. Its verdict could not have been a pass, since ``slack``
 and ``electrical`` miss on R7, but it is not recorded.
+
+18 The whole run on layout R8
+=============================
+
+``make signoff`` was run in a clone from an empty build folder, at eight
+threads (``runs/route.rst``, section 19). Its first attempt, at commit
+cae90d2, stopped in the global route stage; the second, at commit
+049465a and then 7f0cba5, carried over the stages up to the clock tree
+by their hashes. Commit 7f0cba5 differs from 049465a only in
+``signoff/pending``, from which it takes the slack and electrical rows
+of R7. The sign-off run, ``signoff run signoff/jerboa_fa.toml -j 8
+--record``, ran beside the shift workload's power and IR run (``-j 4``)
+and the project's scripts, as ``make signoff`` now starts them, and
+ended after 4,309 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS jerboa_fa-workload: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The shift workload run ended with ``SIGNOFF PARTIAL`` (its two checks,
+``power`` and ``ir``, passed). Setup is met in every mode at every corner
+(worst +0.298 ns in ``func`` and ``bist`` at slow, +1.109 ns in
+``capture``), and hold too (worst +0.098 ns at fast in every mode).
+
+.. table:: Sign-off figures of R8 against R7
+
+   ================================  ==================  ==================
+   Figure                            R7                  R8
+   ================================  ==================  ==================
+   setup, worst (ns)                 -0.262              +0.298
+   hold, worst (ns)                  +0.094              +0.098
+   slew pins over the limit          7                   0
+   clock pin slew, worst (ps)        \-                  139.2
+   cell area (um2)                   1,217,724           1,208,211
+   wire length (um)                  6,070,900           6,041,831
+   power, workload (mW)              61.26               61.29
+   IR drop, workload, VDD            0.41%               0.41% (4.91 mV)
+   power, shift workload (mW)        50.49               50.57
+   IR drop, shift workload, VDD      0.33%               0.33% (3.94 mV)
+   mutants, all and control          28 of 30, 18 of 20  27 of 30, 18 of 20
+   coverage, lines and branches      99.29%, 98.57%      99.29%, 98.57%
+   ================================  ==================  ==================
+
+The mutant survivors are those of R7 with one more, the stuck bit of the
+tag queue's ``read_held`` distance that ``runs/bench.rst`` (section 12)
+lists since the RTL of commit c5300f1. The ``rtl`` check notes, as on
+R7, that 3 of 38,296 compare points rest on 20,000 random cycles rather
+than a proof. The ``drc`` check ran the kit's main rules only, and notes
+that density was not checked.
+
+.. table:: Own scripts on R8
+
+   ======================  ==========================================================
+   Script                  Result
+   ======================  ==========================================================
+   clock tree              FAIL: insertion 3.773 ns at ``u_aligner.status_held[12]``,
+                           mean 2.653 ns; shift skew 1.595, 1.089, 0.949 and 0.875 ns
+                           at slow and 0.967, 0.692, 0.565 and 0.346 ns at fast; east
+                           port registers 1.295 ns on the mean
+   hold buffers            PASS, 2.78% of cell area (2,108 cells, 739 of them at
+                           SRAM inputs)
+   utilization             PASS, 52.41% at the start, 56.63% final
+   pause latency           PASS, 57.7 ns at slow, 54.7 ns at fast
+   no TopMetal2            PASS
+   clock slew              no clock slew limit in the constraints, nothing to judge
+   four-state              PASS
+   scan shift              PASS, 16 of 16 chains
+   ======================  ==========================================================
+
+The latest pins of shift group 0 are the BIST stop synchronizer's. An
+OpenROAD session on the final database in ``capture`` at slow shows
+where their clock comes late::
+
+   0.957    0.152    0.282    5.777 ^ clkbuf_2_3_0_mbist_clock/X (sg13g2_buf_16)
+   0.038    0.094    1.235    7.012 ^ clkbuf_4_13__f_mbist_clock/X (sg13g2_buf_16)
+                     0.002    7.013 ^ u_mbist.u_stopped_sync.g_bit[3].u_stage1/CLK
+
+The BIST clock's second-level buffer drives 0.957 pF, and its far loads
+see 1.2 ns of wire. The synchronizer's bits are placed near the chips
+whose status they take, across the die, under the one BIST sub-tree
+root. This is the same kind of spread as the aligner's registers behind
+the core insertion miss; both stay in ``signoff/pending``.
+
+While the sign-off run went on, ``make views`` was first started in the
+same clone at two threads. The stage hashes hold the thread count, so it
+rebuilt synthesis and the stages up to the clock tree at two threads,
+and it was stopped in the global route stage before it reached the
+routed stages. The sign-off's inputs were not touched: the final
+database, GDS, netlists and SPEF kept their times, and the two-thread
+``1_synth.v`` is the same in content as the eight-thread one of the same
+RTL. The views were then made with ``make views -o gds``
+(``runs/views.rst``).

@@ -830,13 +830,13 @@ the west and east strips, which gives 55.20 um and 198.19 um.
 12.7 Scan chains
 ----------------
 
-The block has 11,023 scan flip-flops, which is 2,756 for a quarter and
-689 for a chain. The groups of the current RTL hold 2,755, 2,724, 2,785
-and 2,759 scan flip-flops (at most 1.2% from a quarter, in the stitching
-that ``make check-floorplan`` checked at commit d4fc830), so their chains
-are 688 or 689, 681, 696 or 697, and 689 or 690 flip-flops long. The
-longest chain shifts in 697 shift clock periods, 27.9 us at 25 MHz. No
-layout has been built with these groups yet. Layout R5, which had the
+The block has 11,024 scan flip-flops, which is 2,756 for a quarter and
+689 for a chain. The groups of the current RTL hold 2,755, 2,725, 2,785
+and 2,759 scan flip-flops (at most 1.1% from a quarter), and each group is
+cut into four chains that differ by one flip-flop at most. On layout R8
+the chains are 688 or 689, 681 or 682, 696 or 697, and 689 or 690
+flip-flops long (``handoff/jerboa_fa.scan.json``). The longest chain
+shifts in 697 shift clock periods, 27.9 us at 25 MHz. Layout R5, which had the
 groups of the earlier RTL (2,658, 2,821, 2,817 and 2,727, up to 3.6%
 from a quarter), stitched chains of 663 to 706 flip-flops with 34 lockup
 latches (its chain stage report).

@@ -187,11 +187,10 @@ The inverter drivers of ``clk_shift2`` and ``clk_shift3``, whose loads
 the session moves, have one load each.
 
 The chain description in the views was written by ``make
-scan-description`` on R8's database. It is not the committed
-``handoff/jerboa_fa.scan.json``, which is still R7's. R8 has one
-flip-flop more (``u_aligner.low_count_full``, in chain 4, which is 682
-long against 681), and chains 8 and 10 are 696 and 697 long against 697
-and 696.
+scan-description`` on R8's database, and is the committed
+``handoff/jerboa_fa.scan.json``. Against R7's it has one flip-flop more
+(``u_aligner.low_count_full``, in chain 4, which is 682 long against
+681), and chains 8 and 10 are 696 and 697 long against 697 and 696.
 
 The run times are listed below.
 
@@ -287,6 +286,5 @@ as expected on the LEF without ``link_pause[3]``::
 The read-back still leaves out the common clock path credit (0.165 ns
 at slow in the scan modes). The LEF, the Liberty and the hand-off SDC
 were read in OpenROAD only. The SPEF and physical netlist views were not
-read back. The committed chain description is R7's, and ``make views``
-copies the committed file, so views written from a checkout without
-``make scan-description`` on R8's database carry R7's chains.
+read back. ``make views`` copies the committed chain description, which
+is R8's; a later layout needs ``make scan-description`` first.

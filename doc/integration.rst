@@ -19,8 +19,8 @@ the verdict PASS, and the project's clock tree check fails (core
 insertion 3.773 ns at slow against 3.0 ns, and shift group skew up to
 1.595 ns at slow and 0.967 ns at fast against 0.6 ns). Every figure below names the routed layout that it
 comes from. The views and their figures are those of layout R8
-(commit 7f0cba5, ``runs/views.rst``, section 5). The open items of
-section 9 are those of release 1.0, on layout R7.
+(commit 7f0cba5, ``runs/views.rst``, section 5), the layout of release
+1.1. The open items are listed in section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``
@@ -471,22 +471,21 @@ in four runs each, and the other ten tests too (sign-off run
 
 The following items are open for the chip.
 
-- R7, the layout of release 1.0, is not signed off. Functional setup
-  misses by 0.052 ns at slow at one register inside chip 7, and five
-  stream outputs of row 0 miss their setup budget by up to 0.262 ns.
-  Seven pins on the BIST select broadcast exceed the slew limit by up to
-  0.066 ns at slow. Hold is met in every mode and corner. The core
-  insertion delay is 4.08 ns at slow against 3.0 ns, and the skew within
-  the shift groups is up to 1.38 ns against 0.6 ns. Every miss is listed
-  in ``signoff/pending``.
-- The kit's extra DRC rules have not been run on R7.
-- The scan-mode models of release 1.0 fail ``make views-check`` in
-  ``capture`` and ``shift`` on R7: they clock the 76 ``axis0`` ports and
-  three scan ports of group 0 up to 0.435 ns late at slow, because the
-  model session applied one divider delay to every load of the
-  ``clk_shift0`` driver net. The session fixed after the release passes
-  on R7 within 14 ps (``runs/views.rst``, section 3). The ``func`` and
-  ``bist`` models read back within 12 ps.
+- R8, the layout of release 1.1, passes the sign-off run on the
+  sustained workload (``SIGNOFF PASS``) and its power and IR checks on
+  the shift workload. The project's clock tree script fails: the core
+  insertion delay is 3.77 ns at slow against 3.0 ns, and the skew within
+  the shift groups is up to 1.60 ns at slow against 0.6 ns. Both are
+  listed in ``signoff/pending``. Setup and hold are met in every mode
+  and corner, so these misses cost no slack in the block, but the chip
+  must time the scan modes with the block's own latencies (section 5).
+- The kit's extra DRC rules have not run to their end on any layout. On
+  R8 the main rules and four of the six extra parts are clean, and parts
+  0 and 4 did not finish (``doc/signoff.rst``).
+- The scan-mode models of release 1.0 (R7) clock 79 group 0 ports up to
+  0.435 ns late and must not be used. The views of R8 were written by
+  the fixed model session and read back within 28 ps in every mode and
+  corner (``runs/views.rst``).
 - The SPEF views scale the extracted capacitance by 1.12 at slow and 0.88
   at fast, as the sign-off's timing does, because the kit's extraction
   rules hold one corner. Resistance is not scaled.

@@ -800,3 +800,19 @@ database, GDS, netlists and SPEF kept their times, and the two-thread
 ``1_synth.v`` is the same in content as the eight-thread one of the same
 RTL. The views were then made with ``make views -o gds``
 (``runs/views.rst``).
+
+19 The release run on R8
+========================
+
+``signoff run signoff/jerboa_fa.toml --release -j 8`` was run on R8 in
+the same clone after the sign-off run, beside ``make
+signoff-drc-extra`` at four jobs, and ended after 3,959 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS jerboa_fa-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are those of section 18, and its ``record`` check found the
+21 recorded figures within 2% of ``runs/signoff.csv``, which the
+sign-off run had written. The kit's extra DRC rules are not part of it
+(``doc/signoff.rst``).

@@ -8,94 +8,77 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Routed layout R7, Metal2 to Metal5](runs/layout_routed.png)
+![Routed layout R8, Metal2 to Metal5](runs/layout_routed.png)
 
 ## Status
 
-**Release 1.0 is commit a714d36, layout R7. The block is not signed off.**
+**Release 1.1 is layout R8, built at commit 7f0cba5. `signoff` gives
+SIGNOFF PASS on the sustained workload. The project's clock tree script
+fails, so the block is not closed.**
 
-`make signoff` was run in a clone of the release commit from an empty
-build folder, at eight threads (`runs/route.rst`, section 18). The stages
-up to the global route ran at commit b44a76d and the detailed route at
-213409c; their inputs are the same in content at a714d36, so the stage
-hashes carried them over. The sign-off run on the sustained workload
-ended with
+`make signoff` was run in a clone from an empty build folder, at eight
+threads (`runs/route.rst`, section 19; `runs/signoff.rst`, section 18).
+Its sign-off run on the sustained workload ended with
 
-    SIGNOFF FAIL jerboa_fa-workload (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jerboa_fa-workload: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The power and IR run on the shift workload and the project's scripts
-were started by hand beside it, with the commands that `make signoff`
-gives them, so as to finish within the session. `make signoff`'s own
-shift workload step then stopped on that run's folder (`SIGNOFF ERROR`),
-and its script step was stopped as a repeat. `signoff run --release` on
-the same layout, run beside the sign-off run at four jobs, had not ended
-when these results were landed and was stopped with no verdict. It had
-passed lock, design, size, structure, lvs, drc, equiv, antenna,
-placement, coverage, bench, crossings, power, grid, rtl and macros, and
-had not reported slack, electrical, mutants, gatesim or clocks
-(`runs/signoff.rst`, section 17).
+and the power and IR run on the shift workload passed both its checks
+(`SIGNOFF PARTIAL`, since it runs only those two). The release run,
+`signoff run signoff/jerboa_fa.toml --release -j 8` on the same layout,
+ended after 3,959 s with
 
-Every check of the sign-off run passes except those below, which are
-listed in `signoff/pending` with their attempts. The records are `runs/signoff.rst` (sections 16 and 17) and
-`runs/signoff.csv`.
+    SIGNOFF PASS jerboa_fa-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-- Setup: one path inside chip 7 (-0.052 ns) and five stream outputs of
-  row 0 (-0.262 ns). The east port branch of R7 is driven by a `mux2_2`.
-  Commit 5b08101, after the release, drives it from a `buf_16`; at global
-  route that read +0.225 ns on the stream outputs against +0.107 ns for
-  R7, and it has not been routed.
-- Slew: seven pins over the limit at slow by up to 0.066 ns, on the BIST
-  select broadcast into chip 4's reader.
-- Core clock insertion 4.08 ns against 3.0 ns, and skew within the shift
-  groups up to 1.38 ns against 0.6 ns (`make check-clock-tree`).
-- The kit's extra DRC rules (`make signoff-drc-extra`) were not run on
-  R7. A run on R5 was stopped after two of its six parts had finished
-  with no violation (`doc/signoff.rst`).
-- The hand-off views of R7 read back within 12 ps in `func` and `bist`,
-  but `make views-check` fails in `capture` and `shift` on 79 ports of
-  group 0, which the scan-mode model clocks up to 0.435 ns late
-  (`runs/views.rst`).
+(its `record` check compares the figures with `runs/signoff.csv`).
 
-The CI run (`.ci/run` with an empty HOME) of the commit after these
-records fails its floorplan check: with the RTL commits below, the
-chains of group 2 come out 695 to 697 flip-flops long at the CI
-placement, against the rule of one flip-flop. It passed last at commit
-f7a6cd2, before the release; the release commit's own CI was not run.
+Two targets stay open in `signoff/pending`, each with its attempts, and
+`make check-clock-tree` fails on them:
 
-Hold is met in every mode and corner on R7, after the two-round ECO
-stage. After the release, commits c5300f1 and 6ce05f6 shorten the tag
-queue's `head_valid` and the aligner's timer carry in the RTL; they pass
-the bench, coverage and mutants (27 of 30, `runs/bench.rst`, section 12)
-and are in no layout yet.
+- Core clock insertion 3.77 ns at slow against 3.0 ns, at the aligner's
+  status registers, which sit beside their readers across the die under
+  one sub-tree root.
+- Skew within the shift groups 1.60, 1.09, 0.95 and 0.88 ns at slow
+  against 0.6 ns. Group 0's latest pins are the BIST stop synchronizer's,
+  1.2 ns of wire behind one BIST clock buffer.
 
-| Target | Limit | Measured on R7 | Run |
+Release 1.0 (commit a714d36, layout R7) missed setup by 0.262 ns and the
+slew limit on seven pins; R8 meets both. The kit's extra DRC rules
+(`make signoff-drc-extra`) have not run to their end on any layout: on
+R8 and on R7 the main rules and four of the six extra parts finished
+with no violation, and parts 0 and 4 were still running when these
+records were landed (`doc/signoff.rst`).
+
+| Target | Limit | Measured on R8 | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R7 run |
-| Setup, every mode, slow | 0 or more | missed: func and bist -0.052 ns (1 endpoint), stream outputs -0.262 ns (5 ports); capture and shift met | signoff slack, R7 |
-| Hold, every mode, slow, typical and fast | 0 or more | met | signoff slack, R7 |
-| Core insertion delay, slow | 3.0 ns or less | 4.08 ns (mean 2.74 ns) | `make check-clock-tree`, R7 |
-| Skew within each shift group | 0.6 ns or less | 1.06, 1.32, 0.71 and 1.38 ns at slow; 0.77, 0.88, 0.39 and 0.55 ns at fast | `make check-clock-tree`, R7 |
-| East port registers, insertion at slow | about 1.5 ns (plan) | 1.57 ns mean | `make check-clock-tree`, R7 |
-| Clock pin slew, port register spread | 150 ps, 1.2 ns | met | signoff clocks, R7 |
-| Slew, capacitance and fanout | Liberty and SDC limits | 7 slew pins over by up to 0.066 ns at slow; capacitance and fanout met | signoff electrical, R7 |
-| Hold buffers | under 10% of cell area | 3.40% (2,585 cells) | `make check-hold-buffers`, R7 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.41% at 61.26 mW on `test=workload`, 0.33% at 50.49 mW on `test=shift_random` | signoff ir, R7 |
-| FIFO write to `link_pause` | 95.5 ns | 57.1 ns at slow | `make check-pause-latency`, R7 |
-| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.78%) | `make check-utilization`, R7 |
-| No TopMetal2 | none | none | `make check-no-topmetal2`, R7 |
-| Global route overflow | none | 0 | R7 |
-| Routing and antenna violations | none | 0 and 0 | R7, signoff routing and antenna |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules not run on R7 | signoff lvs and drc, R7 |
-| BIST in gate-level simulation | passes | passes, 24 of 24 runs, the stuck-cell BIST runs among them | signoff gatesim, R7 |
-| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R7 |
-| Control outputs known after reset | no X | none | `make check-four-state-sim`, R7 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 18 of 20 (survivors 12 and 15, dropped resets; 106 and 108 in control) | signoff mutants, R7 |
-| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R7 |
-| Views read back against the block's port slack | within 50 ps | `func`, `bist`: 12 ps; `capture`, `shift`: fail on 79 ports, up to 0.435 ns | `make views-check`, R7 |
+| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R8 run |
+| Setup, every mode, slow | 0 or more | +0.298 ns (`func`, `bist`), +1.109 ns (`capture`), +1.310 ns (`shift`) | signoff slack, R8 |
+| Hold, every mode, slow, typical and fast | 0 or more | +0.098 ns at fast | signoff slack, R8 |
+| Core insertion delay, slow | 3.0 ns or less | missed: 3.77 ns (mean 2.65 ns) | `make check-clock-tree`, R8 |
+| Skew within each shift group | 0.6 ns or less | missed: 1.60, 1.09, 0.95 and 0.88 ns at slow; 0.97, 0.69, 0.57 and 0.35 ns at fast | `make check-clock-tree`, R8 |
+| East port registers, insertion at slow | about 1.5 ns (plan) | 1.30 ns mean | `make check-clock-tree`, R8 |
+| Clock pin slew, port register spread | 150 ps, 1.2 ns | 139 ps; met | signoff clocks, R8 |
+| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R8 |
+| Hold buffers | under 10% of cell area | 2.78% (2,108 cells) | `make check-hold-buffers`, R8 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.41% at 61.29 mW on `test=workload`, 0.33% at 50.57 mW on `test=shift_random` | signoff ir, R8 |
+| FIFO write to `link_pause` | 95.5 ns | 57.7 ns at slow | `make check-pause-latency`, R8 |
+| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.63%) | `make check-utilization`, R8 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R8 |
+| Global route overflow | none | 0 | R8 |
+| Routing and antenna violations | none | 0 and 0 | R8, signoff routing and antenna |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules: four of six parts clean, two unfinished | signoff lvs and drc, R8; `make signoff-drc-extra`, R8 |
+| BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R8 |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R8 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R8 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 and 108 in control) | signoff mutants, R8 |
+| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R8 |
+| Views read back against the block's port slack | within 50 ps | every mode and corner, largest 28 ps (`capture` and `shift` at slow) | `make views-check`, R8 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
-Open items are listed in `signoff/pending`. The level is flat, so flat
-timing across a hierarchy does not apply.
+The CI run (`.ci/run`) of release 1.0's successors failed its floorplan
+check on the chain lengths of group 2; commit 608bfd4 cuts the chains so
+that they differ by one flip-flop at most, and the floorplan check
+passes on the CI placement. Open items are listed in `signoff/pending`.
+The level is flat, so flat timing across a hierarchy does not apply.
 
 ## Documents
 
@@ -147,4 +130,6 @@ sign-off command: only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff-scripts`, `make script-cases` | The project's own scripts, and each of them on its bad input |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the
-committed files.
+committed files. A stage's hash holds the flow's thread count
+(`FLOW_THREADS`, 8 by default), so a target run with another count redoes
+the flow; on a finished build, make the views with `make views -o gds`.

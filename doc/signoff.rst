@@ -21,11 +21,26 @@ false``), as a release of a design of over 10,000 cells does, because two
 of their parts ran for over four hours on this layout; the command notes
 it in every run. ``make signoff-drc-extra`` runs the extra rules with
 ``signoff/jerboa_fa_drc_extra.toml`` on the same layout, apart from the
-sign-off run. It has not run to its end on any layout. On R5 it was
-started at four jobs and stopped after about 35 minutes, to free the
-cores for layout R7: parts 1 and 2 of six had finished with no
-violation (1,119 s and 1,139 s), and parts 0, 3, 4 and 5 had not. It was
-not run on R7.
+sign-off run. It has not run to its end on any layout. Its results are
+listed below, as each part's report stood when the runs were stopped.
+
+.. table:: Extra DRC rules (make signoff-drc-extra, four jobs), violations and time
+
+   ==========================  ====================  ====================
+   Part                        R7                    R8
+   ==========================  ====================  ====================
+   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all
+   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s
+   part 1                      0, 1,135 s            0, 924 s
+   part 2                      0, 1,171 s            0, 991 s
+   part 3                      0, 1,090 s            0, 966 s
+   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s
+   part 5                      0, 619 s              0, 553 s
+   ==========================  ====================  ====================
+
+No part reported a violation. The latch-up rules of part 4 did not end
+on either layout, and the run gives no verdict without them. On R5 the
+run was stopped after parts 1 and 2 had finished with no violation.
 
 1 Sign-off scripts
 ==================

@@ -43,10 +43,10 @@ Two targets stay open in `signoff/pending`, each with its attempts, and
 
 Release 1.0 (commit a714d36, layout R7) missed setup by 0.262 ns and the
 slew limit on seven pins; R8 meets both. The kit's extra DRC rules
-(`make signoff-drc-extra`) have not run to their end on any layout: on
-R8 and on R7 the main rules and four of the six extra parts finished
-with no violation, and parts 0 and 4 were still running when these
-records were landed (`doc/signoff.rst`).
+(`make signoff-drc-extra`) have not run to their end on any layout: the
+main rules and four of the six extra parts on R8, and five on R7,
+finished with no violation, and the latch-up part (and part 0 on R8)
+was still running when these records were landed (`doc/signoff.rst`).
 
 | Target | Limit | Measured on R8 | Run |
 |---|---|---|---|
@@ -65,7 +65,7 @@ records were landed (`doc/signoff.rst`).
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R8 |
 | Global route overflow | none | 0 | R8 |
 | Routing and antenna violations | none | 0 and 0 | R8, signoff routing and antenna |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules: four of six parts clean, two unfinished | signoff lvs and drc, R8; `make signoff-drc-extra`, R8 |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules: four of six parts clean, two unfinished (R7: five clean) | signoff lvs and drc, R8; `make signoff-drc-extra`, R8 |
 | BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R8 |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R8 |
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R8 |
@@ -76,8 +76,9 @@ records were landed (`doc/signoff.rst`).
 
 The CI run (`.ci/run`) of release 1.0's successors failed its floorplan
 check on the chain lengths of group 2; commit 608bfd4 cuts the chains so
-that they differ by one flip-flop at most, and the floorplan check
-passes on the CI placement. Open items are listed in `signoff/pending`.
+that they differ by one flip-flop at most. `.ci/run` with an empty HOME
+passed on commit af4b28d, whose build content is that of this commit
+(22 min 33 s). Open items are listed in `signoff/pending`.
 The level is flat, so flat timing across a hierarchy does not apply.
 
 ## Documents

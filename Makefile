@@ -7,6 +7,8 @@ SHELL    := /bin/bash
 CONFIG   := signoff/jerboa_fa.toml
 BUILD    := build
 THREADS  ?= 8
+# Threads of the shift workload's sign-off run beside the main one
+SHIFT_THREADS ?= 6
 
 .PHONY: all test lint early signoff-function signoff signoff-drc-extra clean
 
@@ -37,16 +39,16 @@ early: ci-place
 
 # The flow from synthesis to GDS, the chain description, then side by
 # side: the sign-off run on the functional workload with its figures
-# recorded, the power and IR checks again on the shift workload, and the
-# project's own scripts. The last two write their output to logs in the
-# sign-off folder, printed when they end. Each step after the flow runs
-# even when one before it failed.
+# recorded, the full sign-off run on the shift workload (power in the
+# shift mode), and the project's own scripts. The last two write their
+# output to logs in the sign-off folder, printed when they end. Each
+# step after the flow runs even when one before it failed.
 signoff: flow
 	@failed=""; \
 	mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory scan-description || failed="$$failed scan-description"; \
-	signoff run $(CONFIG) -j 4 -D workload=shift_random -D power_mode=shift \
-	  --only power,ir --out $(BUILD)/signoff/shift_random > $(BUILD)/signoff/shift_random.log 2>&1 & \
+	signoff run $(CONFIG) -j $(SHIFT_THREADS) -D workload=shift_random -D power_mode=shift \
+	  --out $(BUILD)/signoff/shift_random > $(BUILD)/signoff/shift_random.log 2>&1 & \
 	shift_job=$$!; \
 	$(MAKE) --no-print-directory signoff-scripts > $(BUILD)/signoff/scripts.log 2>&1 & \
 	scripts_job=$$!; \

@@ -10,9 +10,11 @@ Jerboa-FA sign-off
 The block is signed off by the installed ``signoff`` command with
 ``signoff/jerboa_fa.toml``, and by the project's own scripts for the
 targets that the command does not measure. ``make signoff`` builds the
-design from synthesis to GDS, runs the command on the functional workload,
-runs its power and IR checks again on the shift workload, and then runs
-``make signoff-scripts``. The block has one level, so no flat timing across
+design from synthesis to GDS, and then runs side by side the command on
+the functional workload (with ``--record``), the command in full on the
+shift workload (``-D workload=shift_random -D power_mode=shift``, six jobs)
+and ``make signoff-scripts``. Up to layout R8 the shift workload's run was
+limited to the power and IR checks (``--only power,ir``). The block has one level, so no flat timing across
 a hierarchy is needed.
 
 The ``drc`` check of ``make signoff`` runs the kit's main rules. The

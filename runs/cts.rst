@@ -409,3 +409,115 @@ least stream output slack at slow was +0.225 ns, against +0.107 ns in
 R7's own global route stage, and its worst setup -0.874 ns against -1.352
 ns, both at the ``link_pause`` register of chip 1. C27 was not routed in
 detail; it is in the clock stage from its commit on, after layout R7.
+
+13 Clock arrivals on the routed R8
+==================================
+
+The clock tree script reads only the earliest, mean and latest pin, so
+the arrivals of every register on R8 were listed in an OpenROAD session
+on ``build/flow/final.odb`` of the R8 clone, with the slow SPEF and the
+``func`` constraints, read as the script reads them (latest arrival with
+the late derate). The session walked each clock pin up the tree to the
+port. It is not committed. The 16 ``B_BIST_CLK`` pins were left out, so
+5,898 of the script's 5,914 pins were read.
+
+13.1 Spread
+-----------
+
+1,852 pins lie over the limit of 3.0 ns, and 469 over 3.5 ns, so the
+miss is not a few late pins. The table below gives them by unit.
+
+.. table:: ``clk_core`` pins of R8 over 3.0 ns at slow, by unit
+
+   ===================================  ==============  ====================
+   Unit                                 Over 3.0 ns     Mean (ns)
+   ===================================  ==============  ====================
+   Slices of chips 1 to 3               714 of 717      3.29 to 3.58
+   Slices of chips 4 to 7               938 of 956      3.04 to 3.17
+   Slices of chips 0 and 8 to 15        0 of 2,151      2.64 to 2.89
+   Aligner                              72
+   Status registers                     68
+   Core shadow registers                39
+   BIST unit and its reset synchronizer 18
+   Other                                3
+   ===================================  ==============  ====================
+
+13.2 Trunk to the sub-tree multiplexers
+---------------------------------------
+
+The ``clk_core`` port stands on the east edge (3,094 um, 1,104 um), and
+the trunk that the tree builder made to the sub-tree multiplexers is not
+balanced. Its arrivals at the multiplexers' ``A0`` inputs spread by
+0.85 ns. The slices with the late trunk are the slices with the late
+registers.
+
+.. table:: Arrival at the sub-tree multiplexer inputs on R8 (slow, ``func``)
+
+   ===================================  ==================
+   Sub-tree multiplexer                 ``A0`` arrival (ns)
+   ===================================  ==================
+   Rows 0 and 1 (lifted, section 4)     0.33 to 0.37
+   Core common, BIST                    1.53, 1.58
+   Chips 10 to 15                       1.53 to 1.63
+   Chips 8 and 9                        1.73
+   Chip 0                               1.95
+   Chips 4 to 7                         2.04 to 2.08
+   Chips 1 to 3                         2.35 to 2.38
+   ===================================  ==================
+
+Chip 13's multiplexer hangs on the trunk's first-level buffer through a
+far-load buffer beside it. Chip 3's hangs on a second-level buffer 300
+um west of it and 600 um south, through a far-load buffer, and its root
+buffer's net is split once more for fanout:
+
+.. code-block:: text
+
+   chip 13  clkroot_38 < wire10540 < clkbuf_0_clk_core < clkbuf_1_0_0_clk_core < clklocal_0 < mux
+   chip 3   clkroot_38 < wire10540 < clkbuf_0_clk_core < clkbuf_1_0_0_clk_core < clkbuf_2_1__f_clk_core
+            < clklocal_8 < mux < clkroot_18 < clksplit_137
+
+Below the multiplexers the slices take 0.8 to 1.0 ns. A trunk that
+reached every slice multiplexer by 1.6 ns would bring the slices under
+about 2.9 ns.
+
+13.3 Aligner and BIST unit
+--------------------------
+
+The aligner and BIST multiplexers are reached early (1.53 and 1.58 ns),
+and their sub-trees take 2.0 to 2.2 ns more. Their long nets carry most
+of it. On the path to the latest pin, ``u_aligner.status_held[12]``, a
+buffer drives 0.68 pF, and the leaf buffer at its far end switches 0.89 ns
+after it:
+
+.. code-block:: text
+
+   Cap     Slew    Delay     Time
+   0.734   0.095   0.169    1.743 ^ clkroot_34/X (sg13g2_buf_16)
+   0.127   0.123   0.294    2.038 ^ clksplit_159/X (sg13g2_buf_8)
+   0.365   0.168   0.222    2.260 ^ clkbuf_0_core_common_clock/X (sg13g2_buf_16)
+   0.677   0.103   0.253    2.512 ^ clkbuf_3_3_0_core_common_clock/X (sg13g2_buf_16)
+   0.023   0.079   0.892    3.404 ^ clkbuf_leaf_13_core_common_clock/X (sg13g2_buf_16)
+
+The net of ``clkbuf_3_3_0_core_common_clock`` has 0.524 pF of wire and
+2.3 kohm of resistance in the slow SPEF for its six loads. The BIST
+stop synchronizer's bits sit behind ``clkbuf_2_3_0_mbist_clock``, which
+drives 0.957 pF (``signoff.rst``, section 18).
+
+13.4 Shift groups
+-----------------
+
+The same listing in ``capture`` at slow gives each group's arrivals in
+steps of 0.25 ns. In group 0, 18 pins (the BIST stop synchronizer and the
+BIST reset synchronizer) lie at 6.3 to 7.0 ns, and all but seven of the
+other 2,746 between 5.25 and 6.25 ns. Groups 1 to 3 spread over about 1 ns without such a
+tail, since sub-trees with early and late slices share each group. No
+single branch sets their skew.
+
+13.5 Not tried
+--------------
+
+A trunk from the ``clk_core`` port built by hand, with buffers placed
+along the central channel and the multiplexer inputs taken at equal
+depth, and a split of the heavily loaded sub-tree nets by load cluster,
+were not tried. Neither was run on a placement, so their effect is not
+measured.

@@ -44,6 +44,45 @@ No part reported a violation. The latch-up rules of part 4 did not end
 on either layout, and the run gives no verdict without them. On R5 the
 run was stopped after parts 1 and 2 had finished with no violation.
 
+The kit's antenna deck takes any diffusion on a net as a protection
+diode, also a driver that only a higher metal joins, so a gate can pass
+it while its net charges unprotected during the lower metal steps. A
+stricter copy of the deck, in which a net counts as protected only by a
+diode of over 0.16 um2 and is otherwise judged by the ratios without a
+diode, was run once on the GDS of R8 with KLayout (1,532 s, one thread).
+The copy is made from the kit's ``antenna.drc`` by three substitutions
+and is not committed:
+
+.. code-block:: text
+
+   D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+   sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+       -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+       -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+   klayout -b -r strict.drc -rd input=final.gds -rd topcell=jerboa_fa -rd report=antenna.lyrdb
+
+It flags six gates whose cumulative metal ratio (rule Ant.b) lies over
+the limit of 200. The signoff ``antenna`` check and OpenROAD's
+``check_antennas`` pass on the same layout.
+
+.. table:: Gates over the antenna ratio in the stricter deck, R8
+
+   ================================================  ==========================================  =======
+   Gate                                              Net                                         Ratio
+   ================================================  ==========================================  =======
+   Address input of chip 12's SRAM, 52 um above      ``A_ADDR[2]`` or ``A_BIST_ADDR[2]``         220.7
+   its pins
+   ``hold12244`` (``dlygate4sd3_1``)                 ``g_chip[2].u_fifo_reader.bist_fail``       203.5
+   ``hold12103`` (``dlygate4sd3_1``)                 ``g_chip[4].u_fifo_reader.release_drop``    203.3
+   ``u_mbist.u_stopped_sync.g_bit[15].u_stage1``     an input of the register                    202.1
+   ``g_chip[2].u_fifo_reader.bist_compare_held``     an input of the register                    200.8
+   ``fanout5910`` (``buf_1``)                        ``net5899``                                 200.1
+   ================================================  ==========================================  =======
+
+A diode beside each of these gates, placed by the ECO stage, is the
+expected fix. It has not been added or run, so the six gates stay a
+listed miss of the stricter reading.
+
 1 Sign-off scripts
 ==================
 

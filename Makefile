@@ -38,17 +38,17 @@ early: ci-place
 # --------------------------------------------------------------------
 
 # The flow from synthesis to GDS, the chain description, then side by
-# side: the sign-off run on the functional workload with its figures
-# recorded, the full sign-off run on the shift workload (power in the
-# shift mode), and the project's own scripts. The last two write their
-# output to logs in the sign-off folder, printed when they end. Each
-# step after the flow runs even when one before it failed.
+# side: the sign-off runs on the functional workload and on the shift
+# workload (power in the shift mode), each recording its own row of
+# runs/signoff.csv, and the project's own scripts. The last two write
+# their output to logs in the sign-off folder, printed when they end.
+# Each step after the flow runs even when one before it failed.
 signoff: flow
 	@failed=""; \
 	mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory scan-description || failed="$$failed scan-description"; \
 	signoff run $(CONFIG) -j $(SHIFT_THREADS) -D workload=shift_random -D power_mode=shift \
-	  --out $(BUILD)/signoff/shift_random > $(BUILD)/signoff/shift_random.log 2>&1 & \
+	  --record --out $(BUILD)/signoff/shift_random > $(BUILD)/signoff/shift_random.log 2>&1 & \
 	shift_job=$$!; \
 	$(MAKE) --no-print-directory signoff-scripts > $(BUILD)/signoff/scripts.log 2>&1 & \
 	scripts_job=$$!; \

@@ -11,9 +11,11 @@ The block is signed off by the installed ``signoff`` command with
 ``signoff/jerboa_fa.toml``, and by the project's own scripts for the
 targets that the command does not measure. ``make signoff`` builds the
 design from synthesis to GDS, and then runs side by side the command on
-the functional workload (with ``--record``), the command in full on the
-shift workload (``-D workload=shift_random -D power_mode=shift``, six jobs)
-and ``make signoff-scripts``. Up to layout R8 the shift workload's run was
+the functional workload, the command in full on the shift workload
+(``-D workload=shift_random -D power_mode=shift``, six jobs) and ``make
+signoff-scripts``. Both sign-off runs record their figures
+(``--record``), each in its own row of ``runs/signoff.csv``, which the
+``record`` check of a later run or of the release run compares against. Up to layout R8 the shift workload's run was
 limited to the power and IR checks (``--only power,ir``). The block has one level, so no flat timing across
 a hierarchy is needed.
 

@@ -816,3 +816,25 @@ Its figures are those of section 18, and its ``record`` check found the
 21 recorded figures within 2% of ``runs/signoff.csv``, which the
 sign-off run had written. The kit's extra DRC rules are not part of it
 (``doc/signoff.rst``).
+
+20 The full shift workload run on R8
+====================================
+
+Up to R8, ``make signoff`` ran only the ``power`` and ``ir`` checks on the
+shift workload. The full run, ``signoff run signoff/jerboa_fa.toml -D
+workload=shift_random -D power_mode=shift -j 8 --out
+build/signoff/shift_full``, was made on R8 in the R8 clone (commit
+7f0cba5), beside the flow of the next clean run, and ended after 4,090 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jerboa_fa-shift_random (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+           error run: runs/signoff.csv has no row for jerboa_fa-shift_random: run once with --record, and commit it
+
+Every other check passed, with the figures of the workload run
+(section 18) where they do not depend on the workload. The shift
+workload draws 50.57 mW (23.20 mW of it in the clock network) and drops
+0.33% (3.94 mV) on VDD. The ``record`` check compares a run's figures
+with its own row of ``runs/signoff.csv``, and the file had only the
+workload's. ``make signoff`` now runs the shift workload in full with
+``--record`` (commit 2850284), so that both rows are written.

@@ -824,7 +824,8 @@ Up to R8, ``make signoff`` ran only the ``power`` and ``ir`` checks on the
 shift workload. The full run, ``signoff run signoff/jerboa_fa.toml -D
 workload=shift_random -D power_mode=shift -j 8 --out
 build/signoff/shift_full``, was made on R8 in the R8 clone (commit
-7f0cba5), beside the flow of the next clean run, and ended after 4,090 s:
+7f0cba5), beside the flow of the next clean run, and ended after about
+4,090 s:
 
 .. code-block:: text
 

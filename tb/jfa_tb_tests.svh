@@ -1563,26 +1563,35 @@
     expect_counters("registers", released_count, 0, missing_count, 0, 0, 0, 0);
     reg_expect(STATUS, 32'h3, "registers");
 
-    // At TAG_DEPTH 2 a lane pauses after one queued tag, so chip 5 cannot
-    // lead by a line and the sweep is left out
+    // At TAG_DEPTH 2 a lane pauses after one queued tag, so a swept chip
+    // cannot lead by a line and the sweep is left out
     if (TAG_DEPTH >= 3)
       disable_matched_sweep(frame, 10);
   endtask
 
   // ==================================================================
-  // Chip disabled while its head is matched (D3)
+  // Chips disabled while their heads are matched (D3)
   // ==================================================================
 
-  // The sweep runs from write edges that disable the chip well before the
-  // release decision, so that it drops its head on its own, to edges late
-  // enough for it to take the head. The check at its end fails if the
-  // design's latencies move the decision out of this range. A step of
+  // The sweep runs from write edges that disable the chips well before the
+  // release decision, so that they drop their heads on their own, to edges
+  // late enough for them to take the heads. The check at its end fails if
+  // the design's latencies move the decision out of this range. A step of
   // 4 ns and the drift of up to 1.7 ns of the link edges against clk_core
   // between trials stay under one core cycle, so no cycle is skipped.
-  localparam int  SWEEP_CHIP     = 5;
-  localparam int  SWEEP_TRIALS   = 13;
-  localparam real SWEEP_FIRST_NS = 66.0;
-  localparam real SWEEP_STEP_NS  = 4.0;
+  localparam int          SWEEP_CHIP_COUNT = 2;
+  localparam int          SWEEP_CHIPS[SWEEP_CHIP_COUNT] = '{5, 14};
+  localparam int          SWEEP_TRIALS     = 13;
+  localparam real         SWEEP_FIRST_NS   = 66.0;
+  localparam real         SWEEP_STEP_NS    = 4.0;
+
+  function automatic logic [15:0] sweep_mask();
+    logic [15:0] mask;
+    mask = '0;
+    foreach (SWEEP_CHIPS[k])
+      mask[SWEEP_CHIPS[k]] = 1'b1;
+    return mask;
+  endfunction
 
   // The trigger of a trial is the link edge that takes the last word of
   // the other chips' line. Of the 40 triggers from the earliest on, the
@@ -1608,37 +1617,44 @@
     return trigger;
   endfunction
 
-  // Chip 5 sends lines L and L + 1 one line ahead of the others, L + 1
-  // with a CRC error, so that it holds both when the others end L.
+  // The swept chips send lines L and L + 1 one line ahead of the others,
+  // L + 1 with a CRC error, so that they hold both when the others end L.
   function automatic void sweep_schedule(int frame, int line, longint trigger);
     logic [15:0] chip_mask;
-    chip_mask = 16'h0001 << SWEEP_CHIP;
+    chip_mask = sweep_mask();
     void'(schedule_lines(chip_mask, frame, line, 2, trigger - (PACKET_WORDS - 1) - FULL_RATE, FULL_RATE, no_skew));
     void'(schedule_lines(ALL_LANES & ~chip_mask, frame, line, 2, trigger - (PACKET_WORDS - 1), FULL_RATE, no_skew));
-    set_fault(SWEEP_CHIP, frame, line + 1, FAULT_CRC, 0);
+    foreach (SWEEP_CHIPS[k])
+      set_fault(SWEEP_CHIPS[k], frame, line + 1, FAULT_CRC, 0);
   endfunction
 
-  // In each trial chip 5 is disabled by a CHIP_ENABLE write whose clk_reg
-  // edge moves in small steps against the trigger, across the release
-  // decision of L, and is enabled again after it. The chip may be present
-  // or missing in L and is missing in L + 1. Its bad tag of L + 1 must be
-  // dropped and counted in TAGS_BAD exactly once. A second pop of the
-  // disabled chip's queue would take that tag uncounted. A good tag taken
-  // that way would not show at the ports, because the disabled reader
-  // drops it anyway.
+  // In each trial the swept chips, one in each row, are disabled by one
+  // CHIP_ENABLE write whose clk_reg edge moves in small steps against the
+  // trigger, across the release decision of L, and are enabled again after
+  // it. Each chip may be present or missing in L and is missing in L + 1.
+  // Its bad tag of L + 1 must be dropped and counted in TAGS_BAD exactly
+  // once. A second pop of a disabled chip's queue would take that tag
+  // uncounted. A good tag taken that way would not show at the ports,
+  // because the disabled reader drops it anyway.
   task automatic disable_matched_sweep(input int frame, input int first_line);
     longint      trigger[SWEEP_TRIALS];
     real         edge_ns[SWEEP_TRIALS];
-    real         reg_edge_ns, offset_ns, first_present_ns, first_missing_ns;
+    real         reg_edge_ns, offset_ns;
+    real         first_present_ns[SWEEP_CHIP_COUNT];
+    real         first_missing_ns[SWEEP_CHIP_COUNT];
+    int          present_trials[SWEEP_CHIP_COUNT];
+    int          missing_trials[SWEEP_CHIP_COUNT];
     logic [15:0] chip_mask;
     logic [31:0] bad_count;
-    int          line, index, present_trials, missing_trials;
-    bit          present;
-    chip_mask        = 16'h0001 << SWEEP_CHIP;
-    present_trials   = 0;
-    missing_trials   = 0;
-    first_present_ns = 1.0e9;
-    first_missing_ns = 1.0e9;
+    int          line, index;
+    string       outcome;
+    chip_mask = sweep_mask();
+    foreach (SWEEP_CHIPS[k]) begin
+      present_trials[k]   = 0;
+      missing_trials[k]   = 0;
+      first_present_ns[k] = 1.0e9;
+      first_missing_ns[k] = 1.0e9;
+    end
 
     // First trial
     @(posedge clk_reg);
@@ -1648,11 +1664,10 @@
     sweep_schedule(frame, first_line, trigger[0]);
 
     for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
-      packet_record_t record;
       line = first_line + 2 * trial;
 
       // The next trial is queued before this one ends. Its trigger leaves
-      // chip 5 a few link cycles for its pause to fall.
+      // the swept chips a few link cycles for their pauses to fall.
       if (trial + 1 < SWEEP_TRIALS) begin
         trigger[trial + 1] = sweep_trigger(trigger[trial] + 2 * FULL_RATE + 8, SWEEP_FIRST_NS + (trial + 1) * SWEEP_STEP_NS,
                                            reg_edge_ns, edge_ns[trial + 1]);
@@ -1667,46 +1682,54 @@
       #(1000.0);
       reg_write_value(CHIP_ENABLE, ENABLE_RESET);
 
-      // The bad tag is counted once
-      while (!find_packet(SWEEP_CHIP, frame, line + 1, record))
-        @(posedge clk_link);
+      // Each bad tag is counted once
+      foreach (SWEEP_CHIPS[k]) begin
+        packet_record_t record;
+        while (!find_packet(SWEEP_CHIPS[k], frame, line + 1, record))
+          @(posedge clk_link);
+      end
       #(1000.0);
       reg_read_value(TAGS_BAD, bad_count);
-      wait_line(frame, line, 40.0, "chip disabled while matched");
+      wait_line(frame, line, 40.0, "chips disabled while matched");
       index   = entry_of(frame, line);
-      present = index >= 0 && !line_log[index].missing[SWEEP_CHIP];
-      if (present) begin
-        present_trials++;
-        if (offset_ns < first_present_ns)
-          first_present_ns = offset_ns;
-      end else begin
-        missing_trials++;
-        if (offset_ns < first_missing_ns)
-          first_missing_ns = offset_ns;
+      outcome = "";
+      foreach (SWEEP_CHIPS[k]) begin
+        if (index >= 0 && !line_log[index].missing[SWEEP_CHIPS[k]]) begin
+          present_trials[k]++;
+          if (offset_ns < first_present_ns[k])
+            first_present_ns[k] = offset_ns;
+          outcome = {outcome, $sformatf(", chip %0d present", SWEEP_CHIPS[k])};
+        end else begin
+          missing_trials[k]++;
+          if (offset_ns < first_missing_ns[k])
+            first_missing_ns[k] = offset_ns;
+          outcome = {outcome, $sformatf(", chip %0d missing", SWEEP_CHIPS[k])};
+        end
       end
-      note($sformatf("disable sweep: clk_reg edge %0.2f ns after the last word of line %0d, chip %0d %s, TAGS_BAD %0d",
-                     offset_ns, line, SWEEP_CHIP, present ? "present" : "missing", bad_count));
-      if (bad_count != trial + 1)
-        fail($sformatf("chip disabled while matched, clk_reg edge %0.2f ns after the last word of line %0d: TAGS_BAD reads %0d, expected %0d",
-                       offset_ns, line, bad_count, trial + 1));
+      note($sformatf("disable sweep: clk_reg edge %0.2f ns after the last word of line %0d%s, TAGS_BAD %0d",
+                     offset_ns, line, outcome, bad_count));
+      if (bad_count != (trial + 1) * SWEEP_CHIP_COUNT)
+        fail($sformatf("chips disabled while matched, clk_reg edge %0.2f ns after the last word of line %0d: TAGS_BAD reads %0d, expected %0d",
+                       offset_ns, line, bad_count, (trial + 1) * SWEEP_CHIP_COUNT));
     end
 
-    // Every line of the sweep, and chip 5 back in the lines after it
+    // Every line of the sweep, and the swept chips back in the lines after it
     line = first_line + 2 * SWEEP_TRIALS;
     void'(schedule_lines(ALL_LANES, frame, line, 2, trigger[SWEEP_TRIALS - 1] + 2 * FULL_RATE + 8, FULL_RATE, no_skew));
-    wait_line(frame, line + 1, 60.0, "chip enabled after the sweep");
-    wait_lanes_idle(10.0, "chip enabled after the sweep");
+    wait_line(frame, line + 1, 60.0, "chips enabled after the sweep");
+    wait_lanes_idle(10.0, "chips enabled after the sweep");
     for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
-      expect_line(frame, first_line + 2 * trial, 16'h0000, ALL_LANES & ~chip_mask, "chip disabled while matched");
-      expect_line(frame, first_line + 2 * trial + 1, chip_mask, ALL_LANES, "chip disabled while matched");
+      expect_line(frame, first_line + 2 * trial, 16'h0000, ALL_LANES & ~chip_mask, "chips disabled while matched");
+      expect_line(frame, first_line + 2 * trial + 1, chip_mask, ALL_LANES, "chips disabled while matched");
     end
-    expect_line(frame, line, 16'h0000, ALL_LANES, "chip enabled after the sweep");
-    expect_line(frame, line + 1, 16'h0000, ALL_LANES, "chip enabled after the sweep");
+    expect_line(frame, line, 16'h0000, ALL_LANES, "chips enabled after the sweep");
+    expect_line(frame, line + 1, 16'h0000, ALL_LANES, "chips enabled after the sweep");
 
-    // The sweep must start four core cycles before the first edge that
-    // lets the chip take its head, and reach that edge
-    if (present_trials == 0 || first_missing_ns > first_present_ns - 4 * core_period)
-      fail($sformatf("chip disabled while matched: present in %0d trials from %0.2f ns, missing in %0d from %0.2f ns, the sweep does not span the release",
-                     present_trials, first_present_ns, missing_trials, first_missing_ns));
-    expect_counters("chip disabled while matched", released_count, 0, missing_count, SWEEP_TRIALS, 0, 0, 0);
+    // For each chip the sweep must start four core cycles before the first
+    // edge that lets it take its head, and reach that edge
+    foreach (SWEEP_CHIPS[k])
+      if (present_trials[k] == 0 || first_missing_ns[k] > first_present_ns[k] - 4 * core_period)
+        fail($sformatf("chip %0d disabled while matched: present in %0d trials from %0.2f ns, missing in %0d from %0.2f ns, the sweep does not span the release",
+                       SWEEP_CHIPS[k], present_trials[k], first_present_ns[k], missing_trials[k], first_missing_ns[k]));
+    expect_counters("chips disabled while matched", released_count, 0, missing_count, SWEEP_TRIALS * SWEEP_CHIP_COUNT, 0, 0, 0);
   endtask

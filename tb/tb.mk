@@ -100,23 +100,27 @@ bench-depths:
 $(TB_BUILD)/fault/obj/bench: $(TB_SOURCES) tests/cases/jfa_tb_fault.svh
 	$(call tb_build,$(TB_BUILD)/fault,+define+JFA_TB_FAULT -Itests/cases)
 
-# D3: the bench on a copy of the RTL whose reader takes a release pulse
-# in the cycle after its own drop. The registers run must fail on it.
-$(TB_BUILD)/fault_reader/jfa_fifo_reader.sv: rtl/jfa_fifo_reader.sv tests/cases/bench_release_after_drop.sed
+# D3: the bench on copies of the reader and the top whose readers take a
+# release pulse in the cycle after their own drop. The registers run must
+# fail on it, on every chip or on chip 14 alone.
+TB_FAULT_READER_RTL = rtl/jfa_fifo_reader.sv rtl/jerboa_fa.sv
+
+$(TB_BUILD)/fault_reader/%.sv: rtl/%.sv tests/cases/bench_release_after_drop.sed
 	@mkdir -p $(TB_BUILD)/fault_reader
-	sed -f tests/cases/bench_release_after_drop.sed rtl/jfa_fifo_reader.sv > $@
-	@! cmp -s rtl/jfa_fifo_reader.sv $@ || { echo "$@: patch did not apply"; rm -f $@; exit 1; }
+	sed -f tests/cases/bench_release_after_drop.sed $< > $@
+	@! cmp -s $< $@ || { echo "$@: patch did not apply"; rm -f $@; exit 1; }
 
-$(TB_BUILD)/fault_reader/obj/bench: $(TB_SOURCES) $(TB_BUILD)/fault_reader/jfa_fifo_reader.sv
-	$(call tb_build,$(TB_BUILD)/fault_reader,,$(subst rtl/jfa_fifo_reader.sv,$(TB_BUILD)/fault_reader/jfa_fifo_reader.sv,$(TB_RTL)))
+$(TB_BUILD)/fault_reader/obj/bench: $(TB_SOURCES) $(addprefix $(TB_BUILD)/fault_reader/,$(notdir $(TB_FAULT_READER_RTL)))
+	$(call tb_build,$(TB_BUILD)/fault_reader,,$(foreach file,$(TB_RTL),$(if $(filter $(file),$(TB_FAULT_READER_RTL)),$(TB_BUILD)/fault_reader/$(notdir $(file)),$(file))))
 
-#                 log                 build         plusargs                                                      expected message
-TB_FAULT_CASES = basic               fault         "+test=basic"                                                 "pixel" \
-                 scan_phase          fault         "+test=shift_random +fault_scan"                              "scan mode: a port of group" \
-                 hold                fault         "+test=basic +fault_hold"                                     "while tvalid was low" \
-                 release             fault         "+test=pause +fault_release"                                  "do not follow the read order" \
-                 stuck               fault         "+test=bist +fault_stuck"                                     "BIST_STATUS reads" \
-                 release_after_drop  fault_reader  "+test=registers +verilator+rand+reset+2 +verilator+seed+13"  "TAGS_BAD reads"
+#                 log                 build         plusargs                                                                        expected message
+TB_FAULT_CASES = basic               fault         "+test=basic"                                                                   "pixel" \
+                 scan_phase          fault         "+test=shift_random +fault_scan"                                                "scan mode: a port of group" \
+                 hold                fault         "+test=basic +fault_hold"                                                       "while tvalid was low" \
+                 release             fault         "+test=pause +fault_release"                                                    "do not follow the read order" \
+                 stuck               fault         "+test=bist +fault_stuck"                                                       "BIST_STATUS reads" \
+                 release_after_drop  fault_reader  "+test=registers +verilator+rand+reset+2 +verilator+seed+13"                    "TAGS_BAD reads" \
+                 after_drop_chip14   fault_reader  "+test=registers +verilator+rand+reset+2 +verilator+seed+13 +fault_chips=4000"  "TAGS_BAD reads"
 
 bench-fault: $(TB_BUILD)/fault/obj/bench $(TB_BUILD)/fault_reader/obj/bench
 	@set -- $(TB_FAULT_CASES); status=0; \

@@ -834,3 +834,28 @@ larger size; round 2 found none. The final stage read +0.298 ns of
 setup at slow and +0.098 ns of hold at fast in ``func``, with no
 negative slack, against R7's -0.262 ns at the stream outputs. The
 sign-off's reading is in ``signoff.rst``, section 18.
+
+20 Layout R9, the clean run of R8's flow
+========================================
+
+Layout R9 was built by ``make signoff`` in a fresh clone of commit
+cdf029f, from an empty build folder, at eight threads. The flow and its
+inputs are those of R8 (commit 7f0cba5), since the commits between them
+change only ``signoff/pending``, the Makefile's sign-off runs and
+documents. The flow ran once from synthesis to GDS without a stop. Its
+sign-off part was then started again at a later commit (``signoff.rst``,
+section 21), and the flow's stages were carried over by their hashes.
+
+.. table:: Stage times of R9 (s, eight threads)
+
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+   Synthesis  Floorplan    PDN   GPL   Plac  CTS    GRT    Route  ECO    Final
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+   63         37           35    60    101   398    1,255  1,623  1,863  147
+   =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
+
+R9 repeats R8. Its final DEF and its slow SPEF equal R8's but for the
+date lines, and its netlist and clock tree database are the same files.
+The GDS and the databases after the global route differ in their bytes,
+which the date stamps inside them explain for the GDS. The databases
+were not compared object by object.

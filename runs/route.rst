@@ -851,7 +851,7 @@ section 21), and the flow's stages were carried over by their hashes.
    =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
    Synthesis  Floorplan    PDN   GPL   Plac  CTS    GRT    Route  ECO    Final
    =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
-   63         37           35    60    101   398    1,255  1,623  1,863  147
+   63         38           35    60    101   398    1,255  1,623  1,863  147
    =========  ===========  ====  ====  ====  =====  =====  =====  =====  =====
 
 R9 repeats R8. Its final DEF and its slow SPEF equal R8's but for the

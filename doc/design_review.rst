@@ -144,11 +144,13 @@ change. Layouts R5 and later are built from it.
                    0.83 ns, with wires of up to 1.3 mm in the same  aligner's inputs. The hold-off grows from four   ``make model``, cycle model with the reader
                    cycle as the logic.                              to six cycles.                                   stages (hold-off 6 and 5 pass, 4 fails).
                                                                                                                      Layout timing: R5 (``runs/signoff.rst``).
-   D3    medium    With the status two cycles older at the          The reader ignores a release pulse in the        Bench ``test=registers``: chip 5 disabled
-                   aligner, a chip disabled while its head is       cycle after a drop of its own.                   by writes swept across the release in
-                   matched drops the head itself, and a                                                              steps of 4 ns, its bad next tag counted
-                   ``release_drop`` from the old status one cycle                                                    once in ``TAGS_BAD``. ``make bench-fault``:
-                   later pops the next head.                                                                         the run fails on a reader without the rule.
+   D3    medium    With the status two cycles older at the          The reader ignores a release pulse in the        Bench ``test=registers``: chips 5 and 14
+                   aligner, a chip disabled while its head is       cycle after a drop of its own.                   (one in each row) disabled by writes swept
+                   matched drops the head itself, and a                                                              across the release in steps of 4 ns, each
+                   ``release_drop`` from the old status one cycle                                                    bad next tag counted once in ``TAGS_BAD``.
+                   later pops the next head.                                                                         ``make bench-fault``: the run fails on
+                                                                                                                     readers without the rule, on every chip
+                                                                                                                     and on chip 14 alone.
    ====  ========  ===============================================  ===============================================  ===========================================
 
 5 Findings of the closure review

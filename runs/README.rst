@@ -63,6 +63,7 @@ was not reached.
    R7    a714d36  route, ECO   -0.262    -0.54        +0.098      0         0      1,217,724   ``route.rst``
    R8a   cae90d2  glob. route  stopped   \-           \-          \-        \-     \-          ``route.rst``
    R8    7f0cba5  route, ECO   +0.298    0.00         +0.098      0         0      1,208,211   ``route.rst``
+   R9    cdf029f  route, ECO   +0.298    0.00         +0.098      0         0      1,208,211   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -73,11 +74,12 @@ G1 to G6 are global route trials that were not routed in detail. E1
 and E2 are ECO trials on R4's routed database and E3 to E7 on R5's, read by
 the final stage after extraction. Rows from C20 on time every estimate at the sign-off's
 RC corners (1.12 and 0.88 times the capacitance).
-The sign-off checks of R2 to R5, R7 and R8 are in ``signoff.rst``. R3 and R4 were
+The sign-off checks of R2 to R5 and R7 to R9 are in ``signoff.rst``. R3 and R4 were
 built by ``make signoff`` from a clean clone, and R5 by ``make signoff`` in
-a clone whose earlier stages were reused, R7 and R8 by ``make signoff`` in a
-clone from an empty build folder (``route.rst``, sections 18 and 19; R8a
-is R8's first attempt, which stopped in the global route stage), and their slack is the
+a clone whose earlier stages were reused, R7 to R9 by ``make signoff`` in a
+clone from an empty build folder (``route.rst``, sections 18 to 20; R8a
+is R8's first attempt, which stopped in the global route stage, and R9
+repeats R8's flow and layout), and their slack is the
 final stage's own reading after extraction. R1 was taken off after
 its detailed route, which reached no violation, when its antenna repair
 stopped (``route.rst``). Cell area is in um2 and excludes the SRAMs

@@ -839,3 +839,58 @@ workload draws 50.57 mW (23.20 mW of it in the clock network) and drops
 with its own row of ``runs/signoff.csv``, and the file had only the
 workload's. ``make signoff`` now runs the shift workload in full with
 ``--record`` (commit 2850284), so that both rows are written.
+
+21 Both workloads on layout R9
+==============================
+
+``make signoff`` was run in a fresh clone of commit cdf029f from an empty
+build folder, at eight threads, and built layout R9, which repeats R8
+(``route.rst``, section 20). At cdf029f its shift workload run lacked
+``--record`` and would have failed the ``record`` check as in section
+20, so the run was stopped once the flow had ended, the clone was moved
+to commit c763a3a, and ``make signoff`` was started again. The flow's
+stages were carried over by their hashes. Commit c763a3a adds the bench
+change of ``runs/bench.rst``, section 13 (the disable sweep on chips 5
+and 14) and the Makefile's ``--record`` for the shift workload. The
+sign-off part took 5,130 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS jerboa_fa-workload: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS jerboa_fa-shift_random: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGN-OFF SCRIPTS FAILED: check-clock-tree
+   make signoff failed: signoff-scripts
+
+The workload run (eight jobs) ended after 4,369 s and the shift workload
+run (six jobs) after 5,109 s. Each wrote its 19 figures to its own row of
+``runs/signoff.csv``. The workload's row came out unchanged from R8's, and
+the shift workload's row is new. The figures of the two runs differ only
+in the bench cycle count and in power.
+
+.. table:: Sign-off figures of R9 on the two workloads
+
+   ================================  ==================  ==================
+   Figure                            ``workload``        ``shift_random``
+   ================================  ==================  ==================
+   setup, worst (ns)                 +0.298              +0.298
+   hold, worst (ns)                  +0.098              +0.098
+   power (mW)                        61.29               50.57
+   clock network power (mW)          26.16               23.20
+   IR drop, VDD                      0.41% (4.91 mV)     0.33% (3.94 mV)
+   mutants, all and control          27 of 30, 18 of 20  27 of 30, 18 of 20
+   coverage, lines and branches      99.29%, 98.57%      99.29%, 98.57%
+   gatesim                           24 of 24            24 of 24
+   ================================  ==================  ==================
+
+The survivors are those of R8 (1, 12 and 15 over all modules, 106 and
+108 in control), also with the new sweep (``runs/bench.rst``, section
+13.2). The bench check noted that its runs took 43 s, over the 40 s it
+asks for. The notes of the other checks are those of R8, among them
+that the ``drc`` check ran the kit's main rules only and that 3 of
+38,296 compare points of the ``rtl`` check rest on random cycles.
+
+The project's scripts gave the output of R8 line for line, apart from
+the file paths: the clock tree script fails on the core insertion
+(3.773 ns) and the shift group skew (1.595, 1.089, 0.949 and 0.875 ns at
+slow), which stay in ``signoff/pending``, and every other script
+passes.

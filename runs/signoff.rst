@@ -884,8 +884,9 @@ in the bench cycle count and in power.
 
 The survivors are those of R8 (1, 12 and 15 over all modules, 106 and
 108 in control), also with the new sweep (``runs/bench.rst``, section
-13.2). The bench check noted that its runs took 43 s, over the 40 s it
-asks for. The notes of the other checks are those of R8, among them
+13.2). The shift workload run's bench check noted that its runs took
+43 s, over the 40 s that it asks for; the workload run's made no such
+note. The notes of the other checks are those of R8, among them
 that the ``drc`` check ran the kit's main rules only and that 3 of
 38,296 compare points of the ``rtl`` check rest on random cycles.
 

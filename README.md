@@ -12,20 +12,24 @@ at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
 ## Status
 
-**Release 1.1 is layout R8, built at commit 7f0cba5. `signoff` gives
-SIGNOFF PASS on the sustained workload. The project's clock tree script
-fails, so the block is not closed.**
+**Release 1.1 is layout R8, built at commit 7f0cba5. `make signoff` from a
+clean clone rebuilt it as layout R9, with the same DEF and SPEF, and
+`signoff` gives SIGNOFF PASS on both workloads. The project's clock tree
+script fails, so the block is not closed.**
 
 `make signoff` was run in a clone from an empty build folder, at eight
-threads (`runs/route.rst`, section 19; `runs/signoff.rst`, section 18).
-Its sign-off run on the sustained workload ended with
+threads. The flow ran at commit cdf029f, and the sign-off part at commit
+c763a3a, with the flow's stages carried over by their hashes
+(`runs/route.rst`, section 20; `runs/signoff.rst`, section 21). It ended
+with
 
     SIGNOFF PASS jerboa_fa-workload: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jerboa_fa-shift_random: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGN-OFF SCRIPTS FAILED: check-clock-tree
 
-and the power and IR run on the shift workload passed both its checks
-(`SIGNOFF PARTIAL`, since it runs only those two). The release run,
-`signoff run signoff/jerboa_fa.toml --release -j 8` on the same layout,
-ended after 3,959 s with
+Both runs recorded their figures in `runs/signoff.csv`. The release run
+on R8, `signoff run signoff/jerboa_fa.toml --release -j 8`, ended after
+3,959 s with
 
     SIGNOFF PASS jerboa_fa-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -34,9 +38,12 @@ ended after 3,959 s with
 Two targets stay open in `signoff/pending`, each with its attempts, and
 `make check-clock-tree` fails on them:
 
-- Core clock insertion 3.77 ns at slow against 3.0 ns, at the aligner's
-  status registers, which sit beside their readers across the die under
-  one sub-tree root.
+- Core clock insertion 3.77 ns at slow against 3.0 ns. 1,852 of the
+  5,898 pins read lie over 3.0 ns: the slices of chips 1 to 7, whose
+  sub-tree multiplexers the clock trunk reaches up to 0.85 ns after the
+  others, and the aligner, status and BIST registers, whose sub-trees
+  take 2.0 to 2.2 ns below their multiplexers (`runs/cts.rst`,
+  section 13).
 - Skew within the shift groups 1.60, 1.09, 0.95 and 0.88 ns at slow
   against 0.6 ns. Group 0's latest pins are the BIST stop synchronizer's,
   1.2 ns of wire behind one BIST clock buffer.
@@ -47,30 +54,35 @@ slew limit on seven pins; R8 meets both. The kit's extra DRC rules
 main rules and four of the six extra parts on R8, and five on R7,
 finished with no violation, and the latch-up part (and part 0 on R8)
 was still running when these records were landed (`doc/signoff.rst`).
+A stricter copy of the kit's antenna deck, which counts a net as
+protected only by a diode, flags six gates of R8 at ratios of 200.1 to
+220.7 against 200 (`doc/signoff.rst`); the `antenna` check of `signoff`
+passes.
 
-| Target | Limit | Measured on R8 | Run |
+| Target | Limit | Measured on R9 (the layout of R8) | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R8 run |
-| Setup, every mode, slow | 0 or more | +0.298 ns (`func`, `bist`), +1.109 ns (`capture`), +1.310 ns (`shift`) | signoff slack, R8 |
-| Hold, every mode, slow, typical and fast | 0 or more | +0.098 ns at fast | signoff slack, R8 |
-| Core insertion delay, slow | 3.0 ns or less | missed: 3.77 ns (mean 2.65 ns) | `make check-clock-tree`, R8 |
-| Skew within each shift group | 0.6 ns or less | missed: 1.60, 1.09, 0.95 and 0.88 ns at slow; 0.97, 0.69, 0.57 and 0.35 ns at fast | `make check-clock-tree`, R8 |
-| East port registers, insertion at slow | about 1.5 ns (plan) | 1.30 ns mean | `make check-clock-tree`, R8 |
-| Clock pin slew, port register spread | 150 ps, 1.2 ns | 139 ps; met | signoff clocks, R8 |
-| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R8 |
-| Hold buffers | under 10% of cell area | 2.78% (2,108 cells) | `make check-hold-buffers`, R8 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.41% at 61.29 mW on `test=workload`, 0.33% at 50.57 mW on `test=shift_random` | signoff ir, R8 |
-| FIFO write to `link_pause` | 95.5 ns | 57.7 ns at slow | `make check-pause-latency`, R8 |
-| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.63%) | `make check-utilization`, R8 |
-| No TopMetal2 | none | none | `make check-no-topmetal2`, R8 |
-| Global route overflow | none | 0 | R8 |
-| Routing and antenna violations | none | 0 and 0 | R8, signoff routing and antenna |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules: four of six parts clean, two unfinished (R7: five clean) | signoff lvs and drc, R8; `make signoff-drc-extra`, R8 |
-| BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R8 |
-| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R8 |
-| Control outputs known after reset | no X | none | `make check-four-state-sim`, R8 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 and 108 in control) | signoff mutants, R8 |
-| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R8 |
+| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R9 run |
+| Setup, every mode, slow | 0 or more | +0.298 ns (`func`, `bist`), +1.109 ns (`capture`), +1.310 ns (`shift`) | signoff slack, R9 |
+| Hold, every mode, slow, typical and fast | 0 or more | +0.098 ns at fast | signoff slack, R9 |
+| Core insertion delay, slow | 3.0 ns or less | missed: 3.77 ns (mean 2.65 ns) | `make check-clock-tree`, R9 |
+| Skew within each shift group | 0.6 ns or less | missed: 1.60, 1.09, 0.95 and 0.88 ns at slow; 0.97, 0.69, 0.57 and 0.35 ns at fast | `make check-clock-tree`, R9 |
+| East port registers, insertion at slow | about 1.5 ns (plan) | 1.30 ns mean | `make check-clock-tree`, R9 |
+| Clock pin slew, port register spread | 150 ps, 1.2 ns | 139 ps; met | signoff clocks, R9 |
+| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R9 |
+| Hold buffers | under 10% of cell area | 2.78% (2,108 cells) | `make check-hold-buffers`, R9 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.41% at 61.29 mW on `test=workload`, 0.33% at 50.57 mW on `test=shift_random` | signoff ir, R9, both workloads |
+| FIFO write to `link_pause` | 95.5 ns | 57.7 ns at slow | `make check-pause-latency`, R9 |
+| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.63%) | `make check-utilization`, R9 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R9 |
+| Global route overflow | none | 0 | R9 flow |
+| Routing and antenna violations | none | 0 and 0 | R9, signoff routing and antenna |
+| Antenna ratio, stricter copy of the kit's deck | 200 | missed: six gates at 200.1 to 220.7 | KLayout on R8's GDS (`doc/signoff.rst`) |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R8: four of six parts clean, two unfinished (R7: five clean) | signoff lvs and drc, R9; `make signoff-drc-extra`, R8 |
+| BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R9 |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R9 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R9 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 and 108 in control) | signoff mutants, R9 |
+| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R9 |
 | Views read back against the block's port slack | within 50 ps | every mode and corner, largest 28 ps (`capture` and `shift` at slow) | `make views-check`, R8 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 

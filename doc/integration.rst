@@ -472,8 +472,10 @@ in four runs each, and the other ten tests too (sign-off run
 The following items are open for the chip.
 
 - R8, the layout of release 1.1, passes the sign-off run on the
-  sustained workload (``SIGNOFF PASS``) and its power and IR checks on
-  the shift workload. The project's clock tree script fails: the core
+  sustained workload (``SIGNOFF PASS``). Layout R9, which ``make
+  signoff`` built again from a clean clone with the same DEF and SPEF,
+  passes the sign-off runs on both the sustained and the shift workload
+  (``runs/signoff.rst``, section 21). The project's clock tree script fails: the core
   insertion delay is 3.77 ns at slow against 3.0 ns, and the skew within
   the shift groups is up to 1.60 ns at slow against 0.6 ns. Both are
   listed in ``signoff/pending``. Setup and hold are met in every mode
@@ -496,3 +498,7 @@ The following items are open for the chip.
   the scan modes each port takes the divider delay of the clock that its
   SDC delays name, not of each register behind it.
 - The LEF carries no antenna data for the pins.
+- A stricter copy of the kit's antenna deck, which takes a net as
+  protected only by a diode, flags six gates of R8 at ratios of 200.1 to
+  220.7 against 200, one of them an address input of chip 12's SRAM
+  (``doc/signoff.rst``). The sign-off's ``antenna`` check passes.

@@ -86,11 +86,9 @@ passes.
 | Views read back against the block's port slack | within 50 ps | every mode and corner, largest 28 ps (`capture` and `shift` at slow) | `make views-check`, R8 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
-The CI run (`.ci/run`) of release 1.0's successors failed its floorplan
-check on the chain lengths of group 2; commit 608bfd4 cuts the chains so
-that they differ by one flip-flop at most. `.ci/run` with an empty HOME
-passed on commit af4b28d, whose build content is that of this commit
-(22 min 33 s). Open items are listed in `signoff/pending`.
+`.ci/run` with an empty HOME passed on commit 4ab9d8a in a fresh clone
+(30 min 6 s, beside a sign-off run). The commits after it change only
+the README and run records. Open items are listed in `signoff/pending`.
 The level is flat, so flat timing across a hierarchy does not apply.
 
 ## Documents

@@ -27,13 +27,14 @@ with
     SIGNOFF PASS jerboa_fa-shift_random: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGN-OFF SCRIPTS FAILED: check-clock-tree
 
-Both runs recorded their figures in `runs/signoff.csv`. The release run
-on R8, `signoff run signoff/jerboa_fa.toml --release -j 8`, ended after
-3,959 s with
+Both runs recorded their figures in `runs/signoff.csv`. The release run,
+`signoff run signoff/jerboa_fa.toml --release -j 8`, ended on R9 (commit
+6420e98, 4,984 s) as on R8 (3,959 s) with
 
     SIGNOFF PASS jerboa_fa-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-(its `record` check compares the figures with `runs/signoff.csv`).
+(its `record` check compares the figures with `runs/signoff.csv`;
+`runs/signoff.rst`, sections 19 and 22).
 
 Two targets stay open in `signoff/pending`, each with its attempts, and
 `make check-clock-tree` fails on them:

@@ -429,18 +429,18 @@ miss is not a few late pins. The table below gives them by unit.
 
 .. table:: ``clk_core`` pins of R8 over 3.0 ns at slow, by unit
 
-   ===================================  ==============  ====================
-   Unit                                 Over 3.0 ns     Mean (ns)
-   ===================================  ==============  ====================
-   Slices of chips 1 to 3               714 of 717      3.29 to 3.58
-   Slices of chips 4 to 7               938 of 956      3.04 to 3.17
-   Slices of chips 0 and 8 to 15        0 of 2,151      2.64 to 2.89
-   Aligner                              72
-   Status registers                     68
-   Core shadow registers                39
-   BIST unit and its reset synchronizer 18
-   Other                                3
-   ===================================  ==============  ====================
+   ========================================  ==============  ====================
+   Unit                                      Over 3.0 ns     Mean (ns)
+   ========================================  ==============  ====================
+   Slices of chips 1 to 3                    714 of 717      3.29 to 3.58
+   Slices of chips 4 to 7                    938 of 956      3.04 to 3.17
+   Slices of chips 0 and 8 to 15             0 of 2,151      2.64 to 2.89
+   Aligner                                   72
+   Status registers                          68
+   Core shadow registers                     39
+   BIST unit and its reset synchronizer      18
+   Other                                     3
+   ========================================  ==============  ====================
 
 13.2 Trunk to the sub-tree multiplexers
 ---------------------------------------

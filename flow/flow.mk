@@ -13,7 +13,7 @@ RTL_FILES         = design.json $(shell jq -r '.files[], (.inc // [])[]' design.
 FLOW_COMMON       = flow/common.tcl flow/layer_rc.tcl
 FLOW_CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts grt route eco final gds flow ci-place check-floorplan route-trial flow-image gds-image layer-rc estimate-error
+.PHONY: synth floorplan place cts grt route eco final gds flow ci-place check-floorplan route-trial flow-image layout-image layer-rc estimate-error
 
 # --------------------------------------------------------------------
 # Stage runner
@@ -194,12 +194,15 @@ route-trial: place
 	$(OPENROAD) flow/route_trial.tcl > $(FLOW_DIR)/logs/9_route_trial.log 2>&1
 
 # --------------------------------------------------------------------
-# Layout picture
+# Layout pictures
 # --------------------------------------------------------------------
 
-gds-image: gds
-	klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
-	  -rd png=$(FLOW_DIR)/reports/routed.png -r flow/gds_image.py
+# The routed picture is drawn from the final database, with the signal
+# wiring left out.
+layout-image: final
+	IMAGE_DB=$(FLOW_DIR)/final.odb IMAGE_BOXES=$(FLOW_DIR)/reports/routed.boxes $(OPENROAD) flow/image.tcl
+	klayout -zz -rd boxes=$(FLOW_DIR)/reports/routed.boxes -rd png=$(FLOW_DIR)/reports/routed.png \
+	  -rd width=1600 -rd legend=1 -r flow/image.py
 
 flow-image: place
 	$(OPENROAD) flow/image.tcl

@@ -8,7 +8,12 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Routed layout R8, Metal2 to Metal5](runs/layout_routed.png)
+![Layout R9 after routing](runs/layout_routed.png)
+
+Layout R9, drawn by `make layout-image` from its final database. The
+sixteen SRAMs are shown with their keep-outs, the cells are shaded by
+density in the colour of their unit, and the straps of the grid are
+dotted by layer. The signal wiring is left out.
 
 ## Status
 
@@ -139,9 +144,12 @@ sign-off command: only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff` | The flow to GDS, the chain description, `signoff` on both workloads and the project's own scripts |
 | `make signoff-drc-extra` | The kit's extra DRC rules on the layout, apart from `make signoff` |
 | `make layer-rc` | Fits `flow/layer_rc.tcl` to the extraction of the routed layout in `build/flow` |
+| `make layout-image`, `make clock-image` | Pictures in `build/flow/reports`: the routed layout from the final database, and the clock trunks over the floorplan from the clock tree stage or from `CLOCK_IMAGE_DB` |
 | `make signoff-scripts`, `make script-cases` | The project's own scripts, and each of them on its bad input |
 
 `build/` may be a link to a folder elsewhere. Every stage rebuilds from the
 committed files. A stage's hash holds the flow's thread count
 (`FLOW_THREADS`, 8 by default), so a target run with another count redoes
-the flow; on a finished build, make the views with `make views -o gds`.
+the flow; on a finished build, make the views with `make views -o gds`
+and the pictures with `make layout-image -o final` and
+`make clock-image -o cts`.

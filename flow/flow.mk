@@ -13,7 +13,7 @@ RTL_FILES         = design.json $(shell jq -r '.files[], (.inc // [])[]' design.
 FLOW_COMMON       = flow/common.tcl flow/layer_rc.tcl
 FLOW_CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts grt route eco final gds flow ci-place check-floorplan route-trial flow-image layout-image layer-rc estimate-error
+.PHONY: synth floorplan place cts grt route eco final gds flow ci-place check-floorplan route-trial flow-image layout-image clock-image layer-rc estimate-error
 
 # --------------------------------------------------------------------
 # Stage runner
@@ -207,3 +207,11 @@ layout-image: final
 flow-image: place
 	$(OPENROAD) flow/image.tcl
 	klayout -zz -rd boxes=$(FLOW_DIR)/reports/placed.boxes -rd png=$(FLOW_DIR)/reports/placed.png -r flow/image.py
+
+# The clock picture reads the clock tree stage's database unless
+# CLOCK_IMAGE_DB names another, which is then taken as it is.
+CLOCK_IMAGE_DB ?=
+clock-image: $(if $(CLOCK_IMAGE_DB),,cts)
+	CLOCK_IMAGE_DB=$(or $(CLOCK_IMAGE_DB),$(FLOW_DIR)/9_cts.odb) $(OPENROAD) flow/clock_image.tcl
+	klayout -zz -rd shapes=$(FLOW_DIR)/reports/clock_tree.shapes -rd png=$(FLOW_DIR)/reports/clock_tree.png \
+	  -r flow/clock_image.py

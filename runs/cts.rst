@@ -521,3 +521,41 @@ along the central channel and the multiplexer inputs taken at equal
 depth, and a split of the heavily loaded sub-tree nets by load cluster,
 were not tried. Neither was run on a placement, so their effect is not
 measured.
+
+14 Clock tree picture of R9
+===========================
+
+``make clock-image -o cts`` drew the picture below from R9's clock tree
+stage (``9_cts.odb``, before routing), so each net is a line from its
+driver to each load. The nets are classed by tracing the netlist from
+the ``clk_core`` port and from each shift clock driver through buffers,
+inverters and delay cells to the sub-tree multiplexers, and the names of
+the tree's buffers are not read. The trace found the nets below.
+
+.. table:: Clock nets traced on R9's clock tree stage
+
+   ===============  ====  ===================  ================
+   Tree             Nets  Multiplexer inputs   Other clock pins
+   ===============  ====  ===================  ================
+   clk_core trunk   24    22 ``A0``            0
+   Shift clock 0    33    10 ``A1``            2
+   Shift clock 1    40    9 ``A1``             2
+   Shift clock 2    53    11 ``A1``            2
+   Shift clock 3    59    10 ``A1``            2
+   ===============  ====  ===================  ================
+
+The other clock pins of each shift clock are its group's scan enable and
+test reset stages. Below the 40 multiplexers the sub-trees reach 11,122
+clock pins through buffers and clock gates.
+
+.. figure:: clock_tree_r9.png
+
+   Clock trunks of R9 over the floorplan. The squares mark the sub-tree
+   multiplexers, the ``clk_core`` port and the four shift clock drivers.
+
+The trunk runs west along the central band. The multiplexers of chips 1
+to 7 hang six buffers below the port and those of chips 0 and 8 to 15
+five, which fits the late slices of section 13.1. The shift clock
+drivers of groups 1 to 3 stand in channel S, 800 to 1,650 um (along x
+and y) from the divider in the south strip. The wire from the divider to
+the drivers is not drawn.

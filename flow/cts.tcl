@@ -55,7 +55,7 @@ proc clock_source {iterm} {
     }
     set master [[$driver getMaster] getName]
     if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
-      return [regsub {(_copy[0-9]+|_port)$} [$driver getName] ""]
+      return [regsub {(_copy[0-9]+|_port|_north|_south)$} [$driver getName] ""]
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -182,6 +182,91 @@ foreach inst [$block getInsts] {
 report_line "clock gates cloned by load cluster: $cloned_gates, $gate_clones copies"
 
 # --------------------------------------------------------------------
+# SRAM field
+# --------------------------------------------------------------------
+
+# Channels, columns, spine and east strip of the clock distribution,
+# read from the SRAM rows and columns
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set row_bottoms   [lsort -unique -integer [lmap box $sram_boxes {$box yMin}]]
+set row_tops      [lsort -unique -integer [lmap box $sram_boxes {$box yMax}]]
+set column_lefts  [lsort -unique -integer [lmap box $sram_boxes {$box xMin}]]
+set column_rights [lsort -unique -integer [lmap box $sram_boxes {$box xMax}]]
+lassign $row_bottoms d_bottom c_bottom b_bottom a_bottom
+lassign $row_tops    d_top    c_top    b_top    a_top
+set channel_y [dict create north [expr {($b_top + $a_bottom) / 2}] south [expr {($d_top + $c_bottom) / 2}]]
+set seam_y    [expr {($c_top + $b_bottom) / 2}]
+set column_x  [lmap left $column_lefts right $column_rights {expr {($left + $right) / 2}}]
+set half_x    [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] \
+                    [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
+set centre_x  [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
+set spine_x   [expr {([lindex $column_rights 1] + [lindex $column_lefts 2]) / 2}]
+set east_x    [expr {([lindex $column_rights 3] + [[$block getCoreArea] xMax]) / 2}]
+report_line [format "channels at y %.1f and %.1f um, columns at x %s um, spine at x %.1f um, east strip at x %.1f um" \
+  [expr {[dict get $channel_y north] / double($dbu)}] [expr {[dict get $channel_y south] / double($dbu)}] \
+  [join [lmap x $column_x {format %.1f [expr {$x / double($dbu)}]}] " "] \
+  [expr {$spine_x / double($dbu)}] [expr {$east_x / double($dbu)}]]
+
+# --------------------------------------------------------------------
+# Regional roots of the common and BIST sub-trees
+# --------------------------------------------------------------------
+
+# Rows B and C stand back to back and take no cells, so a sub-tree with
+# registers in both channels ran its nets round an SRAM row. On R8 the
+# core common and BIST sub-trees took 2.0 to 2.2 ns below their
+# multiplexers. The loads in the channel that holds fewer of them move to
+# a copy of the multiplexer, with the same inputs and select, in that
+# channel.
+set regional_copies 0
+foreach root {u_core_common_root u_mbist_root} {
+  set mux [$block findInst "$root.u_clock_mux.u_cell"]
+  set output [[$mux findITerm X] getNet]
+  set north {}
+  set south {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 > $seam_y} {
+      lappend north $iterm
+    } else {
+      lappend south $iterm
+    }
+  }
+  if {[llength $north] == 0 || [llength $south] == 0} {
+    continue
+  }
+  if {[llength $north] <= [llength $south]} {
+    set side north
+    set loads $north
+  } else {
+    set side south
+    set loads $south
+  }
+  set copy [odb::dbInst_create $block [$mux getMaster] "[$mux getName]_$side"]
+  foreach pin {A0 A1 S} {
+    [$copy findITerm $pin] connect [[$mux findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$output getName]_$side"]
+  $net setSigType CLOCK
+  [$copy findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}[$mux getLocation]
+  $copy setPlacementStatus PLACED
+  report_line "regional root of $root: [llength $loads] loads in the $side channel"
+  incr regional_copies
+}
+
+# --------------------------------------------------------------------
 # Sub-tree multiplexers
 # --------------------------------------------------------------------
 
@@ -190,7 +275,7 @@ report_line "clock gates cloned by load cluster: $cloned_gates, $gate_clones cop
 # moved beside the register nearest to the centre of its loads. The
 # centre itself often falls on the SRAM, from where legalization took a
 # multiplexer 450 um away.
-set clock_muxes [get_cells *.u_clock_mux.u_cell]
+set clock_muxes [get_cells *.u_clock_mux.u_cell*]
 foreach mux $clock_muxes {
   set inst [sta::sta_to_db_inst $mux]
   set net [[$inst findITerm X] getNet]
@@ -225,6 +310,16 @@ foreach mux $clock_muxes {
   }
   $inst setLocation {*}[$nearest getLocation]
 }
+
+# Shift clock drivers beside the divider
+foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
+  set inst [sta::sta_to_db_inst $driver]
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+}
 detailed_placement
 report_line "sub-tree multiplexers moved to their loads: [llength $clock_muxes]"
 
@@ -235,17 +330,261 @@ foreach mux $clock_muxes {
 }
 
 # --------------------------------------------------------------------
+# Trunk and shift clock trees
+# --------------------------------------------------------------------
+
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set stage_length [expr {800 * $dbu}]
+set distribution_nets {}
+
+proc tree_buffer {name x y input} {
+  global block trunk_master distribution_nets
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend distribution_nets $output
+  return $output
+}
+
+proc path_length {points} {
+  set total 0
+  for {set index 2} {$index < [llength $points]} {incr index 2} {
+    lassign [lrange $points [expr {$index - 2}] [expr {$index + 1}]] x0 y0 x1 y1
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $total
+}
+
+proc point_along {points distance} {
+  for {set index 2} {$index < [llength $points]} {incr index 2} {
+    lassign [lrange $points [expr {$index - 2}] [expr {$index + 1}]] x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length || $index + 2 >= [llength $points]} {
+      set fraction [expr {$length > 0 ? min(1.0, double($distance) / $length) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+}
+
+# Buffers spread evenly along a path, the last at its end
+proc buffered_path {prefix points stages input} {
+  set total [path_length $points]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lassign [point_along $points [expr {$total * $stage / double($stages)}]] x y
+    set net [tree_buffer "${prefix}_$stage" $x $y $net]
+  }
+  return $net
+}
+
+proc stages_for {points} {
+  return [expr {max(1, int(ceil([path_length $points] / double($::stage_length))))}]
+}
+
+# A channel's tree runs from its centre node to two half nodes and on to
+# a node for each column, on the channel's centre line. Every tap hangs
+# on the node of the column nearest to it, so all taps of a tree sit at
+# the same depth, and the wires of each level are of equal length.
+proc column_of {x} {
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $::column_x $column]) < abs($x - [lindex $::column_x $best])} {
+      set best $column
+    }
+  }
+  return $best
+}
+
+proc channel_tree {prefix centre channel taps} {
+  global channel_y column_x half_x centre_x
+  set y [dict get $channel_y $channel]
+  set half_stages [stages_for [list $centre_x $y [lindex $half_x 0] $y]]
+  foreach half {0 1} {
+    set columns [dict create]
+    foreach tap $taps {
+      lassign $tap iterm x
+      set column [column_of $x]
+      if {$column / 2 == $half} {
+        dict lappend columns $column $iterm
+      }
+    }
+    if {[dict size $columns] == 0} {
+      continue
+    }
+    set half_net [buffered_path "${prefix}_half$half" [list $centre_x $y [lindex $half_x $half] $y] \
+      $half_stages $centre]
+    dict for {column iterms} $columns {
+      set column_net [tree_buffer "${prefix}_column$column" [lindex $column_x $column] $y $half_net]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $column_net
+      }
+    }
+  }
+}
+
+# Taps of a tree by channel, from the height of their cell
+proc channel_taps {iterms} {
+  set taps [dict create]
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend taps [expr {$y > $::seam_y ? "north" : "south"}] [list $iterm $x $y]
+  }
+  return $taps
+}
+
+# clk_core trunk. The pin stands on the east edge between rows B and C.
+# Its input buffer drives the row multiplexers and their copies, so the
+# east port registers see the clock early, and two paths up and down the
+# east strip and along the channels to their centre nodes, with equal
+# numbers of buffers.
+set core_port [$block findBTerm clk_core]
+set core_net  [$core_port getNet]
+set port_box  [$core_port getBBox]
+set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set taps {}
+set rows {}
+foreach iterm [$core_net getITerms] {
+  if {[string match g_row* [[$iterm getInst] getName]]} {
+    lappend rows $iterm
+  } else {
+    lappend taps $iterm
+  }
+}
+set trunk_net [tree_buffer clktrunk_in $port_x $port_y $core_net]
+set east_net  [tree_buffer clktrunk_east $port_x $port_y $core_net]
+foreach iterm $rows {
+  $iterm disconnect
+  $iterm connect $east_net
+}
+set channel_paths [dict create]
+dict for {channel y} $channel_y {
+  dict set channel_paths $channel [list $port_x $port_y $east_x $port_y $east_x $y $centre_x $y]
+}
+set trunk_stages [tcl::mathfunc::max {*}[lmap {channel points} $channel_paths {stages_for $points}]]
+dict for {channel channel_taps} [channel_taps $taps] {
+  set centre [buffered_path "clktrunk_$channel" [dict get $channel_paths $channel] $trunk_stages $trunk_net]
+  channel_tree "clktrunk_$channel" $centre $channel $channel_taps
+}
+report_line "clk_core trunk: [llength $taps] sub-tree multiplexers, [llength $rows] row multiplexers on the input buffer, $trunk_stages buffers to each centre node"
+
+# Shift clock trees. Each group's driver stands beside the divider in the
+# south strip, and its tree climbs the spine to the centre node of each
+# channel that holds its sub-trees, with equal numbers of buffers. Loads
+# in the south strip stay on the driver.
+foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
+  regexp {g_shift\[([0-3])\]} [get_full_name $driver] -> group
+  set inst [sta::sta_to_db_inst $driver]
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  set net [$output getNet]
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set taps {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *u_clock_mux* [[$iterm getInst] getName]]} {
+      set load_box [[$iterm getInst] getBBox]
+      if {[$load_box yMax] > $d_bottom} {
+        lappend taps $iterm
+      }
+    }
+  }
+  set group_taps [channel_taps $taps]
+  set paths [dict create]
+  dict for {channel channel_taps} $group_taps {
+    set y [dict get $channel_y $channel]
+    dict set paths $channel [list $driver_x $driver_y $spine_x $driver_y $spine_x $y]
+  }
+  set stages [tcl::mathfunc::max {*}[lmap {channel points} $paths {stages_for $points}]]
+  dict for {channel channel_taps} $group_taps {
+    set centre [buffered_path "clkshift${group}_$channel" [dict get $paths $channel] $stages $net]
+    channel_tree "clkshift${group}_$channel" $centre $channel $channel_taps
+  }
+  report_line "shift clock tree of group $group: [llength $taps] multiplexers in [dict size $group_taps] channels, $stages buffers to each centre node"
+}
+
+# --------------------------------------------------------------------
+# Far loads of the sub-trees
+# --------------------------------------------------------------------
+
+# The tree builder centres a tree on the box of its loads, so one far
+# load took the root of chip 1's link tree 1,100 um from its multiplexer
+# on trial C31: a lockup latch beside the next sub-tree of its chain.
+# Loads over 700 um from their multiplexer take a buffered branch of
+# their own from it, one for each cluster within 100 um.
+set far_radius  [expr {700 * $dbu}]
+set far_cluster [expr {100 * $dbu}]
+set far_branches 0
+set far_loads 0
+foreach mux [get_cells *.u_clock_mux.u_cell*] {
+  set inst [sta::sta_to_db_inst $mux]
+  set net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] mux_x mux_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $mux_x) + abs($y - $mux_y) > $far_radius} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  foreach cluster [load_clusters $far $far_cluster 8] {
+    set x [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 0}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
+    set points [list $mux_x $mux_y $x $mux_y $x $y]
+    set branch [buffered_path "clkfar_$far_branches" $points [stages_for $points] $net]
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $branch
+      incr far_loads
+    }
+    incr far_branches
+  }
+}
+report_line "far loads of the sub-trees: $far_loads, on $far_branches branches"
+
+# --------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold
-# eight sinks at most. Every sub-tree starts at its clock multiplexer and
-# is built with the same buffers and cluster rules. Levels are not
+# eight sinks at most. The tree builder builds the sub-trees below the
+# multiplexers and clock gates and the trees of the other clock inputs,
+# and leaves the trunk and shift trees above as they are. Levels are not
 # balanced below the clock gates, which added three levels to the row
-# trees, and buffers stand 500 um apart on the trunks. The tree builder
-# finds no physical cell for its dummy loads on this kit (CTS-0118), so
-# they are left out.
+# trees. The tree builder finds no physical cell for its dummy loads on
+# this kit (CTS-0118), so they are left out.
+set tree_roots {clk_link clk_reg clk_test}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *u_clock_mux.u_cell* [$inst getName]]} {
+    lappend tree_roots [[[$inst findITerm X] getNet] getName]
+  } elseif {[string match sg13g2_*lgcp* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+report_line "tree builder roots: [llength $tree_roots]"
 clock_tree_synthesis \
+  -clk_nets [join $tree_roots " "] \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -no_insertion_delay \
@@ -376,7 +715,7 @@ foreach mux $clock_muxes {
   insert_root_buffer [[$inst findITerm X] getNet] "clkroot_$root_buffers" $x $y
   incr root_buffers
 }
-foreach port {clk_core clk_link clk_reg clk_test} {
+foreach port {clk_link clk_reg clk_test} {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
   insert_root_buffer [$bterm getNet] "clkroot_$root_buffers" [$box xMin] [$box yMin]
@@ -502,20 +841,6 @@ foreach inst [$block getInsts] {
   incr moved_gates
 }
 report_line "clock gates moved up the tree: $moved_gates, $gate_levels levels in all"
-
-# --------------------------------------------------------------------
-# East port registers on the first branch
-# --------------------------------------------------------------------
-
-# The stream ports are timed against the clk_core pin, which leaves about
-# 2.8 ns for insertion, clock-to-output and wire. The two row sub-trees,
-# which hold the east port registers, take clk_core from the net after
-# the trunk's first buffer, ahead of the balanced trunk to the slices.
-set moved_rows 0
-foreach root [get_cells {g_row*.u_row_root.u_clock_mux.u_cell}] {
-  incr moved_rows [lift_pin [[sta::sta_to_db_inst $root] findITerm A0] 20]
-}
-report_line "row multiplexer inputs moved up the trunk: $moved_rows levels in all"
 
 # --------------------------------------------------------------------
 # East port branch
@@ -678,7 +1003,10 @@ foreach name $port_muxes {
 
 # The root buffers of the sub-trees drove up to 32 loads, against the
 # kit's limit of 8. Each tree net with more loads is split: its loads,
-# taken west to east, go to new buffers of eight loads each.
+# taken west to east, go to new buffers of eight loads each. The tree's
+# own buffers stay on the net where there is room, since each split put
+# a level into the path to every register below it, 0.4 ns in two
+# splits on trial C32.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set split_nets 0
 set split_buffers 0
@@ -695,6 +1023,19 @@ foreach net [$block getNets] {
   }
   if {[llength $loads] <= 8 || [llength [$net getBTerms]] > 0} {
     continue
+  }
+  set tree_loads {}
+  set other_loads {}
+  foreach load $loads {
+    set inst [[lindex $load 2] getInst]
+    if {[string match clk* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend tree_loads $load
+    } else {
+      lappend other_loads $load
+    }
+  }
+  if {[llength $tree_loads] + ([llength $other_loads] + 7) / 8 <= 8} {
+    set loads $other_loads
   }
   set loads [lsort -integer -index 0 $loads]
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
@@ -999,7 +1340,9 @@ for {set round 0} {$round < 5} {incr round} {
   # every sub-tree is brought to the latest insertion of all four groups.
   # Group g's shift clock rises g quarters of its period after group 0's
   # (constraints/jerboa_fa.func.sdc), and insertion counts from that edge.
-  set insertion_target ""
+  # The target is the latest sub-tree of the first round. Taken again in
+  # each round, it rose with every delay cell that overshot, from 4.09 to
+  # 4.57 ns on trial C31.
   set insertion_of [dict create]
   dict for {name mean} $mean_of {
     set group [dict get $group_of $name]
@@ -1008,7 +1351,7 @@ for {set round 0} {$round < 5} {incr round} {
     }
     set insertion [expr {$mean - [dict get $group_edge $group]}]
     dict set insertion_of $name $insertion
-    if {$insertion_target eq "" || $insertion > $insertion_target} {
+    if {$round == 0 && (![info exists insertion_target] || $insertion > $insertion_target)} {
       set insertion_target $insertion
     }
   }

@@ -107,10 +107,15 @@ The scripts and their limits are listed below.
    ``check-utilization``     aspect 1.5 within one site, 52% within 1      final database, synthesis
    ``check-pause-latency``   95.483 ns                                     both corners, ``func``
    ``check-no-topmetal2``    no TopMetal2, TM2.bR                          GDS
-   ``check-clock-slew``      SDC clock path limit, where one is set        both corners, every mode
    ``check-four-state-sim``  no unknown control output after reset         final netlist
    ``check-scan-shift-sim``  every chain shifts its described length       final netlist, chains
    ========================  ============================================  ===========================
+
+No script judges clock slew. No constraint file sets a clock transition
+limit, so the clock slew script that stood here had nothing to judge and
+passed in every run, and it has been taken out. The sign-off's
+``clocks`` check holds the slew at every clock pin (139.2 ps at most on
+layouts R8 and R9, against its limit of 150 ps).
 
 1.1 Clock tree
 --------------
@@ -213,7 +218,6 @@ line. The cases are listed below.
    ``utilization_short_core.tcl``          utilization          a tenth of the core height removed
    ``pause_latency_slow_link.sdc``         pause latency        link clock of 100 ns
    ``topmetal2_close_lines.py``            TopMetal2            two 6 um lines 3 um apart over 60 um
-   ``clock_slew_tight.sdc``                clock path slew      50 ps clock path limit on ``clk_core``
    ``four_state_floating_link_reset.sed``  four-state           ``rst_link_n`` left floating in the netlist
    ``scan_chain_long.jq``                  scan shift           one flip-flop too many described in chain 5
    ======================================  ===================  =================================================

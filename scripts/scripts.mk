@@ -18,7 +18,7 @@ SCRIPTS_MODES     ?= func bist capture shift
 SCRIPTS_OPENROAD   = openroad -no_init -threads 4 -exit
 
 SCRIPTS_CHECKS     = check-clock-tree check-hold-buffers check-utilization check-pause-latency \
-                     check-no-topmetal2 check-clock-slew check-four-state-sim check-scan-shift-sim
+                     check-no-topmetal2 check-four-state-sim check-scan-shift-sim
 
 .PHONY: signoff-scripts script-cases scan-description $(SCRIPTS_CHECKS)
 
@@ -59,15 +59,6 @@ check-pause-latency:
 	$(foreach corner,$(SCRIPTS_CORNERS), \
 	  $(call script_run,$(SCRIPTS_BUILD)/pause_latency/$(corner).log,\
 	    $(call script_session,pause_latency,$(corner),func)) || failed=$$((failed + 1));) \
-	[ $$failed -eq 0 ]
-
-# The script ends at once, without reading the database, when no SDC
-# sets a clock path slew limit.
-check-clock-slew:
-	@failed=0; \
-	$(foreach corner,$(SCRIPTS_CORNERS),$(foreach mode,$(SCRIPTS_MODES), \
-	  $(call script_run,$(SCRIPTS_BUILD)/clock_slew/$(corner)_$(mode).log,\
-	    $(call script_session,clock_slew,$(corner),$(mode))) || failed=$$((failed + 1));)) \
 	[ $$failed -eq 0 ]
 
 # --------------------------------------------------------------------
@@ -188,8 +179,6 @@ script-cases: $(SCRIPTS_BUILD)/models/sg13g2_stdcell.v
 	$(call script_case,topmetal2_close_lines,^FAIL  TM2.bR: 3.000 um,\
 	  $(PYTHON_EXE) tests/cases/topmetal2_close_lines.py $(SCRIPTS_CASES)/topmetal2_close_lines.gds && \
 	  $(PYTHON_EXE) scripts/no_topmetal2.py $(SCRIPTS_CASES)/topmetal2_close_lines.gds) \
-	$(call script_case,clock_slew_tight,^FAIL  clk_core (rise|fall) slew,\
-	  CHECK_SDC=tests/cases/clock_slew_tight.sdc $(call script_session,clock_slew,slow,func)) \
 	$(call script_case,four_state_floating_link_reset,^FAIL  .* link_pause\[[0-9]+\] is [xz],\
 	  sed -f tests/cases/four_state_floating_link_reset.sed $(SCRIPTS_NETLIST) \
 	    > $(SCRIPTS_CASES)/four_state_floating_link_reset.v && \

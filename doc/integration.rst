@@ -100,9 +100,9 @@ may cover it.
 ---------------
 
 The block has one supply, VDD with VSS. Its grid has Metal1 rails,
-horizontal Metal5 straps 3.0 um wide and vertical TopMetal1 straps 5.0 um
-wide, one of each net every 37.8 um, which run from the south edge to
-the north edge. The chip feeds each net through five taps on the north
+horizontal Metal5 straps 3.0 um wide over the SRAM rows only, and vertical
+TopMetal1 straps 5.0 um wide, one of each net every 37.8 um, which run
+from the south edge to the north edge. The chip feeds each net through five taps on the north
 edge and five on the south edge, at the straps nearest to 10, 30, 50, 70
 and 90% of the width. The LEF gives each of these ten straps whole as a
 pin, so the chip can land its TopVia2 on the strap anywhere along its

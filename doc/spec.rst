@@ -680,8 +680,10 @@ does.
 ---------------
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
-straps over the whole core that cross every SRAM's Metal4 supply pins, and
-vertical TopMetal1 straps. Each net has a 3 um Metal5 strap and a 5 um
+straps that cross every SRAM's Metal4 supply pins, and vertical TopMetal1
+straps. The Metal5 straps lie over the SRAM rows only. The final database
+of R9 holds 247 of them and none over a channel or a strip, so Metal5 is
+left to signals and clocks there. Each net has a 3 um Metal5 strap and a 5 um
 TopMetal1 strap every 37.8 um, so every SRAM meets at least one Metal5
 strap of each net, and every run of rails between the SRAM halos meets a
 TopMetal1 strap of each net. The SRAM array supply joins ``VDD``.

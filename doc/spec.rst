@@ -526,7 +526,7 @@ is placed where a chain passes between clock sub-trees.
 
 The chains are stitched before the clock trees are built, while the east
 port registers still belong to their row sub-tree. The clock stage then
-moves them to a branch of their own (section 9.3), so the chain hops
+moves them to a branch of their own (section 9.4), so the chain hops
 between them and the other registers of the row have no lockup latch.
 Their hold in ``shift`` rests on the balance of that branch to its group.
 On clock stage trial C23 they held by 0.030 ns at fast with placement
@@ -555,23 +555,93 @@ reset values (``link_pause`` high, ``tvalid`` and ``reg_ack`` low). When
 ``rst_core_n`` rises, group ``g`` leaves reset at a rising edge of
 ``clk_shift<g>``.
 
-9.3 Clock trees
----------------
+9.3 Clock distribution
+----------------------
 
 The block has 38 clock sub-trees: the link and core sub-trees of each
 chip slice, one for each row, and one each for the core common logic, the
 BIST sequencer, the link common logic and the register block. Each starts
 at a clock multiplexer that takes its functional clock while
-``scan_mode`` is 0 and its group's shift clock while it is 1. Each
-multiplexer is placed beside the register nearest to the centre of its
-loads and held there while the trees are built, and an ``sg13g2_buf_16``
-follows each multiplexer and each clock input. Leaf clusters hold eight
-sinks at most, as the kit's fanout limit requires, and any tree net left
-with more than eight loads is split under buffers of eight loads each.
-Clock nets are routed on Metal4 and Metal5.
+``scan_mode`` is 0 and its group's shift clock while it is 1. The clock
+stage builds the distribution above the multiplexers itself and leaves
+only the sub-trees below them to the tree builder. Its cells are placed
+on lines that the stage reads from the SRAM boxes, listed below for the
+current floorplan. Clock nets are routed on Metal4 and Metal5 at the
+default width and spacing.
 
-Three kinds of clock pin are moved up their tree after it is built, to
-the net of the buffer behind the multiplexer at most:
+.. table:: Lines of the clock distribution
+
+   ======================  ==============================  ====================================
+   Line                    Position (um)                   Taken from
+   ======================  ==============================  ====================================
+   Channel N centre line   y = 1,586.0                     midway between rows B and A
+   Channel S centre line   y = 627.7                       midway between rows D and C
+   Column nodes            x = 408.0, 1,113.6, 1,859.5,    centres of the SRAM columns
+                           2,565.1
+   Half nodes              x = 760.8, 2,212.3              midway between two column nodes
+   Centre nodes            x = 1,486.6                     midway between the half nodes
+   East strip              x = 3,007.0                     midway between column 3 and the
+                                                           core's east edge
+   ======================  ==============================  ====================================
+
+The ``clk_core`` pin stays on the east edge between rows B and C, because
+the stream outputs are timed against it (section 12.5). Two cells stand
+at the pin. An ``sg13g2_buf_16`` drives the two row multiplexers and
+their copies, so the east port registers see the clock early. An
+``sg13g2_inv_16`` starts the trunk, which runs north and south along the
+east strip and then west along each channel's centre line to the
+channel's centre node, 2,110 um from the pin, through three inverters
+spaced evenly, the last at the centre node. Each centre node drives a half
+node 726 um away in each half of its channel, and each half node drives
+the column nodes of its two columns, 353 um away. Every trunk cell is an
+``sg13g2_inv_16``, whose stage at slow is about 0.07 ns faster than a
+buffer's, and every path holds six, so the clock reaches the
+multiplexers true. The slice multiplexers and the smaller roots of the
+core common and BIST sub-trees hang on the column node nearest to them,
+so they all sit at the same depth, with wires of equal length at every
+level. The larger roots of the core common and BIST sub-trees serve trees
+about 0.25 ns deeper than a slice's, and they hang on the centre node of
+their channel, two inverters ahead of the column nodes.
+
+Each shift group's driver stands beside the divider in the south strip.
+Its tree is built of ``sg13g2_buf_16`` on the same plan as the trunk: a
+path up the spine to the centre node of each channel that holds the
+group's sub-trees, with the same number of buffers to both centre nodes,
+then half and column nodes. The register block's multiplexer stands in
+the south strip and takes the driver's net. The leaf sub-trees differ in
+depth, so delay cells ahead of each multiplexer's shift input bring the
+middle of the range of arrivals at its scan flip-flops, counted from its
+own group's edge, to the latest of all sub-trees before any delay was
+added. Capture paths between groups have a quarter of the shift period,
+which is why all four groups take the same target. The skew within a
+group is then the widest spread inside one of its leaf sub-trees, plus
+the step of the delay cells (0.08 ns). No functional clock passes these
+delay cells. The shift trees follow the trunk's plan but do not share its
+arrival, because they start behind the divider, and no path is timed
+between a shift clock and ``clk_core``.
+
+9.4 Sub-trees
+-------------
+
+Each multiplexer is placed beside the register nearest to the centre of
+its loads and held there while the trees are built, and an
+``sg13g2_buf_16`` follows it. A sub-tree serves the loads within 700 um of
+its multiplexer. A farther load, which is a lockup latch placed beside
+the next sub-tree of its chain, takes a buffered branch of its own from
+the multiplexer, because the tree builder centres a tree on the box of
+its loads. The core common and BIST sub-trees have registers in both
+channels. The loads in the channel that holds fewer of them move to a
+copy of the multiplexer in that channel, with the same inputs and select,
+so each of the two has a north and a south root. A chain passes between
+the two roots of one sub-tree without a lockup latch, since both belong
+to one group. No RTL change is needed for either.
+
+Leaf clusters hold eight sinks at most, as the kit's fanout limit
+requires. A tree net left with more than eight loads is split under
+buffers of eight loads each, and the tree's own buffers stay on the net
+where there is room. Three kinds of clock pin are moved up their tree
+after it is built, to the net of the buffer behind the multiplexer at
+most:
 
 - SRAM clock pins go toward the root of their sub-tree, so that each SRAM
   is clocked ahead of the flip-flops that drive its inputs, because its
@@ -580,8 +650,6 @@ the net of the buffer behind the multiplexer at most:
   moved instead.
 - Clock gates go up by the depth of their own tree and one level for the
   gate, so that gated registers are clocked with their neighbours.
-- The multiplexers of the two row sub-trees take ``clk_core`` from the
-  net behind its input buffer, ahead of the trunk to the slices.
 
 A clock gate whose registers lie more than 400 um apart is copied, one
 copy beside each cluster of its registers within 300 um, and every copy
@@ -593,17 +661,55 @@ gated registers, hang on ``sg13g2_buf_16`` buffers of eight loads behind
 that copy, and the gated registers take the output of their gate copy
 directly. The port registers are planned to see ``clk_core`` about 1.5 ns
 after the pin at slow, ahead of the rest of the core (section 12.5).
-The clock stage stops when any register's clock gate or multiplexer
-differs from the one that it had before the trees were built.
-
 Tree buffers that legalization pushed across an SRAM row are moved back
 beside their loads, and loads more than 300 um from their tree buffer
-take a buffer of their own beside them. Capture paths between groups
-have a quarter of the shift period, so delay cells ahead of each
-multiplexer's shift clock input bring the mean shift clock insertion of
-every sub-tree, counted from its own group's edge, to the latest of all
-four groups. The copies of the row multiplexers are balanced in the same
-way. No functional clock passes these delay cells.
+take a buffer of their own beside them. The clock stage stops when any
+register's clock gate or multiplexer differs from the one that it had
+before the trees were built.
+
+9.5 Clock budget
+----------------
+
+The budget below holds at slow with the late derate of 1.05. Its figures
+are from the clock stage with parasitics estimated from placement, the
+way ``make check-clock-tree`` reads a database before routing, on trial
+C35 (runs/cts.rst, section 15). The same reading of R9's clock stage
+gave a core insertion 0.07 ns under that of its routed layout, and shift
+skews 0.25 to 0.76 ns under it.
+
+.. table:: Core insertion budget at slow
+
+   ============================================  ============  ================
+   Level                                         Budget (ns)   C35 (ns)
+   ============================================  ============  ================
+   Pin to a column node's multiplexer input      1.60          1.50 to 1.58
+   Pin to a centre node's multiplexer input      1.25          1.18 and 1.21
+   Multiplexer and its root buffer               0.40          0.39
+   Slice sub-tree below its root buffer          0.80          0.79
+   Common and BIST sub-trees below the root      1.15          0.97
+   Latest register or SRAM clock pin             2.80          2.72
+   ============================================  ============  ================
+
+The skew budget within a group is below. The row sub-trees miss it. Each
+spans 1,650 um of its channel from the spine to the east strip, and row
+0's scan flip-flops spread over 0.57 ns on C35, which gives group 0 a
+skew of 0.615 ns at slow. Splitting each row sub-tree into a west and an
+east root, as the core common and BIST sub-trees are split by channel,
+is the planned remedy and has not been built.
+
+.. table:: Shift group skew budget
+
+   ============================================  ============  ================
+   Part                                          Budget (ns)   C35 (ns)
+   ============================================  ============  ================
+   Widest spread of one leaf sub-tree            0.45          0.57 (row 0),
+                                                               0.43 (others)
+   Step of the delay cells                       0.08          0.08
+   Skew within a group at slow                   0.55          0.615, 0.532,
+                                                               0.491, 0.547
+   Skew within a group at fast                   0.55          0.459, 0.377,
+                                                               0.492, 0.295
+   ============================================  ============  ================
 
 10 Floorplan and power
 ======================
@@ -796,7 +902,7 @@ not compensate the block's insertion delay. An output path therefore
 has 35% of 8.680 ns, which is 3.038 ns, less the setup uncertainty of
 0.261 ns, or 2.777 ns, for the clock insertion of its register, its
 clock-to-output delay and the wire to the east edge. The port branch
-(section 9.3) is planned at about 1.5 ns of insertion, which leaves about
+(section 9.4) is planned at about 1.5 ns of insertion, which leaves about
 1.3 ns for the register and the wire. On layout R5 the east port
 registers had a mean insertion of 1.88 ns at slow, 0.71 ns ahead of the
 core mean (``make check-clock-tree``), and the stream outputs met their

@@ -333,17 +333,23 @@ foreach mux $clock_muxes {
 # Trunk and shift clock trees
 # --------------------------------------------------------------------
 
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set buffer_master   [[ord::get_db] findMaster sg13g2_buf_16]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_16]
+set tree_master     $buffer_master
 set stage_length [expr {800 * $dbu}]
 set distribution_nets {}
 
 proc tree_buffer {name x y input} {
-  global block trunk_master distribution_nets
-  set buffer [odb::dbInst_create $block $trunk_master $name]
+  global block tree_master distribution_nets
+  set buffer [odb::dbInst_create $block $tree_master $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
+  set output_pin [$buffer findITerm X]
+  if {$output_pin eq "NULL"} {
+    set output_pin [$buffer findITerm Y]
+  }
+  $output_pin connect $output
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   lappend distribution_nets $output
@@ -400,7 +406,7 @@ proc column_of {x} {
   return $best
 }
 
-proc channel_tree {prefix centre channel taps} {
+proc channel_tree {prefix centre channel taps {centre_taps {}}} {
   global channel_y column_x half_x centre_x
   set y [dict get $channel_y $channel]
   set half_stages [stages_for [list $centre_x $y [lindex $half_x 0] $y]]
@@ -408,6 +414,11 @@ proc channel_tree {prefix centre channel taps} {
     set columns [dict create]
     foreach tap $taps {
       lassign $tap iterm x
+      if {[lsearch -exact $centre_taps [[$iterm getInst] getName]] >= 0} {
+        $iterm disconnect
+        $iterm connect $centre
+        continue
+      }
       set column [column_of $x]
       if {$column / 2 == $half} {
         dict lappend columns $column $iterm
@@ -459,8 +470,7 @@ foreach iterm [$core_net getITerms] {
     lappend taps $iterm
   }
 }
-set trunk_net [tree_buffer clktrunk_in $port_x $port_y $core_net]
-set east_net  [tree_buffer clktrunk_east $port_x $port_y $core_net]
+set east_net [tree_buffer clktrunk_east $port_x $port_y $core_net]
 foreach iterm $rows {
   $iterm disconnect
   $iterm connect $east_net
@@ -470,11 +480,25 @@ dict for {channel y} $channel_y {
   dict set channel_paths $channel [list $port_x $port_y $east_x $port_y $east_x $y $centre_x $y]
 }
 set trunk_stages [tcl::mathfunc::max {*}[lmap {channel points} $channel_paths {stages_for $points}]]
+set half_stages  [stages_for [list $centre_x 0 [lindex $half_x 0] 0]]
+
+# The trunk to the channels is built of inverters, whose stage is about
+# 0.07 ns faster than a buffer's at slow, in an even number on every path.
+if {(2 + $trunk_stages + $half_stages) % 2 != 0} {
+  incr trunk_stages
+}
+# The larger root of the core common and of the BIST sub-tree serves a
+# tree about 0.25 ns deeper than a slice's, so it takes the centre node,
+# two inverters ahead of the column nodes.
+set tree_master $inverter_master
+set trunk_net [tree_buffer clktrunk_in $port_x $port_y $core_net]
+set centre_taps {u_core_common_root.u_clock_mux.u_cell u_mbist_root.u_clock_mux.u_cell}
 dict for {channel channel_taps} [channel_taps $taps] {
   set centre [buffered_path "clktrunk_$channel" [dict get $channel_paths $channel] $trunk_stages $trunk_net]
-  channel_tree "clktrunk_$channel" $centre $channel $channel_taps
+  channel_tree "clktrunk_$channel" $centre $channel $channel_taps $centre_taps
 }
-report_line "clk_core trunk: [llength $taps] sub-tree multiplexers, [llength $rows] row multiplexers on the input buffer, $trunk_stages buffers to each centre node"
+set tree_master $buffer_master
+report_line "clk_core trunk: [llength $taps] sub-tree multiplexers, [llength $rows] row multiplexers on their own pin buffer, [expr {2 + $trunk_stages + $half_stages}] inverters from the pin to each multiplexer"
 
 # Shift clock trees. Each group's driver stands beside the divider in the
 # south strip, and its tree climbs the spine to the centre node of each
@@ -1236,12 +1260,13 @@ foreach {corner delay} {slow max fast min slow min} {
 # Shift clock balance
 # --------------------------------------------------------------------
 
-# The sub-trees of one shift group took its shift clock up to 0.9 ns
-# apart, from their sizes and their distance to the driver. Delay cells
-# ahead of an early multiplexer's shift input bring the mean arrival at
-# its scan flip-flops, sampled at about 24, to the latest of its group,
-# in rounds that measure again on the propagated clocks. The functional clocks do not pass
-# them.
+# The leaf sub-trees of one shift group differ in depth. Delay cells
+# ahead of an early multiplexer's shift input bring the middle of the
+# range of arrivals at its scan flip-flops to the latest of the first
+# round, in rounds that measure again on the propagated clocks, so the
+# group's skew is the widest spread of one sub-tree. The mean, used
+# before, left the port branch's early registers 0.64 ns from the latest
+# of group 3 on trial C34. The functional clocks do not pass the cells.
 proc latest_arrival {pin clock} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -1292,13 +1317,17 @@ foreach mux $clock_muxes {
       lappend pins $pin
     }
   }
-  if {[llength $pins] > 0} {
-    set step [expr {max(1, [llength $pins] / 24)}]
-    set sample {}
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-      lappend sample [lindex $pins $index]
+  # One flip-flop for each leaf net, since those of one net arrive within
+  # a few picoseconds and reading all 11,000 took over 20 minutes.
+  set leaves [dict create]
+  foreach pin $pins {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $leaves $net]} {
+      dict set leaves $net $pin
     }
-    dict set scan_pins [get_full_name $mux] $sample
+  }
+  if {[llength $pins] > 0} {
+    dict set scan_pins [get_full_name $mux] [dict values $leaves]
     dict set group_of [get_full_name $mux] $group
     dict set mux_of [get_full_name $mux] [sta::sta_to_db_inst $mux]
   }
@@ -1315,7 +1344,7 @@ set group_edge [dict create]
 for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack -max
-  set mean_of [dict create]
+  set middle_of [dict create]
   set target [dict create]
   dict for {name pins} $scan_pins {
     set group [dict get $group_of $name]
@@ -1329,10 +1358,10 @@ for {set round 0} {$round < 5} {incr round} {
     if {[llength $times] == 0} {
       continue
     }
-    set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
-    dict set mean_of $name $mean
-    if {![dict exists $target $group] || $mean > [dict get $target $group]} {
-      dict set target $group $mean
+    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    dict set middle_of $name $middle
+    if {![dict exists $target $group] || $middle > [dict get $target $group]} {
+      dict set target $group $middle
     }
   }
   # Capture paths between groups have a quarter of the shift period, from
@@ -1344,12 +1373,12 @@ for {set round 0} {$round < 5} {incr round} {
   # each round, it rose with every delay cell that overshot, from 4.09 to
   # 4.57 ns on trial C31.
   set insertion_of [dict create]
-  dict for {name mean} $mean_of {
+  dict for {name middle} $middle_of {
     set group [dict get $group_of $name]
     if {![dict exists $group_edge $group]} {
       dict set group_edge $group [expr {$group * [get_property [get_clocks clk_shift$group] period] / 4.0}]
     }
-    set insertion [expr {$mean - [dict get $group_edge $group]}]
+    set insertion [expr {$middle - [dict get $group_edge $group]}]
     dict set insertion_of $name $insertion
     if {$round == 0 && (![info exists insertion_target] || $insertion > $insertion_target)} {
       set insertion_target $insertion
@@ -1388,7 +1417,7 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 dict for {group time} $target {
-  report_line [format "shift group %s, latest sub-tree mean %.3f ns, %.3f ns after its edge" $group $time \
+  report_line [format "shift group %s, latest sub-tree middle %.3f ns, %.3f ns after its edge" $group $time \
     [expr {$time - [dict get $group_edge $group]}]]
 }
 report_line [format "insertion target of the shift sub-trees: %.3f ns after their edge" $insertion_target]

@@ -559,3 +559,79 @@ five, which fits the late slices of section 13.1. The shift clock
 drivers of groups 1 to 3 stand in channel S, 800 to 1,650 um (along x
 and y) from the divider in the south strip. The wire from the divider to
 the drivers is not drawn.
+
+15 Designed distribution, trials C30 to C35
+===========================================
+
+The clock stage now builds the ``clk_core`` trunk and the shift clock
+trees itself, from lines that it reads from the SRAM field (``doc/spec.rst``,
+sections 9.3 to 9.5), and gives the tree builder only the nets below the
+multiplexers and clock gates. Each trial ran the clock stage on the
+placement of layout R9 (``build/flow/8_place.odb`` of R9), at eight
+threads for C30 to C33 and four for C34 and C35, from uncommitted work
+that became commits 812a0d3 (C33) and 74af7b3 (C35). The figures are
+those of ``make check-clock-tree`` on each stage's database with
+parasitics estimated from placement, against R9's own clock stage read
+the same way.
+
+.. table:: Clock stage trials on R9's placement (placement estimates)
+
+   =====  ===========  =============================  =============================
+   Run    Latest slow  Shift skew at slow,            Shift skew at fast,
+          (ns)         groups 0 to 3 (ns)             groups 0 to 3 (ns)
+   =====  ===========  =============================  =============================
+   R9     3.707        0.840, 0.837, 0.671, 0.631     0.924, 0.654, 0.531, 0.532
+   C30    3.228        0.736, 0.367, 0.498, 0.537     0.730 (group 0)
+   C31    3.110        0.736, 0.452, 0.429, 0.477     0.676, 0.347, 0.489, 0.363
+   C32    2.979        0.507, 0.352, 0.374, 0.499     0.437, 0.276, 0.442, 0.289
+   C33    2.976        0.572, 0.539, 0.492, 0.636     0.385, 0.371, 0.531, 0.271
+   C34    2.795        0.572, 0.539, 0.492, 0.636     0.385, 0.371, 0.531, 0.271
+   C35    2.722        0.615, 0.532, 0.491, 0.547     0.459, 0.377, 0.492, 0.295
+   =====  ===========  =============================  =============================
+
+The trials changed the stage as follows.
+
+- C30 built the trunk of ``sg13g2_buf_16`` at 500 um spacing with a
+  buffer at the start of each channel path, and the north and south
+  copies of the core common and BIST multiplexers. The trunk reached the
+  20 multiplexers at 1.83 to 1.88 ns, within 0.05 ns of each other, and
+  the common sub-tree's spread fell to 0.11 ns. Ten buffers took 0.15 ns
+  each.
+- C31 spaced the buffers up to 800 um and dropped the buffer at the start
+  of each path, and the row multiplexers took a buffer of their own at
+  the pin.
+- C32 gave loads over 700 um from their multiplexer a buffered branch.
+  On C31 a lockup latch 2.5 mm from chip 1's link multiplexer had taken
+  the tree builder's root 1,100 um away from it, and that sub-tree's mean
+  shift insertion, 0.6 ns after the rest, set the balance target, which
+  rose further in each round with the delay cells that overshot it. C32
+  keeps the first round's target.
+- C33 kept the tree's own buffers on a net split for fanout. Each split
+  had put a level into the path to every register below it.
+- C34 made the trunk cells ``sg13g2_inv_16``, six on every path, which
+  brought the multiplexer inputs from 1.70 to 1.52 ns.
+- C35 hung the larger core common and BIST roots on the centre nodes, and
+  balanced the middle of each sub-tree's range of scan flip-flop
+  arrivals, read at one flip-flop of each leaf net, instead of a mean of
+  24. Reading every flip-flop had made the stage run for over 20 minutes
+  and was stopped.
+
+The estimate matters. With the clock nets estimated on Metal4 and Metal5
+alone, as the clock stage itself estimates them, R9's clock stage read
+2.571 ns, 1.2 ns under its routed layout, so the scripts keep the
+platform's clock estimate, which read 3.707 ns against 3.773 ns routed.
+The shift skews of R9 grew by 0.25 to 0.76 ns from its clock stage to its
+routed layout, so the shift figures above are not yet a forecast.
+
+On C35 the latest register is a slice's, 2.722 ns, and the widest shift
+group spread is row 0's sub-tree, 0.57 ns from the spine to the east
+strip. Group 0 misses 0.6 ns by 0.015 ns at slow for that reason
+(``doc/spec.rst``, section 9.5). The stage took 931 s at four threads,
+against 402 to 536 s at eight for C30 to C34. The picture below shows
+C35's trunk and shift trees drawn by ``make clock-image`` on its stage
+database.
+
+.. figure:: clock_tree_c35.png
+
+   Clock distribution of trial C35 over the floorplan, before routing.
+   The lines run from each driver to its loads.

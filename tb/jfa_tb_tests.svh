@@ -1584,6 +1584,9 @@
   localparam int          SWEEP_TRIALS     = 13;
   localparam real         SWEEP_FIRST_NS   = 66.0;
   localparam real         SWEEP_STEP_NS    = 4.0;
+  localparam int          PAUSE_TRIALS     = 6;
+  localparam int          PAUSE_FIRST      = 256;
+  localparam int          TRIALS           = SWEEP_TRIALS + PAUSE_TRIALS;
 
   function automatic logic [15:0] sweep_mask();
     logic [15:0] mask;
@@ -1617,6 +1620,54 @@
     return trigger;
   endfunction
 
+  // Time from the first clk_core edge after a link edge to a clk_reg edge
+  function automatic real core_offset(real link_ns, real reg_ns, real core_edge_ns);
+    return reg_ns - (core_edge_ns + $ceil((link_ns - core_edge_ns) / core_period) * core_period);
+  endfunction
+
+  // As sweep_trigger over 80 triggers, but the clk_reg edge is placed
+  // target_ns after the first clk_core edge that follows the trigger
+  function automatic longint core_trigger(longint earliest, real target_ns, real reg_edge_ns, real core_edge_ns,
+                                          real link_period_ns, output real edge_ns);
+    longint trigger;
+    real    best_error;
+    trigger    = earliest;
+    best_error = 1.0e9;
+    edge_ns    = 0.0;
+    for (longint candidate = earliest; candidate < earliest + 80; candidate++) begin
+      real link_ns, wanted_ns, nearest_ns, error_ns;
+      link_ns    = link_edge_ns + (candidate - link_cycle) * link_period_ns;
+      wanted_ns  = core_edge_ns + $ceil((link_ns - core_edge_ns) / core_period) * core_period + target_ns;
+      nearest_ns = reg_edge_ns + $floor((wanted_ns - reg_edge_ns) / REG_PERIOD + 0.5) * REG_PERIOD;
+      error_ns   = (nearest_ns > wanted_ns) ? nearest_ns - wanted_ns : wanted_ns - nearest_ns;
+      if (error_ns < best_error) begin
+        best_error = error_ns;
+        trigger    = candidate;
+        edge_ns    = nearest_ns;
+      end
+    end
+    return trigger;
+  endfunction
+
+  // Link cycles of the last rise and fall of each link_pause bit
+  longint pause_rise_cycle[CHIPS];
+  longint pause_fall_cycle[CHIPS];
+
+  initial begin : pause_edges
+    logic [15:0] previous;
+    previous = '0;
+    forever begin
+      @(link_sample);
+      for (int lane = 0; lane < CHIPS; lane++) begin
+        if (!previous[lane] && link_pause[lane])
+          pause_rise_cycle[lane] = link_cycle;
+        if (previous[lane] && !link_pause[lane])
+          pause_fall_cycle[lane] = link_cycle;
+      end
+      previous = link_pause;
+    end
+  end
+
   // The swept chips send lines L and L + 1 one line ahead of the others,
   // L + 1 with a CRC error, so that they hold both when the others end L.
   function automatic void sweep_schedule(int frame, int line, longint trigger);
@@ -1636,17 +1687,32 @@
   // once. A second pop of a disabled chip's queue would take that tag
   // uncounted. A good tag taken that way would not show at the ports,
   // because the disabled reader drops it anyway.
+  //
+  // The last PAUSE_TRIALS trials place the write edge in the core cycle
+  // just before the first one that lets the chips take their heads, where
+  // the release drop comes before the readers' own drops. PAUSE_THRESHOLD
+  // is set to PAUSE_FIRST and one word less in each such trial, so the two
+  // slots of L and L + 1 raise both pauses and the first words freed let
+  // them fall. Both chips get the same words on the same link edges, so
+  // their pauses must fall on the same edge. A reader that freed its slot
+  // one core cycle late would fall one link edge later at one of the six
+  // thresholds.
   task automatic disable_matched_sweep(input int frame, input int first_line);
-    longint      trigger[SWEEP_TRIALS];
-    real         edge_ns[SWEEP_TRIALS];
-    real         reg_edge_ns, offset_ns;
+    longint      trigger[TRIALS];
+    real         edge_ns[TRIALS];
+    real         reg_edge_ns, core_edge_ns, link_start_ns, offset_ns, phase_ns, link_period_ns;
+    real         last_missing_phase, first_present_phase, target_ns;
     real         first_present_ns[SWEEP_CHIP_COUNT];
     real         first_missing_ns[SWEEP_CHIP_COUNT];
     int          present_trials[SWEEP_CHIP_COUNT];
     int          missing_trials[SWEEP_CHIP_COUNT];
+    longint      rise[SWEEP_CHIP_COUNT];
+    longint      fall[SWEEP_CHIP_COUNT];
+    longint      link_start_cycle;
     logic [15:0] chip_mask;
     logic [31:0] bad_count;
-    int          line, index;
+    int          line, index, threshold;
+    bit          all_missing;
     string       outcome;
     chip_mask = sweep_mask();
     foreach (SWEEP_CHIPS[k]) begin
@@ -1655,23 +1721,62 @@
       first_present_ns[k] = 1.0e9;
       first_missing_ns[k] = 1.0e9;
     end
+    last_missing_phase  = -1.0e9;
+    first_present_phase = 1.0e9;
 
-    // First trial
+    // Clock references
+    @(posedge clk_core);
+    core_edge_ns = $realtime;
     @(posedge clk_reg);
     reg_edge_ns = $realtime;
     #(DRIVE_DELAY);
+    link_start_ns    = link_edge_ns;
+    link_start_cycle = link_cycle;
+
+    // First trial
     trigger[0] = sweep_trigger(link_cycle + 2 * FULL_RATE + 8, SWEEP_FIRST_NS, reg_edge_ns, edge_ns[0]);
     sweep_schedule(frame, first_line, trigger[0]);
 
-    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
-      line = first_line + 2 * trial;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      line      = first_line + 2 * trial;
+      threshold = PAUSE_FIRST - (trial - SWEEP_TRIALS);
+
+      // The first pause trial starts afresh from the boundary of the whole
+      // sweep, half a core cycle inside the cycle before it. The clk_reg
+      // edges are placed against the measured link period.
+      if (trial >= SWEEP_TRIALS) begin
+        link_period_ns = (link_edge_ns - link_start_ns) / (link_cycle - link_start_cycle);
+        if (first_present_phase - last_missing_phase <= 0.0 || first_present_phase - last_missing_phase >= core_period)
+          fail($sformatf("chips disabled while matched: missing up to %0.2f ns and present from %0.2f ns after a clk_core edge, no core cycle before the release",
+                         last_missing_phase, first_present_phase));
+        target_ns = (last_missing_phase + first_present_phase - core_period) / 2.0;
+        if (trial == SWEEP_TRIALS) begin
+          trigger[trial] = core_trigger(link_cycle + 2 * FULL_RATE + 8, target_ns, reg_edge_ns, core_edge_ns, link_period_ns,
+                                        edge_ns[trial]);
+          sweep_schedule(frame, line, trigger[trial]);
+        end
+      end
 
       // The next trial is queued before this one ends. Its trigger leaves
-      // the swept chips a few link cycles for their pauses to fall.
+      // the swept chips a few link cycles for their pauses to fall, and
+      // more in the pause trials.
       if (trial + 1 < SWEEP_TRIALS) begin
         trigger[trial + 1] = sweep_trigger(trigger[trial] + 2 * FULL_RATE + 8, SWEEP_FIRST_NS + (trial + 1) * SWEEP_STEP_NS,
                                            reg_edge_ns, edge_ns[trial + 1]);
         sweep_schedule(frame, line + 2, trigger[trial + 1]);
+      end else if (trial >= SWEEP_TRIALS && trial + 1 < TRIALS) begin
+        trigger[trial + 1] = core_trigger(trigger[trial] + 2 * FULL_RATE + 40, target_ns, reg_edge_ns, core_edge_ns,
+                                          link_period_ns, edge_ns[trial + 1]);
+        sweep_schedule(frame, line + 2, trigger[trial + 1]);
+      end
+
+      // Threshold of a pause trial
+      if (trial >= SWEEP_TRIALS) begin
+        reg_write_value(PAUSE_THRESHOLD, threshold);
+        foreach (SWEEP_CHIPS[k]) begin
+          pause_rise_cycle[SWEEP_CHIPS[k]] = -1;
+          pause_fall_cycle[SWEEP_CHIPS[k]] = -1;
+        end
       end
 
       // Disable at the chosen edge, enable again
@@ -1679,8 +1784,15 @@
         #(edge_ns[trial] - $realtime - REG_PERIOD / 2.0);
       reg_write_value(CHIP_ENABLE, ENABLE_RESET & ~chip_mask);
       offset_ns = reg_req_ns - DRIVE_DELAY - (link_edge_ns + (trigger[trial] - link_cycle) * LINK_PERIOD);
+      phase_ns  = core_offset(reg_req_ns - DRIVE_DELAY - offset_ns, reg_req_ns - DRIVE_DELAY, core_edge_ns);
       #(1000.0);
       reg_write_value(CHIP_ENABLE, ENABLE_RESET);
+      foreach (SWEEP_CHIPS[k]) begin
+        rise[k] = pause_rise_cycle[SWEEP_CHIPS[k]];
+        fall[k] = pause_fall_cycle[SWEEP_CHIPS[k]];
+      end
+      if (trial >= SWEEP_TRIALS)
+        reg_write_value(PAUSE_THRESHOLD, THRESHOLD_RESET);
 
       // Each bad tag is counted once
       foreach (SWEEP_CHIPS[k]) begin
@@ -1691,11 +1803,13 @@
       #(1000.0);
       reg_read_value(TAGS_BAD, bad_count);
       wait_line(frame, line, 40.0, "chips disabled while matched");
-      index   = entry_of(frame, line);
-      outcome = "";
+      index       = entry_of(frame, line);
+      outcome     = "";
+      all_missing = 1'b1;
       foreach (SWEEP_CHIPS[k]) begin
         if (index >= 0 && !line_log[index].missing[SWEEP_CHIPS[k]]) begin
           present_trials[k]++;
+          all_missing = 1'b0;
           if (offset_ns < first_present_ns[k])
             first_present_ns[k] = offset_ns;
           outcome = {outcome, $sformatf(", chip %0d present", SWEEP_CHIPS[k])};
@@ -1706,19 +1820,41 @@
           outcome = {outcome, $sformatf(", chip %0d missing", SWEEP_CHIPS[k])};
         end
       end
-      note($sformatf("disable sweep: clk_reg edge %0.2f ns after the last word of line %0d%s, TAGS_BAD %0d",
-                     offset_ns, line, outcome, bad_count));
+      if (trial < SWEEP_TRIALS) begin
+        if (all_missing && phase_ns > last_missing_phase)
+          last_missing_phase = phase_ns;
+        if (!all_missing && phase_ns < first_present_phase)
+          first_present_phase = phase_ns;
+      end else begin
+        outcome = {outcome, $sformatf(", PAUSE_THRESHOLD %0d, link_pause falls at link cycles %0d and %0d", threshold, fall[0], fall[1])};
+      end
+      note($sformatf("disable sweep: clk_reg edge %0.2f ns after the last word of line %0d (%0.2f ns after clk_core)%s, TAGS_BAD %0d",
+                     offset_ns, line, phase_ns, outcome, bad_count));
       if (bad_count != (trial + 1) * SWEEP_CHIP_COUNT)
         fail($sformatf("chips disabled while matched, clk_reg edge %0.2f ns after the last word of line %0d: TAGS_BAD reads %0d, expected %0d",
                        offset_ns, line, bad_count, (trial + 1) * SWEEP_CHIP_COUNT));
+
+      // Falls of the two pauses
+      if (trial >= SWEEP_TRIALS) begin
+        if (!all_missing || phase_ns < first_present_phase - core_period || phase_ns > last_missing_phase)
+          fail($sformatf("chips disabled while matched, line %0d: clk_reg edge %0.2f ns after clk_core, outside the core cycle before the release (%0.2f to %0.2f ns)%s",
+                         line, phase_ns, first_present_phase - core_period, last_missing_phase, outcome));
+        foreach (SWEEP_CHIPS[k])
+          if (rise[k] < 0 || fall[k] <= rise[k])
+            fail($sformatf("chips disabled while matched, PAUSE_THRESHOLD %0d, line %0d: link_pause[%0d] did not rise and fall while the chips were disabled",
+                           threshold, line, SWEEP_CHIPS[k]));
+        if (all_missing && fall[1] != fall[0])
+          fail($sformatf("chips disabled while matched, PAUSE_THRESHOLD %0d, line %0d: link_pause[%0d] fell at link cycle %0d, link_pause[%0d] at %0d",
+                         threshold, line, SWEEP_CHIPS[1], fall[1], SWEEP_CHIPS[0], fall[0]));
+      end
     end
 
     // Every line of the sweep, and the swept chips back in the lines after it
-    line = first_line + 2 * SWEEP_TRIALS;
-    void'(schedule_lines(ALL_LANES, frame, line, 2, trigger[SWEEP_TRIALS - 1] + 2 * FULL_RATE + 8, FULL_RATE, no_skew));
+    line = first_line + 2 * TRIALS;
+    void'(schedule_lines(ALL_LANES, frame, line, 2, trigger[TRIALS - 1] + 2 * FULL_RATE + 8, FULL_RATE, no_skew));
     wait_line(frame, line + 1, 60.0, "chips enabled after the sweep");
     wait_lanes_idle(10.0, "chips enabled after the sweep");
-    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+    for (int trial = 0; trial < TRIALS; trial++) begin
       expect_line(frame, first_line + 2 * trial, 16'h0000, ALL_LANES & ~chip_mask, "chips disabled while matched");
       expect_line(frame, first_line + 2 * trial + 1, chip_mask, ALL_LANES, "chips disabled while matched");
     end
@@ -1731,5 +1867,5 @@
       if (present_trials[k] == 0 || first_missing_ns[k] > first_present_ns[k] - 4 * core_period)
         fail($sformatf("chip %0d disabled while matched: present in %0d trials from %0.2f ns, missing in %0d from %0.2f ns, the sweep does not span the release",
                        SWEEP_CHIPS[k], present_trials[k], first_present_ns[k], missing_trials[k], first_missing_ns[k]));
-    expect_counters("chips disabled while matched", released_count, 0, missing_count, SWEEP_TRIALS * SWEEP_CHIP_COUNT, 0, 0, 0);
+    expect_counters("chips disabled while matched", released_count, 0, missing_count, TRIALS * SWEEP_CHIP_COUNT, 0, 0, 0);
   endtask

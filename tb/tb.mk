@@ -113,6 +113,17 @@ $(TB_BUILD)/fault_reader/%.sv: rtl/%.sv tests/cases/bench_release_after_drop.sed
 $(TB_BUILD)/fault_reader/obj/bench: $(TB_SOURCES) $(addprefix $(TB_BUILD)/fault_reader/,$(notdir $(TB_FAULT_READER_RTL)))
 	$(call tb_build,$(TB_BUILD)/fault_reader,,$(foreach file,$(TB_RTL),$(if $(filter $(file),$(TB_FAULT_READER_RTL)),$(TB_BUILD)/fault_reader/$(notdir $(file)),$(file))))
 
+# The bench on copies of the reader and the top whose chip 14 reader
+# never takes a release drop. The registers run must fail on the fall of
+# its pause.
+$(TB_BUILD)/fault_drop/%.sv: rtl/%.sv tests/cases/bench_drop_release_ignored.sed
+	@mkdir -p $(TB_BUILD)/fault_drop
+	sed -f tests/cases/bench_drop_release_ignored.sed $< > $@
+	@! cmp -s $< $@ || { echo "$@: patch did not apply"; rm -f $@; exit 1; }
+
+$(TB_BUILD)/fault_drop/obj/bench: $(TB_SOURCES) $(addprefix $(TB_BUILD)/fault_drop/,$(notdir $(TB_FAULT_READER_RTL)))
+	$(call tb_build,$(TB_BUILD)/fault_drop,,$(foreach file,$(TB_RTL),$(if $(filter $(file),$(TB_FAULT_READER_RTL)),$(TB_BUILD)/fault_drop/$(notdir $(file)),$(file))))
+
 #                 log                 build         plusargs                                                                        expected message
 TB_FAULT_CASES = basic               fault         "+test=basic"                                                                   "pixel" \
                  scan_phase          fault         "+test=shift_random +fault_scan"                                                "scan mode: a port of group" \
@@ -120,9 +131,10 @@ TB_FAULT_CASES = basic               fault         "+test=basic"                
                  release             fault         "+test=pause +fault_release"                                                    "do not follow the read order" \
                  stuck               fault         "+test=bist +fault_stuck"                                                       "BIST_STATUS reads" \
                  release_after_drop  fault_reader  "+test=registers +verilator+rand+reset+2 +verilator+seed+13"                    "TAGS_BAD reads" \
-                 after_drop_chip14   fault_reader  "+test=registers +verilator+rand+reset+2 +verilator+seed+13 +fault_chips=4000"  "TAGS_BAD reads"
+                 after_drop_chip14   fault_reader  "+test=registers +verilator+rand+reset+2 +verilator+seed+13 +fault_chips=4000"  "TAGS_BAD reads" \
+                 drop_ignored_chip14 fault_drop    "+test=registers +verilator+rand+reset+2 +verilator+seed+13"                    "link_pause\[14\] fell"
 
-bench-fault: $(TB_BUILD)/fault/obj/bench $(TB_BUILD)/fault_reader/obj/bench
+bench-fault: $(TB_BUILD)/fault/obj/bench $(TB_BUILD)/fault_reader/obj/bench $(TB_BUILD)/fault_drop/obj/bench
 	@set -- $(TB_FAULT_CASES); status=0; \
 	while [ $$# -ge 4 ]; do \
 	  log=$(TB_BUILD)/$$2/$$1.log; \

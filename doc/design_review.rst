@@ -150,7 +150,12 @@ change. Layouts R5 and later are built from it.
                    ``release_drop`` from the old status one cycle                                                    bad next tag counted once in ``TAGS_BAD``.
                    later pops the next head.                                                                         ``make bench-fault``: the run fails on
                                                                                                                      readers without the rule, on every chip
-                                                                                                                     and on chip 14 alone.
+                                                                                                                     and on chip 14 alone. In six more trials,
+                                                                                                                     one core cycle before the release at
+                                                                                                                     ``PAUSE_THRESHOLD`` 256 to 251, both
+                                                                                                                     pauses must fall on one link edge, and
+                                                                                                                     the run fails on a chip 14 reader that
+                                                                                                                     ignores release drops.
    ====  ========  ===============================================  ===============================================  ===========================================
 
 5 Findings of the closure review

@@ -623,6 +623,14 @@ platform's clock estimate, which read 3.707 ns against 3.773 ns routed.
 The shift skews of R9 grew by 0.25 to 0.76 ns from its clock stage to its
 routed layout, so the shift figures above are not yet a forecast.
 
+Trial C36 then gave the moved SRAM and gate pins on a root buffer's net
+``sg13g2_buf_16`` buffers of their own beside the multiplexer, in
+parallel with the root buffer, in place of split buffers below it, to
+take the level out of row 0's gated registers. It made both figures
+worse (latest 3.169 ns, shift skew 0.743, 0.529, 0.483, 0.622 ns at
+slow, 101 delay cells), because the parallel buffers drive the moved pins
+across the whole sub-tree, and it was not kept.
+
 On C35 the latest register is a slice's, 2.722 ns, and the widest shift
 group spread is row 0's sub-tree, 0.57 ns from the spine to the east
 strip. Group 0 misses 0.6 ns by 0.015 ns at slow for that reason

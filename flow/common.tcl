@@ -242,6 +242,78 @@ proc label_units {block} {
 }
 
 # --------------------------------------------------------------------
+# Antenna reading
+# --------------------------------------------------------------------
+
+# check_antennas judges each layer by the diffusion that joins the gate
+# at or below it, as the strict reading of the kit's deck does, but it
+# leaves out the Metal1 inside the cells, which added up to 4 to the ratio
+# on R8. The antenna rounds work to a limit of 170, 15% under the kit's
+# 200.
+set antenna_limit 170
+
+# check_antennas counts no metal inside a macro, although an SRAM address
+# pin carries 14.6 um2 of its own over a gate of 0.2 um2. For the check
+# and the repair the SRAMs take a copy of their LEF, written to the build
+# folder, in which each input's gate area is cut by its own metal over
+# the limit. The wires outside then reach the limit where the whole net
+# does. The limit is the cumulative metal ratio of a gate that no
+# diffusion joins at or below the layer.
+set kit_antenna_limits [dict create]
+
+proc use_strict_antennas {limit} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    if {![dict exists $::kit_antenna_limits [$layer getName]]} {
+      dict set ::kit_antenna_limits [$layer getName] [$rule getCAR]
+    }
+    $rule setCAR $limit
+  }
+
+  set copy $::build_dir/${::sram_name}_antenna.lef
+  set in   [open $::sram_dir/lef/$::sram_name.lef]
+  set out  [open $copy w]
+  set own_metal 0.0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*PIN\s} $line]} {
+      set own_metal 0.0
+    } elseif {[regexp {ANTENNAPARTIALMETALAREA\s+(\S+)} $line match area]} {
+      set own_metal [expr {$own_metal + $area}]
+    } elseif {[regexp {^(\s*ANTENNAGATEAREA\s+)(\S+)(.*)$} $line match head area tail]} {
+      set cut [expr {max($area - $own_metal / $limit, $area / 20.0)}]
+      set line [format "%s%.5f%s" $head $cut $tail]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  read_lef -library $copy
+  swap_sram_views ${::sram_name}_antenna
+}
+
+# Returns the SRAMs to the kit's LEF and the layers to the kit's limit.
+# The copy's library is removed, so the database never holds it.
+proc use_kit_antennas {} {
+  swap_sram_views $::sram_name
+  odb::dbLib_destroy [[ord::get_db] findLib ${::sram_name}_antenna]
+  dict for {name limit} $::kit_antenna_limits {
+    [[[ord::get_db_tech] findLayer $name] getDefaultAntennaRule] setCAR $limit
+  }
+}
+
+proc swap_sram_views {library} {
+  set master [[[ord::get_db] findLib $library] findMaster $::sram_name]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_name} {
+      $inst swapMaster $master
+    }
+  }
+}
+
+# --------------------------------------------------------------------
 # Macro and supply checks
 # --------------------------------------------------------------------
 

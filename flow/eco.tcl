@@ -404,12 +404,16 @@ set route_arguments [list \
 detailed_route {*}$route_arguments
 
 for {set round 0} {$round < 3} {incr round} {
+  use_strict_antennas $antenna_limit
   set violations [check_antennas -report_file $report_dir/${result}_antennas.rpt]
-  report_line "antenna violations, round [expr {$round + 1}]: $violations"
+  report_line "antenna violations under $antenna_limit, round [expr {$round + 1}]: $violations"
+  if {$violations > 0} {
+    repair_antennas -ratio_margin 20
+  }
+  use_kit_antennas
   if {$violations == 0} {
     break
   }
-  repair_antennas -ratio_margin 20
   global_connect
   detailed_route {*}$route_arguments
 }
@@ -432,6 +436,9 @@ if {[file exists $report_dir/${result}_drc.rpt]} {
 }
 report_line "routing DRC violations: $drc_count"
 report_line "antenna violations: [check_antennas]"
+use_strict_antennas $antenna_limit
+report_line "antenna violations under $antenna_limit: [check_antennas -report_file $report_dir/${result}_antennas.rpt]"
+use_kit_antennas
 set placement_errors [catch {check_placement -verbose -report_file_name $report_dir/${result}_check.rpt} placement_message]
 report_line "check_placement: [expr {$placement_errors ? $placement_message : "clean"}]"
 

@@ -25,19 +25,26 @@ set route_arguments [list \
 detailed_route {*}$route_arguments
 write_db $build_dir/11_route_first.odb
 
+# --------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------
+
 # Each antenna round reroutes the repaired nets. On a routed database
 # the repair takes one iteration a round; with three, its own global
-# route stopped on congestion (GRT-0232).
+# route stopped on congestion (GRT-0232). The fill cells take every free
+# site, so they leave room for the diodes while the antennas are repaired.
 for {set round 0} {$round < 3} {incr round} {
+  use_strict_antennas $antenna_limit
   set violations [check_antennas -report_file $report_dir/11_route_antennas.rpt]
-  report_line "antenna violations, round [expr {$round + 1}]: $violations"
+  report_line "antenna violations under $antenna_limit, round [expr {$round + 1}]: $violations"
+  if {$violations > 0} {
+    remove_fillers
+    repair_antennas -ratio_margin 20
+  }
+  use_kit_antennas
   if {$violations == 0} {
     break
   }
-  # The fill cells take every free site, so they leave room for the
-  # diodes while the antennas are repaired.
-  remove_fillers
-  repair_antennas -ratio_margin 20
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
   detailed_route {*}$route_arguments
@@ -59,6 +66,9 @@ if {[file exists $report_dir/11_route_drc.rpt]} {
 }
 report_line "routing DRC violations: $drc_count"
 report_line "antenna violations: [check_antennas]"
+use_strict_antennas $antenna_limit
+report_line "antenna violations under $antenna_limit: [check_antennas -report_file $report_dir/11_route_antennas.rpt]"
+use_kit_antennas
 
 write_db $build_dir/11_route.odb
 close $report

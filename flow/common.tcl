@@ -254,11 +254,12 @@ set antenna_limit 170
 
 # check_antennas counts no metal inside a macro, although an SRAM address
 # pin carries 14.6 um2 of its own over a gate of 0.2 um2. For the check
-# and the repair the SRAMs take a copy of their LEF, written to the build
-# folder, in which each input's gate area is cut by its own metal over
-# the limit. The wires outside then reach the limit where the whole net
-# does. The limit is the cumulative metal ratio of a gate that no
-# diffusion joins at or below the layer.
+# and the repair the SRAMs take a run-time copy of their LEF, in which
+# each input's gate area is cut by its own metal over the limit. The
+# wires outside then reach the limit where the whole net does. The limit
+# is the cumulative metal ratio of a gate that no diffusion joins at or
+# below the layer. The copy is deleted once read, because KLayout reads
+# every LEF beside the DEF when it streams the GDS.
 set kit_antenna_limits [dict create]
 
 proc use_strict_antennas {limit} {
@@ -291,6 +292,7 @@ proc use_strict_antennas {limit} {
   close $in
   close $out
   read_lef -library $copy
+  file delete $copy
   swap_sram_views ${::sram_name}_antenna
 }
 

@@ -84,5 +84,8 @@ views-cases:
 	$(call script_case,views_pin_removed,^FAIL  link_pause\[3\]: no LEF pin,\
 	  sed -f tests/cases/views_pin_removed.sed $(VIEWS_DIR)/jerboa_fa.lef > $(SCRIPTS_CASES)/views_pin_removed.lef && \
 	  $(call views_read,func,slow,$(SCRIPTS_CASES)/views_pin_removed.lef,$(SCRIPTS_CASES)/views_pin_removed)) \
+	$(call script_case,views_antenna_removed,^FAIL  scan_en: LEF pin has no antenna gate area,\
+	  sed -f tests/cases/views_antenna_removed.sed $(VIEWS_DIR)/jerboa_fa.lef > $(SCRIPTS_CASES)/views_antenna_removed.lef && \
+	  $(call views_read,func,slow,$(SCRIPTS_CASES)/views_antenna_removed.lef,$(SCRIPTS_CASES)/views_antenna_removed)) \
 	echo "$$missed cases missed"; \
 	[ $$missed -eq 0 ]

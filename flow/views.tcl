@@ -82,6 +82,61 @@ foreach net_name {VDD VSS} {
 # of the block and stays free.
 write_abstract_lef -bloat_occupied_layers $views_dir/jerboa_fa.raw.lef
 
+# --------------------------------------------------------------------
+# Pin antenna data
+# --------------------------------------------------------------------
+
+# Gate and diffusion areas of the cell pins, from the cells' LEF. A pin
+# that gives several layers keeps its largest value.
+array set cell_area {}
+foreach path [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_name.lef] {
+  set input [open $path]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line match macro]} {
+      continue
+    }
+    if {[regexp {^\s+PIN\s+(\S+)} $line match pin]} {
+      continue
+    }
+    if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line match kind area]} {
+      set key $macro/$pin/$kind
+      if {![info exists cell_area($key)] || $area > $cell_area($key)} {
+        set cell_area($key) $area
+      }
+    }
+  }
+  close $input
+}
+
+# Each signal pin takes the gate area of the cell inputs on its net and
+# the diffusion area of the drivers and diodes there, on the layer of its
+# own shape. An input that reaches no gate states an area of 0.
+set pin_antennas [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set area [dict create GATE 0.0 DIFF 0.0]
+  foreach iterm [[$bterm getNet] getITerms] {
+    foreach kind {GATE DIFF} {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]/$kind
+      if {[info exists cell_area($key)]} {
+        dict set area $kind [expr {[dict get $area $kind] + $cell_area($key)}]
+      }
+    }
+  }
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  set lines {}
+  if {[dict get $area DIFF] > 0} {
+    lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" [dict get $area DIFF] $layer]
+  }
+  if {[dict get $area GATE] > 0 || [$bterm getIoType] ne "OUTPUT"} {
+    lappend lines "    ANTENNAMODEL OXIDE1 ;"
+    lappend lines [format "      ANTENNAGATEAREA %.4f LAYER %s ;" [dict get $area GATE] $layer]
+  }
+  dict set pin_antennas [$bterm getName] $lines
+}
+
 proc microns {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
 }
@@ -116,6 +171,12 @@ while {[gets $input line] >= 0} {
     set layer ""
   }
   puts $output $line
+  if {[regexp {^\s+USE SIGNAL ;} $line] && [regexp {^PIN (\S+)} $section match pin] &&
+      [dict exists $pin_antennas $pin]} {
+    foreach antenna_line [dict get $pin_antennas $pin] {
+      puts $output $antenna_line
+    }
+  }
 }
 close $input
 close $output

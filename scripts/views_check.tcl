@@ -94,6 +94,41 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   }
 }
 
+# Every signal pin carries antenna data for the chip's check: an input
+# the gate area that it reaches, which is 0 for an unused one, and an
+# output the diffusion of its driver.
+set antennas [dict create]
+set input [open $lef_file]
+set pin ""
+while {[gets $input line] >= 0} {
+  if {[regexp {^\s+PIN\s+(\S+)} $line match pin]} {
+    dict set antennas $pin {}
+  } elseif {[regexp {^\s+END\s+(\S+)} $line match name] && $name eq $pin} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line match kind area]} {
+    dict set antennas $pin $kind $area
+  }
+}
+close $input
+set with_antennas 0
+set unused {}
+dict for {name direction} $lef_pins {
+  if {$direction eq "output"} {
+    if {![dict exists $antennas $name DIFF] || [dict get $antennas $name DIFF] <= 0} {
+      fail "$name: LEF pin has no antenna diffusion area"
+      continue
+    }
+  } elseif {![dict exists $antennas $name GATE]} {
+    fail "$name: LEF pin has no antenna gate area"
+    continue
+  } elseif {[dict get $antennas $name GATE] == 0} {
+    lappend unused $name
+  }
+  incr with_antennas
+}
+puts "LEF        $with_antennas of [dict size $lef_pins] signal pins with antenna data,\
+  [llength $unused] inputs with a gate area of 0"
+
 # --------------------------------------------------------------------
 # Liberty pins
 # --------------------------------------------------------------------

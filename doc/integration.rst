@@ -32,7 +32,8 @@ reads them back (section 5.4). The views are listed below.
    File                            Content
    ==============================  ==============================================================
    ``jerboa_fa.gds``               Layout with its metal fill, as the sign-off checked it
-   ``jerboa_fa.lef``               Abstract: outline, signal and supply pins, obstructions
+   ``jerboa_fa.lef``               Abstract: outline, signal and supply pins, antenna areas,
+                                   obstructions
    ``jerboa_fa.MODE.CORNER.lib``   Port timing model, for each mode and for the slow and fast
                                    corners
    ``jerboa_fa.MODE.CORNER.sdc``   Constraints of each mode and corner, with the clock arrival
@@ -92,6 +93,33 @@ data type (22), in the cell ``jerboa_fa_DEF_FILL``. In the GDS of R8 it
 covers Metal2 to TopMetal1, and Metal1 has none. The chip's fill on
 Metal1 to TopMetal1 must keep out of the block, and its TopMetal2 fill
 may cover it.
+
+2.3 Antenna data
+----------------
+
+Each signal pin of the LEF carries antenna areas on the layer of its
+shape, taken from the routed database and the cells' LEF by
+``flow/views.tcl``. An input gives the gate area of the cell inputs on
+its net (``ANTENNAGATEAREA``), and an output the diffusion area of its
+driver (``ANTENNADIFFAREA``). A diode on an input's net adds its
+diffusion to that pin. The areas of R9 are listed below.
+
+.. table:: Antenna areas of the signal pins, R9
+
+   =================================  ======  ===============================
+   Pins                               Bits    Area (um2)
+   =================================  ======  ===============================
+   clock inputs                       4       gate 1.4508
+   other inputs                       318     gate 0.1092 to 0.2132
+   ``scan_mode``                      1       gate 0.1807, diffusion 2.0154
+   unused inputs                      18      gate 0
+   outputs                            216     diffusion 0.7086
+   =================================  ======  ===============================
+
+The unused inputs are ``reg_addr[1:0]`` and ``reg_wdata[31:16]``, which
+reach no gate. The LEF gives no ``ANTENNAPARTIALMETALAREA``, so the
+chip's antenna check does not see the block's own wire between a pin and
+its first cell. The chip must allow for that wire in its own margin.
 
 3 Power
 =======
@@ -325,8 +353,15 @@ differences in ``capture`` and ``shift`` are at ``rst_core_n`` and
 within 20 ps at slow. The 79 ports of group 0 that the scan-mode models of release 1.0
 clocked late on R7 (section 9) read back within these figures on R8.
 
-``make views-cases`` shows the check failing on a LEF with the pin
-``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``).
+The check also requires antenna data on every signal pin of the LEF,
+a gate area on each input and a diffusion area above 0 on each output
+(section 2.3). The views of R9 were written again with this LEF by
+``make views`` in a build folder of their own, and ``make views-check``
+passed in every mode and corner with all 557 signal pins carrying their
+data and the same port slack differences as R8. ``make views-cases`` shows the check failing on a LEF with
+the pin ``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``)
+and on one whose ``scan_en`` and ``scan_out[0]`` lack their antenna
+lines (``tests/cases/views_antenna_removed.sed``).
 
 The check also prints, unjudged, each port's slack with the hand-off SDC
 against its slack with the project SDC on the same routed database, for
@@ -497,8 +532,11 @@ The following items are open for the chip.
   correction for the derates is taken for each port as a whole, and in
   the scan modes each port takes the divider delay of the clock that its
   SDC delays name, not of each register behind it.
-- The LEF carries no antenna data for the pins.
+- The LEF's antenna data gives the gate and diffusion areas behind each
+  pin, not the block's own wire from the pin (section 2.3).
 - A stricter copy of the kit's antenna deck, which takes a net as
   protected only by a diode, flags six gates of R8 at ratios of 200.1 to
   220.7 against 200, one of them an address input of chip 12's SRAM
-  (``doc/signoff.rst``). The sign-off's ``antenna`` check passes.
+  (``doc/signoff.rst``). The sign-off's ``antenna`` check passes. The
+  route and ECO stages now repair to that reading, and the route stage
+  alone left no gate over the limit on trial A1. R9 was not rebuilt.

@@ -72,7 +72,7 @@ the limit of 200. The signoff ``antenna`` check and OpenROAD's
    ================================================  ==========================================  =======
    Gate                                              Net                                         Ratio
    ================================================  ==========================================  =======
-   Address input of chip 12's SRAM, 52 um above      ``A_ADDR[2]`` or ``A_BIST_ADDR[2]``         220.7
+   Address input of chip 12's SRAM, 52 um above      ``A_ADDR[7]``                               220.7
    its pins
    ``hold12244`` (``dlygate4sd3_1``)                 ``g_chip[2].u_fifo_reader.bist_fail``       203.5
    ``hold12103`` (``dlygate4sd3_1``)                 ``g_chip[4].u_fifo_reader.release_drop``    203.3
@@ -81,9 +81,55 @@ the limit of 200. The signoff ``antenna`` check and OpenROAD's
    ``fanout5910`` (``buf_1``)                        ``net5899``                                 200.1
    ================================================  ==========================================  =======
 
-A diode beside each of these gates, placed by the ECO stage, is the
-expected fix. It has not been added or run, so the six gates stay a
-listed miss of the stricter reading.
+The SRAM gate was traced in the GDS of R9, whose DEF equals R8's. It
+hangs on the pin ``A_ADDR[7]`` (net ``write_address[7]``), through the
+SRAM's own Metal2, and outside on 126 um of Metal3 that reaches the
+driving register only through Metal4.
+
+The route and ECO stages repair antennas to the stricter reading.
+OpenROAD's ``check_antennas`` already judges each layer by the diffusion
+that joins the gate at or below that layer. On R9 it read
+``hold12244``, ``hold12103`` and ``fanout5910`` at 199.4 to 199.7, short
+of the deck by the Metal1 inside the cells, which adds 0.7 to 3.9 to the
+ratio of the five cell gates. It counts no metal inside an
+SRAM, although the pin ``A_ADDR[7]`` carries 16.4 um2 of the SRAM's own
+Metal2 over a gate of 0.2 um2. The antenna rounds therefore use a limit
+of 170 on the cumulative metal ratio, 15% under the kit's 200, and give
+the SRAMs a run-time copy of their LEF in which the gate area of each
+input is reduced by its own metal (``ANTENNAPARTIALMETALAREA``) divided
+by 170. A gate that passes this reading stays under 200 in the stricter
+deck while the Metal1 of its cells adds less than 30 to the ratio. The
+kit's limit and LEF are restored before each database is written, so
+the sign-off's ``antenna`` check and the later stages see the kit's
+values.
+
+Trial A1 ran the route stage with this rule on R9's global route
+database at four threads, then the final stage and the GDS stream of
+``flow/flow.mk`` (``runs/route.rst``, section 21). The ECO stage was not
+run, so the layout has the route stage's diodes and no hold repair. The
+results are compared with R9 below.
+
+.. table:: Antennas of the route stage, R9 against trial A1
+
+   ===============================================  ================  ================
+   Figure                                           R9                A1
+   ===============================================  ================  ================
+   reading of the antenna rounds                    kit, 200          strict, 170
+   violations found in rounds 1, 2 and 3            25, 3, 0          124, 13, 1
+   diodes added by the route stage                  36                207
+   routing DRC violations                           0                 0
+   ``check_antennas``, kit's reading                0                 0
+   gates over 200 in the stricter deck              6, on R8's GDS    0
+   ===============================================  ================  ================
+
+The stricter deck ran on the GDS of A1 with KLayout in 1,935 s on one
+thread and reported no item in any of its rules (Ant.a to Ant.i). The
+six gates of the table do not appear. On R9's route stage database the
+same reading at 170 flags four of them, while ``hold12244`` and
+``fanout5910`` lay under 170 there and reached their ratios only after
+the ECO stage had routed their nets again. The ECO stage's antenna
+rounds under this reading were not run. R9 itself was not rebuilt,
+so the six gates stay a listed miss of the released layout.
 
 1 Sign-off scripts
 ==================

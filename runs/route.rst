@@ -859,3 +859,64 @@ date lines, and its netlist and clock tree database are the same files.
 The GDS and the databases after the global route differ in their bytes,
 which the date stamps inside them explain for the GDS. The databases
 were not compared object by object.
+
+21 Antenna trial A1 on R9
+=========================
+
+The stricter copy of the kit's antenna deck flags six gates of R8 over
+the ratio of 200 (``signoff.rst``, introduction). Five are cell inputs,
+three of which ``check_antennas`` reads at 199.4 to 199.7 on R9, since
+it leaves out the Metal1 inside the cells. The sixth is a gate inside chip 12's SRAM,
+whose own metal on the pin ``A_ADDR[7]`` the check does not count. The
+route and ECO stages now run their antenna rounds under a limit of 170
+and with a run-time copy of the SRAM's LEF whose gate areas are reduced
+by the pins' own metal (commit cb1ff8e).
+
+Trial A1 ran ``flow/route.tcl`` of commit cb1ff8e on a copy of R9's
+``10_grt.odb`` at four threads, with ``FLOW_BUILD_DIR`` set to the
+trial's folder, then ``flow/final.tcl`` and the GDS recipe of
+``flow/flow.mk``. The ECO stage was not run, so the final stage read the
+route stage's database in place of ``11_eco.odb``. The GDS recipe first
+stopped on the SRAM's LEF copy, which the stage had left beside the DEF
+(``Duplicate MACRO name``). Commit b2313e5 deletes the copy once it is
+read, and the recipe was run again on the same database.
+
+.. code-block:: text
+
+   antenna violations under 170, round 1: 124
+   antenna violations under 170, round 2: 13
+   antenna violations under 170, round 3: 1
+   routing DRC violations: 0
+   antenna violations: 0
+   antenna violations under 170: 0
+
+The rounds inserted 181, 24 and 2 diodes, which brought the route
+stage's diodes to 733 against R9's 562. Among the 124 nets of the first
+round were the SRAM inputs ``A_ADDR[7]`` of chip 12, ``A_ADDR[1]`` of
+chip 14 and ``A_DIN[29]`` of chip 7.
+
+.. table:: Route stage of R9 and of trial A1
+
+   ====================================  ================  ================
+   Figure                                R9                A1
+   ====================================  ================  ================
+   threads                               8                 4
+   stage time (s)                        1,623             4,087
+   antenna rounds, violations            25, 3, 0          124, 13, 1
+   diodes after the stage                562               733
+   routing DRC violations                0                 0
+   ``check_antennas``, kit's reading     0                 0
+   gates over 200, stricter deck         not run           0
+   ====================================  ================  ================
+
+The stricter deck of ``signoff.rst`` ran on A1's GDS in 1,935 s on one
+thread and reported no item in any rule. On R8's final GDS, after the
+ECO stage, it had reported six gates.
+
+The final stage read +0.236 ns of setup at slow and -0.428 ns of hold at
+fast in ``func``, which the ECO stage would repair, as it did from
+-0.452 ns on R8 (section 19). Whether the ECO stage's own antenna rounds
+keep every gate under the stricter reading was not tried. On R9 the
+gates ``hold12244`` and ``fanout5910`` lay under 170 after the route
+stage and reached their ratios only after the ECO stage had routed their
+nets again.

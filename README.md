@@ -58,7 +58,9 @@ was still running when these records were landed (`doc/signoff.rst`).
 A stricter copy of the kit's antenna deck, which counts a net as
 protected only by a diode, flags six gates of R8 at ratios of 200.1 to
 220.7 against 200 (`doc/signoff.rst`); the `antenna` check of `signoff`
-passes.
+passes. The route and ECO stages now repair antennas to that reading,
+and the route stage alone left no gate over the limit on trial A1 from
+R9's global route; R9 was not rebuilt.
 
 | Target | Limit | Measured on R9 (the layout of R8) | Run |
 |---|---|---|---|
@@ -77,7 +79,7 @@ passes.
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R9 |
 | Global route overflow | none | 0 | R9 flow |
 | Routing and antenna violations | none | 0 and 0 | R9, signoff routing and antenna |
-| Antenna ratio, stricter copy of the kit's deck | 200 | missed: six gates at 200.1 to 220.7 | KLayout on R8's GDS (`doc/signoff.rst`) |
+| Antenna ratio, stricter copy of the kit's deck | 200 | missed: six gates at 200.1 to 220.7; none on trial A1 (route stage only) | KLayout on R8's GDS and on A1's (`doc/signoff.rst`) |
 | LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R8: four of six parts clean, two unfinished (R7: five clean) | signoff lvs and drc, R9; `make signoff-drc-extra`, R8 |
 | BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R9 |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R9 |
@@ -135,7 +137,7 @@ sign-off command: only its verdict SIGNOFF PASS counts as signed off.
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | Flow stages, each redone only when the content of its inputs changed; `make eco` repairs timing on the routed database by sizing and delay cells |
 | `make estimate-error` | The global route stage's setup slack at each endpoint against the final stage's after extraction |
 | `make views` | Hand-off views in `build/views` from the final database: GDS, LEF, Liberty and SDC of every mode at both corners, netlists, SPEF of three corners and the chain description |
-| `make views-check`, `make views-cases` | The views read back against the netlist and the block's own port slack, and the read-back on a LEF with a pin removed |
+| `make views-check`, `make views-cases` | The views read back against the netlist and the block's own port slack, and the read-back on a LEF with a pin or its antenna data removed |
 | `make signoff` | The flow to GDS, the chain description, `signoff` on both workloads and the project's own scripts |
 | `make signoff-drc-extra` | The kit's extra DRC rules on the layout, apart from `make signoff` |
 | `make layer-rc` | Fits `flow/layer_rc.tcl` to the extraction of the routed layout in `build/flow` |

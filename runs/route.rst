@@ -872,7 +872,8 @@ route and ECO stages now run their antenna rounds under a limit of 170
 and with a run-time copy of the SRAM's LEF whose gate areas are reduced
 by the pins' own metal (commit cb1ff8e).
 
-Trial A1 ran ``flow/route.tcl`` of commit cb1ff8e on a copy of R9's
+Trial A1 ran ``flow/route.tcl`` as in commit cb1ff8e, with the limit
+of 170 still set in the script itself, on a copy of R9's
 ``10_grt.odb`` at four threads, with ``FLOW_BUILD_DIR`` set to the
 trial's folder, then ``flow/final.tcl`` and the GDS recipe of
 ``flow/flow.mk``. The ECO stage was not run, so the final stage read the

@@ -292,7 +292,180 @@ architecture, and the rows below give each case with its cover.
                    the high byte in the same cycle.                                                                  R8, setup met.
    ====  ========  ===============================================  ===============================================  ===========================================
 
-7 State of the covering runs
+8 Findings of the clock distribution review
+===========================================
+
+The clock plan of sections 9.3 to 9.5 of the specification (commits
+812a0d3, 1fd0170 and 74af7b3) and the clock stage that builds it,
+``flow/cts.tcl``, were reviewed against the constraints of the four
+modes, ``signoff/timing.toml``, the scan scheme of sections 9.1 and 9.2
+with ``flow/chains.tcl`` and ``scripts/scan_description.tcl``, and the
+sign-off's rules for clocks, generated clocks and port registers. The
+cases were worked on the database of clock stage trial C35, which is the
+stage of commit 74af7b3 on the placement of layout R9. Its netlist was
+traced from every multiplexer input to its source and from every
+far-load branch to its loads. It was timed in ``func``, ``capture`` and
+``shift`` at slow and fast in sessions of ``scripts/timing_session.tcl``,
+with parasitics estimated from placement as ``make check-clock-tree``
+reads a database before routing, and the shift arrivals were read once
+more with the stage's own clock wire model (Metal4 and Metal5, both
+corners in one session). Every hold figure below is from C35 before the
+ECO stage. No routed layout, extraction, equivalence, LVS, gate-level
+run or scan shift simulation was run on C35. The ``bist`` mode was read
+only from the trial's clock tree logs, and the port budgets of
+``capture`` and ``shift`` were not read, because these sessions read the
+constraints before the mean clock arrival exists.
+
+The cases below were found sound and have no row.
+
+- Every ``clk_core`` input of a sub-tree multiplexer takes an even number
+  of ``sg13g2_inv_16`` from the pin, six at the 20 column-node inputs and
+  four at the two centre-node roots. Both channels take the same number
+  of trunk stages, and a channel or half without taps is left unbuilt
+  without changing a count. The shift paths hold no inverter but the
+  drivers of groups 2 and 3, on whose outputs the shift clocks are
+  defined. Group 3, whose sub-trees all lie in channel S, takes two spine
+  buffers against three and is brought up by its delay cells.
+- Each regional copy shares its original's select net and hangs on a
+  column node of its own channel, on the trunk and on its group's shift
+  tree. In ``func`` at slow the registers of the north roots arrive at
+  2.27 to 2.46 ns (core common) and 2.22 to 2.30 ns (BIST), against 2.30
+  to 2.58 ns and 2.21 to 2.53 ns at the main roots.
+- The centre-node roots take ``clk_core`` at 1.18 and 1.21 ns, against
+  1.51 to 1.58 ns at the column nodes. In ``func`` the paths between the
+  main core common and BIST roots and the slices, and between the two
+  core common roots, meet setup by 1.02 ns or more at slow and hold by
+  0.15 ns or more at fast.
+- All 34 lockup latches hold their input in ``shift`` at fast by 0.11 to
+  0.78 ns. This includes the two on far-load branches and
+  ``scan_lockup_2_2``, whose gate copy on branch ``clkfar_3`` clocks it
+  0.68 ns after its source flip-flop.
+- With the row multiplexers and their copies on the pin buffer, the
+  stream outputs meet setup by 0.36 ns at slow and output hold by
+  0.83 ns at fast in ``func``. The port registers average 1.495 ns of
+  insertion at slow, against the 1.5 ns planned in section 12.5 of the
+  specification.
+- The divider outputs reach the four shift drivers and the two data
+  buffers (``divider_data_0`` and ``divider_data_1``) alone, and the
+  divider flip-flops hold by 0.27 ns or more at fast.
+- The ``GATE`` pins of the cloned clock gates meet setup by 0.52 ns at
+  slow and hold by 0.018 ns at fast in ``func``.
+- The source check strips only the suffixes that the stage adds
+  (``_copyN``, ``_port``, ``_north`` and ``_south``). No instance of R9's
+  placed database ends in one of them, and the check found no register
+  with a changed source on C35. The copies are cells of their original's
+  function on their original's input nets, as are the port copies and
+  gate copies of R9, whose sign-off passed ``equiv`` and LVS.
+- 110 of the 159 split buffers took tree buffers below them, so most
+  splits added a level to a whole sub-tree. The latest ``clk_core`` pin
+  still arrives at 2.722 ns at slow, inside the 2.80 ns of section 9.5.
+
+The scan enable and reset stages hang on their driver's net, at 1.1 to
+1.3 ns in ``capture`` at slow against 3.55 to 4.22 ns for the scan
+flip-flops of the groups. In ``capture`` at fast, 54 ``SCE`` pins and 12
+``RESET_B`` pins miss hold or removal by up to 0.172 ns, which the ECO
+stage's hold repair must cover.
+
+The findings are listed below. None of them blocks routing the C35 clock
+stage. Row K1 means that its routed layout cannot be expected to meet the
+shift skew target, since group 0 reads 0.615 ns before routing, and rows
+K2 and K3 should be fixed before the next clock stage trial.
+
+.. table:: Clock distribution review
+
+   ====  ========  ===============================================  ===============================================  ===========================================
+   ID    Severity  Failing case                                     Fix proposed                                     Covering test or run
+   ====  ========  ===============================================  ===============================================  ===========================================
+   K1    high      Section 9.3 gives a group's skew as the widest   Legalize each round's delay cells before the     ``make check-clock-tree`` at slow and fast
+                   spread of one sub-tree plus the 0.08 ns step,    next reading, and read the arrivals as the       on the next clock stage trial and on its
+                   because the balance brings the middle of every   check reads them, one corner at a time with the  routed layout, with every sub-tree's middle
+                   sub-tree to one target. The stage printed its    mode's constraints and the same wire model.      printed by the stage.
+                   latest middles within 0.014 ns of that target    Read every sub-tree's middle again after the
+                   (3.682 to 3.693 ns against 3.679 ns). On C35,    timing repair, and stop the stage when the
+                   read as ``make check-clock-tree`` reads it, the  middles of one group spread over a budget that
+                   middles of one group spread over 0.19 to 0.30    section 9.5 states. Bring the row port copies
+                   ns at slow and 0.14 to 0.42 ns at fast, and      to their group's middle together with the row
+                   read with the stage's own wire model over 0.08   split, and check the register block at fast as
+                   to 0.33 ns. In the stage's own model the latest  well as slow.
+                   middles of groups 2 and 3 are the core
+                   sub-trees of chips 13 and 15 (3.99 ns), whose
+                   delay cells were measured stacked on their
+                   multiplexer and then moved up to 84 um by
+                   legalization. Group 2 at fast runs from 1.626
+                   ns at the register block, behind five stacked
+                   delay cells, to 2.044 ns at chip 3's core.
+                   Without the row 0 sub-tree, group 0 would still
+                   span 0.598 ns at slow, from the BIST root
+                   (3.622 ns) to the row 0 port copy (4.220 ns),
+                   so the planned row split alone does not meet
+                   the budget of 0.55 ns.
+   K2    medium    The far-load branches are built before the tree  Build the branches after the tree builder from   The stage report with each branch's driver,
+                   builder, which then takes the first buffer of    the net of the buffer behind the multiplexer,    stages and loads, and a count of clock
+                   each branch as a sink. On C35 all 19 branches    so that they start where the plan puts them.     buffers without a load, which must be 0.
+                   hang below a tree buffer of the fourth or fifth  Leave the branch loads out of the gate lift, or  ``make check-clock-tree`` and the removal
+                   level (``clkfar_8_1`` below                      lift the gate before its branch is built, and    checks of ``capture`` and ``shift`` at fast
+                   ``clkbuf_5_10__f_g_row[0].row_clock``), not at   remove every ``clkfar_`` buffer without a load   on the next trial.
+                   the multiplexer as section 9.4 states. Their 37  as the tree's own are removed. Section 9.4
+                   loads are 24 row registers (the merge lanes'     should name the loads that take a branch, the
+                   ``read_request`` and ``read_last`` beside the    merge lanes' request registers among them, and
+                   readers, and the row reset synchronizers), 8     the plan should say how their insertion
+                   clock gate copies, 3 BIST stop synchronizer      compares with their sub-tree's.
+                   stages and 2 lockup latches, where section 9.4
+                   names lockup latches. The gate lift then moves
+                   each gate copy one level up its branch, onto a
+                   buffer 414 to 695 um away, and leaves the last
+                   ``sg13g2_buf_16`` of 8 branches without a load
+                   (``clkfar_0_2`` to ``clkfar_12_2``). No step of
+                   the stage removes them. The row 0 reset
+                   synchronizer on ``clkfar_9_2`` has the worst
+                   removal check of ``capture`` and ``shift`` at
+                   fast (-0.136 ns before the ECO stage).
+   K3    medium    The chain hops between a row sub-tree and its    Give these hops a lockup latch, either by        ``shift`` hold at fast on the next routed
+                   port copy, and between the two roots of the      stitching the chains after the copies are made   layout, read for these hops by name, and
+                   core common and BIST sub-trees, have no lockup   or by a latch that the clock stage places where  the scan shift simulation through every
+                   latch and rest on the balance. On C35 in         a chain passes to a copy. Otherwise section 9.1  chain on its netlist.
+                   ``shift`` at fast, before the ECO stage, 7 of    must name both exceptions with the margin of
+                   the 78 port hops miss hold, all in row 1         the latest layout, and the ECO stage must be
+                   (``skid_word[15]`` to ``axis_tdata[61]`` by      shown to repair them in ``shift`` at every
+                   -0.018 ns), and 32 hold by less than 0.05 ns.    corner.
+                   The regional hops hold by 0.107 ns (core
+                   common) and 0.335 ns (BIST). At slow the row 0
+                   port copy's middle lies 0.16 ns after its row's
+                   (4.053 against 3.892 ns). Section 9.1 still
+                   quotes the 0.030 ns of trial C23, and R9 read
+                   its routed shift skews 0.25 to 0.76 ns over the
+                   same estimate.
+   K4    low       The shift balance stops after five rounds        Run rounds until none adds a cell, up to a       The stage report of the next trial, and a
+                   whether or not the last round added a cell. On   stated limit at which the stage stops with an    copy of the C35 placement with one sub-tree
+                   C35 every round added cells, the fifth cell of   error. Print the rounds that ran and every       made deeper than the limit, on which the
+                   the register block (``clkbalance_64``) was       sub-tree's middle against the target after the   stage stops.
+                   never measured, and the report reads "65 in 6    last round.
+                   rounds" for five. A sub-tree that needs a sixth
+                   cell is left short without a message. The
+                   report prints only the latest middle of each
+                   group, so it cannot show the spread of K1.
+   K5    low       The trunk's stage count is made even for the     Make the count even for every tap level. At the  The stage's check on the next trial, and
+                   column path only. The centre-node roots take     end of the stage, count the inversions from      the same check on a copy of the C35
+                   the pin inverter and the trunk stages, four on   each multiplexer input to the ``clk_core`` pin   database with one trunk inverter removed,
+                   C35, which is even only while each half-node     and to its group's shift driver, compare each    which it must stop.
+                   path takes an odd number of stages (one, for     copy's inputs and select with its original's,
+                   726 um against 800 um a stage). On a field       and stop on a difference.
+                   whose half nodes lie over 800 um from the
+                   centre, the core common and BIST roots would
+                   take five inverters and an inverted clock. The
+                   check at the end of the stage stops at the
+                   first multiplexer above each register, so it
+                   would pass that, and a copy whose inputs or
+                   select were wired to another net.
+   K6    low       Section 9.5 takes its figures from trial C35 in  Record trials C33 to C35 in ``runs/cts.rst``     A search of ``runs/`` for every trial that
+                   ``runs/cts.rst`` section 15, which does not      section 15 with lines of the stage report and    section 9 of the specification names.
+                   exist, since that record ends with R9's picture  the clock tree logs at both corners, and give
+                   in section 14. Trials C33 to C35 stand only in   section 9.1 the C35 margins of row K3.
+                   commit messages. Section 9.1 still gives the
+                   port hop margin of C23.
+   ====  ========  ===============================================  ===============================================  ===========================================
+
+9 State of the covering runs
 ============================
 
 The bench runs named above pass on the RTL of commit 7ccb6c0 at
@@ -339,3 +512,5 @@ modes now miss hold by 0.39 ns at typical between the link and core
 sub-trees of a chip, on the synchronizers of the write pointers, so R5
 is still not covered, and C2 has not been judged on a layout. C3 is
 covered by the cycle model with the reader stages.
+
+Rows K1 to K6 have no covering run yet.

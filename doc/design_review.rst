@@ -391,14 +391,17 @@ K2 and K3 should be fixed before the next clock stage trial.
                    sub-trees of chips 13 and 15 (3.99 ns), whose
                    delay cells were measured stacked on their
                    multiplexer and then moved up to 84 um by
-                   legalization. Group 2 at fast runs from 1.626
-                   ns at the register block, behind five stacked
-                   delay cells, to 2.044 ns at chip 3's core.
-                   Without the row 0 sub-tree, group 0 would still
-                   span 0.598 ns at slow, from the BIST root
-                   (3.622 ns) to the row 0 port copy (4.220 ns),
-                   so the planned row split alone does not meet
-                   the budget of 0.55 ns.
+                   legalization. Put back on the multiplexer in
+                   the same session, the cells give 3.76 and 3.73
+                   ns, so legalization added 0.23 and 0.26 ns.
+                   Group 2 at fast runs from 1.626 ns at the
+                   register block, behind five stacked delay
+                   cells, to 2.044 ns at chip 3's core. Without
+                   the row 0 sub-tree, group 0 would still span
+                   0.598 ns at slow, from the BIST root (3.622 ns)
+                   to the row 0 port copy (4.220 ns), so the
+                   planned row split alone does not meet the
+                   budget of 0.55 ns.
    K2    medium    The far-load branches are built before the tree  Build the branches after the tree builder from   The stage report with each branch's driver,
                    builder, which then takes the first buffer of    the net of the buffer behind the multiplexer,    stages and loads, and a count of clock
                    each branch as a sink. On C35 all 19 branches    so that they start where the plan puts them.     buffers without a load, which must be 0.

@@ -465,10 +465,10 @@ K2 and K3 should be fixed before the next clock stage trial.
                    first multiplexer above each register, so it
                    would pass that, and a copy whose inputs or
                    select were wired to another net.
-   K6    low       Section 9.5 takes its figures from trial C35 in  Record trials C33 to C35 in ``runs/cts.rst``     A search of ``runs/`` for every trial that
-                   ``runs/cts.rst`` section 15, which does not      section 15 with lines of the stage report and    section 9 of the specification names.
-                   exist, since that record ends with R9's picture  the clock tree logs at both corners, and give
-                   in section 14. Trials C33 to C35 stand only in   section 9.1 the C35 margins of row K3.
+   K6    low       Section 9.5 takes its figures from trial C35 in  Record trials C33 to C35 in ``runs/cts.rst``     ``runs/cts.rst`` section 15 (commit 00c0421)
+                   ``runs/cts.rst`` section 15, which does not      section 15 with lines of the stage report and    records C30 to C36, and section 9.1 gives
+                   exist, since that record ends with R9's picture  the clock tree logs at both corners, and give    the C35 margins of row K3; the search of
+                   in section 14. Trials C33 to C35 stand only in   section 9.1 the C35 margins of row K3.           ``runs/`` was not made.
                    commit messages. Section 9.1 still gives the
                    port hop margin of C23.
    ====  ========  ===============================================  ===============================================  ===========================================

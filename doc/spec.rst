@@ -525,12 +525,19 @@ its group and never ends on a synchronizer's first stage. A lockup latch
 is placed where a chain passes between clock sub-trees.
 
 The chains are stitched before the clock trees are built, while the east
-port registers still belong to their row sub-tree. The clock stage then
-moves them to a branch of their own (section 9.4), so the chain hops
-between them and the other registers of the row have no lockup latch.
-Their hold in ``shift`` rests on the balance of that branch to its group.
-On clock stage trial C23 they held by 0.030 ns at fast with placement
-parasitics, and they have not been judged apart on a routed layout.
+port registers still belong to their row sub-tree and the core common and
+BIST sub-trees still have one root each. The clock stage then moves the
+port registers to a branch of their own and splits those two sub-trees
+by channel (section 9.4), so the chain hops between a row's port
+registers and its other registers, and between the two roots of the
+core common or BIST sub-tree, have no lockup latch. Their hold in
+``shift`` rests on the balance of the roots within their group. On clock
+stage trial C35, with placement parasitics at fast and before the ECO
+stage, 7 of the 78 port hops missed hold by up to 0.018 ns (all in row
+1) and 32 held by less than 0.05 ns, and the two regional hops held by
+0.107 and 0.335 ns (``doc/design_review.rst``, row K3). The ECO stage's
+hold repair covers ``shift``, and these hops have not been judged apart
+on a routed layout.
 
 9.2 Test clocking
 -----------------
@@ -626,10 +633,17 @@ between a shift clock and ``clk_core``.
 Each multiplexer is placed beside the register nearest to the centre of
 its loads and held there while the trees are built, and an
 ``sg13g2_buf_16`` follows it. A sub-tree serves the loads within 700 um of
-its multiplexer. A farther load, which is a lockup latch placed beside
-the next sub-tree of its chain, takes a buffered branch of its own from
-the multiplexer, because the tree builder centres a tree on the box of
-its loads. The core common and BIST sub-trees have registers in both
+its multiplexer. Farther loads take a buffered branch of their own,
+because the tree builder centres a tree on the box of its loads. On C35
+these were 37 loads on 19 branches: 24 row registers (the merge lanes'
+``read_request`` and ``read_last`` beside the readers, and the row reset
+synchronizers), 8 clock gate copies, 3 BIST stop synchronizer stages and
+2 lockup latches. The branches are built before the tree builder, which
+takes the first buffer of each as a sink, so they start below a tree
+buffer of the fourth or fifth level and not at the multiplexer, and the
+gate lift leaves the last buffer of 8 branches without a load
+(``doc/design_review.rst``, row K2). Building them after the tree, from
+the net behind the multiplexer, is the planned correction. The core common and BIST sub-trees have registers in both
 channels. The loads in the channel that holds fewer of them move to a
 copy of the multiplexer in that channel, with the same inputs and select,
 so each of the two has a north and a south root. A chain passes between

@@ -407,9 +407,8 @@ proc column_of {x} {
 }
 
 proc channel_tree {prefix centre channel taps {centre_taps {}}} {
-  global channel_y column_x half_x centre_x
+  global channel_y column_x half_x centre_x half_stages
   set y [dict get $channel_y $channel]
-  set half_stages [stages_for [list $centre_x $y [lindex $half_x 0] $y]]
   foreach half {0 1} {
     set columns [dict create]
     foreach tap $taps {
@@ -451,6 +450,8 @@ proc channel_taps {iterms} {
   return $taps
 }
 
+set half_stages [stages_for [list $centre_x 0 [lindex $half_x 0] 0]]
+
 # clk_core trunk. The pin stands on the east edge between rows B and C.
 # Its input buffer drives the row multiplexers and their copies, so the
 # east port registers see the clock early, and two paths up and down the
@@ -480,12 +481,15 @@ dict for {channel y} $channel_y {
   dict set channel_paths $channel [list $port_x $port_y $east_x $port_y $east_x $y $centre_x $y]
 }
 set trunk_stages [tcl::mathfunc::max {*}[lmap {channel points} $channel_paths {stages_for $points}]]
-set half_stages  [stages_for [list $centre_x 0 [lindex $half_x 0] 0]]
 
 # The trunk to the channels is built of inverters, whose stage is about
-# 0.07 ns faster than a buffer's at slow, in an even number on every path.
-if {(2 + $trunk_stages + $half_stages) % 2 != 0} {
+# 0.07 ns faster than a buffer's at slow, in an even number to the centre
+# nodes and to the column nodes.
+if {$trunk_stages % 2 == 0} {
   incr trunk_stages
+}
+if {$half_stages % 2 == 0} {
+  incr half_stages
 }
 # The larger root of the core common and of the BIST sub-tree serves a
 # tree about 0.25 ns deeper than a slice's, so it takes the centre node,
@@ -545,11 +549,12 @@ foreach driver [get_cells {u_test_clocks.g_shift*.u_driver.g_cell.u_cell}] {
 # The tree builder centres a tree on the box of its loads, so one far
 # load took the root of chip 1's link tree 1,100 um from its multiplexer
 # on trial C31: a lockup latch beside the next sub-tree of its chain.
-# Loads over 700 um from their multiplexer take a buffered branch of
-# their own from it, one for each cluster within 100 um.
+# Loads over 700 um from their multiplexer wait on a net of their own, one
+# for each cluster within 100 um, while the trees are built, and take a
+# buffered branch from the buffer behind the multiplexer afterwards.
 set far_radius  [expr {700 * $dbu}]
 set far_cluster [expr {100 * $dbu}]
-set far_branches 0
+set far_branches {}
 set far_loads 0
 foreach mux [get_cells *.u_clock_mux.u_cell*] {
   set inst [sta::sta_to_db_inst $mux]
@@ -573,18 +578,18 @@ foreach mux [get_cells *.u_clock_mux.u_cell*] {
   foreach cluster [load_clusters $far $far_cluster 8] {
     set x [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 0}]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
-    set points [list $mux_x $mux_y $x $mux_y $x $y]
-    set branch [buffered_path "clkfar_$far_branches" $points [stages_for $points] $net]
+    set waiting [odb::dbNet_create $block "clkfar_[llength $far_branches]_loads"]
+    $waiting setSigType CLOCK
     foreach point $cluster {
       set iterm [lindex $point 2]
       $iterm disconnect
-      $iterm connect $branch
+      $iterm connect $waiting
       incr far_loads
     }
-    incr far_branches
+    lappend far_branches [list $inst $x $y $waiting]
   }
 }
-report_line "far loads of the sub-trees: $far_loads, on $far_branches branches"
+report_line "far loads of the sub-trees: $far_loads, in [llength $far_branches] clusters"
 
 # --------------------------------------------------------------------
 # Clock trees
@@ -865,6 +870,37 @@ foreach inst [$block getInsts] {
   incr moved_gates
 }
 report_line "clock gates moved up the tree: $moved_gates, $gate_levels levels in all"
+
+# --------------------------------------------------------------------
+# Far-load branches
+# --------------------------------------------------------------------
+
+# Built after the gate lift, so no gate moves up a branch and leaves its
+# last buffer without a load.
+set branch_index 0
+foreach entry $far_branches {
+  lassign $entry mux x y waiting
+  set root_net ""
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkroot_* [[$iterm getInst] getName]]} {
+      set root_net [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$root_net eq ""} {
+    close $report
+    error "no root buffer behind [$mux getName]"
+  }
+  lassign [$mux getLocation] mux_x mux_y
+  set points [list $mux_x $mux_y $x $mux_y $x $y]
+  set branch [buffered_path "clkfar_$branch_index" $points [stages_for $points] $root_net]
+  foreach iterm [$waiting getITerms] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  odb::dbNet_destroy $waiting
+  incr branch_index
+}
+report_line "far-load branches from the root buffers: $branch_index"
 
 # --------------------------------------------------------------------
 # East port branch
@@ -1341,7 +1377,14 @@ set delay_cells {
 }
 set balance_cells 0
 set group_edge [dict create]
-for {set round 0} {$round < 5} {incr round} {
+# Each round reads the cells of the last one where legalization put them,
+# since read stacked on their multiplexer they came 0.23 to 0.26 ns early
+# on C35 (doc/design_review.rst, row K1).
+set balance_rounds 8
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  if {$round > 0} {
+    detailed_placement
+  }
   estimate_parasitics -placement
   sta::worst_slack -max
   set middle_of [dict create]
@@ -1416,13 +1459,21 @@ for {set round 0} {$round < 5} {incr round} {
     break
   }
 }
+if {$added > 0} {
+  close $report
+  error "the shift balance still added delay cells after $balance_rounds rounds"
+}
+dict for {name insertion} $insertion_of {
+  report_line [format "shift sub-tree middle %8.3f ns after its edge, %+.3f ns from the target  %s" \
+    $insertion [expr {$insertion - $insertion_target}] [plain_name $name]]
+}
 dict for {group time} $target {
   report_line [format "shift group %s, latest sub-tree middle %.3f ns, %.3f ns after its edge" $group $time \
     [expr {$time - [dict get $group_edge $group]}]]
 }
 report_line [format "insertion target of the shift sub-trees: %.3f ns after their edge" $insertion_target]
 report_line "sub-trees balanced on their shift clock: [dict size $scan_pins]"
-report_line "delay cells ahead of the shift inputs: $balance_cells in [expr {$round + 1}] rounds"
+report_line "delay cells ahead of the shift inputs: $balance_cells, [expr {$round + 1}] readings"
 
 # --------------------------------------------------------------------
 # Setup and hold repair
@@ -1497,6 +1548,56 @@ report_line "registers with a changed clock source: $changed_sources"
 if {$changed_sources > 0} {
   close $report
   error "$changed_sources registers changed their clock gate or multiplexer"
+}
+
+# Every multiplexer must take its functional clock through an even number
+# of inverters from its pin and its shift clock through none below its
+# driver, and every copy must share its original's select.
+proc inversions {iterm} {
+  set count 0
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $count
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [string match *u_driver* [$driver getName]]} {
+      return $count
+    }
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      incr count
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return -1
+}
+set polarity_errors 0
+foreach inst [$block getInsts] {
+  if {![string match *u_clock_mux.u_cell* [$inst getName]]} {
+    continue
+  }
+  foreach pin {A0 A1} {
+    set count [inversions [$inst findITerm $pin]]
+    if {$count < 0 || $count % 2 != 0} {
+      report_line "clock inverted or not traced: [plain_name [$inst getName]]/$pin ($count)"
+      incr polarity_errors
+    }
+  }
+  set original [$block findInst [regsub {_(north|south|port)$} [$inst getName] ""]]
+  if {$original eq "NULL" || [[$original findITerm S] getNet] ne [[$inst findITerm S] getNet]} {
+    report_line "copy with another select: [plain_name [$inst getName]]"
+    incr polarity_errors
+  }
+}
+report_line "multiplexer inputs inverted or copies with another select: $polarity_errors"
+if {$polarity_errors > 0} {
+  close $report
+  error "$polarity_errors multiplexer inputs inverted or copies with another select"
 }
 
 write_db $build_dir/9_cts.odb

@@ -639,6 +639,37 @@ against 402 to 536 s at eight for C30 to C34. The picture below shows
 C35's trunk and shift trees drawn by ``make clock-image`` on its stage
 database.
 
+Trial C37 took the review's rows K1, K2, K4 and K5
+(``doc/design_review.rst``, section 8) into the stage (commit 2b8f66d).
+The far loads wait on nets of their own while the trees are built and
+take their branches from the root buffer behind their multiplexer after
+the gate lift, so no branch buffer is left without a load. The balance
+legalizes the delay cells of each round before it reads them again and
+runs until a round adds none, and it prints every sub-tree's middle
+against the target. The stage ends with a check that every multiplexer
+input sees an even number of inverters and every copy its original's
+select. The stage took 720 s at four threads.
+
+.. table:: Trial C37 against C35 (placement estimates)
+
+   ==============================  ==============================  ==============================
+   Figure                          C35                             C37
+   ==============================  ==============================  ==============================
+   Latest ``clk_core`` pin, slow   2.722 ns                        2.779 ns
+   Shift skew at slow              0.615, 0.532, 0.491, 0.547 ns   0.598, 0.580, 0.484, 0.563 ns
+   Shift skew at fast              0.459, 0.377, 0.492, 0.295 ns   0.375, 0.391, 0.578, 0.282 ns
+   Delay cells, readings           65, 6                           47, 4
+   Worst setup after repair        +0.115 ns                       +0.076 ns
+   Hold buffers                    1.36% of cell area              1.28% of cell area
+   ==============================  ==============================  ==============================
+
+Every run of ``make check-clock-tree`` passes on C37, but with 0.002 to
+0.037 ns to spare on three groups at slow and 0.022 ns on group 2 at
+fast, while R9 grew by 0.25 to 0.76 ns from its clock stage to its routed
+layout. After the last reading the sub-tree middles lie from 0.080 ns
+under to 0.237 ns over the target (chip 7's link sub-tree), so the
+balance still leaves part of each group's skew.
+
 .. figure:: clock_tree_c35.png
 
    Clock distribution of trial C35 over the floorplan, before routing.

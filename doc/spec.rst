@@ -634,16 +634,16 @@ Each multiplexer is placed beside the register nearest to the centre of
 its loads and held there while the trees are built, and an
 ``sg13g2_buf_16`` follows it. A sub-tree serves the loads within 700 um of
 its multiplexer. Farther loads take a buffered branch of their own,
-because the tree builder centres a tree on the box of its loads. On C35
-these were 37 loads on 19 branches: 24 row registers (the merge lanes'
+because the tree builder centres a tree on the box of its loads. They
+wait on nets of their own while the trees are built, and each cluster
+within 100 um takes a branch from the buffer behind its multiplexer
+after the clock gates have been moved up their trees. On R9's placement
+these are 37 loads in 19 clusters: 24 row registers (the merge lanes'
 ``read_request`` and ``read_last`` beside the readers, and the row reset
 synchronizers), 8 clock gate copies, 3 BIST stop synchronizer stages and
-2 lockup latches. The branches are built before the tree builder, which
-takes the first buffer of each as a sink, so they start below a tree
-buffer of the fourth or fifth level and not at the multiplexer, and the
-gate lift leaves the last buffer of 8 branches without a load
-(``doc/design_review.rst``, row K2). Building them after the tree, from
-the net behind the multiplexer, is the planned correction. The core common and BIST sub-trees have registers in both
+2 lockup latches. Layout R11 was built before this order (trial C35),
+with its branches below a tree buffer of the fourth or fifth level
+(``doc/design_review.rst``, row K2). The core common and BIST sub-trees have registers in both
 channels. The loads in the channel that holds fewer of them move to a
 copy of the multiplexer in that channel, with the same inputs and select,
 so each of the two has a north and a south root. A chain passes between
@@ -687,42 +687,46 @@ before the trees were built.
 The budget below holds at slow with the late derate of 1.05. Its figures
 are from the clock stage with parasitics estimated from placement, the
 way ``make check-clock-tree`` reads a database before routing, on trial
-C35 (runs/cts.rst, section 15). The same reading of R9's clock stage
-gave a core insertion 0.07 ns under that of its routed layout, and shift
-skews 0.25 to 0.76 ns under it.
+C37, the stage of commit 2b8f66d on R9's placement (``runs/cts.rst``,
+section 15). The same reading of R9's clock stage gave a core insertion
+0.07 ns under that of its routed layout, and shift skews 0.25 to 0.76 ns
+under it.
 
 .. table:: Core insertion budget at slow
 
    ============================================  ============  ================
-   Level                                         Budget (ns)   C35 (ns)
+   Level                                         Budget (ns)   C37 (ns)
    ============================================  ============  ================
-   Pin to a column node's multiplexer input      1.60          1.50 to 1.58
+   Pin to a column node's multiplexer input      1.60          1.51 to 1.58
    Pin to a centre node's multiplexer input      1.25          1.18 and 1.21
    Multiplexer and its root buffer               0.40          0.39
-   Slice sub-tree below its root buffer          0.80          0.79
+   Slice sub-tree below its root buffer          0.80          0.81
    Common and BIST sub-trees below the root      1.15          0.97
-   Latest register or SRAM clock pin             2.80          2.72
+   Latest register or SRAM clock pin             2.80          2.78
    ============================================  ============  ================
 
-The skew budget within a group is below. The row sub-trees miss it. Each
-spans 1,650 um of its channel from the spine to the east strip, and row
-0's scan flip-flops spread over 0.57 ns on C35, which gives group 0 a
-skew of 0.615 ns at slow. Splitting each row sub-tree into a west and an
-east root, as the core common and BIST sub-trees are split by channel,
-is the planned remedy and has not been built.
+The skew budget within a group is below. The row sub-trees span 1,650 um
+of their channel from the spine to the east strip, and row 0's scan
+flip-flops spread over 0.49 ns on C37. After the balance the sub-tree
+middles still lie from 0.08 ns under to 0.24 ns over its target, which
+the budget's step of 0.08 ns does not cover (``doc/design_review.rst``,
+row K1), and the cause of the largest, chip 7's link sub-tree, has not
+been found. Splitting each row sub-tree into a west and an east root, as
+the core common and BIST sub-trees are split by channel, is the planned
+remedy for the spread and has not been built.
 
 .. table:: Shift group skew budget
 
    ============================================  ============  ================
-   Part                                          Budget (ns)   C35 (ns)
+   Part                                          Budget (ns)   C37 (ns)
    ============================================  ============  ================
-   Widest spread of one leaf sub-tree            0.45          0.57 (row 0),
-                                                               0.43 (others)
+   Widest spread of one leaf sub-tree            0.45          0.49 (row 0),
+                                                               0.45 (row 1)
    Step of the delay cells                       0.08          0.08
-   Skew within a group at slow                   0.55          0.615, 0.532,
-                                                               0.491, 0.547
-   Skew within a group at fast                   0.55          0.459, 0.377,
-                                                               0.492, 0.295
+   Skew within a group at slow                   0.55          0.598, 0.580,
+                                                               0.484, 0.563
+   Skew within a group at fast                   0.55          0.375, 0.391,
+                                                               0.578, 0.282
    ============================================  ============  ================
 
 10 Floorplan and power

@@ -521,4 +521,17 @@ sub-trees of a chip, on the synchronizers of the write pointers, so R5
 is still not covered, and C2 has not been judged on a layout. C3 is
 covered by the cycle model with the reader stages.
 
-Rows K1 to K6 have no covering run yet.
+Clock stage trial C37 (commit 2b8f66d, ``runs/cts.rst`` section 15)
+covers K2 and K4: its 19 far-load branches start at the root buffers and
+none of their buffers is left without a load, and its balance ran four
+readings and stopped when none added a cell. It covers K5 in part: the
+stage now makes the inverter count even at every tap level and checks
+every multiplexer input and copy select at its end, and found none wrong
+on C37, but the check has not yet been seen to fail on a bad database.
+K1 is covered in part: C37 legalizes each round's cells before reading
+them, every run of ``make check-clock-tree`` passes on its stage, and the
+sub-tree middles still spread from 0.08 ns under to 0.24 ns over the
+target. K3 and K6 are covered in part by section 9.1 of the
+specification, which gives C35's hop margins; no lockup latch was added
+and no routed layout has judged the hops. Layout R11 was built from the
+C35 stage, before these changes.

@@ -149,6 +149,7 @@ The scripts and their limits are listed below.
    Make target               Limit                                         Runs
    ========================  ============================================  ===========================
    ``check-clock-tree``      core insertion 3.0 ns, group skew 0.6 ns      both corners, every mode
+   ``check-clock-inputs``    even inverter count to every multiplexer      final database
    ``check-hold-buffers``    hold buffers under 10% of cell area           final database
    ``check-utilization``     aspect 1.5 within one site, 52% within 1      final database, synthesis
    ``check-pause-latency``   95.483 ns                                     both corners, ``func``
@@ -175,6 +176,13 @@ sub-tree and are printed but not judged. The mean insertion of the east
 port registers and the lead of each SRAM clock pin over the registers that
 drive its inputs are printed against the plan (about 1.5 ns at slow, and
 about 0.7 ns).
+
+The clock inputs script follows each sub-tree multiplexer's clock inputs
+up to the ``clk_core`` pin or the shift clock driver and fails on an odd
+number of inverters, since the trunk to the channels is built of
+inverters. It also fails on a copy of a multiplexer whose select is not
+its original's. The clock stage runs the same check before it writes its
+database.
 
 1.2 Hold buffers
 ----------------
@@ -260,6 +268,7 @@ line. The cases are listed below.
    ======================================  ===================  =================================================
    ``clock_tree_late_core.sdc``            clock tree           3.5 ns of source latency on ``clk_core``
    ``clock_tree_slow_subtree.sdc``         clock tree           5 ns on one root multiplexer of group 0
+   ``clock_inputs_bypassed_inverter.tcl``  clock inputs         the first north trunk inverter taken out
    ``hold_buffers_added.tcl``              hold buffers         delay cells of 12% of the cell area added
    ``utilization_short_core.tcl``          utilization          a tenth of the core height removed
    ``pause_latency_slow_link.sdc``         pause latency        link clock of 100 ns

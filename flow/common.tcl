@@ -316,6 +316,58 @@ proc swap_sram_views {library} {
 }
 
 # --------------------------------------------------------------------
+# Clock multiplexer inputs
+# --------------------------------------------------------------------
+
+# Every multiplexer must take its functional clock through an even number
+# of inverters from its pin, and its shift clock through none below its
+# driver, and every copy must share its original's select. Returns one
+# line for each that does not.
+proc clock_inversions {iterm} {
+  set count 0
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $count
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [string match *u_driver* [$driver getName]]} {
+      return $count
+    }
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      incr count
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return -1
+}
+
+proc clock_input_errors {block} {
+  set errors {}
+  foreach inst [$block getInsts] {
+    if {![string match *u_clock_mux.u_cell* [$inst getName]]} {
+      continue
+    }
+    foreach pin {A0 A1} {
+      set count [clock_inversions [$inst findITerm $pin]]
+      if {$count < 0 || $count % 2 != 0} {
+        lappend errors "[plain_name [$inst getName]]/$pin takes its clock through $count inverters"
+      }
+    }
+    set original [$block findInst [regsub {_(north|south|port)$} [$inst getName] ""]]
+    if {$original eq "NULL" || [[$original findITerm S] getNet] ne [[$inst findITerm S] getNet]} {
+      lappend errors "[plain_name [$inst getName]] has another select than its original"
+    }
+  }
+  return $errors
+}
+
+# --------------------------------------------------------------------
 # Macro and supply checks
 # --------------------------------------------------------------------
 

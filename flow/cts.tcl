@@ -1550,54 +1550,14 @@ if {$changed_sources > 0} {
   error "$changed_sources registers changed their clock gate or multiplexer"
 }
 
-# Every multiplexer must take its functional clock through an even number
-# of inverters from its pin and its shift clock through none below its
-# driver, and every copy must share its original's select.
-proc inversions {iterm} {
-  set count 0
-  set net [$iterm getNet]
-  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
-    if {[llength [$net getBTerms]] > 0} {
-      return $count
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || [string match *u_driver* [$driver getName]]} {
-      return $count
-    }
-    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-      incr count
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return -1
+set input_errors [clock_input_errors $block]
+foreach line [lrange $input_errors 0 9] {
+  report_line $line
 }
-set polarity_errors 0
-foreach inst [$block getInsts] {
-  if {![string match *u_clock_mux.u_cell* [$inst getName]]} {
-    continue
-  }
-  foreach pin {A0 A1} {
-    set count [inversions [$inst findITerm $pin]]
-    if {$count < 0 || $count % 2 != 0} {
-      report_line "clock inverted or not traced: [plain_name [$inst getName]]/$pin ($count)"
-      incr polarity_errors
-    }
-  }
-  set original [$block findInst [regsub {_(north|south|port)$} [$inst getName] ""]]
-  if {$original eq "NULL" || [[$original findITerm S] getNet] ne [[$inst findITerm S] getNet]} {
-    report_line "copy with another select: [plain_name [$inst getName]]"
-    incr polarity_errors
-  }
-}
-report_line "multiplexer inputs inverted or copies with another select: $polarity_errors"
-if {$polarity_errors > 0} {
+report_line "multiplexer inputs inverted or copies with another select: [llength $input_errors]"
+if {[llength $input_errors] > 0} {
   close $report
-  error "$polarity_errors multiplexer inputs inverted or copies with another select"
+  error "[llength $input_errors] multiplexer inputs inverted or copies with another select"
 }
 
 write_db $build_dir/9_cts.odb

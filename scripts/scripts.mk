@@ -17,7 +17,7 @@ SCRIPTS_CORNERS   ?= slow fast
 SCRIPTS_MODES     ?= func bist capture shift
 SCRIPTS_OPENROAD   = openroad -no_init -threads 4 -exit
 
-SCRIPTS_CHECKS     = check-clock-tree check-hold-buffers check-utilization check-pause-latency \
+SCRIPTS_CHECKS     = check-clock-tree check-clock-inputs check-hold-buffers check-utilization check-pause-latency \
                      check-no-topmetal2 check-four-state-sim check-scan-shift-sim
 
 .PHONY: signoff-scripts script-cases scan-description $(SCRIPTS_CHECKS)
@@ -64,6 +64,10 @@ check-pause-latency:
 # --------------------------------------------------------------------
 # Database and layout scripts
 # --------------------------------------------------------------------
+
+check-clock-inputs:
+	@$(call script_run,$(SCRIPTS_BUILD)/clock_inputs.log,\
+	  CHECK_DB=$(SCRIPTS_DB) $(SCRIPTS_OPENROAD) scripts/clock_inputs.tcl)
 
 check-hold-buffers:
 	@$(call script_run,$(SCRIPTS_BUILD)/hold_buffers.log,\
@@ -165,6 +169,10 @@ script-cases: $(SCRIPTS_BUILD)/models/sg13g2_stdcell.v
 	  CHECK_SDC=tests/cases/clock_tree_late_core.sdc $(call script_session,clock_tree,slow,func)) \
 	$(call script_case,clock_tree_slow_subtree,^FAIL  clk_shift0 skew,\
 	  CHECK_SDC=tests/cases/clock_tree_slow_subtree.sdc $(call script_session,clock_tree,slow,shift)) \
+	$(call script_case,clock_inputs_bypassed_inverter,^FAIL  .*/A0 takes its clock through 5 inverters,\
+	  CASE_SOURCE_DB=$(SCRIPTS_DB) CASE_DB=$(SCRIPTS_CASES)/clock_inputs_bypassed_inverter.odb \
+	    $(SCRIPTS_OPENROAD) tests/cases/clock_inputs_bypassed_inverter.tcl && \
+	  CHECK_DB=$(SCRIPTS_CASES)/clock_inputs_bypassed_inverter.odb $(SCRIPTS_OPENROAD) scripts/clock_inputs.tcl) \
 	$(call script_case,hold_buffers_added,^FAIL  hold buffers take,\
 	  CASE_SOURCE_DB=$(SCRIPTS_DB) CASE_DB=$(SCRIPTS_CASES)/hold_buffers_added.odb \
 	    $(SCRIPTS_OPENROAD) tests/cases/hold_buffers_added.tcl && \

@@ -524,10 +524,12 @@ covered by the cycle model with the reader stages.
 Clock stage trial C37 (commit 2b8f66d, ``runs/cts.rst`` section 15)
 covers K2 and K4: its 19 far-load branches start at the root buffers and
 none of their buffers is left without a load, and its balance ran four
-readings and stopped when none added a cell. It covers K5 in part: the
-stage now makes the inverter count even at every tap level and checks
-every multiplexer input and copy select at its end, and found none wrong
-on C37, but the check has not yet been seen to fail on a bad database.
+readings and stopped when none added a cell. It covers K5: the stage now
+makes the inverter count even at every tap level and checks every
+multiplexer input and copy select at its end, and found none wrong on
+C37. The same check is the sign-off script ``check-clock-inputs``
+(commit fedbd76), which failed on C37's database with one trunk inverter
+taken out, as its bad input case expects.
 K1 is covered in part: C37 legalizes each round's cells before reading
 them, every run of ``make check-clock-tree`` passes on its stage, and the
 sub-tree middles still spread from 0.08 ns under to 0.24 ns over the

@@ -674,3 +674,34 @@ balance still leaves part of each group's skew.
 
    Clock distribution of trial C35 over the floorplan, before routing.
    The lines run from each driver to its loads.
+
+16 Clock figures of the routed layout R11
+=========================================
+
+Layout R11 (``route.rst``, section 22) was routed from the clock stage of
+trial C35. ``make signoff-scripts`` read it with its extracted parasitics
+at both corners. The core insertion meets its target and its budget, and
+the shift skew misses in three groups at slow.
+
+.. table:: Clock figures of R11 against its clock stage and R9 (slow unless marked)
+
+   ====================================  ==============  ==============  ==============
+   Figure                                R9 routed       C35 stage       R11 routed
+   ====================================  ==============  ==============  ==============
+   Latest ``clk_core`` pin               3.773 ns        2.722 ns        2.681 ns
+   East port registers, mean             1.30 ns         1.495 ns        1.341 ns
+   Shift skew, group 0                   1.595 ns        0.615 ns        0.548 ns
+   Shift skew, group 1                   1.089 ns        0.532 ns        0.633 ns
+   Shift skew, group 2                   0.949 ns        0.491 ns        0.612 ns
+   Shift skew, group 3                   0.875 ns        0.547 ns        0.707 ns
+   Shift skew at fast, groups 0 to 3     0.35 to 0.97    0.30 to 0.49    0.263 to 0.273
+   ====================================  ==============  ==============  ==============
+
+The latest ``clk_core`` pin is ``g_chip[15].u_fifo_reader.sram_read_address[8]``
+at 2.681 ns, 0.04 ns under the stage's reading, where R9's routed layout
+had read 0.07 ns over its own. The shift skews moved by -0.07 to
++0.16 ns from the stage, against +0.25 to +0.76 ns on R9. Groups 1 to 3
+miss 0.6 ns at slow by 0.012 to 0.107 ns, and all four groups are under
+0.28 ns at fast. The balance on C35 still read stacked delay cells and
+left the sub-tree middles apart (``doc/design_review.rst``, row K1), and
+trial C37, which corrects that, has not been routed to its end.

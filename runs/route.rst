@@ -921,3 +921,52 @@ keep every gate under the stricter reading was not tried. On R9 the
 gates ``hold12244`` and ``fanout5910`` lay under 170 after the route
 stage and reached their ratios only after the ECO stage had routed their
 nets again.
+
+22 Layout R11, the designed clock distribution
+==============================================
+
+Layout R11 carries the clock distribution of ``doc/spec.rst`` sections
+9.3 to 9.5 as the clock stage of commit 74af7b3 built it (trial C35,
+``cts.rst`` section 15). It was built by ``make signoff`` in a fresh
+clone of that commit at eight threads. The stages up to placement were
+carried over from R9 by their hashes, since none of their inputs had
+changed, and the flow ran from the clock stage to GDS without a stop.
+The sign-off part was stopped once the setup miss below was known, and
+``signoff run --only timing`` and ``make signoff-scripts`` were run on
+R11 from a clone of commit 905b461, whose flow inputs are those of
+74af7b3.
+
+.. table:: Stage times of R11 (s, eight threads)
+
+   =====  =====  =====  =====  =====  ===
+   CTS    GRT    Route  ECO    Final  GDS
+   =====  =====  =====  =====  =====  ===
+   928    1,161  2,721  2,432  117    15
+   =====  =====  =====  =====  =====  ===
+
+Global routing had no overflow. Detailed routing ended with no DRC
+violation and no antenna violation after three antenna rounds (32, 5
+and 2 nets). The worst setup slack at slow was -0.565 ns at global
+route, -0.694 ns on the routed database before the ECO stage and
++0.224 ns by the ECO stage's own reading after its second round, but
+the final stage and the sign-off read -0.468 ns:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.46846 ns (at least 0), u_core_shadow.data_out[31]$_DFF_PN1_/Q
+        to u_aligner.u_descriptor_gate.u_cell_copy3/GATE; 2 of 23379 endpoints miss, by 0.9255 ns in all
+   fail slew/func/slow_1p08V_125C: 5 pins over; worst _56681_/D 3.112 ns (at most 2.507)
+
+Both misses lie on one path. A shadow register of the core common
+sub-tree's south root drives, through a ``nand4_1`` whose output wire
+runs round the SRAM rows from channel S to channel N, the enable of the
+aligner's descriptor gate copy beside the north merge lane. That copy's
+clock pin was moved up to the root buffer of the north copy of the core
+common multiplexer, 1.52 ns after the pin, so its gating check closes
+early, and the ECO stage, which only resizes cells, left the slew of the
+long wire over the limit. The same path was the worst at global route.
+Hold is met in every mode and corner, and hold buffers take 1.78% of
+the cell area (1,321 cells) against 2.78% on R9.
+
+The clock figures of R11 are in ``cts.rst`` section 16. R11 does not
+replace release 1.1.

@@ -516,6 +516,13 @@ The following items are open for the chip.
   listed in ``signoff/pending``. Setup and hold are met in every mode
   and corner, so these misses cost no slack in the block, but the chip
   must time the scan modes with the block's own latencies (section 5).
+- The clock distribution has since been designed from the floorplan
+  (``doc/spec.rst``, sections 9.3 to 9.5), with the ``clk_core`` pin
+  where it stands. Layout R11, built with it, reads a core insertion of
+  2.681 ns at slow and shift skews of 0.548 to 0.707 ns, but misses
+  setup by 0.468 ns on one clock gating check and is not a release
+  (``runs/route.rst``, section 22). The views of release 1.1 stay those
+  of R8.
 - The kit's extra DRC rules have not run to their end on any layout. On
   R8 the main rules and four of the six extra parts are clean, and parts
   0 and 4 did not finish (``doc/signoff.rst``).

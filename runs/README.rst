@@ -64,6 +64,9 @@ was not reached.
    R8a   cae90d2  glob. route  stopped   \-           \-          \-        \-     \-          ``route.rst``
    R8    7f0cba5  route, ECO   +0.298    0.00         +0.098      0         0      1,208,211   ``route.rst``
    R9    cdf029f  route, ECO   +0.298    0.00         +0.098      0         0      1,208,211   ``route.rst``
+   C35   74af7b3  clock tree   +0.115    0.00         +0.034      \-        \-     1,168,595   ``cts.rst``
+   R11   74af7b3  route, ECO   -0.468    -0.93        +0.099      0         0      1,193,280   ``route.rst``
+   C37   2b8f66d  clock tree   +0.076    0.00         +0.034      \-        \-     1,167,521   ``cts.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -84,4 +87,9 @@ final stage's own reading after extraction. R1 was taken off after
 its detailed route, which reached no violation, when its antenna repair
 stopped (``route.rst``). Cell area is in um2 and excludes the SRAMs
 (2,410,402 um2). Run P3 was made from uncommitted RTL between the two
-commits around it.
+commits around it. C30 to C37 are clock stage trials on R9's placement
+(``cts.rst``, section 15), of which C35 and C37 are listed. R11 was built
+by ``make signoff`` from C35's clock stage, with the stages up to
+placement carried over from R9 by their hashes, and its sign-off part
+was replaced by ``signoff --only timing`` and the project's scripts
+(``route.rst``, section 22).

@@ -54,6 +54,22 @@ Two targets stay open in `signoff/pending`, each with its attempts, and
   against 0.6 ns. Group 0's latest pins are the BIST stop synchronizer's,
   1.2 ns of wire behind one BIST clock buffer.
 
+The clock distribution is now designed from the floorplan (`doc/spec.rst`,
+sections 9.3 to 9.5): an inverter trunk from the `clk_core` pin to the
+centre, half and column nodes of each channel, shift clock trees of the
+same plan from the divider, and regional roots for the core common and
+BIST sub-trees. Layout R11, built with it from R9's placement (commit
+74af7b3), reads a core insertion of 2.681 ns at slow, inside the target,
+and shift skews of 0.548, 0.633, 0.612 and 0.707 ns at slow (0.263 to
+0.273 ns at fast), so three groups still miss 0.6 ns. R11 misses setup
+by 0.468 ns on one clock gating check, from a core shadow register in
+channel S to the aligner's descriptor gate copy in channel N, with the
+slew limit broken on the same wire, so it is not a release
+(`runs/route.rst`, section 22; `runs/cts.rst`, sections 15 and 16). The
+clock stage has since taken the review's fixes (`doc/design_review.rst`,
+section 8) and passes every clock tree script run before routing (trial
+C37); it has not been routed to its end.
+
 Release 1.0 (commit a714d36, layout R7) missed setup by 0.262 ns and the
 slew limit on seven pins; R8 meets both. The kit's extra DRC rules
 (`make signoff-drc-extra`) have not run to their end on any layout: the
@@ -89,7 +105,7 @@ R9's global route; R9 was not rebuilt.
 | BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R9 |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R9 |
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R9 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 and 108 in control) | signoff mutants, R9 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 on R9 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 and 108 in control); 108 is caught since by the pause trials of run `registers`, 19 of 20 in control | signoff mutants, R9; `signoff --only mutants` on commit cd892d6 (`runs/bench.rst` section 14) |
 | Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R9 |
 | Views read back against the block's port slack | within 50 ps | every mode and corner, largest 28 ps (`capture` and `shift` at slow) | `make views-check`, R8 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |

@@ -28,19 +28,24 @@ it in every run. ``make signoff-drc-extra`` runs the extra rules with
 sign-off run. It has not run to its end on any layout. Its results are
 listed below, as each part's report stood when the runs were stopped.
 
-.. table:: Extra DRC rules (make signoff-drc-extra, four jobs), violations and time
+.. table:: Extra DRC rules (make signoff-drc-extra), violations and time
 
-   ==========================  ====================  ====================
-   Part                        R7                    R8
-   ==========================  ====================  ====================
-   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all
-   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s
-   part 1                      0, 1,135 s            0, 924 s
-   part 2                      0, 1,171 s            0, 991 s
-   part 3                      0, 1,090 s            0, 966 s
-   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s
-   part 5                      0, 619 s              0, 553 s
-   ==========================  ====================  ====================
+   ==========================  ====================  ====================  ====================
+   Part                        R7                    R8                    R9
+   ==========================  ====================  ====================  ====================
+   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all     0, 2,293 s in all
+   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s    0, 14,726 s
+   part 1                      0, 1,135 s            0, 924 s              0, 1,052 s
+   part 2                      0, 1,171 s            0, 991 s              0, 1,068 s
+   part 3                      0, 1,090 s            0, 966 s              0, 1,163 s
+   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    @PART4@
+   part 5                      0, 619 s              0, 553 s              0, 633 s
+   ==========================  ====================  ====================  ====================
+
+The runs on R7 and R8 took four jobs. The run on R9 was started first in
+its session with nine jobs, one for each part, and the command still ran
+four parts at a time, the two longest among the first four, each on one
+thread as the command starts them. R9's layout is R8's.
 
 No part reported a violation. The latch-up rules of part 4 did not end
 on either layout, and the run gives no verdict without them. On R5 the

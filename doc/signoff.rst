@@ -38,7 +38,7 @@ listed below, as each part's report stood when the runs were stopped.
    part 1                      0, 1,135 s            0, 924 s              0, 1,052 s
    part 2                      0, 1,171 s            0, 991 s              0, 1,068 s
    part 3                      0, 1,090 s            0, 966 s              0, 1,163 s
-   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    @PART4@
+   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 16,300 s
    part 5                      0, 619 s              0, 553 s              0, 633 s
    ==========================  ====================  ====================  ====================
 
@@ -48,7 +48,8 @@ four parts at a time, the two longest among the first four, each on one
 thread as the command starts them. R9's layout is R8's.
 
 No part reported a violation. The latch-up rules of part 4 did not end
-on either layout, and the run gives no verdict without them. On R5 the
+on any of the three layouts before the runs were landed or stopped, and
+the run gives no verdict without them. On R5 the
 run was stopped after parts 1 and 2 had finished with no violation.
 
 The kit's antenna deck takes any diffusion on a net as a protection

@@ -524,8 +524,9 @@ The following items are open for the chip.
   (``runs/route.rst``, section 22). The views of release 1.1 stay those
   of R8.
 - The kit's extra DRC rules have not run to their end on any layout. On
-  R8 the main rules and four of the six extra parts are clean, and parts
-  0 and 4 did not finish (``doc/signoff.rst``).
+  R9, whose layout is R8's, the main rules and five of the six extra
+  parts are clean, and the latch-up part had not finished after 16,300 s
+  (``doc/signoff.rst``).
 - The scan-mode models of release 1.0 (R7) clock 79 group 0 ports up to
   0.435 ns late and must not be used. The views of R8 were written by
   the fixed model session and read back within 28 ps in every mode and

@@ -632,27 +632,6 @@ foreach mux $clock_muxes {
 # Shift clock drivers
 # --------------------------------------------------------------------
 
-# The tree builder clones a shift clock driver that has many loads, and
-# the clone's output carries no generated clock, so the sub-trees behind
-# it would lose their shift clock. Each clone is turned into a larger
-# buffer behind its driver and named as a part of it.
-set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
-set merged_clones 0
-foreach inst [$block getInsts] {
-  if {![regexp {^clone_[0-9]+_(u_test_clocks\.g_shift.*)\.u_cell$} [$inst getName] -> driver_name]} {
-    continue
-  }
-  set original [$block findInst "${driver_name}.u_cell"]
-  set input [$inst findITerm A]
-  $input disconnect
-  $input connect [[$original findITerm X] getNet]
-  $inst swapMaster $branch_master
-  $inst rename "${driver_name}.u_branch_$merged_clones"
-  [[$inst findITerm X] getNet] setSigType CLOCK
-  incr merged_clones
-}
-report_line "shift clock driver clones made branch buffers: $merged_clones"
-
 # The divider outputs that feed the shift clock drivers also feed the
 # divider's own logic, and repair leaves them alone as clock nets. Their
 # other loads move to a buffer of their own beside the divider.
@@ -714,11 +693,10 @@ report_line "shift clock drivers and branches upsized: $upsized"
 # --------------------------------------------------------------------
 
 # A multiplexer drove its root net with the moved SRAM and gate pins,
-# up to 0.17 pF, in 0.89 ns at slow, and the clk_core input pin drove
-# the wire to the trunk's first buffer in 0.40 ns. A large buffer now
-# stands beside each multiplexer and each clock input and takes over
-# its loads, and the pins below are moved up to that buffer's net at
-# most.
+# up to 0.17 pF, in 0.89 ns at slow. A large buffer now stands beside
+# each multiplexer and each clock input other than clk_core, whose pin
+# drives the trunk, and takes over its loads, and the pins below are
+# moved up to that buffer's net at most.
 set root_master [[ord::get_db] findMaster sg13g2_buf_16]
 proc insert_root_buffer {net name x y} {
   global block root_master

@@ -288,3 +288,28 @@ at slow in the scan modes). The LEF, the Liberty and the hand-off SDC
 were read in OpenROAD only. The SPEF and physical netlist views were not
 read back. ``make views`` copies the committed chain description, which
 is R8's; a later layout needs ``make scan-description`` first.
+
+6 Views of layout R11
+=====================
+
+``make views -o gds`` and ``make views-check -o gds`` were run at four
+threads on a copy of layout R11's flow folder (``route.rst``, section 22)
+in a clone of commit 2537bf9, whose views scripts write the pins'
+antenna data. R11 is not a release, and the views of release 1.1 stay
+those of R8. The read-back passed in all eight mode and corner sessions.
+Every session found 557 of 557 signal pins of the LEF with their antenna
+data, 18 of them inputs with a gate area of 0.
+
+.. table:: Largest difference between the views and the block's own port slack on R11
+
+   ===========  ==============  ==============
+   Mode         slow (ns)       fast (ns)
+   ===========  ==============  ==============
+   ``func``     +0.015          +0.005
+   ``bist``     +0.015          +0.005
+   ``capture``  +0.025          -0.026
+   ``shift``    +0.025          -0.026
+   ===========  ==============  ==============
+
+The tolerance is 0.050 ns. ``make script-cases`` on the same copy
+missed no case, the new ``clock_inputs_bypassed_inverter`` among them.

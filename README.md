@@ -110,9 +110,10 @@ R9's global route; R9 was not rebuilt.
 | Views read back against the block's port slack | within 50 ps | every mode and corner, largest 28 ps (`capture` and `shift` at slow) | `make views-check`, R8 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
-`.ci/run` with an empty HOME passed on commit 4ab9d8a in a fresh clone
-(30 min 6 s, beside a sign-off run). The commits after it change only
-the README and run records. Open items are listed in `signoff/pending`.
+`.ci/run` with an empty HOME passed on commit 933c896 in a fresh clone
+(30 min 45 s, beside other runs). The commits after it take out an idle
+part of the clock stage, which the CI path does not reach, and change run
+records. Open items are listed in `signoff/pending`.
 The level is flat, so flat timing across a hierarchy does not apply.
 
 ## Documents

@@ -67,6 +67,7 @@ was not reached.
    C35   74af7b3  clock tree   +0.115    0.00         +0.034      \-        \-     1,168,595   ``cts.rst``
    R11   74af7b3  route, ECO   -0.468    -0.93        +0.099      0         0      1,193,280   ``route.rst``
    C37   2b8f66d  clock tree   +0.076    0.00         +0.034      \-        \-     1,167,521   ``cts.rst``
+   R12   2b8f66d  route, ECO   +0.260    0.00         +0.101      0         0      1,194,712   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in

@@ -705,13 +705,12 @@ miss 0.6 ns at slow by 0.012 to 0.107 ns, and all four groups are under
 0.28 ns at fast. The balance on C35 still read stacked delay cells and
 left the sub-tree middles apart (``doc/design_review.rst``, row K1).
 
-Trial C37's clock stage was then routed as R12, from a clone of commit
-2b8f66d at four threads (global route 1,310 s, detailed route 3,430 s,
-no DRC and no antenna violation), and read the same way on the routed
-database with the extraction that starts its ECO stage. Its core
-insertion meets the target, 2.792 ns at slow, but its shift skews at
-slow are 0.728, 0.701, 0.444 and 0.611 ns, so three groups miss 0.6 ns
-and groups 0 and 1 read worse than on R11, although C37 had read better
-than C35 before routing. At fast they are 0.226 to 0.332 ns. The clock
-stage's reading does not yet forecast the routed shift skew within about
+Trial C37's clock stage was then routed as R12 (``route.rst``, section
+23) and read the same way on its final database. Its core insertion
+meets the target, 2.791 ns at slow, but its shift skews at slow are
+0.724, 0.706, 0.455 and 0.627 ns, so three groups miss 0.6 ns and groups
+0 and 1 read worse than on R11, although C37 had read better than C35
+before routing. At fast they are 0.231 to 0.330 ns. The routed database
+before the ECO stage had read the same within 0.02 ns. The clock stage's
+reading does not yet forecast the routed shift skew within about
 0.15 ns, and neither R11 nor R12 meets it at slow.

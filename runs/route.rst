@@ -970,3 +970,31 @@ the cell area (1,321 cells) against 2.78% on R9.
 
 The clock figures of R11 are in ``cts.rst`` section 16. R11 does not
 replace release 1.1.
+
+23 Layout R12, trial C37 routed
+===============================
+
+Layout R12 is the clock stage of trial C37 (commit 2b8f66d) routed to
+GDS at four threads in a clone of that commit. Its flow took the C37
+stage database and ran ``make gds -o cts``, so it carries the route and
+ECO stages' antenna repair to the stricter reading (section 21) as well.
+It was not given to ``make signoff``.
+
+.. table:: Stage times of R12 (s, four threads)
+
+   =====  =====  =====  =====  ===
+   GRT    Route  ECO    Final  GDS
+   =====  =====  =====  =====  ===
+   1,310  3,430  3,169  100    14
+   =====  =====  =====  =====  ===
+
+Global routing had no overflow and read +0.121 ns of setup at slow.
+Detailed routing ended with no DRC violation, no antenna violation in the
+kit's reading and none over 170 in the stricter one. The final stage read
++0.260 ns of setup at slow and +0.101 ns of hold at fast in ``func``,
+against +0.298 and +0.098 ns on R8, so its setup margin is 0.038 ns
+smaller than R8's. Its worst ``clk_core`` path is the same gating check
+that fails R11, from ``u_core_shadow.data_out[23]`` to the aligner's
+descriptor gate copy in channel N, at +0.26 ns. The clock figures are in ``cts.rst`` section 16: core insertion
+2.791 ns, shift skew 0.724, 0.706, 0.455 and 0.627 ns at slow. The
+stricter antenna deck was not run on R12's GDS.

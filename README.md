@@ -69,8 +69,9 @@ slew limit broken on the same wire, so it is not a release
 clock stage has since taken the review's fixes (`doc/design_review.rst`,
 section 8) and passes every clock tree script run before routing (trial
 C37). Routed as layout R12 (commit 2b8f66d), it meets setup (+0.260 ns,
-0.038 ns less than R8) and hold (+0.101 ns) by the final stage's reading,
-with a core insertion of 2.791 ns, but its shift skews at slow are 0.724,
+0.038 ns less than R8) and hold (+0.101 ns) in the sign-off's timing
+group, which fails only on two slew pins and one SRAM output load, with a
+core insertion of 2.791 ns, but its shift skews at slow are 0.724,
 0.706, 0.455 and 0.627 ns; R12 has not been given to `make signoff`
 (`runs/route.rst`, section 23).
 

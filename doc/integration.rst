@@ -525,7 +525,7 @@ The following items are open for the chip.
   of R8.
 - The kit's extra DRC rules have not run to their end on any layout. On
   R9, whose layout is R8's, the main rules and five of the six extra
-  parts are clean, and the latch-up part had not finished after 16,300 s
+  parts are clean, and the latch-up part had not finished after 20,400 s
   (``doc/signoff.rst``).
 - The scan-mode models of release 1.0 (R7) clock 79 group 0 ports up to
   0.435 ns late and must not be used. The views of R8 were written by

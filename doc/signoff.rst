@@ -38,7 +38,7 @@ listed below, as each part's report stood when the runs were stopped.
    part 1                      0, 1,135 s            0, 924 s              0, 1,052 s
    part 2                      0, 1,171 s            0, 991 s              0, 1,068 s
    part 3                      0, 1,090 s            0, 966 s              0, 1,163 s
-   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 16,300 s
+   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s
    part 5                      0, 619 s              0, 553 s              0, 633 s
    ==========================  ====================  ====================  ====================
 

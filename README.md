@@ -80,7 +80,7 @@ slew limit on seven pins; R8 meets both. The kit's extra DRC rules
 (`make signoff-drc-extra`) have not run to their end on any layout: on
 R9 the main rules and five of the six extra parts finished with no
 violation, part 0 after 14,726 s, and the latch-up part was still
-running at 16,300 s when these records were landed (`doc/signoff.rst`).
+running at 20,400 s when these records were landed (`doc/signoff.rst`).
 A stricter copy of the kit's antenna deck, which counts a net as
 protected only by a diode, flags six gates of R8 at ratios of 200.1 to
 220.7 against 200 (`doc/signoff.rst`); the `antenna` check of `signoff`
@@ -106,7 +106,7 @@ R9's global route; R9 was not rebuilt.
 | Global route overflow | none | 0 | R9 flow |
 | Routing and antenna violations | none | 0 and 0 | R9, signoff routing and antenna |
 | Antenna ratio, stricter copy of the kit's deck | 200 | missed: six gates at 200.1 to 220.7; none on trial A1 (route stage only) | KLayout on R8's GDS and on A1's (`doc/signoff.rst`) |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R9: five of six parts clean, the latch-up part unfinished at 16,300 s | signoff lvs and drc, R9; `make signoff-drc-extra`, R9 |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R9: five of six parts clean, the latch-up part unfinished at 20,400 s | signoff lvs and drc, R9; `make signoff-drc-extra`, R9 |
 | BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R9 |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R9 |
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R9 |

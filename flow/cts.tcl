@@ -1271,16 +1271,10 @@ foreach {corner delay} {slow max fast min slow min} {
 }
 
 # --------------------------------------------------------------------
-# Shift clock balance
+# Clock arrivals
 # --------------------------------------------------------------------
 
-# The leaf sub-trees of one shift group differ in depth. Delay cells
-# ahead of an early multiplexer's shift input bring the middle of the
-# range of arrivals at its scan flip-flops to the latest of the first
-# round, in rounds that measure again on the propagated clocks, so the
-# group's skew is the widest spread of one sub-tree. The mean, used
-# before, left the port branch's early registers 0.64 ns from the latest
-# of group 3 on trial C34. The functional clocks do not pass the cells.
+# The latest arrival of CLOCK at PIN, in ns.
 proc latest_arrival {pin clock} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -1297,6 +1291,8 @@ proc latest_arrival {pin clock} {
   return $latest
 }
 
+# The shift group, 0 to 3, whose clock reaches the shift input of MUX, or
+# an empty string.
 proc shift_group {mux} {
   set pin [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
   for {set step 0} {$step < 64} {incr step} {
@@ -1316,6 +1312,208 @@ proc shift_group {mux} {
   return ""
 }
 
+# Delay cells and their delay at slow
+set delay_cells {
+  0.60 sg13g2_dlygate4sd3_1
+  0.32 sg13g2_dlygate4sd2_1
+  0.22 sg13g2_dlygate4sd1_1
+  0.08 sg13g2_buf_1
+}
+
+# --------------------------------------------------------------------
+# Leaf balance within each sub-tree
+# --------------------------------------------------------------------
+
+# On R12 the loads of the far-load branches reached their flip-flops 0.2
+# to 0.4 ns ahead of the rest of their sub-tree, and the registers behind
+# clock gates up to 0.5 ns behind it, since a gate and its own tree add
+# two levels that no lift above the root buffer can take back (row
+# packer and tag queue gates, runs/cts.rst section 17). That spread alone
+# was over the shift skew target in four sub-trees. Each sub-tree is
+# read as the tree of cells below its multiplexer, with the arrival of
+# one flip-flop for each leaf net, and a delay cell goes ahead of every
+# tree cell whose latest flip-flop lies well before the sub-tree's
+# latest, from the top down, so the early branches take their delay
+# once, high in the tree. The latest
+# flip-flop, and with it the core insertion delay, does not move. A cell
+# that has an SRAM clock pin below it is left alone, since those pins are
+# clocked early on purpose (section "Early SRAM clocks"), and so is the
+# root buffer. The east port copies keep their early functional clock.
+proc is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+                [string match sg13g2_*lgcp* $master]}]
+}
+
+proc cell_clock_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
+# Walks the tree below NET and returns {cells leaves blocked}: the tree
+# cells as a list of {inst parent}, each leaf net with one flip-flop clock
+# pin as {net_name pin_name driver}, and the cells with an SRAM or other
+# clock pin below them.
+proc leaf_tree {net parent cells_var leaves_var blocked_var} {
+  upvar $cells_var cells $leaves_var leaves $blocked_var blocked
+  set flop ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_tree_cell $inst] && $iterm eq [cell_clock_input $inst]} {
+      lappend cells [list $inst $parent]
+      set output [$inst findITerm [expr {[string match sg13g2_*lgcp* $master] ? "GCLK" : "X"}]]
+      if {[$output getNet] ne "NULL"} {
+        leaf_tree [$output getNet] $inst cells leaves blocked
+      }
+    } elseif {[string match sg13g2_*df* $master] && $pin eq "CLK"} {
+      if {$flop eq ""} {
+        set flop "[$inst getName]/CLK"
+      }
+    } elseif {[string match sg13g2_dl* $master]} {
+      # lockup latches move with the flip-flops of their net
+    } else {
+      dict set blocked $parent 1
+    }
+  }
+  if {$flop ne ""} {
+    lappend leaves [list [$net getName] $flop $parent]
+  }
+}
+
+set leaf_cells 0
+set leaf_rounds 4
+# Only a branch whose latest flip-flop lies more than 0.25 ns before the
+# sub-tree's latest takes a delay, which brings it to 0.10 ns before it,
+# so that the branches already within the window keep their clock and the
+# functional paths between them their margins.
+set leaf_window 0.25
+set leaf_aim    0.10
+for {set round 0} {$round < $leaf_rounds} {incr round} {
+  if {$round > 0} {
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set added 0
+  set spreads {}
+  foreach mux $clock_muxes {
+    set name [get_full_name $mux]
+    set group [shift_group $mux]
+    if {$group eq "" || [string match *_port $name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $mux]
+    set cells {}
+    set leaves {}
+    set blocked [dict create]
+    leaf_tree [[$inst findITerm X] getNet] "" cells leaves blocked
+    # Latest flip-flop below each cell, and the cells above each cell
+    set latest_below [dict create]
+    set parent_of [dict create]
+    foreach entry $cells {
+      lassign $entry cell parent
+      dict set parent_of $cell $parent
+    }
+    set times {}
+    foreach leaf $leaves {
+      lassign $leaf net_name pin_name driver
+      set time [latest_arrival [get_pins $pin_name] clk_shift$group]
+      if {$time eq ""} {
+        continue
+      }
+      lappend times $time
+      for {set cell $driver} {$cell ne ""} {set cell [dict get $parent_of $cell]} {
+        if {![dict exists $latest_below $cell] || $time > [dict get $latest_below $cell]} {
+          dict set latest_below $cell $time
+        }
+      }
+    }
+    # A cell above a blocked one is blocked too: children come after
+    # their parents in the list, so it is read backwards.
+    foreach entry [lreverse $cells] {
+      lassign $entry cell parent
+      if {[dict exists $blocked $cell] && $parent ne ""} {
+        dict set blocked $parent 1
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}$times]
+    lappend spreads [format "%.3f %s" [expr {$latest - [tcl::mathfunc::min {*}$times]}] [plain_name $name]]
+    # From the top down: a cell takes a delay only where no cell above it
+    # took one in this round, since the times below it are then stale.
+    set delayed [dict create]
+    foreach entry $cells {
+      lassign $entry cell parent
+      if {$parent ne "" && ([dict exists $delayed $parent])} {
+        dict set delayed $cell 1
+        continue
+      }
+      if {![dict exists $latest_below $cell] || [dict exists $blocked $cell] ||
+          [string match clkroot_* [$cell getName]]} {
+        continue
+      }
+      set early [expr {$latest - [dict get $latest_below $cell]}]
+      if {$early <= $leaf_window} {
+        continue
+      }
+      set need [expr {$early - $leaf_aim}]
+      set master_name ""
+      foreach {delay delay_cell} $delay_cells {
+        if {$need >= $delay} {
+          set master_name $delay_cell
+          break
+        }
+      }
+      if {$master_name eq ""} {
+        continue
+      }
+      set input [cell_clock_input $cell]
+      set net [$input getNet]
+      set new [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clkleaf_$leaf_cells"]
+      set output [odb::dbNet_create $block "clkleaf_${leaf_cells}_net"]
+      $output setSigType CLOCK
+      $input disconnect
+      $input connect $output
+      [$new findITerm A] connect $net
+      [$new findITerm X] connect $output
+      $new setLocation {*}[$cell getLocation]
+      $new setPlacementStatus PLACED
+      dict set delayed $cell 1
+      incr leaf_cells
+      incr added
+    }
+  }
+  report_line "leaf balance round $round: $added delay cells"
+  if {$added == 0} {
+    break
+  }
+}
+foreach line [lsort -real -decreasing -index 0 $spreads] {
+  report_line "leaf spread at the last reading: $line"
+}
+report_line "delay cells ahead of early tree cells: $leaf_cells, [expr {$round + 1}] readings"
+
+# --------------------------------------------------------------------
+# Shift clock balance
+# --------------------------------------------------------------------
+
+# The leaf sub-trees of one shift group differ in depth. Delay cells
+# ahead of an early multiplexer's shift input bring the middle of the
+# range of arrivals at its scan flip-flops to the latest of the first
+# round, in rounds that measure again on the propagated clocks, so the
+# group's skew is the widest spread of one sub-tree. The mean, used
+# before, left the port branch's early registers 0.64 ns from the latest
+# of group 3 on trial C34. The functional clocks do not pass the cells.
 set scan_pins [dict create]
 set group_of [dict create]
 set mux_of [dict create]
@@ -1347,12 +1545,6 @@ foreach mux $clock_muxes {
   }
 }
 
-set delay_cells {
-  0.60 sg13g2_dlygate4sd3_1
-  0.32 sg13g2_dlygate4sd2_1
-  0.22 sg13g2_dlygate4sd1_1
-  0.08 sg13g2_buf_1
-}
 set balance_cells 0
 set group_edge [dict create]
 # Each round reads the cells of the last one where legalization put them,

@@ -121,6 +121,8 @@ proc next_size {master_name} {
 # over it after the second round's routing (runs/signoff.rst, section 16).
 set_max_transition [expr {0.95 * 2.5074}] [current_design]
 set sized_drivers 0
+set macro_nets {}
+set macro_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   tee -variable violators -quiet [list report_check_types -max_slew -max_capacitance -violators]
   set drivers {}
@@ -138,17 +140,46 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   set resized 0
+  set buffered 0
   foreach name [lsort -unique $drivers] {
     set cell [get_cells $name]
     set larger [next_size [get_property $cell ref_name]]
     if {$larger ne ""} {
       replace_cell $cell [lindex [get_lib_cells */$larger] 0]
       incr resized
+    } elseif {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      # An SRAM output cannot be sized: R12's sign-off read one at
+      # 64.28 fF against its 64 fF limit. A buffer beside the pin takes
+      # the net's loads, and the SRAM drives its input alone.
+      foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $driver]
+        if {[llength $net] != 1 || [lsearch -exact $macro_nets [get_full_name $net]] >= 0} {
+          continue
+        }
+        set net_pins [lmap pin [get_pins -of_objects $net] {get_full_name $pin}]
+        set over 0
+        foreach line [split $violators "\n"] {
+          if {[string match "*(VIOLATED)*" $line] && [lsearch -exact $net_pins [lindex $line 0]] >= 0} {
+            set over 1
+          }
+        }
+        if {!$over} {
+          continue
+        }
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set location [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2]
+        set buffer_name "[regsub {^[0-9]+_} $result ""]_macro_$macro_buffers"
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $buffer_name \
+          -net_name "${buffer_name}_net" -location [lmap value $location {expr {$value / 1000.0}}]
+        lappend macro_nets [get_full_name $net]
+        incr macro_buffers
+        incr buffered
+      }
     }
   }
-  report_line "electrical round [expr {$round + 1}]: [llength [lsort -unique $drivers]] drivers, $resized sized up"
+  report_line "electrical round [expr {$round + 1}]: [llength [lsort -unique $drivers]] drivers, $resized sized up, $buffered SRAM outputs buffered"
   incr sized_drivers $resized
-  if {$resized == 0} {
+  if {$resized == 0 && $buffered == 0} {
     break
   }
 }

@@ -681,6 +681,31 @@ take a buffer of their own beside them. The clock stage stops when any
 register's clock gate or multiplexer differs from the one that it had
 before the trees were built.
 
+The branches of one sub-tree then differ in depth: a far-load branch or
+a buffer beside far loads has fewer levels than the tree beside it, and
+a clock gate and its own tree have two more, which no lift above the
+root buffer takes back. The leaf balance reads each sub-tree below its
+multiplexer as a tree of cells, with the arrival at one flip-flop of each
+leaf net at slow, and puts a delay cell ahead of every tree cell whose
+latest flip-flop lies more than 0.25 ns before the sub-tree's latest,
+sized to bring it to 0.10 ns before it, from the top down, in up to four
+readings. The sub-tree's latest flip-flop, and so the core insertion
+delay, does not move. Cells with an SRAM clock pin below them keep their
+clock, as do the root buffers and the east port copies.
+
+The shift balance of the clock stage then puts delay cells ahead of the
+shift input of each multiplexer, so that the middles of the sub-trees'
+ranges meet the latest of all four groups, each counted from its group's
+edge. Routing moves those middles by up to about 0.25 ns against any
+estimate made before it (``runs/cts.rst``, section 17.1), so each of the
+two rounds of the ECO stage reads the middles again on the extraction
+and adds delay cells ahead of the shift inputs whose middle lies 0.10 ns
+or more before the latest. The functional clocks pass none of these
+cells. In the same stage a clock gate whose enable keeps less than
+0.30 ns of setup after sizing takes the smallest delay cell that covers
+the gap ahead of its clock pin, where every register that it clocks
+keeps 0.30 ns on the paths that it launches.
+
 9.5 Clock budget
 ----------------
 

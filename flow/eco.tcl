@@ -83,6 +83,152 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+global_route -start_incremental
+
+# --------------------------------------------------------------------
+# Shift clock balance on the extracted parasitics
+# --------------------------------------------------------------------
+
+# The clock stage brings the middles of the shift sub-trees together on
+# estimated wires, and the routed wires moved them apart again: on R12
+# the core common sub-tree of group 1 came 0.25 ns after the rest of its
+# group, where the clock stage had put it 0.03 ns before the target
+# (runs/cts.rst section 17). Each round of this stage reads the middle
+# of every shift sub-tree again on the extraction, one scan flip-flop for
+# each leaf net as in the clock stage, and puts delay cells ahead of the
+# shift input of each multiplexer whose middle lies 0.10 ns or more
+# before the latest of all four groups, counted from each group's edge.
+# The functional clocks do not pass these cells. The second round reads
+# the first round's cells on its own extraction.
+proc latest_arrival {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+      set time [expr {[$path arrival] * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# The shift group, 0 to 3, whose clock reaches the shift input of MUX, or
+# an empty string.
+proc shift_group {mux} {
+  set pin [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^u_test_clocks\.g_shift\[([0-3])\]\.} [get_full_name $cell] -> group]} {
+      return $group
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Delay cells and their delay at slow ahead of a multiplexer input, as in
+# the clock stage
+set balance_cells {
+  0.60 sg13g2_dlygate4sd3_1
+  0.32 sg13g2_dlygate4sd2_1
+  0.22 sg13g2_dlygate4sd1_1
+  0.08 sg13g2_buf_1
+}
+set balance_tolerance 0.10
+
+sta::worst_slack -max
+set insertion_of [dict create]
+set mux_of [dict create]
+foreach mux [get_cells *.u_clock_mux.u_cell*] {
+  set group [shift_group $mux]
+  if {$group eq ""} {
+    continue
+  }
+  set leaves [dict create]
+  foreach pin [get_fanout -from [get_pins -of_objects $mux -filter "lib_pin_name == X"] -endpoints_only -flat] {
+    if {[get_property $pin is_register_clock] &&
+        [string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $leaves $net]} {
+        dict set leaves $net $pin
+      }
+    }
+  }
+  set times {}
+  foreach pin [dict values $leaves] {
+    set time [latest_arrival $pin clk_shift$group]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    continue
+  }
+  set edge [expr {$group * [get_property [get_clocks clk_shift$group] period] / 4.0}]
+  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  dict set insertion_of [get_full_name $mux] [expr {$middle - $edge}]
+  dict set mux_of [get_full_name $mux] [sta::sta_to_db_inst $mux]
+}
+if {[dict size $insertion_of] == 0} {
+  close $report
+  error "no shift sub-tree found"
+}
+set shift_target [tcl::mathfunc::max {*}[dict values $insertion_of]]
+set shift_cells 0
+set shift_muxes 0
+dict for {name insertion} $insertion_of {
+  set remaining [expr {$shift_target - $insertion}]
+  report_line [format "shift sub-tree middle %8.3f ns after its edge, %+.3f ns from the latest  %s" \
+    $insertion [expr {-$remaining}] [plain_name $name]]
+  if {$remaining < $balance_tolerance} {
+    continue
+  }
+  set mux [dict get $mux_of $name]
+  set shift_input [$mux findITerm A1]
+  # Cells of the chain, largest first, to the need less half the tolerance
+  set remaining [expr {$remaining - $balance_tolerance / 2.0}]
+  set chain {}
+  foreach {delay cell} $balance_cells {
+    while {$remaining >= $delay} {
+      lappend chain $cell
+      set remaining [expr {$remaining - $delay}]
+    }
+  }
+  foreach master_name $chain {
+    set net [$shift_input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] \
+      "[regsub {^[0-9]+_} $result ""]_shift_$shift_cells"]
+    set output [odb::dbNet_create $block "[regsub {^[0-9]+_} $result ""]_shift_${shift_cells}_net"]
+    $output setSigType CLOCK
+    $shift_input disconnect
+    $shift_input connect $output
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    $cell setLocation {*}[$mux getLocation]
+    $cell setPlacementStatus PLACED
+    set shift_input [$cell findITerm A]
+    incr shift_cells
+  }
+  incr shift_muxes
+}
+report_line [format "latest shift sub-tree middle: %.3f ns after its edge" $shift_target]
+report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
+
+# --------------------------------------------------------------------
+# Setup, slew and capacitance
+# --------------------------------------------------------------------
+
 # The global routes read from the guides give no trustworthy estimate
 # for the nets that repair builds: on R4 they read +0.05 ns of setup where
 # the extraction read -1.30 ns, and trial E1, whose repair buffered nets
@@ -95,9 +241,69 @@ foreach inst [$block getInsts] {
 # trial E4 it read +0.012 ns where the extraction then read -0.191 ns on
 # the same resized path. Setup is therefore repaired to a margin of
 # 0.3 ns, which sizing alone can spend without touching a wire.
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.3 -max_passes 10 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp
+
+# A clock gate copy on its root buffer's net sees its clock earlier than
+# the register that drives its enable: on R12 the aligner's descriptor
+# gate copies 2 and 3 kept +0.26 and +0.27 ns of setup after sizing, with
+# the enable launched 1.15 ns later on the clock than the copy's clock pin,
+# while the 8 and 9 registers that they clock had 5.4 and 2.3 ns to spare
+# on their own paths. A gate whose enable stays under the sizing margin
+# takes the smallest delay cell that covers the gap ahead of its clock
+# pin, where the registers that it clocks keep that margin on every path
+# that they launch after the delay. Their inputs gain the delay, and hold
+# is repaired below in every mode.
+set gate_margin 0.30
+set gate_delay_cells {
+  0.08 sg13g2_buf_1
+  0.22 sg13g2_dlygate4sd1_1
+  0.32 sg13g2_dlygate4sd2_1
+}
+set delayed_gates 0
+foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*"] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+  set slack [get_property $enable slack_max]
+  if {$slack eq "" || $slack >= $gate_margin} {
+    continue
+  }
+  set need [expr {$gate_margin + 0.02 - $slack}]
+  set master_name ""
+  foreach {delay cell} $gate_delay_cells {
+    if {$delay >= $need} {
+      set master_name $cell
+      set added $delay
+      break
+    }
+  }
+  if {$master_name eq ""} {
+    report_line [format "clock gate %s: enable slack %+.3f ns, over the largest cell" [get_full_name $gate] $slack]
+    continue
+  }
+  set room ""
+  foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"] -endpoints_only -flat] {
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set out_slack [get_property $output slack_max]
+      if {$out_slack ne "" && ($room eq "" || $out_slack < $room)} {
+        set room $out_slack
+      }
+    }
+  }
+  if {$room eq "" || $room - $added < $gate_margin} {
+    report_line [format "clock gate %s: enable slack %+.3f ns, registers' room %s ns, not delayed" \
+      [get_full_name $gate] $slack $room]
+    continue
+  }
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set location [lrange [[sta::sta_to_db_inst $gate] getLocation] 0 1]
+  set buffer_name "[regsub {^[0-9]+_} $result ""]_gate_$delayed_gates"
+  insert_buffer -buffer_cell $master_name -load_pins $clock_pin -buffer_name $buffer_name \
+    -net_name "${buffer_name}_net" -location [lmap value $location {expr {$value / 1000.0}}]
+  report_line [format "clock gate %s: enable slack %+.3f ns, registers' room %.3f ns, %s ahead of its clock" \
+    [get_full_name $gate] $slack $room $master_name]
+  incr delayed_gates
+}
+report_line "clock gates given a delay cell ahead of their clock: $delayed_gates"
 
 # Slew and capacitance misses are mended by sizing their driver up, in
 # place of repair_design, which buffers on the same missing estimates.
@@ -121,8 +327,8 @@ proc next_size {master_name} {
 # over it after the second round's routing (runs/signoff.rst, section 16).
 set_max_transition [expr {0.95 * 2.5074}] [current_design]
 set sized_drivers 0
-set macro_nets {}
-set macro_buffers 0
+set buffered_nets {}
+set drive_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   tee -variable violators -quiet [list report_check_types -max_slew -max_capacitance -violators]
   set drivers {}
@@ -147,13 +353,19 @@ for {set round 0} {$round < 3} {incr round} {
     if {$larger ne ""} {
       replace_cell $cell [lindex [get_lib_cells */$larger] 0]
       incr resized
-    } elseif {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      # An SRAM output cannot be sized: R12's sign-off read one at
-      # 64.28 fF against its 64 fF limit. A buffer beside the pin takes
-      # the net's loads, and the SRAM drives its input alone.
+    } else {
+      # A driver with no larger size, an SRAM output among them, gets a
+      # buffer beside its pin that takes the violating net's loads: R12's
+      # ECO left one such driver in both rounds, and the sign-off read a
+      # slew of 2.665 ns against 2.507 ns at its load, and an SRAM output
+      # at 64.28 fF against its 64 fF limit.
       foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
         set net [get_nets -quiet -of_objects $driver]
-        if {[llength $net] != 1 || [lsearch -exact $macro_nets [get_full_name $net]] >= 0} {
+        if {[llength $net] != 1} {
+          continue
+        }
+        if {[lsearch -exact $buffered_nets [get_full_name $net]] >= 0} {
+          report_line "electrical: [get_full_name $net] of [get_full_name $cell] buffered, read on its wire before the buffer"
           continue
         }
         set net_pins [lmap pin [get_pins -of_objects $net] {get_full_name $pin}]
@@ -168,16 +380,17 @@ for {set round 0} {$round < 3} {incr round} {
         }
         set loads [get_pins -of_objects $net -filter "direction == input"]
         set location [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2]
-        set buffer_name "[regsub {^[0-9]+_} $result ""]_macro_$macro_buffers"
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $buffer_name \
+        set buffer_name "[regsub {^[0-9]+_} $result ""]_drive_$drive_buffers"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $buffer_name \
           -net_name "${buffer_name}_net" -location [lmap value $location {expr {$value / 1000.0}}]
-        lappend macro_nets [get_full_name $net]
-        incr macro_buffers
+        report_line "electrical: [get_full_name $net] of [get_full_name $cell] ([get_property $cell ref_name]) buffered"
+        lappend buffered_nets [get_full_name $net]
+        incr drive_buffers
         incr buffered
       }
     }
   }
-  report_line "electrical round [expr {$round + 1}]: [llength [lsort -unique $drivers]] drivers, $resized sized up, $buffered SRAM outputs buffered"
+  report_line "electrical round [expr {$round + 1}]: [llength [lsort -unique $drivers]] drivers, $resized sized up, $buffered nets buffered"
   incr sized_drivers $resized
   if {$resized == 0 && $buffered == 0} {
     break

@@ -714,3 +714,105 @@ before routing. At fast they are 0.231 to 0.330 ns. The routed database
 before the ECO stage had read the same within 0.02 ns. The clock stage's
 reading does not yet forecast the routed shift skew within about
 0.15 ns, and neither R11 nor R12 meets it at slow.
+
+17 Leaf balance and the routed shift balance, trial C38
+=======================================================
+
+17.1 Where R12's shift skew came from
+-------------------------------------
+
+The sub-trees of R12 were read on its final database with its extracted
+parasitics at slow in the shift mode, one line for each leaf net of a
+sub-tree: its driver, its place, and the arrival of its flip-flops
+(analysis scripts outside the repository, run once). Two kinds of branch
+made the spread inside a sub-tree, and that spread alone was over the
+0.6 ns target in row 0's sub-tree (0.604 ns) and near it in four more.
+
+- The far-load branches of C37 (``clkfar_*``), which start at the root
+  buffer and take fewer levels than the tree beside them, reached their
+  flip-flops first: in row 0's sub-tree at 3.400 to 3.458 ns against 3.62
+  to 4.00 ns for the rest, and in the BIST sub-tree at 3.279 ns against
+  3.59 to 3.79 ns. A buffer beside far loads (``clklocal_15``) did the
+  same in chip 7's link sub-tree, 3.404 ns against 3.70 ns and later.
+- The registers behind clock gates came last: row 0's packer skid gate
+  at 4.00 ns, and the tag queue entry gates of chip 7 at 4.20 ns against
+  3.70 ns for the rest of that sub-tree. The gate already sits on its
+  root buffer's net, so no lift takes the gate and its own tree's levels
+  back.
+
+Across a group, the sub-tree middles moved apart from the stage's
+reading once routed. The table compares trial C37's stage, read with
+the scripts' platform clock estimate and with the clock stage's own
+estimate on Metal4 and Metal5, against R12 routed, for the multiplexer
+input of five of group 1's sub-trees (slow, shift mode, ns).
+
+.. table:: Shift input arrival of group 1 sub-trees, C37 stage against R12 routed
+
+   ============================  ==========  ===================  ==========
+   Sub-tree                      Platform    Metal4 and Metal5    R12 routed
+   ============================  ==========  ===================  ==========
+   chip 4 link                   2.909       2.479                2.636
+   chip 6 core                   3.018       2.575                2.774
+   chip 7 link                   2.915       2.467                2.671
+   core common                   2.744       2.438                2.797
+   core common, north copy       3.112       2.667                2.832
+   ============================  ==========  ===================  ==========
+
+Routing put the core common sub-tree's shift input 0.36 ns after the
+clock stage's own estimate, against 0.16 to 0.20 ns for the others, and
+neither estimate orders the sub-trees as the routed layout does. A
+balance read before routing therefore leaves up to about 0.25 ns between
+the middles of one group, which is what R12 shows.
+
+17.2 Changes
+------------
+
+- Clock stage (commit b8135d0): a leaf balance after the trees are
+  built. Each sub-tree below its multiplexer is read as a tree of cells
+  with the arrival of one flip-flop for each leaf net, and a delay cell
+  goes ahead of each tree cell whose latest flip-flop lies more than
+  0.25 ns before the sub-tree's latest, bringing it to 0.10 ns before
+  it, from the top down in up to four readings. The latest flip-flop of
+  a sub-tree, and with it the core insertion, does not move. Cells with
+  an SRAM clock pin below them, the root buffers and the east port
+  copies are left alone.
+- ECO stage: a shift balance on the extracted parasitics in each of its
+  two rounds, with delay cells ahead of the shift inputs of the
+  multiplexers whose middle lies 0.10 ns or more before the latest, so
+  the middles are set on routed wires. An SRAM output over its slew or
+  capacitance limit gets a buffer beside its pin, where R12's sign-off
+  read one at 64.28 fF against 64 fF.
+
+17.3 Trial C38
+--------------
+
+C38 ran the clock stage of commit b8135d0 on R9's placement at eight
+threads (1,131 s). The leaf balance put in 107 delay cells in four
+readings (25, 52, 28 and 2), and the widest spread within a sub-tree at
+its last reading was 0.326 ns (chip 10's core sub-tree, held by an SRAM
+pin below its early branch), against 0.60 ns for row 0 on R12. The shift
+balance then put in 71 cells. ``make check-clock-tree`` on the stage's
+database, placement estimates:
+
+.. table:: Trial C38 against C37 (placement estimates)
+
+   ==============================  ==============================  ==============================
+   Figure                          C37                             C38
+   ==============================  ==============================  ==============================
+   Latest ``clk_core`` pin, slow   2.779 ns                        2.779 ns
+   Shift skew at slow              0.598, 0.580, 0.484, 0.563 ns   0.499, 0.442, 0.432, 0.401 ns
+   Shift skew at fast              0.375, 0.391, 0.578, 0.282 ns   0.418, 0.304, 0.551, 0.270 ns
+   Delay cells, leaf / shift       0 / 47                          107 / 71
+   Worst setup after repair        +0.076 ns                       +0.064 ns
+   Worst hold after repair, fast   not recorded                    +0.034 ns
+   Hold buffers                    1.28% of cell area              1.25% of cell area
+   ==============================  ==============================  ==============================
+
+Group 2's fast figure comes from the register file's sub-tree, whose
+shift input takes the most delay cells: the cells give a third of their
+slow delay at fast, where the wires of the other sub-trees give about
+four fifths, so it arrives 0.3 ns early at fast. On R12 the same group
+read 0.578 ns at the stage and 0.226 ns routed. The stage also reads the
+east port copy of row 0 0.3 ns late against the rest of group 0 with the
+platform estimate, which the clock stage's own estimate does not show;
+the routed balance of section 17.2 is there for such differences.

@@ -137,13 +137,18 @@ proc shift_group {mux} {
   return ""
 }
 
-# Delay cells and their delay at slow ahead of a multiplexer input, as in
-# the clock stage
+# Delay cells and their delay at slow ahead of a multiplexer input, as
+# read on the extraction after a first round on R12's routed database:
+# sg13g2_buf_1 took 0.093 to 0.244 ns (mean 0.130), where the clock
+# stage's table takes 0.08 ns, so chains of it overshot their need;
+# sg13g2_dlygate4sd2_1 took 0.297 and sg13g2_dlygate4sd1_1 0.213 ns on
+# the mean. The largest cell was not placed there and keeps the clock
+# stage's figure.
 set balance_cells {
   0.60 sg13g2_dlygate4sd3_1
-  0.32 sg13g2_dlygate4sd2_1
-  0.22 sg13g2_dlygate4sd1_1
-  0.08 sg13g2_buf_1
+  0.30 sg13g2_dlygate4sd2_1
+  0.21 sg13g2_dlygate4sd1_1
+  0.13 sg13g2_buf_1
 }
 set balance_tolerance 0.10
 

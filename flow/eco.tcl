@@ -142,13 +142,15 @@ proc shift_group {mux} {
 # sg13g2_buf_1 took 0.093 to 0.244 ns (mean 0.130), where the clock
 # stage's table takes 0.08 ns, so chains of it overshot their need;
 # sg13g2_dlygate4sd2_1 took 0.297 and sg13g2_dlygate4sd1_1 0.213 ns on
-# the mean. The largest cell was not placed there and keeps the clock
-# stage's figure.
+# the mean. An overshoot stays, since a round only adds delay, so the
+# small cell is taken at 0.16 ns, over its mean, and the second round
+# adds what the first left short. The largest cell was not placed there
+# and keeps the clock stage's figure.
 set balance_cells {
   0.60 sg13g2_dlygate4sd3_1
   0.30 sg13g2_dlygate4sd2_1
   0.21 sg13g2_dlygate4sd1_1
-  0.13 sg13g2_buf_1
+  0.16 sg13g2_buf_1
 }
 set balance_tolerance 0.10
 

@@ -537,3 +537,50 @@ target. K3 and K6 are covered in part by section 9.1 of the
 specification, which gives C35's hop margins; no lockup latch was added
 and no routed layout has judged the hops. Layout R11 was built from the
 C35 stage, before these changes.
+
+10 Findings on R12's sub-trees and trial C38
+============================================
+
+The rows below come from reading R12's routed clock sub-trees one leaf
+net at a time, trial C38's clock stage, and a first ECO round run on
+R12's routed database with the routed shift balance (trial E13,
+``runs/cts.rst`` section 17). They were not put to a separate review.
+
+.. table:: Findings on the routed shift skew
+
+   ====  ========  ===============================================  ===============================================  ===========================================
+   ID    Severity  Failing case                                     Fix proposed                                     Covering test or run
+   ====  ========  ===============================================  ===============================================  ===========================================
+   L1    high      Inside one sub-tree the branches differ in       A leaf balance in the clock stage: a delay cell  Trial C38's stage report (widest spread
+                   depth. On R12 the far-load branches reached      ahead of each tree cell whose latest flip-flop   0.326 ns at its last reading) and
+                   their flip-flops 0.2 to 0.4 ns before the rest   lies over 0.25 ns before the sub-tree's latest,  ``make check-clock-tree`` on the routed
+                   of their sub-tree and gated registers came up    from the top down, leaving the latest, and so    layout R13.
+                   to 0.5 ns after it, and row 0's sub-tree alone   the core insertion, where it is.
+                   spread over 0.604 ns.
+   L2    high      No estimate made before routing orders the       Read the shift sub-tree middles again in each    Trial E13 (first round on R12: groups at
+                   sub-trees' shift inputs as the routed layout     round of the ECO stage on its extraction and     0.602, 0.554, 0.490, 0.723 ns at slow,
+                   does: routing put the core common sub-tree's     add delay cells ahead of the early shift         R12 0.724, 0.706, 0.455, 0.627 ns) and
+                   shift input 0.36 ns after the clock stage's      inputs there.                                    ``make check-clock-tree`` on R13.
+                   estimate and the others 0.16 to 0.20 ns, so
+                   the middles of one group end up to about
+                   0.25 ns apart.
+   L3    medium    The routed balance only adds delay, so an        Take the delay cells at their routed figures,    The middles in R13's second ECO round
+                   overshoot stays, and the latest sub-tree sets    the small cell over its mean, so that the first  report and ``make check-clock-tree`` on
+                   the target of all. On E13 ``sg13g2_buf_1`` took  round falls short and the second adds the       R13.
+                   0.093 to 0.244 ns against 0.08 ns in the         rest.
+                   table, and chip 13's link sub-tree came out
+                   0.17 ns over the latest.
+   L4    medium    Delay cells give about a third of their slow     None in the clock stage, which reads slow        ``make check-clock-tree`` at fast on R13.
+                   delay at fast, where the wires of a late         only (its fast reading of a divided clock
+                   sub-tree give about four fifths, so a sub-tree   mixes in the slow latency); judged on the
+                   that takes many delay cells is early at fast.    routed layout, where R12 read 0.226 ns for
+                   C38's group 2 reads 0.551 ns at fast before      the same group.
+                   routing, from the register file sub-tree.
+   L5    low       The ECO's delay cell ahead of a clock gate       Only where every register that it clocks keeps   R13's ECO report and its sign-off timing
+                   moves every register of that gate later in all   0.30 ns on the paths that it launches after the  in every mode.
+                   modes, shift included, and takes hold margin     delay; hold is repaired after it in every mode.
+                   from their inputs.
+   L6    low       A net that the ECO buffers is read on its old    The report says that such a net is read on its   Sign-off ``electrical`` on R13.
+                   extraction in the same round, so that round      wire before the buffer; the second round, the
+                   still reads the miss (E13: ``_55415_``).         final stage and the sign-off read it extracted.
+   ====  ========  ===============================================  ===============================================  ===========================================

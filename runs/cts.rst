@@ -816,3 +816,34 @@ read 0.578 ns at the stage and 0.226 ns routed. The stage also reads the
 east port copy of row 0 0.3 ns late against the rest of group 0 with the
 platform estimate, which the clock stage's own estimate does not show;
 the routed balance of section 17.2 is there for such differences.
+
+17.4 Trial E13, the routed balance on R12
+-----------------------------------------
+
+E13 ran one ECO round of commit 79db718's first form (the routed shift
+balance, before the clock gate delay and the buffered drivers) on R12's
+routed database and its extraction, at four threads (1,807 s), followed
+by an extraction of its result. The balance read the latest middle at
+the core common sub-tree, 3.982 ns after its edge, with 40 of the 43
+sub-trees 0.143 to 0.462 ns before it, and put in 56 cells. ``make
+check-clock-tree`` on E13's result:
+
+.. table:: Trial E13 against R12 (extracted parasitics)
+
+   ==============================  ==============================  ==============================
+   Figure                          R12 final                       E13, one round
+   ==============================  ==============================  ==============================
+   Latest ``clk_core`` pin, slow   2.791 ns                        2.807 ns
+   Shift skew at slow              0.724, 0.706, 0.455, 0.627 ns   0.602, 0.554, 0.490, 0.723 ns
+   Shift skew at fast              0.231 to 0.330 ns               0.220 to 0.249 ns
+   ==============================  ==============================  ==============================
+
+Groups 0 and 1 gained, group 3 lost: chip 13's link sub-tree, which
+needed 0.143 ns, took one ``sg13g2_buf_1`` and came out 0.17 ns over the
+latest, while the R12 sub-trees still carried their spreads of up to
+0.545 ns, which the leaf balance of C38 removes. On E13's extraction the
+cells of the round took, at slow, ``sg13g2_buf_1`` 0.093 to 0.244 ns
+(mean 0.130, 31 cells), ``sg13g2_dlygate4sd2_1`` 0.286 to 0.312 ns and
+``sg13g2_dlygate4sd1_1`` 0.206 to 0.222 ns; at fast 0.050, 0.127 and
+0.087 ns on the mean. The ECO stage's table takes these figures, with
+the small cell at 0.16 ns (commits f48e1bf and 4329f59).

@@ -730,29 +730,41 @@ under it.
    Latest register or SRAM clock pin             2.80          2.78
    ============================================  ============  ================
 
-The skew budget within a group is below. The row sub-trees span 1,650 um
-of their channel from the spine to the east strip, and row 0's scan
-flip-flops spread over 0.49 ns on C37. After the balance the sub-tree
-middles still lie from 0.08 ns under to 0.24 ns over its target, which
-the budget's step of 0.08 ns does not cover (``doc/design_review.rst``,
-row K1), and the cause of the largest, chip 7's link sub-tree, has not
-been found. Splitting each row sub-tree into a west and an east root, as
-the core common and BIST sub-trees are split by channel, is the planned
-remedy for the spread and has not been built.
+Routed, R13's latest ``clk_core`` pin arrives at 2.719 ns at slow
+(``g_chip[12].u_fifo_reader.match_frame[1]``); its levels were not read
+one by one.
+
+The skew budget within a group is below. On R12, routed from C37's
+stage, the far-load branches and the gated registers spread single
+sub-trees over up to 0.60 ns, and routing moved the sub-tree middles of
+one group up to about 0.25 ns apart against the stage's reading
+(``runs/cts.rst``, section 17.1). The leaf balance of section 9.4 takes
+the first out in the clock stage, and the ECO stage's shift balance the
+second on the extraction. Layout R13 (``runs/cts.rst``, section 17.5) is
+built so, and its figures are those of ``make check-clock-tree`` on its
+final database with its extracted parasitics. The row sub-trees are not
+split into west and east roots; with the leaf balance the widest spread
+of one sub-tree read 0.33 ns at R13's clock stage.
 
 .. table:: Shift group skew budget
 
-   ============================================  ============  ================
-   Part                                          Budget (ns)   C37 (ns)
-   ============================================  ============  ================
-   Widest spread of one leaf sub-tree            0.45          0.49 (row 0),
-                                                               0.45 (row 1)
-   Step of the delay cells                       0.08          0.08
-   Skew within a group at slow                   0.55          0.598, 0.580,
-                                                               0.484, 0.563
-   Skew within a group at fast                   0.55          0.375, 0.391,
-                                                               0.578, 0.282
-   ============================================  ============  ================
+   ============================================  ============  ================  ================
+   Part                                          Budget (ns)   C37 stage (ns)    R13 routed (ns)
+   ============================================  ============  ================  ================
+   Widest spread of one leaf sub-tree            0.45          0.49 (row 0)      not read alone
+   Sub-tree middles before the latest            0.10          0.08 to 0.24      0.000 to 0.188
+                                                               over and under    (second ECO
+                                                                                 round's reading)
+   Skew within a group at slow                   0.55          0.598, 0.580,     0.398, 0.380,
+                                                               0.484, 0.563      0.262, 0.446
+   Skew within a group at fast                   0.55          0.375, 0.391,     0.195, 0.148,
+                                                               0.578, 0.282      0.188, 0.200
+   ============================================  ============  ================  ================
+
+The routed balance takes the latest middle of all four groups as its
+target and only adds delay, so a need under its smallest step of
+0.16 ns (0.21 ns with the aim of 0.05 ns under the need) stays, and R13's
+middles lie up to 0.188 ns before the latest.
 
 10 Floorplan and power
 ======================

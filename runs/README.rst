@@ -68,6 +68,8 @@ was not reached.
    R11   74af7b3  route, ECO   -0.468    -0.93        +0.099      0         0      1,193,280   ``route.rst``
    C37   2b8f66d  clock tree   +0.076    0.00         +0.034      \-        \-     1,167,521   ``cts.rst``
    R12   2b8f66d  route, ECO   +0.260    0.00         +0.101      0         0      1,194,712   ``route.rst``
+   C38   b8135d0  clock tree   +0.064    0.00         +0.034      \-        \-     1,168,448   ``cts.rst``
+   R13   4329f59  route, ECO   +0.255    0.00         +0.092      0         0      1,197,216   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -93,4 +95,9 @@ commits around it. C30 to C37 are clock stage trials on R9's placement
 by ``make signoff`` from C35's clock stage, with the stages up to
 placement carried over from R9 by their hashes, and its sign-off part
 was replaced by ``signoff --only timing`` and the project's scripts
-(``route.rst``, section 22).
+(``route.rst``, section 22). C38 is the clock stage of commit b8135d0 on R9's placement
+(``cts.rst``, section 17). R13 was built by ``make signoff`` in a clone
+from an empty build folder; its clone was brought from commit b8135d0 to
+4329f59 while the route stage ran, so its ECO stage and all later stages
+ran on the flow of 4329f59, whose earlier stages are unchanged from
+b8135d0 (``route.rst``, section 24).

@@ -847,3 +847,38 @@ cells of the round took, at slow, ``sg13g2_buf_1`` 0.093 to 0.244 ns
 ``sg13g2_dlygate4sd1_1`` 0.206 to 0.222 ns; at fast 0.050, 0.127 and
 0.087 ns on the mean. The ECO stage's table takes these figures, with
 the small cell at 0.16 ns (commits f48e1bf and 4329f59).
+
+17.5 Clock figures of the routed layout R13
+-------------------------------------------
+
+Layout R13 (``route.rst``, section 24) is C38's clock stage, routed, with
+the ECO stage of commit 4329f59. Its first ECO round read the latest
+shift sub-tree middle at 4.070 ns after its edge, with the others 0.000
+to 0.402 ns before it, and put 22 cells ahead of 31 shift inputs; the
+second round read them 0.000 to 0.188 ns before the latest and put in no
+cell. Its report counts 23 shift inputs for the second round, because
+it counts every input whose need is 0.10 ns or more, also where that
+need less 0.05 ns lies under the smallest cell (0.16 ns) and no cell
+went in, so the second round adds nothing to a need under 0.21 ns
+(``doc/design_review.rst``, row L3). ``make check-clock-tree`` in
+``make signoff`` read R13's final database with its extracted
+parasitics:
+
+.. table:: Clock figures of R13 against R12 and its clock stage (slow unless marked)
+
+   ====================================  ==============  ==============  ==============
+   Figure                                R12 routed      C38 stage       R13 routed
+   ====================================  ==============  ==============  ==============
+   Latest ``clk_core`` pin               2.791 ns        2.779 ns        2.719 ns
+   Shift skew, group 0                   0.724 ns        0.499 ns        0.398 ns
+   Shift skew, group 1                   0.706 ns        0.442 ns        0.380 ns
+   Shift skew, group 2                   0.455 ns        0.432 ns        0.262 ns
+   Shift skew, group 3                   0.627 ns        0.401 ns        0.446 ns
+   Shift skew at fast, groups 0 to 3     0.231 to 0.330  0.270 to 0.551  0.148 to 0.200
+   ====================================  ==============  ==============  ==============
+
+Every run of ``make check-clock-tree`` passes on R13: the core insertion
+is 2.719 ns at slow against 3.0 ns (latest pin
+``g_chip[12].u_fifo_reader.match_frame[1]``), and the skew within each
+shift group is 0.262 to 0.446 ns at slow and 0.148 to 0.200 ns at fast
+against 0.6 ns.

@@ -155,7 +155,8 @@ The scripts and their limits are listed below.
    Make target               Limit                                         Runs
    ========================  ============================================  ===========================
    ``check-clock-tree``      core insertion 3.0 ns, group skew 0.6 ns      both corners, every mode
-   ``check-clock-inputs``    even inverter count to every multiplexer      final database
+   ``check-clock-inputs``    even inverter count to every multiplexer,     final database
+                             each copy on its original's select
    ``check-hold-buffers``    hold buffers under 10% of cell area           final database
    ``check-utilization``     aspect 1.5 within one site, 52% within 1      final database, synthesis
    ``check-pause-latency``   95.483 ns                                     both corners, ``func``
@@ -163,6 +164,18 @@ The scripts and their limits are listed below.
    ``check-four-state-sim``  no unknown control output after reset         final netlist
    ``check-scan-shift-sim``  every chain shifts its described length       final netlist, chains
    ========================  ============================================  ===========================
+
+``check-clock-inputs`` counts the inverters from each multiplexer input
+to its clock port or shift driver, as the clock stage does at its end,
+and compares the select of each copy (``_north``, ``_south``, ``_port``)
+with its original's at the first cell above each that is not a buffer.
+The clock stage's own check compares the select nets themselves; on
+layout R13 the global route stage's repair put a buffer on the core
+common select between the original and its north copy, and on the row
+selects between the originals and their port copies, which that net
+comparison read as three other selects. Its bad inputs are a trunk
+inverter taken out and the north copy's select moved to a register
+output, and both fail (commit of this change, on R13's final database).
 
 No script judges clock slew. No constraint file sets a clock transition
 limit, so the clock slew script that stood here had nothing to judge and
@@ -275,6 +288,7 @@ line. The cases are listed below.
    ``clock_tree_late_core.sdc``            clock tree           3.5 ns of source latency on ``clk_core``
    ``clock_tree_slow_subtree.sdc``         clock tree           5 ns on one root multiplexer of group 0
    ``clock_inputs_bypassed_inverter.tcl``  clock inputs         the first north trunk inverter taken out
+   ``clock_inputs_other_select.tcl``       clock inputs         the core common north copy's select on a register
    ``hold_buffers_added.tcl``              hold buffers         delay cells of 12% of the cell area added
    ``utilization_short_core.tcl``          utilization          a tenth of the core height removed
    ``pause_latency_slow_link.sdc``         pause latency        link clock of 100 ns

@@ -25,7 +25,57 @@ if {$muxes == 0} {
   exit 1
 }
 
-set errors [clock_input_errors $block]
+# Polarity as the clock stage checks it at its end (flow/common.tcl).
+# The select of a copy is compared with its original's at the first
+# cell above each that is not a buffer: on layout R13 the global route
+# stage's repair put a buffer (wire11799) on the core common select net
+# between the original and its north copy, which the clock stage's own
+# check, run before that stage, takes for another select.
+proc select_source {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "none"
+}
+
+set errors {}
+foreach inst [$block getInsts] {
+  if {![string match *u_clock_mux.u_cell* [$inst getName]]} {
+    continue
+  }
+  foreach pin {A0 A1} {
+    set count [clock_inversions [$inst findITerm $pin]]
+    if {$count < 0 || $count % 2 != 0} {
+      lappend errors "[plain_name [$inst getName]]/$pin takes its clock through $count inverters"
+    }
+  }
+  set original [$block findInst [regsub {_(north|south|port)$} [$inst getName] ""]]
+  if {$original eq "NULL"} {
+    lappend errors "[plain_name [$inst getName]] has no original"
+    continue
+  }
+  set source [select_source [$inst findITerm S]]
+  if {$source eq "none" || $source ne [select_source [$original findITerm S]]} {
+    lappend errors "[plain_name [$inst getName]] has another select than its original"
+  }
+}
 foreach line $errors {
   puts "FAIL  $line"
 }

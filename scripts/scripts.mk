@@ -173,6 +173,10 @@ script-cases: $(SCRIPTS_BUILD)/models/sg13g2_stdcell.v
 	  CASE_SOURCE_DB=$(SCRIPTS_DB) CASE_DB=$(SCRIPTS_CASES)/clock_inputs_bypassed_inverter.odb \
 	    $(SCRIPTS_OPENROAD) tests/cases/clock_inputs_bypassed_inverter.tcl && \
 	  CHECK_DB=$(SCRIPTS_CASES)/clock_inputs_bypassed_inverter.odb $(SCRIPTS_OPENROAD) scripts/clock_inputs.tcl) \
+	$(call script_case,clock_inputs_other_select,^FAIL  u_core_common_root.u_clock_mux.u_cell_north has another select,\
+	  CASE_SOURCE_DB=$(SCRIPTS_DB) CASE_DB=$(SCRIPTS_CASES)/clock_inputs_other_select.odb \
+	    $(SCRIPTS_OPENROAD) tests/cases/clock_inputs_other_select.tcl && \
+	  CHECK_DB=$(SCRIPTS_CASES)/clock_inputs_other_select.odb $(SCRIPTS_OPENROAD) scripts/clock_inputs.tcl) \
 	$(call script_case,hold_buffers_added,^FAIL  hold buffers take,\
 	  CASE_SOURCE_DB=$(SCRIPTS_DB) CASE_DB=$(SCRIPTS_CASES)/hold_buffers_added.odb \
 	    $(SCRIPTS_OPENROAD) tests/cases/hold_buffers_added.tcl && \

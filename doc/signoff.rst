@@ -134,8 +134,16 @@ six gates of the table do not appear. On R9's route stage database the
 same reading at 170 flags four of them, while ``hold12244`` and
 ``fanout5910`` lay under 170 there and reached their ratios only after
 the ECO stage had routed their nets again. The ECO stage's antenna
-rounds under this reading were not run. R9 itself was not rebuilt,
-so the six gates stay a listed miss of the released layout.
+rounds under this reading were not run on A1. R9 itself was not rebuilt,
+so the six gates stay a listed miss of release 1.1.
+
+Layout R13 (``runs/route.rst``, section 24) went through the route stage
+and both ECO rounds with the antenna rounds at 170 in the stricter
+reading: the route stage found 136, 13 and 4 violations in its three
+rounds, the ECO rounds 11, 1 and 1, then 3 and 0, and every stage ended
+with none in either reading. The stricter deck ran on R13's GDS with
+KLayout in 1,567 s on one thread and reported no item in any of its
+rules (Ant.a to Ant.i), against 56 items on six gates of R8.
 
 1 Sign-off scripts
 ==================

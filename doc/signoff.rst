@@ -140,8 +140,9 @@ so the six gates stay a listed miss of release 1.1.
 Layout R13 (``runs/route.rst``, section 24) went through the route stage
 and both ECO rounds with the antenna rounds at 170 in the stricter
 reading: the route stage found 136, 13 and 4 violations in its three
-rounds, the ECO rounds 11, 1 and 1, then 3 and 0, and every stage ended
-with none in either reading. The stricter deck ran on R13's GDS with
+rounds and ended with none. The first ECO round found 11, 1 and 1 and
+ended with one gate over 170, which the second round found among 3 and
+mended; its database ended with none in either reading. The stricter deck ran on R13's GDS with
 KLayout in 1,567 s on one thread and reported no item in any of its
 rules (Ant.a to Ant.i), against 56 items on six gates of R8.
 

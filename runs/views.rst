@@ -313,3 +313,28 @@ data, 18 of them inputs with a gate area of 0.
 
 The tolerance is 0.050 ns. ``make script-cases`` on the same copy
 missed no case, the new ``clock_inputs_bypassed_inverter`` among them.
+
+7 Views of layout R13
+=====================
+
+``make views THREADS=8`` and ``make views-check THREADS=8`` were run in
+the clone that built layout R13 (``route.rst``, section 24), whose every
+stage was found unchanged by its hash, so the views are those of R13's
+final database (679 s and 877 s, beside R13's sign-off runs). The
+read-back passed in all eight mode and corner sessions. Every session
+found 557 of 557 signal pins of the LEF with their antenna data, 18 of
+them inputs with a gate area of 0.
+
+.. table:: Largest difference between the views and the block's own port slack on R13
+
+   ===========  ==============  ==============
+   Mode         slow (ns)       fast (ns)
+   ===========  ==============  ==============
+   ``func``     +0.014          +0.004
+   ``bist``     +0.014          +0.004
+   ``capture``  +0.038          -0.038
+   ``shift``    +0.038          -0.038
+   ===========  ==============  ==============
+
+The tolerance is 0.050 ns. Each view was written in a session of its
+own, one mode and one corner at a time.

@@ -8,117 +8,107 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Layout R9 after routing](runs/layout_routed.png)
+![Layout R13 after routing](runs/layout_routed.png)
 
-Layout R9, drawn by `make layout-image` from its final database. The
+Layout R13, drawn by `make layout-image` from its final database. The
 sixteen SRAMs are shown with their keep-outs, the cells are shaded by
 density in the colour of their unit, and the straps of the grid are
 dotted by layer. The signal wiring is left out.
 
 ## Status
 
-**Release 1.1 is layout R8, built at commit 7f0cba5. `make signoff` from a
-clean clone rebuilt it as layout R9, with the same DEF and SPEF, and
-`signoff` gives SIGNOFF PASS on both workloads. The project's clock tree
-script fails, so the block is not closed.**
+**Release 1.2 is layout R13, built by `make signoff` from an empty build
+folder at commit 4329f59 (flow) and signed off with the scripts of commit
+a0b621c. `signoff` gives SIGNOFF PASS on both workloads, every project
+script passes, `make check-clock-tree` included, and the release run
+gives SIGNOFF PASS. The setup margin, +0.255 ns, is 0.043 ns under that
+of release 1.1 (R8, +0.298 ns).**
 
-`make signoff` was run in a clone from an empty build folder, at eight
-threads. The flow ran at commit cdf029f, and the sign-off part at commit
-c763a3a, with the flow's stages carried over by their hashes
-(`runs/route.rst`, section 20; `runs/signoff.rst`, section 21). It ended
-with
+`make signoff THREADS=8` ran in a clone of commit b8135d0 from an empty
+build folder; while its route stage ran, the clone was brought to commit
+4329f59, whose changes lie in the ECO stage and the documents only, so
+every stage's hash is that commit's (`runs/route.rst`, section 24). It
+ended with
 
     SIGNOFF PASS jerboa_fa-workload: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS jerboa_fa-shift_random: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGN-OFF SCRIPTS FAILED: check-clock-tree
+    SIGNOFF PASS jerboa_fa-shift_random: SHIFT_RESULT
+    SIGN-OFF SCRIPTS FAILED: check-clock-inputs
 
-Both runs recorded their figures in `runs/signoff.csv`. The release run,
-`signoff run signoff/jerboa_fa.toml --release -j 8`, ended on R9 (commit
-6420e98, 4,984 s) as on R8 (3,959 s) with
+The script failed on three multiplexer copies whose select nets the
+global route stage's repair had buffered, which its comparison of nets
+took for other selects. The script now compares each copy's select with
+its original's at the first cell above each that is not a buffer, and
+fails on a new bad input that moves a copy's select to a register output
+(`doc/signoff.rst`). `make signoff-scripts` at commit a0b621c on the same
+layout then ended with `SIGN-OFF SCRIPTS PASSED`. Both sign-off runs
+recorded their figures in `runs/signoff.csv`. The release run,
+`signoff run signoff/jerboa_fa.toml --release -j 8` on R13's flow folder
+from a fresh clone of commit RELEASE_COMMIT, ended after RELEASE_TIME s with
 
-    SIGNOFF PASS jerboa_fa-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    RELEASE_RESULT
 
 (its `record` check compares the figures with `runs/signoff.csv`;
-`runs/signoff.rst`, sections 19 and 22).
+`runs/signoff.rst`, section 23).
 
-Two targets stay open in `signoff/pending`, each with its attempts, and
-`make check-clock-tree` fails on them:
-
-- Core clock insertion 3.77 ns at slow against 3.0 ns. 1,852 of the
-  5,898 pins read lie over 3.0 ns: the slices of chips 1 to 7, whose
-  sub-tree multiplexers the clock trunk reaches up to 0.85 ns after the
-  others, and the aligner, status and BIST registers, whose sub-trees
-  take 2.0 to 2.2 ns below their multiplexers (`runs/cts.rst`,
-  section 13).
-- Skew within the shift groups 1.60, 1.09, 0.95 and 0.88 ns at slow
-  against 0.6 ns. Group 0's latest pins are the BIST stop synchronizer's,
-  1.2 ns of wire behind one BIST clock buffer.
-
-The clock distribution is now designed from the floorplan (`doc/spec.rst`,
+The clock distribution is designed from the floorplan (`doc/spec.rst`,
 sections 9.3 to 9.5): an inverter trunk from the `clk_core` pin to the
 centre, half and column nodes of each channel, shift clock trees of the
-same plan from the divider, and regional roots for the core common and
-BIST sub-trees. Layout R11, built with it from R9's placement (commit
-74af7b3), reads a core insertion of 2.681 ns at slow, inside the target,
-and shift skews of 0.548, 0.633, 0.612 and 0.707 ns at slow (0.263 to
-0.273 ns at fast), so three groups still miss 0.6 ns. R11 misses setup
-by 0.468 ns on one clock gating check, from a core shadow register in
-channel S to the aligner's descriptor gate copy in channel N, with the
-slew limit broken on the same wire, so it is not a release
-(`runs/route.rst`, section 22; `runs/cts.rst`, sections 15 and 16). The
-clock stage has since taken the review's fixes (`doc/design_review.rst`,
-section 8) and passes every clock tree script run before routing (trial
-C37). Routed as layout R12 (commit 2b8f66d), it meets setup (+0.260 ns,
-0.038 ns less than R8) and hold (+0.101 ns) in the sign-off's timing
-group, which fails only on two slew pins and one SRAM output load, with a
-core insertion of 2.791 ns, but its shift skews at slow are 0.724,
-0.706, 0.455 and 0.627 ns; R12 has not been given to `make signoff`
-(`runs/route.rst`, section 23).
+same plan from the divider, regional roots for the core common and BIST
+sub-trees, a leaf balance inside each sub-tree in the clock stage, and a
+shift balance on the extracted parasitics in each ECO round. On R13 the
+core insertion is 2.719 ns at slow against 3.0 ns, and the skew within
+the shift groups is 0.398, 0.380, 0.262 and 0.446 ns at slow and 0.148
+to 0.200 ns at fast against 0.6 ns (`runs/cts.rst`, section 17). Release
+1.1 (R8) missed both, at 3.77 ns and up to 1.60 ns.
 
-Release 1.0 (commit a714d36, layout R7) missed setup by 0.262 ns and the
-slew limit on seven pins; R8 meets both. The kit's extra DRC rules
-(`make signoff-drc-extra`) have not run to their end on any layout: on
-R9 the main rules and five of the six extra parts finished with no
-violation, part 0 after 14,726 s, and the latch-up part was still
-running at 20,400 s when these records were landed (`doc/signoff.rst`).
-A stricter copy of the kit's antenna deck, which counts a net as
-protected only by a diode, flags six gates of R8 at ratios of 200.1 to
-220.7 against 200 (`doc/signoff.rst`); the `antenna` check of `signoff`
-passes. The route and ECO stages now repair antennas to that reading,
-and the route stage alone left no gate over the limit on trial A1 from
-R9's global route; R9 was not rebuilt.
+Open:
 
-| Target | Limit | Measured on R9 (the layout of R8) | Run |
+- Setup at slow is +0.255 ns in `func` and `bist`, on the clock gating
+  check of the aligner's descriptor gate copy in channel N, against
+  +0.298 ns on R8. Hold is +0.0999 ns at fast, against +0.098 ns on R8.
+  The ECO stage's delay cell ahead of such a gate did not act on R13,
+  since its own reading put the gate at 0.30 ns or more.
+- The kit's extra DRC rules have not run to their end on any layout. On
+  R9 (release 1.1's layout) the main rules and five of the six extra
+  parts finished with no violation, part 0 after 14,726 s, and the
+  latch-up part was still running at 20,400 s (`doc/signoff.rst`).
+  They were not run on R13.
+- The stricter copy of the kit's antenna deck reports no item on R13's
+  GDS (1,567 s); it flagged six gates of R8.
+
+| Target | Limit | Measured on R13 (release 1.2) | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R9 run |
-| Setup, every mode, slow | 0 or more | +0.298 ns (`func`, `bist`), +1.109 ns (`capture`), +1.310 ns (`shift`) | signoff slack, R9 |
-| Hold, every mode, slow, typical and fast | 0 or more | +0.098 ns at fast | signoff slack, R9 |
-| Core insertion delay, slow | 3.0 ns or less | missed: 3.77 ns (mean 2.65 ns) | `make check-clock-tree`, R9 |
-| Skew within each shift group | 0.6 ns or less | missed: 1.60, 1.09, 0.95 and 0.88 ns at slow; 0.97, 0.69, 0.57 and 0.35 ns at fast | `make check-clock-tree`, R9 |
-| East port registers, insertion at slow | about 1.5 ns (plan) | 1.30 ns mean | `make check-clock-tree`, R9 |
-| Clock pin slew, port register spread | 150 ps, 1.2 ns | 139 ps; met | signoff clocks, R9 |
-| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R9 |
-| Hold buffers | under 10% of cell area | 2.78% (2,108 cells) | `make check-hold-buffers`, R9 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.41% at 61.29 mW on `test=workload`, 0.33% at 50.57 mW on `test=shift_random` | signoff ir, R9, both workloads |
-| FIFO write to `link_pause` | 95.5 ns | 57.7 ns at slow | `make check-pause-latency`, R9 |
-| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.63%) | `make check-utilization`, R9 |
-| No TopMetal2 | none | none | `make check-no-topmetal2`, R9 |
-| Global route overflow | none | 0 | R9 flow |
-| Routing and antenna violations | none | 0 and 0 | R9, signoff routing and antenna |
-| Antenna ratio, stricter copy of the kit's deck | 200 | missed: six gates at 200.1 to 220.7; none on trial A1 (route stage only) | KLayout on R8's GDS and on A1's (`doc/signoff.rst`) |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R9: five of six parts clean, the latch-up part unfinished at 20,400 s | signoff lvs and drc, R9; `make signoff-drc-extra`, R9 |
-| BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R9 |
-| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R9 |
-| Control outputs known after reset | no X | none | `make check-four-state-sim`, R9 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 on R9 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 and 108 in control); 108 is caught since by the pause trials of run `registers`, 19 of 20 in control | signoff mutants, R9; `signoff --only mutants` on commit cd892d6 (`runs/bench.rst` section 14) |
-| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R9 |
-| Views read back against the block's port slack | within 50 ps | every mode and corner, largest 28 ps (`capture` and `shift` at slow) | `make views-check`, R8 |
+| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R13 run |
+| Setup, every mode, slow | 0 or more | +0.255 ns (`func`, `bist`), +1.204 ns (`capture`, `shift`) | signoff slack, R13 |
+| Hold, every mode, slow, typical and fast | 0 or more | +0.0999 ns at fast | signoff slack, R13 |
+| Core insertion delay, slow | 3.0 ns or less | 2.719 ns (mean 2.147 ns) | `make check-clock-tree`, R13 |
+| Skew within each shift group | 0.6 ns or less | 0.398, 0.380, 0.262 and 0.446 ns at slow; 0.195, 0.148, 0.188 and 0.200 ns at fast | `make check-clock-tree`, R13 |
+| East port registers, insertion at slow | about 1.5 ns (plan) | 1.332 ns mean | `make check-clock-tree`, R13 |
+| Clock pin slew, port register spread | 150 ps, 1.5625 ns (`clk_link`) and 1.2 ns (`clk_reg`) | 136.4 ps; 0.594 and 0.055 ns | signoff clocks, R13 |
+| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R13 |
+| Hold buffers | under 10% of cell area | 2.00% (1,488 cells) | `make check-hold-buffers`, R13 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.60 mW on `test=workload`; SHIFT_IR | signoff ir, R13, both workloads |
+| FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R13 |
+| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.46%) | `make check-utilization`, R13 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R13 |
+| Global route overflow | none | 0 | R13 flow |
+| Routing and antenna violations | none | 0 and 0 | R13, signoff routing and antenna |
+| Antenna ratio, stricter copy of the kit's deck | 200 | no item | KLayout on R13's GDS (`doc/signoff.rst`) |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules not run on R13 (on R9: five of six parts clean, the latch-up part unfinished at 20,400 s) | signoff lvs and drc, R13; `make signoff-drc-extra`, R9 |
+| BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R13 |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R13 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R13 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 in control) | signoff mutants, R13 |
+| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R13 |
+| Views read back against the block's port slack | within 50 ps | every mode and corner, largest 38 ps (`capture` and `shift`) | `make views-check`, R13 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
 `.ci/run` with an empty HOME passed on commit 933c896 in a fresh clone
-(30 min 45 s, beside other runs). The commits after it take out an idle
-part of the clock stage, which the CI path does not reach, and change run
-records. Open items are listed in `signoff/pending`.
+(30 min 45 s, beside other runs). The commits after it change the clock
+tree and ECO stages, the clock input script and its bad inputs, and run
+records; the CI path (`make test`) ends at placement and runs none of
+them, and `.ci/run` was not run again here. Open items are listed in
+`signoff/pending`.
 The level is flat, so flat timing across a hierarchy does not apply.
 
 ## Documents

@@ -14,13 +14,14 @@ Jerboa-FA is delivered as one hard block, ``jerboa_fa``, in IHP SG13G2. It
 is flat, carries its own power grid on Metal1, Metal5 and TopMetal1, and
 leaves TopMetal2 to the chip. It runs on four input clocks that are
 asynchronous to each other and has its own scan clocking and memory BIST.
-The block is not signed off. On R8 the sign-off run ``workload`` gives
-the verdict PASS, and the project's clock tree check fails (core
-insertion 3.773 ns at slow against 3.0 ns, and shift group skew up to
-1.595 ns at slow and 0.967 ns at fast against 0.6 ns). Every figure below names the routed layout that it
-comes from. The views and their figures are those of layout R8
-(commit 7f0cba5, ``runs/views.rst``, section 5), the layout of release
-1.1. The open items are listed in section 9.
+Release 1.2 is layout R13. Its sign-off runs on the sustained and the
+shift workload give the verdict PASS, and the project's scripts pass,
+the clock tree check among them (core insertion 2.719 ns at slow against
+3.0 ns, shift group skew 0.262 to 0.446 ns at slow and 0.148 to 0.200 ns
+at fast against 0.6 ns). Every figure below names the routed layout that
+it comes from; figures of earlier layouts are marked as such. The views
+are those of layout R13 (commit 4329f59, ``runs/views.rst``, section 7).
+The open items are listed in section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``
@@ -326,23 +327,23 @@ of every port with the block's own. The block's slack comes from the
 routed database with the same SDC, corner and SPEF, without the common
 clock path credit, which the model cannot give. A port whose block path
 is clocked and that has no arc in the model fails, and so does a
-difference of more than 50 ps. The results of R8 are listed below
-(``runs/views.rst``, section 5).
+difference of more than 50 ps. The results of R13, the layout of release
+1.2, are listed below (``runs/views.rst``, section 7).
 
-.. table:: Read-back of the R8 views (make views-check)
+.. table:: Read-back of the R13 views (make views-check)
 
    ===========  ======  ==========  ==========  ========  ========
    Mode         Corner  Pairs       Largest     Failures  Result
                         compared    difference
    ===========  ======  ==========  ==========  ========  ========
-   ``func``     slow    996         +0.015 ns   0         passed
-   ``func``     fast    996         +0.003 ns   0         passed
-   ``bist``     slow    996         +0.015 ns   0         passed
-   ``bist``     fast    996         +0.003 ns   0         passed
-   ``capture``  slow    1064        +0.028 ns   0         passed
-   ``capture``  fast    1064        +0.010 ns   0         passed
-   ``shift``    slow    1062        +0.028 ns   0         passed
-   ``shift``    fast    1062        +0.010 ns   0         passed
+   ``func``     slow    996         +0.014 ns   0         passed
+   ``func``     fast    996         +0.004 ns   0         passed
+   ``bist``     slow    996         +0.014 ns   0         passed
+   ``bist``     fast    996         +0.004 ns   0         passed
+   ``capture``  slow    1064        +0.038 ns   0         passed
+   ``capture``  fast    1064        -0.038 ns   0         passed
+   ``shift``    slow    1062        +0.038 ns   0         passed
+   ``shift``    fast    1062        -0.038 ns   0         passed
    ===========  ======  ==========  ==========  ========  ========
 
 The scan-mode models of R8 keep the tree below each shift clock driver
@@ -506,27 +507,21 @@ in four runs each, and the other ten tests too (sign-off run
 
 The following items are open for the chip.
 
-- R8, the layout of release 1.1, passes the sign-off run on the
-  sustained workload (``SIGNOFF PASS``). Layout R9, which ``make
-  signoff`` built again from a clean clone with the same DEF and SPEF,
-  passes the sign-off runs on both the sustained and the shift workload
-  (``runs/signoff.rst``, section 21). The project's clock tree script fails: the core
-  insertion delay is 3.77 ns at slow against 3.0 ns, and the skew within
-  the shift groups is up to 1.60 ns at slow against 0.6 ns. Both are
-  listed in ``signoff/pending``. Setup and hold are met in every mode
-  and corner, so these misses cost no slack in the block, but the chip
-  must time the scan modes with the block's own latencies (section 5).
-- The clock distribution has since been designed from the floorplan
+- R13, the layout of release 1.2, passes the sign-off runs on both
+  workloads and every project script (``runs/signoff.rst``, section 23).
+  Its setup margin at slow is +0.255 ns in ``func`` and ``bist``, 0.043 ns
+  under release 1.1's (R8), on the clock gating check of the aligner's
+  descriptor gate copy in channel N; hold is +0.0999 ns at fast.
+- The clock distribution is designed from the floorplan
   (``doc/spec.rst``, sections 9.3 to 9.5), with the ``clk_core`` pin
-  where it stands. Layout R11, built with it, reads a core insertion of
-  2.681 ns at slow and shift skews of 0.548 to 0.707 ns, but misses
-  setup by 0.468 ns on one clock gating check and is not a release
-  (``runs/route.rst``, section 22). The views of release 1.1 stay those
-  of R8.
-- The kit's extra DRC rules have not run to their end on any layout. On
-  R9, whose layout is R8's, the main rules and five of the six extra
-  parts are clean, and the latch-up part had not finished after 20,400 s
-  (``doc/signoff.rst``).
+  where it stands. The shift clocks of R13 carry delay cells ahead of
+  each sub-tree multiplexer's shift input, set on R13's extraction, so
+  the scan modes' latencies in the views are R13's own, and the chip
+  must time the scan modes with them (section 5).
+- The kit's extra DRC rules have not run to their end on any layout, and
+  were not run on R13. On R9, whose layout is R8's, the main rules and
+  five of the six extra parts are clean, and the latch-up part had not
+  finished after 20,400 s (``doc/signoff.rst``).
 - The scan-mode models of release 1.0 (R7) clock 79 group 0 ports up to
   0.435 ns late and must not be used. The views of R8 were written by
   the fixed model session and read back within 28 ps in every mode and
@@ -543,8 +538,7 @@ The following items are open for the chip.
 - The LEF's antenna data gives the gate and diffusion areas behind each
   pin, not the block's own wire from the pin (section 2.3).
 - A stricter copy of the kit's antenna deck, which takes a net as
-  protected only by a diode, flags six gates of R8 at ratios of 200.1 to
-  220.7 against 200, one of them an address input of chip 12's SRAM
-  (``doc/signoff.rst``). The sign-off's ``antenna`` check passes. The
-  route and ECO stages now repair to that reading, and the route stage
-  alone left no gate over the limit on trial A1. R9 was not rebuilt.
+  protected only by a diode, flagged six gates of R8 at ratios of 200.1
+  to 220.7 against 200. The route and ECO stages now repair to that
+  reading, and the deck reports no item on R13's GDS
+  (``doc/signoff.rst``).

@@ -584,3 +584,14 @@ R12's routed database with the routed shift balance (trial E13,
                    extraction in the same round, so that round      wire before the buffer; the second round, the
                    still reads the miss (E13: ``_55415_``).         final stage and the sign-off read it extracted.
    ====  ========  ===============================================  ===============================================  ===========================================
+
+Layout R13 (``runs/route.rst`` section 24, ``runs/cts.rst`` section 17.5)
+covers L1, L2 and L4: ``make check-clock-tree`` passes on it in all
+eight mode and corner runs, with shift group skews of 0.262 to 0.446 ns
+at slow and 0.148 to 0.200 ns at fast. L3 is covered in part: its second
+ECO round read the sub-tree middles 0.000 to 0.188 ns before the latest
+and added no cell, since a need under 0.21 ns takes none. L5 was not
+exercised, because no gate enable read under 0.30 ns in the ECO rounds;
+the sign-off then read that gate copy at +0.255 ns. L6 is covered: the
+sign-off's ``electrical`` check passes on R13 after four nets were
+buffered.

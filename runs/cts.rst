@@ -882,3 +882,9 @@ is 2.719 ns at slow against 3.0 ns (latest pin
 ``g_chip[12].u_fifo_reader.match_frame[1]``), and the skew within each
 shift group is 0.262 to 0.446 ns at slow and 0.148 to 0.200 ns at fast
 against 0.6 ns.
+
+.. figure:: clock_tree_r13.png
+
+   Clock distribution of R13's clock stage (trial C38) over the
+   floorplan, drawn by ``make clock-image`` on its ``9_cts.odb``. The
+   lines run from each driver to its loads.

@@ -740,8 +740,8 @@ sub-trees over up to 0.60 ns, and routing moved the sub-tree middles of
 one group up to about 0.25 ns apart against the stage's reading
 (``runs/cts.rst``, section 17.1). The leaf balance of section 9.4 takes
 the first out in the clock stage, and the ECO stage's shift balance the
-second on the extraction. Layout R13 (``runs/cts.rst``, section 17.5) is
-built so, and its figures are those of ``make check-clock-tree`` on its
+second on the extraction. Layout R13, the layout of release 1.2 (commit 4329f59,
+``runs/cts.rst``, section 17.5), is built so, and its figures are those of ``make check-clock-tree`` on its
 final database with its extracted parasitics. The row sub-trees are not
 split into west and east roots; with the leaf balance the widest spread
 of one sub-tree read 0.33 ns at R13's clock stage.

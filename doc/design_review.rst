@@ -594,4 +594,5 @@ and added no cell, since a need under 0.21 ns takes none. L5 was not
 exercised, because no gate enable read under 0.30 ns in the ECO rounds;
 the sign-off then read that gate copy at +0.255 ns. L6 is covered: the
 sign-off's ``electrical`` check passes on R13 after four nets were
-buffered.
+buffered. The same runs cover row K1 of section 8, whose covering run
+is ``make check-clock-tree`` on a routed layout at both corners.

@@ -591,8 +591,13 @@ eight mode and corner runs, with shift group skews of 0.262 to 0.446 ns
 at slow and 0.148 to 0.200 ns at fast. L3 is covered in part: its second
 ECO round read the sub-tree middles 0.000 to 0.188 ns before the latest
 and added no cell, since a need under 0.21 ns takes none. L5 was not
-exercised, because no gate enable read under 0.30 ns in the ECO rounds;
-the sign-off then read that gate copy at +0.255 ns. L6 is covered: the
+exercised, because no gate enable read under 0.30 ns in the ECO rounds,
+which read the gates after the sizing on the resizer's own estimate of
+the resized nets: a session of the slow corner alone read the descriptor
+gate copy 3 at +0.098 ns on the first round's extraction, and the
+sign-off read it at +0.255 ns on the final one. Reading the gates before
+the sizing, or with a margin that covers the sizing's estimate, is not
+built. L6 is covered: the
 sign-off's ``electrical`` check passes on R13 after four nets were
 buffered. The same runs cover row K1 of section 8, whose covering run
 is ``make check-clock-tree`` on a routed layout at both corners.

@@ -67,7 +67,9 @@ Open:
   check of the aligner's descriptor gate copy in channel N, against
   +0.298 ns on R8. Hold is +0.0999 ns at fast, against +0.098 ns on R8.
   The ECO stage's delay cell ahead of such a gate did not act on R13,
-  since its own reading put the gate at 0.30 ns or more.
+  since it reads the gate after the sizing, on the resizer's own
+  estimate, which put the gate at 0.30 ns or more; on the first round's
+  extraction the gate read +0.098 ns.
 - The kit's extra DRC rules have not run to their end on any layout. On
   R9 (release 1.1's layout) the main rules and five of the six extra
   parts finished with no violation, part 0 after 14,726 s, and the

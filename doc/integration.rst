@@ -518,8 +518,9 @@ The following items are open for the chip.
   each sub-tree multiplexer's shift input, set on R13's extraction, so
   the scan modes' latencies in the views are R13's own, and the chip
   must time the scan modes with them (section 5).
-- The kit's extra DRC rules have not run to their end on any layout, and
-  were not run on R13. On R9, whose layout is R8's, the main rules and
+- The kit's extra DRC rules have not run to their end on any layout. On
+  R13 the main rules and parts 1, 2, 3 and 5 are clean, and parts 0 and
+  4 had not finished after 3,900 s. On R9, whose layout is R8's, the main rules and
   five of the six extra parts are clean, and the latch-up part had not
   finished after 20,400 s (``doc/signoff.rst``).
 - The scan-mode models of release 1.0 (R7) clock 79 group 0 ports up to

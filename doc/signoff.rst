@@ -30,17 +30,23 @@ listed below, as each part's report stood when the runs were stopped.
 
 .. table:: Extra DRC rules (make signoff-drc-extra), violations and time
 
-   ==========================  ====================  ====================  ====================
-   Part                        R7                    R8                    R9
-   ==========================  ====================  ====================  ====================
-   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all     0, 2,293 s in all
-   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s    0, 14,726 s
-   part 1                      0, 1,135 s            0, 924 s              0, 1,052 s
-   part 2                      0, 1,171 s            0, 991 s              0, 1,068 s
-   part 3                      0, 1,090 s            0, 966 s              0, 1,163 s
-   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s
-   part 5                      0, 619 s              0, 553 s              0, 633 s
-   ==========================  ====================  ====================  ====================
+   ==========================  ====================  ====================  ====================  ====================
+   Part                        R7                    R8                    R9                    R13
+   ==========================  ====================  ====================  ====================  ====================
+   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all     0, 2,293 s in all     0, 2,200 s in all  
+   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s    0, 14,726 s           running at 3,900 s
+   part 1                      0, 1,135 s            0, 924 s              0, 1,052 s            0, 1,225 s
+   part 2                      0, 1,171 s            0, 991 s              0, 1,068 s            0, 1,157 s
+   part 3                      0, 1,090 s            0, 966 s              0, 1,163 s            0, 1,153 s
+   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s   running at 3,900 s
+   part 5                      0, 619 s              0, 553 s              0, 633 s              0, 698 s
+   ==========================  ====================  ====================  ====================  ====================
+
+The run on R13 took four jobs and was started at 18:21 in the session
+that built R13, beside its release run, after its sign-off runs had
+ended; its parts are timed from its GDS check's end, 18:27:48, or from
+the end of the part before them in the same job. It was stopped when
+these records were landed.
 
 The runs on R7 and R8 took four jobs. The run on R9 was started first in
 its session with nine jobs, one for each part, and the command still ran
@@ -184,7 +190,7 @@ common select between the original and its north copy, and on the row
 selects between the originals and their port copies, which that net
 comparison read as three other selects. Its bad inputs are a trunk
 inverter taken out and the north copy's select moved to a register
-output, and both fail (commit of this change, on R13's final database).
+output, and both fail on R13's final database (commit 4b2fb86).
 
 No script judges clock slew. No constraint file sets a clock transition
 limit, so the clock slew script that stood here had nothing to judge and

@@ -43,9 +43,9 @@ fails on a new bad input that moves a copy's select to a register output
 layout then ended with `SIGN-OFF SCRIPTS PASSED`. Both sign-off runs
 recorded their figures in `runs/signoff.csv`. The release run,
 `signoff run signoff/jerboa_fa.toml --release -j 8` on R13's flow folder
-from a fresh clone of commit RELEASE_COMMIT, ended after RELEASE_TIME s with
+from a fresh clone of commit 2f8d2ef, ended after 4,611 s with
 
-    RELEASE_RESULT
+    SIGNOFF PASS jerboa_fa-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 (its `record` check compares the figures with `runs/signoff.csv`;
 `runs/signoff.rst`, section 23).
@@ -74,7 +74,9 @@ Open:
   R9 (release 1.1's layout) the main rules and five of the six extra
   parts finished with no violation, part 0 after 14,726 s, and the
   latch-up part was still running at 20,400 s (`doc/signoff.rst`).
-  They were not run on R13.
+  On R13 they were started beside the release run: the main rules and
+  parts 1, 2, 3 and 5 ended with no violation, and parts 0 and 4 were
+  still running at 3,900 s when these records were landed.
 - The stricter copy of the kit's antenna deck reports no item on R13's
   GDS (1,567 s); it flagged six gates of R8.
 
@@ -96,7 +98,7 @@ Open:
 | Global route overflow | none | 0 | R13 flow |
 | Routing and antenna violations | none | 0 and 0 | R13, signoff routing and antenna |
 | Antenna ratio, stricter copy of the kit's deck | 200 | no item | KLayout on R13's GDS (`doc/signoff.rst`) |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules not run on R13 (on R9: five of six parts clean, the latch-up part unfinished at 20,400 s) | signoff lvs and drc, R13; `make signoff-drc-extra`, R9 |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R13: main rules and parts 1, 2, 3 and 5 clean, parts 0 and 4 unfinished at 3,900 s (on R9: part 0 clean, part 4 unfinished at 20,400 s) | signoff lvs and drc, R13; `make signoff-drc-extra`, R13 and R9 |
 | BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R13 |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R13 |
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R13 |

@@ -233,6 +233,194 @@ report_line [format "latest shift sub-tree middle: %.3f ns after its edge" $shif
 report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 
 # --------------------------------------------------------------------
+# Clock delay at setup endpoints
+# --------------------------------------------------------------------
+
+# A few endpoints are launched from a late branch of the clock and
+# captured on an early one: the aligner's descriptor gate copies 2 and 3
+# sit on a root buffer's net, and u_aligner.release_drop[5] on an early
+# branch of the north common sub-tree, while the registers that launch
+# them lie behind a gated branch or behind a delay cell of the clock
+# stage's leaf balance. On R13, in the slow corner's own reading of the
+# routed extraction, they stood at +0.221, +0.234 and -0.057 ns, and
+# the sizing took them no further than +0.255 to +0.268 ns at sign-off,
+# where its own estimate read +0.274 ns or more: a reading after the
+# sizing does not show them (runs/route.rst section 25).
+#
+# This is read on the extraction ahead of the sizing. A register whose
+# data input, or a clock gate whose enable, stands under the margin takes
+# a chain of delay cells ahead of its clock pin, when every register
+# that the delay moves keeps the margin on the paths that it launches,
+# and stays no later than the latest register of its own sub-tree, so
+# that neither the core insertion nor the shift skew of the sub-tree
+# grows. The registers' inputs gain the delay at capture, and hold is
+# repaired below in every mode. The second round reads the first
+# round's cells on its own extraction and adds what is still short.
+set skew_margin 0.35
+# Delay at slow of each cell ahead of one clock pin, taken from the
+# shift balance's readings above (the buffer at its mean of 0.13 ns)
+set skew_cells {
+  0.30 sg13g2_dlygate4sd2_1
+  0.21 sg13g2_dlygate4sd1_1
+  0.13 sg13g2_buf_1
+}
+
+# The clock multiplexer at the root of the sub-tree of a clock pin,
+# followed up through buffers, inverters, delay cells and clock gates,
+# or an empty string.
+proc clock_root_mux {pin} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match *.u_clock_mux.u_cell* [get_full_name $cell]]} {
+      return $cell
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[string match sg13g2_*lgcp* [get_property $cell ref_name]]} {
+      set inputs [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin $inputs
+  }
+  return ""
+}
+
+# The latest clk_core arrival at any register of the sub-tree below MUX,
+# one register clock pin for each leaf net
+set subtree_latest [dict create]
+proc subtree_latest {mux} {
+  set name [get_full_name $mux]
+  if {[dict exists $::subtree_latest $name]} {
+    return [dict get $::subtree_latest $name]
+  }
+  set leaves [dict create]
+  foreach pin [get_fanout -from [get_pins -of_objects $mux -filter "lib_pin_name == X"] -endpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $leaves $net]} {
+        dict set leaves $net $pin
+      }
+    }
+  }
+  set latest ""
+  foreach pin [dict values $leaves] {
+    set time [latest_arrival $pin clk_core]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  dict set ::subtree_latest $name $latest
+  return $latest
+}
+
+# The smallest cell that covers NEED, or chains of the largest first
+proc skew_chain {need} {
+  set chain {}
+  set total 0.0
+  while {$need > 0} {
+    set master ""
+    foreach {delay cell} $::skew_cells {
+      if {$delay >= $need} {
+        set master $cell
+        set added $delay
+      }
+    }
+    if {$master eq ""} {
+      lassign [lrange $::skew_cells 0 1] added master
+    }
+    lappend chain $master
+    set total [expr {$total + $added}]
+    set need [expr {$need - $added}]
+  }
+  return [list $chain $total]
+}
+
+set skew_sinks 0
+set skew_cell_count 0
+set skew_names [dict create]
+foreach cell [get_cells -filter "ref_name =~ sg13g2_*"] {
+  set master [get_property $cell ref_name]
+  set gate [string match sg13g2_*lgcp* $master]
+  if {$gate} {
+    set inputs [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+  } elseif {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]] == 1 &&
+            [string match sg13g2_*df* $master]} {
+    set inputs [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  } else {
+    continue
+  }
+  set slack ""
+  foreach pin $inputs {
+    set value [get_property $pin slack_max]
+    if {$value ne "" && ($slack eq "" || $value < $slack)} {
+      set slack $value
+    }
+  }
+  if {$slack eq "" || $slack >= $skew_margin} {
+    continue
+  }
+  dict set skew_names [get_full_name $cell] [list $cell $gate $slack]
+}
+dict for {name entry} $skew_names {
+  lassign $entry cell gate slack
+  lassign [skew_chain [expr {$skew_margin + 0.02 - $slack}]] chain added
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  # The registers that the delay moves
+  if {$gate} {
+    set moved [get_cells -quiet -of_objects [get_fanout -from [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"] \
+                                              -endpoints_only -flat]]
+  } else {
+    set moved $cell
+  }
+  set room ""
+  set latest ""
+  foreach register $moved {
+    foreach output [get_pins -quiet -of_objects $register -filter "direction == output"] {
+      set value [get_property $output slack_max]
+      if {$value ne "" && ($room eq "" || $value < $room)} {
+        set room $value
+      }
+    }
+    foreach pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"] {
+      set time [latest_arrival $pin clk_core]
+      if {$time ne "" && ($latest eq "" || $time > $latest)} {
+        set latest $time
+      }
+    }
+  }
+  set mux [clock_root_mux $clock_pin]
+  set limit [expr {$mux eq "" ? "" : [subtree_latest $mux]}]
+  set text [format "clock delay: %s slack %+.3f ns, %.2f ns of delay (%d cells)" \
+    [plain_name $name] $slack $added [llength $chain]]
+  if {$room eq "" || $room - $added - 0.05 < $skew_margin} {
+    report_line "$text, not made: launched paths' room [expr {$room eq "" ? "unread" : [format %+.3f $room]}] ns"
+    continue
+  }
+  if {$latest eq "" || $limit eq "" || $latest + $added > $limit} {
+    report_line "$text, not made: latest register [expr {$latest eq "" ? "unread" : [format %.3f $latest]}] ns,\
+      sub-tree latest [expr {$limit eq "" ? "unread" : [format %.3f $limit]}] ns"
+    continue
+  }
+  set location [lmap value [lrange [[sta::sta_to_db_inst $cell] getLocation] 0 1] {expr {$value / 1000.0}}]
+  foreach master_name $chain {
+    set buffer_name "[regsub {^[0-9]+_} $result ""]_skew_$skew_cell_count"
+    insert_buffer -buffer_cell $master_name -load_pins $clock_pin -buffer_name $buffer_name \
+      -net_name "${buffer_name}_net" -location $location
+    [$block findNet "${buffer_name}_net"] setSigType CLOCK
+    incr skew_cell_count
+  }
+  report_line [format "%s, made: launched paths' room %+.3f ns, latest register %.3f of %.3f ns in %s" \
+    $text $room $latest $limit [plain_name [get_full_name $mux]]]
+  incr skew_sinks
+}
+report_line "clock pins given delay cells: $skew_sinks, $skew_cell_count cells"
+
+# --------------------------------------------------------------------
 # Setup, slew and capacitance
 # --------------------------------------------------------------------
 
@@ -250,67 +438,6 @@ report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 # 0.3 ns, which sizing alone can spend without touching a wire.
 repair_timing -setup -setup_margin 0.3 -max_passes 10 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp
-
-# A clock gate copy on its root buffer's net sees its clock earlier than
-# the register that drives its enable: on R12 the aligner's descriptor
-# gate copies 2 and 3 kept +0.26 and +0.27 ns of setup after sizing, with
-# the enable launched 1.15 ns later on the clock than the copy's clock pin,
-# while the 8 and 9 registers that they clock had 5.4 and 2.3 ns to spare
-# on their own paths. A gate whose enable stays under the sizing margin
-# takes the smallest delay cell that covers the gap ahead of its clock
-# pin, where the registers that it clocks keep that margin on every path
-# that they launch after the delay. Their inputs gain the delay, and hold
-# is repaired below in every mode.
-set gate_margin 0.30
-set gate_delay_cells {
-  0.08 sg13g2_buf_1
-  0.22 sg13g2_dlygate4sd1_1
-  0.32 sg13g2_dlygate4sd2_1
-}
-set delayed_gates 0
-foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*"] {
-  set enable [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
-  set slack [get_property $enable slack_max]
-  if {$slack eq "" || $slack >= $gate_margin} {
-    continue
-  }
-  set need [expr {$gate_margin + 0.02 - $slack}]
-  set master_name ""
-  foreach {delay cell} $gate_delay_cells {
-    if {$delay >= $need} {
-      set master_name $cell
-      set added $delay
-      break
-    }
-  }
-  if {$master_name eq ""} {
-    report_line [format "clock gate %s: enable slack %+.3f ns, over the largest cell" [get_full_name $gate] $slack]
-    continue
-  }
-  set room ""
-  foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"] -endpoints_only -flat] {
-    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-      set out_slack [get_property $output slack_max]
-      if {$out_slack ne "" && ($room eq "" || $out_slack < $room)} {
-        set room $out_slack
-      }
-    }
-  }
-  if {$room eq "" || $room - $added < $gate_margin} {
-    report_line [format "clock gate %s: enable slack %+.3f ns, registers' room %s ns, not delayed" \
-      [get_full_name $gate] $slack $room]
-    continue
-  }
-  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-  set location [lrange [[sta::sta_to_db_inst $gate] getLocation] 0 1]
-  set buffer_name "[regsub {^[0-9]+_} $result ""]_gate_$delayed_gates"
-  insert_buffer -buffer_cell $master_name -load_pins $clock_pin -buffer_name $buffer_name \
-    -net_name "${buffer_name}_net" -location [lmap value $location {expr {$value / 1000.0}}]
-  report_line [format "clock gate %s: enable slack %+.3f ns, registers' room %.3f ns, %s ahead of its clock" \
-    [get_full_name $gate] $slack $room $master_name]
-  incr delayed_gates
-}
-report_line "clock gates given a delay cell ahead of their clock: $delayed_gates"
 
 # Slew and capacitance misses are mended by sizing their driver up, in
 # place of repair_design, which buffers on the same missing estimates.

@@ -156,6 +156,7 @@ set balance_tolerance 0.10
 
 sta::worst_slack -max
 set insertion_of [dict create]
+set latest_of [dict create]
 set mux_of [dict create]
 foreach mux [get_cells *.u_clock_mux.u_cell*] {
   set group [shift_group $mux]
@@ -185,6 +186,8 @@ foreach mux [get_cells *.u_clock_mux.u_cell*] {
   set edge [expr {$group * [get_property [get_clocks clk_shift$group] period] / 4.0}]
   set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
   dict set insertion_of [get_full_name $mux] [expr {$middle - $edge}]
+  dict set latest_of [get_full_name $mux] [list $group [expr {[tcl::mathfunc::min {*}$times] - $edge}] \
+    [expr {[tcl::mathfunc::max {*}$times] - $edge}]]
   dict set mux_of [get_full_name $mux] [sta::sta_to_db_inst $mux]
 }
 if {[dict size $insertion_of] == 0} {
@@ -206,12 +209,16 @@ dict for {name insertion} $insertion_of {
   # Cells of the chain, largest first, to the need less half the tolerance
   set remaining [expr {$remaining - $balance_tolerance / 2.0}]
   set chain {}
+  set added 0.0
   foreach {delay cell} $balance_cells {
     while {$remaining >= $delay} {
       lappend chain $cell
       set remaining [expr {$remaining - $delay}]
+      set added [expr {$added + $delay}]
     }
   }
+  lassign [dict get $latest_of $name] group earliest latest
+  dict set latest_of $name [list $group [expr {$earliest + $added}] [expr {$latest + $added}]]
   foreach master_name $chain {
     set net [$shift_input getNet]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] \
@@ -228,6 +235,23 @@ dict for {name insertion} $insertion_of {
     incr shift_cells
   }
   incr shift_muxes
+}
+# The earliest and latest shift arrival of each group, with the delay
+# cells at their figures above
+set shift_range [dict create]
+dict for {name entry} $latest_of {
+  lassign $entry group earliest latest
+  if {[dict exists $shift_range $group]} {
+    lassign [dict get $shift_range $group] other_earliest other_latest
+    set earliest [expr {min($earliest, $other_earliest)}]
+    set latest [expr {max($latest, $other_latest)}]
+  }
+  dict set shift_range $group [list $earliest $latest]
+}
+foreach group [lsort [dict keys $shift_range]] {
+  lassign [dict get $shift_range $group] earliest latest
+  report_line [format "shift group %s after the balance: %.3f to %.3f ns after its edge, range %.3f ns" \
+    $group $earliest $latest [expr {$latest - $earliest}]]
 }
 report_line [format "latest shift sub-tree middle: %.3f ns after its edge" $shift_target]
 report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
@@ -247,16 +271,22 @@ report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 # where its own estimate read +0.274 ns or more: a reading after the
 # sizing does not show them (runs/route.rst section 25).
 #
-# This is read on the extraction ahead of the sizing. A register whose
-# data input, or a clock gate whose enable, stands under the margin takes
-# a chain of delay cells ahead of its clock pin, when every register
-# that the delay moves keeps the margin on the paths that it launches,
-# and stays no later than the latest register of its own sub-tree, so
-# that neither the core insertion nor the shift skew of the sub-tree
-# grows. The registers' inputs gain the delay at capture, and hold is
-# repaired below in every mode. The second round reads the first
-# round's cells on its own extraction and adds what is still short.
+# This is read on the extraction ahead of the sizing. A clk_core register
+# whose data input, or a clock gate whose enable, stands under the margin
+# takes a chain of delay cells ahead of its clock pin. The delay covers
+# the margin where it can, and is cut so that every register that it
+# moves keeps the margin on the paths that it launches, comes no later
+# than the latest clk_core register, so that the core insertion does not
+# grow, and in its shift group no later than the group's latest register
+# or its earliest and 0.45 ns, whichever is later, which leaves 0.15 ns
+# to the 0.6 ns limit for the difference from the sign-off's reading.
+# The registers'
+# inputs gain the delay at capture, and hold is repaired below in every
+# mode. The second round reads the first round's cells on its own
+# extraction and adds what is still short. The link clocks' paths are
+# left to the sizing, which left none of them under the margin on R13.
 set skew_margin 0.35
+set skew_range 0.45
 # Delay at slow of each cell ahead of one clock pin, taken from the
 # shift balance's readings above (the buffer at its mean of 0.13 ns)
 set skew_cells {
@@ -290,36 +320,32 @@ proc clock_root_mux {pin} {
   return ""
 }
 
-# The latest clk_core arrival at any register of the sub-tree below MUX,
-# one register clock pin for each leaf net
-set subtree_latest [dict create]
-proc subtree_latest {mux} {
-  set name [get_full_name $mux]
-  if {[dict exists $::subtree_latest $name]} {
-    return [dict get $::subtree_latest $name]
-  }
+# The latest clk_core arrival at any register, one register clock pin
+# for each leaf net below each multiplexer
+set core_latest ""
+foreach mux [get_cells *.u_clock_mux.u_cell*] {
   set leaves [dict create]
   foreach pin [get_fanout -from [get_pins -of_objects $mux -filter "lib_pin_name == X"] -endpoints_only -flat] {
     if {[get_property $pin is_register_clock]} {
-      set net [get_full_name [get_nets -of_objects $pin]]
-      if {![dict exists $leaves $net]} {
-        dict set leaves $net $pin
-      }
+      dict set leaves [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
-  set latest ""
   foreach pin [dict values $leaves] {
     set time [latest_arrival $pin clk_core]
-    if {$time ne "" && ($latest eq "" || $time > $latest)} {
-      set latest $time
+    if {$time ne "" && ($core_latest eq "" || $time > $core_latest)} {
+      set core_latest $time
     }
   }
-  dict set ::subtree_latest $name $latest
-  return $latest
 }
+if {$core_latest eq ""} {
+  close $report
+  error "no clk_core register arrival read"
+}
+report_line [format "latest clk_core register: %.3f ns" $core_latest]
 
-# The smallest cell that covers NEED, or chains of the largest first
-proc skew_chain {need} {
+# The smallest cell that covers NEED, or chains of the largest first,
+# cut to the largest chain whose delay stays within LIMIT
+proc skew_chain {need limit} {
   set chain {}
   set total 0.0
   while {$need > 0} {
@@ -337,7 +363,33 @@ proc skew_chain {need} {
     set total [expr {$total + $added}]
     set need [expr {$need - $added}]
   }
+  if {$total <= $limit} {
+    return [list $chain $total]
+  }
+  set chain {}
+  set total 0.0
+  foreach {delay cell} $::skew_cells {
+    while {$total + $delay <= $limit} {
+      lappend chain $cell
+      set total [expr {$total + $delay}]
+    }
+  }
   return [list $chain $total]
+}
+
+# The latest arrival of CLOCK over the clock pins of REGISTERS, or an
+# empty string
+proc registers_latest {registers clock} {
+  set latest ""
+  foreach register $registers {
+    foreach pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"] {
+      set time [latest_arrival $pin $clock]
+      if {$time ne "" && ($latest eq "" || $time > $latest)} {
+        set latest $time
+      }
+    }
+  }
+  return $latest
 }
 
 set skew_sinks 0
@@ -368,8 +420,13 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_*"] {
 }
 dict for {name entry} $skew_names {
   lassign $entry cell gate slack
-  lassign [skew_chain [expr {$skew_margin + 0.02 - $slack}]] chain added
+  set need [expr {$skew_margin + 0.02 - $slack}]
   set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set text [format "clock delay: %s slack %+.3f ns, need %.2f ns" [plain_name $name] $slack $need]
+  if {[latest_arrival $clock_pin clk_core] eq ""} {
+    report_line "$text, not made: not a clk_core endpoint"
+    continue
+  }
   # The registers that the delay moves
   if {$gate} {
     set moved [get_cells -quiet -of_objects [get_fanout -from [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"] \
@@ -378,7 +435,6 @@ dict for {name entry} $skew_names {
     set moved $cell
   }
   set room ""
-  set latest ""
   foreach register $moved {
     foreach output [get_pins -quiet -of_objects $register -filter "direction == output"] {
       set value [get_property $output slack_max]
@@ -386,36 +442,42 @@ dict for {name entry} $skew_names {
         set room $value
       }
     }
-    foreach pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"] {
-      set time [latest_arrival $pin clk_core]
-      if {$time ne "" && ($latest eq "" || $time > $latest)} {
-        set latest $time
-      }
-    }
   }
+  set latest [registers_latest $moved clk_core]
   set mux [clock_root_mux $clock_pin]
-  set limit [expr {$mux eq "" ? "" : [subtree_latest $mux]}]
-  set text [format "clock delay: %s slack %+.3f ns, %.2f ns of delay (%d cells)" \
-    [plain_name $name] $slack $added [llength $chain]]
-  if {$room eq "" || $room - $added - 0.05 < $skew_margin} {
-    report_line "$text, not made: launched paths' room [expr {$room eq "" ? "unread" : [format %+.3f $room]}] ns"
+  set group [expr {$mux eq "" ? "" : [shift_group $mux]}]
+  if {$room eq "" || $latest eq "" || $group eq "" || ![dict exists $shift_range $group]} {
+    report_line "$text, not made: room, clk_core arrival or shift group unread"
     continue
   }
-  if {$latest eq "" || $limit eq "" || $latest + $added > $limit} {
-    report_line "$text, not made: latest register [expr {$latest eq "" ? "unread" : [format %.3f $latest]}] ns,\
-      sub-tree latest [expr {$limit eq "" ? "unread" : [format %.3f $limit]}] ns"
+  set edge [expr {$group * [get_property [get_clocks clk_shift$group] period] / 4.0}]
+  set shift [registers_latest $moved clk_shift$group]
+  if {$shift eq ""} {
+    report_line "$text, not made: shift arrival unread"
+    continue
+  }
+  set shift [expr {$shift - $edge}]
+  lassign [dict get $shift_range $group] earliest group_latest
+  set shift_limit [expr {max($group_latest, $earliest + $skew_range)}]
+  set limit [expr {min($room - 0.05 - $skew_margin, $core_latest - $latest, $shift_limit - $shift)}]
+  lassign [skew_chain $need $limit] chain added
+  set text [format "%s; room %+.3f ns, clk_core %.3f of %.3f ns, shift %.3f of %.3f ns (group %s)" \
+    $text $room $latest $core_latest $shift $shift_limit $group]
+  if {[llength $chain] == 0} {
+    report_line "$text: not made"
     continue
   }
   set location [lmap value [lrange [[sta::sta_to_db_inst $cell] getLocation] 0 1] {expr {$value / 1000.0}}]
   foreach master_name $chain {
     set buffer_name "[regsub {^[0-9]+_} $result ""]_skew_$skew_cell_count"
-    insert_buffer -buffer_cell $master_name -load_pins $clock_pin -buffer_name $buffer_name \
-      -net_name "${buffer_name}_net" -location $location
-    [$block findNet "${buffer_name}_net"] setSigType CLOCK
+    # insert_buffer appends a number to the names that it is given, and
+    # returns the new cell.
+    set buffer [insert_buffer -buffer_cell $master_name -load_pins $clock_pin -buffer_name $buffer_name \
+      -net_name "${buffer_name}_net" -location $location]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
     incr skew_cell_count
   }
-  report_line [format "%s, made: launched paths' room %+.3f ns, latest register %.3f of %.3f ns in %s" \
-    $text $room $latest $limit [plain_name [get_full_name $mux]]]
+  report_line [format "%s: %.2f ns in %d cells" $text $added [llength $chain]]
   incr skew_sinks
 }
 report_line "clock pins given delay cells: $skew_sinks, $skew_cell_count cells"

@@ -278,7 +278,7 @@ report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 # moves keeps the margin on the paths that it launches, comes no later
 # than the latest clk_core register, so that the core insertion does not
 # grow, and in its shift group no later than the group's latest register
-# or its earliest and 0.50 ns, whichever is later, which leaves 0.10 ns
+# or its earliest and 0.52 ns, whichever is later, which leaves 0.08 ns
 # to the 0.6 ns limit for the difference from the sign-off's reading.
 # The registers'
 # inputs gain the delay at capture, and hold is repaired below in every
@@ -286,7 +286,7 @@ report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 # extraction and adds what is still short. The link clocks' paths are
 # left to the sizing, which left none of them under the margin on R13.
 set skew_margin 0.35
-set skew_range 0.50
+set skew_range 0.52
 # Delay at slow of each cell ahead of one clock pin, as R14's second
 # round read them on the first round's cells (0.31 to 0.33 and 0.25 to
 # 0.27 ns); the buffer keeps the shift balance's mean

@@ -70,6 +70,8 @@ was not reached.
    R12   2b8f66d  route, ECO   +0.260    0.00         +0.101      0         0      1,194,712   ``route.rst``
    C38   b8135d0  clock tree   +0.064    0.00         +0.034      \-        \-     1,168,448   ``cts.rst``
    R13   4329f59  route, ECO   +0.255    0.00         +0.092      0         0      1,197,216   ``route.rst``
+   R14   8c8acb6  route, ECO   +0.281    0.00         +0.092      0         0      1,197,301   ``route.rst``
+   R15   51ab244  route, ECO   +0.341    0.00         +0.091      0         0      1,197,297   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -100,4 +102,7 @@ was replaced by ``signoff --only timing`` and the project's scripts
 from an empty build folder; its clone was brought from commit b8135d0 to
 4329f59 while the route stage ran, so its ECO stage and all later stages
 ran on the flow of 4329f59, whose earlier stages are unchanged from
-b8135d0 (``route.rst``, section 24).
+b8135d0 (``route.rst``, section 24). R14 and R15 were built by ``make
+flow`` and ``make signoff`` in clones whose build folders held R13's
+stages up to the route stage, so that only their ECO, final and GDS
+stages ran (``route.rst``, section 25).

@@ -58,29 +58,48 @@ antenna cells only.
 
 The block is 3116.16 um wide and 2086.56 um high, with its origin at the
 lower left corner. Every signal pin is a 0.20 x 0.72 um rectangle on the
-edge, on the layer that the pin placer chose. The pin groups of R8 are
-listed below, with the span of their centres along the edge, as the LEF
-gives them.
+edge, on the layer that the pin placer chose. The pin groups of R13 are
+listed below, with the span of their centres along the edge. The table
+is printed by ``scripts/integration_tables.py`` from the LEF view of
+R13, whose pins lie where R8 placed them.
 
-.. table:: Signal pins of R8
+.. table:: Signal pins of R13
 
-   ======================================  =====  =====  ==========  ====================
-   Pins                                    Bits   Edge   Layer       Span (um)
-   ======================================  =====  =====  ==========  ====================
-   ``link_*`` of lanes 0 to 7              144    west   Metal3      y 1335.18 to 1816.08
-   ``link_*`` of lanes 8 to 15             144    west   Metal3      y 398.58 to 877.38
-   ``clk_link``, ``rst_link_n``            2      west   Metal3      y 1102.08 to 1104.18
-   ``axis0_*``                             76     east   Metal3      y 1333.08 to 1490.58
-   ``axis1_*``                             76     east   Metal3, 5   y 795.48 to 879.48
-   ``clk_core``, ``rst_core_n``            2      east   Metal3      y 1102.08 to 1104.18
-   ``reg_*``, ``clk_reg``, ``rst_reg_n``   77     south  Metal2      x 2226.24 to 2454.24
-   ``scan_*``, ``clk_test``                36     south  Metal2      x 2223.84 to 2492.64
-   ======================================  =====  =====  ==========  ====================
+   =======================================  ======  =======  ==========================  ======================
+   Pins                                     Bits    Edge     Layer                       Span (um)
+   =======================================  ======  =======  ==========================  ======================
+   ``link_*`` of lanes 0 to 7               144     west     Metal3                      y 1335.18 to 1816.08
+   ``link_*`` of lanes 8 to 15              144     west     Metal3                      y 398.58 to 877.38
+   ``clk_link``, ``rst_link_n``             2       west     Metal3                      y 1102.08 to 1104.18
+   ``axis0_*``                              76      east     Metal3                      y 1333.08 to 1490.58
+   ``axis1_*``                              76      east     Metal3 (41), Metal5 (35)    y 795.48 to 879.48
+   ``clk_core``, ``rst_core_n``             2       east     Metal3                      y 1102.08 to 1104.18
+   ``reg_*``, ``clk_reg``, ``rst_reg_n``    77      south    Metal2                      x 2226.24 to 2454.24
+   ``scan_*``, ``clk_test``                 36      south    Metal2                      x 2223.84 to 2492.64
+   =======================================  ======  =======  ==========================  ======================
 
 Lane ``i`` keeps its 18 pins together, beside its own FIFO. The lanes of
 each channel alternate between the upper and lower SRAM rows (block
 specification, section 10), so the order along the west edge is not the
-lane order. ``axis1`` has 35 of its pins on Metal5.
+lane order.
+
+The script reads a build folder's views and final DEF as shown below,
+and the tables of R13 in these notes come from R13's views and final DEF
+in this way. The DEF must give the same outline and signal pin shapes as
+the LEF, and a supply tap at each end of every strap of section 3.1.
+
+::
+
+   python3 scripts/integration_tables.py build/views --def build/flow/final.def --layout R13
+
+The script prints nothing and exits with 1 when a view is missing, ends
+early or holds a line that it does not understand, or when a pin of the
+Liberty model has no LEF pin. On R13's views with ``link_pause[3]`` taken
+out of the LEF (``tests/cases/views_pin_removed.sed``) it stops with
+``FAIL  link_pause[3]: in the Liberty model, no LEF signal pin``, and on
+a ``func`` slow model cut after 6,000 lines
+(``tests/cases/integration_tables_truncated_lib.sed``) with
+``ends inside a group (truncated)``.
 
 2.2 Obstructions and keep-outs
 ------------------------------
@@ -89,11 +108,13 @@ Metal1 to TopMetal1 are obstructed over the whole outline, except the
 ten TopMetal1 straps that carry the supply pins (section 3). No chip
 wiring may enter the block on these layers. TopMetal2 carries nothing of
 the block, and the chip may route over it, with the spacing of section
-3.2. The block's own fill lies inside the outline on the kit's fill
-data type (22), in the cell ``jerboa_fa_DEF_FILL``. In the GDS of R8 it
-covers Metal2 to TopMetal1, and Metal1 has none. The chip's fill on
-Metal1 to TopMetal1 must keep out of the block, and its TopMetal2 fill
-may cover it.
+3.2. The block's own fill lies inside the outline on the kit's fill data
+type (22), in the cell ``jerboa_fa_DEF_FILL``. In the GDS view of R13 it
+covers Metal2 to TopMetal1, and Metal1 has none. A KLayout read of that
+GDS finds shapes of data type 22 on these five layers only, all of them
+in the fill cell, from 316 on TopMetal1 to 124,854 on Metal5. The chip's
+fill on Metal1 to TopMetal1 must keep out of the block, and its
+TopMetal2 fill may cover it.
 
 2.3 Antenna data
 ----------------
@@ -103,24 +124,31 @@ shape, taken from the routed database and the cells' LEF by
 ``flow/views.tcl``. An input gives the gate area of the cell inputs on
 its net (``ANTENNAGATEAREA``), and an output the diffusion area of its
 driver (``ANTENNADIFFAREA``). A diode on an input's net adds its
-diffusion to that pin. The areas of R9 are listed below.
+diffusion to that pin. The areas of R13 are listed below, as
+``scripts/integration_tables.py`` prints them from the LEF view of R13.
 
-.. table:: Antenna areas of the signal pins, R9
+.. table:: Antenna areas of the signal pins, R13
 
-   =================================  ======  ===============================
-   Pins                               Bits    Area (um2)
-   =================================  ======  ===============================
-   clock inputs                       4       gate 1.4508
-   other inputs                       318     gate 0.1092 to 0.2132
-   ``scan_mode``                      1       gate 0.1807, diffusion 2.0154
-   unused inputs                      18      gate 0
-   outputs                            216     diffusion 0.7086
-   =================================  ======  ===============================
+   =========================================================  ======  =======================
+   Pins                                                       Bits    Area (um2)
+   =========================================================  ======  =======================
+   ``clk_link``, ``clk_reg``, ``clk_test``                    3       gate 1.4508
+   ``clk_core``                                               1       gate 5.3196
+   other inputs                                               319     gate 0.1092 to 0.2132
+   unused inputs (``reg_addr[1:0]``, ``reg_wdata[31:16]``)    18      gate 0.0000
+   outputs                                                    216     diffusion 0.7086
+   =========================================================  ======  =======================
 
-The unused inputs are ``reg_addr[1:0]`` and ``reg_wdata[31:16]``, which
-reach no gate. The LEF gives no ``ANTENNAPARTIALMETALAREA``, so the
-chip's antenna check does not see the block's own wire between a pin and
-its first cell. The chip must allow for that wire in its own margin.
+In R13 the ``clk_core`` pin feeds two cells, the trunk inverter
+``clktrunk_in`` (``sg13g2_inv_16``) and the east port buffer
+``clktrunk_east`` (``sg13g2_buf_16``), as the final DEF of R13 shows,
+so its gate area is larger than that of the other clock inputs. No input
+of R13 carries a diffusion area. On R9 ``scan_mode`` had 2.0154 um2 from
+a diode on its net. The unused inputs reach no gate.
+
+The LEF gives no ``ANTENNAPARTIALMETALAREA``, so the chip's antenna
+check does not see the block's own wire between a pin and its first
+cell. The chip must allow for that wire in its own margin.
 
 3 Power
 =======
@@ -129,35 +157,38 @@ its first cell. The chip must allow for that wire in its own margin.
 ---------------
 
 The block has one supply, VDD with VSS. Its grid has Metal1 rails,
-horizontal Metal5 straps 3.0 um wide over the SRAM rows only, and vertical
-TopMetal1 straps 5.0 um wide, one of each net every 37.8 um, which run
-from the south edge to the north edge. The chip feeds each net through five taps on the north
-edge and five on the south edge, at the straps nearest to 10, 30, 50, 70
-and 90% of the width. The LEF gives each of these ten straps whole as a
-pin, so the chip can land its TopVia2 on the strap anywhere along its
-length. The straps of R8 are listed below, as ``make views`` found
-them.
+horizontal Metal5 straps 3.0 um wide over the SRAM rows only, and
+vertical TopMetal1 straps 5.0 um wide, one of each net every 37.8 um,
+which run from the south edge to the north edge. The chip feeds each net
+through five taps on the north edge and five on the south edge, at the
+straps nearest to 10, 30, 50, 70 and 90% of the width. The LEF gives
+each of these ten straps whole as a pin, so the chip can land its
+TopVia2 on the strap anywhere along its length. The straps of R13 are
+listed below, as ``scripts/integration_tables.py`` prints them from the
+LEF view of R13. They are R8's straps.
 
-.. table:: Supply pin straps of R8 (TopMetal1, 5.0 um wide, full height)
+.. table:: Supply pin straps of R13 (TopMetal1, 5.0 um wide, full height)
 
-   ===  =====================  =====================
-   Tap  VDD, left edge (um)    VSS, left edge (um)
-   ===  =====================  =====================
-   0    311.08                 292.18
-   1    915.88                 934.78
-   2    1558.48                1539.58
-   3    2163.28                2182.18
-   4    2805.88                2786.98
-   ===  =====================  =====================
+   =====  =====================  =====================
+   Tap    VDD, left edge (um)    VSS, left edge (um)
+   =====  =====================  =====================
+   0      311.08                 292.18
+   1      915.88                 934.78
+   2      1558.48                1539.58
+   3      2163.28                2182.18
+   4      2805.88                2786.98
+   =====  =====================  =====================
 
 The static IR drop is computed by the sign-off with the block fed only
-at the ends of these straps, 10 um at each edge. On R8 (sign-off run
-``workload``) it is 0.41% of the supply on VDD (4.91 mV) and 0.39% on VSS
-(4.65 mV) at 61.29 mW for the functional workload, against 1.6% at the
-workload's power. On the shift workload (sign-off run ``shift_random`` on
-R8) it is 0.33% on VDD (3.94 mV) and 0.31% on VSS (3.70 mV) at
-50.57 mW. The chip's own drop adds to the block's, so the chip's share
-is the rest of its budget.
+at the ends of these straps, 10 um at each edge. On R13 (sign-off run
+``workload``) it is 0.44% of the supply on VDD (5.31 mV) and 0.38% on
+VSS (4.59 mV) at 60.60 mW for the functional workload, against 1.6% at
+the workload's power. On the shift workload (sign-off run
+``shift_random`` on R13) it is 0.36% on VDD (4.29 mV) and 0.30% on VSS
+(3.65 mV) at 49.94 mW. In both runs the largest drop of each rail is at
+the trunk inverter ``clktrunk_in``, beside the ``clk_core`` pin. The
+chip's own drop adds to the block's, so the chip's share is the rest of
+its budget.
 
 3.2 TopMetal2 over the block
 ----------------------------
@@ -166,8 +197,8 @@ TopMetal2 belongs to the chip. Its lines over the block must keep the
 kit's rule TM2.bR: two lines that run side by side for more than 50 um,
 where one of them is wider than 5 um, must be at least 5 um apart. The
 rule holds for power straps and rings too. The block holds no TopMetal2
-shape (``make check-no-topmetal2`` on R8), so the rule depends on the
-chip's wiring alone.
+shape (``make check-no-topmetal2`` in the sign-off scripts of R13), so
+the rule depends on the chip's wiring alone.
 
 4 Clocks
 ========
@@ -193,20 +224,42 @@ synchronized inside the block. The clocks are listed below.
    ==============  =========  ==========  =================================  ====================
 
 The setup uncertainty is 3% of each period and the hold uncertainty is
-50 ps. The insertion delay of each tree, from the port to the earliest and
-the latest clock pin, is given below as the model of R8 states it for
-the rising edge in ``func`` and ``bist``, without derates.
+50 ps. The insertion delay of each tree, from the port to the earliest
+and the latest register clock pin, latches included, is given below as
+the model of R13 states it. The figures are the rising-edge values of
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+``func`` models, which are the same in ``bist``. They are nominal,
+without derates, and count from the pin with the slew that the hand-off
+SDC lists for it, without the delay of a driving cell. The table is
+printed by ``scripts/integration_tables.py`` from the Liberty views of
+R13.
 
-.. table:: Clock insertion delay of R8 (ns, model arcs)
+.. table:: Clock insertion delay of R13 (ns, model arcs)
 
-   ==============  ==============  ==============
-   Clock           Slow, min-max   Fast, min-max
-   ==============  ==============  ==============
-   ``clk_core``    0.91 to 3.84    0.42 to 1.89
-   ``clk_link``    1.74 to 4.42    0.76 to 2.25
-   ``clk_reg``     1.01 to 1.36    0.42 to 0.62
-   ``clk_test``    0.35 to 0.36    0.15 to 0.16
-   ==============  ==============  ==============
+   ==============  ================  ================
+   Clock           Slow, min-max     Fast, min-max
+   ==============  ================  ================
+   ``clk_core``    0.905 to 2.490    0.417 to 1.164
+   ``clk_link``    1.741 to 3.223    0.764 to 1.508
+   ``clk_reg``     0.999 to 1.151    0.439 to 0.493
+   ``clk_test``    0.358 to 0.358    0.155 to 0.157
+   ==============  ================  ================
+
+The clock tree check of the sign-off scripts reads the same pins on the
+routed database with the project SDC, which places ``sg13g2_buf_4`` and
+20 fF at every input and derates the clock paths by 5%. Its latest
+``clk_core`` arrival on R13 at slow, 2.719 ns at
+``g_chip[12].u_fifo_reader.match_frame[1]``, is the model's 2.490 ns
+with about 0.10 ns of that driving cell, both taken 5% late. An OpenSTA
+session on R13's views with the ``func`` slow hand-off SDC gives
+2.59 ns without derates for that pin with the driving cell and port
+load, and 2.49 ns without them, which is the model's figure. The chip
+adds the delay of its own clock driver to the model's arcs.
+
+The model also counts the lockup latches, which the clock tree check
+leaves out. The same session on R8's views puts R8's latest ``clk_core``
+pin at the lockup latch ``scan_lockup_10_1`` (3.84 ns at slow), while
+the latest pin of R13 is a flip-flop.
 
 5 Port timing
 =============
@@ -250,26 +303,27 @@ the maximum delays and early for the minimum delays. It is added to each
 input delay and taken off each output delay on that clock, since the
 chip's capture edge comes that much later, and the delays carry
 ``-source_latency_included``, so the timer adds no latency of its own.
-The arrivals of R8 are listed below, from the headers of its hand-off
-SDC files. The east ports count from the port and have none.
+The arrivals of R13 are listed below, from the headers of its hand-off
+SDC files in every mode, as ``scripts/integration_tables.py`` prints
+them. The east ports count from the port and have none.
 
-.. table:: Clock arrival at the port registers of R8 (ns, late / early, with 5% derates)
+.. table:: Clock arrival at the port registers of R13 (ns, late / early, with 5% derates)
 
-   ==============  ===================  ===================  =================================
-   Clock           Slow                 Fast                 Modes
-   ==============  ===================  ===================  =================================
-   ``clk_link``    3.041 / 2.744        1.439 / 1.299        ``func``, ``bist``
-   ``clk_reg``     1.197 / 1.079        0.509 / 0.459        ``func``, ``bist``
-   ``clk_test``    0.446 / 0.404        0.190 / 0.172        every mode
-   ``clk_shift0``  5.771 / 5.221        2.740 / 2.479        ``capture``, ``shift``
-   ``clk_shift1``  5.409 / 4.885        2.494 / 2.252        ``capture``, ``shift``
-   ``clk_shift2``  5.011 / 4.525        2.202 / 1.991        ``capture``, ``shift``
-   ``clk_shift3``  5.422 / 4.898        2.316 / 2.093        ``capture``, ``shift``
-   ``clk_shift0``  2.018 / 1.826        0.724 / 0.655        ``func``, ``bist``
-   ``clk_shift1``  2.823 / 2.554        1.387 / 1.255        ``func``, ``bist``
-   ``clk_shift2``  2.549 / 2.307        1.151 / 1.041        ``func``, ``bist``
-   ``clk_shift3``  2.606 / 2.358        1.207 / 1.092        ``func``, ``bist``
-   ==============  ===================  ===================  =================================
+   ================  ===============  ===============  ========================
+   Clock             Slow             Fast             Modes
+   ================  ===============  ===============  ========================
+   ``clk_link``      2.730 / 2.470    1.248 / 1.127    ``func``, ``bist``
+   ``clk_reg``       1.231 / 1.110    0.510 / 0.460    ``func``, ``bist``
+   ``clk_test``      0.454 / 0.411    0.193 / 0.175    every mode
+   ``clk_shift0``    3.955 / 3.572    1.752 / 1.584    ``capture``, ``shift``
+   ``clk_shift1``    3.948 / 3.566    1.739 / 1.571    ``capture``, ``shift``
+   ``clk_shift2``    3.955 / 3.572    1.708 / 1.544    ``capture``, ``shift``
+   ``clk_shift3``    4.011 / 3.627    1.753 / 1.584    ``capture``, ``shift``
+   ``clk_shift0``    1.350 / 1.221    0.569 / 0.515    ``func``, ``bist``
+   ``clk_shift1``    1.380 / 1.249    0.572 / 0.517    ``func``, ``bist``
+   ``clk_shift2``    1.158 / 1.047    0.490 / 0.443    ``func``, ``bist``
+   ``clk_shift3``    1.168 / 1.057    0.493 / 0.446    ``func``, ``bist``
+   ================  ===============  ===============  ========================
 
 In the functional modes the shift clocks stand still. No scan flip-flop
 takes a shift clock there, so their arrival is taken at the scan enable
@@ -346,37 +400,41 @@ difference of more than 50 ps. The results of R13, the layout of release
    ``shift``    fast    1062        -0.038 ns   0         passed
    ===========  ======  ==========  ==========  ========  ========
 
-The scan-mode models of R8 keep the tree below each shift clock driver
-with its parasitics and take one divider delay only for the path from
-``clk_test`` to the driver (``runs/views.rst``, section 3). The largest
-differences in ``capture`` and ``shift`` are at ``rst_core_n`` and
-``scan_en``, up to 28 ps at slow. Every other port of ``capture`` is
-within 20 ps at slow. The 79 ports of group 0 that the scan-mode models of release 1.0
-clocked late on R7 (section 9) read back within these figures on R8.
+The scan-mode models keep the tree below each shift clock driver with
+its parasitics and take one divider delay only for the path from
+``clk_test`` to the driver (``runs/views.rst``, section 3). On R13 the
+largest difference in ``capture`` and ``shift`` is 38 ps at both
+corners, against 28 ps on R8. The check prints only the largest
+difference, and the ports that give it on R13 were not traced. On R8
+they were ``rst_core_n`` and ``scan_en``, and every other port of
+``capture`` was within 20 ps at slow. The 79 ports of group 0 that the
+scan-mode models of release 1.0 clocked late on R7 (section 9) read back
+within the tolerance on R8 and R13.
 
-The check also requires antenna data on every signal pin of the LEF,
-a gate area on each input and a diffusion area above 0 on each output
-(section 2.3). The views of R9 were written again with this LEF by
-``make views`` in a build folder of their own, and ``make views-check``
-passed in every mode and corner with all 557 signal pins carrying their
-data and the same port slack differences as R8. ``make views-cases`` shows the check failing on a LEF with
-the pin ``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``)
-and on one whose ``scan_en`` and ``scan_out[0]`` lack their antenna
-lines (``tests/cases/views_antenna_removed.sed``).
+The check also requires antenna data on every signal pin of the LEF, a
+gate area on each input and a diffusion area above 0 on each output
+(section 2.3). On R13 every mode and corner session found 557 of 557
+signal pins with their antenna data, 18 of them inputs with a gate area
+of 0. ``make views-cases`` shows the check failing on a LEF with the pin
+``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``) and on
+one whose ``scan_en`` and ``scan_out[0]`` lack their antenna lines
+(``tests/cases/views_antenna_removed.sed``).
 
 The check also prints, unjudged, each port's slack with the hand-off SDC
 against its slack with the project SDC on the same routed database, for
 the ports without an exception. The hand-off side is taken without the
 common clock path credit, as above. In ``func`` and ``bist`` the two agree
-to within 0.001 ns on R8. On the shift clocks the hand-off SDC reads up
-to 0.165 ns lower at slow and 0.069 ns lower at fast, and never higher,
-because the project SDC's reference registers earn the credit.
+to within 0.001 ns on R13. On the shift clocks the hand-off SDC reads up
+to 0.131 ns lower at slow and 0.054 ns lower at fast on R13, and never
+higher, because the project SDC's reference registers earn the credit.
 
-The port slack of R8 itself, with the project SDC, is met at every
-signal port in every mode and corner (``make views-check`` on R8). The
-least setup slack is 0.318 ns at slow (``axis0_tready``, in ``func`` and
-``bist``) and the least hold slack 0.100 ns at fast (``axis1_tdata[13]``,
-in ``capture`` and ``shift``). The 18 inputs of the register port that
+The port slack of R13 itself, with the project SDC, is met at every
+signal port in every mode and corner (the port tables of
+``make views-check`` on R13). The least setup slack is 0.514 ns at slow
+(``axis0_tdata[24]``, in ``func`` and ``bist``) and the least hold slack
+0.103 ns at fast (``link_pause[9]``, in ``func`` and ``bist``). The
+clock ports are left out of these figures, because their slack is that
+of the worst path inside the block. The 18 inputs of the register port that
 have no load (``reg_addr[1:0]`` and ``reg_wdata[31:16]``) show -21.2 ns
 at slow in ``func`` and ``bist``, because no path is timed from them, and
 are not a miss. Paths inside the block are not covered by these figures.
@@ -419,23 +477,25 @@ Every flip-flop outside the shift clock divider is a scan flip-flop, on
 sixteen chains in four groups. Group ``g`` holds chains ``4g`` to ``4g+3``
 and shifts on ``clk_shift<g>``, a quarter period after group ``g-1``, so
 that not every flip-flop switches on one edge. A lockup latch sits where
-a chain passes from one clock sub-tree to another. The chains of R8 are
-listed below, from ``jerboa_fa.scan.json``, which names every element in
-shift order.
+a chain passes from one clock sub-tree to another. The chains of R13 are
+listed below, as ``scripts/integration_tables.py`` prints them from
+``jerboa_fa.scan.json``, which names every element in shift order.
+``make scan-description`` wrote that file from R13's routed database, and
+it is R8's description byte for byte.
 
-.. table:: Scan groups of R8
+.. table:: Scan groups of R13
 
-   =====  ==============  ========  ==============  ==================  ===========
-   Group  Clock           Chains    Flip-flops      Chain lengths       Lockups
-   =====  ==============  ========  ==============  ==================  ===========
-   0      ``clk_shift0``  0 to 3    2,755           689, 689, 689, 688  8
-   1      ``clk_shift1``  4 to 7    2,725           682, 681, 681, 681  8
-   2      ``clk_shift2``  8 to 11   2,785           696, 696, 697, 696  10
-   3      ``clk_shift3``  12 to 15  2,759           690, 690, 690, 689  8
-   =====  ==============  ========  ==============  ==================  ===========
+   =======  ================  ==========  ============  ====================  =========
+   Group    Clock             Chains      Flip-flops    Chain lengths         Lockups
+   =======  ================  ==========  ============  ====================  =========
+   0        ``clk_shift0``    0 to 3      2,755         689, 689, 689, 688    8
+   1        ``clk_shift1``    4 to 7      2,725         682, 681, 681, 681    8
+   2        ``clk_shift2``    8 to 11     2,785         696, 696, 697, 696    10
+   3        ``clk_shift3``    12 to 15    2,759         690, 690, 690, 689    8
+   =======  ================  ==========  ============  ====================  =========
 
-No chain inverts. A lockup latch does not add a shift, so a chain's
-length is its number of flip-flops.
+No chain inverts (scan shift simulation of R13, below). A lockup latch
+does not add a shift, so a chain's length is its number of flip-flops.
 
 7.2 Shift protocol
 ------------------
@@ -464,7 +524,8 @@ from it. The sequence is as follows.
 ``scan_en`` and ``scan_in`` are timed at 50% and ``scan_out`` at 40% of the
 shift period against the group's own clock. ``make check-scan-shift-sim``
 shifts a random pattern through all sixteen chains of the final netlist
-of R8 in this way and finds each chain's described length (16 of 16).
+of R13 in this way and finds each chain's described length (16 of 16,
+in the sign-off scripts of R13).
 
 8 Memory BIST
 =============
@@ -497,10 +558,10 @@ The procedure is as follows.
 After BIST every chip resynchronizes and the aligner acquires, so the
 streams start again with line 0 of a new frame. A start while BIST runs,
 or while the core domain is in reset, is ignored. DONE is cleared by the
-next start and by a core reset. On the final netlist of R8 the sign-off's
+next start and by a core reset. On the final netlist of R13 the sign-off's
 ``gatesim`` check passed the testbench's ``bist`` and ``bist_late`` tests
 in four runs each, and the other ten tests too (sign-off run
-``workload`` on R8, 48 of 48 runs on the final netlist).
+``workload`` on R13, 48 of 48 runs on the final netlist).
 
 9 Open items
 ============

@@ -128,6 +128,8 @@ def read_lef(path):
         elif pin is not None and words[:2] == ["END", pin["name"]]:
             if pin["direction"] is None or pin["use"] is None or not pin["shapes"]:
                 fail(f"{path}: pin {pin['name']} lacks its direction, use or shape")
+            if pin["name"] in pins:
+                fail(f"{path}: pin {pin['name']} is given twice")
             pins[pin["name"]] = pin
             pin = None
         elif pin is not None and words[0] == "DIRECTION":
@@ -444,6 +446,8 @@ def read_liberty(path):
         if match:
             pin = match.group(1)
             pin_depth = depth
+            if pin in pins:
+                fail(f"{path}: pin {pin} is given twice")
             pins[pin] = {"direction": None, "clock": False, "arcs": {}}
         elif pin is not None:
             match = re.match(r"\s*direction\s*:\s*(\w+)\s*;", line)
@@ -487,8 +491,9 @@ def insertion(pins, path):
             if key not in arcs:
                 fail(f"{path}: clock pin {name} has no {key[0]} {key[1]}")
         delays[name] = (arcs[("min_clock_tree_path", "cell_rise")], arcs[("max_clock_tree_path", "cell_rise")])
-    if not delays:
-        fail(f"{path}: no clock pin with insertion arcs")
+    missing = set(CLOCKS[:4]) - set(delays)
+    if missing:
+        fail(f"{path}: no clock pin {', '.join(sorted(missing))}")
     return delays
 
 
@@ -517,8 +522,12 @@ def read_sdc_header(path):
     lines = read_lines(path)
     arrivals = {}
     derates = {}
+    clocks = set()
     inside = False
     for line in lines:
+        match = re.match(r"create_(?:generated_)?clock -name (\S+)", line)
+        if match:
+            clocks.add(match.group(1))
         if re.fullmatch(r"#\s+clock\s+late\s+early\s+register clock pin\s*", line):
             inside = True
             continue
@@ -537,6 +546,9 @@ def read_sdc_header(path):
             derates[match.group(1)] = number(match.group(2), path, line)
     if not arrivals:
         fail(f"{path}: no clock arrival header")
+    # The east ports count from the clk_core port, so it has no arrival
+    if set(arrivals) != clocks - {"clk_core"}:
+        fail(f"{path}: the header gives arrivals of {sorted(arrivals)}, the SDC creates {sorted(clocks)}")
     if set(derates) != {"early", "late"}:
         fail(f"{path}: no early and late set_timing_derate")
     return arrivals, derates
@@ -586,6 +598,9 @@ def scan_table(path, layout):
         description = json.loads("\n".join(lines))
         groups = description["groups"]
         chains = {chain["chain"]: chain for chain in description["chains"]}
+        listed = sorted(index for group in groups for index in group["chains"])
+        if listed != sorted(chains) or len(chains) != len(description["chains"]):
+            fail(f"{path}: the groups list the chains {listed}, the description holds {sorted(chains)}")
         rows = []
         for group in groups:
             members = [chains[index] for index in group["chains"]]

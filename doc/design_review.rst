@@ -544,7 +544,9 @@ C35 stage, before these changes.
 The rows below come from reading R12's routed clock sub-trees one leaf
 net at a time, trial C38's clock stage, and a first ECO round run on
 R12's routed database with the routed shift balance (trial E13,
-``runs/cts.rst`` section 17). They were not put to a separate review.
+``runs/cts.rst`` section 17). Rows L7 and L8 come from R13's sign-off
+timing and R14's ECO rounds (``runs/route.rst`` section 25). They were
+not put to a separate review.
 
 .. table:: Findings on the routed shift skew
 
@@ -583,6 +585,19 @@ R12's routed database with the routed shift balance (trial E13,
    L6    low       A net that the ECO buffers is read on its old    The report says that such a net is read on its   Sign-off ``electrical`` on R13.
                    extraction in the same round, so that round      wire before the buffer; the second round, the
                    still reads the miss (E13: ``_55415_``).         final stage and the sign-off read it extracted.
+   L7    high      The ECO reads the gate enables after the         Read setup on the extraction ahead of the        R14's and R15's ECO reports, and R15's
+                   sizing, on the resizer's own estimate of the     sizing, and give each ``clk_core`` register or   sign-off timing in every mode and corner.
+                   resized nets, which read R13's descriptor gate   gate under 0.35 ns delay cells ahead of its
+                   copies at 0.30 ns or more; the first round's     clock pin, cut to the launched paths' room, the
+                   extraction read copy 3 at +0.098 ns, and the     latest ``clk_core`` register and the shift
+                   sign-off +0.255 ns. ``release_drop[5]`` on an    group's range.
+                   early branch ended at +0.258 ns.
+   L8    medium    A delay cell ahead of a clock pin moves its      The cut keeps each moved register within its     ``make check-clock-tree`` on R15 at both
+                   registers' shift clock too, and takes from the   shift group's latest or its earliest and         corners.
+                   group's skew margin. On R14 the cells came out   0.52 ns, with the cells at R14's readings
+                   0.04 to 0.06 ns slower than their table          (0.31 and 0.25 ns).
+                   figures, and group 1 read 0.466 ns in the
+                   second round against the 0.45 ns allowed.
    ====  ========  ===============================================  ===============================================  ===========================================
 
 Layout R13 (``runs/route.rst`` section 24, ``runs/cts.rst`` section 17.5)

@@ -58,12 +58,12 @@ antenna cells only.
 
 The block is 3116.16 um wide and 2086.56 um high, with its origin at the
 lower left corner. Every signal pin is a 0.20 x 0.72 um rectangle on the
-edge, on the layer that the pin placer chose. The pin groups of R13 are
+edge, on the layer that the pin placer chose. The pin groups of R15 are
 listed below, with the span of their centres along the edge. The table
 is printed by ``scripts/integration_tables.py`` from the LEF view of
-R13, whose pins lie where R8 placed them.
+R15, whose pins lie where R8 placed them.
 
-.. table:: Signal pins of R13
+.. table:: Signal pins of R15
 
    =======================================  ======  =======  ==========================  ======================
    Pins                                     Bits    Edge     Layer                       Span (um)
@@ -84,13 +84,13 @@ specification, section 10), so the order along the west edge is not the
 lane order.
 
 The script reads a build folder's views and final DEF as shown below,
-and the tables of R13 in these notes come from R13's views and final DEF
+and the tables of R15 in these notes come from R15's views and final DEF
 in this way. The DEF must give the same outline and signal pin shapes as
 the LEF, and a supply tap at each end of every strap of section 3.1.
 
 ::
 
-   python3 scripts/integration_tables.py build/views --def build/flow/final.def --layout R13
+   python3 scripts/integration_tables.py build/views --def build/flow/final.def --layout R15
 
 The script prints nothing and exits with 1 when a view is missing, ends
 early or holds a line that it does not understand, or when a pin of the
@@ -124,10 +124,10 @@ shape, taken from the routed database and the cells' LEF by
 ``flow/views.tcl``. An input gives the gate area of the cell inputs on
 its net (``ANTENNAGATEAREA``), and an output the diffusion area of its
 driver (``ANTENNADIFFAREA``). A diode on an input's net adds its
-diffusion to that pin. The areas of R13 are listed below, as
-``scripts/integration_tables.py`` prints them from the LEF view of R13.
+diffusion to that pin. The areas of R15 are listed below, as
+``scripts/integration_tables.py`` prints them from the LEF view of R15.
 
-.. table:: Antenna areas of the signal pins, R13
+.. table:: Antenna areas of the signal pins, R15
 
    =========================================================  ======  =======================
    Pins                                                       Bits    Area (um2)
@@ -139,11 +139,11 @@ diffusion to that pin. The areas of R13 are listed below, as
    outputs                                                    216     diffusion 0.7086
    =========================================================  ======  =======================
 
-In R13 the ``clk_core`` pin feeds two cells, the trunk inverter
+In R13 and R15 the ``clk_core`` pin feeds two cells, the trunk inverter
 ``clktrunk_in`` (``sg13g2_inv_16``) and the east port buffer
 ``clktrunk_east`` (``sg13g2_buf_16``), as the final DEF of R13 shows,
 so its gate area is larger than that of the other clock inputs. No input
-of R13 carries a diffusion area. On R9 ``scan_mode`` had 2.0154 um2 from
+of R15 carries a diffusion area. On R9 ``scan_mode`` had 2.0154 um2 from
 a diode on its net. The unused inputs reach no gate.
 
 The LEF gives no ``ANTENNAPARTIALMETALAREA``, so the chip's antenna
@@ -163,11 +163,11 @@ which run from the south edge to the north edge. The chip feeds each net
 through five taps on the north edge and five on the south edge, at the
 straps nearest to 10, 30, 50, 70 and 90% of the width. The LEF gives
 each of these ten straps whole as a pin, so the chip can land its
-TopVia2 on the strap anywhere along its length. The straps of R13 are
+TopVia2 on the strap anywhere along its length. The straps of R15 are
 listed below, as ``scripts/integration_tables.py`` prints them from the
-LEF view of R13. They are R8's straps.
+LEF view of R15. They are R8's straps.
 
-.. table:: Supply pin straps of R13 (TopMetal1, 5.0 um wide, full height)
+.. table:: Supply pin straps of R15 (TopMetal1, 5.0 um wide, full height)
 
    =====  =====================  =====================
    Tap    VDD, left edge (um)    VSS, left edge (um)
@@ -197,7 +197,7 @@ TopMetal2 belongs to the chip. Its lines over the block must keep the
 kit's rule TM2.bR: two lines that run side by side for more than 50 um,
 where one of them is wider than 5 um, must be at least 5 um apart. The
 rule holds for power straps and rings too. The block holds no TopMetal2
-shape (``make check-no-topmetal2`` in the sign-off scripts of R13), so
+shape (``make check-no-topmetal2`` in the sign-off scripts of R15), so
 the rule depends on the chip's wiring alone.
 
 4 Clocks
@@ -226,21 +226,21 @@ synchronized inside the block. The clocks are listed below.
 The setup uncertainty is 3% of each period and the hold uncertainty is
 50 ps. The insertion delay of each tree, from the port to the earliest
 and the latest register clock pin, latches included, is given below as
-the model of R13 states it. The figures are the rising-edge values of
+the model of R15 states it. The figures are the rising-edge values of
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``func`` models, which are the same in ``bist``. They are nominal,
 without derates, and count from the pin with the slew that the hand-off
 SDC lists for it, without the delay of a driving cell. The table is
 printed by ``scripts/integration_tables.py`` from the Liberty views of
-R13.
+R15.
 
-.. table:: Clock insertion delay of R13 (ns, model arcs)
+.. table:: Clock insertion delay of R15 (ns, model arcs)
 
    ==============  ================  ================
    Clock           Slow, min-max     Fast, min-max
    ==============  ================  ================
-   ``clk_core``    0.905 to 2.490    0.417 to 1.164
-   ``clk_link``    1.741 to 3.223    0.764 to 1.508
+   ``clk_core``    0.904 to 2.486    0.417 to 1.162
+   ``clk_link``    1.744 to 3.221    0.764 to 1.506
    ``clk_reg``     0.999 to 1.151    0.439 to 0.493
    ``clk_test``    0.358 to 0.358    0.155 to 0.157
    ==============  ================  ================
@@ -248,18 +248,18 @@ R13.
 The clock tree check of the sign-off scripts reads the same pins on the
 routed database with the project SDC, which places ``sg13g2_buf_4`` and
 20 fF at every input and derates the clock paths by 5%. Its latest
-``clk_core`` arrival on R13 at slow, 2.719 ns at
-``g_chip[12].u_fifo_reader.match_frame[1]``, is the model's 2.490 ns
+``clk_core`` arrival on R15 at slow, 2.714 ns at
+``g_chip[12].u_fifo_reader.match_frame[1]``, is the model's 2.486 ns
 with about 0.10 ns of that driving cell, both taken 5% late. An OpenSTA
-session on R13's views with the ``func`` slow hand-off SDC gives
+session on R13's views with the ``func`` slow hand-off SDC gave
 2.59 ns without derates for that pin with the driving cell and port
-load, and 2.49 ns without them, which is the model's figure. The chip
+load, and 2.49 ns without them, which is R13's model figure. The chip
 adds the delay of its own clock driver to the model's arcs.
 
 The model also counts the lockup latches, which the clock tree check
 leaves out. The same session on R8's views puts R8's latest ``clk_core``
 pin at the lockup latch ``scan_lockup_10_1`` (3.84 ns at slow), while
-the latest pin of R13 is a flip-flop.
+the latest pin of R13 and of R15 is a flip-flop.
 
 5 Port timing
 =============
@@ -303,21 +303,21 @@ the maximum delays and early for the minimum delays. It is added to each
 input delay and taken off each output delay on that clock, since the
 chip's capture edge comes that much later, and the delays carry
 ``-source_latency_included``, so the timer adds no latency of its own.
-The arrivals of R13 are listed below, from the headers of its hand-off
+The arrivals of R15 are listed below, from the headers of its hand-off
 SDC files in every mode, as ``scripts/integration_tables.py`` prints
 them. The east ports count from the port and have none.
 
-.. table:: Clock arrival at the port registers of R13 (ns, late / early, with 5% derates)
+.. table:: Clock arrival at the port registers of R15 (ns, late / early, with 5% derates)
 
    ================  ===============  ===============  ========================
    Clock             Slow             Fast             Modes
    ================  ===============  ===============  ========================
-   ``clk_link``      2.730 / 2.470    1.248 / 1.127    ``func``, ``bist``
+   ``clk_link``      2.731 / 2.470    1.248 / 1.127    ``func``, ``bist``
    ``clk_reg``       1.231 / 1.110    0.510 / 0.460    ``func``, ``bist``
    ``clk_test``      0.454 / 0.411    0.193 / 0.175    every mode
-   ``clk_shift0``    3.955 / 3.572    1.752 / 1.584    ``capture``, ``shift``
-   ``clk_shift1``    3.948 / 3.566    1.739 / 1.571    ``capture``, ``shift``
-   ``clk_shift2``    3.955 / 3.572    1.708 / 1.544    ``capture``, ``shift``
+   ``clk_shift0``    3.953 / 3.571    1.751 / 1.583    ``capture``, ``shift``
+   ``clk_shift1``    3.948 / 3.566    1.739 / 1.572    ``capture``, ``shift``
+   ``clk_shift2``    3.958 / 3.573    1.709 / 1.545    ``capture``, ``shift``
    ``clk_shift3``    4.011 / 3.627    1.753 / 1.584    ``capture``, ``shift``
    ``clk_shift0``    1.350 / 1.221    0.569 / 0.515    ``func``, ``bist``
    ``clk_shift1``    1.380 / 1.249    0.572 / 0.517    ``func``, ``bist``
@@ -381,18 +381,18 @@ of every port with the block's own. The block's slack comes from the
 routed database with the same SDC, corner and SPEF, without the common
 clock path credit, which the model cannot give. A port whose block path
 is clocked and that has no arc in the model fails, and so does a
-difference of more than 50 ps. The results of R13, the layout of release
-1.2, are listed below (``runs/views.rst``, section 7).
+difference of more than 50 ps. The results of R15, the layout of release
+1.2, are listed below (``runs/views.rst``, section 8).
 
-.. table:: Read-back of the R13 views (make views-check)
+.. table:: Read-back of the R15 views (make views-check)
 
    ===========  ======  ==========  ==========  ========  ========
    Mode         Corner  Pairs       Largest     Failures  Result
                         compared    difference
    ===========  ======  ==========  ==========  ========  ========
-   ``func``     slow    996         +0.014 ns   0         passed
+   ``func``     slow    996         +0.015 ns   0         passed
    ``func``     fast    996         +0.004 ns   0         passed
-   ``bist``     slow    996         +0.014 ns   0         passed
+   ``bist``     slow    996         +0.015 ns   0         passed
    ``bist``     fast    996         +0.004 ns   0         passed
    ``capture``  slow    1064        +0.038 ns   0         passed
    ``capture``  fast    1064        -0.038 ns   0         passed
@@ -402,18 +402,18 @@ difference of more than 50 ps. The results of R13, the layout of release
 
 The scan-mode models keep the tree below each shift clock driver with
 its parasitics and take one divider delay only for the path from
-``clk_test`` to the driver (``runs/views.rst``, section 3). On R13 the
-largest difference in ``capture`` and ``shift`` is 38 ps at both
+``clk_test`` to the driver (``runs/views.rst``, section 3). On R13 and
+R15 the largest difference in ``capture`` and ``shift`` is 38 ps at both
 corners, against 28 ps on R8. The check prints only the largest
-difference, and the ports that give it on R13 were not traced. On R8
+difference, and the ports that give it on R13 and R15 were not traced. On R8
 they were ``rst_core_n`` and ``scan_en``, and every other port of
 ``capture`` was within 20 ps at slow. The 79 ports of group 0 that the
 scan-mode models of release 1.0 clocked late on R7 (section 9) read back
-within the tolerance on R8 and R13.
+within the tolerance on R8, R13 and R15.
 
 The check also requires antenna data on every signal pin of the LEF, a
 gate area on each input and a diffusion area above 0 on each output
-(section 2.3). On R13 every mode and corner session found 557 of 557
+(section 2.3). On R15 every mode and corner session found 557 of 557
 signal pins with their antenna data, 18 of them inputs with a gate area
 of 0. ``make views-cases`` shows the check failing on a LEF with the pin
 ``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``) and on
@@ -424,8 +424,8 @@ The check also prints, unjudged, each port's slack with the hand-off SDC
 against its slack with the project SDC on the same routed database, for
 the ports without an exception. The hand-off side is taken without the
 common clock path credit, as above. In ``func`` and ``bist`` the two agree
-to within 0.001 ns on R13. On the shift clocks the hand-off SDC reads up
-to 0.131 ns lower at slow and 0.054 ns lower at fast on R13, and never
+to within 0.001 ns on R15. On the shift clocks the hand-off SDC reads up
+to 0.131 ns lower at slow and 0.054 ns lower at fast on R15, and never
 higher, because the project SDC's reference registers earn the credit.
 
 The port slack of R13 itself, with the project SDC, is met at every
@@ -477,13 +477,13 @@ Every flip-flop outside the shift clock divider is a scan flip-flop, on
 sixteen chains in four groups. Group ``g`` holds chains ``4g`` to ``4g+3``
 and shifts on ``clk_shift<g>``, a quarter period after group ``g-1``, so
 that not every flip-flop switches on one edge. A lockup latch sits where
-a chain passes from one clock sub-tree to another. The chains of R13 are
+a chain passes from one clock sub-tree to another. The chains of R15 are
 listed below, as ``scripts/integration_tables.py`` prints them from
 ``jerboa_fa.scan.json``, which names every element in shift order.
-``make scan-description`` wrote that file from R13's routed database, and
+``make scan-description`` wrote that file from R15's routed database, and
 it is R8's description byte for byte.
 
-.. table:: Scan groups of R13
+.. table:: Scan groups of R15
 
    =======  ================  ==========  ============  ====================  =========
    Group    Clock             Chains      Flip-flops    Chain lengths         Lockups
@@ -524,8 +524,8 @@ from it. The sequence is as follows.
 ``scan_en`` and ``scan_in`` are timed at 50% and ``scan_out`` at 40% of the
 shift period against the group's own clock. ``make check-scan-shift-sim``
 shifts a random pattern through all sixteen chains of the final netlist
-of R13 in this way and finds each chain's described length (16 of 16,
-in the sign-off scripts of R13).
+of R15 in this way and finds each chain's described length (16 of 16,
+in the sign-off scripts of R15).
 
 8 Memory BIST
 =============

@@ -1031,6 +1031,18 @@ endpoint to a margin of 0.10 ns, because the nets of the new delay cells
 are not extracted in the stage. On E4 the stage read +0.021 ns of hold at
 fast where the sign-off read -0.057 ns, an error of 0.08 ns.
 
+Ahead of the sizing, each round reads setup on the extraction, and a
+``clk_core`` register whose data input, or a clock gate whose enable,
+stands under 0.35 ns takes delay cells ahead of its clock pin towards
+0.37 ns. The delay is cut so that the registers it moves keep 0.35 ns on
+the paths that they launch, come no later than the latest ``clk_core``
+register, and stay within their shift group's latest register or its
+earliest and 0.52 ns, under the group budget of 0.55 ns of section 9.5.
+The sizing's own estimate cannot serve here: on R13 it read the
+aligner's descriptor gate copies at 0.30 ns or more, where the
+extraction had read +0.098 ns and the sign-off read +0.255 ns
+(``runs/route.rst`` section 25).
+
 Hold is repaired in every mode at the slow, typical and fast corners,
 each timed in a session of its own as the sign-off times it. The stage's
 own session holds only the ``func`` constraints, in which the paths

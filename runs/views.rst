@@ -338,3 +338,26 @@ them inputs with a gate area of 0.
 
 The tolerance is 0.050 ns. Each view was written in a session of its
 own, one mode and one corner at a time.
+
+8 Views of layout R15
+=====================
+
+``make views THREADS=8`` and ``make views-check THREADS=8`` were run in
+the clone that built layout R15 (``route.rst``, section 25), whose every
+stage was found unchanged by its hash, beside R15's sign-off runs (647 s
+and 1,003 s). The read-back passed in all eight mode and corner
+sessions. Every session found 557 of 557 signal pins of the LEF with
+their antenna data, 18 of them inputs with a gate area of 0.
+
+.. table:: Largest difference between the views and the block's own port slack on R15
+
+   ===========  ==============  ==============
+   Mode         slow (ns)       fast (ns)
+   ===========  ==============  ==============
+   ``func``     +0.015          +0.004
+   ``bist``     +0.015          +0.004
+   ``capture``  +0.038          -0.038
+   ``shift``    +0.038          -0.038
+   ===========  ==============  ==============
+
+The tolerance is 0.050 ns. The figures are R13's within 0.001 ns.

@@ -30,23 +30,29 @@ listed below, as each part's report stood when the runs were stopped.
 
 .. table:: Extra DRC rules (make signoff-drc-extra), violations and time
 
-   ==========================  ====================  ====================  ====================  ====================
-   Part                        R7                    R8                    R9                    R13
-   ==========================  ====================  ====================  ====================  ====================
-   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all     0, 2,293 s in all     0, 2,200 s in all  
-   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s    0, 14,726 s           running at 3,900 s
-   part 1                      0, 1,135 s            0, 924 s              0, 1,052 s            0, 1,225 s
-   part 2                      0, 1,171 s            0, 991 s              0, 1,068 s            0, 1,157 s
-   part 3                      0, 1,090 s            0, 966 s              0, 1,163 s            0, 1,153 s
-   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s   running at 3,900 s
-   part 5                      0, 619 s              0, 553 s              0, 633 s              0, 698 s
-   ==========================  ====================  ====================  ====================  ====================
+   ==========================  ====================  ====================  ====================  ====================  ====================
+   Part                        R7                    R8                    R9                    R13                   R15
+   ==========================  ====================  ====================  ====================  ====================  ====================
+   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all     0, 2,293 s in all     0, 1,667 s in all     0, 2,078 s in all
+   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s    0, 14,726 s           stopped at 9,218 s    stopped at 4,270 s
+   part 1                      0, 1,135 s            0, 924 s              0, 1,052 s            0, 903 s              0, 1,106 s
+   part 2                      0, 1,171 s            0, 991 s              0, 1,068 s            0, 884 s              0, 1,118 s
+   part 3                      0, 1,090 s            0, 966 s              0, 1,163 s            0, 848 s              0, 949 s
+   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s   stopped at 9,218 s    stopped at 4,270 s
+   part 5                      0, 619 s              0, 553 s              0, 633 s              0, 500 s              0, 577 s
+   ==========================  ====================  ====================  ====================  ====================  ====================
 
-The run on R13 took four jobs and was started at 18:21 in the session
-that built R13, beside its release run, after its sign-off runs had
-ended; its parts are timed from its GDS check's end, 18:27:48, or from
-the end of the part before them in the same job. It was stopped when
-these records were landed.
+The R13 and R15 columns are the runs of the session that built R14 and
+R15. The run on R13 was started first in that session, as the layout of
+the release then, with four jobs. It was stopped after 9,218 s of parts 0
+and 4 once R15 had been routed, and the run on R15 was started in its
+place. That run was stopped after 4,270 s of parts 0 and 4, to give the
+memory to R15's release run, since part 0 had taken 12,120 and
+14,726 s on R7 and R9 and could not end before the records were landed.
+Each part's time is the KLayout run's own, and the stopped parts are
+timed from their start. An earlier run on R13, in the session that built
+it, had ended the main rules and parts 1, 2, 3 and 5 with no violation
+as well, and was stopped after 3,900 s of parts 0 and 4.
 
 The runs on R7 and R8 took four jobs. The run on R9 was started first in
 its session with nine jobs, one for each part, and the command still ran
@@ -54,7 +60,7 @@ four parts at a time, the two longest among the first four, each on one
 thread as the command starts them. R9's layout is R8's.
 
 No part reported a violation. The latch-up rules of part 4 did not end
-on any of the three layouts before the runs were landed or stopped, and
+on any of the five layouts before the runs were landed or stopped, and
 the run gives no verdict without them. On R5 the
 run was stopped after parts 1 and 2 had finished with no violation.
 
@@ -151,6 +157,11 @@ ended with one gate over 170, which the second round found among 3 and
 mended; its database ended with none in either reading. The stricter deck ran on R13's GDS with
 KLayout in 1,567 s on one thread and reported no item in any of its
 rules (Ant.a to Ant.i), against 56 items on six gates of R8.
+
+Layout R15 (``runs/route.rst``, section 25) has R13's route stage. Its
+first ECO round found 10, 1 and 1 violations under 170 and ended with
+one, and the second found 4 and ended with none. The stricter deck ran
+on R15's GDS in 1,598 s on one thread and reported no item.
 
 1 Sign-off scripts
 ==================

@@ -731,8 +731,8 @@ under it.
    ============================================  ============  ================
 
 Routed, R13's latest ``clk_core`` pin arrives at 2.719 ns at slow
-(``g_chip[12].u_fifo_reader.match_frame[1]``); its levels were not read
-one by one.
+and R15's at 2.714 ns (``g_chip[12].u_fifo_reader.match_frame[1]``);
+its levels were not read one by one.
 
 The skew budget within a group is below. On R12, routed from C37's
 stage, the far-load branches and the gated registers spread single
@@ -740,7 +740,7 @@ sub-trees over up to 0.60 ns, and routing moved the sub-tree middles of
 one group up to about 0.25 ns apart against the stage's reading
 (``runs/cts.rst``, section 17.1). The leaf balance of section 9.4 takes
 the first out in the clock stage, and the ECO stage's shift balance the
-second on the extraction. Layout R13, the layout of release 1.2 (commit 4329f59,
+second on the extraction. Layout R13 (commit 4329f59,
 ``runs/cts.rst``, section 17.5), is built so, and its figures are those of ``make check-clock-tree`` on its
 final database with its extracted parasitics. The row sub-trees are not
 split into west and east roots; with the leaf balance the widest spread
@@ -765,6 +765,13 @@ The routed balance takes the latest middle of all four groups as its
 target and only adds delay, so a need under its smallest step of
 0.16 ns (0.21 ns with the aim of 0.05 ns under the need) stays, and R13's
 middles lie up to 0.188 ns before the latest.
+
+Layout R15, the layout of release 1.2, has R13's clock and route stages
+and adds the ECO stage's delay cells ahead of the clock pins of a few
+setup endpoints (section 12.9). Its skews within the groups are 0.400,
+0.477, 0.263 and 0.448 ns at slow and 0.196, 0.216, 0.186 and 0.201 ns
+at fast, with the latest ``clk_core`` pin at 2.714 ns (``runs/cts.rst``,
+section 17.6).
 
 10 Floorplan and power
 ======================

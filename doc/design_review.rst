@@ -605,14 +605,19 @@ covers L1, L2 and L4: ``make check-clock-tree`` passes on it in all
 eight mode and corner runs, with shift group skews of 0.262 to 0.446 ns
 at slow and 0.148 to 0.200 ns at fast. L3 is covered in part: its second
 ECO round read the sub-tree middles 0.000 to 0.188 ns before the latest
-and added no cell, since a need under 0.21 ns takes none. L5 was not
-exercised, because no gate enable read under 0.30 ns in the ECO rounds,
-which read the gates after the sizing on the resizer's own estimate of
-the resized nets: a session of the slow corner alone read the descriptor
-gate copy 3 at +0.098 ns on the first round's extraction, and the
-sign-off read it at +0.255 ns on the final one. Reading the gates before
-the sizing, or with a margin that covers the sizing's estimate, is not
-built. L6 is covered: the
-sign-off's ``electrical`` check passes on R13 after four nets were
+and added no cell, since a need under 0.21 ns takes none, and the
+round's report still counts such inputs as given cells. L6 is covered:
+the sign-off's ``electrical`` check passes on R13 after four nets were
 buffered. The same runs cover row K1 of section 8, whose covering run
 is ``make check-clock-tree`` on a routed layout at both corners.
+
+Layout R15 (``runs/route.rst`` section 25, ``runs/cts.rst`` section
+17.6) covers L5, L7 and L8. Its ECO rounds put delay cells ahead of the
+clock pins of both descriptor gate copies, ``release_drop[5]`` and six
+``match_frame`` registers of chip 13, and its sign-off reads setup at
++0.341 ns in ``func`` and ``bist`` at slow, with the three endpoints of
+L7 no longer among the worst. Hold was repaired after the cells in every
+mode and reads +0.0959 ns at fast, on a link lane's SRAM data input that
+the cells do not touch, 0.002 ns under R8's (``signoff/pending``).
+``make check-clock-tree`` passes at both corners, with group 1's skew at
+0.477 ns at slow against 0.380 ns on R13.

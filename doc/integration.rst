@@ -14,13 +14,14 @@ Jerboa-FA is delivered as one hard block, ``jerboa_fa``, in IHP SG13G2. It
 is flat, carries its own power grid on Metal1, Metal5 and TopMetal1, and
 leaves TopMetal2 to the chip. It runs on four input clocks that are
 asynchronous to each other and has its own scan clocking and memory BIST.
-Release 1.2 is layout R13. Its sign-off runs on the sustained and the
-shift workload give the verdict PASS, and the project's scripts pass,
-the clock tree check among them (core insertion 2.719 ns at slow against
-3.0 ns, shift group skew 0.262 to 0.446 ns at slow and 0.148 to 0.200 ns
-at fast against 0.6 ns). Every figure below names the routed layout that
-it comes from; figures of earlier layouts are marked as such. The views
-are those of layout R13 (commit 4329f59, ``runs/views.rst``, section 7).
+Release 1.2 is layout R15. Its sign-off runs on the sustained workload
+(the release run) and on the shift workload give the verdict PASS, and
+the project's scripts pass, the clock tree check among them (core
+insertion 2.714 ns at slow against 3.0 ns, shift group skew 0.263 to
+0.477 ns at slow and 0.186 to 0.216 ns at fast against 0.6 ns). Every
+figure below names the routed layout that it comes from; figures of
+earlier layouts are marked as such. The views are those of layout R15
+(flow of commit 51ab244, ``runs/views.rst``, section 8).
 The open items are listed in section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
@@ -180,12 +181,12 @@ LEF view of R15. They are R8's straps.
    =====  =====================  =====================
 
 The static IR drop is computed by the sign-off with the block fed only
-at the ends of these straps, 10 um at each edge. On R13 (sign-off run
-``workload``) it is 0.44% of the supply on VDD (5.31 mV) and 0.38% on
-VSS (4.59 mV) at 60.60 mW for the functional workload, against 1.6% at
-the workload's power. On the shift workload (sign-off run
-``shift_random`` on R13) it is 0.36% on VDD (4.29 mV) and 0.30% on VSS
-(3.65 mV) at 49.94 mW. In both runs the largest drop of each rail is at
+at the ends of these straps, 10 um at each edge. On R15 (the release
+run on the sustained workload) it is 0.44% of the supply on VDD
+(5.30 mV) and 0.38% on VSS (4.58 mV) at 60.63 mW for the functional
+workload, against 1.6% at the workload's power. On the shift workload
+(sign-off run ``shift_random`` on R15) it is 0.36% on VDD (4.28 mV) and
+0.30% on VSS (3.64 mV) at 49.97 mW. In both runs the largest drop of each rail is at
 the trunk inverter ``clktrunk_in``, beside the ``clk_core`` pin. The
 chip's own drop adds to the block's, so the chip's share is the rest of
 its budget.
@@ -558,30 +559,32 @@ The procedure is as follows.
 After BIST every chip resynchronizes and the aligner acquires, so the
 streams start again with line 0 of a new frame. A start while BIST runs,
 or while the core domain is in reset, is ignored. DONE is cleared by the
-next start and by a core reset. On the final netlist of R13 the sign-off's
+next start and by a core reset. On the final netlist of R15 the sign-off's
 ``gatesim`` check passed the testbench's ``bist`` and ``bist_late`` tests
-in four runs each, and the other ten tests too (sign-off run
-``workload`` on R13, 48 of 48 runs on the final netlist).
+in four runs each, and the other ten tests too (the release run on R15,
+48 of 48 runs on the final netlist).
 
 9 Open items
 ============
 
 The following items are open for the chip.
 
-- R13, the layout of release 1.2, passes the sign-off runs on both
-  workloads and every project script (``runs/signoff.rst``, section 23).
-  Its setup margin at slow is +0.255 ns in ``func`` and ``bist``, 0.043 ns
-  under release 1.1's (R8), on the clock gating check of the aligner's
-  descriptor gate copy in channel N; hold is +0.0999 ns at fast.
+- R15, the layout of release 1.2, passes the release run on the
+  sustained workload and the sign-off run on the shift workload, and
+  every project script (``runs/signoff.rst``, section 24). Its setup
+  margin at slow is +0.341 ns in ``func`` and ``bist``, and its hold
+  margin at fast +0.0959 ns, 0.002 ns under release 1.1's (R8), at
+  chip 3's FIFO SRAM data input ``A_DIN[31]``.
 - The clock distribution is designed from the floorplan
   (``doc/spec.rst``, sections 9.3 to 9.5), with the ``clk_core`` pin
-  where it stands. The shift clocks of R13 carry delay cells ahead of
-  each sub-tree multiplexer's shift input, set on R13's extraction, so
-  the scan modes' latencies in the views are R13's own, and the chip
+  where it stands. The shift clocks of R15 carry delay cells ahead of
+  each sub-tree multiplexer's shift input, set on R13's and R15's
+  extractions, and a few registers carry delay cells ahead of their
+  clock pins, so the scan modes' latencies in the views are R15's own, and the chip
   must time the scan modes with them (section 5).
 - The kit's extra DRC rules have not run to their end on any layout. On
-  R13 the main rules and parts 1, 2, 3 and 5 are clean, and parts 0 and
-  4 had not finished after 3,900 s. On R9, whose layout is R8's, the main rules and
+  R15 the main rules and parts 1, 2, 3 and 5 are clean, and parts 0 and
+  4 were stopped after 4,270 s. On R9, whose layout is R8's, the main rules and
   five of the six extra parts are clean, and the latch-up part had not
   finished after 20,400 s (``doc/signoff.rst``).
 - The scan-mode models of release 1.0 (R7) clock 79 group 0 ports up to
@@ -602,5 +605,5 @@ The following items are open for the chip.
 - A stricter copy of the kit's antenna deck, which takes a net as
   protected only by a diode, flagged six gates of R8 at ratios of 200.1
   to 220.7 against 200. The route and ECO stages now repair to that
-  reading, and the deck reports no item on R13's GDS
+  reading, and the deck reports no item on R13's or R15's GDS
   (``doc/signoff.rst``).

@@ -8,110 +8,117 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Layout R13 after routing](runs/layout_routed.png)
+![Layout R15 after routing](runs/layout_routed.png)
 
-Layout R13, drawn by `make layout-image` from its final database. The
+Layout R15, drawn by `make layout-image` from its final database. The
 sixteen SRAMs are shown with their keep-outs, the cells are shaded by
 density in the colour of their unit, and the straps of the grid are
 dotted by layer. The signal wiring is left out.
 
 ## Status
 
-**Release 1.2 is layout R13, built by `make signoff` from an empty build
-folder at commit 4329f59 (flow) and signed off with the scripts of commit
-a0b621c. `signoff` gives SIGNOFF PASS on both workloads, every project
-script passes, `make check-clock-tree` included, and the release run
-gives SIGNOFF PASS. The setup margin, +0.255 ns, is 0.043 ns under that
-of release 1.1 (R8, +0.298 ns).**
+**Release 1.2 is layout R15 (flow of commit 51ab244). `signoff` gives
+SIGNOFF PASS on the shift workload and, in the release run, on the
+sustained workload; every project script passes, `make check-clock-tree`
+included. Setup is +0.341 ns at slow and hold +0.0959 ns at fast, against
++0.298 and +0.098 ns on release 1.1 (R8), so the hold margin is 0.002 ns
+under R8's.**
 
-`make signoff THREADS=8` ran in a clone of commit b8135d0 from an empty
-build folder; while its route stage ran, the clone was brought to commit
-4329f59, whose changes lie in the ECO stage and the documents only, so
-every stage's hash is that commit's (`runs/route.rst`, section 24). It
-ended with
+R15 was built by `make flow THREADS=8` in a clone of commit 51ab244
+whose build folder held the stages of R13 up to the route stage, so that
+its ECO, final and GDS stages ran and every earlier stage was reused by
+its hash; R13 itself was built from an empty build folder
+(`runs/route.rst`, sections 24 and 25). `make signoff THREADS=8
+SHIFT_THREADS=4` then ran the sign-off runs and the scripts. Its
+workload run was stopped by the machine running out of memory, beside
+the shift run, R15's extra DRC rules and a KLayout antenna run, and
+`make signoff` ended with `make signoff failed: signoff-workload`; a
+second start of it was stopped to make room for the release run, so
+R15 has no `--record` row of its own for the sustained workload in
+`runs/signoff.csv`. The shift workload's run ended with
 
-    SIGNOFF PASS jerboa_fa-workload: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS jerboa_fa-shift_random: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGN-OFF SCRIPTS FAILED: check-clock-inputs
 
-after 13,771 s, with exit status 2 from the scripts. The script failed on three multiplexer copies whose select nets the
-global route stage's repair had buffered, which its comparison of nets
-took for other selects. The script now compares each copy's select with
-its original's at the first cell above each that is not a buffer, and
-fails on a new bad input that moves a copy's select to a register output
-(`doc/signoff.rst`). `make signoff-scripts` at commit a0b621c on the same
-layout then ended with `SIGN-OFF SCRIPTS PASSED`. Both sign-off runs
-recorded their figures in `runs/signoff.csv`. The release run,
-`signoff run signoff/jerboa_fa.toml --release -j 8` on R13's flow folder
-from a fresh clone of commit 2f8d2ef, ended after 4,611 s with
+and the scripts with `SIGN-OFF SCRIPTS PASSED`. The release run,
+`signoff run signoff/jerboa_fa.toml --release -j 8` on R15's flow folder
+from a fresh clone of commit 04029f3, ended after 4,350 s with
 
     SIGNOFF PASS jerboa_fa-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-(its `record` check compares the figures with `runs/signoff.csv`;
-`runs/signoff.rst`, section 23).
+(its `record` check compares the figures with R13's row of
+`runs/signoff.csv`; `runs/signoff.rst`, section 24).
 
 The clock distribution is designed from the floorplan (`doc/spec.rst`,
 sections 9.3 to 9.5): an inverter trunk from the `clk_core` pin to the
 centre, half and column nodes of each channel, shift clock trees of the
 same plan from the divider, regional roots for the core common and BIST
 sub-trees, a leaf balance inside each sub-tree in the clock stage, and a
-shift balance on the extracted parasitics in each ECO round. On R13 the
-core insertion is 2.719 ns at slow against 3.0 ns, and the skew within
-the shift groups is 0.398, 0.380, 0.262 and 0.446 ns at slow and 0.148
-to 0.200 ns at fast against 0.6 ns (`runs/cts.rst`, section 17). Release
-1.1 (R8) missed both, at 3.77 ns and up to 1.60 ns.
+shift balance on the extracted parasitics in each ECO round. On R15 the
+core insertion is 2.714 ns at slow against 3.0 ns, and the skew within
+the shift groups is 0.400, 0.477, 0.263 and 0.448 ns at slow and 0.186
+to 0.216 ns at fast against 0.6 ns (`runs/cts.rst`, section 17.6).
+Release 1.1 (R8) missed both, at 3.77 ns and up to 1.60 ns.
+
+R13, built from an empty build folder and released first as 1.2, had a
+setup margin of +0.255 ns. Its three worst endpoints, the aligner's
+descriptor gate copies and `release_drop[5]`, are launched from late
+branches of `clk_core` and captured on early ones. The ECO stage now
+reads setup on the extraction ahead of its sizing and puts delay cells
+ahead of the clock pins of such endpoints, within the room of the paths
+that their registers launch, the latest `clk_core` register and the
+shift group's range (`runs/route.rst`, section 25).
 
 Open:
 
-- Setup at slow is +0.255 ns in `func` and `bist`, on the clock gating
-  check of the aligner's descriptor gate copy in channel N, against
-  +0.298 ns on R8. Hold is +0.0999 ns at fast, against +0.098 ns on R8.
-  The ECO stage's delay cell ahead of such a gate did not act on R13,
-  since it reads the gate after the sizing, on the resizer's own
-  estimate, which put the gate at 0.30 ns or more; on the first round's
-  extraction the gate read +0.098 ns.
+- Hold at fast is +0.0959 ns, on chip 3's FIFO SRAM data input
+  `A_DIN[31]` from its link lane, 0.002 ns under R8's +0.098 ns and
+  0.004 ns under R13's. The ECO stage repairs hold to 0.10 ns in its own
+  reading, which the extraction read a few picoseconds lower at this
+  pin. Setup at +0.341 ns is over R8's.
 - The kit's extra DRC rules have not run to their end on any layout. On
-  R9 (release 1.1's layout) the main rules and five of the six extra
-  parts finished with no violation, part 0 after 14,726 s, and the
-  latch-up part was still running at 20,400 s (`doc/signoff.rst`).
-  On R13 they were started beside the release run: the main rules and
-  parts 1, 2, 3 and 5 ended with no violation, and parts 0 and 4 were
-  still running at 3,900 s when these records were landed.
-- The stricter copy of the kit's antenna deck reports no item on R13's
-  GDS (1,567 s); it flagged six gates of R8.
+  R15 the main rules and parts 1, 2, 3 and 5 ended with no violation,
+  and parts 0 and 4 were stopped after 4,270 s to give the memory to the
+  release run. On R9 (release 1.1's layout) part 0 ended clean after
+  14,726 s and the latch-up part 4 was still running at 20,400 s
+  (`doc/signoff.rst`).
+- R15 has no `--record` row of its own for the sustained workload
+  (above).
+- The stricter copy of the kit's antenna deck reports no item on R15's
+  GDS (1,598 s); it flagged six gates of R8.
 
-| Target | Limit | Measured on R13 (release 1.2) | Run |
+| Target | Limit | Measured on R15 (release 1.2) | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R13 run |
-| Setup, every mode, slow | 0 or more | +0.255 ns (`func`, `bist`), +1.204 ns (`capture`, `shift`) | signoff slack, R13 |
-| Hold, every mode, slow, typical and fast | 0 or more | +0.0999 ns at fast | signoff slack, R13 |
-| Core insertion delay, slow | 3.0 ns or less | 2.719 ns (mean 2.147 ns) | `make check-clock-tree`, R13 |
-| Skew within each shift group | 0.6 ns or less | 0.398, 0.380, 0.262 and 0.446 ns at slow; 0.195, 0.148, 0.188 and 0.200 ns at fast | `make check-clock-tree`, R13 |
-| East port registers, insertion at slow | about 1.5 ns (plan) | 1.332 ns mean | `make check-clock-tree`, R13 |
-| Clock pin slew, port register spread | 150 ps, 1.5625 ns (`clk_link`) and 1.2 ns (`clk_reg`) | 136.4 ps; 0.594 and 0.055 ns | signoff clocks, R13 |
-| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R13 |
-| Hold buffers | under 10% of cell area | 2.00% (1,488 cells) | `make check-hold-buffers`, R13 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.60 mW on `test=workload`, 0.36% at 49.94 mW on `test=shift_random` | signoff ir, R13, both workloads |
-| FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R13 |
-| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.46%) | `make check-utilization`, R13 |
-| No TopMetal2 | none | none | `make check-no-topmetal2`, R13 |
-| Global route overflow | none | 0 | R13 flow |
-| Routing and antenna violations | none | 0 and 0 | R13, signoff routing and antenna |
-| Antenna ratio, stricter copy of the kit's deck | 200 | no item | KLayout on R13's GDS (`doc/signoff.rst`) |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R13: main rules and parts 1, 2, 3 and 5 clean, parts 0 and 4 unfinished at 3,900 s (on R9: part 0 clean, part 4 unfinished at 20,400 s) | signoff lvs and drc, R13; `make signoff-drc-extra`, R13 and R9 |
-| BIST in gate-level simulation | passes | passes, the stuck-cell BIST runs among them | signoff gatesim, R13 |
-| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R13 |
-| Control outputs known after reset | no X | none | `make check-four-state-sim`, R13 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 in control) | signoff mutants, R13 |
-| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R13 |
-| Views read back against the block's port slack | within 50 ps | every mode and corner, largest 38 ps (`capture` and `shift`) | `make views-check`, R13 |
+| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R15 release run |
+| Setup, every mode, slow | 0 or more | +0.341 ns (`func`, `bist`), +1.244 ns (`capture`, `shift`) | signoff slack, R15 release run |
+| Hold, every mode, slow, typical and fast | 0 or more | +0.0959 ns at fast (R8: +0.098 ns) | signoff slack, R15 release run |
+| Core insertion delay, slow | 3.0 ns or less | 2.714 ns (mean 2.145 ns) | `make check-clock-tree`, R15 |
+| Skew within each shift group | 0.6 ns or less | 0.400, 0.477, 0.263 and 0.448 ns at slow; 0.196, 0.216, 0.186 and 0.201 ns at fast | `make check-clock-tree`, R15 |
+| East port registers, insertion at slow | about 1.5 ns (plan) | 1.332 ns mean | `make check-clock-tree`, R15 |
+| Clock pin slew, port register spread | 150 ps, 1.5625 ns (`clk_link`) and 1.2 ns (`clk_reg`) | 136.4 ps; 0.591 and 0.055 ns | signoff clocks, R15 release run |
+| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R15 release run |
+| Hold buffers | under 10% of cell area | 2.01% (1,492 cells) | `make check-hold-buffers`, R15 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.63 mW on `test=workload`, 0.36% at 49.97 mW on `test=shift_random` | signoff ir, R15, release run and `shift_random` run |
+| FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R15 |
+| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.46%) | `make check-utilization`, R15 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R15 |
+| Global route overflow | none | 0 | R13 flow (R15 has R13's global route) |
+| Routing and antenna violations | none | 0 and 0 | R15 flow; signoff routing and antenna, R15 release run |
+| Antenna ratio, stricter copy of the kit's deck | 200 | no item | KLayout on R15's GDS (`doc/signoff.rst`) |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R15: main rules and parts 1, 2, 3 and 5 clean, parts 0 and 4 stopped at 4,270 s (on R9: part 0 clean, part 4 unfinished at 20,400 s) | signoff lvs and drc, R15 release run; `make signoff-drc-extra`, R15 and R9 |
+| BIST in gate-level simulation | passes | passes, `bist` and `bist_late` among the twelve tests, from four starts each | signoff gatesim, R15 release run |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R15 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R15 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 in control) | signoff mutants, R15 release run |
+| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R15 release run |
+| Views read back against the block's port slack | within 50 ps | every mode and corner, largest 38 ps (`capture` and `shift`) | `make views-check`, R15 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
 `.ci/run` with an empty HOME passed on commit 933c896 in a fresh clone
 (30 min 45 s, beside other runs). The commits after it change the clock
-tree and ECO stages, the clock input script and its bad inputs, and run
-records; the CI path (`make test`) ends at placement and runs none of
-them, and `.ci/run` was not run again here. Open items are listed in
+tree and ECO stages, the clock input script and its bad inputs, add the
+integration notes' table script (`scripts/integration_tables.py`), and
+change run records and documents; the CI path (`make test`) ends at
+placement and runs none of them, and `.ci/run` was not run again here. Open items are listed in
 `signoff/pending`.
 The level is flat, so flat timing across a hierarchy does not apply.
 

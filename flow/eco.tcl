@@ -280,9 +280,8 @@ report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 # grow, and in its shift group no later than the group's latest register
 # or its earliest and 0.52 ns, whichever is later, which leaves 0.08 ns
 # to the 0.6 ns limit for the difference from the sign-off's reading.
-# The registers'
-# inputs gain the delay at capture, and hold is repaired below in every
-# mode. The second round reads the first round's cells on its own
+# The registers' inputs gain the delay at capture, and hold is repaired
+# below in every mode. The second round reads the first round's cells on its own
 # extraction and adds what is still short. The link clocks' paths are
 # left to the sizing, which left none of them under the margin on R13.
 set skew_margin 0.35
@@ -597,8 +596,13 @@ for {set round 0} {$round < 3} {incr round} {
 # Hold is repaired to a margin over every mode and corner. The margin
 # covers the reading of the new delay cells' nets, which have no
 # extraction here: on trial E4 this session read +0.021 ns of hold at
-# fast where the sign-off read -0.057 ns after extraction.
-set hold_margin 0.10
+# fast where the sign-off read -0.057 ns after extraction. It also covers
+# the change that the second round's cells and wires make to paths that
+# neither round touches: on R15 both rounds read chip 3's FIFO SRAM input
+# A_DIN[31] at 0.10 ns or more, and the sign-off read +0.0959 ns there at
+# fast, under the +0.098 ns of release 1.1. A margin of 0.11 ns leaves
+# that difference 0.012 ns to spare.
+set hold_margin 0.11
 set mode_spef [dict create slow $build_dir/${input}_slow.spef \
                            typical $build_dir/$input.spef \
                            fast $build_dir/${input}_fast.spef]

@@ -19,11 +19,23 @@ proc area {inst} {
   return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
 }
 
-# repair_timing -hold names its buffers hold<N>. Delay cells count
-# whatever their name.
+# repair_timing -hold names its buffers hold<N>, and the ECO stage names
+# its hold cells <stage>_hold_<N> (flow/eco.tcl), buffers and delay cells
+# alike. Any other delay cell counts too, unless it is the clock tree's:
+# the tree's balance and leaf cells (clk*) and the ECO stage's shift
+# balance and clock delay cells (<stage>_shift_<N>, <stage>_skew_<N>).
+# Up to R16 the script counted delay cells and hold<N> alone, which left
+# out the ECO stage's sg13g2_buf_1 hold cells and took in the clock
+# tree's delay cells.
 proc is_hold {inst} {
-  return [expr {[regexp {^hold[0-9]+$} [$inst getName]] ||
-                [regexp {^sg13g2_dlygate} [[$inst getMaster] getName]]}]
+  set name [$inst getName]
+  if {[regexp {^hold[0-9]+$} $name] || [regexp {^[a-z0-9]+_hold_[0-9]+$} $name]} {
+    return 1
+  }
+  if {[regexp {^clk} $name] || [regexp {^[a-z0-9]+_(shift|skew)_[0-9]+$} $name]} {
+    return 0
+  }
+  return [regexp {^sg13g2_dlygate} [[$inst getMaster] getName]]
 }
 
 # --------------------------------------------------------------------

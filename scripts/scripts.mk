@@ -181,6 +181,10 @@ script-cases: $(SCRIPTS_BUILD)/models/sg13g2_stdcell.v
 	  CASE_SOURCE_DB=$(SCRIPTS_DB) CASE_DB=$(SCRIPTS_CASES)/hold_buffers_added.odb \
 	    $(SCRIPTS_OPENROAD) tests/cases/hold_buffers_added.tcl && \
 	  CHECK_DB=$(SCRIPTS_CASES)/hold_buffers_added.odb $(SCRIPTS_OPENROAD) scripts/hold_buffers.tcl) \
+	$(call script_case,hold_buffers_eco_added,^FAIL  hold buffers take,\
+	  CASE_SOURCE_DB=$(SCRIPTS_DB) CASE_DB=$(SCRIPTS_CASES)/hold_buffers_eco_added.odb \
+	    CASE_MASTER=sg13g2_buf_1 CASE_PREFIX=eco_hold_ $(SCRIPTS_OPENROAD) tests/cases/hold_buffers_added.tcl && \
+	  CHECK_DB=$(SCRIPTS_CASES)/hold_buffers_eco_added.odb $(SCRIPTS_OPENROAD) scripts/hold_buffers.tcl) \
 	$(call script_case,utilization_short_core,^FAIL  core width,\
 	  CASE_SOURCE_DB=$(SCRIPTS_DB) CASE_DB=$(SCRIPTS_CASES)/utilization_short_core.odb \
 	    $(SCRIPTS_OPENROAD) tests/cases/utilization_short_core.tcl && \

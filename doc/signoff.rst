@@ -203,6 +203,18 @@ comparison read as three other selects. Its bad inputs are a trunk
 inverter taken out and the north copy's select moved to a register
 output, and both fail on R13's final database (commit 4b2fb86).
 
+``check-hold-buffers`` counts as hold buffers the cells that
+``repair_timing -hold`` names ``hold<N>``, the ECO stage's hold cells
+(``<stage>_hold_<N>``, buffers and delay cells alike) and any other delay
+cell that is not the clock tree's (``clk*``, and the ECO stage's
+``<stage>_shift_<N>`` and ``<stage>_skew_<N>``). Up to commit ab49602 it
+counted ``hold<N>`` and delay cells alone, which left out the ECO stage's
+``sg13g2_buf_1`` hold cells and took in the clock tree's delay cells: R15
+read 2.01% (1,492 cells) so, and reads 2.37% (2,178 cells) with the
+script of commit 7ce26a5. Its second bad input adds ``sg13g2_buf_1``
+cells named as the ECO stage names them; the earlier script passed it,
+and the present one fails on it with R16's final database.
+
 No script judges clock slew. No constraint file sets a clock transition
 limit, so the clock slew script that stood here had nothing to judge and
 passed in every run, and it has been taken out. The sign-off's
@@ -316,6 +328,8 @@ line. The cases are listed below.
    ``clock_inputs_bypassed_inverter.tcl``  clock inputs         the first north trunk inverter taken out
    ``clock_inputs_other_select.tcl``       clock inputs         the core common north copy's select on a register
    ``hold_buffers_added.tcl``              hold buffers         delay cells of 12% of the cell area added
+   ``hold_buffers_added.tcl``, ECO names   hold buffers         ``sg13g2_buf_1`` cells named ``eco_hold_<N>``,
+                                                                12% of the cell area
    ``utilization_short_core.tcl``          utilization          a tenth of the core height removed
    ``pause_latency_slow_link.sdc``         pause latency        link clock of 100 ns
    ``topmetal2_close_lines.py``            TopMetal2            two 6 um lines 3 um apart over 60 um

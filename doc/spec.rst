@@ -1034,9 +1034,12 @@ swaps alone, which keep every wire, to a margin of 0.3 ns. The resizer
 reads a resized cell's nets from its own estimate, and on trial E4 on R5
 it read +0.012 ns on a path where the extraction then read -0.191 ns, an
 error of 0.20 ns. Hold is repaired by a delay cell at each failing
-endpoint to a margin of 0.10 ns, because the nets of the new delay cells
+endpoint to a margin of 0.11 ns, because the nets of the new delay cells
 are not extracted in the stage. On E4 the stage read +0.021 ns of hold at
-fast where the sign-off read -0.057 ns, an error of 0.08 ns.
+fast where the sign-off read -0.057 ns, an error of 0.08 ns. Up to R15 the
+margin was 0.10 ns, and on R15 the sign-off read +0.0959 ns at an SRAM
+data input that neither ECO round had read under 0.10 ns, under the
++0.098 ns of release 1.1 (``runs/route.rst`` section 26).
 
 Ahead of the sizing, each round reads setup on the extraction, and a
 ``clk_core`` register whose data input, or a clock gate whose enable,

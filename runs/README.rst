@@ -72,6 +72,7 @@ was not reached.
    R13   4329f59  route, ECO   +0.255    0.00         +0.092      0         0      1,197,216   ``route.rst``
    R14   8c8acb6  route, ECO   +0.281    0.00         +0.092      0         0      1,197,301   ``route.rst``
    R15   51ab244  route, ECO   +0.341    0.00         +0.091      0         0      1,197,297   ``route.rst``
+   R16   ab49602  route, ECO   +0.304    0.00         +0.108      0         0      1,201,276   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -105,4 +106,6 @@ ran on the flow of 4329f59, whose earlier stages are unchanged from
 b8135d0 (``route.rst``, section 24). R14 and R15 were built by ``make
 flow`` and ``make signoff`` in clones whose build folders held R13's
 stages up to the route stage, so that only their ECO, final and GDS
-stages ran (``route.rst``, section 25).
+stages ran (``route.rst``, section 25). R16 was built the same way by
+``make flow`` with the ECO stage's hold margin raised to 0.11 ns
+(``route.rst``, section 26).

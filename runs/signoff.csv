@@ -24,16 +24,16 @@ jerboa_fa-workload,bench_shift_end_ns,18034
 jerboa_fa-workload,bench_shift_start_ns,2044
 jerboa_fa-workload,bench_workload_end_ns,287690
 jerboa_fa-workload,bench_workload_start_ns,70196
-jerboa_fa-workload,cell_area_um2,1.19722e+06
+jerboa_fa-workload,cell_area_um2,1.20128e+06
 jerboa_fa-workload,core_area_um2,6.38977e+06
 jerboa_fa-workload,die_area_um2,6.50205e+06
 jerboa_fa-workload,excepted_endpoints,5210
 jerboa_fa-workload,exceptions,34
-jerboa_fa-workload,hold_slack_ns,0.098979
+jerboa_fa-workload,hold_slack_ns,0.107684
 jerboa_fa-workload,max_delays_ns,100.763
 jerboa_fa-workload,period_ns,8.68
-jerboa_fa-workload,power_mw,60.5966
-jerboa_fa-workload,setup_slack_ns,0.25541
+jerboa_fa-workload,power_mw,60.6424
+jerboa_fa-workload,setup_slack_ns,0.303801
 jerboa_fa-workload,synth_cells,42112
 jerboa_fa-workload,timed_endpoints,148742
-jerboa_fa-workload,wire_length_um,5.98406e+06
+jerboa_fa-workload,wire_length_um,6.00396e+06

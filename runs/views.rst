@@ -361,3 +361,27 @@ their antenna data, 18 of them inputs with a gate area of 0.
    ===========  ==============  ==============
 
 The tolerance is 0.050 ns. The figures are R13's within 0.001 ns.
+
+
+9 Views of layout R16
+=====================
+
+``make views THREADS=8`` and ``make views-check THREADS=8`` were run in
+the clone that built layout R16 (``route.rst``, section 26), whose every
+stage was found unchanged by its hash, beside R16's sign-off runs and
+its extra DRC rules (607 s and 786 s). The read-back passed in all eight
+mode and corner sessions. Every session found 557 of 557 signal pins of
+the LEF with their antenna data, 18 of them inputs with a gate area of 0.
+
+.. table:: Largest difference between the views and the block's own port slack on R16
+
+   ===========  ==============  ==============
+   Mode         slow (ns)       fast (ns)
+   ===========  ==============  ==============
+   ``func``     +0.014          +0.004
+   ``bist``     +0.014          +0.004
+   ``capture``  +0.038          -0.038
+   ``shift``    +0.038          -0.038
+   ===========  ==============  ==============
+
+The tolerance is 0.050 ns. The figures are R15's within 0.001 ns.

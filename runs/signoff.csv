@@ -5,19 +5,19 @@ jerboa_fa-shift_random,bench_shift_end_ns,18034
 jerboa_fa-shift_random,bench_shift_start_ns,2044
 jerboa_fa-shift_random,bench_workload_end_ns,287690
 jerboa_fa-shift_random,bench_workload_start_ns,70196
-jerboa_fa-shift_random,cell_area_um2,1.1973e+06
+jerboa_fa-shift_random,cell_area_um2,1.20128e+06
 jerboa_fa-shift_random,core_area_um2,6.38977e+06
 jerboa_fa-shift_random,die_area_um2,6.50205e+06
 jerboa_fa-shift_random,excepted_endpoints,5210
 jerboa_fa-shift_random,exceptions,34
-jerboa_fa-shift_random,hold_slack_ns,0.095947
+jerboa_fa-shift_random,hold_slack_ns,0.107684
 jerboa_fa-shift_random,max_delays_ns,100.763
 jerboa_fa-shift_random,period_ns,8.68
-jerboa_fa-shift_random,power_mw,49.9664
-jerboa_fa-shift_random,setup_slack_ns,0.341013
+jerboa_fa-shift_random,power_mw,49.9799
+jerboa_fa-shift_random,setup_slack_ns,0.303801
 jerboa_fa-shift_random,synth_cells,42112
 jerboa_fa-shift_random,timed_endpoints,148742
-jerboa_fa-shift_random,wire_length_um,5.98279e+06
+jerboa_fa-shift_random,wire_length_um,6.00396e+06
 jerboa_fa-workload,bench_cycles,39092
 jerboa_fa-workload,bench_pixels_per_kcycle,2615
 jerboa_fa-workload,bench_shift_end_ns,18034

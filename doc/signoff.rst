@@ -30,17 +30,17 @@ listed below, as each part's report stood when the runs were stopped.
 
 .. table:: Extra DRC rules (make signoff-drc-extra), violations and time
 
-   ==========================  ====================  ====================  ====================  ====================  ====================
-   Part                        R7                    R8                    R9                    R13                   R15
-   ==========================  ====================  ====================  ====================  ====================  ====================
-   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all     0, 2,293 s in all     0, 1,667 s in all     0, 2,078 s in all
-   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s    0, 14,726 s           stopped at 9,218 s    stopped at 4,270 s
-   part 1                      0, 1,135 s            0, 924 s              0, 1,052 s            0, 903 s              0, 1,106 s
-   part 2                      0, 1,171 s            0, 991 s              0, 1,068 s            0, 884 s              0, 1,118 s
-   part 3                      0, 1,090 s            0, 966 s              0, 1,163 s            0, 848 s              0, 949 s
-   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s   stopped at 9,218 s    stopped at 4,270 s
-   part 5                      0, 619 s              0, 553 s              0, 633 s              0, 500 s              0, 577 s
-   ==========================  ====================  ====================  ====================  ====================  ====================
+   ==========================  ====================  ====================  ====================  ====================  ====================  ====================
+   Part                        R7                    R8                    R9                    R13                   R15                   R16
+   ==========================  ====================  ====================  ====================  ====================  ====================  ====================
+   main rules (three parts)    0, 1,987 s in all     0, 1,815 s in all     0, 2,293 s in all     0, 1,667 s in all     0, 2,078 s in all     0, 1,892 s in all
+   part 0 (194 rules)          0, 12,120 s           stopped at 5,500 s    0, 14,726 s           stopped at 9,218 s    stopped at 4,270 s    0, 12,108 s
+   part 1                      0, 1,135 s            0, 924 s              0, 1,052 s            0, 903 s              0, 1,106 s            0, 1,087 s
+   part 2                      0, 1,171 s            0, 991 s              0, 1,068 s            0, 884 s              0, 1,118 s            0, 1,065 s
+   part 3                      0, 1,090 s            0, 966 s              0, 1,163 s            0, 848 s              0, 949 s              0, 967 s
+   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s   stopped at 9,218 s    stopped at 4,270 s    running at 13,400 s
+   part 5                      0, 619 s              0, 553 s              0, 633 s              0, 500 s              0, 577 s              0, 585 s
+   ==========================  ====================  ====================  ====================  ====================  ====================  ====================
 
 The R13 and R15 columns are the runs of the session that built R14 and
 R15. The run on R13 was started first in that session, as the layout of
@@ -54,13 +54,24 @@ timed from their start. An earlier run on R13, in the session that built
 it, had ended the main rules and parts 1, 2, 3 and 5 with no violation
 as well, and was stopped after 3,900 s of parts 0 and 4.
 
+The R16 column is the run of the session that built R16, started first
+in that session on R16's GDS, with three jobs so that it could run
+beside one sign-off run at a time (``signoff run
+signoff/jerboa_fa_drc_extra.toml -j 3 --only drc``, the command of
+``make signoff-drc-extra`` with three jobs in place of four). Parts 0 and
+4 started together at once, and the other parts one after the other
+beside them. Part 0 ended with no violation after 12,108 s, its first
+end since R9, and the main rules and parts 1, 2, 3 and 5 ended with none
+too. The latch-up part 4 was still running at 13,400 s, when these
+records were written, and the run gives no verdict without it.
+
 The runs on R7 and R8 took four jobs. The run on R9 was started first in
 its session with nine jobs, one for each part, and the command still ran
 four parts at a time, the two longest among the first four, each on one
 thread as the command starts them. R9's layout is R8's.
 
 No part reported a violation. The latch-up rules of part 4 did not end
-on any of the five layouts before the runs were landed or stopped, and
+on any of the six layouts before the runs were landed or stopped, and
 the run gives no verdict without them. On R5 the
 run was stopped after parts 1 and 2 had finished with no violation.
 
@@ -162,6 +173,12 @@ Layout R15 (``runs/route.rst``, section 25) has R13's route stage. Its
 first ECO round found 10, 1 and 1 violations under 170 and ended with
 one, and the second found 4 and ended with none. The stricter deck ran
 on R15's GDS in 1,598 s on one thread and reported no item.
+
+Layout R16 (``runs/route.rst``, section 26) has R13's route stage too.
+Its first ECO round found 14, 1 and 1 violations under 170 and ended
+with one, and the second found 5 and ended with none. The stricter deck
+ran on R16's GDS in 1,581 s on one thread, beside R16's release run and
+extra DRC rules, and reported no item.
 
 1 Sign-off scripts
 ==================

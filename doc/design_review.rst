@@ -568,7 +568,7 @@ not put to a separate review.
                    0.25 ns apart.
    L3    medium    The routed balance only adds delay, so an        Take the delay cells at their routed figures,    The middles in R13's second ECO round
                    overshoot stays, and the latest sub-tree sets    the small cell over its mean, so that the first  report and ``make check-clock-tree`` on
-                   the target of all. On E13 ``sg13g2_buf_1`` took  round falls short and the second adds the       R13.
+                   the target of all. On E13 ``sg13g2_buf_1`` took  round falls short and the second adds the        R13.
                    0.093 to 0.244 ns against 0.08 ns in the         rest.
                    table, and chip 13's link sub-tree came out
                    0.17 ns over the latest.
@@ -621,3 +621,12 @@ mode and reads +0.0959 ns at fast, on a link lane's SRAM data input that
 the cells do not touch, 0.002 ns under R8's (``signoff/pending``).
 ``make check-clock-tree`` passes at both corners, with group 1's skew at
 0.477 ns at slow against 0.380 ns on R13.
+
+Layout R16 (``runs/route.rst`` section 26, ``runs/cts.rst`` section
+17.7) is R15's flow with the ECO stage's hold margin raised from 0.10 to
+0.11 ns, and covers L5, L7 and L8 as R15 does. Its second ECO round put
+delay cells ahead of seven ``match_frame`` registers of chip 13, and its
+sign-off reads setup at +0.304 ns at slow, at ``release_drop[5]``, and
+hold at +0.1077 ns at fast, both over R8's (``runs/signoff.rst``
+section 25). ``make check-clock-tree`` passes at both corners, with
+group 1's skew at 0.478 ns at slow.

@@ -14,14 +14,15 @@ Jerboa-FA is delivered as one hard block, ``jerboa_fa``, in IHP SG13G2. It
 is flat, carries its own power grid on Metal1, Metal5 and TopMetal1, and
 leaves TopMetal2 to the chip. It runs on four input clocks that are
 asynchronous to each other and has its own scan clocking and memory BIST.
-Release 1.2 is layout R15. Its sign-off runs on the sustained workload
-(the release run) and on the shift workload give the verdict PASS, and
-the project's scripts pass, the clock tree check among them (core
-insertion 2.714 ns at slow against 3.0 ns, shift group skew 0.263 to
-0.477 ns at slow and 0.186 to 0.216 ns at fast against 0.6 ns). Every
-figure below names the routed layout that it comes from; figures of
-earlier layouts are marked as such. The views are those of layout R15
-(flow of commit 51ab244, ``runs/views.rst``, section 8).
+Release 1.2 is layout R16 (flow of commit ab49602). Its sign-off runs on
+the sustained workload (``make signoff``'s workload run and the release
+run) and on the shift workload give the verdict PASS, and the project's
+scripts pass, the clock tree check among them (core insertion 2.733 ns
+at slow against 3.0 ns, shift group skew 0.272 to 0.478 ns at slow and
+0.185 to 0.217 ns at fast against 0.6 ns). Every figure below names the
+routed layout that it comes from; figures of earlier layouts are marked
+as such. The views are those of layout R16 (``runs/views.rst``,
+section 9).
 The open items are listed in section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
@@ -59,12 +60,12 @@ antenna cells only.
 
 The block is 3116.16 um wide and 2086.56 um high, with its origin at the
 lower left corner. Every signal pin is a 0.20 x 0.72 um rectangle on the
-edge, on the layer that the pin placer chose. The pin groups of R15 are
+edge, on the layer that the pin placer chose. The pin groups of R16 are
 listed below, with the span of their centres along the edge. The table
 is printed by ``scripts/integration_tables.py`` from the LEF view of
-R15, whose pins lie where R8 placed them.
+R16, whose pins lie where R8 placed them.
 
-.. table:: Signal pins of R15
+.. table:: Signal pins of R16
 
    =======================================  ======  =======  ==========================  ======================
    Pins                                     Bits    Edge     Layer                       Span (um)
@@ -85,13 +86,13 @@ specification, section 10), so the order along the west edge is not the
 lane order.
 
 The script reads a build folder's views and final DEF as shown below,
-and the tables of R15 in these notes come from R15's views and final DEF
+and the tables of R16 in these notes come from R16's views and final DEF
 in this way. The DEF must give the same outline and signal pin shapes as
 the LEF, and a supply tap at each end of every strap of section 3.1.
 
 ::
 
-   python3 scripts/integration_tables.py build/views --def build/flow/final.def --layout R15
+   python3 scripts/integration_tables.py build/views --def build/flow/final.def --layout R16
 
 The script prints nothing and exits with 1 when a view is missing, ends
 early or holds a line that it does not understand, or when a pin of the
@@ -125,10 +126,10 @@ shape, taken from the routed database and the cells' LEF by
 ``flow/views.tcl``. An input gives the gate area of the cell inputs on
 its net (``ANTENNAGATEAREA``), and an output the diffusion area of its
 driver (``ANTENNADIFFAREA``). A diode on an input's net adds its
-diffusion to that pin. The areas of R15 are listed below, as
-``scripts/integration_tables.py`` prints them from the LEF view of R15.
+diffusion to that pin. The areas of R16 are listed below, as
+``scripts/integration_tables.py`` prints them from the LEF view of R16.
 
-.. table:: Antenna areas of the signal pins, R15
+.. table:: Antenna areas of the signal pins, R16
 
    =========================================================  ======  =======================
    Pins                                                       Bits    Area (um2)
@@ -140,11 +141,11 @@ diffusion to that pin. The areas of R15 are listed below, as
    outputs                                                    216     diffusion 0.7086
    =========================================================  ======  =======================
 
-In R13 and R15 the ``clk_core`` pin feeds two cells, the trunk inverter
+In R13, R15 and R16 the ``clk_core`` pin feeds two cells, the trunk inverter
 ``clktrunk_in`` (``sg13g2_inv_16``) and the east port buffer
 ``clktrunk_east`` (``sg13g2_buf_16``), as the final DEF of R13 shows,
 so its gate area is larger than that of the other clock inputs. No input
-of R15 carries a diffusion area. On R9 ``scan_mode`` had 2.0154 um2 from
+of R16 carries a diffusion area. On R9 ``scan_mode`` had 2.0154 um2 from
 a diode on its net. The unused inputs reach no gate.
 
 The LEF gives no ``ANTENNAPARTIALMETALAREA``, so the chip's antenna
@@ -164,11 +165,11 @@ which run from the south edge to the north edge. The chip feeds each net
 through five taps on the north edge and five on the south edge, at the
 straps nearest to 10, 30, 50, 70 and 90% of the width. The LEF gives
 each of these ten straps whole as a pin, so the chip can land its
-TopVia2 on the strap anywhere along its length. The straps of R15 are
+TopVia2 on the strap anywhere along its length. The straps of R16 are
 listed below, as ``scripts/integration_tables.py`` prints them from the
-LEF view of R15. They are R8's straps.
+LEF view of R16. They are R8's straps.
 
-.. table:: Supply pin straps of R15 (TopMetal1, 5.0 um wide, full height)
+.. table:: Supply pin straps of R16 (TopMetal1, 5.0 um wide, full height)
 
    =====  =====================  =====================
    Tap    VDD, left edge (um)    VSS, left edge (um)
@@ -181,12 +182,12 @@ LEF view of R15. They are R8's straps.
    =====  =====================  =====================
 
 The static IR drop is computed by the sign-off with the block fed only
-at the ends of these straps, 10 um at each edge. On R15 (the release
+at the ends of these straps, 10 um at each edge. On R16 (the release
 run on the sustained workload) it is 0.44% of the supply on VDD
-(5.30 mV) and 0.38% on VSS (4.58 mV) at 60.63 mW for the functional
+(5.32 mV) and 0.38% on VSS (4.59 mV) at 60.64 mW for the functional
 workload, against 1.6% at the workload's power. On the shift workload
-(sign-off run ``shift_random`` on R15) it is 0.36% on VDD (4.28 mV) and
-0.30% on VSS (3.64 mV) at 49.97 mW. In both runs the largest drop of each rail is at
+(sign-off run ``shift_random`` on R16) it is 0.36% on VDD (4.30 mV) and
+0.30% on VSS (3.65 mV) at 49.98 mW. In both runs the largest drop of each rail is at
 the trunk inverter ``clktrunk_in``, beside the ``clk_core`` pin. The
 chip's own drop adds to the block's, so the chip's share is the rest of
 its budget.
@@ -198,7 +199,7 @@ TopMetal2 belongs to the chip. Its lines over the block must keep the
 kit's rule TM2.bR: two lines that run side by side for more than 50 um,
 where one of them is wider than 5 um, must be at least 5 um apart. The
 rule holds for power straps and rings too. The block holds no TopMetal2
-shape (``make check-no-topmetal2`` in the sign-off scripts of R15), so
+shape (``make check-no-topmetal2`` in the sign-off scripts of R16), so
 the rule depends on the chip's wiring alone.
 
 4 Clocks
@@ -227,30 +228,30 @@ synchronized inside the block. The clocks are listed below.
 The setup uncertainty is 3% of each period and the hold uncertainty is
 50 ps. The insertion delay of each tree, from the port to the earliest
 and the latest register clock pin, latches included, is given below as
-the model of R15 states it. The figures are the rising-edge values of
+the model of R16 states it. The figures are the rising-edge values of
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``func`` models, which are the same in ``bist``. They are nominal,
 without derates, and count from the pin with the slew that the hand-off
 SDC lists for it, without the delay of a driving cell. The table is
 printed by ``scripts/integration_tables.py`` from the Liberty views of
-R15.
+R16.
 
-.. table:: Clock insertion delay of R15 (ns, model arcs)
+.. table:: Clock insertion delay of R16 (ns, model arcs)
 
    ==============  ================  ================
    Clock           Slow, min-max     Fast, min-max
    ==============  ================  ================
-   ``clk_core``    0.904 to 2.486    0.417 to 1.162
-   ``clk_link``    1.744 to 3.221    0.764 to 1.506
-   ``clk_reg``     0.999 to 1.151    0.439 to 0.493
+   ``clk_core``    0.904 to 2.504    0.417 to 1.167
+   ``clk_link``    1.744 to 3.230    0.764 to 1.512
+   ``clk_reg``     0.999 to 1.151    0.440 to 0.494
    ``clk_test``    0.358 to 0.358    0.155 to 0.157
    ==============  ================  ================
 
 The clock tree check of the sign-off scripts reads the same pins on the
 routed database with the project SDC, which places ``sg13g2_buf_4`` and
 20 fF at every input and derates the clock paths by 5%. Its latest
-``clk_core`` arrival on R15 at slow, 2.714 ns at
-``g_chip[12].u_fifo_reader.match_frame[1]``, is the model's 2.486 ns
+``clk_core`` arrival on R16 at slow, 2.733 ns at
+``g_chip[12].u_fifo_reader.match_frame[1]``, is the model's 2.504 ns
 with about 0.10 ns of that driving cell, both taken 5% late. An OpenSTA
 session on R13's views with the ``func`` slow hand-off SDC gave
 2.59 ns without derates for that pin with the driving cell and port
@@ -260,7 +261,7 @@ adds the delay of its own clock driver to the model's arcs.
 The model also counts the lockup latches, which the clock tree check
 leaves out. The same session on R8's views puts R8's latest ``clk_core``
 pin at the lockup latch ``scan_lockup_10_1`` (3.84 ns at slow), while
-the latest pin of R13 and of R15 is a flip-flop.
+the latest pin of R13, R15 and R16 is a flip-flop.
 
 5 Port timing
 =============
@@ -304,26 +305,26 @@ the maximum delays and early for the minimum delays. It is added to each
 input delay and taken off each output delay on that clock, since the
 chip's capture edge comes that much later, and the delays carry
 ``-source_latency_included``, so the timer adds no latency of its own.
-The arrivals of R15 are listed below, from the headers of its hand-off
+The arrivals of R16 are listed below, from the headers of its hand-off
 SDC files in every mode, as ``scripts/integration_tables.py`` prints
 them. The east ports count from the port and have none.
 
-.. table:: Clock arrival at the port registers of R15 (ns, late / early, with 5% derates)
+.. table:: Clock arrival at the port registers of R16 (ns, late / early, with 5% derates)
 
    ================  ===============  ===============  ========================
    Clock             Slow             Fast             Modes
    ================  ===============  ===============  ========================
-   ``clk_link``      2.731 / 2.470    1.248 / 1.127    ``func``, ``bist``
-   ``clk_reg``       1.231 / 1.110    0.510 / 0.460    ``func``, ``bist``
+   ``clk_link``      2.732 / 2.471    1.248 / 1.129    ``func``, ``bist``
+   ``clk_reg``       1.233 / 1.111    0.510 / 0.460    ``func``, ``bist``
    ``clk_test``      0.454 / 0.411    0.193 / 0.175    every mode
-   ``clk_shift0``    3.953 / 3.571    1.751 / 1.583    ``capture``, ``shift``
-   ``clk_shift1``    3.948 / 3.566    1.739 / 1.572    ``capture``, ``shift``
-   ``clk_shift2``    3.958 / 3.573    1.709 / 1.545    ``capture``, ``shift``
-   ``clk_shift3``    4.011 / 3.627    1.753 / 1.584    ``capture``, ``shift``
-   ``clk_shift0``    1.350 / 1.221    0.569 / 0.515    ``func``, ``bist``
-   ``clk_shift1``    1.380 / 1.249    0.572 / 0.517    ``func``, ``bist``
-   ``clk_shift2``    1.158 / 1.047    0.490 / 0.443    ``func``, ``bist``
-   ``clk_shift3``    1.168 / 1.057    0.493 / 0.446    ``func``, ``bist``
+   ``clk_shift0``    3.950 / 3.564    1.749 / 1.581    ``capture``, ``shift``
+   ``clk_shift1``    3.956 / 3.570    1.741 / 1.573    ``capture``, ``shift``
+   ``clk_shift2``    3.957 / 3.571    1.708 / 1.545    ``capture``, ``shift``
+   ``clk_shift3``    4.017 / 3.630    1.755 / 1.585    ``capture``, ``shift``
+   ``clk_shift0``    1.347 / 1.219    0.568 / 0.514    ``func``, ``bist``
+   ``clk_shift1``    1.387 / 1.254    0.574 / 0.519    ``func``, ``bist``
+   ``clk_shift2``    1.156 / 1.046    0.489 / 0.443    ``func``, ``bist``
+   ``clk_shift3``    1.173 / 1.061    0.495 / 0.448    ``func``, ``bist``
    ================  ===============  ===============  ========================
 
 In the functional modes the shift clocks stand still. No scan flip-flop
@@ -382,18 +383,18 @@ of every port with the block's own. The block's slack comes from the
 routed database with the same SDC, corner and SPEF, without the common
 clock path credit, which the model cannot give. A port whose block path
 is clocked and that has no arc in the model fails, and so does a
-difference of more than 50 ps. The results of R15, the layout of release
-1.2, are listed below (``runs/views.rst``, section 8).
+difference of more than 50 ps. The results of R16, the layout of release
+1.2, are listed below (``runs/views.rst``, section 9).
 
-.. table:: Read-back of the R15 views (make views-check)
+.. table:: Read-back of the R16 views (make views-check)
 
    ===========  ======  ==========  ==========  ========  ========
    Mode         Corner  Pairs       Largest     Failures  Result
                         compared    difference
    ===========  ======  ==========  ==========  ========  ========
-   ``func``     slow    996         +0.015 ns   0         passed
+   ``func``     slow    996         +0.014 ns   0         passed
    ``func``     fast    996         +0.004 ns   0         passed
-   ``bist``     slow    996         +0.015 ns   0         passed
+   ``bist``     slow    996         +0.014 ns   0         passed
    ``bist``     fast    996         +0.004 ns   0         passed
    ``capture``  slow    1064        +0.038 ns   0         passed
    ``capture``  fast    1064        -0.038 ns   0         passed
@@ -403,18 +404,19 @@ difference of more than 50 ps. The results of R15, the layout of release
 
 The scan-mode models keep the tree below each shift clock driver with
 its parasitics and take one divider delay only for the path from
-``clk_test`` to the driver (``runs/views.rst``, section 3). On R13 and
-R15 the largest difference in ``capture`` and ``shift`` is 38 ps at both
-corners, against 28 ps on R8. The check prints only the largest
-difference, and the ports that give it on R13 and R15 were not traced. On R8
+``clk_test`` to the driver (``runs/views.rst``, section 3). On R13, R15
+and R16 the largest difference in ``capture`` and ``shift`` is 38 ps at
+both corners, against 28 ps on R8. The check prints only the largest
+difference, and the ports that give it on R13, R15 and R16 were not
+traced. On R8
 they were ``rst_core_n`` and ``scan_en``, and every other port of
 ``capture`` was within 20 ps at slow. The 79 ports of group 0 that the
 scan-mode models of release 1.0 clocked late on R7 (section 9) read back
-within the tolerance on R8, R13 and R15.
+within the tolerance on R8, R13, R15 and R16.
 
 The check also requires antenna data on every signal pin of the LEF, a
 gate area on each input and a diffusion area above 0 on each output
-(section 2.3). On R15 every mode and corner session found 557 of 557
+(section 2.3). On R16 every mode and corner session found 557 of 557
 signal pins with their antenna data, 18 of them inputs with a gate area
 of 0. ``make views-cases`` shows the check failing on a LEF with the pin
 ``link_pause[3]`` removed (``tests/cases/views_pin_removed.sed``) and on
@@ -425,8 +427,8 @@ The check also prints, unjudged, each port's slack with the hand-off SDC
 against its slack with the project SDC on the same routed database, for
 the ports without an exception. The hand-off side is taken without the
 common clock path credit, as above. In ``func`` and ``bist`` the two agree
-to within 0.001 ns on R15. On the shift clocks the hand-off SDC reads up
-to 0.131 ns lower at slow and 0.054 ns lower at fast on R15, and never
+to within 0.001 ns on R16. On the shift clocks the hand-off SDC reads up
+to 0.132 ns lower at slow and 0.054 ns lower at fast on R16, and never
 higher, because the project SDC's reference registers earn the credit.
 
 The port slack of R13 itself, with the project SDC, is met at every
@@ -478,13 +480,13 @@ Every flip-flop outside the shift clock divider is a scan flip-flop, on
 sixteen chains in four groups. Group ``g`` holds chains ``4g`` to ``4g+3``
 and shifts on ``clk_shift<g>``, a quarter period after group ``g-1``, so
 that not every flip-flop switches on one edge. A lockup latch sits where
-a chain passes from one clock sub-tree to another. The chains of R15 are
+a chain passes from one clock sub-tree to another. The chains of R16 are
 listed below, as ``scripts/integration_tables.py`` prints them from
 ``jerboa_fa.scan.json``, which names every element in shift order.
-``make scan-description`` wrote that file from R15's routed database, and
+``make scan-description`` wrote that file from R16's routed database, and
 it is R8's description byte for byte.
 
-.. table:: Scan groups of R15
+.. table:: Scan groups of R16
 
    =======  ================  ==========  ============  ====================  =========
    Group    Clock             Chains      Flip-flops    Chain lengths         Lockups
@@ -525,8 +527,8 @@ from it. The sequence is as follows.
 ``scan_en`` and ``scan_in`` are timed at 50% and ``scan_out`` at 40% of the
 shift period against the group's own clock. ``make check-scan-shift-sim``
 shifts a random pattern through all sixteen chains of the final netlist
-of R15 in this way and finds each chain's described length (16 of 16,
-in the sign-off scripts of R15).
+of R16 in this way and finds each chain's described length (16 of 16,
+in the sign-off scripts of R16).
 
 8 Memory BIST
 =============
@@ -559,9 +561,9 @@ The procedure is as follows.
 After BIST every chip resynchronizes and the aligner acquires, so the
 streams start again with line 0 of a new frame. A start while BIST runs,
 or while the core domain is in reset, is ignored. DONE is cleared by the
-next start and by a core reset. On the final netlist of R15 the sign-off's
+next start and by a core reset. On the final netlist of R16 the sign-off's
 ``gatesim`` check passed the testbench's ``bist`` and ``bist_late`` tests
-in four runs each, and the other ten tests too (the release run on R15,
+in four runs each, and the other ten tests too (the release run on R16,
 48 of 48 runs on the final netlist).
 
 9 Open items
@@ -569,22 +571,22 @@ in four runs each, and the other ten tests too (the release run on R15,
 
 The following items are open for the chip.
 
-- R15, the layout of release 1.2, passes the release run on the
-  sustained workload and the sign-off run on the shift workload, and
-  every project script (``runs/signoff.rst``, section 24). Its setup
-  margin at slow is +0.341 ns in ``func`` and ``bist``, and its hold
-  margin at fast +0.0959 ns, 0.002 ns under release 1.1's (R8), at
-  chip 3's FIFO SRAM data input ``A_DIN[31]``.
+- R16, the layout of release 1.2, passes the release run and
+  ``make signoff``'s run on the sustained workload, the sign-off run on
+  the shift workload, and every project script (``runs/signoff.rst``,
+  section 25). Its setup margin at slow is +0.304 ns in ``func`` and
+  ``bist``, and its hold margin at fast +0.1077 ns, both over release
+  1.1's (R8: +0.298 and +0.098 ns).
 - The clock distribution is designed from the floorplan
   (``doc/spec.rst``, sections 9.3 to 9.5), with the ``clk_core`` pin
-  where it stands. The shift clocks of R15 carry delay cells ahead of
-  each sub-tree multiplexer's shift input, set on R13's and R15's
+  where it stands. The shift clocks of R16 carry delay cells ahead of
+  each sub-tree multiplexer's shift input, set on R13's and R16's
   extractions, and a few registers carry delay cells ahead of their
-  clock pins, so the scan modes' latencies in the views are R15's own, and the chip
+  clock pins, so the scan modes' latencies in the views are R16's own, and the chip
   must time the scan modes with them (section 5).
 - The kit's extra DRC rules have not run to their end on any layout. On
-  R15 the main rules and parts 1, 2, 3 and 5 are clean, and parts 0 and
-  4 were stopped after 4,270 s. On R9, whose layout is R8's, the main rules and
+  R16 the main rules and parts 0, 1, 2, 3 and 5 are clean, and the
+  latch-up part 4 was still running at 13,400 s. On R9, whose layout is R8's, the main rules and
   five of the six extra parts are clean, and the latch-up part had not
   finished after 20,400 s (``doc/signoff.rst``).
 - The scan-mode models of release 1.0 (R7) clock 79 group 0 ports up to
@@ -605,5 +607,5 @@ The following items are open for the chip.
 - A stricter copy of the kit's antenna deck, which takes a net as
   protected only by a diode, flagged six gates of R8 at ratios of 200.1
   to 220.7 against 200. The route and ECO stages now repair to that
-  reading, and the deck reports no item on R13's or R15's GDS
+  reading, and the deck reports no item on R13's, R15's or R16's GDS
   (``doc/signoff.rst``).

@@ -731,7 +731,8 @@ under it.
    ============================================  ============  ================
 
 Routed, R13's latest ``clk_core`` pin arrives at 2.719 ns at slow
-and R15's at 2.714 ns (``g_chip[12].u_fifo_reader.match_frame[1]``);
+R15's at 2.714 ns and R16's at 2.733 ns
+(``g_chip[12].u_fifo_reader.match_frame[1]``);
 its levels were not read one by one.
 
 The skew budget within a group is below. On R12, routed from C37's
@@ -766,12 +767,14 @@ target and only adds delay, so a need under its smallest step of
 0.16 ns (0.21 ns with the aim of 0.05 ns under the need) stays, and R13's
 middles lie up to 0.188 ns before the latest.
 
-Layout R15, the layout of release 1.2, has R13's clock and route stages
-and adds the ECO stage's delay cells ahead of the clock pins of a few
-setup endpoints (section 12.9). Its skews within the groups are 0.400,
-0.477, 0.263 and 0.448 ns at slow and 0.196, 0.216, 0.186 and 0.201 ns
-at fast, with the latest ``clk_core`` pin at 2.714 ns (``runs/cts.rst``,
-section 17.6).
+Layouts R15 and R16 have R13's clock and route stages and add the ECO
+stage's delay cells ahead of the clock pins of a few setup endpoints
+(section 12.9). R15's skews within the groups are 0.400, 0.477, 0.263
+and 0.448 ns at slow and 0.196, 0.216, 0.186 and 0.201 ns at fast, with
+the latest ``clk_core`` pin at 2.714 ns (``runs/cts.rst``, section
+17.6). R16, the layout of release 1.2, reads 0.406, 0.478, 0.272 and
+0.450 ns at slow and 0.199, 0.217, 0.185 and 0.202 ns at fast, with the
+latest ``clk_core`` pin at 2.733 ns (``runs/cts.rst``, section 17.7).
 
 10 Floorplan and power
 ======================

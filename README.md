@@ -8,55 +8,55 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Layout R15 after routing](runs/layout_routed.png)
+![Layout R16 after routing](runs/layout_routed.png)
 
-Layout R15, drawn by `make layout-image` from its final database. The
+Layout R16, drawn by `make layout-image` from its final database. The
 sixteen SRAMs are shown with their keep-outs, the cells are shaded by
 density in the colour of their unit, and the straps of the grid are
 dotted by layer. The signal wiring is left out.
 
 ## Status
 
-**Release 1.2 is layout R15 (flow of commit 51ab244). `signoff` gives
-SIGNOFF PASS on the shift workload and, in the release run, on the
-sustained workload; every project script passes, `make check-clock-tree`
-included. Setup is +0.341 ns at slow and hold +0.0959 ns at fast, against
-+0.298 and +0.098 ns on release 1.1 (R8), so the hold margin is 0.002 ns
-under R8's.**
+**Release 1.2 is layout R16 (flow of commit ab49602). `signoff` gives
+SIGNOFF PASS on the sustained workload, in `make signoff`'s workload run
+and in the release run, and on the shift workload; every project script
+passes, `make check-clock-tree` included. Setup is +0.304 ns at slow and
+hold +0.1077 ns at fast, against +0.298 and +0.098 ns on release 1.1
+(R8).**
 
-R15 was built by `make flow THREADS=8` in a clone of commit 51ab244
+R16 was built by `make flow THREADS=8` in a clone of commit ab49602
 whose build folder held the stages of R13 up to the route stage, so that
 its ECO, final and GDS stages ran and every earlier stage was reused by
 its hash; R13 itself was built from an empty build folder
-(`runs/route.rst`, sections 24 and 25). `make signoff THREADS=8
-SHIFT_THREADS=4` then ran the sign-off runs and the scripts. Its
-workload run was stopped by the machine running out of memory, beside
-the shift run, R15's extra DRC rules and a KLayout antenna run, and
-`make signoff` ended with `make signoff failed: signoff-workload`; a
-second start of it was stopped to make room for the release run, so
-R15 has no `--record` row of its own for the sustained workload in
-`runs/signoff.csv`. The shift workload's run ended with
+(`runs/route.rst`, sections 24 to 26). The steps of `make signoff` were
+then run in that clone one after the other, with the kit's extra DRC
+rules beside them: the workload run ended with
+
+    SIGNOFF PASS jerboa_fa-workload: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote R16's row of `runs/signoff.csv`, the scripts ended with
+`SIGN-OFF SCRIPTS PASSED`, and the shift workload's run ended with
 
     SIGNOFF PASS jerboa_fa-shift_random: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and the scripts with `SIGN-OFF SCRIPTS PASSED`. The release run,
-`signoff run signoff/jerboa_fa.toml --release -j 8` on R15's flow folder
-from a fresh clone of commit 04029f3, ended after 4,350 s with
+The release run, `signoff run signoff/jerboa_fa.toml --release -j 8` on
+R16's flow folder from a fresh clone of commit 7b6271a, ended after
+4,592 s with
 
     SIGNOFF PASS jerboa_fa-workload: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 (its `record` check compares the figures with R13's row of
-`runs/signoff.csv`; `runs/signoff.rst`, section 24).
+`runs/signoff.csv`; `runs/signoff.rst`, section 25).
 
 The clock distribution is designed from the floorplan (`doc/spec.rst`,
 sections 9.3 to 9.5): an inverter trunk from the `clk_core` pin to the
 centre, half and column nodes of each channel, shift clock trees of the
 same plan from the divider, regional roots for the core common and BIST
 sub-trees, a leaf balance inside each sub-tree in the clock stage, and a
-shift balance on the extracted parasitics in each ECO round. On R15 the
-core insertion is 2.714 ns at slow against 3.0 ns, and the skew within
-the shift groups is 0.400, 0.477, 0.263 and 0.448 ns at slow and 0.186
-to 0.216 ns at fast against 0.6 ns (`runs/cts.rst`, section 17.6).
+shift balance on the extracted parasitics in each ECO round. On R16 the
+core insertion is 2.733 ns at slow against 3.0 ns, and the skew within
+the shift groups is 0.406, 0.478, 0.272 and 0.450 ns at slow and 0.185
+to 0.217 ns at fast against 0.6 ns (`runs/cts.rst`, section 17.6).
 Release 1.1 (R8) missed both, at 3.77 ns and up to 1.60 ns.
 
 R13, built from an empty build folder and released first as 1.2, had a
@@ -66,51 +66,52 @@ branches of `clk_core` and captured on early ones. The ECO stage now
 reads setup on the extraction ahead of its sizing and puts delay cells
 ahead of the clock pins of such endpoints, within the room of the paths
 that their registers launch, the latest `clk_core` register and the
-shift group's range (`runs/route.rst`, section 25).
+shift group's range (`runs/route.rst`, section 25). R15, released next
+as 1.2, read hold at +0.0959 ns at fast, 0.002 ns under R8's, at an SRAM
+data input that neither ECO round had read under its margin of 0.10 ns;
+R16 is R15's flow with that margin at 0.11 ns (`runs/route.rst`,
+section 26).
 
 Open:
 
-- Hold at fast is +0.0959 ns, on chip 3's FIFO SRAM data input
-  `A_DIN[31]` from its link lane, 0.002 ns under R8's +0.098 ns and
-  0.004 ns under R13's. The ECO stage repairs hold to 0.10 ns in its own
-  reading, which the extraction read a few picoseconds lower at this
-  pin. Setup at +0.341 ns is over R8's.
-- The kit's extra DRC rules have not run to their end on any layout. On
-  R15 the main rules and parts 1, 2, 3 and 5 ended with no violation,
-  and parts 0 and 4 were stopped after 4,270 s to give the memory to the
-  release run. On R9 (release 1.1's layout) part 0 ended clean after
-  14,726 s and the latch-up part 4 was still running at 20,400 s
-  (`doc/signoff.rst`).
-- R15 has no `--record` row of its own for the sustained workload
-  (above).
-- The stricter copy of the kit's antenna deck reports no item on R15's
-  GDS (1,598 s); it flagged six gates of R8.
+- The kit's extra DRC rules have not run to their end on any layout.
+  On R16 the main rules and parts 0, 1, 2, 3 and 5 ended with no
+  violation (part 0 after 12,108 s), and the latch-up part 4 was still
+  running at 13,400 s when these records were written. On R9 (release
+  1.1's layout) part 4 was still running at 20,400 s (`doc/signoff.rst`).
+- The stricter copy of the kit's antenna deck reports no item on R16's
+  GDS (1,581 s); it flagged six gates of R8.
+- `make check-hold-buffers` left the ECO stage's `sg13g2_buf_1` hold
+  cells out of its count and took in the clock tree's delay cells up to
+  commit ab49602, so the figures of earlier layouts under-count: R15,
+  given as 2.01%, reads 2.37% with the present script
+  (`doc/signoff.rst`, section 1).
 
-| Target | Limit | Measured on R15 (release 1.2) | Run |
+| Target | Limit | Measured on R16 (release 1.2) | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R15 release run |
-| Setup, every mode, slow | 0 or more | +0.341 ns (`func`, `bist`), +1.244 ns (`capture`, `shift`) | signoff slack, R15 release run |
-| Hold, every mode, slow, typical and fast | 0 or more | +0.0959 ns at fast (R8: +0.098 ns) | signoff slack, R15 release run |
-| Core insertion delay, slow | 3.0 ns or less | 2.714 ns (mean 2.145 ns) | `make check-clock-tree`, R15 |
-| Skew within each shift group | 0.6 ns or less | 0.400, 0.477, 0.263 and 0.448 ns at slow; 0.196, 0.216, 0.186 and 0.201 ns at fast | `make check-clock-tree`, R15 |
-| East port registers, insertion at slow | about 1.5 ns (plan) | 1.332 ns mean | `make check-clock-tree`, R15 |
-| Clock pin slew, port register spread | 150 ps, 1.5625 ns (`clk_link`) and 1.2 ns (`clk_reg`) | 136.4 ps; 0.591 and 0.055 ns | signoff clocks, R15 release run |
-| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R15 release run |
-| Hold buffers | under 10% of cell area | 2.01% (1,492 cells) | `make check-hold-buffers`, R15 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.63 mW on `test=workload`, 0.36% at 49.97 mW on `test=shift_random` | signoff ir, R15, release run and `shift_random` run |
-| FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R15 |
-| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.46%) | `make check-utilization`, R15 |
-| No TopMetal2 | none | none | `make check-no-topmetal2`, R15 |
-| Global route overflow | none | 0 | R13 flow (R15 has R13's global route) |
-| Routing and antenna violations | none | 0 and 0 | R15 flow; signoff routing and antenna, R15 release run |
-| Antenna ratio, stricter copy of the kit's deck | 200 | no item | KLayout on R15's GDS (`doc/signoff.rst`) |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R15: main rules and parts 1, 2, 3 and 5 clean, parts 0 and 4 stopped at 4,270 s (on R9: part 0 clean, part 4 unfinished at 20,400 s) | signoff lvs and drc, R15 release run; `make signoff-drc-extra`, R15 and R9 |
-| BIST in gate-level simulation | passes | passes, `bist` and `bist_late` among the twelve tests, from four starts each | signoff gatesim, R15 release run |
-| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R15 |
-| Control outputs known after reset | no X | none | `make check-four-state-sim`, R15 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 in control) | signoff mutants, R15 release run |
-| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R15 release run |
-| Views read back against the block's port slack | within 50 ps | every mode and corner, largest 38 ps (`capture` and `shift`) | `make views-check`, R15 |
+| Throughput of the sustained workload | 2,600 pixels per 1,000 core cycles | 2,615 | bench `test=workload`, R16 release run |
+| Setup, every mode, slow | 0 or more | +0.304 ns (`func`, `bist`), +1.191 ns (`capture`, `shift`) | signoff slack, R16 release run |
+| Hold, every mode, slow, typical and fast | 0 or more | +0.1077 ns at fast (R8: +0.098 ns) | signoff slack, R16 release run |
+| Core insertion delay, slow | 3.0 ns or less | 2.733 ns (mean 2.150 ns) | `make check-clock-tree`, R16 |
+| Skew within each shift group | 0.6 ns or less | 0.406, 0.478, 0.272 and 0.450 ns at slow; 0.199, 0.217, 0.185 and 0.202 ns at fast | `make check-clock-tree`, R16 |
+| East port registers, insertion at slow | about 1.5 ns (plan) | 1.332 ns mean | `make check-clock-tree`, R16 |
+| Clock pin slew, port register spread | 150 ps, 1.5625 ns (`clk_link`) and 1.2 ns (`clk_reg`) | 136.2 ps; 0.598 and 0.054 ns | signoff clocks, R16 release run |
+| Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R16 release run |
+| Hold buffers | under 10% of cell area | 2.70% (2,661 cells) | `make check-hold-buffers` of commit 7ce26a5, R16 |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.64 mW on `test=workload`, 0.36% at 49.98 mW on `test=shift_random` | signoff ir, R16, release run and `shift_random` run |
+| FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R16 |
+| Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.52%) | `make check-utilization`, R16 |
+| No TopMetal2 | none | none | `make check-no-topmetal2`, R16 |
+| Global route overflow | none | 0 | R13 flow (R16 has R13's global route) |
+| Routing and antenna violations | none | 0 and 0 | R16 flow; signoff routing and antenna, R16 release run |
+| Antenna ratio, stricter copy of the kit's deck | 200 | no item | KLayout on R16's GDS (`doc/signoff.rst`) |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R16: main rules and parts 0, 1, 2, 3 and 5 clean, part 4 running at 13,400 s (on R9: unfinished at 20,400 s) | signoff lvs and drc, R16 release run; extra rules on R16 and R9 |
+| BIST in gate-level simulation | passes | passes, `bist` and `bist_late` among the twelve tests, from four starts each | signoff gatesim, R16 release run |
+| Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R16 |
+| Control outputs known after reset | no X | none | `make check-four-state-sim`, R16 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 (survivors 1, the tag queue's `read_held` distance, and 12 and 15, dropped resets; 106 in control) | signoff mutants, R16 release run |
+| Coverage | 90% of lines and branches | 99.29% and 98.57% | signoff coverage, R16 release run |
+| Views read back against the block's port slack | within 50 ps | every mode and corner, largest 38 ps (`capture` and `shift`) | `make views-check`, R16 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
 `.ci/run` with an empty HOME passed on commit 933c896 in a fresh clone

@@ -56,7 +56,7 @@ sub-trees, a leaf balance inside each sub-tree in the clock stage, and a
 shift balance on the extracted parasitics in each ECO round. On R16 the
 core insertion is 2.733 ns at slow against 3.0 ns, and the skew within
 the shift groups is 0.406, 0.478, 0.272 and 0.450 ns at slow and 0.185
-to 0.217 ns at fast against 0.6 ns (`runs/cts.rst`, section 17.6).
+to 0.217 ns at fast against 0.6 ns (`runs/cts.rst`, section 17.7).
 Release 1.1 (R8) missed both, at 3.77 ns and up to 1.60 ns.
 
 R13, built from an empty build folder and released first as 1.2, had a
@@ -114,12 +114,9 @@ Open:
 | Views read back against the block's port slack | within 50 ps | every mode and corner, largest 38 ps (`capture` and `shift`) | `make views-check`, R16 |
 | Cells at `TAG_DEPTH` 4 | about 30,000 | 29,980 (Yosys, flat) | `runs/synthesis.rst` section 4 |
 
-`.ci/run` with an empty HOME passed on commit 933c896 in a fresh clone
-(30 min 45 s, beside other runs). The commits after it change the clock
-tree and ECO stages, the clock input script and its bad inputs, add the
-integration notes' table script (`scripts/integration_tables.py`), and
-change run records and documents; the CI path (`make test`) ends at
-placement and runs none of them, and `.ci/run` was not run again here. Open items are listed in
+`.ci/run` with an empty HOME passed on commit 249478a in a fresh clone
+(1,766 s, beside R16's extra DRC rules); the commits after it change run
+records and documents only. Open items are listed in
 `signoff/pending`.
 The level is flat, so flat timing across a hierarchy does not apply.
 

@@ -586,7 +586,7 @@ The following items are open for the chip.
   must time the scan modes with them (section 5).
 - The kit's extra DRC rules have not run to their end on any layout. On
   R16 the main rules and parts 0, 1, 2, 3 and 5 are clean, and the
-  latch-up part 4 was still running at 13,400 s. On R9, whose layout is R8's, the main rules and
+  latch-up part 4 was still running at 22,500 s. On R9, whose layout is R8's, the main rules and
   five of the six extra parts are clean, and the latch-up part had not
   finished after 20,400 s (``doc/signoff.rst``).
 - The scan-mode models of release 1.0 (R7) clock 79 group 0 ports up to

@@ -38,7 +38,7 @@ listed below, as each part's report stood when the runs were stopped.
    part 1                      0, 1,135 s            0, 924 s              0, 1,052 s            0, 903 s              0, 1,106 s            0, 1,087 s
    part 2                      0, 1,171 s            0, 991 s              0, 1,068 s            0, 884 s              0, 1,118 s            0, 1,065 s
    part 3                      0, 1,090 s            0, 966 s              0, 1,163 s            0, 848 s              0, 949 s              0, 967 s
-   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s   stopped at 9,218 s    stopped at 4,270 s    running at 13,400 s
+   part 4 (LU.c, LU.c1)        stopped at 17,300 s   stopped at 5,500 s    running at 20,400 s   stopped at 9,218 s    stopped at 4,270 s    running at 22,500 s
    part 5                      0, 619 s              0, 553 s              0, 633 s              0, 500 s              0, 577 s              0, 585 s
    ==========================  ====================  ====================  ====================  ====================  ====================  ====================
 
@@ -62,8 +62,9 @@ signoff/jerboa_fa_drc_extra.toml -j 3 --only drc``, the command of
 4 started together at once, and the other parts one after the other
 beside them. Part 0 ended with no violation after 12,108 s, its first
 end since R9, and the main rules and parts 1, 2, 3 and 5 ended with none
-too. The latch-up part 4 was still running at 13,400 s, when these
-records were written, and the run gives no verdict without it.
+too. The latch-up part 4 was still running at 22,500 s, when these
+records were written, longer than on any layout before, and the run
+gives no verdict without it.
 
 The runs on R7 and R8 took four jobs. The run on R9 was started first in
 its session with nine jobs, one for each part, and the command still ran

@@ -77,7 +77,7 @@ Open:
 - The kit's extra DRC rules have not run to their end on any layout.
   On R16 the main rules and parts 0, 1, 2, 3 and 5 ended with no
   violation (part 0 after 12,108 s), and the latch-up part 4 was still
-  running at 13,400 s when these records were written. On R9 (release
+  running at 22,500 s when these records were written. On R9 (release
   1.1's layout) part 4 was still running at 20,400 s (`doc/signoff.rst`).
 - The stricter copy of the kit's antenna deck reports no item on R16's
   GDS (1,581 s); it flagged six gates of R8.
@@ -105,7 +105,7 @@ Open:
 | Global route overflow | none | 0 | R13 flow (R16 has R13's global route) |
 | Routing and antenna violations | none | 0 and 0 | R16 flow; signoff routing and antenna, R16 release run |
 | Antenna ratio, stricter copy of the kit's deck | 200 | no item | KLayout on R16's GDS (`doc/signoff.rst`) |
-| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R16: main rules and parts 0, 1, 2, 3 and 5 clean, part 4 running at 13,400 s (on R9: unfinished at 20,400 s) | signoff lvs and drc, R16 release run; extra rules on R16 and R9 |
+| LVS, DRC | clean | LVS passes; DRC main rules pass; extra rules on R16: main rules and parts 0, 1, 2, 3 and 5 clean, part 4 running at 22,500 s (on R9: unfinished at 20,400 s) | signoff lvs and drc, R16 release run; extra rules on R16 and R9 |
 | BIST in gate-level simulation | passes | passes, `bist` and `bist_late` among the twelve tests, from four starts each | signoff gatesim, R16 release run |
 | Scan chains shift their length | every chain | 16 of 16 | `make check-scan-shift-sim`, R16 |
 | Control outputs known after reset | no X | none | `make check-four-state-sim`, R16 |

@@ -79,13 +79,13 @@
       "+test=shift_random",
       "+test=basic",
       "+test=skew",
-      "+test=errors",
+      "+test=errors+crc_depth",
       "+test=pause",
-      "+test=backpressure",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=backpressure+pause_stall",
+      "+test=resets+link_reset_tags +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+12",
       "+test=bist",
-      "+test=bist_late",
+      "+test=bist_late+acquire_skew",
       "+test=registers +verilator+rand+reset+2 +verilator+seed+13"
     ],
     "timescale": "1ns/1ps"

@@ -538,38 +538,11 @@ module jfa_tb;
     return header_code == ((format_of(control) == 3) ? 0 : format_of(control));
   endfunction
 
-  // A chip whose tag queue may be full forces a release (MATCH_FULL), so
-  // chips still within the time-out can then be missing.
-  function automatic logic [15:0] queue_full_possible(int frame, int line, real header_ns);
-    logic [15:0] full;
-    full = 16'h0000;
-    for (int chip = 0; chip < CHIPS; chip++) begin
-      int count, f, l;
-      count = 0;
-      f     = frame;
-      l     = line;
-      for (int k = 0; k < TAG_DEPTH; k++) begin
-        packet_record_t record;
-        if (find_packet(chip, f, l, record))
-          if (record.status != SENT_LOST && record.end_ns < header_ns)
-            count++;
-        l = l + 1;
-        if (l == LINE_PIXELS) begin
-          l = 0;
-          f = (f + 1) & 16'hFFFF;
-        end
-      end
-      full[chip] = (count >= TAG_DEPTH);
-    end
-    return full;
-  endfunction
-
   // Configuration, missing mask and presence of one row of a released line.
   function automatic void check_line(int row, int frame, int line, int code, bit with_frame,
                                      logic [7:0] enabled, logic [7:0] missing, real header_ns);
     real         low_ns, first_ns;
     bit          format_ok, enabled_ok;
-    logic [15:0] full;
     logic [15:0] enabled_all, enabled_any;
     int          timeout_min;
     string       where;
@@ -581,7 +554,6 @@ module jfa_tb;
     enabled_all = 16'hFFFF;
     enabled_any = 16'h0000;
     timeout_min = 32'h7FFFFFFF;
-    full        = queue_full_possible(frame, line, header_ns);
     for (int k = 0; k < config_history.size(); k++) begin
       if (config_history[k].begin_ns > header_ns)
         continue;
@@ -608,7 +580,7 @@ module jfa_tb;
       chip  = ROW_CHIPS * row + k;
       known = find_packet(chip, frame, line, record);
       if (missing[k]) begin
-        if (enabled_all[chip] && !uncertain[chip] && (full == 16'h0000 || full[chip]) && known &&
+        if (enabled_all[chip] && !uncertain[chip] && known &&
             record.status == SENT_GOOD && record.end_ns > clear_ns[chip] && record.end_ns <= header_ns - MARGIN_NS &&
             record.end_ns <= first_ns + timeout_min * core_period - MARGIN_NS)
           fail($sformatf("%s: chip %0d is missing, though its packet ended at %0.3f us, %0.3f us after the first, header at %0.3f us, TIMEOUT %0d",
@@ -1342,14 +1314,9 @@ module jfa_tb;
     end
   endtask
 
-  // Where a full tag queue may have forced the release, chips that were
-  // still on their way can be missing too, so only the listed missing
-  // chips are held to.
   function automatic void expect_line(int frame, int line, logic [15:0] missing, logic [15:0] care, string what);
     int i;
     i = entry_of(frame, line);
-    if (i >= 0 && queue_full_possible(frame, line, line_log[i].first_ns[0]) != 16'h0000)
-      care = care & missing;
     if (i < 0)
       fail($sformatf("%s: line %h/%0d was not sent", what, frame, line));
     else if ((line_log[i].missing & care) != (missing & care)) begin
@@ -1460,16 +1427,71 @@ module jfa_tb;
     $finish;
   endtask
 
+  // A run names one test or several joined by '+'. Each test after the
+  // first starts from a reset of every domain.
+  string test_list[$];
+
+  function automatic void split_tests(string names);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        if (i > start)
+          test_list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin : watchdog
     #(1.0);
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: test %s did not finish within %0.0f us", test_name, watchdog_us));
+    #(watchdog_us * 1000.0 * ((test_list.size() > 1) ? test_list.size() : 1));
+    fail($sformatf("watchdog: test %s did not finish within %0.0f us per test", test_name, watchdog_us));
     finish_run();
   end
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":        test_workload();
+      "shift_random":    test_shift_random();
+      "basic":           test_basic();
+      "skew":            test_skew();
+      "errors":          test_errors();
+      "pause":           test_pause();
+      "backpressure":    test_backpressure();
+      "resets":          test_resets();
+      "reset_sweep":     test_reset_sweep();
+      "bist":            test_bist();
+      "bist_late":       test_bist_late();
+      "registers":       test_registers();
+      "pause_stall":     test_pause_stall();
+      "crc_depth":       test_crc_depth();
+      "acquire_skew":    test_acquire_skew();
+      "link_reset_tags": test_link_reset_tags();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // The transmitters stop, every domain is reset together and the
+  // bench forgets the lines sent so far.
+  task automatic restart_run(input string name);
+    note($sformatf("test %s", name));
+    flush_queues();
+    tready_mode      = '{TREADY_ALWAYS, TREADY_ALWAYS};
+    hold_after_tlast = '{1'b0, 1'b0};
+    wait_lanes_idle(60.0, name);
+    pulse_resets(1'b1, 1'b1, 1'b1, CORE_RESET_NS, LINK_RESET_NS, REG_RESET_NS);
+    flush_queues();
+    foreach (line_log[i])
+      line_log[i].lost = 1'b1;
+    for (int lane = 0; lane < CHIPS; lane++)
+      sent[lane].delete();
+    wait_open(20.0, name);
+  endtask
 
   initial begin : main
     config_t defaults;
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     random_state = mix32(seed ^ 32'h9E3779B9) | 32'h1;
@@ -1569,21 +1591,13 @@ module jfa_tb;
     stream_checks_on = 1'b1;
     wait_open(20.0, "power-up");
 
-    case (test_name)
-      "workload":     test_workload();
-      "shift_random": test_shift_random();
-      "basic":        test_basic();
-      "skew":         test_skew();
-      "errors":       test_errors();
-      "pause":        test_pause();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "reset_sweep":  test_reset_sweep();
-      "bist":         test_bist();
-      "bist_late":    test_bist_late();
-      "registers":    test_registers();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_list.size() == 0)
+      fail("no test named");
+    foreach (test_list[i]) begin
+      if (i > 0)
+        restart_run(test_list[i]);
+      run_test(test_list[i]);
+    end
     finish_run();
   end
 

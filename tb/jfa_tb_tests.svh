@@ -1869,3 +1869,258 @@
                        SWEEP_CHIPS[k], present_trials[k], first_present_ns[k], missing_trials[k], first_missing_ns[k]));
     expect_counters("chips disabled while matched", released_count, 0, missing_count, TRIALS * SWEEP_CHIP_COUNT, 0, 0, 0);
   endtask
+
+  // ==================================================================
+  // One stream held with PAUSE_THRESHOLD at 385
+  // ==================================================================
+
+  // The threshold lets a FIFO take a fourth line, and axis0 is held for
+  // 15,000 to 30,000 core cycles while lines 3 and 4 sit in merge lane 0.
+  // Every chip is paused behind them, row 0 with full FIFOs. When tready
+  // rises the chips of row 0 free their slots last, and every line must
+  // still wait for them, since a paused chip loses no line.
+  task automatic test_pause_stall();
+    skew_t skew;
+    int    frame, hold_cycles;
+    real   deadline;
+    frame       = 16'h7F26;
+    skew        = random_skew(0, 3);
+    hold_cycles = 15000 + random_below(15001);
+    reg_write_value(PAUSE_THRESHOLD, 385);
+    void'(schedule_lines(ALL_LANES, frame - 1, 254, 16, base_now(4), FULL_RATE, skew));
+
+    // axis0 is held after the last word of line 2
+    wait_line(frame, 1, 80.0, "pause stall");
+    hold_after_tlast[0] = 1'b1;
+    deadline = $realtime + 40000.0;
+    while (hold_after_tlast[0] && $realtime < deadline)
+      @(posedge clk_core);
+    if (hold_after_tlast[0])
+      fail("pause stall: line 2 did not end on axis0");
+    note($sformatf("pause stall: axis0_tready held low for %0d core cycles", hold_cycles));
+    repeat (hold_cycles)
+      @(posedge clk_core);
+    tready_mode[0] = TREADY_ALWAYS;
+
+    wait_line(frame, 13, 400.0, "pause stall");
+    wait_lanes_idle(10.0, "pause stall");
+    for (int line = 0; line < 14; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "pause stall");
+    expect_no_line(frame - 1, 254, "pause stall");
+    expect_no_line(frame - 1, 255, "pause stall");
+    expect_counters("pause stall", released_count, 0, 0, 0, -1, 0, 0);
+  endtask
+
+  // ==================================================================
+  // CRC errors on one chip at every tag depth
+  // ==================================================================
+
+  // Chip 2 sends lines 11 and 12 with one pixel bit flipped. It is missing
+  // from those two lines and sends line 13 ahead of the other chips, whose
+  // queues are full at TAG_DEPTH 2. Line 13 must still wait for them.
+  task automatic test_crc_depth();
+    skew_t skew;
+    int    frame;
+    frame = 16'h1358;
+    skew  = random_skew(0, 2);
+    void'(schedule_lines(ALL_LANES, frame, 0, 16, base_now(4), FULL_RATE, skew));
+    set_fault(2, frame, 11, FAULT_FLIP, 16 * (HEADER_WORDS + random_below(LINE_PIXELS)) + random_below(16));
+    set_fault(2, frame, 12, FAULT_FLIP, 16 * (HEADER_WORDS + random_below(LINE_PIXELS)) + random_below(16));
+    wait_line(frame, 15, 300.0, "CRC errors");
+    wait_lanes_idle(10.0, "CRC errors");
+    for (int line = 0; line < 16; line++)
+      expect_line(frame, line, (line == 11 || line == 12) ? 16'h0004 : 16'h0000, 16'hFFFF, "CRC errors on chip 2");
+    expect_counters("CRC errors", released_count, 0, missing_count, 2, stale_count, 0, 0);
+  endtask
+
+  // ==================================================================
+  // Acquisition with one row a frame ahead
+  // ==================================================================
+
+  // Records of packets that ended while RUN was 0. Their tags were
+  // dropped, so no released line may show them.
+  function automatic void forget_packets(logic [15:0] lanes, real from_ns, real to_ns);
+    for (int lane = 0; lane < CHIPS; lane++)
+      if (lanes[lane]) begin
+        int keys[$];
+        foreach (sent[lane][key])
+          if (sent[lane][key].end_ns >= from_ns && sent[lane][key].end_ns <= to_ns)
+            keys.push_back(key);
+        foreach (keys[k])
+          sent[lane].delete(keys[k]);
+      end
+  endfunction
+
+  function automatic void drop_frame_items(int lane, int frame);
+    for (int i = tx_queue[lane].size() - 1; i >= 0; i--)
+      if (tx_queue[lane][i].frame == frame)
+        tx_queue[lane].delete(i);
+  endfunction
+
+  // Row 0 is held paused behind a stalled axis0 while RUN is 0, and row 1
+  // runs on through a shortened frame 5A01. After RUN rises row 0 sends
+  // line 0 of 5A01 and row 1 line 0 of 5A02, 200 core cycles later. Line
+  // 5A01/0 and the rest of that frame carry row 0 with row 1 missing, and
+  // both rows are present from 5A02/0 on. Lines 5A00/4 to 5A00/EF and
+  // 5A01/2 to 5A01/FD are left out by every chip and skipped.
+  localparam logic [15:0] ROW0_LANES = 16'h00FF;
+  localparam logic [15:0] ROW1_LANES = 16'hFF00;
+  localparam longint      LATER      = 64'h0000_0100_0000_0000;
+
+  task automatic test_acquire_skew();
+    skew_t       skew;
+    longint      base, start;
+    int          frame, started[CHIPS], extra_line[CHIPS];
+    int          lines_next[4], lines_after[3], code_unused;
+    real         run_low_ns, deadline;
+    logic [15:0] done_lanes;
+    frame       = 16'h5A00;
+    skew        = random_skew(0, 2);
+    lines_next  = '{0, 1, 254, 255};
+    lines_after = '{0, 1, 2};
+
+    base = schedule_lines(ALL_LANES, frame - 1, 254, 6, base_now(4), FULL_RATE, skew);
+    base = schedule_lines(ALL_LANES, frame, 240, 7, base, FULL_RATE, skew);
+    base = schedule_lines(ROW0_LANES, frame, 247, 3, base, FULL_RATE, skew);
+    foreach (lines_next[k])
+      void'(schedule_lines(ALL_LANES, frame + 1, lines_next[k], 1, base + k * FULL_RATE, FULL_RATE, skew));
+    foreach (lines_after[k])
+      void'(schedule_lines(ALL_LANES, frame + 2, lines_after[k], 1, base + k * FULL_RATE, FULL_RATE, skew));
+    for (int lane = 0; lane < CHIPS; lane++)
+      if (ROW0_LANES[lane])
+        set_item(lane, frame + 1, 0, LATER, SENT_GOOD, 1'b0);
+      else
+        set_item(lane, frame + 2, 0, LATER, SENT_GOOD, 1'b0);
+
+    // axis0 held from line F2, RUN = 0 three line times later
+    wait_line_header(frame, 242, 300.0, "acquisition with skewed rows", code_unused);
+    tready_mode[0] = TREADY_HELD;
+    wait_link_cycles(3 * FULL_RATE);
+    reg_write_value(CONTROL, 32'h0);
+    run_low_ns = reg_req_ns;
+
+    // Row 1 sends the rest of its lines up to 5A02/0
+    deadline = $realtime + 300000.0;
+    forever begin
+      done_lanes = '0;
+      for (int lane = 0; lane < CHIPS; lane++)
+        done_lanes[lane] = !tx_active[lane] && tx_queue[lane].size() != 0 && tx_queue[lane][0].frame == frame + 2;
+      if ((done_lanes & ROW1_LANES) == ROW1_LANES || $realtime > deadline)
+        break;
+      @(posedge clk_link);
+    end
+    if ((done_lanes & ROW1_LANES) != ROW1_LANES)
+      fail($sformatf("acquisition with skewed rows: row 1 did not run on while RUN was 0 (lanes %h done)", done_lanes));
+
+    // axis0 free again. Each chip of row 0 sends one more line of 5A00
+    // and leaves out the rest of that frame.
+    for (int lane = 0; lane < CHIPS; lane++) begin
+      started[lane]    = tx_started[lane];
+      extra_line[lane] = -1;
+    end
+    tready_mode[0] = TREADY_ALWAYS;
+    deadline = $realtime + 100000.0;
+    forever begin
+      done_lanes = '0;
+      for (int lane = 0; lane < CHIPS; lane++)
+        if (ROW0_LANES[lane] && tx_started[lane] > started[lane]) begin
+          if (extra_line[lane] < 0) begin
+            extra_line[lane] = tx_current[lane].line;
+            drop_frame_items(lane, frame);
+          end
+          done_lanes[lane] = !tx_active[lane];
+        end
+      if (done_lanes == ROW0_LANES || $realtime > deadline)
+        break;
+      @(posedge clk_link);
+    end
+    if (done_lanes != ROW0_LANES)
+      fail($sformatf("acquisition with skewed rows: row 0 did not send a line after axis0 was freed (lanes %h)", done_lanes));
+    note($sformatf("acquisition with skewed rows: row 0 sent line %h/%0d after axis0 was freed", frame, extra_line[0]));
+
+    // RUN = 1, then line 0 of each row's next frame
+    reg_write_value(CONTROL, 32'h1);
+    forget_packets(ALL_LANES, run_low_ns, $realtime);
+    start = link_cycle + 2;
+    for (int lane = 0; lane < CHIPS; lane++)
+      if (ROW0_LANES[lane])
+        set_item(lane, frame + 1, 0, start + skew[lane], SENT_GOOD, 1'b0);
+      else
+        set_item(lane, frame + 2, 0, start + 33 + skew[lane], SENT_GOOD, 1'b0);
+
+    wait_line(frame + 2, 2, 200.0, "acquisition with skewed rows");
+    wait_lanes_idle(10.0, "acquisition with skewed rows");
+    for (int line = 0; line < 4; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "acquisition with skewed rows, first frame");
+    for (int line = 240; line < 244; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, "acquisition with skewed rows, first frame");
+    expect_no_line(frame, 244, "acquisition with skewed rows: RUN = 0");
+    foreach (lines_next[k])
+      expect_line(frame + 1, lines_next[k], ROW1_LANES, 16'hFFFF, "acquisition with skewed rows, row 1 a frame ahead");
+    foreach (lines_after[k])
+      expect_line(frame + 2, lines_after[k], 16'h0000, 16'hFFFF, "acquisition with skewed rows, both rows back");
+    expect_no_line(frame + 3, 0, "acquisition with skewed rows");
+    expect_counters("acquisition with skewed rows", released_count, 236 + 252, missing_count, 0, -1, 0, 0);
+  endtask
+
+  // ==================================================================
+  // Link reset with tags queued behind a silent chip
+  // ==================================================================
+
+  // TIMEOUT is at its largest, so nothing is released while one chip is
+  // silent after line 0 and the others queue 1 to TAG_DEPTH - 1 lines.
+  // A link reset of 110 to 210 ns from a random phase clears the queues.
+  // The cleared tags were never received with an error nor dropped as
+  // stale, so TAGS_BAD and TAGS_STALE must not move.
+  localparam int LINK_RESET_EPISODES = 4;
+
+  task automatic test_link_reset_tags();
+    skew_t       skew;
+    longint      base;
+    int          frame, silent, queued;
+    real         length_ns, phase_ns;
+    logic [31:0] bad_before, stale_before, bad_after, stale_after;
+    reg_write_value(TIMEOUT, 32'hFFFF);
+    for (int episode = 0; episode <= LINK_RESET_EPISODES; episode++) begin
+      string what;
+      frame = 16'h0D00 + episode;
+      skew  = random_skew(0, 3);
+      base  = schedule_lines(ALL_LANES, frame, 0, 1, base_now(4), FULL_RATE, skew);
+      if (episode == LINK_RESET_EPISODES) begin
+        void'(schedule_lines(ALL_LANES, frame, 1, 2, base, FULL_RATE, skew));
+        wait_line(frame, 2, 80.0, "after the link resets");
+        break;
+      end
+
+      silent    = random_below(CHIPS);
+      queued    = 1 + episode % (TAG_DEPTH - 1);
+      length_ns = (episode == 0) ? LINK_RESET_NS : (episode == 1) ? 210.0 : LINK_RESET_NS + random_below(101);
+      phase_ns  = random_below(1000) * LINK_PERIOD / 1000.0;
+      what      = $sformatf("link reset of %0.0f ns with chip %0d silent and %0d lines queued", length_ns, silent, queued);
+      void'(schedule_lines(ALL_LANES & ~(16'h0001 << silent), frame, 1, queued, base, FULL_RATE, skew));
+      wait_line(frame, 0, 80.0, what);
+      wait_lanes_idle(80.0, what);
+      #(4000.0);
+      reg_read_value(TAGS_BAD, bad_before);
+      reg_read_value(TAGS_STALE, stale_before);
+      expect_no_line(frame, 1, what);
+
+      @(posedge clk_link);
+      #(phase_ns);
+      note($sformatf("%s, %0.1f ns after a clk_link edge", what, phase_ns));
+      pulse_link_reset(length_ns);
+      wait_pause(16'h0000, 20.0, what);
+      reg_read_value(TAGS_BAD, bad_after);
+      reg_read_value(TAGS_STALE, stale_after);
+      if (bad_after != bad_before)
+        fail($sformatf("%s: TAGS_BAD went from %0d to %0d", what, bad_before, bad_after));
+      if (stale_after != stale_before)
+        fail($sformatf("%s: TAGS_STALE went from %0d to %0d", what, stale_before, stale_after));
+      expect_no_line(frame, 1, what);
+    end
+    for (int episode = 0; episode <= LINK_RESET_EPISODES; episode++)
+      expect_line(16'h0D00 + episode, 0, 16'h0000, 16'hFFFF, "link resets with queued tags");
+    expect_line(16'h0D00 + LINK_RESET_EPISODES, 1, 16'h0000, 16'hFFFF, "after the link resets");
+    expect_line(16'h0D00 + LINK_RESET_EPISODES, 2, 16'h0000, 16'hFFFF, "after the link resets");
+    expect_counters("link resets with queued tags", released_count, 0, 0, 0, 0, 0, 0);
+  endtask

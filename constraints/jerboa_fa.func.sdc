@@ -189,10 +189,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
 # Every crossing below is bounded to 8.680 ns, one clk_core period and
 # no more than one period of any source clock, and has no hold check.
 
-# FIFO pointers in Gray code into two-flop synchronizers. The bound
+# FIFO read pointer in Gray code into two-flop synchronizers. The bound
 # keeps the bits of one pointer value within one source period.
 set fifo_pointer_stages [get_pins {
-  g_chip[*].u_fifo_reader.u_write_pointer_sync.g_bit[*].u_stage1/D
   g_chip[*].u_link_lane.u_read_pointer_sync.g_bit[*].u_stage1/D
 }]
 set_max_delay 8.680 -ignore_clock_latency -to $fifo_pointer_stages

@@ -246,12 +246,13 @@ path on related shift clocks.
      - Sources
      - Reason
      - Cover
-   * - First stages of the FIFO pointer synchronizers
-     - FIFO write and read pointers
+   * - First stages of the FIFO read pointer synchronizers
+     - FIFO read pointer
      - Gray code, one bit changes per step. The bound keeps one pointer
        value within one source period.
-     - Assertion in ``jfa_fifo_reader`` that the synchronized write pointer
-       moves by one step
+     - The Gray register is loaded from the binary pointer plus one at
+       each step, and the reader frees one word per step (block
+       specification, section 3)
    * - First stages of the tag-queue pointer synchronizers
      - Tag-queue write and read pointers
      - Johnson code, one bit changes per step

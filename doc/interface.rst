@@ -226,7 +226,8 @@ address or resource.
    Pause rising and a packet ending in one cycle     The next packet waits.
    Pause rising and a packet starting in one cycle   The packet is accepted whole.
    Packet start while padding a short packet         The new packet is ignored and counted in ``OVERFLOW``.
-   Two chips full and a time-out in one cycle        One release. Chips with ``NONE`` get time-out marks.
+   Time-out and the last tag awaited in one cycle    One release. Chips with ``NONE`` get time-out marks.
+   Chip disabled during an acquisition's frame scan  The chip is left out of the scan.
    Release and a merge lane finishing in one cycle   The finish is counted first, so the release is allowed.
    Write of a register and its reload in one cycle   The shadow receives the written value.
    Status read and core reset                        The read returns 0 or the snapshot, and is acknowledged.

@@ -171,12 +171,15 @@ The fields of the tag are given below.
    length_ok   1      The packet had exactly 260 words
    ==========  =====  ==============================================
 
-The FIFO pointers are ten bits wide (nine address bits and a wrap bit) and
-cross between the domains in Gray code. The tag-queue pointers count
+The FIFO pointers are ten bits wide (nine address bits and a wrap bit).
+The read pointer crosses to the link domain in Gray code, and the write
+pointer stays in the link domain. The tag-queue pointers count
 modulo ``2 x TAG_DEPTH`` in a Johnson code, so that every step changes one
 bit at every depth from 2 to 4. Both pass through two-flop synchronizers.
 The tag-queue entries are link-domain registers that the core domain reads
-only behind its synchronized copy of the write pointer.
+only behind its synchronized copy of the write pointer. They have no
+reset, so a link reset changes no tag that the core still sees queued
+until the reset of the write pointer has passed its synchronizer.
 
 The read pointer frees words one at a time and in write order. When the
 slot at the read pointer is marked done (read to its end, or dropped), the
@@ -210,22 +213,20 @@ status that it returns to the aligner.
 - A head tag with ``crc_ok`` or ``length_ok`` at 0 is dropped and its slot
   freed before any compare, because its header cannot be trusted.
 - An older head is stale. It is dropped and its slot freed.
-- A head equal to N gives ``MATCH``, or ``MATCH_FULL`` when the chip's tag
-  queue or FIFO is full (the FIFO is full when it has fewer than 128 free
-  words).
+- A head equal to N gives ``MATCH``.
 - A newer head gives ``NEWER``. The chip is missing for N and keeps the tag.
 - No head gives ``NONE``.
 
 The reader of a chip that is disabled in ``CHIP_ENABLE`` drops every head
 tag, as it does for every chip while ``CONTROL.RUN`` is 0. A disabled chip
-that keeps sending therefore never matches, never fills its FIFO and never
-drives the OR bus.
+that keeps sending therefore never matches and never fills its FIFO.
 
 A reader that is resynchronizing (after a link reset or BIST, section 4.5)
 drops every head tag whose line is not 0. Each reader also drives its head
-tag's frame number and counter select onto a per-row OR bus when its status
-is ``MATCH``. The aligner takes the frame number at acquisition and the
-counter select of every line from that bus.
+tag's frame number and counter select to the aligner when its status is
+``MATCH``, and 0 otherwise. The aligner takes the counter select of every
+line from the OR of the sixteen, and reads the frame numbers one chip at a
+time at acquisition (section 4.4).
 
 4.3 Release
 -----------
@@ -234,17 +235,20 @@ A chip is excused from the wait when it is disabled in ``CHIP_ENABLE``,
 when it is resynchronizing, or when it carries a time-out mark. The
 aligner releases N when any of these holds:
 
-- every enabled chip that is not excused shows ``MATCH``, ``MATCH_FULL``
-  or ``NEWER``, and there is at least one such chip;
-- the time-out expires;
-- some chip shows ``MATCH_FULL``.
+- every enabled chip that is not excused shows ``MATCH`` or ``NEWER``,
+  and there is at least one such chip;
+- the time-out expires.
+
+A chip whose tag queue or FIFO is full is paused and loses nothing, so a
+full chip does not release a line. The chips that are later than it by
+less than the time-out are waited for.
 
 The time-out counter starts when the first enabled, unexcused chip shows
-``MATCH``, ``MATCH_FULL`` or ``NEWER`` for N, counts core cycles, and
+``MATCH`` or ``NEWER`` for N, counts core cycles, and
 expires when it reaches ``TIMEOUT``. It restarts from 0 after every
-release. A time-out mark is set on each enabled chip whose status was
-``NONE`` at a release by time-out, and is cleared as soon as that chip
-shows ``MATCH``, ``MATCH_FULL`` or ``NEWER``, or drops a stale tag. A silent
+decision. A time-out mark is set on each enabled chip whose status was
+``NONE`` at a decision by time-out, in an acquisition too, and is cleared as soon as that chip
+shows ``MATCH`` or ``NEWER``, or drops a stale tag. A silent
 chip therefore costs one time-out and then no more waiting, so the other
 fifteen keep their throughput. A chip that is only a few cycles later than
 the others after one lost line drops its next tag as stale, which clears
@@ -259,7 +263,7 @@ then its status, and the aligner registers the status again. The aligner
 therefore ignores the status bits for six cycles after a release
 (section 12.4).
 
-At a release, the chips in ``MATCH`` or ``MATCH_FULL`` are present and pop
+At a release, the chips in ``MATCH`` are present and pop
 their head tag into their release queue. Every other chip is missing. When
 at least one chip is present the line is sent on both streams with its
 missing mask. When no chip is present the line is skipped: nothing is sent
@@ -276,21 +280,42 @@ released lines (one being read and one waiting). This is the only stall.
 After a core reset, after a link reset, after BIST, and when
 ``CONTROL.RUN`` rises, the aligner has no N. It broadcasts ``acquire``,
 and the readers then treat every head tag whose line is not 0 as stale and
-show ``MATCH`` for a head tag of line 0 of any frame. The release rules
-are unchanged.
+show ``MATCH`` for a head tag of line 0 of any frame. The aligner decides
+by the rules of section 4.3, but a decision in an acquisition releases
+nothing.
+
+The matching chips can hold line 0 of different frames. A chip whose
+reader drops every tag (every chip while ``CONTROL.RUN`` is 0, and a
+disabled chip) is not held back by its FIFO, while a stalled stream holds
+the chips of its row, so a lead of a whole frame can build up in a few
+milliseconds. At the decision the aligner reads the frame numbers of the
+matching enabled chips, one chip per core cycle, and sets N to line 0 of
+the oldest of them in serial-number order (section 4.1). This scan takes
+18 cycles. The acquisition then ends, and after the hold-off line 0 of
+that frame is released by the rules of section 4.3, with exactly the chips
+that sent it present. A chip whose line 0 belongs to a newer frame shows
+``NEWER`` and keeps its tag, so it is missing and paused until N reaches
+its line. The oldest frame is taken because a chip behind N would drop
+every tag as stale and stay behind, while a chip ahead is paused until
+the others catch up. A chip is read only if it still shows ``MATCH`` and
+is enabled when the scan reaches it, and a scan that finds none leaves the
+acquisition running. The scan orders the frames of the chips that show
+line 0 at the decision, in serial-number order, so they must lie within
+2^15 frames of each other. A row held behind a stalled stream while
+``CONTROL.RUN`` was 0 that shows no line 0 by the decision is marked at the
+time-out, and its chips then drop their lines as stale until they reach
+N. A link reset, BIST, a fall of ``CONTROL.RUN`` or a closing of the
+core ports abandons the scan, and the acquisition starts again.
 
 BIST keeps N. A chip that was later than the time-out on a line just
 before BIST still holds that line and sends it after BIST, so in an
 acquisition after BIST that follows a release the readers also treat a
-line-0 tag older than N as stale, and no line is released twice. At the
-first release the aligner takes the frame number F from the OR bus and
-sets N to line 1 of frame F. If the matching chips disagree on the frame,
-the OR bus holds no frame of theirs. This needs a skew of at least 256
-lines between chips, which four-line FIFOs cannot hold, and is not
-detected.
+line-0 tag older than N as stale, and no line is released twice.
 
 While ``CONTROL.RUN`` is 0 the aligner releases nothing and the readers
-drop every head tag, so the FIFOs drain and no link stays paused.
+drop every head tag, so the FIFOs drain and no link stays paused, except
+the chips of a row whose merge lane holds released lines behind a stalled
+stream. Their dropped slots wait behind those lines (section 3).
 
 4.5 Resynchronization
 ---------------------
@@ -311,7 +336,11 @@ every 1,566 core cycles, and the merge lanes read faster than that
 (section 12.1). With ``TAG_DEPTH`` 4 and ``PAUSE_THRESHOLD`` 320 a chip
 can lead by two lines before it is paused, and a paused chip loses no
 line. ``TIMEOUT`` should be set above the skew to be tolerated. Its reset
-value, 3,136 cycles, covers two line times (section 12.2).
+value, 3,136 cycles, covers two line times (section 12.2). While a chip
+shows ``NEWER`` for many lines, as after an acquisition that found chips a
+frame apart, the time-out starts at every release, so ``TIMEOUT`` must then
+exceed one line time plus the skew, or the lines of the other chips are
+released without them.
 
 5 Resets
 ========
@@ -832,8 +861,10 @@ SRAM, because folding them into a region crowded the strip and
 congested its routes.
 
 The readers' statuses, the release and the next-line broadcast run along
-the channels on Metal3 and Metal5. The statuses and row buses are
-registered on arrival in the aligner. The merge lanes gather a row's read
+the channels on Metal3 and Metal5. The statuses and the counter select
+buses are registered on arrival in the aligner, and the acquisition's
+frame scan takes one reader's frame number a cycle through a multiplexer
+into a register. The merge lanes gather a row's read
 data with an OR of the readers, each of which drives 0 when it was not
 read, so no chip select runs back along the channel. Only the register
 block, the test clocks and the resets cross the SRAM rows, through the

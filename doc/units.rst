@@ -126,7 +126,6 @@ destination, or are held data qualified by a synchronized signal.
    ``stop``                in   1      Finish the packet, then hold clear (BIST)
    ``stopped``             out  1      Holding clear with no packet and the memory idle
    ``read_pointer_gray``   in   10     Reader's read pointer, raw, synchronized inside
-   ``write_pointer_gray``  out  10     Write pointer, registered
    ``tag_level``           in   3      Tags in the queue as seen by the link side
    ``tag_push``            out  1      Push one tag
    ``tag``                 out  29     Tag (``jfa_tag_t``)
@@ -156,7 +155,6 @@ destination, or are held data qualified by a synchronized signal.
    ``pop``            in   1      core
    ``head_valid``     out  1      core
    ``head``           out  29     core
-   ``read_full``      out  1      core    ``TAG_DEPTH`` tags held, core view
    =================  ===  =====  ======  ==================================
 
 4.3 FIFO reader (core domain)
@@ -169,18 +167,16 @@ destination, or are held data qualified by a synchronized signal.
    ========================  ===  =====  =================================================================================
    ``flush``                 in   1      Clear and hold (link reset seen, BIST clear, core not open)
    ``resync``                in   1      Pulse, start resynchronizing (section 4.5 of the specification)
-   ``write_pointer_gray``    in   10     Lane's write pointer, raw, synchronized inside
    ``read_pointer_gray``     out  10     Read pointer, registered
    ``head_valid``, ``head``  in          From the tag queue
-   ``tag_full``              in   1      Tag queue full, core view
    ``pop``                   out  1      Pop the head tag
    ``next_frame``            in   16     Broadcast next line N
    ``next_line``             in   8
    ``acquire``               in   1
    ``acquire_floor``         in   1      In acquisition, a line-0 tag older than N is stale
    ``run``                   in   1      0: drop every head tag
-   ``status``                out  2      Registered status (``STATUS_NONE`` 0, ``MATCH`` 1, ``NEWER`` 2, ``MATCH_FULL`` 3)
-   ``match_frame``           out  16     Head frame when ``MATCH``/``MATCH_FULL``, else 0
+   ``status``                out  2      Registered status (``STATUS_NONE`` 0, ``MATCH`` 1, ``NEWER`` 2)
+   ``match_frame``           out  16     Head frame when ``MATCH``, else 0
    ``match_counter``         out  1      Head counter select, likewise
    ``release_take``          in   1      Pulse, pop the head into the release queue (two entries)
    ``release_drop``          in   1      Pulse, drop the head (matched but disabled)
@@ -207,7 +203,7 @@ scan bypass and the memory enable hold are in the SRAM wrapper.
 
 The head compare takes three register stages. The head tag and the
 broadcast N are copied into the reader, the key compare (equal, older) is
-registered, and the status, row bus bits and drops are registered from
+registered, and the status, frame, counter select and drops are registered from
 it. Each stage is cleared when the head is popped, so no stage acts on a
 head that has left the queue. A status therefore reflects a pop four
 cycles after it. A ``release_take`` or ``release_drop`` that arrives in the
@@ -232,9 +228,11 @@ its BIST port low. It holds every memory enable low while ``scan_mode`` is 1.
 4.5 Frame aligner
 -----------------
 
-Inputs are the sixteen registered statuses and the two row OR buses
-(``match_frame``, ``match_counter`` of the chips of each row, ORed), which
-the aligner registers again on arrival, the
+Inputs are the sixteen registered statuses and the two row OR buses of
+counter select (``match_counter`` of the chips of each row, ORed), which
+the aligner registers again on arrival, the sixteen ``match_frame``
+words, which the acquisition's frame scan reads one chip a cycle through
+a multiplexer into a register, the
 core shadow (``run``, ``chip_enable``, ``timeout``), ``line_done`` of each
 merge lane, ``hold`` from the BIST sequencer, ``open`` of the core domain,
 and ``restart`` (pulse: acquire and resynchronize every chip). Outputs are

@@ -355,6 +355,13 @@ create_blockage -region [list [expr {[lindex $column_x 0] - $halo}] \
   [expr {[dict get $row_y C] + $sram_h + $halo}] [expr {$field_right + $halo}] \
   [expr {[dict get $row_y B] - $halo}]]
 
+# Rows are cut around each SRAM and its halo. The piece left in a gap
+# within a row is shorter than the 43 um that a run of rails needs to meet
+# a TopMetal1 strap of each net (pdn.tcl), and takes no cells, so it goes.
+set rail_run_minimum 43.0
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $rail_run_minimum
+report_line [format "%-28s %8d" "rows after the cut" [llength [$block getRows]]]
+
 # --------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------

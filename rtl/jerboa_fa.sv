@@ -136,7 +136,6 @@ module jerboa_fa
   logic [CHIPS-1:0][1:0]  reader_status;
   logic [CHIPS-1:0][15:0] match_frame;
   logic [CHIPS-1:0]       match_counter;
-  logic [ROWS-1:0][15:0]  row_match_frame;
   logic [ROWS-1:0]        row_match_counter;
   logic [CHIPS-1:0]       drop_bad;
   logic [CHIPS-1:0]       drop_stale;
@@ -254,10 +253,8 @@ module jerboa_fa
   );
 
   always_comb begin
-    row_match_frame   = '0;
     row_match_counter = '0;
     for (int i = 0; i < CHIPS; i++) begin
-      row_match_frame[i/ROW_CHIPS]   = row_match_frame[i/ROW_CHIPS] | match_frame[i];
       row_match_counter[i/ROW_CHIPS] = row_match_counter[i/ROW_CHIPS] | match_counter[i];
     end
   end
@@ -267,7 +264,7 @@ module jerboa_fa
     .reset_n           (core_common_reset_n),
     .test_enable       (scan_enable[SUBTREE_GROUP[ROOT_CORE_COMMON]]),
     .status            (reader_status),
-    .row_match_frame   (row_match_frame),
+    .match_frame       (match_frame),
     .row_match_counter (row_match_counter),
     .run               (core_config.run),
     .chip_enable       (core_config.chip_enable),
@@ -501,14 +498,12 @@ module jerboa_fa
     logic core_reset_n;
     logic chip_flush;
 
-    logic [POINTER_BITS-1:0]   write_pointer_gray;
     logic [POINTER_BITS-1:0]   read_pointer_gray;
     logic [TAG_LEVEL_BITS-1:0] tag_level;
     logic                      tag_push;
     jfa_tag_t                  tag;
     logic                      head_valid;
     jfa_tag_t                  head;
-    logic                      tag_full;
     logic                      pop;
 
     logic                    write_enable;
@@ -565,7 +560,6 @@ module jerboa_fa
       .stop               (lane_stop),
       .stopped            (lane_stopped[i]),
       .read_pointer_gray  (read_pointer_gray),
-      .write_pointer_gray (write_pointer_gray),
       .tag_level          (tag_level),
       .tag_push           (tag_push),
       .tag                (tag),
@@ -588,8 +582,7 @@ module jerboa_fa
       .read_clear    (chip_flush),
       .pop           (pop),
       .head_valid    (head_valid),
-      .head          (head),
-      .read_full     (tag_full)
+      .head          (head)
     );
 
     jfa_fifo_reader u_fifo_reader (
@@ -598,18 +591,16 @@ module jerboa_fa
       .test_enable        (scan_enable[CORE_GROUP]),
       .flush              (chip_flush),
       .resync             (resync),
-      .write_pointer_gray (write_pointer_gray),
       .read_pointer_gray  (read_pointer_gray),
       .head_valid         (head_valid),
       .head               (head),
-      .tag_full           (tag_full),
       .pop                (pop),
       .next_frame         (next_frame),
       .next_line          (next_line),
       .acquire            (acquire),
       .acquire_floor      (acquire_floor),
       // A disabled chip's reader drops every head, so its tags never
-      // match, never fill its FIFO and never reach the row OR bus.
+      // match and its FIFO never fills.
       .run                (core_config.run && core_config.chip_enable[i]),
       .status             (reader_status[i]),
       .match_frame        (match_frame[i]),

@@ -10,9 +10,9 @@ module jfa_aligner
   input  logic                  reset_n,
   input  logic                  test_enable,
 
-  input  logic [CHIPS-1:0][1:0] status,
-  input  logic [ROWS-1:0][15:0] row_match_frame,
-  input  logic [ROWS-1:0]       row_match_counter,
+  input  logic [CHIPS-1:0][1:0]  status,
+  input  logic [CHIPS-1:0][15:0] match_frame,
+  input  logic [ROWS-1:0]        row_match_counter,
 
   input  logic                  run,
   input  logic [CHIPS-1:0]      chip_enable,
@@ -53,22 +53,22 @@ module jfa_aligner
   // statuses reflect a release five cycles later. One cycle is spare.
   localparam logic [2:0] HOLDOFF_CYCLES = 3'd6;
   localparam logic [1:0] ROW_LINES      = 2'd2;
+  localparam int         CHIP_BITS      = $clog2(CHIPS);
+
+  // The scan registers chip k's frame at index k and compares it at k + 1
+  localparam logic [CHIP_BITS:0] SELECT_LAST = (CHIP_BITS + 1)'(CHIPS + 1);
 
   logic [CHIPS-1:0][1:0] status_held;
-  logic [ROWS-1:0][15:0] row_frame_held;
   logic [ROWS-1:0]       row_counter_held;
 
   logic [CHIPS-1:0] ready;
   logic [CHIPS-1:0] matched;
-  logic [CHIPS-1:0] full;
   logic [CHIPS-1:0] waiting;
   logic [CHIPS-1:0] present;
   logic [CHIPS-1:0] resync_mask;
 
   logic all_ready;
   logic any_ready;
-  logic any_full;
-  logic any_matched;
   logic any_present;
 
   logic [2:0] holdoff;
@@ -76,6 +76,8 @@ module jfa_aligner
   logic       stall;
   logic       allowed;
   logic       decide;
+  logic       select_start;
+  logic       release_decide;
   logic       sent;
   logic       advance;
 
@@ -84,7 +86,17 @@ module jfa_aligner
   logic next_valid;
   logic link_in_reset_delayed;
 
-  logic [15:0] bus_frame;
+  logic                  selecting;
+  logic [CHIP_BITS:0]    select_index;
+  logic [15:0]           candidate_frame;
+  logic                  candidate_valid;
+  logic [15:0]           candidate_distance;
+  logic                  candidate_older;
+  logic                  select_found;
+  logic [15:0]           select_frame;
+  logic                  select_end;
+  logic                  select_load;
+
   logic        bus_counter;
   logic [23:0] following_line;
   logic        frame_is_new;
@@ -115,11 +127,9 @@ module jfa_aligner
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       status_held      <= '0;
-      row_frame_held   <= '0;
       row_counter_held <= '0;
     end else begin
       status_held      <= status;
-      row_frame_held   <= row_match_frame;
       row_counter_held <= row_match_counter;
     end
   end
@@ -133,8 +143,7 @@ module jfa_aligner
   always_comb begin
     for (int i = 0; i < CHIPS; i++) begin
       ready[i]   = status_held[i] != STATUS_NONE;
-      matched[i] = status_held[i] == STATUS_MATCH || status_held[i] == STATUS_MATCH_FULL;
-      full[i]    = status_held[i] == STATUS_MATCH_FULL;
+      matched[i] = status_held[i] == STATUS_MATCH;
       waiting[i] = chip_enable[i] && !timeout_marks[i] && !(resync_mask[i] && !acquire);
     end
   end
@@ -142,8 +151,6 @@ module jfa_aligner
   assign present     = matched & chip_enable;
   assign all_ready   = &(ready | ~waiting);
   assign any_ready   = |(ready & waiting);
-  assign any_full    = |full;
-  assign any_matched = |matched;
   assign any_present = |present;
 
   // ------------------------------------------------------------------
@@ -154,7 +161,7 @@ module jfa_aligner
   // set that is empty (all chips disabled or excused) never releases.
   // Statuses are ignored while BIST holds the aligner, because the readers
   // then see their lanes cleared before they are flushed themselves.
-  assign listening = holdoff == 3'd0 && !hold;
+  assign listening = holdoff == 3'd0 && !hold && !selecting;
 
   always_comb begin
     stall = 1'b0;
@@ -166,9 +173,11 @@ module jfa_aligner
   end
 
   assign allowed = listening && !stall && open && run && !link_in_reset;
-  assign decide  = allowed && ((all_ready && any_ready) || expired || any_full);
-  assign sent    = decide && any_present;
-  assign advance = decide && (any_matched || !acquire);
+  assign decide         = allowed && ((all_ready && any_ready) || expired);
+  assign select_start   = decide && acquire;
+  assign release_decide = decide && !acquire;
+  assign sent           = release_decide && any_present;
+  assign advance        = release_decide;
 
   // ------------------------------------------------------------------
   // Mode events
@@ -193,7 +202,7 @@ module jfa_aligner
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       holdoff <= HOLDOFF_CYCLES;
-    end else if (decide || acquire_start || link_in_reset) begin
+    end else if (decide || acquire_start || link_in_reset || select_end) begin
       holdoff <= HOLDOFF_CYCLES;
     end else if (holdoff != 3'd0) begin
       holdoff <= holdoff - 3'd1;
@@ -205,7 +214,7 @@ module jfa_aligner
       acquire <= 1'b1;
     end else if (acquire_start) begin
       acquire <= 1'b1;
-    end else if (decide && any_matched) begin
+    end else if (select_load) begin
       acquire <= 1'b0;
     end
   end
@@ -226,16 +235,67 @@ module jfa_aligner
   assign acquire_floor = acquire && next_valid;
 
   // ------------------------------------------------------------------
+  // Frame selection at acquisition
+  // ------------------------------------------------------------------
+
+  // The chips that match in an acquisition can hold line 0 of different
+  // frames, because a chip that drops its tags is not held back by its
+  // FIFO while a stalled stream holds the chips of its row. The decision
+  // therefore releases nothing. The chips are scanned one per cycle for
+  // the oldest line-0 frame, which becomes N, and line 0 of that frame is
+  // then released by the usual rules. Chips with a newer line 0 show
+  // NEWER and keep their tags, so they pause until N reaches them.
+  assign select_end         = selecting && select_index == SELECT_LAST;
+  assign select_load        = select_end && select_found;
+  assign candidate_distance = candidate_frame - select_frame;
+  assign candidate_older    = candidate_distance[15];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      selecting       <= 1'b0;
+      select_index    <= '0;
+      candidate_frame <= '0;
+      candidate_valid <= 1'b0;
+      select_found    <= 1'b0;
+      select_frame    <= '0;
+    end else if (acquire_start || link_in_reset || hold || !run || !open) begin
+      selecting       <= 1'b0;
+      candidate_valid <= 1'b0;
+    end else if (select_start) begin
+      selecting       <= 1'b1;
+      select_index    <= '0;
+      candidate_valid <= 1'b0;
+      select_found    <= 1'b0;
+    end else if (selecting) begin
+      if (!select_index[CHIP_BITS]) begin
+        candidate_frame <= match_frame[select_index[CHIP_BITS-1:0]];
+        candidate_valid <= status[select_index[CHIP_BITS-1:0]] == STATUS_MATCH
+                        && chip_enable[select_index[CHIP_BITS-1:0]];
+      end else begin
+        candidate_valid <= 1'b0;
+      end
+      if (candidate_valid && (!select_found || candidate_older)) begin
+        select_frame <= candidate_frame;
+        select_found <= 1'b1;
+      end
+      if (select_end) begin
+        selecting <= 1'b0;
+      end else begin
+        select_index <= select_index + 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Next line
   // ------------------------------------------------------------------
 
-  assign bus_frame      = row_frame_held[0] | row_frame_held[1];
   assign bus_counter    = |row_counter_held;
   assign following_line = {next_frame, next_line} + 24'd1;
 
   jfa_clock_gate u_line_gate (
     .clock       (clock),
-    .enable      (advance),
+    .enable      (advance || select_load),
     .test_enable (test_enable),
     .gated_clock (line_clock)
   );
@@ -245,8 +305,8 @@ module jfa_aligner
       next_frame <= '0;
       next_line  <= '0;
     end else if (acquire) begin
-      next_frame <= bus_frame;
-      next_line  <= 8'd1;
+      next_frame <= select_frame;
+      next_line  <= 8'd0;
     end else begin
       next_frame <= following_line[23:8];
       next_line  <= following_line[7:0];
@@ -277,12 +337,12 @@ module jfa_aligner
       release_enable  <= '0;
       release_first   <= 1'b0;
     end else begin
-      release_frame   <= acquire ? bus_frame : next_frame;
-      release_line    <= acquire ? 8'd0 : next_line;
+      release_frame   <= next_frame;
+      release_line    <= next_line;
       release_counter <= bus_counter;
       release_missing <= ~present;
       release_enable  <= chip_enable;
-      release_first   <= acquire || frame_is_new;
+      release_first   <= frame_is_new;
     end
   end
 
@@ -303,8 +363,8 @@ module jfa_aligner
       release_drop  <= '0;
     end else begin
       release_valid <= sent;
-      release_take  <= decide ? present : '0;
-      release_drop  <= decide ? matched & ~chip_enable : '0;
+      release_take  <= release_decide ? present : '0;
+      release_drop  <= release_decide ? matched & ~chip_enable : '0;
     end
   end
 
@@ -433,7 +493,7 @@ module jfa_aligner
       missing_count <= '0;
     end else begin
       line_released <= release_valid;
-      line_skipped  <= decide && !any_present;
+      line_skipped  <= release_decide && !any_present;
       missing_count <= release_valid ? missing_total : 5'd0;
     end
   end

@@ -12,12 +12,10 @@ module jfa_fifo_reader
   input  logic                    flush,
   input  logic                    resync,
 
-  input  logic [POINTER_BITS-1:0] write_pointer_gray,
   output logic [POINTER_BITS-1:0] read_pointer_gray,
 
   input  logic                    head_valid,
   input  jfa_tag_t                head,
-  input  logic                    tag_full,
   output logic                    pop,
 
   input  logic [15:0]             next_frame,
@@ -60,54 +58,7 @@ module jfa_fifo_reader
   typedef logic [POINTER_BITS-1:0] pointer_t;
   typedef logic [23:0]             line_key_t;
 
-  localparam pointer_t FULL_FILL = pointer_t'(FIFO_WORDS - SLOT_WORDS);
-
-  function automatic pointer_t gray_to_binary(pointer_t gray);
-    pointer_t binary;
-    binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
-    for (int b = POINTER_BITS - 2; b >= 0; b--) begin
-      binary[b] = binary[b+1] ^ gray[b];
-    end
-    return binary;
-  endfunction
-
-  // ------------------------------------------------------------------
-  // Pointers and fill
-  // ------------------------------------------------------------------
-
-  pointer_t write_pointer_synchronized;
-  pointer_t write_pointer;
   pointer_t read_pointer;
-  logic     fifo_full;
-
-  jfa_sync #(
-    .WIDTH (POINTER_BITS)
-  ) u_write_pointer_sync (
-    .clock    (clock),
-    .reset_n  (reset_n),
-    .data_in  (write_pointer_gray),
-    .data_out (write_pointer_synchronized)
-  );
-
-  // The decoded pointer is registered to keep the Gray decode out of the
-  // fill compare. The full flag then lags the lane by one more cycle.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      write_pointer <= '0;
-    end else begin
-      write_pointer <= gray_to_binary(write_pointer_synchronized);
-    end
-  end
-
-  // The full flag is registered on its own to keep the pointer subtraction
-  // out of the head compare path.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      fifo_full <= 1'b0;
-    end else begin
-      fifo_full <= (write_pointer - read_pointer) > FULL_FILL;
-    end
-  end
 
   // ------------------------------------------------------------------
   // Head classification
@@ -247,7 +198,7 @@ module jfa_fifo_reader
       drop_stale    <= 1'b0;
     end else begin
       if (matched) begin
-        status <= (tag_full || fifo_full) ? STATUS_MATCH_FULL : STATUS_MATCH;
+        status <= STATUS_MATCH;
       end else if (newer) begin
         status <= STATUS_NEWER;
       end else begin
@@ -481,12 +432,6 @@ module jfa_fifo_reader
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
-
-  // A link-side clear returns the write pointer to 0 at once, so that jump is allowed.
-  assert property (@(posedge clock) disable iff (!reset_n || flush)
-    $stable(write_pointer_synchronized)
-    || (gray_to_binary(write_pointer_synchronized) == gray_to_binary($past(write_pointer_synchronized)) + 1'b1)
-    || (write_pointer_synchronized == '0));
 
   assert property (@(posedge clock) disable iff (!reset_n || flush)
     !(take && (queue_count == 2'd2) && !read_done));

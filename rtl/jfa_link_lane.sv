@@ -20,7 +20,6 @@ module jfa_link_lane
   output logic                      stopped,
 
   input  logic [POINTER_BITS-1:0]   read_pointer_gray,
-  output logic [POINTER_BITS-1:0]   write_pointer_gray,
 
   input  logic [TAG_LEVEL_BITS-1:0] tag_level,
   output logic                      tag_push,
@@ -339,14 +338,11 @@ module jfa_link_lane
 
   always_ff @(posedge pointer_clock or negedge reset_n) begin
     if (!reset_n) begin
-      write_pointer      <= '0;
-      write_pointer_gray <= '0;
+      write_pointer <= '0;
     end else if (hold_clear) begin
-      write_pointer      <= '0;
-      write_pointer_gray <= '0;
+      write_pointer <= '0;
     end else begin
-      write_pointer      <= write_pointer + 1'b1;
-      write_pointer_gray <= (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
+      write_pointer <= write_pointer + 1'b1;
     end
   end
 

@@ -68,10 +68,9 @@ package jfa_pkg;
   // ------------------------------------------------------------------
 
   typedef enum logic [1:0] {
-    STATUS_NONE       = 2'd0,
-    STATUS_MATCH      = 2'd1,
-    STATUS_NEWER      = 2'd2,
-    STATUS_MATCH_FULL = 2'd3
+    STATUS_NONE  = 2'd0,
+    STATUS_MATCH = 2'd1,
+    STATUS_NEWER = 2'd2
   } jfa_status_t;
 
   // ------------------------------------------------------------------

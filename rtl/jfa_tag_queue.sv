@@ -19,8 +19,7 @@ module jfa_tag_queue
   input  logic                      read_clear,
   input  logic                      pop,
   output logic                      head_valid,
-  output jfa_tag_t                  head,
-  output logic                      read_full
+  output jfa_tag_t                  head
 );
 
   localparam int CODES = 2 * TAG_DEPTH;
@@ -92,7 +91,10 @@ module jfa_tag_queue
     end
   end
 
-  // Entries
+  // The entries have no reset. They are read only behind the write
+  // pointer, and a clear at a link reset would change a tag that the core
+  // still sees as queued until the pointer's reset has passed its
+  // synchronizer.
   jfa_tag_t entry [TAG_DEPTH];
 
   for (genvar e = 0; e < TAG_DEPTH; e++) begin : g_entry
@@ -106,12 +108,8 @@ module jfa_tag_queue
       .gated_clock (entry_clock)
     );
 
-    always_ff @(posedge entry_clock or negedge write_reset_n) begin
-      if (!write_reset_n) begin
-        value <= '0;
-      end else begin
-        value <= tag_in;
-      end
+    always_ff @(posedge entry_clock) begin
+      value <= tag_in;
     end
 
     assign entry[e] = value;
@@ -131,7 +129,6 @@ module jfa_tag_queue
   // ------------------------------------------------------------------
 
   logic [TAG_DEPTH-1:0] read_select;
-  count_t               read_held;
 
   jfa_sync #(
     .WIDTH (TAG_POINTER_BITS)
@@ -143,8 +140,6 @@ module jfa_tag_queue
   );
 
   assign read_select = johnson_select(read_pointer);
-  assign read_held   = distance(johnson_count(write_pointer_synchronized), johnson_count(read_pointer));
-  assign read_full   = read_held == count_t'(TAG_DEPTH);
 
   // The queue is empty exactly when the two codes are equal, because both
   // pointers only ever hold valid Johnson codes. The compare keeps the

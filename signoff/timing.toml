@@ -90,13 +90,12 @@ reason = "scan_out shows the last flip-flop of its chain and is read by the test
 # Crossings between clk_core, clk_link and clk_reg
 # --------------------------------------------------------------------
 
-# Synthesis shares bit 9 of each Gray pointer with the binary pointer,
-# which therefore appears as a source too.
+# Synthesis shares bit 9 of the Gray read pointer with the binary
+# pointer, which therefore appears as a source too.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_chip[*].u_link_lane.write_pointer_gray", "g_chip[*].u_link_lane.write_pointer",
-          "g_chip[*].u_fifo_reader.read_pointer_gray", "g_chip[*].u_fifo_reader.read_pointer"]
-reason = "FIFO pointers in Gray code, one bit changes per step"
+from   = ["g_chip[*].u_fifo_reader.read_pointer_gray", "g_chip[*].u_fifo_reader.read_pointer"]
+reason = "FIFO read pointer in Gray code, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"

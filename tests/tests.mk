@@ -25,8 +25,7 @@ ASSERT_CASES    =  fifo_sram_read_before     fifo_sram              jfa_fifo_sra
                    tag_queue_read_clear      tag_queue              jfa_tag_queue.sv   2 \
                    tag_queue_bad_code        tag_queue              jfa_tag_queue.sv   2 \
                    tag_queue_clear_bad_code  tag_queue              jfa_tag_queue.sv   3 \
-                   fifo_reader_gray_skip     fifo_reader            jfa_fifo_reader.sv 1 \
-                   fifo_reader_third_take    fifo_reader            jfa_fifo_reader.sv 2 \
+                   fifo_reader_third_take    fifo_reader            jfa_fifo_reader.sv 1 \
                    link_lane_late_pause      link_lane_late_pause   jfa_link_lane.sv   1 \
                    link_lane_fill_ahead      link_lane              jfa_link_lane.sv   2 \
                    aligner_no_stall          aligner_no_stall       jfa_aligner.sv     1 \

@@ -44,7 +44,7 @@ module assert_aligner;
     .reset_n           (reset_n),
     .test_enable       (1'b0),
     .status            (status),
-    .row_match_frame   ('0),
+    .match_frame       ('0),
     .row_match_counter ('0),
     .run               (1'b1),
     .chip_enable       ('1),
@@ -87,10 +87,11 @@ module assert_aligner;
       line_done[0] = 1'b0;
     end
 
-    // Every chip matched on every line, and no row reads its lines out
+    // Every chip matched on every line, and no row reads its lines out.
+    // The acquisition's frame scan comes before the first release.
     if ($test$plusargs("aligner_no_stall")) begin
       status = {CHIPS{STATUS_MATCH}};
-      repeat (40) @(negedge clock);
+      repeat (80) @(negedge clock);
       status = '0;
     end
 

@@ -1,6 +1,6 @@
 // --------------------------------------------------------------------
 // assert_fifo_reader.sv
-// FIFO reader given a skipped code or third take
+// FIFO reader given a third take
 // --------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -14,10 +14,8 @@ module assert_fifo_reader;
 
   always #4.34 clock = ~clock;
 
-  logic [POINTER_BITS-1:0] write_pointer_gray = '0;
-  logic [POINTER_BITS-1:0] write_pointer      = '0;
-  logic                    head_valid         = 1'b0;
-  logic                    release_take       = 1'b0;
+  logic                    head_valid   = 1'b0;
+  logic                    release_take = 1'b0;
 
   logic [POINTER_BITS-1:0] read_pointer_gray;
   logic                    pop;
@@ -42,11 +40,9 @@ module assert_fifo_reader;
     .test_enable        (1'b0),
     .flush              (1'b0),
     .resync             (1'b0),
-    .write_pointer_gray (write_pointer_gray),
     .read_pointer_gray  (read_pointer_gray),
     .head_valid         (head_valid),
     .head               ('0),
-    .tag_full           (1'b0),
     .pop                (pop),
     .next_frame         ('0),
     .next_line          ('0),
@@ -85,15 +81,6 @@ module assert_fifo_reader;
     repeat (3) @(negedge clock);
     reset_n = 1'b1;
     repeat (3) @(negedge clock);
-
-    // Four single steps, then a jump of two codes
-    if ($test$plusargs("fifo_reader_gray_skip")) begin
-      for (int step = 0; step < 5; step++) begin
-        write_pointer      = write_pointer + ((step == 4) ? 2'd2 : 2'd1);
-        write_pointer_gray = write_pointer ^ (write_pointer >> 1);
-        repeat (2) @(negedge clock);
-      end
-    end
 
     // Three takes with no slot read out
     if ($test$plusargs("fifo_reader_third_take")) begin

@@ -20,7 +20,6 @@ module assert_link_lane;
 
   logic                    link_pause;
   logic                    stopped;
-  logic [POINTER_BITS-1:0] write_pointer_gray;
   logic                    tag_push;
   jfa_tag_t                tag;
   logic                    write_enable;
@@ -40,7 +39,6 @@ module assert_link_lane;
     .stop               (1'b0),
     .stopped            (stopped),
     .read_pointer_gray  (read_pointer_gray),
-    .write_pointer_gray (write_pointer_gray),
     .tag_level          ('0),
     .tag_push           (tag_push),
     .tag                (tag),

@@ -30,7 +30,6 @@ module assert_tag_queue;
   jfa_tag_t                  tag_in        = '0;
   logic [TAG_LEVEL_BITS-1:0] write_level;
   logic                      head_valid;
-  logic                      read_full;
   jfa_tag_t                  head;
 
   jfa_tag_queue u_queue (
@@ -46,8 +45,7 @@ module assert_tag_queue;
     .read_clear    (read_clear),
     .pop           (pop),
     .head_valid    (head_valid),
-    .head          (head),
-    .read_full     (read_full)
+    .head          (head)
   );
 
   task automatic push_tags(int count);

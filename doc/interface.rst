@@ -101,35 +101,35 @@ on every other pixel or line header word.
 
 .. table:: Frame header word
 
-   =====  ============================================================
+   =====  ======================================================================
    Bits   Content
-   =====  ============================================================
+   =====  ======================================================================
    63:56  0xF1
    55:52  0
-   51     Counter select of the line
+   51     Counter select of the line, the OR over its present chips of both rows
    50:49  Format (0 12-bit, 1 8-bit, 2 4-bit)
    48     Row (0 for ``axis0``, 1 for ``axis1``)
    47:40  Enabled chips of the row, bit ``k`` for chip ``8 x row + k``
    39:32  0
    31:16  Frame number
    15:0   0
-   =====  ============================================================
+   =====  ======================================================================
 
 .. table:: Line header word
 
-   =====  ============================================================
+   =====  ======================================================================
    Bits   Content
-   =====  ============================================================
+   =====  ======================================================================
    63:56  0xE1
    55:52  0
-   51     Counter select of the line
+   51     Counter select of the line, the OR over its present chips of both rows
    50:49  Format
    48     Row
    47:40  Missing chips of the row, bit ``k`` for chip ``8 x row + k``
    39:32  Line number
    31:16  Frame number
    15:0   Number of pixel words that follow
-   =====  ============================================================
+   =====  ======================================================================
 
 A chip is missing when it is disabled, resynchronizing, timed out, or
 holds no valid tag for the line at the release.
@@ -144,8 +144,10 @@ high. The block raises ``reg_ack`` when the transfer is done, with
 ``reg_rdata`` valid for a read. The requester then drops ``reg_req``, and
 the block drops ``reg_ack`` in the next cycle. A new request may be raised
 once ``reg_ack`` is low. A transfer ends only when ``reg_ack`` says so, and
-the number of cycles before it is not fixed. ``reg_rdata`` is 0 outside a
-read acknowledge.
+the number of cycles before it is not fixed. ``reg_rdata`` holds the read
+data for as long as ``reg_ack`` is high, and is 0 outside a read
+acknowledge. A request still held when a register reset ends is carried
+out then, on the reset registers.
 
 ``reg_addr`` is a byte address of a 32-bit register, and its two low bits
 are ignored. An address that holds no register reads 0 and ignores writes.
@@ -176,17 +178,19 @@ Writes to read-only registers are ignored. Every transfer is acknowledged.
    0x38    ``TIMEOUT_MARKS``    RO      0           Bit ``i``: chip ``i`` carries a time-out mark
    ======  ===================  ======  ==========  ============================================================
 
-FORMAT 3 is kept as written, packs as 12-bit and is sent as 0 in the
-headers. ``CHIPS_MISSING`` adds the missing chips of every sent line,
-disabled chips included. ``TAGS_STALE`` includes the tags dropped during an
-acquisition. Tags dropped while a chip resynchronizes, while RUN is 0 or
-while BIST runs are not counted, and a tag that a resynchronizing chip
-drops during an acquisition is not counted either. The counters count from
-the core reset, wrap at 2^32 and are cleared by a core reset only.
-``OVERFLOW`` is cleared by a link reset only. ``STATUS`` bits 0 and 1 are
-kept in the register domain. CORE_OPEN is 1 once a reload of the core
-shadow has been acknowledged after the core's in-reset flag fell, and
-LINK_OPEN likewise for the link domain.
+Bits not listed read 0 and ignore writes. FORMAT 3 is kept as written,
+packs as 12-bit and is sent as 0 in the headers. ``CHIPS_MISSING`` adds
+the missing chips of every sent line, disabled chips included.
+``TAGS_BAD`` counts every tag dropped for a CRC or length error except
+while BIST runs. ``TAGS_STALE`` includes the tags dropped during an
+acquisition, but not those dropped while a chip resynchronizes or is
+disabled, while RUN is 0 or while BIST runs. The first line-0 tag ends the
+resynchronization, so it counts in ``TAGS_STALE`` when it is stale. The
+counters count from the core reset, wrap at 2^32 and are cleared by a core
+reset only. ``OVERFLOW`` is cleared by a link reset only. ``STATUS`` bits
+0 and 1 are kept in the register domain. CORE_OPEN is 1 once a reload of
+the core shadow has been acknowledged after the core's in-reset flag fell,
+and LINK_OPEN likewise for the link domain.
 
 The registers ``BIST_STATUS``, ``STATUS`` bit 2, the counters and
 ``TIMEOUT_MARKS`` live in the core domain and are read by a handshake
@@ -215,8 +219,9 @@ address or resource.
    ================================================  ===============================================================
    Case                                              Outcome
    ================================================  ===============================================================
-   Write of a register while the line is being sent  FORMAT and the missing mask apply from the next line. RUN
-                                                     = 0 stops releases after the lines already released.
+   Write of a register while the line is being sent  FORMAT applies from the next packet of each stream,
+                                                     and the missing mask from the next line. RUN = 0
+                                                     stops releases after the lines already released.
                                                      ``CHIP_ENABLE`` and ``TIMEOUT`` apply from the next release
                                                      decision.
    Write of ``PAUSE_THRESHOLD`` during a packet      Applies from the next link cycle. The packet is finished.
@@ -230,6 +235,8 @@ address or resource.
    Release and a merge lane finishing in one cycle   The finish is counted first, so the release is allowed.
    Write of a register and its reload in one cycle   The shadow receives the written value.
    Status read and core reset                        The read returns 0 or the snapshot, and is acknowledged.
-   Link reset during a line being sent               The line completes with zero pixels and ``tuser`` at ``tlast``.
+   Link reset during a line being sent or waiting    Every line released before the reset is sent whole. In a
+                                                     line not yet read to its end, the pixels of chips not yet
+                                                     read are zero and the last word carries ``tuser``.
    Core reset during a line being sent               ``tvalid`` falls at once and the packet is not completed.
    ================================================  ===============================================================

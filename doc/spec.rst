@@ -296,11 +296,12 @@ drop every head tag, so the FIFOs drain and no link stays paused.
 ---------------------
 
 A chip resynchronizes after a reset of the link domain and after BIST.
-Its reader then drops every head tag whose line is not 0, and the first
-line-0 tag ends the resynchronization. Because both events also start an
-acquisition, every chip then waits for line 0 of a new frame. Outside an
-acquisition a resynchronizing chip is excused until it shows a status
-other than ``NONE``.
+Its reader then drops every head tag whose line is not 0. The first
+line-0 tag ends the resynchronization, so it counts in ``TAGS_STALE`` when
+it is stale. Because both events also start an acquisition, every chip
+then waits for line 0 of a new frame. Outside an acquisition a
+resynchronizing chip is excused until it shows a status other than
+``NONE``.
 
 4.6 Skew tolerance
 ------------------
@@ -364,16 +365,17 @@ The outcome of a reset of one domain alone is given below.
    Reset             Outcome
    ================  ==============================================================================
    Core alone        The core logic returns to reset values. The link lanes discard the packet in
-                     progress, clear their write pointers and tag queues and hold pause high. Both
-                     ``tvalid`` outputs fall at once, even in mid-line. After the flag falls the
+                     progress, clear their write pointers and tag queues and hold pause high. A
+                     packet that a core reset cuts or refuses may set the lane's ``OVERFLOW`` bit.
+                     Both ``tvalid`` outputs fall at once, even in mid-line. After the flag falls the
                      register block sends the core configuration again, and the core then opens its
                      ports and acquires (section 4.4).
    Link alone        The link lanes return to reset values and pause is high. The readers clear
-                     their read pointers and tag queues. A line being sent completes to ``tlast``:
-                     the pixels of chips not yet read are sent as zero and the last word carries
-                     ``tuser`` as a line error mark. Every chip resynchronizes. After the flag falls
-                     the register block sends the link configuration again, and the lanes then drop
-                     pause.
+                     their read pointers and tag queues. Every line released before the reset is
+                     sent whole. In a line not yet read to its end, the pixels of chips not yet
+                     read are sent as zero and the last word carries ``tuser`` as a line error
+                     mark. Every chip resynchronizes. After the flag falls the register block
+                     sends the link configuration again, and the lanes then drop pause.
    Register alone    ``reg_ack`` is low. The registers return to their reset values, and the block
                      sends them to the core and link shadows, which take them at the next line.
                      Streams and links are not interrupted.
@@ -402,7 +404,10 @@ one cycle of two gap pixels (value 0) between neighbouring chips, which is
   from word 127 to word 0 and sends pixel ``2k+1`` before pixel ``2k``.
 
 A missing chip's 256 pixels are sent as zero. After the last word of a
-chip's slot is read, the reader marks the slot done.
+chip's slot is read, the reader marks the slot done. With ``tready`` high,
+the packet of a line that waits behind another starts two cycles after
+the last word of that one, so a backlog takes 1,033 cycles a line, or
+1,034 for a line with a frame header.
 
 6.2 Packing
 -----------
@@ -424,8 +429,9 @@ format are given below.
    4-bit   8,248        129         0x7F
    ======  ===========  ==========  ===========================
 
-The format is taken at the start of each line, so a change never splits a
-line.
+Each packer takes ``CONTROL.FORMAT`` at the start of its own packet, so a
+change never splits a packet, but after a write the two rows of one line
+can differ.
 
 6.3 Stream packets
 ------------------
@@ -463,7 +469,8 @@ a change of ``BIST_EN``, so BIST is entered only from a stopped data path.
 ``BIST_STATUS`` then holds the result: one fail bit per chip, set when any
 read of that chip's SRAM differed from the expected word. A BIST start
 while BIST runs, or while the core domain is in reset, is ignored. Tags
-dropped while BIST runs are not counted.
+dropped while BIST runs are not counted. A link reset during BIST does not
+stop the march.
 
 The order of the steps matters. The readers are cleared only after every
 lane has stopped and cleared its write side, and the lanes restart only

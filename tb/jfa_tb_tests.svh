@@ -2050,6 +2050,12 @@
 
     wait_line(frame + 2, 2, 200.0, "acquisition with skewed rows");
     wait_lanes_idle(10.0, "acquisition with skewed rows");
+    begin
+      packet_record_t upper, lower;
+      if (find_packet(0, frame + 1, 0, upper) && find_packet(8, frame + 2, 0, lower))
+        note($sformatf("acquisition with skewed rows: line 0 ended at %0.3f us on chip 0 (5A01) and %0.3f us on chip 8 (5A02), 5A01/0 sent from %0.3f us",
+                       upper.end_ns / 1000.0, lower.end_ns / 1000.0, first_word_ns(frame + 1, 0) / 1000.0));
+    end
     for (int line = 0; line < 4; line++)
       expect_line(frame, line, 16'h0000, 16'hFFFF, "acquisition with skewed rows, first frame");
     for (int line = 240; line < 244; line++)

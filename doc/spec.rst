@@ -223,10 +223,11 @@ that keeps sending therefore never matches and never fills its FIFO.
 
 A reader that is resynchronizing (after a link reset or BIST, section 4.5)
 drops every head tag whose line is not 0. Each reader also drives its head
-tag's frame number and counter select to the aligner when its status is
-``MATCH``, and 0 otherwise. The aligner takes the counter select of every
-line from the OR of the sixteen, and reads the frame numbers one chip at a
-time at acquisition (section 4.4).
+tag's counter select onto a per-row OR bus when its status is ``MATCH``, and
+its frame number onto a frame OR bus when its status is ``MATCH`` and the
+aligner selects it. The aligner takes the counter select of every line
+from the row buses, and selects the matching chips one at a time at
+acquisition to read their frames (section 4.4).
 
 4.3 Release
 -----------
@@ -288,10 +289,10 @@ The matching chips can hold line 0 of different frames. A chip whose
 reader drops every tag (every chip while ``CONTROL.RUN`` is 0, and a
 disabled chip) is not held back by its FIFO, while a stalled stream holds
 the chips of its row, so a lead of a whole frame can build up in a few
-milliseconds. At the decision the aligner reads the frame numbers of the
-matching enabled chips, one chip per core cycle, and sets N to line 0 of
-the oldest of them in serial-number order (section 4.1). This scan takes
-18 cycles. The acquisition then ends, and after the hold-off line 0 of
+milliseconds. At the decision the aligner selects the chips one per core
+cycle, reads the frame number of each matching enabled chip from the
+frame bus, and sets N to line 0 of the oldest of them in serial-number
+order (section 4.1). This scan takes 21 cycles. The acquisition then ends, and after the hold-off line 0 of
 that frame is released by the rules of section 4.3, with exactly the chips
 that sent it present. A chip whose line 0 belongs to a newer frame shows
 ``NEWER`` and keeps its tag, so it is missing and paused until N reaches
@@ -869,9 +870,9 @@ congested its routes.
 
 The readers' statuses, the release and the next-line broadcast run along
 the channels on Metal3 and Metal5. The statuses and the counter select
-buses are registered on arrival in the aligner, and the acquisition's
-frame scan takes one reader's frame number a cycle through a multiplexer
-into a register. The merge lanes gather a row's read
+buses and the frame bus are registered on arrival in the aligner, and the
+one-hot select of the acquisition's frame scan is registered in the
+aligner and taken by each reader into its frame register. The merge lanes gather a row's read
 data with an OR of the readers, each of which drives 0 when it was not
 read, so no chip select runs back along the channel. Only the register
 block, the test clocks and the resets cross the SRAM rows, through the
@@ -942,8 +943,8 @@ Layout R5 is recorded in ``runs/route.rst`` (section 13) and
 A correct packet is 260 link words followed by at least one idle word, so
 a chip delivers a line every 261 link cycles, which is 261 x 6 = 1,566
 core cycles. A merge lane reads a row's line in 8 x 128 + 7 = 1,031 core
-cycles, so it has 535 cycles to spare on every line, and the FIFOs drain
-faster than the links fill them.
+cycles, and 1,033 in a backlog (section 6.1), so it has 533 cycles to
+spare on every line, and the FIFOs drain faster than the links fill them.
 
 12.2 FIFO and tag queue depth
 -----------------------------

@@ -176,7 +176,8 @@ destination, or are held data qualified by a synchronized signal.
    ``acquire_floor``         in   1      In acquisition, a line-0 tag older than N is stale
    ``run``                   in   1      0: drop every head tag
    ``status``                out  2      Registered status (``STATUS_NONE`` 0, ``MATCH`` 1, ``NEWER`` 2)
-   ``match_frame``           out  16     Head frame when ``MATCH``, else 0
+   ``frame_select``          in   1      Drive the head frame (acquisition's frame scan)
+   ``match_frame``           out  16     Head frame when ``MATCH`` and selected, else 0
    ``match_counter``         out  1      Head counter select, likewise
    ``release_take``          in   1      Pulse, pop the head into the release queue (two entries)
    ``release_drop``          in   1      Pulse, drop the head (matched but disabled)
@@ -228,15 +229,15 @@ its BIST port low. It holds every memory enable low while ``scan_mode`` is 1.
 4.5 Frame aligner
 -----------------
 
-Inputs are the sixteen registered statuses and the two row OR buses of
-counter select (``match_counter`` of the chips of each row, ORed), which
-the aligner registers again on arrival, the sixteen ``match_frame``
-words, which the acquisition's frame scan reads one chip a cycle through
-a multiplexer into a register, the
+Inputs are the sixteen registered statuses, the two row OR buses of
+counter select (``match_counter`` of the chips of each row, ORed) and the
+frame bus (``match_frame`` of all sixteen, ORed), which the aligner
+registers again on arrival, the
 core shadow (``run``, ``chip_enable``, ``timeout``), ``line_done`` of each
 merge lane, ``hold`` from the BIST sequencer, ``open`` of the core domain,
 and ``restart`` (pulse: acquire and resynchronize every chip). Outputs are
-the broadcast N, ``acquire`` and ``acquire_floor`` (an acquisition after
+``frame_select[15:0]`` (one-hot, the chip that drives the frame bus during
+the acquisition's frame scan), the broadcast N, ``acquire`` and ``acquire_floor`` (an acquisition after
 BIST that follows a release), ``release_take[15:0]`` and
 ``release_drop[15:0]``, the release descriptor to both merge lanes
 (``release_valid``, frame, line, counter select, missing mask, first line of

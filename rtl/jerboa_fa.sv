@@ -136,6 +136,8 @@ module jerboa_fa
   logic [CHIPS-1:0][1:0]  reader_status;
   logic [CHIPS-1:0][15:0] match_frame;
   logic [CHIPS-1:0]       match_counter;
+  logic [15:0]            frame_bus;
+  logic [CHIPS-1:0]       frame_select;
   logic [ROWS-1:0]        row_match_counter;
   logic [CHIPS-1:0]       drop_bad;
   logic [CHIPS-1:0]       drop_stale;
@@ -253,8 +255,10 @@ module jerboa_fa
   );
 
   always_comb begin
+    frame_bus         = '0;
     row_match_counter = '0;
     for (int i = 0; i < CHIPS; i++) begin
+      frame_bus                      = frame_bus | match_frame[i];
       row_match_counter[i/ROW_CHIPS] = row_match_counter[i/ROW_CHIPS] | match_counter[i];
     end
   end
@@ -264,7 +268,8 @@ module jerboa_fa
     .reset_n           (core_common_reset_n),
     .test_enable       (scan_enable[SUBTREE_GROUP[ROOT_CORE_COMMON]]),
     .status            (reader_status),
-    .match_frame       (match_frame),
+    .frame_bus         (frame_bus),
+    .frame_select      (frame_select),
     .row_match_counter (row_match_counter),
     .run               (core_config.run),
     .chip_enable       (core_config.chip_enable),
@@ -603,6 +608,7 @@ module jerboa_fa
       // match and its FIFO never fills.
       .run                (core_config.run && core_config.chip_enable[i]),
       .status             (reader_status[i]),
+      .frame_select       (frame_select[i]),
       .match_frame        (match_frame[i]),
       .match_counter      (match_counter[i]),
       .release_take       (release_take[i]),

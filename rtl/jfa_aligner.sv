@@ -10,9 +10,10 @@ module jfa_aligner
   input  logic                  reset_n,
   input  logic                  test_enable,
 
-  input  logic [CHIPS-1:0][1:0]  status,
-  input  logic [CHIPS-1:0][15:0] match_frame,
-  input  logic [ROWS-1:0]        row_match_counter,
+  input  logic [CHIPS-1:0][1:0] status,
+  input  logic [15:0]           frame_bus,
+  output logic [CHIPS-1:0]      frame_select,
+  input  logic [ROWS-1:0]       row_match_counter,
 
   input  logic                  run,
   input  logic [CHIPS-1:0]      chip_enable,
@@ -55,8 +56,9 @@ module jfa_aligner
   localparam logic [1:0] ROW_LINES      = 2'd2;
   localparam int         CHIP_BITS      = $clog2(CHIPS);
 
-  // The scan registers chip k's frame at index k and compares it at k + 1
-  localparam logic [CHIP_BITS:0] SELECT_LAST = (CHIP_BITS + 1)'(CHIPS + 1);
+  // Chip k is selected at index k + 1, and its frame reaches the compare
+  // at index k + 3, through the reader's register and the bus register.
+  localparam logic [CHIP_BITS:0] SELECT_LAST = (CHIP_BITS + 1)'(CHIPS + 3);
 
   logic [CHIPS-1:0][1:0] status_held;
   logic [ROWS-1:0]       row_counter_held;
@@ -88,7 +90,9 @@ module jfa_aligner
 
   logic                  selecting;
   logic [CHIP_BITS:0]    select_index;
-  logic [15:0]           candidate_frame;
+  logic [CHIPS-1:0]      select_sent;
+  logic [CHIPS-1:0]      select_arrived;
+  logic [15:0]           frame_held;
   logic                  candidate_valid;
   logic [15:0]           candidate_distance;
   logic                  candidate_older;
@@ -128,9 +132,11 @@ module jfa_aligner
     if (!reset_n) begin
       status_held      <= '0;
       row_counter_held <= '0;
+      frame_held       <= '0;
     end else begin
       status_held      <= status;
       row_counter_held <= row_match_counter;
+      frame_held       <= frame_bus;
     end
   end
 
@@ -241,41 +247,41 @@ module jfa_aligner
   // The chips that match in an acquisition can hold line 0 of different
   // frames, because a chip that drops its tags is not held back by its
   // FIFO while a stalled stream holds the chips of its row. The decision
-  // therefore releases nothing. The chips are scanned one per cycle for
-  // the oldest line-0 frame, which becomes N, and line 0 of that frame is
-  // then released by the usual rules. Chips with a newer line 0 show
-  // NEWER and keep their tags, so they pause until N reaches them.
+  // therefore releases nothing. Each matching chip is selected in turn to
+  // drive its frame onto the bus, the oldest frame becomes N, and line 0
+  // of that frame is then released by the usual rules. Chips with a newer
+  // line 0 show NEWER and keep their tags, so they pause until N reaches
+  // them.
   assign select_end         = selecting && select_index == SELECT_LAST;
   assign select_load        = select_end && select_found;
-  assign candidate_distance = candidate_frame - select_frame;
+  assign candidate_valid    = |(select_arrived & present);
+  assign candidate_distance = frame_held - select_frame;
   assign candidate_older    = candidate_distance[15];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      selecting       <= 1'b0;
-      select_index    <= '0;
-      candidate_frame <= '0;
-      candidate_valid <= 1'b0;
-      select_found    <= 1'b0;
-      select_frame    <= '0;
+      selecting      <= 1'b0;
+      select_index   <= '0;
+      frame_select   <= '0;
+      select_sent    <= '0;
+      select_arrived <= '0;
+      select_found   <= 1'b0;
+      select_frame   <= '0;
     end else if (acquire_start || link_in_reset || hold || !run || !open) begin
-      selecting       <= 1'b0;
-      candidate_valid <= 1'b0;
+      selecting      <= 1'b0;
+      frame_select   <= '0;
+      select_sent    <= '0;
+      select_arrived <= '0;
     end else if (select_start) begin
-      selecting       <= 1'b1;
-      select_index    <= '0;
-      candidate_valid <= 1'b0;
-      select_found    <= 1'b0;
+      selecting    <= 1'b1;
+      select_index <= '0;
+      select_found <= 1'b0;
     end else if (selecting) begin
-      if (!select_index[CHIP_BITS]) begin
-        candidate_frame <= match_frame[select_index[CHIP_BITS-1:0]];
-        candidate_valid <= status[select_index[CHIP_BITS-1:0]] == STATUS_MATCH
-                        && chip_enable[select_index[CHIP_BITS-1:0]];
-      end else begin
-        candidate_valid <= 1'b0;
-      end
+      frame_select   <= select_index[CHIP_BITS] ? '0 : CHIPS'(1) << select_index[CHIP_BITS-1:0];
+      select_sent    <= frame_select;
+      select_arrived <= select_sent;
       if (candidate_valid && (!select_found || candidate_older)) begin
-        select_frame <= candidate_frame;
+        select_frame <= frame_held;
         select_found <= 1'b1;
       end
       if (select_end) begin

@@ -24,6 +24,7 @@ module jfa_fifo_reader
   input  logic                    acquire_floor,
   input  logic                    run,
   output logic [1:0]              status,
+  input  logic                    frame_select,
   output logic [15:0]             match_frame,
   output logic                    match_counter,
   input  logic                    release_take,
@@ -204,7 +205,7 @@ module jfa_fifo_reader
       end else begin
         status <= STATUS_NONE;
       end
-      match_frame   <= matched ? key_frame : '0;
+      match_frame   <= matched && frame_select ? key_frame : '0;
       match_counter <= matched && key_counter;
       drop_pending  <= (examine && bad) || stale || quiet_drop;
       drop_popped   <= drop_pending;

@@ -49,6 +49,7 @@ module assert_fifo_reader;
     .acquire            (1'b0),
     .run                (1'b1),
     .status             (status),
+    .frame_select       (1'b0),
     .match_frame        (match_frame),
     .match_counter      (match_counter),
     .release_take       (release_take),

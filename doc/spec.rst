@@ -558,8 +558,11 @@ group ``g``, shift on ``clk_shift<g>`` and have equal lengths within one
 flip-flop. Each clock sub-tree belongs to one group as a whole, and a
 group holds a quarter of the scan flip-flops within 2%, so the chains of
 different groups differ by as much (section 12.7). A chain never leaves
-its group and never ends on a synchronizer's first stage. A lockup latch
-is placed where a chain passes between clock sub-trees.
+its group and never ends on a synchronizer's first stage. Where no choice
+of the longer chains avoids such an end, as when a group divides evenly,
+a flip-flop of no synchronizer is moved from before the cut to just after
+the second stage. A lockup latch is placed where a chain passes between
+clock sub-trees.
 
 The chains are stitched before the clock trees are built, while the east
 port registers still belong to their row sub-tree and the core common and

@@ -223,6 +223,37 @@ proc chain_lengths {order chains} {
   return {}
 }
 
+# Where every arrangement of lengths cuts after a first stage, as when a
+# group divides evenly, one flip-flop that belongs to no synchronizer is
+# taken from before each such cut and put after its second stage. The
+# lengths stay, and each first stage keeps its second stage next to it.
+proc clear_first_stage_cuts {order chains} {
+  set count [llength $order]
+  set short [expr {$count / $chains}]
+  set long [expr {$count % $chains}]
+  set end -1
+  for {set index 0} {$index < $chains - 1} {incr index} {
+    incr end [expr {$index < $long ? $short + 1 : $short}]
+    if {![string match *.u_stage1 [plain_name [[lindex $order $end] getName]]]} {
+      continue
+    }
+    set moved -1
+    for {set candidate [expr {$end - 1}]} {$candidate > $end - $short} {incr candidate -1} {
+      if {![string match {*.u_stage[12]} [plain_name [[lindex $order $candidate] getName]]]} {
+        set moved $candidate
+        break
+      }
+    }
+    if {$moved < 0} {
+      return {}
+    }
+    set flop [lindex $order $moved]
+    set order [lreplace $order $moved $moved]
+    set order [linsert $order [expr {$end + 1}] $flop]
+  }
+  return $order
+}
+
 set chain_order [dict create]
 for {set group 0} {$group < $groups} {incr group} {
   lassign [port_point "scan_in\[[expr {$chains_per_group * $group}]\]"] px py
@@ -251,6 +282,12 @@ for {set group 0} {$group < $groups} {incr group} {
   # stage (the first such arrangement in order of the long chains).
   set count [llength $order]
   set lengths [chain_lengths $order $chains_per_group]
+  if {$lengths eq ""} {
+    set order [clear_first_stage_cuts $order $chains_per_group]
+    if {$order ne ""} {
+      set lengths [chain_lengths $order $chains_per_group]
+    }
+  }
   if {$lengths eq ""} {
     error "group $group: no cut of $count flip-flops into $chains_per_group chains avoids a synchronizer's first stage"
   }

@@ -3,14 +3,16 @@
 # Sign-off configuration of the flat level jerboa_fa
 # --------------------------------------------------------------------
 
-include = ["signoff/jerboa_fa.limits.toml", "signoff/timing.toml"]
+include = ["signoff/jerboa_fa.limits.toml", "signoff/timing.toml", "signoff/power_$workload.toml"]
 name    = "jerboa_fa-$workload"
 design  = "design.json"
 patience = 4
 
 # The two power workloads are two variants of this configuration, for
-# example -D workload=shift_random -D power_mode=shift. The flow folder
-# is a variable too, for a layout built outside build/flow.
+# example -D workload=shift_random -D power_mode=shift. Each workload's
+# power window stands in signoff/power_<workload>.toml, because a window
+# key set here would hold for both. The flow folder is a variable too,
+# for a layout built outside build/flow.
 [vars]
 workload   = "workload"
 power_mode = "func"

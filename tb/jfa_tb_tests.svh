@@ -47,9 +47,15 @@
   // Scan shift with random fill
   // ==================================================================
 
+  // 720 is over the 697 flip-flops of the longest chain stitched so far,
+  // so that the chains of a new layout fit too.
+  localparam int LONGEST_CHAIN = 720;
+
   // scan_phase must be high for one clk_test period in every four, from
-  // a fixed number of clk_test edges after scan_mode rises.
-  task automatic shift_window(input int shift_cycles, output int latency, output real start_ns, output real end_ns);
+  // a fixed number of clk_test edges after scan_mode rises. The window
+  // starts after the fill shifts.
+  task automatic shift_window(input int fill_cycles, input int shift_cycles, output int latency,
+                              output real start_ns, output real end_ns);
     int mismatches;
     @(posedge clk_test);
     #(DRIVE_DELAY);
@@ -68,7 +74,9 @@
       fail("shift: scan_phase did not rise within 64 clk_test edges of scan_mode");
     start_ns   = $realtime;
     mismatches = 0;
-    for (int i = 1; i < 4 * shift_cycles; i++) begin
+    for (int i = 1; i < 4 * (fill_cycles + shift_cycles); i++) begin
+      if (i == 4 * fill_cycles)
+        start_ns = $realtime;
       @(test_sample);
       if (scan_phase != (i % 4 == 0)) begin
         if (mismatches == 0)
@@ -98,11 +106,14 @@
     #(200.0);
     test_clock_on = 1'b1;
     repeat (8) @(posedge clk_test);
-    shift_window(400, latency_first, start_ns, end_ns);
+
+    // One pass fills every chain with random data, and the power window
+    // holds the three passes after it.
+    shift_window(LONGEST_CHAIN, 3 * LONGEST_CHAIN, latency_first, start_ns, end_ns);
     $display("FIGURE shift_start_ns %0d", longint'(start_ns));
     $display("FIGURE shift_end_ns %0d", longint'(end_ns));
     repeat (8) @(posedge clk_test);
-    shift_window(16, latency_second, unused_start, unused_end);
+    shift_window(0, 16, latency_second, unused_start, unused_end);
     if (latency_first != latency_second)
       fail($sformatf("shift: scan_phase first rose %0d and then %0d clk_test edges after scan_mode",
                      latency_first, latency_second));

@@ -19,8 +19,8 @@ $(MODEL_BUILD):
 # One run: name, model, constant overrides, expected result
 # --------------------------------------------------------------------
 
-# A run passes when the verifier finds no error, or when it stops on the
-# expected property. The overrides restore a rule without its fix, so the
+# A run passes when the verifier finds no error, or when its log shows the
+# expected failure, which for a cover is "not hit". The overrides restore a rule without its fix, so the
 # failing runs keep each counterexample alive. Each run waits for the one
 # before, because every verifier takes MODEL_THREADS threads.
 define model_run
@@ -37,14 +37,14 @@ $(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE)/$(2).m model/model.mk | $(MODEL_BUIL
 	  --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || true
-	if [ "$(4)" = pass ]; then \
+	if [ '$(4)' = pass ]; then \
 	  grep -q "No error found" $(MODEL_BUILD)/$(1).log; \
 	else \
-	  grep -q -F "$(4)" $(MODEL_BUILD)/$(1).log; \
+	  grep -q -F '$(4)' $(MODEL_BUILD)/$(1).log; \
 	fi
 	printf '%-24s %s | %s\n' $(1) \
 	  "$$$$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*//')" \
-	  "$(4)" > $$@
+	  '$(4)' > $$@
 
 MODEL_LAST := $(MODEL_BUILD)/$(1).result
 endef
@@ -59,11 +59,25 @@ $(eval $(call model_run,msg_list_stall,jfa_align_msg,FIX_LIST_STALL=false,merge 
 $(eval $(call model_run,msg_link_reset,jfa_align_msg,FIX_LINK_RESET=false,merge lane reads a slot it does not own))
 $(eval $(call model_run,msg_reset_timer,jfa_align_msg,FIX_RESET_TIMER=false,acquisition ends with no chip present))
 $(eval $(call model_run,msg_bist_floor,jfa_align_msg,FIX_BIST_FLOOR=false,line released twice or out of order))
-$(eval $(call model_run,msg_disabled,jfa_align_msg,FIX_DISABLED=false,chips disagree on the frame at acquisition))
-$(eval $(call model_run,msg_slow_core,jfa_align_msg,FAST_CORE=false,chips disagree on the frame at acquisition))
-$(eval $(call model_run,msg_skew,jfa_align_msg,BOUNDED_SKEW=false,chips disagree on the frame at acquisition))
-$(eval $(call model_run,msg_timeout,jfa_align_msg,BOUNDED_TIMEOUT=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_disabled,jfa_align_msg,FIX_DISABLED=false FIX_OLDEST_FRAME=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_disabled_progress,jfa_align_msg,FIX_DISABLED=false,every link finishes and every queue drains))
+$(eval $(call model_run,msg_slow_core,jfa_align_msg,FAST_CORE=false FIX_OLDEST_FRAME=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_skew,jfa_align_msg,BOUNDED_SKEW=false FIX_OLDEST_FRAME=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_timeout,jfa_align_msg,BOUNDED_TIMEOUT=false FIX_OLDEST_FRAME=false,chips disagree on the frame at acquisition))
 $(eval $(call model_run,msg_threshold,jfa_align_msg,THRESHOLD=3,packet ignored by overflow while pause was obeyed))
+
+# Release on a full queue
+$(eval $(call model_run,msg_full_release,jfa_align_msg,FIX_NO_FULL_RELEASE=false,waited-for chip loses its line to a release on a full queue))
+
+# Acquisition by the oldest frame. At 2 lines a frame and with every
+# timing bound on, no acquisition sees two frames. The slow core run has
+# one fault a trace, because at two its progress check runs too long.
+$(eval $(call model_run,msg_frames_reach,jfa_align_msg,REACH_FRAMES=true,cover "acquisition decides on line 0 of two frames" not hit))
+$(eval $(call model_run,msg_one_line,jfa_align_msg,LINES=1 FRAMES=3 REACH_FRAMES=true,pass))
+$(eval $(call model_run,msg_one_line_or_bus,jfa_align_msg,LINES=1 FRAMES=3 FIX_OLDEST_FRAME=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,msg_skew_oldest,jfa_align_msg,BOUNDED_SKEW=false REACH_FRAMES=true,pass))
+$(eval $(call model_run,msg_timeout_oldest,jfa_align_msg,BOUNDED_TIMEOUT=false REACH_FRAMES=true,pass))
+$(eval $(call model_run,msg_slow_core_oldest,jfa_align_msg,FAST_CORE=false FAULTS=1 REACH_FRAMES=true,pass))
 
 # --------------------------------------------------------------------
 # Cycle model
@@ -83,6 +97,14 @@ $(eval $(call model_run,cycle_lag_3,jfa_align_cycle,LAG_MODE=true LAG=3,pass))
 $(eval $(call model_run,cycle_lag_mark,jfa_align_cycle,LAG_MODE=true FIX_MARK=false,late chip loses a second good line in a row))
 $(eval $(call model_run,cycle_lag_1_mark,jfa_align_cycle,LAG_MODE=true LAG=1 FIX_MARK=false,late chip loses a second good line in a row))
 $(eval $(call model_run,cycle_lag_3_mark,jfa_align_cycle,LAG_MODE=true LAG=3 FIX_MARK=false,late chip loses a second good line in a row))
+
+# Release on a full queue
+$(eval $(call model_run,cycle_full_release,jfa_align_cycle,FIX_NO_FULL_RELEASE=false,waited-for chip loses its line to a release on a full queue))
+
+# Acquisition by the oldest frame, with a second frame
+$(eval $(call model_run,cycle_two_frames,jfa_align_cycle,LINES=2 FRAMES=2 PROGRESS=false REACH_FRAMES=true,pass))
+$(eval $(call model_run,cycle_two_frames_or_bus,jfa_align_cycle,LINES=2 FRAMES=2 PROGRESS=false FIX_OLDEST_FRAME=false,chips disagree on the frame at acquisition))
+$(eval $(call model_run,cycle_one_line,jfa_align_cycle,LINES=1 FRAMES=3 REACH_FRAMES=true,pass))
 
 model: $(MODEL_RESULTS)
 	cat $(MODEL_RESULTS) > $(MODEL_BUILD)/summary.txt

@@ -8,34 +8,42 @@
 -- --------------------------------------------------------------------
 
 const
-  CHIPS          : 2;
-  TAG_DEPTH      : 2;
-  SLOTS          : 3;
-  LINES          : 4;
-  FRAMES         : 1;
-  LINE_COUNT     : FRAMES * LINES;
-  RELEASE_DEPTH  : 2;
-  LIST_DEPTH     : 2;
-  HOLD_OFF       : 6;
-  TIMEOUT        : 4;
-  FAULTS         : 2;
+  CHIPS               : 2;
+  TAG_DEPTH           : 2;
+  SLOTS               : 3;
+  LINES               : 4;
+  FRAMES              : 1;
+  LINE_COUNT          : FRAMES * LINES;
+  RELEASE_DEPTH       : 2;
+  LIST_DEPTH          : 2;
+  HOLD_OFF            : 6;
+  TIMEOUT             : 4;
+  FAULTS              : 2;
 
   -- Progress check. Its fixed point takes far longer than the search,
   -- so it is turned off at full size and run at 3 lines a frame.
-  PROGRESS       : true;
+  PROGRESS            : true;
 
   -- Fixes found with this model. False restores the rule without the fix.
-  FIX_LIST_STALL : true;
-  FIX_EXCUSED    : true;
-  FIX_MARK       : true;
-  FIX_DISABLED   : true;
+  FIX_LIST_STALL      : true;
+  FIX_EXCUSED         : true;
+  FIX_MARK            : true;
+  FIX_DISABLED        : true;
+
+  -- Rule changes. False restores the rule as it was.
+  FIX_NO_FULL_RELEASE : true;
+  FIX_OLDEST_FRAME    : true;
+
+  -- True makes the run fail unless an acquisition decides while two
+  -- enabled chips match on line 0 of two frames.
+  REACH_FRAMES        : false;
 
   -- Fixed skew. Chip 1 sends each line exactly LAG cycles after chip 0,
   -- chip 0 sends at most one line every PERIOD cycles, only chip 1 has
   -- faults, and the merge lanes never stall.
-  LAG_MODE       : false;
-  LAG            : 2;
-  PERIOD         : 8;
+  LAG_MODE            : false;
+  LAG                 : 2;
+  PERIOD              : 8;
 
 -- --------------------------------------------------------------------
 -- Types
@@ -104,6 +112,9 @@ type
     statusOld     : boolean;
     heldOld       : boolean;
     lostRun       : 0 .. 2;
+    cutLine       : LineId;
+    cutWait       : 0 .. TIMEOUT;
+    cutLost       : boolean;
   end;
 
   Release : record
@@ -124,6 +135,10 @@ type
 var
   chip          : array [Chip] of ChipState;
   acquire       : boolean;
+  scan          : boolean;
+  scanChip      : Chip;
+  inScan        : array [Chip] of boolean;
+  scanLine      : LineId;
   nextLine      : NextLine;
   holdOff       : 0 .. HOLD_OFF;
   counter       : 0 .. TIMEOUT;
@@ -175,6 +190,28 @@ begin
   return st = MATCH | st = MATCH_FULL;
 end;
 
+-- Cycles until the status of a held tag of this line would reach the
+-- decision, or 0 when the chip does not hold it at the head.
+function StatusDelay(c : ChipState; line : LineId) : 0 .. 4;
+begin
+  if c.tagCount = 0 then
+    return 0;
+  endif;
+  if c.tags[0].bad | c.tags[0].line != line then
+    return 0;
+  endif;
+  if Matches(c.status) then
+    return 1;
+  endif;
+  if c.key = EQUAL then
+    return 2;
+  endif;
+  if c.copyKey = EQUAL then
+    return 3;
+  endif;
+  return 4;
+end;
+
 -- --------------------------------------------------------------------
 -- Start state
 -- --------------------------------------------------------------------
@@ -212,8 +249,15 @@ ruleset disabled : 0 .. CHIPS do
       chip[c].statusOld := false;
       chip[c].heldOld := false;
       chip[c].lostRun := 0;
+      undefine chip[c].cutLine;
+      undefine chip[c].cutWait;
+      undefine chip[c].cutLost;
     end;
     acquire := true;
+    scan := false;
+    undefine scanChip;
+    undefine inScan;
+    undefine scanLine;
     undefine nextLine;
     holdOff := 0;
     counter := 0;
@@ -282,21 +326,22 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
     & Faulty(in0) + Faulty(in1) <= faultsLeft & (ready | !LAG_MODE)
   ==>
   var
-    before  : array [Chip] of ChipState;
-    input   : array [Chip] of Input;
-    head    : Tag;
-    take    : boolean;
-    pop     : boolean;
-    decide  : boolean;
-    full    : boolean;
-    expired : boolean;
-    all     : boolean;
-    any     : boolean;
-    shown   : boolean;
-    stall   : boolean;
-    line    : LineId;
-    first   : boolean;
-    acqOld  : boolean;
+    before   : array [Chip] of ChipState;
+    input    : array [Chip] of Input;
+    head     : Tag;
+    take     : boolean;
+    pop      : boolean;
+    decide   : boolean;
+    full     : boolean;
+    expired  : boolean;
+    all      : boolean;
+    any      : boolean;
+    shown    : boolean;
+    stall    : boolean;
+    line     : LineId;
+    first    : boolean;
+    acqOld   : boolean;
+    waitLeft : 0 .. TIMEOUT;
   begin
     input[0] := in0;
     input[1] := in1;
@@ -349,9 +394,21 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
         chip[c].released[chip[c].releasedCount] := head.slot;
         chip[c].releasedCount := chip[c].releasedCount + 1;
         chip[c].lostRun := 0;
+        undefine chip[c].cutLine;
+        undefine chip[c].cutWait;
+        undefine chip[c].cutLost;
       elsif before[c].dropPending then
         assert before[c].tagCount > 0 "reader drops from an empty tag queue";
         head := before[c].tags[0];
+        if !head.bad & !isundefined(chip[c].cutLine) then
+          assert head.line != chip[c].cutLine | !chip[c].cutLost
+            "waited-for chip loses its line to a release on a full queue";
+          if head.line > chip[c].cutLine then
+            undefine chip[c].cutLine;
+            undefine chip[c].cutWait;
+            undefine chip[c].cutLost;
+          endif;
+        endif;
         alias s : chip[c].fifo[head.slot] do
           assert s.state = HELD "slot freed twice";
           s.state := DONE;
@@ -381,7 +438,8 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
           if FIX_DISABLED & !chip[c].enabled then
             chip[c].dropPending := true;
           elsif before[c].key = EQUAL then
-            if before[c].tagCount = TAG_DEPTH | before[c].fill = SLOTS then
+            if !FIX_NO_FULL_RELEASE
+               & (before[c].tagCount = TAG_DEPTH | before[c].fill = SLOTS) then
               chip[c].status := MATCH_FULL;
             else
               chip[c].status := MATCH;
@@ -468,16 +526,60 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
       if FIX_MARK & before[c].goodDropped then
         chip[c].mark := false;
       endif;
+      if !isundefined(chip[c].cutWait) then
+        if chip[c].cutWait > 0 then
+          chip[c].cutWait := chip[c].cutWait - 1;
+        endif;
+      endif;
     end;
     if holdOff > 0 then
       holdOff := holdOff - 1;
+    elsif scan then
+
+      -- One chip a cycle, N set with the last. A chip that has dropped
+      -- its tag since the decision is left out.
+      if inScan[scanChip] & before[scanChip].tagCount > 0 then
+        head := before[scanChip].tags[0];
+        if !head.bad & head.line % LINES = 0 then
+          if isundefined(scanLine) then
+            scanLine := head.line;
+          elsif head.line < scanLine then
+            scanLine := head.line;
+          endif;
+        endif;
+      endif;
+      if scanChip < CHIPS - 1 then
+        scanChip := scanChip + 1;
+      else
+        assert !isundefined(scanLine) "scan finds no line 0";
+        nextLine := scanLine;
+        acquire := false;
+        holdOff := HOLD_OFF;
+        for c : Chip do
+          chip[c].copyOld := true;
+          chip[c].keyOld := true;
+          chip[c].statusOld := true;
+          chip[c].heldOld := true;
+        end;
+        scan := false;
+        undefine scanChip;
+        undefine inScan;
+        undefine scanLine;
+      endif;
     else
       for c : Chip do
         assert !before[c].heldOld "aligner decides on a status of an older line";
       end;
-      full := exists c : Chip do before[c].held = MATCH_FULL end;
+      full := !FIX_NO_FULL_RELEASE
+              & exists c : Chip do before[c].held = MATCH_FULL end;
       any := exists c : Chip do Matches(before[c].held) end;
       expired := counter = TIMEOUT;
+      -- cycles until the time-out would expire, for the checks only
+      if counter = 0 then
+        waitLeft := TIMEOUT;
+      else
+        waitLeft := TIMEOUT - counter;
+      endif;
       shown := exists c : Chip do
                  chip[c].enabled & !before[c].mark & Shows(before[c].held)
                end;
@@ -518,7 +620,7 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
         counter := 1;
       endif;
 
-      -- release
+      -- release, or the scan for the oldest frame in acquisition
       if decide then
         holdOff := HOLD_OFF;
         for c : Chip do
@@ -527,7 +629,14 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
           chip[c].statusOld := true;
           chip[c].heldOld := true;
         end;
-        if any then
+        if any & acqOld & FIX_OLDEST_FRAME then
+          holdOff := 0;
+          scan := true;
+          scanChip := 0;
+          for c : Chip do
+            inScan[c] := chip[c].enabled & Matches(before[c].held);
+          end;
+        elsif any then
           if acqOld then
             first := true;
             for c : Chip do
@@ -548,6 +657,16 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
           release.line := line;
           for c : Chip do
             release.present[c] := Matches(before[c].held);
+
+            -- A waited-for chip left out before the time-out loses its
+            -- line if that line would have been seen before it expired.
+            if !expired & chip[c].enabled & !before[c].mark
+               & before[c].held = NONE then
+              chip[c].cutLine := line;
+              chip[c].cutWait := waitLeft;
+              chip[c].cutLost := StatusDelay(before[c], line) > 0
+                                 & StatusDelay(before[c], line) <= waitLeft;
+            endif;
           end;
           nextLine := line + 1;
           releasedBelow := line + 1;
@@ -564,6 +683,16 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
 
     -- link pushes
     for c : Chip do
+
+      -- A tag that enters an empty queue reaches the decision 5 cycles
+      -- later, which counts only before the time-out would have expired.
+      if input[c] = GOOD & !isundefined(chip[c].cutLine) then
+        if chip[c].next = chip[c].cutLine & chip[c].tagCount = 0
+           & chip[c].cutWait >= 5 then
+          chip[c].cutLost := true;
+        endif;
+      endif;
+
       switch input[c]
       case GOOD, BAD:
         alias s : chip[c].fifo[chip[c].writeSlot] do
@@ -613,6 +742,33 @@ end;
 -- --------------------------------------------------------------------
 -- Properties
 -- --------------------------------------------------------------------
+
+function FramesDiffer() : boolean;
+var
+  first : boolean;
+  line  : LineId;
+begin
+  first := true;
+  for c : Chip do
+    if chip[c].enabled & Matches(chip[c].held) & !isundefined(chip[c].heldLine) then
+      if first then
+        line := chip[c].heldLine;
+        first := false;
+      elsif chip[c].heldLine != line then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- Every enabled chip matches, so the aligner decides in the next cycle
+-- unless a queue stalls it.
+cover "acquisition decides on line 0 of two frames"
+  !REACH_FRAMES
+  | (acquire & !scan & holdOff = 0 & FramesDiffer()
+     & listCount < LIST_DEPTH
+     & forall c : Chip do chip[c].releasedCount < RELEASE_DEPTH end);
 
 -- A chip that lags by less than the time-out loses at most the line
 -- after its own fault.

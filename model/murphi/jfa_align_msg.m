@@ -8,34 +8,42 @@
 -- --------------------------------------------------------------------
 
 const
-  CHIPS           : 2;
-  TAG_DEPTH       : 2;
-  SLOTS           : 3;
-  LINES           : 2;
-  FRAMES          : 2;
-  LINE_COUNT      : FRAMES * LINES;
-  RELEASE_DEPTH   : 2;
-  LIST_DEPTH      : 2;
-  THRESHOLD       : 2;
-  FAULTS          : 2;
-  RESETS          : 1;
+  CHIPS               : 2;
+  TAG_DEPTH           : 2;
+  SLOTS               : 3;
+  LINES               : 2;
+  FRAMES              : 2;
+  LINE_COUNT          : FRAMES * LINES;
+  RELEASE_DEPTH       : 2;
+  LIST_DEPTH          : 2;
+  THRESHOLD           : 2;
+  FAULTS              : 2;
+  RESETS              : 1;
 
   -- Fixes found with this model. False restores the rule without the fix.
-  FIX_EXCUSED     : true;
-  FIX_LIST_STALL  : true;
-  FIX_LINK_RESET  : true;
-  FIX_RESET_TIMER : true;
-  FIX_BIST_FLOOR  : true;
-  FIX_MARK        : true;
-  FIX_DISABLED    : true;
+  FIX_EXCUSED         : true;
+  FIX_LIST_STALL      : true;
+  FIX_LINK_RESET      : true;
+  FIX_RESET_TIMER     : true;
+  FIX_BIST_FLOOR      : true;
+  FIX_MARK            : true;
+  FIX_DISABLED        : true;
+
+  -- Rule changes. False restores the rule as it was.
+  FIX_NO_FULL_RELEASE : true;
+  FIX_OLDEST_FRAME    : true;
 
   -- A line takes 1,566 core cycles, and readers and aligner answer within
   -- a few, so they act before the next link event. Races inside those
   -- cycles belong to the cycle model. Skew stays under one line, and the
   -- time-out expires before any chip sends a second line.
-  FAST_CORE       : true;
-  BOUNDED_SKEW    : true;
-  BOUNDED_TIMEOUT : true;
+  FAST_CORE           : true;
+  BOUNDED_SKEW        : true;
+  BOUNDED_TIMEOUT     : true;
+
+  -- True makes the run fail unless an acquisition decides while two
+  -- enabled chips match on line 0 of two frames.
+  REACH_FRAMES        : false;
 
 -- --------------------------------------------------------------------
 -- Types
@@ -90,6 +98,9 @@ type
     fresh         : boolean;
     released      : array [ReleaseIndex] of Slot;
     releasedCount : 0 .. RELEASE_DEPTH;
+
+    -- checks only
+    cutLine       : LineId;
   end;
 
   ListEntry : record
@@ -104,6 +115,9 @@ type
 var
   chip          : array [Chip] of ChipState;
   acquire       : boolean;
+  scan          : boolean;
+  scanned       : array [Chip] of boolean;
+  scanLine      : LineId;
   nextLine      : NextLine;
   floor         : NextLine;
   timer         : Timer;
@@ -166,7 +180,7 @@ begin
       return NEWER;
     endif;
   endif;
-  if chip[c].tagCount = TAG_DEPTH | chip[c].fill = SLOTS then
+  if !FIX_NO_FULL_RELEASE & (chip[c].tagCount = TAG_DEPTH | chip[c].fill = SLOTS) then
     return MATCH_FULL;
   endif;
   return MATCH;
@@ -238,15 +252,16 @@ end;
 
 function TimerStartReady() : boolean;
 begin
-  return timer = TIMER_IDLE
+  return timer = TIMER_IDLE & !scan
          & exists c : Chip do chip[c].enabled & !Excused(c) & Shows(c) end;
 end;
 
 function ReleaseReady() : boolean;
 begin
-  return (forall c : Chip do chip[c].fresh end)
+  return (forall c : Chip do chip[c].fresh end) & !scan
          & (AllShown() | timer = TIMER_EXPIRED
-            | exists c : Chip do chip[c].status = MATCH_FULL end)
+            | (!FIX_NO_FULL_RELEASE
+               & exists c : Chip do chip[c].status = MATCH_FULL end))
          & !Stalled();
 end;
 
@@ -255,7 +270,7 @@ begin
   if !FAST_CORE then
     return true;
   endif;
-  return !TimerStartReady() & !ReleaseReady()
+  return !scan & !TimerStartReady() & !ReleaseReady()
          & forall c : Chip do !DropReady(c) & !RegisterReady(c) & !FreeReady(c) end;
 end;
 
@@ -317,6 +332,7 @@ begin
   chip[c].tagCount := 0;
   chip[c].status := NONE;
   chip[c].fresh := true;
+  undefine chip[c].cutLine;
 end;
 
 procedure ClearReleased(c : Chip);
@@ -325,9 +341,17 @@ begin
   chip[c].releasedCount := 0;
 end;
 
+procedure StopScan();
+begin
+  scan := false;
+  undefine scanned;
+  undefine scanLine;
+end;
+
 procedure StartAcquire();
 begin
   acquire := true;
+  StopScan();
   undefine nextLine;
   timer := TIMER_IDLE;
   for c : Chip do
@@ -453,6 +477,13 @@ ruleset c : Chip do
     DropReady(c)
   ==>
   begin
+    if !chip[c].tags[0].bad & !isundefined(chip[c].cutLine) then
+      assert chip[c].tags[0].line != chip[c].cutLine
+        "waited-for chip loses its line to a release on a full queue";
+      if chip[c].tags[0].line > chip[c].cutLine then
+        undefine chip[c].cutLine;
+      endif;
+    endif;
     if !chip[c].tags[0].bad then
       if chip[c].tags[0].line % LINES = 0 then
         chip[c].resync := false;
@@ -515,7 +546,16 @@ var
   line  : NextLine;
   first : boolean;
 begin
-  if exists c : Chip do Matches(c) end then
+  if acquire & FIX_OLDEST_FRAME & exists c : Chip do Matches(c) end then
+
+    -- The acquisition decision releases nothing and starts the scan of
+    -- the matching enabled chips.
+    scan := true;
+    for c : Chip do
+      scanned[c] := !(chip[c].enabled & Matches(c));
+    end;
+
+  elsif exists c : Chip do Matches(c) end then
 
     -- line and frame
     if acquire then
@@ -551,8 +591,19 @@ begin
         end;
         chip[c].releasedCount := chip[c].releasedCount + 1;
         PopTag(c);
+        undefine chip[c].cutLine;
       endif;
     end;
+
+    -- waited-for chips left out before the time-out
+    if timer != TIMER_EXPIRED then
+      for c : Chip do
+        if !Excused(c) & !Shows(c) then
+          chip[c].cutLine := line;
+        endif;
+      end;
+    endif;
+
     list[listCount].line := line;
     listCount := listCount + 1;
     nextLine := line + 1;
@@ -580,6 +631,40 @@ begin
   for c : Chip do
     chip[c].fresh := false;
     chip[c].lineInWait := false;
+  end;
+end;
+
+-- The scan visits the chips one at a time, so a chip that drops its tag
+-- before its visit is left out.
+ruleset c : Chip do
+  rule "aligner scans chip"
+    scan & !scanned[c]
+  ==>
+  begin
+    if chip[c].tagCount > 0 & !chip[c].tags[0].bad then
+      if chip[c].tags[0].line % LINES = 0 then
+        if isundefined(scanLine) then
+          scanLine := chip[c].tags[0].line;
+        elsif chip[c].tags[0].line < scanLine then
+          scanLine := chip[c].tags[0].line;
+        endif;
+      endif;
+    endif;
+    scanned[c] := true;
+  endrule;
+end;
+
+rule "aligner ends scan"
+  scan & forall c : Chip do scanned[c] end
+==>
+begin
+  assert !isundefined(scanLine) "scan finds no line 0";
+  nextLine := scanLine;
+  acquire := false;
+  undefine floor;
+  StopScan();
+  for c : Chip do
+    chip[c].fresh := false;
   end;
 end;
 
@@ -635,6 +720,7 @@ rule "link reset"
 ==>
 begin
   resetsLeft := resetsLeft - 1;
+  StopScan();
   if FIX_RESET_TIMER then
     timer := TIMER_IDLE;
   endif;
@@ -664,6 +750,7 @@ rule "BIST requested"
 begin
   resetsLeft := resetsLeft - 1;
   bist := true;
+  StopScan();
 end;
 
 rule "BIST runs and ends"
@@ -686,6 +773,33 @@ end;
 -- --------------------------------------------------------------------
 -- Properties
 -- --------------------------------------------------------------------
+
+function FramesDiffer() : boolean;
+var
+  first : boolean;
+  line  : LineId;
+begin
+  if !acquire then
+    return false;
+  endif;
+  first := true;
+  for c : Chip do
+    if chip[c].enabled & Matches(c) & chip[c].tagCount > 0 then
+      if !chip[c].tags[0].bad then
+        if first then
+          line := chip[c].tags[0].line;
+          first := false;
+        elsif chip[c].tags[0].line != line then
+          return true;
+        endif;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+cover "acquisition decides on line 0 of two frames"
+  !REACH_FRAMES | (ReleaseReady() & FramesDiffer());
 
 liveness "every link finishes and every queue drains"
   listCount = 0 & !bist

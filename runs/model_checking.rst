@@ -88,7 +88,8 @@ faults and the merge lanes never stall.
 ``cc -O2 -mcx16`` and runs it, one run after another. Rumur v2025.02.02-1
 and cc 12.4.0 were used. The runs and their results are listed below, as
 seen in the last full ``make model``, run with ``MODEL_THREADS=2`` on
-commit 6eecdf8, which took 9 min 46 s.
+commit 6eecdf8, which took 9 min 46 s. The models have since followed two
+rule changes of the aligner, and section 6 lists their current runs.
 
 .. table:: Runs of ``make model``
 
@@ -504,3 +505,259 @@ block specification before the aligner RTL is written.
   runs, proved fewer than 1,000 states a second in its fixed point and was
   stopped. The other cycle runs at 4 lines check every assertion and
   invariant, and the lag runs check progress as well.
+
+6 No release on a full queue, acquisition by the oldest frame
+=============================================================
+
+The aligner RTL changes two rules, and both models follow them. Each
+change has a switch in both models (``FIX_NO_FULL_RELEASE`` and
+``FIX_OLDEST_FRAME``). At ``true`` the model has the new rule and at
+``false`` the rule as it was, so the failing runs keep the counterexamples
+of the old rules. Sections 2 to 5 describe the models before these changes
+and are kept as they were found.
+
+6.1 No release on a full queue
+------------------------------
+
+The third release rule (some chip shows ``MATCH_FULL``) is removed, and the
+``MATCH_FULL`` status with it. A reader shows ``NONE``, ``MATCH`` or
+``NEWER``. A line is released when every enabled, unexcused chip shows
+``MATCH`` or ``NEWER`` and at least one does, or when the time-out expires.
+A chip whose tag queue or FIFO is full is paused and loses nothing, so the
+release on it only left out chips that were later than it by less than the
+time-out.
+
+Both models check for that loss. At a release before the time-out, an
+enabled, unexcused chip that shows ``NONE`` keeps the released line, and
+if its reader later drops a good tag of that line as stale the model stops
+on "waited-for chip loses its line to a release on a full queue". The
+cycle model counts the line as lost only if its status would have reached
+the decision before the time-out expired. That holds for a tag already in
+the reader at the release, and for a tag that enters an empty tag queue at
+least five cycles before the time-out. Without the full rule a release
+before the time-out needs a status from every waited-for chip, so the
+check can fail only with the old rule.
+
+Both models reach the loss with the old rule and every timing bound on
+(``msg_full_release``, ``cycle_full_release``). In the message model the
+FIFO of chip 1 is full because two released lines wait in the merge lanes,
+and the tag of chip 0 for the same line has arrived but is not yet
+compared. The trace below was taken with one thread, which gives the
+shortest trace.
+
+::
+
+   chip 0 loses line 0, chip 1 sends it   chip 1 MATCH, counter starts
+   chip 0 sends line 1
+   time-out, scan                         N is line 0
+   line 0 released                        chip 1 present, chip 0 NEWER
+   line 1 released                        both present, lines 0 and 1
+                                          wait in the merge lanes
+   chips 0 and 1 send line 2              chip 1 MATCH_FULL, counter starts
+   merge lanes finish line 0
+   line 2 released on MATCH_FULL          chip 0 missing, its tag not
+                                          yet compared
+   chip 0 drops line 2 as stale
+
+In the cycle model chip 1 fills its tag queue while chip 0 is late. In the
+trace below (one thread) the counter would have started in cycle 15 and
+expired in cycle 19, when chip 0's ``MATCH`` is in the aligner's register,
+so the new rule releases line 0 with chip 0 present.
+
+::
+
+   cycles 1, 3   chip 1 sends lines 0 and 1, its tag queue full
+   cycle 5       chip 1 MATCH_FULL in the aligner's register
+   cycle 6       decision in acquisition, scan of chips 0 and 1
+   cycle 8       N is line 0, hold-off of 6 cycles
+   cycle 14      chip 0 tag for line 0 arrives
+   cycle 15      line 0 released on MATCH_FULL, chip 0 missing
+   cycle 18      chip 0 MATCH in the aligner's register, in the hold-off
+   cycle 19      chip 0 drops line 0 as stale
+
+The lag runs of the cycle model do not reach the loss. With the old rule
+they pass at lags of 1, 2 and 3 cycles (4,193, 4,038 and 3,999 states, not
+run by ``make model``).
+
+Bench test: ``tready`` held low until the FIFOs are full, with one chip
+later than the others by less than ``TIMEOUT``, after which that chip is
+never missing.
+
+6.2 Acquisition by the oldest frame
+-----------------------------------
+
+In an acquisition the readers show ``MATCH`` for a head tag of line 0 of
+any frame, as before. When the release condition holds, the decision now
+releases nothing. The aligner scans the matching enabled chips for the
+oldest line-0 frame, sets N to line 0 of that frame, ends the acquisition
+and waits the hold-off. That line is then released by the usual rules,
+and a chip whose line 0 belongs to a newer frame shows ``NEWER`` and keeps
+its tag until N reaches it.
+
+In the message model the decision marks the matching enabled chips for
+the scan. One rule visits each of them, in any order, and a last rule sets
+N to the smallest line-0 line found, ends the acquisition and has every
+reader register its status again, which is the model's hold-off. Readers,
+resets and BIST may act between these steps, and ``FAST_CORE`` keeps the
+links still until the scan ends. A core reset, a link reset and a BIST
+request abort the scan and leave the aligner in acquisition. In the cycle
+model the scan reads one chip a cycle in chip order and sets N in the
+cycle of the last read. The aligner ignores the statuses during the scan,
+holds the counter at 0, and then waits the hold-off of six cycles. A chip
+whose tag is gone when the scan reaches it is left out in both models.
+
+Lines are absolute in the models, so a release of a frame that a present
+chip did not send is caught by the assertions on the popped tag and the
+released slot. The old rule's assertion "chips disagree on the frame at
+acquisition" stands for the OR of two frame numbers. Progress is checked
+by the liveness property, as before. With ``REACH_FRAMES`` at ``true`` a
+cover fails the run unless the aligner decides in an acquisition while
+two enabled chips match on line 0 of different frames.
+
+At 2 lines a frame with every timing bound on, the message model never
+reaches that case (``msg_frames_reach`` explores the 1,541,980 states of
+``msg`` and reports the cover not hit). Once one chip holds line 0 the
+counter runs. ``BOUNDED_SKEW`` keeps the other chip within one line of
+it, and ``BOUNDED_TIMEOUT`` lets it finish only one line while the counter
+runs, so it cannot reach line 0 of the next frame, two lines on, before
+the decision. It is reached with frames of one line (``msg_one_line``)
+and with one timing bound off (``msg_skew_oldest``, ``msg_timeout_oldest``
+and ``msg_slow_core_oldest``), and the cycle model, which has no bound on
+skew, reaches it at 2 lines a frame (``cycle_two_frames``) and at 1
+(``cycle_one_line``). Every one of these runs passes with the new rule.
+With the old rule the OR-bus counterexample is kept at one line a frame
+in the message model (``msg_one_line_or_bus``), in the trace below, and at
+2 lines a frame in the cycle model (``cycle_two_frames_or_bus``).
+
+::
+
+   frames of one line
+   chip 0 loses frame 0
+   chip 1 sends frame 0                   chip 1 MATCH, counter starts
+   chip 0 sends frame 1                   chip 0 MATCH
+   aligner releases                       chips disagree on the frame
+
+With the new rule the scan of this trace sets N to frame 0, which is
+released with chip 1 present and chip 0 showing ``NEWER``.
+
+The runs of sections 2 and 3 that stop on the frame disagreement (with
+``FIX_DISABLED``, ``FAST_CORE``, ``BOUNDED_SKEW`` or ``BOUNDED_TIMEOUT``
+off) now also set ``FIX_OLDEST_FRAME`` to ``false``. With the new rule a
+disabled chip that keeps sending is not scanned, and
+``msg_disabled_progress`` stops on the second failure of section 3.6, in
+which the disabled chip's ``MATCH`` never starts the counter.
+
+Test: an RTL assertion that every chip present at a release holds the
+released frame and line, and a bench case in which two chips show line 0
+of two frames at an acquisition, after which the first frame header
+carries the older frame.
+
+6.3 Runs
+--------
+
+The runs of the current ``make model`` are listed below, run with
+``MODEL_THREADS=2`` on commit 3897f72 with the same rumur and cc as in
+section 2. The whole run took 32 min 33 s, and every run ended as expected
+within five minutes. The times are the verifiers' own, including the
+progress check, on a machine shared with other work. Runs that stop on an
+error stop at the first one that a thread finds, so their counts change a
+little from one run to the next.
+
+.. table:: Runs of ``make model`` on the current models
+
+   ===========================  =======  ==============================================  ===================================================  =========  =====
+   Run                          Model    Change                                          Expected result                                      States     Time
+   ===========================  =======  ==============================================  ===================================================  =========  =====
+   ``msg``                      message  none                                            no error                                             1,541,980  58 s
+   ``msg_excused``              message  ``FIX_EXCUSED`` false                           acquisition ends with no chip present                25         0 s
+   ``msg_list_stall``           message  ``FIX_LIST_STALL`` false                        merge lane list of released lines overflows          76,041     1 s
+   ``msg_link_reset``           message  ``FIX_LINK_RESET`` false                        merge lane reads a slot it does not own              55,684     1 s
+   ``msg_reset_timer``          message  ``FIX_RESET_TIMER`` false                       acquisition ends with no chip present                1,443      0 s
+   ``msg_bist_floor``           message  ``FIX_BIST_FLOOR`` false                        line released twice or out of order                  166,962    2 s
+   ``msg_disabled``             message  ``FIX_DISABLED``, ``FIX_OLDEST_FRAME`` false    chips disagree on the frame at acquisition           12,391     0 s
+   ``msg_disabled_progress``    message  ``FIX_DISABLED`` false                          liveness fails                                       1,950,532  69 s
+   ``msg_slow_core``            message  ``FAST_CORE``, ``FIX_OLDEST_FRAME`` false       chips disagree on the frame at acquisition           47,841     1 s
+   ``msg_skew``                 message  ``BOUNDED_SKEW``, ``FIX_OLDEST_FRAME`` false    chips disagree on the frame at acquisition           12,776     0 s
+   ``msg_timeout``              message  ``BOUNDED_TIMEOUT``, ``FIX_OLDEST_FRAME``       chips disagree on the frame at acquisition           13,624     0 s
+                                         false
+   ``msg_threshold``            message  ``THRESHOLD`` 3                                 packet ignored by overflow                           77,069     1 s
+   ``msg_full_release``         message  ``FIX_NO_FULL_RELEASE`` false                   waited-for chip loses its line                       797,448    7 s
+   ``msg_frames_reach``         message  ``REACH_FRAMES``                                cover not hit                                        1,541,980  16 s
+   ``msg_one_line``             message  1 line a frame, 3 frames, ``REACH_FRAMES``      no error                                             545,596    14 s
+   ``msg_one_line_or_bus``      message  1 line a frame, 3 frames,                       chips disagree on the frame at acquisition           4,299      0 s
+                                         ``FIX_OLDEST_FRAME`` false
+   ``msg_skew_oldest``          message  ``BOUNDED_SKEW`` false, ``REACH_FRAMES``        no error                                             3,320,551  129 s
+   ``msg_timeout_oldest``       message  ``BOUNDED_TIMEOUT`` false, ``REACH_FRAMES``     no error                                             1,570,717  49 s
+   ``msg_slow_core_oldest``     message  ``FAST_CORE`` false, 1 fault, ``REACH_FRAMES``  no error                                             4,885,348  177 s
+   ``cycle``                    cycle    no progress check                               no error                                             2,421,513  123 s
+   ``cycle_hold_off_5``         cycle    no progress check, ``HOLD_OFF`` 5               no error                                             1,930,305  106 s
+   ``cycle_hold_off_4``         cycle    no progress check, ``HOLD_OFF`` 4               aligner decides on a status of an older line         135,465    8 s
+   ``cycle_progress``           cycle    3 lines                                         no error                                             634,151    183 s
+   ``cycle_list_stall``         cycle    ``FIX_LIST_STALL`` false                        merge lane list of released lines overflows          874,165    41 s
+   ``cycle_disabled``           cycle    3 lines, ``FIX_DISABLED`` false                 liveness fails                                       652,465    239 s
+   ``cycle_lag``                cycle    ``LAG_MODE``, lag 2                             no error                                             4,003      1 s
+   ``cycle_lag_1``              cycle    ``LAG_MODE``, lag 1                             no error                                             4,154      1 s
+   ``cycle_lag_3``              cycle    ``LAG_MODE``, lag 3                             no error                                             3,967      1 s
+   ``cycle_lag_mark``           cycle    ``LAG_MODE``, lag 2, ``FIX_MARK`` false         late chip loses a second good line in a row          1,399      0 s
+   ``cycle_lag_1_mark``         cycle    ``LAG_MODE``, lag 1, ``FIX_MARK`` false         late chip loses a second good line in a row          435        0 s
+   ``cycle_lag_3_mark``         cycle    ``LAG_MODE``, lag 3, ``FIX_MARK`` false         late chip loses a second good line in a row          512        0 s
+   ``cycle_full_release``       cycle    ``FIX_NO_FULL_RELEASE`` false                   waited-for chip loses its line                       393,134    16 s
+   ``cycle_two_frames``         cycle    2 lines a frame, 2 frames, no progress check,   no error                                             2,397,119  124 s
+                                         ``REACH_FRAMES``
+   ``cycle_two_frames_or_bus``  cycle    2 lines a frame, 2 frames, no progress check,   chips disagree on the frame at acquisition           52,677     2 s
+                                         ``FIX_OLDEST_FRAME`` false
+   ``cycle_one_line``           cycle    1 line a frame, 3 frames, ``REACH_FRAMES``      no error                                             693,912    194 s
+   ===========================  =======  ==============================================  ===================================================  =========  =====
+
+The runs that pass with ``REACH_FRAMES`` hit the cover 472 (``msg_one_line``),
+776 (``msg_skew_oldest``), 296 (``msg_timeout_oldest``), 1,054
+(``msg_slow_core_oldest``), 440 (``cycle_two_frames``) and 380
+(``cycle_one_line``) times. With the new rules ``msg`` and ``cycle``
+explore 1,541,980 and 2,421,513 states, against 1,803,316 and 3,386,158
+in section 2. With both switches at ``false`` and the new check taken
+out, copies of the two models explored exactly the counts of section 2,
+so the switches restore the old rules.
+
+6.4 Decisions
+-------------
+
+The models had to decide the points below for the new rules.
+
+.. table:: Decisions for the new rules
+
+   ==  ==========================================================================================
+   No  Decision
+   ==  ==========================================================================================
+   13  The decision that starts the scan restarts the time-out counter and sets time-out marks as
+       any decision does. The hold-off follows the scan, not the decision.
+   14  A chip that shows ``MATCH`` only after the decision is not scanned. If its line 0 is older
+       than the N that the scan sets, it is dropped as stale.
+   15  A scan that finds no line-0 tag is an error in the models. It cannot occur there, because
+       ``CHIP_ENABLE`` is constant and ``CONTROL.RUN`` is not modeled.
+   16  The scan takes the smallest absolute line, which stands for the oldest frame in
+       serial-number order.
+   ==  ==========================================================================================
+
+6.5 What the new runs leave out
+-------------------------------
+
+- ``CONTROL.RUN`` and changes of ``CHIP_ENABLE`` are not modeled. A chip
+  that drops its tag during the scan and the aborts by ``CONTROL.RUN``
+  falling or by the core closing are therefore never reached, although
+  both models contain the rule for the dropped tag.
+- The cycle model has no resets, so only the message model aborts a scan.
+- The cycle model's scan reads its two chips in two cycles, where the RTL
+  takes about 18 cycles for sixteen chips.
+- At 2 lines a frame with every timing bound on, the message model cannot
+  reach an acquisition over two frames. The case is checked at one line a
+  frame, with one bound off, and in the cycle model.
+- ``msg_slow_core_oldest`` allows one fault a trace. At two faults its
+  search ended after 16.6 million states in 190 s, and its progress check
+  had not ended when it was stopped at 400 s.
+- The cycle model's progress check with two frames runs only at one line a
+  frame (``cycle_one_line``). ``cycle_two_frames`` checks every assertion
+  without it.
+- In the cycle model a tag that arrives after a release on a full queue
+  counts as lost only if it enters an empty tag queue. At ``TIMEOUT`` 4 no
+  such tag can count, because its status takes five cycles to reach the
+  decision.

@@ -747,7 +747,7 @@ The models had to decide the points below for the new rules.
   both models contain the rule for the dropped tag.
 - The cycle model has no resets, so only the message model aborts a scan.
 - The cycle model's scan reads its two chips in two cycles, where the RTL
-  takes about 18 cycles for sixteen chips.
+  takes 21 cycles for sixteen chips.
 - At 2 lines a frame with every timing bound on, the message model cannot
   reach an acquisition over two frames. The case is checked at one line a
   frame, with one bound off, and in the cycle model.

@@ -39,7 +39,8 @@ early: ci-place
 
 # The flow from synthesis to GDS, the chain description, then side by
 # side: the sign-off runs on the functional workload and on the shift
-# workload (power in the shift mode), each recording its own row of
+# workload (random data through every chain, power in the shift mode
+# over the shift alone), each recording its own row of
 # runs/signoff.csv, and the project's own scripts. The last two write
 # their output to logs in the sign-off folder, printed when they end.
 # Each step after the flow runs even when one before it failed.

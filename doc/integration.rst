@@ -16,12 +16,12 @@ leaves TopMetal2 to the chip. It runs on four input clocks that are
 asynchronous to each other and has its own scan clocking and memory BIST.
 Release 1.2 is layout R16 (flow of commit ab49602). Its sign-off runs on
 the sustained workload (``make signoff``'s workload run and the release
-run) and on the shift workload give the verdict PASS, and the project's
-scripts pass, the clock tree check among them (core insertion 2.733 ns
-at slow against 3.0 ns, shift group skew 0.272 to 0.478 ns at slow and
-0.185 to 0.217 ns at fast against 0.6 ns). Every figure below names the
-routed layout that it comes from; figures of earlier layouts are marked
-as such. The views are those of layout R16 (``runs/views.rst``,
+run) and on the shift test of that release give the verdict PASS, and
+the project's scripts pass, the clock tree check among them (core
+insertion 2.733 ns at slow against 3.0 ns, shift group skew 0.272 to
+0.478 ns at slow and 0.185 to 0.217 ns at fast against 0.6 ns). Every
+figure below names the routed layout that it comes from; figures of
+earlier layouts are marked as such. The views are those of layout R16 (``runs/views.rst``,
 section 9).
 The open items are listed in section 9.
 
@@ -185,11 +185,14 @@ The static IR drop is computed by the sign-off with the block fed only
 at the ends of these straps, 10 um at each edge. On R16 (the release
 run on the sustained workload) it is 0.44% of the supply on VDD
 (5.32 mV) and 0.38% on VSS (4.59 mV) at 60.64 mW for the functional
-workload, against 1.6% at the workload's power. On the shift workload
-(sign-off run ``shift_random`` on R16) it is 0.36% on VDD (4.30 mV) and
-0.30% on VSS (3.65 mV) at 49.98 mW. In both runs the largest drop of each rail is at
-the trunk inverter ``clktrunk_in``, beside the ``clk_core`` pin. The
-chip's own drop adds to the block's, so the chip's share is the rest of
+workload, against 1.6% at the workload's power. On the shift test of
+R16's run (``shift_random``, 400 shift periods averaged with the lines
+that follow them) it is 0.36% on VDD (4.30 mV) and 0.30% on VSS
+(3.65 mV) at 49.98 mW. The shift workload of the block specification
+(section 12.8), which fills every chain with random data and reads the
+shift alone, has not been run on a layout. In both runs the largest
+drop of each rail is at the trunk inverter ``clktrunk_in``, beside the
+``clk_core`` pin. The chip's own drop adds to the block's, so the chip's share is the rest of
 its budget.
 
 3.2 TopMetal2 over the block
@@ -573,9 +576,9 @@ The following items are open for the chip.
 
 - R16, the layout of release 1.2, passes the release run and
   ``make signoff``'s run on the sustained workload, the sign-off run on
-  the shift workload, and every project script (``runs/signoff.rst``,
-  section 25). Its setup margin at slow is +0.304 ns in ``func`` and
-  ``bist``, and its hold margin at fast +0.1077 ns, both over release
+  the shift test of that release, and every project script
+  (``runs/signoff.rst``, section 25). Its setup margin at slow is
+  +0.304 ns in ``func`` and ``bist``, and its hold margin at fast +0.1077 ns, both over release
   1.1's (R8: +0.298 and +0.098 ns).
 - The clock distribution is designed from the floorplan
   (``doc/spec.rst``, sections 9.3 to 9.5), with the ``clk_core`` pin

@@ -19,6 +19,17 @@ signoff-scripts``. Both sign-off runs record their figures
 limited to the power and IR checks (``--only power,ir``). The block has one level, so no flat timing across
 a hierarchy is needed.
 
+The two runs read the power over different windows. The functional
+workload's run averages ``test=workload`` over its whole run. The shift
+workload's run reads ``test=shift_random`` only while every chain holds
+random data and shifts on, between the run's figures ``shift_start_ns``
+and ``shift_end_ns`` (block specification, section 12.8).
+``signoff/jerboa_fa.toml`` includes ``signoff/power_$workload.toml``, so
+that the window (``from_ns`` and ``to_ns``) is set in the shift variant
+alone. The power and IR figures of layouts up to R16 come from an
+earlier form of the test, which shifted for 400 periods and was averaged
+over its whole run, of which the shift was about a tenth.
+
 The ``drc`` check of ``make signoff`` runs the kit's main rules. The
 configuration leaves the kit's extra rules out (``decks.extra_rules =
 false``), as a release of a design of over 10,000 cells does, because two

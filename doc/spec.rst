@@ -1019,9 +1019,19 @@ latches (its chain stage report).
 
 The specification limits the static IR drop to 2% per rail at 1.25 times
 the power of each workload. The drop scales with the power, so the limit
-is 2% / 1.25 = 1.6% at the workload's own power. Layout R5 read 0.42% on
-``VDD`` at 61.48 mW on the sustained workload and 0.34% at 50.58 mW on
-the shift workload.
+is 2% / 1.25 = 1.6% at the workload's own power.
+
+The power of the sustained workload is averaged over its whole run. The
+shift workload stops the functional clocks and shifts random data into
+all sixteen chains for 2,880 shift clock periods, four times 720, which
+bounds the longest chain of section 12.7 with room for a new stitch. The
+first 720 periods fill every chain, and the power is averaged over the
+other 2,160 (86.4 us at 25 MHz) alone.
+
+Layout R5 read 0.42% on ``VDD`` at 61.48 mW on the sustained workload.
+Its shift reading, 0.34% at 50.58 mW, came from an earlier test that
+shifted for 400 periods, fewer than the flip-flops of a chain, and was
+averaged with the functional traffic of the rest of its run.
 
 12.9 Timing margins of the flow
 -------------------------------

@@ -630,3 +630,71 @@ sign-off reads setup at +0.304 ns at slow, at ``release_drop[5]``, and
 hold at +0.1077 ns at fast, both over R8's (``runs/signoff.rst``
 section 25). ``make check-clock-tree`` passes at both corners, with
 group 1's skew at 0.478 ns at slow.
+
+11 Findings of the aligner change
+=================================
+
+Rows A1 to A4 were found by simulations at the block's ports with legal
+input on the RTL of commit c736dbd, and each is reproduced by the bench
+run in its last column, which fails on that RTL and passes on the mended
+one. The mends (commits 61c4ff1 and 3c5ecdd) were then reviewed against
+the requirements and the specification by working concrete cases through
+them, which gave rows A5 to A10. Rows A5 to A9 have no mend in the RTL.
+
+.. table:: Aligner change
+
+   ====  ========  ===============================================  ===============================================  ===========================================
+   ID    Severity  Failing case                                     Fix                                              Covering test or run
+   ====  ========  ===============================================  ===============================================  ===========================================
+   A1    high      ``PAUSE_THRESHOLD`` 385, ``axis0_tready`` low    The release on ``MATCH_FULL`` and the status     Bench ``test=pause_stall``. Layout R17.
+                   for 15,000 to 30,000 cycles while lines 03 and   are removed. A full chip is paused and loses
+                   04 wait in merge lane 0. The row 1 chips take a  nothing, so it waits like any other.
+                   fourth slot before their tag pause rises and
+                   show ``MATCH_FULL``, so after the stall each
+                   line is released at once, before chips 6 and 7
+                   send line 08, which is then stale.
+   A2    high      ``TAG_DEPTH`` 2, chip 2's lines 0b and 0c fail   As A1.                                           Bench ``test=crc_depth`` at ``TAG_DEPTH`` 2
+                   their CRC. Chip 2 sends 0d and starts 0e before                                                   (``make bench-depths``).
+                   its pause rises, fills its queue and releases
+                   0d at once, while the other fifteen, unpaused
+                   by the release of 0c, are still sending it.
+   A3    high      A row held behind a stalled stream while RUN is  The acquisition's decision releases nothing.     Bench ``test=acquire_skew``.
+                   0 falls a frame behind the other. At the         The aligner scans the matching chips for the
+                   acquisition the OR of frames 5a01 and 5a02 is    oldest line-0 frame, sets N to it and releases
+                   released as line 5a03:00 with every chip         it by the usual rules (specification, section
+                   present.                                         4.4).
+   A4    low       A link reset with tags queued clears the tag     The entries have no reset. They are read only    Bench ``test=link_reset_tags``.
+                   entries at once, and each reader drops its       behind the write pointer.
+                   cleared head as bad before its flush arrives.
+                   ``TAGS_BAD`` rises by one per lane.
+   A5    high      The resynchronization mask clears only on        None in this change. Clear the mask on a stale   None.
+                   ``MATCH`` or ``NEWER``, and time-out marks       drop, and the marks when an acquisition starts.
+                   outlive an acquisition. A chip that misses line
+                   0 and trails the waited-for chips then drops
+                   every later tag as stale and stays missing
+                   until the next acquisition. The rule predates
+                   the change.
+   A6    medium    A row held behind a stalled stream across a RUN  None. Section 4.4 of the specification states    None.
+                   rise shows no line 0 by the decision, is marked  the outcome.
+                   at the time-out and drops its backlog of lines
+                   as stale.
+   A7    medium    ``TIMEOUT`` 1,000 after an acquisition that      None. Section 4.6 of the specification states    None.
+                   found the rows a frame apart. The newer row      that ``TIMEOUT`` must then exceed one line time
+                   shows ``NEWER`` after every release, so each     plus the skew.
+                   line of the older row times out and is released
+                   without it.
+   A8    low       A chip disabled after the scan has read it can   None. Section 4.4 states that a chip is read     None.
+                   set N to its frame. The chips of a newer frame   only if it is enabled when the scan reaches it.
+                   then skip the lines up to theirs, which counts
+                   in ``LINES_SKIPPED`` and loses no data.
+   A9    low       Frames more than 2^15 apart, or a chip whose     None. Section 4.4 states that the frames must    None.
+                   frame counter is offset, make the oldest frame   lie within 2^15 of each other.
+                   depend on the scan order or pause the other
+                   chips for as long as the offset.
+   A10   low       Specification 4.3, 4.4 and 10.2 disagreed with   Sections 4.3, 4.4, 4.6 and 10.2 and the unit     ``make model``
+                   the RTL on the marks at an acquisition's         notes rewritten. The bench line check no longer  (``runs/model_checking.rst``) and the
+                   decision, the empty scan and the scan's input    excuses a chip when some queue may be full. The  bench.
+                   register. The bench still excused a missing      models follow both rules.
+                   chip when some queue could be full, and the
+                   models still held both old rules.
+   ====  ========  ===============================================  ===============================================  ===========================================

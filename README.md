@@ -17,6 +17,21 @@ dotted by layer. The signal wiring is left out.
 
 ## Status
 
+**The RTL of this commit mends four faults of the aligner and tag queue
+of release 1.2: a release on a full tag queue that marked chips missing
+which were later by less than the time-out, an acquisition that released
+a frame number that no chip sent, and bad tags counted at a link reset
+(`doc/design_review.rst`, section 11; `runs/bench.rst`, section 15). Its
+layout, R17, is built by `make flow` from an empty build folder, and its
+sign-off had not ended when this was written. The figures below are
+those of release 1.2, whose RTL is that before the mends.**
+
+The shift workload (`test=shift_random`) now shifts random data through
+every chain for 2,880 shift periods and its power is read over the last
+2,160 (`doc/spec.rst`, section 12.8). The shift figures of R16 below come
+from the earlier run of 400 shifts averaged with functional traffic, and
+do not measure that workload.
+
 **Release 1.2 is layout R16 (flow of commit ab49602). `signoff` gives
 SIGNOFF PASS on the sustained workload, in `make signoff`'s workload run
 and in the release run, and on the shift workload; every project script

@@ -528,6 +528,7 @@ set drive_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   tee -variable violators -quiet [list report_check_types -max_slew -max_capacitance -violators]
   set drivers {}
+  set driver_cells [dict create]
   foreach line [split $violators "\n"] {
     if {![string match "*(VIOLATED)*" $line]} {
       continue
@@ -538,13 +539,17 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1} {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      set driver_cell [get_cells -of_objects $driver]
+      lappend drivers [get_full_name $driver_cell]
+      dict set driver_cells [get_full_name $driver_cell] $driver_cell
     }
   }
   set resized 0
   set buffered 0
+  # The cells are kept as objects, since a name with a bus index reads
+  # as a pattern (u_aligner.frame_select[3]).
   foreach name [lsort -unique $drivers] {
-    set cell [get_cells $name]
+    set cell [dict get $driver_cells $name]
     set larger [next_size [get_property $cell ref_name]]
     if {$larger ne ""} {
       replace_cell $cell [lindex [get_lib_cells */$larger] 0]

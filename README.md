@@ -22,8 +22,10 @@ of release 1.2: a release on a full tag queue that marked chips missing
 which were later by less than the time-out, an acquisition that released
 a frame number that no chip sent, and bad tags counted at a link reset
 (`doc/design_review.rst`, section 11; `runs/bench.rst`, section 15). Its
-layout, R17, is built by `make flow` from an empty build folder, and its
-sign-off had not ended when this was written. The figures below are
+layout, R17, is built by `make flow` from an empty build folder. Its
+route stage ended with no DRC or antenna violation (`runs/route.rst`,
+section 27), and its ECO stage and sign-off had not ended when this was
+written. The figures below are
 those of release 1.2, whose RTL is that before the mends.**
 
 The shift workload (`test=shift_random`) now shifts random data through

@@ -23,7 +23,10 @@ insertion 2.733 ns at slow against 3.0 ns, shift group skew 0.272 to
 figure below names the routed layout that it comes from; figures of
 earlier layouts are marked as such. The views are those of layout R16 (``runs/views.rst``,
 section 9).
-The open items are listed in section 9.
+The RTL of the repository mends four faults of the aligner and tag
+queue that R16 carries (``doc/design_review.rst``, section 11), and its
+ports are unchanged. Its layout, R17, has no views yet, so the tables
+below do not describe it. The open items are listed in section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``

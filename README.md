@@ -22,17 +22,30 @@ of release 1.2: a release on a full tag queue that marked chips missing
 which were later by less than the time-out, an acquisition that released
 a frame number that no chip sent, and bad tags counted at a link reset
 (`doc/design_review.rst`, section 11; `runs/bench.rst`, section 15). Its
-layout, R17, is built by `make flow` from an empty build folder. Its
-route stage ended with no DRC or antenna violation (`runs/route.rst`,
-section 27), and its ECO stage and sign-off had not ended when this was
-written. The figures below are
-those of release 1.2, whose RTL is that before the mends.**
+layout, R17, was built by `make flow` from an empty build folder up to
+the route stage, which ended with no DRC or antenna violation. Its ECO
+stage stopped twice in the electrical repair on `[ERROR STA-2204]
+get_property NULL is not an object`, whose cause is not yet traced
+(`runs/route.rst`, section 27), so R17 has no final database or GDS and
+is not signed off. The RTL of this commit is therefore not signed off on
+any layout. The figures below are those of release 1.2, whose RTL is
+that before the mends.**
+
+Of the sign-off checks, only the bench, in `make bench` and in
+`.ci/run`, has run on the mended RTL: the four new tests and the twelve
+runs pass at `TAG_DEPTH` 4, and at 2 and 3 in `make bench-depths`
+(`runs/bench.rst`, section 15). A sign-off function run of commit
+61c4ff1 passed mutants (survivors 12, 15, 30 and 107; 30 and 107 are
+argued equivalent in the record of section 15's runs) and coverage; the
+RTL changed after it (commits 3c5ecdd and 159f241).
 
 The shift workload (`test=shift_random`) now shifts random data through
 every chain for 2,880 shift periods and its power is read over the last
 2,160 (`doc/spec.rst`, section 12.8). The shift figures of R16 below come
 from the earlier run of 400 shifts averaged with functional traffic, and
-do not measure that workload.
+do not measure that workload. Its power and static IR drop have not been
+measured, since no layout of the mended RTL has a final database; that
+target stays open.
 
 **Release 1.2 is layout R16 (flow of commit ab49602). `signoff` gives
 SIGNOFF PASS on the sustained workload, in `make signoff`'s workload run

@@ -1045,13 +1045,14 @@ the west and east strips, which gives 55.20 um and 198.19 um.
 12.7 Scan chains
 ----------------
 
-The block has 11,024 scan flip-flops, which is 2,756 for a quarter and
-689 for a chain. The groups of the current RTL hold 2,755, 2,725, 2,785
-and 2,759 scan flip-flops (at most 1.1% from a quarter), and each group is
-cut into four chains that differ by one flip-flop at most. On layout R8
-the chains are 688 or 689, 681 or 682, 696 or 697, and 689 or 690
-flip-flops long (``handoff/jerboa_fa.scan.json``). The longest chain
-shifts in 697 shift clock periods, 27.9 us at 25 MHz. Layout R5, which had the
+The block has 10,439 scan flip-flops, which is 2,610 for a quarter and
+652 for a chain. The groups of the current RTL hold 2,626, 2,620, 2,632
+and 2,561 scan flip-flops (at most 1.9% from a quarter), and each group is
+cut into four chains that differ by one flip-flop at most. The chain
+stage of layout R17 cut chains of 656 or 657, 655, 658, and 640 or 641
+flip-flops, so the longest shifts in 658 shift clock periods, 26.3 us at
+25 MHz. ``handoff/jerboa_fa.scan.json`` describes the chains of R16, whose
+RTL held 11,024 scan flip-flops in chains of up to 697. Layout R5, which had the
 groups of the earlier RTL (2,658, 2,821, 2,817 and 2,727, up to 3.6%
 from a quarter), stitched chains of 663 to 706 flip-flops with 34 lockup
 latches (its chain stage report).

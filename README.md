@@ -31,13 +31,17 @@ is not signed off. The RTL of this commit is therefore not signed off on
 any layout. The figures below are those of release 1.2, whose RTL is
 that before the mends.**
 
-Of the sign-off checks, only the bench, in `make bench` and in
-`.ci/run`, has run on the mended RTL: the four new tests and the twelve
-runs pass at `TAG_DEPTH` 4, and at 2 and 3 in `make bench-depths`
-(`runs/bench.rst`, section 15). A sign-off function run of commit
-61c4ff1 passed mutants (survivors 12, 15, 30 and 107; 30 and 107 are
-argued equivalent in the record of section 15's runs) and coverage; the
-RTL changed after it (commits 3c5ecdd and 159f241).
+No sign-off check has run on the final RTL. The bench ran as follows.
+On the RTL of commit 61c4ff1 the twelve runs with the four new tests
+pass at `TAG_DEPTH` 4, and at 2 and 3 in `make bench-depths`, and a
+sign-off function run passed bench, mutants (survivors 12, 15, 30 and
+107, argued in `runs/bench.rst` section 15.6) and coverage. On the RTL of
+commit 3c5ecdd a bench build at -O0 passed basic, workload and the runs
+that carry the four new tests. After the scan groups changed (commit
+159f241), `.ci/run` on commit 732f078 failed on `shift_random`'s port
+phase table, which was corrected (commit 7753e42), and `shift_random`
+and basic then passed on an -O0 build. The other runs, the depths 2 and
+3, mutants and coverage have not run on the final RTL.
 
 The shift workload (`test=shift_random`) now shifts random data through
 every chain for 2,880 shift periods and its power is read over the last

@@ -646,7 +646,7 @@ them, which gave rows A5 to A10. Rows A5 to A9 have no mend in the RTL.
    ====  ========  ===============================================  ===============================================  ===========================================
    ID    Severity  Failing case                                     Fix                                              Covering test or run
    ====  ========  ===============================================  ===============================================  ===========================================
-   A1    high      ``PAUSE_THRESHOLD`` 385, ``axis0_tready`` low    The release on ``MATCH_FULL`` and the status     Bench ``test=pause_stall``. Layout R17.
+   A1    high      ``PAUSE_THRESHOLD`` 385, ``axis0_tready`` low    The release on ``MATCH_FULL`` and the status     Bench ``test=pause_stall``.
                    for 15,000 to 30,000 cycles while lines 03 and   are removed. A full chip is paused and loses
                    04 wait in merge lane 0. The row 1 chips take a  nothing, so it waits like any other.
                    fourth slot before their tag pause rises and

@@ -561,8 +561,10 @@ for {set round 0} {$round < 3} {incr round} {
       # slew of 2.665 ns against 2.507 ns at its load, and an SRAM output
       # at 64.28 fF against its 64 fF limit.
       foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
+        # An unconnected output, such as an SRAM's write-port A_DOUT,
+        # reads as the net NULL.
         set net [get_nets -quiet -of_objects $driver]
-        if {[llength $net] != 1} {
+        if {[llength $net] != 1 || $net eq "NULL"} {
           continue
         }
         if {[lsearch -exact $buffered_nets [get_full_name $net]] >= 0} {

@@ -1051,8 +1051,8 @@ and 2,561 scan flip-flops (at most 1.9% from a quarter), and each group is
 cut into four chains that differ by one flip-flop at most. The chain
 stage of layout R17 cut chains of 656 or 657, 655, 658, and 640 or 641
 flip-flops, so the longest shifts in 658 shift clock periods, 26.3 us at
-25 MHz. ``handoff/jerboa_fa.scan.json`` describes the chains of R16, whose
-RTL held 11,024 scan flip-flops in chains of up to 697. Layout R5, which had the
+25 MHz. ``handoff/jerboa_fa.scan.json`` describes these chains of R17;
+the RTL of R16 held 11,024 scan flip-flops in chains of up to 697. Layout R5, which had the
 groups of the earlier RTL (2,658, 2,821, 2,817 and 2,727, up to 3.6%
 from a quarter), stitched chains of 663 to 706 flip-flops with 34 lockup
 latches (its chain stage report).

@@ -73,6 +73,10 @@ module jfa_aligner
   logic any_ready;
   logic any_present;
 
+  logic [CHIPS-1:0] ahead;
+  logic             listened;
+  logic             any_fresh;
+
   logic [2:0] holdoff;
   logic       listening;
   logic       stall;
@@ -107,6 +111,8 @@ module jfa_aligner
   logic        last_valid;
 
   logic        timer_running;
+  logic        timer_fresh;
+  logic        timer_restart;
   logic        timer_start;
   logic        timer_clear;
   logic        timer_enable;
@@ -158,6 +164,26 @@ module jfa_aligner
   assign all_ready   = &(ready | ~waiting);
   assign any_ready   = |(ready & waiting);
   assign any_present = |present;
+
+  // A chip that already shows a status in the first cycle of listening
+  // held its tag before N became the next line: it is ahead, as the
+  // chips of a newer frame after an acquisition and the chips that a
+  // stalled or paused neighbour left a line ahead are. A status that
+  // appears later comes from a tag that arrived while N was next, and
+  // only such a fresh status times the others (section 4.3).
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      listened <= 1'b0;
+      ahead    <= '0;
+    end else if (decide || acquire_start || link_in_reset || select_end) begin
+      listened <= 1'b0;
+    end else if (listening && !listened) begin
+      listened <= 1'b1;
+      ahead    <= ready;
+    end
+  end
+
+  assign any_fresh = listened && |(ready & waiting & ~ahead);
 
   // ------------------------------------------------------------------
   // Release decision
@@ -378,9 +404,15 @@ module jfa_aligner
   // Time-out
   // ------------------------------------------------------------------
 
-  assign timer_clear  = decide || !run || !open || link_in_reset || acquire_start;
-  assign timer_start  = !timer_running && listening && any_ready;
-  assign timer_enable = timer_running || timer_start;
+  // The count starts with the first status of a waiting chip. While
+  // only chips that are ahead show one, it runs to 65,535 cycles, so
+  // that the chips behind them, up to a line time away, are not marked
+  // for it; the first fresh status starts it again from 0, and from there
+  // it expires at TIMEOUT.
+  assign timer_clear   = decide || !run || !open || link_in_reset || acquire_start;
+  assign timer_start   = !timer_running && listening && any_ready;
+  assign timer_restart = timer_running && !timer_fresh && listening && any_fresh;
+  assign timer_enable  = timer_running || timer_start;
 
   jfa_clock_gate u_timer_gate (
     .clock       (clock),
@@ -394,6 +426,9 @@ module jfa_aligner
   // not fit the core cycle at the slow corner.
   always_ff @(posedge timer_clock or negedge reset_n) begin
     if (!reset_n) begin
+      timer_count    <= '0;
+      low_count_full <= 1'b0;
+    end else if (timer_restart) begin
       timer_count    <= '0;
       low_count_full <= 1'b0;
     end else if (timer_running) begin
@@ -411,15 +446,21 @@ module jfa_aligner
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       timer_running <= 1'b0;
+      timer_fresh   <= 1'b0;
       expired       <= 1'b0;
     end else if (timer_clear) begin
       timer_running <= 1'b0;
+      timer_fresh   <= 1'b0;
       expired       <= 1'b0;
     end else begin
       if (timer_start) begin
         timer_running <= 1'b1;
       end
-      if (timer_running && timer_count >= timeout) begin
+      if ((timer_start || timer_running) && listening && any_fresh) begin
+        timer_fresh <= 1'b1;
+      end
+      if (timer_running && !timer_restart &&
+          (timer_fresh ? timer_count >= timeout : timer_count == 16'hFFFF)) begin
         expired <= 1'b1;
       end
     end
@@ -431,10 +472,14 @@ module jfa_aligner
 
   // A stale tag also clears the mark, because it shows that the chip is
   // alive. A chip that lags the others by a few cycles after one lost
-  // line would otherwise stay marked, and missing, for good.
+  // line would otherwise stay marked, and missing, for good. An
+  // acquisition clears every mark, so that each chip is waited for at
+  // line 0.
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      timeout_marks <= '0;
+    end else if (acquire_start) begin
       timeout_marks <= '0;
     end else begin
       for (int i = 0; i < CHIPS; i++) begin
@@ -447,6 +492,9 @@ module jfa_aligner
     end
   end
 
+  // The mask follows the reader's resynchronization, which its first
+  // good line-0 tag ends: as a status, or as a stale drop when that tag
+  // comes after its line was released.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       resync_mask <= '0;
@@ -454,7 +502,7 @@ module jfa_aligner
       resync_mask <= '1;
     end else begin
       for (int i = 0; i < CHIPS; i++) begin
-        if (listening && ready[i]) begin
+        if ((listening && ready[i]) || stale_drop[i]) begin
           resync_mask[i] <= 1'b0;
         end
       end

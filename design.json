@@ -77,14 +77,14 @@
     "plusargs": [
       "+test=workload",
       "+test=shift_random",
-      "+test=basic",
+      "+test=basic+acquire_timeout",
       "+test=skew",
       "+test=errors+crc_depth",
       "+test=pause",
       "+test=backpressure+pause_stall",
       "+test=resets+link_reset_tags +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=bist",
+      "+test=bist+resync_crc",
       "+test=bist_late+acquire_skew",
       "+test=registers +verilator+rand+reset+2 +verilator+seed+13"
     ],

@@ -1467,6 +1467,8 @@ module jfa_tb;
       "crc_depth":       test_crc_depth();
       "acquire_skew":    test_acquire_skew();
       "link_reset_tags": test_link_reset_tags();
+      "acquire_timeout": test_acquire_timeout();
+      "resync_crc":      test_resync_crc();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1969,34 +1969,42 @@
   endfunction
 
   // Row 0 is held paused behind a stalled axis0 while RUN is 0, and row 1
-  // runs on through a shortened frame 5A01. After RUN rises row 0 sends
-  // line 0 of 5A01 and row 1 line 0 of 5A02, 200 core cycles later. Line
-  // 5A01/0 and the rest of that frame carry row 0 with row 1 missing, and
-  // both rows are present from 5A02/0 on. Lines 5A00/4 to 5A00/EF and
-  // 5A01/2 to 5A01/FD are left out by every chip and skipped.
+  // runs on through a shortened frame 5A01 (lines 0, 1, FE and FF). After
+  // RUN rises row 0 sends line 0 of 5A01 and row 1 line 0 of 5A02, 200 core
+  // cycles later. Row 0 sends the first head_lines and the last tail_lines
+  // of 5A01, which carry row 0 with row 1 missing, and both rows send
+  // next_lines lines of 5A02, which carry every chip. Lines 5A00/4 to
+  // 5A00/EF and the lines of 5A01 that row 0 leaves out are skipped.
   localparam logic [15:0] ROW0_LANES = 16'h00FF;
   localparam logic [15:0] ROW1_LANES = 16'hFF00;
   localparam longint      LATER      = 64'h0000_0100_0000_0000;
 
-  task automatic test_acquire_skew();
+  task automatic acquire_rows_apart(input int timeout, input int head_lines, input int tail_lines,
+                                    input int next_lines, input string what);
     skew_t       skew;
     longint      base, start;
     int          frame, started[CHIPS], extra_line[CHIPS];
-    int          lines_next[4], lines_after[3], code_unused;
+    int          lines_upper[$], lines_lower[4], code_unused;
     real         run_low_ns, deadline;
     logic [15:0] done_lanes;
     frame       = 16'h5A00;
     skew        = random_skew(0, 2);
-    lines_next  = '{0, 1, 254, 255};
-    lines_after = '{0, 1, 2};
+    lines_lower = '{0, 1, 254, 255};
+    for (int line = 0; line < head_lines; line++)
+      lines_upper.push_back(line);
+    for (int line = LINE_PIXELS - tail_lines; line < LINE_PIXELS; line++)
+      lines_upper.push_back(line);
+    if (timeout != TIMEOUT_RESET)
+      reg_write_value(TIMEOUT, timeout);
 
     base = schedule_lines(ALL_LANES, frame - 1, 254, 6, base_now(4), FULL_RATE, skew);
     base = schedule_lines(ALL_LANES, frame, 240, 7, base, FULL_RATE, skew);
     base = schedule_lines(ROW0_LANES, frame, 247, 3, base, FULL_RATE, skew);
-    foreach (lines_next[k])
-      void'(schedule_lines(ALL_LANES, frame + 1, lines_next[k], 1, base + k * FULL_RATE, FULL_RATE, skew));
-    foreach (lines_after[k])
-      void'(schedule_lines(ALL_LANES, frame + 2, lines_after[k], 1, base + k * FULL_RATE, FULL_RATE, skew));
+    foreach (lines_upper[k])
+      void'(schedule_lines(ROW0_LANES, frame + 1, lines_upper[k], 1, base + k * FULL_RATE, FULL_RATE, skew));
+    foreach (lines_lower[k])
+      void'(schedule_lines(ROW1_LANES, frame + 1, lines_lower[k], 1, base + k * FULL_RATE, FULL_RATE, skew));
+    void'(schedule_lines(ALL_LANES, frame + 2, 0, next_lines, base, FULL_RATE, skew));
     for (int lane = 0; lane < CHIPS; lane++)
       if (ROW0_LANES[lane])
         set_item(lane, frame + 1, 0, LATER, SENT_GOOD, 1'b0);
@@ -2004,7 +2012,7 @@
         set_item(lane, frame + 2, 0, LATER, SENT_GOOD, 1'b0);
 
     // axis0 held from line F2, RUN = 0 three line times later
-    wait_line_header(frame, 242, 300.0, "acquisition with skewed rows", code_unused);
+    wait_line_header(frame, 242, 300.0, what, code_unused);
     tready_mode[0] = TREADY_HELD;
     wait_link_cycles(3 * FULL_RATE);
     reg_write_value(CONTROL, 32'h0);
@@ -2021,7 +2029,7 @@
       @(posedge clk_link);
     end
     if ((done_lanes & ROW1_LANES) != ROW1_LANES)
-      fail($sformatf("acquisition with skewed rows: row 1 did not run on while RUN was 0 (lanes %h done)", done_lanes));
+      fail($sformatf("%s: row 1 did not run on while RUN was 0 (lanes %h done)", what, done_lanes));
 
     // axis0 free again. Each chip of row 0 sends one more line of 5A00
     // and leaves out the rest of that frame.
@@ -2046,8 +2054,8 @@
       @(posedge clk_link);
     end
     if (done_lanes != ROW0_LANES)
-      fail($sformatf("acquisition with skewed rows: row 0 did not send a line after axis0 was freed (lanes %h)", done_lanes));
-    note($sformatf("acquisition with skewed rows: row 0 sent line %h/%0d after axis0 was freed", frame, extra_line[0]));
+      fail($sformatf("%s: row 0 did not send a line after axis0 was freed (lanes %h)", what, done_lanes));
+    note($sformatf("%s: row 0 sent line %h/%0d after axis0 was freed", what, frame, extra_line[0]));
 
     // RUN = 1, then line 0 of each row's next frame
     reg_write_value(CONTROL, 32'h1);
@@ -2059,25 +2067,36 @@
       else
         set_item(lane, frame + 2, 0, start + 33 + skew[lane], SENT_GOOD, 1'b0);
 
-    wait_line(frame + 2, 2, 200.0, "acquisition with skewed rows");
-    wait_lanes_idle(10.0, "acquisition with skewed rows");
+    wait_line(frame + 2, next_lines - 1, 30.0 * (lines_upper.size() + next_lines), what);
     begin
       packet_record_t upper, lower;
       if (find_packet(0, frame + 1, 0, upper) && find_packet(8, frame + 2, 0, lower))
-        note($sformatf("acquisition with skewed rows: line 0 ended at %0.3f us on chip 0 (5A01) and %0.3f us on chip 8 (5A02), 5A01/0 sent from %0.3f us",
-                       upper.end_ns / 1000.0, lower.end_ns / 1000.0, first_word_ns(frame + 1, 0) / 1000.0));
+        note($sformatf("%s: line 0 ended at %0.3f us on chip 0 (5A01) and %0.3f us on chip 8 (5A02), 5A01/0 sent from %0.3f us",
+                       what, upper.end_ns / 1000.0, lower.end_ns / 1000.0, first_word_ns(frame + 1, 0) / 1000.0));
     end
     for (int line = 0; line < 4; line++)
-      expect_line(frame, line, 16'h0000, 16'hFFFF, "acquisition with skewed rows, first frame");
+      expect_line(frame, line, 16'h0000, 16'hFFFF, {what, ", first frame"});
     for (int line = 240; line < 244; line++)
-      expect_line(frame, line, 16'h0000, 16'hFFFF, "acquisition with skewed rows, first frame");
-    expect_no_line(frame, 244, "acquisition with skewed rows: RUN = 0");
-    foreach (lines_next[k])
-      expect_line(frame + 1, lines_next[k], ROW1_LANES, 16'hFFFF, "acquisition with skewed rows, row 1 a frame ahead");
-    foreach (lines_after[k])
-      expect_line(frame + 2, lines_after[k], 16'h0000, 16'hFFFF, "acquisition with skewed rows, both rows back");
-    expect_no_line(frame + 3, 0, "acquisition with skewed rows");
-    expect_counters("acquisition with skewed rows", released_count, 236 + 252, missing_count, 0, -1, 0, 0);
+      expect_line(frame, line, 16'h0000, 16'hFFFF, {what, ", first frame"});
+    expect_no_line(frame, 244, {what, ": RUN = 0"});
+    foreach (lines_upper[k])
+      expect_line(frame + 1, lines_upper[k], ROW1_LANES, 16'hFFFF, {what, ", row 1 a frame ahead"});
+    for (int line = 0; line < next_lines; line++)
+      expect_line(frame + 2, line, 16'h0000, 16'hFFFF, {what, ", both rows back"});
+    expect_no_line(frame + 3, 0, what);
+    wait_lanes_idle(10.0, what);
+    expect_counters(what, released_count, 236 + LINE_PIXELS - lines_upper.size(), missing_count, 0, -1, 0, 0);
+  endtask
+
+  task automatic test_acquire_skew();
+    acquire_rows_apart(TIMEOUT_RESET, 2, 2, 3, "acquisition with skewed rows");
+  endtask
+
+  // TIMEOUT is under one line time. Row 1 holds line 0 of 5A02 through
+  // every line of 5A01 and must not start the time-out, so row 0 stays
+  // present in 5A01 and both rows in 5A02.
+  task automatic test_acquire_timeout();
+    acquire_rows_apart(1500, 16, 4, 24, "acquisition with skewed rows, TIMEOUT 1500");
   endtask
 
   // ==================================================================
@@ -2140,4 +2159,86 @@
     expect_line(16'h0D00 + LINK_RESET_EPISODES, 1, 16'h0000, 16'hFFFF, "after the link resets");
     expect_line(16'h0D00 + LINK_RESET_EPISODES, 2, 16'h0000, 16'hFFFF, "after the link resets");
     expect_counters("link resets with queued tags", released_count, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // ==================================================================
+  // Trailing chip that fails its first line 0 after a link reset
+  // ==================================================================
+
+  // Every chip sends a line every 270 link cycles, and one chip trails
+  // the others by 3 to 8 link cycles. The link reset cuts line FDC2/F4,
+  // and every chip goes on from FDC2/F5. The trailing chip's line FDC3/0
+  // fails its CRC, so it is missing from every line of FDC3. Its line
+  // FDC4/0 ends its resynchronization, and it is present from FDC4/1 on.
+  // Lines 04 to EF of FDC2 and FDC3 are left out and skipped.
+  localparam int RESYNC_PERIOD = 270;
+  localparam int RESYNC_LINES  = 24;
+
+  task automatic test_resync_crc();
+    skew_t       skew;
+    longint      base;
+    int          frame, late, code_unused, expected_stale, index;
+    real         length_ns;
+    logic [15:0] late_mask;
+    string       what;
+    frame      = 16'hFDC2;
+    late       = random_below(CHIPS);
+    late_mask  = 16'h0001 << late;
+    skew       = no_skew;
+    skew[late] = 3 + random_below(6);
+    length_ns  = LINK_RESET_NS + random_below(101);
+    what       = $sformatf("chip %0d %0d link cycles late, CRC error on line 0 after a link reset of %0.0f ns",
+                           late, skew[late], length_ns);
+    note(what);
+    reg_write_value(TIMEOUT, 600);
+
+    // Lines in step up to the reset
+    base = schedule_lines(ALL_LANES, frame, 0, 4, base_now(4), RESYNC_PERIOD, skew);
+    void'(schedule_lines(ALL_LANES, frame, 240, 16, base, RESYNC_PERIOD, skew));
+    wait_line(frame, 243, 200.0, what);
+    #(random_below(1000));
+    pulse_link_reset(length_ns);
+    flush_queues();
+
+    // The checker's time-out rule does not know resynchronization, so the
+    // trailing chip is left to the checks below until it is present again.
+    uncertain[late] = 1'b1;
+    wait_lanes_idle(20.0, what);
+    wait_pause(16'h0000, 20.0, what);
+
+    // Every chip from the same line, the trailing chip's FDC3/0 corrupted
+    base = schedule_lines(ALL_LANES, frame, 245, 11, base_now(4), RESYNC_PERIOD, skew);
+    base = schedule_lines(ALL_LANES, frame + 1, 0, 4, base, RESYNC_PERIOD, skew);
+    base = schedule_lines(ALL_LANES, frame + 1, 240, 16, base, RESYNC_PERIOD, skew);
+    void'(schedule_lines(ALL_LANES, frame + 2, 0, RESYNC_LINES + 1, base, RESYNC_PERIOD, skew));
+    set_fault(late, frame + 1, 0, FAULT_CRC, 0);
+
+    // FDC3/0 released at the time-out of the acquisition
+    wait_line_header(frame + 1, 0, 400.0, what, code_unused);
+    reg_expect(TIMEOUT_MARKS, late_mask, {what, ": mark after FDC3/0"});
+    wait_line(frame + 2, RESYNC_LINES, 1000.0, what);
+    wait_lanes_idle(20.0, what);
+
+    for (int line = 0; line < 4; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, {what, ": before the reset"});
+    for (int line = 240; line < 244; line++)
+      expect_line(frame, line, 16'h0000, 16'hFFFF, {what, ": before the reset"});
+    for (int line = 244; line < LINE_PIXELS; line++)
+      expect_no_line(frame, line, {what, ": resynchronizing"});
+    for (int line = 0; line < 4; line++)
+      expect_line(frame + 1, line, late_mask, 16'hFFFF, {what, ": resynchronizing"});
+    for (int line = 240; line < LINE_PIXELS; line++)
+      expect_line(frame + 1, line, late_mask, 16'hFFFF, {what, ": resynchronizing"});
+    expect_line(frame + 2, 0, 16'h0000, ~late_mask, {what, ": line 0 of the next frame"});
+    for (int line = 1; line <= RESYNC_LINES; line++)
+      expect_line(frame + 2, line, 16'h0000, 16'hFFFF, {what, ": after its next line 0"});
+
+    // The line-0 tag that ends the resynchronization counts as stale
+    // when it comes after the release of FDC4/0.
+    expected_stale = 0;
+    index = entry_of(frame + 2, 0);
+    if (index >= 0 && line_log[index].missing[late])
+      expected_stale = 1;
+    note($sformatf("%s: chip %0d %s in FDC4/0", what, late, expected_stale ? "missing" : "present"));
+    expect_counters(what, released_count, 2 * 236, 20 + expected_stale, 1, expected_stale, 0, 0);
   endtask

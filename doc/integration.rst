@@ -23,10 +23,11 @@ insertion 2.733 ns at slow against 3.0 ns, shift group skew 0.272 to
 figure below names the routed layout that it comes from; figures of
 earlier layouts are marked as such. The views are those of layout R16 (``runs/views.rst``,
 section 9).
-The RTL of the repository mends four faults of the aligner and tag
-queue that R16 carries (``doc/design_review.rst``, section 11), and its
-ports are unchanged. Its layout, R17, has no views yet, so the tables
-below do not describe it. The open items are listed in section 9.
+The RTL of the repository mends six faults of the aligner and tag queue
+that R16 carries (``doc/design_review.rst``, section 11), and its ports
+are unchanged. Its layout, R18, has no views and no sign-off yet, so the
+tables below do not describe it. Only ``handoff/jerboa_fa.scan.json``
+describes R18 (section 7.1). The open items are listed in section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``
@@ -487,10 +488,10 @@ sixteen chains in four groups. Group ``g`` holds chains ``4g`` to ``4g+3``
 and shifts on ``clk_shift<g>``, a quarter period after group ``g-1``, so
 that not every flip-flop switches on one edge. A lockup latch sits where
 a chain passes from one clock sub-tree to another. The chains of R16 are
-listed below, as ``scripts/integration_tables.py`` prints them from
-``jerboa_fa.scan.json``, which names every element in shift order.
-``make scan-description`` wrote that file from R16's routed database, and
-it is R8's description byte for byte.
+listed below, as ``scripts/integration_tables.py`` printed them from
+R16's ``jerboa_fa.scan.json``. The file in ``handoff/``, which names every
+element in shift order, was written by ``make scan-description`` from
+R18's routed database and holds chains of 640 to 660 flip-flops.
 
 .. table:: Scan groups of R16
 

@@ -73,14 +73,14 @@ was not reached.
    R14   8c8acb6  route, ECO   +0.281    0.00         +0.092      0         0      1,197,301   ``route.rst``
    R15   51ab244  route, ECO   +0.341    0.00         +0.091      0         0      1,197,297   ``route.rst``
    R16   ab49602  route, ECO   +0.304    0.00         +0.108      0         0      1,201,276   ``route.rst``
-   R17   b7e323c  route        -0.735    -4.91        +0.008      0         0      \-          ``route.rst``
+   R17   05e3ae4  route, ECO   +0.069    0.00         +0.105      0         0      1,150,867   ``route.rst``
+   R18   1d9e5f6  route, ECO   -0.045    -0.05        +0.100      0         0      1,157,277   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
 gcell edges over capacity, and that of R1 and R2 the stage's own global
 route. Slack of the C, G and R rows is the stage's own reading after its
-repair, worst at either corner, and DRC is the detailed router's count. R17's
-slack is its global route stage's, since its ECO stage did not end.
+repair, worst at either corner, and DRC is the detailed router's count.
 G1 to G6 are global route trials that were not routed in detail. E1
 and E2 are ECO trials on R4's routed database and E3 to E7 on R5's, read by
 the final stage after extraction. Rows from C20 on time every estimate at the sign-off's
@@ -110,4 +110,9 @@ flow`` and ``make signoff`` in clones whose build folders held R13's
 stages up to the route stage, so that only their ECO, final and GDS
 stages ran (``route.rst``, section 25). R16 was built the same way by
 ``make flow`` with the ECO stage's hold margin raised to 0.11 ns
-(``route.rst``, section 26).
+(``route.rst``, section 26). R17 was built by ``make flow`` from an
+empty build folder on the mended aligner of commit 159f241; its ECO stage
+ran on commit 05e3ae4 after two starts stopped in the electrical repair,
+and its sign-off runs did not end (``route.rst``, section 27). R18 was
+built by ``make flow`` from an empty build folder on commit 1d9e5f6, and
+no sign-off run has been made on it (``route.rst``, section 28).

@@ -639,7 +639,10 @@ input on the RTL of commit c736dbd, and each is reproduced by the bench
 run in its last column, which fails on that RTL and passes on the mended
 one. The mends (commits 61c4ff1 and 3c5ecdd) were then reviewed against
 the requirements and the specification by working concrete cases through
-them, which gave rows A5 to A10. Rows A5 to A9 have no mend in the RTL.
+them, which gave rows A5 to A10. Rows A5 and A7 were then reproduced by
+bench runs at the block's ports, mended in commit 1d9e5f6, and A11 was
+found by the test of A7 at ``TAG_DEPTH`` 3. Rows A6, A8, A9 and A11 have
+no mend in the RTL.
 
 .. table:: Aligner change
 
@@ -667,22 +670,22 @@ them, which gave rows A5 to A10. Rows A5 to A9 have no mend in the RTL.
                    entries at once, and each reader drops its       behind the write pointer.
                    cleared head as bad before its flush arrives.
                    ``TAGS_BAD`` rises by one per lane.
-   A5    high      The resynchronization mask clears only on        None in this change. Clear the mask on a stale   None.
-                   ``MATCH`` or ``NEWER``, and time-out marks       drop, and the marks when an acquisition starts.
-                   outlive an acquisition. A chip that misses line
-                   0 and trails the waited-for chips then drops
-                   every later tag as stale and stays missing
-                   until the next acquisition. The rule predates
-                   the change.
+   A5    high      The resynchronization mask clears only on        A stale drop clears the mask, and an             Bench ``test=resync_crc`` (run
+                   ``MATCH`` or ``NEWER``, and time-out marks       acquisition start clears every mark.             ``bist+resync_crc``).
+                   outlive an acquisition. A chip whose first line
+                   0 after a link reset fails its CRC and that
+                   trails the others by 3 to 8 link cycles then
+                   drops every later tag as stale and stays
+                   missing until the next acquisition.
    A6    medium    A row held behind a stalled stream across a RUN  None. Section 4.4 of the specification states    None.
                    rise shows no line 0 by the decision, is marked  the outcome.
                    at the time-out and drops its backlog of lines
                    as stale.
-   A7    medium    ``TIMEOUT`` 1,000 after an acquisition that      None. Section 4.6 of the specification states    None.
-                   found the rows a frame apart. The newer row      that ``TIMEOUT`` must then exceed one line time
-                   shows ``NEWER`` after every release, so each     plus the skew.
-                   line of the older row times out and is released
-                   without it.
+   A7    high      ``TIMEOUT`` 1,500 after an acquisition that      A status shown in the first cycle after the      Bench ``test=acquire_timeout`` (run
+                   found the rows a frame apart. The newer row      hold-off is that of a chip ahead, and starts a   ``basic+acquire_timeout``) at
+                   shows ``NEWER`` after every release, so each     count to 65,535 cycles. The first later status   ``TAG_DEPTH`` 4 and 2.
+                   line of the older row times out and is released  restarts it and times the others to
+                   without it.                                      ``TIMEOUT`` (specification, section 4.3).
    A8    low       A chip disabled after the scan has read it can   None. Section 4.4 states that a chip is read     None.
                    set N to its frame. The chips of a newer frame   only if it is enabled when the scan reaches it.
                    then skip the lines up to theirs, which counts
@@ -697,4 +700,9 @@ them, which gave rows A5 to A10. Rows A5 to A9 have no mend in the RTL.
                    register. The bench still excused a missing      models follow both rules.
                    chip when some queue could be full, and the
                    models still held both old rules.
+   A11   high      As A7 at ``TAG_DEPTH`` 3. The newer row leads    None. Listed in ``signoff/pending``.             Bench ``test=acquire_timeout`` at
+                   the older by 1,512 cycles, just under a line,                                                     ``TAG_DEPTH`` 3 fails (line 5a02:03,
+                   so its tags arrive after N advances, count as                                                     missing mask 00ff).
+                   fresh and start the time-out, which row 0
+                   misses by 12 cycles on every line.
    ====  ========  ===============================================  ===============================================  ===========================================

@@ -245,13 +245,23 @@ full chip does not release a line. The chips that are later than it by
 less than the time-out are waited for.
 
 The time-out counter starts when the first enabled, unexcused chip shows
-``MATCH`` or ``NEWER`` for N, counts core cycles, and
-expires when it reaches ``TIMEOUT``. It restarts from 0 after every
-decision. A time-out mark is set on each enabled chip whose status was
-``NONE`` at a decision by time-out, in an acquisition too, and is cleared as soon as that chip
-shows ``MATCH`` or ``NEWER``, or drops a stale tag. A silent
-chip therefore costs one time-out and then no more waiting, so the other
-fifteen keep their throughput. A chip that is only a few cycles later than
+``MATCH`` or ``NEWER`` for N, and counts core cycles. A chip that already
+shows its status in the first cycle after the hold-off received its tag
+before N became the next line, so it is ahead of the others (section
+4.6). While only such chips show a status, the count runs to 65,535
+cycles. The first status that appears later starts the count again from
+0, and it then expires when it reaches ``TIMEOUT``. A chip is therefore
+late when its tag comes ``TIMEOUT`` cycles after that of the first chip
+that received its tag while N was the next line. The counter restarts
+from 0 after every decision.
+
+A time-out mark is set on each enabled chip whose status was ``NONE`` at
+a decision by time-out, in an acquisition too. It is cleared as soon as
+that chip shows ``MATCH`` or ``NEWER`` or drops a stale tag, and on every
+chip when an acquisition starts. A silent chip therefore costs one
+time-out and then no more waiting, so the other fifteen keep their
+throughput. That time-out is 65,535 cycles when every other chip is
+ahead. A chip that is only a few cycles later than
 the others after one lost line drops its next tag as stale, which clears
 the mark, so it is waited for again from the following line. A chip that
 is later than ``TIMEOUT`` on every line costs one time-out per line.
@@ -323,11 +333,14 @@ stream. Their dropped slots wait behind those lines (section 3).
 
 A chip resynchronizes after a reset of the link domain and after BIST.
 Its reader then drops every head tag whose line is not 0. The first
-line-0 tag ends the resynchronization, so it counts in ``TAGS_STALE`` when
-it is stale. Because both events also start an acquisition, every chip
-then waits for line 0 of a new frame. Outside an acquisition a
-resynchronizing chip is excused until it shows a status other than
-``NONE``.
+line-0 tag with a good CRC and length ends the resynchronization, so it
+counts in ``TAGS_STALE`` when it is stale. Because both events also start
+an acquisition, every chip then waits for line 0 of a new frame. Outside
+an acquisition a resynchronizing chip is excused until it shows a status
+other than ``NONE`` or drops a stale tag. A chip whose first line 0 after
+the event failed its CRC is therefore excused for the rest of that
+frame. It is waited for again from its next line 0, or from the line
+after it when that line 0 comes after its release.
 
 4.6 Skew tolerance
 ------------------
@@ -338,11 +351,20 @@ every 1,566 core cycles, and the merge lanes read faster than that
 (section 12.1). With ``TAG_DEPTH`` 4 and ``PAUSE_THRESHOLD`` 320 a chip
 can lead by two lines before it is paused, and a paused chip loses no
 line. ``TIMEOUT`` should be set above the skew to be tolerated. Its reset
-value, 3,136 cycles, covers two line times (section 12.2). While a chip
-shows ``NEWER`` for many lines, as after an acquisition that found chips a
-frame apart, the time-out starts at every release, so ``TIMEOUT`` must then
-exceed one line time plus the skew, or the lines of the other chips are
-released without them.
+value, 3,136 cycles, covers two line times (section 12.2).
+
+A chip that leads by about a line or more holds its tag for N before N
+becomes the next line, and does not start the time-out (section 4.3).
+The chips of a newer frame after an acquisition that found two frames
+are such chips, as are chips that a paused or stalled row left lines
+ahead. The time-out then counts from the first chip behind them. A chip
+that leads by a little less than a line receives its tag just after N
+becomes the next line and starts the time-out, so ``TIMEOUT`` must still
+exceed the lead of every chip that is ahead by less than a line. After
+an acquisition that found two frames, the newer row leads by 1,980 core
+cycles at ``TAG_DEPTH`` 4 and by 1,512 at ``TAG_DEPTH`` 3 in the
+testbench's ``acquire_timeout`` run, so at ``TAG_DEPTH`` 3 a ``TIMEOUT``
+of 1,500 loses the older row.
 
 5 Resets
 ========
@@ -1045,13 +1067,13 @@ the west and east strips, which gives 55.20 um and 198.19 um.
 12.7 Scan chains
 ----------------
 
-The block has 10,439 scan flip-flops, which is 2,610 for a quarter and
-652 for a chain. The groups of the current RTL hold 2,626, 2,620, 2,632
-and 2,561 scan flip-flops (at most 1.9% from a quarter), and each group is
+The block has 10,457 scan flip-flops, which is 2,614 for a quarter and
+654 for a chain. The groups of the current RTL hold 2,626, 2,638, 2,632
+and 2,561 scan flip-flops (at most 2.1% from a quarter), and each group is
 cut into four chains that differ by one flip-flop at most. The chain
-stage of layout R17 cut chains of 656 or 657, 655, 658, and 640 or 641
-flip-flops, so the longest shifts in 658 shift clock periods, 26.3 us at
-25 MHz. ``handoff/jerboa_fa.scan.json`` describes these chains of R17;
+stage of layout R18 cut chains of 656 or 657, 659 or 660, 658, and 640 or
+641 flip-flops, so the longest shifts in 660 shift clock periods, 26.4 us
+at 25 MHz. ``handoff/jerboa_fa.scan.json`` describes these chains of R18;
 the RTL of R16 held 11,024 scan flip-flops in chains of up to 697. Layout R5, which had the
 groups of the earlier RTL (2,658, 2,821, 2,817 and 2,727, up to 3.6%
 from a quarter), stitched chains of 663 to 706 flip-flops with 34 lockup

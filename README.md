@@ -8,48 +8,54 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Layout R17 after routing](runs/layout_routed.png)
+![Layout R18 after routing](runs/layout_routed.png)
 
-Layout R17, drawn by `make layout-image` from its final database. The
+Layout R18, drawn by `make layout-image` from its final database. The
 sixteen SRAMs are shown with their keep-outs, the cells are shaded by
 density in the colour of their unit, and the straps of the grid are
 dotted by layer. The signal wiring is left out.
 
 ## Status
 
-**The RTL of this commit mends four faults of the aligner and tag queue
-of release 1.2: a release on a full tag queue that marked chips missing
-which were later by less than the time-out, an acquisition that released
-a frame number that no chip sent, and bad tags counted at a link reset
-(`doc/design_review.rst`, section 11; `runs/bench.rst`, section 15). Its
-layout, R17, was built by `make flow` from an empty build folder up to
-the route stage, which ended with no DRC or antenna violation. Its ECO
-stage stopped twice in the electrical repair on `[ERROR STA-2204]
-get_property NULL is not an object`, whose cause is not yet traced
-(`runs/route.rst`, section 27), so R17 has no final database or GDS and
-is not signed off. The RTL of this commit is therefore not signed off on
-any layout. The figures below are those of release 1.2, whose RTL is
-that before the mends.**
+**The RTL of this commit mends six faults of the aligner and tag queue
+of release 1.2, each found by a simulation at the block's ports with
+legal input (`doc/design_review.rst`, section 11, rows A1 to A5 and A7).
+A release on a full tag queue marked chips missing that were later by
+less than the time-out (A1, A2), an acquisition released a frame number
+that no chip sent (A3), a link reset counted bad tags (A4), a chip whose
+first line 0 after a link reset failed its CRC stayed excused and missing
+for good (A5), and after an acquisition that found two frames the
+time-out ran from each release, so that a `TIMEOUT` under a line time
+dropped the chips of the older frame (A7). Its layout is R18
+(`runs/route.rst`, section 28). It was built by `make flow` from an empty build
+folder to GDS with no DRC or antenna violation, and misses setup at slow
+by 0.045 ns at one aligner endpoint in its final stage's reading. No
+sign-off run has been made on it, so the RTL of this commit is not signed
+off on any layout. At `TAG_DEPTH` 3 the mend of A7 does not hold: the
+bench run `basic+acquire_timeout` fails there (row A11). Both stand in
+`signoff/pending`. The figures in the table
+below are those of release 1.2, layout R16, whose RTL is that before the
+mends.**
 
-No sign-off check has run on the final RTL. The bench ran as follows.
-On the RTL of commit 61c4ff1 the twelve runs with the four new tests
-pass at `TAG_DEPTH` 4, and at 2 and 3 in `make bench-depths`, and a
-sign-off function run passed bench, mutants (survivors 12, 15, 30 and
-107, argued in `runs/bench.rst` section 15.6) and coverage. On the RTL of
-commit 3c5ecdd a bench build at -O0 passed basic, workload and the runs
-that carry the four new tests. After the scan groups changed (commit
-159f241), `.ci/run` on commit 732f078 failed on `shift_random`'s port
-phase table, which was corrected (commit 7753e42), and `shift_random`
-and basic then passed on an -O0 build. The other runs, the depths 2 and
-3, mutants and coverage have not run on the final RTL.
+On the RTL of commit 1d9e5f6 the twelve bench runs, with the new tests
+`resync_crc` and `acquire_timeout` in them, pass at `TAG_DEPTH` 4. At
+`TAG_DEPTH` 2 (a bench built at -O0) both new tests pass, and at 3
+`resync_crc` passes and `acquire_timeout` fails. On the aligner of commit
+6ffa156 both new tests fail at every depth, and the other ten runs pass
+(`runs/bench.rst`, section 17). Mutants, coverage and the other sign-off
+checks have not run on this RTL. The Murphi models of `make model` hold
+the rules before the A5 and A7 mends.
 
-The shift workload (`test=shift_random`) now shifts random data through
-every chain for 2,880 shift periods and its power is read over the last
-2,160 (`doc/spec.rst`, section 12.8). The shift figures of R16 below come
-from the earlier run of 400 shifts averaged with functional traffic, and
-do not measure that workload. Its power and static IR drop have not been
-measured, since no layout of the mended RTL has a final database; that
-target stays open.
+The shift workload (`test=shift_random`) shifts random data through
+every chain for 2,880 shift periods, and its power is read over the last
+2,160 (`doc/spec.rst`, section 12.8).
+Its power and static IR drop have not been measured on any layout, and
+that target stays open.
+
+No ECO or metal-change script exists outside the flow. The flow's own
+`eco` stage (`flow/eco.tcl`) repairs timing on the routed database of
+each layout, so no script or patch is left that only an older layout
+needs.
 
 **Release 1.2 is layout R16 (flow of commit ab49602). `signoff` gives
 SIGNOFF PASS on the sustained workload, in `make signoff`'s workload run
@@ -132,7 +138,7 @@ Open:
 | Clock pin slew, port register spread | 150 ps, 1.5625 ns (`clk_link`) and 1.2 ns (`clk_reg`) | 136.2 ps; 0.598 and 0.054 ns | signoff clocks, R16 release run |
 | Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R16 release run |
 | Hold buffers | under 10% of cell area | 2.70% (2,661 cells) | `make check-hold-buffers` of commit 7ce26a5, R16 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.64 mW on `test=workload`, 0.36% at 49.98 mW on `test=shift_random` | signoff ir, R16, release run and `shift_random` run |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.64 mW on `test=workload`; the shift workload not measured (R16's 0.36% at 49.98 mW is of the earlier 400-shift run averaged with lines) | signoff ir, R16 release run |
 | FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R16 |
 | Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.52%) | `make check-utilization`, R16 |
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R16 |

@@ -641,8 +641,8 @@ one. The mends (commits 61c4ff1 and 3c5ecdd) were then reviewed against
 the requirements and the specification by working concrete cases through
 them, which gave rows A5 to A10. Rows A5 and A7 were then reproduced by
 bench runs at the block's ports, mended in commit 1d9e5f6, and A11 was
-found by the test of A7 at ``TAG_DEPTH`` 3. Rows A6, A8, A9 and A11 have
-no mend in the RTL.
+found by the test of A7 at ``TAG_DEPTH`` 3 and A12 by the protocol
+models. Rows A6, A8, A9, A11 and A12 have no mend in the RTL.
 
 .. table:: Aligner change
 
@@ -705,4 +705,10 @@ no mend in the RTL.
                    so its tags arrive after N advances, count as                                                     missing mask 00ff).
                    fresh and start the time-out, which row 0
                    misses by 12 cycles on every line.
+   A12   medium    After an acquisition that found two frames, a    None. Listed in ``signoff/pending``.             ``make model`` run ``cycle_lead_late``
+                   chip of the newer frame that was marked at the                                                    (``runs/model_checking.rst``, section
+                   acquisition sends its first tag after the                                                         7). No bench test.
+                   aligner began to listen. That status counts as
+                   fresh, so a chip of the older frame is timed
+                   out once.
    ====  ========  ===============================================  ===============================================  ===========================================

@@ -264,7 +264,9 @@ throughput. That time-out is 65,535 cycles when every other chip is
 ahead. A chip that is only a few cycles later than
 the others after one lost line drops its next tag as stale, which clears
 the mark, so it is waited for again from the following line. A chip that
-is later than ``TIMEOUT`` on every line costs one time-out per line.
+is later than ``TIMEOUT`` on every line costs one time-out per line,
+unless every other chip already holds each line when it becomes the
+next, and it is then waited for.
 
 The release decision takes exactly one core cycle, from the aligner's
 registered copy of the status bits to the release register. It is neither

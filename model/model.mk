@@ -79,18 +79,31 @@ $(eval $(call model_run,msg_skew_oldest,jfa_align_msg,BOUNDED_SKEW=false REACH_F
 $(eval $(call model_run,msg_timeout_oldest,jfa_align_msg,BOUNDED_TIMEOUT=false REACH_FRAMES=true,pass))
 $(eval $(call model_run,msg_slow_core_oldest,jfa_align_msg,FAST_CORE=false FAULTS=1 REACH_FRAMES=true,pass))
 
+# Resynchronization mask, marks at acquisition and the time-out of chips
+# ahead. This model excuses a resynchronizing chip in acquisition too, so
+# a mark kept through BIST excuses no chip that is not excused already,
+# and the run without FIX_ACQUIRE_MARKS passes. The time-out of chips
+# ahead is reached at 1 line a frame, where an acquisition finds two
+# frames.
+$(eval $(call model_run,msg_resync_stale,jfa_align_msg,FIX_RESYNC_STALE=false,chip that is not late stays excused and loses lines after resynchronization))
+$(eval $(call model_run,msg_acquire_marks,jfa_align_msg,FIX_ACQUIRE_MARKS=false,pass))
+$(eval $(call model_run,msg_fresh_timer,jfa_align_msg,LINES=1 FRAMES=3 FIX_FRESH_TIMER=false,older-frame chip is timed out though it sends in step))
+$(eval $(call model_run,msg_fallback,jfa_align_msg,REACH_FALLBACK=true,pass))
+
 # --------------------------------------------------------------------
 # Cycle model
 # --------------------------------------------------------------------
 
 # The progress check runs at 3 lines a frame, because at 4 its fixed
-# point does not end within the time of make model.
+# point does not end within the time of make model. The run without
+# FIX_DISABLED runs at 2, because at 3 it took 393 s with the time-out of
+# chips ahead.
 $(eval $(call model_run,cycle,jfa_align_cycle,PROGRESS=false,pass))
 $(eval $(call model_run,cycle_hold_off_5,jfa_align_cycle,PROGRESS=false HOLD_OFF=5,pass))
 $(eval $(call model_run,cycle_hold_off_4,jfa_align_cycle,PROGRESS=false HOLD_OFF=4,aligner decides on a status of an older line))
-$(eval $(call model_run,cycle_progress,jfa_align_cycle,LINES=3,pass))
+$(eval $(call model_run,cycle_progress,jfa_align_cycle,LINES=3 REACH_FALLBACK=true,pass))
 $(eval $(call model_run,cycle_list_stall,jfa_align_cycle,FIX_LIST_STALL=false,merge lane list of released lines overflows))
-$(eval $(call model_run,cycle_disabled,jfa_align_cycle,LINES=3 FIX_DISABLED=false,every link finishes and every queue drains))
+$(eval $(call model_run,cycle_disabled,jfa_align_cycle,LINES=2 FIX_DISABLED=false,every link finishes and every queue drains))
 $(eval $(call model_run,cycle_lag,jfa_align_cycle,LAG_MODE=true,pass))
 $(eval $(call model_run,cycle_lag_1,jfa_align_cycle,LAG_MODE=true LAG=1,pass))
 $(eval $(call model_run,cycle_lag_3,jfa_align_cycle,LAG_MODE=true LAG=3,pass))
@@ -105,6 +118,22 @@ $(eval $(call model_run,cycle_full_release,jfa_align_cycle,FIX_NO_FULL_RELEASE=f
 $(eval $(call model_run,cycle_two_frames,jfa_align_cycle,LINES=2 FRAMES=2 PROGRESS=false REACH_FRAMES=true,pass))
 $(eval $(call model_run,cycle_two_frames_or_bus,jfa_align_cycle,LINES=2 FRAMES=2 PROGRESS=false FIX_OLDEST_FRAME=false,chips disagree on the frame at acquisition))
 $(eval $(call model_run,cycle_one_line,jfa_align_cycle,LINES=1 FRAMES=3 REACH_FRAMES=true,pass))
+
+# Start at the end of a link reset, with every chip resynchronizing
+$(eval $(call model_run,cycle_link_reset,jfa_align_cycle,LINK_RESET_START=true LINES=1 FRAMES=3,pass))
+$(eval $(call model_run,cycle_link_reset_stale,jfa_align_cycle,LINK_RESET_START=true LINES=1 FRAMES=3 FIX_RESYNC_STALE=false,chip that is not late stays excused and loses lines after resynchronization))
+$(eval $(call model_run,cycle_link_reset_marks,jfa_align_cycle,LINK_RESET_START=true LINES=1 FRAMES=3 FIX_ACQUIRE_MARKS=false,chip marked before the acquisition loses line 0 though it sends in time))
+$(eval $(call model_run,cycle_lag_resync,jfa_align_cycle,LAG_MODE=true LINK_RESET_START=true LINES=2 FRAMES=2,pass))
+$(eval $(call model_run,cycle_lag_resync_stale,jfa_align_cycle,LAG_MODE=true LINK_RESET_START=true LINES=2 FRAMES=2 FIX_RESYNC_STALE=false,chip that is not late stays excused and loses lines after resynchronization))
+
+# Frame lead, with TIMEOUT at 4 cycles against a line time of 32. The
+# fallback, 65,535 cycles in the RTL, is two line times here. The last
+# run fails with the present rules: a chip of the newer frame that shows
+# its first line only after the aligner began to listen starts the count
+# to TIMEOUT.
+$(eval $(call model_run,cycle_lead,jfa_align_cycle,LEAD_MODE=true LINES=2 FRAMES=2 PERIOD=32 FALLBACK=64,pass))
+$(eval $(call model_run,cycle_lead_fresh,jfa_align_cycle,LEAD_MODE=true LINES=2 FRAMES=2 PERIOD=32 FALLBACK=64 FIX_FRESH_TIMER=false,older-frame chip is timed out though it sends in step))
+$(eval $(call model_run,cycle_lead_late,jfa_align_cycle,LEAD_MODE=true LEAD_AT_ACQUIRE=false LINES=2 FRAMES=2 PERIOD=32 FALLBACK=64,older-frame chip is timed out though it sends in step))
 
 model: $(MODEL_RESULTS)
 	cat $(MODEL_RESULTS) > $(MODEL_BUILD)/summary.txt

@@ -18,6 +18,7 @@ const
   LIST_DEPTH          : 2;
   HOLD_OFF            : 6;
   TIMEOUT             : 4;
+  FALLBACK            : 5;
   FAULTS              : 2;
 
   -- Progress check. Its fixed point takes far longer than the search,
@@ -33,10 +34,22 @@ const
   -- Rule changes. False restores the rule as it was.
   FIX_NO_FULL_RELEASE : true;
   FIX_OLDEST_FRAME    : true;
+  FIX_RESYNC_STALE    : true;
+  FIX_ACQUIRE_MARKS   : true;
+  FIX_FRESH_TIMER     : true;
 
   -- True makes the run fail unless an acquisition decides while two
   -- enabled chips match on line 0 of two frames.
   REACH_FRAMES        : false;
+
+  -- True makes the run fail unless a time-out that only chips ahead
+  -- started runs to FALLBACK.
+  REACH_FALLBACK      : false;
+
+  -- Start as at the end of a link reset. Every chip resynchronizes, and
+  -- one chip may carry a time-out mark from before the reset, which the
+  -- acquisition start clears with FIX_ACQUIRE_MARKS.
+  LINK_RESET_START    : false;
 
   -- Fixed skew. Chip 1 sends each line exactly LAG cycles after chip 0,
   -- chip 0 sends at most one line every PERIOD cycles, only chip 1 has
@@ -44,6 +57,14 @@ const
   LAG_MODE            : false;
   LAG                 : 2;
   PERIOD              : 8;
+
+  -- Frame lead. Chip 0 loses frame 0 and sends line 0 of frame 1 in the
+  -- cycle in which chip 1 sends line 0 of frame 0, or at any time after
+  -- it with LEAD_AT_ACQUIRE false. Chip 1 then sends one line every
+  -- PERIOD cycles while it has room, only chip 0 has faults, and the
+  -- merge lanes never stall.
+  LEAD_MODE           : false;
+  LEAD_AT_ACQUIRE     : true;
 
 -- --------------------------------------------------------------------
 -- Types
@@ -100,11 +121,16 @@ type
     released      : array [ReleaseIndex] of Slot;
     releasedCount : 0 .. RELEASE_DEPTH;
 
+    -- reader resynchronization
+    resync        : boolean;
+
     -- aligner registers of this chip
     held          : Status;
     heldLine      : LineId;
     enabled       : boolean;
     mark          : boolean;
+    resyncMask    : boolean;
+    ahead         : boolean;
 
     -- checks only
     copyOld       : boolean;
@@ -113,8 +139,10 @@ type
     heldOld       : boolean;
     lostRun       : 0 .. 2;
     cutLine       : LineId;
-    cutWait       : 0 .. TIMEOUT;
+    cutWait       : 0 .. FALLBACK;
     cutLost       : boolean;
+    cutByMark     : boolean;
+    markCarried   : boolean;
   end;
 
   Release : record
@@ -141,7 +169,9 @@ var
   scanLine      : LineId;
   nextLine      : NextLine;
   holdOff       : 0 .. HOLD_OFF;
-  counter       : 0 .. TIMEOUT;
+  listened      : boolean;
+  counter       : 0 .. FALLBACK;
+  counterFresh  : boolean;
   release       : Release;
   list          : array [ListIndex] of ListEntry;
   listCount     : 0 .. LIST_DEPTH;
@@ -190,6 +220,24 @@ begin
   return st = MATCH | st = MATCH_FULL;
 end;
 
+-- A resynchronizing chip is excused only outside acquisition.
+function Waited(c : ChipState; acq : boolean) : boolean;
+begin
+  return c.enabled & !c.mark & !(c.resyncMask & !acq);
+end;
+
+-- Head tag of a newer frame than N, for the frame lead check
+function FrameAhead(c : ChipState) : boolean;
+begin
+  if acquire | c.tagCount = 0 then
+    return false;
+  endif;
+  if c.tags[0].bad then
+    return false;
+  endif;
+  return c.tags[0].line / LINES > nextLine / LINES;
+end;
+
 -- Cycles until the status of a held tag of this line would reach the
 -- decision, or 0 when the chip does not hold it at the head.
 function StatusDelay(c : ChipState; line : LineId) : 0 .. 4;
@@ -216,7 +264,7 @@ end;
 -- Start state
 -- --------------------------------------------------------------------
 
-ruleset disabled : 0 .. CHIPS do
+ruleset disabled : 0 .. CHIPS; marked : 0 .. CHIPS do
   startstate "power on"
   begin
     for c : Chip do
@@ -242,8 +290,13 @@ ruleset disabled : 0 .. CHIPS do
       chip[c].goodDropped := false;
       undefine chip[c].released;
       chip[c].releasedCount := 0;
-      chip[c].enabled := LAG_MODE | c != disabled;
-      chip[c].mark := false;
+      chip[c].enabled := LAG_MODE | LEAD_MODE | c != disabled;
+      chip[c].resync := LINK_RESET_START;
+      chip[c].resyncMask := LINK_RESET_START;
+      chip[c].mark := LINK_RESET_START & !FIX_ACQUIRE_MARKS & c = marked
+                      & chip[c].enabled;
+      chip[c].markCarried := chip[c].mark;
+      undefine chip[c].ahead;
       chip[c].copyOld := false;
       chip[c].keyOld := false;
       chip[c].statusOld := false;
@@ -252,6 +305,7 @@ ruleset disabled : 0 .. CHIPS do
       undefine chip[c].cutLine;
       undefine chip[c].cutWait;
       undefine chip[c].cutLost;
+      undefine chip[c].cutByMark;
     end;
     acquire := true;
     scan := false;
@@ -260,7 +314,9 @@ ruleset disabled : 0 .. CHIPS do
     undefine scanLine;
     undefine nextLine;
     holdOff := 0;
+    listened := false;
     counter := 0;
+    counterFresh := false;
     release.valid := false;
     undefine release.line;
     undefine release.present;
@@ -308,6 +364,30 @@ begin
   return true;
 end;
 
+-- Frame lead inputs of both chips
+function LeadInputs(in0 : Input; in1 : Input) : boolean;
+begin
+  if !LEAD_MODE then
+    return true;
+  endif;
+  if in0 = BAD | in1 = BAD | in1 = LOST then
+    return false;
+  endif;
+  if chip[0].next < LINES then
+    return in0 != GOOD & in1 = QUIET;
+  endif;
+  if chip[1].next = 0 then
+    if LEAD_AT_ACQUIRE then
+      return (in0 = GOOD) = (in1 = GOOD) & in0 != LOST;
+    endif;
+    return in0 != LOST & (in0 != GOOD | in1 = GOOD);
+  endif;
+  if in1 = GOOD then
+    return sincePeriod = PERIOD;
+  endif;
+  return sincePeriod < PERIOD | !Room(chip[1]) | chip[1].next = LINE_COUNT;
+end;
+
 function Faulty(in : Input) : 0 .. 1;
 begin
   if in = BAD | in = LOST then
@@ -322,8 +402,8 @@ end;
 
 ruleset in0 : Input; in1 : Input; ready : boolean do
   rule "core cycle"
-    InputAllowed(0, in0) & InputAllowed(1, in1)
-    & Faulty(in0) + Faulty(in1) <= faultsLeft & (ready | !LAG_MODE)
+    InputAllowed(0, in0) & InputAllowed(1, in1) & LeadInputs(in0, in1)
+    & Faulty(in0) + Faulty(in1) <= faultsLeft & (ready | !LAG_MODE & !LEAD_MODE)
   ==>
   var
     before   : array [Chip] of ChipState;
@@ -341,7 +421,9 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
     line     : LineId;
     first    : boolean;
     acqOld   : boolean;
-    waitLeft : 0 .. TIMEOUT;
+    fresh    : boolean;
+    limit    : 0 .. FALLBACK;
+    waitLeft : 0 .. FALLBACK;
   begin
     input[0] := in0;
     input[1] := in1;
@@ -397,16 +479,23 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
         undefine chip[c].cutLine;
         undefine chip[c].cutWait;
         undefine chip[c].cutLost;
+        undefine chip[c].cutByMark;
       elsif before[c].dropPending then
         assert before[c].tagCount > 0 "reader drops from an empty tag queue";
         head := before[c].tags[0];
         if !head.bad & !isundefined(chip[c].cutLine) then
-          assert head.line != chip[c].cutLine | !chip[c].cutLost
-            "waited-for chip loses its line to a release on a full queue";
+          if chip[c].cutByMark then
+            assert head.line != chip[c].cutLine | !chip[c].cutLost
+              "chip marked before the acquisition loses line 0 though it sends in time";
+          else
+            assert head.line != chip[c].cutLine | !chip[c].cutLost
+              "waited-for chip loses its line to a release on a full queue";
+          endif;
           if head.line > chip[c].cutLine then
             undefine chip[c].cutLine;
             undefine chip[c].cutWait;
             undefine chip[c].cutLost;
+            undefine chip[c].cutByMark;
           endif;
         endif;
         alias s : chip[c].fifo[head.slot] do
@@ -435,7 +524,13 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
           chip[c].dropPending := true;
           chip[c].lostRun := 0;
         case EQUAL, OLDER, NEWER_LINE:
+          head := before[c].tags[0];
+          if head.line % LINES = 0 then
+            chip[c].resync := false;
+          endif;
           if FIX_DISABLED & !chip[c].enabled then
+            chip[c].dropPending := true;
+          elsif before[c].resync & head.line % LINES != 0 then
             chip[c].dropPending := true;
           elsif before[c].key = EQUAL then
             if !FIX_NO_FULL_RELEASE
@@ -448,6 +543,14 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
               chip[c].statusLine := before[c].keyLine;
             endif;
           elsif before[c].key = OLDER then
+
+            -- A chip whose reader has ended its resynchronization must no
+            -- longer be excused for it.
+            if !acqOld & Waited(before[c], true) & before[c].resyncMask
+               & !before[c].resync then
+              assert false
+                "chip that is not late stays excused and loses lines after resynchronization";
+            endif;
             chip[c].dropPending := true;
             chip[c].goodDropped := true;
             if LAG_MODE & chip[c].lostRun < 2 then
@@ -525,6 +628,10 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
     for c : Chip do
       if FIX_MARK & before[c].goodDropped then
         chip[c].mark := false;
+        chip[c].markCarried := false;
+      endif;
+      if FIX_RESYNC_STALE & before[c].goodDropped then
+        chip[c].resyncMask := false;
       endif;
       if !isundefined(chip[c].cutWait) then
         if chip[c].cutWait > 0 then
@@ -570,21 +677,45 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
       for c : Chip do
         assert !before[c].heldOld "aligner decides on a status of an older line";
       end;
+
+      -- The statuses shown in the first cycle of listening are those of
+      -- chips that are ahead, and only a status that appears later is
+      -- fresh.
+      fresh := false;
+      if FIX_FRESH_TIMER then
+        if listened then
+          fresh := exists c : Chip do
+                     Waited(before[c], acqOld) & Shows(before[c].held)
+                     & !chip[c].ahead
+                   end;
+        else
+          listened := true;
+          for c : Chip do
+            chip[c].ahead := Shows(before[c].held);
+          end;
+        endif;
+      endif;
+
       full := !FIX_NO_FULL_RELEASE
               & exists c : Chip do before[c].held = MATCH_FULL end;
       any := exists c : Chip do Matches(before[c].held) end;
-      expired := counter = TIMEOUT;
+      if counterFresh then
+        limit := TIMEOUT;
+      else
+        limit := FALLBACK;
+      endif;
+      expired := counter > 0 & counter = limit;
       -- cycles until the time-out would expire, for the checks only
       if counter = 0 then
         waitLeft := TIMEOUT;
       else
-        waitLeft := TIMEOUT - counter;
+        waitLeft := limit - counter;
       endif;
       shown := exists c : Chip do
-                 chip[c].enabled & !before[c].mark & Shows(before[c].held)
+                 Waited(before[c], acqOld) & Shows(before[c].held)
                end;
       all := forall c : Chip do
-               !chip[c].enabled | before[c].mark | Shows(before[c].held)
+               !Waited(before[c], acqOld) | Shows(before[c].held)
              end;
       if FIX_EXCUSED then
         all := all & shown;
@@ -599,25 +730,40 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
       endif;
       decide := (all | expired | full) & !stall;
 
-      -- marks
+      -- marks and resynchronization mask
       for c : Chip do
         if Shows(before[c].held) then
           chip[c].mark := false;
+          chip[c].markCarried := false;
+          chip[c].resyncMask := false;
         endif;
         if decide & expired & chip[c].enabled & before[c].held = NONE then
+          if LEAD_MODE & c = 1 & !acqOld & FrameAhead(before[0]) then
+            assert false "older-frame chip is timed out though it sends in step";
+          endif;
           chip[c].mark := true;
+          chip[c].markCarried := false;
         endif;
       end;
 
       -- time-out counter
       if decide then
         counter := 0;
+        counterFresh := false;
+        listened := false;
+        for c : Chip do
+          undefine chip[c].ahead;
+        end;
       elsif counter > 0 then
-        if counter < TIMEOUT then
+        if FIX_FRESH_TIMER & !counterFresh & fresh then
+          counter := 1;
+          counterFresh := true;
+        elsif counter < limit then
           counter := counter + 1;
         endif;
       elsif shown then
         counter := 1;
+        counterFresh := !FIX_FRESH_TIMER | fresh;
       endif;
 
       -- release, or the scan for the oldest frame in acquisition
@@ -635,6 +781,23 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
           scanChip := 0;
           for c : Chip do
             inScan[c] := chip[c].enabled & Matches(before[c].held);
+
+            -- A chip excused only by a mark from before the acquisition
+            -- loses its line 0 if that line would have been seen before
+            -- the time-out expired.
+            if !expired & before[c].markCarried & before[c].held = NONE
+               & before[c].tagCount > 0 then
+              head := before[c].tags[0];
+              if !head.bad then
+                if head.line % LINES = 0
+                   & StatusDelay(before[c], head.line) <= waitLeft then
+                  chip[c].cutLine := head.line;
+                  chip[c].cutWait := waitLeft;
+                  chip[c].cutLost := true;
+                  chip[c].cutByMark := true;
+                endif;
+              endif;
+            endif;
           end;
         elsif any then
           if acqOld then
@@ -660,12 +823,12 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
 
             -- A waited-for chip left out before the time-out loses its
             -- line if that line would have been seen before it expired.
-            if !expired & chip[c].enabled & !before[c].mark
-               & before[c].held = NONE then
+            if !expired & Waited(before[c], acqOld) & before[c].held = NONE then
               chip[c].cutLine := line;
               chip[c].cutWait := waitLeft;
               chip[c].cutLost := StatusDelay(before[c], line) > 0
                                  & StatusDelay(before[c], line) <= waitLeft;
+              chip[c].cutByMark := false;
             endif;
           end;
           nextLine := line + 1;
@@ -723,6 +886,13 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
     end;
 
     -- skew counters
+    if LEAD_MODE then
+      if input[1] = GOOD then
+        sincePeriod := 0;
+      elsif sincePeriod < PERIOD then
+        sincePeriod := sincePeriod + 1;
+      endif;
+    endif;
     if LAG_MODE then
       if input[0] != QUIET then
         sinceLead := 0;
@@ -769,6 +939,9 @@ cover "acquisition decides on line 0 of two frames"
   | (acquire & !scan & holdOff = 0 & FramesDiffer()
      & listCount < LIST_DEPTH
      & forall c : Chip do chip[c].releasedCount < RELEASE_DEPTH end);
+
+cover "fallback time-out decides"
+  !REACH_FALLBACK | (counter = FALLBACK & !counterFresh);
 
 -- A chip that lags by less than the time-out loses at most the line
 -- after its own fault.

@@ -32,6 +32,9 @@ const
   -- Rule changes. False restores the rule as it was.
   FIX_NO_FULL_RELEASE : true;
   FIX_OLDEST_FRAME    : true;
+  FIX_RESYNC_STALE    : true;
+  FIX_ACQUIRE_MARKS   : true;
+  FIX_FRESH_TIMER     : true;
 
   -- A line takes 1,566 core cycles, and readers and aligner answer within
   -- a few, so they act before the next link event. Races inside those
@@ -44,6 +47,10 @@ const
   -- True makes the run fail unless an acquisition decides while two
   -- enabled chips match on line 0 of two frames.
   REACH_FRAMES        : false;
+
+  -- True makes the run fail unless a time-out that only chips ahead
+  -- started expires.
+  REACH_FALLBACK      : false;
 
 -- --------------------------------------------------------------------
 -- Types
@@ -61,7 +68,7 @@ type
 
   SlotState     : enum { FREE, WRITING, HELD, RELEASED, DONE };
   Status        : enum { NONE, NEWER, MATCH, MATCH_FULL };
-  Timer         : enum { TIMER_IDLE, TIMER_RUNNING, TIMER_EXPIRED };
+  Timer         : enum { TIMER_IDLE, TIMER_AHEAD, TIMER_RUNNING, TIMER_EXPIRED };
 
   Tag : record
     line  : LineId;
@@ -99,6 +106,10 @@ type
     released      : array [ReleaseIndex] of Slot;
     releasedCount : 0 .. RELEASE_DEPTH;
 
+    -- aligner
+    resyncMask    : boolean;
+    ahead         : boolean;
+
     -- checks only
     cutLine       : LineId;
   end;
@@ -118,8 +129,11 @@ var
   scan          : boolean;
   scanned       : array [Chip] of boolean;
   scanLine      : LineId;
+  scanFrames    : boolean;
+  twoFrames     : boolean;
   nextLine      : NextLine;
   floor         : NextLine;
+  listened      : boolean;
   timer         : Timer;
   bist          : boolean;
   list          : array [ListIndex] of ListEntry;
@@ -139,7 +153,7 @@ end;
 
 function Excused(c : Chip) : boolean;
 begin
-  return !chip[c].enabled | chip[c].resync | chip[c].mark;
+  return !chip[c].enabled | chip[c].resyncMask | chip[c].mark;
 end;
 
 function Shows(c : Chip) : boolean;
@@ -197,14 +211,68 @@ begin
          | forall d : Chip do !Live(d) | chip[c].next <= chip[d].next end;
 end;
 
+-- A status is fresh when it appeared after the aligner began to listen.
+-- The chips that showed one then were ahead.
+function ShowsFresh(c : Chip) : boolean;
+begin
+  if !listened then
+    return false;
+  endif;
+  return !Excused(c) & Shows(c) & !chip[c].ahead;
+end;
+
+function AnyFresh() : boolean;
+begin
+  return exists c : Chip do ShowsFresh(c) end;
+end;
+
+-- The count has seen only chips that are ahead.
+function AheadOnly() : boolean;
+begin
+  if !listened | AnyFresh() then
+    return false;
+  endif;
+  return exists c : Chip do chip[c].ahead & Shows(c) end;
+end;
+
+-- The lanes are held only by a count to TIMEOUT.
 function Waiting() : boolean;
 begin
-  return timer != TIMER_IDLE & !bist;
+  return (timer = TIMER_RUNNING | timer = TIMER_EXPIRED) & !bist;
 end;
 
 function LaneHeld(c : Chip) : boolean;
 begin
   return BOUNDED_TIMEOUT & chip[c].lineInWait & Waiting();
+end;
+
+-- A lane paused by its FIFO alone starts again once the merge lanes
+-- read, but one paused with tags waiting for a release does not.
+function LaneFree(c : Chip) : boolean;
+begin
+  return chip[c].busy
+         | (Live(c) & !(chip[c].pauseSeen & Pause(c) & chip[c].tagCount > 0));
+end;
+
+-- The count that chips ahead start runs to 65,535 cycles, far longer
+-- than a line, so it expires only when no waited-for chip that shows
+-- nothing can still send a line.
+function CanSend(c : Chip) : boolean;
+begin
+  if chip[c].busy | chip[c].tagCount > 0 then
+    return true;
+  endif;
+  return Live(c)
+         & (!BOUNDED_SKEW
+            | forall d : Chip do
+                !Live(d) | chip[c].next <= chip[d].next | LaneFree(d)
+              end);
+end;
+
+function FallbackDue() : boolean;
+begin
+  return !AnyFresh()
+         & forall c : Chip do Excused(c) | Shows(c) | !CanSend(c) end;
 end;
 
 -- Rule guards
@@ -252,8 +320,18 @@ end;
 
 function TimerStartReady() : boolean;
 begin
-  return timer = TIMER_IDLE & !scan
+  return timer = TIMER_IDLE & !scan & (listened | !FIX_FRESH_TIMER)
          & exists c : Chip do chip[c].enabled & !Excused(c) & Shows(c) end;
+end;
+
+function TimerRestartReady() : boolean;
+begin
+  return timer = TIMER_AHEAD & AnyFresh();
+end;
+
+function ListenReady() : boolean;
+begin
+  return !listened & !scan & !bist & forall c : Chip do chip[c].fresh end;
 end;
 
 function ReleaseReady() : boolean;
@@ -270,7 +348,8 @@ begin
   if !FAST_CORE then
     return true;
   endif;
-  return !scan & !TimerStartReady() & !ReleaseReady()
+  return !scan & !ListenReady() & !TimerStartReady() & !TimerRestartReady()
+         & !ReleaseReady()
          & forall c : Chip do !DropReady(c) & !RegisterReady(c) & !FreeReady(c) end;
 end;
 
@@ -346,12 +425,23 @@ begin
   scan := false;
   undefine scanned;
   undefine scanLine;
+  undefine scanFrames;
+end;
+
+procedure StopListening();
+begin
+  listened := false;
+  for c : Chip do
+    undefine chip[c].ahead;
+  end;
 end;
 
 procedure StartAcquire();
 begin
   acquire := true;
   StopScan();
+  StopListening();
+  twoFrames := false;
   undefine nextLine;
   timer := TIMER_IDLE;
   for c : Chip do
@@ -374,6 +464,7 @@ ruleset d : Chip; oneDisabled : boolean do
       ClearReleased(c);
       chip[c].enabled := !(oneDisabled & c = d);
       chip[c].resync := false;
+      chip[c].resyncMask := false;
       chip[c].mark := false;
     end;
     StartAcquire();
@@ -476,6 +567,8 @@ ruleset c : Chip do
   rule "reader drops head tag"
     DropReady(c)
   ==>
+  var
+    quiet : boolean;
   begin
     if !chip[c].tags[0].bad & !isundefined(chip[c].cutLine) then
       assert chip[c].tags[0].line != chip[c].cutLine
@@ -485,11 +578,23 @@ ruleset c : Chip do
       endif;
     endif;
     if !chip[c].tags[0].bad then
+      quiet := chip[c].resync & chip[c].tags[0].line % LINES != 0;
+
+      -- A chip whose reader has ended its resynchronization must no
+      -- longer be excused for it.
+      if !quiet & !acquire & chip[c].enabled & !chip[c].mark
+         & chip[c].resyncMask & !chip[c].resync then
+        assert false
+          "chip that is not late stays excused and loses lines after resynchronization";
+      endif;
       if chip[c].tags[0].line % LINES = 0 then
         chip[c].resync := false;
       endif;
       if FIX_MARK & chip[c].enabled then
         chip[c].mark := false;
+      endif;
+      if FIX_RESYNC_STALE & !quiet then
+        chip[c].resyncMask := false;
       endif;
     endif;
     DropHead(c);
@@ -506,6 +611,7 @@ ruleset c : Chip do
     chip[c].fresh := true;
     if chip[c].status != NONE then
       chip[c].mark := false;
+      chip[c].resyncMask := false;
     endif;
   endrule;
 
@@ -525,8 +631,29 @@ end;
 -- Aligner
 -- --------------------------------------------------------------------
 
+rule "aligner listens"
+  ListenReady()
+==>
+begin
+  listened := true;
+  for c : Chip do
+    chip[c].ahead := Shows(c);
+  end;
+end;
+
 rule "time-out counter starts"
   TimerStartReady()
+==>
+begin
+  if FIX_FRESH_TIMER & !AnyFresh() then
+    timer := TIMER_AHEAD;
+  else
+    timer := TIMER_RUNNING;
+  endif;
+end;
+
+rule "time-out counter restarts"
+  TimerRestartReady()
 ==>
 begin
   timer := TIMER_RUNNING;
@@ -539,18 +666,29 @@ begin
   timer := TIMER_EXPIRED;
 end;
 
+rule "fallback time-out expires"
+  timer = TIMER_AHEAD & FallbackDue()
+==>
+begin
+  timer := TIMER_EXPIRED;
+end;
+
 rule "aligner releases line"
   ReleaseReady()
 ==>
 var
-  line  : NextLine;
-  first : boolean;
+  line      : NextLine;
+  first     : boolean;
+  aheadOnly : boolean;
 begin
+  aheadOnly := timer = TIMER_EXPIRED & twoFrames & AheadOnly();
+
   if acquire & FIX_OLDEST_FRAME & exists c : Chip do Matches(c) end then
 
     -- The acquisition decision releases nothing and starts the scan of
     -- the matching enabled chips.
     scan := true;
+    scanFrames := false;
     for c : Chip do
       scanned[c] := !(chip[c].enabled & Matches(c));
     end;
@@ -623,11 +761,15 @@ begin
   if timer = TIMER_EXPIRED then
     for c : Chip do
       if chip[c].enabled & chip[c].status = NONE then
+        if aheadOnly & !Excused(c) & Live(c) then
+          assert false "older-frame chip is timed out though it sends in step";
+        endif;
         chip[c].mark := true;
       endif;
     end;
   endif;
   timer := TIMER_IDLE;
+  StopListening();
   for c : Chip do
     chip[c].fresh := false;
     chip[c].lineInWait := false;
@@ -645,8 +787,13 @@ ruleset c : Chip do
       if chip[c].tags[0].line % LINES = 0 then
         if isundefined(scanLine) then
           scanLine := chip[c].tags[0].line;
-        elsif chip[c].tags[0].line < scanLine then
-          scanLine := chip[c].tags[0].line;
+        else
+          if chip[c].tags[0].line != scanLine then
+            scanFrames := true;
+          endif;
+          if chip[c].tags[0].line < scanLine then
+            scanLine := chip[c].tags[0].line;
+          endif;
         endif;
       endif;
     endif;
@@ -660,6 +807,7 @@ rule "aligner ends scan"
 begin
   assert !isundefined(scanLine) "scan finds no line 0";
   nextLine := scanLine;
+  twoFrames := scanFrames;
   acquire := false;
   undefine floor;
   StopScan();
@@ -703,6 +851,7 @@ begin
     ClearFifo(c);
     ClearReleased(c);
     chip[c].resync := false;
+    chip[c].resyncMask := false;
     chip[c].mark := false;
   end;
   undefine list;
@@ -724,9 +873,11 @@ begin
   if FIX_RESET_TIMER then
     timer := TIMER_IDLE;
   endif;
+  StopListening();
   for c : Chip do
     ClearFifo(c);
     chip[c].resync := true;
+    chip[c].resyncMask := true;
     chip[c].lineInWait := false;
     if FIX_LINK_RESET then
       for i : ListIndex do
@@ -764,7 +915,10 @@ begin
     ClearFifo(c);
     ClearReleased(c);
     chip[c].resync := true;
-    chip[c].mark := false;
+    chip[c].resyncMask := true;
+    if FIX_ACQUIRE_MARKS then
+      chip[c].mark := false;
+    endif;
   end;
   bist := false;
   StartAcquire();
@@ -800,6 +954,9 @@ end;
 
 cover "acquisition decides on line 0 of two frames"
   !REACH_FRAMES | (ReleaseReady() & FramesDiffer());
+
+cover "fallback time-out decides"
+  !REACH_FALLBACK | (timer = TIMER_AHEAD & FallbackDue());
 
 liveness "every link finishes and every queue drains"
   listCount = 0 & !bist

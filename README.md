@@ -43,8 +43,12 @@ On the RTL of commit 1d9e5f6 the twelve bench runs, with the new tests
 `resync_crc` passes and `acquire_timeout` fails. On the aligner of commit
 6ffa156 both new tests fail at every depth, and the other ten runs pass
 (`runs/bench.rst`, section 17). Mutants, coverage and the other sign-off
-checks have not run on this RTL. The Murphi models of `make model` hold
-the rules before the A5 and A7 mends.
+checks have not run on this RTL. The Murphi models of `make model`
+follow the mended rules and pass, and each mend set back keeps its
+counterexample (`runs/model_checking.rst`, section 7). One of their runs
+shows a chip of the older frame still timed out once, when a chip of the
+newer frame that was marked at the acquisition sends its first tag after
+the aligner began to listen (row A12).
 
 The shift workload (`test=shift_random`) shifts random data through
 every chain for 2,880 shift periods, and its power is read over the last

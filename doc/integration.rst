@@ -194,9 +194,12 @@ R16's run (``shift_random``, 400 shift periods averaged with the lines
 that follow them) it is 0.36% on VDD (4.30 mV) and 0.30% on VSS
 (3.65 mV) at 49.98 mW. The shift workload of the block specification
 (section 12.8), which fills every chain with random data and reads the
-shift alone, has not been run on a layout. In both runs the largest
+shift alone, was measured on R18 only, the layout of the present RTL:
+0.283% on VDD (3.4 mV) and 0.259% on VSS (3.1 mV) at 48.67 mW
+(``runs/signoff.rst``, section 27). In both runs on R16 the largest
 drop of each rail is at the trunk inverter ``clktrunk_in``, beside the
-``clk_core`` pin. The chip's own drop adds to the block's, so the chip's share is the rest of
+``clk_core`` pin. On R18's shift workload it lies at the east edge of
+the core, beside the east strip. The chip's own drop adds to the block's, so the chip's share is the rest of
 its budget.
 
 3.2 TopMetal2 over the block

@@ -53,8 +53,9 @@ the aligner began to listen (row A12).
 The shift workload (`test=shift_random`) shifts random data through
 every chain for 2,880 shift periods, and its power is read over the last
 2,160 (`doc/spec.rst`, section 12.8).
-Its power and static IR drop have not been measured on any layout, and
-that target stays open.
+On R18 that workload reads 48.67 mW and a static IR drop of 0.283% on
+VDD and 0.259% on VSS, against 1.6%, in `signoff run --only power,ir`
+(`runs/signoff.rst`, section 27).
 
 No ECO or metal-change script exists outside the flow. The flow's own
 `eco` stage (`flow/eco.tcl`) repairs timing on the routed database of
@@ -142,7 +143,7 @@ Open:
 | Clock pin slew, port register spread | 150 ps, 1.5625 ns (`clk_link`) and 1.2 ns (`clk_reg`) | 136.2 ps; 0.598 and 0.054 ns | signoff clocks, R16 release run |
 | Slew, capacitance and fanout | Liberty and SDC limits | met | signoff electrical, R16 release run |
 | Hold buffers | under 10% of cell area | 2.70% (2,661 cells) | `make check-hold-buffers` of commit 7ce26a5, R16 |
-| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.64 mW on `test=workload`; the shift workload not measured (R16's 0.36% at 49.98 mW is of the earlier 400-shift run averaged with lines) | signoff ir, R16 release run |
+| Static IR drop, both workloads | 1.6% at the workload's power | 0.44% at 60.64 mW on `test=workload` (R16); 0.283% at 48.67 mW on the shift workload, measured on R18 only | signoff ir, R16 release run; `--only power,ir` on R18 |
 | FIFO write to `link_pause` | 95.5 ns | 57.3 ns at slow | `make check-pause-latency`, R16 |
 | Outline and starting utilization | 1.5 : 1, 52% | 3116.16 x 2086.56 um die, 52.41% (final 56.52%) | `make check-utilization`, R16 |
 | No TopMetal2 | none | none | `make check-no-topmetal2`, R16 |

@@ -29,9 +29,10 @@ time-out ran from each release, so that a `TIMEOUT` under a line time
 dropped the chips of the older frame (A7). Its layout is R18
 (`runs/route.rst`, section 28). It was built by `make flow` from an empty build
 folder to GDS with no DRC or antenna violation, and misses setup at slow
-by 0.045 ns at one aligner endpoint in its final stage's reading. No
-sign-off run has been made on it, so the RTL of this commit is not signed
-off on any layout. At `TAG_DEPTH` 3 the mend of A7 does not hold: the
+by 0.045 ns at one aligner endpoint. Of the sign-off checks only timing
+(failed on that endpoint in `func` and `bist`, hold met) and the shift
+workload's power and IR drop (passed) have run on it, so the RTL of this
+commit is not signed off on any layout. At `TAG_DEPTH` 3 the mend of A7 does not hold: the
 bench run `basic+acquire_timeout` fails there (row A11). Both stand in
 `signoff/pending`. The figures in the table
 below are those of release 1.2, layout R16, whose RTL is that before the
@@ -42,7 +43,7 @@ On the RTL of commit 1d9e5f6 the twelve bench runs, with the new tests
 `TAG_DEPTH` 2 (a bench built at -O0) both new tests pass, and at 3
 `resync_crc` passes and `acquire_timeout` fails. On the aligner of commit
 6ffa156 both new tests fail at every depth, and the other ten runs pass
-(`runs/bench.rst`, section 17). Mutants, coverage and the other sign-off
+(`runs/bench.rst`, section 17). The sign-off's bench, mutant and coverage
 checks have not run on this RTL. The Murphi models of `make model`
 follow the mended rules and pass, and each mend set back keeps its
 counterexample (`runs/model_checking.rst`, section 7). One of their runs

@@ -276,8 +276,9 @@ report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 # takes a chain of delay cells ahead of its clock pin. The delay covers
 # the margin where it can, and is cut so that every register that it
 # moves keeps the margin on the paths that it launches, comes no later
-# than the latest clk_core register, so that the core insertion does not
-# grow, and in its shift group no later than the group's latest register
+# than the latest clk_core register or 2.8 ns, whichever is later, so that
+# the core insertion stays 0.2 ns inside the 3.0 ns of the plan, and in
+# its shift group no later than the group's latest register
 # or its earliest and 0.52 ns, whichever is later, which leaves 0.08 ns
 # to the 0.6 ns limit for the difference from the sign-off's reading.
 # The registers' inputs gain the delay at capture, and hold is repaired
@@ -342,6 +343,11 @@ if {$core_latest eq ""} {
   error "no clk_core register arrival read"
 }
 report_line [format "latest clk_core register: %.3f ns" $core_latest]
+
+# On R18 u_aligner.release_drop[15] stayed at -0.045 ns, because its clock
+# pin came 0.055 ns before the latest register and the smallest cell is
+# 0.13 ns.
+set core_limit [expr {max($core_latest, 2.8)}]
 
 # The smallest cell that covers NEED, or chains of the largest first,
 # cut to the largest chain whose delay stays within LIMIT
@@ -459,10 +465,10 @@ dict for {name entry} $skew_names {
   set shift [expr {$shift - $edge}]
   lassign [dict get $shift_range $group] earliest group_latest
   set shift_limit [expr {max($group_latest, $earliest + $skew_range)}]
-  set limit [expr {min($room - 0.05 - $skew_margin, $core_latest - $latest, $shift_limit - $shift)}]
+  set limit [expr {min($room - 0.05 - $skew_margin, $core_limit - $latest, $shift_limit - $shift)}]
   lassign [skew_chain $need $limit] chain added
   set text [format "%s; room %+.3f ns, clk_core %.3f of %.3f ns, shift %.3f of %.3f ns (group %s)" \
-    $text $room $latest $core_latest $shift $shift_limit $group]
+    $text $room $latest $core_limit $shift $shift_limit $group]
   if {[llength $chain] == 0} {
     report_line "$text: not made"
     continue

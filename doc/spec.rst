@@ -248,20 +248,24 @@ The time-out counter starts when the first enabled, unexcused chip shows
 ``MATCH`` or ``NEWER`` for N, and counts core cycles. A chip that already
 shows its status in the first cycle after the hold-off received its tag
 before N became the next line, so it is ahead of the others (section
-4.6). While only such chips show a status, the count runs to 65,535
-cycles. The first status that appears later starts the count again from
-0, and it then expires when it reaches ``TIMEOUT``. A chip is therefore
-late when its tag comes ``TIMEOUT`` cycles after that of the first chip
-that received its tag while N was the next line. The counter restarts
-from 0 after every decision.
+4.6). A chip that was ahead while another waited-for chip was not stays
+leading on the lines that follow. It leads no longer when it shows no
+status at the first fresh status of a line, and no chip leads once every
+waited-for chip does. A ``MATCH`` that appears after the first cycle of
+listening on a chip that does not lead is fresh. ``NEWER`` is never
+fresh, because its chip holds a later line. While no status is fresh,
+the count runs to 65,535 cycles. The first fresh status starts the count
+again from 0, and it then expires when it reaches ``TIMEOUT``. A chip is
+therefore late when its tag comes ``TIMEOUT`` cycles after the first
+fresh status. The counter restarts from 0 after every decision.
 
 A time-out mark is set on each enabled chip whose status was ``NONE`` at
 a decision by time-out, in an acquisition too. It is cleared as soon as
 that chip shows ``MATCH`` or ``NEWER`` or drops a stale tag, and on every
 chip when an acquisition starts. A silent chip therefore costs one
 time-out and then no more waiting, so the other fifteen keep their
-throughput. That time-out is 65,535 cycles when every other chip is
-ahead. A chip that is only a few cycles later than
+throughput. That time-out is 65,535 cycles when no other chip gives a
+fresh status. A chip that is only a few cycles later than
 the others after one lost line drops its next tag as stale, which clears
 the mark, so it is waited for again from the following line. A chip that
 is later than ``TIMEOUT`` on every line costs one time-out per line,
@@ -359,14 +363,13 @@ A chip that leads by about a line or more holds its tag for N before N
 becomes the next line, and does not start the time-out (section 4.3).
 The chips of a newer frame after an acquisition that found two frames
 are such chips, as are chips that a paused or stalled row left lines
-ahead. The time-out then counts from the first chip behind them. A chip
-that leads by a little less than a line receives its tag just after N
-becomes the next line and starts the time-out, so ``TIMEOUT`` must still
-exceed the lead of every chip that is ahead by less than a line. After
-an acquisition that found two frames, the newer row leads by 1,980 core
-cycles at ``TAG_DEPTH`` 4 and by 1,512 at ``TAG_DEPTH`` 3 in the
-testbench's ``acquire_timeout`` run, so at ``TAG_DEPTH`` 3 a ``TIMEOUT``
-of 1,500 loses the older row.
+ahead. Their pause can then hold them to a little less than a line
+ahead, so that each of their tags arrives just after N becomes the next
+line. After an acquisition that found two frames the newer row leads by
+1,512 core cycles at ``TAG_DEPTH`` 3 in the testbench's
+``acquire_timeout`` run. Such chips stay leading (section 4.3), and the
+time-out counts from the first chip behind them, so ``TIMEOUT`` needs to
+exceed only the skew between the chips that send in step.
 
 5 Resets
 ========

@@ -74,8 +74,10 @@ module jfa_aligner
   logic any_present;
 
   logic [CHIPS-1:0] ahead;
+  logic [CHIPS-1:0] leading;
   logic             listened;
   logic             any_fresh;
+  logic             first_fresh;
 
   logic [2:0] holdoff;
   logic       listening;
@@ -168,9 +170,10 @@ module jfa_aligner
   // A chip that already shows a status in the first cycle of listening
   // held its tag before N became the next line: it is ahead, as the
   // chips of a newer frame after an acquisition and the chips that a
-  // stalled or paused neighbour left a line ahead are. A status that
+  // stalled or paused neighbour left a line ahead are. A MATCH that
   // appears later comes from a tag that arrived while N was next, and
-  // only such a fresh status times the others (section 4.3).
+  // only such a fresh status times the others. NEWER is never fresh,
+  // because the chip that shows it holds a later line.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       listened <= 1'b0;
@@ -183,7 +186,26 @@ module jfa_aligner
     end
   end
 
-  assign any_fresh = listened && |(ready & waiting & ~ahead);
+  // A chip that was ahead while some waiting chip was not stays leading
+  // on the lines that follow. A leading chip that its pause held until
+  // the last release receives each tag just after N advances, less than
+  // a line ahead of the others, and must not start the time-out for
+  // them. It leads no longer once it shows nothing when the first fresh
+  // status comes, or when no waiting chip is left that does not lead.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      leading <= '0;
+    end else if (acquire_start || link_in_reset || !(|(waiting & ~leading))) begin
+      leading <= '0;
+    end else if (listening && !listened && !all_ready) begin
+      leading <= leading | (ready & waiting);
+    end else if (first_fresh) begin
+      leading <= leading & ready;
+    end
+  end
+
+  assign any_fresh   = listened && |(matched & waiting & ~ahead & ~leading);
+  assign first_fresh = (timer_start || timer_running) && !timer_fresh && listening && any_fresh;
 
   // ------------------------------------------------------------------
   // Release decision
@@ -405,10 +427,10 @@ module jfa_aligner
   // ------------------------------------------------------------------
 
   // The count starts with the first status of a waiting chip. While
-  // only chips that are ahead show one, it runs to 65,535 cycles, so
-  // that the chips behind them, up to a line time away, are not marked
-  // for it; the first fresh status starts it again from 0, and from there
-  // it expires at TIMEOUT.
+  // only chips that are ahead or leading show one, it runs to 65,535
+  // cycles, so that the chips behind them, up to a line time away, are
+  // not marked for it. The first fresh status starts it again from 0,
+  // and from there it expires at TIMEOUT.
   assign timer_clear   = decide || !run || !open || link_in_reset || acquire_start;
   assign timer_start   = !timer_running && listening && any_ready;
   assign timer_restart = timer_running && !timer_fresh && listening && any_fresh;
@@ -456,7 +478,7 @@ module jfa_aligner
       if (timer_start) begin
         timer_running <= 1'b1;
       end
-      if ((timer_start || timer_running) && listening && any_fresh) begin
+      if (first_fresh) begin
         timer_fresh <= 1'b1;
       end
       if (timer_running && !timer_restart &&

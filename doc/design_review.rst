@@ -642,7 +642,8 @@ the requirements and the specification by working concrete cases through
 them, which gave rows A5 to A10. Rows A5 and A7 were then reproduced by
 bench runs at the block's ports, mended in commit 1d9e5f6, and A11 was
 found by the test of A7 at ``TAG_DEPTH`` 3 and A12 by the protocol
-models. Rows A6, A8, A9, A11 and A12 have no mend in the RTL.
+models. A11 and A12 were mended in commit eae68e9. Rows A6, A8 and A9
+have no mend in the RTL.
 
 .. table:: Aligner change
 
@@ -700,13 +701,13 @@ models. Rows A6, A8, A9, A11 and A12 have no mend in the RTL.
                    register. The bench still excused a missing      models follow both rules.
                    chip when some queue could be full, and the
                    models still held both old rules.
-   A11   high      As A7 at ``TAG_DEPTH`` 3. The newer row leads    None. Listed in ``signoff/pending``.             Bench ``test=acquire_timeout`` at
-                   the older by 1,512 cycles, just under a line,                                                     ``TAG_DEPTH`` 3 fails (line 5a02:03,
-                   so its tags arrive after N advances, count as                                                     missing mask 00ff).
-                   fresh and start the time-out, which row 0
-                   misses by 12 cycles on every line.
-   A12   medium    After an acquisition that found two frames, a    None. Listed in ``signoff/pending``.             ``make model`` run ``cycle_lead_late``
-                   chip of the newer frame that was marked at the                                                    (``runs/model_checking.rst``, section
+   A11   high      As A7 at ``TAG_DEPTH`` 3. The newer row leads    A chip that was ahead while another waited-for   Bench ``test=acquire_timeout`` at
+                   the older by 1,512 cycles, just under a line,    chip was not stays leading, and a leading chip   ``TAG_DEPTH`` 3 (``make bench-depths``),
+                   so its tags arrive after N advances, count as    gives no fresh status. It leads no longer when   which fails on commit 1d9e5f6 (line
+                   fresh and start the time-out, which row 0        it shows nothing at the first fresh status of a  5a02:03, missing mask 00ff).
+                   misses by 12 cycles on every line.               line (specification, section 4.3).
+   A12   medium    After an acquisition that found two frames, a    ``NEWER`` is never fresh, because its chip       ``make model`` run ``cycle_lead_late``
+                   chip of the newer frame that was marked at the   holds a later line.                              (``runs/model_checking.rst``, section
                    acquisition sends its first tag after the                                                         7). No bench test.
                    aligner began to listen. That status counts as
                    fresh, so a chip of the older frame is timed

@@ -1072,15 +1072,15 @@ the west and east strips, which gives 55.20 um and 198.19 um.
 12.7 Scan chains
 ----------------
 
-The block has 10,457 scan flip-flops, which is 2,614 for a quarter and
-654 for a chain. The groups of the current RTL hold 2,626, 2,638, 2,632
-and 2,561 scan flip-flops (at most 2.1% from a quarter), and each group is
+The block has 10,473 scan flip-flops, which is 2,618 for a quarter and
+655 for a chain. The groups of the current RTL hold 2,626, 2,595, 2,632
+and 2,620 scan flip-flops (at most 0.9% from a quarter), and each group is
 cut into four chains that differ by one flip-flop at most. The chain
-stage of layout R18 cut chains of 656 or 657, 659 or 660, 658, and 640 or
-641 flip-flops, so the longest shifts in 660 shift clock periods, 26.4 us
-at 25 MHz. ``handoff/jerboa_fa.scan.json`` describes these chains of R18;
-the RTL of R16 held 11,024 scan flip-flops in chains of up to 697. Layout R5, which had the
-groups of the earlier RTL (2,658, 2,821, 2,817 and 2,727, up to 3.6%
+stage of layout R20 cut chains of 656 or 657, 648 or 649, 658, and 655
+flip-flops, so the longest shifts in 658 shift clock periods, 26.3 us
+at 25 MHz. ``handoff/jerboa_fa.scan.json`` describes the chains of the
+layout named in it. The RTL of R16 held 11,024 scan flip-flops in chains
+of up to 697. Layout R5, which had the groups of an earlier RTL (2,658, 2,821, 2,817 and 2,727, up to 3.6%
 from a quarter), stitched chains of 663 to 706 flip-flops with 34 lockup
 latches (its chain stage report).
 

@@ -64,8 +64,8 @@ module jerboa_fa
   // sub-trees of chips 3 and 13 move to group 2, which holds no row, and
   // the link sub-tree of chip 4 and the core sub-tree of chip 12 trade
   // groups. The shared sub-trees are spread so that each group holds a
-  // quarter of the scan flip-flops within 2% (2,626, 2,579, 2,632 and
-  // 2,620 of 10,457).
+  // quarter of the scan flip-flops within 2% (2,626, 2,595, 2,632 and
+  // 2,620 of 10,473).
   localparam int SUBTREE_GROUP [ROOTS] = '{
     0, 0, 0, 0, 3, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3,   // link, chips 0 to 15
     0, 0, 0, 2, 1, 1, 1, 1, 2, 2, 2, 2, 1, 2, 3, 3,   // core, chips 0 to 15

@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=shift_random",
       "+test=basic+acquire_timeout",
-      "+test=skew",
+      "+test=skew+acquire_late",
       "+test=errors+crc_depth",
       "+test=pause",
       "+test=backpressure+pause_stall",

@@ -706,10 +706,10 @@ have no mend in the RTL.
                    so its tags arrive after N advances, count as    gives no fresh status. It leads no longer when   which fails on commit 1d9e5f6 (line
                    fresh and start the time-out, which row 0        it shows nothing at the first fresh status of a  5a02:03, missing mask 00ff).
                    misses by 12 cycles on every line.               line (specification, section 4.3).
-   A12   medium    After an acquisition that found two frames, a    ``NEWER`` is never fresh, because its chip       ``make model`` run ``cycle_lead_late``
-                   chip of the newer frame that was marked at the   holds a later line.                              (``runs/model_checking.rst``, section
-                   acquisition sends its first tag after the                                                         7). No bench test.
-                   aligner began to listen. That status counts as
-                   fresh, so a chip of the older frame is timed
-                   out once.
+   A12   medium    After an acquisition that found two frames, a    ``NEWER`` is never fresh, because its chip       Bench ``test=acquire_late`` (run
+                   chip of the newer frame that was marked at the   holds a later line.                              ``skew+acquire_late``), which fails on
+                   acquisition sends its first tag after the                                                         commit 1d9e5f6 (line 5a01:01 not
+                   aligner began to listen. That status counts as                                                   sent), and ``make model`` run
+                   fresh, so a chip of the older frame is timed                                                      ``cycle_lead_late``
+                   out once.                                                                                         (``runs/model_checking.rst``, section 7).
    ====  ========  ===============================================  ===============================================  ===========================================

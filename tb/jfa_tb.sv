@@ -1468,6 +1468,7 @@ module jfa_tb;
       "acquire_skew":    test_acquire_skew();
       "link_reset_tags": test_link_reset_tags();
       "acquire_timeout": test_acquire_timeout();
+      "acquire_late":    test_acquire_late();
       "resync_crc":      test_resync_crc();
       default:           fail($sformatf("unknown test %s", name));
     endcase

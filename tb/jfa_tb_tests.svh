@@ -1970,8 +1970,8 @@
 
   // Row 0 is held paused behind a stalled axis0 while RUN is 0, and row 1
   // runs on through a shortened frame 5A01 (lines 0, 1, FE and FF). After
-  // RUN rises row 0 sends line 0 of 5A01 and row 1 line 0 of 5A02, 200 core
-  // cycles later. Row 0 sends the first head_lines and the last tail_lines
+  // RUN rises row 0 sends line 0 of 5A01 and row 1 line 0 of 5A02,
+  // row1_lag link cycles later. Row 0 sends the first head_lines and the last tail_lines
   // of 5A01, which carry row 0 with row 1 missing, and both rows send
   // next_lines lines of 5A02, which carry every chip. Lines 5A00/4 to
   // 5A00/EF and the lines of 5A01 that row 0 leaves out are skipped.
@@ -1980,7 +1980,7 @@
   localparam longint      LATER      = 64'h0000_0100_0000_0000;
 
   task automatic acquire_rows_apart(input int timeout, input int head_lines, input int tail_lines,
-                                    input int next_lines, input string what);
+                                    input int next_lines, input int row1_lag, input string what);
     skew_t       skew;
     longint      base, start;
     int          frame, started[CHIPS], extra_line[CHIPS];
@@ -2065,7 +2065,7 @@
       if (ROW0_LANES[lane])
         set_item(lane, frame + 1, 0, start + skew[lane], SENT_GOOD, 1'b0);
       else
-        set_item(lane, frame + 2, 0, start + 33 + skew[lane], SENT_GOOD, 1'b0);
+        set_item(lane, frame + 2, 0, start + row1_lag + skew[lane], SENT_GOOD, 1'b0);
 
     wait_line(frame + 2, next_lines - 1, 30.0 * (lines_upper.size() + next_lines), what);
     begin
@@ -2089,14 +2089,22 @@
   endtask
 
   task automatic test_acquire_skew();
-    acquire_rows_apart(TIMEOUT_RESET, 2, 2, 3, "acquisition with skewed rows");
+    acquire_rows_apart(TIMEOUT_RESET, 2, 2, 3, 33, "acquisition with skewed rows");
   endtask
 
   // TIMEOUT is under one line time. Row 1 holds line 0 of 5A02 through
   // every line of 5A01 and must not start the time-out, so row 0 stays
   // present in 5A01 and both rows in 5A02.
   task automatic test_acquire_timeout();
-    acquire_rows_apart(1500, 16, 4, 24, "acquisition with skewed rows, TIMEOUT 1500");
+    acquire_rows_apart(1500, 16, 4, 24, 33, "acquisition with skewed rows, TIMEOUT 1500");
+  endtask
+
+  // TIMEOUT is 120 core cycles, and row 1 sends line 0 of 5A02 40 link
+  // cycles (240 core cycles) after row 0 sends line 0 of 5A01. Row 1 is
+  // marked at the acquisition's time-out, and its NEWER then appears only
+  // after the hold-off. It must not start the time-out for line 1 of 5A01.
+  task automatic test_acquire_late();
+    acquire_rows_apart(120, 4, 2, 3, 40, "acquisition with the newer row late, TIMEOUT 120");
   endtask
 
   // ==================================================================

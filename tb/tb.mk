@@ -7,7 +7,7 @@ TB_BUILD    ?= build/tb
 TB_THREADS  ?= 4
 TB_PERIOD   ?= 8.68
 TB_DEPTHS   ?= 2 3 4
-TB_RUNS     ?= workload shift_random basic+acquire_timeout skew errors+crc_depth pause backpressure+pause_stall \
+TB_RUNS     ?= workload shift_random basic+acquire_timeout skew+acquire_late errors+crc_depth pause backpressure+pause_stall \
                resets+link_reset_tags:11 reset_sweep:12 bist+resync_crc bist_late+acquire_skew registers:13
 TB_TOP      ?= jfa_tb
 TB_FILES    ?= model/jfa_model.sv tb/jfa_tb.sv

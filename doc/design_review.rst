@@ -642,8 +642,8 @@ the requirements and the specification by working concrete cases through
 them, which gave rows A5 to A10. Rows A5 and A7 were then reproduced by
 bench runs at the block's ports, mended in commit 1d9e5f6, and A11 was
 found by the test of A7 at ``TAG_DEPTH`` 3 and A12 by the protocol
-models. A11 and A12 were mended in commit eae68e9. Rows A6, A8 and A9
-have no mend in the RTL.
+models. A11 and A12 were mended in commit eae68e9, and the models of that
+rule gave A13. Rows A6, A8, A9 and A13 have no mend in the RTL.
 
 .. table:: Aligner change
 
@@ -712,4 +712,10 @@ have no mend in the RTL.
                    aligner began to listen. That status counts as                                                   sent), and ``make model`` run
                    fresh, so a chip of the older frame is timed                                                      ``cycle_lead_late``
                    out once.                                                                                         (``runs/model_checking.rst``, section 7).
+   A13   low       A chip of the newer frame that is marked at the  None. Section 4.6 of the specification states   ``make model`` run ``cycle_lead_paced_late``
+                   acquisition, sends nothing until N reaches its   that ``TIMEOUT`` must exceed such a skew.        (``runs/model_checking.rst``, section 7.4),
+                   frame and then sends each line less than a line                                                   kept as a run that must fail.
+                   before the others is never seen ahead. Its
+                   ``MATCH`` is fresh and times out a chip in step
+                   with ``TIMEOUT`` under that lead.
    ====  ========  ===============================================  ===============================================  ===========================================

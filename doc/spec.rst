@@ -369,7 +369,9 @@ line. After an acquisition that found two frames the newer row leads by
 1,512 core cycles at ``TAG_DEPTH`` 3 in the testbench's
 ``acquire_timeout`` run. Such chips stay leading (section 4.3), and the
 time-out counts from the first chip behind them, so ``TIMEOUT`` needs to
-exceed only the skew between the chips that send in step.
+exceed only the skew between the chips that send in step. A chip that
+was never ahead and sends each line less than a line before the others
+is skewed from them by that much, and ``TIMEOUT`` must exceed it.
 
 5 Resets
 ========

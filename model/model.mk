@@ -128,12 +128,18 @@ $(eval $(call model_run,cycle_lag_resync_stale,jfa_align_cycle,LAG_MODE=true LIN
 
 # Frame lead, with TIMEOUT at 4 cycles against a line time of 32. The
 # fallback, 65,535 cycles in the RTL, is two line times here. The last
-# run fails with the present rules: a chip of the newer frame that shows
-# its first line only after the aligner began to listen starts the count
-# to TIMEOUT.
-$(eval $(call model_run,cycle_lead,jfa_align_cycle,LEAD_MODE=true LINES=2 FRAMES=2 PERIOD=32 FALLBACK=64,pass))
-$(eval $(call model_run,cycle_lead_fresh,jfa_align_cycle,LEAD_MODE=true LINES=2 FRAMES=2 PERIOD=32 FALLBACK=64 FIX_FRESH_TIMER=false,older-frame chip is timed out though it sends in step))
-$(eval $(call model_run,cycle_lead_late,jfa_align_cycle,LEAD_MODE=true LEAD_AT_ACQUIRE=false LINES=2 FRAMES=2 PERIOD=32 FALLBACK=64,older-frame chip is timed out though it sends in step))
+# run fails with the present rules. A chip of the newer frame that sends
+# nothing until N reaches its frame, and then comes less than a line
+# ahead, is never seen ahead, so it starts the count to TIMEOUT.
+LEAD_RUN := LEAD_MODE=true LINES=2 FRAMES=2 PERIOD=32 FALLBACK=64
+
+$(eval $(call model_run,cycle_lead,jfa_align_cycle,$(LEAD_RUN),pass))
+$(eval $(call model_run,cycle_lead_fresh,jfa_align_cycle,$(LEAD_RUN) FIX_FRESH_TIMER=false,older-frame chip is timed out though it sends in step))
+$(eval $(call model_run,cycle_lead_late,jfa_align_cycle,$(LEAD_RUN) LEAD_AT_ACQUIRE=false,pass))
+$(eval $(call model_run,cycle_lead_late_timer,jfa_align_cycle,$(LEAD_RUN) LEAD_AT_ACQUIRE=false FIX_LEAD_TIMER=false,older-frame chip is timed out though it sends in step))
+$(eval $(call model_run,cycle_lead_paced,jfa_align_cycle,$(LEAD_RUN) LEAD_PACED=true,pass))
+$(eval $(call model_run,cycle_lead_paced_timer,jfa_align_cycle,$(LEAD_RUN) LEAD_PACED=true FIX_LEAD_TIMER=false,chip in step is timed out behind a chip that leads it))
+$(eval $(call model_run,cycle_lead_paced_late,jfa_align_cycle,$(LEAD_RUN) LEAD_PACED=true LEAD_AT_ACQUIRE=false,chip in step is timed out behind a chip that leads it))
 
 model: $(MODEL_RESULTS)
 	cat $(MODEL_RESULTS) > $(MODEL_BUILD)/summary.txt

@@ -37,6 +37,7 @@ const
   FIX_RESYNC_STALE    : true;
   FIX_ACQUIRE_MARKS   : true;
   FIX_FRESH_TIMER     : true;
+  FIX_LEAD_TIMER      : true;
 
   -- True makes the run fail unless an acquisition decides while two
   -- enabled chips match on line 0 of two frames.
@@ -65,6 +66,11 @@ const
   -- merge lanes never stall.
   LEAD_MODE           : false;
   LEAD_AT_ACQUIRE     : true;
+
+  -- Paced lead. Chip 0 sends a line of frame 1 only while its tag queue
+  -- is empty, as if paused at one tag, and, when it has room, no later
+  -- than chip 1 sends the same line.
+  LEAD_PACED          : false;
 
 -- --------------------------------------------------------------------
 -- Types
@@ -131,6 +137,7 @@ type
     mark          : boolean;
     resyncMask    : boolean;
     ahead         : boolean;
+    leading       : boolean;
 
     -- checks only
     copyOld       : boolean;
@@ -297,6 +304,7 @@ ruleset disabled : 0 .. CHIPS; marked : 0 .. CHIPS do
                       & chip[c].enabled;
       chip[c].markCarried := chip[c].mark;
       undefine chip[c].ahead;
+      chip[c].leading := false;
       chip[c].copyOld := false;
       chip[c].keyOld := false;
       chip[c].statusOld := false;
@@ -382,6 +390,15 @@ begin
     endif;
     return in0 != LOST & (in0 != GOOD | in1 = GOOD);
   endif;
+  if LEAD_PACED then
+    if in0 != QUIET & chip[0].tagCount > 0 then
+      return false;
+    endif;
+    if in1 = GOOD & in0 = QUIET & chip[0].next <= chip[1].next
+       & chip[0].tagCount = 0 & Room(chip[0]) then
+      return false;
+    endif;
+  endif;
   if in1 = GOOD then
     return sincePeriod = PERIOD;
   endif;
@@ -406,24 +423,27 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
     & Faulty(in0) + Faulty(in1) <= faultsLeft & (ready | !LAG_MODE & !LEAD_MODE)
   ==>
   var
-    before   : array [Chip] of ChipState;
-    input    : array [Chip] of Input;
-    head     : Tag;
-    take     : boolean;
-    pop      : boolean;
-    decide   : boolean;
-    full     : boolean;
-    expired  : boolean;
-    all      : boolean;
-    any      : boolean;
-    shown    : boolean;
-    stall    : boolean;
-    line     : LineId;
-    first    : boolean;
-    acqOld   : boolean;
-    fresh    : boolean;
-    limit    : 0 .. FALLBACK;
-    waitLeft : 0 .. FALLBACK;
+    before      : array [Chip] of ChipState;
+    input       : array [Chip] of Input;
+    head        : Tag;
+    take        : boolean;
+    pop         : boolean;
+    decide      : boolean;
+    full        : boolean;
+    expired     : boolean;
+    all         : boolean;
+    any         : boolean;
+    shown       : boolean;
+    stall       : boolean;
+    line        : LineId;
+    first       : boolean;
+    acqOld      : boolean;
+    fresh       : boolean;
+    firstListen : boolean;
+    firstFresh  : boolean;
+    allShown    : boolean;
+    limit       : 0 .. FALLBACK;
+    waitLeft    : 0 .. FALLBACK;
   begin
     input[0] := in0;
     input[1] := in1;
@@ -622,6 +642,9 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
     release.valid := false;
     undefine release.line;
     undefine release.present;
+    firstListen := false;
+    firstFresh := false;
+    allShown := false;
 
     -- A dropped good tag shows that the chip is alive whatever N is, so
     -- it clears the mark during the hold-off too.
@@ -680,15 +703,22 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
 
       -- The statuses shown in the first cycle of listening are those of
       -- chips that are ahead, and only a status that appears later is
-      -- fresh.
+      -- fresh. With the lead rule only a MATCH of a chip that does not
+      -- lead is fresh.
       fresh := false;
       if FIX_FRESH_TIMER then
-        if listened then
+        if listened & FIX_LEAD_TIMER then
+          fresh := exists c : Chip do
+                     Waited(before[c], acqOld) & Matches(before[c].held)
+                     & !chip[c].ahead & !before[c].leading
+                   end;
+        elsif listened then
           fresh := exists c : Chip do
                      Waited(before[c], acqOld) & Shows(before[c].held)
                      & !chip[c].ahead
                    end;
         else
+          firstListen := true;
           listened := true;
           for c : Chip do
             chip[c].ahead := Shows(before[c].held);
@@ -717,6 +747,7 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
       all := forall c : Chip do
                !Waited(before[c], acqOld) | Shows(before[c].held)
              end;
+      allShown := all;
       if FIX_EXCUSED then
         all := all & shown;
       endif;
@@ -741,12 +772,16 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
           if LEAD_MODE & c = 1 & !acqOld & FrameAhead(before[0]) then
             assert false "older-frame chip is timed out though it sends in step";
           endif;
+          if LEAD_PACED & c = 1 & !acqOld then
+            assert false "chip in step is timed out behind a chip that leads it";
+          endif;
           chip[c].mark := true;
           chip[c].markCarried := false;
         endif;
       end;
 
       -- time-out counter
+      firstFresh := fresh & !counterFresh;
       if decide then
         counter := 0;
         counterFresh := false;
@@ -842,6 +877,25 @@ ruleset in0 : Input; in1 : Input; ready : boolean do
           releasedBelow := nextLine;
         endif;
       endif;
+    endif;
+
+    -- leading chips
+    if !exists c : Chip do Waited(before[c], acqOld) & !before[c].leading end then
+      for c : Chip do
+        chip[c].leading := false;
+      end;
+    elsif FIX_LEAD_TIMER & firstListen & !allShown then
+      for c : Chip do
+        if Waited(before[c], acqOld) & Shows(before[c].held) then
+          chip[c].leading := true;
+        endif;
+      end;
+    elsif FIX_LEAD_TIMER & firstFresh then
+      for c : Chip do
+        if !Shows(before[c].held) then
+          chip[c].leading := false;
+        endif;
+      end;
     endif;
 
     -- link pushes

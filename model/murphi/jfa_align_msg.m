@@ -35,6 +35,7 @@ const
   FIX_RESYNC_STALE    : true;
   FIX_ACQUIRE_MARKS   : true;
   FIX_FRESH_TIMER     : true;
+  FIX_LEAD_TIMER      : true;
 
   -- A line takes 1,566 core cycles, and readers and aligner answer within
   -- a few, so they act before the next link event. Races inside those
@@ -109,6 +110,7 @@ type
     -- aligner
     resyncMask    : boolean;
     ahead         : boolean;
+    leading       : boolean;
 
     -- checks only
     cutLine       : LineId;
@@ -212,11 +214,15 @@ begin
 end;
 
 -- A status is fresh when it appeared after the aligner began to listen.
--- The chips that showed one then were ahead.
+-- The chips that showed one then were ahead. With the lead rule only a
+-- MATCH of a chip that does not lead is fresh.
 function ShowsFresh(c : Chip) : boolean;
 begin
   if !listened then
     return false;
+  endif;
+  if FIX_LEAD_TIMER then
+    return !Excused(c) & Matches(c) & !chip[c].ahead & !chip[c].leading;
   endif;
   return !Excused(c) & Shows(c) & !chip[c].ahead;
 end;
@@ -436,11 +442,37 @@ begin
   end;
 end;
 
+-- Leading chips are dropped once no waited-for chip is left that does
+-- not lead.
+procedure SettleLeading();
+begin
+  if !exists c : Chip do !Excused(c) & !chip[c].leading end then
+    for c : Chip do
+      chip[c].leading := false;
+    end;
+  endif;
+end;
+
+-- first fresh status
+procedure KeepLeadingShown();
+begin
+  if FIX_LEAD_TIMER then
+    for c : Chip do
+      if !Shows(c) then
+        chip[c].leading := false;
+      endif;
+    end;
+  endif;
+end;
+
 procedure StartAcquire();
 begin
   acquire := true;
   StopScan();
   StopListening();
+  for c : Chip do
+    chip[c].leading := false;
+  end;
   twoFrames := false;
   undefine nextLine;
   timer := TIMER_IDLE;
@@ -634,11 +666,18 @@ end;
 rule "aligner listens"
   ListenReady()
 ==>
+var
+  allShown : boolean;
 begin
   listened := true;
+  allShown := forall c : Chip do Excused(c) | Shows(c) end;
   for c : Chip do
     chip[c].ahead := Shows(c);
+    if FIX_LEAD_TIMER & !allShown & !Excused(c) & Shows(c) then
+      chip[c].leading := true;
+    endif;
   end;
+  SettleLeading();
 end;
 
 rule "time-out counter starts"
@@ -649,6 +688,7 @@ begin
     timer := TIMER_AHEAD;
   else
     timer := TIMER_RUNNING;
+    KeepLeadingShown();
   endif;
 end;
 
@@ -657,6 +697,7 @@ rule "time-out counter restarts"
 ==>
 begin
   timer := TIMER_RUNNING;
+  KeepLeadingShown();
 end;
 
 rule "time-out expires"
@@ -770,6 +811,7 @@ begin
   endif;
   timer := TIMER_IDLE;
   StopListening();
+  SettleLeading();
   for c : Chip do
     chip[c].fresh := false;
     chip[c].lineInWait := false;
@@ -878,6 +920,7 @@ begin
     ClearFifo(c);
     chip[c].resync := true;
     chip[c].resyncMask := true;
+    chip[c].leading := false;
     chip[c].lineInWait := false;
     if FIX_LINK_RESET then
       for i : ListIndex do

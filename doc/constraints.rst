@@ -214,9 +214,9 @@ groups are these.
    Ports                                     Found at                    Clock
    ========================================  ==========================  ==============
    ``link_*`` of lanes 0 to 3                ``g_chip[i].u_link_root``   ``clk_shift0``
-   ``link_*`` of lanes 5 to 7                ``g_chip[i].u_link_root``   ``clk_shift1``
-   ``link_*`` of lanes 8 to 11               ``g_chip[i].u_link_root``   ``clk_shift2``
-   ``link_*`` of lanes 4 and 12 to 15        ``g_chip[i].u_link_root``   ``clk_shift3``
+   ``link_*`` of lanes 4 to 7                ``g_chip[i].u_link_root``   ``clk_shift1``
+   ``link_*`` of lanes 8 to 13               ``g_chip[i].u_link_root``   ``clk_shift2``
+   ``link_*`` of lanes 14 and 15             ``g_chip[i].u_link_root``   ``clk_shift3``
    ``axis0_*``                               ``g_row[0].u_row_root``     ``clk_shift0``
    ``axis1_*``                               ``g_row[1].u_row_root``     ``clk_shift3``
    ``reg_*``                                 ``u_reg_root``              ``clk_shift2``

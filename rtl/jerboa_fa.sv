@@ -61,18 +61,20 @@ module jerboa_fa
   localparam int ROOTS            = 2 * CHIPS + 6;
 
   // Chip slices 4g to 4g+3 shift in group g, except that the core
-  // sub-trees of chips 3 and 13 move to group 2, which holds no row, and
-  // the link sub-tree of chip 4 and the core sub-tree of chip 12 trade
-  // groups. The shared sub-trees are spread so that each group holds a
-  // quarter of the scan flip-flops within 2% (2,626, 2,595, 2,632 and
-  // 2,620 of 10,473).
+  // sub-tree of chip 3 and the link sub-trees of chips 12 and 13 shift in
+  // group 2, and the core sub-trees of chips 10 to 13 in group 3, so that
+  // each group holds a quarter of the scan flip-flops within 2% (2,626,
+  // 2,654, 2,607 and 2,586 of 10,473). The shared sub-trees reach every
+  // slice and keep their groups. With the link common sub-tree in group 1
+  // its capture paths to the lanes of group 2, a quarter of the shift
+  // period later, missed setup by 1.1 ns at global route.
   localparam int SUBTREE_GROUP [ROOTS] = '{
-    0, 0, 0, 0, 3, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3,   // link, chips 0 to 15
-    0, 0, 0, 2, 1, 1, 1, 1, 2, 2, 2, 2, 1, 2, 3, 3,   // core, chips 0 to 15
+    0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 3,   // link, chips 0 to 15
+    0, 0, 0, 2, 1, 1, 1, 1, 2, 2, 3, 3, 3, 3, 3, 3,   // core, chips 0 to 15
     1,                                                // core common
     0, 3,                                             // rows 0 and 1
     0,                                                // BIST sequencer
-    1,                                                // link common
+    3,                                                // link common
     2                                                 // register block
   };
 

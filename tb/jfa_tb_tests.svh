@@ -158,7 +158,7 @@
   // then axis0, axis1 and the register port, in the groups of the scan
   // mode port table of the constraints.
   localparam int SCAN_PORTS = CHIPS + 3;
-  localparam int SCAN_PORT_GROUP [SCAN_PORTS] = '{0, 0, 0, 0, 3, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 0, 3, 2};
+  localparam int SCAN_PORT_GROUP [SCAN_PORTS] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 3, 0, 3, 2};
   localparam int AXIS0_PORT = CHIPS;
   localparam int AXIS1_PORT = CHIPS + 1;
   localparam int REG_PORT   = CHIPS + 2;

@@ -17,45 +17,47 @@ dotted by layer. The signal wiring is left out.
 
 ## Status
 
-**The RTL of this commit mends six faults of the aligner and tag queue
-of release 1.2, each found by a simulation at the block's ports with
-legal input (`doc/design_review.rst`, section 11, rows A1 to A5 and A7).
-A release on a full tag queue marked chips missing that were later by
-less than the time-out (A1, A2), an acquisition released a frame number
-that no chip sent (A3), a link reset counted bad tags (A4), a chip whose
-first line 0 after a link reset failed its CRC stayed excused and missing
-for good (A5), and after an acquisition that found two frames the
-time-out ran from each release, so that a `TIMEOUT` under a line time
-dropped the chips of the older frame (A7). Its layout is R18
-(`runs/route.rst`, section 28). It was built by `make flow` from an empty build
-folder to GDS with no DRC or antenna violation, and misses setup at slow
-by 0.045 ns at one aligner endpoint. Of the sign-off checks only timing
-(failed on that endpoint in `func` and `bist`, hold met) and the shift
-workload's power and IR drop (passed) have run on it, so the RTL of this
-commit is not signed off on any layout. At `TAG_DEPTH` 3 the mend of A7 does not hold: the
-bench run `basic+acquire_timeout` fails there (row A11). Both stand in
-`signoff/pending`. The figures in the table
-below are those of release 1.2, layout R16, whose RTL is that before the
-mends.**
+**The RTL of this commit mends eight faults of the aligner and tag queue
+of release 1.2 (`doc/design_review.rst`, section 11, rows A1 to A5, A7,
+A11 and A12), each shown by a bench run at the block's ports that fails
+on the RTL before its mend. A release on a full tag queue marked chips
+missing that were later by less than the time-out (A1, A2), an
+acquisition released a frame number that no chip sent (A3), a link reset
+counted bad tags (A4), a chip whose first line 0 after a link reset
+failed its CRC stayed excused for good (A5), and after an acquisition
+that found two frames a `TIMEOUT` under a line time dropped the chips of
+the older frame (A7, and A11 at `TAG_DEPTH` 3), or one of their lines
+(A12). The RTL is not signed off on any layout: its layout R21 is being
+built (`runs/route.rst`, section 29), and no `make signoff` run has been
+made on it. The figures in the table below are those of release 1.2,
+layout R16, whose RTL is that before the mends.**
 
-On the RTL of commit 1d9e5f6 the twelve bench runs, with the new tests
-`resync_crc` and `acquire_timeout` in them, pass at `TAG_DEPTH` 4. At
-`TAG_DEPTH` 2 (a bench built at -O0) both new tests pass, and at 3
-`resync_crc` passes and `acquire_timeout` fails. On the aligner of commit
-6ffa156 both new tests fail at every depth, and the other ten runs pass
-(`runs/bench.rst`, section 17). The sign-off's bench, mutant and coverage
-checks have not run on this RTL. The Murphi models of `make model`
-follow the mended rules and pass, and each mend set back keeps its
-counterexample (`runs/model_checking.rst`, section 7). One of their runs
-shows a chip of the older frame still timed out once, when a chip of the
-newer frame that was marked at the acquisition sends its first tag after
-the aligner began to listen (row A12).
+The aligner of commit eae68e9 keeps a chip that was ahead while another
+waited-for chip was not as leading, and neither a leading chip nor a
+`NEWER` status starts the count to `TIMEOUT` (`doc/spec.rst`, section
+4.3). The limit that section 4.6 gave `TIMEOUT` for chips ahead by less
+than a line is gone. On the RTL of this commit the twelve bench runs
+pass at `TAG_DEPTH` 4, and at 2 and 3 on the aligner of eae68e9, in
+benches built at -O0, with 2,615 pixels per 1,000 core cycles on the
+workload (`runs/bench.rst`, section 18). The Murphi models of `make
+model` hold the same rule and pass, and each rule set back keeps its
+counterexample. One of their runs, kept as a run that must fail, times
+out a chip in step behind a chip of the newer frame that sends nothing
+until N reaches its frame and then leads by less than a line, which is
+skew that `TIMEOUT` must exceed (row A13, `runs/model_checking.rst`,
+section 7.4). The sign-off's bench, mutant and coverage checks have not
+finished on this RTL.
+
+The scan groups of this RTL hold 2,626, 2,654, 2,607 and 2,586 scan
+flip-flops, within 1.4% of a quarter (`doc/spec.rst`, section 12.7).
+The groups of commit 1d9e5f6 left group 3 2.04% under a quarter, which
+failed the floorplan check of `make test`.
 
 The shift workload (`test=shift_random`) shifts random data through
 every chain for 2,880 shift periods, and its power is read over the last
-2,160 (`doc/spec.rst`, section 12.8).
-On R18 that workload reads 48.67 mW and a static IR drop of 0.283% on
-VDD and 0.259% on VSS, against 1.6%, in `signoff run --only power,ir`
+2,160 (`doc/spec.rst`, section 12.8). On R18, the layout of commit
+1d9e5f6, it read 48.67 mW and a static IR drop of 0.283% on VDD and
+0.259% on VSS, against 1.6%, in `signoff run --only power,ir`
 (`runs/signoff.rst`, section 27).
 
 No ECO or metal-change script exists outside the flow. The flow's own

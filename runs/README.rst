@@ -75,6 +75,7 @@ was not reached.
    R16   ab49602  route, ECO   +0.304    0.00         +0.108      0         0      1,201,276   ``route.rst``
    R17   05e3ae4  route, ECO   +0.069    0.00         +0.105      0         0      1,150,867   ``route.rst``
    R18   1d9e5f6  route, ECO   -0.045    -0.05        +0.100      0         0      1,157,277   ``route.rst``
+   R20   eae68e9  global rt.   -1.076    -52.9        -0.226      0         \-     \-          ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -115,4 +116,8 @@ empty build folder on the mended aligner of commit 159f241; its ECO stage
 ran on commit 05e3ae4 after two starts stopped in the electrical repair,
 and its sign-off runs did not end (``route.rst``, section 27). R18 was
 built by ``make flow`` from an empty build folder on commit 1d9e5f6, and
-no sign-off run has been made on it (``route.rst``, section 28).
+no sign-off run has been made on it (``route.rst``, section 28). R19 was
+stopped in its clock stage, and R20, built by ``make flow`` from an empty
+build folder on commit eae68e9, was stopped at the start of detailed
+routing; its row gives the global route stage's own reading after repair
+(``route.rst``, section 29).

@@ -23,11 +23,15 @@ insertion 2.733 ns at slow against 3.0 ns, shift group skew 0.272 to
 figure below names the routed layout that it comes from; figures of
 earlier layouts are marked as such. The views are those of layout R16 (``runs/views.rst``,
 section 9).
-The RTL of the repository mends six faults of the aligner and tag queue
-that R16 carries (``doc/design_review.rst``, section 11), and its ports
-are unchanged. Its layout, R18, has no views and no sign-off yet, so the
-tables below do not describe it. Only ``handoff/jerboa_fa.scan.json``
-describes R18 (section 7.1). The open items are listed in section 9.
+The RTL of the repository mends eight faults of the aligner and tag
+queue that R16 carries (``doc/design_review.rst``, section 11), and its
+ports are unchanged. It also moves some clock sub-trees between scan
+groups, so the link ports of lanes 12 and 13 are timed on
+``clk_shift2`` in the scan modes, where R16 times them on ``clk_shift3``
+(``doc/constraints.rst``, section 4.2). Its layout, R21, has no views and
+no sign-off yet, so the tables below do not describe it. Only
+``handoff/jerboa_fa.scan.json`` describes a later layout, R18, of an
+earlier RTL (section 7.1). The open items are listed in section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``

@@ -1075,12 +1075,12 @@ the west and east strips, which gives 55.20 um and 198.19 um.
 ----------------
 
 The block has 10,473 scan flip-flops, which is 2,618 for a quarter and
-655 for a chain. The groups of the current RTL hold 2,626, 2,595, 2,632
-and 2,620 scan flip-flops (at most 0.9% from a quarter), and each group is
+655 for a chain. The groups of the current RTL hold 2,626, 2,654, 2,607
+and 2,586 scan flip-flops (at most 1.4% from a quarter), and each group is
 cut into four chains that differ by one flip-flop at most. The chain
-stage of layout R20 cut chains of 656 or 657, 648 or 649, 658, and 655
-flip-flops, so the longest shifts in 658 shift clock periods, 26.3 us
-at 25 MHz. ``handoff/jerboa_fa.scan.json`` describes the chains of the
+stage of layout R21 cut chains of 656 or 657, 663 or 664, 651 or 652, and
+646 or 647 flip-flops, so the longest shifts in 664 shift clock periods,
+26.6 us at 25 MHz. ``handoff/jerboa_fa.scan.json`` describes the chains of the
 layout named in it. The RTL of R16 held 11,024 scan flip-flops in chains
 of up to 697. Layout R5, which had the groups of an earlier RTL (2,658, 2,821, 2,817 and 2,727, up to 3.6%
 from a quarter), stitched chains of 663 to 706 flip-flops with 34 lockup

@@ -8,9 +8,9 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Layout R18 after routing](runs/layout_routed.png)
+![Layout R21 after routing](runs/layout_routed.png)
 
-Layout R18, drawn by `make layout-image` from its final database. The
+Layout R21, drawn by `make layout-image` from its final database. The
 sixteen SRAMs are shown with their keep-outs, the cells are shaded by
 density in the colour of their unit, and the straps of the grid are
 dotted by layer. The signal wiring is left out.
@@ -27,9 +27,11 @@ counted bad tags (A4), a chip whose first line 0 after a link reset
 failed its CRC stayed excused for good (A5), and after an acquisition
 that found two frames a `TIMEOUT` under a line time dropped the chips of
 the older frame (A7, and A11 at `TAG_DEPTH` 3), or one of their lines
-(A12). The RTL is not signed off on any layout: its layout R21 is being
-built (`runs/route.rst`, section 29), and no `make signoff` run has been
-made on it. The figures in the table below are those of release 1.2,
+(A12). The RTL is not signed off on any layout. Its layout R21 was built
+by `make flow FLOW_THREADS=12` to GDS with no overflow, DRC or antenna
+violation, and the flow's final stage reads +0.300 ns of setup at slow
+and +0.099 ns of hold at fast in `func` (`runs/route.rst`, section 29).
+No `make signoff` run has been made on R21. The figures in the table below are those of release 1.2,
 layout R16, whose RTL is that before the mends.**
 
 The aligner of commit eae68e9 keeps a chip that was ahead while another

@@ -31,7 +31,13 @@ the older frame (A7, and A11 at `TAG_DEPTH` 3), or one of their lines
 by `make flow FLOW_THREADS=12` to GDS with no overflow, DRC or antenna
 violation, and the flow's final stage reads +0.300 ns of setup at slow
 and +0.099 ns of hold at fast in `func` (`runs/route.rst`, section 29).
-No `make signoff` run has been made on R21. The figures in the table below are those of release 1.2,
+No `make signoff` run has been made on R21. Its layout, logic and timing
+checks were run with `signoff run --only`, and every one that had ended
+when these records were written passed, with setup at +0.300 ns at slow
+and hold at +0.099 ns at fast (`runs/signoff.rst`, section 29). The
+project's clock tree script fails on R21: group 0's shift clock skew is
+0.625 ns at slow, over 0.6 ns, inside row 0's sub-tree
+(`signoff/pending`). The figures in the table below are those of release 1.2,
 layout R16, whose RTL is that before the mends.**
 
 The aligner of commit eae68e9 keeps a chip that was ahead while another

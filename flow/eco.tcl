@@ -157,6 +157,7 @@ set balance_tolerance 0.10
 sta::worst_slack -max
 set insertion_of [dict create]
 set latest_of [dict create]
+set leaves_of [dict create]
 set mux_of [dict create]
 foreach mux [get_cells *.u_clock_mux.u_cell*] {
   set group [shift_group $mux]
@@ -174,10 +175,12 @@ foreach mux [get_cells *.u_clock_mux.u_cell*] {
     }
   }
   set times {}
-  foreach pin [dict values $leaves] {
+  set leaf_times {}
+  dict for {net pin} $leaves {
     set time [latest_arrival $pin clk_shift$group]
     if {$time ne ""} {
       lappend times $time
+      lappend leaf_times $net [list $pin $time]
     }
   }
   if {[llength $times] == 0} {
@@ -189,12 +192,14 @@ foreach mux [get_cells *.u_clock_mux.u_cell*] {
   dict set latest_of [get_full_name $mux] [list $group [expr {[tcl::mathfunc::min {*}$times] - $edge}] \
     [expr {[tcl::mathfunc::max {*}$times] - $edge}]]
   dict set mux_of [get_full_name $mux] [sta::sta_to_db_inst $mux]
+  dict set leaves_of [get_full_name $mux] $leaf_times
 }
 if {[dict size $insertion_of] == 0} {
   close $report
   error "no shift sub-tree found"
 }
 set shift_target [tcl::mathfunc::max {*}[dict values $insertion_of]]
+set added_of [dict create]
 set shift_cells 0
 set shift_muxes 0
 dict for {name insertion} $insertion_of {
@@ -219,6 +224,7 @@ dict for {name insertion} $insertion_of {
   }
   lassign [dict get $latest_of $name] group earliest latest
   dict set latest_of $name [list $group [expr {$earliest + $added}] [expr {$latest + $added}]]
+  dict set added_of $name $added
   foreach master_name $chain {
     set net [$shift_input getNet]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] \
@@ -257,6 +263,210 @@ report_line [format "latest shift sub-tree middle: %.3f ns after its edge" $shif
 report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 
 # --------------------------------------------------------------------
+# Shift group trim on the extraction
+# --------------------------------------------------------------------
+
+# The balance above moves whole sub-trees and leaves the spread inside
+# each. On R21 group 0 read a range of 0.626 ns here in both rounds and
+# 0.625 ns at sign-off, over the 0.6 ns limit, because of one clock pin
+# that came 0.16 ns after every other of its group: a register of merge
+# lane 0 whose clock gate copy lies 600 um south of the lane, behind a
+# delay cell of the clock stage's leaf balance (clkleaf_16,
+# sg13g2_dlygate4sd3_1) at the far end of a root net of 0.60 pF, which
+# took 0.84 ns from a 0.60 ns input slew at slow (runs/route.rst,
+# section 30).
+#
+# A group whose range here is over skew_range takes its latest leaf
+# nets first. The nearest delay cell on the way up from a leaf to its
+# multiplexer is replaced by the next smaller cell of trim_cells, and
+# the change is kept only when every leaf net below the cell stays at or
+# after the group's earliest, and every data input and clock gate enable
+# that the moved registers capture keeps skew_margin of setup, or
+# loses none. The leaves' times are the balance's, less what this
+# session reads each change to take off. Hold is repaired below in
+# every mode, as for the clock delay cells.
+#
+# skew_margin and skew_range serve the clock delay step below too: a
+# range of 0.52 ns leaves 0.08 ns to the 0.6 ns limit for the difference
+# from the sign-off's reading.
+set skew_margin 0.35
+set skew_range 0.52
+set trim_cells {
+  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd1_1 sg13g2_buf_1
+}
+
+# The nearest delay cell above a register clock pin, up to its clock
+# multiplexer, through buffers, inverters and clock gates, or an empty
+# string.
+proc clock_delay_cell {pin} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match *.u_clock_mux.u_cell* [get_full_name $cell]]} {
+      return ""
+    }
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_dlygate* $master]} {
+      return $cell
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set inputs [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin $inputs
+  }
+  return ""
+}
+
+# Leaf nets of each group as net -> {pin time}, in the balance's times
+set group_leaves [dict create]
+dict for {name leaf_times} $leaves_of {
+  set group [lindex [dict get $latest_of $name] 0]
+  set added [expr {[dict exists $added_of $name] ? [dict get $added_of $name] : 0.0}]
+  set edge [expr {$group * [get_property [get_clocks clk_shift$group] period] / 4.0}]
+  dict for {net entry} $leaf_times {
+    lassign $entry pin time
+    dict set group_leaves $group $net [list $pin [expr {$time - $edge + $added}]]
+  }
+}
+
+proc leaf_range {leaves} {
+  set times [lmap entry [dict values $leaves] {lindex $entry 1}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Setup slack of the data inputs and clock gate enables of the
+# registers and gates below CELL, as pin name -> ns
+proc captured_slacks {cell} {
+  set slacks [dict create]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_fanout -from $output -flat] {
+    set load [get_cells -of_objects $pin]
+    set master [get_property $load ref_name]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set inputs [get_pins -of_objects $load -filter "lib_pin_name == GATE"]
+    } elseif {[get_property $pin is_register_clock]} {
+      set inputs [get_pins -quiet -of_objects $load -filter "lib_pin_name == D"]
+    } else {
+      continue
+    }
+    foreach input $inputs {
+      set value [get_property $input slack_max]
+      if {$value ne ""} {
+        dict set slacks [get_full_name $input] $value
+      }
+    }
+  }
+  return $slacks
+}
+
+set trimmed 0
+foreach group [lsort [dict keys $group_leaves]] {
+  set leaves [dict get $group_leaves $group]
+  lassign [leaf_range $leaves] earliest latest
+  set clock clk_shift$group
+  set tried [dict create]
+  for {set step 0} {$step < 40 && $latest - $earliest > $skew_range} {incr step} {
+    # The latest leaf whose delay cell has not been tried at its size
+    set found ""
+    foreach {net entry} [lsort -stride 2 -index {1 1} -real -decreasing $leaves] {
+      lassign $entry pin time
+      if {$time - $earliest <= $skew_range} {
+        break
+      }
+      set cell [clock_delay_cell $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {[dict exists $tried "[get_full_name $cell] $master"] || ![dict exists $trim_cells $master]} {
+        continue
+      }
+      set found $cell
+      break
+    }
+    if {$found eq ""} {
+      report_line [format "shift trim: group %s, range %.3f ns, no delay cell left to trim" \
+        $group [expr {$latest - $earliest}]]
+      break
+    }
+    set cell $found
+    set master [get_property $cell ref_name]
+    set smaller [dict get $trim_cells $master]
+    dict set tried "[get_full_name $cell] $master" 1
+    # The leaf nets below the cell and their arrivals before the change
+    set below [dict create]
+    foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+      if {![get_property $pin is_register_clock]} {
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {[dict exists $leaves $net] && ![dict exists $below $net]} {
+        dict set below $net [latest_arrival [lindex [dict get $leaves $net] 0] $clock]
+      }
+    }
+    set slacks [captured_slacks $cell]
+    replace_cell $cell [lindex [get_lib_cells */$smaller] 0]
+    sta::worst_slack -max
+    set reason ""
+    set new_times [dict create]
+    dict for {net before} $below {
+      lassign [dict get $leaves $net] pin time
+      set after [latest_arrival $pin $clock]
+      if {$before eq "" || $after eq ""} {
+        set reason "arrival unread at [get_full_name $pin]"
+        break
+      }
+      set moved [expr {$time - ($before - $after)}]
+      if {$moved < $earliest} {
+        set reason [format "%s would come %.3f ns before the earliest" [get_full_name $pin] [expr {$earliest - $moved}]]
+        break
+      }
+      dict set new_times $net $moved
+    }
+    if {$reason eq ""} {
+      dict for {name now} [captured_slacks $cell] {
+        if {[dict exists $slacks $name]} {
+          set old [dict get $slacks $name]
+          if {$now < $skew_margin && $now < $old - 0.001} {
+            set reason [format "%s setup %+.3f ns, was %+.3f ns" $name $now $old]
+            break
+          }
+        }
+      }
+    }
+    set text [format "shift trim: group %s, %s %s -> %s, %d leaf nets" \
+      $group [plain_name [get_full_name $cell]] $master $smaller [dict size $below]]
+    if {$reason ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      sta::worst_slack -max
+      report_line "$text: undone, $reason"
+      continue
+    }
+    dict for {net time} $new_times {
+      dict set leaves $net [list [lindex [dict get $leaves $net] 0] $time]
+    }
+    set old_latest $latest
+    lassign [leaf_range $leaves] earliest latest
+    report_line [format "%s: kept, group latest %.3f -> %.3f ns" $text $old_latest $latest]
+    incr trimmed
+  }
+  dict set group_leaves $group $leaves
+  dict set shift_range $group [list $earliest $latest]
+  report_line [format "shift group %s after the trim: %.3f to %.3f ns after its edge, range %.3f ns" \
+    $group $earliest $latest [expr {$latest - $earliest}]]
+}
+report_line "shift delay cells trimmed: $trimmed"
+
+# --------------------------------------------------------------------
 # Clock delay at setup endpoints
 # --------------------------------------------------------------------
 
@@ -285,8 +495,7 @@ report_line "shift inputs given delay cells: $shift_muxes, $shift_cells cells"
 # below in every mode. The second round reads the first round's cells on its own
 # extraction and adds what is still short. The link clocks' paths are
 # left to the sizing, which left none of them under the margin on R13.
-set skew_margin 0.35
-set skew_range 0.52
+# skew_margin and skew_range are set with the shift group trim above.
 # Delay at slow of each cell ahead of one clock pin, as R14's second
 # round read them on the first round's cells (0.31 to 0.33 and 0.25 to
 # 0.27 ns); the buffer keeps the shift balance's mean

@@ -368,103 +368,111 @@ proc captured_slacks {cell} {
   return $slacks
 }
 
-set trimmed 0
-foreach group [lsort [dict keys $group_leaves]] {
-  set leaves [dict get $group_leaves $group]
-  lassign [leaf_range $leaves] earliest latest
-  set clock clk_shift$group
-  set tried [dict create]
-  for {set step 0} {$step < 40 && $latest - $earliest > $skew_range} {incr step} {
-    # The latest leaf whose delay cell has not been tried at its size
-    set found ""
-    foreach {net entry} [lsort -stride 2 -index {1 1} -real -decreasing $leaves] {
-      lassign $entry pin time
-      if {$time - $earliest <= $skew_range} {
+# The trim works in a procedure of its own, so that its names stay out
+# of the stage's tables. It returns the number of cells trimmed and
+# updates group_leaves and shift_range.
+proc shift_trim {} {
+  upvar #0 group_leaves group_leaves shift_range shift_range trim_cells trim_cells
+  upvar #0 skew_range skew_range skew_margin skew_margin
+  set trimmed 0
+  foreach group [lsort [dict keys $group_leaves]] {
+    set leaves [dict get $group_leaves $group]
+    lassign [leaf_range $leaves] earliest latest
+    set clock clk_shift$group
+    set tried [dict create]
+    for {set step 0} {$step < 40 && $latest - $earliest > $skew_range} {incr step} {
+      # The latest leaf whose delay cell has not been tried at its size
+      set found ""
+      foreach {net entry} [lsort -stride 2 -index {1 1} -real -decreasing $leaves] {
+        lassign $entry pin time
+        if {$time - $earliest <= $skew_range} {
+          break
+        }
+        set cell [clock_delay_cell $pin]
+        if {$cell eq ""} {
+          continue
+        }
+        set master [get_property $cell ref_name]
+        if {[dict exists $tried "[get_full_name $cell] $master"] || ![dict exists $trim_cells $master]} {
+          continue
+        }
+        set found $cell
         break
       }
-      set cell [clock_delay_cell $pin]
-      if {$cell eq ""} {
-        continue
+      if {$found eq ""} {
+        report_line [format "shift trim: group %s, range %.3f ns, no delay cell left to trim" \
+          $group [expr {$latest - $earliest}]]
+        break
       }
+      set cell $found
       set master [get_property $cell ref_name]
-      if {[dict exists $tried "[get_full_name $cell] $master"] || ![dict exists $trim_cells $master]} {
-        continue
+      set smaller [dict get $trim_cells $master]
+      dict set tried "[get_full_name $cell] $master" 1
+      # The leaf nets below the cell and their arrivals before the change
+      set below [dict create]
+      foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+        if {![get_property $pin is_register_clock]} {
+          continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[dict exists $leaves $net] && ![dict exists $below $net]} {
+          dict set below $net [latest_arrival [lindex [dict get $leaves $net] 0] $clock]
+        }
       }
-      set found $cell
-      break
-    }
-    if {$found eq ""} {
-      report_line [format "shift trim: group %s, range %.3f ns, no delay cell left to trim" \
-        $group [expr {$latest - $earliest}]]
-      break
-    }
-    set cell $found
-    set master [get_property $cell ref_name]
-    set smaller [dict get $trim_cells $master]
-    dict set tried "[get_full_name $cell] $master" 1
-    # The leaf nets below the cell and their arrivals before the change
-    set below [dict create]
-    foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
-      if {![get_property $pin is_register_clock]} {
-        continue
+      set slacks [captured_slacks $cell]
+      replace_cell $cell [lindex [get_lib_cells */$smaller] 0]
+      sta::worst_slack -max
+      set reason ""
+      set new_times [dict create]
+      dict for {net trim_before} $below {
+        lassign [dict get $leaves $net] pin time
+        set trim_after [latest_arrival $pin $clock]
+        if {$trim_before eq "" || $trim_after eq ""} {
+          set reason "arrival unread at [get_full_name $pin]"
+          break
+        }
+        set trim_time [expr {$time - ($trim_before - $trim_after)}]
+        if {$trim_time < $earliest} {
+          set reason [format "%s would come %.3f ns before the earliest" [get_full_name $pin] [expr {$earliest - $trim_time}]]
+          break
+        }
+        dict set new_times $net $trim_time
       }
-      set net [get_full_name [get_nets -of_objects $pin]]
-      if {[dict exists $leaves $net] && ![dict exists $below $net]} {
-        dict set below $net [latest_arrival [lindex [dict get $leaves $net] 0] $clock]
-      }
-    }
-    set slacks [captured_slacks $cell]
-    replace_cell $cell [lindex [get_lib_cells */$smaller] 0]
-    sta::worst_slack -max
-    set reason ""
-    set new_times [dict create]
-    dict for {net before} $below {
-      lassign [dict get $leaves $net] pin time
-      set after [latest_arrival $pin $clock]
-      if {$before eq "" || $after eq ""} {
-        set reason "arrival unread at [get_full_name $pin]"
-        break
-      }
-      set moved [expr {$time - ($before - $after)}]
-      if {$moved < $earliest} {
-        set reason [format "%s would come %.3f ns before the earliest" [get_full_name $pin] [expr {$earliest - $moved}]]
-        break
-      }
-      dict set new_times $net $moved
-    }
-    if {$reason eq ""} {
-      dict for {name now} [captured_slacks $cell] {
-        if {[dict exists $slacks $name]} {
-          set old [dict get $slacks $name]
-          if {$now < $skew_margin && $now < $old - 0.001} {
-            set reason [format "%s setup %+.3f ns, was %+.3f ns" $name $now $old]
-            break
+      if {$reason eq ""} {
+        dict for {name now} [captured_slacks $cell] {
+          if {[dict exists $slacks $name]} {
+            set old [dict get $slacks $name]
+            if {$now < $skew_margin && $now < $old - 0.001} {
+              set reason [format "%s setup %+.3f ns, was %+.3f ns" $name $now $old]
+              break
+            }
           }
         }
       }
+      set text [format "shift trim: group %s, %s %s -> %s, %d leaf nets" \
+        $group [plain_name [get_full_name $cell]] $master $smaller [dict size $below]]
+      if {$reason ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        sta::worst_slack -max
+        report_line "$text: undone, $reason"
+        continue
+      }
+      dict for {net time} $new_times {
+        dict set leaves $net [list [lindex [dict get $leaves $net] 0] $time]
+      }
+      set old_latest $latest
+      lassign [leaf_range $leaves] earliest latest
+      report_line [format "%s: kept, group latest %.3f -> %.3f ns" $text $old_latest $latest]
+      incr trimmed
     }
-    set text [format "shift trim: group %s, %s %s -> %s, %d leaf nets" \
-      $group [plain_name [get_full_name $cell]] $master $smaller [dict size $below]]
-    if {$reason ne ""} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      sta::worst_slack -max
-      report_line "$text: undone, $reason"
-      continue
-    }
-    dict for {net time} $new_times {
-      dict set leaves $net [list [lindex [dict get $leaves $net] 0] $time]
-    }
-    set old_latest $latest
-    lassign [leaf_range $leaves] earliest latest
-    report_line [format "%s: kept, group latest %.3f -> %.3f ns" $text $old_latest $latest]
-    incr trimmed
+    dict set group_leaves $group $leaves
+    dict set shift_range $group [list $earliest $latest]
+    report_line [format "shift group %s after the trim: %.3f to %.3f ns after its edge, range %.3f ns" \
+      $group $earliest $latest [expr {$latest - $earliest}]]
   }
-  dict set group_leaves $group $leaves
-  dict set shift_range $group [list $earliest $latest]
-  report_line [format "shift group %s after the trim: %.3f to %.3f ns after its edge, range %.3f ns" \
-    $group $earliest $latest [expr {$latest - $earliest}]]
+  return $trimmed
 }
-report_line "shift delay cells trimmed: $trimmed"
+report_line "shift delay cells trimmed: [shift_trim]"
 
 # --------------------------------------------------------------------
 # Clock delay at setup endpoints

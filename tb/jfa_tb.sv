@@ -1449,30 +1449,158 @@ module jfa_tb;
     finish_run();
   end
 
+  // Each test runs in a process of its own, which waits for its number
+  // in running_test and sets it back to -1 when the test ends. Verilator
+  // inlines every task into the process that calls it, so that each
+  // test's code becomes a C++ function of its own, which the compiler
+  // builds in minutes at -O1.
+  int running_test = -1;
+
   task automatic run_test(input string name);
+    int number;
     case (name)
-      "workload":        test_workload();
-      "shift_random":    test_shift_random();
-      "basic":           test_basic();
-      "skew":            test_skew();
-      "errors":          test_errors();
-      "pause":           test_pause();
-      "backpressure":    test_backpressure();
-      "resets":          test_resets();
-      "reset_sweep":     test_reset_sweep();
-      "bist":            test_bist();
-      "bist_late":       test_bist_late();
-      "registers":       test_registers();
-      "pause_stall":     test_pause_stall();
-      "crc_depth":       test_crc_depth();
-      "acquire_skew":    test_acquire_skew();
-      "link_reset_tags": test_link_reset_tags();
-      "acquire_timeout": test_acquire_timeout();
-      "acquire_late":    test_acquire_late();
-      "resync_crc":      test_resync_crc();
-      default:           fail($sformatf("unknown test %s", name));
+      "workload":        number = 0;
+      "shift_random":    number = 1;
+      "basic":           number = 2;
+      "skew":            number = 3;
+      "errors":          number = 4;
+      "pause":           number = 5;
+      "backpressure":    number = 6;
+      "resets":          number = 7;
+      "reset_sweep":     number = 8;
+      "bist":            number = 9;
+      "bist_late":       number = 10;
+      "registers":       number = 11;
+      "pause_stall":     number = 12;
+      "crc_depth":       number = 13;
+      "acquire_skew":    number = 14;
+      "link_reset_tags": number = 15;
+      "acquire_timeout": number = 16;
+      "acquire_late":    number = 17;
+      "resync_crc":      number = 18;
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        return;
+      end
     endcase
+    running_test = number;
+    wait (running_test == -1);
   endtask
+
+  initial forever begin : process_workload
+    wait (running_test == 0);
+    test_workload();
+    running_test = -1;
+  end
+
+  initial forever begin : process_shift_random
+    wait (running_test == 1);
+    test_shift_random();
+    running_test = -1;
+  end
+
+  initial forever begin : process_basic
+    wait (running_test == 2);
+    test_basic();
+    running_test = -1;
+  end
+
+  initial forever begin : process_skew
+    wait (running_test == 3);
+    test_skew();
+    running_test = -1;
+  end
+
+  initial forever begin : process_errors
+    wait (running_test == 4);
+    test_errors();
+    running_test = -1;
+  end
+
+  initial forever begin : process_pause
+    wait (running_test == 5);
+    test_pause();
+    running_test = -1;
+  end
+
+  initial forever begin : process_backpressure
+    wait (running_test == 6);
+    test_backpressure();
+    running_test = -1;
+  end
+
+  initial forever begin : process_resets
+    wait (running_test == 7);
+    test_resets();
+    running_test = -1;
+  end
+
+  initial forever begin : process_reset_sweep
+    wait (running_test == 8);
+    test_reset_sweep();
+    running_test = -1;
+  end
+
+  initial forever begin : process_bist
+    wait (running_test == 9);
+    test_bist();
+    running_test = -1;
+  end
+
+  initial forever begin : process_bist_late
+    wait (running_test == 10);
+    test_bist_late();
+    running_test = -1;
+  end
+
+  initial forever begin : process_registers
+    wait (running_test == 11);
+    test_registers();
+    running_test = -1;
+  end
+
+  initial forever begin : process_pause_stall
+    wait (running_test == 12);
+    test_pause_stall();
+    running_test = -1;
+  end
+
+  initial forever begin : process_crc_depth
+    wait (running_test == 13);
+    test_crc_depth();
+    running_test = -1;
+  end
+
+  initial forever begin : process_acquire_skew
+    wait (running_test == 14);
+    test_acquire_skew();
+    running_test = -1;
+  end
+
+  initial forever begin : process_link_reset_tags
+    wait (running_test == 15);
+    test_link_reset_tags();
+    running_test = -1;
+  end
+
+  initial forever begin : process_acquire_timeout
+    wait (running_test == 16);
+    test_acquire_timeout();
+    running_test = -1;
+  end
+
+  initial forever begin : process_acquire_late
+    wait (running_test == 17);
+    test_acquire_late();
+    running_test = -1;
+  end
+
+  initial forever begin : process_resync_crc
+    wait (running_test == 18);
+    test_resync_crc();
+    running_test = -1;
+  end
+
 
   // The transmitters stop, every domain is reset together and the
   // bench forgets the lines sent so far.

@@ -8,9 +8,9 @@ the two rows of chips, mirrored where needed and packed to 12, 8 or 4 bits, on
 two 64-bit AXI4-Stream ports. It is one flat level, `jerboa_fa`, in IHP SG13G2
 at 115.2 MHz, with staggered-clock scan in four groups and memory BIST.
 
-![Layout R21 after routing](runs/layout_routed.png)
+![Layout R22 after routing](runs/layout_routed.png)
 
-Layout R21, drawn by `make layout-image` from its final database. The
+Layout R22, drawn by `make layout-image` from its final database. The
 sixteen SRAMs are shown with their keep-outs, the cells are shaded by
 density in the colour of their unit, and the straps of the grid are
 dotted by layer. The signal wiring is left out.

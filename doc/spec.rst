@@ -845,6 +845,13 @@ the latest ``clk_core`` pin at 2.714 ns (``runs/cts.rst``, section
 0.450 ns at slow and 0.199, 0.217, 0.185 and 0.202 ns at fast, with the
 latest ``clk_core`` pin at 2.733 ns (``runs/cts.rst``, section 17.7).
 
+The ECO stage also trims the clock stage's delay cells above a shift
+group's latest leaves while the group's range is over 0.52 ns in its own
+reading (``flow/eco.tcl``). R22, the layout of the present RTL, reads
+0.440, 0.511, 0.408 and 0.598 ns at slow and 0.234, 0.241, 0.187 and
+0.247 ns at fast, with the latest ``clk_core`` pin at 2.622 ns
+(``make check-clock-tree``, ``runs/route.rst``, section 30).
+
 10 Floorplan and power
 ======================
 
@@ -1078,7 +1085,7 @@ The block has 10,473 scan flip-flops, which is 2,618 for a quarter and
 655 for a chain. The groups of the current RTL hold 2,626, 2,654, 2,607
 and 2,586 scan flip-flops (at most 1.4% from a quarter), and each group is
 cut into four chains that differ by one flip-flop at most. The chain
-stage of layout R21 cut chains of 656 or 657, 663 or 664, 651 or 652, and
+stage of layouts R21 and R22 cut chains of 656 or 657, 663 or 664, 651 or 652, and
 646 or 647 flip-flops, so the longest shifts in 664 shift clock periods,
 26.6 us at 25 MHz. ``handoff/jerboa_fa.scan.json`` describes the chains of the
 layout named in it. The RTL of R16 held 11,024 scan flip-flops in chains

@@ -28,10 +28,15 @@ queue that R16 carries (``doc/design_review.rst``, section 11), and its
 ports are unchanged. It also moves some clock sub-trees between scan
 groups, so the link ports of lanes 12 and 13 are timed on
 ``clk_shift2`` in the scan modes, where R16 times them on ``clk_shift3``
-(``doc/constraints.rst``, section 4.2). Its layout, R21, has no views and
-no sign-off yet, so the tables below do not describe it. Only
-``handoff/jerboa_fa.scan.json`` describes a later layout, R18, of an
-earlier RTL (section 7.1). The open items are listed in section 9.
+(``doc/constraints.rst``, section 4.2). Its layout, R22, gives SIGNOFF
+PASS on the sustained workload, with setup at +0.300 ns at slow, hold at
++0.107 ns at fast and a static IR drop of 0.404% at 58.13 mW, and every
+project script passes (core insertion 2.622 ns at slow, shift group skew
+0.408 to 0.598 ns at slow); its shift workload is not signed off, and
+its views have not been read back, so the tables below, apart from
+``handoff/jerboa_fa.scan.json``, describe R16 and not R22
+(``runs/signoff.rst``, section 30). The open items are listed in
+section 9.
 
 ``make views`` writes the hand-off views into ``build/views`` from the
 final database of the layout in the build folder. ``make views-check``
@@ -498,7 +503,7 @@ a chain passes from one clock sub-tree to another. The chains of R16 are
 listed below, as ``scripts/integration_tables.py`` printed them from
 R16's ``jerboa_fa.scan.json``. The file in ``handoff/``, which names every
 element in shift order, was written by ``make scan-description`` from
-R18's routed database and holds chains of 640 to 660 flip-flops.
+R22's routed database and holds chains of 646 to 664 flip-flops.
 
 .. table:: Scan groups of R16
 

@@ -77,6 +77,7 @@ was not reached.
    R18   1d9e5f6  route, ECO   -0.045    -0.05        +0.100      0         0      1,157,277   ``route.rst``
    R20   eae68e9  global rt.   -1.076    -52.9        -0.226      0         \-     \-          ``route.rst``
    R21   4a2d15e  route, ECO   +0.300    0.00         +0.099      0         0      1,158,848   ``route.rst``
+   R22   ac81625  route, ECO   +0.300    0.00         +0.107      0         0      1,158,836   ``route.rst``
    ====  =======  ===========  ========  ===========  ==========  ========  =====  ==========  ================
 
 The overflow of P1 and P4 to P9 is the global route trial of ``make route-trial``, in
@@ -122,4 +123,7 @@ stopped in its clock stage, and R20, built by ``make flow`` from an empty
 build folder on commit eae68e9, was stopped at the start of detailed
 routing; its row gives the global route stage's own reading after repair
 (``route.rst``, section 29). R21 was built by ``make flow`` at twelve threads from
-synthesis on, in a clone of commit 4a2d15e (``route.rst``, section 29).
+synthesis on, in a clone of commit 4a2d15e (``route.rst``, section 29). R22
+was built by ``make flow`` at twelve threads from an empty build folder
+on commit ac81625, and its workload sign-off run gave SIGNOFF PASS
+(``route.rst``, section 30; ``signoff.rst``, section 30).

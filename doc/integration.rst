@@ -32,8 +32,8 @@ groups, so the link ports of lanes 12 and 13 are timed on
 PASS on the sustained workload, with setup at +0.300 ns at slow, hold at
 +0.107 ns at fast and a static IR drop of 0.404% at 58.13 mW, and every
 project script passes (core insertion 2.622 ns at slow, shift group skew
-0.408 to 0.598 ns at slow); its shift workload is not signed off, and
-its views have not been read back, so the tables below, apart from
+0.408 to 0.598 ns at slow); its shift workload gives SIGNOFF PASS too
+(48.84 mW, 0.276% on VDD), but its views have not been read back, so the tables below, apart from
 ``handoff/jerboa_fa.scan.json``, describe R16 and not R22
 (``runs/signoff.rst``, section 30). The open items are listed in
 section 9.
